@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile    Build, test and implementation flow of the splitter
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+export PYTHONPATH := $(CURDIR)/model
+
+BUILD   ?= build
+STAGE   := python3 flow/stage.py
+TOP     := splitter_top
+SEEDS   ?= 1 2 3 4
+SEED    ?= 1
+
+RTL_FILES := $(shell cat rtl/files.f)
+LPF       := constraints/splitter.lpf
+FLOORPLAN := flow/floorplan.py
+
+# ---------------------------------------------------------------- test (CI)
+.PHONY: test
+test: docs lint pins model-test rs-tb top-tb synth pack faults
+	@echo "test: every stage passed"
+
+# ---------------------------------------------------------------- documents
+.PHONY: docs
+docs:
+	python3 flow/doc_check.py doc/*.rst
+
+# ---------------------------------------------------------------- lint
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL_FILES)
+	@echo "lint: clean"
+
+# ---------------------------------------------------------------- pins
+.PHONY: pins
+pins:
+	python3 flow/pin_check.py $(LPF)
+	python3 flow/pin_table.py $(LPF) $(BUILD)/pins/pin_table.rst
+	diff -u doc/pin_table.rst $(BUILD)/pins/pin_table.rst
+
+# ---------------------------------------------------------------- model
+.PHONY: model-test
+model-test:
+	cd model && python3 -m pytest -q tests
+
+# ---------------------------------------------------------------- unit testbenches
+.PHONY: rs-tb
+rs-tb:
+	tests/rs/run.sh $(BUILD)/rs_tb
+
+# ---------------------------------------------------------------- top-level testbench
+.PHONY: top-tb
+top-tb:
+	tests/top/run.sh $(BUILD)/top_tb short
+
+# ---------------------------------------------------------------- synthesis
+.PHONY: synth
+synth: $(BUILD)/synth/$(TOP).json
+
+$(BUILD)/synth/$(TOP).json: FORCE
+	@mkdir -p $(BUILD)/synth
+	$(STAGE) $(BUILD)/synth/stamp rtl flow/synth.sh --output $@ -- \
+	    flow/synth.sh $(BUILD)
+
+# ---------------------------------------------------------------- pack
+.PHONY: pack
+pack: synth
+	$(STAGE) $(BUILD)/pack/stamp $(BUILD)/synth/$(TOP).json $(LPF) flow/pack.sh -- \
+	    flow/pack.sh $(BUILD)
+
+# ---------------------------------------------------------------- out-of-context units
+.PHONY: ooc
+ooc:
+	flow/ooc_all.sh $(BUILD)/ooc
+
+# ---------------------------------------------------------------- planted faults
+.PHONY: faults
+faults:
+	python3 flow/faults.py run --build $(BUILD)/faults
+
+# ---------------------------------------------------------------- full-size runs (not in CI)
+.PHONY: full
+full: synth
+	flow/full.sh $(BUILD) "$(SEEDS)"
+
+.PHONY: FORCE
+FORCE:

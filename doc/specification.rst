@@ -1,0 +1,652 @@
+=====================================================
+Fiber Display-Link Video Splitter: Specification
+=====================================================
+
+1 Design
+========
+
+The splitter receives the coded display link from the optical front-end chip as four lanes on the
+left side of an LFE5U-85F-7 in the CABGA554 package. Each lane is aligned, descrambled and
+corrected by its own Reed-Solomon decoder. The four corrected lanes are merged into one stream of
+16-byte beats, from which the transport chunks and parameter packets are extracted. The four slice
+chunks of each source line are steered into two chunk queues, slices 0 and 1 to queue 0 and slices
+2 and 3 to queue 1. Each queue feeds one output link on the right side of the die. One panel timing
+generator starts every output line on both links on the same transmit clock cycle, 130 µs after the
+line started at the input pins.
+
+The board microcontroller reaches every register over SPI. Playback, capture, rate meters and
+histograms sit behind the same register bus and follow the model of the field diagnostics in
+"Performance of the upgraded PreProcessor of the ATLAS Level-1 Calorimeter Trigger", section 4.2.
+
+The link format is the project's own. The Python model in ``model/`` is its bit-exact reference,
+and every field below is implemented there.
+
+2 Input Link Format
+===================
+
+2.1 Wire
+--------
+
+A lane is four LVDS pairs at 560 Mb/s, double data rate on the forwarded clock of 280 MHz. Every
+four bit times a lane carries two 8-bit symbols, s[2k] followed by s[2k+1]. They form the 16-bit
+word W = {s[2k+1], s[2k]}, and pair p (0 to 3) carries W[4p+3:4p] with bit 4p+3 first in time.
+Pair 0 therefore carries bits 3 to 0 of the earlier symbol, pair 1 its bits 7 to 4, and pairs 2
+and 3 the same for the later symbol.
+
+Lane l uses input pairs 4l to 4l+3 of the pin plan (section 9). In the receiver, the earliest of
+the four bits that an IDDRX2F captures per rx cycle (its Q0) is W[4p+3], so each captured nibble is
+reversed before use.
+
+2.2 Super-Block
+---------------
+
+A lane is an endless sequence of super-blocks of 4,088 symbols (2,044 receive cycles, 14.6 µs).
+A super-block is an 8-symbol header followed by four interleave blocks of 1,020 symbols. All four
+lanes start super-blocks together and carry the same super-block count. The header is sent in
+clear. Its fields are given in the following table.
+
+====== ======================================================================================
+Symbol Content
+====== ======================================================================================
+h0-h3  Sync pattern 0x15, 0xC8, 0xEA, 0x3D
+h4     Lane number in bits 1:0, bits 7:2 zero
+h5     Super-block count, incremented by one modulo 256 for every super-block
+h6-h7  Header check, CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final
+       XOR) over h4 and h5, high byte in h6
+====== ======================================================================================
+
+The sync pattern was chosen so that every misalignment of up to four bit times within the four
+pairs differs from it in at least 13 of the compared bits.
+
+2.3 Scrambler
+-------------
+
+The four blocks of a super-block are scrambled by an additive scrambler that restarts at every
+header. The generator is the sequence x^23 + x^18 + 1. With a 23-bit state s, each step produces
+the bit b = s[22] XOR s[17] and shifts it in, s = (s << 1 | b) modulo 2^23. At the first block
+symbol of each super-block the state is loaded with 0x7FFFFF XOR (lane << 20). Each block symbol
+is XORed with the next eight bits produced, the first of them into bit 7.
+
+2.4 Reed-Solomon Code and Interleave
+------------------------------------
+
+Each lane carries RS(255,239) codewords over GF(2^8) with field polynomial x^8+x^4+x^3+x^2+1
+(0x11D), primitive element alpha = 0x02 and generator polynomial g(x) = (x - alpha^0)(x - alpha^1)
+... (x - alpha^15). The code is systematic and corrects eight symbol errors per codeword. Symbol j
+of a codeword (j = 0 first transmitted) is the coefficient of x^(254-j). Symbols 0 to 238 are data
+and 239 to 254 are parity.
+
+An interleave block is 255 columns of four symbols, 1,020 symbols in all. Column j holds symbol j
+of codewords 0, 1, 2 and 3, sent in that order. A burst of up to 32 symbols in one lane therefore
+puts at most eight errors in each codeword and is corrected. Inside the design a column is a
+32-bit word whose bits 8k+7:8k hold the symbol of codeword k.
+
+2.5 Merged Stream
+-----------------
+
+The data columns of the four lanes are merged column by column. Beat j (0 to 238) of a block is
+16 bytes, whose byte b is the symbol of codeword b mod 4 in data column j of lane b div 4. Byte 0
+is first in the stream.
+
+Beat 0 of every block is the timing beat. Each lane carries the same 32-bit timing word in its data
+column 0, byte 0 (codeword 0) holding bits 7:0. Beats 1 to 238 are packet beats. The timing word
+fields are given in the following table.
+
+======= ======= ==============================================================================
+Bits    Field   Meaning
+======= ======= ==============================================================================
+0       LS      A source line starts in this block
+1       PS      That line is the first line of a picture
+9:2     COL     Column of this block (0 to 254) at which the line starts
+17:10   FHB     Packet beat at which the first packet header of this block starts (1 to 238),
+                0 when no header starts in this block
+31:18   LC      Line count of the starting line, 14 bits
+======= ======= ==============================================================================
+
+When LS is 0, PS, COL and LC are zero. The line count increases by one, modulo 16,384, on every
+source line of every picture, blank lines included. A line start that falls on a super-block
+header is signalled at column 0 of the next block. At most one line starts in a block, because the
+shortest source line (303 columns) is longer than a block (255 columns).
+
+2.6 Packets
+-----------
+
+Every packet starts on a packet beat. It is a 16-byte header beat followed by ceil(LEN/16) payload
+beats, the last one padded with zero bytes. The beats of a packet are consecutive packet beats,
+so a packet continues across block boundaries and skips each timing beat. A packet beat that
+carries no packet is a gap beat, four gap characters of 0xE7E7E7E7. The header fields are given in
+the following table. Multi-byte fields are big-endian.
+
+======= ======= ==============================================================================
+Bytes   Field   Content
+======= ======= ==============================================================================
+0       TYPE    0xC3 chunk, 0x5A parameter packet
+1       PIC     Picture number, incremented by one modulo 256 for every picture
+2-3     LC      Line count of the line the chunk belongs to (bits 15:14 zero); for a parameter
+                packet the line count of the first line of its picture
+4-5     LN      Line number within the picture (bits 15:12 zero); 0 for a parameter packet
+6       SLICE   Slice index (0 to SLICES-1); 0 for a parameter packet
+7       --      Zero
+8-9     LEN     Payload length in bytes: 1 to 960 for a chunk, 128 for a parameter packet
+10-13   --      Zero
+14-15   HCRC    CRC-16 as in section 2.2 over bytes 0 to 13
+======= ======= ==============================================================================
+
+A header is valid when HCRC matches, TYPE is one of the two values, LEN is in range and SLICE is
+below the slice count of the current picture. Reserved bytes are not checked.
+
+The parameter packet payload is the picture's parameter set of 128 bytes.
+
+======= =========== ==========================================================================
+Bytes   Field       Content
+======= =========== ==========================================================================
+0-1     WIDTH       Picture width in pixels, at most 3,840
+2-3     HEIGHT      Active lines, each carrying SLICES chunks
+4-5     TOTAL       Lines per picture, active and blank, 8 to 4,095
+6       SLICES      Slices per line, 4 (8 in the second release)
+7       HALF        0xFF for a whole picture, 0 or 1 in a regenerated packet
+8-9     SWIDTH      Slice width in pixels, WIDTH / SLICES
+10-11   CHUNK       Largest chunk in bytes, at most 960
+12-13   BPP         Bits per pixel in units of 1/16
+14-123  CODEC       Codec parameters, passed through unchanged
+124-127 PCRC        CRC-32 (polynomial 0x04C11DB7 reflected, initial value and final XOR
+                    0xFFFFFFFF) over bytes 0 to 123, most significant byte first
+======= =========== ==========================================================================
+
+2.7 Source Order
+----------------
+
+The transmitter obeys the following rules, and the receiver relies on them.
+
+1. Picture P starts on a line with PS set. Its parameter packet starts at or after the timing beat
+   that carries that line start and before the first chunk of P.
+2. An active line (line number below HEIGHT) carries one chunk for each slice, in slice order.
+   Lines from HEIGHT to TOTAL-1 carry no chunk.
+3. Every chunk of line L starts after the timing beat of L's start and ends before the timing beat
+   of line L+1's start (assumed A5, section 11).
+4. Gap beats fill every packet beat that no packet uses. FHB is set in every block.
+
+3 Output Link Format
+====================
+
+Each output link is eight LVDS pairs at 560 Mb/s and a clock pair, double data rate on 280 MHz.
+One 32-bit word is sent per transmit cycle. Pair p carries word bits 4p+3 to 4p, bit 4p+3 first,
+and a word holds four bytes with the first in bits 31:24. The clock pair carries a 280 MHz clock
+edge-aligned with the data (assumed A8).
+
+Every output line starts at the panel timing generator's line start and is made of the following
+words:
+
+1. the line sync word 0x1ACFFC1D;
+2. the line word (below);
+3. on the first line of a sent picture, the regenerated parameter packet (9 beats);
+4. on a sent line, the line's chunk packets for this output, in slice order;
+5. idle words of 0x00000000 until the next line sync.
+
+A packet is sent as its 16-byte beats, each beat as four words. A line word is a 32-bit value with
+the fields given in the following table.
+
+======= ======= ==============================================================================
+Bits    Field   Content
+======= ======= ==============================================================================
+11:0    LN      Output line number within the output picture
+12      BLANK   The line is blanked: no packets follow
+13      PS      First line of an output picture
+14      HALF    Output link number
+15      --      Zero
+23:16   PIC     Picture number of the output picture
+31:24   LCRC    CRC-8 (polynomial 0x07, initial value 0) over bits 23:16, 15:8 and 7:0, in that
+                order
+======= ======= ==============================================================================
+
+A line of an active picture whose line number is HEIGHT or more is sent unblanked and empty.
+
+The regenerated parameter packet of output h is the source packet with WIDTH set to SWIDTH *
+SLICES / 2, SLICES halved, HALF set to h and PCRC recomputed. Its header keeps PIC and LC, and
+HCRC is recomputed. A chunk packet header is regenerated with SLICE set to the slice index minus
+2h and HCRC recomputed. The payload beats are sent as received.
+
+The output picture number PIC is taken from the sent picture. For an output picture that is not
+sent, it is the previous output picture's number plus one.
+
+4 Units
+=======
+
+The units, their clocks and their planned memories are given in the following table. EBR counts
+are DP16KD blocks.
+
+================================================ ===== ====== ======== ==============================
+Unit                                             Count Clock  EBR each Main structure
+================================================ ===== ====== ======== ==============================
+Lane receiver, aligner, descrambler              4     rx     1        bit and word alignment,
+                                                                       header flywheel, 512 x 36
+                                                                       FIFO to dec
+Super-block deframer                             4     dec    0        header check, block and
+                                                                       column tags
+Reed-Solomon decoder                             4     dec    2        syndromes, riBM, Chien and
+                                                                       Forney, delay memory
+Lane merge and chunk extractor                   1     dec    4        deskew FIFOs, beat merge,
+                                                                       timing word and packet parser
+Slice steering and chunk queue                   2     dec/tx 32       line slots, parameter ring,
+                                                                       slot descriptor table
+Panel timing generator                           1     tx     0        event delay queue, freewheel
+Parameter regeneration and output packetizer     2     tx     0        regeneration, line framing
+Playback, capture, meters, histograms            1     dec    26       playback 8, capture 16,
+                                                                       histograms 2
+Host port, register bus, clock and link          1     ctl    0        SPI slave, bridges, clock
+supervisor                                                             monitor, reset control
+================================================ ===== ====== ======== ==============================
+
+4.1 Lane Receiver
+-----------------
+
+The receiver takes four bits per pair per rx cycle from its IDDRX2F cells. One bit offset (0 to 3)
+is used for all four pairs of a lane, because the skew between the pairs of a lane is below one
+bit time after the DELAYF taps are set (assumed A2). While hunting, the receiver compares the sync
+pattern at every bit offset and word phase. The header flywheel locks after two exact matches
+2,044 cycles apart at the same offset and phase. While locked it checks the sync pattern only at
+its own positions, where at most four differing bits count as a match, and it unlocks after four
+consecutive misses. The descrambler restarts only at flywheel positions, never on a raw match, so
+neither a corrupted header nor the sync pattern in scrambled data moves the block boundary.
+
+While locked the receiver writes one 36-bit entry every other cycle into its 512 x 36 FIFO to dec.
+The entry holds the column in bits 31:0, a flag in bit 32 for header column 0 and the lock flag in
+bit 33.
+
+4.2 Super-Block Deframer
+------------------------
+
+The deframer reads one FIFO entry per dec cycle. It checks the lane number, the header check and
+the count continuity of each header, strips the two header columns and passes each block's 255
+columns to the decoder, tagged with the super-block count and block index. A header that fails its
+check is counted, and the count is taken from the flywheel as the previous count plus one.
+
+4.3 Reed-Solomon Decoder
+------------------------
+
+The decoder takes one column per dec cycle and has a fixed latency in columns. Column j of block b
+leaves a fixed number of cycles after column j of block b+2 enters, so stalls change neither the
+order nor the timing of its output relative to its input. Four syndrome banks feed one
+reformulated inversionless Berlekamp-Massey solver, which handles the four codewords in turn.
+Four Chien and Forney units evaluate one position a cycle each, in step with the delayed columns.
+A codeword is uncorrectable when the locator degree exceeds eight or differs from the number of
+roots found. Its symbols then leave uncorrected. With column 254 the decoder reports each
+codeword's verdict and the number of symbols it corrected.
+
+4.4 Lane Merge and Chunk Extractor
+----------------------------------
+
+Each lane's corrected data columns wait in a 512-column deskew FIFO. A block is released only when
+all four lanes hold it completely and all 16 verdicts are known, and the lanes are matched by
+super-block count and block index. A block with any uncorrectable codeword is a bad block.
+
+The timing word is taken from the lowest-numbered lane whose four codewords of the block are
+correctable. When no lane qualifies, the word is lost. A recovered word with LS set produces a
+timing event (LC, PS, COL and the block index) to the panel timing generator and initializes the
+slot descriptors of line LC in both queues.
+
+Packets are parsed beat by beat, one beat per cycle. After a bad block, after a header error and
+after link-up, parsing restarts at the FHB beat of the next good block. Packets of a bad block are
+discarded. A chunk is accepted when its PIC is the current picture, its LC is the current line and
+its SLICE is the next slice expected. Its payload beats are written into the queue of its slice.
+
+4.5 Slice Steering and Chunk Queue
+----------------------------------
+
+A queue is a dual-clock RAM of 4,096 rows of 16 bytes in 32 EBRs, written in dec and read in tx.
+Rows 0 to 3,839 are 32 line slots of 120 rows (1,920 bytes). The line with line count LC uses
+slot LC mod 32, and its chunks are packed back to back from row 0 of the slot. Rows 3,840 to
+4,095 hold the parameter ring, eight entries of 32 rows keyed by PIC mod 8, of which eight rows
+hold the parameter set.
+
+The slot descriptor table holds, for each slot, LC, PIC, LN, the picture-start flag, a BLANK bit,
+a COMPLETE bit and the length of each chunk. The ring tag table holds PIC and a VALID bit for each
+ring entry. Both tables are written in dec and read asynchronously in tx. The crossing is safe by
+timing, because an entry is read only more than 100 µs after its last write and more than 10 µs
+before its next write (section 10.4).
+
+4.6 Panel Timing Generator
+--------------------------
+
+The generator timestamps every timing event on arrival and starts output line LC when its due time
+is reached. The due time is set so that the line starts exactly 18,200 tx cycles after its source
+line started at the pins, within the jitter of section 10.5. At each line start it reads the slot
+descriptors of both queues and decides once for both outputs whether the line is sent or blanked
+(section 5.2). Both packetizers start the line on the same cycle.
+
+When no event is due within 16 tx cycles after the expected start (the last start plus the last
+line period), the generator freewheels. It starts a blank line at the expected time and keeps the
+last line period and lines per picture.
+
+4.7 Output Packetizer
+---------------------
+
+The packetizer sends the words of section 3 for each line. It reads the chunk payload from its
+queue slot and the parameter set from the ring entry of the picture, and regenerates both headers
+and the parameter packet.
+
+4.8 Host Port and Supervisor
+----------------------------
+
+The SPI slave, the register bus and the bridges to the other domains are specified in the
+interface document. The supervisor monitors the forwarded clock and both PLL locks, drives the
+domain resets and keeps the link state of section 5.1.
+
+4.9 Field Diagnostics
+---------------------
+
+The playback memory holds up to eight super-blocks per lane position pattern (8 EBRs) and, when
+enabled, replaces the four lanes' column streams at the deframer inputs, so the whole chain from
+the deframers onwards is exercised with known super-blocks. Rate meters count codewords, corrected
+symbols and uncorrectable codewords per lane in free-running windows of 2^26 dec cycles
+(0.895 s). A histogram per lane counts codewords by the number of corrected symbols (0 to 8, and
+uncorrectable). The capture memory (16 EBRs) keeps the last 2,048 decoder input and output columns
+of each lane around a trigger, by default the first uncorrectable codeword, so that the model can
+recompute the outputs from the capture.
+
+5 Link State and Blanking
+=========================
+
+5.1 Link State
+--------------
+
+The link goes down on any of the following:
+
+- loss of the forwarded clock (no rx clock edge seen for 2 µs by the supervisor);
+- any lane unlocked;
+- 16 consecutive uncorrectable codewords in one lane, counted in codeword order within each block
+  and block order;
+- a reset of the rx, dec or tx domain, or the host's link reset bit.
+
+Going down flushes the decoders, the deskew FIFOs and the extractor. The timing generator
+freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
+queues before the link went down are still sent.
+
+The link comes up when all four lanes are locked and the deskew has matched them. Chunks are then
+queued again from the first clean picture. A clean picture is one whose picture-start timing word
+is recovered and whose parameter packet arrives in a good block with valid HCRC and PCRC, all
+after link-up. No host write is needed.
+
+5.2 Line Decision
+-----------------
+
+At each line start the generator sends the line on both outputs only when all of the following
+hold, and otherwise blanks it on both outputs:
+
+- the line has a due timing event (it is not freewheeled);
+- both descriptors of the slot hold the event's LC;
+- both descriptors have COMPLETE set and BLANK clear;
+- the ring tag of the descriptors' PIC is VALID and holds that PIC.
+
+COMPLETE is set in both tables only when every chunk of the line has been written into both
+queues, and for lines at or beyond HEIGHT when the line starts. A line whose reception was cut by
+the link going down therefore stays incomplete and is blanked on both outputs.
+
+5.3 Blanking Rules
+------------------
+
+An uncorrectable codeword makes its block a bad block. The lines blanked for a bad block follow
+from the position of the block, not of the codeword, because each packet beat spans all four
+lanes.
+
+1. The line current at the start of the bad block, and every later line of its picture, are
+   blanked in both queues.
+2. When the recovered timing word of the bad block starts a picture, that new picture is blanked
+   entirely.
+3. When the timing word is lost and the next recovered line count shows that lines started
+   inside the bad block, the line numbers are continued from TOTAL. If one of those lines was a
+   picture start, that picture is blanked entirely.
+4. A picture is also blanked entirely when no clean parameter packet is stored under its own PIC
+   by the time its first chunk arrives.
+
+By these rules an uncorrectable codeword in a timing beat, a packet header, a parameter packet, a
+chunk payload or a gap-only stretch blanks the same lines, namely rule 1 and, where a picture
+starts in the block, rule 2 or 3. Because the merge releases a block only after all its verdicts
+are known, no timing word or packet of a bad block is acted on.
+
+6 Panel Timing
+==============
+
+Output line L starts 18,200 tx cycles (130 µs) after the start of source line L at the input pins.
+The tx side subtracts the fixed receive and decode latency from the event's arrival time. An event
+that arrives with block index 0 or 1 waits four tx cycles more, because no super-block header lies
+between its block and the block whose verdict releases it.
+
+A freewheeled picture lasts the last measured lines per picture, and a freewheeled line the last
+measured line period. When the link returns, the first due event starts its line at its due time
+and ends the freewheeled line in progress, which is the only line of irregular length. Output
+pictures start with the source's picture-start events from then on, so the freewheeled picture in
+progress ends exactly when the first picture after the link returns is due. It then has between
+1 and TOTAL lines. Only a clean picture is sent, and every picture before it is blank.
+
+After a tx reset the generator freewheels at the default line period and lines per picture of the
+interface document until the first due event.
+
+7 Clocks
+========
+
+The clocks are given in the following table. The local reference is a 25 MHz LVCMOS33 oscillator on
+a top-bank PLL input (assumed A4).
+
+========= ========= ======================================= =====================================
+Clock     Frequency Source                                  Logic
+========= ========= ======================================= =====================================
+eclk_rx   280 MHz   forwarded pair on PCLKT6_0, ECLKSYNCB   IDDRX2F
+rx_clk    140 MHz   CLKDIVF /2 of eclk_rx                   lane receivers, FIFO write
+dec_clk   75 MHz    PLL B from the reference                deframer to queue write, diagnostics
+eclk_tx   280 MHz   PLL A from the reference, ECLKSYNCB     ODDRX2F
+tx_clk    140 MHz   CLKDIVF /2 of eclk_tx                   queue read, timing, packetizers
+ctl_clk   50 MHz    PLL B from the reference                SPI, register bus, supervisor
+========= ========= ======================================= =====================================
+
+Every crossing between these clocks is asynchronous and is made safe by its structure, because
+nextpnr does not time paths between clocks. The crossings are given in the following table.
+
+=================================== ================ ==========================================
+Crossing                            Structure        Bound
+=================================== ================ ==========================================
+rx to dec lane columns              async FIFO,      routed pointer skew below one dec period
+                                    Gray pointers
+dec to tx timing events             async FIFO,      routed pointer skew below one tx period
+                                    Gray pointers
+dec to tx queue rows, descriptors,  dual-clock RAM,  written more than 100 µs before and 10 µs
+ring tags                           timing           after every read (section 10.4)
+ctl to rx, dec, tx register access  toggle handshake payload held stable for 2 destination
+                                    with held        cycles before the toggle is seen
+                                    payload
+rx, dec, tx to ctl status and       two-flop         single bits, or values held stable while
+counters                            synchronizers,   read through the handshake
+                                    handshake
+resets                              asynchronous     two-flop release per domain
+                                    assert,
+                                    synchronous
+                                    release
+=================================== ================ ==========================================
+
+8 Resets
+========
+
+8.1 Reset Plan
+--------------
+
+Each domain has its own reset, asserted asynchronously and released after two flops of its own
+clock. The supervisor in ctl holds the sources: the board reset for every domain, PLL A lock for
+tx, PLL B lock for dec, forwarded clock presence for rx, and the host's domain reset bits. rx is
+held in reset while the forwarded clock is absent and leaves it through the edge-clock start-up
+sequence. The sequence stops the edge clock at ECLKSYNCB, releases the CLKDIVF and gearbox resets
+while it is stopped, and then restarts it, so that the divided clock and every IDDRX2F or ODDRX2F
+start in phase. The transmit side runs the same sequence after PLL A locks, and tx stays in reset
+until it has finished.
+
+8.2 Reset of One Domain Alone
+-----------------------------
+
+The effect of each domain reset on its own is given in the following table.
+
+====== ==================================================================================
+Domain Effect
+====== ==================================================================================
+rx     All lanes unlock and the link goes down. Both sides of the four rx to dec FIFOs are
+       reset. The DELAYF tap settings are kept.
+dec    The link goes down. Deframers, decoders, merge and extractor are flushed, the rx to dec
+       and dec to tx FIFOs are reset on both sides, and dec counters clear. The queue RAM and
+       the descriptor tables are not reset. tx freewheels with blank lines.
+tx     The link goes down. Both outputs send idle words during the reset. The event FIFO is
+       reset on both sides. Afterwards the generator freewheels from its defaults (section 6).
+ctl    The SPI port and the register bus restart and ctl registers take their reset values.
+       Other domains keep running, and a soft-reset bit that was set is released.
+====== ==================================================================================
+
+8.3 Ports in Reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. An async FIFO whose either side
+is in reset holds both sides in reset, so its write side reports full and its read side empty
+until both have left reset. A register request to a domain that is in reset or has no clock ends
+at once with an error status and is never sent. A request in flight when the destination enters
+reset ends with a time-out status after 64 ctl cycles. The destination loads the current
+synchronizer level as its last-seen level when it leaves reset, so a request that reached it
+during reset is dropped, never executed late. The request and acknowledge toggles are initialized
+at configuration and are not cleared by a domain reset, so a reset of the sending side never
+creates or replays an event. A sender that leaves reset waits until the acknowledge matches its
+request before it sends. An access in the first cycle after a reset ends is served normally.
+
+9 Pins and Banks
+================
+
+The pin and bank plan below is final. It was checked against the Trellis package database for
+LFE5U-85F CABGA554 by ``flow/pin_check.py``. Banks 2, 3 and 6 run at VCCIO 2.5 V and bank 1 at
+3.3 V. True LVDS outputs are used only on A/B pairs.
+
+.. include:: pin_table.rst
+
+10 Budgets
+==========
+
+10.1 Rates
+----------
+
+The rates are given in the following table.
+
+=========================================== ====================== ============================
+Quantity                                    Need                   Capacity
+=========================================== ====================== ============================
+Coded link, four lanes of four pairs        8.96 Gb/s              8.96 Gb/s
+Lane symbols                                280 Msymbol/s          280 Msymbol/s
+Decoder columns per lane (255 of 255.5)     69.9 M/s               75 M/s (93% busy)
+Merged packet beats, 238 x 16 bytes per     929 MB/s               1,043 MB/s (89% used)
+255.5 columns at 70 Mcolumn/s
+Output link, shortest line (606 tx cycles)  2,104 bytes            2,424 bytes
+=========================================== ====================== ============================
+
+The merged demand is 7.2 Gb/s of chunk bytes (900 MB/s) plus one header beat and up to 15 pad
+bytes for each chunk, with four chunks per 4.33 µs line (29 MB/s). The 7.2 Gb/s is the
+requirements' figure. Four 960-byte chunks per 4.33 µs line give 7.09 Gb/s, and the larger
+external figure is kept for the budget.
+
+An output line holds the sync and line words (8 bytes), the parameter packet on a picture's first
+line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles.
+
+10.2 Queue Depth
+----------------
+
+A line's slot is written from the start of its source line plus the receive and decode latency,
+and read 130 µs after that start. At the shortest line time of 4.33 µs, 30.0 lines start within the
+trail, so up to 31 lines wait and one more is being sent, 32 slots. The requirements give 30 lines
+and 58,500 bytes waiting; this arithmetic gives up to 31 complete lines of 1,920 bytes, 59,520
+bytes, for full 960-byte chunks. The requirements' figure is kept as the stated load, and the 32
+slots of 61,440 bytes hold both.
+
+10.3 Latency
+------------
+
+Pin-to-pin latency is the 130 µs trail, plus at most 526 tx cycles (3.76 µs) to send a line, plus
+the output register and ODDRX2F stages (under 0.1 µs), 133.9 µs against the limit of 250 µs.
+
+10.4 Queue Crossing Margins
+---------------------------
+
+Line L's slot is read from 130 µs to 133.8 µs after L starts. Line L+32 starts at least 138.6 µs
+after L, and its first row reaches the queue at least 11 µs later (three block times of decode and
+merge latency), at 149.6 µs, a margin of 15.8 µs. The last write of line L (its COMPLETE or BLANK
+bit) comes at most one line period plus 11 µs after L starts, below 30 µs for lines up to 19 µs,
+so it precedes the read by more than 100 µs. For line periods above 19 µs the margin before the
+read is 130 µs minus (line period + 11 µs), and lines longer than 115 µs are not supported.
+
+10.5 Picture-Start Skew and Line Jitter
+---------------------------------------
+
+Both outputs take their line starts from one generator on the same tx cycle, so the picture-start
+skew is zero tx cycles plus the difference between the bank 2 and bank 3 edge clocks, against the
+limit of 64 tx cycles. A line start jitters against its source by the rx to dec FIFO pointer
+synchronization (up to 2 dec cycles), the dec to tx event synchronization (up to 2 tx cycles) and
+the 2-column header gap compensation (section 6), under 8 tx cycles (57 ns) in all.
+
+10.6 Lines and Pictures Supported
+---------------------------------
+
+The source line period is 4.33 µs to 115 µs. A picture has 8 to 4,095 lines. The shortest picture
+of eight 4.33 µs lines lasts 34.7 µs, so at most five pictures are within the 130 µs trail and the
+eight ring entries suffice.
+
+10.7 Resources
+--------------
+
+The estimates per unit are given in the following table. The LUT figures are the requirements'
+estimates, which are neither padded nor cut to. Measured figures are in the runs records.
+
+================================================ ===== ========= ==========
+Unit                                             Count LUTs each EBRs each
+================================================ ===== ========= ==========
+Lane receiver, aligner, descrambler              4     900       1
+Super-block deframer                             4     1,200     0
+Reed-Solomon decoder                             4     6,000     2
+Lane merge and chunk extractor                   1     2,500     4
+Slice steering and chunk queue                   2     1,500     32
+Parameter regeneration and output packetizer     2     1,800     0
+Playback, capture, meters, histograms            1     2,500     26
+Host port, register bus, supervisor              1     1,200     0
+Total                                                  45,200    106
+================================================ ===== ========= ==========
+
+The deframer needs no RAM, because the column format already presents one symbol of each codeword
+per cycle, so the requirements' four RAMs per deframer are not used. The device has 83,640 LUTs and
+208 EBRs.
+
+11 Assumed Figures
+==================
+
+The figures below are assumed, not derived, and each is marked where it is used.
+
+====== ============================================================== ==========================
+Label  Assumed figure                                                 Effect if wrong
+====== ============================================================== ==========================
+A1     The forwarded clock is 280 MHz, with data edges aligned to     The DELAYF taps cannot
+       its edges within 0.2 UI at the pins                            center the eye
+A2     Pair-to-pair skew within a lane is below one bit time after    One bit offset per lane
+       the DELAYF taps are set                                        no longer aligns all pairs
+A3     Lane-to-lane skew at the pins is below 32 columns (457 ns)     Deskew FIFOs overflow
+A4     The local reference is 25 MHz within 100 ppm, and the          Queue occupancy drifts;
+       transmitter's clock within 100 ppm of nominal                  covered up to 1,000 ppm
+A5     The source sends each line's chunks between that line's        Descriptor and slot
+       timing word and the next line's                                margins (10.4) shrink
+A6     The microcontroller's SPI clock is at most 10 MHz, mode 0      SPI sampling fails
+A7     The panels accept line-start jitter of 16 tx cycles, one       Panels lose lock at link
+       irregular line and one picture of 1 to TOTAL lines at each     return
+       return of the link
+A8     The DSI transmitter chips accept a clock edge-aligned with     Output sampling fails
+       the data
+A9     The edge clocks of banks 2 and 3, driven by one ECLKSYNCB,     Output link 1 bit skew and
+       differ by less than 0.3 UI at the pins, which nextpnr does     picture-start skew grow
+       not report
+A10    The board terminates each input pair with 100 Ω, so the        Reflections or, if both
+       on-die termination (DIFFRESISTOR) is left off                  terminate, half swing
+====== ============================================================== ==========================
+
+12 Correction and Blanking Rates
+================================
+
+The codeword failure rate and the picture blanking rate against symbol error rate come from the
+model, not from RTL runs. They are given in the following table.
+
+.. include:: rates_table.rst

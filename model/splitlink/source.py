@@ -1,0 +1,213 @@
+# ============================================================================
+# source.py    Picture source and merged beat stream
+# ============================================================================
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import fields as f
+
+
+@dataclass
+class PictureSpec:
+    width: int = 256
+    height: int = 6
+    total: int = 8
+    slices: int = 4
+    chunk_min: int = 48
+    chunk_max: int = 200
+    line_period: float = 303.0
+    pause_lines_after: int = 0
+    corrupt_pcrc: bool = False
+    bpp: int = 8 * 16
+
+
+@dataclass
+class Picture:
+    index: int
+    pic: int
+    first_lc: int
+    spec: PictureSpec
+    params: f.Parameters
+    payload: bytes
+    first_line: int = 0
+
+
+@dataclass
+class SourceLine:
+    index: int
+    lc: int
+    picture: int
+    ln: int
+    ps: int
+    column: int
+    block: int
+    col: int
+
+
+@dataclass
+class Packet:
+    kind: int
+    line: int
+    slice: int
+    header: f.PacketHeader
+    payload: bytes
+    positions: list = field(default_factory=list)
+
+
+@dataclass
+class Source:
+    blocks: int
+    beats: np.ndarray
+    timing: list
+    lines: list
+    pictures: list
+    packets: list
+    lead_columns: int
+    end_column: int
+
+    @property
+    def superblocks(self):
+        return self.blocks // f.BLOCKS
+
+
+def block_of_column(column):
+    """Return (global block, column within block) that signals a line start at column."""
+    superblock, offset = divmod(column, f.SB_COLUMNS)
+    if offset < f.HEADER_COLUMNS:
+        return superblock * f.BLOCKS, 0
+    block, col = divmod(offset - f.HEADER_COLUMNS, f.BLOCK_COLUMNS)
+    return superblock * f.BLOCKS + block, col
+
+
+def column_of_block(block, col=0):
+    superblock, index = divmod(block, f.BLOCKS)
+    return superblock * f.SB_COLUMNS + f.HEADER_COLUMNS + index * f.BLOCK_COLUMNS + col
+
+
+def packet_beat_position(index):
+    """Linear packet beat index -> (global block, beat 1..238)."""
+    block, beat = divmod(index, f.PACKET_BEATS)
+    return block, beat + 1
+
+
+# ----------------------------------------------------------------------------
+# Source build
+# ----------------------------------------------------------------------------
+
+def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 * f.SB_COLUMNS,
+                 first_lc=0, first_pic=0, max_gap=6):
+    lines = []
+    built = []
+    position = float(lead_columns)
+    lc = first_lc
+    pic = first_pic
+
+    # line starts
+    for index, spec in enumerate(pictures):
+        if spec.line_period < f.SHORTEST_LINE_COLUMNS:
+            raise ValueError("line period below %d columns" % f.SHORTEST_LINE_COLUMNS)
+        if not 1 <= spec.height <= spec.total or not 8 <= spec.total <= 4095:
+            raise ValueError("picture %d: bad HEIGHT or TOTAL" % index)
+        codec = bytes(rng.integers(0, 256, 110, dtype=np.uint8))
+        largest = min(spec.chunk_max, f.MAX_CHUNK)
+        params = f.Parameters(spec.width, spec.height, spec.total, spec.slices, 0xFF, largest,
+                              spec.bpp, codec)
+        payload = bytearray(params.pack())
+        if spec.corrupt_pcrc:
+            payload[127] ^= 0x01
+        picture = Picture(index, pic, lc, spec, params, bytes(payload), len(lines))
+        built.append(picture)
+        for ln in range(spec.total):
+            column = int(math.floor(position))
+            block, col = block_of_column(column)
+            lines.append(SourceLine(len(lines), lc, index, ln, int(ln == 0), column, block, col))
+            lc = (lc + 1) % f.LC_MODULUS
+            position += spec.line_period
+        position += spec.pause_lines_after * spec.line_period
+        pic = (pic + 1) & 0xFF
+
+    end_column = int(math.ceil(position)) + tail_columns
+    superblocks = end_column // f.SB_COLUMNS + 1
+    blocks = superblocks * f.BLOCKS
+    for previous, line in zip(lines, lines[1:]):
+        if line.block == previous.block:
+            raise ValueError("two line starts in block %d" % line.block)
+
+    beats = np.full((blocks, f.DATA_COLUMNS, f.BEAT_BYTES), f.GAP_BYTE, dtype=np.uint8)
+    timing = [f.TimingWord() for _ in range(blocks)]
+
+    # packets of each line
+    packets = []
+    cursor = 0
+    for number, line in enumerate(lines):
+        picture = built[line.picture]
+        spec = picture.spec
+        window_end = (lines[number + 1].block if number + 1 < len(lines) else blocks) * f.PACKET_BEATS
+        cursor = max(cursor, line.block * f.PACKET_BEATS)
+        wanted = []
+        if line.ps:
+            header = f.PacketHeader(f.TYPE_PARAM, picture.pic, line.lc, 0, 0, f.PARAM_BYTES)
+            wanted.append(Packet(f.TYPE_PARAM, line.index, 0, header, picture.payload))
+        if line.ln < spec.height:
+            for slice_index in range(spec.slices):
+                length = int(rng.integers(spec.chunk_min, spec.chunk_max + 1))
+                payload = bytes(rng.integers(0, 256, length, dtype=np.uint8))
+                header = f.PacketHeader(f.TYPE_CHUNK, picture.pic, line.lc, line.ln, slice_index, length)
+                wanted.append(Packet(f.TYPE_CHUNK, line.index, slice_index, header, payload))
+        needed = sum(1 + f.payload_beats(len(packet.payload)) for packet in wanted)
+        slack = window_end - cursor - needed
+        if slack < 0:
+            raise ValueError("line %d (LC %d) needs %d packet beats, window holds %d"
+                             % (line.index, line.lc, needed, window_end - cursor))
+        for remaining, packet in zip(range(len(wanted), 0, -1), wanted):
+            share = min(max_gap, slack // (remaining + 1))
+            gap = int(rng.integers(0, share + 1)) if share > 0 else 0
+            cursor += gap
+            slack -= gap
+            size = 1 + f.payload_beats(len(packet.payload))
+            padded = packet.header.pack() + packet.payload.ljust((size - 1) * f.BEAT_BYTES, b"\0")
+            for beat_number in range(size):
+                block, beat = packet_beat_position(cursor + beat_number)
+                packet.positions.append((block, beat))
+                chunk = padded[beat_number * f.BEAT_BYTES:(beat_number + 1) * f.BEAT_BYTES]
+                beats[block, beat, :] = np.frombuffer(chunk, dtype=np.uint8)
+            first_block = packet.positions[0][0]
+            if timing[first_block].fhb == 0:
+                timing[first_block].fhb = packet.positions[0][1]
+            cursor += size
+            packets.append(packet)
+
+    for line in lines:
+        word = timing[line.block]
+        word.ls, word.ps, word.col, word.lc = 1, line.ps, line.col, line.lc
+
+    source = Source(blocks, beats, timing, lines, built, packets, lead_columns, end_column)
+    write_timing_beats(source)
+    return source
+
+
+def write_timing_beats(source):
+    for block, word in enumerate(source.timing):
+        value = word.pack()
+        data = [(value >> (8 * (index % 4))) & 0xFF for index in range(f.BEAT_BYTES)]
+        source.beats[block, 0, :] = data
+
+
+def refresh_payloads(source):
+    """Re-read every packet's payload from the beat stream after planting."""
+    for packet in source.packets:
+        data = b"".join(bytes(source.beats[block, beat]) for block, beat in packet.positions[1:])
+        packet.payload = data[:packet.header.length]
+
+
+def plant_sync(source, block, beat, lane):
+    """Make the scrambled wire column of lane at (block, beat) equal the sync pattern."""
+    sequence = f.scramble_sequence(lane)
+    index = block % f.BLOCKS
+    for codeword in range(f.CODEWORDS):
+        symbol = sequence[index * f.BLOCK_SYMBOLS + 4 * beat + codeword]
+        source.beats[block, beat, 4 * lane + codeword] = f.SYNC[codeword] ^ symbol
+    refresh_payloads(source)

@@ -1,0 +1,118 @@
+// ============================================================================
+// async_fifo.sv    Dual-clock FIFO with Gray pointers
+// ============================================================================
+
+// A reset of either side resets both, so neither side ever sees a pointer
+// that the other side has abandoned. rst_any must be the OR of both domain
+// resets. Read data appears the cycle after read_enable.
+
+module async_fifo #(
+  parameter int WIDTH      = 36,
+  parameter int ADDR_BITS  = 9
+) (
+  input  logic                 rst_any,
+
+  input  logic                 write_clk,
+  input  logic                 write_enable,
+  input  logic [WIDTH-1:0]     write_data,
+  output logic                 write_full,
+  output logic                 write_in_reset,
+
+  input  logic                 read_clk,
+  input  logic                 read_enable,
+  output logic [WIDTH-1:0]     read_data,
+  output logic                 read_valid,
+  output logic                 read_empty,
+  output logic [ADDR_BITS:0]   read_level,
+  output logic                 read_in_reset
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  // ------------------------------------------------------------------ resets
+  logic write_rst, read_rst;
+
+  reset_sync write_reset (.clk(write_clk), .rst_in(rst_any), .rst_out(write_rst));
+  reset_sync read_reset  (.clk(read_clk),  .rst_in(rst_any), .rst_out(read_rst));
+
+  assign write_in_reset = write_rst;
+  assign read_in_reset  = read_rst;
+
+  // ------------------------------------------------------------------ storage
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // ------------------------------------------------------------------ pointers
+  logic [ADDR_BITS:0] write_binary, write_gray;
+  logic [ADDR_BITS:0] read_binary, read_gray;
+
+  // ------------------------------------------------------------------ write side
+  logic [ADDR_BITS:0] read_gray_at_write, read_binary_at_write;
+  logic               write_accept;
+
+  (* async_reg = "true" *) logic [ADDR_BITS:0] read_gray_sync [2];
+
+  always_ff @(posedge write_clk) begin
+    read_gray_sync[0] <= read_gray;
+    read_gray_sync[1] <= read_gray_sync[0];
+  end
+  assign read_gray_at_write = read_gray_sync[1];
+
+  always_comb
+    for (int i = ADDR_BITS; i >= 0; i--)
+      read_binary_at_write[i] = ^(read_gray_at_write >> i);
+
+  assign write_full   = write_rst ||
+                        (write_binary[ADDR_BITS] != read_binary_at_write[ADDR_BITS] &&
+                         write_binary[ADDR_BITS-1:0] == read_binary_at_write[ADDR_BITS-1:0]);
+  assign write_accept = write_enable && !write_full;
+
+  always_ff @(posedge write_clk)
+    if (write_accept)
+      memory[write_binary[ADDR_BITS-1:0]] <= write_data;
+
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_accept) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
+    end
+
+  // ------------------------------------------------------------------ read side
+  logic [ADDR_BITS:0] write_binary_at_read;
+  logic               read_accept;
+
+  (* async_reg = "true" *) logic [ADDR_BITS:0] write_gray_sync [2];
+
+  always_ff @(posedge read_clk) begin
+    write_gray_sync[0] <= write_gray;
+    write_gray_sync[1] <= write_gray_sync[0];
+  end
+
+  always_comb
+    for (int i = ADDR_BITS; i >= 0; i--)
+      write_binary_at_read[i] = ^(write_gray_sync[1] >> i);
+
+  assign read_empty  = read_rst || (write_binary_at_read == read_binary);
+  assign read_accept = read_enable && !read_empty;
+  assign read_level  = read_rst ? '0 : write_binary_at_read - read_binary;
+
+  always_ff @(posedge read_clk)
+    if (read_accept)
+      read_data <= memory[read_binary[ADDR_BITS-1:0]];
+
+  always_ff @(posedge read_clk or posedge read_rst)
+    if (read_rst) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      read_valid  <= 1'b0;
+    end else begin
+      read_valid <= read_accept;
+      if (read_accept) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
+      end
+    end
+
+endmodule

@@ -1,0 +1,678 @@
+// ============================================================================
+// chunk_extractor.sv    Timing word, packet parser and slot writer
+// ============================================================================
+
+module chunk_extractor
+  import splitter_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              beat_valid,
+  input  logic [127:0]      beat,
+  input  logic [7:0]        beat_index,
+  input  logic              block_bad,
+  input  logic              block_missed,
+  input  logic [3:0]        lane_clean,
+  input  logic [1:0]        block_index,
+
+  output logic              q_row_write     [2],
+  output logic [11:0]       q_row_address   [2],
+  output logic [127:0]      q_row_data      [2],
+  output logic              q_desc_write    [2],
+  output logic [4:0]        q_desc_slot     [2],
+  output descriptor_t       q_desc_data     [2],
+  output logic              q_tag_write     [2],
+  output logic [2:0]        q_tag_index     [2],
+  output ring_tag_t         q_tag_data      [2],
+
+  output logic              event_write,
+  output logic [24:0]       event_data,
+  input  logic              event_full,
+
+  output logic              waiting_clean,
+  output logic [7:0]        current_pic,
+  output logic [13:0]       current_lc,
+  output logic              count_picture,
+  output logic              count_line,
+  output logic              count_chunk,
+  output logic              count_packet_error,
+  output logic              count_bad_block,
+  output logic [1:0]        count_blanked_picture
+);
+
+  localparam logic [127:0] GAP_BEAT     = {16{GAP_BYTE}};
+  localparam logic [31:0]  CRC32_RESIDUE = 32'hDEBB_20E3;
+  localparam int           SLICE_BITS   = $clog2(SLICES);
+  localparam int           LENGTH_BITS  = 10;
+
+  // ==========================================================================
+  // CRC functions
+  // ==========================================================================
+
+  function automatic logic [15:0] crc16_beat(input logic [15:0] seed, input logic [127:0] data);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = seed;
+    for (int b = 0; b < 16; b++)
+      for (int i = 7; i >= 0; i--) begin
+        feedback = crc[15] ^ data[8*b+i];
+        crc      = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+      end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_beat(input logic [31:0] seed, input logic [127:0] data);
+    logic [31:0] crc;
+    crc = seed;
+    for (int b = 0; b < 16; b++) begin
+      crc[7:0] = crc[7:0] ^ data[8*b +: 8];
+      for (int i = 0; i < 8; i++)
+        crc = crc[0] ? ({1'b0, crc[31:1]} ^ 32'hEDB8_8320) : {1'b0, crc[31:1]};
+    end
+    return crc;
+  endfunction
+
+  // The parameter CRC is carried as t = F(s), where F advances the register
+  // over 16 zero bytes, so each beat needs only t' = F(t) ^ F(G(beat)) and
+  // the last beat only a compare. The stored PCRC is big-endian, so its bytes
+  // are reversed before the residue check of the reflected code.
+  localparam logic [31:0] CRC32_START = crc32_beat(32'hFFFF_FFFF, 128'd0);
+
+  // ==========================================================================
+  // Stage 1: field checks and timing word
+  // ==========================================================================
+
+  logic         s1_valid;
+  logic [127:0] s1_beat;
+  logic [7:0]   s1_index;
+  logic         s1_bad;
+  logic         s1_missed;
+  logic [1:0]   s1_block_index;
+  logic [31:0]  s1_word;
+  logic         s1_recovered;
+  logic [15:0]  s1_header_residue;
+  logic         s1_chunk_type;
+  logic         s1_param_type;
+  logic         s1_slice_ok;
+  logic         s1_gap;
+  logic [5:0]   s1_payload_beats;
+  logic [31:0]  s1_crc_step;
+  logic [31:0]  s1_crc_check;
+
+  logic [15:0]  field_length;
+  logic [127:0] swapped_beat;
+
+  assign field_length  = {beat[71:64], beat[79:72]};
+  assign swapped_beat  = {beat[103:96], beat[111:104], beat[119:112], beat[127:120], beat[95:0]};
+
+  always_ff @(posedge clk) begin
+    s1_beat           <= beat;
+    s1_index          <= beat_index;
+    s1_bad            <= block_bad;
+    s1_missed         <= block_missed;
+    s1_block_index    <= block_index;
+    s1_recovered      <= |lane_clean;
+    s1_word           <= lane_clean[0] ? beat[31:0]  :
+                         lane_clean[1] ? beat[63:32] :
+                         lane_clean[2] ? beat[95:64] : beat[127:96];
+    s1_header_residue <= crc16_beat(16'hFFFF, beat);
+    s1_chunk_type     <= beat[7:0] == TYPE_CHUNK && field_length != 16'd0 &&
+                         field_length <= 16'(MAX_CHUNK);
+    s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES);
+    s1_slice_ok       <= beat[55:48] < 8'(SLICES);
+    s1_gap            <= beat == GAP_BEAT;
+    s1_payload_beats  <= field_length[9:4] + {5'd0, |field_length[3:0]};
+    s1_crc_step       <= crc32_beat(crc32_beat(32'd0, beat), 128'd0);
+    s1_crc_check      <= CRC32_RESIDUE ^ crc32_beat(32'd0, swapped_beat);
+  end
+
+  always_ff @(posedge clk)
+    if (rst) s1_valid <= 1'b0;
+    else     s1_valid <= beat_valid;
+
+  // ==========================================================================
+  // Stage 2: header verdict and line arithmetic
+  // ==========================================================================
+
+  // Line state read here (cur_lc, cur_ln, total) only changes at a timing
+  // beat, and timing beats are 239 cycles apart, so stage 2 never sees a
+  // value that stage 3 is about to replace. The one exception is a new TOTAL
+  // on the beat before a line start, which cannot wrap line 1 of a picture.
+  logic         s2_valid;
+  logic [127:0] s2_beat;
+  logic [7:0]   s2_index;
+  logic         s2_bad;
+  logic         s2_missed;
+  logic [1:0]   s2_block_index;
+  logic         s2_recovered;
+  logic         s2_line_start;
+  logic         s2_picture_start;
+  logic [7:0]   s2_column;
+  logic [7:0]   s2_first_header;
+  logic [13:0]  s2_lc;
+  logic [11:0]  s2_slot_base;
+  logic [11:0]  s2_ln_sum;
+  logic         s2_wrap;
+  logic         s2_lost;
+  logic [11:0]  s2_ln_wrap;
+  logic         s2_header_ok;
+  logic         s2_chunk;
+  logic         s2_gap;
+  logic [5:0]   s2_payload_beats;
+  logic [31:0]  s2_crc_step;
+  logic [31:0]  s2_crc_check;
+
+  logic [13:0]  cur_lc;
+  logic [11:0]  cur_ln;
+  logic [15:0]  total;
+
+  logic [13:0]  lc_step;
+  logic [14:0]  ln_sum;
+
+  assign lc_step       = s1_word[31:18] - cur_lc;
+  assign ln_sum        = {3'b000, cur_ln} + {1'b0, lc_step};
+
+  always_ff @(posedge clk) begin
+    s2_beat          <= s1_beat;
+    s2_index         <= s1_index;
+    s2_bad           <= s1_bad;
+    s2_missed        <= s1_missed;
+    s2_block_index   <= s1_block_index;
+    s2_recovered     <= s1_recovered;
+    s2_line_start    <= s1_word[0];
+    s2_picture_start <= s1_word[1];
+    s2_column        <= s1_word[9:2];
+    s2_first_header  <= s1_word[17:10];
+    s2_lc            <= s1_word[31:18];
+    s2_slot_base     <= {s1_word[22:18], 7'd0} - {4'd0, s1_word[22:18], 3'd0};
+    s2_ln_sum        <= ln_sum[11:0];
+    s2_wrap          <= {1'b0, ln_sum} >= total;
+    s2_lost          <= {2'b00, ln_sum} >= {total, 1'b0};
+    s2_ln_wrap       <= ln_sum[11:0] - total[11:0];
+    s2_header_ok     <= s1_header_residue == 16'd0 && s1_slice_ok &&
+                        (s1_chunk_type || s1_param_type);
+    s2_chunk         <= s1_chunk_type;
+    s2_gap           <= s1_gap;
+    s2_payload_beats <= s1_payload_beats;
+    s2_crc_step      <= s1_crc_step;
+    s2_crc_check     <= s1_crc_check;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) s2_valid <= 1'b0;
+    else     s2_valid <= s1_valid;
+
+  // ==========================================================================
+  // Stage 3: parser and line state
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    PARSE_HUNT,
+    PARSE_ARMED,
+    PARSE_SYNCED
+  } parse_t;
+
+  typedef enum logic [1:0] {
+    PACKET_NONE,
+    PACKET_CHUNK,
+    PACKET_SKIP,
+    PACKET_PARAM
+  } packet_t;
+
+  typedef struct packed {
+    logic [13:0]                        lc;
+    logic [7:0]                         pic;
+    logic [11:0]                        ln;
+    logic                               ps;
+    logic                               blank;
+    logic                               complete;
+    logic [SLICES-1:0][LENGTH_BITS-1:0] length;
+  } line_t;
+
+  // header fields
+  logic [7:0]             header_pic;
+  logic [13:0]            header_lc;
+  logic [SLICE_BITS-1:0]  header_slice;
+  logic [9:0]             header_length;
+
+  assign header_pic    = s2_beat[15:8];
+  assign header_lc     = {s2_beat[21:16], s2_beat[31:24]};
+  assign header_slice  = s2_beat[48 +: SLICE_BITS];
+  assign header_length = {s2_beat[65:64], s2_beat[79:72]};
+
+  // state
+  parse_t                parse,          parse_next;
+  logic [7:0]            target,         target_next;
+  packet_t               packet,         packet_next;
+  logic [5:0]            remaining,      remaining_next;
+  logic [SLICE_BITS-1:0] chunk_slice,    chunk_slice_next;
+  logic [9:0]            chunk_length,   chunk_length_next;
+  logic [7:0]            param_pic,      param_pic_next;
+  logic [13:0]           param_lc,       param_lc_next;
+  logic [2:0]            param_count,    param_count_next;
+  logic [15:0]           param_height,   param_height_next;
+  logic [15:0]           param_total,    param_total_next;
+  logic [7:0]            param_slices,   param_slices_next;
+  logic [31:0]           crc,            crc_next;
+
+  logic                  line_known,     line_known_next;
+  logic [13:0]                           cur_lc_next;
+  logic [11:0]                           cur_ln_next;
+  logic [7:0]            cur_pic,        cur_pic_next;
+  logic                  pic_started,    pic_started_next;
+  logic                  param_ok,       param_ok_next;
+  logic                  pic_blank,      pic_blank_next;
+  logic                  total_known,    total_known_next;
+  logic [15:0]           height,         height_next;
+  logic [15:0]                           total_next;
+  logic                  clean_seen,     clean_seen_next;
+  logic [11:0]           slot_base,      slot_base_next;
+  logic [6:0]            row_offset [2];
+  logic [6:0]            row_offset_next [2];
+  logic [SLICE_BITS:0]   next_slice,     next_slice_next;
+
+  line_t                 shadow,         shadow_next;
+  logic                  shadow_changed;
+  line_t                 shadow_before;
+  logic                  shadow_dirty;
+  line_t                 previous;
+  logic                  previous_dirty;
+  logic                  line_switch;
+
+  // outputs before their registers
+  logic                  row_write_next [2];
+  logic [11:0]           row_address_next [2];
+  logic                  tag_write_next;
+  ring_tag_t             tag_data_next;
+  logic                  event_write_next;
+  logic                  picture_pulse;
+  logic                  line_pulse;
+  logic                  chunk_pulse;
+  logic                  error_pulse;
+  logic                  bad_pulse;
+  logic [1:0]            blanked_pulse;
+
+  // helpers
+  logic                  header_beat;
+  logic                  payload_beat;
+  logic                  queuing;
+  logic                  new_picture;
+  logic                  inferred_picture;
+  logic [11:0]           new_ln;
+  logic                  new_blank;
+  logic                  chunk_fits;
+  logic                  last_payload;
+  logic                  param_clean;
+  logic                  chunk_queue_select;
+
+  assign chunk_queue_select = 32'(chunk_slice)  >= SLICES_PER_OUT;
+
+  always_comb begin
+    parse_next          = parse;
+    target_next         = target;
+    packet_next         = packet;
+    remaining_next      = remaining;
+    chunk_slice_next    = chunk_slice;
+    chunk_length_next   = chunk_length;
+    param_pic_next      = param_pic;
+    param_lc_next       = param_lc;
+    param_count_next    = param_count;
+    param_height_next   = param_height;
+    param_total_next    = param_total;
+    param_slices_next   = param_slices;
+    crc_next            = crc;
+    line_known_next     = line_known;
+    cur_lc_next         = cur_lc;
+    cur_ln_next         = cur_ln;
+    cur_pic_next        = cur_pic;
+    pic_started_next    = pic_started;
+    param_ok_next       = param_ok;
+    pic_blank_next      = pic_blank;
+    total_known_next    = total_known;
+    height_next         = height;
+    total_next          = total;
+    clean_seen_next     = clean_seen;
+    slot_base_next      = slot_base;
+    row_offset_next     = row_offset;
+    next_slice_next     = next_slice;
+    shadow_next         = shadow;
+    shadow_changed      = 1'b0;
+    shadow_before       = shadow;
+    line_switch         = 1'b0;
+
+    row_write_next      = '{1'b0, 1'b0};
+    row_address_next    = '{12'd0, 12'd0};
+    tag_write_next      = 1'b0;
+    tag_data_next       = '{valid: 1'b0, pic: 8'd0};
+    event_write_next    = 1'b0;
+    picture_pulse       = 1'b0;
+    line_pulse          = 1'b0;
+    chunk_pulse         = 1'b0;
+    error_pulse         = 1'b0;
+    bad_pulse           = 1'b0;
+    blanked_pulse       = 2'd0;
+
+    header_beat         = 1'b0;
+    payload_beat        = 1'b0;
+    new_picture         = 1'b0;
+    inferred_picture    = 1'b0;
+    new_ln              = 12'd0;
+    new_blank           = 1'b0;
+    chunk_fits          = 1'b0;
+    last_payload        = remaining == 6'd1;
+    param_clean         = crc == s2_crc_check && param_slices == 8'(SLICES);
+    queuing             = line_known && pic_started && param_ok && !pic_blank;
+
+    if (s2_valid && s2_index == 8'd0) begin
+
+      // ------------------------------------------------------------ block start
+      if (s2_bad || s2_missed) begin
+        bad_pulse   = s2_bad;
+        parse_next  = PARSE_HUNT;
+        packet_next = PACKET_NONE;
+        remaining_next = 6'd0;
+        if (line_known) begin
+          blanked_pulse      = {1'b0, pic_started && !pic_blank};
+          pic_blank_next     = 1'b1;
+          shadow_next.blank  = 1'b1;
+          shadow_changed     = 1'b1;
+        end
+      end else if (parse != PARSE_SYNCED) begin
+        parse_next  = s2_first_header != 8'd0 ? PARSE_ARMED : PARSE_HUNT;
+        target_next = s2_first_header;
+      end
+
+      // ------------------------------------------------------------ line start
+      if (s2_recovered && s2_line_start) begin
+        line_pulse       = 1'b1;
+        event_write_next = !event_full;
+        line_switch      = 1'b1;
+        shadow_before    = shadow_next;
+
+        if (s2_picture_start) begin
+          new_picture      = 1'b1;
+          new_ln           = 12'd0;
+          pic_started_next = 1'b1;
+        end else if (line_known && pic_started && total_known && s2_wrap) begin
+          if (s2_lost)
+            pic_started_next = 1'b0;
+          else begin
+            new_picture      = 1'b1;
+            inferred_picture = 1'b1;
+            new_ln           = s2_ln_wrap;
+          end
+        end else if (line_known)
+          new_ln = s2_ln_sum;
+
+        if (new_picture) begin
+          picture_pulse  = 1'b1;
+          cur_pic_next   = cur_pic + 8'd1;
+          param_ok_next  = 1'b0;
+          pic_blank_next = s2_bad || inferred_picture;
+          blanked_pulse  = blanked_pulse + {1'b0, s2_bad || inferred_picture};
+        end
+
+        new_blank        = pic_blank_next || !pic_started_next;
+        line_known_next  = 1'b1;
+        cur_lc_next      = s2_lc;
+        cur_ln_next      = new_ln;
+        slot_base_next   = s2_slot_base;
+        row_offset_next  = '{7'd0, 7'd0};
+        next_slice_next  = '0;
+        if (packet == PACKET_CHUNK)
+          packet_next    = PACKET_SKIP;
+
+        shadow_next.lc       = s2_lc;
+        shadow_next.pic      = cur_pic_next;
+        shadow_next.ln       = new_ln;
+        shadow_next.ps       = new_picture && new_ln == 12'd0;
+        shadow_next.blank    = new_blank;
+        shadow_next.complete = !new_blank && param_ok_next && {4'd0, new_ln} >= height;
+        shadow_next.length   = '0;
+        shadow_changed       = 1'b1;
+      end
+
+    end else if (s2_valid) begin
+
+      header_beat  = (parse == PARSE_SYNCED && remaining == 6'd0) ||
+                     (parse == PARSE_ARMED  && s2_index == target);
+      payload_beat =  parse == PARSE_SYNCED && remaining != 6'd0;
+
+      if (parse == PARSE_ARMED && s2_index == target)
+        parse_next = PARSE_SYNCED;
+
+      // ------------------------------------------------------------ header
+      if (header_beat) begin
+        if (s2_header_ok) begin
+          remaining_next = s2_payload_beats;
+          packet_next    = PACKET_SKIP;
+
+          if (s2_chunk) begin
+            chunk_fits = header_pic == cur_pic && header_lc == cur_lc &&
+                         {1'b0, header_slice} == next_slice && {4'd0, cur_ln} < height;
+            if (line_known && pic_started && !pic_blank && !param_ok) begin
+              blanked_pulse     = 2'd1;
+              pic_blank_next    = 1'b1;
+              shadow_next.blank = 1'b1;
+              shadow_changed    = 1'b1;
+            end else if (queuing && chunk_fits) begin
+              packet_next       = PACKET_CHUNK;
+              chunk_slice_next  = header_slice;
+              chunk_length_next = header_length;
+            end else if (queuing)
+              error_pulse = 1'b1;
+          end else begin
+            packet_next      = PACKET_PARAM;
+            param_pic_next   = header_pic;
+            param_lc_next    = header_lc;
+            param_count_next = 3'd0;
+            crc_next         = CRC32_START;
+            tag_write_next   = 1'b1;
+            tag_data_next    = '{valid: 1'b0, pic: header_pic};
+          end
+        end else if (!s2_gap) begin
+          error_pulse    = 1'b1;
+          parse_next     = PARSE_HUNT;
+          packet_next    = PACKET_NONE;
+        end
+      end
+
+      // ------------------------------------------------------------ payload
+      if (payload_beat) begin
+        remaining_next = remaining - 6'd1;
+
+        case (packet)
+          PACKET_CHUNK: begin
+            row_write_next[chunk_queue_select]   = 1'b1;
+            row_address_next[chunk_queue_select] = slot_base +
+                                                   {5'd0, row_offset[chunk_queue_select]};
+            row_offset_next[chunk_queue_select]  = row_offset[chunk_queue_select] + 7'd1;
+            if (last_payload) begin
+              chunk_pulse                     = 1'b1;
+              next_slice_next                 = next_slice + (SLICE_BITS+1)'(1);
+              shadow_next.length[chunk_slice] = chunk_length;
+              shadow_changed                  = 1'b1;
+              if (32'(chunk_slice) == SLICES - 1)
+                shadow_next.complete          = 1'b1;
+            end
+          end
+
+          PACKET_PARAM: begin
+            row_write_next   = '{1'b1, 1'b1};
+            row_address_next = '{2{{4'hF, param_pic[2:0], 2'b00, param_count}}};
+            param_count_next = param_count + 3'd1;
+            crc_next         = crc32_beat(crc, 128'd0) ^ s2_crc_step;
+            if (param_count == 3'd0) begin
+              param_height_next = {s2_beat[23:16], s2_beat[31:24]};
+              param_total_next  = {s2_beat[39:32], s2_beat[47:40]};
+              param_slices_next = s2_beat[55:48];
+            end
+            if (last_payload && param_clean) begin
+              tag_write_next = 1'b1;
+              tag_data_next  = '{valid: 1'b1, pic: param_pic};
+              if (line_known && pic_started && shadow.ps && param_lc == cur_lc) begin
+                param_ok_next        = 1'b1;
+                cur_pic_next         = param_pic;
+                height_next          = param_height;
+                total_next           = param_total;
+                total_known_next     = 1'b1;
+                clean_seen_next      = clean_seen || !pic_blank;
+                shadow_next.pic      = param_pic;
+                shadow_next.complete = !shadow.blank && {4'd0, shadow.ln} >= param_height;
+                shadow_changed       = 1'b1;
+              end
+            end
+          end
+
+          default: ;
+        endcase
+
+        if (last_payload)
+          packet_next = PACKET_NONE;
+      end
+
+    end
+  end
+
+  // ==========================================================================
+  // State registers
+  // ==========================================================================
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      parse        <= PARSE_HUNT;
+      packet       <= PACKET_NONE;
+      remaining    <= '0;
+      line_known   <= 1'b0;
+      pic_started  <= 1'b0;
+      param_ok     <= 1'b0;
+      pic_blank    <= 1'b0;
+      total_known  <= 1'b0;
+      clean_seen   <= 1'b0;
+      cur_pic      <= '0;
+      cur_lc       <= '0;
+      cur_ln       <= '0;
+      height       <= '0;
+      total        <= '0;
+    end else begin
+      parse        <= parse_next;
+      packet       <= packet_next;
+      remaining    <= remaining_next;
+      line_known   <= line_known_next;
+      pic_started  <= pic_started_next;
+      param_ok     <= param_ok_next;
+      pic_blank    <= pic_blank_next;
+      total_known  <= total_known_next;
+      clean_seen   <= clean_seen_next;
+      cur_pic      <= cur_pic_next;
+      cur_lc       <= cur_lc_next;
+      cur_ln       <= cur_ln_next;
+      height       <= height_next;
+      total        <= total_next;
+    end
+
+  always_ff @(posedge clk) begin
+    target       <= target_next;
+    chunk_slice  <= chunk_slice_next;
+    chunk_length <= chunk_length_next;
+    param_pic    <= param_pic_next;
+    param_lc     <= param_lc_next;
+    param_count  <= param_count_next;
+    param_height <= param_height_next;
+    param_total  <= param_total_next;
+    param_slices <= param_slices_next;
+    crc          <= crc_next;
+    slot_base    <= slot_base_next;
+    row_offset   <= row_offset_next;
+    next_slice   <= next_slice_next;
+    shadow       <= shadow_next;
+  end
+
+  // ==========================================================================
+  // Descriptor writer
+  // ==========================================================================
+
+  // The old line is parked in a second register when a line starts, so the
+  // change that ends it and the new line's first entry both get written.
+  line_t write_line;
+  logic  write_now;
+
+  assign write_now  = previous_dirty || shadow_dirty;
+  assign write_line = previous_dirty ? previous : shadow;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      previous_dirty <= 1'b0;
+      shadow_dirty   <= 1'b0;
+    end else begin
+      previous_dirty <= line_switch && line_known;
+      shadow_dirty   <= shadow_changed || (shadow_dirty && previous_dirty && !line_switch);
+    end
+
+  always_ff @(posedge clk)
+    if (line_switch)
+      previous <= shadow_before;
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < 2; q++) begin
+      q_desc_slot[q]          <= write_line.lc[4:0];
+      q_desc_data[q].lc       <= write_line.lc;
+      q_desc_data[q].pic      <= write_line.pic;
+      q_desc_data[q].ln       <= write_line.ln;
+      q_desc_data[q].ps       <= write_line.ps;
+      q_desc_data[q].blank    <= write_line.blank;
+      q_desc_data[q].complete <= write_line.complete;
+      for (int k = 0; k < SLICES_PER_OUT; k++)
+        q_desc_data[q].length[k] <= write_line.length[q * SLICES_PER_OUT + k];
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      q_desc_write <= '{1'b0, 1'b0};
+    end else begin
+      q_desc_write <= '{write_now, write_now};
+    end
+
+  // ==========================================================================
+  // Queue rows, ring tags and events
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      q_row_address[q] <= row_address_next[q];
+      q_row_data[q]    <= s2_beat;
+      q_tag_index[q]   <= tag_data_next.pic[2:0];
+      q_tag_data[q]    <= tag_data_next;
+    end
+    event_data <= {s2_block_index, s2_column, s2_picture_start, s2_lc};
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      q_row_write           <= '{1'b0, 1'b0};
+      q_tag_write           <= '{1'b0, 1'b0};
+      event_write           <= 1'b0;
+      count_picture         <= 1'b0;
+      count_line            <= 1'b0;
+      count_chunk           <= 1'b0;
+      count_packet_error    <= 1'b0;
+      count_bad_block       <= 1'b0;
+      count_blanked_picture <= 2'd0;
+    end else begin
+      q_row_write           <= row_write_next;
+      q_tag_write           <= '{tag_write_next, tag_write_next};
+      event_write           <= event_write_next;
+      count_picture         <= picture_pulse;
+      count_line            <= line_pulse;
+      count_chunk           <= chunk_pulse;
+      count_packet_error    <= error_pulse;
+      count_bad_block       <= bad_pulse;
+      count_blanked_picture <= blanked_pulse;
+    end
+
+  assign waiting_clean = !clean_seen;
+  assign current_pic   = cur_pic;
+  assign current_lc    = cur_lc;
+
+endmodule

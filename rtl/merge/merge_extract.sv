@@ -1,0 +1,334 @@
+// ============================================================================
+// merge_extract.sv    Lane merge, chunk extractor and link monitor
+// ============================================================================
+
+module merge_extract
+  import splitter_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              dec_valid         [4],
+  input  logic [31:0]       dec_column        [4],
+  input  logic [7:0]        dec_index         [4],
+  input  logic [9:0]        dec_tag           [4],
+  input  logic              dec_block_end     [4],
+  input  logic [3:0]        dec_uncorrectable [4],
+  input  logic [15:0]       dec_corrected     [4],
+  input  logic              dec_frame_error   [4],
+
+  input  logic [3:0]        lanes_locked,
+  input  logic              force_down,
+  output logic              link_up,
+  output logic              decoder_flush,
+  output logic              down_uncorrectable,
+  output logic              down_unlocked,
+
+  output logic              q_row_write       [2],
+  output logic [11:0]       q_row_address     [2],
+  output logic [127:0]      q_row_data        [2],
+  output logic              q_desc_write      [2],
+  output logic [4:0]        q_desc_slot       [2],
+  output descriptor_t       q_desc_data       [2],
+  output logic              q_tag_write       [2],
+  output logic [2:0]        q_tag_index       [2],
+  output ring_tag_t         q_tag_data        [2],
+
+  output logic              event_write,
+  output logic [24:0]       event_data,
+  input  logic              event_full,
+
+  output logic              lanes_matched,
+  output logic              waiting_clean,
+  output logic [7:0]        current_pic,
+  output logic [13:0]       current_lc,
+  output logic [9:0]        deskew_level,
+  output logic              count_picture,
+  output logic              count_line,
+  output logic              count_chunk,
+  output logic              count_packet_error,
+  output logic              count_bad_block,
+  output logic [1:0]        count_blanked_picture,
+  output logic [2:0]        lane_codewords    [4],
+  output logic [5:0]        lane_corrected    [4],
+  output logic [2:0]        lane_uncorrectable[4]
+);
+
+  // ==========================================================================
+  // Decoder outputs
+  // ==========================================================================
+
+  // Registered on entry because the decoders sit at the left of the die.
+  logic        in_valid         [4];
+  logic [31:0] in_column        [4];
+  logic [7:0]  in_index         [4];
+  logic [9:0]  in_tag           [4];
+  logic        in_block_end     [4];
+  logic [3:0]  in_uncorrectable [4];
+  logic [15:0] in_corrected     [4];
+  logic [3:0]  in_frame_error;
+  logic        flush;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      in_column[l]        <= dec_column[l];
+      in_index[l]         <= dec_index[l];
+      in_tag[l]           <= dec_tag[l];
+      in_uncorrectable[l] <= dec_uncorrectable[l];
+      in_corrected[l]     <= dec_corrected[l];
+    end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst || flush) begin
+        in_valid[l]       <= 1'b0;
+        in_block_end[l]   <= 1'b0;
+        in_frame_error[l] <= 1'b0;
+      end else begin
+        in_valid[l]       <= dec_valid[l];
+        in_block_end[l]   <= dec_valid[l] && dec_block_end[l];
+        in_frame_error[l] <= dec_frame_error[l];
+      end
+
+  // ==========================================================================
+  // Lane statistics
+  // ==========================================================================
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst) begin
+        lane_codewords[l]     <= '0;
+        lane_corrected[l]     <= '0;
+        lane_uncorrectable[l] <= '0;
+      end else if (in_block_end[l]) begin
+        lane_codewords[l]     <= 3'd4;
+        lane_corrected[l]     <= {2'b00, in_corrected[l][3:0]}   + {2'b00, in_corrected[l][7:4]} +
+                                 {2'b00, in_corrected[l][11:8]}  + {2'b00, in_corrected[l][15:12]};
+        lane_uncorrectable[l] <= {2'b00, in_uncorrectable[l][0]} + {2'b00, in_uncorrectable[l][1]} +
+                                 {2'b00, in_uncorrectable[l][2]} + {2'b00, in_uncorrectable[l][3]};
+      end else begin
+        lane_codewords[l]     <= '0;
+        lane_corrected[l]     <= '0;
+        lane_uncorrectable[l] <= '0;
+      end
+
+  // ==========================================================================
+  // Link monitor
+  // ==========================================================================
+
+  logic       matched;
+  logic [3:0] block_end_flags;
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      block_end_flags[l] = in_block_end[l];
+
+  link_monitor monitor (
+    .clk                (clk),
+    .rst                (rst),
+    .force_down         (force_down),
+    .lanes_locked       (lanes_locked),
+    .frame_error        (in_frame_error),
+    .block_end          (block_end_flags),
+    .uncorrectable      (in_uncorrectable),
+    .matched            (matched),
+    .flush              (flush),
+    .link_up            (link_up),
+    .down_uncorrectable (down_uncorrectable),
+    .down_unlocked      (down_unlocked)
+  );
+
+  assign decoder_flush = flush;
+
+  // ==========================================================================
+  // Deskew buffers
+  // ==========================================================================
+
+  logic        head_valid         [4];
+  logic [9:0]  head_tag           [4];
+  logic [3:0]  head_uncorrectable [4];
+  logic [3:0]  head_pop;
+  logic [3:0]  head_skip;
+  logic        read_enable;
+  logic [31:0] read_column        [4];
+  logic [9:0]  level              [4];
+
+  for (genvar l = 0; l < 4; l++) begin : lane
+    deskew_lane buffer (
+      .clk                (clk),
+      .rst                (rst || flush),
+      .in_valid           (in_valid[l]),
+      .in_column          (in_column[l]),
+      .in_index           (in_index[l]),
+      .in_tag             (in_tag[l]),
+      .in_block_end       (in_block_end[l]),
+      .in_uncorrectable   (in_uncorrectable[l]),
+      .head_valid         (head_valid[l]),
+      .head_tag           (head_tag[l]),
+      .head_uncorrectable (head_uncorrectable[l]),
+      .head_pop           (head_pop[l]),
+      .head_skip          (head_skip[l]),
+      .read_enable        (read_enable),
+      .read_column        (read_column[l]),
+      .level              (level[l])
+    );
+  end
+
+  always_ff @(posedge clk)
+    if (rst || flush)
+      deskew_level <= '0;
+    else begin
+      logic [9:0] highest;
+      highest = level[0];
+      for (int l = 1; l < 4; l++)
+        if (level[l] > highest)
+          highest = level[l];
+      deskew_level <= highest;
+    end
+
+  // ==========================================================================
+  // Block release
+  // ==========================================================================
+
+  // Blocks are ordered by {super-block count, block index} modulo 1024. A
+  // lane whose head block is older than another lane's head drops it.
+  logic [9:0]  sequence_number [4];
+  logic [3:0]  older;
+  logic        all_heads;
+  logic        releasing;
+  logic [7:0]  release_count;
+  logic        missed;
+  logic        release_bad;
+  logic        release_missed;
+  logic [3:0]  release_clean;
+  logic [1:0]  release_block_index;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      sequence_number[l] = {head_tag[l][7:0], head_tag[l][9:8]};
+    for (int l = 0; l < 4; l++) begin
+      older[l] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        logic [9:0] distance;
+        distance = sequence_number[m] - sequence_number[l];
+        if (distance != 10'd0 && !distance[9])
+          older[l] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    all_heads = 1'b1;
+    for (int l = 0; l < 4; l++)
+      all_heads = all_heads && head_valid[l];
+  end
+
+  assign matched   = !releasing && all_heads && older == 4'd0;
+  assign head_pop  = (!releasing && all_heads) ? (older == 4'd0 ? 4'hF : older) : 4'h0;
+  assign head_skip = (!releasing && all_heads) ? older : 4'h0;
+
+  always_ff @(posedge clk)
+    if (rst || flush) begin
+      releasing     <= 1'b0;
+      release_count <= '0;
+      missed        <= 1'b0;
+      lanes_matched <= 1'b0;
+    end else if (releasing) begin
+      release_count <= release_count + 8'd1;
+      if (release_count == 8'(DATA_COLUMNS - 1))
+        releasing <= 1'b0;
+    end else if (all_heads) begin
+      lanes_matched <= older == 4'd0;
+      if (older == 4'd0) begin
+        releasing     <= 1'b1;
+        release_count <= '0;
+        missed        <= 1'b0;
+      end else
+        missed        <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (matched) begin
+      release_missed      <= missed && link_up;
+      release_block_index <= head_tag[0][9:8];
+      release_bad         <= 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        release_clean[l] <= head_uncorrectable[l] == 4'd0;
+        if (head_uncorrectable[l] != 4'd0)
+          release_bad <= 1'b1;
+      end
+    end
+
+  assign read_enable = releasing;
+
+  // ==========================================================================
+  // Beat assembly
+  // ==========================================================================
+
+  logic         read_valid;
+  logic [7:0]   read_index;
+  logic         beat_valid;
+  logic [127:0] beat;
+  logic [7:0]   beat_index;
+  logic         beat_bad;
+  logic         beat_missed;
+  logic [3:0]   beat_clean;
+  logic [1:0]   beat_block_index;
+
+  always_ff @(posedge clk)
+    if (rst || flush) begin
+      read_valid <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      read_valid <= releasing && link_up;
+      beat_valid <= read_valid && link_up;
+    end
+
+  always_ff @(posedge clk) begin
+    read_index       <= release_count;
+    beat             <= {read_column[3], read_column[2], read_column[1], read_column[0]};
+    beat_index       <= read_index;
+    beat_bad         <= release_bad;
+    beat_missed      <= release_missed;
+    beat_clean       <= release_clean;
+    beat_block_index <= release_block_index;
+  end
+
+  // ==========================================================================
+  // Extractor
+  // ==========================================================================
+
+  chunk_extractor extractor (
+    .clk                   (clk),
+    .rst                   (rst || flush),
+    .beat_valid            (beat_valid),
+    .beat                  (beat),
+    .beat_index            (beat_index),
+    .block_bad             (beat_bad),
+    .block_missed          (beat_missed),
+    .lane_clean            (beat_clean),
+    .block_index           (beat_block_index),
+    .q_row_write           (q_row_write),
+    .q_row_address         (q_row_address),
+    .q_row_data            (q_row_data),
+    .q_desc_write          (q_desc_write),
+    .q_desc_slot           (q_desc_slot),
+    .q_desc_data           (q_desc_data),
+    .q_tag_write           (q_tag_write),
+    .q_tag_index           (q_tag_index),
+    .q_tag_data            (q_tag_data),
+    .event_write           (event_write),
+    .event_data            (event_data),
+    .event_full            (event_full),
+    .waiting_clean         (waiting_clean),
+    .current_pic           (current_pic),
+    .current_lc            (current_lc),
+    .count_picture         (count_picture),
+    .count_line            (count_line),
+    .count_chunk           (count_chunk),
+    .count_packet_error    (count_packet_error),
+    .count_bad_block       (count_bad_block),
+    .count_blanked_picture (count_blanked_picture)
+  );
+
+endmodule

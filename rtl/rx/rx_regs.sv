@@ -1,0 +1,124 @@
+// ============================================================================
+// rx_regs.sv    Lane receiver status, delay taps and counters
+// ============================================================================
+
+module rx_regs (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             bus_request,
+  input  logic             bus_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]      bus_address,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]      bus_write_data,
+  output logic             bus_done,
+  output logic [31:0]      bus_read_data,
+  output logic             bus_error,
+
+  input  logic [3:0]       lane_locked,
+  input  logic [3:0][1:0]  lane_bit_offset,
+  input  logic [3:0]       lane_word_phase,
+  input  logic [3:0][3:0]  lane_miss_count,
+  input  logic [3:0]       lane_unlock_event,
+  input  logic [3:0]       lane_sync_miss_event,
+
+  output logic [15:0][6:0] delay_tap,
+  output logic             delay_load
+);
+
+  // ------------------------------------------------------------------ address decode
+  localparam logic [1:0] LANE_STATUS     = 2'd0;
+  localparam logic [1:0] DELAY_TAP       = 2'd1;
+  localparam logic [1:0] UNLOCK_COUNT    = 2'd2;
+  localparam logic [1:0] SYNC_MISS_COUNT = 2'd3;
+
+  logic       access;
+  logic       address_valid;
+  logic [1:0] lane;
+  logic [1:0] register_index;
+
+  assign access        = bus_request && !rst;
+  assign address_valid = (bus_address[11:8] == 4'h0) && (bus_address[5:4] == 2'b00);
+  assign lane          = bus_address[7:6];
+  assign register_index      = bus_address[3:2];
+
+  logic [3:0] tap_write;
+  logic [3:0] unlock_clear;
+  logic [3:0] miss_clear;
+
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      tap_write[l]    = access && bus_write && address_valid && lane == 2'(l) && register_index == DELAY_TAP;
+      unlock_clear[l] = access && bus_write && address_valid && lane == 2'(l) && register_index == UNLOCK_COUNT;
+      miss_clear[l]   = access && bus_write && address_valid && lane == 2'(l) && register_index == SYNC_MISS_COUNT;
+    end
+
+  // ------------------------------------------------------------------ delay taps
+  // The tap flops have no reset, so the settings survive an rx reset.
+
+  logic [15:0][6:0] tap_setting;
+
+  initial tap_setting = '0;
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (tap_write[l])
+        for (int p = 0; p < 4; p++)
+          tap_setting[4*l + p] <= bus_write_data[8*p +: 7];
+
+  always_ff @(posedge clk)
+    if (rst) delay_load <= 1'b0;
+    else     delay_load <= |tap_write;
+
+  assign delay_tap = tap_setting;
+
+  // ------------------------------------------------------------------ counters
+  // A write clears a counter, and an event in the same cycle still counts.
+
+  logic [3:0][31:0] unlock_count;
+  logic [3:0][31:0] miss_count;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      unlock_count <= '0;
+      miss_count   <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (unlock_clear[l])
+          unlock_count[l] <= 32'(lane_unlock_event[l]);
+        else if (lane_unlock_event[l] && unlock_count[l] != '1)
+          unlock_count[l] <= unlock_count[l] + 32'd1;
+
+        if (miss_clear[l])
+          miss_count[l] <= 32'(lane_sync_miss_event[l]);
+        else if (lane_sync_miss_event[l] && miss_count[l] != '1)
+          miss_count[l] <= miss_count[l] + 32'd1;
+      end
+    end
+
+  // ------------------------------------------------------------------ read and completion
+  logic [31:0] read_value;
+
+  always_comb
+    unique case (register_index)
+      LANE_STATUS:     read_value = {24'h0, lane_miss_count[lane], lane_word_phase[lane],
+                                     lane_bit_offset[lane], lane_locked[lane]};
+      DELAY_TAP:       read_value = {1'b0, tap_setting[4*lane + 3], 1'b0, tap_setting[4*lane + 2],
+                                     1'b0, tap_setting[4*lane + 1], 1'b0, tap_setting[4*lane]};
+      UNLOCK_COUNT:    read_value = unlock_count[lane];
+      SYNC_MISS_COUNT: read_value = miss_count[lane];
+    endcase
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      bus_done      <= 1'b0;
+      bus_error     <= 1'b0;
+      bus_read_data <= '0;
+    end else begin
+      bus_done      <= access;
+      bus_error     <= access && !address_valid;
+      bus_read_data <= (access && !bus_write && address_valid) ? read_value : '0;
+    end
+
+endmodule

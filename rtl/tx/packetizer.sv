@@ -1,0 +1,394 @@
+// ============================================================================
+// packetizer.sv    Output line framing and parameter regeneration
+// ============================================================================
+
+module packetizer
+  import splitter_pkg::*;
+#(
+  parameter int HALF = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         line_start,
+  input  logic         line_send,
+  input  logic [13:0]  line_lc,
+  input  logic [11:0]  line_ln,
+  input  logic         line_ps,
+  input  logic [7:0]   line_pic,
+  input  descriptor_t  line_desc [2],
+
+  output logic         row_read,
+  output logic [11:0]  row_read_address,
+  input  logic [127:0] row_read_data,
+
+  output logic [31:0]  word,
+  output logic         line_cut
+);
+
+  localparam logic       HALF_BIT      = 1'(HALF);
+  localparam int         PREPARE_LAST  = 11;
+  localparam logic [3:0] RING_PREFIX   = 4'(RING_BASE >> 8);
+  localparam logic [7:0] PARAM_LENGTH  = 8'(PARAM_BYTES);
+
+  // ==========================================================================
+  // CRC functions
+  // ==========================================================================
+
+  function automatic logic [7:0] crc8_line (input logic [23:0] fields);
+    logic [7:0] crc;
+    crc = 8'h00;
+    for (int i = 23; i >= 0; i--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ fields[i]) ? 8'h07 : 8'h00);
+    return crc;
+  endfunction
+
+  // Header check over bytes 0 to 13, byte 0 in bits 111:104
+  function automatic logic [15:0] crc16_header (input logic [111:0] header);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 111; i >= 0; i--)
+      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ header[i]) ? 16'h1021 : 16'h0000);
+    return crc;
+  endfunction
+
+  // Reflected CRC-32, first byte of the word in bits 31:24
+  function automatic logic [31:0] crc32_word (input logic [31:0] crc_in, input logic [31:0] data);
+    logic [31:0] crc;
+    crc = crc_in;
+    for (int b = 3; b >= 0; b--)
+      for (int i = 0; i < 8; i++)
+        crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ data[8*b + i]) ? 32'hEDB8_8320 : 32'h0);
+    return crc;
+  endfunction
+
+  // ==========================================================================
+  // Line capture
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PREPARE,
+    SYNC,
+    LINE_WORD,
+    PARAM_HEADER,
+    PARAM_PAYLOAD,
+    CHUNK_HEADER,
+    CHUNK_PAYLOAD
+  } phase_t;
+
+  phase_t      phase;
+  logic        send;
+  logic        first_line;
+  logic [13:0] lc;
+  logic [11:0] ln;
+  logic [7:0]  pic;
+  descriptor_t desc;
+
+  // ==========================================================================
+  // Line preparation
+  // ==========================================================================
+
+  logic [3:0]  prepare_count;
+  logic [31:0] line_word;
+  logic [15:0] param_header_crc;
+  logic [15:0] chunk_header_crc [2];
+  logic [11:0] chunk_base [2];
+  logic [6:0]  chunk_rows [2];
+  logic [1:0]  chunk_present;
+  logic        param_present;
+  logic [7:0]  source_slices;
+  logic [23:0] width_product;
+  logic [15:0] width_multiplicand;
+  logic [7:0]  width_multiplier;
+  logic [15:0] regenerated_width;
+
+  logic [111:0] param_header_fields;
+  logic [111:0] chunk_header_fields [2];
+
+  assign param_header_fields = {TYPE_PARAM, pic, 2'b00, lc, 16'h0000,
+                                8'h00, 8'h00, 8'h00, PARAM_LENGTH, 32'h0};
+
+  for (genvar k = 0; k < 2; k++) begin : g_chunk_fields
+    assign chunk_header_fields[k] = {TYPE_CHUNK, desc.pic, 2'b00, desc.lc, 4'h0, desc.ln,
+                                     7'b0, 1'(k), 8'h00, 6'b0, desc.length[k], 32'h0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PREPARE) begin
+
+      // line word and header checks
+      if (prepare_count == 4'd0) begin
+        line_word[23:0]   <= {pic, 1'b0, HALF_BIT, first_line, !send, ln};
+        param_header_crc  <= crc16_header(param_header_fields);
+        for (int k = 0; k < 2; k++) begin
+          chunk_header_crc[k] <= crc16_header(chunk_header_fields[k]);
+          chunk_rows[k]       <= 7'((11'(desc.length[k]) + 11'd15) >> 4);
+          chunk_present[k]    <= send && desc.length[k] != '0;
+        end
+        chunk_base[0] <= {desc.lc[4:0], 7'b0} - {4'b0, desc.lc[4:0], 3'b0};
+        param_present <= send && first_line;
+      end
+      if (prepare_count == 4'd1) begin
+        line_word[31:24] <= crc8_line(line_word[23:0]);
+        chunk_base[1]    <= chunk_base[0] + {5'b0, chunk_rows[0]};
+      end
+
+      // parameter row 0 fields
+      if (prepare_count == 4'd2) begin
+        source_slices      <= row_read_data[55:48];
+        width_multiplicand <= {row_read_data[71:64], row_read_data[79:72]};
+        width_multiplier   <= row_read_data[55:48];
+        width_product      <= '0;
+      end
+
+      // WIDTH = SWIDTH x SLICES / 2 by shift and add, to keep the multipliers free
+      if (prepare_count >= 4'd3) begin
+        if (width_multiplier[0])
+          width_product <= width_product + {8'b0, width_multiplicand};
+        width_multiplicand <= {width_multiplicand[14:0], 1'b0};
+        width_multiplier   <= {1'b0, width_multiplier[7:1]};
+      end
+    end
+  end
+
+  assign regenerated_width = width_product[16:1];
+
+  // ==========================================================================
+  // Word sequencer
+  // ==========================================================================
+
+  typedef struct packed {
+    phase_t     phase;
+    logic       chunk;
+    logic [2:0] row;
+    logic [1:0] index;
+  } token_t;
+
+  localparam token_t IDLE_TOKEN = '{phase: IDLE, default: '0};
+
+  logic       chunk;
+  logic [2:0] param_row;
+  logic [1:0] word_index;
+  logic [6:0] rows_left;
+  token_t     head_token;
+  token_t     token [1:4];
+
+  always_ff @(posedge clk) begin
+    row_read <= 1'b0;
+    line_cut <= 1'b0;
+
+    if (rst) begin
+      phase            <= IDLE;
+      prepare_count    <= '0;
+      word_index       <= '0;
+      param_row        <= '0;
+      rows_left        <= '0;
+      chunk            <= 1'b0;
+      row_read_address <= '0;
+
+    end else if (line_start) begin
+      line_cut         <= phase != IDLE || token[1].phase != IDLE || token[2].phase != IDLE;
+      phase            <= PREPARE;
+      prepare_count    <= '0;
+      send             <= line_send;
+      first_line       <= line_ps;
+      lc               <= line_lc;
+      ln               <= line_ln;
+      pic              <= line_pic;
+      desc             <= line_desc[HALF];
+      row_read         <= 1'b1;
+      row_read_address <= {RING_PREFIX, line_pic[2:0], 5'd0};
+
+    end else begin
+      unique case (phase)
+        IDLE: ;
+
+        PREPARE: begin
+          prepare_count <= prepare_count + 1'b1;
+          if (prepare_count == 4'(PREPARE_LAST))
+            phase <= SYNC;
+        end
+
+        SYNC:
+          phase <= LINE_WORD;
+
+        LINE_WORD: begin
+          word_index <= '0;
+          if (param_present) begin
+            phase <= PARAM_HEADER;
+          end else if (chunk_present[0]) begin
+            phase <= CHUNK_HEADER;
+            chunk <= 1'b0;
+          end else if (chunk_present[1]) begin
+            phase <= CHUNK_HEADER;
+            chunk <= 1'b1;
+          end else begin
+            phase <= IDLE;
+          end
+        end
+
+        PARAM_HEADER: begin
+          word_index <= word_index + 1'b1;
+          if (word_index == 2'd3) begin
+            phase            <= PARAM_PAYLOAD;
+            param_row        <= '0;
+            row_read         <= 1'b1;
+            row_read_address <= {RING_PREFIX, pic[2:0], 5'd0};
+          end
+        end
+
+        PARAM_PAYLOAD: begin
+          word_index <= word_index + 1'b1;
+          if (word_index == 2'd3) begin
+            if (param_row != 3'(PARAM_ROWS - 1)) begin
+              param_row        <= param_row + 1'b1;
+              row_read         <= 1'b1;
+              row_read_address <= {RING_PREFIX, pic[2:0], 2'b00, param_row + 1'b1};
+            end else if (chunk_present[0]) begin
+              phase <= CHUNK_HEADER;
+              chunk <= 1'b0;
+            end else if (chunk_present[1]) begin
+              phase <= CHUNK_HEADER;
+              chunk <= 1'b1;
+            end else begin
+              phase <= IDLE;
+            end
+          end
+        end
+
+        CHUNK_HEADER: begin
+          word_index <= word_index + 1'b1;
+          if (word_index == 2'd3) begin
+            phase            <= CHUNK_PAYLOAD;
+            rows_left        <= chunk_rows[chunk];
+            row_read         <= 1'b1;
+            row_read_address <= chunk_base[chunk];
+          end
+        end
+
+        CHUNK_PAYLOAD: begin
+          word_index <= word_index + 1'b1;
+          if (word_index == 2'd3) begin
+            if (rows_left != 7'd1) begin
+              rows_left        <= rows_left - 1'b1;
+              row_read         <= 1'b1;
+              row_read_address <= row_read_address + 1'b1;
+            end else if (!chunk && chunk_present[1]) begin
+              phase <= CHUNK_HEADER;
+              chunk <= 1'b1;
+            end else begin
+              phase <= IDLE;
+            end
+          end
+        end
+
+        default:
+          phase <= IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Word pipeline
+  // ==========================================================================
+  // Row data of a read issued with the head token arrives with token[2] and
+  // is held for the row's four words.
+
+  always_comb
+    if (phase == IDLE || phase == PREPARE)
+      head_token = IDLE_TOKEN;
+    else
+      head_token = '{phase: phase, chunk: chunk, row: param_row, index: word_index};
+
+  always_ff @(posedge clk)
+    if (rst || line_start) begin
+      for (int s = 1; s <= 4; s++)
+        token[s] <= IDLE_TOKEN;
+    end else begin
+      token[1] <= head_token;
+      for (int s = 2; s <= 4; s++)
+        token[s] <= token[s-1];
+    end
+
+  // row hold
+  logic [127:0] row_buffer;
+  logic         row_arrives;
+
+  assign row_arrives = (token[2].phase == PARAM_PAYLOAD || token[2].phase == CHUNK_PAYLOAD) &&
+                       token[2].index == 2'd0;
+
+  always_ff @(posedge clk)
+    if (row_arrives)
+      row_buffer <= row_read_data;
+
+  // word selection
+  logic [31:0]  row_word;
+  logic [127:0] param_header_beat;
+  logic [127:0] chunk_header_beat;
+  logic [31:0]  data_next;
+  logic [31:0]  data_word;
+
+  always_comb
+    for (int j = 0; j < 4; j++)
+      row_word[31 - 8*j -: 8] = row_buffer[8*(4*int'(token[3].index) + j) +: 8];
+
+  assign param_header_beat = {param_header_fields, param_header_crc};
+  assign chunk_header_beat = {chunk_header_fields[token[3].chunk], chunk_header_crc[token[3].chunk]};
+
+  always_comb begin
+    unique case (token[3].phase)
+      SYNC:          data_next = LINE_SYNC;
+      LINE_WORD:     data_next = line_word;
+      PARAM_HEADER:  data_next = param_header_beat[127 - 32*int'(token[3].index) -: 32];
+      CHUNK_HEADER:  data_next = chunk_header_beat[127 - 32*int'(token[3].index) -: 32];
+      CHUNK_PAYLOAD: data_next = row_word;
+      PARAM_PAYLOAD: begin
+        data_next = row_word;
+        if (token[3].row == 3'd0 && token[3].index == 2'd0)
+          data_next[31:16] = regenerated_width;
+        if (token[3].row == 3'd0 && token[3].index == 2'd1)
+          data_next[15:0] = {1'b0, source_slices[7:1], 7'b0, HALF_BIT};
+      end
+      default:       data_next = IDLE_WORD;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      data_word <= IDLE_WORD;
+    else
+      data_word <= data_next;
+
+  // ==========================================================================
+  // Parameter check and output register
+  // ==========================================================================
+
+  logic [31:0] param_crc;
+  logic        param_crc_word;
+
+  assign param_crc_word = token[4].phase == PARAM_PAYLOAD &&
+                          token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3;
+
+  always_ff @(posedge clk)
+    if (token[4].phase == PARAM_HEADER)
+      param_crc <= '1;
+    else if (token[4].phase == PARAM_PAYLOAD && !param_crc_word)
+      param_crc <= crc32_word(param_crc, data_word);
+
+  always_ff @(posedge clk)
+    if (rst)
+      word <= IDLE_WORD;
+    else if (param_crc_word)
+      word <= ~param_crc;
+    else
+      word <= data_word;
+
+  // ==========================================================================
+  // Unused fields
+  // ==========================================================================
+
+  logic unused;
+  assign unused = ^{source_slices[0], desc.ps, desc.blank, desc.complete};
+
+endmodule

@@ -1,0 +1,149 @@
+// ============================================================================
+// tx_regs.sv    Panel timing and packetizer registers
+// ============================================================================
+
+module tx_regs (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        bus_request,
+  input  logic        bus_write,
+  input  logic [11:0] bus_address,
+  input  logic [31:0] bus_write_data,
+  output logic        bus_done,
+  output logic [31:0] bus_read_data,
+  output logic        bus_error,
+
+  input  logic        line_start,
+  input  logic        line_send,
+  input  logic        line_ps,
+  input  logic        line_freewheel,
+  input  logic [7:0]  line_pic,
+  input  logic [11:0] line_ln,
+  input  logic [1:0]  line_cut,
+  input  logic [15:0] measured_period,
+  input  logic [11:0] measured_lines,
+
+  output logic [15:0] default_period,
+  output logic [11:0] default_lines
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [9:0] TIMING_STATUS   = 10'h000;
+  localparam logic [9:0] LINE_PERIOD     = 10'h001;
+  localparam logic [9:0] PICTURE_LINES   = 10'h002;
+  localparam logic [9:0] DEFAULT_PERIOD  = 10'h003;
+  localparam logic [9:0] DEFAULT_LINES   = 10'h004;
+  localparam logic [9:0] OUTPUT_LINES    = 10'h005;
+  localparam logic [9:0] BLANK_LINES     = 10'h006;
+  localparam logic [9:0] FREEWHEEL_LINES = 10'h007;
+  localparam logic [9:0] PICTURES_SENT   = 10'h008;
+  localparam logic [9:0] LINE_CUTS       = 10'h009;
+
+  localparam int COUNTERS = 5;
+
+  logic [9:0] word_address;
+  logic [1:0] unused_byte_offset;
+
+  assign word_address       = bus_address[11:2];
+  assign unused_byte_offset = bus_address[1:0];
+
+  // ==========================================================================
+  // Defaults
+  // ==========================================================================
+  // No reset, so the values the host wrote survive a tx reset. The
+  // initializers give the configuration values.
+
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] default_period_register = 32'd606;
+  logic [31:0] default_lines_register  = 32'd2250;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (!rst && bus_request && bus_write) begin
+      if (word_address == DEFAULT_PERIOD) default_period_register <= bus_write_data;
+      if (word_address == DEFAULT_LINES)  default_lines_register  <= bus_write_data;
+    end
+
+  assign default_period = default_period_register[31:16] != '0 ? 16'hFFFF :
+                          default_period_register[15:0];
+  assign default_lines  = default_lines_register[31:12] != '0 ? 12'hFFF :
+                          default_lines_register[11:0];
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [31:0]         count [COUNTERS];
+  logic [COUNTERS-1:0] increment;
+  logic [COUNTERS-1:0] clear;
+
+  assign increment = {line_cut != '0,
+                      line_start && line_ps && line_send,
+                      line_start && line_freewheel,
+                      line_start && !line_send,
+                      line_start};
+
+  always_comb
+    for (int c = 0; c < COUNTERS; c++)
+      clear[c] = bus_request && bus_write && word_address == OUTPUT_LINES + 10'(c);
+
+  // An increment in the cycle of a clear is kept, so the counter reads 1.
+  always_ff @(posedge clk)
+    for (int c = 0; c < COUNTERS; c++)
+      if (rst)
+        count[c] <= '0;
+      else if (clear[c])
+        count[c] <= {31'b0, increment[c]};
+      else if (increment[c] && count[c] != '1)
+        count[c] <= count[c] + 1'b1;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic freewheeling;
+
+  always_ff @(posedge clk)
+    if (rst)
+      freewheeling <= 1'b1;
+    else if (line_start)
+      freewheeling <= line_freewheel;
+
+  // ==========================================================================
+  // Bus
+  // ==========================================================================
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      bus_done      <= 1'b0;
+      bus_error     <= 1'b0;
+      bus_read_data <= '0;
+    end else begin
+      bus_done      <= bus_request;
+      bus_error     <= 1'b0;
+      bus_read_data <= '0;
+      if (bus_request) begin
+        unique case (word_address)
+          TIMING_STATUS:   bus_read_data <= {4'b0, line_ln, line_pic, 6'b0,
+                                             !freewheeling, freewheeling};
+          LINE_PERIOD:     bus_read_data <= {16'b0, measured_period};
+          PICTURE_LINES:   bus_read_data <= {20'b0, measured_lines};
+          DEFAULT_PERIOD:  bus_read_data <= default_period_register;
+          DEFAULT_LINES:   bus_read_data <= default_lines_register;
+          OUTPUT_LINES:    bus_read_data <= count[0];
+          BLANK_LINES:     bus_read_data <= count[1];
+          FREEWHEEL_LINES: bus_read_data <= count[2];
+          PICTURES_SENT:   bus_read_data <= count[3];
+          LINE_CUTS:       bus_read_data <= count[4];
+          default:         bus_error     <= 1'b1;
+        endcase
+        if (bus_write)
+          bus_read_data <= '0;
+      end
+    end
+
+endmodule
