@@ -13,7 +13,7 @@ TOP     := splitter_top
 SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 
-RTL_FILES := $(shell cat rtl/files.f)
+RTL_FILES := $(shell grep -v '^\#' rtl/files.f)
 LPF       := constraints/splitter.lpf
 FLOORPLAN := flow/floorplan.py
 
@@ -30,7 +30,8 @@ docs:
 # ---------------------------------------------------------------- lint
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) \
+	    flow/lint.vlt /usr/local/share/yosys/ecp5/cells_bb.v $(RTL_FILES)
 	@echo "lint: clean"
 
 # ---------------------------------------------------------------- pins

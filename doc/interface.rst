@@ -51,7 +51,8 @@ Byte  Write frame (command 0x02)            Read frame (command 0x03)
 A write is issued after the last data bit, and a read after the last address bit. The status byte
 is 0x80 for a completed access, 0x81 for a time-out, 0x82 for a domain in reset or without clock
 and 0x83 for an address that decodes to no register. Read data is zero unless the status is 0x80.
-A frame with another command, or one that ends early, issues no access. spi_miso changes within
+A frame with another command, or one that ends early, issues no access. If the access has not ended
+by the status byte, which can only happen with spi_sck above 10 MHz, the status byte is 0x00. spi_miso changes within
 80 ns after each rising edge of spi_sck, so the master has at least 20 ns of setup at 10 MHz.
 
 Consecutive frames need spi_cs_n high for at least 100 ns. A frame whose spi_cs_n fell while the
@@ -80,7 +81,8 @@ with the read data. It ends with a time-out status after 64 ctl cycles. An acces
 is in reset or whose clock is absent ends at once with status 0x82 and is not sent. Only one access
 is outstanding at a time. Further rules at resets are in the specification, section 8.3.
 
-Counters are 32 bits and stop at 0xFFFFFFFF. Their access is RC, read with any write clearing
+A write to a read-only register completes normally and has no effect. Counters are 32 bits and stop
+at 0xFFFFFFFF. Their access is RC, read with any write clearing
 them. An increment
 in the same cycle as the clear is kept, so the counter reads 1.
 
@@ -110,7 +112,8 @@ Offset Name             Access Reset       Content
 0x018  IRQ_ENABLE       RW     0x00000000  Mask of LINK_EVENTS for host_irq_n
 0x01C  BUS_STATUS       RO     0x00000000  [1:0] status of the last completed access (0 done, 1
                                            time-out, 2 in reset or no clock, 3 decode error),
-                                           [31:16] error count, stopping at 0xFFFF
+                                           [31:16] count of accesses ending with a status other
+                                           than 0, stopping at 0xFFFF, cleared by a ctl reset
 0x020  LINK_DOWN_COUNT  RC     0x00000000  Link-down transitions
 ====== ================ ====== =========== =======================================================
 

@@ -251,7 +251,8 @@ neither a corrupted header nor the sync pattern in scrambled data moves the bloc
 
 While locked the receiver writes one 36-bit entry every other cycle into its 512 x 36 FIFO to dec.
 The entry holds the column in bits 31:0, a flag in bit 32 for header column 0 and the lock flag in
-bit 33.
+bit 33. When it unlocks it writes one more entry with bit 33 clear, so that dec learns of the
+unlock.
 
 4.2 Super-Block Deframer
 ------------------------
@@ -259,7 +260,11 @@ bit 33.
 The deframer reads one FIFO entry per dec cycle. It checks the lane number, the header check and
 the count continuity of each header, strips the two header columns and passes each block's 255
 columns to the decoder, tagged with the super-block count and block index. A header that fails its
-check is counted, and the count is taken from the flywheel as the previous count plus one.
+check is counted, and the count is taken from the flywheel as the previous count plus one. After
+lock, and after an unlock entry, super-blocks are dropped until the first header that passes its
+check, which sets the count. A valid header whose count is not the previous count plus one is
+counted as a header error, and the received count is adopted after two consecutive valid headers
+that agree with each other.
 
 4.3 Reed-Solomon Decoder
 ------------------------
@@ -271,7 +276,9 @@ reformulated inversionless Berlekamp-Massey solver, which handles the four codew
 Four Chien and Forney units evaluate one position a cycle each, in step with the delayed columns.
 A codeword is uncorrectable when the locator degree exceeds eight or differs from the number of
 roots found. Its symbols then leave uncorrected. With column 254 the decoder reports each
-codeword's verdict and the number of symbols it corrected.
+codeword's verdict and the number of symbols it corrected, which is the locator degree of a
+correctable codeword. A flush discards the two blocks held in the decoder, which is harmless
+because a flush happens only when the link goes down.
 
 4.4 Lane Merge and Chunk Extractor
 ----------------------------------
@@ -473,7 +480,9 @@ Each domain has its own reset, asserted asynchronously and released after two fl
 clock. The supervisor in ctl holds the sources: the board reset for every domain, PLL A lock for
 tx, PLL B lock for dec, forwarded clock presence for rx, and the host's domain reset bits. rx is
 held in reset while the forwarded clock is absent and leaves it through the edge-clock start-up
-sequence. The sequence stops the edge clock at ECLKSYNCB, releases the CLKDIVF and gearbox resets
+sequence. Because rx_clk stops while CLKDIVF is held in reset, the supervisor releases the divider
+on trial to watch for rx_clk edges, and restarts it cleanly once the edges have been steady for
+1 µs. The sequence stops the edge clock at ECLKSYNCB, releases the CLKDIVF and gearbox resets
 while it is stopped, and then restarts it, so that the divided clock and every IDDRX2F or ODDRX2F
 start in phase. The transmit side runs the same sequence after PLL A locks, and tx stays in reset
 until it has finished.
@@ -508,8 +517,9 @@ reset ends with a time-out status after 64 ctl cycles. The destination loads the
 synchronizer level as its last-seen level when it leaves reset, so a request that reached it
 during reset is dropped, never executed late. The request and acknowledge toggles are initialized
 at configuration and are not cleared by a domain reset, so a reset of the sending side never
-creates or replays an event. A sender that leaves reset waits until the acknowledge matches its
-request before it sends. An access in the first cycle after a reset ends is served normally.
+creates or replays an event. While the destination is in reset, its acknowledge follows the request
+level, so a dropped request never leaves the pair unequal. A sender that leaves reset waits until the
+acknowledge matches its request before it sends. An access in the first cycle after a reset ends is served normally.
 
 9 Pins and Banks
 ================

@@ -124,8 +124,12 @@ module bus_bridge
           if (settled && !cancelled && !unavailable) begin
             state     <= IDLE;
             done      <= 1'b1;
-            status    <= response_error ? BUS_NO_REGISTER : BUS_DONE;
-            read_data <= response_error ? '0 : response_data;
+            status    <= BUS_DONE;
+            read_data <= response_data;
+            if (response_error) begin
+              status    <= BUS_NO_REGISTER;
+              read_data <= '0;
+            end
           end else if (expired) begin
             state     <= IDLE;
             done      <= 1'b1;

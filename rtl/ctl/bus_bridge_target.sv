@@ -40,8 +40,9 @@ module bus_bridge_target
   // leaves the handshake settled, so the ctl side never waits on it for ever.
 
   logic          request_synced;
-  logic          rst_last = 1'b1;
-  logic          last_seen = 1'b0;
+  logic          request_pulse;
+  logic          rst_last    = 1'b1;
+  logic          last_seen   = 1'b0;
   logic          acknowledge = 1'b0;
   logic          settling;
   logic          request_new;
@@ -86,10 +87,10 @@ module bus_bridge_target
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= IDLE;
-      bus_request <= 1'b0;
+      state         <= IDLE;
+      request_pulse <= 1'b0;
     end else begin
-      bus_request <= request_new;
+      request_pulse <= request_new;
 
       unique case (state)
         IDLE:    if (request_new) state <= BUSY;
@@ -99,5 +100,9 @@ module bus_bridge_target
       endcase
     end
   end
+
+  // A reset asserted after the request was taken would otherwise meet the
+  // pulse in its first cycle, so the pulse is gated off.
+  assign bus_request = request_pulse && !rst;
 
 endmodule

@@ -80,10 +80,14 @@ module register_bus
       if (bridge_access) begin
         busy                            <= 1'b1;
         bridge_start[2'(window - 4'h1)] <= 1'b1;
+      end else if (ctl_access && ctl_decoded) begin
+        access_done      <= 1'b1;
+        access_status    <= BUS_DONE;
+        access_read_data <= ctl_read_data;
       end else if (accept) begin
         access_done      <= 1'b1;
-        access_status    <= (ctl_access && ctl_decoded) ? BUS_DONE : BUS_NO_REGISTER;
-        access_read_data <= (ctl_access && ctl_decoded) ? ctl_read_data : '0;
+        access_status    <= BUS_NO_REGISTER;
+        access_read_data <= '0;
       end
 
       for (int d = 0; d < DOMAINS; d++)

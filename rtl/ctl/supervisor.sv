@@ -148,8 +148,10 @@ module supervisor
         end
       RELEASE:
         if (start_count == 7'(STEP_CYCLES - 1)) begin
-          start_state <= proven ? RUN : WATCH;
+          start_state <= WATCH;
           start_count <= '0;
+          if (proven)
+            start_state <= RUN;
         end
       WATCH:
         if (fclk_steady) begin

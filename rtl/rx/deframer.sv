@@ -102,7 +102,7 @@ module deframer
         end else if (entry_header) begin
           state <= HEADER;
         end else begin
-          unique case (state)
+          case (state)
             SEEK: ;
 
             HEADER: begin

@@ -29,21 +29,28 @@ module lane_rx
   // previous cycle. Let window[j] be pair p's bits in time order, j = 0..3 from
   // the previous cycle (bits[4p+j] then) and j = 4..7 from this one. Word bit
   // 4p+3 is the first bit on the wire, so word bit 4p+3-i = window[4-o+i].
+  // Window bit 0 is never used, so only the last three bits of a cycle are kept.
 
-  logic [15:0]      previous_bits;
+  logic [3:0][2:0]  previous_bits;
   logic [3:0][15:0] aligned_next;
   logic [3:0][15:0] aligned;
   logic [3:0][15:0] aligned_last;
 
-  always_comb
-    for (int o = 0; o < 4; o++)
-      for (int p = 0; p < 4; p++)
-        for (int i = 0; i < 4; i++)
-          if (i >= o) aligned_next[o][4*p + 3 - i] = bits[4*p + i - o];
-          else        aligned_next[o][4*p + 3 - i] = previous_bits[4*p + 4 - o + i];
+  for (genvar o = 0; o < 4; o++) begin : g_offset
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      for (genvar i = 0; i < 4; i++) begin : g_bit
+        if (i >= o) begin : g_this
+          assign aligned_next[o][4*p + 3 - i] = bits[4*p + i - o];
+        end else begin : g_previous
+          assign aligned_next[o][4*p + 3 - i] = previous_bits[p][3 - o + i];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    previous_bits <= bits;
+    for (int p = 0; p < 4; p++)
+      previous_bits[p] <= bits[4*p + 1 +: 3];
     aligned       <= aligned_next;
     aligned_last  <= aligned;
   end
@@ -76,22 +83,33 @@ module lane_rx
     selected <= aligned[bit_offset];
 
   // ------------------------------------------------------------------ flywheel
+  // The position decodes are registered one cycle ahead, so every reload of
+  // position 1 clears them as well.
+
   logic at_header;
+  logic at_seed;
+  logic at_check;
+  logic at_block_end;
+  logic sync_seen;
   logic lock_now;
   logic header_match;
   logic check_due;
   logic unlock_now;
   logic cycle_parity;
 
-  assign at_header    = (position == '0);
-  assign lock_now     = !locked && candidate && at_header && exact_match[bit_offset];
-  assign check_due    = locked && (position == 11'd2);
-  assign unlock_now   = check_due && !header_match && (miss_count == 4'd3);
+  assign sync_seen  = !locked && (exact_match != '0);
+  assign lock_now   = !locked && candidate && at_header && exact_match[bit_offset];
+  assign check_due  = locked && at_check;
+  assign unlock_now = check_due && !header_match && (miss_count == 4'd3);
 
   always_ff @(posedge clk)
     if (rst) begin
       cycle_parity    <= 1'b0;
       position        <= '0;
+      at_header       <= 1'b0;
+      at_seed         <= 1'b0;
+      at_check        <= 1'b0;
+      at_block_end    <= 1'b0;
       candidate       <= 1'b0;
       locked          <= 1'b0;
       bit_offset      <= '0;
@@ -102,17 +120,30 @@ module lane_rx
     end else begin
       cycle_parity    <= !cycle_parity;
       position        <= (position == LAST_POSITION) ? '0 : position + 11'd1;
+      at_header       <= (position == LAST_POSITION);
+      at_seed         <= (position == 11'd1);
+      at_check        <= (position == 11'd2);
+      at_block_end    <= (position == LAST_POSITION - 11'd2);
       unlock_event    <= 1'b0;
       sync_miss_event <= 1'b0;
+
+      // A lock also moves from position 0 to 1, so the reload needs no lock term
+      if (sync_seen) begin
+        position     <= 11'd1;
+        at_header    <= 1'b0;
+        at_seed      <= 1'b0;
+        at_check     <= 1'b0;
+        at_block_end <= 1'b0;
+      end
 
       if (lock_now) begin
         locked     <= 1'b1;
         miss_count <= '0;
-      end else if (!locked && exact_match != '0) begin
+      end else if (sync_seen) begin
+        // phase counted from reset, of the cycle completing a first half
         candidate  <= 1'b1;
         bit_offset <= matched_offset;
         word_phase <= !cycle_parity;
-        position   <= 11'd1;
       end else if (!locked && at_header) begin
         candidate  <= 1'b0;
       end
@@ -135,20 +166,30 @@ module lane_rx
 
   // ------------------------------------------------------------------ sync check while locked
   // The tolerant compare starts from the aligned words one cycle ahead of
-  // selected and is pipelined up to position 2. Only the miss count waits for
+  // selected and is pipelined up to position 3. Only the miss count waits for
   // it, never the block boundary.
+
+  // Ones are summed bit by bit, because Icarus miscounts $countones of a
+  // variable part-select.
+  function automatic logic [3:0] ones(input logic [7:0] value);
+    logic [3:0] sum;
+    sum = '0;
+    for (int b = 0; b < 8; b++)
+      sum = sum + 4'(value[b]);
+    return sum;
+  endfunction
 
   logic [31:0]     sync_difference;
   logic [3:0][3:0] byte_ones;
-  logic [5:0]      total_ones;
-
-  assign total_ones = 6'(byte_ones[0]) + 6'(byte_ones[1]) + 6'(byte_ones[2]) + 6'(byte_ones[3]);
+  logic [1:0][4:0] pair_ones;
 
   always_ff @(posedge clk) begin
     sync_difference <= {aligned[bit_offset], aligned_last[bit_offset]} ^ SYNC_PATTERN;
     for (int k = 0; k < 4; k++)
-      byte_ones[k] <= 4'($countones(sync_difference[8*k +: 8]));
-    header_match <= (total_ones <= 6'd4);
+      byte_ones[k] <= ones(sync_difference[8*k +: 8]);
+    for (int k = 0; k < 2; k++)
+      pair_ones[k] <= 5'(byte_ones[2*k]) + 5'(byte_ones[2*k + 1]);
+    header_match <= (6'(pair_ones[0]) + 6'(pair_ones[1]) <= 6'd4);
   end
 
   // ------------------------------------------------------------------ descrambler
@@ -173,20 +214,20 @@ module lane_rx
   end
 
   always_ff @(posedge clk) begin
-    if (position == 11'd2)
+    if (at_seed)
       scramble_state <= LANE_SEED;
     else
       scramble_state <= {scramble_state[6:0], scramble_fresh};
 
-    if (!locked || position == (LAST_POSITION - 11'd1))
+    if (!locked || at_block_end)
       scramble_on <= 1'b0;
-    else if (position == 11'd2)
+    else if (at_seed)
       scramble_on <= 1'b1;
   end
 
   // ------------------------------------------------------------------ column assembly
-  // On an unlock one entry with the lock flag clear replaces header column 1,
-  // because the far side learns of the unlock only through the FIFO.
+  // An unlock writes one extra entry with the lock flag clear after header
+  // column 1, because the far side learns of the unlock only through the FIFO.
 
   logic [15:0] descrambled;
 

@@ -38,10 +38,10 @@ module rx_regs (
   logic [1:0] lane;
   logic [1:0] register_index;
 
-  assign access        = bus_request && !rst;
-  assign address_valid = (bus_address[11:8] == 4'h0) && (bus_address[5:4] == 2'b00);
-  assign lane          = bus_address[7:6];
-  assign register_index      = bus_address[3:2];
+  assign access         = bus_request && !rst;
+  assign address_valid  = (bus_address[11:8] == 4'h0) && (bus_address[5:4] == 2'b00);
+  assign lane           = bus_address[7:6];
+  assign register_index = bus_address[3:2];
 
   logic [3:0] tap_write;
   logic [3:0] unlock_clear;
@@ -101,7 +101,7 @@ module rx_regs (
   logic [31:0] read_value;
 
   always_comb
-    unique case (register_index)
+    case (register_index)
       LANE_STATUS:     read_value = {24'h0, lane_miss_count[lane], lane_word_phase[lane],
                                      lane_bit_offset[lane], lane_locked[lane]};
       DELAY_TAP:       read_value = {1'b0, tap_setting[4*lane + 3], 1'b0, tap_setting[4*lane + 2],
