@@ -119,7 +119,15 @@ F4  The plan's queue figure of 58,500 bytes is   minor    The requirements' figu
     below this design's arithmetic of up to 31            stated load, and the arithmetic is
     lines of 1,920 bytes (59,520 bytes).                  recorded; 32 slots hold both.
 F5  The asynchronous descriptor read in tx is    moderate Supported line periods are limited to        specification, section 10.4
-    safe only while the last write of a line              115 µs.
+    safe only while the last write of a line              54 µs.
     precedes its read; a very long line moves
     the COMPLETE write to within the trail.
+F6  Requiring a line's chunks to end before the  serious  A line's chunks may end before the timing    ``full_rate`` model case, model test of the
+    next line's timing beat leaves a 4.33 µs              beat of the line after next, and the         source at 7.2 Gb/s
+    line one block (238 beats) in the common              extractor fills one line while the next has
+    case, against 244 beats of chunks, so                 started (sections 2.7 and 4.4).
+    7.2 Gb/s cannot be sent.
+F7  A freewheel window of 16 tx cycles is below  moderate The window is 32 tx cycles, and line period  ``drift_plus``, ``drift_minus``
+    twice the line-start jitter, so a late event          and lines per picture are measured between
+    can start a spurious blank line.                      event-driven starts only (section 4.6).
 === ============================================ ======== ============================================ ==========================================

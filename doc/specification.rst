@@ -162,8 +162,11 @@ The transmitter obeys the following rules, and the receiver relies on them.
    that carries that line start and before the first chunk of P.
 2. An active line (line number below HEIGHT) carries one chunk for each slice, in slice order.
    Lines from HEIGHT to TOTAL-1 carry no chunk.
-3. Every chunk of line L starts after the timing beat of L's start and ends before the timing beat
-   of line L+1's start (assumed A5, section 11).
+3. Every chunk of line L starts after the timing beat that carries L's start and ends before the
+   timing beat that carries the start of line L+2. All chunks of line L come before the first
+   chunk of line L+1 (assumed A5, section 11). A 4.33 µs line spans 1.19 blocks, and its chunks
+   need up to 244 packet beats where one block has 238, so a line's chunks may run into the first
+   block of the next line.
 4. Gap beats fill every packet beat that no packet uses. FHB is set in every block.
 
 3 Output Link Format
@@ -294,8 +297,12 @@ slot descriptors of line LC in both queues.
 
 Packets are parsed beat by beat, one beat per cycle. After a bad block, after a header error and
 after link-up, parsing restarts at the FHB beat of the next good block. Packets of a bad block are
-discarded. A chunk is accepted when its PIC is the current picture, its LC is the current line and
-its SLICE is the next slice expected. Its payload beats are written into the queue of its slice.
+discarded. The line being filled is the line of the last accepted chunk. A chunk is accepted when
+its PIC is the current picture and either its LC is the line being filled and its SLICE is the next
+slice expected, or its LC is the newest started line and its SLICE is 0. Accepting slice 0 of a
+newer line closes the line being filled, which stays incomplete if a slice is missing. The payload
+beats of an accepted chunk are written into the queue of its slice. A parameter packet is accepted
+only when its LC is that of the picture's first line.
 
 4.5 Slice Steering and Chunk Queue
 ----------------------------------
@@ -321,9 +328,11 @@ line started at the pins, within the jitter of section 10.5. At each line start 
 descriptors of both queues and decides once for both outputs whether the line is sent or blanked
 (section 5.2). Both packetizers start the line on the same cycle.
 
-When no event is due within 16 tx cycles after the expected start (the last start plus the last
-line period), the generator freewheels. It starts a blank line at the expected time and keeps the
-last line period and lines per picture.
+When no event is due within 32 tx cycles after the expected start (the last start plus the last
+line period), the generator freewheels. It starts a blank line 32 tx cycles after the expected
+start and keeps the last line period and lines per picture. The window of 32 cycles is more than
+twice the line-start jitter of section 10.5, so a late event never starts a spurious blank line.
+Line period and lines per picture are measured between event-driven starts only.
 
 4.7 Output Packetizer
 ---------------------
@@ -396,15 +405,16 @@ An uncorrectable codeword makes its block a bad block. The lines blanked for a b
 from the position of the block, not of the codeword, because each packet beat spans all four
 lanes.
 
-1. The line current at the start of the bad block, and every later line of its picture, are
-   blanked in both queues.
+1. The first affected line and every later line of its picture are blanked in both queues. The
+   first affected line is the oldest started line that is not complete at the start of the bad
+   block, or the newest started line when every started line is complete.
 2. When the recovered timing word of the bad block starts a picture, that new picture is blanked
    entirely.
 3. When the timing word is lost and the next recovered line count shows that lines started
    inside the bad block, the line numbers are continued from TOTAL. If one of those lines was a
    picture start, that picture is blanked entirely.
 4. A picture is also blanked entirely when no clean parameter packet is stored under its own PIC
-   by the time its first chunk arrives.
+   by the time the first valid chunk header after its picture start arrives.
 
 By these rules an uncorrectable codeword in a timing beat, a packet header, a parameter packet, a
 chunk payload or a gap-only stretch blanks the same lines, namely rule 1 and, where a picture
@@ -579,9 +589,10 @@ the output register and ODDRX2F stages (under 0.1 µs), 133.9 µs against the li
 Line L's slot is read from 130 µs to 133.8 µs after L starts. Line L+32 starts at least 138.6 µs
 after L, and its first row reaches the queue at least 11 µs later (three block times of decode and
 merge latency), at 149.6 µs, a margin of 15.8 µs. The last write of line L (its COMPLETE or BLANK
-bit) comes at most one line period plus 11 µs after L starts, below 30 µs for lines up to 19 µs,
-so it precedes the read by more than 100 µs. For line periods above 19 µs the margin before the
-read is 130 µs minus (line period + 11 µs), and lines longer than 115 µs are not supported.
+bit) comes at most two line periods plus 11 µs after L starts (rule 3 of section 2.7), which is
+19.7 µs at the shortest line, so it precedes the read by more than 110 µs. For longer lines the
+margin is 130 µs minus (2 line periods + 11 µs), and lines longer than 54 µs, whose margin would
+fall below 11 µs, are not supported.
 
 10.5 Picture-Start Skew and Line Jitter
 ---------------------------------------
@@ -595,7 +606,7 @@ the 2-column header gap compensation (section 6), under 8 tx cycles (57 ns) in a
 10.6 Lines and Pictures Supported
 ---------------------------------
 
-The source line period is 4.33 µs to 115 µs. A picture has 8 to 4,095 lines. The shortest picture
+The source line period is 4.33 µs to 54 µs. A picture has 8 to 4,095 lines. The shortest picture
 of eight 4.33 µs lines lasts 34.7 µs, so at most five pictures are within the 130 µs trail and the
 eight ring entries suffice.
 
@@ -639,7 +650,7 @@ A3     Lane-to-lane skew at the pins is below 32 columns (457 ns)     Deskew FIF
 A4     The local reference is 25 MHz within 100 ppm, and the          Queue occupancy drifts;
        transmitter's clock within 100 ppm of nominal                  covered up to 1,000 ppm
 A5     The source sends each line's chunks between that line's        Descriptor and slot
-       timing word and the next line's                                margins (10.4) shrink
+       timing word and the timing word of the line after next         margins (10.4) shrink
 A6     The microcontroller's SPI clock is at most 10 MHz, mode 0      SPI sampling fails
 A7     The panels accept line-start jitter of 16 tx cycles, one       Panels lose lock at link
        irregular line and one picture of 1 to TOTAL lines at each     return

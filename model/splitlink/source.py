@@ -22,6 +22,7 @@ class PictureSpec:
     pause_lines_after: int = 0
     corrupt_pcrc: bool = False
     bpp: int = 8 * 16
+    spread: bool = False
 
 
 @dataclass
@@ -165,6 +166,8 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
         for remaining, packet in zip(range(len(wanted), 0, -1), wanted):
             share = min(max_gap, slack // (remaining + 1))
             gap = int(rng.integers(0, share + 1)) if share > 0 else 0
+            if spec.spread:
+                gap = slack // (remaining + 1)
             cursor += gap
             slack -= gap
             size = 1 + f.payload_beats(len(packet.payload))

@@ -47,6 +47,19 @@ def scatter(block, codeword, count, rng):
         block.hit(column, codeword, error_value(rng))
 
 
+def near_codeword(block, codeword, weight, rng):
+    # A weight-17 codeword, part of which is added, leaves the received word
+    # 17 - weight symbols from another codeword, so decoding lands there.
+    data = [0] * DATA
+    data[rng.randrange(DATA)] = rng.randint(1, 255)
+    other = rs.encode(data)
+    support = [column for column in range(COLUMNS) if other[column]]
+    if len(support) != 2 * T + 1:
+        sys.exit("make_vectors: single-symbol codeword has weight %d, not 17" % len(support))
+    for column in rng.sample(support, weight):
+        block.hit(column, codeword, other[column])
+
+
 def burst(blocks, index, start, length, rng):
     for offset in range(length):
         position = start + offset
@@ -148,8 +161,6 @@ class Stream:
 
 
 class Stalls:
-    """Idle cycles ahead of each column and ahead of each block."""
-
     def __init__(self, rng, mode, gaps=(0,)):
         self.rng = rng
         self.mode = mode
@@ -255,9 +266,9 @@ def case_burst(rng):
 
 
 def case_beyond(rng):
-    blocks = [Block(rng) for _ in range(42)]
+    blocks = [Block(rng) for _ in range(47)]
     for index, block in enumerate(blocks):
-        kind = index % 4
+        kind = index % 5
         if kind == 0:
             for codeword in range(CODEWORDS):
                 scatter(block, codeword, T + 1 + (index // 4 + codeword) % T, rng)
@@ -268,9 +279,12 @@ def case_beyond(rng):
                         else rng.randint(0, T), rng)
         elif kind == 2:
             burst(blocks, index, rng.randrange(BLOCK_SYMBOLS - 64), rng.randint(33, 64), rng)
-        else:
+        elif kind == 3:
             for codeword in range(CODEWORDS):
                 scatter(block, codeword, T + 1 if codeword % 2 == index % 2 else T, rng)
+        else:
+            for codeword in range(CODEWORDS):
+                near_codeword(block, codeword, (9, 10, 12, 9, 11, 16)[(index // 5 + codeword) % 6], rng)
     return blocks
 
 

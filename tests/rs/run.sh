@@ -28,7 +28,7 @@ for file in "$root"/rtl/rs/*_pkg.sv "$root"/rtl/rs/*.sv; do
 done
 
 # RTL lint is a separate check, so warnings do not stop the testbench build
-verilator --binary --timing --build-jobs 2 -Wno-fatal \
+verilator --binary --timing --timescale 1ns/1ps --build-jobs 2 -Wno-fatal \
     --top-module tb_rs_decoder --Mdir "$build/obj" -o tb_rs_decoder \
     "${sources[@]}" "$root/tests/rs/tb_rs_decoder.sv" "$root/tests/rs/testbench_exit.cpp" \
     > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }

@@ -2,8 +2,6 @@
 // tb_rs_decoder.sv    Self-checking testbench for rs_decoder
 // ============================================================================
 
-`timescale 1ns / 1ps
-
 module tb_rs_decoder;
 
   import "DPI-C" function void testbench_exit(input int code);
@@ -83,7 +81,7 @@ module tb_rs_decoder;
   string       segment_name;
 
   longint      cycle;
-  int          output_delay;
+  longint      output_delay;
 
   // Frame error windows
   bit          reset_seen;
@@ -266,7 +264,7 @@ module tb_rs_decoder;
       testbench_exit(2);
     end
 
-    output_delay = dut.OUTPUT_DELAY;
+    output_delay = longint'(dut.OUTPUT_DELAY);
     $display("OUTPUT_DELAY %0d", output_delay);
     if (output_delay < 1) begin
       $display("FAIL OUTPUT_DELAY %0d is not a pipeline depth", output_delay);

@@ -1,0 +1,610 @@
+# ============================================================================
+# receive.py    Lane receivers, decoders, merge and chunk extractor
+# ============================================================================
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import fields as f
+from . import rs
+from . import transmit
+
+SYNC_MATCH_BITS = 4
+UNLOCK_MISSES = 4
+CONSECUTIVE_LIMIT = 16
+
+
+@dataclass
+class Knobs:
+    """Figures that the model cannot know exactly, varied to find tolerant lines."""
+    hunt_delay_cycles: int = 64
+    use_locking_superblock: bool = False
+    up_extra_superblocks: int = 0
+    up_margin_cycles: int = 16
+    down_shift_cycles: float = 0.0
+    due_scale: float = 0.0
+    due_jitter: int = 0
+
+
+@dataclass
+class LinkEvents:
+    stops: list = field(default_factory=list)          # (cycle, cycles)
+    rx_resets: list = field(default_factory=list)      # (cycle, rx cycles)
+    force_downs: list = field(default_factory=list)    # (start, end, cause)
+    tx_resets: list = field(default_factory=list)      # (start, end)
+
+
+# ----------------------------------------------------------------------------
+# Lane receiver
+# ----------------------------------------------------------------------------
+
+@dataclass
+class LaneSuperblock:
+    lane: int
+    position: int
+    header: np.ndarray
+    columns: np.ndarray       # (1022, 4) descrambled, header columns in clear
+    full_columns: int
+    sync_miss: bool
+    count: int = 0
+    header_error: bool = False
+
+
+@dataclass
+class LockSegment:
+    lane: int
+    lock: int
+    unlock: int
+    cause: str
+    superblocks: list = field(default_factory=list)
+
+
+def receive_windows(total_nibbles, events, knobs):
+    """Intervals in bit times where the rx domain runs with a clock, and hunt start of each."""
+    shift = knobs.down_shift_cycles
+    gaps = [(cycle, cycle + length) for cycle, length in events.stops]
+    gaps += [(int(cycle + shift) if cycle else 0, int(cycle + shift + length) if cycle else length)
+             for cycle, length in events.rx_resets]
+    gaps.sort()
+    windows = []
+    start = 0
+    hunt = knobs.hunt_delay_cycles
+    for gap_start, gap_end in gaps:
+        if gap_start > start:
+            windows.append((4 * start, 4 * gap_start, 4 * (start + hunt)))
+        start = max(start, gap_end)
+        hunt = knobs.hunt_delay_cycles
+    if 4 * start < total_nibbles:
+        windows.append((4 * start, total_nibbles, 4 * (start + hunt)))
+    return windows
+
+
+def sync_distance(nibbles, position):
+    window = nibbles[position:position + 8] ^ transmit.SYNC_NIBBLES
+    return int(sum(bin(int(value)).count("1") for value in window))
+
+
+def superblock_columns(nibbles, position, lane, end):
+    length = min(f.SB_BIT_TIMES, end - position)
+    length -= length % 8
+    chunk = np.zeros(f.SB_BIT_TIMES, dtype=np.uint8)
+    chunk[:length] = nibbles[position:position + length]
+    symbols = transmit.nibbles_to_symbols(chunk)
+    body = symbols[f.HEADER_SYMBOLS:] ^ f.scramble_sequence(lane)
+    columns = np.concatenate([symbols[:f.HEADER_SYMBOLS], body]).reshape(f.SB_COLUMNS, 4)
+    return symbols[:f.HEADER_SYMBOLS].copy(), columns, length // 8
+
+
+def lane_receive(nibbles, lane, windows, hunt_delay):
+    nibbles = np.asarray(nibbles, dtype=np.uint8)
+    count = len(nibbles) - 8
+    exact = np.ones(max(count, 0), dtype=bool)
+    for index in range(8):
+        exact &= nibbles[index:index + count] == transmit.SYNC_NIBBLES[index]
+    matches = np.flatnonzero(exact)
+
+    segments = []
+    for start, end, hunt_from in windows:
+        position = hunt_from
+        while True:
+            found = None
+            candidates = matches[(matches >= position + f.SB_BIT_TIMES) & (matches + 8 <= end)]
+            for candidate in candidates:
+                if exact[candidate - f.SB_BIT_TIMES]:
+                    found = int(candidate)
+                    break
+            if found is None:
+                break
+            segment = LockSegment(lane, found, end, "window end")
+            misses = 0
+            header = found
+            while header + 8 <= end:
+                distance = sync_distance(nibbles, header)
+                miss = distance > SYNC_MATCH_BITS
+                misses = misses + 1 if miss else 0
+                if misses == UNLOCK_MISSES:
+                    segment.unlock = header
+                    segment.cause = "sync misses"
+                    break
+                symbols, columns, full = superblock_columns(nibbles, header, lane, end)
+                segment.superblocks.append(LaneSuperblock(lane, header, symbols, columns, full, miss))
+                header += f.SB_BIT_TIMES
+            segments.append(segment)
+            if segment.cause != "sync misses":
+                break
+            position = segment.unlock + 4 * hunt_delay
+    deframe(segments, lane)
+    return segments
+
+
+def deframe(segments, lane):
+    for segment in segments:
+        previous = None
+        for record in segment.superblocks:
+            lane_field, count, ok = f.header_fields(record.header)
+            good = ok and lane_field == lane and (previous is None or count == (previous + 1) & 0xFF)
+            if previous is None:
+                record.count = count
+            else:
+                record.count = count if good else (previous + 1) & 0xFF
+            record.header_error = not good
+            previous = record.count
+
+
+# ----------------------------------------------------------------------------
+# Decoder
+# ----------------------------------------------------------------------------
+
+@dataclass
+class LaneBlock:
+    columns: np.ndarray       # (255, 4) corrected
+    uncorrectable: list
+    corrected: list
+
+
+def decode_blocks(columns_list):
+    """Decode a list of (255, 4) column arrays; returns LaneBlocks in the same order."""
+    if not columns_list:
+        return []
+    codewords = np.stack([columns.T for columns in columns_list]).reshape(-1, rs.N)
+    syndromes = rs.syndromes_array(codewords)
+    dirty = np.flatnonzero(syndromes.any(axis=1))
+    corrected = codewords.astype(np.uint8).copy()
+    counts = np.zeros(len(codewords), dtype=np.int32)
+    failed = np.zeros(len(codewords), dtype=bool)
+    for index in dirty:
+        word, errors = rs.decode(codewords[index])
+        if errors is None:
+            failed[index] = True
+        else:
+            corrected[index] = word
+            counts[index] = errors
+    out = []
+    for number in range(len(columns_list)):
+        rows = slice(4 * number, 4 * number + 4)
+        out.append(LaneBlock(corrected[rows].T.copy(), list(failed[rows]), list(counts[rows])))
+    return out
+
+
+# ----------------------------------------------------------------------------
+# Queue tables
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Descriptor:
+    lc: int
+    pic: int
+    ln: int
+    ps: int
+    start: float
+    history: list = field(default_factory=list)
+    chunks: dict = field(default_factory=dict)
+
+    def set(self, time, name, value):
+        self.history.append((time, name, value))
+
+    def state(self, time):
+        state = {"pic": self.pic, "ln": self.ln, "blank": 0, "complete": 0}
+        for when, name, value in self.history:
+            if when <= time:
+                state[name] = value
+        state["chunks"] = {index: chunk for index, chunk in self.chunks.items() if chunk[2] <= time}
+        return state
+
+
+class QueueTables:
+    def __init__(self):
+        self.slots = {}
+        self.ring = {}
+
+    def initialize(self, time, descriptor):
+        self.slots.setdefault(descriptor.lc % f.SLOTS, []).append((time, descriptor))
+
+    def read(self, time, lc):
+        entries = [item for item in self.slots.get(lc % f.SLOTS, []) if item[0] <= time]
+        if not entries:
+            return None
+        descriptor = entries[-1][1]
+        if descriptor.lc != lc:
+            return None
+        return descriptor
+
+    def write_ring(self, time, pic, payload):
+        self.ring.setdefault(pic % f.RING_ENTRIES, []).append((time, pic, bytes(payload)))
+
+    def read_ring(self, time, pic):
+        entries = [item for item in self.ring.get(pic % f.RING_ENTRIES, []) if item[0] <= time]
+        if not entries or entries[-1][1] != pic:
+            return None
+        return entries[-1][2]
+
+
+# ----------------------------------------------------------------------------
+# Chunk extractor
+# ----------------------------------------------------------------------------
+
+@dataclass
+class PictureState:
+    pic: int
+    first_lc: int
+    start: float
+    known: bool = True
+    clean: bool = False
+    blanked: bool = False
+    blank_rest: bool = False
+    param_done: bool = False
+    chunk_seen: bool = False
+    params: object = None
+    lines: list = field(default_factory=list)
+
+
+@dataclass
+class TimingEvent:
+    arrival: float
+    pin: float
+    lc: int
+    ps: int
+    col: int
+    block_index: int
+
+
+@dataclass
+class InProgress:
+    header: f.PacketHeader
+    beats_left: int
+    data: bytearray
+    header_cycle: float
+
+
+class Extractor:
+    def __init__(self, tables, log):
+        self.tables = tables
+        self.log = log
+        self.events = []
+        self.link_up = False
+        self.waiting_clean = True
+        self.hunting = True
+        self.packet = None
+        self.picture = None
+        self.line = None
+        self.last_lc = None
+        self.last_ln = None
+        self.last_total = None
+        self.next_slice = 0
+        self.previous_pic = None
+        self.packet_errors = 0
+        self.chunks_queued = 0
+        self.bad_blocks = 0
+
+    # link state
+    def up(self, time):
+        self.link_up = True
+        self.waiting_clean = True
+        self.hunting = True
+        self.packet = None
+        self.picture = None
+        self.line = None
+        self.last_lc = None
+        self.log.append((time, "link up"))
+
+    def down(self, time, cause):
+        self.link_up = False
+        self.packet = None
+        self.picture = None
+        self.line = None
+        self.log.append((time, "link down: %s" % cause))
+
+    # line starts
+    def line_start(self, time, word, block, pin):
+        lc, ps = word.lc, word.ps
+        self.events.append(TimingEvent(time, pin, lc, ps, word.col, block % f.BLOCKS))
+        picture = self.picture
+        if ps:
+            pic = (self.previous_pic + 1) & 0xFF if self.previous_pic is not None else 0
+            picture = PictureState(pic, lc, time)
+            ln = 0
+        elif picture is None:
+            ln = 0
+        else:
+            ln = self.last_ln + ((lc - self.last_lc) % f.LC_MODULUS)
+            total = picture.params.total if picture.params else self.last_total
+            if picture.known and total is not None and ln >= total:
+                picture = self.lose_picture(time, picture, lc)
+        self.picture = picture
+        self.last_lc, self.last_ln = lc, ln
+        self.next_slice = 0
+        descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time)
+        self.tables.initialize(time, descriptor)
+        self.line = descriptor
+        if picture is None or picture.blanked or picture.blank_rest:
+            descriptor.set(time, "blank", 1)
+        else:
+            picture.lines.append(descriptor)
+            if picture.params and ln >= picture.params.height:
+                descriptor.set(time, "complete", 1)
+
+    def blank_rest(self, time, number):
+        if self.line is None:
+            return
+        self.line.set(time, "blank", 1)
+        if self.picture is not None:
+            self.picture.blank_rest = True
+            for descriptor in self.picture.lines:
+                if descriptor.start >= self.line.start:
+                    descriptor.set(time, "blank", 1)
+        self.log.append((time, "bad block %d blanks LC %d and the rest of its picture" % (number, self.line.lc)))
+
+    def lose_picture(self, time, picture, lc):
+        self.log.append((time, "LC %d continues past TOTAL, picture start lost" % lc))
+        return PictureState(picture.pic, lc, time, known=False, blanked=True)
+
+    def blank_picture(self, time, picture, reason):
+        if picture is None:
+            return
+        picture.blanked = True
+        for descriptor in picture.lines:
+            descriptor.set(time, "blank", 1)
+        self.log.append((time, "picture %d blanked: %s" % (picture.pic, reason)))
+
+    # blocks
+    def block(self, time, number, lanes, pins):
+        bad = any(any(lane.uncorrectable) for lane in lanes)
+        word = None
+        for lane in lanes:
+            if not any(lane.uncorrectable):
+                value = int(sum(int(lane.columns[0, k]) << (8 * k) for k in range(4)))
+                word = f.TimingWord.unpack(value)
+                break
+
+        if bad:
+            self.bad_blocks += 1
+            self.packet = None
+            self.hunting = True
+            self.blank_rest(time, number)
+            if word is None:
+                self.log.append((time, "bad block %d: timing word lost" % number))
+
+        if word is not None and word.ls:
+            self.line_start(time, word, number, pins(number, word.col))
+            if bad and word.ps:
+                self.blank_picture(time, self.picture, "picture start in bad block")
+            elif bad and self.line is not None:
+                self.line.set(time, "blank", 1)
+
+        if bad:
+            return
+
+        beats = np.zeros((f.DATA_COLUMNS, f.BEAT_BYTES), dtype=np.uint8)
+        for lane_index, lane in enumerate(lanes):
+            beats[:, 4 * lane_index:4 * lane_index + 4] = lane.columns[:f.DATA_COLUMNS, :]
+        start = 1
+        if self.hunting:
+            if word is None or word.fhb == 0 or word.fhb > f.PACKET_BEATS:
+                return
+            start = word.fhb
+            self.hunting = False
+        for beat in range(start, f.DATA_COLUMNS):
+            data = bytes(beats[beat])
+            if self.packet is not None:
+                self.packet.data += data
+                self.packet.beats_left -= 1
+                if self.packet.beats_left == 0:
+                    self.finish(time)
+                continue
+            if data == f.GAP_BEAT:
+                continue
+            slices = self.picture.params.slices if self.picture and self.picture.params else 4
+            header = f.parse_header(data, slices)
+            if header is None:
+                self.packet_errors += 1
+                self.hunting = True
+                self.log.append((time, "header error in block %d beat %d" % (number, beat)))
+                return
+            self.packet = InProgress(header, f.payload_beats(header.length), bytearray(),
+                                     pins(number, beat))
+            if header.kind == f.TYPE_CHUNK:
+                self.chunk_header(time, header)
+
+    def chunk_header(self, time, header):
+        picture = self.picture
+        if picture is None or not picture.known or picture.chunk_seen:
+            return
+        picture.chunk_seen = True
+        if not picture.clean and not picture.blanked:
+            self.blank_picture(time, picture, "no clean parameter packet before its first chunk")
+
+    def finish(self, time):
+        packet, self.packet = self.packet, None
+        header = packet.header
+        payload = bytes(packet.data[:header.length])
+        picture = self.picture
+        if header.kind == f.TYPE_PARAM:
+            if picture is None or not picture.known or picture.param_done or header.lc != picture.first_lc:
+                self.packet_errors += 1
+                return
+            picture.param_done = True
+            picture.pic = header.pic
+            for descriptor in picture.lines:
+                descriptor.set(time, "pic", header.pic)
+            self.previous_pic = header.pic
+            params, ok = f.parse_parameters(payload)
+            if ok:
+                picture.params = params
+                picture.clean = True
+                self.last_total = params.total
+                self.tables.write_ring(time, header.pic, payload)
+                if self.waiting_clean:
+                    self.log.append((time, "clean picture %d" % header.pic))
+                self.waiting_clean = False
+            else:
+                self.log.append((time, "parameter packet of picture %d fails PCRC" % header.pic))
+            return
+
+        line = self.line
+        accepted = (picture is not None and picture.known and picture.clean and not self.waiting_clean
+                    and line is not None and header.pic == picture.pic and header.lc == line.lc
+                    and header.slice == self.next_slice)
+        if not accepted:
+            self.packet_errors += 1
+            return
+        line.chunks[header.slice] = (payload, packet.header_cycle, time)
+        self.next_slice += 1
+        self.chunks_queued += 1
+        if self.next_slice == picture.params.slices:
+            line.set(time, "complete", 1)
+
+
+# ----------------------------------------------------------------------------
+# Link and merge
+# ----------------------------------------------------------------------------
+
+class Receiver:
+    """Receive side of the link from pin cycles to timing events and queue tables."""
+
+    def __init__(self, cycles, origin, skews, events, knobs, log=None):
+        self.cycles = cycles
+        self.origin = origin
+        self.skews = skews
+        self.events = events
+        self.knobs = knobs
+        self.log = [] if log is None else log
+        self.tables = QueueTables()
+        self.extractor = Extractor(self.tables, self.log)
+        self.segments = []
+
+    # pin times
+    def superblock_cycle(self, index):
+        return index * f.SB_RX_CYCLES - self.origin + max(self.skews) / 4.0
+
+    def column_cycle(self, block, column):
+        index, block_index = divmod(block, f.BLOCKS)
+        return self.superblock_cycle(index) + 2 * (f.HEADER_COLUMNS + block_index * f.BLOCK_COLUMNS + column)
+
+    def release_cycle(self, block):
+        return self.column_cycle(block + 2, f.BLOCK_COLUMNS)
+
+    def run_lanes(self):
+        total = 4 * len(self.cycles)
+        windows = receive_windows(total, self.events, self.knobs)
+        lanes = {}
+        for lane in range(f.LANES):
+            nibbles = transmit.cycles_to_nibbles(self.cycles, lane)
+            segments = lane_receive(nibbles, lane, windows, self.knobs.hunt_delay_cycles)
+            self.segments.extend(segments)
+            records = {}
+            for segment in segments:
+                self.log.append((segment.lock / 4.0, "lane %d locked" % lane))
+                self.log.append((segment.unlock / 4.0, "lane %d unlocked (%s)" % (lane, segment.cause)))
+                for number, record in enumerate(segment.superblocks):
+                    index = int(round((record.position / 4.0 - self.superblock_cycle(0)) / f.SB_RX_CYCLES))
+                    records[index] = (record, segment, number == 0)
+            lanes[lane] = records
+        self.lanes = lanes
+
+        work = []
+        keys = []
+        for lane, records in lanes.items():
+            for index, (record, _, _) in records.items():
+                for block_index in range(f.BLOCKS):
+                    first = f.HEADER_COLUMNS + block_index * f.BLOCK_COLUMNS
+                    if record.full_columns >= first + f.BLOCK_COLUMNS:
+                        work.append(record.columns[first:first + f.BLOCK_COLUMNS])
+                        keys.append((lane, index * f.BLOCKS + block_index))
+        self.decoded = dict(zip(keys, decode_blocks(work)))
+
+    def lane_block(self, lane, block):
+        return self.decoded.get((lane, block))
+
+    def down_causes(self):
+        causes = []
+        for segment in self.segments:
+            causes.append((segment.unlock / 4.0, "lane %d unlocked" % segment.lane))
+        for start, end, cause in self.events.force_downs:
+            causes.append((start + self.knobs.down_shift_cycles, cause))
+        return sorted(causes)
+
+    def forced(self, time):
+        for start, end, _ in self.events.force_downs:
+            shift = self.knobs.down_shift_cycles
+            if start + shift <= time <= end + shift + self.knobs.up_margin_cycles:
+                return True
+        return False
+
+    def can_come_up(self, index, down_time):
+        header = self.superblock_cycle(index)
+        if header <= down_time + self.knobs.up_margin_cycles or self.forced(header):
+            return False
+        for lane in range(f.LANES):
+            entry = self.lanes[lane].get(index)
+            if entry is None:
+                return False
+            _, _, locking = entry
+            if locking and not self.knobs.use_locking_superblock:
+                return False
+        return True
+
+    def run(self):
+        self.run_lanes()
+        extractor = self.extractor
+        causes = self.down_causes()
+        superblocks = max(max(records.keys(), default=-1) + 1 for records in self.lanes.values())
+        down_time = -1e18
+        waiting_from = None
+        last_time = -1e18
+        consecutive = [0] * f.LANES
+        for block in range(superblocks * f.BLOCKS):
+            index = block // f.BLOCKS
+            if not extractor.link_up:
+                if block % f.BLOCKS:
+                    continue
+                if not self.can_come_up(index, down_time):
+                    continue
+                if waiting_from is None:
+                    waiting_from = index
+                if index < waiting_from + self.knobs.up_extra_superblocks:
+                    continue
+                waiting_from = None
+                last_time = self.superblock_cycle(index)
+                extractor.up(last_time)
+                consecutive = [0] * f.LANES
+            release = self.release_cycle(block)
+            pending = [cause for cause in causes if last_time < cause[0] <= release]
+            lanes = [self.lane_block(lane, number) for lane in range(f.LANES)
+                     for number in (block, block + 1, block + 2)]
+            if pending or any(item is None for item in lanes):
+                when = pending[0][0] if pending else release
+                cause = pending[0][1] if pending else "missing data"
+                extractor.down(when, cause)
+                down_time = when
+                continue
+            current = [self.lane_block(lane, block) for lane in range(f.LANES)]
+            extractor.block(release, block, current, self.column_cycle)
+            last_time = release
+            for lane_index, lane in enumerate(current):
+                for failed in lane.uncorrectable:
+                    consecutive[lane_index] = consecutive[lane_index] + 1 if failed else 0
+            if max(consecutive) >= CONSECUTIVE_LIMIT:
+                extractor.down(release, "16 consecutive uncorrectable codewords")
+                down_time = release
+        return extractor

@@ -1,0 +1,9 @@
+# ============================================================================
+# conftest.py    Import path for the model package
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.dirname(__file__))

@@ -1,0 +1,58 @@
+# ============================================================================
+# test_link.py    Framing round trip, blanking and link-state tests
+# ============================================================================
+
+import checks
+from splitlink import case as scenario
+
+ROUND_TRIP = {"seed": 31, "lane_skew_bits": [0, 2, 5, 7], "pictures": [{"repeat": 3}],
+              "channel": [{"type": "scattered", "ser": 0.003, "from": {"picture": 0, "line": 0},
+                           "to": {"picture": 1, "line": 0}},
+                          {"type": "burst", "lane": 3, "length": 32,
+                           "at": {"picture": 1, "line": 2, "part": "header", "slice": 2}}]}
+
+
+def round_trip(spec):
+    case = scenario.from_spec(spec)
+    expected = scenario.simulate(case, vary=False)
+    return checks.check_round_trip(case, expected), expected
+
+
+def test_clean_round_trip():
+    spec = {"seed": 30, "pictures": [{"repeat": 3}]}
+    count, expected = round_trip(spec)
+    assert count == 3 * 6 * 4
+    assert sum(line.sent for line in expected.lines) == 24
+
+
+def test_round_trip_with_correctable_errors():
+    count, _ = round_trip(ROUND_TRIP)
+    assert count == 3 * 6 * 4
+
+
+def test_rule_one_current_line_and_rest_of_picture():
+    checks.check_rule_one()
+
+
+def test_rule_two_picture_start_in_bad_block():
+    checks.check_rule_two()
+
+
+def test_rule_three_lost_picture_start():
+    checks.check_rule_three()
+
+
+def test_rule_four_parameter_packet():
+    checks.check_rule_four()
+
+
+def test_link_down_on_clock_loss():
+    checks.check_clock_loss()
+
+
+def test_link_down_on_consecutive_uncorrectable():
+    checks.check_consecutive_uncorrectable()
+
+
+def test_complete_lines_sent_after_link_down():
+    checks.check_complete_lines_survive()
