@@ -153,11 +153,13 @@ Offset Name             Access Reset       Content
 0x010  FIFO_LEVEL       RO     --          [9:0] rx to dec FIFO level, [25:16] highest level since
                                            the last read of this register
 0x100  EXTRACT_STATUS   RO     --          [0] link up, [1] lanes matched, [2] waiting for a clean
-                                           picture, [15:8] current PIC, [29:16] current LC
+                                           picture (1 from link-down until the first clean
+                                           picture), [15:8] current PIC, [29:16] current LC
 0x104  PICTURES         RC     0x00000000  Pictures started
 0x108  LINES            RC     0x00000000  Line starts recovered
 0x10C  CHUNKS           RC     0x00000000  Chunks queued
-0x110  PACKET_ERRORS    RC     0x00000000  Invalid headers and chunks out of order
+0x110  PACKET_ERRORS    RC     0x00000000  Invalid headers, and chunks out of order in a picture
+                                           being queued
 0x114  BAD_BLOCKS       RC     0x00000000  Blocks with an uncorrectable codeword
 0x118  BLANKED_PICTURES RC     0x00000000  Pictures with at least one blanked line
 0x11C  DESKEW_LEVEL     RO     --          [9:0] highest deskew FIFO level since the last read

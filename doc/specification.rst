@@ -133,7 +133,8 @@ Bytes   Field   Content
 ======= ======= ==============================================================================
 
 A header is valid when HCRC matches, TYPE is one of the two values, LEN is in range and SLICE is
-below the slice count of the current picture. Reserved bytes are not checked.
+below the image's slice count (4 in this release). Reserved bytes are not checked. A parameter
+set whose SLICES field differs from the image's slice count is not clean.
 
 The parameter packet payload is the picture's parameter set of 128 bytes.
 
@@ -419,7 +420,8 @@ lanes.
 By these rules an uncorrectable codeword in a timing beat, a packet header, a parameter packet, a
 chunk payload or a gap-only stretch blanks the same lines, namely rule 1 and, where a picture
 starts in the block, rule 2 or 3. Because the merge releases a block only after all its verdicts
-are known, no timing word or packet of a bad block is acted on.
+are known, no packet of a bad block and no copy of a timing word that lies in an uncorrectable
+codeword is ever acted on.
 
 6 Panel Timing
 ==============

@@ -41,10 +41,10 @@ module chunk_extractor
   output logic [1:0]        count_blanked_picture
 );
 
-  localparam logic [127:0] GAP_BEAT     = {16{GAP_BYTE}};
+  localparam logic [127:0] GAP_BEAT      = {16{GAP_BYTE}};
   localparam logic [31:0]  CRC32_RESIDUE = 32'hDEBB_20E3;
-  localparam int           SLICE_BITS   = $clog2(SLICES);
-  localparam int           LENGTH_BITS  = 10;
+  localparam int           SLICE_BITS    = $clog2(SLICES);
+  localparam int           LENGTH_BITS   = 10;
 
   // ==========================================================================
   // CRC functions
@@ -73,11 +73,66 @@ module chunk_extractor
     return crc;
   endfunction
 
-  // The parameter CRC is carried as t = F(s), where F advances the register
-  // over 16 zero bytes, so each beat needs only t' = F(t) ^ F(G(beat)) and
-  // the last beat only a compare. The stored PCRC is big-endian, so its bytes
-  // are reversed before the residue check of the reflected code.
-  localparam logic [31:0] CRC32_START = crc32_beat(32'hFFFF_FFFF, 128'd0);
+  // Every CRC term here is linear, so each is built from a constant matrix
+  // and every output bit becomes one flat XOR of exactly its input bits.
+  // Unrolled shift loops give the same logic but take abc9 over ten minutes.
+  function automatic logic [15:0][127:0] crc16_matrix();
+    for (int j = 0; j < 128; j++) begin
+      logic [15:0] column;
+      column = crc16_beat(16'h0000, 128'd1 << j);
+      for (int i = 0; i < 16; i++)
+        crc16_matrix[i][j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [31:0][127:0] crc32_matrix();
+    for (int j = 0; j < 128; j++) begin
+      logic [31:0] column;
+      column = crc32_beat(32'd0, 128'd1 << j);
+      for (int i = 0; i < 32; i++)
+        crc32_matrix[i][j] = column[i];
+    end
+  endfunction
+
+  // Swapping the big-endian PCRC bytes changes the data term by this map of
+  // the top word alone.
+  function automatic logic [31:0][31:0] swap_matrix();
+    for (int j = 0; j < 32; j++) begin
+      logic [31:0] word;
+      logic [31:0] column;
+      word   = 32'd1 << j;
+      column = crc32_beat(32'd0, {word, 96'd0}) ^
+               crc32_beat(32'd0, {word[7:0], word[15:8], word[23:16], word[31:24], 96'd0});
+      for (int i = 0; i < 32; i++)
+        swap_matrix[i][j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [31:0][31:0] advance_matrix();
+    for (int j = 0; j < 32; j++) begin
+      logic [31:0] column;
+      column = crc32_beat(32'd1 << j, 128'd0);
+      for (int i = 0; i < 32; i++)
+        advance_matrix[i][j] = column[i];
+    end
+  endfunction
+
+  localparam logic [15:0][127:0] CRC16_MATRIX   = crc16_matrix();
+  localparam logic [15:0]        CRC16_SEED     = crc16_beat(16'hFFFF, 128'd0);
+  localparam logic [31:0][127:0] CRC32_MATRIX   = crc32_matrix();
+  localparam logic [31:0][31:0]  SWAP_MATRIX    = swap_matrix();
+  localparam logic [31:0][31:0]  ADVANCE_MATRIX = advance_matrix();
+
+  // The parameter CRC register is held as t = F(s), where F advances it over
+  // 16 zero bytes. A beat then needs t' = F(t ^ G(beat)) and the last beat
+  // only the compare t == residue ^ G(beat) ^ swap term, both operands ready
+  // in registers.
+  localparam logic [31:0]        CRC32_START    = crc32_beat(32'hFFFF_FFFF, 128'd0);
+
+  function automatic logic [31:0] advance(input logic [31:0] state);
+    for (int i = 0; i < 32; i++)
+      advance[i] = ^(state & ADVANCE_MATRIX[i]);
+  endfunction
 
   // ==========================================================================
   // Stage 1: field checks and timing word
@@ -97,14 +152,12 @@ module chunk_extractor
   logic         s1_slice_ok;
   logic         s1_gap;
   logic [5:0]   s1_payload_beats;
-  logic [31:0]  s1_crc_step;
-  logic [31:0]  s1_crc_check;
+  logic [31:0]  s1_crc_data;
+  logic [31:0]  s1_crc_swap;
 
   logic [15:0]  field_length;
-  logic [127:0] swapped_beat;
 
   assign field_length  = {beat[71:64], beat[79:72]};
-  assign swapped_beat  = {beat[103:96], beat[111:104], beat[119:112], beat[127:120], beat[95:0]};
 
   always_ff @(posedge clk) begin
     s1_beat           <= beat;
@@ -116,15 +169,19 @@ module chunk_extractor
     s1_word           <= lane_clean[0] ? beat[31:0]  :
                          lane_clean[1] ? beat[63:32] :
                          lane_clean[2] ? beat[95:64] : beat[127:96];
-    s1_header_residue <= crc16_beat(16'hFFFF, beat);
+    // A valid header leaves a zero CRC-16 over all 16 bytes, HCRC included.
+    for (int i = 0; i < 16; i++)
+      s1_header_residue[i] <= CRC16_SEED[i] ^ ^(beat & CRC16_MATRIX[i]);
     s1_chunk_type     <= beat[7:0] == TYPE_CHUNK && field_length != 16'd0 &&
                          field_length <= 16'(MAX_CHUNK);
     s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES);
     s1_slice_ok       <= beat[55:48] < 8'(SLICES);
     s1_gap            <= beat == GAP_BEAT;
     s1_payload_beats  <= field_length[9:4] + {5'd0, |field_length[3:0]};
-    s1_crc_step       <= crc32_beat(crc32_beat(32'd0, beat), 128'd0);
-    s1_crc_check      <= CRC32_RESIDUE ^ crc32_beat(32'd0, swapped_beat);
+    for (int i = 0; i < 32; i++) begin
+      s1_crc_data[i]  <= ^(beat & CRC32_MATRIX[i]);
+      s1_crc_swap[i]  <= ^(beat[127:96] & SWAP_MATRIX[i]);
+    end
   end
 
   always_ff @(posedge clk)
@@ -137,8 +194,9 @@ module chunk_extractor
 
   // Line state read here (cur_lc, cur_ln, total) only changes at a timing
   // beat, and timing beats are 239 cycles apart, so stage 2 never sees a
-  // value that stage 3 is about to replace. The one exception is a new TOTAL
-  // on the beat before a line start, which cannot wrap line 1 of a picture.
+  // value that stage 3 is about to replace. The one exception is a TOTAL
+  // taken on the last beat before a line start, where no start can have been
+  // lost, so no wrap is due.
   logic         s2_valid;
   logic [127:0] s2_beat;
   logic [7:0]   s2_index;
@@ -160,7 +218,7 @@ module chunk_extractor
   logic         s2_chunk;
   logic         s2_gap;
   logic [5:0]   s2_payload_beats;
-  logic [31:0]  s2_crc_step;
+  logic [31:0]  s2_crc_data;
   logic [31:0]  s2_crc_check;
 
   logic [13:0]  cur_lc;
@@ -187,7 +245,7 @@ module chunk_extractor
     s2_lc            <= s1_word[31:18];
     s2_slot_base     <= {s1_word[22:18], 7'd0} - {4'd0, s1_word[22:18], 3'd0};
     s2_ln_sum        <= ln_sum[11:0];
-    s2_wrap          <= {1'b0, ln_sum} >= total;
+    s2_wrap          <= {1'b0, ln_sum} >= total && lc_step != 14'd1;
     s2_lost          <= {2'b00, ln_sum} >= {total, 1'b0};
     s2_ln_wrap       <= ln_sum[11:0] - total[11:0];
     s2_header_ok     <= s1_header_residue == 16'd0 && s1_slice_ok &&
@@ -195,8 +253,8 @@ module chunk_extractor
     s2_chunk         <= s1_chunk_type;
     s2_gap           <= s1_gap;
     s2_payload_beats <= s1_payload_beats;
-    s2_crc_step      <= s1_crc_step;
-    s2_crc_check     <= s1_crc_check;
+    s2_crc_data      <= s1_crc_data;
+    s2_crc_check     <= CRC32_RESIDUE ^ s1_crc_data ^ s1_crc_swap;
   end
 
   always_ff @(posedge clk)
@@ -263,7 +321,6 @@ module chunk_extractor
   logic                  pic_started,    pic_started_next;
   logic                  param_ok,       param_ok_next;
   logic                  pic_blank,      pic_blank_next;
-  logic                  total_known,    total_known_next;
   logic [15:0]           height,         height_next;
   logic [15:0]                           total_next;
   logic                  clean_seen,     clean_seen_next;
@@ -329,7 +386,6 @@ module chunk_extractor
     pic_started_next    = pic_started;
     param_ok_next       = param_ok;
     pic_blank_next      = pic_blank;
-    total_known_next    = total_known;
     height_next         = height;
     total_next          = total;
     clean_seen_next     = clean_seen;
@@ -390,11 +446,14 @@ module chunk_extractor
         line_switch      = 1'b1;
         shadow_before    = shadow_next;
 
+        // Line numbers run on from TOTAL only across lost starts, and only
+        // with this picture's own TOTAL. Without it the picture is blanked
+        // already and stays so until the next recovered picture start.
         if (s2_picture_start) begin
           new_picture      = 1'b1;
           new_ln           = 12'd0;
           pic_started_next = 1'b1;
-        end else if (line_known && pic_started && total_known && s2_wrap) begin
+        end else if (line_known && pic_started && param_ok && s2_wrap) begin
           if (s2_lost)
             pic_started_next = 1'b0;
           else begin
@@ -502,7 +561,7 @@ module chunk_extractor
             row_write_next   = '{1'b1, 1'b1};
             row_address_next = '{2{{4'hF, param_pic[2:0], 2'b00, param_count}}};
             param_count_next = param_count + 3'd1;
-            crc_next         = crc32_beat(crc, 128'd0) ^ s2_crc_step;
+            crc_next         = advance(crc ^ s2_crc_data);
             if (param_count == 3'd0) begin
               param_height_next = {s2_beat[23:16], s2_beat[31:24]};
               param_total_next  = {s2_beat[39:32], s2_beat[47:40]};
@@ -516,7 +575,6 @@ module chunk_extractor
                 cur_pic_next         = param_pic;
                 height_next          = param_height;
                 total_next           = param_total;
-                total_known_next     = 1'b1;
                 clean_seen_next      = clean_seen || !pic_blank;
                 shadow_next.pic      = param_pic;
                 shadow_next.complete = !shadow.blank && {4'd0, shadow.ln} >= param_height;
@@ -548,7 +606,6 @@ module chunk_extractor
       pic_started  <= 1'b0;
       param_ok     <= 1'b0;
       pic_blank    <= 1'b0;
-      total_known  <= 1'b0;
       clean_seen   <= 1'b0;
       cur_pic      <= '0;
       cur_lc       <= '0;
@@ -563,7 +620,6 @@ module chunk_extractor
       pic_started  <= pic_started_next;
       param_ok     <= param_ok_next;
       pic_blank    <= pic_blank_next;
-      total_known  <= total_known_next;
       clean_seen   <= clean_seen_next;
       cur_pic      <= cur_pic_next;
       cur_lc       <= cur_lc_next;

@@ -53,10 +53,10 @@ module link_monitor (
         trailing_run = 3'(4 - k);
   endfunction
 
-  always_comb
+  always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
-      run_trip[l] = block_end[l] &&
-                    ({1'b0, run[l]} + {3'b000, leading_run(uncorrectable[l])} >= 6'(RUN_LIMIT));
+      run_trip[l] <= !rst && state != LINK_DOWN && block_end[l] &&
+                     ({1'b0, run[l]} + {3'b000, leading_run(uncorrectable[l])} >= 6'(RUN_LIMIT));
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)

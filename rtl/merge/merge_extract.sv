@@ -174,16 +174,16 @@ module merge_extract
     );
   end
 
+  logic [9:0] level_pair [2];
+
   always_ff @(posedge clk)
-    if (rst || flush)
+    if (rst || flush) begin
+      level_pair   <= '{10'd0, 10'd0};
       deskew_level <= '0;
-    else begin
-      logic [9:0] highest;
-      highest = level[0];
-      for (int l = 1; l < 4; l++)
-        if (level[l] > highest)
-          highest = level[l];
-      deskew_level <= highest;
+    end else begin
+      level_pair[0] <= level[0] > level[1] ? level[0] : level[1];
+      level_pair[1] <= level[2] > level[3] ? level[2] : level[3];
+      deskew_level  <= level_pair[0] > level_pair[1] ? level_pair[0] : level_pair[1];
     end
 
   // ==========================================================================
@@ -191,10 +191,19 @@ module merge_extract
   // ==========================================================================
 
   // Blocks are ordered by {super-block count, block index} modulo 1024. A
-  // lane whose head block is older than another lane's head drops it.
+  // lane whose head block is older than another lane's head drops it. The
+  // heads and their comparison are registered, so a decision waits two
+  // cycles after the last one for the popped heads to come through.
+  logic        heads_valid;
   logic [9:0]  sequence_number [4];
+  logic [3:0]  head_flags      [4];
+  logic [1:0]  head_block_index;
+  logic        compared_valid;
   logic [3:0]  older;
-  logic        all_heads;
+  logic [3:0]  compared_flags  [4];
+  logic [1:0]  compared_block_index;
+  logic [1:0]  settle;
+  logic        decide;
   logic        releasing;
   logic [7:0]  release_count;
   logic        missed;
@@ -203,58 +212,73 @@ module merge_extract
   logic [3:0]  release_clean;
   logic [1:0]  release_block_index;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++)
-      sequence_number[l] = {head_tag[l][7:0], head_tag[l][9:8]};
+  always_ff @(posedge clk) begin
+    heads_valid      <= head_valid[0] && head_valid[1] && head_valid[2] && head_valid[3];
+    head_block_index <= head_tag[0][9:8];
     for (int l = 0; l < 4; l++) begin
-      older[l] = 1'b0;
+      sequence_number[l] <= {head_tag[l][7:0], head_tag[l][9:8]};
+      head_flags[l]      <= head_uncorrectable[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compared_valid       <= heads_valid;
+    compared_flags       <= head_flags;
+    compared_block_index <= head_block_index;
+    for (int l = 0; l < 4; l++) begin
+      logic newer_seen;
+      newer_seen = 1'b0;
       for (int m = 0; m < 4; m++) begin
         logic [9:0] distance;
         distance = sequence_number[m] - sequence_number[l];
         if (distance != 10'd0 && !distance[9])
-          older[l] = 1'b1;
+          newer_seen = 1'b1;
       end
+      older[l] <= newer_seen;
     end
   end
 
-  always_comb begin
-    all_heads = 1'b1;
-    for (int l = 0; l < 4; l++)
-      all_heads = all_heads && head_valid[l];
-  end
-
-  assign matched   = !releasing && all_heads && older == 4'd0;
-  assign head_pop  = (!releasing && all_heads) ? (older == 4'd0 ? 4'hF : older) : 4'h0;
-  assign head_skip = (!releasing && all_heads) ? older : 4'h0;
+  assign decide    = !releasing && settle == 2'd0 && compared_valid;
+  assign matched   = decide && older == 4'd0;
+  assign head_pop  = decide ? (older == 4'd0 ? 4'hF : older) : 4'h0;
+  assign head_skip = decide ? older : 4'h0;
 
   always_ff @(posedge clk)
     if (rst || flush) begin
       releasing     <= 1'b0;
       release_count <= '0;
+      settle        <= '0;
       missed        <= 1'b0;
       lanes_matched <= 1'b0;
-    end else if (releasing) begin
-      release_count <= release_count + 8'd1;
-      if (release_count == 8'(DATA_COLUMNS - 1))
-        releasing <= 1'b0;
-    end else if (all_heads) begin
-      lanes_matched <= older == 4'd0;
-      if (older == 4'd0) begin
-        releasing     <= 1'b1;
-        release_count <= '0;
-        missed        <= 1'b0;
-      end else
-        missed        <= 1'b1;
+    end else begin
+      if (decide)
+        settle <= 2'd2;
+      else if (settle != 2'd0)
+        settle <= settle - 2'd1;
+
+      if (releasing) begin
+        release_count <= release_count + 8'd1;
+        if (release_count == 8'(DATA_COLUMNS - 1))
+          releasing <= 1'b0;
+      end else if (decide) begin
+        lanes_matched <= older == 4'd0;
+        if (older == 4'd0) begin
+          releasing     <= 1'b1;
+          release_count <= '0;
+          missed        <= 1'b0;
+        end else
+          missed        <= 1'b1;
+      end
     end
 
   always_ff @(posedge clk)
     if (matched) begin
       release_missed      <= missed && link_up;
-      release_block_index <= head_tag[0][9:8];
+      release_block_index <= compared_block_index;
       release_bad         <= 1'b0;
       for (int l = 0; l < 4; l++) begin
-        release_clean[l] <= head_uncorrectable[l] == 4'd0;
-        if (head_uncorrectable[l] != 4'd0)
+        release_clean[l] <= compared_flags[l] == 4'd0;
+        if (compared_flags[l] != 4'd0)
           release_bad <= 1'b1;
       end
     end

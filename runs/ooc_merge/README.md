@@ -1,0 +1,106 @@
+# Lane Merge and Chunk Queue: Out-of-Context Runs
+
+## 1 Result
+
+The lane merge and chunk extractor (`merge_extract`) closes at 100 MHz out of context on both
+seeds tried, against a dec_clk of 75 MHz. The chunk queue (`chunk_queue`) synthesizes to 32
+DP16KD in 4096 x 4 mode, with the read data two read clocks after `row_read`. The final figures
+are given in the following table.
+
+| Unit            | Seed | Fmax routed | TRELLIS_COMB | TRELLIS_FF | DP16KD | RAMW |
+|-----------------|------|-------------|--------------|------------|--------|------|
+| merge_extract   | 1    | 134.93 MHz  | 3,493        | 2,346      | 4      | 16   |
+| merge_extract   | 2    | 125.74 MHz  | 3,493        | 2,346      | 4      | 16   |
+
+Yosys counts 2,491 LUT4, 318 CCU2C, 16 TRELLIS_DPR16X4 and 4 DP16KD for `merge_extract`, against
+the estimate of 2,500 LUTs and 4 EBRs. About 1,300 of the LUT4 are the four CRC matrices
+(header CRC-16 on every beat, the parameter CRC-32 data, byte-swap and advance terms).
+
+The synthesis-only counts of the other two blocks are given in the following table.
+
+| Unit          | LUT4  | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_DPR16X4 |
+|---------------|-------|-------|------------|--------|-----------------|
+| chunk_queue   | 59    | 0     | 128        | 32     | 33              |
+| dec_regs      | 1,250 | 399   | 788        | 0      | 0               |
+
+The queue's LUT4 are the read multiplexers of the two distributed-RAM tables (32 x 57 descriptors,
+8 x 9 ring tags). The register block holds 23 saturating 32-bit counters and its read multiplexer.
+
+## 2 Commands
+
+Both seeds were run side by side from the repository root:
+
+```
+flow/ooc.sh merge_extract 100 build/merge/ooc_seed1 1 rtl/common/splitter_pkg.sv \
+    rtl/merge/deskew_lane.sv rtl/merge/link_monitor.sv rtl/merge/chunk_extractor.sv \
+    rtl/merge/merge_extract.sv
+flow/ooc.sh merge_extract 100 build/merge/ooc_seed2 2 (same files)
+TMPDIR=/tmp yosys -p "read_slang --top chunk_queue rtl/common/splitter_pkg.sv \
+    rtl/queue/chunk_queue.sv; synth_ecp5 -nowidelut -top chunk_queue; stat"
+TMPDIR=/tmp yosys -p "read_slang --top dec_regs rtl/merge/dec_counter.sv rtl/merge/dec_regs.sv; \
+    synth_ecp5 -nowidelut -top dec_regs; stat"
+```
+
+## 3 Runs
+
+The runs that changed the design are given in the following table. Each row is a pair of seeds on
+the RTL of that step.
+
+| Run | Change before the run                               | Seed 1     | Seed 2     | Synthesis |
+|-----|-----------------------------------------------------|------------|------------|-----------|
+| 0   | first RTL, CRCs as unrolled shift loops             | not placed | not placed | 725 s, 3,769 LUT4 |
+| 1   | CRCs as constant matrices                           | 79.47 MHz  | 77.95 MHz  | 24 s, 2,411 LUT4 |
+| 2   | release decision pipelined over two stages          | 97.99 MHz  | 101.31 MHz | |
+| 3   | uncorrectable-run trip registered                   | 106.55 MHz | 110.99 MHz | |
+| 4   | deskew level maximum as a registered tree           | 134.93 MHz | 125.74 MHz | 2,491 LUT4 |
+
+**Run 0.** Yosys spent 693 s of 725 in abc9 on the XOR networks of the CRC functions, which were
+written as unrolled shift loops, and the result was 3,769 LUT4. Each CRC term is now an
+elaboration-time constant matrix, so every output bit is one flat XOR of exactly its input bits.
+The parameter CRC-32 register is held advanced by one beat, which leaves one 128-input matrix
+instead of two and turns the final check into a compare of two registers.
+
+**Run 1.** Both seeds failed on the same path, from the verdict-queue head (distributed RAM read)
+through the modular block-age subtractors into `matched` and the link state:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lane[2].buffer.head_pop_..._TRELLIS_FF_Q.Q
+Info:      setup  0.36  12.58 Source monitor.locked_seen_TRELLIS_FF_Q.LSR
+Info: 4.06 ns logic, 8.52 ns routing
+```
+
+The lane heads and their age comparison are now registered, and a decision waits two cycles after
+the previous one for the popped heads to arrive. Releases are at least 240 cycles apart, so this
+costs no throughput.
+
+**Runs 2 and 3.** The next path ran from the registered verdict flags through the run length add
+and compare of the 16-codeword rule into the link state (10.20 ns on seed 1). The trip is now
+registered, which takes the link down one cycle later. After that the worst path was the
+maximum of the four deskew levels, three comparators in series, which became a registered tree.
+
+**Run 4.** The worst path is now the line-count arithmetic of extractor stage 2, from `cur_lc`
+through the line-number sum to the TOTAL compare:
+
+```
+Info:   clk-to-q  0.46  0.46 Source extractor.cur_lc_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.41 Source extractor.s2_wrap_TRELLIS_FF_Q.DI
+Info: 3.34 ns logic, 4.07 ns routing
+```
+
+## 4 Chunk Queue Mapping
+
+Left to itself, the memory mapper built the 4096 x 128 row RAM from 30 DP16KD in 2048 x 9 mode,
+with a 2:1 multiplexer of 128 LUT4 between the RAMs and the tx output register. The RAM is now
+written as 32 banks of 4096 x 4. Each bank maps to one DP16KD (DATA_WIDTH 4, REGMODE NOREG), so
+the RAM output feeds the output register directly. The descriptor and ring tag tables map to
+33 TRELLIS_DPR16X4 with asynchronous read.
+
+## 5 Not Checked
+
+Only seeds 1 and 2 were run, out of context and at 100 MHz. No run covers the floorplan, the
+crossing of the 128-bit beat to the queues on the right of the die, or the tx-side timing of
+the queue read port at 140 MHz. The chunk queue and the register block were synthesized but not
+placed. The smoke simulation exercised the merge with lane skews up to 29 columns. The deskew
+level peaked at 269 of 512 columns in steady traffic and at 478 during realignment after a link
+drop. No case covered a full event FIFO, a header error in a good block, or a source that breaks
+the source order of the specification, section 2.7.
