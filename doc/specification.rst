@@ -164,8 +164,10 @@ The transmitter obeys the following rules, and the receiver relies on them.
 2. An active line (line number below HEIGHT) carries one chunk for each slice, in slice order.
    Lines from HEIGHT to TOTAL-1 carry no chunk.
 3. Every chunk of line L starts after the timing beat that carries L's start and ends before the
-   timing beat that carries the start of line L+2. All chunks of line L come before the first
-   chunk of line L+1 (assumed A5, section 11). A 4.33 µs line spans 1.19 blocks, and its chunks
+   timing beat that carries the start of line L+2, and the first chunk of L starts before the
+   timing beat of L+1. All chunks of line L come before the first chunk of line L+1, and the chunks
+   of a picture's last line end before the timing beat of the next picture's start (assumed A5,
+   section 11). A 4.33 µs line spans 1.19 blocks, and its chunks
    need up to 244 packet beats where one block has 238, so a line's chunks may run into the first
    block of the next line.
 4. Gap beats fill every packet beat that no packet uses. FHB is set in every block.
@@ -210,8 +212,12 @@ SLICES / 2, SLICES halved, HALF set to h and PCRC recomputed. Its header keeps P
 HCRC is recomputed. A chunk packet header is regenerated with SLICE set to the slice index minus
 2h and HCRC recomputed. The payload beats are sent as received.
 
-The output picture number PIC is taken from the sent picture. For an output picture that is not
-sent, it is the previous output picture's number plus one.
+A line starts an output picture (PS set, LN 0) when it is the first line after a tx reset, when
+its timing event has PS set, or when LN would reach the measured lines per picture on a freewheeled
+line or on an event-driven line that follows a freewheeled line with no PS event between them.
+Every other line has the previous line's LN plus one. PIC changes only on a line that starts an
+output picture, to the descriptors' PIC when that line is sent and otherwise to the previous PIC
+plus one (0 after a tx reset).
 
 4 Units
 =======
@@ -300,7 +306,8 @@ Packets are parsed beat by beat, one beat per cycle. After a bad block, after a 
 after link-up, parsing restarts at the FHB beat of the next good block. Packets of a bad block are
 discarded. The line being filled is the line of the last accepted chunk. A chunk is accepted when
 its PIC is the current picture and either its LC is the line being filled and its SLICE is the next
-slice expected, or its LC is the newest started line and its SLICE is 0. Accepting slice 0 of a
+slice expected, or its LC is the newest started line, newer than the line being filled, and its
+SLICE is 0. Accepting slice 0 of a
 newer line closes the line being filled, which stays incomplete if a slice is missing. The payload
 beats of an accepted chunk are written into the queue of its slice. A parameter packet is accepted
 only when its LC is that of the picture's first line.
@@ -331,9 +338,14 @@ descriptors of both queues and decides once for both outputs whether the line is
 
 When no event is due within 32 tx cycles after the expected start (the last start plus the last
 line period), the generator freewheels. It starts a blank line 32 tx cycles after the expected
-start and keeps the last line period and lines per picture. The window of 32 cycles is more than
-twice the line-start jitter of section 10.5, so a late event never starts a spurious blank line.
-Line period and lines per picture are measured between event-driven starts only.
+start and keeps the last line period and lines per picture. Later freewheeled lines stay on the
+grid of the last event-driven start, one line period apart, so the first freewheeled line is 32
+cycles longer than a line period. The window of 32 cycles is more than twice the line-start jitter
+of section 10.5, so a late event never starts a spurious blank line. Line period and lines per
+picture are measured between event-driven starts only. A source line period that grows by more
+than 32 tx cycles, for example at a change of mode or after a tx reset with the default period,
+inserts one freewheeled line, and the rest of that picture is blanked by the LN rule of
+section 5.2; the next picture is sent normally.
 
 4.7 Output Packetizer
 ---------------------
@@ -393,7 +405,9 @@ hold, and otherwise blanks it on both outputs:
 - the line has a due timing event (it is not freewheeled);
 - both descriptors of the slot hold the event's LC;
 - both descriptors have COMPLETE set and BLANK clear;
-- the ring tag of the descriptors' PIC is VALID and holds that PIC.
+- the ring tag of the descriptors' PIC is VALID and holds that PIC;
+- on the first line of an output picture the descriptors hold PS and LN 0, and on a later line
+  they hold the line's own LN and the picture's first line was sent.
 
 COMPLETE is set in both tables only when every chunk of the line has been written into both
 queues, and for lines at or beyond HEIGHT when the line starts. A line whose reception was cut by
@@ -407,8 +421,8 @@ from the position of the block, not of the codeword, because each packet beat sp
 lanes.
 
 1. The first affected line and every later line of its picture are blanked in both queues. The
-   first affected line is the oldest started line that is not complete at the start of the bad
-   block, or the newest started line when every started line is complete.
+   first affected line is the line being filled at the start of the bad block when it is neither
+   complete nor blanked, and otherwise the newest started line.
 2. When the recovered timing word of the bad block starts a picture, that new picture is blanked
    entirely.
 3. When the timing word is lost and the next recovered line count shows that lines started

@@ -158,7 +158,15 @@ host                 List of host actions
 A picture specification holds width (256), height (6), total (8), slices (4), chunk ([48, 200],
 the range of chunk lengths in bytes), line_period (303, in columns, fractional allowed),
 pause_lines_after (0, line periods without line starts after the picture), corrupt_pcrc (false),
-bpp (128) and spread (false, spread the packets of a line evenly over its blocks).
+bpp (128), spread (false, spread the packets of a line evenly over its blocks) and lag (0, packet
+beats left free after the line's timing beat before its first packet).
+
+The packets of each line are placed under the source order of the specification, section 2.7.
+The model also starts slice 0 of every line before the timing beat of the next line, because the
+extractor accepts slice 0 only for the newest started line, and ends the chunks of a picture's last
+line before the next picture starts. A line that cannot be placed under these rules stops the
+command with an error that names the line. With ``"lag": 90`` and full 960-byte chunks, some chunk
+headers of every picture follow the timing beat of the next line.
 
 Channel events and host actions name a position. A position is either ``{"us": T}``,
 ``{"cycle": N}``, ``{"superblock": N, "block_index": B, "column": J}``, or a place in the source:
@@ -219,12 +227,24 @@ timing_fade                  --     Fade over columns 0 to 39 of every lane in a
                                     start, so the timing word is lost
 picture_boundary             --     The same fade in the block of a picture start
 line_cut                     --     Clock stopped for 15 µs inside a chunk of slice 2
-rephase                      --     Clock stopped for 24 µs, lines of 317 columns, re-phase when
+rephase                      --     Clock stopped for 24 µs, lines of 311 columns, re-phase when
                                     the link returns
 drift_plus, drift_minus      --     +200 ppm with lines of 303.5 columns, and -200 ppm
 parameter_crc                --     A parameter packet failing PCRC, an uncorrectable codeword in
                                     a gap-only stretch
+full_rate                    --     Two 16-line pictures 3,840 pixels wide, four 960-byte chunks
+                                    per 4.33 µs line (7.09 Gb/s), lag 90, scattered errors and
+                                    32-symbol bursts in one and two lanes
+full_rate_long               R2     Four 80-line full-rate pictures at +200 ppm, scattered errors
+                                    and 28-symbol bursts, for the full-length runs outside CI
 ============================ ====== ==============================================================
+
+The line period of the rephase case stays within 16 tx cycles of the default line period of
+606 cycles. After power-up or a tx reset the generator expects the second event-driven line one
+default period after the first, so a source line more than 32 cycles longer gets a freewheeled
+line before it (the specification, section 4.6). Its LN then no longer matches the descriptors and
+the rest of that picture is blanked. The first picture of the r5_consecutive_pictures case, with
+400-column lines, is blanked in this way.
 
 7 Uncertain Figures
 ===================

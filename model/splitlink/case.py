@@ -100,7 +100,8 @@ def picture_specs(spec):
                 pause_lines_after=int(merged.get("pause_lines_after", 0)),
                 corrupt_pcrc=bool(merged.get("corrupt_pcrc", False)),
                 bpp=int(merged.get("bpp", 128)),
-                spread=bool(merged.get("spread", False))))
+                spread=bool(merged.get("spread", False)),
+                lag=int(merged.get("lag", 0))))
     return out
 
 

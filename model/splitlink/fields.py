@@ -36,6 +36,7 @@ TYPE_CHUNK = 0xC3
 TYPE_PARAM = 0x5A
 PARAM_BYTES = 128
 MAX_CHUNK = 960
+IMAGE_SLICES = 4
 
 LINE_SYNC = 0x1ACFFC1D
 IDLE_WORD = 0x00000000
@@ -135,7 +136,7 @@ class PacketHeader:
         return body + bytes([check >> 8, check & 0xFF])
 
 
-def parse_header(beat, slices):
+def parse_header(beat, slices=IMAGE_SLICES):
     """Return the PacketHeader of a beat, or None when it is not a valid header."""
     beat = bytes(beat)
     check = crc16(beat[:14])
@@ -211,6 +212,10 @@ def parse_parameters(payload):
         codec=payload[14:124],
     )
     return params, ok
+
+
+def parameters_clean(params, pcrc_ok):
+    return pcrc_ok and params.slices == IMAGE_SLICES
 
 
 def regenerate_parameters(payload, half):

@@ -49,6 +49,8 @@ class LaneSuperblock:
     sync_miss: bool
     count: int = 0
     header_error: bool = False
+    dropped: bool = False
+    adopted: bool = False
 
 
 @dataclass
@@ -134,22 +136,53 @@ def lane_receive(nibbles, lane, windows, hunt_delay):
             if segment.cause != "sync misses":
                 break
             position = segment.unlock + 4 * hunt_delay
-    deframe(segments, lane)
+    entries = []
+    for segment in segments:
+        entries += segment.superblocks + [UNLOCK]
+    deframe(entries, lane)
     return segments
 
 
-def deframe(segments, lane):
-    for segment in segments:
-        previous = None
-        for record in segment.superblocks:
-            lane_field, count, ok = f.header_fields(record.header)
-            good = ok and lane_field == lane and (previous is None or count == (previous + 1) & 0xFF)
-            if previous is None:
+# ----------------------------------------------------------------------------
+# Deframer
+# ----------------------------------------------------------------------------
+
+# A clock stop or rx reset ends a lock segment without an unlock entry, but the
+# FIFO reset that comes with it returns the deframer to the same state.
+UNLOCK = "unlock"
+
+
+def deframe(entries, lane):
+    """Header check and count of each super-block record, in FIFO order."""
+    count = None
+    candidate = None
+    for record in entries:
+        if record is UNLOCK:
+            count = candidate = None
+            continue
+        lane_field, received, ok = f.header_fields(record.header)
+        valid = ok and lane_field == lane
+
+        # dropped until the first valid header
+        if count is None:
+            record.dropped = not valid
+            if valid:
+                count = received
                 record.count = count
-            else:
-                record.count = count if good else (previous + 1) & 0xFF
-            record.header_error = not good
-            previous = record.count
+            continue
+
+        # flywheel count, adopted after two agreeing jumps
+        expected = (count + 1) & 0xFF
+        record.header_error = not valid or received != expected
+        if valid and received != expected and candidate is not None \
+                and received == (candidate + 1) & 0xFF:
+            count = received
+            record.adopted = True
+            candidate = None
+        else:
+            count = expected
+            candidate = received if valid and received != expected else None
+        record.count = count
 
 
 # ----------------------------------------------------------------------------
@@ -198,11 +231,16 @@ class Descriptor:
     ln: int
     ps: int
     start: float
+    picture: object = None
     history: list = field(default_factory=list)
     chunks: dict = field(default_factory=dict)
+    blank: int = 0
+    complete: int = 0
 
     def set(self, time, name, value):
         self.history.append((time, name, value))
+        if name in ("blank", "complete"):
+            setattr(self, name, value)
 
     def state(self, time):
         state = {"pic": self.pic, "ln": self.ln, "blank": 0, "complete": 0}
@@ -275,6 +313,7 @@ class InProgress:
     beats_left: int
     data: bytearray
     header_cycle: float
+    line: object = None
 
 
 class Extractor:
@@ -287,7 +326,9 @@ class Extractor:
         self.hunting = True
         self.packet = None
         self.picture = None
-        self.line = None
+        self.newest = None
+        self.filling = None
+        self.open_lines = []
         self.last_lc = None
         self.last_ln = None
         self.last_total = None
@@ -297,22 +338,26 @@ class Extractor:
         self.chunks_queued = 0
         self.bad_blocks = 0
 
+    def forget_lines(self):
+        self.packet = None
+        self.picture = None
+        self.newest = None
+        self.filling = None
+        self.open_lines = []
+        self.next_slice = 0
+
     # link state
     def up(self, time):
         self.link_up = True
         self.waiting_clean = True
         self.hunting = True
-        self.packet = None
-        self.picture = None
-        self.line = None
+        self.forget_lines()
         self.last_lc = None
         self.log.append((time, "link up"))
 
     def down(self, time, cause):
         self.link_up = False
-        self.packet = None
-        self.picture = None
-        self.line = None
+        self.forget_lines()
         self.log.append((time, "link down: %s" % cause))
 
     # line starts
@@ -333,10 +378,10 @@ class Extractor:
                 picture = self.lose_picture(time, picture, lc)
         self.picture = picture
         self.last_lc, self.last_ln = lc, ln
-        self.next_slice = 0
-        descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time)
+        descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time, picture)
         self.tables.initialize(time, descriptor)
-        self.line = descriptor
+        self.newest = descriptor
+        self.open_lines.append(descriptor)
         if picture is None or picture.blanked or picture.blank_rest:
             descriptor.set(time, "blank", 1)
         else:
@@ -344,16 +389,27 @@ class Extractor:
             if picture.params and ln >= picture.params.height:
                 descriptor.set(time, "complete", 1)
 
+    # blanking
+    def first_affected(self):
+        # A line whose BLANK bit is already set counts as finished here, so a
+        # blanked picture never hides the picture after it from rule 1.
+        for descriptor in self.open_lines:
+            if not descriptor.complete and not descriptor.blank:
+                return descriptor
+        return self.newest
+
     def blank_rest(self, time, number):
-        if self.line is None:
+        line = self.first_affected()
+        if line is None:
             return
-        self.line.set(time, "blank", 1)
-        if self.picture is not None:
-            self.picture.blank_rest = True
-            for descriptor in self.picture.lines:
-                if descriptor.start >= self.line.start:
+        line.set(time, "blank", 1)
+        picture = line.picture
+        if picture is not None:
+            picture.blank_rest = True
+            for descriptor in picture.lines:
+                if descriptor.start >= line.start:
                     descriptor.set(time, "blank", 1)
-        self.log.append((time, "bad block %d blanks LC %d and the rest of its picture" % (number, self.line.lc)))
+        self.log.append((time, "bad block %d blanks LC %d and the rest of its picture" % (number, line.lc)))
 
     def lose_picture(self, time, picture, lc):
         self.log.append((time, "LC %d continues past TOTAL, picture start lost" % lc))
@@ -389,8 +445,8 @@ class Extractor:
             self.line_start(time, word, number, pins(number, word.col))
             if bad and word.ps:
                 self.blank_picture(time, self.picture, "picture start in bad block")
-            elif bad and self.line is not None:
-                self.line.set(time, "blank", 1)
+            elif bad:
+                self.newest.set(time, "blank", 1)
 
         if bad:
             return
@@ -414,8 +470,7 @@ class Extractor:
                 continue
             if data == f.GAP_BEAT:
                 continue
-            slices = self.picture.params.slices if self.picture and self.picture.params else 4
-            header = f.parse_header(data, slices)
+            header = f.parse_header(data)
             if header is None:
                 self.packet_errors += 1
                 self.hunting = True
@@ -425,6 +480,7 @@ class Extractor:
                                      pins(number, beat))
             if header.kind == f.TYPE_CHUNK:
                 self.chunk_header(time, header)
+                self.packet.line = self.accept(header)
 
     def chunk_header(self, time, header):
         picture = self.picture
@@ -434,13 +490,33 @@ class Extractor:
         if not picture.clean and not picture.blanked:
             self.blank_picture(time, picture, "no clean parameter packet before its first chunk")
 
+    def accept(self, header):
+        """Line that a chunk header is accepted for, or None."""
+        picture = self.picture
+        if picture is None or not picture.known or not picture.clean or self.waiting_clean \
+                or header.pic != picture.pic:
+            return None
+        filling, newest = self.filling, self.newest
+        if filling is not None and header.lc == filling.lc and header.slice == self.next_slice:
+            return filling
+        if newest is not None and newest is not filling and header.lc == newest.lc and header.slice == 0:
+            self.filling = newest
+            self.next_slice = 0
+            self.open_lines = [newest]
+            return newest
+        return None
+
+    def parameter_accepted(self, picture, header):
+        return (picture is not None and picture.known and not picture.param_done
+                and header.lc == picture.first_lc)
+
     def finish(self, time):
         packet, self.packet = self.packet, None
         header = packet.header
         payload = bytes(packet.data[:header.length])
         picture = self.picture
         if header.kind == f.TYPE_PARAM:
-            if picture is None or not picture.known or picture.param_done or header.lc != picture.first_lc:
+            if not self.parameter_accepted(picture, header):
                 self.packet_errors += 1
                 return
             picture.param_done = True
@@ -449,7 +525,7 @@ class Extractor:
                 descriptor.set(time, "pic", header.pic)
             self.previous_pic = header.pic
             params, ok = f.parse_parameters(payload)
-            if ok:
+            if f.parameters_clean(params, ok):
                 picture.params = params
                 picture.clean = True
                 self.last_total = params.total
@@ -457,21 +533,21 @@ class Extractor:
                 if self.waiting_clean:
                     self.log.append((time, "clean picture %d" % header.pic))
                 self.waiting_clean = False
+            elif ok:
+                self.log.append((time, "parameter set of picture %d has SLICES %d"
+                                 % (header.pic, params.slices)))
             else:
                 self.log.append((time, "parameter packet of picture %d fails PCRC" % header.pic))
             return
 
-        line = self.line
-        accepted = (picture is not None and picture.known and picture.clean and not self.waiting_clean
-                    and line is not None and header.pic == picture.pic and header.lc == line.lc
-                    and header.slice == self.next_slice)
-        if not accepted:
+        line = packet.line
+        if line is None:
             self.packet_errors += 1
             return
         line.chunks[header.slice] = (payload, packet.header_cycle, time)
         self.next_slice += 1
         self.chunks_queued += 1
-        if self.next_slice == picture.params.slices:
+        if self.next_slice == f.IMAGE_SLICES:
             line.set(time, "complete", 1)
 
 
@@ -518,6 +594,13 @@ class Receiver:
                 self.log.append((segment.unlock / 4.0, "lane %d unlocked (%s)" % (lane, segment.cause)))
                 for number, record in enumerate(segment.superblocks):
                     index = int(round((record.position / 4.0 - self.superblock_cycle(0)) / f.SB_RX_CYCLES))
+                    if record.dropped:
+                        self.log.append((record.position / 4.0, "lane %d super-block %d dropped before "
+                                         "the first valid header" % (lane, index)))
+                        continue
+                    if record.adopted:
+                        self.log.append((record.position / 4.0, "lane %d adopts super-block count %d"
+                                         % (lane, record.count)))
                     records[index] = (record, segment, number == 0)
             lanes[lane] = records
         self.lanes = lanes

@@ -23,6 +23,15 @@ class PictureSpec:
     corrupt_pcrc: bool = False
     bpp: int = 8 * 16
     spread: bool = False
+    lag: int = 0
+
+
+class ScheduleError(ValueError):
+    pass
+
+
+# chunks of line L end before the timing beat of line L + WINDOW_LINES
+WINDOW_LINES = 2
 
 
 @dataclass
@@ -143,11 +152,13 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
     # packets of each line
     packets = []
     cursor = 0
+    starts = [line.block for line in lines] + [blocks, blocks]
     for number, line in enumerate(lines):
         picture = built[line.picture]
         spec = picture.spec
-        window_end = (lines[number + 1].block if number + 1 < len(lines) else blocks) * f.PACKET_BEATS
-        cursor = max(cursor, line.block * f.PACKET_BEATS)
+        own_end = starts[number + 1]
+        window_end = min(starts[number + WINDOW_LINES], starts[picture.first_line + spec.total])
+        cursor = max(cursor, line.block * f.PACKET_BEATS + spec.lag)
         wanted = []
         if line.ps:
             header = f.PacketHeader(f.TYPE_PARAM, picture.pic, line.lc, 0, 0, f.PARAM_BYTES)
@@ -159,10 +170,13 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
                 header = f.PacketHeader(f.TYPE_CHUNK, picture.pic, line.lc, line.ln, slice_index, length)
                 wanted.append(Packet(f.TYPE_CHUNK, line.index, slice_index, header, payload))
         needed = sum(1 + f.payload_beats(len(packet.payload)) for packet in wanted)
-        slack = window_end - cursor - needed
-        if slack < 0:
-            raise ValueError("line %d (LC %d) needs %d packet beats, window holds %d"
-                             % (line.index, line.lc, needed, window_end - cursor))
+        if cursor + needed > window_end * f.PACKET_BEATS:
+            raise ScheduleError(
+                "picture %d line %d (LC %d) needs %d packet beats from packet beat %d, but its chunks "
+                "must end before the timing beat of block %d, %d beats later"
+                % (line.picture, line.ln, line.lc, needed, cursor, window_end,
+                   window_end * f.PACKET_BEATS - cursor))
+        slack = max(0, own_end * f.PACKET_BEATS - cursor - needed)
         for remaining, packet in zip(range(len(wanted), 0, -1), wanted):
             share = min(max_gap, slack // (remaining + 1))
             gap = int(rng.integers(0, share + 1)) if share > 0 else 0
@@ -170,6 +184,10 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
                 gap = slack // (remaining + 1)
             cursor += gap
             slack -= gap
+            if packet.kind == f.TYPE_CHUNK and packet.slice == 0 and cursor >= own_end * f.PACKET_BEATS:
+                raise ScheduleError(
+                    "picture %d line %d (LC %d): slice 0 would start at packet beat %d, after the timing "
+                    "beat of the next line in block %d" % (line.picture, line.ln, line.lc, cursor, own_end))
             size = 1 + f.payload_beats(len(packet.payload))
             padded = packet.header.pack() + packet.payload.ljust((size - 1) * f.BEAT_BYTES, b"\0")
             for beat_number in range(size):

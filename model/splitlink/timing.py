@@ -8,7 +8,7 @@ from . import fields as f
 
 DEFAULT_PERIOD = 606
 DEFAULT_LINES = 2250
-FREEWHEEL_WAIT = 16
+FREEWHEEL_WAIT = 32
 PERIOD_RANGE = (606, 16100)
 
 
@@ -70,9 +70,13 @@ class Generator:
         for when, name, value in self.default_writes:
             if when <= time:
                 setattr(self, name, value)
+        self.expected = time
         self.last_start = time - self.period
-        self.ln = self.lines_per_picture - 1
+        self.ln = 0
         self.pic = 0xFF
+        self.picture_open = False
+        self.picture_sent = False
+        self.phased = False
         self.last_event = None
         self.last_ps_lc = None
         self.queue = [item for item in self.queue if item[1].arrival * (1.0 + self.knobs.due_scale) >= time]
@@ -82,78 +86,97 @@ class Generator:
         resets = list(self.tx_resets)
         self.restart(0.0)
         while True:
-            expected = self.last_start + self.period
             while self.queue and self.queue[0][0] <= self.last_start:
                 self.queue.pop(0)
-            if self.queue and self.queue[0][0] <= expected + FREEWHEEL_WAIT:
+            if self.queue and self.queue[0][0] <= self.expected + FREEWHEEL_WAIT:
                 due, event = self.queue.pop(0)
                 start = due
             else:
                 event = None
-                start = expected
+                start = self.expected + FREEWHEEL_WAIT
             if resets and start >= resets[0][0]:
                 reset_start, reset_end = resets.pop(0)
                 self.log.append((reset_start, "tx reset"))
                 self.restart(reset_end)
-                self.last_start = reset_end - self.period
                 continue
             if start > self.end_time:
                 break
             lines.append(self.start_line(start, event))
+
+            # freewheeled lines stay on the grid of the last event-driven start
+            if event is None:
+                self.expected += self.period
+            else:
+                self.expected = start + self.period
         return lines
 
+    def measure(self, start, event):
+        if event.ps:
+            if self.last_ps_lc is not None:
+                distance = (event.lc - self.last_ps_lc) % f.LC_MODULUS
+                if 8 <= distance <= 4095:
+                    self.lines_per_picture = distance
+            self.last_ps_lc = event.lc
+        if self.last_event is not None:
+            last_start, last_lc = self.last_event
+            distance = (event.lc - last_lc) % f.LC_MODULUS
+            if distance:
+                period = int((start - last_start) // distance)
+                if PERIOD_RANGE[0] <= period <= PERIOD_RANGE[1]:
+                    self.period = period
+        self.last_event = (start, event.lc)
+
     def start_line(self, start, event):
-        if event is None:
-            self.ln += 1
-            ps = 0
-            if self.ln >= self.lines_per_picture:
-                self.ln, ps = 0, 1
-        else:
-            if event.ps:
-                if self.last_ps_lc is not None:
-                    distance = (event.lc - self.last_ps_lc) % f.LC_MODULUS
-                    if 8 <= distance <= 4095:
-                        self.lines_per_picture = distance
-                self.last_ps_lc = event.lc
-                self.ln, ps = 0, 1
-            else:
-                self.ln += 1
-                ps = 0
-            if self.last_event is not None:
-                last_start, last_lc = self.last_event
-                distance = (event.lc - last_lc) % f.LC_MODULUS
-                if distance:
-                    period = int((start - last_start) // distance)
-                    if PERIOD_RANGE[0] <= period <= PERIOD_RANGE[1]:
-                        self.period = period
-            self.last_event = (start, event.lc)
+        if event is not None:
+            self.measure(start, event)
         self.last_start = start
 
-        line = OutputLine(start, event, self.ln & 0xFFF, ps, self.pic, False)
+        # output picture and line number
+        first = self.starts_picture(event)
+        self.ln = 0 if first else self.ln + 1
+        self.picture_open = True
+        if event is None:
+            self.phased = False
+        elif event.ps:
+            self.phased = True
+
+        line = OutputLine(start, event, self.ln, int(first), self.pic, False)
         if event is None:
             line.reason = "freewheel"
         else:
-            descriptor = self.tables.read(start, event.lc)
-            if descriptor is None:
-                line.reason = "descriptor does not hold LC %d" % event.lc
-            else:
-                state = descriptor.state(start)
-                ring = self.tables.read_ring(start, state["pic"])
-                line.descriptor, line.state = descriptor, state
-                if state["blank"]:
-                    line.reason = "BLANK"
-                elif not state["complete"]:
-                    line.reason = "not COMPLETE"
-                elif ring is None:
-                    line.reason = "ring tag does not hold PIC %d" % state["pic"]
-                else:
-                    line.sent = True
-                    line.ring = ring
-                    if state["ln"] != line.ln:
-                        self.log.append((start, "LN %d of LC %d differs from the generator's %d"
-                                         % (state["ln"], event.lc, line.ln)))
-                    line.ln = self.ln = state["ln"]
-        if ps:
+            self.decide(line, event)
+        if first:
             self.pic = line.state["pic"] if line.sent else (self.pic + 1) & 0xFF
+            self.picture_sent = line.sent
         line.pic = self.pic
         return line
+
+    def starts_picture(self, event):
+        if not self.picture_open or (event is not None and event.ps):
+            return True
+        wraps = self.ln + 1 >= self.lines_per_picture
+        return wraps and (event is None or not self.phased)
+
+    def decide(self, line, event):
+        descriptor = self.tables.read(line.start, event.lc)
+        if descriptor is None:
+            line.reason = "descriptor does not hold LC %d" % event.lc
+            return
+        state = descriptor.state(line.start)
+        ring = self.tables.read_ring(line.start, state["pic"])
+        line.descriptor, line.state = descriptor, state
+        if state["blank"]:
+            line.reason = "BLANK"
+        elif not state["complete"]:
+            line.reason = "not COMPLETE"
+        elif ring is None:
+            line.reason = "ring tag does not hold PIC %d" % state["pic"]
+        elif line.ps and not (descriptor.ps and state["ln"] == 0):
+            line.reason = "output picture starts at LN %d" % state["ln"]
+        elif not line.ps and not self.picture_sent:
+            line.reason = "first line of the output picture was blanked"
+        elif state["ln"] != line.ln:
+            line.reason = "descriptor LN %d differs from line LN %d" % (state["ln"], line.ln)
+        else:
+            line.sent = True
+            line.ring = ring

@@ -7,8 +7,11 @@ import zlib
 import numpy as np
 
 from splitlink import case as scenario
-from splitlink import crc, fields, rs, timing, transmit
-from splitlink.receive import QueueTables, TimingEvent
+from splitlink import crc, fields, receive, rs, timing, transmit, vectors
+from splitlink import source as src
+from splitlink.receive import UNLOCK, Extractor, Knobs, LaneBlock, LaneSuperblock, QueueTables, TimingEvent
+
+FREEWHEEL_WINDOW = 32
 
 # ----------------------------------------------------------------------------
 # Independent arithmetic
@@ -338,18 +341,49 @@ def check_freewheel():
     period = 650
     events = make_events(list(range(0, 20)), 1000, period)
     events = [event for event in events if event.lc not in (9, 10)]
-    lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 22 * period)
+    lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 23 * period)
     driven = [line for line in lines if line.event is not None]
     assert len(driven) == 18
     index = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 8)
     assert lines[index + 1].event is None and lines[index + 2].event is None
-    assert lines[index + 1].start == lines[index].start + period
-    assert lines[index + 2].start == lines[index].start + 2 * period
+    assert lines[index + 1].start == lines[index].start + period + FREEWHEEL_WINDOW
+    assert lines[index + 2].start == lines[index].start + 2 * period + FREEWHEEL_WINDOW
     assert lines[index + 3].event.lc == 11
+    assert lines[index + 3].start == lines[index].start + 3 * period
     assert [line.ln for line in lines[index:index + 4]] == [0, 1, 2, 3]
     tail = lines[-3:]
     assert all(line.event is None for line in tail)
     assert tail[1].start - tail[0].start == period
+
+
+def check_late_event_inside_window():
+    """An event up to 32 cycles late starts its own line, no blank line before it."""
+    period = 606
+    events = make_events(list(range(0, 12)), 1000, period)
+    late = events[6]
+    events[6] = TimingEvent(late.arrival + 30, late.pin + 30, late.lc, late.ps, late.col, late.block_index)
+    lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 11 * period)
+    first = next(n for n, line in enumerate(lines) if line.event is not None)
+    assert [line.event.lc if line.event else None for line in lines[first:first + 12]] == list(range(12))
+    assert lines[first + 6].start == lines[first + 5].start + period + 30
+
+
+def check_period_between_events():
+    """A freewheeled start never enters the line period measurement."""
+    period = 640
+    events = make_events(list(range(0, 12)), 1000, period)
+    events = [event for event in events if event.lc not in (9, 10)]
+    lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 16 * period)
+    index = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 11)
+    tail = lines[index:]
+    assert all(line.event is None for line in tail[1:]) and len(tail) >= 4
+    assert tail[1].start - tail[0].start == period + FREEWHEEL_WINDOW
+    assert all(later.start - earlier.start == period for earlier, later in zip(tail[1:], tail[2:]))
+
+
+def picture_lengths(lines):
+    starts = [index for index, line in enumerate(lines) if line.ps] + [len(lines)]
+    return [later - earlier for earlier, later in zip(starts, starts[1:])]
 
 
 def check_rephase():
@@ -362,14 +396,21 @@ def check_rephase():
     first = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 26)
     freewheel = lines[last + 1:first]
     assert all(line.event is None and not line.sent for line in freewheel)
-    assert all(later.start - earlier.start == period for earlier, later in zip(lines[last:first], freewheel))
+    steps = [later.start - earlier.start for earlier, later in zip(lines[last:first], freewheel)]
+    assert steps == [period + FREEWHEEL_WINDOW] + [period] * (len(steps) - 1)
     assert freewheel[0].ps == 1 and freewheel[0].ln == 0
     assert freewheel[0].pic == (lines[last].pic + 1) & 0xFF
     assert 0 < lines[first].start - freewheel[-1].start < period
     assert lines[first].start == resume + fields.TRAIL_CYCLES
     assert lines[first].ln == freewheel[-1].ln + 1 and lines[first].ps == 0
-    picture_start = next(line for line in lines[first:] if line.event.lc == 32)
-    assert picture_start.ps == 1 and picture_start.ln == 0
+
+    # the extra freewheeled line puts LN one ahead, so LC 31 wraps before the source's start
+    by_lc = {line.event.lc: line for line in lines[first:] if line.event is not None}
+    assert by_lc[31].ps == 1 and by_lc[31].ln == 0
+    assert by_lc[32].ps == 1 and by_lc[32].ln == 0 and by_lc[33].ln == 1
+    assert max(picture_lengths(lines[1:])) <= 8
+    pics = [line.pic for line in lines if line.ps]
+    assert all(later == (earlier + 1) & 0xFF for earlier, later in zip(pics, pics[1:]))
 
 
 def check_tx_reset_defaults():
@@ -377,6 +418,339 @@ def check_tx_reset_defaults():
     reset = (1000 + fields.TRAIL_CYCLES + 10 * 700 + 300, 1000 + fields.TRAIL_CYCLES + 10 * 700 + 364)
     lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 40 * 700, [reset])
     after = [line for line in lines if line.start >= reset[1]]
-    assert after[0].start == reset[1] and after[0].event is None
+    assert after[0].start == reset[1] + FREEWHEEL_WINDOW and after[0].event is None
+    assert (after[0].ps, after[0].ln, after[0].pic) == (1, 0, 0)
     assert after[1].start - after[0].start == 606
     assert all(line.event is None for line in after if line.start < reset[1] + 16000)
+
+
+# ----------------------------------------------------------------------------
+# Source order
+# ----------------------------------------------------------------------------
+
+FULL_RATE = {"width": 3840, "height": 15, "total": 16, "chunk_min": 960, "chunk_max": 960,
+             "line_period": 303.0, "lag": 90}
+
+
+def build(pictures, seed=1):
+    return src.build_source(pictures, np.random.default_rng(seed), 4 * fields.SB_COLUMNS + 300,
+                            4 * fields.SB_COLUMNS)
+
+
+def full_rate_source(pictures=2, seed=1, **changes):
+    spec = src.PictureSpec(**dict(FULL_RATE, **changes))
+    return build([spec] * pictures, seed)
+
+
+def linear(position):
+    block, beat = position
+    return block * fields.PACKET_BEATS + beat - 1
+
+
+def schedule_faults(source, reach=2):
+    """Breaches of the source order rules, chunks ending before the start of line L + reach."""
+    faults = []
+    starts = [line.block * fields.PACKET_BEATS for line in source.lines]
+    order = sorted(source.packets, key=lambda packet: linear(packet.positions[0]))
+    last_chunk = None
+    seen_parameter = set()
+    for packet in order:
+        line = source.lines[packet.line]
+        first, last = linear(packet.positions[0]), linear(packet.positions[-1])
+        name = "line %d %s" % (line.index, "parameter" if packet.kind == fields.TYPE_PARAM
+                                 else "slice %d" % packet.slice)
+        if last - first + 1 != len(packet.positions):
+            faults.append("%s: beats not consecutive" % name)
+        if first < starts[line.index]:
+            faults.append("%s: starts before its timing beat" % name)
+        if packet.kind == fields.TYPE_PARAM:
+            seen_parameter.add(line.picture)
+            continue
+        if line.index + reach < len(starts) and last >= starts[line.index + reach]:
+            faults.append("%s: ends after the timing beat of line %d" % (name, line.index + reach))
+        if packet.slice == 0 and line.index + 1 < len(starts) and first >= starts[line.index + 1]:
+            faults.append("%s: starts after the timing beat of line %d" % (name, line.index + 1))
+        if line.picture not in seen_parameter:
+            faults.append("%s: before the parameter packet of its picture" % name)
+        key = (line.index, packet.slice)
+        if last_chunk is not None and key <= last_chunk:
+            faults.append("%s: out of order" % name)
+        last_chunk = key
+
+    # one chunk per slice on every active line
+    for line in source.lines:
+        spec = source.pictures[line.picture].spec
+        slices = sorted(packet.slice for packet in source.packets
+                        if packet.line == line.index and packet.kind == fields.TYPE_CHUNK)
+        if slices != (list(range(spec.slices)) if line.ln < spec.height else []):
+            faults.append("line %d carries slices %r" % (line.index, slices))
+    return faults
+
+
+def runs_past_next_line(source, part=-1):
+    """Chunks whose last beat (or header, part 0) follows the next line's timing beat."""
+    starts = [line.block * fields.PACKET_BEATS for line in source.lines]
+    return [packet for packet in source.packets if packet.kind == fields.TYPE_CHUNK
+            and packet.line + 1 < len(starts) and linear(packet.positions[part]) >= starts[packet.line + 1]]
+
+
+def check_full_rate_schedule():
+    try:
+        source = full_rate_source()
+    except src.ScheduleError as error:
+        raise AssertionError("full rate not scheduled: %s" % error)
+    assert not schedule_faults(source), schedule_faults(source)[:3]
+    assert runs_past_next_line(source, part=0)
+    assert schedule_faults(source, reach=1)
+    chunk_bytes = sum(len(packet.payload) for packet in source.packets if packet.kind == fields.TYPE_CHUNK)
+    assert chunk_bytes == 2 * 15 * 4 * 960
+    return len(runs_past_next_line(source)), len(runs_past_next_line(source, part=0))
+
+
+def check_overfull_line_fails():
+    spec = src.PictureSpec(**dict(FULL_RATE, slices=8))
+    try:
+        build([spec])
+    except src.ScheduleError as error:
+        assert "packet beats" in str(error)
+    else:
+        raise AssertionError("an overfull line was scheduled")
+
+
+# ----------------------------------------------------------------------------
+# Extractor fed from source beats
+# ----------------------------------------------------------------------------
+
+def pin_cycle(block, column):
+    return 2.0 * src.column_of_block(block, column)
+
+
+def extract(source, bad_blocks=()):
+    """Extractor and panel timing fed straight from the merged beats, all lanes aligned."""
+    tables = QueueTables()
+    log = []
+    extractor = Extractor(tables, log)
+    extractor.up(0.0)
+    for block in range(source.blocks):
+        lanes = []
+        for lane in range(fields.LANES):
+            columns = np.zeros((rs.N, fields.CODEWORDS), dtype=np.uint8)
+            columns[:fields.DATA_COLUMNS] = source.beats[block, :, 4 * lane:4 * lane + 4]
+            failed = [block in bad_blocks and lane == 0] + [False] * 3
+            lanes.append(LaneBlock(columns, failed, [0] * 4))
+        extractor.block(pin_cycle(block + 2, fields.BLOCK_COLUMNS), block, lanes, pin_cycle)
+    end = pin_cycle(source.blocks, 0) + fields.TRAIL_CYCLES
+    lines = timing.Generator(extractor.events, tables, [], Knobs(), end, log).run()
+    return extractor, lines, log
+
+
+def outcome(source, lines):
+    """Sent flag of every source line that got an output line, by (picture, LN)."""
+    by_lc = {line.lc: line for line in source.lines}
+    out = {}
+    for line in lines:
+        if line.event is not None and line.event.lc in by_lc:
+            origin = by_lc[line.event.lc]
+            out[(origin.picture, origin.ln)] = line.sent
+    return out
+
+
+def rewrite_packet(source, packet, header=None, payload=None):
+    header = packet.header if header is None else header
+    payload = packet.payload if payload is None else payload
+    size = len(packet.positions)
+    padded = header.pack() + bytes(payload).ljust((size - 1) * fields.BEAT_BYTES, b"\0")
+    for number, (block, beat) in enumerate(packet.positions):
+        chunk = padded[number * fields.BEAT_BYTES:(number + 1) * fields.BEAT_BYTES]
+        source.beats[block, beat, :] = np.frombuffer(chunk, dtype=np.uint8)
+    packet.header, packet.payload = header, bytes(payload)
+
+
+def check_full_rate_extraction():
+    source = full_rate_source()
+    extractor, lines, _ = extract(source)
+    sent = outcome(source, lines)
+    assert len(sent) == 32 and all(sent.values())
+    assert extractor.chunks_queued == 2 * 15 * 4 and extractor.packet_errors == 0
+
+
+def relayout(source, packets, block):
+    """Move packets, in order, to consecutive packet beats from beat 1 of block; FHB follows."""
+    for packet in packets:
+        for old_block, beat in packet.positions:
+            source.beats[old_block, beat, :] = fields.GAP_BYTE
+    cursor = block * fields.PACKET_BEATS
+    for packet in packets:
+        positions = [src.packet_beat_position(cursor + number) for number in range(len(packet.positions))]
+        packet.positions = positions
+        rewrite_packet(source, packet)
+        cursor += len(positions)
+    for word in source.timing:
+        word.fhb = 0
+    for packet in source.packets:
+        first_block, beat = packet.positions[0]
+        word = source.timing[first_block]
+        word.fhb = beat if word.fhb == 0 else min(word.fhb, beat)
+    src.write_timing_beats(source)
+
+
+def source_line(source, picture, ln):
+    return source.lines[source.pictures[picture].first_line + ln]
+
+
+def chunks_of(source, line):
+    return [packet for packet in source.packets
+            if packet.line == line.index and packet.kind == fields.TYPE_CHUNK]
+
+
+def split_line_source():
+    """Slices 2 and 3 of picture 2 line 3 follow the next line's start and a gap-only block."""
+    spec = src.PictureSpec(chunk_min=100, chunk_max=120, line_period=3000.0)
+    source = build([spec] * 4, seed=3)
+    line = source_line(source, 2, 3)
+    following = source.lines[line.index + 1]
+    moved = chunks_of(source, line)[2:] + chunks_of(source, following)
+    relayout(source, moved, following.block + 2)
+    return source, following.block + 1
+
+
+def check_rule_one_oldest_open_line():
+    source, gap_block = split_line_source()
+    assert not schedule_faults(source), schedule_faults(source)[:3]
+    assert all(bytes(source.beats[gap_block, beat]) == fields.GAP_BEAT
+               for beat in range(1, fields.DATA_COLUMNS))
+    # picture 0 is lost to the freewheeled line that the long first line period brings
+    _, lines, _ = extract(source)
+    assert all(sent for (picture, _), sent in outcome(source, lines).items() if picture > 0)
+
+    _, lines, log = extract(source, {gap_block})
+    sent = outcome(source, lines)
+    assert [sent[(2, ln)] for ln in range(8)] == [True] * 3 + [False] * 5
+    assert all(sent[(1, ln)] for ln in range(8)) and all(sent[(3, ln)] for ln in range(8))
+    assert any("blanks LC %d " % source_line(source, 2, 3).lc in message for _, message in log)
+
+
+def check_rule_four_first_valid_header():
+    """A valid chunk header after the picture start, ahead of the parameter packet, blanks it."""
+    source = build([src.PictureSpec(height=8)] + [src.PictureSpec()] * 2, seed=5)
+    last = source_line(source, 0, 7)
+    start = source_line(source, 1, 0)
+    moved = chunks_of(source, last)[3:] + [parameter_packet(source, 1)] + chunks_of(source, start)
+    relayout(source, moved, start.block)
+    assert not schedule_faults(source), schedule_faults(source)[:3]
+    _, lines, log = extract(source)
+    sent = outcome(source, lines)
+    assert all(sent[(0, ln)] for ln in range(7)) and not sent[(0, 7)]
+    assert not any(sent[(1, ln)] for ln in range(8))
+    assert all(sent[(2, ln)] for ln in range(8))
+    assert any("no clean parameter packet" in message for _, message in log)
+
+
+def parameter_packet(source, picture):
+    first = source.pictures[picture].first_line
+    return next(packet for packet in source.packets
+                if packet.kind == fields.TYPE_PARAM and packet.line == first)
+
+
+def small_source():
+    return build([src.PictureSpec()] * 3, seed=4)
+
+
+def check_parameter_line_count():
+    source = small_source()
+    packet = parameter_packet(source, 1)
+    header = fields.PacketHeader(**dict(packet.header.__dict__, lc=packet.header.lc + 1))
+    rewrite_packet(source, packet, header=header)
+    _, lines, _ = extract(source)
+    sent = outcome(source, lines)
+    assert all(sent[(0, ln)] for ln in range(8)) and all(sent[(2, ln)] for ln in range(8))
+    assert not any(sent[(1, ln)] for ln in range(8))
+
+
+def check_parameter_slices():
+    source = small_source()
+    packet = parameter_packet(source, 1)
+    body = bytearray(packet.payload[:124])
+    body[6] = 2
+    rewrite_packet(source, packet, payload=bytes(body) + crc.crc32(body).to_bytes(4, "big"))
+    _, lines, log = extract(source)
+    sent = outcome(source, lines)
+    assert not any(sent[(1, ln)] for ln in range(8)) and all(sent[(2, ln)] for ln in range(8))
+    assert any("has SLICES 2" in message for _, message in log)
+
+
+# ----------------------------------------------------------------------------
+# Deframer
+# ----------------------------------------------------------------------------
+
+def header_record(count, lane=1, broken=False):
+    header = bytearray(fields.superblock_header(lane, count))
+    if broken:
+        header[7] ^= 0x40
+    return LaneSuperblock(lane, 0, np.frombuffer(bytes(header), dtype=np.uint8), None, 0, False)
+
+
+def deframed(pattern, lane=1):
+    """Counts after the deframer, None for a dropped super-block."""
+    entries = []
+    for item in pattern:
+        if item == "unlock":
+            entries.append(UNLOCK)
+        elif item == "bad":
+            entries.append(header_record(0, lane, broken=True))
+        elif item == "lane":
+            entries.append(header_record(0, lane + 1))
+        else:
+            entries.append(header_record(item, lane))
+    receive.deframe(entries, lane)
+    records = [entry for entry in entries if entry is not UNLOCK]
+    return ([None if record.dropped else record.count for record in records],
+            [record.header_error for record in records if not record.dropped])
+
+
+def check_deframer():
+    # dropped until the first valid header after lock and after an unlock entry
+    counts, errors = deframed(["bad", "lane", 10, 11, "unlock", "bad", 200, 201])
+    assert counts == [None, None, 10, 11, None, 200, 201]
+    assert not any(errors)
+
+    # a lone jump is a header error and the flywheel count stays
+    counts, errors = deframed([20, 21, 90, 23, "bad", 25])
+    assert counts == [20, 21, 22, 23, 24, 25]
+    assert errors == [False, False, True, False, True, False]
+
+    # two consecutive valid headers that agree are adopted at the second
+    counts, errors = deframed([30, 31, 70, 71, 72])
+    assert counts == [30, 31, 32, 71, 72]
+    assert errors == [False, False, True, True, False]
+
+    # a failed check between two jumps breaks the pair
+    counts, _ = deframed([40, 80, "bad", 82, 83])
+    assert counts == [40, 41, 42, 43, 83]
+
+
+def check_blank_first_line_blanks_picture():
+    """A header error on the first line of a picture blanks the whole output picture."""
+    source = small_source()
+    packet = chunks_of(source, source_line(source, 1, 0))[2]
+    block, beat = packet.positions[0]
+    source.beats[block, beat, 14] ^= 0x01
+    extractor, lines, _ = extract(source)
+    sent = outcome(source, lines)
+    assert extractor.packet_errors >= 1
+    assert not any(sent[(1, ln)] for ln in range(8))
+    assert all(sent[(0, ln)] for ln in range(8)) and all(sent[(2, ln)] for ln in range(8))
+
+
+def check_line_room():
+    """A sent line longer than the time to the next line start is flagged."""
+    source = full_rate_source(pictures=1)
+    _, lines, _ = extract(source)
+    for line in lines:
+        line.words = [timing.line_words(line, half) for half in (0, 1)]
+    expected = scenario.Expected(lines, ["exact"] * len(lines), [], [])
+    assert not vectors.check_line_room(expected)
+    first = next(index for index, line in enumerate(lines) if line.sent and line.ps)
+    assert len(lines[first].words[0]) == 2 + 36 + 2 * 61 * 4
+    lines[first + 1].start = lines[first].start + len(lines[first].words[0]) - 1
+    assert len(vectors.check_line_room(expected)) == 1

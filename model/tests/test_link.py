@@ -12,6 +12,15 @@ ROUND_TRIP = {"seed": 31, "lane_skew_bits": [0, 2, 5, 7], "pictures": [{"repeat"
                            "at": {"picture": 1, "line": 2, "part": "header", "slice": 2}}]}
 
 
+FULL_RATE = {"seed": 32, "defaults": {"width": 3840, "height": 15, "total": 16, "chunk": [960, 960],
+                          "lag": 90},
+             "pictures": [{"repeat": 1}],
+             "channel": [{"type": "scattered", "ser": 0.002, "from": {"picture": 0, "line": 2},
+                          "to": {"picture": 0, "line": 6}},
+                         {"type": "burst", "lanes": [1, 2], "length": 32,
+                          "at": {"picture": 0, "line": 9, "part": "payload", "slice": 1, "beat": 20}}]}
+
+
 def round_trip(spec):
     case = scenario.from_spec(spec)
     expected = scenario.simulate(case, vary=False)
@@ -28,6 +37,12 @@ def test_clean_round_trip():
 def test_round_trip_with_correctable_errors():
     count, _ = round_trip(ROUND_TRIP)
     assert count == 3 * 6 * 4
+
+
+def test_full_rate_round_trip():
+    count, expected = round_trip(FULL_RATE)
+    assert count == 15 * 4
+    assert sum(line.sent for line in expected.lines) == 16
 
 
 def test_rule_one_current_line_and_rest_of_picture():

@@ -7,6 +7,7 @@ import pytest
 import checks
 import test_link
 from splitlink import crc, fields, receive, rs, timing, transmit
+from splitlink import source as src
 
 
 def broken_crc16(data, value=0xFFFF):
@@ -87,6 +88,82 @@ def no_wrap(self, start, event):
 ORIGINAL_START = timing.Generator.start_line
 
 
+# ----------------------------------------------------------------------------
+# Earlier rules, planted back
+# ----------------------------------------------------------------------------
+
+ORIGINAL_ACCEPT = receive.Extractor.accept
+
+
+def newest_line_only(self, header):
+    line = ORIGINAL_ACCEPT(self, header)
+    return line if line is self.newest else None
+
+
+ORIGINAL_CHUNK_HEADER = receive.Extractor.chunk_header
+
+
+def own_first_chunk(self, time, header):
+    if self.picture is not None and header.lc != self.picture.first_lc:
+        return
+    ORIGINAL_CHUNK_HEADER(self, time, header)
+
+
+def any_line_count(self, picture, header):
+    return picture is not None and picture.known and not picture.param_done
+
+
+ORIGINAL_MEASURE = timing.Generator.measure
+
+
+def measure_any_start(self, start, event):
+    ORIGINAL_MEASURE(self, start, event)
+    period = int(start - self.last_start)
+    if timing.PERIOD_RANGE[0] <= period <= timing.PERIOD_RANGE[1]:
+        self.period = period
+
+
+def freewheel_only_wraps(self, event):
+    if not self.picture_open or (event is not None and event.ps):
+        return True
+    return event is None and self.ln + 1 >= self.lines_per_picture
+
+
+ORIGINAL_DECIDE = timing.Generator.decide
+
+
+def any_line_sent(self, line, event):
+    self.picture_sent = True
+    ORIGINAL_DECIDE(self, line, event)
+
+
+def old_deframer(drop=True, adopt=True, unlock=True):
+    def deframe(entries, lane):
+        count = candidate = None
+        for record in entries:
+            if record is receive.UNLOCK:
+                if unlock:
+                    count = candidate = None
+                continue
+            lane_field, received, ok = fields.header_fields(record.header)
+            valid = ok and lane_field == lane
+            if count is None:
+                record.dropped = drop and not valid
+                if valid or not drop:
+                    count = record.count = received
+                continue
+            expected = (count + 1) & 0xFF
+            record.header_error = not valid or received != expected
+            if adopt and valid and received != expected and candidate is not None \
+                    and received == (candidate + 1) & 0xFF:
+                count, candidate = received, None
+            else:
+                count = expected
+                candidate = received if valid and received != expected else None
+            record.count = count
+    return deframe
+
+
 def round_trip_check():
     test_link.round_trip(test_link.ROUND_TRIP)
 
@@ -127,6 +204,28 @@ PLANTED = [
     ("no freewheel", checks.check_freewheel, timing, "FREEWHEEL_WAIT", 10 ** 9),
     ("no freewheel wrap", checks.check_rephase, timing.Generator, "start_line", no_wrap),
     ("tx reset default", checks.check_tx_reset_defaults, timing, "DEFAULT_PERIOD", 700),
+    ("chunks end before next line", checks.check_full_rate_schedule, src, "WINDOW_LINES", 1),
+    ("newest line only accepted", checks.check_full_rate_extraction, receive.Extractor, "accept",
+     newest_line_only),
+    ("rule 1 newest line", checks.check_rule_one_oldest_open_line, receive.Extractor, "first_affected",
+     lambda self: self.newest),
+    ("rule 4 own first chunk", checks.check_rule_four_first_valid_header, receive.Extractor,
+     "chunk_header", own_first_chunk),
+    ("parameter LC unchecked", checks.check_parameter_line_count, receive.Extractor,
+     "parameter_accepted", any_line_count),
+    ("parameter SLICES unchecked", checks.check_parameter_slices, fields, "parameters_clean",
+     lambda params, ok: ok),
+    ("freewheel at expected start", checks.check_freewheel, timing, "FREEWHEEL_WAIT", 0),
+    ("freewheel window 16", checks.check_late_event_inside_window, timing, "FREEWHEEL_WAIT", 16),
+    ("period from freewheeled start", checks.check_period_between_events, timing.Generator, "measure",
+     measure_any_start),
+    ("event lines never wrap", checks.check_rephase, timing.Generator, "starts_picture",
+     freewheel_only_wraps),
+    ("first line not required", checks.check_blank_first_line_blanks_picture, timing.Generator,
+     "decide", any_line_sent),
+    ("deframer keeps first header", checks.check_deframer, receive, "deframe", old_deframer(drop=False)),
+    ("deframer never adopts", checks.check_deframer, receive, "deframe", old_deframer(adopt=False)),
+    ("deframer ignores unlock", checks.check_deframer, receive, "deframe", old_deframer(unlock=False)),
 ]
 
 

@@ -15,3 +15,11 @@ def test_rephase_after_outage():
 
 def test_defaults_after_tx_reset():
     checks.check_tx_reset_defaults()
+
+
+def test_late_event_inside_window():
+    checks.check_late_event_inside_window()
+
+
+def test_period_measured_between_events():
+    checks.check_period_between_events()
