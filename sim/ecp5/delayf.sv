@@ -1,0 +1,54 @@
+// ============================================================================
+// delayf.sv    Behavioural model of the DELAYF
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module DELAYF #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+
+  localparam integer STEP_PS = 25;
+  localparam integer TAP_MAX = 127;
+
+  initial
+    if (DEL_MODE != "USER_DEFINED")
+      $warning("DELAYF %m: DEL_MODE %0s modelled as USER_DEFINED", DEL_MODE);
+
+  // ==========================================================================
+  // Tap
+  // ==========================================================================
+  // LOADN low loads DEL_VALUE. Each MOVE rising edge steps the tap by one,
+  // down when DIRECTION is high and up when it is low, and stops at either
+  // end of the range. DIRECTION must not change while MOVE is high.
+
+  integer tap = DEL_VALUE;
+
+  always @(posedge MOVE or negedge LOADN)
+    if (!LOADN)                        tap <= DEL_VALUE;
+    else if (DIRECTION && tap > 0)       tap <= tap - 1;
+    else if (!DIRECTION && tap < TAP_MAX) tap <= tap + 1;
+
+  always @(DIRECTION)
+    if (MOVE === 1'b1 && LOADN === 1'b1)
+      $error("DELAYF %m: DIRECTION changed while MOVE is high");
+
+  assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAP_MAX);
+
+  // ==========================================================================
+  // Delay line
+  // ==========================================================================
+
+  initial Z = 1'b0;
+
+  always @(A) Z <= #(tap * STEP_PS) A;
+
+endmodule

@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_top.py    Output links of one top-level run against the model
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+LINE_SYNC = 0x1ACFFC1D
+TYPE_CHUNK = 0xC3
+TYPE_PARAM = 0x5A
+TRAIL_CYCLES = 18200
+TRAIL_TOLERANCE = 16
+SKEW_LIMIT = 64
+LATENCY_LIMIT_PS = 250.0e6
+MODEL_TAIL_CYCLES = 1000
+LINE_CUT_MARGIN = 50
+MAX_LINE_WORDS = 2048
+DETAILS = 4
+
+
+# ============================================================================
+# CRCs
+# ============================================================================
+
+def crc8(data):
+    value = 0
+    for byte in data:
+        value ^= byte
+        for _ in range(8):
+            value = ((value << 1) ^ 0x07) & 0xFF if value & 0x80 else (value << 1) & 0xFF
+    return value
+
+
+def crc16(data):
+    value = 0xFFFF
+    for byte in data:
+        value ^= byte << 8
+        for _ in range(8):
+            value = ((value << 1) ^ 0x1021) & 0xFFFF if value & 0x8000 else (value << 1) & 0xFFFF
+    return value
+
+
+def crc32(data):
+    value = 0xFFFFFFFF
+    for byte in data:
+        value ^= byte
+        for _ in range(8):
+            value = (value >> 1) ^ 0xEDB88320 if value & 1 else value >> 1
+    return value ^ 0xFFFFFFFF
+
+
+def word_bytes(words):
+    return b"".join(word.to_bytes(4, "big") for word in words)
+
+
+# ============================================================================
+# Results
+# ============================================================================
+
+def results_shown(count):
+    global DETAILS
+    DETAILS = count
+
+
+class Results:
+    def __init__(self, case):
+        self.case = case
+        self.passed = 0
+        self.failed = 0
+        self.kinds = {}
+
+    def check(self, condition, kind, message):
+        if condition:
+            self.passed += 1
+            return True
+        self.failed += 1
+        shown = self.kinds.get(kind, 0)
+        if shown < DETAILS:
+            print("FAIL %s %s: %s" % (self.case, kind, message))
+        self.kinds[kind] = shown + 1
+        return False
+
+    def summary(self):
+        for kind, count in sorted(self.kinds.items()):
+            if count > DETAILS:
+                print("FAIL %s %s: %d failures, first %d shown" % (self.case, kind, count, DETAILS))
+        print("%s: %d passed, %d failed" % (self.case, self.passed, self.failed))
+
+
+# ============================================================================
+# Expected lines
+# ============================================================================
+
+class ExpectedLine:
+    def __init__(self, fields):
+        self.index = int(fields[1])
+        self.sent = fields[2] == "sent"
+        self.check = fields[3]
+        self.start = int(fields[4])
+        self.lc = int(fields[5])
+        self.length = int(fields[6])
+        self.chunk_count = int(fields[7])
+        self.chunks = []
+        self.words = []
+
+
+def read_expected(path):
+    lines = []
+    runs = {}
+    header = {}
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "line":
+                lines.append(ExpectedLine(fields))
+            elif fields[0] == "chunk":
+                lines[-1].chunks.append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "run":
+                runs[int(fields[1])] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == "end":
+                break
+            elif fields[0] in ("link", "lines"):
+                header[fields[0]] = int(fields[1])
+            elif lines:
+                lines[-1].words.append(int(fields[0], 16))
+            else:
+                raise ValueError("%s: unexpected line %r" % (path, text))
+    for line in lines:
+        if len(line.words) != line.length or len(line.chunks) != line.chunk_count:
+            raise ValueError("%s: line %d has %d words and %d chunks, header says %d and %d"
+                             % (path, line.index, len(line.words), len(line.chunks),
+                                line.length, line.chunk_count))
+    if header.get("lines") != len(lines):
+        raise ValueError("%s: %d lines, header says %s" % (path, len(lines), header.get("lines")))
+    return header.get("link"), lines, runs
+
+
+# ============================================================================
+# Captured link
+# ============================================================================
+
+class Capture:
+    """Bit samples of one link: edge index to the bits of that clock period."""
+
+    def __init__(self, path):
+        self.samples = {}
+        self.anchors = []
+        self.gaps = []
+        self.end = None
+        self.link = None
+        with open(path) as handle:
+            for text in handle:
+                fields = text.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if fields[0] == "link":
+                    self.link = int(fields[1])
+                elif fields[0] == "mark":
+                    self.anchors.append((int(fields[1]), float(fields[2])))
+                elif fields[0] == "gap":
+                    self.gaps.append(int(fields[1]))
+                    self.anchors.append((int(fields[1]), float(fields[2])))
+                elif fields[0] == "end":
+                    self.end = float(fields[1])
+                else:
+                    edge = int(fields[0])
+                    self.samples[edge] = int(fields[2], 16)
+                    self.anchors.append((edge, float(fields[1])))
+        self.anchors.sort()
+        self.period = self.measure_period()
+
+    def measure_period(self):
+        slopes = []
+        gaps = set(self.gaps)
+        for (first, first_time), (second, second_time) in zip(self.anchors, self.anchors[1:]):
+            if second - first >= 256 and not any(first < gap <= second for gap in gaps):
+                slopes.append((second_time - first_time) / (second - first))
+        slopes.sort()
+        return slopes[len(slopes) // 2] if slopes else None
+
+    def time(self, edge):
+        """Time of the rising edge that starts clock period edge."""
+        low, high = 0, len(self.anchors) - 1
+        if high < 0:
+            return None
+        while low < high:
+            middle = (low + high + 1) // 2
+            if self.anchors[middle][0] <= edge:
+                low = middle
+            else:
+                high = middle - 1
+        anchor, anchor_time = self.anchors[low]
+        return anchor_time + (edge - anchor) * self.period
+
+    def word(self, edge):
+        """Word made of clock periods edge and edge + 1."""
+        first = self.samples.get(edge, 0)
+        second = self.samples.get(edge + 1, 0)
+        value = 0
+        for pair in range(8):
+            nibble = ((first >> (8 + pair)) & 1) << 3 | ((first >> pair) & 1) << 2 \
+                | ((second >> (8 + pair)) & 1) << 1 | ((second >> pair) & 1)
+            value |= nibble << (4 * pair)
+        return value
+
+
+class ReceivedLine:
+    def __init__(self, link, edge, time):
+        self.link = link
+        self.edge = edge
+        self.start = time
+        self.words = []
+        self.packets = []
+        self.errors = []
+        self.line_word = None
+
+    @property
+    def blank(self):
+        return self.line_word is not None and bool(self.line_word >> 12 & 1)
+
+    @property
+    def ps(self):
+        return self.line_word is not None and bool(self.line_word >> 13 & 1)
+
+
+def frame_lines(capture, link):
+    """Cut the captured stream into lines at each LINE_SYNC between lines."""
+    lines = []
+    strays = []
+    edges = sorted(capture.samples)
+    consumed = -1
+    for edge in edges:
+        if edge <= consumed:
+            continue
+        if capture.word(edge - 1) == LINE_SYNC and edge - 1 > consumed:
+            start = edge - 1
+        elif capture.word(edge) == LINE_SYNC:
+            start = edge
+        else:
+            strays.append((capture.time(edge), capture.samples[edge]))
+            consumed = edge
+            continue
+        line = ReceivedLine(link, start, capture.time(start))
+        consumed = parse_line(capture, line, start)
+        lines.append(line)
+    return lines, strays
+
+
+def parse_line(capture, line, start):
+    """Read the words of one line from its LINE_SYNC; return the last edge used."""
+    edge = start
+
+    def take():
+        nonlocal edge
+        value = capture.word(edge)
+        line.words.append(value)
+        edge += 2
+        return value
+
+    take()
+    line.line_word = take()
+    if line.blank:
+        return edge - 1
+    while len(line.words) < MAX_LINE_WORDS:
+        value = capture.word(edge)
+        if value == 0:
+            break
+        if value == LINE_SYNC:
+            line.errors.append("LINE_SYNC inside the line at word %d" % len(line.words))
+            break
+        kind = value >> 24
+        if kind not in (TYPE_CHUNK, TYPE_PARAM):
+            line.errors.append("word %d: %08x is no packet header" % (len(line.words), value))
+            take()
+            break
+        first = len(line.words)
+        header = [take() for _ in range(4)]
+        length = header[2] >> 16
+        if not 1 <= length <= 960:
+            line.errors.append("word %d: packet length %d" % (first, length))
+            break
+        payload = [take() for _ in range(4 * ((length + 15) // 16))]
+        end_time = capture.time(edge - 2)
+        line.packets.append((first, header, payload, end_time + 2 * capture.period))
+    return edge - 1
+
+
+# ============================================================================
+# Line checks
+# ============================================================================
+
+def format_errors(line, link):
+    errors = list(line.errors)
+    if not line.words or line.words[0] != LINE_SYNC:
+        errors.append("no LINE_SYNC")
+        return errors
+    word = line.line_word
+    body = [(word >> 16) & 0xFF, (word >> 8) & 0xFF, word & 0xFF]
+    if crc8(body) != word >> 24:
+        errors.append("line word %08x fails its CRC-8" % word)
+    if word & 0x8000:
+        errors.append("line word %08x has bit 15 set" % word)
+    if (word >> 14) & 1 != link:
+        errors.append("line word %08x has HALF %d" % (word, (word >> 14) & 1))
+    if line.blank and len(line.words) != 2:
+        errors.append("blank line with %d words" % len(line.words))
+    last_slice = -1
+    for number, (first, header, payload, _) in enumerate(line.packets):
+        data = word_bytes(header)
+        if crc16(data[:14]) != int.from_bytes(data[14:16], "big"):
+            errors.append("packet at word %d fails its HCRC" % first)
+        if data[0] == TYPE_PARAM:
+            if number != 0 or not line.ps:
+                errors.append("parameter packet at word %d outside a picture's first line" % first)
+            body = word_bytes(payload)[:128]
+            if crc32(body[:124]) != int.from_bytes(body[124:128], "big"):
+                errors.append("parameter packet at word %d fails its PCRC" % first)
+            elif body[7] != link:
+                errors.append("parameter packet at word %d has HALF %d" % (first, body[7]))
+        else:
+            if data[6] <= last_slice or data[6] > 1:
+                errors.append("chunk at word %d has slice %d" % (first, data[6]))
+            last_slice = data[6]
+    if line.ps and not line.blank and (not line.packets or word_bytes(line.packets[0][1])[0] != TYPE_PARAM):
+        errors.append("first line of a sent picture without a parameter packet")
+    return errors
+
+
+def trimmed(words):
+    """Words up to the last non-idle one, as the expected lines are written."""
+    end = len(words)
+    while end > 2 and words[end - 1] == 0:
+        end -= 1
+    return words[:end]
+
+
+def first_difference(expected, received):
+    for index in range(max(len(expected), len(received))):
+        want = expected[index] if index < len(expected) else None
+        got = received[index] if index < len(received) else None
+        if want != got:
+            return index, want, got
+    return None
+
+
+def show(value):
+    return "none" if value is None else "%08x" % value
+
+
+class Checker:
+    def __init__(self, case, results, origin, fclk_period, cycles):
+        self.case = case
+        self.results = results
+        self.origin = origin
+        self.rx_period = 2.0 * fclk_period
+        self.cycles = cycles
+
+    def source_time(self, cycle):
+        return self.origin + cycle * self.rx_period
+
+    def check_format(self, line, link, where):
+        errors = format_errors(line, link)
+        self.results.check(not errors, "format", "link %d %s at %.3f us: %s"
+                           % (link, where, line.start / 1e6, "; ".join(errors)))
+
+    def check_exact(self, expected, line, link, capture):
+        where = "expected line %d" % expected.index
+        self.check_format(line, link, where)
+        difference = first_difference(expected.words, trimmed(line.words))
+        if difference is not None:
+            index, want, got = difference
+            self.results.check(False, "exact", "link %d %s (received at %.3f us), word %d: expected %s got %s"
+                               % (link, where, line.start / 1e6, index, show(want), show(got)))
+            return False
+        self.results.check(True, "exact", "")
+        tx_period = 2.0 * capture.period
+        if expected.start >= 0:
+            delay = (line.start - self.source_time(expected.start)) / tx_period
+            self.results.check(abs(delay - TRAIL_CYCLES) <= TRAIL_TOLERANCE, "timing",
+                               "link %d %s starts %.1f tx cycles after its source line, expected %d +/- %d"
+                               % (link, where, delay, TRAIL_CYCLES, TRAIL_TOLERANCE))
+        chunks = [packet for packet in line.packets if word_bytes(packet[1])[0] == TYPE_CHUNK]
+        for slice_index, cycle in expected.chunks:
+            match = [packet for packet in chunks if word_bytes(packet[1])[6] == slice_index - 2 * link]
+            if not self.results.check(len(match) == 1, "latency", "link %d %s: chunk of slice %d not found"
+                                      % (link, where, slice_index)):
+                continue
+            latency = match[0][3] - self.source_time(cycle)
+            self.results.check(0.0 < latency < LATENCY_LIMIT_PS, "latency",
+                               "link %d %s slice %d: pin-to-pin latency %.2f us, limit 250 us"
+                               % (link, where, slice_index, latency / 1e6))
+        return True
+
+    def check_tolerant(self, line, link, where):
+        self.check_format(line, link, where)
+        self.results.check(line.blank, "tolerant", "link %d %s at %.3f us is sent, expected a blank line"
+                           % (link, where, line.start / 1e6))
+
+    def compare(self, link, expected, runs, received, capture):
+        cut = self.source_time(self.cycles - MODEL_TAIL_CYCLES) + LINE_CUT_MARGIN * 2.0 * capture.period
+        received = [line for line in received if line.start < cut]
+        position = 0
+        index = 0
+        exact_seen = 0
+        while index < len(expected):
+            if index in runs:
+                count, slack = runs[index]
+                following = index + count
+                if following >= len(expected):
+                    taken = len(received) - position
+                    if slack >= 0:
+                        self.results.check(abs(taken - count) <= slack, "tolerant",
+                                           "link %d final run at expected line %d: %d lines, expected %d +/- %d"
+                                           % (link, index, taken, count, slack))
+                else:
+                    taken = self.run_length(expected[following], count, slack, received, position, capture)
+                    self.results.check(slack < 0 or abs(taken - count) <= slack, "tolerant",
+                                       "link %d run at expected line %d: %d lines, expected %d +/- %d"
+                                       % (link, index, taken, count, slack))
+                for offset in range(taken):
+                    self.check_tolerant(received[position + offset], link,
+                                        "run at expected line %d, line %d of it" % (index, offset))
+                position += taken
+                index = following
+                continue
+
+            line = expected[index]
+            if line.check != "exact":
+                raise ValueError("expected line %d is tolerant outside every run" % index)
+            if position >= len(received):
+                self.results.check(False, "exact", "link %d expected line %d: no line received" % (link, index))
+                index += 1
+                continue
+            exact_seen += 1
+            self.check_exact(line, received[position], link, capture)
+            position += 1
+            index += 1
+        self.results.check(exact_seen > 0 or not any(line.check == "exact" for line in expected), "exact",
+                           "link %d: no exact line compared" % link)
+        return received
+
+    def run_length(self, anchor, count, slack, received, position, capture):
+        """Received lines taken by a tolerant run, found by the exact line after it."""
+        remaining = len(received) - position
+        lengths = sorted(range(remaining), key=lambda n: (slack >= 0 and abs(n - count) > slack, abs(n - count)))
+        for length in lengths:
+            if trimmed(received[position + length].words) == anchor.words:
+                return length
+        if anchor.start >= 0 and remaining:
+            due = self.source_time(anchor.start) + TRAIL_CYCLES * 2.0 * capture.period
+            return min(range(remaining), key=lambda n: abs(received[position + n].start - due))
+        return min(count, remaining)
+
+
+def check_skew(results, lines, periods):
+    starts = [[line.start for line in lines[link] if line.ps and not line.errors] for link in (0, 1)]
+    tx_period = 2.0 * periods[0]
+    for link in (0, 1):
+        other = starts[1 - link]
+        for time in starts[link]:
+            nearest = min((abs(time - partner) for partner in other), default=None)
+            results.check(nearest is not None and nearest / tx_period <= SKEW_LIMIT, "skew",
+                          "picture start on link %d at %.3f us: nearest on link %d %s tx cycles away, limit %d"
+                          % (link, time / 1e6, 1 - link,
+                             "none" if nearest is None else "%.1f" % (nearest / tx_period), SKEW_LIMIT))
+
+
+def list_lines(received, link, checker, capture):
+    for number, line in enumerate(received):
+        word = line.line_word or 0
+        cycle = (line.start - checker.origin) / checker.rx_period
+        print("link %d line %4d  %9.3f us  rx cycle %9.1f  ln %4d pic %3d %s%s  words %4d  packets %d%s"
+              % (link, number, line.start / 1e6, cycle - TRAIL_CYCLES, word & 0xFFF, (word >> 16) & 0xFF,
+                 "blank" if line.blank else "sent ", " ps" if line.ps else "   ", len(trimmed(line.words)),
+                 len(line.packets), "  " + "; ".join(line.errors) if line.errors else ""))
+
+
+# ============================================================================
+# Command
+# ============================================================================
+
+def read_testbench(path):
+    settings = {}
+    summary = None
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] in ("origin_ps", "fclk_period_ps", "ref_period_ps", "cycles"):
+                settings[fields[0]] = float(fields[1])
+            elif fields[0] == "testbench":
+                summary = (int(fields[1]), int(fields[3]))
+    return settings, summary
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case")
+    parser.add_argument("expected", help="folder with lines0.txt and lines1.txt")
+    parser.add_argument("received", help="folder with testbench.txt, link0.txt and link1.txt")
+    parser.add_argument("--list", action="store_true", help="list the received lines")
+    parser.add_argument("--details", type=int, default=DETAILS, help="failures shown of each kind")
+    args = parser.parse_args(argv)
+    results_shown(args.details)
+    results = Results(args.case)
+
+    testbench_path = os.path.join(args.received, "testbench.txt")
+    if not os.path.exists(testbench_path):
+        results.check(False, "testbench", "no testbench.txt")
+        results.summary()
+        return 1
+    settings, summary = read_testbench(testbench_path)
+    if summary is None:
+        results.check(False, "testbench", "testbench.txt has no summary, the simulation did not finish")
+    else:
+        results.passed += summary[0]
+        results.failed += summary[1]
+        if summary[1]:
+            print("FAIL %s testbench: %d pin-level checks failed (testbench.txt)" % (args.case, summary[1]))
+    for key in ("origin_ps", "fclk_period_ps", "cycles"):
+        if key not in settings:
+            results.check(False, "testbench", "testbench.txt lacks %s" % key)
+            results.summary()
+            return 1
+
+    checker = Checker(args.case, results, settings["origin_ps"], settings["fclk_period_ps"], int(settings["cycles"]))
+    compared = []
+    periods = []
+    for link in (0, 1):
+        capture = Capture(os.path.join(args.received, "link%d.txt" % link))
+        expected_link, expected, runs = read_expected(os.path.join(args.expected, "lines%d.txt" % link))
+        if not results.check(capture.link == link and expected_link == link and capture.end is not None
+                             and capture.period is not None, "capture",
+                             "link %d capture incomplete or mislabelled" % link):
+            compared.append([])
+            periods.append(None)
+            continue
+        received, strays = frame_lines(capture, link)
+        if args.list:
+            list_lines(received, link, checker, capture)
+        for time, sample in strays:
+            results.check(False, "format", "link %d: bits %04x outside any line at %.3f us" % (link, sample, time / 1e6))
+        compared.append(checker.compare(link, expected, runs, received, capture))
+        periods.append(capture.period)
+
+    if all(period is not None for period in periods):
+        check_skew(results, compared, periods)
+
+    results.check(results.passed > 0, "checks", "no check ran")
+    results.summary()
+    return 0 if results.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
