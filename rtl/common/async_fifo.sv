@@ -4,11 +4,14 @@
 
 // A reset of either side resets both, so neither side ever sees a pointer
 // that the other side has abandoned. rst_any must be the OR of both domain
-// resets. Read data appears the cycle after read_enable.
+// resets. Read data appears the cycle after read_enable, or two cycles after
+// with OUTPUT_REGISTER. The far pointer is converted to binary in a register
+// stage of its own, which makes full and empty one cycle more pessimistic.
 
 module async_fifo #(
-  parameter int WIDTH      = 36,
-  parameter int ADDR_BITS  = 9
+  parameter int WIDTH           = 36,
+  parameter int ADDR_BITS       = 9,
+  parameter bit OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                 rst_any,
 
@@ -57,9 +60,9 @@ module async_fifo #(
   end
   assign read_gray_at_write = read_gray_sync[1];
 
-  always_comb
+  always_ff @(posedge write_clk)
     for (int i = ADDR_BITS; i >= 0; i--)
-      read_binary_at_write[i] = ^(read_gray_at_write >> i);
+      read_binary_at_write[i] <= ^(read_gray_at_write >> i);
 
   assign write_full   = write_rst ||
                         (write_binary[ADDR_BITS] != read_binary_at_write[ADDR_BITS] &&
@@ -90,25 +93,40 @@ module async_fifo #(
     write_gray_sync[1] <= write_gray_sync[0];
   end
 
-  always_comb
+  always_ff @(posedge read_clk)
     for (int i = ADDR_BITS; i >= 0; i--)
-      write_binary_at_read[i] = ^(write_gray_sync[1] >> i);
+      write_binary_at_read[i] <= ^(write_gray_sync[1] >> i);
 
   assign read_empty  = read_rst || (write_binary_at_read == read_binary);
   assign read_accept = read_enable && !read_empty;
   assign read_level  = read_rst ? '0 : write_binary_at_read - read_binary;
 
+  logic [WIDTH-1:0] memory_data;
+  logic             memory_valid;
+
   always_ff @(posedge read_clk)
     if (read_accept)
-      read_data <= memory[read_binary[ADDR_BITS-1:0]];
+      memory_data <= memory[read_binary[ADDR_BITS-1:0]];
+
+  if (OUTPUT_REGISTER) begin : output_stage
+    always_ff @(posedge read_clk or posedge read_rst)
+      if (read_rst) read_valid <= 1'b0;
+      else          read_valid <= memory_valid;
+
+    always_ff @(posedge read_clk)
+      read_data <= memory_data;
+  end else begin : direct_output
+    assign read_valid = memory_valid;
+    assign read_data  = memory_data;
+  end
 
   always_ff @(posedge read_clk or posedge read_rst)
     if (read_rst) begin
-      read_binary <= '0;
-      read_gray   <= '0;
-      read_valid  <= 1'b0;
+      read_binary  <= '0;
+      read_gray    <= '0;
+      memory_valid <= 1'b0;
     end else begin
-      read_valid <= read_accept;
+      memory_valid <= read_accept;
       if (read_accept) begin
         read_binary <= read_binary + 1'b1;
         read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);

@@ -299,7 +299,7 @@ module chunk_extractor
   assign header_slice  = s2_beat[48 +: SLICE_BITS];
   assign header_length = {s2_beat[65:64], s2_beat[79:72]};
 
-  // state
+  // parser
   parse_t                parse,          parse_next;
   logic [7:0]            target,         target_next;
   packet_t               packet,         packet_next;
@@ -314,28 +314,41 @@ module chunk_extractor
   logic [7:0]            param_slices,   param_slices_next;
   logic [31:0]           crc,            crc_next;
 
+  // picture and newest started line
   logic                  line_known,     line_known_next;
   logic [13:0]                           cur_lc_next;
   logic [11:0]                           cur_ln_next;
   logic [7:0]            cur_pic,        cur_pic_next;
   logic                  pic_started,    pic_started_next;
+  logic                  pic_recovered,  pic_recovered_next;
+  logic [13:0]           first_lc,       first_lc_next;
   logic                  param_ok,       param_ok_next;
   logic                  pic_blank,      pic_blank_next;
   logic [15:0]           height,         height_next;
   logic [15:0]                           total_next;
   logic                  clean_seen,     clean_seen_next;
-  logic [11:0]           slot_base,      slot_base_next;
+  logic [11:0]           newest_base,    newest_base_next;
+
+  // line being filled
+  logic                  fill_live,      fill_live_next;
+  logic                  fill_apart,     fill_apart_next;
+  logic                  fill_same_pic,  fill_same_pic_next;
+  logic [13:0]           fill_lc,        fill_lc_next;
+  logic [11:0]           fill_base,      fill_base_next;
   logic [6:0]            row_offset [2];
   logic [6:0]            row_offset_next [2];
   logic [SLICE_BITS:0]   next_slice,     next_slice_next;
 
-  line_t                 shadow,         shadow_next;
-  logic                  shadow_changed;
-  line_t                 shadow_before;
-  logic                  shadow_dirty;
-  line_t                 previous;
-  logic                  previous_dirty;
-  logic                  line_switch;
+  // descriptor entries
+  line_t                 newest,         newest_next;
+  line_t                 fill,           fill_next;
+  line_t                 parked,         parked_next;
+  logic                  newest_changed;
+  logic                  fill_changed;
+  logic                  park;
+  logic                  newest_dirty;
+  logic                  fill_dirty;
+  logic                  parked_dirty;
 
   // outputs before their registers
   logic                  row_write_next [2];
@@ -358,12 +371,15 @@ module chunk_extractor
   logic                  inferred_picture;
   logic [11:0]           new_ln;
   logic                  new_blank;
-  logic                  chunk_fits;
+  logic                  continues_fill;
+  logic                  opens_newest;
+  logic                  older_open;
   logic                  last_payload;
   logic                  param_clean;
   logic                  chunk_queue_select;
 
-  assign chunk_queue_select = 32'(chunk_slice)  >= SLICES_PER_OUT;
+  assign chunk_queue_select = 32'(chunk_slice) >= SLICES_PER_OUT;
+  assign older_open         = fill_live && fill_apart && !fill.complete && !fill.blank;
 
   always_comb begin
     parse_next          = parse;
@@ -384,18 +400,27 @@ module chunk_extractor
     cur_ln_next         = cur_ln;
     cur_pic_next        = cur_pic;
     pic_started_next    = pic_started;
+    pic_recovered_next  = pic_recovered;
+    first_lc_next       = first_lc;
     param_ok_next       = param_ok;
     pic_blank_next      = pic_blank;
     height_next         = height;
     total_next          = total;
     clean_seen_next     = clean_seen;
-    slot_base_next      = slot_base;
+    newest_base_next    = newest_base;
+    fill_live_next      = fill_live;
+    fill_apart_next     = fill_apart;
+    fill_same_pic_next  = fill_same_pic;
+    fill_lc_next        = fill_lc;
+    fill_base_next      = fill_base;
     row_offset_next     = row_offset;
     next_slice_next     = next_slice;
-    shadow_next         = shadow;
-    shadow_changed      = 1'b0;
-    shadow_before       = shadow;
-    line_switch         = 1'b0;
+    newest_next         = newest;
+    fill_next           = fill;
+    parked_next         = parked;
+    newest_changed      = 1'b0;
+    fill_changed        = 1'b0;
+    park                = 1'b0;
 
     row_write_next      = '{1'b0, 1'b0};
     row_address_next    = '{12'd0, 12'd0};
@@ -415,24 +440,37 @@ module chunk_extractor
     inferred_picture    = 1'b0;
     new_ln              = 12'd0;
     new_blank           = 1'b0;
-    chunk_fits          = 1'b0;
+    continues_fill      = 1'b0;
+    opens_newest        = 1'b0;
     last_payload        = remaining == 6'd1;
     param_clean         = crc == s2_crc_check && param_slices == 8'(SLICES);
     queuing             = line_known && pic_started && param_ok && !pic_blank;
 
     if (s2_valid && s2_index == 8'd0) begin
 
-      // ------------------------------------------------------------ block start
+      // ------------------------------------------------------------ bad block
+      // The first affected line is the older line still being filled when it
+      // lacks a slice, otherwise the newest started line. Blanking runs on to
+      // the end of that line's picture only. An older line that is blanked
+      // already counts as finished, so a blanked picture never shields the
+      // next one.
       if (s2_bad || s2_missed) begin
-        bad_pulse   = s2_bad;
-        parse_next  = PARSE_HUNT;
-        packet_next = PACKET_NONE;
+        bad_pulse      = s2_bad;
+        parse_next     = PARSE_HUNT;
+        packet_next    = PACKET_NONE;
         remaining_next = 6'd0;
         if (line_known) begin
-          blanked_pulse      = {1'b0, pic_started && !pic_blank};
-          pic_blank_next     = 1'b1;
-          shadow_next.blank  = 1'b1;
-          shadow_changed     = 1'b1;
+          if (older_open) begin
+            fill_next.blank = 1'b1;
+            fill_changed    = 1'b1;
+          end
+          if (!older_open || fill_same_pic) begin
+            blanked_pulse      = {1'b0, pic_started && !pic_blank};
+            pic_blank_next     = 1'b1;
+            newest_next.blank  = 1'b1;
+            newest_changed     = 1'b1;
+          end else
+            blanked_pulse      = 2'd1;
         end
       end else if (parse != PARSE_SYNCED) begin
         parse_next  = s2_first_header != 8'd0 ? PARSE_ARMED : PARSE_HUNT;
@@ -443,8 +481,6 @@ module chunk_extractor
       if (s2_recovered && s2_line_start) begin
         line_pulse       = 1'b1;
         event_write_next = !event_full;
-        line_switch      = 1'b1;
-        shadow_before    = shadow_next;
 
         // Line numbers run on from TOTAL only across lost starts, and only
         // with this picture's own TOTAL. Without it the picture is blanked
@@ -465,31 +501,47 @@ module chunk_extractor
           new_ln = s2_ln_sum;
 
         if (new_picture) begin
-          picture_pulse  = 1'b1;
-          cur_pic_next   = cur_pic + 8'd1;
-          param_ok_next  = 1'b0;
-          pic_blank_next = s2_bad || inferred_picture;
-          blanked_pulse  = blanked_pulse + {1'b0, s2_bad || inferred_picture};
+          picture_pulse      = 1'b1;
+          cur_pic_next       = cur_pic + 8'd1;
+          param_ok_next      = 1'b0;
+          pic_recovered_next = !inferred_picture;
+          first_lc_next      = s2_lc;
+          pic_blank_next     = s2_bad || inferred_picture;
+          blanked_pulse      = blanked_pulse + {1'b0, s2_bad || inferred_picture};
+        end
+
+        // The line being filled moves aside when it is the newest line. An
+        // older one closes here, because its chunks end before this start.
+        if (fill_live && !fill_apart) begin
+          fill_next          = newest_next;
+          fill_changed       = 1'b1;
+          fill_apart_next    = 1'b1;
+          fill_same_pic_next = !new_picture;
+        end else begin
+          park        = line_known;
+          parked_next = newest_next;
+          if (fill_live) begin
+            fill_live_next  = 1'b0;
+            fill_apart_next = 1'b0;
+            if (packet_next == PACKET_CHUNK)
+              packet_next   = PACKET_SKIP;
+          end
         end
 
         new_blank        = pic_blank_next || !pic_started_next;
         line_known_next  = 1'b1;
         cur_lc_next      = s2_lc;
         cur_ln_next      = new_ln;
-        slot_base_next   = s2_slot_base;
-        row_offset_next  = '{7'd0, 7'd0};
-        next_slice_next  = '0;
-        if (packet == PACKET_CHUNK)
-          packet_next    = PACKET_SKIP;
+        newest_base_next = s2_slot_base;
 
-        shadow_next.lc       = s2_lc;
-        shadow_next.pic      = cur_pic_next;
-        shadow_next.ln       = new_ln;
-        shadow_next.ps       = new_picture && new_ln == 12'd0;
-        shadow_next.blank    = new_blank;
-        shadow_next.complete = !new_blank && param_ok_next && {4'd0, new_ln} >= height;
-        shadow_next.length   = '0;
-        shadow_changed       = 1'b1;
+        newest_next.lc       = s2_lc;
+        newest_next.pic      = cur_pic_next;
+        newest_next.ln       = new_ln;
+        newest_next.ps       = new_picture && new_ln == 12'd0;
+        newest_next.blank    = new_blank;
+        newest_next.complete = !new_blank && param_ok_next && {4'd0, new_ln} >= height;
+        newest_next.length   = '0;
+        newest_changed       = 1'b1;
       end
 
     end else if (s2_valid) begin
@@ -508,17 +560,31 @@ module chunk_extractor
           packet_next    = PACKET_SKIP;
 
           if (s2_chunk) begin
-            chunk_fits = header_pic == cur_pic && header_lc == cur_lc &&
-                         {1'b0, header_slice} == next_slice && {4'd0, cur_ln} < height;
+            continues_fill = fill_live && header_lc == fill_lc &&
+                             {1'b0, header_slice} == next_slice;
+            opens_newest   = !continues_fill && !(fill_live && !fill_apart) &&
+                             header_lc == cur_lc && header_slice == '0 &&
+                             {4'd0, cur_ln} < height;
+
+            // A picture without its clean parameter set by its first chunk
+            // header is blanked whole.
             if (line_known && pic_started && !pic_blank && !param_ok) begin
-              blanked_pulse     = 2'd1;
-              pic_blank_next    = 1'b1;
-              shadow_next.blank = 1'b1;
-              shadow_changed    = 1'b1;
-            end else if (queuing && chunk_fits) begin
+              blanked_pulse      = 2'd1;
+              pic_blank_next     = 1'b1;
+              newest_next.blank  = 1'b1;
+              newest_changed     = 1'b1;
+            end else if (queuing && header_pic == cur_pic && (continues_fill || opens_newest)) begin
               packet_next       = PACKET_CHUNK;
               chunk_slice_next  = header_slice;
               chunk_length_next = header_length;
+              if (opens_newest) begin
+                fill_live_next  = 1'b1;
+                fill_apart_next = 1'b0;
+                fill_lc_next    = cur_lc;
+                fill_base_next  = newest_base;
+                row_offset_next = '{7'd0, 7'd0};
+                next_slice_next = '0;
+              end
             end else if (queuing)
               error_pulse = 1'b1;
           end else begin
@@ -544,16 +610,23 @@ module chunk_extractor
         case (packet)
           PACKET_CHUNK: begin
             row_write_next[chunk_queue_select]   = 1'b1;
-            row_address_next[chunk_queue_select] = slot_base +
+            row_address_next[chunk_queue_select] = fill_base +
                                                    {5'd0, row_offset[chunk_queue_select]};
             row_offset_next[chunk_queue_select]  = row_offset[chunk_queue_select] + 7'd1;
             if (last_payload) begin
-              chunk_pulse                     = 1'b1;
-              next_slice_next                 = next_slice + (SLICE_BITS+1)'(1);
-              shadow_next.length[chunk_slice] = chunk_length;
-              shadow_changed                  = 1'b1;
-              if (32'(chunk_slice) == SLICES - 1)
-                shadow_next.complete          = 1'b1;
+              chunk_pulse     = 1'b1;
+              next_slice_next = next_slice + (SLICE_BITS+1)'(1);
+              if (fill_apart) begin
+                fill_next.length[chunk_slice]   = chunk_length;
+                fill_changed                    = 1'b1;
+                if (32'(chunk_slice) == SLICES - 1)
+                  fill_next.complete            = 1'b1;
+              end else begin
+                newest_next.length[chunk_slice] = chunk_length;
+                newest_changed                  = 1'b1;
+                if (32'(chunk_slice) == SLICES - 1)
+                  newest_next.complete          = 1'b1;
+              end
             end
           end
 
@@ -570,15 +643,15 @@ module chunk_extractor
             if (last_payload && param_clean) begin
               tag_write_next = 1'b1;
               tag_data_next  = '{valid: 1'b1, pic: param_pic};
-              if (line_known && pic_started && shadow.ps && param_lc == cur_lc) begin
+              if (pic_started && pic_recovered && !param_ok && param_lc == first_lc) begin
                 param_ok_next        = 1'b1;
                 cur_pic_next         = param_pic;
                 height_next          = param_height;
                 total_next           = param_total;
                 clean_seen_next      = clean_seen || !pic_blank;
-                shadow_next.pic      = param_pic;
-                shadow_next.complete = !shadow.blank && {4'd0, shadow.ln} >= param_height;
-                shadow_changed       = 1'b1;
+                newest_next.pic      = param_pic;
+                newest_next.complete = !newest.blank && {4'd0, newest.ln} >= param_height;
+                newest_changed       = 1'b1;
               end
             end
           end
@@ -599,76 +672,87 @@ module chunk_extractor
 
   always_ff @(posedge clk)
     if (rst) begin
-      parse        <= PARSE_HUNT;
-      packet       <= PACKET_NONE;
-      remaining    <= '0;
-      line_known   <= 1'b0;
-      pic_started  <= 1'b0;
-      param_ok     <= 1'b0;
-      pic_blank    <= 1'b0;
-      clean_seen   <= 1'b0;
-      cur_pic      <= '0;
-      cur_lc       <= '0;
-      cur_ln       <= '0;
-      height       <= '0;
-      total        <= '0;
+      parse         <= PARSE_HUNT;
+      packet        <= PACKET_NONE;
+      remaining     <= '0;
+      line_known    <= 1'b0;
+      pic_started   <= 1'b0;
+      pic_recovered <= 1'b0;
+      param_ok      <= 1'b0;
+      pic_blank     <= 1'b0;
+      clean_seen    <= 1'b0;
+      fill_live     <= 1'b0;
+      fill_apart    <= 1'b0;
+      cur_pic       <= '0;
+      cur_lc        <= '0;
+      cur_ln        <= '0;
+      height        <= '0;
+      total         <= '0;
     end else begin
-      parse        <= parse_next;
-      packet       <= packet_next;
-      remaining    <= remaining_next;
-      line_known   <= line_known_next;
-      pic_started  <= pic_started_next;
-      param_ok     <= param_ok_next;
-      pic_blank    <= pic_blank_next;
-      clean_seen   <= clean_seen_next;
-      cur_pic      <= cur_pic_next;
-      cur_lc       <= cur_lc_next;
-      cur_ln       <= cur_ln_next;
-      height       <= height_next;
-      total        <= total_next;
+      parse         <= parse_next;
+      packet        <= packet_next;
+      remaining     <= remaining_next;
+      line_known    <= line_known_next;
+      pic_started   <= pic_started_next;
+      pic_recovered <= pic_recovered_next;
+      param_ok      <= param_ok_next;
+      pic_blank     <= pic_blank_next;
+      clean_seen    <= clean_seen_next;
+      fill_live     <= fill_live_next;
+      fill_apart    <= fill_apart_next;
+      cur_pic       <= cur_pic_next;
+      cur_lc        <= cur_lc_next;
+      cur_ln        <= cur_ln_next;
+      height        <= height_next;
+      total         <= total_next;
     end
 
   always_ff @(posedge clk) begin
-    target       <= target_next;
-    chunk_slice  <= chunk_slice_next;
-    chunk_length <= chunk_length_next;
-    param_pic    <= param_pic_next;
-    param_lc     <= param_lc_next;
-    param_count  <= param_count_next;
-    param_height <= param_height_next;
-    param_total  <= param_total_next;
-    param_slices <= param_slices_next;
-    crc          <= crc_next;
-    slot_base    <= slot_base_next;
-    row_offset   <= row_offset_next;
-    next_slice   <= next_slice_next;
-    shadow       <= shadow_next;
+    target        <= target_next;
+    chunk_slice   <= chunk_slice_next;
+    chunk_length  <= chunk_length_next;
+    param_pic     <= param_pic_next;
+    param_lc      <= param_lc_next;
+    param_count   <= param_count_next;
+    param_height  <= param_height_next;
+    param_total   <= param_total_next;
+    param_slices  <= param_slices_next;
+    crc           <= crc_next;
+    first_lc      <= first_lc_next;
+    newest_base   <= newest_base_next;
+    fill_same_pic <= fill_same_pic_next;
+    fill_lc       <= fill_lc_next;
+    fill_base     <= fill_base_next;
+    row_offset    <= row_offset_next;
+    next_slice    <= next_slice_next;
+    newest        <= newest_next;
+    fill          <= fill_next;
+    parked        <= parked_next;
   end
 
   // ==========================================================================
   // Descriptor writer
   // ==========================================================================
 
-  // The old line is parked in a second register when a line starts, so the
-  // change that ends it and the new line's first entry both get written.
+  // A bad block that starts a line can leave three entries waiting: the line
+  // that was newest, the older line being filled and the new line. They go
+  // out one a cycle, and the rest of the bad block changes none of them.
   line_t write_line;
   logic  write_now;
 
-  assign write_now  = previous_dirty || shadow_dirty;
-  assign write_line = previous_dirty ? previous : shadow;
+  assign write_now  = parked_dirty || fill_dirty || newest_dirty;
+  assign write_line = parked_dirty ? parked : fill_dirty ? fill : newest;
 
   always_ff @(posedge clk)
     if (rst) begin
-      previous_dirty <= 1'b0;
-      shadow_dirty   <= 1'b0;
+      parked_dirty <= 1'b0;
+      fill_dirty   <= 1'b0;
+      newest_dirty <= 1'b0;
     end else begin
-      previous_dirty <= line_switch && line_known;
-      shadow_dirty   <= shadow_changed || (shadow_dirty && previous_dirty && !line_switch);
+      parked_dirty <= park;
+      fill_dirty   <= fill_changed   || (fill_dirty && parked_dirty);
+      newest_dirty <= newest_changed || (newest_dirty && (parked_dirty || fill_dirty));
     end
-
-  always_ff @(posedge clk)
-    if (line_switch)
-      previous <= shadow_before;
 
   always_ff @(posedge clk)
     for (int q = 0; q < 2; q++) begin

@@ -6,7 +6,7 @@ module splitter_top
   import splitter_pkg::*;
   import host_pkg::*;
 #(
-  parameter int TRAIL_OFFSET = TRAIL_CYCLES - 1600
+  parameter int TRAIL_OFFSET = TRAIL_CYCLES - 1749
 ) (
   input  logic        fclk_p,
   input  logic [15:0] lane_p,
@@ -142,7 +142,7 @@ module splitter_top
       .sync_miss_event (lane_sync_miss_event[l])
     );
 
-    async_fifo #(.WIDTH(36), .ADDR_BITS(9)) crossing (
+    async_fifo #(.WIDTH(36), .ADDR_BITS(9), .OUTPUT_REGISTER(1'b1)) crossing (
       .rst_any        (rx_rst || dec_rst),
       .write_clk      (rx_clk),
       .write_enable   (rx_column_write[l]),

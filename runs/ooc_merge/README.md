@@ -4,17 +4,18 @@
 
 The lane merge and chunk extractor (`merge_extract`) closes at 100 MHz out of context on both
 seeds tried, against a dec_clk of 75 MHz. The chunk queue (`chunk_queue`) synthesizes to 32
-DP16KD in 4096 x 4 mode, with the read data two read clocks after `row_read`. The final figures
-are given in the following table.
+DP16KD in 4096 x 4 mode, with the read data two read clocks after `row_read`. The final figures,
+from run 5, are given in the following table.
 
 | Unit            | Seed | Fmax routed | TRELLIS_COMB | TRELLIS_FF | DP16KD | RAMW |
 |-----------------|------|-------------|--------------|------------|--------|------|
-| merge_extract   | 1    | 134.93 MHz  | 3,493        | 2,346      | 4      | 16   |
-| merge_extract   | 2    | 125.74 MHz  | 3,493        | 2,346      | 4      | 16   |
+| merge_extract   | 1    | 128.22 MHz  | 3,607        | 2,468      | 4      | 16   |
+| merge_extract   | 2    | 127.63 MHz  | 3,607        | 2,468      | 4      | 16   |
 
-Yosys counts 2,491 LUT4, 318 CCU2C, 16 TRELLIS_DPR16X4 and 4 DP16KD for `merge_extract`, against
-the estimate of 2,500 LUTs and 4 EBRs. About 1,300 of the LUT4 are the four CRC matrices
-(header CRC-16 on every beat, the parameter CRC-32 data, byte-swap and advance terms).
+Yosys counts 2,627 LUT4, 309 CCU2C, 16 TRELLIS_DPR16X4 and 4 DP16KD for `merge_extract`, against
+the estimate of 2,500 LUTs and 4 EBRs, so the unit is 5% over its LUT estimate. About 1,300 of
+the LUT4 are the four CRC matrices (header CRC-16 on every beat, the parameter CRC-32 data,
+byte-swap and advance terms).
 
 The synthesis-only counts of the other two blocks are given in the following table.
 
@@ -31,10 +32,10 @@ The queue's LUT4 are the read multiplexers of the two distributed-RAM tables (32
 Both seeds were run side by side from the repository root:
 
 ```
-flow/ooc.sh merge_extract 100 build/merge/ooc_seed1 1 rtl/common/splitter_pkg.sv \
+flow/ooc.sh merge_extract 100 build/merge2/ooc_seed1 1 rtl/common/splitter_pkg.sv \
     rtl/merge/deskew_lane.sv rtl/merge/link_monitor.sv rtl/merge/chunk_extractor.sv \
     rtl/merge/merge_extract.sv
-flow/ooc.sh merge_extract 100 build/merge/ooc_seed2 2 (same files)
+flow/ooc.sh merge_extract 100 build/merge2/ooc_seed2 2 (same files)
 TMPDIR=/tmp yosys -p "read_slang --top chunk_queue rtl/common/splitter_pkg.sv \
     rtl/queue/chunk_queue.sv; synth_ecp5 -nowidelut -top chunk_queue; stat"
 TMPDIR=/tmp yosys -p "read_slang --top dec_regs rtl/merge/dec_counter.sv rtl/merge/dec_regs.sv; \
@@ -53,6 +54,7 @@ the RTL of that step.
 | 2   | release decision pipelined over two stages          | 97.99 MHz  | 101.31 MHz | |
 | 3   | uncorrectable-run trip registered                   | 106.55 MHz | 110.99 MHz | |
 | 4   | deskew level maximum as a registered tree           | 134.93 MHz | 125.74 MHz | 2,491 LUT4 |
+| 5   | chunks of a line may run past the next line start   | 128.22 MHz | 127.63 MHz | 2,627 LUT4 |
 
 **Run 0.** Yosys spent 693 s of 725 in abc9 on the XOR networks of the CRC functions, which were
 written as unrolled shift loops, and the result was 3,769 LUT4. Each CRC term is now an
@@ -87,6 +89,25 @@ Info:      setup  0.00  7.41 Source extractor.s2_wrap_TRELLIS_FF_Q.DI
 Info: 3.34 ns logic, 4.07 ns routing
 ```
 
+**Run 5.** The source may now send a line's last chunks after the timing beat of the next line,
+as long as they end before the timing beat of the line after that (the specification, section
+2.7). The extractor used to cut any chunk still in progress at a line start. It now keeps two
+descriptor entries, the newest started line and the older line still being filled, and writes
+either one when it changes. A third register holds the entry that a line start displaces, so a
+bad block that starts a line can leave three writes waiting, which go out on consecutive cycles.
+The older line closes at the next line start. A bad block now blanks from the older line when
+that line is neither complete nor blanked, and from the newest line otherwise. A parameter packet
+is taken only when its LC is that of its picture's first line. Run 4 was repeated on the RTL
+before this change and gave the same figures. The extra state costs 136 LUT4 and 122 flip-flops.
+The worst paths are now outside the new logic. On seed 1 it is the merged beat into the header
+CRC-16 check, which is mostly routing, and on seed 2 the lane head compare of the block release:
+
+```
+Info:   clk-to-q  0.46  0.46 Source beat_TRELLIS_FF_Q_110.Q
+Info:      setup  0.00  7.80 Source extractor.s1_header_residue_TRELLIS_FF_Q_14.DI
+Info: 1.71 ns logic, 6.09 ns routing
+```
+
 ## 4 Chunk Queue Mapping
 
 Left to itself, the memory mapper built the 4096 x 128 row RAM from 30 DP16KD in 2048 x 9 mode,
@@ -100,7 +121,11 @@ the RAM output feeds the output register directly. The descriptor and ring tag t
 Only seeds 1 and 2 were run, out of context and at 100 MHz. No run covers the floorplan, the
 crossing of the 128-bit beat to the queues on the right of the die, or the tx-side timing of
 the queue read port at 140 MHz. The chunk queue and the register block were synthesized but not
-placed. The smoke simulation exercised the merge with lane skews up to 29 columns. The deskew
-level peaked at 269 of 512 columns in steady traffic and at 478 during realignment after a link
-drop. No case covered a full event FIFO, a header error in a good block, or a source that breaks
-the source order of the specification, section 2.7.
+placed, and neither changed in run 5. The smoke simulation exercised the merge with lane skews up
+to 29 columns. The deskew level peaked at 269 of 512 columns in steady traffic and at 478 during
+realignment after a link drop. After run 5 it also covered chunks that run into the next line's
+first block and further, a missing slice closed by the next line's slice 0, and bad blocks
+while an older line was still being filled, all against a replay of the extraction rules and
+once against the project model's extractor. No case covered a full event FIFO, a header error in
+a good block, or a source that breaks the source order of the specification, section 2.7. The
+top-level testbench was not run on the revised extractor.
