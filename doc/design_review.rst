@@ -130,4 +130,13 @@ F6  Requiring a line's chunks to end before the  serious  A line's chunks may en
 F7  A freewheel window of 16 tx cycles is below  moderate The window is 32 tx cycles, and line period  ``drift_plus``, ``drift_minus``
     twice the line-start jitter, so a late event          and lines per picture are measured between
     can start a spurious blank line.                      event-driven starts only (section 4.6).
+F8  A Chien search in step with the delayed      serious  The search runs one block ahead and its      ``tests/rs`` testbench, fixed latency
+    columns finds the root count only at column           error values wait in an error memory, so a   asserted on every column
+    254, after column 0 of the same codeword has          decoder uses three EBRs, not two (section
+    left, so an uncorrectable verdict comes too           4.3).
+    late to keep its symbols uncorrected.
+F9  "Locator degree" read as the polynomial's    moderate The locator degree is the register length    model test
+    degree accepts some words of nine or more             of the Berlekamp-Massey recursion (section   ``test_locator_degree_is_register_length``
+    errors whose locator has a zero top                   4.3).
+    coefficient, and passes a non-codeword.
 === ============================================ ======== ============================================ ==========================================

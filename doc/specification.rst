@@ -233,8 +233,9 @@ Lane receiver, aligner, descrambler              4     rx     1        bit and w
                                                                        FIFO to dec
 Super-block deframer                             4     dec    0        header check, block and
                                                                        column tags
-Reed-Solomon decoder                             4     dec    2        syndromes, riBM, Chien and
-                                                                       Forney, delay memory
+Reed-Solomon decoder                             4     dec    3        syndromes, riBM, Chien and
+                                                                       Forney, column and error
+                                                                       memories
 Lane merge and chunk extractor                   1     dec    4        deskew FIFOs, beat merge,
                                                                        timing word and packet parser
 Slice steering and chunk queue                   2     dec/tx 32       line slots, parameter ring,
@@ -283,11 +284,16 @@ The decoder takes one column per dec cycle and has a fixed latency in columns. C
 leaves a fixed number of cycles after column j of block b+2 enters, so stalls change neither the
 order nor the timing of its output relative to its input. Four syndrome banks feed one
 reformulated inversionless Berlekamp-Massey solver, which handles the four codewords in turn.
-Four Chien and Forney units evaluate one position a cycle each, in step with the delayed columns.
-A codeword is uncorrectable when the locator degree exceeds eight or differs from the number of
-roots found. Its symbols then leave uncorrected. With column 254 the decoder reports each
+Four Chien and Forney units evaluate one position a cycle each. The search runs one block ahead
+of the output, because the verdict needs the root count over all 255 positions before column 0
+leaves. Its error values wait in an error memory (512 x 32, one EBR) while the columns wait in a
+column memory of four blocks (1,024 x 32, two EBRs). A codeword is uncorrectable when the locator
+degree, which is the register length L of the Berlekamp-Massey recursion, exceeds eight or differs
+from the number of roots found. Its symbols then leave uncorrected. With column 254 the decoder reports each
 codeword's verdict and the number of symbols it corrected, which is the locator degree of a
-correctable codeword. A flush discards the two blocks held in the decoder, which is harmless
+correctable codeword. The verdict and count are held on every column of the block. The tag is
+taken with column 0. A block start that does not come exactly 255 columns after the previous one
+sets a sticky frame error, and the output is then undefined until the next flush. A flush discards the two blocks held in the decoder, which is harmless
 because a flush happens only when the link goes down.
 
 4.4 Lane Merge and Chunk Extractor
@@ -637,13 +643,13 @@ Unit                                             Count LUTs each EBRs each
 ================================================ ===== ========= ==========
 Lane receiver, aligner, descrambler              4     900       1
 Super-block deframer                             4     1,200     0
-Reed-Solomon decoder                             4     6,000     2
+Reed-Solomon decoder                             4     6,000     3
 Lane merge and chunk extractor                   1     2,500     4
 Slice steering and chunk queue                   2     1,500     32
 Parameter regeneration and output packetizer     2     1,800     0
 Playback, capture, meters, histograms            1     2,500     26
 Host port, register bus, supervisor              1     1,200     0
-Total                                                  45,200    106
+Total                                                  45,200    110
 ================================================ ===== ========= ==========
 
 The deframer needs no RAM, because the column format already presents one symbol of each codeword

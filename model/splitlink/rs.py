@@ -230,7 +230,9 @@ def decode_detail(received):
             roots.append(position)
     result["roots"] = roots
 
-    if locator_degree > T or locator_degree != len(roots):
+    # The locator degree of the specification is the register length L of
+    # Berlekamp-Massey, which can exceed the polynomial's actual degree.
+    if length > T or length != len(roots):
         result["errors"] = None
         return result
 

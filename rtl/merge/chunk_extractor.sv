@@ -76,27 +76,29 @@ module chunk_extractor
   // Every CRC term here is linear, so each is built from a constant matrix
   // and every output bit becomes one flat XOR of exactly its input bits.
   // Unrolled shift loops give the same logic but take abc9 over ten minutes.
-  function automatic logic [15:0][127:0] crc16_matrix();
+  // Matrices are flat vectors, row i at bits [width*i +: width], because
+  // packed array parameters are not portable between simulators.
+  function automatic logic [16*128-1:0] crc16_matrix();
     for (int j = 0; j < 128; j++) begin
       logic [15:0] column;
       column = crc16_beat(16'h0000, 128'd1 << j);
       for (int i = 0; i < 16; i++)
-        crc16_matrix[i][j] = column[i];
+        crc16_matrix[128*i + j] = column[i];
     end
   endfunction
 
-  function automatic logic [31:0][127:0] crc32_matrix();
+  function automatic logic [32*128-1:0] crc32_matrix();
     for (int j = 0; j < 128; j++) begin
       logic [31:0] column;
       column = crc32_beat(32'd0, 128'd1 << j);
       for (int i = 0; i < 32; i++)
-        crc32_matrix[i][j] = column[i];
+        crc32_matrix[128*i + j] = column[i];
     end
   endfunction
 
   // Swapping the big-endian PCRC bytes changes the data term by this map of
   // the top word alone.
-  function automatic logic [31:0][31:0] swap_matrix();
+  function automatic logic [32*32-1:0] swap_matrix();
     for (int j = 0; j < 32; j++) begin
       logic [31:0] word;
       logic [31:0] column;
@@ -104,24 +106,24 @@ module chunk_extractor
       column = crc32_beat(32'd0, {word, 96'd0}) ^
                crc32_beat(32'd0, {word[7:0], word[15:8], word[23:16], word[31:24], 96'd0});
       for (int i = 0; i < 32; i++)
-        swap_matrix[i][j] = column[i];
+        swap_matrix[32*i + j] = column[i];
     end
   endfunction
 
-  function automatic logic [31:0][31:0] advance_matrix();
+  function automatic logic [32*32-1:0] advance_matrix();
     for (int j = 0; j < 32; j++) begin
       logic [31:0] column;
       column = crc32_beat(32'd1 << j, 128'd0);
       for (int i = 0; i < 32; i++)
-        advance_matrix[i][j] = column[i];
+        advance_matrix[32*i + j] = column[i];
     end
   endfunction
 
-  localparam logic [15:0][127:0] CRC16_MATRIX   = crc16_matrix();
-  localparam logic [15:0]        CRC16_SEED     = crc16_beat(16'hFFFF, 128'd0);
-  localparam logic [31:0][127:0] CRC32_MATRIX   = crc32_matrix();
-  localparam logic [31:0][31:0]  SWAP_MATRIX    = swap_matrix();
-  localparam logic [31:0][31:0]  ADVANCE_MATRIX = advance_matrix();
+  localparam logic [16*128-1:0] CRC16_MATRIX   = crc16_matrix();
+  localparam logic [15:0]       CRC16_SEED     = crc16_beat(16'hFFFF, 128'd0);
+  localparam logic [32*128-1:0] CRC32_MATRIX   = crc32_matrix();
+  localparam logic [32*32-1:0]  SWAP_MATRIX    = swap_matrix();
+  localparam logic [32*32-1:0]  ADVANCE_MATRIX = advance_matrix();
 
   // The parameter CRC register is held as t = F(s), where F advances it over
   // 16 zero bytes. A beat then needs t' = F(t ^ G(beat)) and the last beat
@@ -131,7 +133,7 @@ module chunk_extractor
 
   function automatic logic [31:0] advance(input logic [31:0] state);
     for (int i = 0; i < 32; i++)
-      advance[i] = ^(state & ADVANCE_MATRIX[i]);
+      advance[i] = ^(state & ADVANCE_MATRIX[32*i +: 32]);
   endfunction
 
   // ==========================================================================
@@ -171,7 +173,7 @@ module chunk_extractor
                          lane_clean[2] ? beat[95:64] : beat[127:96];
     // A valid header leaves a zero CRC-16 over all 16 bytes, HCRC included.
     for (int i = 0; i < 16; i++)
-      s1_header_residue[i] <= CRC16_SEED[i] ^ ^(beat & CRC16_MATRIX[i]);
+      s1_header_residue[i] <= CRC16_SEED[i] ^ ^(beat & CRC16_MATRIX[128*i +: 128]);
     s1_chunk_type     <= beat[7:0] == TYPE_CHUNK && field_length != 16'd0 &&
                          field_length <= 16'(MAX_CHUNK);
     s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES);
@@ -179,8 +181,8 @@ module chunk_extractor
     s1_gap            <= beat == GAP_BEAT;
     s1_payload_beats  <= field_length[9:4] + {5'd0, |field_length[3:0]};
     for (int i = 0; i < 32; i++) begin
-      s1_crc_data[i]  <= ^(beat & CRC32_MATRIX[i]);
-      s1_crc_swap[i]  <= ^(beat[127:96] & SWAP_MATRIX[i]);
+      s1_crc_data[i]  <= ^(beat & CRC32_MATRIX[128*i +: 128]);
+      s1_crc_swap[i]  <= ^(beat[127:96] & SWAP_MATRIX[32*i +: 32]);
     end
   end
 
@@ -413,7 +415,8 @@ module chunk_extractor
     fill_same_pic_next  = fill_same_pic;
     fill_lc_next        = fill_lc;
     fill_base_next      = fill_base;
-    row_offset_next     = row_offset;
+    row_offset_next[0]  = row_offset[0];
+    row_offset_next[1]  = row_offset[1];
     next_slice_next     = next_slice;
     newest_next         = newest;
     fill_next           = fill;
@@ -422,10 +425,12 @@ module chunk_extractor
     fill_changed        = 1'b0;
     park                = 1'b0;
 
-    row_write_next      = '{1'b0, 1'b0};
-    row_address_next    = '{12'd0, 12'd0};
+    row_write_next[0]      = 1'b0;
+    row_write_next[1]      = 1'b0;
+    row_address_next[0]    = 12'd0;
+    row_address_next[1]    = 12'd0;
     tag_write_next      = 1'b0;
-    tag_data_next       = '{valid: 1'b0, pic: 8'd0};
+    tag_data_next       = {1'b0, 8'd0};
     event_write_next    = 1'b0;
     picture_pulse       = 1'b0;
     line_pulse          = 1'b0;
@@ -473,7 +478,8 @@ module chunk_extractor
             blanked_pulse      = 2'd1;
         end
       end else if (parse != PARSE_SYNCED) begin
-        parse_next  = s2_first_header != 8'd0 ? PARSE_ARMED : PARSE_HUNT;
+        if (s2_first_header != 8'd0) parse_next = PARSE_ARMED;
+        else                         parse_next = PARSE_HUNT;
         target_next = s2_first_header;
       end
 
@@ -582,7 +588,8 @@ module chunk_extractor
                 fill_apart_next = 1'b0;
                 fill_lc_next    = cur_lc;
                 fill_base_next  = newest_base;
-                row_offset_next = '{7'd0, 7'd0};
+                row_offset_next[0] = 7'd0;
+                row_offset_next[1] = 7'd0;
                 next_slice_next = '0;
               end
             end else if (queuing)
@@ -594,7 +601,7 @@ module chunk_extractor
             param_count_next = 3'd0;
             crc_next         = CRC32_START;
             tag_write_next   = 1'b1;
-            tag_data_next    = '{valid: 1'b0, pic: header_pic};
+            tag_data_next    = {1'b0, header_pic};
           end
         end else if (!s2_gap) begin
           error_pulse    = 1'b1;
@@ -617,12 +624,24 @@ module chunk_extractor
               chunk_pulse     = 1'b1;
               next_slice_next = next_slice + (SLICE_BITS+1)'(1);
               if (fill_apart) begin
-                fill_next.length[chunk_slice]   = chunk_length;
+                // Constant indices keep the selects portable between simulators.
+                case (chunk_slice)
+                  2'd0:    fill_next.length[0] = chunk_length;
+                  2'd1:    fill_next.length[1] = chunk_length;
+                  2'd2:    fill_next.length[2] = chunk_length;
+                  default: fill_next.length[3] = chunk_length;
+                endcase
                 fill_changed                    = 1'b1;
                 if (32'(chunk_slice) == SLICES - 1)
                   fill_next.complete            = 1'b1;
               end else begin
-                newest_next.length[chunk_slice] = chunk_length;
+                // Constant indices keep the selects portable between simulators.
+                case (chunk_slice)
+                  2'd0:    newest_next.length[0] = chunk_length;
+                  2'd1:    newest_next.length[1] = chunk_length;
+                  2'd2:    newest_next.length[2] = chunk_length;
+                  default: newest_next.length[3] = chunk_length;
+                endcase
                 newest_changed                  = 1'b1;
                 if (32'(chunk_slice) == SLICES - 1)
                   newest_next.complete          = 1'b1;
@@ -631,8 +650,10 @@ module chunk_extractor
           end
 
           PACKET_PARAM: begin
-            row_write_next   = '{1'b1, 1'b1};
-            row_address_next = '{2{{4'hF, param_pic[2:0], 2'b00, param_count}}};
+            row_write_next[0]   = 1'b1;
+            row_write_next[1]   = 1'b1;
+            row_address_next[0] = {4'hF, param_pic[2:0], 2'b00, param_count};
+            row_address_next[1] = {4'hF, param_pic[2:0], 2'b00, param_count};
             param_count_next = param_count + 3'd1;
             crc_next         = advance(crc ^ s2_crc_data);
             if (param_count == 3'd0) begin
@@ -642,7 +663,7 @@ module chunk_extractor
             end
             if (last_payload && param_clean) begin
               tag_write_next = 1'b1;
-              tag_data_next  = '{valid: 1'b1, pic: param_pic};
+              tag_data_next  = {1'b1, param_pic};
               if (pic_started && pic_recovered && !param_ok && param_lc == first_lc) begin
                 param_ok_next        = 1'b1;
                 cur_pic_next         = param_pic;
@@ -723,7 +744,8 @@ module chunk_extractor
     fill_same_pic <= fill_same_pic_next;
     fill_lc       <= fill_lc_next;
     fill_base     <= fill_base_next;
-    row_offset    <= row_offset_next;
+    row_offset[0] <= row_offset_next[0];
+    row_offset[1] <= row_offset_next[1];
     next_slice    <= next_slice_next;
     newest        <= newest_next;
     fill          <= fill_next;
@@ -754,24 +776,25 @@ module chunk_extractor
       newest_dirty <= newest_changed || (newest_dirty && (parked_dirty || fill_dirty));
     end
 
-  always_ff @(posedge clk)
-    for (int q = 0; q < 2; q++) begin
-      q_desc_slot[q]          <= write_line.lc[4:0];
-      q_desc_data[q].lc       <= write_line.lc;
-      q_desc_data[q].pic      <= write_line.pic;
-      q_desc_data[q].ln       <= write_line.ln;
-      q_desc_data[q].ps       <= write_line.ps;
-      q_desc_data[q].blank    <= write_line.blank;
-      q_desc_data[q].complete <= write_line.complete;
-      for (int k = 0; k < SLICES_PER_OUT; k++)
-        q_desc_data[q].length[k] <= write_line.length[q * SLICES_PER_OUT + k];
-    end
+  // Whole-entry assignments with constant indices keep this portable.
+  always_ff @(posedge clk) begin
+    q_desc_slot[0] <= write_line.lc[4:0];
+    q_desc_slot[1] <= write_line.lc[4:0];
+    q_desc_data[0] <= {write_line.lc, write_line.pic, write_line.ln, write_line.ps,
+                       write_line.blank, write_line.complete,
+                       write_line.length[1], write_line.length[0]};
+    q_desc_data[1] <= {write_line.lc, write_line.pic, write_line.ln, write_line.ps,
+                       write_line.blank, write_line.complete,
+                       write_line.length[3], write_line.length[2]};
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
-      q_desc_write <= '{1'b0, 1'b0};
+      q_desc_write[0] <= 1'b0;
+      q_desc_write[1] <= 1'b0;
     end else begin
-      q_desc_write <= '{write_now, write_now};
+      q_desc_write[0] <= write_now;
+      q_desc_write[1] <= write_now;
     end
 
   // ==========================================================================
@@ -790,8 +813,10 @@ module chunk_extractor
 
   always_ff @(posedge clk)
     if (rst) begin
-      q_row_write           <= '{1'b0, 1'b0};
-      q_tag_write           <= '{1'b0, 1'b0};
+      q_row_write[0]           <= 1'b0;
+      q_row_write[1]           <= 1'b0;
+      q_tag_write[0]           <= 1'b0;
+      q_tag_write[1]           <= 1'b0;
       event_write           <= 1'b0;
       count_picture         <= 1'b0;
       count_line            <= 1'b0;
@@ -800,8 +825,10 @@ module chunk_extractor
       count_bad_block       <= 1'b0;
       count_blanked_picture <= 2'd0;
     end else begin
-      q_row_write           <= row_write_next;
-      q_tag_write           <= '{tag_write_next, tag_write_next};
+      q_row_write[0]        <= row_write_next[0];
+      q_row_write[1]        <= row_write_next[1];
+      q_tag_write[0]           <= tag_write_next;
+      q_tag_write[1]           <= tag_write_next;
       event_write           <= event_write_next;
       count_picture         <= picture_pulse;
       count_line            <= line_pulse;

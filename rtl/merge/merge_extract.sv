@@ -178,7 +178,8 @@ module merge_extract
 
   always_ff @(posedge clk)
     if (rst || flush) begin
-      level_pair   <= '{10'd0, 10'd0};
+      level_pair[0]   <= 10'd0;
+      level_pair[1]   <= 10'd0;
       deskew_level <= '0;
     end else begin
       level_pair[0] <= level[0] > level[1] ? level[0] : level[1];
@@ -223,7 +224,8 @@ module merge_extract
 
   always_ff @(posedge clk) begin
     compared_valid       <= heads_valid;
-    compared_flags       <= head_flags;
+    for (int l = 0; l < 4; l++)
+      compared_flags[l]  <= head_flags[l];
     compared_block_index <= head_block_index;
     for (int l = 0; l < 4; l++) begin
       logic newer_seen;

@@ -16,21 +16,24 @@ module rs_chien
   // Symbol j is tested at x = alpha^(j+1). The evaluator from the solver is
   // the upper part of lambda * S, so the Forney numerator is
   // x^16 * omega(x) and the denominator is the odd part of lambda(x).
-  localparam logic [15:0][7:0] LAMBDA_STEP = gf_alpha_powers(0);
-  localparam logic [15:0][7:0] OMEGA_STEP  = gf_alpha_powers(16);
+  localparam logic [127:0] LAMBDA_STEP = gf_alpha_powers(0);
+  localparam logic [127:0] OMEGA_STEP  = gf_alpha_powers(16);
 
   // ==========================================================================
   // Term registers
   // ==========================================================================
+
+  // Loading through the step multiplier leaves the terms of symbol 0 in the
+  // registers one cycle after load.
 
   logic [8:0][7:0] lambda_term;
   logic [7:0][7:0] omega_term;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 9; i++)
-      lambda_term[i] <= gf_mul(load ? lambda[i] : lambda_term[i], LAMBDA_STEP[i]);
+      lambda_term[i] <= gf_mul(load ? lambda[i] : lambda_term[i], LAMBDA_STEP[8*i +: 8]);
     for (int i = 0; i < 8; i++)
-      omega_term[i] <= gf_mul(load ? omega[i] : omega_term[i], OMEGA_STEP[i]);
+      omega_term[i] <= gf_mul(load ? omega[i] : omega_term[i], OMEGA_STEP[8*i +: 8]);
   end
 
   // ==========================================================================
@@ -50,19 +53,24 @@ module rs_chien
   // Root test and division
   // ==========================================================================
 
-  logic       root_found, root_delayed;
-  logic [7:0] numerator_delayed, denominator_inverse, quotient;
+  logic        root_found, root_inverted, root_product;
+  logic [11:0] denominator_norm;
+  logic [7:0]  numerator_norm, numerator_inverted, denominator_inverse, quotient;
 
   always_ff @(posedge clk) begin
     root_found          <= even_sum == odd_sum;
-    denominator_inverse <= gf_inv(odd_sum);
-    numerator_delayed   <= numerator;
+    denominator_norm    <= gf_inv_norm(odd_sum);
+    numerator_norm      <= numerator;
 
-    root_delayed        <= root_found;
-    quotient            <= gf_mul(numerator_delayed, denominator_inverse);
+    root_inverted       <= root_found;
+    denominator_inverse <= gf_inv_finish(denominator_norm);
+    numerator_inverted  <= numerator_norm;
 
-    root                <= root_delayed;
-    value               <= root_delayed ? quotient : 8'h00;
+    root_product        <= root_inverted;
+    quotient            <= gf_mul(numerator_inverted, denominator_inverse);
+
+    root                <= root_product;
+    value               <= root_product ? quotient : 8'h00;
   end
 
 endmodule

@@ -23,13 +23,14 @@ module rs_decoder (
 
   // Solver schedule in cycles after the syndrome capture
   localparam int RESULT_STEP   = 1 + 4 * 16;
-  localparam int CHIEN_LATENCY = 5;
+  localparam int CHIEN_LATENCY = 6;
   localparam int WINDOW_STEP   = RESULT_STEP + 3 + CHIEN_LATENCY;
   localparam logic [6:0] STEP_IDLE = 7'd127;
 
   // Column j of block b leaves OUTPUT_DELAY cycles after column j of block
-  // b+2 enters. The block b decision is complete WINDOW_STEP + 255 cycles
-  // after the capture, which sets the lower bound.
+  // b+2 enters. The block b decision is ready WINDOW_STEP + 258 cycles after
+  // its last column enters, and column 0 of block b+2 can enter 256 cycles
+  // after that column, which sets the lower bound.
   localparam int OUTPUT_DELAY     = 80;
   localparam int MIN_OUTPUT_DELAY = WINDOW_STEP + 3;
 
@@ -41,20 +42,23 @@ module rs_decoder (
   // Input register
   // ==========================================================================
 
-  logic        in1_valid, in1_start;
-  logic [31:0] in1_column;
-  logic [9:0]  in1_tag;
+  logic        sampled_valid, sampled_start;
+  logic [31:0] sampled_column;
+  logic [9:0]  sampled_tag;
 
   always_ff @(posedge clk) begin
-    in1_valid  <= in_valid && !rst;
-    in1_start  <= in_block_start;
-    in1_column <= in_column;
-    in1_tag    <= in_tag;
+    sampled_valid  <= in_valid && !rst;
+    sampled_start  <= in_block_start;
+    sampled_column <= in_column;
+    sampled_tag    <= in_tag;
   end
 
   // ==========================================================================
   // Column framing
   // ==========================================================================
+
+  // The column count runs freely from the first block start on. A start out
+  // of place sets frame_error only, and the decoder keeps its phase.
 
   logic        synced;
   logic [7:0]  next_index;
@@ -65,13 +69,13 @@ module rs_decoder (
   logic        accept;
   logic [7:0]  index;
 
-  assign accept = in1_valid && (synced || in1_start);
+  assign accept = sampled_valid && (synced || sampled_start);
   assign index  = synced ? next_index : 8'd0;
 
-  logic        st2_valid, st2_last, st2_push;
-  logic [7:0]  st2_index;
-  logic [1:0]  st2_block;
-  logic [31:0] st2_column;
+  logic        framed_valid, framed_last, framed_push;
+  logic [7:0]  framed_index;
+  logic [1:0]  framed_block;
+  logic [31:0] framed_column;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,19 +92,19 @@ module rs_decoder (
         if (blocks_seen != 2'd2)
           blocks_seen <= blocks_seen + 2'd1;
       end
-      if (synced && (in1_start != (next_index == 8'd0)))
+      if (synced && (sampled_start != (next_index == 8'd0)))
         frame_error <= 1'b1;
     end
 
     if (accept && index == 8'd0)
-      block_tag[input_block] <= in1_tag;
+      block_tag[input_block] <= sampled_tag;
 
-    st2_valid  <= accept && !rst;
-    st2_last   <= accept && !rst && index == LAST_COLUMN;
-    st2_push   <= accept && !rst && blocks_seen == 2'd2;
-    st2_index  <= index;
-    st2_block  <= input_block;
-    st2_column <= in1_column;
+    framed_valid  <= accept && !rst;
+    framed_last   <= accept && !rst && index == LAST_COLUMN;
+    framed_push   <= accept && !rst && blocks_seen == 2'd2;
+    framed_index  <= index;
+    framed_block  <= input_block;
+    framed_column <= sampled_column;
   end
 
   // ==========================================================================
@@ -110,14 +114,14 @@ module rs_decoder (
   logic                  capture;
   logic [3:0][15:0][7:0] syndrome;
 
-  assign capture = st2_valid && st2_last;
+  assign capture = framed_valid && framed_last;
 
   for (genvar c = 0; c < 4; c++) begin : bank
     rs_syndrome syndrome_bank (
       .clk           (clk),
       .clear         (rst || capture),
-      .enable        (st2_valid),
-      .symbol        (st2_column[8*c +: 8]),
+      .enable        (framed_valid),
+      .symbol        (framed_column[8*c +: 8]),
       .syndrome_next (syndrome[c])
     );
   end
@@ -126,6 +130,9 @@ module rs_decoder (
   // Column delay memory
   // ==========================================================================
 
+  // Block b is read during block b+2 plus OUTPUT_DELAY, so the memory holds
+  // four blocks addressed by block number modulo 4.
+
   logic        read_valid;
   logic [7:0]  output_index;
   logic [1:0]  output_block;
@@ -133,9 +140,9 @@ module rs_decoder (
 
   rs_ram #(.WIDTH(32), .DEPTH(1024)) column_memory (
     .clk           (clk),
-    .write_enable  (st2_valid),
-    .write_address ({st2_block, st2_index}),
-    .write_data    (st2_column),
+    .write_enable  (framed_valid),
+    .write_address ({framed_block, framed_index}),
+    .write_data    (framed_column),
     .read_enable   (read_valid),
     .read_address  ({output_block, output_index}),
     .read_data     (raw_column)
@@ -147,6 +154,8 @@ module rs_decoder (
 
   logic [6:0]        solve_step;
   logic              solve_parity;
+  logic              ring_load;
+  logic [3:0]        chien_load;
   logic [8:0][7:0]   lambda;
   logic [7:0][7:0]   omega;
   // Bit 0 of k is never read, because k is even whenever it is not negative
@@ -159,14 +168,22 @@ module rs_decoder (
       solve_step <= STEP_IDLE;
     else if (capture) begin
       solve_step   <= '0;
-      solve_parity <= st2_block[0];
+      solve_parity <= framed_block[0];
     end else if (solve_step != STEP_IDLE)
       solve_step <= solve_step + 7'd1;
+
+  // Load strobes are decoded one step early, because each one fans out to
+  // a whole register file.
+  always_ff @(posedge clk) begin
+    ring_load <= !rst && (capture || solve_step < 7'd3);
+    for (int c = 0; c < 4; c++)
+      chien_load[c] <= !rst && solve_step == 7'(RESULT_STEP + c - 1);
+  end
 
   rs_ribm solver (
     .clk      (clk),
     .capture  (capture),
-    .load     (solve_step < 7'd4),
+    .load     (ring_load),
     .syndrome (syndrome),
     .lambda   (lambda),
     .omega    (omega),
@@ -183,15 +200,12 @@ module rs_decoder (
   logic [3:0][3:0] length;
 
   for (genvar c = 0; c < 4; c++) begin : unit
-    logic       load;
     logic       root;
     logic [7:0] value;
 
-    assign load = solve_step == 7'(RESULT_STEP + c);
-
     rs_chien chien (
       .clk    (clk),
-      .load   (load),
+      .load   (chien_load[c]),
       .lambda (lambda),
       .omega  (omega),
       .root   (root),
@@ -200,11 +214,12 @@ module rs_decoder (
 
     // Locator length is (16 - k) / 2, above 8 exactly when k is negative
     always_ff @(posedge clk)
-      if (load) begin
+      if (chien_load[c]) begin
         length_invalid[c] <= k[5];
         length[c]         <= 4'd8 - 4'(k[4:1]);
       end
 
+    // Unit c starts c cycles after unit 0, so it is delayed 3 - c cycles
     if (c == 3) begin : direct
       assign aligned_root[c]  = root;
       assign aligned_value[c] = value;
@@ -230,13 +245,18 @@ module rs_decoder (
   logic [3:0][3:0] window_length;
   logic [3:0][3:0] root_count;
   logic [3:0][3:0] root_total;
+  logic [3:0]      window_uncorrectable;
+  logic [15:0]     window_corrected;
 
-  logic [1:0][3:0]  decision_uncorrectable;
-  logic [1:0][15:0] decision_corrected;
+  logic [3:0]  decision_uncorrectable [2];
+  logic [15:0] decision_corrected [2];
 
   always_comb
-    for (int c = 0; c < 4; c++)
-      root_total[c] = (root_count[c] == 4'hF) ? 4'hF : root_count[c] + 4'(aligned_root[c]);
+    for (int c = 0; c < 4; c++) begin
+      root_total[c]              = (root_count[c] == 4'hF) ? 4'hF : root_count[c] + 4'(aligned_root[c]);
+      window_uncorrectable[c]    = window_length_invalid[c] || root_total[c] != window_length[c];
+      window_corrected[4*c +: 4] = window_uncorrectable[c] ? 4'd0 : window_length[c];
+    end
 
   always_ff @(posedge clk) begin
     if (window_active) begin
@@ -244,13 +264,9 @@ module rs_decoder (
         root_count[c] <= root_total[c];
       window_index <= window_index + 8'd1;
       if (window_index == LAST_COLUMN) begin
-        window_active <= 1'b0;
-        for (int c = 0; c < 4; c++) begin
-          logic failed;
-          failed = window_length_invalid[c] || root_total[c] != window_length[c];
-          decision_uncorrectable[window_parity][c]        <= failed;
-          decision_corrected[window_parity][4*c +: 4]     <= failed ? 4'd0 : window_length[c];
-        end
+        window_active                         <= 1'b0;
+        decision_uncorrectable[window_parity] <= window_uncorrectable;
+        decision_corrected[window_parity]     <= window_corrected;
       end
     end
 
@@ -268,6 +284,9 @@ module rs_decoder (
       window_active <= 1'b0;
   end
 
+  // Error columns are addressed by block parity. Column j of block b is read
+  // before the search of block b+2 reaches j, because that search starts
+  // only after block b+2 has entered.
   logic [31:0] error_column;
 
   rs_ram #(.WIDTH(32), .DEPTH(512)) error_memory (
@@ -299,7 +318,7 @@ module rs_decoder (
       output_block <= '0;
       data_valid   <= 1'b0;
     end else begin
-      push_delay <= {push_delay[OUTPUT_DELAY-6:0], st2_push};
+      push_delay <= {push_delay[OUTPUT_DELAY-6:0], framed_push};
       data_valid <= read_valid;
       if (read_valid) begin
         output_index <= (output_index == LAST_COLUMN) ? 8'd0 : output_index + 8'd1;

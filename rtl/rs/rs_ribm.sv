@@ -5,18 +5,18 @@
 module rs_ribm
   import rs_gf_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   capture,
-  input  logic                   load,
-  input  logic [3:0][15:0][7:0]  syndrome,
-  output logic [8:0][7:0]        lambda,
-  output logic [7:0][7:0]        omega,
-  output logic signed [5:0]      k
+  input  logic                  clk,
+  input  logic                  capture,
+  input  logic                  load,
+  input  logic [3:0][15:0][7:0] syndrome,
+  output logic [8:0][7:0]       lambda,
+  output logic [7:0][7:0]       omega,
+  output logic signed [5:0]     k
 );
 
-  localparam int T        = 8;
-  localparam int CELLS    = 3 * T + 1;
-  localparam logic [15:0][7:0] ALPHA = gf_alpha_powers(0);
+  localparam int           T     = 8;
+  localparam int           CELLS = 3 * T + 1;
+  localparam logic [127:0] ALPHA = gf_alpha_powers(0);
 
   // ==========================================================================
   // Syndrome snapshot
@@ -43,6 +43,9 @@ module rs_ribm
   // Loop stage 0: state
   // ==========================================================================
 
+  // Each codeword holds one of the four loop stages, so an iteration takes
+  // four cycles and a codeword loaded at cycle n is solved at cycle n + 64.
+
   logic [CELLS-1:0][7:0] s0_delta, s0_theta;
   logic [7:0]            s0_gamma;
   logic signed [5:0]     s0_k;
@@ -67,8 +70,8 @@ module rs_ribm
     s1_gamma         <= update ? s0_delta[0] : s0_gamma;
     s1_k             <= update ? -s0_k - 6'sd1 : s0_k + 6'sd1;
     for (int b = 0; b < 8; b++) begin
-      s1_gamma_matrix[b] <= gf_mul(s0_gamma, ALPHA[b]);
-      s1_delta_matrix[b] <= gf_mul(s0_delta[0], ALPHA[b]);
+      s1_gamma_matrix[b] <= gf_mul(s0_gamma, ALPHA[8*b +: 8]);
+      s1_delta_matrix[b] <= gf_mul(s0_delta[0], ALPHA[8*b +: 8]);
     end
   end
 
@@ -82,9 +85,10 @@ module rs_ribm
   logic [7:0]            s2_gamma;
   logic signed [5:0]     s2_k;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CELLS; i++) begin
-      logic [7:0] low, high;
+  for (genvar i = 0; i < CELLS; i++) begin : element
+    logic [7:0] low, high;
+
+    always_comb begin
       low  = '0;
       high = '0;
       for (int b = 0; b < 4; b++) begin
@@ -93,10 +97,16 @@ module rs_ribm
         if (s1_delta_shifted[i][b + 4]) high ^= s1_gamma_matrix[b + 4];
         if (s1_theta[i][b + 4])         high ^= s1_delta_matrix[b + 4];
       end
+    end
+
+    always_ff @(posedge clk) begin
       s2_low[i]   <= low;
       s2_high[i]  <= high;
       s2_theta[i] <= s1_update ? s1_delta_shifted[i] : s1_theta[i];
     end
+  end
+
+  always_ff @(posedge clk) begin
     s2_gamma <= s1_gamma;
     s2_k     <= s1_k;
   end
@@ -134,6 +144,7 @@ module rs_ribm
       s0_k     <= s3_k;
     end
 
+  // Evaluator below the locator, as the riBM leaves them after 2t iterations
   assign omega  = s0_delta[T-1:0];
   assign lambda = s0_delta[2*T:T];
   assign k      = s0_k;

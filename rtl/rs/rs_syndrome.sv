@@ -12,13 +12,13 @@ module rs_syndrome
   output logic [15:0][7:0] syndrome_next
 );
 
-  localparam logic [15:0][7:0] ROOT = gf_alpha_powers(0);
+  localparam logic [127:0] ROOT = gf_alpha_powers(0);
 
   logic [15:0][7:0] syndrome;
 
   always_comb
     for (int i = 0; i < 16; i++)
-      syndrome_next[i] = gf_mul(syndrome[i], ROOT[i]) ^ symbol;
+      syndrome_next[i] = gf_mul(syndrome[i], ROOT[8*i +: 8]) ^ symbol;
 
   // Cleared on the last column of a block, so the final value is only
   // available on syndrome_next in that cycle.
