@@ -132,13 +132,15 @@ def draw(args):
     operators = FLOW_OPERATORS if args.file.endswith((".lpf", ".sh", ".tcl")) else RTL_OPERATORS
     with open(args.file) as f:
         lines = f.read().split("\n")
+    drawn = {(r["file"], r["line"], r["operator"]) for r in rows}
     candidates = []
     for number, line in enumerate(lines, 1):
         if not is_code(line, args.file):
             continue
         for name in operators:
             mutated = OPERATORS[name](line)
-            if mutated is not None and mutated != line:
+            if (mutated is not None and mutated != line
+                    and (args.file, str(number), name) not in drawn):
                 candidates.append((number, name, line, mutated))
     if not candidates:
         sys.exit("faults: no line of %s takes an operator" % args.file)
