@@ -19,40 +19,40 @@ The faults found in the plan before design work are given in the following table
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
-R1  Slots chosen by line number within the       serious  Slots chosen by a free-running line count,   ``r1_short_pictures``, ``r1_long_picture``
+R1  Slots chosen by line number within the       serious  Slots chosen by a free-running line count,   ``r1_back_to_back``, ``r1_long_reduced``
     picture, which restarts at 0. Line 0 of the           carried in the timing word and in every
     next picture overwrites the slot of line              chunk header (specification, sections 2.5
     2144 of a 2160-line picture 61 µs before it           and 4.5).
     is sent. Pictures under 32 lines fail on
     every line.
-R2  The rx to dec FIFO written 16 bits per       moderate Columns assembled in rx and written 32 bits  full-rate Verilator run with FIFO level
-    140 MHz cycle and read 16 bits per 75 MHz             every other cycle, read one column per dec   bounded, drift both ways (``drift_plus``,
-    cycle overflows in 16 µs.                             cycle (section 4.1).                         ``drift_minus``, FIFO_LEVEL register)
-R3  No path for the parameter packet from dec    moderate Parameter ring of eight entries keyed by     ``r3_param_change``
+R2  The rx to dec FIFO written 16 bits per       moderate Columns assembled in rx and written 32 bits  ``full_rate_long`` run with the deskew and
+    140 MHz cycle and read 16 bits per 75 MHz             every other cycle, read one column per dec   FIFO levels bounded, ``drift_plus`` and
+    cycle overflows in 16 µs.                             cycle (section 4.1).                         ``drift_minus``
+R3  No path for the parameter packet from dec    moderate Parameter ring of eight entries keyed by     ``r3_parameter_change``
     to tx. Four 8-line pictures within one                PIC in the spare queue rows; shortest
     trail make a single held copy lead picture            picture 8 lines (sections 4.5 and 10.6).
     P with the packet of P+3.
-R4  Descrambler restarted on raw sync matches    serious  Flywheel in rx; the descrambler restarts     ``r4_header_burst``,
-    in rx while the flywheel sat in dec. A                only at flywheel positions (section 4.1).    ``r4_sync_in_payload``, model test of the
-    burst over a header or a false sync match                                                          flywheel
+R4  Descrambler restarted on raw sync matches    serious  Flywheel in rx; the descrambler restarts     ``r4_header_burst`` (burst over a header
+    in rx while the flywheel sat in dec. A                only at flywheel positions (section 4.1).    and sync pattern in payload), model test
+    burst over a header or a false sync match                                                          of the flywheel
     garbles 16 codewords and blanks a clean
     picture.
-R5  One (picture, first blank line) pair held    serious  BLANK bit in every slot descriptor of both   ``r5_two_pictures``
+R5  One (picture, first blank line) pair held    serious  BLANK bit in every slot descriptor of both   ``r5_consecutive_pictures``
     in tx. An error early in picture P+1                  queues (sections 4.5 and 5.3).
     overwrites P's pair while P's last lines
     are queued. An 8-bit picture number also
     blanks picture P+256.
-R6  Descriptors crossed in a FIFO without tags.  serious  Slot descriptor table tagged with PIC and    ``r6_clock_drop_mid_line``
+R6  Descriptors crossed in a FIFO without tags.  serious  Slot descriptor table tagged with PIC and    ``r6_clock_drop``
     A link drop between two slices leaves an              LC and checked at read, COMPLETE bit, no
     orphan entry and every later line pairs               chunks queued after link-down until a clean
     wrong lengths with its slot.                          picture (sections 5.1 and 5.2).
 R7  One-sided resets corrupt toggle              serious  Toggles not cleared by domain resets,        ``r7_reset_rx``, ``r7_reset_dec``,
-    handshakes: a dec reset makes a false line            receivers load the synchronizer level,       ``r7_reset_tx``, ``r7_reset_ctl``, each
-    start, a tx reset replays an event, and a             timed-out requests dropped, every data       with a register access in the first cycle
-    timed-out write executes after the reset.             crossing a FIFO reset on both sides, and a   after the reset
+    handshakes: a dec reset makes a false line            receivers load the synchronizer level,       ``r7_reset_tx``, ``r7_reset_ctl``, and the
+    start, a tx reset replays an event, and a             timed-out requests dropped, every data       bridge testbench ``tests/bridge`` for an
+    timed-out write executes after the reset.             crossing a FIFO reset on both sides, and a   access in the first cycle after each reset
                                                           dec or tx reset takes the link down
                                                           (section 8).
-R8  One lane slipping alignment stops the        serious  Loss of alignment in any lane takes the      ``r8_lane_slip``
+R8  One lane slipping alignment stops the        serious  Loss of alignment in any lane takes the      ``r8_bit_slip``
     merge. Other deskew FIFOs fill, no timing             link down; the generator freewheels
     word reaches tx for about 7 lines and no              whenever a timing word is missing
     link-down trigger fires.                              (sections 4.6 and 5.1).
@@ -70,13 +70,13 @@ written.
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
-S1  A fade over columns 0 to 39 of all four      serious  A block is released by the merge only when   ``fade_timing_word``
+S1  A fade over columns 0 to 39 of all four      serious  A block is released by the merge only when   ``timing_fade``
     lanes garbles every copy of the timing word,          all 16 verdicts are known; timing words and
     which has no check of its own. It can read            packets of a bad block are never acted on
     as a picture start, and the later verdict             (sections 4.4 and 5.3). The latency of the
     cannot recall the event, so both panels               extra block is inside the fixed trail.
     start a false picture.
-S2  A bad block that contains a picture start    serious  Blanking rules 2 to 4: a picture that        ``block_across_picture``
+S2  A bad block that contains a picture start    serious  Blanking rules 2 to 4: a picture that        ``picture_boundary``
     blanks the rest of the old picture only. The          starts in a bad block, or has no clean
     new picture's damaged parameter packet is             parameter packet under its own PIC, is
     used, or the ring entry of picture P-8.               blanked entirely (section 5.3).
@@ -84,8 +84,8 @@ S3  A reset of the sending domain alone returns  serious  Request and acknowledg
     its toggle to 0, so the running receiver              reset by a domain reset; timing events
     sees an edge and replays the last line start          cross in an async FIFO reset on both sides
     or register write.                                    (section 8.3).
-S4  The line being received when the link drops  serious  COMPLETE bit set in both descriptor tables   ``r6_clock_drop_mid_line``,
-    is sent partly filled on one output and               only when every chunk of the line is in      ``link_drop_mid_line``
+S4  The line being received when the link drops  serious  COMPLETE bit set in both descriptor tables   ``r6_clock_drop``,
+    is sent partly filled on one output and               only when every chunk of the line is in      ``line_cut``
     blank on the other.                                   both queues (section 5.2).
 S5  Re-phasing after the link returns names no   moderate The first due event sets the line phase,     ``rephase``
     picture boundary. Waiting for the own                 and output pictures follow the source's
@@ -102,7 +102,7 @@ Working the link format and the units out in detail found the faults in the foll
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
-F1  The plan numbered lines by counting timing   serious  The transmitter's line count travels in the  ``fade_timing_word``, ``r5_two_pictures``
+F1  The plan numbered lines by counting timing   serious  The transmitter's line count travels in the  ``timing_fade``, ``r5_consecutive_pictures``
     words at the receiver. A timing word lost in          timing word and in every chunk header
     a bad block shifts the count, so every later          (sections 2.5 and 2.6).
     line goes to the wrong slot.

@@ -367,6 +367,7 @@ def knob_sets(case):
         Knobs(up_extra_superblocks=1),
         Knobs(down_shift_cycles=-200.0),
         Knobs(down_shift_cycles=50.0),
+        Knobs(down_shift_cycles=400.0),
         Knobs(due_scale=abs(scale), due_jitter=3),
         Knobs(due_scale=-abs(scale), due_jitter=-3),
     ]

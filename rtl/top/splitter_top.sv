@@ -196,7 +196,7 @@ module splitter_top
   // ==========================================================================
 
   logic [3:0]  frame_locked_bits;
-  logic        force_down_level, force_down;
+  logic        rx_rst_at_dec, tx_rst_at_dec, link_force_down_at_dec, force_down;
   logic        dec_link_up, down_uncorrectable;
   logic        q_row_write   [2];
   logic [11:0] q_row_address [2];
@@ -224,10 +224,14 @@ module splitter_top
     assign frame_locked_bits[l] = frame_locked[l];
   end
 
-  // rx and tx resets and the host's link reset take the link down.
-  assign force_down_level = rx_rst || tx_rst || link_force_down;
+  // rx and tx resets and the host's link reset take the link down. Each is
+  // synchronized on its own, because a LUT in front of one synchronizer
+  // would combine three clock domains.
+  sync_bit #(.INIT(1'b1)) rx_down_sync   (.clk(dec_clk), .d(rx_rst),          .q(rx_rst_at_dec));
+  sync_bit #(.INIT(1'b1)) tx_down_sync   (.clk(dec_clk), .d(tx_rst),          .q(tx_rst_at_dec));
+  sync_bit #(.INIT(1'b1)) host_down_sync (.clk(dec_clk), .d(link_force_down), .q(link_force_down_at_dec));
 
-  sync_bit #(.INIT(1'b1)) force_down_sync (.clk(dec_clk), .d(force_down_level), .q(force_down));
+  assign force_down = rx_rst_at_dec || tx_rst_at_dec || link_force_down_at_dec;
 
   merge_extract merge (
     .clk                   (dec_clk),

@@ -337,6 +337,11 @@ module tb_splitter;
       end
     end
 
+  // Link state changes go to the log, in rx cycles of the vectors
+  always @(link_up)
+    if (header_read)
+      $fdisplay(log_file, "link_up %b at rx cycle %0.1f", link_up, ($realtime - ORIGIN) / rx_period);
+
   always @(host_irq_n or link_up_seen or blank_active or picture_sync or spi_miso)
     if (fourstate && checks_from > 0.0 && $realtime >= checks_from) check_known("change");
 
@@ -505,6 +510,24 @@ module tb_splitter;
     return 32'h0;
   endfunction
 
+  // The ctl domain has no reset pin or register of its own, so the input of
+  // its reset synchronizer is forced. The next frame starts only after the
+  // reset has ended, because a frame begun during it is ignored.
+  task automatic ctl_reset(input real rx_cycle, input integer length);
+    real start_time;
+    real release_time;
+    start_time   = cycle_time(rx_cycle);
+    release_time = cycle_time(rx_cycle + length * RX_MHZ / domain_mhz("ctl"));
+    if (start_time > $realtime) #(longint'(start_time) - $time);
+    else note($sformatf("ctl reset starts %0.2f us late, bus busy", ($realtime - start_time) / 1.0e6));
+    force dut.ctl_reset.rst_in = 1'b1;
+    $fdisplay(log_file, "ctl_reset %0.0f forced for %0d ctl cycles", $realtime, length);
+    if (release_time > $realtime) #(longint'(release_time) - $time);
+    release dut.ctl_reset.rst_in;
+    wait (dut.ctl_rst == 1'b0);
+    $fdisplay(log_file, "ctl_reset %0.0f ended", $realtime);
+  endtask
+
   task automatic run_after(input string domain);
     for (integer a = 0; a < actions; a++)
       if (!action_done[a] && action_cycle[a] < 0.0 && action_domain[a] == domain) begin
@@ -534,7 +557,11 @@ module tb_splitter;
     for (integer a = 0; a < actions; a++) begin
       if (action_cycle[a] < 0.0) continue;
 
-      if (action_kind[a] == "reset") begin
+      if (action_kind[a] == "reset" && action_domain[a] == "ctl") begin
+        ctl_reset(action_cycle[a], action_length[a]);
+        action_done[a] = 1'b1;
+        run_after("ctl");
+      end else if (action_kind[a] == "reset") begin
         if (control_bit(action_domain[a]) == 0) begin
           check(1'b0, $sformatf("reset of %s alone has no pin or register source", action_domain[a]));
           action_done[a] = 1'b1;
