@@ -83,8 +83,9 @@ faults:
 
 # ---------------------------------------------------------------- full-size runs (not in CI)
 .PHONY: full
+# The floorplan's diagnostics region is left out until that unit is built.
 full: synth
-	flow/full.sh $(BUILD) "$(SEEDS)"
+	FLOORPLAN_OMIT=diagnostics flow/full.sh $(BUILD) "$(SEEDS)"
 
 .PHONY: FORCE
 FORCE:

@@ -1,0 +1,170 @@
+# ============================================================================
+# floorplan.py    Placement regions of the splitter, nextpnr pre-place
+# ============================================================================
+# usage: nextpnr-ecp5 ... --pre-place flow/floorplan.py
+
+import os
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Tile rectangles of the LFE5U-85F grid (x 0..126, y 0..95, logic in x 2..124,
+# y 2..93, block RAM rows at y 22, 46, 70 and 82). Lane 0 pins sit at y 50..53
+# and lanes 1 to 3 at y 71..86 on the left edge, output link 1 at y 11..47 and
+# link 0 at y 50..89 on the right edge, the host port at x 71..74 on the top.
+# The receivers stay beside their pins and the decode bands span the left
+# side, so only the dec side of each lane FIFO crosses between them. The
+# register blocks of rx, dec and tx sit with the logic of their own clock,
+# because their ctl side is slow. Regions may overlap. A cell goes to the
+# first region whose instance prefix it carries.
+
+REGIONS = [
+    # name           x0   y0   x1   y1   instances
+    ("lane0_rx",      2,  42,  19,  57, ["lane[0].receiver", "lane[0].crossing"]),
+    ("lane1_rx",      2,  62,  19,  73, ["lane[1].receiver", "lane[1].crossing"]),
+    ("lane2_rx",      2,  66,  19,  84, ["lane[2].receiver", "lane[2].crossing"]),
+    ("lane3_rx",      2,  78,  19,  93, ["lane[3].receiver", "lane[3].crossing"]),
+    ("rx_control",    2,  40,  27,  93, ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
+    ("lane0_dec",     2,   2,  75,  23, ["lane[0].deframer", "lane[0].decoder"]),
+    ("lane1_dec",     2,  24,  75,  47, ["lane[1].deframer", "lane[1].decoder"]),
+    ("lane2_dec",     2,  48,  75,  71, ["lane[2].deframer", "lane[2].decoder"]),
+    ("lane3_dec",     2,  72,  75,  93, ["lane[3].deframer", "lane[3].decoder"]),
+    ("diagnostics",  44,  40,  75,  74, ["diagnostics"]),
+    ("merge",        58,  28,  88,  68, ["merge"]),
+    ("dec_control",  50,  24,  88,  72, ["dec_registers", "bridge[1]"]),
+    ("queue1",       76,  18, 124,  48, ["queue[1]"]),
+    ("queue0",       76,  66, 124,  88, ["queue[0]"]),
+    ("timing",      100,  40, 124,  58, ["timing", "timing_events"]),
+    ("tx_control",   96,  34, 124,  64, ["tx_registers", "bridge[2]"]),
+    ("packetizer1", 100,   8, 124,  48, ["packetizer[1]"]),
+    ("packetizer0", 100,  50, 124,  91, ["packetizer[0]"]),
+    ("host",         52,   2,  84,  14, ["host"]),
+]
+
+PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
+TIED_COMB_PORTS = ("FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
+
+
+def candidate_names(cell):
+    """The cell name and the nets it drives. Synthesis names a cell after one
+    net it drives, which can be the alias of a port in the parent."""
+    names = [cell.name]
+    for _, port in cell.ports:
+        if port.net is not None and str(port.type).endswith("PORT_OUT"):
+            names.append(port.net.name)
+    return names
+
+
+def slice_groups(ctx):
+    """Cells that the packer ties into one slice or chain: a flip-flop on the
+    DI pin of its LUT, a carry chain, a LUT RAM and its write port."""
+    parent = {}
+
+    def find(name):
+        while parent.setdefault(name, name) != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for name, cell in ctx.cells:
+        kind = str(cell.type)
+        for port_name, port in cell.ports:
+            tied = ((kind == "TRELLIS_FF" and port_name == "DI")
+                    or (kind == "TRELLIS_COMB" and port_name in TIED_COMB_PORTS))
+            if tied and port.net is not None and port.net.driver.cell is not None:
+                parent[find(name)] = find(port.net.driver.cell.name)
+
+    groups = {}
+    for name, _ in ctx.cells:
+        groups.setdefault(find(name), []).append(name)
+    return list(groups.values())
+
+
+def region_of(names, regions):
+    for region in regions:
+        for prefix in region[5]:
+            if any(name.startswith(prefix + ".") for name in names):
+                return region[0]
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+def apply(ctx):
+    omitted = [name for name in os.environ.get("FLOORPLAN_OMIT", "").split(",") if name]
+    unknown = sorted(set(omitted) - {region[0] for region in REGIONS})
+    if unknown:
+        raise RuntimeError("floorplan: FLOORPLAN_OMIT names no region: " + ", ".join(unknown))
+    regions = [region for region in REGIONS if region[0] not in omitted]
+    for name in omitted:
+        print(f"floorplan: WARNING: region {name} omitted by FLOORPLAN_OMIT")
+
+    capacity = {region[0]: {"TRELLIS_COMB": 0, "DP16KD": 0} for region in regions}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in ("TRELLIS_COMB", "DP16KD"):
+            continue
+        loc = ctx.getBelLocation(bel)
+        for name, x0, y0, x1, y1, _ in regions:
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                capacity[name][kind] += 1
+
+    for name, x0, y0, x1, y1, _ in regions:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+    # A group of tied cells goes whole to one region, the region of its LUTs
+    # where they have one. A flip-flop tied to a LUT of another unit follows
+    # the LUT, because a split group cannot be legalised.
+    counts = {region[0]: {} for region in regions}
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    moved = 0
+    for group in slice_groups(ctx):
+        members = [name for name in group if str(cells[name].type) in PLACEABLE]
+        own = {name: region_of(candidate_names(cells[name]), regions) for name in members}
+        logic = [own[name] for name in members if own[name] and str(cells[name].type) != "TRELLIS_FF"]
+        flops = [own[name] for name in members if own[name]]
+        choices = logic or flops
+        if not choices:
+            continue
+        region = max(sorted(set(choices)), key=choices.count)
+        for name in members:
+            kind = str(cells[name].type)
+            ctx.constrainCellToRegion(name, region)
+            counts[region][kind] = counts[region].get(kind, 0) + 1
+            moved += own[name] is not None and own[name] != region
+
+    print("floorplan: region        x0  y0   x1  y1    LUTs  used   fill   EBRs  used    FFs")
+    empty = []
+    overfull = []
+    for name, x0, y0, x1, y1, _ in regions:
+        luts = capacity[name]["TRELLIS_COMB"]
+        ebrs = capacity[name]["DP16KD"]
+        used_luts = counts[name].get("TRELLIS_COMB", 0)
+        used_ebrs = counts[name].get("DP16KD", 0)
+        fill = 100.0 * used_luts / luts if luts else 0.0
+        print(f"floorplan: {name:<12} {x0:>3} {y0:>3}  {x1:>3} {y1:>3}  {luts:>6} {used_luts:>5} "
+              f"{fill:>5.1f}%  {ebrs:>5} {used_ebrs:>5}  {counts[name].get('TRELLIS_FF', 0):>5}")
+        if not sum(counts[name].values()):
+            empty.append(name)
+        if used_luts > luts or used_ebrs > ebrs:
+            overfull.append(name)
+    total = sum(sum(count.values()) for count in counts.values())
+    print(f"floorplan: {total} cells constrained to {len(regions)} regions, "
+          f"{moved} of them with the group of a LUT in another region")
+    print("floorplan: regions overlap, so each fill counts the cells of its own region only")
+
+    problems = []
+    if empty:
+        problems.append("no cell matched region " + ", ".join(empty))
+    if overfull:
+        problems.append("more cells than bels in region " + ", ".join(overfull))
+    if problems:
+        raise RuntimeError("floorplan: " + "; ".join(problems))
+
+
+if "ctx" in globals():
+    apply(ctx)

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# ============================================================================
+# full.sh    Full-size place and route over several seeds
+# ============================================================================
+# usage: flow/full.sh BUILD "SEEDS" [--hold-unchecked-ok]
+# The first seed of SEEDS is the committed one. Every seed runs and is
+# reported even when another fails.
+set -uo pipefail
+
+build=$1
+read -r -a seeds <<< "$2"
+hold_flag=${3:-}
+out=$build/full
+netlist=$build/synth/splitter_top.json
+status=0
+
+if [ ! -f "$netlist" ] || [ "${#seeds[@]}" -eq 0 ]; then
+    echo "full: need $netlist and at least one seed"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Place and route, every seed side by side
+# ----------------------------------------------------------------------------
+
+declare -A pids
+for seed in "${seeds[@]}"; do
+    mkdir -p "$out/seed$seed"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json "$netlist" \
+        --lpf constraints/splitter.lpf \
+        --pre-place flow/floorplan.py \
+        --placer static \
+        --seed "$seed" \
+        --report "$out/seed$seed/report.json" \
+        --detailed-timing-report \
+        --textcfg "$out/seed$seed/splitter_top.config" \
+        --write "$out/seed$seed/routed.json" \
+        --log "$out/seed$seed/pnr.log" \
+        > "$out/seed$seed/pnr.out" 2>&1 &
+    pids[$seed]=$!
+done
+
+for seed in "${seeds[@]}"; do
+    if ! wait "${pids[$seed]}"; then
+        echo "full: nextpnr failed for seed $seed, see $out/seed$seed/pnr.log"
+        tail -n 5 "$out/seed$seed/pnr.log"
+        status=1
+    fi
+    grep "^floorplan:" "$out/seed$seed/pnr.out" | sed "s/^/seed $seed /"
+done
+
+# ----------------------------------------------------------------------------
+# Timing of every seed
+# ----------------------------------------------------------------------------
+
+python3 flow/timing_check.py $hold_flag "${seeds[@]/#/$out/seed}" | tee "$out/timing.txt"
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+
+# ----------------------------------------------------------------------------
+# Bitstream, crossings and placement picture of the committed seed
+# ----------------------------------------------------------------------------
+
+committed=$out/seed${seeds[0]}
+
+ecppack --compress "$committed/splitter_top.config" "$out/splitter_top.bit" \
+    || { echo "full: ecppack failed"; status=1; }
+
+python3 flow/crossings.py \
+    --netlist "$committed/routed.json" \
+    --report "$committed/report.json" \
+    --log "$committed/pnr.log" \
+    --output "$out/crossings.txt" \
+    || status=1
+
+picture=${PLACEMENT_PNG:-runs/full_pnr/placement.png}
+python3 flow/placement_png.py "$committed/routed.json" "$picture" \
+    --title "SPLITTER SEED ${seeds[0]}" \
+    || status=1
+
+echo "full: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
+exit $status
