@@ -197,8 +197,9 @@ The tx registers are given in the following table.
 ====== ================ ====== =========== =======================================================
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
-0x000  TIMING_STATUS    RO     --          [0] freewheeling, [1] following events, [15:8] output
-                                           PIC, [27:16] output LN
+0x000  TIMING_STATUS    RO     --          [0] freewheeling, [1] following events (always the
+                                           inverse of bit 0), [15:8] output PIC, [27:16] output
+                                           LN; PIC reads 0xFF and LN 0 before the first line
 0x004  LINE_PERIOD      RO     --          Last measured line period in tx cycles
 0x008  PICTURE_LINES    RO     --          Last measured lines per picture
 0x00C  DEFAULT_PERIOD   RW     606         Line period used after a tx reset, in tx cycles
@@ -207,7 +208,10 @@ Offset Name             Access Reset       Content
 0x018  BLANK_LINES      RC     0x00000000  Lines blanked
 0x01C  FREEWHEEL_LINES  RC     0x00000000  Lines started without a due event
 0x020  PICTURES_SENT    RC     0x00000000  Output pictures sent unblanked
+0x024  LINE_CUTS        RC     0x00000000  Lines started while the previous line was still being
+                                           sent
 ====== ================ ====== =========== =======================================================
 
 DEFAULT_PERIOD and DEFAULT_LINES are kept through a tx reset, so the values the host wrote apply
-after it.
+after it. They hold 32 bits and are used limited to 16 and 12 bits, and a line period below 64
+cycles is used as 64.

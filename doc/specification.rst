@@ -209,7 +209,7 @@ A line of an active picture whose line number is HEIGHT or more is sent unblanke
 
 The regenerated parameter packet of output h is the source packet with WIDTH set to SWIDTH *
 SLICES / 2, SLICES halved, HALF set to h and PCRC recomputed. Its header keeps PIC and LC, and
-HCRC is recomputed. A chunk packet header is regenerated with SLICE set to the slice index minus
+HCRC is recomputed. Its reserved bytes are sent as zero. A chunk packet header is regenerated with SLICE set to the slice index minus
 2h and HCRC recomputed. The payload beats are sent as received.
 
 A line starts an output picture (PS set, LN 0) when it is the first line after a tx reset, when
@@ -328,7 +328,8 @@ slot LC mod 32, and its chunks are packed back to back from row 0 of the slot. R
 hold the parameter set.
 
 The slot descriptor table holds, for each slot, LC, PIC, LN, the picture-start flag, a BLANK bit,
-a COMPLETE bit and the length of each chunk. The ring tag table holds PIC and a VALID bit for each
+a COMPLETE bit and the length of each chunk. Length k of the table of queue h belongs to slice
+2h + k, and is zero for a slice that did not arrive. The ring tag table holds PIC and a VALID bit for each
 ring entry. Both tables are written in dec and read asynchronously in tx. The crossing is safe by
 timing, because an entry is read only more than 100 µs after its last write and more than 10 µs
 before its next write (section 10.4).
@@ -344,11 +345,14 @@ descriptors of both queues and decides once for both outputs whether the line is
 
 When no event is due within 32 tx cycles after the expected start (the last start plus the last
 line period), the generator freewheels. It starts a blank line 32 tx cycles after the expected
-start and keeps the last line period and lines per picture. Later freewheeled lines stay on the
-grid of the last event-driven start, one line period apart, so the first freewheeled line is 32
-cycles longer than a line period. The window of 32 cycles is more than twice the line-start jitter
+start and keeps the last line period and lines per picture. Every freewheeled line starts 32
+cycles after a point of the grid of the last event-driven start, so freewheeled lines are one
+line period apart and the last event-driven line before them is 32 cycles longer than a line
+period. The window of 32 cycles is more than twice the line-start jitter
 of section 10.5, so a late event never starts a spurious blank line. Line period and lines per
-picture are measured between event-driven starts only. A source line period that grows by more
+picture are measured between event-driven starts only. A line period is accepted from 606 to
+16,100 tx cycles, lines per picture from 8 to 4,095, and neither is measured across more than 2^20
+tx cycles without events or 4,096 lines without a picture start. A source line period that grows by more
 than 32 tx cycles, for example at a change of mode or after a tx reset with the default period,
 inserts one freewheeled line, and the rest of that picture is blanked by the LN rule of
 section 5.2; the next picture is sent normally.

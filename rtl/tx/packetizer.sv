@@ -26,16 +26,18 @@ module packetizer
   output logic         line_cut
 );
 
-  localparam logic       HALF_BIT      = 1'(HALF);
-  localparam int         PREPARE_LAST  = 11;
-  localparam logic [3:0] RING_PREFIX   = 4'(RING_BASE >> 8);
-  localparam logic [7:0] PARAM_LENGTH  = 8'(PARAM_BYTES);
+  localparam logic       HALF_BIT     = 1'(HALF);
+  localparam int         PREPARE_LAST = 11;
+  localparam logic [3:0] RING_PREFIX  = 4'(RING_BASE >> 8);
+  localparam logic [7:0] PARAM_LENGTH = 8'(PARAM_BYTES);
 
   // ==========================================================================
   // CRC functions
   // ==========================================================================
+  // Each check is applied as a constant XOR matrix built from the bit-serial
+  // definition, so synthesis sees balanced XOR trees instead of a chain.
 
-  function automatic logic [7:0] crc8_line (input logic [23:0] fields);
+  function automatic logic [7:0] crc8_serial (input logic [23:0] fields);
     logic [7:0] crc;
     crc = 8'h00;
     for (int i = 23; i >= 0; i--)
@@ -43,8 +45,8 @@ module packetizer
     return crc;
   endfunction
 
-  // Header check over bytes 0 to 13, byte 0 in bits 111:104
-  function automatic logic [15:0] crc16_header (input logic [111:0] header);
+  // header bytes 0 to 13, byte 0 in bits 111:104
+  function automatic logic [15:0] crc16_serial (input logic [111:0] header);
     logic [15:0] crc;
     crc = 16'hFFFF;
     for (int i = 111; i >= 0; i--)
@@ -52,14 +54,66 @@ module packetizer
     return crc;
   endfunction
 
-  // Reflected CRC-32, first byte of the word in bits 31:24
-  function automatic logic [31:0] crc32_word (input logic [31:0] crc_in, input logic [31:0] data);
+  // reflected CRC-32 state {crc, word}, first byte of the word in bits 31:24
+  function automatic logic [31:0] crc32_serial (input logic [63:0] state);
     logic [31:0] crc;
-    crc = crc_in;
+    crc = state[63:32];
     for (int b = 3; b >= 0; b--)
       for (int i = 0; i < 8; i++)
-        crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ data[8*b + i]) ? 32'hEDB8_8320 : 32'h0);
+        crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ state[8*b + i]) ? 32'hEDB8_8320 : 32'h0);
     return crc;
+  endfunction
+
+  function automatic logic [8*24-1:0] crc8_matrix ();
+    logic [7:0] column;
+    for (int j = 0; j < 24; j++) begin
+      column = crc8_serial(24'(1) << j);
+      for (int i = 0; i < 8; i++)
+        crc8_matrix[24*i + j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [16*112-1:0] crc16_matrix ();
+    logic [15:0] column;
+    for (int j = 0; j < 112; j++) begin
+      column = crc16_serial(112'(1) << j) ^ crc16_serial('0);
+      for (int i = 0; i < 16; i++)
+        crc16_matrix[112*i + j] = column[i];
+    end
+  endfunction
+
+  function automatic logic [32*64-1:0] crc32_matrix ();
+    logic [31:0] column;
+    for (int j = 0; j < 64; j++) begin
+      column = crc32_serial(64'(1) << j);
+      for (int i = 0; i < 32; i++)
+        crc32_matrix[64*i + j] = column[i];
+    end
+  endfunction
+
+  localparam logic [8*24-1:0]   CRC8_MATRIX  = crc8_matrix();
+  localparam logic [16*112-1:0] CRC16_MATRIX = crc16_matrix();
+  localparam logic [15:0]       CRC16_EMPTY  = crc16_serial('0);
+  localparam logic [32*64-1:0]  CRC32_MATRIX = crc32_matrix();
+
+  function automatic logic [7:0] crc8_line (input logic [23:0] fields);
+    for (int i = 0; i < 8; i++)
+      crc8_line[i] = ^(fields & CRC8_MATRIX[24*i +: 24]);
+  endfunction
+
+  function automatic logic [15:0] crc16_linear (input logic [111:0] header);
+    for (int i = 0; i < 16; i++)
+      crc16_linear[i] = ^(header & CRC16_MATRIX[112*i +: 112]);
+  endfunction
+
+  function automatic logic [31:0] crc32_state (input logic [31:0] crc);
+    for (int i = 0; i < 32; i++)
+      crc32_state[i] = ^(crc & CRC32_MATRIX[64*i + 32 +: 32]);
+  endfunction
+
+  function automatic logic [31:0] crc32_data (input logic [31:0] data);
+    for (int i = 0; i < 32; i++)
+      crc32_data[i] = ^(data & CRC32_MATRIX[64*i +: 32]);
   endfunction
 
   // ==========================================================================
@@ -93,6 +147,8 @@ module packetizer
   logic [31:0] line_word;
   logic [15:0] param_header_crc;
   logic [15:0] chunk_header_crc [2];
+  logic [15:0] param_crc_part [4];
+  logic [15:0] chunk_crc_part [2][4];
   logic [11:0] chunk_base [2];
   logic [6:0]  chunk_rows [2];
   logic [1:0]  chunk_present;
@@ -103,34 +159,55 @@ module packetizer
   logic [7:0]  width_multiplier;
   logic [15:0] regenerated_width;
 
+  // PIC, LC, LN and LEN groups of a header
+  localparam logic [4*112-1:0] HEADER_PART = {
+    {64'b0, 48'hFFFF_FFFF_FFFF},
+    {36'b0, 28'hFFF_FFFF, 48'b0},
+    {18'b0, 18'h3_FFFF, 76'b0},
+    {18'h3_FFFF, 94'b0}
+  };
+
   logic [111:0] param_header_fields;
   logic [111:0] chunk_header_fields [2];
 
   assign param_header_fields = {TYPE_PARAM, pic, 2'b00, lc, 16'h0000,
                                 8'h00, 8'h00, 8'h00, PARAM_LENGTH, 32'h0};
 
+  logic [9:0]   chunk_length [2];
+
   for (genvar k = 0; k < 2; k++) begin : g_chunk_fields
+    assign chunk_length[k]        = desc.length[k];
     assign chunk_header_fields[k] = {TYPE_CHUNK, desc.pic, 2'b00, desc.lc, 4'h0, desc.ln,
-                                     7'b0, 1'(k), 8'h00, 6'b0, desc.length[k], 32'h0};
+                                     7'b0, 1'(k), 8'h00, 6'b0, chunk_length[k], 32'h0};
   end
 
   always_ff @(posedge clk) begin
     if (phase == PREPARE) begin
 
-      // line word and header checks
+      // line word and header checks, each check in four field groups
       if (prepare_count == 4'd0) begin
         line_word[23:0]   <= {pic, 1'b0, HALF_BIT, first_line, !send, ln};
-        param_header_crc  <= crc16_header(param_header_fields);
+        for (int part = 0; part < 4; part++) begin
+          param_crc_part[part] <= crc16_linear(param_header_fields &
+                                               HEADER_PART[112*part +: 112]);
+          for (int k = 0; k < 2; k++)
+            chunk_crc_part[k][part] <= crc16_linear(chunk_header_fields[k] &
+                                                    HEADER_PART[112*part +: 112]);
+        end
         for (int k = 0; k < 2; k++) begin
-          chunk_header_crc[k] <= crc16_header(chunk_header_fields[k]);
-          chunk_rows[k]       <= 7'((11'(desc.length[k]) + 11'd15) >> 4);
-          chunk_present[k]    <= send && desc.length[k] != '0;
+          chunk_rows[k]    <= 7'((11'(chunk_length[k]) + 11'd15) >> 4);
+          chunk_present[k] <= send && chunk_length[k] != '0;
         end
         chunk_base[0] <= {desc.lc[4:0], 7'b0} - {4'b0, desc.lc[4:0], 3'b0};
         param_present <= send && first_line;
       end
       if (prepare_count == 4'd1) begin
         line_word[31:24] <= crc8_line(line_word[23:0]);
+        param_header_crc <= CRC16_EMPTY ^ param_crc_part[0] ^ param_crc_part[1] ^
+                            param_crc_part[2] ^ param_crc_part[3];
+        for (int k = 0; k < 2; k++)
+          chunk_header_crc[k] <= CRC16_EMPTY ^ chunk_crc_part[k][0] ^ chunk_crc_part[k][1] ^
+                                 chunk_crc_part[k][2] ^ chunk_crc_part[k][3];
         chunk_base[1]    <= chunk_base[0] + {5'b0, chunk_rows[0]};
       end
 
@@ -165,14 +242,22 @@ module packetizer
     logic [1:0] index;
   } token_t;
 
-  localparam token_t IDLE_TOKEN = '{phase: IDLE, default: '0};
+  localparam token_t IDLE_TOKEN = {IDLE, 1'b0, 3'b0, 2'b0};
 
-  logic       chunk;
-  logic [2:0] param_row;
-  logic [1:0] word_index;
-  logic [6:0] rows_left;
-  token_t     head_token;
-  token_t     token [1:4];
+  logic        chunk;
+  logic [2:0]  param_row;
+  logic [1:0]  word_index;
+  logic [6:0]  rows_left;
+  logic [11:0] row_address_next;
+  logic        last_row;
+  token_t      head_token;
+  token_t      [5:1] token;
+
+  // A row lasts four cycles, so these can lag by one.
+  always_ff @(posedge clk) begin
+    row_address_next <= row_read_address + 1'b1;
+    last_row         <= rows_left == 7'd1;
+  end
 
   always_ff @(posedge clk) begin
     row_read <= 1'b0;
@@ -270,10 +355,10 @@ module packetizer
         CHUNK_PAYLOAD: begin
           word_index <= word_index + 1'b1;
           if (word_index == 2'd3) begin
-            if (rows_left != 7'd1) begin
+            if (!last_row) begin
               rows_left        <= rows_left - 1'b1;
               row_read         <= 1'b1;
-              row_read_address <= row_read_address + 1'b1;
+              row_read_address <= row_address_next;
             end else if (!chunk && chunk_present[1]) begin
               phase <= CHUNK_HEADER;
               chunk <= 1'b1;
@@ -299,24 +384,53 @@ module packetizer
     if (phase == IDLE || phase == PREPARE)
       head_token = IDLE_TOKEN;
     else
-      head_token = '{phase: phase, chunk: chunk, row: param_row, index: word_index};
+      head_token = {phase, chunk, param_row, word_index};
 
   always_ff @(posedge clk)
     if (rst || line_start) begin
-      for (int s = 1; s <= 4; s++)
+      for (int s = 1; s <= 5; s++)
         token[s] <= IDLE_TOKEN;
     end else begin
       token[1] <= head_token;
-      for (int s = 2; s <= 4; s++)
+      for (int s = 2; s <= 5; s++)
         token[s] <= token[s-1];
+    end
+
+  // Token decodes are registered one stage ahead of their use.
+  logic row_arrives;
+  logic take_row;
+  logic take_width;
+  logic take_slices;
+  logic crc_start;
+  logic crc_step;
+  logic crc_word;
+
+  always_ff @(posedge clk)
+    if (rst || line_start) begin
+      row_arrives <= 1'b0;
+      take_row    <= 1'b0;
+      take_width  <= 1'b0;
+      take_slices <= 1'b0;
+      crc_start   <= 1'b0;
+      crc_step    <= 1'b0;
+      crc_word    <= 1'b0;
+    end else begin
+      row_arrives <= (token[1].phase == PARAM_PAYLOAD || token[1].phase == CHUNK_PAYLOAD) &&
+                     token[1].index == 2'd0;
+      take_row    <= token[2].phase == PARAM_PAYLOAD || token[2].phase == CHUNK_PAYLOAD;
+      take_width  <= token[2].phase == PARAM_PAYLOAD && token[2].row == 3'd0 &&
+                     token[2].index == 2'd0;
+      take_slices <= token[2].phase == PARAM_PAYLOAD && token[2].row == 3'd0 &&
+                     token[2].index == 2'd1;
+      crc_start   <= token[4].phase == PARAM_HEADER;
+      crc_step    <= token[4].phase == PARAM_PAYLOAD &&
+                     !(token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3);
+      crc_word    <= token[4].phase == PARAM_PAYLOAD &&
+                     token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3;
     end
 
   // row hold
   logic [127:0] row_buffer;
-  logic         row_arrives;
-
-  assign row_arrives = (token[2].phase == PARAM_PAYLOAD || token[2].phase == CHUNK_PAYLOAD) &&
-                       token[2].index == 2'd0;
 
   always_ff @(posedge clk)
     if (row_arrives)
@@ -326,32 +440,37 @@ module packetizer
   logic [31:0]  row_word;
   logic [127:0] param_header_beat;
   logic [127:0] chunk_header_beat;
+  logic [31:0]  fixed_word;
   logic [31:0]  data_next;
   logic [31:0]  data_word;
+
+  assign param_header_beat = {param_header_fields, param_header_crc};
+  assign chunk_header_beat = {chunk_header_fields[token[2].chunk],
+                              chunk_header_crc[token[2].chunk]};
+
+  // Words that need no row data are chosen a stage early.
+  always_ff @(posedge clk)
+    if (rst || line_start)
+      fixed_word <= IDLE_WORD;
+    else
+      unique case (token[2].phase)
+        SYNC:         fixed_word <= LINE_SYNC;
+        LINE_WORD:    fixed_word <= line_word;
+        PARAM_HEADER: fixed_word <= param_header_beat[127 - 32*int'(token[2].index) -: 32];
+        CHUNK_HEADER: fixed_word <= chunk_header_beat[127 - 32*int'(token[2].index) -: 32];
+        default:      fixed_word <= IDLE_WORD;
+      endcase
 
   always_comb
     for (int j = 0; j < 4; j++)
       row_word[31 - 8*j -: 8] = row_buffer[8*(4*int'(token[3].index) + j) +: 8];
 
-  assign param_header_beat = {param_header_fields, param_header_crc};
-  assign chunk_header_beat = {chunk_header_fields[token[3].chunk], chunk_header_crc[token[3].chunk]};
-
   always_comb begin
-    unique case (token[3].phase)
-      SYNC:          data_next = LINE_SYNC;
-      LINE_WORD:     data_next = line_word;
-      PARAM_HEADER:  data_next = param_header_beat[127 - 32*int'(token[3].index) -: 32];
-      CHUNK_HEADER:  data_next = chunk_header_beat[127 - 32*int'(token[3].index) -: 32];
-      CHUNK_PAYLOAD: data_next = row_word;
-      PARAM_PAYLOAD: begin
-        data_next = row_word;
-        if (token[3].row == 3'd0 && token[3].index == 2'd0)
-          data_next[31:16] = regenerated_width;
-        if (token[3].row == 3'd0 && token[3].index == 2'd1)
-          data_next[15:0] = {1'b0, source_slices[7:1], 7'b0, HALF_BIT};
-      end
-      default:       data_next = IDLE_WORD;
-    endcase
+    data_next = take_row ? row_word : fixed_word;
+    if (take_width)
+      data_next[31:16] = regenerated_width;
+    if (take_slices)
+      data_next[15:0] = {1'b0, source_slices[7:1], 7'b0, HALF_BIT};
   end
 
   always_ff @(posedge clk)
@@ -364,25 +483,27 @@ module packetizer
   // Parameter check and output register
   // ==========================================================================
 
+  // The data term of the check is taken a stage ahead of the state term.
+  logic [31:0] word_stage;
+  logic [31:0] data_term;
   logic [31:0] param_crc;
-  logic        param_crc_word;
 
-  assign param_crc_word = token[4].phase == PARAM_PAYLOAD &&
-                          token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3;
-
-  always_ff @(posedge clk)
-    if (token[4].phase == PARAM_HEADER)
+  always_ff @(posedge clk) begin
+    data_term <= crc32_data(data_word);
+    if (crc_start)
       param_crc <= '1;
-    else if (token[4].phase == PARAM_PAYLOAD && !param_crc_word)
-      param_crc <= crc32_word(param_crc, data_word);
+    else if (crc_step)
+      param_crc <= crc32_state(param_crc) ^ data_term;
+  end
 
   always_ff @(posedge clk)
-    if (rst)
-      word <= IDLE_WORD;
-    else if (param_crc_word)
-      word <= ~param_crc;
-    else
-      word <= data_word;
+    if (rst) begin
+      word_stage <= IDLE_WORD;
+      word       <= IDLE_WORD;
+    end else begin
+      word_stage <= data_word;
+      word       <= crc_word ? ~param_crc : word_stage;
+    end
 
   // ==========================================================================
   // Unused fields

@@ -8,7 +8,8 @@ module timing_gen
   // Arrival-to-start delay in tx cycles. It must be calibrated against the
   // receive and decode latency so that the pin-to-pin trail is TRAIL_CYCLES.
   parameter int TRAIL_OFFSET = TRAIL_CYCLES - 1600,
-  parameter int MIN_PERIOD   = 64
+  parameter int MIN_PERIOD   = 606,
+  parameter int MAX_PERIOD   = 16100
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -41,18 +42,28 @@ module timing_gen
   output logic [11:0]  measured_lines
 );
 
-  localparam int PENDING_DEPTH = 32;
-  localparam int GRACE_CYCLES  = 16;
+  localparam int PENDING_DEPTH  = 32;
+  localparam int FREEWHEEL_WAIT = 32;
+  localparam int MIN_LINES      = 8;
+  localparam int PERIOD_FLOOR   = 64;
+
+  localparam logic signed [15:0] DUE_LIMIT = 16'sd1;
 
   // ==========================================================================
   // Cycle count
   // ==========================================================================
 
   logic [15:0] now;
+  logic [15:0] now_next;
 
   always_ff @(posedge clk)
-    if (rst) now <= '0;
-    else     now <= now + 1'b1;
+    if (rst) begin
+      now      <= '0;
+      now_next <= 16'd1;
+    end else begin
+      now      <= now_next;
+      now_next <= now_next + 1'b1;
+    end
 
   // ==========================================================================
   // Event intake
@@ -60,11 +71,12 @@ module timing_gen
 
   logic        read_issued;
   logic        intake_valid;
-  logic [15:0] intake_stamp;
+  logic [15:0] intake_due;
   logic [8:0]  intake_column_delay;
   logic        intake_ps;
   logic [13:0] intake_lc;
   logic [5:0]  pending_count;
+  logic        pending_ready;
 
   assign event_read = !rst && !event_empty && !read_issued && !intake_valid &&
                       pending_count < 6'(PENDING_DEPTH);
@@ -80,7 +92,7 @@ module timing_gen
 
     // arrival stamp, header gap allowance for blocks 0 and 1
     if (event_valid) begin
-      intake_stamp        <= now + 16'(TRAIL_OFFSET) + (event_data[24:23] < 2'd2 ? 16'd4 : 16'd0);
+      intake_due        <= now + 16'(TRAIL_OFFSET) + (event_data[24:23] < 2'd2 ? 16'd4 : 16'd0);
       intake_column_delay <= {event_data[22:15], 1'b0};
       intake_ps           <= event_data[14];
       intake_lc           <= event_data[13:0];
@@ -102,124 +114,186 @@ module timing_gen
   logic [4:0]  read_pointer;
   pending_t    head;
   logic        head_valid;
+  logic        head_counting;
+  logic        head_armed;
+  logic        head_stale;
+  logic [15:0] remaining;
+  logic [15:0] since_snapshot;
+  logic [15:0] since_start;
+  logic        stale_now;
+  logic        due_flag;
   logic        head_load;
   logic        head_pop;
+  logic        head_due_now;
 
   always_ff @(posedge clk)
     if (intake_valid)
-      pending[write_pointer] <= '{due: intake_stamp + {7'b0, intake_column_delay},
-                                  ps:  intake_ps,
-                                  lc:  intake_lc};
+      pending[write_pointer] <= {intake_due + {7'b0, intake_column_delay}, intake_ps, intake_lc};
 
-  assign head_load = !head_valid && pending_count != '0;
+  assign head_load = !head_valid && pending_ready;
 
+  // The head's remaining wait is counted down, and its flag describes the
+  // next cycle, so the start decision needs no wide compare. A new head is
+  // armed two cycles after it is loaded. A head that was due at or before the
+  // last line start is stale and is dropped unused. Staleness is judged on
+  // 18 bits, because wait plus time since the last start can pass 2^15, and
+  // head_stale is read only while the head is armed.
   always_ff @(posedge clk)
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       pending_count <= '0;
+      pending_ready <= 1'b0;
       head_valid    <= 1'b0;
+      head_counting <= 1'b0;
+      head_armed    <= 1'b0;
     end else begin
       if (intake_valid)
         write_pointer <= write_pointer + 1'b1;
 
       if (head_load) begin
-        head         <= pending[read_pointer];
-        head_valid   <= 1'b1;
-        read_pointer <= read_pointer + 1'b1;
+        head          <= pending[read_pointer];
+        head_valid    <= 1'b1;
+        head_counting <= 1'b0;
+        head_armed    <= 1'b0;
+        read_pointer  <= read_pointer + 1'b1;
       end else if (head_pop) begin
-        head_valid <= 1'b0;
+        head_valid    <= 1'b0;
+        head_counting <= 1'b0;
+        head_armed    <= 1'b0;
+      end else if (head_valid && !head_counting) begin
+        head_counting  <= 1'b1;
+        remaining      <= head.due - now_next;
+        since_snapshot <= since_start;
+      end else begin
+        head_armed <= head_counting;
+        remaining  <= remaining - 1'b1;
+        due_flag   <= $signed(remaining) <= DUE_LIMIT;
+        if (head_counting && !head_armed)
+          head_stale <= stale_now;
       end
 
       pending_count <= pending_count + 6'(intake_valid) - 6'(head_load);
+      pending_ready <= intake_valid || (head_load ? pending_count > 6'd1 : pending_ready);
     end
+
+  // due - last start - 1, negative when the head is stale
+  assign stale_now = $signed({{2{remaining[15]}}, remaining} + {2'b00, since_snapshot}) < 0;
+  assign head_due_now = head_armed && !head_stale && due_flag;
 
   // ==========================================================================
   // Line start
   // ==========================================================================
 
-  logic [15:0] head_wait;
-  logic        head_due_now;
-  logic        head_near;
-  logic [15:0] since_start;
   logic [15:0] period_used;
-  logic [4:0]  grace;
+  logic [15:0] limit_after_event;
+  logic [15:0] limit_after_freewheel;
+  logic [15:0] start_limit;
+  logic        restarted;
+  logic        last_was_event;
   logic        expected;
   logic        busy;
   logic        start_event;
   logic        start_freewheel;
+  logic        starting;
+  logic        starting_event;
   logic [13:0] lc_last;
 
-  assign head_wait    = head.due - now;
-  assign head_due_now = head_valid && (head_wait[15] || head_wait == '0);
-  assign head_near    = head_valid && (head_wait[15] || head_wait <= 16'(GRACE_CYCLES));
-  assign expected     = since_start >= period_used;
-
-  // A freewheeled line waits up to GRACE_CYCLES past its expected time for
-  // an event that is due by then, so source jitter never adds a short line.
+  // An event starts its line when due. Without one, a line starts
+  // FREEWHEEL_WAIT cycles after the expected start, and further freewheeled
+  // lines follow one period apart. The decision is registered before it fans
+  // out, and since_start restarts at 2 to keep the spacing exact.
   assign start_event     = !busy && head_due_now;
-  assign start_freewheel = !busy && !head_due_now && expected && !(head_near && grace != '0);
-  assign head_pop        = start_event;
+  assign start_freewheel = !busy && !head_due_now && expected;
+  assign head_pop        = (starting && starting_event) || (head_armed && head_stale);
 
   always_ff @(posedge clk)
     if (rst) begin
-      since_start <= '0;
-      grace       <= 5'(GRACE_CYCLES);
-      lc_last     <= '0;
-    end else if (start_event || start_freewheel) begin
-      since_start <= 16'd1;
-      grace       <= 5'(GRACE_CYCLES);
-      lc_last     <= start_event ? head.lc : lc_last + 1'b1;
+      starting         <= 1'b0;
+      starting_event   <= 1'b0;
+      since_start      <= '0;
+      expected         <= 1'b0;
+      restarted        <= 1'b1;
+      last_was_event   <= 1'b0;
+      lc_last          <= '0;
     end else begin
-      if (since_start != '1)
-        since_start <= since_start + 1'b1;
-      if (!busy && expected && head_near && grace != '0)
-        grace <= grace - 1'b1;
+      starting       <= start_event || start_freewheel;
+      starting_event <= start_event;
+
+      if (starting) begin
+        since_start      <= 16'd2;
+        expected         <= 1'b0;
+        restarted        <= 1'b0;
+        last_was_event   <= starting_event;
+        lc_last          <= starting_event ? head.lc : lc_last + 1'b1;
+      end else begin
+        if (since_start != '1)
+          since_start <= since_start + 1'b1;
+        expected <= since_start >= start_limit;
+      end
     end
+
+  // Limits are one less than the spacing because expected looks a cycle ahead.
+  always_ff @(posedge clk) begin
+    limit_after_event     <= period_used + 16'(FREEWHEEL_WAIT - 1);
+    limit_after_freewheel <= period_used - 1'b1;
+    if (restarted)
+      start_limit <= 16'(FREEWHEEL_WAIT - 1);
+    else if (last_was_event)
+      start_limit <= limit_after_event;
+    else
+      start_limit <= limit_after_freewheel;
+  end
 
   // ==========================================================================
   // Line decision
   // ==========================================================================
-  // Stage 0 addresses the descriptors, stage 1 the ring tags, stage 2
-  // decides. The decision is a fixed four cycles after the start, which the
-  // trail offset absorbs.
+  // Stage 0 addresses the descriptors, stage 1 the ring tags, stages 2 and
+  // 3 decide. line_start follows the due cycle by a fixed six cycles, which
+  // the trail offset absorbs.
 
-  logic        stage_valid [3];
-  logic        stage_event [3];
-  logic        stage_ps    [3];
-  logic [13:0] stage_lc    [3];
-  descriptor_t stage_desc  [2][1:2];
-  ring_tag_t   stage_tag   [2];
+  logic        stage_valid [4];
+  logic        stage_event [4];
+  logic        stage_ps    [4];
+  logic [13:0] stage_lc    [4];
+  descriptor_t [3:1][1:0] stage_desc;
+  ring_tag_t   [1:0]      stage_tag;
   logic        lc_match;
   logic        ready;
   logic        pic_match;
-  logic        first_line_ok;
-  logic        next_line_ok;
+  logic        tag_match;
+  logic        first_line_ok [2:3];
+  logic        next_line_ok  [2:3];
+  logic        candidate;
 
-  assign busy           = stage_valid[0] || stage_valid[1] || stage_valid[2];
-  assign tag_read_index = stage_desc[0][1].pic[2:0];
+  assign tag_read_index = stage_desc[1][0].pic[2:0];
 
-  logic [11:0] ln_next;
+  logic [12:0] ln_next;
   logic        wrap_due;
+  logic [7:0]  pic_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 3; s++)
+      for (int s = 0; s < 4; s++)
         stage_valid[s] <= 1'b0;
+      busy <= 1'b0;
       desc_read_slot <= '0;
     end else begin
-      stage_valid[0] <= start_event || start_freewheel;
+      stage_valid[0] <= starting;
       stage_valid[1] <= stage_valid[0];
       stage_valid[2] <= stage_valid[1];
-      if (start_event || start_freewheel)
-        desc_read_slot <= start_event ? head.lc[4:0] : 5'(lc_last + 1'b1);
+      stage_valid[3] <= stage_valid[2];
+      busy           <= start_event || start_freewheel || starting || stage_valid[0] ||
+                        stage_valid[1];
+      if (starting)
+        desc_read_slot <= starting_event ? head.lc[4:0] : 5'(lc_last + 1'b1);
     end
 
     // stage 0
-    if (start_event || start_freewheel) begin
-      stage_event[0] <= start_event;
-      stage_ps[0]    <= start_event && head.ps;
-      stage_lc[0]    <= start_event ? head.lc : lc_last + 1'b1;
+    if (starting) begin
+      stage_event[0] <= starting_event;
+      stage_ps[0]    <= starting_event && head.ps;
+      stage_lc[0]    <= starting_event ? head.lc : lc_last + 1'b1;
     end
 
     // stage 1
@@ -227,32 +301,43 @@ module timing_gen
     stage_ps[1]    <= stage_ps[0];
     stage_lc[1]    <= stage_lc[0];
     for (int q = 0; q < 2; q++)
-      stage_desc[q][1] <= desc_read_data[q];
+      stage_desc[1][q] <= desc_read_data[q];
 
     // stage 2
     stage_event[2] <= stage_event[1];
     stage_ps[2]    <= stage_ps[1];
     stage_lc[2]    <= stage_lc[1];
     for (int q = 0; q < 2; q++) begin
-      stage_desc[q][2] <= stage_desc[q][1];
+      stage_desc[2][q] <= stage_desc[1][q];
       stage_tag[q]     <= tag_read_data[q];
     end
-    lc_match      <= stage_desc[0][1].lc == stage_lc[1] && stage_desc[1][1].lc == stage_lc[1];
-    ready         <= stage_desc[0][1].complete && !stage_desc[0][1].blank &&
+    lc_match      <= stage_desc[1][0].lc == stage_lc[1] && stage_desc[1][1].lc == stage_lc[1];
+    ready         <= stage_desc[1][0].complete && !stage_desc[1][0].blank &&
                      stage_desc[1][1].complete && !stage_desc[1][1].blank;
-    pic_match     <= stage_desc[0][1].pic == stage_desc[1][1].pic;
-    first_line_ok <= stage_desc[0][1].ps && stage_desc[1][1].ps &&
-                     stage_desc[0][1].ln == '0 && stage_desc[1][1].ln == '0;
-    next_line_ok  <= !stage_desc[0][1].ps && !stage_desc[1][1].ps &&
-                     stage_desc[0][1].ln == ln_next && stage_desc[1][1].ln == ln_next;
+    pic_match     <= stage_desc[1][0].pic == stage_desc[1][1].pic;
+    first_line_ok[2] <= stage_desc[1][0].ps && stage_desc[1][1].ps &&
+                        stage_desc[1][0].ln == '0 && stage_desc[1][1].ln == '0;
+    next_line_ok[2]  <= {1'b0, stage_desc[1][0].ln} == ln_next &&
+                        {1'b0, stage_desc[1][1].ln} == ln_next;
+
+    // stage 3
+    stage_event[3] <= stage_event[2];
+    stage_ps[3]    <= stage_ps[2];
+    stage_lc[3]    <= stage_lc[2];
+    for (int q = 0; q < 2; q++)
+      stage_desc[3][q] <= stage_desc[2][q];
+    first_line_ok[3] <= first_line_ok[2];
+    next_line_ok[3]  <= next_line_ok[2];
+    candidate        <= stage_event[2] && lc_match && ready && pic_match && tag_match;
   end
+
+  assign tag_match = stage_tag[0].valid && stage_tag[0].pic == stage_desc[2][0].pic &&
+                     stage_tag[1].valid && stage_tag[1].pic == stage_desc[2][0].pic;
 
   // ==========================================================================
   // Output line and picture
   // ==========================================================================
 
-  logic tag_match;
-  logic candidate;
   logic new_picture;
   logic send;
   logic picture_open;
@@ -260,20 +345,17 @@ module timing_gen
   logic phased;
   logic [4:0] sync_count;
 
-  assign tag_match = stage_tag[0].valid && stage_tag[0].pic == stage_desc[0][2].pic &&
-                     stage_tag[1].valid && stage_tag[1].pic == stage_desc[0][2].pic;
-  assign candidate = stage_event[2] && lc_match && ready && pic_match && tag_match;
-
   // Pictures follow the source's picture starts once an event-driven start
   // has been seen, and otherwise wrap after the measured lines per picture.
   assign new_picture = !picture_open ||
-                       (stage_event[2] ? stage_ps[2] || (!phased && wrap_due) : wrap_due);
+                       (stage_event[3] ? stage_ps[3] || (!phased && wrap_due) : wrap_due);
 
-  assign send = candidate && (new_picture ? first_line_ok : next_line_ok && picture_sent);
+  assign send = candidate && (new_picture ? first_line_ok[3] : next_line_ok[3] && picture_sent);
 
   always_ff @(posedge clk) begin
-    ln_next  <= line_ln + 1'b1;
-    wrap_due <= {1'b0, line_ln} + 13'd1 >= {1'b0, measured_lines};
+    pic_next <= line_pic + 1'b1;
+    ln_next  <= {1'b0, line_ln} + 1'b1;
+    wrap_due <= ln_next >= {1'b0, measured_lines};
   end
 
   always_ff @(posedge clk)
@@ -284,7 +366,8 @@ module timing_gen
       line_ln        <= '0;
       line_ps        <= 1'b0;
       line_pic       <= 8'hFF;
-      line_desc      <= '{default: '0};
+      line_desc[0]   <= '0;
+      line_desc[1]   <= '0;
       line_freewheel <= 1'b1;
       blank_active   <= 1'b1;
       picture_open   <= 1'b0;
@@ -293,32 +376,32 @@ module timing_gen
       picture_sync   <= 1'b0;
       sync_count     <= '0;
     end else begin
-      line_start <= stage_valid[2];
+      line_start <= stage_valid[3];
 
-      if (stage_valid[2]) begin
+      if (stage_valid[3]) begin
         line_send      <= send;
-        line_lc        <= stage_lc[2];
-        line_ln        <= new_picture ? '0 : ln_next;
+        line_lc        <= stage_lc[3];
+        line_ln        <= new_picture ? '0 : ln_next[11:0];
         line_ps        <= new_picture;
-        line_desc[0]   <= stage_desc[0][2];
-        line_desc[1]   <= stage_desc[1][2];
-        line_freewheel <= !stage_event[2];
+        line_desc[0]   <= stage_desc[3][0];
+        line_desc[1]   <= stage_desc[3][1];
+        line_freewheel <= !stage_event[3];
         blank_active   <= !send;
         picture_open   <= 1'b1;
 
         if (new_picture) begin
-          line_pic     <= send ? stage_desc[0][2].pic : line_pic + 1'b1;
+          line_pic     <= send ? stage_desc[3][0].pic : pic_next;
           picture_sent <= send;
         end
 
-        if (!stage_event[2])
+        if (!stage_event[3])
           phased <= 1'b0;
-        else if (stage_ps[2])
+        else if (stage_ps[3])
           phased <= 1'b1;
       end
 
       // picture sync pulse
-      if (stage_valid[2] && new_picture) begin
+      if (stage_valid[3] && new_picture) begin
         picture_sync <= 1'b1;
         sync_count   <= 5'd15;
       end else if (sync_count != '0) begin
@@ -333,35 +416,51 @@ module timing_gen
   // ==========================================================================
 
   logic [19:0] elapsed;
+  logic        elapsed_full;
   logic [13:0] last_event_lc;
   logic        last_event_valid;
   logic [13:0] lc_step;
+  logic [19:0] step_elapsed;
+  logic        step_ok;
   logic        divide_start;
 
   logic [4:0]  divide_count;
   logic        divide_finish;
+  logic        divide_active;
   logic [19:0] numerator;
   logic [13:0] denominator;
   logic [14:0] remainder;
   logic [19:0] quotient;
   logic [15:0] trial;
+  logic        quotient_fits;
+  logic        divide_done;
+  logic        period_accept;
 
-  assign lc_step      = stage_lc[0] - last_event_lc;
-  assign divide_start = stage_valid[0] && stage_event[0] && last_event_valid &&
-                        elapsed != '1 && lc_step != '0 && divide_count == '0;
+  always_ff @(posedge clk)
+    if (rst)
+      divide_start <= 1'b0;
+    else
+      divide_start <= stage_valid[1] && stage_event[1] && step_ok && !divide_active;
   assign trial        = {remainder, numerator[19]} - {2'b0, denominator};
 
   always_ff @(posedge clk)
     if (rst) begin
       elapsed          <= '1;
+      elapsed_full     <= 1'b1;
       last_event_valid <= 1'b0;
       last_event_lc    <= '0;
+      step_ok          <= 1'b0;
     end else if (stage_valid[0] && stage_event[0]) begin
       elapsed          <= 20'd1;
+      elapsed_full     <= 1'b0;
       last_event_valid <= 1'b1;
       last_event_lc    <= stage_lc[0];
-    end else if (elapsed != '1) begin
-      elapsed <= elapsed + 1'b1;
+      lc_step          <= stage_lc[0] - last_event_lc;
+      step_elapsed     <= elapsed;
+      step_ok          <= last_event_valid && !elapsed_full && stage_lc[0] != last_event_lc;
+    end else if (!elapsed_full) begin
+      elapsed      <= elapsed + 1'b1;
+      elapsed_full <= elapsed == 20'hF_FFFE;
     end
 
   // restoring division, one quotient bit a cycle
@@ -369,18 +468,20 @@ module timing_gen
     if (rst) begin
       divide_count  <= '0;
       divide_finish <= 1'b0;
+      divide_active <= 1'b0;
     end else if (divide_start) begin
       divide_count  <= 5'd20;
       divide_finish <= 1'b0;
-      numerator     <= elapsed;
+      divide_active <= 1'b1;
+      numerator     <= step_elapsed;
       denominator   <= lc_step;
       remainder     <= '0;
-      quotient      <= '0;
     end else begin
-      divide_finish <= divide_count == 5'd1;
-      if (divide_count != '0) begin
-        divide_count <= divide_count - 1'b1;
-        numerator    <= {numerator[18:0], 1'b0};
+      divide_finish <= divide_active && divide_count == 5'd1;
+      if (divide_active) begin
+        divide_active <= divide_count != 5'd1;
+        divide_count  <= divide_count - 1'b1;
+        numerator     <= {numerator[18:0], 1'b0};
         if (!trial[15]) begin
           remainder <= trial[14:0];
           quotient  <= {quotient[18:0], 1'b1};
@@ -391,6 +492,23 @@ module timing_gen
       end
     end
 
+  always_ff @(posedge clk)
+    if (rst) begin
+      measured_period <= default_period;
+      period_used     <= 16'(PERIOD_FLOOR);
+      quotient_fits   <= 1'b0;
+      divide_done     <= 1'b0;
+      period_accept   <= 1'b0;
+    end else begin
+      quotient_fits <= quotient[19:16] == '0 && quotient[15:0] >= 16'(MIN_PERIOD) &&
+                       quotient[15:0] <= 16'(MAX_PERIOD);
+      divide_done   <= divide_finish;
+      period_accept <= divide_done && quotient_fits;
+      if (period_accept)
+        measured_period <= quotient[15:0];
+      period_used <= measured_period < 16'(PERIOD_FLOOR) ? 16'(PERIOD_FLOOR) : measured_period;
+    end
+
   // ==========================================================================
   // Lines per picture measurement
   // ==========================================================================
@@ -399,33 +517,34 @@ module timing_gen
   logic        last_ps_valid;
   logic [12:0] starts_since_ps;
   logic [13:0] ps_distance;
+  logic        ps_ok;
+  logic        lines_accept;
 
-  assign ps_distance = stage_lc[0] - last_ps_lc;
-
+  // A distance is trusted only if fewer than 4,096 lines started since the
+  // last picture start, because the line count wraps at 16,384.
   always_ff @(posedge clk)
     if (rst) begin
-      measured_period <= default_period;
       measured_lines  <= default_lines;
-      period_used     <= 16'(MIN_PERIOD);
       last_ps_valid   <= 1'b0;
       last_ps_lc      <= '0;
       starts_since_ps <= '1;
+      ps_ok           <= 1'b0;
+      lines_accept    <= 1'b0;
     end else begin
-      period_used <= measured_period < 16'(MIN_PERIOD) ? 16'(MIN_PERIOD) : measured_period;
-
-      if (divide_finish && quotient[19:16] == '0 && quotient[15:0] >= 16'(MIN_PERIOD))
-        measured_period <= quotient[15:0];
-
       if (stage_valid[0] && stage_event[0] && stage_ps[0]) begin
-        if (last_ps_valid && starts_since_ps < 13'd4096 &&
-            ps_distance != '0 && ps_distance < 14'd4096)
-          measured_lines <= ps_distance[11:0];
+        ps_distance     <= stage_lc[0] - last_ps_lc;
+        ps_ok           <= last_ps_valid && starts_since_ps < 13'd4096;
         last_ps_valid   <= 1'b1;
         last_ps_lc      <= stage_lc[0];
         starts_since_ps <= '0;
       end else if (stage_valid[0] && starts_since_ps != '1) begin
         starts_since_ps <= starts_since_ps + 1'b1;
       end
+
+      lines_accept <= stage_valid[1] && stage_event[1] && stage_ps[1] && ps_ok &&
+                      ps_distance >= 14'(MIN_LINES) && ps_distance < 14'd4096;
+      if (lines_accept)
+        measured_lines <= ps_distance[11:0];
     end
 
 endmodule

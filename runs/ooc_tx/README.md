@@ -1,0 +1,119 @@
+# Out-of-Context Runs of the Transmit Units
+
+## 1 Setup
+
+The panel timing generator (`timing_gen`) and the output packetizer (`packetizer`, HALF = 0) were
+each synthesized and placed alone, a third above the 140 MHz tx clock. Every run used Yosys 0.69
+(`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11 with `--out-of-context --freq 187`
+on the LFE5U-85F-7 in CABGA554, through the project's out-of-context script:
+
+```
+flow/ooc.sh timing_gen 187 build/tx/ooc/timing_gen_sN N rtl/common/splitter_pkg.sv rtl/tx/timing_gen.sv
+flow/ooc.sh packetizer 187 build/tx/ooc/packetizer_sN N rtl/common/splitter_pkg.sv rtl/tx/packetizer.sv
+```
+
+Seeds 1 and 2 ran side by side for each unit. Seeds 3 and 4 were added on the final sources.
+
+## 2 Results
+
+The final sources give the figures below, all from the nextpnr logs of the runs named.
+
+| Unit       | Seed | Fmax (MHz) | Target | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|------------|------|-----------:|--------|-------------:|-----------:|-------------:|-------:|-----------:|
+| timing_gen | 1    | 234.80     | pass   | 971          | 1,101      | 16           | 0      | 0          |
+| timing_gen | 2    | 227.38     | pass   | 971          | 1,101      | 16           | 0      | 0          |
+| timing_gen | 3    | 215.29     | pass   | 971          | 1,101      | 16           | 0      | 0          |
+| timing_gen | 4    | 224.82     | pass   | 971          | 1,101      | 16           | 0      | 0          |
+| packetizer | 1    | 204.54     | pass   | 1,087        | 785        | 0            | 0      | 0          |
+| packetizer | 2    | 205.51     | pass   | 1,087        | 785        | 0            | 0      | 0          |
+| packetizer | 3    | 211.24     | pass   | 1,087        | 785        | 0            | 0      | 0          |
+| packetizer | 4    | 205.13     | pass   | 1,087        | 785        | 0            | 0      | 0          |
+
+The worst remaining paths are short control and check paths:
+
+```
+timing_gen s1  divide_start -> remainder LSR            4.26 ns
+timing_gen s3  stage_lc[0] -> step_ok (LC compare)      4.64 ns
+packetizer s1  param_crc -> param_crc DI                4.89 ns
+packetizer s2  token -> fixed_word DI                   4.87 ns
+```
+
+The pending event queue of the timing generator maps to 16 distributed RAM cells (TRELLIS_DPR16X4).
+Neither unit uses a multiplier or an EBR. The tx register block (`tx_regs`) was synthesized only,
+to 378 LUT4, 80 CCU2C and 259 flip-flops.
+
+## 3 Cause and Fix
+
+### 3.1 Packetizer Check Sums
+
+The first packetizer run failed with a 12.85 ns path from the picture number to the header check,
+17 LUTs deep:
+
+```
+clk-to-q 0.46  0.46 pic_TRELLIS_FF_Q_4.Q
+setup    0.00 12.85 param_header_crc_TRELLIS_FF_Q_13.DI
+```
+
+The CRC-8, CRC-16 and CRC-32 functions were written bit-serially, and synthesis kept the serial
+XOR chains. Each check is now applied as a constant XOR matrix that a constant function derives
+from the serial definition, so every check bit is a balanced XOR tree. The header checks are
+computed in four field groups (PIC, LC, LN, LEN) and combined a cycle later, the data term of the
+CRC-32 is taken a stage ahead of the state term behind one more output stage, and the word
+pipeline decodes its tokens one stage before use. The rewrite into packed arrays, made so that
+Icarus can elaborate the unit, moved seed 2 to 181.55 MHz until the token decodes were registered.
+
+### 3.2 Timing Generator Start Decision
+
+The first timing generator run reached 117.72 MHz. The path ran from the pending head's due time
+through a 16-bit subtraction and compare into the start decision, which then fanned out to the
+reset inputs of the line counters. The head's remaining wait is now counted down with flags that
+describe the next cycle, the busy and queue-ready conditions became single flip-flops, and the
+start decision is registered once before it fans out. The cycles-since-start counter restarts at 2,
+so the freewheel period is unchanged by the extra register. A fourth decision stage takes the ring
+tag compare, and the divider and the elapsed-time counter use activity and saturation flags instead
+of wide compares. The revised freewheel rule (a wait of 32 cycles past the expected start and the
+drop of events due before the last start) brought seed 1 back to 192.86 MHz through the divider
+start and the period range check, and both were moved behind one more register. The stale check
+first compared a 16-bit difference, which overflows when a long line period meets the 18,200-cycle
+trail, so it now adds the head's wait and the time since the last start on 18 bits. A zero test
+on that sum failed seed 1, so the sum now reuses the counted-down wait and its sign alone decides. That
+version left seed 3 at 187.37 MHz through the queue-ready flag, which is now updated without an
+adder.
+
+### 3.3 Before and After
+
+The table gives the final Fmax of the main runs on the way, seed 1 and seed 2, in MHz. A blank
+cell means that unit was not changed in that step.
+
+| Step                                             | timing_gen s1 | timing_gen s2 | packetizer s1 | packetizer s2 |
+|--------------------------------------------------|--------------:|--------------:|--------------:|--------------:|
+| First sources                                    | 117.72        | fail, not kept | 77.8         | 79.1          |
+| Countdown of the head wait                       | 168.24        | 161.76        |               |               |
+| Busy, grace and queue-ready flags                | 180.02        | 181.92        |               |               |
+| Period clamp in two stages                       | 194.93        | 183.99        |               |               |
+| Start decision registered before fan-out         | 190.15        | 204.42        |               |               |
+| Tag compare in its own stage                     | 196.77        | 194.51        |               |               |
+| Divider and counter flags                        | 216.87        | 210.26        |               |               |
+| Freewheel wait of 32 cycles, stale-event drop    | 192.86        | 209.12        |               |               |
+| Check sums as XOR matrices                       |               |               | 196.70        | 196.89        |
+| Header check halves, early fixed words           |               |               | 190.95        | 191.86        |
+| CRC-32 data term a stage ahead                   |               |               | 189.93        | 196.27        |
+| Header check in four field groups                |               |               | 199.48        | 191.02        |
+| Last-row flag                                    |               |               | 198.49        | 203.62        |
+| Packed arrays for Icarus                         |               |               | 194.21        | 181.55        |
+| Registered accept flags                          | 217.06        | 215.38        |               |               |
+| Stale check on 18 bits with a zero test          | 178.3         | 188.79        |               |               |
+| Stale check on 18 bits, sign only                | 221.48        | 207.86        |               |               |
+| Final sources, queue-ready flag without adder    | 234.80        | 227.38        | 204.54        | 205.51        |
+
+The packetizer's first figures and the 178.3 MHz of the failed stale-check run are the reciprocals
+of their critical paths (12.85 ns, 12.65 ns and 5.61 ns), because the script prints no figure for
+a failed run.
+
+## 4 Not Checked
+
+These runs place each unit alone with unconstrained ports. The paths to the chunk queues (row
+read, descriptor and ring tag reads, which are asynchronous reads of distributed RAM in the queue)
+and to the output serializers are timed only in the full image, where the queues sit in the middle
+of the die and the packetizers at the right edge. The tx register block was not placed. Hold
+slack is not reported separately by the out-of-context runs.
