@@ -25,9 +25,9 @@ R1  Slots chosen by line number within the       serious  Slots chosen by a free
     2144 of a 2160-line picture 61 µs before it           and 4.5).
     is sent. Pictures under 32 lines fail on
     every line.
-R2  The rx to dec FIFO written 16 bits per       moderate Columns assembled in rx and written 32 bits  ``full_rate_long`` run with the deskew and
-    140 MHz cycle and read 16 bits per 75 MHz             every other cycle, read one column per dec   FIFO levels bounded, ``drift_plus`` and
-    cycle overflows in 16 µs.                             cycle (section 4.1).                         ``drift_minus``
+R2  The rx to dec FIFO written 16 bits per       moderate Columns assembled in rx and written 32 bits  ``full_rate_long`` and
+    140 MHz cycle and read 16 bits per 75 MHz             every other cycle, read one column per dec   ``full_rate_long_minus`` (rx FIFO level
+    cycle overflows in 16 µs.                             cycle (section 4.1).                         at most 1, deskew 243 of 512)
 R3  No path for the parameter packet from dec    moderate Parameter ring of eight entries keyed by     ``r3_parameter_change``
     to tx. Four 8-line pictures within one                PIC in the spare queue rows; shortest
     trail make a single held copy lead picture            picture 8 lines (sections 4.5 and 10.6).
