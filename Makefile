@@ -19,7 +19,7 @@ FLOORPLAN := flow/floorplan.py
 
 # ---------------------------------------------------------------- test (CI)
 .PHONY: test
-test: docs lint pins model-test rs-tb top-tb synth pack faults
+test: docs lint pins model-test rs-tb bridge-tb top-tb synth pack faults
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -50,6 +50,10 @@ model-test:
 .PHONY: rs-tb
 rs-tb:
 	tests/rs/run.sh $(BUILD)/rs_tb
+
+.PHONY: bridge-tb
+bridge-tb:
+	tests/bridge/run.sh $(BUILD)/bridge_tb
 
 # ---------------------------------------------------------------- top-level testbench
 .PHONY: top-tb

@@ -79,7 +79,9 @@ An access to the rx, dec or tx window crosses into that domain through a bridge.
 the address, write flag and data stable, toggles its request and waits for the acknowledge toggle
 with the read data. It ends with a time-out status after 64 ctl cycles. An access to a domain that
 is in reset or whose clock is absent ends at once with status 0x82 and is not sent. Only one access
-is outstanding at a time. Further rules at resets are in the specification, section 8.3.
+is outstanding at a time. Inside the domain the bridge issues a one-cycle request with address,
+write flag and data, through one register stage, and waits for the register block's one-cycle done
+with read data and error flag. Further rules at resets are in the specification, section 8.3.
 
 A write to a read-only register completes normally and has no effect. Counters are 32 bits and stop
 at 0xFFFFFFFF. Their access is RC, read with any write clearing

@@ -549,7 +549,12 @@ No port accepts a transfer while the logic behind it is in reset. An async FIFO 
 is in reset holds both sides in reset, so its write side reports full and its read side empty
 until both have left reset. A register request to a domain that is in reset or has no clock ends
 at once with an error status and is never sent. A request in flight when the destination enters
-reset ends with a time-out status after 64 ctl cycles. The destination loads the current
+reset ends with a time-out status 64 ctl cycles after the cycle that took the access. Such a
+write can have executed once, just before the reset, and never executes after it. A request that
+leaves in the cycle in which a reset first becomes visible to the bridge also ends with time-out
+rather than refusal. A bridge that leaves a ctl reset with an unanswered request outstanding waits
+for it at most until the same time-out, and can then end the next access with status time-out
+without sending it. The destination loads the current
 synchronizer level as its last-seen level when it leaves reset, so a request that reached it
 during reset is dropped, never executed late. The request and acknowledge toggles are initialized
 at configuration and are not cleared by a domain reset, so a reset of the sending side never

@@ -419,6 +419,9 @@ module splitter_top
   logic  [DOMAINS-1:0][31:0]  bridge_read_data;
   logic         [DOMAINS-1:0] bridge_error;
 
+  logic [DOMAINS-1:0]        target_request, target_write, target_done, target_error;
+  logic [DOMAINS-1:0][11:0]  target_address;
+  logic [DOMAINS-1:0][31:0]  target_write_data, target_read_data;
   logic [DOMAINS-1:0]        bus_request, bus_write, bus_done, bus_error;
   logic [DOMAINS-1:0][11:0]  bus_address;
   logic [DOMAINS-1:0][31:0]  bus_write_data, bus_read_data;
@@ -442,13 +445,34 @@ module splitter_top
       .acknowledge_toggle (bridge_acknowledge[d]),
       .response_data      (bridge_read_data[d]),
       .response_error     (bridge_error[d]),
-      .bus_request        (bus_request[d]),
-      .bus_write          (bus_write[d]),
-      .bus_address        (bus_address[d]),
-      .bus_write_data     (bus_write_data[d]),
-      .bus_done           (bus_done[d]),
-      .bus_read_data      (bus_read_data[d]),
-      .bus_error          (bus_error[d])
+      .bus_request        (target_request[d]),
+      .bus_write          (target_write[d]),
+      .bus_address        (target_address[d]),
+      .bus_write_data     (target_write_data[d]),
+      .bus_done           (target_done[d]),
+      .bus_read_data      (target_read_data[d]),
+      .bus_error          (target_error[d])
+    );
+
+    // The register block's decode sits in its domain's region, apart from
+    // the bridge, so the bus is registered in both directions between them.
+    bus_slice slice (
+      .clk                   (domain_clk[d]),
+      .rst                   (domain_rst[d]),
+      .upstream_request      (target_request[d]),
+      .upstream_write        (target_write[d]),
+      .upstream_address      (target_address[d]),
+      .upstream_write_data   (target_write_data[d]),
+      .upstream_done         (target_done[d]),
+      .upstream_read_data    (target_read_data[d]),
+      .upstream_error        (target_error[d]),
+      .downstream_request    (bus_request[d]),
+      .downstream_write      (bus_write[d]),
+      .downstream_address    (bus_address[d]),
+      .downstream_write_data (bus_write_data[d]),
+      .downstream_done       (bus_done[d]),
+      .downstream_read_data  (bus_read_data[d]),
+      .downstream_error      (bus_error[d])
     );
   end
 
