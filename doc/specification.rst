@@ -665,6 +665,38 @@ The deframer needs no RAM, because the column format already presents one symbol
 per cycle, so the requirements' four RAMs per deframer are not used. The device has 83,640 LUTs and
 208 EBRs.
 
+10.8 Interface Timing Budgets
+-----------------------------
+
+Each external interface is budgeted in the following table. Device figures are the generic x2
+gearing figures that "ECP5 and ECP5-5G High-Speed I/O Interface" (section on timing analysis for
+high-speed generic DDR interfaces) quotes from the family data sheet for its fastest clock of
+400 MHz. They are used here at 280 MHz unchanged, which errs on the safe side. Figures of the
+board and the chips around the device are assumed and marked.
+
+============================ ================================================ ==================
+Interface                    Budget item                                      Figure
+============================ ================================================ ==================
+Input lanes, 560 Mb/s        Unit interval                                    1.786 ns
+                             Device setup plus hold at the IDDRX2F input      0.64 ns
+                             Transmitter skew and jitter at the pins (A1)     0.36 ns, assumed
+                             Pair-to-pair and board skew after the taps (A2)  0.25 ns, assumed
+                             DELAYF tap step, half a step of misplacement     0.01 ns
+                             Margin                                           0.53 ns
+Output links, 560 Mb/s       Unit interval                                    1.786 ns
+                             Data change around the clock edge at the pins    +/-0.16 ns
+                             Bank 2 to bank 3 edge-clock skew (A9)            0.54 ns, assumed
+                             Eye left for the DSI chip's receiver (A8)        0.93 ns
+SPI, 10 MHz                  spi_miso change after spi_sck rises, fabric      at most 60 ns
+                             LVCMOS33 output and board                        10 ns, assumed
+                             Setup left at the microcontroller (A6)           30 ns
+Reference clock, 25 MHz      Frequency error against the transmitter (A4)     200 ppm, assumed
+============================ ================================================ ==================
+
+The input budget holds only while the DELAYF taps center the sampling point, which the host sets
+per pair through DELAY_TAP. The skew between the banks of output link 1 is not reported by
+nextpnr, so its figure rests on assumed figure A9.
+
 11 Assumed Figures
 ==================
 
