@@ -1,0 +1,71 @@
+# Full-Size Place and Route
+
+## 1 Flow
+
+The whole design was synthesized with flow/synth.sh (Yosys 0.69, read_slang, synth_ecp5 -nowidelut)
+and placed and routed by `make full SEEDS="1 2 3 4"`: nextpnr-ecp5 0.11 with `--85k --package
+CABGA554 --speed 7`, the committed LPF, the floorplan of flow/floorplan.py and `--placer static`,
+four seeds side by side, without any allow-fail or allow-unconstrained option. Seed 1 is the
+committed seed. The field diagnostics are not built, so the floorplan's diagnostics region was left
+out (FLOORPLAN_OMIT=diagnostics). Each clock is checked by flow/timing_check.py and each crossing by
+flow/crossings.py.
+
+## 2 Run 1, commit c84f402
+
+Synthesis gave 32,240 LUT4, 27,891 flip-flops and 84 DP16KD. The placed design uses the following
+resources (seed 1).
+
+```
+Info:         TRELLIS_COMB:   37455/  83640    44%
+Info:           TRELLIS_FF:   27891/  83640    33%
+Info:               DP16KD:      84/    208    40%
+Info:         TRELLIS_RAMW:     133/  10455     1%
+Info:           TRELLIS_IO:      45/    365    12%
+Info:              IOLOGIC:      34/    224    15%
+Info:              EHXPLLL:       2/      4    50%
+```
+
+The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 127.96 | 131.48 | 144.82 | 124.89 |
+| dec_clk | 75 | 90.53 | 86.23 | 88.76 | 79.59 |
+| tx_clk | 140 | 125.09 | 136.82 | 136.78 | 133.40 |
+| ctl_clk | 50 | 69.77 | 73.21 | 68.82 | 80.09 |
+
+dec_clk and ctl_clk met on every seed. rx_clk met on seed 3 only and tx_clk on none. On every seed
+the worst path of rx, dec and tx was the same kind: from the bridge target's address register
+through the register block's address decode to its read data or to a counter's clear, with 5.4 to
+9.3 ns of routing, because the register block sits away from its bridge in a large region.
+
+```
+Info:   clk-to-q  0.46  0.46 Source bridge[2].target.bus_address_TRELLIS_FF_Q_3.Q
+Info:                          Sink tx_registers.bus_read_data_TRELLIS_FF_Q_14.DI
+Info: 1.92 ns logic, 6.08 ns routing
+Info:   clk-to-q  0.46  0.46 Source bridge[1].target.bus_address_TRELLIS_FF_Q_1.Q
+Info:                          Sink dec_registers.bus_read_data_TRELLIS_FF_Q_3.DI
+Info: 1.71 ns logic, 9.34 ns routing
+```
+
+The region fill of seed 1 (review item R9) shows the four lane chains at 45% to 50% of their bands
+in the left 60% of the die.
+
+```
+floorplan: region        x0  y0   x1  y1    LUTs  used   fill   EBRs  used    FFs
+floorplan: lane0_dec      2   2   75  23   11840  5895  49.8%     32     3   4642
+floorplan: lane1_dec      2  24   75  47   13024  5910  45.4%     32     3   4642
+floorplan: lane2_dec      2  48   75  71   13024  5903  45.3%     32     3   4642
+floorplan: lane3_dec      2  72   75  93   12432  5847  47.0%     32     3   4634
+floorplan: merge         58  28   88  68    9424  3644  38.7%     13     4   2459
+floorplan: queue1        76  18  124  48   10976   256   2.3%     40    32    195
+floorplan: queue0        76  66  124  88    8232   260   3.2%     40    32    196
+```
+
+Every clock crossing was covered by a rule and bounded: 71 groups and 68 dual-clock block RAMs,
+Gray-pointer delays of 1.3 to 1.7 ns with 0.3 to 0.8 ns of bit skew, bridge payloads below two
+destination periods. Hold was not checked, because nextpnr 0.11 reports no hold figure for ECP5, so
+the timing check failed on that alone for dec_clk and ctl_clk.
+
+The fix for the next run registers both directions of each domain bus between the bridge target
+and the register block (rtl/common/bus_slice.sv).
