@@ -6,6 +6,7 @@ rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/bus_slice.sv
+rtl/common/event_counter.sv
 rtl/top/clock_gen.sv
 rtl/top/rx_io.sv
 rtl/top/tx_io.sv

@@ -79,23 +79,23 @@ module rx_regs (
   logic [3:0][31:0] unlock_count;
   logic [3:0][31:0] miss_count;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      unlock_count <= '0;
-      miss_count   <= '0;
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        if (unlock_clear[l])
-          unlock_count[l] <= 32'(lane_unlock_event[l]);
-        else if (lane_unlock_event[l] && unlock_count[l] != '1)
-          unlock_count[l] <= unlock_count[l] + 32'd1;
+  for (genvar l = 0; l < 4; l++) begin : counter
+    event_counter #(.WIDTH(32)) unlocks (
+      .clk       (clk),
+      .rst       (rst),
+      .clear     (unlock_clear[l]),
+      .increment (lane_unlock_event[l]),
+      .count     (unlock_count[l])
+    );
 
-        if (miss_clear[l])
-          miss_count[l] <= 32'(lane_sync_miss_event[l]);
-        else if (lane_sync_miss_event[l] && miss_count[l] != '1)
-          miss_count[l] <= miss_count[l] + 32'd1;
-      end
-    end
+    event_counter #(.WIDTH(32)) misses (
+      .clk       (clk),
+      .rst       (rst),
+      .clear     (miss_clear[l]),
+      .increment (lane_sync_miss_event[l]),
+      .count     (miss_count[l])
+    );
+  end
 
   // ------------------------------------------------------------------ read and completion
   logic [31:0] read_value;

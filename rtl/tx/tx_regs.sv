@@ -91,15 +91,15 @@ module tx_regs (
     for (int c = 0; c < COUNTERS; c++)
       clear[c] = bus_request && bus_write && word_address == OUTPUT_LINES + 10'(c);
 
-  // An increment in the cycle of a clear is kept, so the counter reads 1.
-  always_ff @(posedge clk)
-    for (int c = 0; c < COUNTERS; c++)
-      if (rst)
-        count[c] <= '0;
-      else if (clear[c])
-        count[c] <= {31'b0, increment[c]};
-      else if (increment[c] && count[c] != '1)
-        count[c] <= count[c] + 1'b1;
+  for (genvar c = 0; c < COUNTERS; c++) begin : counter
+    event_counter #(.WIDTH(32)) events (
+      .clk       (clk),
+      .rst       (rst),
+      .clear     (clear[c]),
+      .increment (increment[c]),
+      .count     (count[c])
+    );
+  end
 
   // ==========================================================================
   // Status
