@@ -100,14 +100,27 @@ module rx_regs (
   // ------------------------------------------------------------------ read and completion
   logic [31:0] read_value;
 
+  // The read multiplexer works from a held copy of the request, one cycle
+  // later, so its address need not travel from the bus slice in one cycle.
+  logic       access_hold, write_hold, valid_hold;
+  logic [1:0] lane_hold, index_hold;
+
+  always_ff @(posedge clk) begin
+    access_hold <= access;
+    write_hold  <= bus_write;
+    valid_hold  <= address_valid;
+    lane_hold   <= lane;
+    index_hold  <= register_index;
+  end
+
   always_comb
-    case (register_index)
-      LANE_STATUS:     read_value = {24'h0, lane_miss_count[lane], lane_word_phase[lane],
-                                     lane_bit_offset[lane], lane_locked[lane]};
-      DELAY_TAP:       read_value = {1'b0, tap_setting[4*lane + 3], 1'b0, tap_setting[4*lane + 2],
-                                     1'b0, tap_setting[4*lane + 1], 1'b0, tap_setting[4*lane]};
-      UNLOCK_COUNT:    read_value = unlock_count[lane];
-      SYNC_MISS_COUNT: read_value = miss_count[lane];
+    case (index_hold)
+      LANE_STATUS:     read_value = {24'h0, lane_miss_count[lane_hold], lane_word_phase[lane_hold],
+                                     lane_bit_offset[lane_hold], lane_locked[lane_hold]};
+      DELAY_TAP:       read_value = {1'b0, tap_setting[4*lane_hold + 3], 1'b0, tap_setting[4*lane_hold + 2],
+                                     1'b0, tap_setting[4*lane_hold + 1], 1'b0, tap_setting[4*lane_hold]};
+      UNLOCK_COUNT:    read_value = unlock_count[lane_hold];
+      SYNC_MISS_COUNT: read_value = miss_count[lane_hold];
     endcase
 
   always_ff @(posedge clk)
@@ -116,9 +129,9 @@ module rx_regs (
       bus_error     <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      bus_done      <= access;
-      bus_error     <= access && !address_valid;
-      bus_read_data <= (access && !bus_write && address_valid) ? read_value : '0;
+      bus_done      <= access_hold;
+      bus_error     <= access_hold && !valid_hold;
+      bus_read_data <= (access_hold && !write_hold && valid_hold) ? read_value : '0;
     end
 
 endmodule

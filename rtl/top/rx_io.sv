@@ -51,7 +51,16 @@ module rx_io (
     if (delay_reset) step_phase <= '0;
     else             step_phase <= step_phase + 2'd1;
 
+  // The compares are registered every cycle. tap_now changes only in phase 1,
+  // so the registered results are current again by phase 0 of the next step.
+  logic [15:0] tap_lower, tap_higher;
+
   for (genvar i = 0; i < 16; i++) begin : g_step
+    always_ff @(posedge rx_clk) begin
+      tap_lower[i]  <= delay_tap[i] < tap_now[i];
+      tap_higher[i] <= delay_tap[i] > tap_now[i];
+    end
+
     always_ff @(posedge rx_clk) begin
       if (delay_reset) begin
         delay_load_n[i]    <= 1'b0;
@@ -62,9 +71,9 @@ module rx_io (
         delay_load_n[i] <= 1'b1;
 
         case (step_phase)
-          2'd0: delay_direction[i] <= (delay_tap[i] < tap_now[i]);
+          2'd0: delay_direction[i] <= tap_lower[i];
           2'd1:
-            if (delay_direction[i] ? (delay_tap[i] < tap_now[i]) : (delay_tap[i] > tap_now[i])) begin
+            if (delay_direction[i] ? tap_lower[i] : tap_higher[i]) begin
               delay_move[i] <= 1'b1;
               tap_now[i]    <= delay_direction[i] ? tap_now[i] - 7'd1 : tap_now[i] + 7'd1;
             end

@@ -117,17 +117,28 @@ module tx_regs (
   // Bus
   // ==========================================================================
 
+  // The read multiplexer works from a held copy of the request, one cycle
+  // later, so its address need not travel from the bus slice in one cycle.
+  logic       request_hold, write_hold;
+  logic [9:0] address_hold;
+
+  always_ff @(posedge clk) begin
+    request_hold <= bus_request && !rst;
+    write_hold   <= bus_write;
+    address_hold <= word_address;
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       bus_done      <= 1'b0;
       bus_error     <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      bus_done      <= bus_request;
+      bus_done      <= request_hold;
       bus_error     <= 1'b0;
       bus_read_data <= '0;
-      if (bus_request) begin
-        unique case (word_address)
+      if (request_hold) begin
+        unique case (address_hold)
           TIMING_STATUS:   bus_read_data <= {4'b0, line_ln, line_pic, 6'b0,
                                              !freewheeling, freewheeling};
           LINE_PERIOD:     bus_read_data <= {16'b0, measured_period};
@@ -141,7 +152,7 @@ module tx_regs (
           LINE_CUTS:       bus_read_data <= count[4];
           default:         bus_error     <= 1'b1;
         endcase
-        if (bus_write)
+        if (write_hold)
           bus_read_data <= '0;
       end
     end
