@@ -69,3 +69,62 @@ the timing check failed on that alone for dec_clk and ctl_clk.
 
 The fix for the next run registers both directions of each domain bus between the bridge target
 and the register block (rtl/common/bus_slice.sv).
+
+## 3 Run 2, commit 9c7b29d
+
+With the bus slice, synthesis gave 32,348 LUT4 and 28,087 flip-flops. The routed frequencies in MHz
+are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 131.39 | 132.14 | 125.64 | 135.92 |
+| dec_clk | 75 | 90.35 | 85.12 | 90.42 | 90.30 |
+| tx_clk | 140 | 121.49 | 127.21 | 128.02 | 118.68 |
+| ctl_clk | 50 | 84.90 | 72.23 | 83.34 | 83.24 |
+
+The decode path from the bridge is gone. The worst rx and tx paths moved into the register blocks'
+counters: the 32-bit compare that stops a counter at all ones, and the address decode of its clear,
+drive the enable and local reset of every bit of the counter.
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_registers.count[4]_TRELLIS_FF_Q_12.Q
+Info:                          Sink tx_registers.count[4]_TRELLIS_FF_Q_19.LSR
+Info: 2.48 ns logic, 5.75 ns routing
+Info:   clk-to-q  0.46  0.46 Source bridge[0].slice.downstream_address_TRELLIS_FF_Q_6.Q
+Info:                          Sink rx_registers.miss_count_TRELLIS_FF_Q_19.LSR
+Info: 1.86 ns logic, 5.71 ns routing
+```
+
+The fix for the next run is rtl/common/event_counter.sv, which registers clear, increment and the
+domain reset before use and keeps the stop as a registered flag.
+
+## 4 Run 3, commit 6500fb2
+
+With the counters rebuilt, the placed design uses 37,594 LUTs (44%), 28,128 flip-flops (33%) and
+84 EBRs (40%) on seed 1. The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 140.10 | 133.56 | 144.15 | 141.80 |
+| dec_clk | 75 | 92.89 | 93.44 | 91.51 | 98.18 |
+| tx_clk | 140 | 149.10 | 144.97 | 151.79 | 140.43 |
+| ctl_clk | 50 | 77.50 | 86.11 | 86.62 | 83.49 |
+
+Every clock met its target for setup on the committed seed 1 and on seeds 3 and 4, and rx_clk
+missed by 0.34 ns on seed 2. The margins are thin: rx_clk has 0.00 ns of slack on seed 1 and tx_clk
+0.02 ns on seed 4. The worst rx path is now the DELAYF tap stepper's compare into the move enable of
+rx_io, and the worst tx path the register block's read multiplexer fed straight from the bus slice.
+
+```
+Info:   clk-to-q  0.46  0.46 Source rx_registers.tap_setting_TRELLIS_FF_Q.Q
+Info:                          Sink receive.delay_move_TRELLIS_FF_Q.CE
+Info: 1.92 ns logic, 5.22 ns routing
+Info:   clk-to-q  0.46  0.46 Source bridge[2].slice.downstream_address_TRELLIS_FF_Q_3.Q
+Info:                          Sink tx_registers.bus_read_data_TRELLIS_FF_Q_13.DI
+Info: 1.92 ns logic, 4.79 ns routing
+```
+
+The region fill is unchanged (lane chains 45% to 50%, merge 39%), and every crossing is covered and
+bounded (71 groups, 68 dual-clock block RAMs, Gray-pointer delays 1.2 to 1.6 ns). Hold stays
+unchecked, so `make full` still ends in FAIL. The fix for the next run registers the stepper's
+compares and lets both register blocks read from a held copy of the request.
