@@ -61,15 +61,25 @@ module rx_regs (
 
   initial tap_setting = '0;
 
+  // The tap registers sit by their pairs' DELAYF cells along the lanes, so
+  // the decoded write strobe and the data are registered once before them.
+  logic [3:0]  tap_write_hold;
+  logic [31:0] tap_data_hold;
+
+  always_ff @(posedge clk) begin
+    tap_write_hold <= rst ? 4'b0 : tap_write;
+    tap_data_hold  <= bus_write_data;
+  end
+
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (tap_write[l])
+      if (tap_write_hold[l])
         for (int p = 0; p < 4; p++)
-          tap_setting[4*l + p] <= bus_write_data[8*p +: 7];
+          tap_setting[4*l + p] <= tap_data_hold[8*p +: 7];
 
   always_ff @(posedge clk)
     if (rst) delay_load <= 1'b0;
-    else     delay_load <= |tap_write;
+    else     delay_load <= |tap_write_hold;
 
   assign delay_tap = tap_setting;
 
