@@ -128,3 +128,28 @@ The region fill is unchanged (lane chains 45% to 50%, merge 39%), and every cros
 bounded (71 groups, 68 dual-clock block RAMs, Gray-pointer delays 1.2 to 1.6 ns). Hold stays
 unchecked, so `make full` still ends in FAIL. The fix for the next run registers the stepper's
 compares and lets both register blocks read from a held copy of the request.
+
+## 5 Run 4, commit 1cedefa
+
+The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 130.48 | 138.79 | 137.02 | 145.48 |
+| dec_clk | 75 | 99.42 | 101.27 | 100.17 | 99.38 |
+| tx_clk | 140 | 142.25 | 153.75 | 146.58 | 142.86 |
+| ctl_clk | 50 | 84.84 | 82.76 | 79.61 | 72.26 |
+
+tx_clk and dec_clk now meet on every seed, dec_clk with a third of margin. rx_clk met on seed 4
+only. Its worst path on every seed became the DELAY_TAP write decode into the enables of the tap
+registers, which placement spreads along the four lanes next to their DELAYF cells.
+
+```
+Info:   clk-to-q  0.46  0.46 Source bridge[0].slice.downstream_address_TRELLIS_FF_Q_5.Q
+Info:    routing  1.42  6.28 Net rx_registers.access_LUT4_C_Z_LUT4_D_Z_LUT4_D_Z[2] (12,49) -> (7,53)
+Info:    routing  1.17  7.66 Net rx_registers.tap_write[2] (7,53) -> (7,66)
+Info:                          Sink rx_registers.tap_setting_TRELLIS_FF_Q_8.CE
+Info: 1.71 ns logic, 5.96 ns routing
+```
+
+The fix for the next run registers the decoded strobe and the data once before the tap registers.
