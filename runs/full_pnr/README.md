@@ -153,3 +153,46 @@ Info: 1.71 ns logic, 5.96 ns routing
 ```
 
 The fix for the next run registers the decoded strobe and the data once before the tap registers.
+
+## 6 Run 5, commit 85ff489
+
+This is the current result. The placed design uses the following resources (seed 1), and the
+bitstream of seed 1 packs (1,062,929 bytes, in the build folder only).
+
+```
+Info:         TRELLIS_COMB:   37507/  83640    44%
+Info:           TRELLIS_FF:   28211/  83640    33%
+Info:               DP16KD:      84/    208    40%
+Info:           TRELLIS_IO:      45/    365    12%
+```
+
+The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 157.36 | 160.36 | 159.62 | 168.69 |
+| dec_clk | 75 | 93.14 | 94.82 | 88.71 | 98.02 |
+| tx_clk | 140 | 150.04 | 142.25 | 130.11 | 146.37 |
+| ctl_clk | 50 | 83.84 | 84.42 | 79.35 | 81.86 |
+
+Every clock meets its target for setup on the committed seed 1 and on seeds 2 and 4. tx_clk
+misses by 0.54 ns on seed 3, on the tx register block's read multiplexer (from the held address to
+the read data's clear, 5.62 ns of routing). The rx_clk margin is 12% on seed 1. The worst dec_clk
+path is a FIFO level into the dec register block's read data, at 93 MHz against 75.
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_registers.address_hold_TRELLIS_FF_Q_1.Q
+Info:                          Sink tx_registers.bus_read_data_TRELLIS_FF_Q_31.LSR
+Info: 2.06 ns logic, 5.62 ns routing
+```
+
+The lane chains fill 45% to 50% of their bands in the left 60% of the die and the merge region
+39% (review item R9). Every crossing is covered and bounded (71 groups, 68 dual-clock block RAMs).
+Hold is not checked, because nextpnr 0.11 reports no hold figure for ECP5; flow/timing_check.py
+reports it as UNCHECKED with a margin of 0.108 ns on dec_clk and rx_clk between the shortest
+same-clock path and the worst cell hold time, clock skew left out, and `make full` fails on it.
+
+## 7 Not Checked
+
+Hold timing, the capture window of the 560 Mb/s inputs, the output bit skew across banks 2 and 3,
+and the field diagnostics, which are not built, were not checked by these runs.
