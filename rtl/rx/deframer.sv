@@ -57,6 +57,8 @@ module deframer
   state_t     state;
   logic [7:0] count;
   logic       count_known;
+  logic [7:0] candidate;
+  logic       candidate_known;
   logic [1:0] block_index;
   logic [7:0] column_index;
 
@@ -82,6 +84,8 @@ module deframer
       state        <= SEEK;
       count        <= '0;
       count_known  <= 1'b0;
+      candidate       <= '0;
+      candidate_known <= 1'b0;
       block_index  <= '0;
       column_index <= '0;
       locked       <= 1'b0;
@@ -97,8 +101,9 @@ module deframer
         locked <= entry_locked;
 
         if (!entry_locked) begin
-          state       <= SEEK;
-          count_known <= 1'b0;
+          state           <= SEEK;
+          count_known     <= 1'b0;
+          candidate_known <= 1'b0;
         end else if (entry_header) begin
           state <= HEADER;
         end else begin
@@ -109,12 +114,25 @@ module deframer
               block_index  <= '0;
               column_index <= '0;
               if (fields_good && count_good) begin
-                state       <= BLOCKS;
-                count       <= count_field;
-                count_known <= 1'b1;
+                state           <= BLOCKS;
+                count           <= count_field;
+                count_known     <= 1'b1;
+                candidate_known <= 1'b0;
               end else begin
                 header_error <= 1'b1;
-                if (count_known) begin
+
+                // A valid header with another count is adopted once the next
+                // valid header agrees with it, so a restarted transmitter is
+                // followed after two super-blocks.
+                if (fields_good) begin
+                  candidate       <= count_field;
+                  candidate_known <= !(candidate_known && count_field == candidate + 8'd1);
+                end
+
+                if (fields_good && candidate_known && count_field == candidate + 8'd1) begin
+                  state <= BLOCKS;
+                  count <= count_field;
+                end else if (count_known) begin
                   state <= BLOCKS;
                   count <= count_expected;
                 end else begin

@@ -47,41 +47,63 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures below come from commit c84f402 and the runs named with them.
+The figures below come from commit 85ff489, the last change to the RTL, and from the runs named
+with them. The run records in runs/ give the commands and report excerpts.
 
 ### Met
 
-- The link format, output format, registers, clock and reset plan, budgets and assumed figures are
-  specified, and the pin and bank plan is final and checked against the Trellis database.
-- The model's 66 tests pass, including every pattern of 9 to 12 errors tried (1,000) detected and
-  16 reverted rules each caught.
+- The link format, output format, registers, clock and reset plan, interface timing budgets and
+  assumed figures are specified. The pin and bank plan is final, checked against the Trellis
+  database, and was proven by a routed trial of every I/O primitive (runs/io_trial).
+- The model's 66 tests pass. Among them, 1,000 patterns of 9 to 12 errors are all detected, and
+  reverting any one of 16 rules makes its check fail.
 - The RS decoder testbench passes 57,085 checks against the model, with the fixed latency asserted
-  on every column.
-- The top-level testbench passes all 13 short cases bit for bit at the pins, with picture-start
-  skew 0 tx cycles, line starts within 2 tx cycles of the 18,200-cycle trail, and chunk latency at
-  most 134.9 µs against 250 µs.
+  on every column. The bridge testbench passes 216,360 checks over resets of either side.
+- The top-level testbench passes all 24 cases of the full list bit for bit at the pins. The 15
+  short cases run in CI. Picture-start skew is 0 tx cycles, line starts are within 2 tx cycles of
+  the 18,200-cycle trail, and chunk latency is at most 134.9 µs against 250 µs. The full-rate runs
+  carry 7.09 Gb/s of chunks with the rx-to-dec FIFO level at most 1 at +/-200 ppm.
 - Every unit meets its out-of-context target, a third above its clock (runs/ooc_*).
+- Full-size place and route with the floorplan (runs/full_pnr, run 5): every clock meets setup on
+  the committed seed 1 (rx 157.36, dec 93.14, tx 150.04, ctl 83.84 MHz) and on seeds 2 and 4. Every
+  clock crossing is covered and bounded, and the bitstream packs. The design uses 37,507 LUTs and
+  84 EBRs without the field diagnostics.
 - The four-state Icarus run shows no unknown control output after reset.
+- Line coverage of the RTL by the full list is 92.26% (tests/coverage).
+- CI plants three faults (in the RS syndrome bank, an input pin site and the lane receiver's hunt
+  condition) and each is caught. `make test` took 7.5 minutes with four jobs.
 
 ### Open
 
-The known issues are listed in the next section. The field diagnostics, the second release and the
-release sign-off runs are not done yet.
+The known issues below are open. The field diagnostics and the second release (eight slices) are
+not built.
 
 ## Known Issues
 
 1. The field diagnostics (playback, capture, rate meters, histograms) are not built. Accesses to
-   the dec window from offset 0x800 end with a time-out status.
+   the dec window from offset 0x800 end with a time-out status, and the estimate of 2,500 LUTs and
+   26 EBRs is not in the figures above.
 2. Hold timing is unchecked. nextpnr 0.11 reports no hold figure for ECP5, so flow/timing_check.py
-   reports it as UNCHECKED and fails.
-3. The extra 32-cycle freewheel window, the LN rule and a longer source line period combine so that
-   a line period growing by more than 32 tx cycles blanks the rest of that picture (specification,
-   section 4.6).
-4. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction come from the primitives'
-   behaviour as understood here and were not confirmed against the vendor's documentation. A
-   reversed order would need a change in the lane receiver.
-5. The skew between the edge clocks of banks 2 and 3, and the capture window of the 560 Mb/s
-   inputs, are not reported by nextpnr and rest on assumed figures A1 and A9.
-6. The input pairs are assumed to be terminated on the board (A10), so on-die termination is off.
-7. A ctl reset alone and an access in the first cycle after a reset cannot be driven from the pins
-   over SPI; they are covered at the bridge level and by a forced reset in the testbench.
+   reports it as UNCHECKED and `make full` fails on it. The margin between the shortest same-clock
+   path and the worst cell hold time, clock skew left out, is 0.108 ns.
+3. tx_clk misses 140 MHz by 0.54 ns on seed 3 of run 5, on the tx register block's read
+   multiplexer.
+4. A source line period that grows by more than 32 tx cycles, as at a change of mode, inserts one
+   freewheeled line and blanks the rest of that picture (specification, section 4.6).
+5. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction are taken from the primitives'
+   behaviour as described to the project and were not confirmed against the vendor's
+   documentation here. A reversed order would need a change in the lane receiver.
+6. The capture window of the 560 Mb/s inputs and the skew between the edge clocks of banks 2 and 3
+   are not reported by nextpnr. They rest on assumed figures A1, A2 and A9 of the specification.
+7. The input pairs are assumed to be terminated on the board (A10), so on-die termination is off.
+8. A ctl reset alone has no pin or register source. The top-level testbench forces it
+   hierarchically, and an access in the first cycle after each reset is covered at the bridge level
+   only, because an SPI frame cannot start in a given ctl cycle.
+9. The model's rule for the first affected line differs from the RTL after a chunk is lost in a good
+   block: the model counts every line since the last accepted slice 0, the RTL only the line being
+   filled. No scenario case reaches this difference.
+10. The R1 long-picture case is reduced to 64 lines; a 2,160-line picture was not simulated.
+11. The deframer's adoption of a new super-block count after two agreeing valid headers
+    (specification, section 4.2) is in the RTL and the model, but no case makes the count jump, so
+    no test covers it.
+12. The gate-level smoke test on the synthesized netlist has not passed yet.
