@@ -47,7 +47,7 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit 85ff489, the last change to the RTL, and from the runs named
+The figures below come from commit b05afeb, the last change to the RTL, and from the runs named
 with them. The run records in runs/ give the commands and report excerpts.
 
 ### Met
@@ -64,14 +64,13 @@ with them. The run records in runs/ give the commands and report excerpts.
   the 18,200-cycle trail, and chunk latency is at most 134.9 µs against 250 µs. The full-rate runs
   carry 7.09 Gb/s of chunks with the rx-to-dec FIFO level at most 1 at +/-200 ppm.
 - Every unit meets its out-of-context target, a third above its clock (runs/ooc_*).
-- Full-size place and route with the floorplan (runs/full_pnr, run 5): every clock meets setup on
-  the committed seed 1 (rx 157.36, dec 93.14, tx 150.04, ctl 83.84 MHz) and on seeds 2 and 4. Every
-  clock crossing is covered and bounded, and the bitstream packs. The design uses 37,507 LUTs and
+- Full-size place and route with the floorplan (runs/full_pnr, run 6): every clock meets setup on
+  the committed seed 1 (rx 144.93, dec 96.72, tx 147.17, ctl 81.72 MHz) and on seeds 3 and 4. Every
+  clock crossing is covered and bounded, and the bitstream packs. The design uses 37,675 LUTs and
   84 EBRs without the field diagnostics.
 - The four-state Icarus run shows no unknown control output after reset.
-- Line coverage of the RTL by the full list is 92.26% (tests/coverage).
 - CI plants three faults (in the RS syndrome bank, an input pin site and the lane receiver's hunt
-  condition) and each is caught. `make test` took 7.5 minutes with four jobs.
+  condition) and each is caught. `make test` took 6 minutes with four jobs on a clean clone.
 
 ### Open
 
@@ -86,8 +85,8 @@ not built.
 2. Hold timing is unchecked. nextpnr 0.11 reports no hold figure for ECP5, so flow/timing_check.py
    reports it as UNCHECKED and `make full` fails on it. The margin between the shortest same-clock
    path and the worst cell hold time, clock skew left out, is 0.108 ns.
-3. tx_clk misses 140 MHz by 0.54 ns on seed 3 of run 5, on the tx register block's read
-   multiplexer.
+3. rx_clk misses 140 MHz on seed 2 of run 6 (119.35 MHz), on a lane FIFO's pointer conversion.
+   The committed seed and two others meet every clock.
 4. A source line period that grows by more than 32 tx cycles, as at a change of mode, inserts one
    freewheeled line and blanks the rest of that picture (specification, section 4.6).
 5. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction are taken from the primitives'

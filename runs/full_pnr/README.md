@@ -192,7 +192,36 @@ Hold is not checked, because nextpnr 0.11 reports no hold figure for ECP5; flow/
 reports it as UNCHECKED with a margin of 0.108 ns on dec_clk and rx_clk between the shortest
 same-clock path and the worst cell hold time, clock skew left out, and `make full` fails on it.
 
-## 7 Not Checked
+## 7 Run 6, commit b05afeb
+
+This run is on the current RTL, after the deframer's count adoption was added. The placed design
+uses 37,675 LUTs (45%), 28,247 flip-flops (33%), 84 EBRs (40%) and 45 I/O on seed 1, and the
+bitstream of seed 1 packs (1,067,562 bytes, in the build folder only). The routed frequencies in
+MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 144.93 | 119.35 | 150.13 | 148.43 |
+| dec_clk | 75 | 96.72 | 95.12 | 93.42 | 97.39 |
+| tx_clk | 140 | 147.17 | 149.34 | 161.58 | 153.33 |
+| ctl_clk | 50 | 81.72 | 83.26 | 85.51 | 86.08 |
+
+Every clock meets its target for setup on the committed seed 1 and on seeds 3 and 4. rx_clk
+misses on seed 2, on the lane FIFO's conversion of the synchronized read pointer (6.46 ns of
+routing). The worst dec_clk path is the dec register block's read multiplexer, and the worst
+ctl_clk path the supervisor's start-up state into a bridge, both with more than a quarter of margin.
+
+```
+Info:   clk-to-q  0.46  0.46 Source lane[1].crossing.read_gray_sync[0]_TRELLIS_FF_Q_11.Q
+Info:                          Sink lane[1].crossing.read_binary_at_write_TRELLIS_FF_Q_1.DI
+Info: 1.92 ns logic, 6.46 ns routing
+```
+
+The lane chains fill 45% to 50% of their bands and the merge region 38%. Every crossing is covered
+and bounded (71 groups, 68 dual-clock block RAMs, no uncovered sink). Hold is unchecked as before.
+The placement picture is from this run's seed 1.
+
+## 8 Not Checked
 
 Hold timing, the capture window of the 560 Mb/s inputs, the output bit skew across banks 2 and 3,
 and the field diagnostics, which are not built, were not checked by these runs.
