@@ -19,7 +19,7 @@ FLOORPLAN := flow/floorplan.py
 
 # ---------------------------------------------------------------- test (CI)
 .PHONY: test
-test: docs lint pins model-test rs-tb bridge-tb top-tb synth pack faults
+test: docs lint pins model-test rs-tb bridge-tb top-tb coverage synth pack faults
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -59,6 +59,16 @@ bridge-tb:
 .PHONY: top-tb
 top-tb:
 	tests/top/run.sh $(BUILD)/top_tb short
+
+# ---------------------------------------------------------------- line coverage
+.PHONY: coverage
+coverage:
+	tests/coverage/run.sh $(BUILD)/coverage short
+
+# ---------------------------------------------------------------- gate-level smoke test (not in CI)
+.PHONY: gate
+gate: synth
+	tests/gate/run.sh $(BUILD)/gate $(BUILD)/synth/splitter_top_netlist.v
 
 # ---------------------------------------------------------------- synthesis
 .PHONY: synth

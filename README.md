@@ -37,7 +37,7 @@ make test
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
 documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
 the Reed-Solomon decoder testbench and the top-level testbench on the short cases, synthesizes the
-whole design, packs it for the device, and plants every active fault of tests/faults/table.csv in a
+whole design, packs it for the device, checks the line coverage of the short cases, and plants every active fault of tests/faults/table.csv in a
 copy of the project to check that its named check catches it.
 
 The full-size runs are `make full` (four seeds of nextpnr with the floorplan, timing check,
@@ -69,6 +69,10 @@ with them. The run records in runs/ give the commands and report excerpts.
   clock crossing is covered and bounded, and the bitstream packs. The design uses 37,675 LUTs and
   84 EBRs without the field diagnostics.
 - The four-state Icarus run shows no unknown control output after reset.
+- Line coverage of the RTL is 92.07% on the full list and 91.33% on the short list, which CI
+  checks against 90% (tests/coverage).
+- The gate-level smoke test passes the clean case on the synthesized netlist with the same 706
+  checks as the RTL run (tests/gate, `make gate`, outside CI).
 - CI plants three faults (in the RS syndrome bank, an input pin site and the lane receiver's hunt
   condition) and each is caught. `make test` took 6 minutes with four jobs on a clean clone.
 
@@ -105,4 +109,9 @@ not built.
 11. The deframer's adoption of a new super-block count after two agreeing valid headers
     (specification, section 4.2) is in the RTL and the model, but no case makes the count jump, so
     no test covers it.
-12. The gate-level smoke test on the synthesized netlist has not passed yet.
+12. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
+    the project's own DP16KD model, because the installed cell library declares DP16KD without a
+    simulation model. A ctl reset is not forced at gate level, because synthesis merges its source
+    with the dec reset source.
+13. The coverage figures leave out the field diagnostics, which are not built, and count the CRC
+    matrix functions, which run only at elaboration, as uncovered lines.
