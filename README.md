@@ -24,7 +24,7 @@ register over SPI.
 | rtl/ | SystemVerilog of the image, file list in rtl/files.f |
 | model/ | Bit-exact Python model of both ends of the link, with its tests |
 | sim/ecp5/ | Behavioural models of the ECP5 primitives, for simulation only |
-| tests/ | Testbenches (tests/rs, tests/top, tests/bridge), scenario cases, planted-fault table |
+| tests/ | Testbenches (tests/rs, tests/top, tests/bridge), coverage and gate-level runs, scenario cases, planted-fault table |
 | constraints/ | Pin, bank and clock constraints |
 | flow/ | Synthesis, packing, out-of-context, full-size and check scripts |
 
@@ -36,9 +36,10 @@ make test
 
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
 documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
-the Reed-Solomon decoder testbench and the top-level testbench on the short cases, synthesizes the
-whole design, packs it for the device, checks the line coverage of the short cases, and plants every active fault of tests/faults/table.csv in a
-copy of the project to check that its named check catches it.
+the Reed-Solomon decoder and bridge testbenches and the top-level testbench on the short cases,
+checks the line coverage of the short cases, synthesizes the whole design, packs it for the
+device, and plants every active fault of tests/faults/table.csv in a copy of the project to check
+that its named check catches it.
 
 The full-size runs are `make full` (four seeds of nextpnr with the floorplan, timing check,
 crossing bounds, bitstream and placement picture) and `tests/top/run.sh build/top_tb full` (every
