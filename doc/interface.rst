@@ -55,6 +55,28 @@ A frame with another command, or one that ends early, issues no access. If the a
 by the status byte, which can only happen with spi_sck above 10 MHz, the status byte is 0x00. spi_miso changes within
 80 ns after each rising edge of spi_sck, so the master has at least 20 ns of setup at 10 MHz.
 
+Two repeat frames move blocks of data through one register, such as PLAYBACK_DATA or CAPTURE_DATA,
+whose address advances on each access. They are given in the following table.
+
+===== ===================================== ===============================================
+Byte  Write repeat frame (command 0x12)     Read repeat frame (command 0x13)
+===== ===================================== ===============================================
+0     MOSI 0x12                             MOSI 0x13
+1-2   MOSI address 15:0                     MOSI address 15:0
+3-4   MOSI data word 0, bits 31:16          dummy, MISO 0x00
+5-6   MOSI data word 0, bits 15:0           MISO data word 0, bits 31:16
+7-8   MOSI data word 1, bits 31:16          MISO data word 0, bits 15:0
+...   and so on                             and so on
+===== ===================================== ===============================================
+
+In a write repeat frame each complete data word is issued as a write to the same address after
+its last bit. In a read repeat frame the first read is issued after the last address bit and
+each further read when the first bit of the previous word is sent, so each read has a word time
+(3.2 µs at 10 MHz) to end. A word whose read has not ended in time, or has not ended with status
+0x80, reads as zero. A repeat frame returns no status byte. The status of each access is recorded
+in BUS_STATUS, so the host reads BUS_STATUS after the frame, whose count shows any access that did
+not complete. A repeat frame that ends within a word issues no access for that word.
+
 Consecutive frames need spi_cs_n high for at least 100 ns. A frame whose spi_cs_n fell while the
 ctl domain was in reset is ignored until spi_cs_n rises.
 
@@ -167,31 +189,95 @@ Offset Name             Access Reset       Content
 0x11C  DESKEW_LEVEL     RO     --          [9:0] highest deskew FIFO level since the last read
 ====== ================ ====== =========== =======================================================
 
-The field diagnostics use the dec window from offset 0x800. They are given in the following
-table.
+4.4 Field Diagnostics
+---------------------
 
-====== ================ ====== =========== =======================================================
-Offset Name             Access Reset       Content
-====== ================ ====== =========== =======================================================
-0x800  PLAYBACK_CONTROL RW     0x00000000  [0] enable, [1] loop, [6:4] last super-block (0 to 7)
-0x804  PLAYBACK_ADDRESS RW     0x00000000  [12:0] column address (lane in [12:11]), incremented
-                                           after each PLAYBACK_DATA access
-0x808  PLAYBACK_DATA    RW     --          Column word at PLAYBACK_ADDRESS
-0x810  CAPTURE_CONTROL  RW     0x00000004  [0] arm, [1] triggered (RO), [2] trigger on an
-                                           uncorrectable codeword, [3] trigger now, [26:16]
-                                           columns kept after the trigger
-0x814  CAPTURE_ADDRESS  RW     0x00000000  [13:0] entry address, incremented after each read
-0x818  CAPTURE_DATA     RO     --          Entry at CAPTURE_ADDRESS
-0x840  METER            RO     --          Lane l at 0x840 + 0x10 x l: codewords, corrected
-                                           symbols and uncorrectable codewords of the last
-                                           completed window of 2^26 dec cycles, at +0, +4, +8
-0x880  HISTOGRAM_SELECT RW     0x00000000  [1:0] lane, [11:8] bin (0 to 8 corrected, 9
-                                           uncorrectable)
-0x884  HISTOGRAM_DATA   RC     0x00000000  Codewords in the selected bin; a write clears all bins
-                                           of the selected lane
-====== ================ ====== =========== =======================================================
+The field diagnostics use the dec window from offset 0x800 (specification, section 4.9). Their
+registers are given in the following table. An offset from 0x800 that is not listed ends with
+status 0x83.
 
-4.4 tx Window
+====== =================== ====== =========== ====================================================
+Offset Name                Access Reset       Content
+====== =================== ====== =========== ====================================================
+0x800  PLAYBACK_CONTROL    RW     0x00280000  [0] ENABLE, [1] LOOP, [7:4] LAST pattern block,
+                                              [11:8] FILL block, [23:16] SPACE, fill blocks
+                                              between passes (at least 40 used)
+0x804  PLAYBACK_ADDRESS    RW     0x00000000  [13:0] entry address: [13:12] lane, [11:8] block,
+                                              [7:0] column; advances by one after each
+                                              PLAYBACK_DATA access, 16,383 wrapping to 0
+0x808  PLAYBACK_DATA       RW     --          Column at PLAYBACK_ADDRESS
+0x80C  PLAYBACK_STATUS     RO     0x00000000  [0] playing, [15:8] passes ended, modulo 256
+0x810  CAPTURE_CONTROL     RW     0x02000004  [0] ARM, write 1 to arm, reads 1 while armed and
+                                              not triggered, [1] TRIGGERED (RO), [2] trigger on
+                                              an uncorrectable codeword, [3] TRIGGER_NOW (write
+                                              1, reads 0), [4] DONE (RO), every lane stopped,
+                                              [26:16] POST entries after the trigger
+0x814  CAPTURE_ADDRESS     RW     0x00000000  [12:0] entry address: [12:11] lane, [10:0] entry,
+                                              0 the oldest kept; a write restarts at the column
+                                              word
+0x818  CAPTURE_DATA        RO     --          Column word, then tag word, of the entry at
+                                              CAPTURE_ADDRESS; the address advances after the
+                                              tag word
+0x81C  CAPTURE_TRIGGER     RO     0x00000000  [7:0] super-block count and [9:8] block index of
+                                              the triggering block, [11:10] lowest triggering
+                                              lane, [15:12] its codeword flags, [19:16] lanes
+                                              with an uncorrectable codeword in that cycle,
+                                              [20] triggered by TRIGGER_NOW
+0x820  CAPTURE_KEPT        RO     0x00000000  Lane l at 0x820 + 4 x l: [11:0] entries written
+                                              since the last arm, stopping at 2,048
+0x830  METER_WINDOW        RW     0x04000000  Window length in dec cycles, at least 256 used
+0x840  METER_NUMBER        RO     0x00000000  Lane l at 0x840 + 0x10 x l: number of the last
+                                              published window, 0 before the first; a read takes
+                                              the snapshot of the lane's counts
+0x844  METER_CODEWORDS     RO     0x00000000  Codewords of the snapshot window, lane l at +0x10 l
+0x848  METER_CORRECTED     RO     0x00000000  Corrected symbols of the snapshot window
+0x84C  METER_UNCORRECTABLE RO     0x00000000  Uncorrectable codewords of the snapshot window
+0x8A0  HISTOGRAM_CLEAR     WO     --          [3:0] a 1 clears every bin of that lane; reads 0
+0x900  HISTOGRAM           RO     0x00000000  Lane l, bin b at 0x900 + 0x40 x l + 4 x b: bins 0
+                                              to 8 count codewords with that many corrected
+                                              symbols, bin 9 uncorrectable codewords
+====== =================== ====== =========== ====================================================
+
+The tag word of a capture entry holds the entry's bits 35:32 in [3:0] ([0] column 0 of a block,
+[2:1] block index, [3] bit 0 of the super-block count) and its lane and entry number in [28:16].
+After the trigger, entry 2,047 - POST of each lane is the last one written before the trigger
+cycle, and entries beyond CAPTURE_KEPT counted from the newest are older than the arm.
+
+Where a host access meets a hardware update on one register or memory, the outcome is given in the
+following table.
+
+========================================= ========================================================
+Meeting                                   Outcome
+========================================= ========================================================
+PLAYBACK_DATA write while playback is on  The column is written at once. A block being played
+                                          in that pass sends the old or the new column (the
+                                          order is free), every later pass the new one.
+PLAYBACK_CONTROL write while playback is  A change of ENABLE is a switch and takes the link
+on                                        down. Other fields are read at the next pass or
+                                          spacing start.
+Arm in the cycle of a trigger             The arm wins. TRIGGERED stays clear and the trigger
+                                          is not taken.
+CAPTURE_DATA read before DONE             The entry is read as it is at that moment. Its content
+                                          and the kept count can change before DONE.
+METER_WINDOW write                        The window in progress ends without being published
+                                          and a new window of the new length starts in the next
+                                          cycle. A window ending in the cycle of the write is
+                                          published first.
+METER_NUMBER read in the cycle in which   The snapshot takes the window just published.
+a window ends
+HISTOGRAM_CLEAR against an increment      Verdicts of blocks that ended before the cycle of the
+                                          clear are cleared, those of later blocks counted,
+                                          so an increment in the cycle of the clear is kept.
+Any access while dec is in reset          Ends with status 0x82 and is not sent (section 3).
+                                          The reset clears every diagnostics register to its
+                                          reset value, so playback stops, the capture is
+                                          disarmed and the meters restart. Both memories keep
+                                          their content, and the histograms are cleared.
+Access in the first cycle after a dec     Served normally, with the reset values above.
+reset
+========================================= ========================================================
+
+4.5 tx Window
 -------------
 
 The tx registers are given in the following table.

@@ -242,8 +242,8 @@ Slice steering and chunk queue                   2     dec/tx 32       line slot
                                                                        slot descriptor table
 Panel timing generator                           1     tx     0        event delay queue, freewheel
 Parameter regeneration and output packetizer     2     tx     0        regeneration, line framing
-Playback, capture, meters, histograms            1     dec    26       playback 8, capture 16,
-                                                                       histograms 2
+Playback, capture, meters, histograms            1     dec    49       playback 32, capture 16,
+                                                                       histograms 1
 Host port, register bus, clock and link          1     ctl    0        SPI slave, bridges, clock
 supervisor                                                             monitor, reset control
 ================================================ ===== ====== ======== ==============================
@@ -343,19 +343,24 @@ line started at the pins, within the jitter of section 10.5. At each line start 
 descriptors of both queues and decides once for both outputs whether the line is sent or blanked
 (section 5.2). Both packetizers start the line on the same cycle.
 
-When no event is due within 32 tx cycles after the expected start (the last start plus the last
-line period), the generator freewheels. It starts a blank line 32 tx cycles after the expected
-start and keeps the last line period and lines per picture. Every freewheeled line starts 32
-cycles after a point of the grid of the last event-driven start, so freewheeled lines are one
-line period apart and the last event-driven line before them is 32 cycles longer than a line
-period. The window of 32 cycles is more than twice the line-start jitter
+The generator expects the next line at the last start plus the last line period. It freewheels
+only when a line count is missing, that is when no event is due within 32 tx cycles after the
+expected start and the head of the event queue is not the line that follows the last event-driven
+line (its LC plus one, modulo 16,384), or the queue is empty. It then starts a blank line 32 tx cycles
+after the expected start and keeps the last line period and lines per picture. While the head of
+the queue is the following line, the generator waits for its due time and sends idle words, however
+long the new line period is. Events reach tx about 11 µs after their source line starts and are due
+130 µs after it, so with the link up the following line's event is queued long before the
+expected start. A change of mode between pictures therefore sends both pictures, whether the line
+period grows or shrinks. A line whose event is due before the expected start starts at its due time.
+
+Every freewheeled line starts 32 cycles after a point of the grid of the last event-driven start,
+so freewheeled lines are one line period apart and the last event-driven line before them is 32
+cycles longer than a line period. The window of 32 cycles is more than twice the line-start jitter
 of section 10.5, so a late event never starts a spurious blank line. Line period and lines per
-picture are measured between event-driven starts only. A line period is accepted from 606 to
-16,100 tx cycles, lines per picture from 8 to 4,095, and neither is measured across more than 2^20
-tx cycles without events or 4,096 lines without a picture start. A source line period that grows by more
-than 32 tx cycles, for example at a change of mode or after a tx reset with the default period,
-inserts one freewheeled line, and the rest of that picture is blanked by the LN rule of
-section 5.2; the next picture is sent normally.
+picture are measured between event-driven starts of consecutive line counts only. A line period is
+accepted from 606 to 16,100 tx cycles, lines per picture from 8 to 4,095, and neither is measured
+across more than 2^20 tx cycles without events or 4,096 lines without a picture start.
 
 4.7 Output Packetizer
 ---------------------
@@ -374,14 +379,105 @@ domain resets and keeps the link state of section 5.1.
 4.9 Field Diagnostics
 ---------------------
 
-The playback memory holds up to eight super-blocks per lane position pattern (8 EBRs) and, when
-enabled, replaces the four lanes' column streams at the deframer inputs, so the whole chain from
-the deframers onwards is exercised with known super-blocks. Rate meters count codewords, corrected
-symbols and uncorrectable codewords per lane in free-running windows of 2^26 dec cycles
-(0.895 s). A histogram per lane counts codewords by the number of corrected symbols (0 to 8, and
-uncorrectable). The capture memory (16 EBRs) keeps the last 2,048 decoder input and output columns
-of each lane around a trigger, by default the first uncorrectable codeword, so that the model can
-recompute the outputs from the capture.
+The field diagnostics follow the playback, rate metering and histogramming of the preprocessor
+named in section 1. They run in dec, reach the lanes at the deframer inputs and the decoder
+outputs, and are reached by the host through the dec window from offset 0x800 (interface document,
+section 4.4). Each part is free-running and needs no host action during normal operation.
+
+4.9.1 Playback Memory
+~~~~~~~~~~~~~~~~~~~~~
+
+The playback memory holds 16 blocks of 256 entries for each lane, 4,096 columns of 32 bits a lane
+and 16,384 in all, in 32 EBRs. Column j of block b of lane l is at address 4,096 l + 256 b + j, and
+column 255 of each block is never played. A block is stored as the decoder receives it, data and
+parity columns after descrambling, so a pattern can carry correctable and uncorrectable codewords.
+The shortest picture (eight lines of 303 columns, section 10.6) with its parameter packet and
+timing words spans at most ten blocks when its first line starts at column 0 of a block, so the
+memory holds one such picture with six blocks to spare, one of which serves as the fill block.
+
+While playback is on, one entry is sent to each deframer on 14 of every 15 dec cycles, which is
+exactly the 70 M columns/s of the link at the nominal reference frequency. Playback makes its own
+super-block headers (section 2.2) with the lane number, a count that starts at 0 and a valid header
+check, and sends one header before every fourth block. All four lanes are sent in step. The sequence
+is given in the following table. LAST, FILL and SPACE are fields of PLAYBACK_CONTROL, read at the
+start of each pass and of each spacing.
+
+============ ===================================================================================
+Part         Blocks sent
+============ ===================================================================================
+Lead         Eight copies of block FILL, once after every switch to playback
+Pass         Blocks 0 to LAST
+Spacing      max(SPACE, 40) copies of block FILL
+Pass, again  In loop mode, after the spacing, and so on
+Idle         In single mode, block FILL after the spacing until playback is switched off, or
+             until loop mode is set, which starts a pass after the next block
+============ ===================================================================================
+
+The fill block is loaded by the host with a timing word without a line start (LS 0, FHB 0), gap
+beats and its parity. The lead lets the link come up (section 5.1) before block 0, so the first
+picture of the pattern can be clean.
+
+A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and
+ring entry of one pass until it has been read. The last line of a pass starts at the latest in block
+LAST and is read by 133.8 µs after its start (section 10.4). The next pass writes its first slot or
+ring entry at least two block times after its block 0 entered the deframers, and 40 fill blocks take
+146.0 µs, so the margin is at least 12 µs. During the spacing no line starts, so the timing
+generator freewheels with blank lines, and the picture start of the next pass re-phases it
+(section 6).
+
+Playback is a link source of its own. Switching ENABLE on or off takes the link down with a flush
+(section 5.1) in the cycle after the write. On the switch to playback each deframer takes the
+playback stream from its first header. On the switch back each deframer discards rx FIFO entries
+until the first one flagged as header column 0, so every lane changes source at a super-block
+header. The rx FIFOs are drained whether or not their entries are used, so no stale column is held
+when playback ends. While playback is on, the forwarded clock, the rx domain and the lane
+receivers do not affect the link state, and playback reaches the outputs with the forwarded clock
+absent. The link state, the blanking rules and the resume rule of section 5 apply to the played
+stream as to the link. A played line starts at the outputs 18,200 tx cycles minus the receive
+path latency after its timing word's block entered the deframers, so line spacing and picture
+starts follow the pattern, but the trail is not measured against a pin.
+
+4.9.2 Capture
+~~~~~~~~~~~~~
+
+The capture keeps the decoder input columns of each lane in a ring of 2,048 entries of 36 bits (four
+EBRs a lane, 16 in all). An entry is written for every column that the deframer passes to the
+decoder. Bits 31:0 hold the column, bit 32 is set on column 0 of a block, and bits 35:33 hold bit 0
+of the super-block count and the block index, so that blocks are numbered modulo 8. The rings run
+from the end of a dec reset, also while the capture is not armed.
+
+When armed, the capture is triggered by the first of the following: a decoder reporting an
+uncorrectable codeword, on the cycle in which column 0 of its block leaves the decoder, when
+trigger on uncorrectable is enabled, or a host write of TRIGGER_NOW. The trigger is taken whether
+the link is up or down, because the decoders run while the link is down once the flush has ended.
+After the trigger, each lane's ring takes POST more entries of its own and then stops, so every lane
+keeps 2,047 - POST entries from before the trigger. The trigger record holds the tag of the
+triggering block, the lanes whose block in that cycle had an uncorrectable codeword, and their
+codeword flags.
+
+The decoder latency is two block times, so with the reset value of POST (512) each lane keeps about
+four blocks before the bad block, the bad block and one block after it. From the kept entries of
+all four lanes the model redoes the decoding of every complete block and the blanking decision of
+section 5.3 for a bad block among them, provided the header of the line being filled at the bad
+block lies in the kept blocks. The host reads entry i of a lane, the i-th oldest kept entry, as a
+column word followed by a tag word.
+
+4.9.3 Rate Meters and Histograms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The meters and histograms count the verdicts that each decoder reports with column 254 of a block,
+four codewords a lane, whether the link is up or down and whether the block comes from the link or
+from playback. A correctable codeword adds its locator degree to the corrected symbols.
+
+Each lane has a rate meter of three counts (codewords, corrected symbols, uncorrectable codewords)
+over windows of METER_WINDOW dec cycles, 2^26 cycles (0.895 s) by default. Windows run back to back
+from the end of a dec reset and are numbered from 1. At the end of a window its counts and number
+are published and counting starts again from zero. The host reads a consistent set because reading
+the window number takes a snapshot of the lane's three counts, which the next three words return.
+
+Each lane has a histogram of ten bins, codewords with 0 to 8 corrected symbols and uncorrectable
+codewords. The bins count from the end of a dec reset or from a host clear of the lane, stop at
+0xFFFFFFFF and are kept in one EBR.
 
 5 Link State and Blanking
 =========================
@@ -395,7 +491,12 @@ The link goes down on any of the following:
 - any lane unlocked;
 - 16 consecutive uncorrectable codewords in one lane, counted in codeword order within each block
   and block order;
-- a reset of the rx, dec or tx domain, or the host's link reset bit.
+- a reset of the rx, dec or tx domain, or the host's link reset bit;
+- a switch of playback on or off (section 4.9.1).
+
+While playback is on, the forwarded clock, the rx domain and the lane receivers are not link
+sources, so their loss or reset does not take the link down, and the link is up when the played
+stream's four lanes are locked and matched.
 
 Going down flushes the decoders, the deskew FIFOs and the extractor. The timing generator
 freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
@@ -432,7 +533,10 @@ lanes.
 
 1. The first affected line and every later line of its picture are blanked in both queues. The
    first affected line is the line being filled at the start of the bad block when it is neither
-   complete nor blanked, and otherwise the newest started line.
+   complete nor blanked, and otherwise the newest started line. The line being filled is the line
+   of the last accepted chunk (section 4.4). An older line that was closed incomplete, because a
+   chunk of it was lost in a good block, is never the first affected line, even when it is the
+   only incomplete line of its picture.
 2. When the recovered timing word of the bad block starts a picture, that new picture is blanked
    entirely.
 3. When the timing word is lost and the next recovered line count shows that lines started
@@ -462,8 +566,10 @@ pictures start with the source's picture-start events from then on, so the freew
 progress ends exactly when the first picture after the link returns is due. It then has between
 1 and TOTAL lines. Only a clean picture is sent, and every picture before it is blank.
 
-After a tx reset the generator freewheels at the default line period and lines per picture of the
-interface document until the first due event.
+After power-up and after a tx reset the generator has no last event-driven line. It freewheels at
+the default line period and lines per picture of the interface document until the first due event,
+which starts its line at its due time. From then on the rule of section 4.6 applies, so the
+default line period never blanks a line of a picture that follows it.
 
 7 Clocks
 ========
@@ -656,14 +762,20 @@ Reed-Solomon decoder                             4     6,000     3
 Lane merge and chunk extractor                   1     2,500     4
 Slice steering and chunk queue                   2     1,500     32
 Parameter regeneration and output packetizer     2     1,800     0
-Playback, capture, meters, histograms            1     2,500     26
+Playback, capture, meters, histograms            1     2,500     49
 Host port, register bus, supervisor              1     1,200     0
-Total                                                  45,200    110
+Total                                                  45,200    133
 ================================================ ===== ========= ==========
 
 The deframer needs no RAM, because the column format already presents one symbol of each codeword
-per cycle, so the requirements' four RAMs per deframer are not used. The device has 83,640 LUTs and
-208 EBRs.
+per cycle, so the requirements' four RAMs per deframer are not used. The diagnostics need 32 EBRs of
+512 x 36 for the playback memory (section 4.9.1), 16 of 2,048 x 9 for the capture rings (section
+4.9.2) and one for the histograms, 40 bins of 32 bits. Their LUTs are the playback sequencer and
+header maker (about 300), the capture ring addresses and trigger (about 400), twelve meter counters
+and their snapshots (about 600), the histogram update (about 200) and the register block with its
+read multiplexer (about 1,000), near the requirements' estimate of 2,500. The device has 83,640 LUTs
+and 208 EBRs. The estimate uses 54% of the LUTs and 64% of the EBRs, which leaves room for
+placement, and the floorplan keeps the lane chains at about half the fill of their bands.
 
 10.8 Interface Timing Budgets
 -----------------------------
