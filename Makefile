@@ -19,7 +19,7 @@ FLOORPLAN := flow/floorplan.py
 
 # ---------------------------------------------------------------- test (CI)
 .PHONY: test
-test: docs lint pins model-test rs-tb bridge-tb top-tb coverage synth pack faults
+test: docs lint pins model-test rs-tb bridge-tb spi-tb top-tb coverage synth pack faults
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -56,6 +56,10 @@ bridge-tb:
 	tests/bridge/run.sh $(BUILD)/bridge_tb
 
 # ---------------------------------------------------------------- top-level testbench
+.PHONY: spi-tb
+spi-tb:
+	tests/spi/run.sh $(BUILD)/spi_tb
+
 .PHONY: top-tb
 top-tb:
 	tests/top/run.sh $(BUILD)/top_tb short

@@ -72,7 +72,9 @@ Byte  Write repeat frame (command 0x12)     Read repeat frame (command 0x13)
 In a write repeat frame each complete data word is issued as a write to the same address after
 its last bit. In a read repeat frame the first read is issued after the last address bit and
 each further read when the first bit of the previous word is sent, so each read has a word time
-(3.2 µs at 10 MHz) to end. A word whose read has not ended in time, or has not ended with status
+(3.2 µs at 10 MHz) to end. A read repeat frame of N words therefore issues N + 1 reads, and the
+data of the last one is not sent, so an address that advances on each access advances N + 1
+times and BUS_STATUS counts N + 1 accesses. A word whose read has not ended in time, or has not ended with status
 0x80, reads as zero. A repeat frame returns no status byte. The status of each access is recorded
 in BUS_STATUS, so the host reads BUS_STATUS after the frame, whose count shows any access that did
 not complete. A repeat frame that ends within a word issues no access for that word.

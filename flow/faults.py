@@ -213,7 +213,8 @@ def run(args):
         log = os.path.join(args.build, row["id"] + ".log")
         with open(log, "w") as f:
             result = subprocess.run(row["check"], shell=True, cwd=work, stdout=f,
-                                    stderr=subprocess.STDOUT, executable="/bin/bash")
+                                    stderr=subprocess.STDOUT, executable="/bin/bash",
+                                    env=dict(os.environ, TOP_FAIL_FAST="1"))
         verdict = "caught" if result.returncode != 0 else "MISSED"
         print("faults: %s %s:%s %-16s %s by '%s'" % (row["id"], row["file"], row["line"],
                                                       row["operator"], verdict, row["check"]))

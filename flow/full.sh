@@ -2,14 +2,17 @@
 # ============================================================================
 # full.sh    Full-size place and route over several seeds
 # ============================================================================
-# usage: flow/full.sh BUILD "SEEDS" [--hold-unchecked-ok]
+# usage: flow/full.sh BUILD "SEEDS"
 # The first seed of SEEDS is the committed one. Every seed runs and is
 # reported even when another fails.
 set -uo pipefail
 
+if [ $# -ne 2 ]; then
+    echo "usage: flow/full.sh BUILD \"SEEDS\""
+    exit 1
+fi
 build=$1
 read -r -a seeds <<< "$2"
-hold_flag=${3:-}
 out=$build/full
 netlist=$build/synth/splitter_top.json
 status=0
@@ -22,22 +25,30 @@ fi
 # ----------------------------------------------------------------------------
 # Place and route, every seed side by side
 # ----------------------------------------------------------------------------
+# Each seed's exit status goes to pnr.status, which the timing check reads,
+# because nextpnr reports a hold violation only through its log and status.
 
 declare -A pids
 for seed in "${seeds[@]}"; do
     mkdir -p "$out/seed$seed"
-    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-        --json "$netlist" \
-        --lpf constraints/splitter.lpf \
-        --pre-place flow/floorplan.py \
-        --placer static \
-        --seed "$seed" \
-        --report "$out/seed$seed/report.json" \
-        --detailed-timing-report \
-        --textcfg "$out/seed$seed/splitter_top.config" \
-        --write "$out/seed$seed/routed.json" \
-        --log "$out/seed$seed/pnr.log" \
-        > "$out/seed$seed/pnr.out" 2>&1 &
+    rm -f "$out/seed$seed/pnr.status"
+    (
+        nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+            --json "$netlist" \
+            --lpf constraints/splitter.lpf \
+            --pre-place flow/floorplan.py \
+            --placer static \
+            --seed "$seed" \
+            --report "$out/seed$seed/report.json" \
+            --detailed-timing-report \
+            --textcfg "$out/seed$seed/splitter_top.config" \
+            --write "$out/seed$seed/routed.json" \
+            --log "$out/seed$seed/pnr.log" \
+            > "$out/seed$seed/pnr.out" 2>&1
+        result=$?
+        echo "$result" > "$out/seed$seed/pnr.status"
+        exit $result
+    ) &
     pids[$seed]=$!
 done
 
@@ -54,7 +65,7 @@ done
 # Timing of every seed
 # ----------------------------------------------------------------------------
 
-python3 flow/timing_check.py $hold_flag "${seeds[@]/#/$out/seed}" | tee "$out/timing.txt"
+python3 flow/timing_check.py "${seeds[@]/#/$out/seed}" | tee "$out/timing.txt"
 [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 
 # ----------------------------------------------------------------------------

@@ -43,6 +43,18 @@ HOLD_FAMILY = {
 FMAX_LINE = re.compile(
     r"^(?:Info|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
+# Hold comes from nextpnr itself. In nextpnr 0.11.1 the timing analysis after
+# routing (timing_analysis in common/kernel/timing.cc, called by router1)
+# runs with setup_only off and clock skew on, so get_min_delay_violations
+# checks every same-clock register input against the cell hold time with min
+# delays. log_crit_paths in common/kernel/timing_log.cc prints the count line
+# and one non-fatal error per shown path only when a hold slack is at or
+# below zero, and the error makes nextpnr exit with status 1. No count line
+# after routing therefore means no violation was found.
+HOLD_COUNT_LINE = re.compile(r"^Info: (\d+) Hold/min time violations")
+HOLD_PATH_LINE = re.compile(
+    r"^(?:ERROR|Warning): Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
+
 
 class CheckError(Exception):
     pass
@@ -105,7 +117,8 @@ def read_report(path):
 
 
 def read_log(path):
-    """Post-route Fmax figures of the log, by clock net."""
+    """Post-route Fmax figures by clock net, the post-route hold violation
+    count, the number of violating paths shown and the clock nets they name."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -115,18 +128,47 @@ def read_log(path):
     routed = [i for i, line in enumerate(lines) if line.strip() == "Info: Routing complete."]
     if not routed:
         raise CheckError(f"{path}: no 'Routing complete' line")
+    after = lines[routed[-1]:]
+    if not any(line.startswith("Info: Critical path report for clock") for line in after):
+        raise CheckError(f"{path}: no post-route critical path report, so the hold analysis did not run")
 
     figures = {}
-    for line in lines[routed[-1]:]:
-        if re.match(r"^(Info|ERROR): Max frequency", line):
+    violations = 0
+    shown_paths = 0
+    violated = set()
+    for line in after:
+        if re.match(r"^(Info|ERROR|Warning): Max frequency for clock", line):
             match = FMAX_LINE.match(line)
             if not match:
                 raise CheckError(f"{path}: unparsed line: {line}")
             net, achieved, verdict, target = match.groups()
             figures[net] = (float(achieved), verdict, float(target))
+        if "Hold/min time violation" in line:
+            count = HOLD_COUNT_LINE.match(line)
+            shown = HOLD_PATH_LINE.match(line)
+            if count:
+                violations += int(count.group(1))
+            elif shown:
+                shown_paths += 1
+                violated |= {re.sub(r"^(posedge|negedge) ", "", event) for event in shown.groups() if event}
+            else:
+                raise CheckError(f"{path}: unparsed line: {line}")
     if not figures:
         raise CheckError(f"{path}: no post-route Fmax lines")
-    return figures
+    if shown_paths > violations:
+        raise CheckError(f"{path}: more hold violation paths than their count line gives")
+    return figures, violations, shown_paths, violated
+
+
+def read_status(path):
+    """Exit status of nextpnr, as flow/full.sh records it."""
+    try:
+        text = Path(path).read_text().strip()
+    except OSError as error:
+        raise CheckError(f"{path}: cannot read ({error})")
+    if not re.fullmatch(r"\d+", text):
+        raise CheckError(f"{path}: no exit status in '{text}'")
+    return int(text)
 
 
 def read_hold_figures(speed):
@@ -191,9 +233,10 @@ def check_clocks(report, log_figures, names):
     return rows
 
 
-def check_hold(report, module, names, hold_figures):
-    """Shortest same-clock data arrival and its margin over the cell hold time,
-    by clock: name -> (arrival, hold, margin, endpoint)."""
+def hold_margins(report, module, names, hold_figures):
+    """Shortest same-clock data arrival and its margin over the worst cell
+    hold time, skew left out, by clock: name -> (arrival, hold, margin,
+    endpoint). This is a figure for the record, the verdict is nextpnr's."""
     cell_types = {name: cell["type"] for name, cell in module["cells"].items()}
     worst = {}
     for net in report["detailed_net_timings"]:
@@ -227,50 +270,51 @@ def number(value, digits=2):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def check_seed(directory, hold_figures, hold_unchecked_ok):
+def check_seed(directory, hold_figures):
     directory = Path(directory)
+    status = read_status(directory / "pnr.status")
     report = read_report(directory / "report.json")
-    log_figures = read_log(directory / "pnr.log")
+    log_figures, violations, shown_paths, violated = read_log(directory / "pnr.log")
     module = read_routed(directory / "routed.json")
     names = clock_names(module)
     rows = check_clocks(report, log_figures, names)
-    hold = check_hold(report, module, names, hold_figures)
+    margins = hold_margins(report, module, names, hold_figures)
+    violated_clocks = {names.get(net, net) for net in violated}
 
     print(f"{directory}")
     print(f"  {'clock':<9} {'target':>8} {'Fmax':>8} {'slack':>7} {'setup':<6} "
-          f"{'min path':>8} {'hold':>6} {'margin':>7} {'hold':<14} note")
-    failed = False
+          f"{'min path':>8} {'hold':>6} {'margin':>7} {'hold':<6} note")
+    failed = status != 0 or violations > 0
     for name, target, achieved, slack, verdict, note in rows:
         notes = [note] if note else []
-        arrival = hold_time = margin = None
-        if name not in hold:
+        arrival, hold_time, margin, _ = margins.get(name, (None, None, None, None))
+        if name in violated_clocks:
             hold_verdict = "FAIL"
-            notes.append("no same-clock path in the report")
+            notes.append("hold violation reported by nextpnr")
+        elif violations > shown_paths:
+            hold_verdict = "FAIL"
+            notes.append("not every hold violation is shown in the log")
         else:
-            arrival, hold_time, margin, endpoint = hold[name]
-            if margin < 0:
-                hold_verdict = "FAIL"
-                notes.append(f"hold at {endpoint}")
-            elif hold_unchecked_ok:
-                hold_verdict = "UNCHECKED, OK"
-            else:
-                hold_verdict = "UNCHECKED"
-        failed |= verdict != "PASS" or hold_verdict in ("FAIL", "UNCHECKED")
+            hold_verdict = "PASS"
+        if margin is not None and margin < 0:
+            hold_verdict = "FAIL"
+            notes.append("shortest path below the worst cell hold time")
+        failed |= verdict != "PASS" or hold_verdict != "PASS"
         print(f"  {name:<9} {number(target):>8} {number(achieved):>8} {number(slack):>7} "
               f"{verdict:<6} {number(arrival, 3):>8} {number(hold_time, 3):>6} "
-              f"{number(margin, 3):>7} {hold_verdict:<14} {', '.join(notes)}")
-    print("  Fmax in MHz, slack in ns at the target. nextpnr 0.11 reports no hold figure and models")
-    print("  no clock-network delay, so hold is UNCHECKED. The margin is the shortest same-clock")
-    print("  arrival less the worst cell hold time of the timing database, with skew left out.")
+              f"{number(margin, 3):>7} {hold_verdict:<6} {', '.join(notes)}")
+    print(f"  nextpnr exit status {status}, {violations} hold/min time violations after routing.")
+    print("  Fmax in MHz, slack in ns at the target. Hold is nextpnr's post-route check with clock")
+    print("  skew. The margin is the shortest same-clock arrival less the worst cell hold time of")
+    print("  the timing database, with skew left out, and is given for the record.")
     return not failed
 
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Check the routed timing of each seed")
-    parser.add_argument("seeds", nargs="+", help="seed folders with report.json, pnr.log and routed.json")
+    parser.add_argument("seeds", nargs="+",
+                        help="seed folders with pnr.status, report.json, pnr.log and routed.json")
     parser.add_argument("--speed", default="7")
-    parser.add_argument("--hold-unchecked-ok", action="store_true",
-                        help="accept hold as unchecked where the skew-free margin is positive")
     args = parser.parse_args(argv)
 
     try:
@@ -282,7 +326,7 @@ def main(argv):
     passed = True
     for directory in args.seeds:
         try:
-            passed &= check_seed(directory, hold_figures, args.hold_unchecked_ok)
+            passed &= check_seed(directory, hold_figures)
         except CheckError as error:
             print(f"{directory}\n  FAIL: {error}")
             passed = False

@@ -5,8 +5,15 @@
 // A reset of either side resets both, so neither side ever sees a pointer
 // that the other side has abandoned. rst_any must be the OR of both domain
 // resets. Read data appears the cycle after read_enable, or two cycles after
-// with OUTPUT_REGISTER. The far pointer is converted to binary in a register
-// stage of its own, which makes full and empty one cycle more pessimistic.
+// with OUTPUT_REGISTER.
+//
+// The read side converts the synchronized write pointer to binary in one
+// register stage, so empty is one cycle more pessimistic. The write side
+// converts the read pointer in two stages of one LUT level each and
+// registers full from the level, so full sees the read pointer four write
+// cycles after it changed and asserts from DEPTH - 1 entries. These delays
+// only make empty and full more pessimistic, never optimistic, and they keep
+// every path from a write-side synchronizer flop to one LUT level.
 
 module async_fifo #(
   parameter int WIDTH           = 36,
@@ -32,6 +39,28 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
+  // ------------------------------------------------------------------ Gray conversion
+  // Bit i of the binary value is the parity of Gray bits ADDR_BITS down to i.
+  // group_parity takes the parity of four bits from i upwards, and
+  // combine_groups adds up to four of those, which covers 16 pointer bits.
+
+  function automatic logic [ADDR_BITS:0] group_parity(input logic [ADDR_BITS:0] gray);
+    for (int i = 0; i <= ADDR_BITS; i++)
+      group_parity[i] = ^((gray >> i) & (ADDR_BITS + 1)'(4'hF));
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] combine_groups(input logic [ADDR_BITS:0] parity);
+    for (int i = 0; i <= ADDR_BITS; i++) begin
+      combine_groups[i] = 1'b0;
+      for (int j = i; j <= ADDR_BITS; j = j + 4)
+        combine_groups[i] = combine_groups[i] ^ parity[j];
+    end
+  endfunction
+
+  if (ADDR_BITS > 15) begin : address_check
+    $error("async_fifo: the two-stage Gray conversion covers at most 15 address bits");
+  end
+
   // ------------------------------------------------------------------ resets
   logic write_rst, read_rst;
 
@@ -49,7 +78,9 @@ module async_fifo #(
   logic [ADDR_BITS:0] read_binary, read_gray;
 
   // ------------------------------------------------------------------ write side
-  logic [ADDR_BITS:0] read_gray_at_write, read_binary_at_write;
+  logic [ADDR_BITS:0] read_gray_at_write, read_parity_at_write, read_binary_at_write;
+  logic [ADDR_BITS:0] write_level;
+  logic               write_full_registered;
   logic               write_accept;
 
   (* async_reg = "true" *) logic [ADDR_BITS:0] read_gray_sync [2];
@@ -60,13 +91,25 @@ module async_fifo #(
   end
   assign read_gray_at_write = read_gray_sync[1];
 
-  always_ff @(posedge write_clk)
-    for (int i = ADDR_BITS; i >= 0; i--)
-      read_binary_at_write[i] <= ^(read_gray_at_write >> i);
+  // Gray to binary in two stages
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) begin
+      read_parity_at_write <= '0;
+      read_binary_at_write <= '0;
+    end else begin
+      read_parity_at_write <= group_parity(read_gray_at_write);
+      read_binary_at_write <= combine_groups(read_parity_at_write);
+    end
 
-  assign write_full   = write_rst ||
-                        (write_binary[ADDR_BITS] != read_binary_at_write[ADDR_BITS] &&
-                         write_binary[ADDR_BITS-1:0] == read_binary_at_write[ADDR_BITS-1:0]);
+  // Full one entry early, because it takes effect a cycle after the level
+  // it was computed from.
+  assign write_level = write_binary - read_binary_at_write;
+
+  always_ff @(posedge write_clk or posedge write_rst)
+    if (write_rst) write_full_registered <= 1'b0;
+    else           write_full_registered <= write_level >= (ADDR_BITS + 1)'(DEPTH - 1);
+
+  assign write_full   = write_rst || write_full_registered;
   assign write_accept = write_enable && !write_full;
 
   always_ff @(posedge write_clk)

@@ -146,12 +146,15 @@ while read -r name _; do
     names+=("$name")
 done < "$list"
 
+# A planted-fault run sets TOP_FAIL_FAST=1 and stops at the first failing
+# case, because one failure already catches the fault.
 for name in "${names[@]}"; do
     if run_case "$name"; then
         cases_passed=$((cases_passed + 1))
     else
         cases_failed=$((cases_failed + 1))
         failed_cases+=("$name")
+        [ "${TOP_FAIL_FAST:-0}" = 1 ] && break
     fi
 done
 
