@@ -221,7 +221,43 @@ The lane chains fill 45% to 50% of their bands and the merge region 38%. Every c
 and bounded (71 groups, 68 dual-clock block RAMs, no uncovered sink). Hold is unchecked as before.
 The placement picture is from this run's seed 1.
 
-## 8 Not Checked
+## 8 Run 7, commit 5c9f1b3
 
-Hold timing, the capture window of the 560 Mb/s inputs, the output bit skew across banks 2 and 3,
-and the field diagnostics, which are not built, were not checked by these runs.
+This run repeats run 6 with the new write side of the lane FIFOs and the new hold verdict. Only
+rtl/common/async_fifo.sv and rtl/ctl/spi_slave.sv differ from run 6 in the RTL. The write side now
+converts the synchronized read pointer in two register stages of one LUT level each and registers
+full, so no path from a synchronizer flop crosses more than one LUT. flow/timing_check.py now takes
+hold from nextpnr's own post-route analysis and requires nextpnr's exit status 0. The placed design
+uses 37,773 LUTs (45%), 28,329 flip-flops (33%) and 84 EBRs on seed 1. The routed frequencies in
+MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 163.08 | 179.89 | 177.15 | 178.51 |
+| dec_clk | 75 | 95.99 | 94.38 | 93.55 | 97.27 |
+| tx_clk | 140 | 142.90 | 150.44 | 143.29 | 155.74 |
+| ctl_clk | 50 | 84.39 | 83.98 | 83.07 | 84.70 |
+
+Every clock meets setup on all four seeds, and nextpnr reported no hold violation on any seed and
+exited with status 0, so `make full` passed for the first time. rx_clk has 16% to 28% of margin,
+and its worst path is now the rx register block's address decode from the bus slice. tx_clk is
+thin on seeds 1 and 3 (0.14 and 0.16 ns of slack), on the tx register block's read multiplexer,
+which this change did not touch.
+
+```
+  tx_clk      140.00   142.90    0.14 PASS      0.737  0.269   0.468 PASS
+  rx_clk      140.00   163.08    1.01 PASS      0.600  0.285   0.315 PASS
+  nextpnr exit status 0, 0 hold/min time violations after routing.
+timing_check: PASS
+```
+
+The hold check was seen to fail on copies of the seed 1 log with a violation line inserted, with
+the status file missing, with status 1 and with the log cut after "Routing complete". Every
+crossing was covered and bounded (77 rows, none failing). The field diagnostics were still not
+built in this run, and the floorplan's diagnostics region was left out.
+
+## 9 Not Checked
+
+Runs 1 to 6 did not check hold, which run 7 does through nextpnr. The capture window of the
+560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
+to 7 leave out the field diagnostics.
