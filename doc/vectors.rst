@@ -75,6 +75,9 @@ link H                                      Output link number
 lines N                                     Number of line records
 run FIRST COUNT SLACK                       Tolerant run of COUNT lines from line FIRST, whose
                                             length may differ by SLACK lines, -1 for any length
+played FIRST COUNT                          Lines FIRST to FIRST + COUNT - 1 lie between the first
+                                            and the last line started from the timing events of
+                                            one switch to playback
 line I KIND CHECK START LC WORDS CHUNKS     Line I, KIND ``sent`` or ``blank``, CHECK ``exact`` or
                                             ``tolerant``, source start START (rx cycle, -1 when
                                             not given), event LC (-1 for a freewheeled line),
@@ -106,11 +109,57 @@ START, within the jitter of the specification, section 10.5, and after the fixed
 pin and output stages is calibrated. The chunk records give the pin time of each sent chunk's
 header beat, so that the testbench can check that its last word leaves less than 250 µs later.
 
+A played line has no pin time. Its START is the time at which column COL of its block would have
+entered the pins had the played stream come from the link, counted from the model's nominal start
+of the played stream, which stands at an unknown but constant offset from the pins for one switch
+to playback. Within a played record the START of an exact line that was started from an event
+therefore fixes only the distance to the other such lines of the record: the difference of the
+output start times of two of them must equal the difference of their STARTs, converted to tx
+cycles, within 3 tx cycles. The 18,200-cycle trail and the 250 µs latency are not checked for the
+lines and chunks of a played record. A playback case has a drift figure of 0, so a played column
+takes exactly 2 rx cycles and a played super-block 2,044.
+
+3.4 Diagnostics Expectations
+----------------------------
+
+A case with logged reads or read repeat frames has a file diag.txt, which gives what the model
+expects those reads to return. Its records are given in the following table.
+
+=============================================== ==================================================
+Record                                          Meaning
+=============================================== ==================================================
+meter LANE NAME CODEWORDS CORRECTED             The meter set of LANE read under NAME (METER_NUMBER
+UNCORRECTABLE SLACK WINDOW                      and the three counts) holds window WINDOW, exactly
+                                                CORRECTED and UNCORRECTABLE, and CODEWORDS within
+                                                SLACK
+histogram LANE BIN NAME COUNT SLACK             Bin BIN of LANE read under NAME holds COUNT within
+                                                SLACK
+capture NAME                                    The read repeat frames NAME0 to NAME3 hold the
+                                                entries of lanes 0 to 3, to be recomputed
+capture_expect NAME block TAG F0 F1 F2 F3 C...  The recompute of NAME finds a complete block with
+                                                TAG (block index in [1:0], bit 0 of the count in
+                                                [2]), codeword flags F0 to F3 of lanes 0 to 3 and
+                                                16 corrected counts, lane 0 codeword 0 first
+capture_expect NAME first_affected LC PIC       Its first bad block makes line LC of picture PIC
+                                                the first affected line
+=============================================== ==================================================
+
+A verdict is counted at the pin time of column 254 of the block two blocks later, and a host
+access 40 rx cycles after its CYCLE. Codewords whose verdict lies within 1,000 rx cycles of a
+window edge, a clear or a read make up the slack. The model refuses a meter set for which such a
+codeword was corrected or flagged, or whose read of METER_NUMBER lies that close to a window edge. The checker reads the capture with ``splitlink.capture``: ``read_folder(RUN, NAME)`` returns
+the entries of each lane, ``recompute(entries)`` decodes every complete block and redoes rule 1 of
+the specification, section 5.3, for the first bad block, and ``compare(result, tokens)`` lists the
+differences from the capture_expect records of NAME, each given as its tokens after NAME.
+
 4 Host Script
 =============
 
-The host script lists domain resets and register accesses in time order. The records are given in
-the following table. Addresses are register bus addresses, window included.
+4.1 Records
+-----------
+
+The host script lists domain resets, register accesses and repeat frames in time order. The
+records are given in the following table. Addresses are register bus addresses, window included.
 
 ============================================== ====================================================
 Record                                         Meaning
@@ -124,11 +173,69 @@ read CYCLE ADDRESS EXPECT MASK STATUS          Read at rx cycle CYCLE, expect (d
                                                to EXPECT and STATUS
 read after DOMAIN ADDRESS EXPECT MASK STATUS   Read in the first cycle after the last reset of
                                                DOMAIN ends
+read_log CYCLE ADDRESS NAME                    Read at rx cycle CYCLE and log the result under NAME
+read_log after DOMAIN ADDRESS NAME             Logged read in the first cycle after the last reset
+                                               of DOMAIN ends
+write_repeat CYCLE ADDRESS COUNT               Write repeat frame (0x12) of COUNT words from rx
+                                               cycle CYCLE, the words on the next COUNT lines
+read_repeat CYCLE ADDRESS COUNT NAME           Read repeat frame (0x13) of COUNT words from rx
+                                               cycle CYCLE, the words logged under NAME
 end                                            Last record
 ============================================== ====================================================
 
-STATUS is the SPI status byte of the interface document, section 2. An access in the first cycle
-after a reset ends is served normally, so every access of the cases expects 0x80.
+Each data line of a write repeat frame holds one word as 8 hexadecimal digits. STATUS is the SPI
+status byte of the interface document, section 2. An access in the first cycle after a reset ends
+is served normally, so every access of the cases expects 0x80. A logged read and a repeat frame
+check nothing but the dummy bytes of the frame, and the checker compares what they returned with
+the model (section 4.3). A repeat frame returns no status, so the model follows it with a read of
+BUS_STATUS that expects no new error count.
+
+4.2 Timing
+----------
+
+The CYCLE of a write, read or logged read is the rx cycle at which the access is issued, which is
+the last data bit of a write and the last address bit of a read. The CYCLE of a repeat frame is
+the rx cycle at which spi_cs_n falls. A reset record is made of two CONTROL writes, issued at CYCLE
+and at the end of LENGTH, and the accesses after that reset follow the second write at once.
+
+The SPI clock runs at 10 MHz, 14 rx cycles a bit. A frame is followed by 150 ns with spi_cs_n
+high, so frames take the times given in the following table.
+
+=================== =============== =====================
+Frame               Bits            Bus busy, rx cycles
+=================== =============== =====================
+write, read         80              1,141
+write repeat        24 + 32 COUNT   357 + 448 COUNT
+read repeat         40 + 32 COUNT   581 + 448 COUNT
+=================== =============== =====================
+
+Frames never overlap. A frame whose time has passed starts as soon as the previous one ends. A
+logged read or a repeat frame that starts more than 1 µs late fails the run, and any other record
+that starts late gives a note in the simulation log. The testbench itself reads STATUS at the reset
+release R of the pin data and then ID and VERSION, which keeps the bus busy until rx cycle
+R + 3,100. The first frame of the script must not start earlier, so the earliest CYCLE is R + 3,880
+for a write, R + 3,430 for a read and R + 3,100 for a repeat frame.
+
+4.3 Run Folder
+--------------
+
+The testbench writes its results into the run folder. The files are given in the following table.
+
+================ ===========================================================================
+File             Content
+================ ===========================================================================
+testbench.txt    Time base (origin_ps, fclk_period_ps, ref_period_ps, cycles), every SPI
+                 frame, link state changes, failed checks and the summary line
+link0.txt        Samples of output link 0, one record per clock period with data
+link1.txt        Samples of output link 1
+reads.txt        One record ``NAME ADDRESS DATA STATUS`` (hexadecimal) per logged read, in
+                 the order of the reads
+NAME.txt         The words of read repeat frame NAME, one per line in frame order
+================ ===========================================================================
+
+The checker compares reads.txt and the NAME.txt files with the expectations of diag.txt. A logged
+read that is missing from reads.txt, or a NAME.txt that holds fewer words than its frame, fails the
+case, and so does a host script with logged reads but no diag.txt.
 
 5 Scenario Files
 ================
@@ -153,6 +260,7 @@ lane_skew_bits       Delay of each lane in bit times ([0, 0, 0, 0])
 drift_ppm            Drift figure copied to the pin file (0)
 channel              List of channel events
 host                 List of host actions
+playback             Playback pattern and its load (section 5.1)
 ==================== ==========================================================================
 
 A picture specification holds width (256), height (6), total (8), slices (4), chunk ([48, 200],
@@ -189,10 +297,117 @@ header           ``lane``, ``superblock``, ``symbols`` (header symbols in error)
 sync_in_payload  ``lane``, ``at``: payload chosen so that the scrambled column is the sync pattern
 clock_stop       ``at``, ``duration_us``
 bit_slip         ``lane``, ``at``, ``direction`` (+1 inserts a bit time, -1 drops one)
+count_jump       ``by``, ``superblock`` or ``at``: from that super-block on, the count in the
+                 headers of every lane is moved on by ``by``, modulo 256
+packet_hcrc      ``at`` (a packet header): the HCRC is inverted before encoding, so the header
+                 fails its check in a good block
 ================ ================================================================================
 
 Host actions are ``reset`` (``domain``, ``cycles``, ``at``), ``write`` (``address``, ``data``,
-``at``) and ``read`` (``address``, ``expect``, ``mask``, and ``at`` or ``after_reset``).
+``at``) and ``read`` (``address``, ``expect``, ``mask``, and ``at`` or ``after_reset``), and the
+actions of the field diagnostics in section 5.1.
+
+5.1 Playback
+------------
+
+The ``playback`` key makes the model build a playback pattern, load it over SPI and play it when
+the host switches playback on. Its fields are given in the following table.
+
+==================== ==========================================================================
+Field                Meaning (default)
+==================== ==========================================================================
+pattern              Picture specification of the pattern's pictures, with ``repeat`` (1)
+first_lc, first_pic  Line count and picture number of the pattern's first picture (0, 0)
+fill_block           Memory block of the fill block, FILL (15)
+space                SPACE written by ``playback_on`` (40)
+errors               Codewords in error in the memory image, each with ``lane``, ``block``,
+                     ``codeword`` (0) and ``errors`` (12)
+load_at              Position of the first frame of the load (cycle startup_cycles + 3,100)
+frame_words          Words per write repeat frame (256)
+stop_clock           Stop the forwarded clock during the load (true)
+stop_after_load_us   Time for which the clock stays stopped after the load, in µs (10)
+==================== ==========================================================================
+
+The pattern's pictures are laid out from column 0 of block 0, as the link would carry them from
+the start of a super-block, and the memory image holds the data and parity columns of blocks 0 to
+LAST, the last block that the pictures use, and of the fill block. The fill block carries a timing
+word without a line start (LS 0, FHB 0), gap beats and parity. The pictures must end before the
+fill block, and one shortest picture of eight 303-column lines uses blocks 0 to 8. Column 255 of
+every block is loaded as zero. An entry of ``errors`` with more than eight errors is redrawn until
+the decoder flags the codeword, and one with eight or fewer until the decoder corrects it.
+
+The load writes PLAYBACK_ADDRESS once for each stretch of consecutive memory blocks of a lane and
+then PLAYBACK_DATA with write repeat frames, each followed by a read of BUS_STATUS that expects an
+error count of zero. The frames follow each other as closely as section 4.2 allows, so the 10,240
+words of the shortest pattern take 33 ms. While ``stop_clock`` is set, the forwarded clock stops
+at the first frame and returns ``stop_after_load_us`` after the last one. Unlike a ``clock_stop``
+event, this stop pauses the transmitter, so the link stream resumes where it stopped. The stop
+lasts a whole number of super-blocks, and every source position after it moves by its length.
+
+The host actions of playback are given in the following table. Both write PLAYBACK_CONTROL.
+
+=============== ===================================================================================
+Action          Fields and effect
+=============== ===================================================================================
+playback_on     ``at``, ``loop`` (false), ``last`` (LAST of the pattern), ``fill`` (``fill_block``),
+                ``space``: ENABLE set with these fields, a switch to playback when it was off and
+                otherwise a change of the fields
+playback_off    ``at``: ENABLE cleared, the other fields kept
+=============== ===================================================================================
+
+Two positions serve playback cases. ``{"after_load_us": T}`` lies T µs after the end of the load.
+``{"pass": P, "block": B, "column": J}`` is column J of the B-th block after block 0 of pass P (0
+first) of the latest switch to playback listed before the action, in the nominal played time. B can
+run past LAST into the spacing and the idle blocks, and ``offset_cycles`` moves the position.
+
+The switch takes the link down 40 rx cycles after the CYCLE of the write, and the first played
+header enters the deframers 64 rx cycles after the switch. A dec reset ends playback as a switch
+back does. While playback is on, the lane receivers and the forwarded clock are not link sources.
+After a switch back the deframers take the link again from its first super-block header after the
+switch. The first played super-block counts as the locking one of section 7. A deframer that
+held a count when the played stream began counts a header error on the
+first played header and adopts the played counts one super-block later (specification, section
+4.2), and the same happens on the first link header after a switch back.
+
+The host actions of the capture, meters and histograms are given in the following table. Writes
+are issued at the action's position. Reads are scheduled after the nominal run, back to back from
+the position, and ``name`` names the logged reads or the read repeat frames.
+
+=============== ===================================================================================
+Action          Fields and effect
+=============== ===================================================================================
+capture_arm     ``at``, ``post`` (512), ``uncorrectable`` (true): CAPTURE_CONTROL written with ARM
+capture_read    ``at``, ``name`` (capture), ``lanes``, ``blocks_before`` (1), ``stop_clock`` (true),
+                ``stop_after_us`` (10): for each lane CAPTURE_ADDRESS and a read repeat frame of the
+                bad block and the blocks before it with 40 entries on either side, then
+                CAPTURE_CONTROL (TRIGGERED and DONE) and CAPTURE_TRIGGER read with their expected
+                values
+meter_window    ``at``, ``cycles``: METER_WINDOW written
+meter_read      ``at``, ``name`` (meter), ``lanes``: METER_NUMBER and the three counts of each lane
+histogram_clear ``at``, ``lanes``: HISTOGRAM_CLEAR written
+histogram_read  ``at``, ``name`` (histogram), ``lanes``, ``bins`` (0 to 9): the bins of each lane
+=============== ===================================================================================
+
+The trigger is the first block with an uncorrectable codeword that leaves the decoders more than
+1,000 rx cycles after the arm. A read-back of 4 lanes with ``blocks_before`` 1 is 4,720 words, 15 ms
+of SPI, so ``stop_clock`` stops the forwarded clock for it and pauses the transmitter as the
+playback load does. One such pause is allowed per case.
+
+The case below loads the shortest pattern with the clock stopped, switches playback on in loop
+mode 5 µs after the load and switches it off in the spacing after the third pass.
+
+.. code-block:: json
+
+   {
+     "title": "Shortest pattern looped for three passes without the forwarded clock",
+     "pictures": [],
+     "tail_superblocks": 60,
+     "playback": {"pattern": {"height": 6, "total": 8}, "stop_after_load_us": 700},
+     "host": [
+       {"type": "playback_on", "loop": true, "at": {"after_load_us": 5}},
+       {"type": "playback_off", "at": {"pass": 2, "block": 30}}
+     ]
+   }
 
 6 Cases
 =======
@@ -213,6 +428,8 @@ r1_back_to_back              R1     Seven back-to-back 8-line pictures, LC, PIC 
                                     counts wrapping
 r1_long_reduced              R1     A 64-line picture with 60 active lines between 8-line pictures,
                                     reduced from 2,250 lines to keep the run short
+r1_wrap_long                 R1     A 72-line picture with 56 active lines between 8-line pictures,
+                                    LC wrapping at its line 30 and PIC at the picture after it
 r3_parameter_change          R3     Seven 8-line pictures, WIDTH and BPP changing on every picture
 r4_header_burst              R4     32-symbol bursts across two super-block headers, the sync
                                     pattern planted in payload of two lanes
@@ -225,6 +442,7 @@ r7_reset_rx, _dec, _tx, _ctl R7     One domain reset in mid-traffic, with a regi
 r8_bit_slip                  R8     One lane slipping one bit time mid-picture
 timing_fade                  --     Fade over columns 0 to 39 of every lane in a block with a line
                                     start, so the timing word is lost
+timing_fade_long             D1     The fade of timing_fade with lines of 606 columns
 picture_boundary             --     The same fade in the block of a picture start
 line_cut                     --     Clock stopped for 15 µs inside a chunk of slice 2
 rephase                      --     Clock stopped for 24 µs, lines of 311 columns, re-phase when
@@ -232,6 +450,17 @@ rephase                      --     Clock stopped for 24 µs, lines of 311 colum
 drift_plus, drift_minus      --     +200 ppm with lines of 303.5 columns, and -200 ppm
 parameter_crc                --     A parameter packet failing PCRC, an uncorrectable codeword in
                                     a gap-only stretch
+mode_longer                  D1     Three pictures of 303-column lines, then three of 606 columns
+mode_longer_last_line        D1     The same change of mode, the longer period starting on the
+                                    last line of the third picture
+mode_shorter                 D1     Three pictures of 606-column lines, then three of 303 columns
+mode_longest                 D1     One picture of 3,780-column lines (54 µs, the longest
+                                    supported) between pictures of 303-column lines
+rule1_lost_chunk             --     Slice 0 of the last active line of a picture lost to a failed
+                                    HCRC in a good block, an uncorrectable codeword in the block
+                                    that starts the next picture
+count_jump                   --     Super-block count of every lane moved on by 200 mid-picture,
+                                    HEADER_ERRORS of each lane read before (0) and after (2)
 full_rate                    --     Two 16-line pictures 3,840 pixels wide, four 960-byte chunks
                                     per 4.33 µs line (7.09 Gb/s), lag 90, scattered errors and
                                     32-symbol bursts in one and two lanes
@@ -239,12 +468,14 @@ full_rate_long               R2     Four 80-line full-rate pictures at +200 ppm,
                                     and 28-symbol bursts, for the full-length runs outside CI
 ============================ ====== ==============================================================
 
-The line period of the rephase case stays within 16 tx cycles of the default line period of
-606 cycles. After power-up or a tx reset the generator expects the second event-driven line one
-default period after the first, so a source line more than 32 cycles longer gets a freewheeled
-line before it (the specification, section 4.6). Its LN then no longer matches the descriptors and
-the rest of that picture is blanked. The first picture of the r5_consecutive_pictures case, with
-400-column lines, is blanked in this way.
+Once a line has started from its event, the generator waits for the event of the following line
+count however long the source line is (the specification, section 4.6). The first picture after
+power-up or a tx reset is therefore sent at any line period, as is the first picture of the
+r5_consecutive_pictures case, with 400-column lines. The generator freewheels only while that
+event is missing from its queue. An event reaches the queue about 11 µs after its source line
+starts, so a pause in the line starts that is shorter than the trail, such as the gap-only stretch
+of the correctable and parameter_crc cases, gives idle words for its whole length and no
+freewheeled line.
 
 7 Uncertain Figures
 ===================
@@ -260,9 +491,12 @@ Lane search start after a reset or stop 64 rx cycles 700 rx cycles
 Super-block of the link coming up       first after  the locking super-block, or one
                                         the lock     super-block later
 Block release against a dec, tx or rx   end of block 200 rx cycles later, 50 earlier
-reset                                   b+2 at pins
+reset, or a switch of playback          b+2 at pins
 Event due time                          exact        +-3 tx cycles alternating, scaled by
                                                      the drift figure
+Event arrival in the tx queue           release of   300 rx cycles later
+                                        its block
+First played header after a switch      64 rx cycles 264 rx cycles
 ======================================= ============ =====================================
 
 The lines of an outage are tolerant as well, from the first blanked line after the link goes down

@@ -8,7 +8,10 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from . import capture as capture_model
 from . import fields as f
+from . import meters
+from . import playback
 from . import rs
 from . import source as src
 from . import timing
@@ -19,6 +22,7 @@ DOMAIN_MHZ = {"rx": f.RX_MHZ, "dec": f.DEC_MHZ, "tx": f.RX_MHZ, "ctl": f.CTL_MHZ
 TX_RESET_MARGIN = 64
 DEFAULT_REGISTERS = {0x300C: "period", 0x3010: "lines_per_picture"}
 OUTAGE_REACH = 4000
+ARRIVAL_SPREAD = 300
 
 
 class CaseError(Exception):
@@ -35,6 +39,9 @@ class HostAction:
     data: int = 0
     mask: int = 0xFFFFFFFF
     after_reset: str = None
+    words: list = None
+    name: str = None
+    count: int = 0
 
 
 @dataclass
@@ -61,6 +68,14 @@ class Case:
     notes: list = field(default_factory=list)
     runs: list = field(default_factory=list)
     drift_ppm: float = 0.0
+    shift: tuple = (float("inf"), 0)
+    pattern: object = None
+    space: int = playback.MIN_SPACE
+    load_end: float = None
+    playback_writes: list = field(default_factory=list)
+    intervals: list = field(default_factory=list)
+    diag_actions: list = field(default_factory=list)
+    diag: list = field(default_factory=list)
 
 
 # ----------------------------------------------------------------------------
@@ -130,17 +145,340 @@ def build(case):
         if item["type"] == "sync_in_payload":
             block, column = resolve_column(case, item["at"])
             src.plant_sync(case.source, block, column, int(item["lane"]))
+        elif item["type"] == "packet_hcrc":
+            src.break_header_check(case.source, *resolve_column(case, item["at"]))
 
     first_count = int(spec.get("first_count", 0))
     case.first_count = first_count
-    case.lane_symbols = [transmit.lane_symbols(case.source.beats, lane, first_count).copy()
+    jumps = [(event_superblock(case, item), int(item["by"])) for item in spec.get("channel", [])
+             if item["type"] == "count_jump"]
+    case.lane_symbols = [transmit.lane_symbols(case.source.beats, lane, first_count, jumps).copy()
                          for lane in range(f.LANES)]
     case.events = LinkEvents()
     case.startup = int(spec.get("startup_cycles", 1000))
     case.events.rx_resets.append((0, case.startup))
+    build_playback(case)
+    capture_pause(case)
     apply_symbol_errors(case)
     make_pins(case)
     make_host(case)
+    if case.pattern is not None:
+        resets = [action.cycle for action in case.host if action.kind == "reset" and action.domain == "dec"]
+        case.intervals = playback.intervals_from_writes(case.playback_writes, resets)
+
+
+# ----------------------------------------------------------------------------
+# Playback pattern and load
+# ----------------------------------------------------------------------------
+
+PLAYBACK_START_SPREAD = 200
+BUS_STATUS = 0x001C
+BUS_ERROR_MASK = 0xFFFF0000
+HOST_START = 3100
+FRAME_MARGIN = 28
+
+# SPI frame times in rx cycles: issue of the access after spi_cs_n falls, and bus busy
+WRITE_ISSUE = 56 * playback.SPI_BIT_CYCLES
+READ_ISSUE = 24 * playback.SPI_BIT_CYCLES
+FRAME_BUSY = 1141
+
+
+def write_repeat_busy(words):
+    return 357 + 448 * words
+
+
+def read_repeat_busy(words):
+    return 581 + 448 * words
+
+
+class Bus:
+    """Back-to-back SPI frames from a start time, each one's CYCLE as the testbench takes it."""
+
+    def __init__(self, case, start):
+        self.case = case
+        self.free = start
+
+    def write(self, address, data):
+        self.case.host.append(HostAction("write", self.free + WRITE_ISSUE, address=address, data=data))
+        self.free += FRAME_BUSY + FRAME_MARGIN
+        return self.free - FRAME_BUSY - FRAME_MARGIN + WRITE_ISSUE
+
+    def read(self, address, expect=0, mask=0xFFFFFFFF):
+        self.case.host.append(HostAction("read", self.free + READ_ISSUE, address=address, data=expect,
+                                         mask=mask))
+        self.free += FRAME_BUSY + FRAME_MARGIN
+
+    def read_log(self, address, name):
+        self.case.host.append(HostAction("read_log", self.free + READ_ISSUE, address=address, name=name))
+        self.free += FRAME_BUSY + FRAME_MARGIN
+        return self.free - FRAME_BUSY - FRAME_MARGIN + READ_ISSUE
+
+    def write_repeat(self, address, words):
+        self.case.host.append(HostAction("write_repeat", self.free, address=address, words=list(words),
+                                         count=len(words)))
+        self.free += write_repeat_busy(len(words)) + FRAME_MARGIN
+        self.read(BUS_STATUS, 0, BUS_ERROR_MASK)
+
+    def read_repeat(self, address, count, name):
+        self.case.host.append(HostAction("read_repeat", self.free, address=address, count=count, name=name))
+        self.free += read_repeat_busy(count) + FRAME_MARGIN
+        self.read(BUS_STATUS, 0, BUS_ERROR_MASK)
+
+
+def build_playback(case):
+    spec = case.spec.get("playback")
+    if spec is None:
+        return
+    if case.drift_ppm:
+        raise CaseError("a playback case needs drift_ppm 0")
+    pattern = dict(spec.get("pattern", {}))
+    pattern.setdefault("repeat", 1)
+    pictures = picture_specs({"pictures": [pattern]})
+    case.pattern = playback.build_pattern(pictures, case.rng, int(spec.get("fill_block", 15)),
+                                          int(spec.get("first_lc", 0)), int(spec.get("first_pic", 0)))
+    for item in spec.get("errors", []):
+        playback.plant_errors(case.pattern, int(item["lane"]), int(item["block"]),
+                              int(item.get("codeword", 0)), int(item.get("errors", 12)), case.rng)
+    case.space = int(spec.get("space", playback.MIN_SPACE))
+
+    # load, one address write per stretch and a BUS_STATUS read after each frame
+    start = int(round(resolve_cycle(case, spec.get("load_at", {"cycle": case.startup + HOST_START}))))
+    bus = Bus(case, start)
+    frame_words = int(spec.get("frame_words", playback.BLOCK_ENTRIES))
+    for address, words in playback.load_runs(case.pattern):
+        bus.write(playback.PLAYBACK_ADDRESS, address)
+        for first in range(0, len(words), frame_words):
+            bus.write_repeat(playback.PLAYBACK_DATA, words[first:first + frame_words])
+    cycle = case.load_end = bus.free
+    case.notes.append("playback load: %d words from rx cycle %d to %d"
+                      % (sum(len(words) for _, words in playback.load_runs(case.pattern)), start, cycle))
+
+    # The transmitter pauses while the forwarded clock is stopped for the load, so the
+    # link source needs no beats for it.
+    if spec.get("stop_clock", True):
+        extra = float(spec.get("stop_after_load_us", 10)) * f.RX_MHZ
+        length = int(np.ceil((cycle + extra - start) / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
+        case.shift = (start, length)
+        case.events.stops.append((start, length))
+
+
+def playback_control(case, item, enable):
+    last = case.playback_writes[-1][1] if case.playback_writes else playback.CONTROL_RESET
+    control = playback.Control.unpack(last)
+    control.enable = enable
+    if enable:
+        control.loop = int(bool(item.get("loop", False)))
+        control.last = int(item.get("last", case.pattern.last))
+        control.fill = int(item.get("fill", case.pattern.fill))
+        control.space = int(item.get("space", case.space))
+    return control.word()
+
+
+def played_cycle(case, position):
+    """Nominal time of a column of a pass of the latest switch to playback."""
+    intervals = playback.intervals_from_writes(case.playback_writes)
+    if not intervals:
+        raise CaseError("position %r needs playback switched on before it" % position)
+    interval = intervals[-1]
+    start = interval.start(Knobs())
+    wanted = int(position["pass"])
+    limit = start + 2 * playback.slot_column((wanted + 2) * (playback.MEMORY_BLOCKS + 256) + 8)
+    played = playback.sequence(interval.writes, start, limit)
+    if wanted >= len(played.pass_starts):
+        raise CaseError("pass %d is not played" % wanted)
+    slot = played.pass_starts[wanted] + int(position.get("block", 0))
+    return start + 2 * playback.slot_column(slot, int(position.get("column", 0))) \
+        + float(position.get("offset_cycles", 0))
+
+
+# ----------------------------------------------------------------------------
+# Capture, meters and histograms
+# ----------------------------------------------------------------------------
+
+DIAG_ACTIONS = ("capture_arm", "capture_read", "meter_window", "meter_read", "histogram_clear",
+                "histogram_read")
+DIAG_LATENCY = playback.SWITCH_LATENCY
+
+
+def diag_action(case, item):
+    """Writes go into the host script at once; reads are planned after the nominal run."""
+    kind = item["type"]
+    cycle = int(round(resolve_cycle(case, item["at"])))
+    action = dict(item, cycle=cycle)
+    if kind == "capture_arm":
+        data = capture_model.control_word(int(item.get("post", capture_model.POST_RESET)),
+                                          bool(item.get("uncorrectable", True)))
+        case.host.append(HostAction("write", cycle, address=capture_model.CAPTURE_CONTROL, data=data))
+    elif kind == "meter_window":
+        case.host.append(HostAction("write", cycle, address=meters.METER_WINDOW, data=int(item["cycles"])))
+    elif kind == "histogram_clear":
+        lanes = item.get("lanes", [0, 1, 2, 3])
+        data = sum(1 << lane for lane in lanes)
+        case.host.append(HostAction("write", cycle, address=meters.HISTOGRAM_CLEAR, data=data))
+    case.diag_actions.append(action)
+
+
+def dec_resets(case):
+    return [(start, end) for start, end, cause in case.events.force_downs if cause == "dec reset"]
+
+
+def meter_start(case, time):
+    """Start and length of the windows running at TIME: from the last dec reset or window write."""
+    start, length = case.startup, meters.WINDOW_RESET
+    changes = [(end, meters.WINDOW_RESET) for _, end in dec_resets(case)]
+    changes += [(item["cycle"] + DIAG_LATENCY, int(item["cycles"])) for item in case.diag_actions
+                if item["type"] == "meter_window"]
+    for when, value in sorted(changes):
+        if when <= time:
+            start, length = when, value
+    return start, length
+
+
+def clear_time(case, lane, time):
+    clears = [end for _, end in dec_resets(case)]
+    clears += [item["cycle"] + DIAG_LATENCY for item in case.diag_actions
+               if item["type"] == "histogram_clear" and lane in item.get("lanes", [0, 1, 2, 3])]
+    return max([when for when in clears if when <= time], default=case.startup)
+
+
+def capture_entries(post, before):
+    """First entry and count of each lane's read-back: the blocks BEFORE the bad one and the bad
+    block, whose column 0 sits about 2 blocks and POST entries before the end of the ring."""
+    first = capture_model.RING_ENTRIES - post - f.BLOCK_COLUMNS * (2 + before) - capture_model.READ_MARGIN
+    count = f.BLOCK_COLUMNS * (before + 1) + 2 * capture_model.READ_MARGIN
+    return first, count
+
+
+def capture_read_cycles(action, post):
+    _, count = capture_entries(post, int(action.get("blocks_before", 1)))
+    lanes = len(action.get("lanes", [0, 1, 2, 3]))
+    return lanes * (FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN) \
+        + 3 * (FRAME_BUSY + FRAME_MARGIN)
+
+
+def capture_pause(case):
+    """The transmitter pauses with the clock stopped while a capture is read back."""
+    post = capture_model.POST_RESET
+    for item in case.spec.get("host", []):
+        if item["type"] == "capture_arm":
+            post = int(item.get("post", capture_model.POST_RESET))
+        if item["type"] == "capture_read" and item.get("stop_clock", True):
+            if case.shift[1]:
+                raise CaseError("one clock stop with a pause per case")
+            start = int(round(resolve_cycle(case, item["at"])))
+            length = capture_read_cycles(item, post) + int(float(item.get("stop_after_us", 10)) * f.RX_MHZ)
+            length = int(np.ceil(length / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
+            case.shift = (start, length)
+            case.events.stops.append((start, length))
+
+
+def capture_trigger(case, run, arm):
+    """First block with an uncorrectable codeword leaving the decoders after the arm."""
+    receiver = run.receiver
+    for item in meters.verdicts(receiver, dec_resets(case)):
+        leave = receiver.column_cycle(item.block + 2, 0)
+        if any(item.flags) and leave > arm + DIAG_LATENCY + meters.EDGE_CYCLES:
+            return item.block, leave
+    return None, None
+
+
+def plan_diagnostics(case, run, warnings):
+    """Host reads of the capture, meters and histograms, and the diag.txt records."""
+    receiver = run.receiver
+    items = meters.verdicts(receiver, dec_resets(case))
+    arm = None
+    bus = Bus(case, 0)
+    for action in case.diag_actions:
+        kind = action["type"]
+        if kind in ("capture_arm", "meter_window", "histogram_clear"):
+            if kind == "capture_arm":
+                arm = action
+            continue
+        if action["cycle"] < bus.free:
+            warnings.append("%s at %d starts while the frames of an earlier read run until %d"
+                            % (kind, action["cycle"], bus.free))
+        bus.free = max(bus.free, action["cycle"])
+        name = action.get("name", kind.split("_")[0])
+        lanes = action.get("lanes", [0, 1, 2, 3])
+        if kind == "capture_read":
+            plan_capture(case, run, arm, action, bus, name, lanes, warnings)
+        elif kind == "meter_read":
+            for lane in lanes:
+                base = meters.METER_NUMBER + meters.METER_STRIDE * lane
+                read = bus.read_log(base, name)
+                for offset in (4, 8, 12):
+                    bus.read_log(base + offset, name)
+                start, length = meter_start(case, read)
+                result = meters.meter_set(items, lane, start, length, read)
+                if result.doubtful:
+                    warnings.append("meter read %s of lane %d lies near a window edge" % (name, lane))
+                case.diag.append("meter %d %s %d %d %d %d %d" % (lane, name, result.codewords, result.corrected,
+                                                                 result.uncorrectable, result.slack, result.window))
+        elif kind == "histogram_read":
+            bins = action.get("bins", list(range(meters.HISTOGRAM_BINS)))
+            for lane in lanes:
+                reads = [bus.read_log(meters.HISTOGRAM + meters.HISTOGRAM_STRIDE * lane + 4 * number, name)
+                         for number in bins]
+                for number, read in zip(bins, reads):
+                    counts, slack = meters.histogram(items, lane, clear_time(case, lane, read), read)
+                    case.diag.append("histogram %d %d %s %d %d" % (lane, number, name, counts[number],
+                                                                  slack[number]))
+
+
+def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
+    receiver = run.receiver
+    if arm is None:
+        raise CaseError("capture_read without capture_arm")
+    block, leave = capture_trigger(case, run, arm["cycle"])
+    if block is None:
+        raise CaseError("no uncorrectable codeword after the capture is armed")
+    post = int(arm.get("post", capture_model.POST_RESET))
+    before = int(action.get("blocks_before", 1))
+    done = leave + 2 * post * 15 / 14.0 + meters.EDGE_CYCLES
+    if action["cycle"] < done:
+        raise CaseError("capture_read at %d before the capture is done (%d)" % (action["cycle"], done))
+
+    first, count = capture_entries(post, before)
+    if first < 0:
+        raise CaseError("capture POST %d leaves too few entries before the trigger" % post)
+    for lane in lanes:
+        bus.write(capture_model.CAPTURE_ADDRESS, lane << 11 | first)
+        bus.read_repeat(capture_model.CAPTURE_DATA, 2 * count, "%s%d" % (name, lane))
+    bus.read(capture_model.CAPTURE_CONTROL, capture_model.TRIGGERED | capture_model.DONE,
+             capture_model.ARM | capture_model.TRIGGERED | capture_model.DONE)
+
+    # trigger record: count and index of the block, lowest lane, its flags, lanes in that cycle
+    bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
+    lowest = bad[0]
+    record = receiver.lanes[lowest][block // f.BLOCKS][0]
+    flags = sum(1 << k for k, failed in enumerate(receiver.decoded[(lowest, block)].uncorrectable) if failed)
+    value = (record.count & 0xFF) | (block % f.BLOCKS) << 8 | lowest << 10 | flags << 12
+    value |= sum(1 << lane for lane in bad) << 16
+    mask = 0x1FFFFF if len(bad) == 1 else 0x10FFFF
+    bus.read(capture_model.CAPTURE_TRIGGER, value & mask, mask)
+
+    case.diag.append("capture %s" % name)
+    for number in range(block - before, block + 1):
+        counts = []
+        flags = []
+        for lane in range(f.LANES):
+            decoded = receiver.decoded.get((lane, number))
+            if decoded is None:
+                raise CaseError("block %d of lane %d not decoded before the trigger" % (number, lane))
+            flags.append(sum(1 << k for k, failed in enumerate(decoded.uncorrectable) if failed))
+            counts += [0 if failed else int(value) for failed, value in zip(decoded.uncorrectable,
+                                                                              decoded.corrected)]
+        count_bit = receiver.lanes[0][number // f.BLOCKS][0].count & 1
+        tag = number % f.BLOCKS | count_bit << 2
+        case.diag.append("capture_expect %s block %d %s %s" % (name, tag, " ".join("0x%x" % flag for flag in flags),
+                                                               " ".join(str(value) for value in counts)))
+    for time, message in run.log:
+        if message.startswith("bad block %d blanks LC " % block):
+            lc = int(message.split()[5])
+            descriptor = receiver.tables.read(time, lc)
+            pic = descriptor.state(time)["pic"] if descriptor is not None else -1
+            case.diag.append("capture_expect %s first_affected %d %d" % (name, lc, pic))
+            break
 
 
 # ----------------------------------------------------------------------------
@@ -194,8 +532,27 @@ def resolve_column(case, position):
     return block, column
 
 
+def event_superblock(case, item):
+    if "superblock" in item:
+        return int(item["superblock"])
+    return resolve_column(case, item["at"])[0] // f.BLOCKS
+
+
 def column_cycle(case, block, column):
-    return 2 * src.column_of_block(block, column) - case.origin
+    return pin_cycle(case, 2 * src.column_of_block(block, column) - case.origin)
+
+
+def pin_cycle(case, cycle):
+    """Pin time of a source time: the transmitter pauses while the clock is stopped for a load."""
+    stop, length = case.shift
+    return cycle + length if cycle > stop else cycle
+
+
+def source_cycle(case, cycle):
+    stop, length = case.shift
+    if cycle >= stop + length:
+        return cycle - length
+    return min(cycle, stop)
 
 
 def resolve_cycle(case, position):
@@ -203,6 +560,12 @@ def resolve_cycle(case, position):
         return float(position["us"]) * f.RX_MHZ
     if "cycle" in position:
         return float(position["cycle"])
+    if "after_load_us" in position:
+        if case.load_end is None:
+            raise CaseError("after_load_us needs a playback load")
+        return case.load_end + float(position["after_load_us"]) * f.RX_MHZ
+    if "pass" in position:
+        return played_cycle(case, position)
     block, column = resolve_column(case, position)
     return column_cycle(case, block, column) + 2 * float(position.get("offset_columns", 0)) \
         + float(position.get("offset_cycles", 0))
@@ -214,7 +577,7 @@ def symbol_index(block, column, codeword):
 
 
 def cycle_symbol(case, cycle):
-    return int(2 * (cycle + case.origin))
+    return int(2 * (source_cycle(case, cycle) + case.origin))
 
 
 # ----------------------------------------------------------------------------
@@ -277,8 +640,7 @@ def apply_symbol_errors(case):
                 stop = symbol_index(block, int(last), 3) + 1
                 case.lane_symbols[lane][start:stop] ^= error_values(rng, stop - start)
         elif kind == "header":
-            superblock = int(item["superblock"]) if "superblock" in item else \
-                resolve_column(case, item["at"])[0] // f.BLOCKS
+            superblock = event_superblock(case, item)
             for lane in item.get("lanes", [item.get("lane", 0)]):
                 base = superblock * f.SB_SYMBOLS
                 for symbol in item.get("symbols", []):
@@ -286,7 +648,7 @@ def apply_symbol_errors(case):
                 flips = int(item.get("sync_bits", 0))
                 for bit in rng.choice(32, flips, replace=False):
                     case.lane_symbols[lane][base + int(bit) // 8] ^= np.uint8(1 << (int(bit) % 8))
-        elif kind in ("sync_in_payload", "clock_stop", "bit_slip"):
+        elif kind in ("sync_in_payload", "packet_hcrc", "count_jump", "clock_stop", "bit_slip"):
             continue
         else:
             raise CaseError("unknown channel item %r" % kind)
@@ -301,7 +663,7 @@ def make_pins(case):
         nibbles = np.concatenate([np.full(skew, 0x5, dtype=np.uint8), nibbles])
         for item in case.spec.get("channel", []):
             if item["type"] == "bit_slip" and int(item["lane"]) == lane:
-                at = int(4 * resolve_cycle(case, item["at"])) + skew
+                at = int(4 * source_cycle(case, resolve_cycle(case, item["at"]))) + skew
                 if int(item.get("direction", 1)) > 0:
                     nibbles = np.concatenate([nibbles[:at], nibbles[at:at + 1], nibbles[at:]])
                 else:
@@ -309,6 +671,11 @@ def make_pins(case):
         streams.append(nibbles)
     total = int(2 * case.source.end_column - case.origin) - 8
     streams = [stream[:4 * total] for stream in streams]
+    stop, length = case.shift
+    if length:
+        streams = [np.concatenate([stream[:4 * stop], np.zeros(4 * length, dtype=np.uint8), stream[4 * stop:]])
+                   for stream in streams]
+        total += length
     case.cycles = transmit.nibbles_to_cycles(streams)
     for item in case.spec.get("channel", []):
         if item["type"] == "clock_stop":
@@ -341,6 +708,15 @@ def make_host(case):
             elif domain == "tx":
                 case.events.force_downs.append((cycle, cycle + rx_length, "tx reset"))
                 case.events.tx_resets.append((cycle, cycle + rx_length))
+        elif kind in ("playback_on", "playback_off"):
+            if case.pattern is None:
+                raise CaseError("%s needs a playback key" % kind)
+            cycle = int(round(resolve_cycle(case, item["at"])))
+            word = playback_control(case, item, int(kind == "playback_on"))
+            case.host.append(HostAction("write", cycle, address=playback.PLAYBACK_CONTROL, data=word))
+            case.playback_writes.append((cycle + playback.SWITCH_LATENCY, word))
+        elif kind in DIAG_ACTIONS:
+            diag_action(case, item)
         elif kind in ("read", "write"):
             action = HostAction(kind, address=parse_number(item["address"]),
                                 data=parse_number(item.get("data", item.get("expect", 0))),
@@ -370,14 +746,18 @@ def knob_sets(case):
         Knobs(down_shift_cycles=400.0),
         Knobs(due_scale=abs(scale), due_jitter=3),
         Knobs(due_scale=-abs(scale), due_jitter=-3),
-    ]
+        Knobs(arrival_shift=ARRIVAL_SPREAD),
+    ] + ([Knobs(playback_start_cycles=PLAYBACK_START_SPREAD)] if case.pattern is not None else [])
 
 
 def run_once(case, knobs):
     log = []
-    receiver = Receiver(case.cycles, case.origin, case.skews, case.events, knobs, log)
-    extractor = receiver.run()
     end_time = len(case.cycles) - 1000
+    played = None
+    if case.pattern is not None:
+        played = playback.Playback(case.pattern, case.intervals, knobs, end_time)
+    receiver = Receiver(case.cycles, case.origin, case.skews, case.events, knobs, log, played)
+    extractor = receiver.run()
     generator = timing.Generator(extractor.events, receiver.tables, case.events.tx_resets, knobs,
                                  end_time, log)
     for action in case.host:
@@ -400,6 +780,7 @@ class Expected:
     checks: list          # "exact" or "tolerant"
     runs: list            # (first, count, slack) of each tolerant run, slack -1 for any
     warnings: list
+    played: list = field(default_factory=list)   # (first, count) of lines from each playback
 
 
 def classify(runs, outages=()):
@@ -482,4 +863,24 @@ def simulate(case, vary=True):
     outages = [time + f.TRAIL_CYCLES - OUTAGE_REACH for time, message in nominal.log
                if message.startswith("link down")]
     outages += [start for start, _ in case.events.tx_resets]
-    return classify(case.runs, outages)
+    expected = classify(case.runs, outages)
+    expected.played = played_lines(nominal)
+    if case.diag_actions:
+        plan_diagnostics(case, nominal, expected.warnings)
+    return expected
+
+
+def played_lines(run):
+    """(first, count) of the stretch of lines started from each playback's timing events."""
+    source = run.receiver.playback
+    if source is None:
+        return []
+    stretches = {}
+    for index, line in enumerate(run.lines):
+        if line.event is None:
+            continue
+        number = source.played_interval(line.event.pin)
+        if number is not None:
+            first, last = stretches.get(number, (index, index))
+            stretches[number] = (min(first, index), max(last, index))
+    return [(first, last - first + 1) for first, last in sorted(stretches.values())]

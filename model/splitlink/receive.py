@@ -10,6 +10,9 @@ from . import fields as f
 from . import rs
 from . import transmit
 
+# receiver indices from here on belong to a played stream
+PLAYED_BASE = 1 << 20
+
 SYNC_MATCH_BITS = 4
 UNLOCK_MISSES = 4
 CONSECUTIVE_LIMIT = 16
@@ -25,6 +28,8 @@ class Knobs:
     down_shift_cycles: float = 0.0
     due_scale: float = 0.0
     due_jitter: int = 0
+    arrival_shift: float = 0.0
+    playback_start_cycles: float = 0.0
 
 
 @dataclass
@@ -328,7 +333,6 @@ class Extractor:
         self.picture = None
         self.newest = None
         self.filling = None
-        self.open_lines = []
         self.last_lc = None
         self.last_ln = None
         self.last_total = None
@@ -343,7 +347,6 @@ class Extractor:
         self.picture = None
         self.newest = None
         self.filling = None
-        self.open_lines = []
         self.next_slice = 0
 
     # link state
@@ -381,7 +384,6 @@ class Extractor:
         descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time, picture)
         self.tables.initialize(time, descriptor)
         self.newest = descriptor
-        self.open_lines.append(descriptor)
         if picture is None or picture.blanked or picture.blank_rest:
             descriptor.set(time, "blank", 1)
         else:
@@ -391,11 +393,12 @@ class Extractor:
 
     # blanking
     def first_affected(self):
-        # A line whose BLANK bit is already set counts as finished here, so a
-        # blanked picture never hides the picture after it from rule 1.
-        for descriptor in self.open_lines:
-            if not descriptor.complete and not descriptor.blank:
-                return descriptor
+        # A line closed incomplete by a chunk lost in a good block is left to
+        # its own line decision, so it never pulls the blanking back into an
+        # older picture.
+        filling = self.filling
+        if filling is not None and not filling.complete and not filling.blank:
+            return filling
         return self.newest
 
     def blank_rest(self, time, number):
@@ -502,7 +505,6 @@ class Extractor:
         if newest is not None and newest is not filling and header.lc == newest.lc and header.slice == 0:
             self.filling = newest
             self.next_slice = 0
-            self.open_lines = [newest]
             return newest
         return None
 
@@ -558,7 +560,7 @@ class Extractor:
 class Receiver:
     """Receive side of the link from pin cycles to timing events and queue tables."""
 
-    def __init__(self, cycles, origin, skews, events, knobs, log=None):
+    def __init__(self, cycles, origin, skews, events, knobs, log=None, playback=None):
         self.cycles = cycles
         self.origin = origin
         self.skews = skews
@@ -568,9 +570,12 @@ class Receiver:
         self.tables = QueueTables()
         self.extractor = Extractor(self.tables, self.log)
         self.segments = []
+        self.playback = playback
 
     # pin times
     def superblock_cycle(self, index):
+        if self.playback is not None and self.playback.owns(index):
+            return self.playback.superblock_cycle(index)
         return index * f.SB_RX_CYCLES - self.origin + max(self.skews) / 4.0
 
     def column_cycle(self, block, column):
@@ -598,6 +603,9 @@ class Receiver:
                         self.log.append((record.position / 4.0, "lane %d super-block %d dropped before "
                                          "the first valid header" % (lane, index)))
                         continue
+                    if record.header_error:
+                        self.log.append((record.position / 4.0, "lane %d super-block %d header error"
+                                         % (lane, index)))
                     if record.adopted:
                         self.log.append((record.position / 4.0, "lane %d adopts super-block count %d"
                                          % (lane, record.count)))
@@ -615,6 +623,8 @@ class Receiver:
                         work.append(record.columns[first:first + f.BLOCK_COLUMNS])
                         keys.append((lane, index * f.BLOCKS + block_index))
         self.decoded = dict(zip(keys, decode_blocks(work)))
+        if self.playback is not None:
+            self.playback.feed(self)
 
     def lane_block(self, lane, block):
         return self.decoded.get((lane, block))
@@ -625,6 +635,8 @@ class Receiver:
             causes.append((segment.unlock / 4.0, "lane %d unlocked" % segment.lane))
         for start, end, cause in self.events.force_downs:
             causes.append((start + self.knobs.down_shift_cycles, cause))
+        if self.playback is not None:
+            causes = self.playback.link_causes(causes)
         return sorted(causes)
 
     def forced(self, time):
@@ -651,12 +663,16 @@ class Receiver:
         self.run_lanes()
         extractor = self.extractor
         causes = self.down_causes()
-        superblocks = max(max(records.keys(), default=-1) + 1 for records in self.lanes.values())
+        superblocks = max(max([key for key in records if key < PLAYED_BASE], default=-1) + 1
+                          for records in self.lanes.values())
+        order = range(superblocks * f.BLOCKS)
+        if self.playback is not None:
+            order = self.playback.block_order(self, superblocks)
         down_time = -1e18
         waiting_from = None
         last_time = -1e18
         consecutive = [0] * f.LANES
-        for block in range(superblocks * f.BLOCKS):
+        for block in order:
             index = block // f.BLOCKS
             if not extractor.link_up:
                 if block % f.BLOCKS:

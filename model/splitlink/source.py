@@ -224,6 +224,13 @@ def refresh_payloads(source):
         packet.payload = data[:packet.header.length]
 
 
+def break_header_check(source, block, beat):
+    """Invert the HCRC of the packet header at (block, beat), before the link encodes it."""
+    if f.parse_header(bytes(source.beats[block, beat])) is None:
+        raise ValueError("no packet header at block %d beat %d" % (block, beat))
+    source.beats[block, beat, 14:16] ^= 0xFF
+
+
 def plant_sync(source, block, beat, lane):
     """Make the scrambled wire column of lane at (block, beat) equal the sync pattern."""
     sequence = f.scramble_sequence(lane)

@@ -10,6 +10,8 @@ DEFAULT_PERIOD = 606
 DEFAULT_LINES = 2250
 FREEWHEEL_WAIT = 32
 PERIOD_RANGE = (606, 16100)
+LINES_RANGE = (8, 4095)
+ELAPSED_LIMIT = (1 << 20) - 1
 
 
 @dataclass
@@ -79,7 +81,21 @@ class Generator:
         self.phased = False
         self.last_event = None
         self.last_ps_lc = None
-        self.queue = [item for item in self.queue if item[1].arrival * (1.0 + self.knobs.due_scale) >= time]
+        self.whole_run = False
+        self.starts_since_ps = 0
+        self.queue = [item for item in self.queue
+                      if (item[1].arrival + self.knobs.arrival_shift) * (1.0 + self.knobs.due_scale) >= time]
+
+    def arrived(self, time):
+        """Event at the head of the queue by time, or None while the queue is empty."""
+        if not self.queue:
+            return None
+        event = self.queue[0][1]
+        arrival = (event.arrival + self.knobs.arrival_shift) * (1.0 + self.knobs.due_scale)
+        return event if arrival <= time else None
+
+    def follows_last(self, event):
+        return self.last_event is not None and event.lc == (self.last_event[1] + 1) % f.LC_MODULUS
 
     def run(self):
         lines = []
@@ -88,12 +104,17 @@ class Generator:
         while True:
             while self.queue and self.queue[0][0] <= self.last_start:
                 self.queue.pop(0)
-            if self.queue and self.queue[0][0] <= self.expected + FREEWHEEL_WAIT:
-                due, event = self.queue.pop(0)
-                start = due
+
+            # due in the window, or the following line waited for
+            window_end = self.expected + FREEWHEEL_WAIT
+            head = self.arrived(window_end)
+            if self.queue and self.queue[0][0] <= window_end:
+                start, event = self.queue.pop(0)
+            elif head is not None and self.follows_last(head):
+                start, event = self.queue.pop(0)
             else:
                 event = None
-                start = self.expected + FREEWHEEL_WAIT
+                start = window_end
             if resets and start >= resets[0][0]:
                 reset_start, reset_end = resets.pop(0)
                 self.log.append((reset_start, "tx reset"))
@@ -111,24 +132,30 @@ class Generator:
         return lines
 
     def measure(self, start, event):
+        follows = self.follows_last(event) and start - self.last_event[0] < ELAPSED_LIMIT
+        if follows:
+            period = int(start - self.last_event[0])
+            if PERIOD_RANGE[0] <= period <= PERIOD_RANGE[1]:
+                self.period = period
+
+        # lines per picture over an unbroken run of line counts from the last picture start
         if event.ps:
-            if self.last_ps_lc is not None:
-                distance = (event.lc - self.last_ps_lc) % f.LC_MODULUS
-                if 8 <= distance <= 4095:
-                    self.lines_per_picture = distance
+            whole = self.whole_run and follows and self.starts_since_ps < LINES_RANGE[1] + 1
+            distance = (event.lc - self.last_ps_lc) % f.LC_MODULUS if whole else 0
+            if LINES_RANGE[0] <= distance <= LINES_RANGE[1]:
+                self.lines_per_picture = distance
             self.last_ps_lc = event.lc
-        if self.last_event is not None:
-            last_start, last_lc = self.last_event
-            distance = (event.lc - last_lc) % f.LC_MODULUS
-            if distance:
-                period = int((start - last_start) // distance)
-                if PERIOD_RANGE[0] <= period <= PERIOD_RANGE[1]:
-                    self.period = period
+            self.starts_since_ps = 0
+            self.whole_run = True
+        else:
+            self.whole_run = self.whole_run and follows
         self.last_event = (start, event.lc)
 
     def start_line(self, start, event):
         if event is not None:
             self.measure(start, event)
+        if event is None or not event.ps:
+            self.starts_since_ps += 1
         self.last_start = start
 
         # output picture and line number

@@ -17,15 +17,19 @@ def lane_codewords(beats, lane):
     return out
 
 
-def lane_symbols(beats, lane, first_count=0):
-    """Wire symbols of one lane: headers in clear, blocks interleaved and scrambled."""
+def lane_symbols(beats, lane, first_count=0, jumps=()):
+    """Wire symbols of one lane: headers in clear, blocks interleaved and scrambled.
+
+    jumps holds (super-block, step) pairs: from that super-block on, the count
+    carried in the headers is moved on by step.
+    """
     blocks = beats.shape[0]
     superblocks = blocks // f.BLOCKS
     codewords = lane_codewords(beats, lane)
     interleaved = codewords.transpose(0, 2, 1).reshape(superblocks, f.BLOCKS * f.BLOCK_SYMBOLS)
     interleaved = interleaved ^ f.scramble_sequence(lane)[None, :]
-    headers = np.array([list(f.superblock_header(lane, (first_count + n) & 0xFF))
-                        for n in range(superblocks)], dtype=np.uint8)
+    counts = [first_count + n + sum(step for start, step in jumps if n >= start) for n in range(superblocks)]
+    headers = np.array([list(f.superblock_header(lane, count & 0xFF)) for count in counts], dtype=np.uint8)
     return np.concatenate([headers, interleaved], axis=1).reshape(-1)
 
 

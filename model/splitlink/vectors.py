@@ -51,6 +51,8 @@ def write_lines(path, expected, half, command):
         out.write("lines %d\n" % len(expected.lines))
         for first, count, slack in expected.runs:
             out.write("run %d %d %d\n" % (first, count, slack))
+        for first, count in expected.played:
+            out.write("played %d %d\n" % (first, count))
         for index, line in enumerate(expected.lines):
             words = trimmed(line.words[half])
             check = expected.checks[index]
@@ -78,6 +80,13 @@ def write_host(path, case, command):
             when = "after %s" % action.after_reset if action.after_reset else "%d" % action.cycle
             if action.kind == "reset":
                 out.write("reset %d %s %d\n" % (action.cycle, action.domain, action.cycles))
+            elif action.kind == "write_repeat":
+                out.write("write_repeat %s 0x%04x %d\n" % (when, action.address, len(action.words)))
+                out.write("".join("%08x\n" % word for word in action.words))
+            elif action.kind == "read_repeat":
+                out.write("read_repeat %s 0x%04x %d %s\n" % (when, action.address, action.count, action.name))
+            elif action.kind == "read_log":
+                out.write("read_log %s 0x%04x %s\n" % (when, action.address, action.name))
             elif action.kind == "write":
                 out.write("write %s 0x%04x 0x%08x 0x80\n" % (when, action.address, action.data))
             else:
@@ -138,6 +147,13 @@ def generate(case_path, outdir, command, allow_ambiguous=False):
     for half in (0, 1):
         write_lines(os.path.join(outdir, "lines%d.txt" % half), expected, half, command)
     write_host(os.path.join(outdir, "host.txt"), case, command)
+    diag_path = os.path.join(outdir, "diag.txt")
+    if case.diag:
+        with open(diag_path, "w") as out:
+            out.write(banner(command))
+            out.write("".join(record + "\n" for record in case.diag))
+    elif os.path.exists(diag_path):
+        os.remove(diag_path)
     write_log(os.path.join(outdir, "model_log.txt"), case, expected, command)
     for warning in expected.warnings:
         print("warning: %s" % warning, file=sys.stderr)

@@ -322,6 +322,7 @@ def check_complete_lines_survive():
 class StubKnobs:
     due_scale = 0.0
     due_jitter = 0
+    arrival_shift = 0.0
 
 
 def generator_lines(events, end, resets=()):
@@ -356,23 +357,35 @@ def check_freewheel():
     assert tail[1].start - tail[0].start == period
 
 
+def delayed(event, cycles):
+    return TimingEvent(event.arrival + cycles, event.pin + cycles, event.lc, event.ps, event.col,
+                       event.block_index)
+
+
 def check_late_event_inside_window():
-    """An event up to 32 cycles late starts its own line, no blank line before it."""
+    """After a missing line an event up to 32 cycles late starts its own line, and a late
+    following line is waited for."""
     period = 606
     events = make_events(list(range(0, 12)), 1000, period)
-    late = events[6]
-    events[6] = TimingEvent(late.arrival + 30, late.pin + 30, late.lc, late.ps, late.col, late.block_index)
+    events[6] = delayed(events[6], 30)
+    events[9] = delayed(events[9], 200)
+    del events[5]
     lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 11 * period)
     first = next(n for n, line in enumerate(lines) if line.event is not None)
-    assert [line.event.lc if line.event else None for line in lines[first:first + 12]] == list(range(12))
-    assert lines[first + 6].start == lines[first + 5].start + period + 30
+    lcs = [line.event.lc if line.event else None for line in lines[first:first + 12]]
+    assert lcs == [0, 1, 2, 3, 4, None] + list(range(6, 12))
+    assert lines[first + 6].start == lines[first + 4].start + 2 * period + 30
+    assert lines[first + 9].start == lines[first + 8].start + period + 200
+    assert all(line.start == line.event.pin + fields.TRAIL_CYCLES for line in lines[first:first + 12]
+               if line.event is not None)
 
 
 def check_period_between_events():
-    """A freewheeled start never enters the line period measurement."""
+    """Neither a freewheeled start nor a gap in the line counts enters the line period."""
     period = 640
     events = make_events(list(range(0, 12)), 1000, period)
     events = [event for event in events if event.lc not in (9, 10)]
+    events[-1] = delayed(events[-1], 20)
     lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 16 * period)
     index = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 11)
     tail = lines[index:]
@@ -422,6 +435,62 @@ def check_tx_reset_defaults():
     assert (after[0].ps, after[0].ln, after[0].pic) == (1, 0, 0)
     assert after[1].start - after[0].start == 606
     assert all(line.event is None for line in after if line.start < reset[1] + 16000)
+
+    # the default period gives way to the source's at the first due event
+    driven = [index for index, line in enumerate(after) if line.event is not None]
+    assert [after[index].event.lc for index in driven] == [37, 38, 39]
+    assert driven == list(range(driven[0], driven[0] + 3))
+    assert all(after[index].start == after[index].event.pin + fields.TRAIL_CYCLES for index in driven)
+
+
+def check_mode_change(first_period, second_period):
+    """Two pictures at each line period, all lines event-driven at their due times."""
+    events = make_events(list(range(0, 16)), 1000, first_period)
+    second = 1000 + 16 * first_period
+    events += make_events(list(range(16, 32)), second, second_period)
+    lines = generator_lines(events, second + fields.TRAIL_CYCLES + 18 * second_period)
+    first = next(n for n, line in enumerate(lines) if line.event is not None)
+    driven = lines[first:first + 32]
+    assert [line.event.lc if line.event else None for line in driven] == list(range(32))
+    assert all(line.start == line.event.pin + fields.TRAIL_CYCLES for line in driven)
+    assert [(line.ps, line.ln) for line in driven] == [(int(lc % 8 == 0), lc % 8) for lc in range(32)]
+    pics = [line.pic for line in driven if line.ps]
+    assert all(later == (earlier + 1) & 0xFF for earlier, later in zip(pics, pics[1:]))
+
+    # freewheeling after the last event keeps the new period
+    tail = lines[first + 32:]
+    assert tail and all(line.event is None for line in tail)
+    assert tail[0].start - driven[-1].start == second_period + FREEWHEEL_WINDOW
+    assert all(later.start - earlier.start == second_period for earlier, later in zip(tail, tail[1:]))
+    return lines
+
+
+def check_lines_between_whole_runs():
+    """A lost picture start leaves lines per picture as it was."""
+    events = make_events([lc for lc in range(0, 24) if lc != 8], 1000, 606)
+    lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 60 * 606)
+    last = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 23)
+    tail = lines[last + 1:]
+    assert len(tail) >= 30 and all(line.event is None for line in tail)
+    assert not any(line.ps for line in tail[:30])
+    assert [line.ln for line in tail[:3]] == [8, 9, 10]
+
+
+def check_source_pause():
+    """A pause in the line starts freewheels until the next event arrives, then waits for it."""
+    period = 606
+    events = make_events(list(range(0, 16)), 1000, period)
+    resume = 1000 + 56 * period
+    events += make_events(list(range(16, 24)), resume, period)
+    lines = generator_lines(events, resume + fields.TRAIL_CYCLES + 8 * period)
+    last = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 15)
+    following = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 16)
+    pause = lines[last + 1:following]
+    arrival = events[16].arrival
+    assert pause and all(line.event is None and line.start <= arrival for line in pause)
+    assert pause[-1].start + period > arrival
+    assert lines[following].start == resume + fields.TRAIL_CYCLES
+    assert lines[following].start - pause[-1].start > 20 * period
 
 
 # ----------------------------------------------------------------------------
@@ -619,15 +688,35 @@ def check_rule_one_oldest_open_line():
     assert not schedule_faults(source), schedule_faults(source)[:3]
     assert all(bytes(source.beats[gap_block, beat]) == fields.GAP_BEAT
                for beat in range(1, fields.DATA_COLUMNS))
-    # picture 0 is lost to the freewheeled line that the long first line period brings
     _, lines, _ = extract(source)
-    assert all(sent for (picture, _), sent in outcome(source, lines).items() if picture > 0)
+    assert all(outcome(source, lines).values())
 
     _, lines, log = extract(source, {gap_block})
     sent = outcome(source, lines)
     assert [sent[(2, ln)] for ln in range(8)] == [True] * 3 + [False] * 5
     assert all(sent[(1, ln)] for ln in range(8)) and all(sent[(3, ln)] for ln in range(8))
     assert any("blanks LC %d " % source_line(source, 2, 3).lc in message for _, message in log)
+
+
+def check_rule_one_line_being_filled():
+    """A line closed without its slice 0 never takes rule 1 back into its picture."""
+    spec = src.PictureSpec(line_period=800.0, lag=480)
+    source = build([spec] * 4, seed=9)
+    lost = chunks_of(source, source_line(source, 1, 5))[0]
+    src.break_header_check(source, *lost.positions[0])
+    start = source_line(source, 2, 0)
+    parameter = parameter_packet(source, 2)
+    assert parameter.positions[0][0] == start.block + 2
+    bad = start.block + 1
+    assert not any(bytes(source.beats[bad, beat]) != fields.GAP_BEAT for beat in range(1, fields.DATA_COLUMNS))
+
+    extractor, lines, log = extract(source, {bad})
+    sent = outcome(source, lines)
+    assert extractor.packet_errors >= 1
+    assert all(sent[(0, ln)] for ln in range(8)) and all(sent[(3, ln)] for ln in range(8))
+    assert [sent[(1, ln)] for ln in range(8)] == [True] * 5 + [False] + [True] * 2
+    assert not any(sent[(2, ln)] for ln in range(8))
+    assert any("blanks LC %d " % start.lc in message for _, message in log)
 
 
 def check_rule_four_first_valid_header():
@@ -727,6 +816,27 @@ def check_deframer():
     # a failed check between two jumps breaks the pair
     counts, _ = deframed([40, 80, "bad", 82, 83])
     assert counts == [40, 41, 42, 43, 83]
+
+
+COUNT_JUMP = {"seed": 33, "first_count": 250, "pictures": [{"repeat": 4}],
+              "channel": [{"type": "count_jump", "by": 37,
+                           "at": {"picture": 1, "line": 3, "part": "start"}}]}
+
+
+def check_count_jump():
+    """Every lane's count jumps: two header errors a lane, the new count adopted, no line lost."""
+    case, expected = run_case(COUNT_JUMP)
+    jump = scenario.event_superblock(case, COUNT_JUMP["channel"][0])
+    for lane in range(fields.LANES):
+        records = {index: record for index, (record, _, _) in case.runs[0].receiver.lanes[lane].items()}
+        errors = sorted(index for index, record in records.items() if record.header_error)
+        assert errors == [jump, jump + 1], (lane, errors)
+        assert records[jump].count == (250 + jump) & 0xFF
+        assert records[jump + 1].adopted and records[jump + 1].count == (250 + jump + 1 + 37) & 0xFF
+        later = [records[index].count for index in sorted(records) if index > jump]
+        assert all(after == (before + 1) & 0xFF for before, after in zip(later, later[1:]))
+    assert check_round_trip(case, expected) == 4 * 6 * 4
+    assert all(line.sent for line in expected.lines if line.event is not None)
 
 
 def check_blank_first_line_blanks_picture():

@@ -137,6 +137,28 @@ def any_line_sent(self, line, event):
     ORIGINAL_DECIDE(self, line, event)
 
 
+def divided_period(self, start, event):
+    if self.last_event is not None:
+        last_start, last_lc = self.last_event
+        distance = (event.lc - last_lc) % fields.LC_MODULUS
+        if distance > 1:
+            self.last_event = (start - (distance - 1) * (start - last_start) / distance, event.lc - 1)
+    ORIGINAL_MEASURE(self, start, event)
+
+
+def lines_across_gaps(self, start, event):
+    previous = self.last_ps_lc
+    ORIGINAL_MEASURE(self, start, event)
+    if event.ps and previous is not None:
+        distance = (event.lc - previous) % fields.LC_MODULUS
+        if 8 <= distance <= 4095:
+            self.lines_per_picture = distance
+
+
+def first_open_line(self):
+    return self.filling if self.filling is not None else self.newest
+
+
 def old_deframer(drop=True, adopt=True, unlock=True):
     def deframe(entries, lane):
         count = candidate = None
@@ -226,6 +248,19 @@ PLANTED = [
     ("deframer keeps first header", checks.check_deframer, receive, "deframe", old_deframer(drop=False)),
     ("deframer never adopts", checks.check_deframer, receive, "deframe", old_deframer(adopt=False)),
     ("deframer ignores unlock", checks.check_deframer, receive, "deframe", old_deframer(unlock=False)),
+    ("freewheel before a longer line", lambda: checks.check_mode_change(606, 1212), timing.Generator,
+     "follows_last", lambda self, event: False),
+    ("freewheel at the default period", lambda: checks.check_mode_change(1212, 606), timing.Generator,
+     "follows_last", lambda self, event: False),
+    ("wait for an event not yet arrived", checks.check_source_pause, timing.Generator, "arrived",
+     lambda self, time: self.queue[0][1] if self.queue else None),
+    ("period across missing lines", checks.check_period_between_events, timing.Generator, "measure",
+     divided_period),
+    ("lines per picture across a lost start", checks.check_lines_between_whole_runs, timing.Generator,
+     "measure", lines_across_gaps),
+    ("rule 1 line being filled when complete", checks.check_rule_one_line_being_filled,
+     receive.Extractor, "first_affected", first_open_line),
+    ("count jump never adopted", checks.check_count_jump, receive, "deframe", old_deframer(adopt=False)),
 ]
 
 

@@ -24,6 +24,10 @@ def test_rule_one_oldest_open_line():
     checks.check_rule_one_oldest_open_line()
 
 
+def test_rule_one_line_being_filled():
+    checks.check_rule_one_line_being_filled()
+
+
 def test_rule_four_first_valid_header():
     checks.check_rule_four_first_valid_header()
 
@@ -46,3 +50,7 @@ def test_output_line_room():
 
 def test_deframer_resync():
     checks.check_deframer()
+
+
+def test_count_jump_adopted():
+    checks.check_count_jump()

@@ -23,3 +23,19 @@ def test_late_event_inside_window():
 
 def test_period_measured_between_events():
     checks.check_period_between_events()
+
+
+def test_mode_change_to_longer_line():
+    checks.check_mode_change(606, 1212)
+
+
+def test_mode_change_to_shorter_line():
+    checks.check_mode_change(1212, 606)
+
+
+def test_lines_per_picture_over_whole_runs():
+    checks.check_lines_between_whole_runs()
+
+
+def test_source_pause_waits_for_following_line():
+    checks.check_source_pause()

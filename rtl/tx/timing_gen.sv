@@ -198,14 +198,36 @@ module timing_gen
   logic        starting;
   logic        starting_event;
   logic [13:0] lc_last;
+  logic        follow_known;
+  logic [13:0] follow_lc;
+  logic        head_follows;
+  logic        hold;
 
   // An event starts its line when due. Without one, a line starts
   // FREEWHEEL_WAIT cycles after the expected start, and further freewheeled
   // lines follow one period apart. The decision is registered before it fans
   // out, and since_start restarts at 2 to keep the spacing exact.
   assign start_event     = !busy && head_due_now;
-  assign start_freewheel = !busy && !head_due_now && expected;
+  assign start_freewheel = !busy && !head_due_now && expected && !hold;
   assign head_pop        = (starting && starting_event) || (head_armed && head_stale);
+
+  // A head that carries the line after the last event-driven line is waited
+  // for, however late it is due, so a longer line period never starts a
+  // freewheeled line. The compare is registered and read only once the head
+  // is armed, two cycles after its load.
+  assign hold = head_armed && !head_stale && head_follows;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      follow_known <= 1'b0;
+    else if (starting && starting_event)
+      follow_known <= 1'b1;
+
+    if (starting && starting_event)
+      follow_lc <= head.lc + 1'b1;
+
+    head_follows <= follow_known && head.lc == follow_lc;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -412,137 +434,88 @@ module timing_gen
     end
 
   // ==========================================================================
-  // Line period measurement
+  // Line period and lines per picture
   // ==========================================================================
 
   logic [19:0] elapsed;
   logic        elapsed_full;
-  logic [13:0] last_event_lc;
   logic        last_event_valid;
-  logic [13:0] lc_step;
+  logic [13:0] event_lc_next;
   logic [19:0] step_elapsed;
   logic        step_ok;
-  logic        divide_start;
-
-  logic [4:0]  divide_count;
-  logic        divide_finish;
-  logic        divide_active;
-  logic [19:0] numerator;
-  logic [13:0] denominator;
-  logic [14:0] remainder;
-  logic [19:0] quotient;
-  logic [15:0] trial;
-  logic        quotient_fits;
-  logic        divide_done;
+  logic        period_fits;
   logic        period_accept;
 
-  always_ff @(posedge clk)
-    if (rst)
-      divide_start <= 1'b0;
-    else
-      divide_start <= stage_valid[1] && stage_event[1] && step_ok && !divide_active;
-  assign trial        = {remainder, numerator[19]} - {2'b0, denominator};
+  logic [13:0] last_ps_lc;
+  logic [12:0] starts_since_ps;
+  logic [13:0] ps_distance;
+  logic        ps_near;
+  logic        run_whole;
+  logic        lines_accept;
 
+  // Both figures are taken only across event-driven starts of consecutive
+  // line counts, so a lost line or a link drop never yields a mean over
+  // several lines.
   always_ff @(posedge clk)
     if (rst) begin
       elapsed          <= '1;
       elapsed_full     <= 1'b1;
       last_event_valid <= 1'b0;
-      last_event_lc    <= '0;
       step_ok          <= 1'b0;
     end else if (stage_valid[0] && stage_event[0]) begin
       elapsed          <= 20'd1;
       elapsed_full     <= 1'b0;
       last_event_valid <= 1'b1;
-      last_event_lc    <= stage_lc[0];
-      lc_step          <= stage_lc[0] - last_event_lc;
+      event_lc_next    <= stage_lc[0] + 1'b1;
       step_elapsed     <= elapsed;
-      step_ok          <= last_event_valid && !elapsed_full && stage_lc[0] != last_event_lc;
+      step_ok          <= last_event_valid && !elapsed_full && stage_lc[0] == event_lc_next;
     end else if (!elapsed_full) begin
       elapsed      <= elapsed + 1'b1;
       elapsed_full <= elapsed == 20'hF_FFFE;
     end
 
-  // restoring division, one quotient bit a cycle
-  always_ff @(posedge clk)
-    if (rst) begin
-      divide_count  <= '0;
-      divide_finish <= 1'b0;
-      divide_active <= 1'b0;
-    end else if (divide_start) begin
-      divide_count  <= 5'd20;
-      divide_finish <= 1'b0;
-      divide_active <= 1'b1;
-      numerator     <= step_elapsed;
-      denominator   <= lc_step;
-      remainder     <= '0;
-    end else begin
-      divide_finish <= divide_active && divide_count == 5'd1;
-      if (divide_active) begin
-        divide_active <= divide_count != 5'd1;
-        divide_count  <= divide_count - 1'b1;
-        numerator     <= {numerator[18:0], 1'b0};
-        if (!trial[15]) begin
-          remainder <= trial[14:0];
-          quotient  <= {quotient[18:0], 1'b1};
-        end else begin
-          remainder <= {remainder[13:0], numerator[19]};
-          quotient  <= {quotient[18:0], 1'b0};
-        end
-      end
-    end
-
+  // period
   always_ff @(posedge clk)
     if (rst) begin
       measured_period <= default_period;
       period_used     <= 16'(PERIOD_FLOOR);
-      quotient_fits   <= 1'b0;
-      divide_done     <= 1'b0;
+      period_fits     <= 1'b0;
       period_accept   <= 1'b0;
     end else begin
-      quotient_fits <= quotient[19:16] == '0 && quotient[15:0] >= 16'(MIN_PERIOD) &&
-                       quotient[15:0] <= 16'(MAX_PERIOD);
-      divide_done   <= divide_finish;
-      period_accept <= divide_done && quotient_fits;
+      period_fits   <= step_elapsed >= 20'(MIN_PERIOD) && step_elapsed <= 20'(MAX_PERIOD);
+      period_accept <= stage_valid[2] && stage_event[2] && step_ok && period_fits;
       if (period_accept)
-        measured_period <= quotient[15:0];
+        measured_period <= step_elapsed[15:0];
       period_used <= measured_period < 16'(PERIOD_FLOOR) ? 16'(PERIOD_FLOOR) : measured_period;
     end
 
-  // ==========================================================================
-  // Lines per picture measurement
-  // ==========================================================================
-
-  logic [13:0] last_ps_lc;
-  logic        last_ps_valid;
-  logic [12:0] starts_since_ps;
-  logic [13:0] ps_distance;
-  logic        ps_ok;
-  logic        lines_accept;
-
-  // A distance is trusted only if fewer than 4,096 lines started since the
-  // last picture start, because the line count wraps at 16,384.
+  // lines per picture
+  // run_whole is set at an event-driven picture start and cleared by any
+  // later event start that does not follow its predecessor. The count of
+  // starts guards against a run so long that the line count wrapped.
   always_ff @(posedge clk)
     if (rst) begin
       measured_lines  <= default_lines;
-      last_ps_valid   <= 1'b0;
       last_ps_lc      <= '0;
       starts_since_ps <= '1;
-      ps_ok           <= 1'b0;
+      ps_near         <= 1'b0;
+      run_whole       <= 1'b0;
       lines_accept    <= 1'b0;
     end else begin
       if (stage_valid[0] && stage_event[0] && stage_ps[0]) begin
         ps_distance     <= stage_lc[0] - last_ps_lc;
-        ps_ok           <= last_ps_valid && starts_since_ps < 13'd4096;
-        last_ps_valid   <= 1'b1;
+        ps_near         <= starts_since_ps < 13'd4096;
         last_ps_lc      <= stage_lc[0];
         starts_since_ps <= '0;
       end else if (stage_valid[0] && starts_since_ps != '1) begin
         starts_since_ps <= starts_since_ps + 1'b1;
       end
 
-      lines_accept <= stage_valid[1] && stage_event[1] && stage_ps[1] && ps_ok &&
-                      ps_distance >= 14'(MIN_LINES) && ps_distance < 14'd4096;
+      if (stage_valid[1] && stage_event[1])
+        run_whole <= stage_ps[1] || (run_whole && step_ok);
+
+      lines_accept <= stage_valid[1] && stage_event[1] && stage_ps[1] && run_whole && step_ok &&
+                      ps_near && ps_distance >= 14'(MIN_LINES) && ps_distance < 14'd4096;
       if (lines_accept)
         measured_lines <= ps_distance[11:0];
     end

@@ -12,7 +12,9 @@ flow/ooc.sh timing_gen 187 build/tx/ooc/timing_gen_sN N rtl/common/splitter_pkg.
 flow/ooc.sh packetizer 187 build/tx/ooc/packetizer_sN N rtl/common/splitter_pkg.sv rtl/tx/packetizer.sv
 ```
 
-Seeds 1 and 2 ran side by side for each unit. Seeds 3 and 4 were added on the final sources.
+Seeds 1 and 2 ran side by side for each unit. Seeds 3 and 4 were added on the final sources. The
+timing generator was run again on all four seeds after the line-count wait of section 3.3, into
+`build/rtl_tx/ooc/timing_gen_sN`, and its rows below come from those runs.
 
 ## 2 Results
 
@@ -20,10 +22,10 @@ The final sources give the figures below, all from the nextpnr logs of the runs 
 
 | Unit       | Seed | Fmax (MHz) | Target | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |------------|------|-----------:|--------|-------------:|-----------:|-------------:|-------:|-----------:|
-| timing_gen | 1    | 234.80     | pass   | 971          | 1,101      | 16           | 0      | 0          |
-| timing_gen | 2    | 227.38     | pass   | 971          | 1,101      | 16           | 0      | 0          |
-| timing_gen | 3    | 215.29     | pass   | 971          | 1,101      | 16           | 0      | 0          |
-| timing_gen | 4    | 224.82     | pass   | 971          | 1,101      | 16           | 0      | 0          |
+| timing_gen | 1    | 209.16     | pass   | 960          | 1,025      | 16           | 0      | 0          |
+| timing_gen | 2    | 222.72     | pass   | 960          | 1,025      | 16           | 0      | 0          |
+| timing_gen | 3    | 222.72     | pass   | 960          | 1,025      | 16           | 0      | 0          |
+| timing_gen | 4    | 221.43     | pass   | 960          | 1,025      | 16           | 0      | 0          |
 | packetizer | 1    | 204.54     | pass   | 1,087        | 785        | 0            | 0      | 0          |
 | packetizer | 2    | 205.51     | pass   | 1,087        | 785        | 0            | 0      | 0          |
 | packetizer | 3    | 211.24     | pass   | 1,087        | 785        | 0            | 0      | 0          |
@@ -32,8 +34,8 @@ The final sources give the figures below, all from the nextpnr logs of the runs 
 The worst remaining paths are short control and check paths:
 
 ```
-timing_gen s1  divide_start -> remainder LSR            4.26 ns
-timing_gen s3  stage_lc[0] -> step_ok (LC compare)      4.64 ns
+timing_gen s1  stage_ps[3] -> sync_count LSR           4.78 ns
+timing_gen s4  remaining -> due_flag                   4.52 ns
 packetizer s1  param_crc -> param_crc DI                4.89 ns
 packetizer s2  token -> fixed_word DI                   4.87 ns
 ```
@@ -80,7 +82,17 @@ on that sum failed seed 1, so the sum now reuses the counted-down wait and its s
 version left seed 3 at 187.37 MHz through the queue-ready flag, which is now updated without an
 adder.
 
-### 3.3 Before and After
+### 3.3 Waiting for the Following Line
+
+The generator now waits for a queued event that carries the line after the last event-driven line,
+instead of freewheeling 32 cycles after the expected start, and it measures the line period and the
+lines per picture only across event-driven starts of consecutive line counts. The wait adds one
+registered compare of the head's line count, read only once the head is armed, and one term to
+the freewheel start. The period is now the elapsed count of a single step, so the divider was
+removed. The net saving is 76 flip-flops and 11 LUTs. The worst path of every seed lies in logic that
+did not change, and the lowest seed (1, 209.16 MHz) keeps a margin of 22 MHz over the target.
+
+### 3.4 Before and After
 
 The table gives the final Fmax of the main runs on the way, seed 1 and seed 2, in MHz. A blank
 cell means that unit was not changed in that step.
@@ -104,7 +116,8 @@ cell means that unit was not changed in that step.
 | Registered accept flags                          | 217.06        | 215.38        |               |               |
 | Stale check on 18 bits with a zero test          | 178.3         | 188.79        |               |               |
 | Stale check on 18 bits, sign only                | 221.48        | 207.86        |               |               |
-| Final sources, queue-ready flag without adder    | 234.80        | 227.38        | 204.54        | 205.51        |
+| Queue-ready flag without adder                   | 234.80        | 227.38        | 204.54        | 205.51        |
+| Line-count wait, single-step period              | 209.16        | 222.72        |               |               |
 
 The packetizer's first figures and the 178.3 MHz of the failed stale-check run are the reciprocals
 of their critical paths (12.85 ns, 12.65 ns and 5.61 ns), because the script prints no figure for
