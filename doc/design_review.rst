@@ -19,8 +19,8 @@ The faults found in the plan before design work are given in the following table
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
-R1  Slots chosen by line number within the       serious  Slots chosen by a free-running line count,   ``r1_back_to_back``, ``r1_long_reduced``
-    picture, which restarts at 0. Line 0 of the           carried in the timing word and in every
+R1  Slots chosen by line number within the       serious  Slots chosen by a free-running line count,   ``r1_back_to_back``, ``r1_long_reduced``,
+    picture, which restarts at 0. Line 0 of the           carried in the timing word and in every      ``r1_wrap_long``
     next picture overwrites the slot of line              chunk header (specification, sections 2.5
     2144 of a 2160-line picture 61 µs before it           and 4.5).
     is sent. Pictures under 32 lines fail on
@@ -139,4 +139,72 @@ F9  "Locator degree" read as the polynomial's    moderate The locator degree is 
     degree accepts some words of nine or more             of the Berlekamp-Massey recursion (section   ``test_locator_degree_is_register_length``
     errors whose locator has a zero top                   4.3).
     coefficient, and passes a non-codeword.
+=== ============================================ ======== ============================================ ==========================================
+
+5 Faults Found in the Review of the Diagnostics and Panel Timing
+================================================================
+
+Before the field diagnostics were built, a further review read the requirements, the
+specification and the interface document (field diagnostics, panel timing, link state and
+blanking) and worked cases through them. It found the faults in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+D1  Picture P has lines of 606 tx cycles and     serious  The generator freewheels only when a line    ``mode_longer``,
+    P+1 lines of 1,212. No event is due at                count is missing at the head of the event    ``mode_longer_last_line``,
+    t+638, so a freewheeled blank line starts,            queue or the queue is empty, and otherwise   ``mode_shorter``, ``mode_longest``; the
+    P+1 gets the wrong LN and is blanked. If the          waits for the due time with idle words       freewheel cases ``timing_fade``,
+    longer period starts on P's last line, a              (section 4.6). After a tx reset the first    ``timing_fade_long``,
+    one-line blank picture is sent.                       due event sets the phase (section 6).        ``picture_boundary``, ``r6_clock_drop``,
+                                                                                                       ``rephase``
+D2  Playback switched on 100 columns into a      serious  Each lane switches at a super-block header   ``diag_playback``
+    block gives the decoder a short block;                of the new source, the rx FIFOs are
+    switched off, the deframer reads 512 stale            drained during playback, every switch
+    FIFO entries with the lanes locked. Without           takes the link down with a flush, and
+    the fibre, nothing played reaches the                 playback is a link source of its own
+    outputs.                                              (sections 4.9.1 and 5.1).
+D3  The playback memory had three sizes (64, 8   serious  16 blocks of 256 columns a lane in 32 EBRs,  ``diag_playback``
+    and 16 EBRs), so loading a third                      with a 14-bit address {lane, block,
+    super-block overwrote lane 1.                         column}; one shortest picture takes ten
+                                                          blocks (section 4.9.1).
+D4  The capture was said to keep 2,048 input     serious  2,048 decoder input columns of 36 bits a     ``diag_capture``
+    and 2,048 output columns of each lane in 16           lane in 16 EBRs, enough for the model to
+    EBRs, so half the entries read back wrong.            redo the decoding and the blanking decision
+                                                          (section 4.9.2).
+D5  Looped playback repeats its line counts, so  serious  Passes are spaced by at least 40 fill        ``diag_playback``, model test of the
+    a pass of 117 µs re-initializes slots                 blocks (146 µs), after the trail and the     spacing
+    before the previous pass's lines are read.            send time of the last line (section
+                                                          4.9.1).
+D6  A lane's three meter words are read in three minor    Reading the window number takes a snapshot   ``diag_meters`` (meter set read across a
+    frames, so a window can close between them.           of the three counts, and windows are         window boundary)
+                                                          numbered (section 4.9.3).
+=== ============================================ ======== ============================================ ==========================================
+
+6 Faults Found in the Built Design
+==================================
+
+Reading what had been built against the specification and the requirements found the faults and
+gaps in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+B1  After a chunk is lost in a good block, the   serious  One rule: the first affected line is the     ``rule1_lost_chunk``
+    model took the oldest open incomplete line            line being filled, never an older line
+    as the first affected line and the RTL the            closed incomplete (section 5.3, rule 1).
+    line being filled, so they disagreed on the
+    lines blanked.
+B2  Hold was reported as unchecked, because the  moderate flow/timing_check.py takes hold from         ``runs/full_pnr`` run 7, and copies of its
+    check looked for a figure that nextpnr does           nextpnr's post-route analysis and requires   log with a violation line, a missing
+    not print. nextpnr prints hold violations             nextpnr's exit status.                       status and a cut log, each failing
+    only when there are some.
+B3  The lane FIFO's write side converted the     moderate Two one-level conversion stages and a        ``runs/full_pnr`` run 7, rx_clk on four
+    synchronized read pointer through six LUT             registered full flag.                        seeds
+    levels, so rx_clk missed 140 MHz on one
+    seed.
+B4  The deframer's count adoption had no case.   minor    A case with a count jump.                    ``count_jump``
+B5  The R1 case was reduced to 64 lines without  minor    A case whose line count wraps inside a       ``r1_wrap_long``
+    the line-count wrap.                                  72-line picture with its last active line
+                                                          16 periods before the next picture.
 === ============================================ ======== ============================================ ==========================================

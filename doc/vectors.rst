@@ -461,6 +461,17 @@ rule1_lost_chunk             --     Slice 0 of the last active line of a picture
                                     that starts the next picture
 count_jump                   --     Super-block count of every lane moved on by 200 mid-picture,
                                     HEADER_ERRORS of each lane read before (0) and after (2)
+diag_playback                D2,    One 8-line picture and the fill block loaded over SPI with the
+                             D3, D5 forwarded clock stopped, played once, looped for three passes
+                                    with the clock absent for 100 µs, switched off mid-pass and on
+                                    mid-picture of the link, a dec reset mid-pass with a read in
+                                    the first cycle after it, played again from the kept memory
+diag_capture                 D4     Capture of an uncorrectable codeword, a dec reset mid-capture
+                                    with a read in the first cycle after it, re-arm, a second
+                                    capture read back and recomputed by the model
+diag_meters                  D6     Windows of 8,192 dec cycles with scattered errors, a burst and
+                                    an uncorrectable codeword, a meter set read across a window
+                                    end, a histogram clear against increments and all 40 bins read
 full_rate                    --     Two 16-line pictures 3,840 pixels wide, four 960-byte chunks
                                     per 4.33 µs line (7.09 Gb/s), lag 90, scattered errors and
                                     32-symbol bursts in one and two lanes

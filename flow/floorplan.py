@@ -14,9 +14,13 @@ import os
 # link 0 at y 50..89 on the right edge, the host port at x 71..74 on the top.
 # The receivers stay beside their pins and the decode bands span the left
 # side, so only the dec side of each lane FIFO crosses between them. The
-# register blocks of rx, dec and tx sit with the logic of their own clock,
-# because their ctl side is slow. Regions may overlap. A cell goes to the
-# first region whose instance prefix it carries.
+# field diagnostics span the right half of the four decode bands, whose four
+# EBR rows hold their 49 EBRs beside the deframers they feed and read. Small
+# per-lane regions for those EBRs inside the bands left the static placer's
+# strict legalisation without progress. The register blocks of rx, dec and
+# tx sit with the logic of their own clock, because their ctl side is slow.
+# Regions may overlap. A cell goes to the first region whose instance prefix
+# it carries.
 
 REGIONS = [
     # name           x0   y0   x1   y1   instances
@@ -25,11 +29,11 @@ REGIONS = [
     ("lane2_rx",      2,  66,  19,  84, ["lane[2].receiver", "lane[2].crossing"]),
     ("lane3_rx",      2,  78,  19,  93, ["lane[3].receiver", "lane[3].crossing"]),
     ("rx_control",    2,  40,  27,  93, ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
-    ("lane0_dec",     2,   2,  75,  23, ["lane[0].deframer", "lane[0].decoder"]),
-    ("lane1_dec",     2,  24,  75,  47, ["lane[1].deframer", "lane[1].decoder"]),
-    ("lane2_dec",     2,  48,  75,  71, ["lane[2].deframer", "lane[2].decoder"]),
-    ("lane3_dec",     2,  72,  75,  93, ["lane[3].deframer", "lane[3].decoder"]),
-    ("diagnostics",  44,  40,  75,  74, ["diagnostics"]),
+    ("lane0_dec",     2,   2,  75,  23, ["lane[0].source", "lane[0].deframer", "lane[0].decoder"]),
+    ("lane1_dec",     2,  24,  75,  47, ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
+    ("lane2_dec",     2,  48,  75,  71, ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
+    ("lane3_dec",     2,  72,  75,  93, ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
+    ("diagnostics",  30,  14,  75,  87, ["diagnostics"]),
     ("merge",        58,  28,  88,  68, ["merge"]),
     ("dec_control",  50,  24,  88,  72, ["dec_registers", "bridge[1]"]),
     ("queue1",       76,  18, 124,  48, ["queue[1]"]),

@@ -10,7 +10,8 @@ mkdir -p "$outdir"
 
 # Targets sit a third above each unit's clock: rx and tx 140 MHz, dec 75 MHz,
 # ctl 50 MHz.
-units="lane_rx:187 timing_gen:187 packetizer:187 rs_decoder:100 deframer:100 merge_extract:100 host_port:67"
+units="lane_rx:187 timing_gen:187 packetizer:187 rs_decoder:100 deframer:100 merge_extract:100 diagnostics:100
+       host_port:67"
 
 # ----------------------------------------------------------------------------
 # File list of each unit

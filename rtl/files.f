@@ -25,6 +25,13 @@ rtl/merge/dec_counter.sv
 rtl/merge/dec_regs.sv
 rtl/merge/merge_extract.sv
 rtl/queue/chunk_queue.sv
+rtl/diag/playback_switch.sv
+rtl/diag/playback.sv
+rtl/diag/capture.sv
+rtl/diag/rate_meter.sv
+rtl/diag/histogram.sv
+rtl/diag/diag_regs.sv
+rtl/diag/diagnostics.sv
 rtl/tx/timing_gen.sv
 rtl/tx/packetizer.sv
 rtl/tx/tx_regs.sv

@@ -23,9 +23,10 @@ TRIGGERED = 0x2
 ON_UNCORRECTABLE = 0x4
 DONE = 0x10
 
-# entries read on each side of the blocks the recompute needs, for the decoder's
-# latency beyond two blocks and the skew between the lanes' rings
-READ_MARGIN = 40
+# Entries read on each side of the blocks the recompute needs. The decoder
+# holds a column 74 cycles beyond two blocks, and the lanes' rings are skewed
+# by up to 32 columns more.
+READ_MARGIN = 110
 
 
 def control_word(post=POST_RESET, uncorrectable=True):

@@ -107,6 +107,10 @@ module splitter_top
   logic        fifo_read        [4];
   logic        fifo_valid       [4];
   logic [35:0] fifo_data        [4];
+  logic        source_valid     [4];
+  logic [35:0] source_data      [4];
+  logic        playback_on, playback_valid, playback_force_down;
+  logic [35:0] playback_entry   [4];
   logic [9:0]  fifo_level       [4];
   logic        frame_valid      [4];
   logic [31:0] frame_column     [4];
@@ -158,13 +162,25 @@ module splitter_top
       .read_in_reset  ()
     );
 
+    playback_switch source (
+      .clk            (dec_clk),
+      .rst            (dec_rst),
+      .playback_on    (playback_on),
+      .playback_valid (playback_valid),
+      .playback_entry (playback_entry[l]),
+      .fifo_valid     (fifo_valid[l]),
+      .fifo_data      (fifo_data[l]),
+      .source_valid   (source_valid[l]),
+      .source_data    (source_data[l])
+    );
+
     deframer #(.LANE(l)) deframer (
       .clk          (dec_clk),
       .rst          (dec_rst || decoder_flush),
       .fifo_empty   (fifo_empty[l]),
       .fifo_read    (fifo_read[l]),
-      .fifo_valid   (fifo_valid[l]),
-      .fifo_data    (fifo_data[l]),
+      .fifo_valid   (source_valid[l]),
+      .fifo_data    (source_data[l]),
       .column_valid (frame_valid[l]),
       .column       (frame_column[l]),
       .block_start  (frame_block_start[l]),
@@ -231,7 +247,12 @@ module splitter_top
   sync_bit #(.INIT(1'b1)) tx_down_sync   (.clk(dec_clk), .d(tx_rst),          .q(tx_rst_at_dec));
   sync_bit #(.INIT(1'b1)) host_down_sync (.clk(dec_clk), .d(link_force_down), .q(link_force_down_at_dec));
 
-  assign force_down = rx_rst_at_dec || tx_rst_at_dec || link_force_down_at_dec;
+  // While playback is on, the rx side is no link source, and every switch of
+  // playback takes the link down on its own. The supervisor's force-down
+  // also carries the loss of the forwarded clock and the rx reset, so it is
+  // masked during playback too, and with it the host's link reset bit.
+  assign force_down = ((rx_rst_at_dec || link_force_down_at_dec) && !playback_on) || tx_rst_at_dec ||
+                      playback_force_down;
 
   merge_extract merge (
     .clk                   (dec_clk),
@@ -496,6 +517,15 @@ module splitter_top
     .delay_load           ()
   );
 
+  // Both dec register blocks answer only their own half of the window and
+  // hold their read data and error at zero otherwise.
+  logic        lane_regs_done, lane_regs_error, diag_done, diag_error;
+  logic [31:0] lane_regs_read_data, diag_read_data;
+
+  assign bus_done[DOMAIN_DEC]      = lane_regs_done || diag_done;
+  assign bus_read_data[DOMAIN_DEC] = lane_regs_read_data | diag_read_data;
+  assign bus_error[DOMAIN_DEC]     = lane_regs_error || diag_error;
+
   dec_regs dec_registers (
     .clk                   (dec_clk),
     .rst                   (dec_rst),
@@ -503,9 +533,9 @@ module splitter_top
     .bus_write             (bus_write[DOMAIN_DEC]),
     .bus_address           (bus_address[DOMAIN_DEC]),
     .bus_write_data        (bus_write_data[DOMAIN_DEC]),
-    .bus_done              (bus_done[DOMAIN_DEC]),
-    .bus_read_data         (bus_read_data[DOMAIN_DEC]),
-    .bus_error             (bus_error[DOMAIN_DEC]),
+    .bus_done              (lane_regs_done),
+    .bus_read_data         (lane_regs_read_data),
+    .bus_error             (lane_regs_error),
     .header_error          (header_error),
     .lane_codewords        (lane_codewords),
     .lane_corrected        (lane_corrected),
@@ -523,6 +553,32 @@ module splitter_top
     .count_packet_error    (count_packet_error),
     .count_bad_block       (count_bad_block),
     .count_blanked_picture (count_blanked_picture)
+  );
+
+  diagnostics diagnostics (
+    .clk                 (dec_clk),
+    .rst                 (dec_rst),
+    .bus_request         (bus_request[DOMAIN_DEC]),
+    .bus_write           (bus_write[DOMAIN_DEC]),
+    .bus_address         (bus_address[DOMAIN_DEC]),
+    .bus_write_data      (bus_write_data[DOMAIN_DEC]),
+    .bus_done            (diag_done),
+    .bus_read_data       (diag_read_data),
+    .bus_error           (diag_error),
+    .frame_valid         (frame_valid),
+    .frame_column        (frame_column),
+    .frame_block_start   (frame_block_start),
+    .frame_tag           (frame_tag),
+    .dec_valid           (dec_valid),
+    .dec_index           (dec_index),
+    .dec_tag             (dec_tag),
+    .dec_block_end       (dec_block_end),
+    .dec_uncorrectable   (dec_uncorrectable),
+    .dec_corrected       (dec_corrected),
+    .playback_on         (playback_on),
+    .playback_valid      (playback_valid),
+    .playback_entry      (playback_entry),
+    .playback_force_down (playback_force_down)
   );
 
   tx_regs tx_registers (

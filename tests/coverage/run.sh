@@ -120,10 +120,35 @@ while read -r name _; do
     names+=("$name")
 done < "$list"
 
+# Cases run COVERAGE_JOBS at a time (TOP_JOBS when unset), each reporting
+# into its own folder, and are read back in list order.
+run_job() {
+    local folder="$build/cases/$1"
+    mkdir -p "$folder"
+    if run_case "$1" > "$folder/case.log" 2>&1; then
+        echo pass > "$folder/verdict"
+    else
+        echo fail > "$folder/verdict"
+    fi
+}
+
+jobs=${COVERAGE_JOBS:-${TOP_JOBS:-4}}
+for name in "${names[@]}"; do
+    rm -f "$build/cases/$name/verdict"
+done
+for name in "${names[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+    run_job "$name" &
+done
+wait || true
+
 failed_cases=()
 data=()
 for name in "${names[@]}"; do
-    run_case "$name" || failed_cases+=("$name")
+    cat "$build/cases/$name/case.log" 2> /dev/null || true
+    [ "$(cat "$build/cases/$name/verdict" 2> /dev/null)" = pass ] || failed_cases+=("$name")
     [ -s "$build/cases/$name/run/coverage.dat" ] && data+=("$build/cases/$name/run/coverage.dat")
 done
 echo "run.sh: $set_name set, ${#names[@]} cases in $((SECONDS - started)) s"

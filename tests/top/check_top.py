@@ -7,11 +7,14 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
 LINE_SYNC = 0x1ACFFC1D
 TYPE_CHUNK = 0xC3
 TYPE_PARAM = 0x5A
 TRAIL_CYCLES = 18200
 TRAIL_TOLERANCE = 16
+PLAYED_TOLERANCE = 3
 SKEW_LIMIT = 64
 LATENCY_LIMIT_PS = 250.0e6
 MODEL_TAIL_CYCLES = 1000
@@ -104,11 +107,13 @@ class ExpectedLine:
         self.chunk_count = int(fields[7])
         self.chunks = []
         self.words = []
+        self.played = None
 
 
 def read_expected(path):
     lines = []
     runs = {}
+    played = []
     header = {}
     with open(path) as handle:
         for text in handle:
@@ -121,6 +126,8 @@ def read_expected(path):
                 lines[-1].chunks.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "run":
                 runs[int(fields[1])] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == "played":
+                played.append((int(fields[1]), int(fields[2])))
             elif fields[0] == "end":
                 break
             elif fields[0] in ("link", "lines"):
@@ -136,6 +143,13 @@ def read_expected(path):
                                 line.length, line.chunk_count))
     if header.get("lines") != len(lines):
         raise ValueError("%s: %d lines, header says %s" % (path, len(lines), header.get("lines")))
+    for first, count in played:
+        if count < 1 or first < 0 or first + count > len(lines):
+            raise ValueError("%s: played record %d %d outside the lines" % (path, first, count))
+        for line in lines[first:first + count]:
+            if line.played is not None:
+                raise ValueError("%s: line %d is in two played records" % (path, line.index))
+            line.played = first
     return header.get("link"), lines, runs
 
 
@@ -377,6 +391,8 @@ class Checker:
                                % (link, where, line.start / 1e6, index, show(want), show(got)))
             return False
         self.results.check(True, "exact", "")
+        if expected.played is not None:
+            return True
         tx_period = 2.0 * capture.period
         if expected.start >= 0:
             delay = (line.start - self.source_time(expected.start)) / tx_period
@@ -406,6 +422,7 @@ class Checker:
         position = 0
         index = 0
         exact_seen = 0
+        matched = []
         while index < len(expected):
             if index in runs:
                 count, slack = runs[index]
@@ -436,12 +453,29 @@ class Checker:
                 index += 1
                 continue
             exact_seen += 1
-            self.check_exact(line, received[position], link, capture)
+            if self.check_exact(line, received[position], link, capture) and line.played is not None:
+                matched.append((line, received[position]))
             position += 1
             index += 1
         self.results.check(exact_seen > 0 or not any(line.check == "exact" for line in expected), "exact",
                            "link %d: no exact line compared" % link)
+        self.check_played(link, matched, capture)
         return received
+
+    def check_played(self, link, matched, capture):
+        """Spacing of consecutive exact played lines, since their START has no pin reference."""
+        tx_period = 2.0 * capture.period
+        previous = None
+        for line, received in matched:
+            if line.start < 0:
+                continue
+            if previous is not None and previous[0].played == line.played:
+                spacing = (received.start - previous[1].start) / tx_period
+                wanted = line.start - previous[0].start
+                self.results.check(abs(spacing - wanted) <= PLAYED_TOLERANCE, "played",
+                                   "link %d expected lines %d to %d: %.1f tx cycles apart, expected %d +/- %d"
+                                   % (link, previous[0].index, line.index, spacing, wanted, PLAYED_TOLERANCE))
+            previous = (line, received)
 
     def run_length(self, anchor, count, slack, received, position, capture):
         """Received lines taken by a tolerant run, found by the exact line after it."""
@@ -450,7 +484,7 @@ class Checker:
         for length in lengths:
             if trimmed(received[position + length].words) == anchor.words:
                 return length
-        if anchor.start >= 0 and remaining:
+        if anchor.start >= 0 and anchor.played is None and remaining:
             due = self.source_time(anchor.start) + TRAIL_CYCLES * 2.0 * capture.period
             return min(range(remaining), key=lambda n: abs(received[position + n].start - due))
         return min(count, remaining)
@@ -477,6 +511,167 @@ def list_lines(received, link, checker, capture):
               % (link, number, line.start / 1e6, cycle - TRAIL_CYCLES, word & 0xFFF, (word >> 16) & 0xFF,
                  "blank" if line.blank else "sent ", " ps" if line.ps else "   ", len(trimmed(line.words)),
                  len(line.packets), "  " + "; ".join(line.errors) if line.errors else ""))
+
+
+# ============================================================================
+# Diagnostics
+# ============================================================================
+# diag.txt holds what the model expects of the reads that the host script
+# logs (read_log to reads.txt, read_repeat to NAME.txt in the run folder).
+
+METER_BASE = 0x2840
+METER_STRIDE = 0x10
+HISTOGRAM_BASE = 0x2900
+HISTOGRAM_STRIDE = 0x40
+HISTOGRAM_BINS = 10
+STATUS_DONE = 0x80
+
+
+def read_records(path):
+    records = []
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if fields and not fields[0].startswith("#"):
+                records.append(fields)
+    return records
+
+
+def host_reads(path):
+    """Names and addresses of the logged reads and the read repeat frames of host.txt."""
+    logged = []
+    repeats = []
+    if not os.path.exists(path):
+        return logged, repeats
+    for fields in read_records(path):
+        if fields[0] == "read_log":
+            address, name = (fields[3], fields[4]) if fields[1] == "after" else (fields[2], fields[3])
+            logged.append((name, int(address, 0)))
+        elif fields[0] == "read_repeat":
+            repeats.append((fields[4], int(fields[3])))
+    return logged, repeats
+
+
+def read_words(path):
+    return [int(fields[0], 16) for fields in read_records(path)]
+
+
+class Diagnostics:
+    def __init__(self, results, expected, received):
+        self.results = results
+        self.received = received
+        self.reads = {}
+        path = os.path.join(received, "reads.txt")
+        self.present = os.path.exists(path)
+        if self.present:
+            for fields in read_records(path):
+                self.reads.setdefault((fields[0], int(fields[1], 16)), []).append(
+                    (int(fields[2], 16), int(fields[3], 16)))
+        self.logged, self.repeats = host_reads(os.path.join(expected, "host.txt"))
+        self.diag_path = os.path.join(expected, "diag.txt")
+
+    def value(self, kind, name, address):
+        """Data of the one completed read NAME at ADDRESS, or None after a failed check."""
+        found = self.reads.get((name, address), [])
+        if not self.results.check(len(found) == 1, kind, "read %s of %04x logged %d times, expected once"
+                                  % (name, address, len(found))):
+            return None
+        data, status = found[0]
+        if not self.results.check(status == STATUS_DONE, kind, "read %s of %04x ended with status %02x"
+                                  % (name, address, status)):
+            return None
+        return data
+
+    def repeat_words(self, name):
+        path = os.path.join(self.received, name + ".txt")
+        count = dict(self.repeats).get(name)
+        if not self.results.check(os.path.exists(path), "capture", "read repeat frame %s not written" % name):
+            return None
+        words = read_words(path)
+        if not self.results.check(count is None or len(words) == count, "capture",
+                                  "read repeat frame %s holds %d words, host.txt asked for %s"
+                                  % (name, len(words), count)):
+            return None
+        return words
+
+    def check(self):
+        if not os.path.exists(self.diag_path):
+            self.results.check(not self.logged and not self.repeats, "diag",
+                               "host.txt logs reads but the vectors hold no diag.txt")
+            return
+        if not self.results.check(self.present, "diag", "no reads.txt in the run folder"):
+            return
+        for name, address in self.logged:
+            self.results.check((name, address) in self.reads, "diag",
+                               "logged read %s of %04x missing from reads.txt" % (name, address))
+        records = read_records(self.diag_path)
+        checked = 0
+        for fields in records:
+            if fields[0] == "meter":
+                self.check_meter(fields)
+            elif fields[0] == "histogram":
+                self.check_histogram(fields)
+            elif fields[0] == "capture":
+                self.check_capture(fields, [record for record in records if record[0] == "capture_expect"])
+            elif fields[0] == "capture_expect":
+                continue
+            else:
+                self.results.check(False, "diag", "diag.txt: unknown record %s" % fields[0])
+                continue
+            checked += 1
+        self.results.check(checked > 0, "diag", "diag.txt holds no check")
+
+    def check_meter(self, fields):
+        lane, name = int(fields[1]), fields[2]
+        codewords, corrected, uncorrectable, slack = (int(field) for field in fields[3:7])
+        window = int(fields[7]) if len(fields) > 7 else None
+        base = METER_BASE + METER_STRIDE * lane
+        values = [self.value("meter", name, base + 4 * offset) for offset in range(4)]
+        if None in values:
+            return
+        number, got_codewords, got_corrected, got_uncorrectable = values
+        where = "meter set %s of lane %d (window %d)" % (name, lane, number)
+        if window is not None:
+            self.results.check(number == window, "meter", "%s: expected window %d" % (where, window))
+        self.results.check(abs(got_codewords - codewords) <= slack, "meter", "%s: %d codewords, expected %d +/- %d"
+                           % (where, got_codewords, codewords, slack))
+        self.results.check(got_corrected == corrected, "meter", "%s: %d corrected symbols, expected %d"
+                           % (where, got_corrected, corrected))
+        self.results.check(got_uncorrectable == uncorrectable, "meter", "%s: %d uncorrectable codewords, expected %d"
+                           % (where, got_uncorrectable, uncorrectable))
+
+    def check_histogram(self, fields):
+        lane, bin_index, name = int(fields[1]), int(fields[2]), fields[3]
+        count, slack = int(fields[4]), int(fields[5])
+        if not self.results.check(0 <= bin_index < HISTOGRAM_BINS, "histogram", "diag.txt: bin %d" % bin_index):
+            return
+        value = self.value("histogram", name, HISTOGRAM_BASE + HISTOGRAM_STRIDE * lane + 4 * bin_index)
+        if value is None:
+            return
+        self.results.check(abs(value - count) <= slack, "histogram", "histogram %s of lane %d bin %d: %d, expected %d +/- %d"
+                           % (name, lane, bin_index, value, count, slack))
+
+    def check_capture(self, fields, expectations):
+        """The model recomputes the decoding and the first affected line from the read-back."""
+        name = fields[1]
+        wanted = [record[2:] for record in expectations if record[1] == name]
+        if not self.results.check(any(tokens[0] == "block" for tokens in wanted), "capture",
+                                  "capture %s has no block expectation in diag.txt" % name):
+            return
+        try:
+            from splitlink import capture as capture_model
+        except ImportError as error:
+            self.results.check(False, "capture", "model capture recompute not importable: %s" % error)
+            return
+        for lane in range(4):
+            if self.repeat_words("%s%d" % (name, lane)) is None:
+                return
+        result = capture_model.recompute(capture_model.read_folder(self.received, name))
+        problems = capture_model.compare(result, wanted)
+        for problem in problems:
+            self.results.check(False, "capture", "capture %s: %s" % (name, problem))
+        if not problems:
+            self.results.check(True, "capture", "")
 
 
 # ============================================================================
@@ -550,6 +745,8 @@ def main(argv=None):
 
     if all(period is not None for period in periods):
         check_skew(results, compared, periods)
+
+    Diagnostics(results, args.expected, args.received).check()
 
     results.check(results.passed > 0, "checks", "no check ran")
     results.summary()

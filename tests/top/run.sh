@@ -126,17 +126,24 @@ run_case() {
     cat "$folder/run/check.log"
     local summary
     summary=$(tail -1 "$folder/run/check.log")
-    if [[ "$summary" =~ :\ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]]; then
-        total_passed=$((total_passed + BASH_REMATCH[1]))
-        total_failed=$((total_failed + BASH_REMATCH[2]))
-    else
-        total_failed=$((total_failed + 1))
-        result=1
-    fi
+    [[ "$summary" =~ :\ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]] || result=1
     local cycles
     cycles=$(awk '$1 == "cycles" {print $2}' "$folder/run/testbench.txt" 2> /dev/null || echo 0)
     echo "run.sh: $name simulated $(awk -v c="${cycles:-0}" 'BEGIN {printf "%.0f", c / 140}') us in $elapsed s"
     [ $status -eq 0 ] && [ $result -eq 0 ]
+}
+
+# One case in the background, its report in case.log and its verdict in
+# verdict, so cases can run side by side.
+run_job() {
+    local name=$1 folder="$build/cases/$1"
+    mkdir -p "$folder"
+    rm -f "$folder/verdict"
+    if run_case "$name" > "$folder/case.log" 2>&1; then
+        echo pass > "$folder/verdict"
+    else
+        echo fail > "$folder/verdict"
+    fi
 }
 
 started=$SECONDS
@@ -146,15 +153,45 @@ while read -r name _; do
     names+=("$name")
 done < "$list"
 
-# A planted-fault run sets TOP_FAIL_FAST=1 and stops at the first failing
-# case, because one failure already catches the fault.
+# Cases run TOP_JOBS at a time, in list order, so the longest go first in
+# the list. A planted-fault run sets TOP_FAIL_FAST=1 and runs them one at a
+# time up to the first failing case, because one failure already catches the
+# fault.
+jobs=${TOP_JOBS:-4}
+[ "${TOP_FAIL_FAST:-0}" = 1 ] && jobs=1
 for name in "${names[@]}"; do
-    if run_case "$name"; then
+    rm -f "$build/cases/$name/verdict"
+done
+for name in "${names[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+    run_job "$name" &
+    if [ "${TOP_FAIL_FAST:-0}" = 1 ]; then
+        wait || true
+        [ "$(cat "$build/cases/$name/verdict" 2> /dev/null)" = pass ] || break
+    fi
+done
+wait || true
+
+ran=0
+for name in "${names[@]}"; do
+    folder="$build/cases/$name"
+    [ -f "$folder/verdict" ] || continue
+    ran=$((ran + 1))
+    cat "$folder/case.log"
+    summary=$(tail -1 "$folder/run/check.log" 2> /dev/null || true)
+    if [[ "$summary" =~ :\ ([0-9]+)\ passed,\ ([0-9]+)\ failed ]]; then
+        total_passed=$((total_passed + BASH_REMATCH[1]))
+        total_failed=$((total_failed + BASH_REMATCH[2]))
+    else
+        total_failed=$((total_failed + 1))
+    fi
+    if [ "$(cat "$folder/verdict")" = pass ]; then
         cases_passed=$((cases_passed + 1))
     else
         cases_failed=$((cases_failed + 1))
         failed_cases+=("$name")
-        [ "${TOP_FAIL_FAST:-0}" = 1 ] && break
     fi
 done
 
