@@ -101,9 +101,8 @@ faults:
 
 # ---------------------------------------------------------------- full-size runs (not in CI)
 .PHONY: full
-# The floorplan's diagnostics region is left out until that unit is built.
 full: synth
-	FLOORPLAN_OMIT=diagnostics flow/full.sh $(BUILD) "$(SEEDS)"
+	flow/full.sh $(BUILD) "$(SEEDS)"
 
 .PHONY: FORCE
 FORCE:

@@ -208,7 +208,8 @@ Offset Name                Access Reset       Content
                                               [7:0] column; advances by one after each
                                               PLAYBACK_DATA access, 16,383 wrapping to 0
 0x808  PLAYBACK_DATA       RW     --          Column at PLAYBACK_ADDRESS
-0x80C  PLAYBACK_STATUS     RO     0x00000000  [0] playing, [15:8] passes ended, modulo 256
+0x80C  PLAYBACK_STATUS     RO     0x00000000  [0] playback on, following ENABLE, [15:8] passes
+                                              ended, modulo 256
 0x810  CAPTURE_CONTROL     RW     0x02000004  [0] ARM, write 1 to arm, reads 1 while armed and
                                               not triggered, [1] TRIGGERED (RO), [2] trigger on
                                               an uncorrectable codeword, [3] TRIGGER_NOW (write
@@ -226,7 +227,8 @@ Offset Name                Access Reset       Content
                                               with an uncorrectable codeword in that cycle,
                                               [20] triggered by TRIGGER_NOW
 0x820  CAPTURE_KEPT        RO     0x00000000  Lane l at 0x820 + 4 x l: [11:0] entries written
-                                              since the last arm, stopping at 2,048
+                                              since the last arm, or since the dec reset before
+                                              the first arm, stopping at 2,048
 0x830  METER_WINDOW        RW     0x04000000  Window length in dec cycles, at least 256 used
 0x840  METER_NUMBER        RO     0x00000000  Lane l at 0x840 + 0x10 x l: number of the last
                                               published window, 0 before the first; a read takes
@@ -243,7 +245,9 @@ Offset Name                Access Reset       Content
 The tag word of a capture entry holds the entry's bits 35:32 in [3:0] ([0] column 0 of a block,
 [2:1] block index, [3] bit 0 of the super-block count) and its lane and entry number in [28:16].
 After the trigger, entry 2,047 - POST of each lane is the last one written before the trigger
-cycle, and entries beyond CAPTURE_KEPT counted from the newest are older than the arm.
+cycle, and entries beyond CAPTURE_KEPT counted from the newest are older than the arm. An arm
+clears CAPTURE_TRIGGER. When TRIGGER_NOW and a decoder trigger fall in the same cycle, the record
+holds the decoder's fields with bit 20 set.
 
 Where a host access meets a hardware update on one register or memory, the outcome is given in the
 following table.

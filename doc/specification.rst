@@ -410,7 +410,7 @@ Pass         Blocks 0 to LAST
 Spacing      max(SPACE, 40) copies of block FILL
 Pass, again  In loop mode, after the spacing, and so on
 Idle         In single mode, block FILL after the spacing until playback is switched off, or
-             until loop mode is set, which starts a pass after the next block
+             until loop mode is set, which starts a pass at the next block boundary
 ============ ===================================================================================
 
 The fill block is loaded by the host with a timing word without a line start (LS 0, FHB 0), gap
@@ -451,7 +451,7 @@ uncorrectable codeword, on the cycle in which column 0 of its block leaves the d
 trigger on uncorrectable is enabled, or a host write of TRIGGER_NOW. The trigger is taken whether
 the link is up or down, because the decoders run while the link is down once the flush has ended.
 After the trigger, each lane's ring takes POST more entries of its own and then stops, so every lane
-keeps 2,047 - POST entries from before the trigger. The trigger record holds the tag of the
+keeps 2,048 - POST entries written before the trigger cycle. The trigger record holds the tag of the
 triggering block, the lanes whose block in that cycle had an uncorrectable codeword, and their
 codeword flags.
 
@@ -472,7 +472,8 @@ from playback. A correctable codeword adds its locator degree to the corrected s
 Each lane has a rate meter of three counts (codewords, corrected symbols, uncorrectable codewords)
 over windows of METER_WINDOW dec cycles, 2^26 cycles (0.895 s) by default. Windows run back to back
 from the end of a dec reset and are numbered from 1. At the end of a window its counts and number
-are published and counting starts again from zero. The host reads a consistent set because reading
+are published and counting starts again from zero. A window ended early by a write of METER_WINDOW
+is not published and takes no number. The host reads a consistent set because reading
 the window number takes a snapshot of the lane's three counts, which the next three words return.
 
 Each lane has a histogram of ten bins, codewords with 0 to 8 corrected symbols and uncorrectable
@@ -769,7 +770,7 @@ Total                                                  45,200    133
 
 The deframer needs no RAM, because the column format already presents one symbol of each codeword
 per cycle, so the requirements' four RAMs per deframer are not used. The diagnostics need 32 EBRs of
-512 x 36 for the playback memory (section 4.9.1), 16 of 2,048 x 9 for the capture rings (section
+4,096 x 4 for the playback memory (section 4.9.1), so that the four lanes are read in one cycle, 16 of 2,048 x 9 for the capture rings (section
 4.9.2) and one for the histograms, 40 bins of 32 bits. Their LUTs are the playback sequencer and
 header maker (about 300), the capture ring addresses and trigger (about 400), twelve meter counters
 and their snapshots (about 600), the histogram update (about 200) and the register block with its

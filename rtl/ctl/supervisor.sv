@@ -33,6 +33,7 @@ module supervisor
   output logic                dec_reset_request,
   output logic                tx_reset_request,
   output logic                link_force_down,
+  output logic                rx_link_down,
   output logic                rx_eclk_stop,
   output logic                rx_gear_reset,
 
@@ -249,13 +250,18 @@ module supervisor
 
   // ------------------------------------------------------------------ link force-down
 
-  logic force_down_q = 1'b1;
+  // The rx-side sources are kept apart from the host's link reset, because
+  // playback masks the first and never the second.
+  logic force_down_q   = 1'b1;
+  logic rx_link_down_q = 1'b1;
 
-  always_ff @(posedge clk)
-    force_down_q <= control[3] || !fclk_present ||
-                    reset_request[DOMAIN_RX] || reset_request[DOMAIN_TX];
+  always_ff @(posedge clk) begin
+    force_down_q   <= control[3] || reset_request[DOMAIN_TX];
+    rx_link_down_q <= !fclk_present || reset_request[DOMAIN_RX];
+  end
 
   assign link_force_down = force_down_q;
+  assign rx_link_down    = rx_link_down_q;
 
   // ==========================================================================
   // Status and events

@@ -56,7 +56,7 @@ module diag_regs (
 
   // The lower half of the window belongs to the lane and extractor registers.
   // An access is taken one cycle after its request and answered a fixed
-  // three cycles later, when every memory read has settled, or when the
+  // four cycles later, when every memory read has settled, or once the
   // histogram engine has returned the bin.
   logic       access;
   logic       busy;

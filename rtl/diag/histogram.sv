@@ -119,7 +119,8 @@ module histogram
         end
 
         STEP_ADD: begin
-          step    <= op_host ? STEP_ISSUE : STEP_WRITE;
+          if (op_host) step <= STEP_ISSUE;
+          else         step <= STEP_WRITE;
           op_live <= op_live && (op_host || !clear[op_lane]);
           if (op_host) begin
             read_done  <= 1'b1;

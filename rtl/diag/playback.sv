@@ -146,7 +146,8 @@ module playback
       sb_count      <= '0;
       passes_ended  <= '0;
     end else if (switch_now) begin
-      part        <= write_data[0] ? PART_START : PART_OFF;
+      if (write_data[0]) part <= PART_START;
+      else               part <= PART_OFF;
       start_count <= '0;
     end else begin
       // start after the flush

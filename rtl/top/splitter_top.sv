@@ -55,7 +55,7 @@ module splitter_top
   // Resets
   // ==========================================================================
 
-  logic rx_reset_request, dec_reset_request, tx_reset_request, link_force_down;
+  logic rx_reset_request, dec_reset_request, tx_reset_request, link_force_down, rx_link_down;
   logic rx_rst, dec_rst, tx_rst, ctl_rst;
 
   reset_sync ctl_reset (.clk(ctl_clk), .rst_in(!board_rst_n || !pll_dec_lock), .rst_out(ctl_rst));
@@ -212,7 +212,7 @@ module splitter_top
   // ==========================================================================
 
   logic [3:0]  frame_locked_bits;
-  logic        rx_rst_at_dec, tx_rst_at_dec, link_force_down_at_dec, force_down;
+  logic        rx_rst_at_dec, tx_rst_at_dec, link_force_down_at_dec, rx_link_down_at_dec, force_down;
   logic        dec_link_up, down_uncorrectable;
   logic        q_row_write   [2];
   logic [11:0] q_row_address [2];
@@ -246,13 +246,13 @@ module splitter_top
   sync_bit #(.INIT(1'b1)) rx_down_sync   (.clk(dec_clk), .d(rx_rst),          .q(rx_rst_at_dec));
   sync_bit #(.INIT(1'b1)) tx_down_sync   (.clk(dec_clk), .d(tx_rst),          .q(tx_rst_at_dec));
   sync_bit #(.INIT(1'b1)) host_down_sync (.clk(dec_clk), .d(link_force_down), .q(link_force_down_at_dec));
+  sync_bit #(.INIT(1'b1)) fclk_down_sync (.clk(dec_clk), .d(rx_link_down),    .q(rx_link_down_at_dec));
 
-  // While playback is on, the rx side is no link source, and every switch of
-  // playback takes the link down on its own. The supervisor's force-down
-  // also carries the loss of the forwarded clock and the rx reset, so it is
-  // masked during playback too, and with it the host's link reset bit.
-  assign force_down = ((rx_rst_at_dec || link_force_down_at_dec) && !playback_on) || tx_rst_at_dec ||
-                      playback_force_down;
+  // While playback is on, the rx side (its reset, the forwarded clock and the
+  // rx reset request) is no link source, and every switch of playback takes
+  // the link down on its own. The host's link reset and a tx reset always do.
+  assign force_down = ((rx_rst_at_dec || rx_link_down_at_dec) && !playback_on) || tx_rst_at_dec ||
+                      link_force_down_at_dec || playback_force_down;
 
   merge_extract merge (
     .clk                   (dec_clk),
@@ -637,6 +637,7 @@ module splitter_top
     .dec_reset_request    (dec_reset_request),
     .tx_reset_request     (tx_reset_request),
     .link_force_down      (link_force_down),
+    .rx_link_down         (rx_link_down),
     .rx_eclk_stop         (rx_eclk_stop),
     .rx_gear_reset        (rx_gear_reset),
     .domain_in_reset      ({tx_rst, dec_rst, rx_rst}),

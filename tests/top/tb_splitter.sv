@@ -385,10 +385,15 @@ module tb_splitter;
     #(SPI_GAP - SPI_HALF);
   endtask
 
+  // Each MISO bit goes through a scalar, because Icarus does not write a task
+  // output back into a bit of a vector selected by a variable.
   task automatic spi_frame(input logic [79:0] frame_out);
+    logic bit_in;
     spi_cs_n = 1'b0;
-    for (integer b = FRAME_BITS - 1; b >= 0; b--)
-      spi_bit(frame_out[b], frame_in[b]);
+    for (integer b = FRAME_BITS - 1; b >= 0; b--) begin
+      spi_bit(frame_out[b], bit_in);
+      frame_in[b] = bit_in;
+    end
     spi_end();
   endtask
 
@@ -459,8 +464,10 @@ module tb_splitter;
     for (integer b = 23; b >= 0; b--)
       spi_bit(head[b], miso);
     if (!write) begin
-      for (integer b = 15; b >= 0; b--)
-        spi_bit(1'b0, dummy[b]);
+      for (integer b = 15; b >= 0; b--) begin
+        spi_bit(1'b0, miso);
+        dummy[b] = miso;
+      end
       check(dummy == 16'h0000, $sformatf("%s: MISO bytes 3-4 %h, expected 0000", label, dummy));
     end
     for (integer n = 0; n < count; n++) begin

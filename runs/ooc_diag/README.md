@@ -111,11 +111,23 @@ floorplan: diagnostics   30  14   75  87   25024  3205  12.8%     80    49   293
 floorplan: merge         58  28   88  68    9424  3640  38.6%     13     4   2327
 ```
 
+A full place and route of seed 1 with this region (`--placer static`, as in `flow/full.sh`) met
+every clock. The figures are given in the following table, with the run on the same netlist
+without any diagnostics region for comparison.
+
+| Diagnostics region      | rx_clk     | dec_clk   | ctl_clk   | tx_clk     |
+|-------------------------|------------|-----------|-----------|------------|
+| x 30 to 75, y 14 to 87  | 153.00 MHz | 85.24 MHz | 88.83 MHz | 172.12 MHz |
+| none                    | 148.68 MHz | 88.88 MHz | 88.90 MHz | 168.95 MHz |
+
+On both, the worst dec_clk path is the FIFO_LEVEL read of the lane register block, from the bus
+address through the level of lane 2's FIFO into the read data (11.73 ns), outside the unit.
+
 ## 6 Not Checked
 
-Only seeds 1 and 2 were run, out of context and at 100 MHz, so the paths from the deframers and
-decoders in their bands to the unit, and from the lane output registers through the source
-multiplexer into the deframers, were not timed here. A smoke simulation of the unit with four
+Only seeds 1 and 2 were run out of context, and only seed 1 of the whole design, so the paths
+from the deframers and decoders to the unit and from the playback output registers through the
+source multiplexer into the deframers were timed on one seed only. A smoke simulation of the unit with four
 deframers and decoders covered loading and reading the playback memory, a single pass and looped
 passes, capture with a trigger on an uncorrectable codeword and on TRIGGER_NOW, readback of all
 2,048 entries of each lane against the columns that entered the decoders, the meters over one
