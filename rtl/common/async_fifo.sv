@@ -142,7 +142,11 @@ module async_fifo #(
 
   assign read_empty  = read_rst || (write_binary_at_read == read_binary);
   assign read_accept = read_enable && !read_empty;
-  assign read_level  = read_rst ? '0 : write_binary_at_read - read_binary;
+
+  // The level is registered, because its reader may sit across the die.
+  always_ff @(posedge read_clk or posedge read_rst)
+    if (read_rst) read_level <= '0;
+    else          read_level <= write_binary_at_read - read_binary;
 
   logic [WIDTH-1:0] memory_data;
   logic             memory_valid;

@@ -82,6 +82,13 @@ module dec_regs (
   logic [31:0] corrected     [4];
   logic [31:0] uncorrectable [4];
   logic [9:0]  fifo_peak     [4];
+  logic [9:0]  fifo_level_q  [4];
+
+  // The FIFO levels come from the left edge of the die, so they are taken
+  // into a register of this block before any use.
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      fifo_level_q[l] <= fifo_level[l];
 
   for (genvar l = 0; l < 4; l++) begin : lane_count
     dec_counter #(.STEP_BITS(1)) header_error_count (
@@ -94,8 +101,8 @@ module dec_regs (
       .clk(clk), .rst(rst), .clear(lane_clear[l][3]), .step(lane_uncorrectable[l]), .value(uncorrectable[l]));
 
     always_ff @(posedge clk)
-      if (rst || lane_level_read[l])     fifo_peak[l] <= fifo_level[l];
-      else if (fifo_level[l] > fifo_peak[l]) fifo_peak[l] <= fifo_level[l];
+      if (rst || lane_level_read[l])         fifo_peak[l] <= fifo_level_q[l];
+      else if (fifo_level_q[l] > fifo_peak[l]) fifo_peak[l] <= fifo_level_q[l];
   end
 
   // ==========================================================================
@@ -131,22 +138,41 @@ module dec_regs (
   // Read and response
   // ==========================================================================
 
+  // The read multiplexer works from a copy of the request held for one
+  // cycle, so the address need not cross from the bus slice in the cycle of
+  // the multiplexer. The peak read in the access cycle is the one returned.
+  logic        mine_hold, write_hold, lane_area_hold, extract_area_hold;
+  logic [1:0]  lane_hold;
+  logic [3:0]  lane_register_hold;
+  logic [2:0]  extract_register_hold;
+  logic [9:0]  peak_hold;
   logic [31:0] read_value;
   logic        decoded;
+
+  always_ff @(posedge clk) begin
+    mine_hold             <= mine && !rst;
+    write_hold            <= bus_write;
+    lane_area_hold        <= lane_area;
+    extract_area_hold     <= extract_area;
+    lane_hold             <= lane;
+    lane_register_hold    <= lane_register;
+    extract_register_hold <= extract_register;
+    peak_hold             <= fifo_peak[lane];
+  end
 
   always_comb begin
     read_value = 32'd0;
     decoded    = 1'b1;
-    if (lane_area)
-      case (lane_register)
-        4'd0:    read_value = header_errors[lane];
-        4'd1:    read_value = codewords[lane];
-        4'd2:    read_value = corrected[lane];
-        4'd3:    read_value = uncorrectable[lane];
-        default: read_value = {6'd0, fifo_peak[lane], 6'd0, fifo_level[lane]};
+    if (lane_area_hold)
+      case (lane_register_hold)
+        4'd0:    read_value = header_errors[lane_hold];
+        4'd1:    read_value = codewords[lane_hold];
+        4'd2:    read_value = corrected[lane_hold];
+        4'd3:    read_value = uncorrectable[lane_hold];
+        default: read_value = {6'd0, peak_hold, 6'd0, fifo_level_q[lane_hold]};
       endcase
-    else if (extract_area)
-      case (extract_register)
+    else if (extract_area_hold)
+      case (extract_register_hold)
         3'd0:    read_value = {2'd0, current_lc, current_pic, 5'd0, waiting_clean, lanes_matched, link_up};
         3'd1:    read_value = pictures;
         3'd2:    read_value = lines;
@@ -166,9 +192,9 @@ module dec_regs (
       bus_error     <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      bus_done      <= mine;
-      bus_error     <= mine && !decoded;
-      bus_read_data <= (mine && decoded && !bus_write) ? read_value : 32'd0;
+      bus_done      <= mine_hold;
+      bus_error     <= mine_hold && !decoded;
+      bus_read_data <= (mine_hold && decoded && !write_hold) ? read_value : 32'd0;
     end
 
 endmodule

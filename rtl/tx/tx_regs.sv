@@ -117,15 +117,40 @@ module tx_regs (
   // Bus
   // ==========================================================================
 
-  // The read multiplexer works from a held copy of the request, one cycle
-  // later, so its address need not travel from the bus slice in one cycle.
-  logic       request_hold, write_hold;
-  logic [9:0] address_hold;
+  // The address is decoded into one select per register while the request
+  // is held for a cycle, so the read data is an AND-OR of registered
+  // selects and the address need not travel from the bus slice in the same
+  // cycle as the multiplexer.
+  localparam int REGISTERS = 10;
+
+  logic                 request_hold;
+  logic                 unknown_hold;
+  logic [REGISTERS-1:0] select_hold;
+  logic [31:0]          value [REGISTERS];
+  logic [31:0]          read_value;
 
   always_ff @(posedge clk) begin
     request_hold <= bus_request && !rst;
-    write_hold   <= bus_write;
-    address_hold <= word_address;
+    unknown_hold <= word_address >= 10'(REGISTERS);
+    for (int r = 0; r < REGISTERS; r++)
+      select_hold[r] <= bus_request && !bus_write && word_address == 10'(r);
+  end
+
+  assign value[4'(TIMING_STATUS)]   = {4'b0, line_ln, line_pic, 6'b0, !freewheeling, freewheeling};
+  assign value[4'(LINE_PERIOD)]     = {16'b0, measured_period};
+  assign value[4'(PICTURE_LINES)]   = {20'b0, measured_lines};
+  assign value[4'(DEFAULT_PERIOD)]  = default_period_register;
+  assign value[4'(DEFAULT_LINES)]   = default_lines_register;
+  assign value[4'(OUTPUT_LINES)]    = count[0];
+  assign value[4'(BLANK_LINES)]     = count[1];
+  assign value[4'(FREEWHEEL_LINES)] = count[2];
+  assign value[4'(PICTURES_SENT)]   = count[3];
+  assign value[4'(LINE_CUTS)]       = count[4];
+
+  always_comb begin
+    read_value = '0;
+    for (int r = 0; r < REGISTERS; r++)
+      read_value = read_value | (select_hold[r] ? value[r] : 32'd0);
   end
 
   always_ff @(posedge clk)
@@ -135,26 +160,8 @@ module tx_regs (
       bus_read_data <= '0;
     end else begin
       bus_done      <= request_hold;
-      bus_error     <= 1'b0;
-      bus_read_data <= '0;
-      if (request_hold) begin
-        unique case (address_hold)
-          TIMING_STATUS:   bus_read_data <= {4'b0, line_ln, line_pic, 6'b0,
-                                             !freewheeling, freewheeling};
-          LINE_PERIOD:     bus_read_data <= {16'b0, measured_period};
-          PICTURE_LINES:   bus_read_data <= {20'b0, measured_lines};
-          DEFAULT_PERIOD:  bus_read_data <= default_period_register;
-          DEFAULT_LINES:   bus_read_data <= default_lines_register;
-          OUTPUT_LINES:    bus_read_data <= count[0];
-          BLANK_LINES:     bus_read_data <= count[1];
-          FREEWHEEL_LINES: bus_read_data <= count[2];
-          PICTURES_SENT:   bus_read_data <= count[3];
-          LINE_CUTS:       bus_read_data <= count[4];
-          default:         bus_error     <= 1'b1;
-        endcase
-        if (write_hold)
-          bus_read_data <= '0;
-      end
+      bus_error     <= request_hold && unknown_hold;
+      bus_read_data <= read_value;
     end
 
 endmodule

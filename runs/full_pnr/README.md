@@ -256,7 +256,53 @@ the status file missing, with status 1 and with the log cut after "Routing compl
 crossing was covered and bounded (77 rows, none failing). The field diagnostics were still not
 built in this run, and the floorplan's diagnostics region was left out.
 
-## 9 Not Checked
+## 9 Run 8, commit 8308bcd
+
+This is the first run with the field diagnostics, and the floorplan's diagnostics region is no
+longer left out. Synthesis gave 34,713 LUT4, 31,157 flip-flops and 133 DP16KD. The placed design
+uses the following resources (seed 1).
+
+```
+Info:           TRELLIS_IO:      45/    365    12%
+Info:               DP16KD:     133/    208    63%
+Info:           TRELLIS_FF:   31157/  83640    37%
+Info:         TRELLIS_COMB:   41186/  83640    49%
+```
+
+The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 166.11 | 172.71 | 162.15 | 154.44 |
+| dec_clk | 75 | 81.10 | 82.41 | 84.67 | 83.46 |
+| tx_clk | 140 | 140.29 | 143.43 | 139.70 | 153.23 |
+| ctl_clk | 50 | 82.62 | 88.88 | 89.38 | 93.08 |
+
+Every clock met setup on seeds 1, 2 and 4, and nextpnr reported no hold violation on any seed.
+tx_clk missed by 0.02 ns on seed 3, so nextpnr exited with status 1 there and `make full` failed.
+tx_clk had 0.01 ns of slack on the committed seed. Its worst path on every seed is the tx register
+block's read multiplexer: the held address is decoded and multiplexed through seven LUT levels.
+dec_clk fell from 94 to 97 MHz in run 7 to 81 to 85 MHz, on the dec register block's read of a
+lane FIFO level, whose subtraction sits in the lane FIFO at the left edge of the die.
+
+```
+Info:   clk-to-q  0.46  0.46 Source bridge[1].slice.downstream_address_TRELLIS_FF_Q_4.Q
+Info:                          Sink lane[3].crossing.read_level_LUT4_Z_D_CCU2C_S1_COUT_...
+Info:                          Sink dec_registers.bus_read_data_TRELLIS_FF_Q_7.DI
+Info: 1.71 ns logic, 10.62 ns routing
+Info:   clk-to-q  0.46  0.46 Source tx_registers.address_hold_TRELLIS_FF_Q_6.Q
+Info:                          Sink tx_registers.bus_read_data_TRELLIS_FF_Q_1.DI
+Info: 2.12 ns logic, 5.03 ns routing
+```
+
+The lane chains fill 46% to 51% of their bands, the diagnostics region 13% of its LUTs with 49 of
+its 80 EBR sites, and the merge region 38%. Every crossing is covered and bounded (72 groups, 68
+dual-clock block RAMs, no uncovered sink). The fix for the next run registers the FIFO level in
+the FIFO and again in the dec register block, reads the dec registers from a held request, and
+decodes the tx register address into registered one-hot selects, so the tx read is an AND-OR of
+three LUT levels.
+
+## 10 Not Checked
 
 Runs 1 to 6 did not check hold, which run 7 does through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1

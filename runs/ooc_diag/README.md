@@ -131,5 +131,8 @@ source multiplexer into the deframers were timed on one seed only. A smoke simul
 deframers and decoders covered loading and reading the playback memory, a single pass and looped
 passes, capture with a trigger on an uncorrectable codeword and on TRIGGER_NOW, readback of all
 2,048 entries of each lane against the columns that entered the decoders, the meters over one
-window and the histograms and their clear. It did not cover an arm or a clear in the cycle of a
-trigger or an increment, or a dec reset in mid-pass.
+window and the histograms and their clear. A second bench of the capture and the histogram alone,
+run from the build folder on commit 8308bcd and not kept in the repository, showed that an arm in
+the cycle of a trigger wins and that a verdict in the cycle of a histogram clear is counted while
+verdicts one to nineteen cycles before it are cleared. A dec reset in mid-pass is covered by the
+top-level case diag_playback only.
