@@ -43,15 +43,34 @@ module rx_regs (
   assign lane           = bus_address[7:6];
   assign register_index = bus_address[3:2];
 
+  // Every strobe and the read multiplexer work from a copy of the request
+  // held for one cycle, so the address need not travel from the bus slice
+  // to the lanes' registers in the cycle of its decode.
+  logic        access_hold, write_hold, valid_hold;
+  logic [1:0]  lane_hold, index_hold;
+  logic [31:0] write_data_hold;
+
+  always_ff @(posedge clk) begin
+    access_hold     <= access;
+    write_hold      <= bus_write;
+    valid_hold      <= address_valid;
+    lane_hold       <= lane;
+    index_hold      <= register_index;
+    write_data_hold <= bus_write_data;
+  end
+
   logic [3:0] tap_write;
   logic [3:0] unlock_clear;
   logic [3:0] miss_clear;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      tap_write[l]    = access && bus_write && address_valid && lane == 2'(l) && register_index == DELAY_TAP;
-      unlock_clear[l] = access && bus_write && address_valid && lane == 2'(l) && register_index == UNLOCK_COUNT;
-      miss_clear[l]   = access && bus_write && address_valid && lane == 2'(l) && register_index == SYNC_MISS_COUNT;
+      tap_write[l]    = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
+                        index_hold == DELAY_TAP;
+      unlock_clear[l] = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
+                        index_hold == UNLOCK_COUNT;
+      miss_clear[l]   = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
+                        index_hold == SYNC_MISS_COUNT;
     end
 
   // ------------------------------------------------------------------ delay taps
@@ -68,7 +87,7 @@ module rx_regs (
 
   always_ff @(posedge clk) begin
     tap_write_hold <= rst ? 4'b0 : tap_write;
-    tap_data_hold  <= bus_write_data;
+    tap_data_hold  <= write_data_hold;
   end
 
   always_ff @(posedge clk)
@@ -109,19 +128,6 @@ module rx_regs (
 
   // ------------------------------------------------------------------ read and completion
   logic [31:0] read_value;
-
-  // The read multiplexer works from a held copy of the request, one cycle
-  // later, so its address need not travel from the bus slice in one cycle.
-  logic       access_hold, write_hold, valid_hold;
-  logic [1:0] lane_hold, index_hold;
-
-  always_ff @(posedge clk) begin
-    access_hold <= access;
-    write_hold  <= bus_write;
-    valid_hold  <= address_valid;
-    lane_hold   <= lane;
-    index_hold  <= register_index;
-  end
 
   always_comb
     case (index_hold)

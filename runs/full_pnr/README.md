@@ -302,7 +302,36 @@ the FIFO and again in the dec register block, reads the dec registers from a hel
 decodes the tx register address into registered one-hot selects, so the tx read is an AND-OR of
 three LUT levels.
 
-## 10 Not Checked
+## 10 Run 9, commit 6fd0738
+
+The placed design uses 41,119 LUTs (49%), 31,257 flip-flops (37%), 133 EBRs (63%) and 45 I/O on
+seed 1. The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 134.52 | 149.05 | 149.34 | 149.70 |
+| dec_clk | 75 | 96.03 | 99.30 | 88.65 | 91.61 |
+| tx_clk | 140 | 155.40 | 161.13 | 161.89 | 160.57 |
+| ctl_clk | 50 | 80.32 | 79.81 | 73.38 | 76.65 |
+
+The registered read paths brought tx_clk to 155 to 162 MHz and dec_clk back to 89 to 99 MHz on
+every seed, and hold passed on every seed. rx_clk now missed on the committed seed 1 and kept only
+6% on the others. On every seed its worst path is the rx register block's decode of a counter
+clear, from the bus slice's address through six LUT levels to the counter's clear register beside
+its lane, the same decode that runs 3 and 4 had fixed for the tap writes only.
+
+```
+Info:   clk-to-q  0.46  0.46 Source bridge[0].slice.downstream_address_TRELLIS_FF_Q_6.Q
+Info:    routing  1.41  5.67 Net rx_registers.access_LUT4_C_Z[1] (25,56) -> (12,59)
+Info:                          Sink rx_registers.counter[3].unlocks.clear_hold_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 5.73 ns routing
+```
+
+Every crossing was covered and bounded (72 groups, 68 dual-clock block RAMs). The fix for the next
+run decodes every rx register strobe from a copy of the request held for one cycle, as the read
+multiplexer already was.
+
+## 11 Not Checked
 
 Runs 1 to 6 did not check hold, which run 7 does through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1

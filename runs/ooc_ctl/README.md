@@ -58,6 +58,10 @@ as follows.
 |-------------------|-------------|------|-------|------------|
 | First, seed 1     | 143.74 MHz  | 737  | 50    | 690        |
 | Final, seed 1     | 150.53 MHz  | 740  | 50    | 690        |
+| 6fd0738, seed 1   | 155.74 MHz  | 929  | -     | 723        |
+
+The last row is `make ooc` on commit 6fd0738, with the SPI repeat frames and the supervisor's
+separate rx-side link-down output. LUT4 there counts every LUT of the unit, CCU2C included.
 
 ## 4 Not Checked
 

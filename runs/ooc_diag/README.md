@@ -50,6 +50,7 @@ The runs that changed the design are given in the following table.
 | 1   | play port collisions waived                             | 78.44 MHz  | -          | 49     |
 | 2   | capture arm and trigger registered, lane blocks         | 100.07 MHz | -          | 49     |
 | 3   | register strobes decoded from the request and registered| 110.68 MHz | 106.00 MHz | 49     |
+| 4   | histogram host read kept, plain compares for Icarus     | 102.04 MHz | -          | 49     |
 
 **Run 0.** Each 4096 x 4 bank of the playback memory has a host port and a play port. The mapper
 doubled every bank (64 DP16KD instead of 32), because a play read of a column in the cycle of a
@@ -85,6 +86,11 @@ Info:   clk-to-q  0.46  0.46 Source histograms.waiting[3]_TRELLIS_FF_Q_2.Q
 Info:      setup  0.19  9.43 Source histograms.counts.0.0.ADB5
 Info: 2.73 ns logic, 6.70 ns routing
 ```
+
+**Run 4.** This run is `make ooc` on commit 6fd0738, after the histogram stopped dropping a host
+read that met a verdict and two enumerated selections became plain compares. The unit meets its
+100 MHz target on seed 1 with 2% to spare. Its worst path is the histogram's pick of the next
+waiting verdict into the RAM address, as on seed 2 of run 3, now with 7.28 ns of routing.
 
 ## 4 Memory Mapping
 
