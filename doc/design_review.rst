@@ -199,12 +199,19 @@ B2  Hold was reported as unchecked, because the  moderate flow/timing_check.py t
     check looked for a figure that nextpnr does           nextpnr's post-route analysis and requires   log with a violation line, a missing
     not print. nextpnr prints hold violations             nextpnr's exit status.                       status and a cut log, each failing
     only when there are some.
-B3  The lane FIFO's write side converted the     moderate Two one-level conversion stages and a        ``runs/full_pnr`` run 7, rx_clk on four
-    synchronized read pointer through six LUT             registered full flag.                        seeds
+B3  The lane FIFO's write side converted the     moderate Two one-level conversion stages and a        ``runs/full_pnr`` runs 7 and 10, rx_clk
+    synchronized read pointer through six LUT             registered full flag.                        on four seeds
     levels, so rx_clk missed 140 MHz on one
     seed.
 B4  The deframer's count adoption had no case.   minor    A case with a count jump.                    ``count_jump``
 B5  The R1 case was reduced to 64 lines without  minor    A case whose line count wraps inside a       ``r1_wrap_long``
     the line-count wrap.                                  72-line picture with its last active line
                                                           16 periods before the next picture.
+B6  The rx, dec and tx register blocks decoded   moderate Strobes and read multiplexers work from a    ``runs/full_pnr`` runs 8 to 10
+    the bus address and multiplexed the read in           request held for one cycle, the tx read is
+    the cycle after the bus slice. With the               an AND-OR of registered selects, and FIFO
+    diagnostics placed, tx_clk missed on one              levels are registered at both ends.
+    seed and rx_clk on the committed seed, and
+    dec_clk fell to 81 MHz on a FIFO level read
+    across the die.
 === ============================================ ======== ============================================ ==========================================

@@ -426,7 +426,7 @@ generator freewheels with blank lines, and the picture start of the next pass re
 (section 6).
 
 Playback is a link source of its own. Switching ENABLE on or off takes the link down with a flush
-(section 5.1) in the cycle after the write. On the switch to playback each deframer takes the
+(section 5.1) as soon as the write is taken. On the switch to playback each deframer takes the
 playback stream from its first header. On the switch back each deframer discards rx FIFO entries
 until the first one flagged as header column 0, so every lane changes source at a super-block
 header. The rx FIFOs are drained whether or not their entries are used, so no stale column is held

@@ -22,9 +22,9 @@ register over SPI.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of the image, file list in rtl/files.f |
-| model/ | Bit-exact Python model of both ends of the link, with its tests |
+| model/ | Bit-exact Python model of both ends of the link and of the field diagnostics, with its tests |
 | sim/ecp5/ | Behavioural models of the ECP5 primitives, for simulation only |
-| tests/ | Testbenches (tests/rs, tests/top, tests/bridge), coverage and gate-level runs, scenario cases, planted-fault table |
+| tests/ | Testbenches (tests/rs, tests/bridge, tests/spi, tests/top), coverage and gate-level runs, scenario cases, planted-fault table |
 | constraints/ | Pin, bank and clock constraints |
 | flow/ | Synthesis, packing, out-of-context, full-size and check scripts |
 
@@ -36,83 +36,104 @@ make test
 
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
 documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
-the Reed-Solomon decoder and bridge testbenches and the top-level testbench on the short cases,
-checks the line coverage of the short cases, synthesizes the whole design, packs it for the
+the Reed-Solomon decoder, bridge and SPI testbenches and the top-level testbench on the short
+cases, checks the line coverage of the short cases, synthesizes the whole design, packs it for the
 device, and plants every active fault of tests/faults/table.csv in a copy of the project to check
-that its named check catches it.
+that its named check catches it. The top-level and coverage runs take TOP_JOBS cases side by side
+(4 unless set).
 
-The full-size runs are `make full` (four seeds of nextpnr with the floorplan, timing check,
-crossing bounds, bitstream and placement picture) and `tests/top/run.sh build/top_tb full` (every
-scenario case), outside CI. `make ooc` times every unit alone. The build folder is `build/`, and a
-stage is redone when the content of its inputs changes.
+The full-size runs are `make full` (four seeds of nextpnr with the floorplan, timing and hold
+check, crossing bounds, bitstream and placement picture), `tests/top/run.sh build/top_tb full`
+(every scenario case), `make gate` (gate-level smoke test) and `tests/top/fourstate.sh
+build/fourstate` (four-state Icarus run), outside CI. `make ooc` times every unit alone. The build
+folder is `build/`, and a stage is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit b05afeb, the last change to the RTL, and from the runs named
+The figures below come from commit 504556a, the last change to the RTL, and from the runs named
 with them. The run records in runs/ give the commands and report excerpts.
 
 ### Met
 
 - The link format, output format, registers, clock and reset plan, interface timing budgets and
-  assumed figures are specified. The pin and bank plan is final, checked against the Trellis
-  database, and was proven by a routed trial of every I/O primitive (runs/io_trial).
-- The model's 66 tests pass. Among them, 1,000 patterns of 9 to 12 errors are all detected, and
-  reverting any one of 16 rules makes its check fail.
+  assumed figures are specified, the field diagnostics included. The pin and bank plan is final,
+  checked against the Trellis database, and was proven by a routed trial of every I/O primitive
+  (runs/io_trial).
+- The model's 96 tests pass. Among them, 1,000 patterns of 9 to 12 errors are all detected, and
+  every planted rule change in model/tests/test_planted.py and model/tests/test_playback.py
+  makes its check fail.
 - The RS decoder testbench passes 57,085 checks against the model, with the fixed latency asserted
-  on every column. The bridge testbench passes 216,360 checks over resets of either side.
-- The top-level testbench passes all 24 cases of the full list bit for bit at the pins. The 15
-  short cases run in CI. Picture-start skew is 0 tx cycles, line starts are within 2 tx cycles of
-  the 18,200-cycle trail, and chunk latency is at most 134.9 µs against 250 µs. The full-rate runs
-  carry 7.09 Gb/s of chunks with the rx-to-dec FIFO level at most 1 at +/-200 ppm.
-- Every unit meets its out-of-context target, a third above its clock (runs/ooc_*).
-- Full-size place and route with the floorplan (runs/full_pnr, run 6): every clock meets setup on
-  the committed seed 1 (rx 144.93, dec 96.72, tx 147.17, ctl 81.72 MHz) and on seeds 3 and 4. Every
-  clock crossing is covered and bounded, and the bitstream packs. The design uses 37,675 LUTs and
-  84 EBRs without the field diagnostics.
-- The four-state Icarus run shows no unknown control output after reset.
-- Line coverage of the RTL is 92.07% on the full list and 91.33% on the short list, which CI
-  checks against 90% (tests/coverage).
-- The gate-level smoke test passes the clean case on the synthesized netlist with the same 706
-  checks as the RTL run (tests/gate, `make gate`, outside CI).
-- CI plants three faults (in the RS syndrome bank, an input pin site and the lane receiver's hunt
-  condition) and each is caught. `make test` took 6 minutes with four jobs on a clean clone.
+  on every column. The bridge testbench passes 216,360 checks over resets of either side, and the
+  SPI testbench 95 checks of the repeat frames.
+- The top-level testbench passes all 35 cases of the full list bit for bit at the pins. The 32
+  short cases run in CI, among them every case that the review table names and the three
+  diagnostics cases: a pattern loaded over SPI and played once, looped for three passes, without
+  the forwarded clock and across a dec reset (diag_playback), a capture read back and recomputed
+  by the model (diag_capture), and meter sets and histograms (diag_meters). Every case checks
+  the picture-start skew between the outputs, each line start against the 18,200-cycle trail
+  within the jitter of the specification, section 10.5, and each chunk's latency against 250 µs.
+  The full-rate runs carry 7.09 Gb/s of chunks at +/-200 ppm, and register reads show the peak
+  rx-to-dec FIFO level below 64 of its 512 entries.
+- A change of mode between pictures sends both pictures, to a longer and to a shorter line
+  period (mode cases), and the model and the RTL agree on rule 1 (rule1_lost_chunk).
+- Every unit meets its out-of-context target, a third above its clock (`make ooc` on commit
+  6fd0738, runs/ooc_*; no unit's RTL changed after it). The diagnostics use 3,217 LUTs and 49
+  EBRs and reach 102.04 MHz against 100.
+- Full-size place and route of the whole image with the floorplan (runs/full_pnr, run 10, commit
+  504556a): every clock meets setup on all four seeds, seed 1 being the committed one (rx 177.87,
+  dec 85.13, tx 158.60, ctl 87.01 MHz; the lowest figures over the four seeds are rx 175.16, dec
+  80.48, tx 157.85 and ctl 87.01 MHz). nextpnr's post-route hold analysis finds no violation on
+  any seed, and `make full` passes. The design uses 41,074 LUTs (49%), 31,285 flip-flops, 133
+  EBRs (63%) and 45 I/O. Every clock crossing is covered and bounded, and the bitstream packs.
+- The four-state Icarus run shows no unknown control output after reset (1,291 checks).
+- Line coverage of the RTL, the diagnostics included, is 94.11% on the short list, which CI checks
+  against 90% (tests/coverage, CI dry run on a clean clone of commit 504556a).
+- The gate-level smoke test passes the clean case on the netlist of commit 8308bcd with the same
+  708 checks as the RTL run (tests/gate, `make gate`, outside CI).
+- CI plants four faults (in the RS syndrome bank, an input pin site, the lane receiver's hunt
+  condition and the rate meter's window restart) and each is caught. `make test` took 13.5 minutes
+  with four jobs on a clean clone of commit 504556a, while a full-size run shared the machine.
 
 ### Open
 
-The known issues below are open. The field diagnostics and the second release (eight slices) are
-not built.
+The known issues below are open. The second release (eight slices) is not built.
 
 ## Known Issues
 
-1. The field diagnostics (playback, capture, rate meters, histograms) are not built. Accesses to
-   the dec window from offset 0x800 end with a time-out status, and the estimate of 2,500 LUTs and
-   26 EBRs is not in the figures above.
-2. Hold timing is unchecked. nextpnr 0.11 reports no hold figure for ECP5, so flow/timing_check.py
-   reports it as UNCHECKED and `make full` fails on it. The margin between the shortest same-clock
-   path and the worst cell hold time, clock skew left out, is 0.108 ns.
-3. rx_clk misses 140 MHz on seed 2 of run 6 (119.35 MHz), on a lane FIFO's pointer conversion.
-   The committed seed and two others meet every clock.
-4. A source line period that grows by more than 32 tx cycles, as at a change of mode, inserts one
-   freewheeled line and blanks the rest of that picture (specification, section 4.6).
-5. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction are taken from the primitives'
+1. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction are taken from the primitives'
    behaviour as described to the project and were not confirmed against the vendor's
    documentation here. A reversed order would need a change in the lane receiver.
-6. The capture window of the 560 Mb/s inputs and the skew between the edge clocks of banks 2 and 3
+2. The capture window of the 560 Mb/s inputs and the skew between the edge clocks of banks 2 and 3
    are not reported by nextpnr. They rest on assumed figures A1, A2 and A9 of the specification.
-7. The input pairs are assumed to be terminated on the board (A10), so on-die termination is off.
-8. A ctl reset alone has no pin or register source. The top-level testbench forces it
+3. The input pairs are assumed to be terminated on the board (A10), so on-die termination is off.
+4. A ctl reset alone has no pin or register source. The top-level testbench forces it
    hierarchically, and an access in the first cycle after each reset is covered at the bridge level
    only, because an SPI frame cannot start in a given ctl cycle.
-9. The model's rule for the first affected line differs from the RTL after a chunk is lost in a good
-   block: the model counts every line since the last accepted slice 0, the RTL only the line being
-   filled. No scenario case reaches this difference.
-10. The R1 long-picture case is reduced to 64 lines; a 2,160-line picture was not simulated.
-11. The deframer's adoption of a new super-block count after two agreeing valid headers
-    (specification, section 4.2) is in the RTL and the model, but no case makes the count jump, so
-    no test covers it.
-12. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
-    the project's own DP16KD model, because the installed cell library declares DP16KD without a
-    simulation model. A ctl reset is not forced at gate level, because synthesis merges its source
-    with the dec reset source.
-13. The coverage figures leave out the field diagnostics, which are not built, and count the CRC
-    matrix functions, which run only at elaboration, as uncovered lines.
+5. The R1 case with the line-count wrap (r1_wrap_long) has a 72-line picture, and
+   r1_long_reduced a 64-line one. A 2,160-line picture, whose line numbers pass 2,047, was not
+   simulated.
+6. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
+   the project's own DP16KD model, because the installed cell library declares DP16KD without a
+   simulation model. A ctl reset is not forced at gate level, because synthesis merges its source
+   with the dec reset source.
+7. The coverage figures count the CRC matrix functions, which run only at elaboration, as
+   uncovered lines.
+8. A pause in the source's line starts that is shorter than the trail, such as a gap-only stretch
+   of a few lines, is followed with idle words for its whole length, as the specification's
+   freewheel rule (section 4.6) requires, so the panels see one line longer than the 54 µs of
+   section 10.6 and no blank lines.
+9. Played-back lines are checked for their spacing only. Their trail is not measured against a
+   pin, because a played block never crosses one, and their chunk latency is not checked.
+10. Meter windows start at a METER_WINDOW write whose cycle the testbench knows only to within the
+    SPI frame, so diag_meters checks codeword counts within one block of the model and the
+    corrected and uncorrectable counts exactly. The same-cycle rules of the interface (an arm in
+    the cycle of a trigger, a histogram clear against an increment) are reached at the top level
+    only within that uncertainty.
+11. The capture recompute in the model redoes rule 1 of the blanking rules for a bad block; rules 2
+    and 3 are not recomputed from a capture.
+12. The host's link reset during playback has no top-level case, and the model allows one pause of
+    the transmitter (for a playback load or a capture read-back) per case.
+13. The diagnostics' histogram update has 2% of margin out of context (the pick of the next
+    waiting verdict into the RAM address).
+14. dec_clk has 7% of margin on seed 3 of run 10 (80.48 MHz), on paths inside the chunk extractor
+    with over 9 ns of routing across the merge region; the other clocks keep at least 13%.

@@ -6,9 +6,10 @@ The whole design was synthesized with flow/synth.sh (Yosys 0.69, read_slang, syn
 and placed and routed by `make full SEEDS="1 2 3 4"`: nextpnr-ecp5 0.11 with `--85k --package
 CABGA554 --speed 7`, the committed LPF, the floorplan of flow/floorplan.py and `--placer static`,
 four seeds side by side, without any allow-fail or allow-unconstrained option. Seed 1 is the
-committed seed. The field diagnostics are not built, so the floorplan's diagnostics region was left
-out (FLOORPLAN_OMIT=diagnostics). Each clock is checked by flow/timing_check.py and each crossing by
-flow/crossings.py.
+committed seed. In runs 1 to 7 the field diagnostics were not built and the floorplan's
+diagnostics region was left out (FLOORPLAN_OMIT=diagnostics). From run 8 the whole image is placed
+with every region. Each clock is checked by flow/timing_check.py and each crossing by
+flow/crossings.py. Run 10 is the current result.
 
 ## 2 Run 1, commit c84f402
 
@@ -156,8 +157,8 @@ The fix for the next run registers the decoded strobe and the data once before t
 
 ## 6 Run 5, commit 85ff489
 
-This is the current result. The placed design uses the following resources (seed 1), and the
-bitstream of seed 1 packs (1,062,929 bytes, in the build folder only).
+The placed design uses the following resources (seed 1), and the bitstream of seed 1 packs
+(1,062,929 bytes, in the build folder only).
 
 ```
 Info:         TRELLIS_COMB:   37507/  83640    44%
@@ -219,7 +220,6 @@ Info: 1.92 ns logic, 6.46 ns routing
 
 The lane chains fill 45% to 50% of their bands and the merge region 38%. Every crossing is covered
 and bounded (71 groups, 68 dual-clock block RAMs, no uncovered sink). Hold is unchecked as before.
-The placement picture is from this run's seed 1.
 
 ## 8 Run 7, commit 5c9f1b3
 
@@ -331,8 +331,48 @@ Every crossing was covered and bounded (72 groups, 68 dual-clock block RAMs). Th
 run decodes every rx register strobe from a copy of the request held for one cycle, as the read
 multiplexer already was.
 
-## 11 Not Checked
+## 11 Run 10, commit 504556a
 
-Runs 1 to 6 did not check hold, which run 7 does through nextpnr. The capture window of the
+This is the current result, on the RTL of the README's figures. The placed design uses the
+following resources (seed 1), and the bitstream of seed 1 packs (1,256,361 bytes, in the build
+folder only).
+
+```
+Info:           TRELLIS_IO:      45/    365    12%
+Info:               DP16KD:     133/    208    63%
+Info:           TRELLIS_FF:   31285/  83640    37%
+Info:         TRELLIS_COMB:   41074/  83640    49%
+```
+
+The routed frequencies in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 177.87 | 175.16 | 179.86 | 177.34 |
+| dec_clk | 75 | 85.13 | 99.94 | 80.48 | 91.77 |
+| tx_clk | 140 | 158.60 | 157.85 | 159.92 | 160.67 |
+| ctl_clk | 50 | 87.01 | 95.47 | 87.02 | 94.81 |
+
+Every clock meets setup on all four seeds, nextpnr reports no hold violation and exits with status
+0 on every seed, and `make full` passes. rx_clk has 25% to 28% of margin and tx_clk 13% to 15%.
+dec_clk has 7% to 33%, and its worst paths are now inside the chunk extractor (the remaining-beat
+count into the enable of the newest line's descriptor on seed 1, the current line number into
+the row offset on seed 3), with over 9 ns of routing across the merge region.
+
+```
+  dec_clk      75.00    80.48    0.91 PASS      0.465  0.357   0.108 PASS
+  nextpnr exit status 0, 0 hold/min time violations after routing.
+timing_check: PASS
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+full: PASS
+```
+
+The lane chains fill 46% to 51% of their bands, the diagnostics region 13% of its LUTs with 49 of
+its 80 EBR sites. Every crossing is covered and bounded. The placement picture is from this run's
+seed 1.
+
+## 12 Not Checked
+
+Runs 1 to 6 did not check hold, which runs 7 to 10 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
 to 7 leave out the field diagnostics.
