@@ -20,7 +20,7 @@ The faults found in the plan before design work are given in the following table
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
 R1  Slots chosen by line number within the       serious  Slots chosen by a free-running line count,   ``r1_back_to_back``, ``r1_long_reduced``,
-    picture, which restarts at 0. Line 0 of the           carried in the timing word and in every      ``r1_wrap_long``
+    picture, which restarts at 0. Line 0 of the           carried in the timing word and in every      ``r1_wrap_long``, ``r1_long`` (2,160 lines)
     next picture overwrites the slot of line              chunk header (specification, sections 2.5
     2144 of a 2160-line picture 61 µs before it           and 4.5).
     is sent. Pictures under 32 lines fail on
@@ -204,9 +204,10 @@ B3  The lane FIFO's write side converted the     moderate Two one-level conversi
     levels, so rx_clk missed 140 MHz on one
     seed.
 B4  The deframer's count adoption had no case.   minor    A case with a count jump.                    ``count_jump``
-B5  The R1 case was reduced to 64 lines without  minor    A case whose line count wraps inside a       ``r1_wrap_long``
+B5  The R1 case was reduced to 64 lines without  minor    A case whose line count wraps inside a       ``r1_wrap_long``, ``r1_long``
     the line-count wrap.                                  72-line picture with its last active line
-                                                          16 periods before the next picture.
+                                                          16 periods before the next picture, and a
+                                                          2,160-line case in the full list.
 B6  The rx, dec and tx register blocks decoded   moderate Strobes and read multiplexers work from a    ``runs/full_pnr`` runs 8 to 10
     the bus address and multiplexed the read in           request held for one cycle, the tx read is
     the cycle after the bus slice. With the               an AND-OR of registered selects, and FIFO

@@ -426,6 +426,8 @@ correctable                  --     Scattered errors (SER 2e-3), 32-symbol burst
 uncorrectable                --     One uncorrectable codeword in one lane mid-picture
 r1_back_to_back              R1     Seven back-to-back 8-line pictures, LC, PIC and super-block
                                     counts wrapping
+r1_long                      R1     A 2,160-line picture with 2,144 active lines and chunks of 16 to
+                                    48 bytes between 8-line pictures (9.7 ms, full list only)
 r1_long_reduced              R1     A 64-line picture with 60 active lines between 8-line pictures,
                                     reduced from 2,250 lines to keep the run short
 r1_wrap_long                 R1     A 72-line picture with 56 active lines between 8-line pictures,

@@ -65,7 +65,9 @@ with them. The run records in runs/ give the commands and report excerpts.
 - The RS decoder testbench passes 57,085 checks against the model, with the fixed latency asserted
   on every column. The bridge testbench passes 216,360 checks over resets of either side, and the
   SPI testbench 95 checks of the repeat frames.
-- The top-level testbench passes all 35 cases of the full list bit for bit at the pins. The 32
+- The top-level testbench passes all 36 cases of the full list bit for bit at the pins, among them
+  a 2,160-line picture whose last active line is 16 line periods before the next picture (r1_long,
+  9.7 ms of link, 30,626 checks). The 32
   short cases run in CI, among them every case that the review table names and the three
   diagnostics cases: a pattern loaded over SPI and played once, looped for three passes, without
   the forwarded clock and across a dec reset (diag_playback), a capture read back and recomputed
@@ -88,7 +90,7 @@ with them. The run records in runs/ give the commands and report excerpts.
 - The four-state Icarus run shows no unknown control output after reset (1,291 checks).
 - Line coverage of the RTL, the diagnostics included, is 94.11% on the short list, which CI checks
   against 90% (tests/coverage, CI dry run on a clean clone of commit 504556a).
-- The gate-level smoke test passes the clean case on the netlist of commit 8308bcd with the same
+- The gate-level smoke test passes the clean case on the netlist of commit 504556a with the same
   708 checks as the RTL run (tests/gate, `make gate`, outside CI).
 - CI plants four faults (in the RS syndrome bank, an input pin site, the lane receiver's hunt
   condition and the rate meter's window restart) and each is caught. `make test` took 13.5 minutes
@@ -109,31 +111,28 @@ The known issues below are open. The second release (eight slices) is not built.
 4. A ctl reset alone has no pin or register source. The top-level testbench forces it
    hierarchically, and an access in the first cycle after each reset is covered at the bridge level
    only, because an SPI frame cannot start in a given ctl cycle.
-5. The R1 case with the line-count wrap (r1_wrap_long) has a 72-line picture, and
-   r1_long_reduced a 64-line one. A 2,160-line picture, whose line numbers pass 2,047, was not
-   simulated.
-6. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
+5. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
    the project's own DP16KD model, because the installed cell library declares DP16KD without a
    simulation model. A ctl reset is not forced at gate level, because synthesis merges its source
    with the dec reset source.
-7. The coverage figures count the CRC matrix functions, which run only at elaboration, as
+6. The coverage figures count the CRC matrix functions, which run only at elaboration, as
    uncovered lines.
-8. A pause in the source's line starts that is shorter than the trail, such as a gap-only stretch
+7. A pause in the source's line starts that is shorter than the trail, such as a gap-only stretch
    of a few lines, is followed with idle words for its whole length, as the specification's
-   freewheel rule (section 4.6) requires, so the panels see one line longer than the 54 µs of
-   section 10.6 and no blank lines.
-9. Played-back lines are checked for their spacing only. Their trail is not measured against a
+   freewheel rule (section 4.6) requires, so the panels can see one line longer than the 54 µs of
+   section 10.6 and no blank lines during the pause.
+8. Played-back lines are checked for their spacing only. Their trail is not measured against a
    pin, because a played block never crosses one, and their chunk latency is not checked.
-10. Meter windows start at a METER_WINDOW write whose cycle the testbench knows only to within the
-    SPI frame, so diag_meters checks codeword counts within one block of the model and the
-    corrected and uncorrectable counts exactly. The same-cycle rules of the interface (an arm in
-    the cycle of a trigger, a histogram clear against an increment) are reached at the top level
-    only within that uncertainty.
-11. The capture recompute in the model redoes rule 1 of the blanking rules for a bad block; rules 2
+9. Meter windows start at a METER_WINDOW write whose cycle the testbench knows only to within the
+   SPI frame, so diag_meters checks codeword counts within one block of the model and the
+   corrected and uncorrectable counts exactly. The same-cycle rules of the interface (an arm in
+   the cycle of a trigger, a histogram clear against an increment) are reached at the top level
+   only within that uncertainty.
+10. The capture recompute in the model redoes rule 1 of the blanking rules for a bad block; rules 2
     and 3 are not recomputed from a capture.
-12. The host's link reset during playback has no top-level case, and the model allows one pause of
+11. The host's link reset during playback has no top-level case, and the model allows one pause of
     the transmitter (for a playback load or a capture read-back) per case.
-13. The diagnostics' histogram update has 2% of margin out of context (the pick of the next
+12. The diagnostics' histogram update has 2% of margin out of context (the pick of the next
     waiting verdict into the RAM address).
-14. dec_clk has 7% of margin on seed 3 of run 10 (80.48 MHz), on paths inside the chunk extractor
+13. dec_clk has 7% of margin on seed 3 of run 10 (80.48 MHz), on paths inside the chunk extractor
     with over 9 ns of routing across the merge region; the other clocks keep at least 13%.

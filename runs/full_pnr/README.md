@@ -367,9 +367,19 @@ crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
 full: PASS
 ```
 
-The lane chains fill 46% to 51% of their bands, the diagnostics region 13% of its LUTs with 49 of
-its 80 EBR sites. Every crossing is covered and bounded. The placement picture is from this run's
-seed 1.
+The region fill of seed 1 is given by the floorplan's report below. The lane chains fill 46% to
+51% of their bands, and the diagnostics region 14% of its LUTs with 49 of its 80 EBR sites. Every
+crossing is covered and bounded. The placement picture is from this run's seed 1.
+
+```
+floorplan: region        x0  y0   x1  y1    LUTs  used   fill   EBRs  used    FFs
+floorplan: lane0_dec      2   2   75  23   11840  5975  50.5%     32     3   4650
+floorplan: lane1_dec      2  24   75  47   13024  5979  45.9%     32     3   4649
+floorplan: lane2_dec      2  48   75  71   13024  5977  45.9%     32     3   4649
+floorplan: lane3_dec      2  72   75  93   12432  5942  47.8%     32     3   4651
+floorplan: diagnostics   30  14   75  87   25024  3476  13.9%     80    49   3061
+floorplan: merge         58  28   88  68    9424  3596  38.2%     13     4   2327
+```
 
 ## 12 Not Checked
 
