@@ -89,12 +89,12 @@ with them. The run records in runs/ give the commands and report excerpts.
   EBRs (63%) and 45 I/O. Every clock crossing is covered and bounded, and the bitstream packs.
 - The four-state Icarus run shows no unknown control output after reset (1,291 checks).
 - Line coverage of the RTL, the diagnostics included, is 94.11% on the short list, which CI checks
-  against 90% (tests/coverage, CI dry run on a clean clone of commit 504556a).
+  against 90% (tests/coverage, CI dry run on a clean clone of commit 84d13ff).
 - The gate-level smoke test passes the clean case on the netlist of commit 504556a with the same
   708 checks as the RTL run (tests/gate, `make gate`, outside CI).
 - CI plants four faults (in the RS syndrome bank, an input pin site, the lane receiver's hunt
-  condition and the rate meter's window restart) and each is caught. `make test` took 13.5 minutes
-  with four jobs on a clean clone of commit 504556a, while a full-size run shared the machine.
+  condition and the rate meter's window restart) and each is caught. `make test` took 13 minutes
+  with four jobs on a clean clone of commit 84d13ff.
 
 ### Open
 
