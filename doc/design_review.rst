@@ -215,4 +215,22 @@ B6  The rx, dec and tx register blocks decoded   moderate Strobes and read multi
     seed and rx_clk on the committed seed, and
     dec_clk fell to 81 MHz on a FIFO level read
     across the die.
+B7  The requirements' 58,500 bytes waiting per   serious  Shortest supported line 4.267 µs (597.3 tx   ``full_rate`` (CI), ``full_rate_long`` and
+    queue are 3.6 Gb/s for 130 µs, a 4.267 µs             cycles). Periods accepted from 580 tx        ``full_rate_long_minus`` at 7.2 Gb/s and
+    line at 7.2 Gb/s. The specification took              cycles, DEFAULT_PERIOD 597, and every figure +/-200 ppm, ``full_picture`` (2,250 lines,
+    4.33 µs, so no case carried more than 7.09            derived from the old line derived again      ``runs/full_length``),
+    Gb/s, and at 597-cycle lines every period             (sections 2.5, 2.7, 4.6, 10.1 to 10.6).      ``freewheel_short_lines``
+    measurement was refused, so a lost clock
+    freewheeled at a stale period.
+B8  A pause in the line starts shorter than the  serious  Line starts continue through gap-only        ``pause_short``, ``pause_medium``,
+    trail, such as the 12-line gap-only stretch           stretches (section 2.7, rule 5). The         ``pause_long``, ``correctable``; the line
+    of the correctable case, gave one output              generator waits for a following line at most length check of every line in every case
+    line as long as the pause, up to about 120            7,600 tx cycles and then freewheels (section
+    µs, beyond the longest supported line.                4.6, rule 2).
+B9  Lines queued before an outage are read for   serious  Write hold-off of 10,240 dec cycles (136.5   ``switch_collision``, ``outage_jump``; the
+    up to 126.5 µs after it, but rows,                    µs) after the link leaves the up state, and  crossing monitor in every case; playback
+    descriptors and ring entries were written             a playback lead of 48 fill blocks (sections  lead in ``diag_playback``
+    again about 30 µs after a switch to                   4.9.1, 5.1 and 10.4).
+    playback. With a line-count jump a slot that
+    tx had still to read was overwritten.
 === ============================================ ======== ============================================ ==========================================

@@ -161,6 +161,22 @@ Offset Name             Access Reset       Content
                                            [30:24]; kept through an rx reset
 0x008  UNLOCK_COUNT     RC     0x00000000  Flywheel unlocks
 0x00C  SYNC_MISS_COUNT  RC     0x00000000  Sync misses while locked
+0x010  PAIR_MISSES      RC     0x00000000  [8p+7:8p] flywheel positions, counted while locked, at
+                                           which the eight bits of the sync pattern on pair p
+                                           differ in at least one bit, each count stopping at
+                                           255; a write clears all four
+0x014  LANE_CONTROL     RW     0x00000000  [0] HOLD, a locked lane keeps its flywheel positions
+                                           and does not unlock on sync misses; cleared by an rx
+                                           reset
+====== ================ ====== =========== =======================================================
+
+The register at offset 0x100 serves all lanes. It is given in the following table.
+
+====== ================ ====== =========== =======================================================
+Offset Name             Access Reset       Content
+====== ================ ====== =========== =======================================================
+0x100  DELAY_TAP_ALL    WO     --          [6:0] tap written to all 16 pairs, which every lane's
+                                           DELAY_TAP then reads back; reads 0
 ====== ================ ====== =========== =======================================================
 
 4.3 dec Window
@@ -180,7 +196,8 @@ Offset Name             Access Reset       Content
                                            the last read of this register
 0x100  EXTRACT_STATUS   RO     --          [0] link up, [1] lanes matched, [2] waiting for a clean
                                            picture (1 from link-down until the first clean
-                                           picture), [15:8] current PIC, [29:16] current LC
+                                           picture), [3] write hold-off running, [15:8] current
+                                           PIC, [29:16] current LC
 0x104  PICTURES         RC     0x00000000  Pictures started
 0x108  LINES            RC     0x00000000  Line starts recovered
 0x10C  CHUNKS           RC     0x00000000  Chunks queued
@@ -250,7 +267,9 @@ clears CAPTURE_TRIGGER. When TRIGGER_NOW and a decoder trigger fall in the same 
 holds the decoder's fields with bit 20 set.
 
 Where a host access meets a hardware update on one register or memory, the outcome is given in the
-following table.
+following table. The cycle of an access is the dec cycle in which its request reaches the
+diagnostics' register port, and a hardware update's cycle is the one in which its cause reaches
+the diagnostics, for example a decoder's verdict with column 254.
 
 ========================================= ========================================================
 Meeting                                   Outcome
@@ -266,8 +285,9 @@ Arm in the cycle of a trigger             The arm wins. TRIGGERED stays clear an
 CAPTURE_DATA read before DONE             The entry is read as it is at that moment. Its content
                                           and the kept count can change before DONE.
 METER_WINDOW write                        The window in progress ends without being published
-                                          and a new window of the new length starts in the next
-                                          cycle. A window ending in the cycle of the write is
+                                          and a new window of the new length starts in the
+                                          second cycle after the write. A window ending in the
+                                          cycle of the write or in the cycle after it is
                                           published first.
 METER_NUMBER read in the cycle in which   The snapshot takes the window just published.
 a window ends
@@ -296,7 +316,7 @@ Offset Name             Access Reset       Content
                                            LN; PIC reads 0xFF and LN 0 before the first line
 0x004  LINE_PERIOD      RO     --          Last measured line period in tx cycles
 0x008  PICTURE_LINES    RO     --          Last measured lines per picture
-0x00C  DEFAULT_PERIOD   RW     606         Line period used after a tx reset, in tx cycles
+0x00C  DEFAULT_PERIOD   RW     597         Line period used after a tx reset, in tx cycles
 0x010  DEFAULT_LINES    RW     2250        Lines per picture used after a tx reset
 0x014  OUTPUT_LINES     RC     0x00000000  Lines started
 0x018  BLANK_LINES      RC     0x00000000  Lines blanked
@@ -304,8 +324,39 @@ Offset Name             Access Reset       Content
 0x020  PICTURES_SENT    RC     0x00000000  Output pictures sent unblanked
 0x024  LINE_CUTS        RC     0x00000000  Lines started while the previous line was still being
                                            sent
+0x028  QUEUE_LINES      RO     --          [5:0] highest number of lines waiting in the generator,
+                                           timing events received and not yet started, since
+                                           the last read of this register
 ====== ================ ====== =========== =======================================================
 
 DEFAULT_PERIOD and DEFAULT_LINES are kept through a tx reset, so the values the host wrote apply
 after it. They hold 32 bits and are used limited to 16 and 12 bits, and a line period below 64
 cycles is used as 64.
+
+5 Input Bring-Up
+================
+
+The input budget of the specification (section 10.8) holds only while the DELAYF tap of each pair
+centres its sampling point in the data eye. The board's microcontroller finds the taps after
+configuration, and again whenever the lanes fail to lock, with the following sequence. A tap step
+is 25 ps, so the 128 taps span 1.8 bit times, and the eye of one bit appears once at the lane's bit
+offset. Times are given at the nominal super-block of 14.6 µs.
+
+1. Coarse lock. For a common tap t of 0, 4, 8 and so on to 124, write t to DELAY_TAP_ALL, wait
+   three super-blocks (44 µs) and read LANE_STATUS of every lane. For each lane, take the middle
+   tap of its longest run of taps with bit 0 (locked) set, and write it to all four pairs of that
+   lane through DELAY_TAP.
+2. Hold. Wait until every lane is locked, then set HOLD in every lane's LANE_CONTROL. The flywheel
+   positions then stay valid while single pairs sample outside their eye.
+3. Sweep. For t of 0 to 124 in steps of 4, write t to DELAY_TAP_ALL, wait one super-block, write
+   each lane's PAIR_MISSES to clear it, wait four super-blocks and read PAIR_MISSES of every lane.
+   Each pair's count is the number of its four sync patterns that were received wrong at tap t.
+4. Centre. For each pair, take the middle tap of its longest run of taps with a count of 0, and
+   write the 16 taps through DELAY_TAP.
+5. Check. Clear HOLD, wait until every lane is locked, clear SYNC_MISS_COUNT, PAIR_MISSES and each
+   lane's UNCORRECTABLE, and read them again after 16 super-blocks. All must be 0.
+
+A run of zero counts shorter than 8 taps (200 ps) shows an eye narrower than the budget assumes
+(assumed A1 and A2 of the specification) and is reported by the firmware rather than used. While
+HOLD is set and a pair is off its eye, the lane's data is wrong, so the link goes down on
+uncorrectable codewords and the outputs send blank lines.

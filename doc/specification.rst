@@ -106,7 +106,7 @@ Bits    Field   Meaning
 When LS is 0, PS, COL and LC are zero. The line count increases by one, modulo 16,384, on every
 source line of every picture, blank lines included. A line start that falls on a super-block
 header is signalled at column 0 of the next block. At most one line starts in a block, because the
-shortest source line (303 columns) is longer than a block (255 columns).
+shortest source line (298.7 columns, section 10.6) is longer than a block (255 columns).
 
 2.6 Packets
 -----------
@@ -167,10 +167,13 @@ The transmitter obeys the following rules, and the receiver relies on them.
    timing beat that carries the start of line L+2, and the first chunk of L starts before the
    timing beat of L+1. All chunks of line L come before the first chunk of line L+1, and the chunks
    of a picture's last line end before the timing beat of the next picture's start (assumed A5,
-   section 11). A 4.33 µs line spans 1.19 blocks, and its chunks
-   need up to 244 packet beats where one block has 238, so a line's chunks may run into the first
-   block of the next line.
+   section 11). A 4.267 µs line spans 1.17 blocks, and its chunks need up to 244 packet beats
+   where one block has 238, so a line's chunks may run into the first block of the next line.
 4. Gap beats fill every packet beat that no packet uses. FHB is set in every block.
+5. Line starts continue through a gap-only stretch, which is a run of lines without chunks (lines
+   HEIGHT to TOTAL-1 of a picture). A pause in the line starts, longer than one line period, comes
+   only between the last line of a picture and the start of the next, as at a source restart or
+   a change of mode.
 
 3 Output Link Format
 ====================
@@ -331,8 +334,9 @@ The slot descriptor table holds, for each slot, LC, PIC, LN, the picture-start f
 a COMPLETE bit and the length of each chunk. Length k of the table of queue h belongs to slice
 2h + k, and is zero for a slice that did not arrive. The ring tag table holds PIC and a VALID bit for each
 ring entry. Both tables are written in dec and read asynchronously in tx. The crossing is safe by
-timing, because an entry is read only more than 100 µs after its last write and more than 10 µs
-before its next write (section 10.4).
+timing, because every read whose data is used comes at least 5 µs after the entry's last write
+and at least 5 µs before its next write. Section 10.4 derives the margins, and the write hold-off
+of section 5.1 keeps them across an outage.
 
 4.6 Panel Timing Generator
 --------------------------
@@ -343,24 +347,37 @@ line started at the pins, within the jitter of section 10.5. At each line start 
 descriptors of both queues and decides once for both outputs whether the line is sent or blanked
 (section 5.2). Both packetizers start the line on the same cycle.
 
-The generator expects the next line at the last start plus the last line period. It freewheels
-only when a line count is missing, that is when no event is due within 32 tx cycles after the
-expected start and the head of the event queue is not the line that follows the last event-driven
-line (its LC plus one, modulo 16,384), or the queue is empty. It then starts a blank line 32 tx cycles
-after the expected start and keeps the last line period and lines per picture. While the head of
-the queue is the following line, the generator waits for its due time and sends idle words, however
-long the new line period is. Events reach tx about 11 µs after their source line starts and are due
-130 µs after it, so with the link up the following line's event is queued long before the
-expected start. A change of mode between pictures therefore sends both pictures, whether the line
-period grows or shrinks. A line whose event is due before the expected start starts at its due time.
+The generator expects the next line at the last start plus the last line period. Each line start
+follows the first of these rules that applies.
 
-Every freewheeled line starts 32 cycles after a point of the grid of the last event-driven start,
-so freewheeled lines are one line period apart and the last event-driven line before them is 32
-cycles longer than a line period. The window of 32 cycles is more than twice the line-start jitter
+1. An event due at or before 32 tx cycles after the expected start starts its line at its due
+   time, which can be before the expected start.
+2. When the last line was event-driven and the head of the event queue is the following line (the
+   last event-driven LC plus one, modulo 16,384), the generator waits for the head's due time and
+   sends idle words, up to the longest wait of 7,600 tx cycles after the last start. A head due by
+   then starts its line at its due time. Otherwise a blank line starts 7,600 tx cycles after the
+   last start, and the generator freewheels from it.
+3. Otherwise the generator freewheels. It starts a blank line 32 tx cycles after the expected start
+   and keeps the last line period and lines per picture.
+
+Events reach tx about 11 µs after their source line starts and are due 130 µs after it, so with the
+link up the following line's event is queued long before the expected start. A change of mode
+between pictures therefore sends both pictures, whether the line period grows or shrinks, and a
+pause in the line starts between pictures (section 2.7) gives one line as long as the pause. A
+pause longer than the longest wait of 7,600 tx cycles, which is the longest supported line period
+of section 10.6 with its allowance for clock error and jitter, ends that line at 7,600 tx cycles,
+so no output line is longer. The blank lines that follow are freewheeled, and the return of
+events follows section 6.
+
+Freewheeled lines are one line period apart. The first one starts 32 cycles after the expected
+start, so the last event-driven line before it is 32 cycles longer than a line period, or 7,600
+cycles after the last start under rule 2. The window of 32 cycles is more than twice the line-start jitter
 of section 10.5, so a late event never starts a spurious blank line. Line period and lines per
 picture are measured between event-driven starts of consecutive line counts only. A line period is
-accepted from 606 to 16,100 tx cycles, lines per picture from 8 to 4,095, and neither is measured
-across more than 2^20 tx cycles without events or 4,096 lines without a picture start.
+accepted from 580 to 7,600 tx cycles, lines per picture from 8 to 4,095, and neither is measured
+across more than 2^20 tx cycles without events or 4,096 lines without a picture start. The lower
+bound is the shortest line of 597.3 tx cycles less its jitter and clock error, and it still
+exceeds a block (511 tx cycles), so at most one line starts in a block.
 
 4.7 Output Packetizer
 ---------------------
@@ -391,7 +408,7 @@ The playback memory holds 16 blocks of 256 entries for each lane, 4,096 columns 
 and 16,384 in all, in 32 EBRs. Column j of block b of lane l is at address 4,096 l + 256 b + j, and
 column 255 of each block is never played. A block is stored as the decoder receives it, data and
 parity columns after descrambling, so a pattern can carry correctable and uncorrectable codewords.
-The shortest picture (eight lines of 303 columns, section 10.6) with its parameter packet and
+The shortest picture (eight lines of 298.7 columns, section 10.6) with its parameter packet and
 timing words spans at most ten blocks when its first line starts at column 0 of a block, so the
 memory holds one such picture with six blocks to spare, one of which serves as the fill block.
 
@@ -405,7 +422,7 @@ start of each pass and of each spacing.
 ============ ===================================================================================
 Part         Blocks sent
 ============ ===================================================================================
-Lead         Eight copies of block FILL, once after every switch to playback
+Lead         48 copies of block FILL, once after every switch to playback
 Pass         Blocks 0 to LAST
 Spacing      max(SPACE, 40) copies of block FILL
 Pass, again  In loop mode, after the spacing, and so on
@@ -414,8 +431,9 @@ Idle         In single mode, block FILL after the spacing until playback is swit
 ============ ===================================================================================
 
 The fill block is loaded by the host with a timing word without a line start (LS 0, FHB 0), gap
-beats and its parity. The lead lets the link come up (section 5.1) before block 0, so the first
-picture of the pattern can be clean.
+beats and its parity. The lead of 175.2 µs lets the link come up (section 5.1) before block 0, so
+the first picture of the pattern can be clean. It covers the write hold-off of 136.5 µs, up to one
+super-block until the lanes match and the decoder latency of two blocks.
 
 A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and
 ring entry of one pass until it has been read. The last line of a pass starts at the latest in block
@@ -455,12 +473,39 @@ keeps 2,048 - POST entries written before the trigger cycle. The trigger record 
 triggering block, the lanes whose block in that cycle had an uncorrectable codeword, and their
 codeword flags.
 
-The decoder latency is two block times, so with the reset value of POST (512) each lane keeps about
-four blocks before the bad block, the bad block and one block after it. From the kept entries of
-all four lanes the model redoes the decoding of every complete block and the blanking decision of
-section 5.3 for a bad block among them, provided the header of the line being filled at the bad
-block lies in the kept blocks. The host reads entry i of a lane, the i-th oldest kept entry, as a
-column word followed by a tag word.
+Column 0 of the triggering block is written 585 entries before the trigger cycle, which is two
+block times, the decoder's further 74 cycles and the capture pipeline. Each lane therefore keeps
+1,463 - POST entries before column 0 of the bad block and 585 + POST from it. Allowing 48 entries
+for lane skew, the whole blocks kept in every lane are given in the following table.
+
+===== =========================== ==========================
+POST  Blocks before the bad block Blocks after the bad block
+===== =========================== ==========================
+128   5                           1
+256   4                           2
+512   3                           3
+768   2                           4
+1,024 1                           5
+===== =========================== ==========================
+
+From the kept entries of all four lanes, CAPTURE_TRIGGER and the CAPTURE_KEPT counts, the model
+decodes every complete block and redoes the blanking decision of section 5.3 for the block that
+the trigger names, as taken with the link up. Parsing restarts at the FHB beat of the first
+complete block, and a line whose first kept chunk is not slice 0 is taken to have had its earlier
+slices accepted. The kept blocks must hold the following for each rule.
+
+- Rule 1 needs a chunk header of the line being filled at the bad block, or the timing word of
+  the newest started line when that line is complete, and a packet header of the affected
+  picture, which gives its PIC.
+- Rule 2 needs nothing more, because the timing word comes from the bad block itself.
+- Rule 3 needs every block up to the first later block whose recovered timing word starts a line,
+  the line number of the newest line before the bad block, and a chunk header after it, whose LC
+  less LN gives the first line of its picture.
+
+A line start k blocks after the bad block is kept when POST is at least 255 (k + 1) - 537. At the
+shortest line the next line start lies within two blocks of the bad block, so POST 256 covers all
+three rules. The host reads entry i of a lane, the i-th oldest kept entry, as a column word
+followed by a tag word.
 
 4.9.3 Rate Meters and Histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,6 +547,16 @@ stream's four lanes are locked and matched.
 Going down flushes the decoders, the deskew FIFOs and the extractor. The timing generator
 freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
 queues before the link went down are still sent.
+
+Lines queued before the link went down are read by tx for up to 126.5 µs after it (section 10.4),
+and the line count and picture number can jump across an outage, at a switch to or from playback
+or at a source restart. A new line could then reuse a slot or ring entry that tx has still to
+read. When the link leaves the up state, the deskew FIFOs and the extractor therefore stay flushed
+for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue row, slot descriptor or
+ring entry is written and the link cannot come up. The decoders are flushed only as usual, so the
+field diagnostics keep counting. A dec reset during the hold-off, or while the link is up, starts
+the hold-off again when the reset ends. The hold-off follows only an up state, so there is none
+after configuration.
 
 The link comes up when all four lanes are locked and the deskew has matched them. Chunks are then
 queued again from the first clean picture. A clean picture is one whose picture-start timing word
@@ -599,8 +654,9 @@ rx to dec lane columns              async FIFO,      routed pointer skew below o
                                     Gray pointers
 dec to tx timing events             async FIFO,      routed pointer skew below one tx period
                                     Gray pointers
-dec to tx queue rows, descriptors,  dual-clock RAM,  written more than 100 µs before and 10 µs
-ring tags                           timing           after every read (section 10.4)
+dec to tx queue rows, descriptors,  dual-clock RAM,  every used read at least 5 µs after the
+ring tags                           timing           last write and 5 µs before the next
+                                                     (section 10.4)
 ctl to rx, dec, tx register access  toggle handshake payload held stable for 2 destination
                                     with held        cycles before the toggle is seen
                                     payload
@@ -620,15 +676,19 @@ resets                              asynchronous     two-flop release per domain
 --------------
 
 Each domain has its own reset, asserted asynchronously and released after two flops of its own
-clock. The supervisor in ctl holds the sources: the board reset for every domain, PLL A lock for
-tx, PLL B lock for dec, forwarded clock presence for rx, and the host's domain reset bits. rx is
+clock. The ctl reset is taken in the top level from the board reset and PLL B lock, because PLL B
+makes ctl_clk. The supervisor in ctl holds the sources of the other domains: the board reset for
+every domain, PLL A lock for tx, PLL B lock for dec, forwarded clock presence for rx, and the
+host's domain reset bits. It synchronizes each cause in ctl and holds the request 16 ctl cycles
+after the cause ends, so a domain leaves reset about 0.4 µs after its last cause. rx is
 held in reset while the forwarded clock is absent and leaves it through the edge-clock start-up
 sequence. Because rx_clk stops while CLKDIVF is held in reset, the supervisor releases the divider
 on trial to watch for rx_clk edges, and restarts it cleanly once the edges have been steady for
 1 µs. The sequence stops the edge clock at ECLKSYNCB, releases the CLKDIVF and gearbox resets
 while it is stopped, and then restarts it, so that the divided clock and every IDDRX2F or ODDRX2F
 start in phase. The transmit side runs the same sequence after PLL A locks, and tx stays in reset
-until it has finished.
+until it has finished. A board reset restarts the receive sequence, while the transmit sequence
+runs again only after PLL A loses lock.
 
 8.2 Reset of One Domain Alone
 -----------------------------
@@ -642,7 +702,9 @@ rx     All lanes unlock and the link goes down. Both sides of the four rx to dec
        reset. The DELAYF tap settings are kept.
 dec    The link goes down. Deframers, decoders, merge and extractor are flushed, the rx to dec
        and dec to tx FIFOs are reset on both sides, and dec counters clear. The queue RAM and
-       the descriptor tables are not reset. tx freewheels with blank lines.
+       the descriptor tables are not reset. tx freewheels with blank lines. When the link was up
+       or in its write hold-off at the reset, the hold-off (section 5.1) runs again from the end
+       of the reset.
 tx     The link goes down. Both outputs send idle words during the reset. The event FIFO is
        reset on both sides. Afterwards the generator freewheels from its defaults (section 6).
 ctl    The SPI port and the register bus restart and ctl registers take their reset values.
@@ -694,13 +756,16 @@ Lane symbols                                280 Msymbol/s          280 Msymbol/s
 Decoder columns per lane (255 of 255.5)     69.9 M/s               75 M/s (93% busy)
 Merged packet beats, 238 x 16 bytes per     929 MB/s               1,043 MB/s (89% used)
 255.5 columns at 70 Mcolumn/s
-Output link, shortest line (606 tx cycles)  2,104 bytes            2,424 bytes
+Output link, shortest line (589 of 597.3     2,104 bytes            2,356 bytes
+tx cycles after jitter and clock error)
 =========================================== ====================== ============================
 
-The merged demand is 7.2 Gb/s of chunk bytes (900 MB/s) plus one header beat and up to 15 pad
-bytes for each chunk, with four chunks per 4.33 µs line (29 MB/s). The 7.2 Gb/s is the
-requirements' figure. Four 960-byte chunks per 4.33 µs line give 7.09 Gb/s, and the larger
-external figure is kept for the budget.
+The shortest line follows from the requirements' queue load. 58,500 bytes of chunks waiting in
+each queue for the 130 µs trail are 3.6 Gb/s per output, so two 960-byte chunks per output take a
+line of 4.267 µs (597.3 tx cycles, 298.7 link columns), and the four chunks of a line are 7.2 Gb/s
+of chunk bytes (900 MB/s). The merged demand adds one header beat and up to 15 pad bytes for each
+chunk, four chunks per 4.267 µs line (29 MB/s). Per line this is at most 244 packet beats of the
+278.2 that a 4.267 µs line brings.
 
 An output line holds the sync and line words (8 bytes), the parameter packet on a picture's first
 line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles.
@@ -709,11 +774,10 @@ line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 
 ----------------
 
 A line's slot is written from the start of its source line plus the receive and decode latency,
-and read 130 µs after that start. At the shortest line time of 4.33 µs, 30.0 lines start within the
-trail, so up to 31 lines wait and one more is being sent, 32 slots. The requirements give 30 lines
-and 58,500 bytes waiting; this arithmetic gives up to 31 complete lines of 1,920 bytes, 59,520
-bytes, for full 960-byte chunks. The requirements' figure is kept as the stated load, and the 32
-slots of 61,440 bytes hold both.
+and read 130 µs after that start. At the shortest line time of 4.267 µs, 30.5 lines start within
+the trail, which is the requirements' 58,500 bytes of full 960-byte chunks. Counted in whole lines,
+up to 31 lines wait and one more is being sent, 32 slots. The 32 slots of 61,440 bytes hold
+31 complete lines of 1,920 bytes (59,520 bytes) and the line being sent.
 
 10.3 Latency
 ------------
@@ -724,13 +788,41 @@ the output register and ODDRX2F stages (under 0.1 µs), 133.9 µs against the li
 10.4 Queue Crossing Margins
 ---------------------------
 
-Line L's slot is read from 130 µs to 133.8 µs after L starts. Line L+32 starts at least 138.6 µs
-after L, and its first row reaches the queue at least 11 µs later (three block times of decode and
-merge latency), at 149.6 µs, a margin of 15.8 µs. The last write of line L (its COMPLETE or BLANK
-bit) comes at most two line periods plus 11 µs after L starts (rule 3 of section 2.7), which is
-19.7 µs at the shortest line, so it precedes the read by more than 110 µs. For longer lines the
-margin is 130 µs minus (2 line periods + 11 µs), and lines longer than 54 µs, whose margin would
-fall below 11 µs, are not supported.
+The crossing's rule is that every read whose data is used comes at least 5 µs after the entry's
+last write and at least 5 µs before its next write. The margins below are derived at the shortest
+line of 4.267 µs unless stated, and are given in the table that follows them.
+
+Line L's slot and descriptor are read from 130 µs to 133.8 µs after L starts. Line L+32 starts at
+least 136.5 µs after L. Its first chunk can begin right after the timing beat of the block that
+carries its start, which can lie up to 254 columns (3.6 µs) before the start, so at 132.9 µs.
+A block is released three block times (10.95 µs) after its timing beat at the earliest, so the
+first row of L+32 reaches the queue at 143.8 µs, 10.0 µs after the last read of L. The descriptor
+of L+32 is initialized at the release of the same block, 13.8 µs after L's descriptor was read at
+L's line start.
+
+The last write of line L (its COMPLETE or BLANK bit) comes at most two line periods plus 11 µs
+after L starts (rule 3 of section 2.7), 19.5 µs at the shortest line, so it precedes the read by
+110.5 µs. For longer lines this margin is 130 µs minus (2 line periods + 11 µs), which is 11 µs at
+the longest supported line of 54 µs. A ring entry is written with the parameter packet after its
+picture starts and is read on every line of the picture. The next write of that entry belongs to
+the picture eight pictures later, at least 64 shortest lines (273 µs) on, while the last read of
+a shortest picture comes 160 µs after its start.
+
+When the link goes down, the lines queued before it started at least two block times (7.3 µs)
+before, because a line's first write is its descriptor at the release of its start block. Their
+reads therefore end by 126.5 µs after the link went down. The hold-off of 136.5 µs (section 5.1)
+keeps the first write after an outage at least 10.0 µs behind them.
+
+====================================== ====================== ==================================
+Entry                                  Last write to read     Read to next write
+====================================== ====================== ==================================
+Queue row                              110.5 µs (11 µs at     10.0 µs
+                                       54 µs lines)
+Slot descriptor                        110.5 µs (11 µs at     13.8 µs
+                                       54 µs lines)
+Ring entry and tag                     at least 110 µs        at least 100 µs
+Any entry across an outage             --                     10.0 µs (hold-off)
+====================================== ====================== ==================================
 
 10.5 Picture-Start Skew and Line Jitter
 ---------------------------------------
@@ -744,9 +836,11 @@ the 2-column header gap compensation (section 6), under 8 tx cycles (57 ns) in a
 10.6 Lines and Pictures Supported
 ---------------------------------
 
-The source line period is 4.33 µs to 54 µs. A picture has 8 to 4,095 lines. The shortest picture
-of eight 4.33 µs lines lasts 34.7 µs, so at most five pictures are within the 130 µs trail and the
-eight ring entries suffice.
+The source line period is 4.267 µs to 54 µs. The generator accepts measured periods from 580 to
+7,600 tx cycles, which covers both ends with the line-start jitter of section 10.5 and a clock
+error of 200 ppm. A picture has 8 to 4,095 lines. The shortest picture of eight 4.267 µs lines
+lasts 34.1 µs, so at most five pictures are within the 130 µs trail and the eight ring entries
+suffice.
 
 10.7 Resources
 --------------
@@ -804,11 +898,43 @@ SPI, 10 MHz                  spi_miso change after spi_sck rises, fabric      at
                              LVCMOS33 output and board                        10 ns, assumed
                              Setup left at the microcontroller (A6)           30 ns
 Reference clock, 25 MHz      Frequency error against the transmitter (A4)     200 ppm, assumed
+picture_sync, tx_clk         Rise to the first bit of the line sync word of   20.5 tx cycles
+                             the picture's first line, both links
+                             High time                                        16 tx cycles
+blank_active, tx_clk         Change to the first bit of the line sync word    20.5 tx cycles
+                             of the line it describes
+link_up, dec_clk             Low time after the link was up                   at least 136.5 µs
+                             High time                                        no minimum
+host_irq_n, ctl_clk          Fall after the source of an enabled event        at most 100 ns
+                             changes
+                             Rise after the write that clears the event is    40 ns
+                             taken
+board_rst_n, asynchronous    Low time                                         at least 40 ns
+                             ctl out of reset after the rising edge           at most 60 ns
+                             dec and tx out of reset after the rising edge    at most 0.45 µs
+                             rx out of reset, forwarded clock present         about 3.4 µs
 ============================ ================================================ ==================
 
 The input budget holds only while the DELAYF taps center the sampling point, which the host sets
 per pair through DELAY_TAP. The skew between the banks of output link 1 is not reported by
 nextpnr, so its figure rests on assumed figure A9.
+
+Each sideband output is driven by one flop of the clock named in the table, so it does not
+glitch. The routed delay from that flop to the output buffer was below 5 ns on the committed seed
+of the last full-size run, and the buffer delay is not analysed. picture_sync and blank_active
+change on the tx cycle of the output line start. The line sync word reaches the packetizer's
+output register 19 cycles later and leaves the ODDRX2F after 1.5 more. The 20.5 cycles (146 ns)
+were also measured in the top-level simulation of the clean case, with the behavioural primitive
+models, on every picture of both links. A second picture start within the 16 cycles of a
+picture_sync pulse, which only the irregular line of section 6 allows, extends the pulse, and a tx
+reset ends it. link_up falls when the link leaves the up state, and the write hold-off of section
+5.1 keeps it low for at least 10,240 dec cycles. host_irq_n stays low until the host clears the
+event or its enable.
+
+board_rst_n sets every domain reset asynchronously, so even a shorter low pulse can reset them,
+but only a low time of 40 ns (two ctl cycles) is sure to reach the synchronizer that restarts the
+receive clock start-up of section 8.1. Its release is synchronized in ctl, and each reset request
+is then held for 16 ctl cycles and released by two flops of its own clock.
 
 11 Assumed Figures
 ==================
@@ -829,8 +955,9 @@ A5     The source sends each line's chunks between that line's        Descriptor
        timing word and the timing word of the line after next         margins (10.4) shrink
 A6     The microcontroller's SPI clock is at most 10 MHz, mode 0      SPI sampling fails
 A7     The panels accept line-start jitter of 16 tx cycles, one       Panels lose lock at link
-       irregular line and one picture of 1 to TOTAL lines at each     return
-       return of the link
+       irregular line and one picture of 1 to TOTAL lines at each     return or at a pause in the
+       return of the link, and one line of up to 54 µs at a change    source
+       of mode or a pause in the source's line starts
 A8     The DSI transmitter chips accept a clock edge-aligned with     Output sampling fails
        the data
 A9     The edge clocks of banks 2 and 3, driven by one ECLKSYNCB,     Output link 1 bit skew and
@@ -847,3 +974,93 @@ The codeword failure rate and the picture blanking rate against symbol error rat
 model, not from RTL runs. They are given in the following table.
 
 .. include:: rates_table.rst
+
+13 Floorplan
+============
+
+The floorplan is a set of rectangular placement regions, which ``flow/floorplan.py`` gives to
+nextpnr before placement. A cell belongs to the first region whose instance prefix it carries, and
+a group of cells that the packer ties into one slice or carry chain goes whole to the region of its
+LUTs. Regions may overlap, and the few cells outside every region are placed freely. Coordinates
+are nextpnr tile columns (x) and rows (y). Logic fills x 2 to 124 and y 2 to 93, except the block
+RAM rows at y 22, 46, 70 and 82 and the multiplier rows at y 10, 34 and 58.
+
+The regions follow the data from the input pins on the left to the output pins on the right.
+
+- Each lane receiver sits beside its input pins, so that only the dec side of its lane FIFO
+  crosses to the decoders. The rx register block and the forwarded clock monitor share the left
+  edge with them.
+- The playback switch, deframer and decoder of each lane take one of four horizontal bands across
+  the left 60% of the die, each band with one block RAM row for the decoder memories. The chains
+  fill about half of their bands, which leaves room to route the key-equation loops.
+- The field diagnostics span the right part of the four bands, whose block RAM rows hold their 49
+  EBRs next to the deframers that they feed and watch. One region serves all lanes, because small
+  per-lane regions for these EBRs stalled the legalisation of nextpnr's static placer.
+- The merge and extractor sit right of centre, where the four bands end, and the dec register
+  block overlaps them.
+- Each chunk queue uses the block RAM rows on the right next to the pins of its output link, queue
+  1 in the upper half and queue 0 in the lower half.
+- Each packetizer sits at the right edge beside its output pins, and the timing generator and the
+  tx register block sit between the two.
+- The host port sits at the top, below its bank 1 pins. The register blocks of rx, dec and tx sit
+  with the logic of their own clock, because only their handshake side crosses to ctl.
+
+The regions of run 10 of the full-size place and route record (commit 504556a, seed 1) are given
+in the following table, which ``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs
+and own EBRs are the cells that the floorplan assigns to the region, with their share of its sites,
+and they agree with the placer's log of the same run. All LUTs counts every LUT placed inside the
+rectangle, so overlapping regions share LUTs.
+
+=========== ======= ===== ================= ========= =========== ============ ========= ========
+Region      x       y     Contents          LUT sites Own LUTs    All LUTs     EBR sites Own EBRs
+=========== ======= ===== ================= ========= =========== ============ ========= ========
+lane0_rx    2-19    42-57 lane[0].receiver, 2,160     417 (19%)   1,513 (70%)  8         1 (12%)
+                          lane[0].crossing
+lane1_rx    2-19    62-73 lane[1].receiver, 1,584     429 (27%)   1,251 (79%)  8         1 (12%)
+                          lane[1].crossing
+lane2_rx    2-19    66-84 lane[2].receiver, 2,448     409 (17%)   1,713 (70%)  16        1 (6%)
+                          lane[2].crossing
+lane3_rx    2-19    78-93 lane[3].receiver, 2,160     410 (19%)   817 (38%)    8         1 (12%)
+                          lane[3].crossing
+rx_control  2-27    40-93 receive,          10,400    1,621 (16%) 6,149 (59%)  33        0 (0%)
+                          rx_registers,
+                          bridge[0],
+                          fclk_monitor
+lane0_dec   2-75    2-23  lane[0].source,   11,840    5,975 (50%) 6,066 (51%)  32        3 (9%)
+                          lane[0].deframer,
+                          lane[0].decoder
+lane1_dec   2-75    24-47 lane[1].source,   13,024    5,979 (46%) 9,056 (70%)  32        3 (9%)
+                          lane[1].deframer,
+                          lane[1].decoder
+lane2_dec   2-75    48-71 lane[2].source,   13,024    5,977 (46%) 9,452 (73%)  32        3 (9%)
+                          lane[2].deframer,
+                          lane[2].decoder
+lane3_dec   2-75    72-93 lane[3].source,   12,432    5,942 (48%) 7,428 (60%)  32        3 (9%)
+                          lane[3].deframer,
+                          lane[3].decoder
+diagnostics 30-75   14-87 diagnostics       25,024    3,476 (14%) 17,748 (71%) 80        49 (61%)
+merge       58-88   28-68 merge             9,424     3,596 (38%) 8,046 (85%)  13        4 (31%)
+dec_control 50-88   24-72 dec_registers,    14,040    1,909 (14%) 10,942 (78%) 32        0 (0%)
+                          bridge[1]
+queue1      76-124  18-48 queue[1]          10,976    256 (2%)    4,834 (44%)  40        32 (80%)
+queue0      76-124  66-88 queue[0]          8,232     260 (3%)    1,117 (14%)  40        32 (80%)
+timing      100-124 40-58 timing,           3,400     1,074 (32%) 2,133 (63%)  10        0 (0%)
+                          timing_events
+tx_control  96-124  34-64 tx_registers,     6,496     560 (9%)    3,281 (51%)  12        0 (0%)
+                          bridge[2]
+packetizer1 100-124 8-48  packetizer[1]     7,400     1,033 (14%) 2,208 (30%)  20        0 (0%)
+packetizer0 100-124 50-91 packetizer[0]     7,800     1,074 (14%) 1,452 (19%)  20        0 (0%)
+host        52-84   2-14  host              3,168     627 (20%)   2,439 (77%)  0         0
+=========== ======= ===== ================= ========= =========== ============ ========= ========
+
+The lane chains fill 46% to 50% of their bands, and with the diagnostics the bands are 51% to 73%
+full. The merge region is the densest, with 85% of its LUT sites used, and the worst dec_clk paths
+of that run lie in the chunk extractor inside it. The RTL has changed since that run, and
+``flow/full.sh`` writes the table again for the committed seed of every full-size run.
+
+The placement of the same run is shown in the following figure. Each tile takes the colour of the
+unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
+
+.. figure:: ../runs/full_pnr/placement.png
+
+   Placement of run 10, seed 1, with the floorplan regions
