@@ -68,25 +68,28 @@ that is not an idle word, so zero words at the end of the last packet are not li
 contain the value of LINE_SYNC, so the testbench must split the output by the word counts of the
 file and not by searching for LINE_SYNC. The records are given in the following table.
 
-=========================================== ======================================================
-Record                                      Meaning
-=========================================== ======================================================
-link H                                      Output link number
-lines N                                     Number of line records
-run FIRST COUNT SLACK                       Tolerant run of COUNT lines from line FIRST, whose
-                                            length may differ by SLACK lines, -1 for any length
-played FIRST COUNT                          Lines FIRST to FIRST + COUNT - 1 lie between the first
-                                            and the last line started from the timing events of
-                                            one switch to playback
-line I KIND CHECK START LC WORDS CHUNKS     Line I, KIND ``sent`` or ``blank``, CHECK ``exact`` or
-                                            ``tolerant``, source start START (rx cycle, -1 when
-                                            not given), event LC (-1 for a freewheeled line),
-                                            followed by CHUNKS chunk records and WORDS words
-chunk SLICE CYCLE                           Chunk of source slice SLICE, whose header beat entered
-                                            the pins at rx cycle CYCLE
-(8 digits)                                  One 32-bit output word
-end                                         Last record
-=========================================== ======================================================
+===================================================== ============================================
+Record                                                Meaning
+===================================================== ============================================
+link H                                                Output link number
+lines N                                               Number of line records
+run FIRST COUNT SLACK                                 Tolerant run of COUNT lines from line FIRST,
+                                                      whose length may differ by SLACK lines, -1
+                                                      for any length
+played FIRST COUNT                                    Lines FIRST to FIRST + COUNT - 1 lie between
+                                                      the first and the last line started from the
+                                                      timing events of one switch to playback
+line I KIND CHECK START LC WORDS CHUNKS NEXT LOW HIGH Line I, KIND ``sent`` or ``blank``, CHECK
+                                                      ``exact`` or ``tolerant``, source start START
+                                                      (rx cycle, -1 when not given), event LC (-1
+                                                      for a freewheeled line), the length of the
+                                                      line (section 3.3), followed by CHUNKS chunk
+                                                      records and WORDS words
+chunk SLICE CYCLE                                     Chunk of source slice SLICE, whose header beat
+                                                      entered the pins at rx cycle CYCLE
+(8 digits)                                            One 32-bit output word
+end                                                   Last record
+===================================================== ============================================
 
 3.2 Exact and Tolerant Lines
 ----------------------------
@@ -119,6 +122,41 @@ cycles, within 3 tx cycles. The 18,200-cycle trail and the 250 µs latency are n
 lines and chunks of a played record. A playback case has a drift figure of 0, so a played column
 takes exactly 2 rx cycles and a played super-block 2,044.
 
+NEXT, LOW and HIGH of a line record give the length of the line, which is the time from its start
+to the start of the next output line. It must lie within LOW to HIGH tx cycles, both included, for
+every line whose NEXT has a range. The kinds follow from the generator rules of the specification,
+section 4.6, and are given in the following table, where P is the line period that the generator
+has measured by the start of the line.
+
+========= ============ =====================================================================
+NEXT      LOW, HIGH    Line
+========= ============ =====================================================================
+period    P - 8, P + 8 A freewheeled line followed by a freewheeled line, or an event-driven
+                       line followed by an event-driven line within 8 tx cycles of P
+late      P + 24,      The last event-driven line before freewheeling, followed by a blank
+          P + 40       line 32 tx cycles after its expected end
+mode      572, 7,608   A change of mode: an event-driven line followed by one that differs
+                       from P by more than 8 tx cycles, or by the blank line at the longest
+                       wait of 7,600 tx cycles
+irregular -1, -1       The freewheeled line that the first due event ends when events
+                       return, exempt
+reset     -1, -1       The line that a tx reset cuts, exempt
+last      -1, -1       The last line of the file
+========= ============ =====================================================================
+
+The 8 tx cycles cover the line-start jitter of the specification, section 10.5. The bounds 572
+and 7,608 are the shortest measured line period and the longest wait, each with 8 tx cycles of
+jitter. LOW and HIGH are widened by the drift figure, so they hold in tx cycles of the local
+reference. The model refuses a case in which a line of the nominal run or of a varied run (section
+7) breaks its own range.
+
+Outside the tolerant runs the lines match one to one, and the length of each received line is
+checked against its own record. Inside a run the received lines do not match the listed ones one
+to one. The length of every received line of the run, and of the exact line before it, must then
+lie within the range of at least one line from the exact line before the run to the last line of
+the run. When one of these lines is irregular or reset, one length of the run may lie outside
+every range.
+
 3.4 Diagnostics Expectations
 ----------------------------
 
@@ -140,17 +178,28 @@ capture_expect NAME block TAG F0 F1 F2 F3 C...  The recompute of NAME finds a co
                                                 TAG (block index in [1:0], bit 0 of the count in
                                                 [2]), codeword flags F0 to F3 of lanes 0 to 3 and
                                                 16 corrected counts, lane 0 codeword 0 first
-capture_expect NAME first_affected LC PIC       Its first bad block makes line LC of picture PIC
-                                                the first affected line
+capture_expect NAME first_affected LC PIC       Its bad block makes line LC of picture PIC the
+                                                first affected line (``none``, no line started)
+capture_expect NAME whole_picture RULE LC       Its bad block blanks the picture whose first
+                                                started line is LC entirely, by blanking rule
+                                                RULE (2 or 3), or no picture (``none``)
+capture_expect NAME trigger VALUE MASK          CAPTURE_TRIGGER, logged under NAME, holds VALUE
+                                                in the bits of MASK
 =============================================== ==================================================
 
 A verdict is counted at the pin time of column 254 of the block two blocks later, and a host
 access 40 rx cycles after its CYCLE. Codewords whose verdict lies within 1,000 rx cycles of a
 window edge, a clear or a read make up the slack. The model refuses a meter set for which such a
-codeword was corrected or flagged, or whose read of METER_NUMBER lies that close to a window edge. The checker reads the capture with ``splitlink.capture``: ``read_folder(RUN, NAME)`` returns
-the entries of each lane, ``recompute(entries)`` decodes every complete block and redoes rule 1 of
-the specification, section 5.3, for the first bad block, and ``compare(result, tokens)`` lists the
-differences from the capture_expect records of NAME, each given as its tokens after NAME.
+codeword was corrected or flagged, or whose read of METER_NUMBER lies that close to a window edge.
+
+The checker reads the capture with ``splitlink.capture``. ``read_folder(RUN, NAME)`` returns the
+entries of each lane, and ``recompute(entries, trigger, kept)`` decodes every complete block and
+redoes blanking rules 1 to 3 of the specification, section 5.3, for the bad block that the
+CAPTURE_TRIGGER value names. Entries older than the arm by the CAPTURE_KEPT counts are left out,
+because they can predate a dec reset. ``compare(result, tokens)`` lists the differences from the
+capture_expect records of NAME, each given as its tokens after NAME, and from the trigger record.
+The capture does not hold the link state, so the first_affected and whole_picture records are
+written only when the model's link was up at the bad block.
 
 4 Host Script
 =============
@@ -231,7 +280,22 @@ link1.txt        Samples of output link 1
 reads.txt        One record ``NAME ADDRESS DATA STATUS`` (hexadecimal) per logged read, in
                  the order of the reads
 NAME.txt         The words of read repeat frame NAME, one per line in frame order
+bringup.txt      Lock flags of the coarse step, miss counts of the sweep and the taps found by
+                 the input bring-up, with each pair's skew and sampling margin
+crossing.txt     Violations of the queue crossing rule and its summary (writes, used reads,
+                 closest read after a write and closest write after a read)
 ================ ===========================================================================
+
+At the end of every case, once the host script is done, the testbench reads the peak level
+registers (FIFO_LEVEL of each lane, DESKEW_LEVEL and QUEUE_LINES) and logs each as a record
+``level NAME ADDRESS DATA STATUS`` in testbench.txt. Because a read restarts a peak, the checker
+takes the highest value over every read of the register in the run, and fails the case on a full
+FIFO or more than 32 waiting lines. The crossing monitor of the top-level build watches every dec
+write of a queue row, slot descriptor and ring tag, and every tx read whose data is used (a
+descriptor on each event-driven line, a ring tag where both descriptors allow the line to be sent,
+a row on a sent line), and fails the case on a read closer than 5 µs to a write of its entry. Runs
+without the monitor or the level reads (coverage, gate-level and four-state runs) record
+``crossing off`` and ``levels off``.
 
 The checker compares reads.txt and the NAME.txt files with the expectations of diag.txt. A logged
 read that is missing from reads.txt, or a NAME.txt that holds fewer words than its frame, fails the
@@ -261,13 +325,31 @@ drift_ppm            Drift figure copied to the pin file (0)
 channel              List of channel events
 host                 List of host actions
 playback             Playback pattern and its load (section 5.1)
+testbench            Settings of the top-level testbench that the model does not see (none)
 ==================== ==========================================================================
 
+The run script passes each ``testbench`` setting to the testbench as a plusarg. ``bringup`` (false)
+runs the input bring-up of the interface document, section 5, over SPI while the first link reset
+of the host actions is held, and its check step after the release. ``pair_skew_ps`` (16 zeros)
+delays input pair 4 x lane + pair by that many picoseconds. ``eye_width`` (1) is the fraction of
+every bit time that samples reliably, because each data edge is moved later by a random amount of
+up to the rest of the bit time. The model knows nothing of these settings, so such a case holds the
+link reset over steps 1 to 4 of the bring-up and starts its first picture after step 5.
+
 A picture specification holds width (256), height (6), total (8), slices (4), chunk ([48, 200],
-the range of chunk lengths in bytes), line_period (303, in columns, fractional allowed),
-pause_lines_after (0, line periods without line starts after the picture), corrupt_pcrc (false),
-bpp (128), spread (false, spread the packets of a line evenly over its blocks) and lag (0, packet
-beats left free after the line's timing beat before its first packet).
+the range of chunk lengths in bytes), line_period (896/3, in columns), pause_lines_after (0, line
+periods without line starts after the picture), corrupt_pcrc (false), bpp (128), spread (false,
+spread the packets of a line evenly over its blocks) and lag (0, packet beats left free after the
+line's timing beat before its first packet). In a picture group, first_lc and first_pic (unset)
+give the line count and picture number of the group's first picture, so the source's counts jump
+there as at a source restart, and the pictures after it count on from them.
+
+The line period is taken as an exact fraction, from a number or from a text such as ``"896/3"``,
+and line L of the case starts at the whole column below the sum of the periods before it. The
+default is the shortest supported line of 4.267 µs, whose lines start 298 or 299 columns apart.
+Lines HEIGHT to TOTAL-1 of a picture form its gap-only stretch, which keeps its line starts. A
+pause, where the line starts stop for pause_lines_after line periods, comes only between pictures,
+as at a source restart.
 
 The packets of each line are placed under the source order of the specification, section 2.7.
 The model also starts slice 0 of every line before the timing beat of the next line, because the
@@ -305,7 +387,11 @@ packet_hcrc      ``at`` (a packet header): the HCRC is inverted before encoding,
 
 Host actions are ``reset`` (``domain``, ``cycles``, ``at``), ``write`` (``address``, ``data``,
 ``at``) and ``read`` (``address``, ``expect``, ``mask``, and ``at`` or ``after_reset``), and the
-actions of the field diagnostics in section 5.1.
+actions of the field diagnostics in section 5.1. The reset domains are rx, dec, tx and ctl, and
+``link`` for the host's link reset bit of CONTROL, whose ``cycles`` count rx cycles. The link reset
+takes the link down also while playback is on, and playback goes on through it. A reset other than
+ctl is made of two CONTROL writes (section 4.2), so the command refuses one shorter than a write
+frame and its margin, 1,169 rx cycles.
 
 5.1 Playback
 ------------
@@ -332,7 +418,7 @@ The pattern's pictures are laid out from column 0 of block 0, as the link would 
 the start of a super-block, and the memory image holds the data and parity columns of blocks 0 to
 LAST, the last block that the pictures use, and of the fill block. The fill block carries a timing
 word without a line start (LS 0, FHB 0), gap beats and parity. The pictures must end before the
-fill block, and one shortest picture of eight 303-column lines uses blocks 0 to 8. Column 255 of
+fill block, and one shortest picture of eight 4.267 µs lines uses blocks 0 to 8. Column 255 of
 every block is loaded as zero. An entry of ``errors`` with more than eight errors is redrawn until
 the decoder flags the codeword, and one with eight or fewer until the decoder corrects it.
 
@@ -367,7 +453,10 @@ After a switch back the deframers take the link again from its first super-block
 switch. The first played super-block counts as the locking one of section 7. A deframer that
 held a count when the played stream began counts a header error on the
 first played header and adopts the played counts one super-block later (specification, section
-4.2), and the same happens on the first link header after a switch back.
+4.2), and the same happens on the first link header after a switch back. A switch that takes the
+link down from the up state starts the write hold-off of the specification, section 5.1, so the
+link comes up again at the first super-block header more than 19,114.7 rx cycles later, which is
+within the lead of 48 fill blocks after a switch to playback.
 
 The host actions of the capture, meters and histograms are given in the following table. Writes
 are issued at the action's position. Reads are scheduled after the nominal run, back to back from
@@ -377,11 +466,11 @@ the position, and ``name`` names the logged reads or the read repeat frames.
 Action          Fields and effect
 =============== ===================================================================================
 capture_arm     ``at``, ``post`` (512), ``uncorrectable`` (true): CAPTURE_CONTROL written with ARM
-capture_read    ``at``, ``name`` (capture), ``lanes``, ``blocks_before`` (1), ``stop_clock`` (true),
-                ``stop_after_us`` (10): for each lane CAPTURE_ADDRESS and a read repeat frame of the
-                bad block and the blocks before it with 40 entries on either side, then
-                CAPTURE_CONTROL (TRIGGERED and DONE) and CAPTURE_TRIGGER read with their expected
-                values
+capture_read    ``at``, ``name`` (capture), ``lanes``, ``blocks_before`` (1), ``blocks_after`` (0),
+                ``stop_clock`` (true), ``stop_after_us`` (10): for each lane CAPTURE_ADDRESS and a
+                read repeat frame of the bad block and the blocks before and after it with 48
+                entries on either side, then CAPTURE_CONTROL read for TRIGGERED and DONE, and
+                CAPTURE_TRIGGER and the four CAPTURE_KEPT counts logged under ``name``
 meter_window    ``at``, ``cycles``: METER_WINDOW written
 meter_read      ``at``, ``name`` (meter), ``lanes``: METER_NUMBER and the three counts of each lane
 histogram_clear ``at``, ``lanes``: HISTOGRAM_CLEAR written
@@ -389,9 +478,10 @@ histogram_read  ``at``, ``name`` (histogram), ``lanes``, ``bins`` (0 to 9): the 
 =============== ===================================================================================
 
 The trigger is the first block with an uncorrectable codeword that leaves the decoders more than
-1,000 rx cycles after the arm. A read-back of 4 lanes with ``blocks_before`` 1 is 4,720 words, 15 ms
+1,000 rx cycles after the arm. A read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms
 of SPI, so ``stop_clock`` stops the forwarded clock for it and pauses the transmitter as the
-playback load does. One such pause is allowed per case.
+playback load does. A case can have several such pauses, each starting after the previous one
+has ended, and every source position after a pause moves by its length.
 
 The case below loads the shortest pattern with the clock stopped, switches playback on in loop
 mode 5 µs after the load and switches it off in the spacing after the third pass.
@@ -413,7 +503,7 @@ mode 5 µs after the load and switches it off in the spacing after the third pas
 =======
 
 The scenario files are given in the following table. Pictures are 256 pixels wide in four slices,
-with chunks of 48 to 200 bytes and lines of 303 columns (4.33 µs) unless stated. The
+with chunks of 48 to 200 bytes and lines of 896/3 columns (4.267 µs) unless stated. The
 design-review column names the finding of the design review that the case covers.
 
 ============================ ====== ==============================================================
@@ -421,8 +511,8 @@ File                         Review Content
 ============================ ====== ==============================================================
 clean                        --     Five clean 8-line pictures, lanes skewed by 0 to 6 bit times
 correctable                  --     Scattered errors (SER 2e-3), 32-symbol bursts in one and two
-                                    lanes, header check and sync bit errors, a 12-line gap-only
-                                    stretch
+                                    lanes, header check and sync bit errors, a gap-only stretch
+                                    of 14 lines (lines 6 to 19 of a 20-line picture)
 uncorrectable                --     One uncorrectable codeword in one lane mid-picture
 r1_back_to_back              R1     Seven back-to-back 8-line pictures, LC, PIC and super-block
                                     counts wrapping
@@ -449,9 +539,21 @@ picture_boundary             --     The same fade in the block of a picture star
 line_cut                     --     Clock stopped for 15 µs inside a chunk of slice 2
 rephase                      --     Clock stopped for 24 µs, lines of 311 columns, re-phase when
                                     the link returns
+freewheel_short_lines        B7     Clock stopped for 40 µs in 16-line pictures of 4.267 µs lines,
+                                    about 36 freewheeled lines over two picture boundaries, each
+                                    checked against the measured period, LINE_PERIOD read during
+                                    the outage (592 to 607)
 drift_plus, drift_minus      --     +200 ppm with lines of 303.5 columns, and -200 ppm
 parameter_crc                --     A parameter packet failing PCRC, an uncorrectable codeword in
-                                    a gap-only stretch
+                                    a gap-only stretch, a pause of four line periods after it
+pause_short                  B8     A pause of 8 line periods (34 µs) between 12-line pictures,
+                                    waited for as one output line
+pause_medium                 B8     A pause of 20 line periods (85 µs), a blank line at the longest
+                                    wait of 7,600 tx cycles and freewheeled lines after it
+pause_long                   B8     A pause of 40 line periods (171 µs), longer than the trail,
+                                    freewheeled from the expected start
+source_pause                 B8     Pauses of 6, 20 and 40 line periods (26 µs, 85 µs and 171 µs)
+                                    in one run of 8-line pictures
 mode_longer                  D1     Three pictures of 303-column lines, then three of 606 columns
 mode_longer_last_line        D1     The same change of mode, the longer period starting on the
                                     last line of the third picture
@@ -463,32 +565,64 @@ rule1_lost_chunk             --     Slice 0 of the last active line of a picture
                                     that starts the next picture
 count_jump                   --     Super-block count of every lane moved on by 200 mid-picture,
                                     HEADER_ERRORS of each lane read before (0) and after (2)
+outage_jump                  B9     Clock stopped for 4 µs in full-rate 16-line pictures, then LC
+                                    jumping to 8,992 and PIC to 200, so that new lines take the
+                                    slots of lines still queued and the first clean picture the
+                                    ring entry of a picture still queued, output PIC read from
+                                    TIMING_STATUS
 diag_playback                D2,    One 8-line picture and the fill block loaded over SPI with the
                              D3, D5 forwarded clock stopped, played once, looped for three passes
-                                    with the clock absent for 100 µs, switched off mid-pass and on
-                                    mid-picture of the link, a dec reset mid-pass with a read in
-                                    the first cycle after it, played again from the kept memory
+                                    with the clock absent for 100 µs, switched off before the last
+                                    two lines of a pass reach the queues and on mid-picture of the
+                                    link, a dec reset mid-pass with a read in the first cycle after
+                                    it, played again from the kept memory
+switch_collision             B9     Full-rate 32-line pictures switched to playback and back. The
+                                    played 8-line full-rate picture (PIC 130) takes the slots of
+                                    live lines still queued and the ring entry of the live PIC 2,
+                                    and after the return live lines take the slots of played
+                                    lines still queued and live PIC 10 takes its ring entry
+playback_link_reset          B9     The host's link reset held for 10 µs between two looped passes
+                                    of an 8-line pattern, with the first pass still queued, which
+                                    is sent, and the second pass sent after the write hold-off
 diag_capture                 D4     Capture of an uncorrectable codeword, a dec reset mid-capture
                                     with a read in the first cycle after it, re-arm, a second
                                     capture read back and recomputed by the model
+diag_capture_picture_start   D4     12-line pictures with 10 active lines and scattered errors,
+                                    lanes 0 and 1 failing in the block of a picture start,
+                                    captured with POST 256, four blocks before the bad block read
+                                    back and rules 1 and 2 recomputed
+diag_capture_lost_timing     D4     The same pictures, every lane failing in another codeword in
+                                    the block of a picture start, so that its timing word is lost,
+                                    captured with POST 256, four blocks before and two after read
+                                    back and rules 1 and 3 recomputed
 diag_meters                  D6     Windows of 8,192 dec cycles with scattered errors, a burst and
                                     an uncorrectable codeword, a meter set read across a window
                                     end, a histogram clear against increments and all 40 bins read
-full_rate                    --     Two 16-line pictures 3,840 pixels wide, four 960-byte chunks
-                                    per 4.33 µs line (7.09 Gb/s), lag 90, scattered errors and
-                                    32-symbol bursts in one and two lanes
-full_rate_long               R2     Four 80-line full-rate pictures at +200 ppm, scattered errors
-                                    and 28-symbol bursts, for the full-length runs outside CI
+full_rate                    B7     Two 16-line pictures 3,840 pixels wide at +200 ppm, four
+                                    960-byte chunks per 4.267 µs line (7.2 Gb/s), lag 90,
+                                    scattered errors and 32-symbol bursts in one and two lanes
+full_rate_long,              R2, B7 Four 80-line full-rate pictures at +200 ppm, and at -200 ppm,
+full_rate_long_minus                scattered errors and 28-symbol bursts, for the full-length
+                                    runs outside CI
+full_picture                 B7     One 2,250-line picture with 2,160 active lines at 7.2 Gb/s,
+                                    scattered errors (SER 2e-4) and 28-symbol bursts in one and
+                                    two lanes, 9.8 ms, for the full-length run outside CI
+bringup                      --     Input bring-up over SPI during a link reset, the pairs of each
+                                    lane skewed by up to 0.4 bit times and a data eye of half a
+                                    bit time, then three 8-line pictures (8.5 ms)
 ============================ ====== ==============================================================
 
 Once a line has started from its event, the generator waits for the event of the following line
-count however long the source line is (the specification, section 4.6). The first picture after
-power-up or a tx reset is therefore sent at any line period, as is the first picture of the
-r5_consecutive_pictures case, with 400-column lines. The generator freewheels only while that
-event is missing from its queue. An event reaches the queue about 11 µs after its source line
-starts, so a pause in the line starts that is shorter than the trail, such as the gap-only stretch
-of the correctable and parameter_crc cases, gives idle words for its whole length and no
-freewheeled line.
+count up to 7,600 tx cycles after that start (the specification, section 4.6). The first picture
+after power-up or a tx reset is therefore sent at any supported line period, as is the first
+picture of the r5_consecutive_pictures case, with 400-column lines. An event reaches the queue
+about 11 µs after its source line starts. A pause in the line starts between pictures that is
+shorter than the longest wait, as in the mode_longer_last_line and parameter_crc cases, therefore
+gives one output line as long as the pause. A longer pause that ends within the trail gives a
+blank line 7,600 tx cycles after the last start and freewheeled lines after it, and a pause longer
+than the trail freewheels from 32 tx cycles after the expected start, as the pause_short,
+pause_medium and pause_long cases show. The gap-only stretch of the correctable case keeps its line
+starts, so its lines last one line period.
 
 7 Uncertain Figures
 ===================
@@ -510,10 +644,14 @@ Event due time                          exact        +-3 tx cycles alternating, 
 Event arrival in the tx queue           release of   300 rx cycles later
                                         its block
 First played header after a switch      64 rx cycles 264 rx cycles
+End of the write hold-off after the     19,114.7 rx  200 rx cycles earlier, 400 later
+link goes down                          cycles
 ======================================= ============ =====================================
 
 The lines of an outage are tolerant as well, from the first blanked line after the link goes down
 or the tx reset starts up to the first sent line after it. A line that is sent in one run and
 blanked in another makes the case ambiguous, and the command then fails, so every case places its
 events more than a super-block away from a picture start and more than 200 rx cycles away from a
-block release.
+block release. The link comes up at the first super-block header after the write hold-off, or one
+super-block later, so each outage of the cases ends its hold-off at least half a super-block after a
+picture start, and the next picture start is the first clean one.

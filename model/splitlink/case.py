@@ -18,11 +18,12 @@ from . import timing
 from . import transmit
 from .receive import Knobs, LinkEvents, Receiver
 
-DOMAIN_MHZ = {"rx": f.RX_MHZ, "dec": f.DEC_MHZ, "tx": f.RX_MHZ, "ctl": f.CTL_MHZ}
+DOMAIN_MHZ = {"rx": f.RX_MHZ, "dec": f.DEC_MHZ, "tx": f.RX_MHZ, "ctl": f.CTL_MHZ, "link": f.RX_MHZ}
 TX_RESET_MARGIN = 64
 DEFAULT_REGISTERS = {0x300C: "period", 0x3010: "lines_per_picture"}
 OUTAGE_REACH = 4000
 ARRIVAL_SPREAD = 300
+HOLDOFF_SPREAD = (-200.0, 400.0)
 
 
 class CaseError(Exception):
@@ -68,7 +69,7 @@ class Case:
     notes: list = field(default_factory=list)
     runs: list = field(default_factory=list)
     drift_ppm: float = 0.0
-    shift: tuple = (float("inf"), 0)
+    pauses: list = field(default_factory=list)     # (pin cycle, rx cycles) of each transmitter pause
     pattern: object = None
     space: int = playback.MIN_SPACE
     load_end: float = None
@@ -104,14 +105,16 @@ def picture_specs(spec):
         merged.update(entry)
         repeat = int(merged.pop("repeat", 1))
         chunk = merged.pop("chunk", [48, 200])
-        for _ in range(repeat):
+        for number in range(repeat):
             out.append(src.PictureSpec(
+                first_lc=merged.get("first_lc") if number == 0 else None,
+                first_pic=merged.get("first_pic") if number == 0 else None,
                 width=int(merged.get("width", 256)),
                 height=int(merged.get("height", 6)),
                 total=int(merged.get("total", 8)),
                 slices=int(merged.get("slices", 4)),
                 chunk_min=int(chunk[0]), chunk_max=int(chunk[1]),
-                line_period=float(merged.get("line_period", 303.0)),
+                line_period=merged.get("line_period", f.SHORTEST_LINE_COLUMNS),
                 pause_lines_after=int(merged.get("pause_lines_after", 0)),
                 corrupt_pcrc=bool(merged.get("corrupt_pcrc", False)),
                 bpp=int(merged.get("bpp", 128)),
@@ -258,8 +261,16 @@ def build_playback(case):
     if spec.get("stop_clock", True):
         extra = float(spec.get("stop_after_load_us", 10)) * f.RX_MHZ
         length = int(np.ceil((cycle + extra - start) / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
-        case.shift = (start, length)
-        case.events.stops.append((start, length))
+        add_pause(case, start, length)
+
+
+def add_pause(case, start, length):
+    """The forwarded clock stops and the transmitter pauses, so the stream resumes where it stopped."""
+    if case.pauses and start < sum(case.pauses[-1]):
+        raise CaseError("pause at rx cycle %d starts before the pause at %d has ended"
+                        % (start, case.pauses[-1][0]))
+    case.pauses.append((start, length))
+    case.events.stops.append((start, length))
 
 
 def playback_control(case, item, enable):
@@ -341,19 +352,21 @@ def clear_time(case, lane, time):
     return max([when for when in clears if when <= time], default=case.startup)
 
 
-def capture_entries(post, before):
-    """First entry and count of each lane's read-back: the blocks BEFORE the bad one and the bad
-    block, whose column 0 sits about 2 blocks and POST entries before the end of the ring."""
-    first = capture_model.RING_ENTRIES - post - f.BLOCK_COLUMNS * (2 + before) - capture_model.READ_MARGIN
-    count = f.BLOCK_COLUMNS * (before + 1) + 2 * capture_model.READ_MARGIN
-    return first, count
+def capture_entries(post, action):
+    """First entry and count of each lane's read-back: blocks_before blocks, the bad block and
+    blocks_after blocks."""
+    try:
+        return capture_model.read_window(post, int(action.get("blocks_before", 1)),
+                                         int(action.get("blocks_after", 0)))
+    except ValueError as error:
+        raise CaseError("capture_read: %s" % error)
 
 
 def capture_read_cycles(action, post):
-    _, count = capture_entries(post, int(action.get("blocks_before", 1)))
+    _, count = capture_entries(post, action)
     lanes = len(action.get("lanes", [0, 1, 2, 3]))
     return lanes * (FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN) \
-        + 3 * (FRAME_BUSY + FRAME_MARGIN)
+        + (3 + f.LANES) * (FRAME_BUSY + FRAME_MARGIN)
 
 
 def capture_pause(case):
@@ -363,13 +376,10 @@ def capture_pause(case):
         if item["type"] == "capture_arm":
             post = int(item.get("post", capture_model.POST_RESET))
         if item["type"] == "capture_read" and item.get("stop_clock", True):
-            if case.shift[1]:
-                raise CaseError("one clock stop with a pause per case")
             start = int(round(resolve_cycle(case, item["at"])))
             length = capture_read_cycles(item, post) + int(float(item.get("stop_after_us", 10)) * f.RX_MHZ)
             length = int(np.ceil(length / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
-            case.shift = (start, length)
-            case.events.stops.append((start, length))
+            add_pause(case, start, length)
 
 
 def capture_trigger(case, run, arm):
@@ -434,18 +444,20 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
         raise CaseError("no uncorrectable codeword after the capture is armed")
     post = int(arm.get("post", capture_model.POST_RESET))
     before = int(action.get("blocks_before", 1))
+    after = int(action.get("blocks_after", 0))
     done = leave + 2 * post * 15 / 14.0 + meters.EDGE_CYCLES
     if action["cycle"] < done:
         raise CaseError("capture_read at %d before the capture is done (%d)" % (action["cycle"], done))
 
-    first, count = capture_entries(post, before)
-    if first < 0:
-        raise CaseError("capture POST %d leaves too few entries before the trigger" % post)
+    first, count = capture_entries(post, action)
     for lane in lanes:
         bus.write(capture_model.CAPTURE_ADDRESS, lane << 11 | first)
         bus.read_repeat(capture_model.CAPTURE_DATA, 2 * count, "%s%d" % (name, lane))
     bus.read(capture_model.CAPTURE_CONTROL, capture_model.TRIGGERED | capture_model.DONE,
              capture_model.ARM | capture_model.TRIGGERED | capture_model.DONE)
+    bus.read_log(capture_model.CAPTURE_TRIGGER, name)
+    for lane in range(f.LANES):
+        bus.read_log(capture_model.CAPTURE_KEPT + 4 * lane, name)
 
     # trigger record: count and index of the block, lowest lane, its flags, lanes in that cycle
     bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
@@ -455,30 +467,21 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
     value = (record.count & 0xFF) | (block % f.BLOCKS) << 8 | lowest << 10 | flags << 12
     value |= sum(1 << lane for lane in bad) << 16
     mask = 0x1FFFFF if len(bad) == 1 else 0x10FFFF
-    bus.read(capture_model.CAPTURE_TRIGGER, value & mask, mask)
 
+    # the model's own decision, which its recompute of the read-back blocks must give again
+    try:
+        records = capture_model.expectations(receiver, block, before, after)
+    except ValueError as error:
+        raise CaseError("capture %s: %s" % (name, error))
+    records.append("trigger 0x%x 0x%x" % (value & mask, mask))
+    entries = capture_model.model_entries(receiver, block - before, block + after)
+    result = capture_model.recompute(entries, value)
+    problems = capture_model.compare(result, [record.split() for record in records])
+    if problems:
+        raise CaseError("capture %s: the read-back blocks do not recompute the model's decision: %s"
+                        % (name, "; ".join(problems)))
     case.diag.append("capture %s" % name)
-    for number in range(block - before, block + 1):
-        counts = []
-        flags = []
-        for lane in range(f.LANES):
-            decoded = receiver.decoded.get((lane, number))
-            if decoded is None:
-                raise CaseError("block %d of lane %d not decoded before the trigger" % (number, lane))
-            flags.append(sum(1 << k for k, failed in enumerate(decoded.uncorrectable) if failed))
-            counts += [0 if failed else int(value) for failed, value in zip(decoded.uncorrectable,
-                                                                              decoded.corrected)]
-        count_bit = receiver.lanes[0][number // f.BLOCKS][0].count & 1
-        tag = number % f.BLOCKS | count_bit << 2
-        case.diag.append("capture_expect %s block %d %s %s" % (name, tag, " ".join("0x%x" % flag for flag in flags),
-                                                               " ".join(str(value) for value in counts)))
-    for time, message in run.log:
-        if message.startswith("bad block %d blanks LC " % block):
-            lc = int(message.split()[5])
-            descriptor = receiver.tables.read(time, lc)
-            pic = descriptor.state(time)["pic"] if descriptor is not None else -1
-            case.diag.append("capture_expect %s first_affected %d %d" % (name, lc, pic))
-            break
+    case.diag += ["capture_expect %s %s" % (name, record) for record in records]
 
 
 # ----------------------------------------------------------------------------
@@ -543,16 +546,21 @@ def column_cycle(case, block, column):
 
 
 def pin_cycle(case, cycle):
-    """Pin time of a source time: the transmitter pauses while the clock is stopped for a load."""
-    stop, length = case.shift
-    return cycle + length if cycle > stop else cycle
+    """Pin time of a source time: the transmitter pauses while the clock is stopped for a load
+    or a read-back."""
+    for stop, length in case.pauses:
+        if cycle > stop:
+            cycle += length
+    return cycle
 
 
 def source_cycle(case, cycle):
-    stop, length = case.shift
-    if cycle >= stop + length:
-        return cycle - length
-    return min(cycle, stop)
+    for stop, length in reversed(case.pauses):
+        if cycle >= stop + length:
+            cycle -= length
+        elif cycle > stop:
+            cycle = stop
+    return cycle
 
 
 def resolve_cycle(case, position):
@@ -671,9 +679,9 @@ def make_pins(case):
         streams.append(nibbles)
     total = int(2 * case.source.end_column - case.origin) - 8
     streams = [stream[:4 * total] for stream in streams]
-    stop, length = case.shift
-    if length:
-        streams = [np.concatenate([stream[:4 * stop], np.zeros(4 * length, dtype=np.uint8), stream[4 * stop:]])
+    for stop, length in reversed(case.pauses):
+        at = int(source_cycle(case, stop))
+        streams = [np.concatenate([stream[:4 * at], np.zeros(4 * length, dtype=np.uint8), stream[4 * at:]])
                    for stream in streams]
         total += length
     case.cycles = transmit.nibbles_to_cycles(streams)
@@ -708,6 +716,10 @@ def make_host(case):
             elif domain == "tx":
                 case.events.force_downs.append((cycle, cycle + rx_length, "tx reset"))
                 case.events.tx_resets.append((cycle, cycle + rx_length))
+            elif domain == "link":
+                case.events.force_downs.append((cycle, cycle + rx_length, "link reset"))
+            elif domain != "ctl":
+                raise CaseError("unknown reset domain %r" % domain)
         elif kind in ("playback_on", "playback_off"):
             if case.pattern is None:
                 raise CaseError("%s needs a playback key" % kind)
@@ -747,6 +759,8 @@ def knob_sets(case):
         Knobs(due_scale=abs(scale), due_jitter=3),
         Knobs(due_scale=-abs(scale), due_jitter=-3),
         Knobs(arrival_shift=ARRIVAL_SPREAD),
+        Knobs(holdoff_shift_cycles=HOLDOFF_SPREAD[0]),
+        Knobs(holdoff_shift_cycles=HOLDOFF_SPREAD[1]),
     ] + ([Knobs(playback_start_cycles=PLAYBACK_START_SPREAD)] if case.pattern is not None else [])
 
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 from dataclasses import dataclass
+from fractions import Fraction
 
 import numpy as np
 
@@ -27,7 +28,7 @@ BLOCK_SYMBOLS = 1020
 DATA_COLUMNS = 239
 PACKET_BEATS = 238
 BEAT_BYTES = 16
-SHORTEST_LINE_COLUMNS = 303
+SHORTEST_LINE_COLUMNS = Fraction(896, 3)
 
 SYNC = bytes([0x15, 0xC8, 0xEA, 0x3D])
 GAP_BYTE = 0xE7

@@ -17,6 +17,10 @@ SYNC_MATCH_BITS = 4
 UNLOCK_MISSES = 4
 CONSECUTIVE_LIMIT = 16
 
+# queue write hold-off
+HOLDOFF_DEC_CYCLES = 10240
+HOLDOFF_CYCLES = HOLDOFF_DEC_CYCLES * f.RX_MHZ / f.DEC_MHZ
+
 
 @dataclass
 class Knobs:
@@ -30,6 +34,7 @@ class Knobs:
     due_jitter: int = 0
     arrival_shift: float = 0.0
     playback_start_cycles: float = 0.0
+    holdoff_shift_cycles: float = 0.0
 
 
 @dataclass
@@ -646,9 +651,19 @@ class Receiver:
                 return True
         return False
 
-    def can_come_up(self, index, down_time):
+    def holdoff_end(self, down_time):
+        """End of the queue write hold-off after the link left the up state at down_time. A dec
+        reset that starts before the hold-off ends restarts it from the end of the reset."""
+        end = down_time + HOLDOFF_CYCLES + self.knobs.holdoff_shift_cycles
+        shift = self.knobs.down_shift_cycles
+        for start, stop, cause in sorted(self.events.force_downs):
+            if cause == "dec reset" and down_time <= start + shift < end:
+                end = max(end, stop + shift + HOLDOFF_CYCLES + self.knobs.holdoff_shift_cycles)
+        return end
+
+    def can_come_up(self, index, down_time, holdoff_end=-1e18):
         header = self.superblock_cycle(index)
-        if header <= down_time + self.knobs.up_margin_cycles or self.forced(header):
+        if header <= max(down_time, holdoff_end) + self.knobs.up_margin_cycles or self.forced(header):
             return False
         for lane in range(f.LANES):
             entry = self.lanes[lane].get(index)
@@ -668,7 +683,7 @@ class Receiver:
         order = range(superblocks * f.BLOCKS)
         if self.playback is not None:
             order = self.playback.block_order(self, superblocks)
-        down_time = -1e18
+        down_time = holdoff = -1e18
         waiting_from = None
         last_time = -1e18
         consecutive = [0] * f.LANES
@@ -677,7 +692,7 @@ class Receiver:
             if not extractor.link_up:
                 if block % f.BLOCKS:
                     continue
-                if not self.can_come_up(index, down_time):
+                if not self.can_come_up(index, down_time, holdoff):
                     continue
                 if waiting_from is None:
                     waiting_from = index
@@ -696,6 +711,8 @@ class Receiver:
                 cause = pending[0][1] if pending else "missing data"
                 extractor.down(when, cause)
                 down_time = when
+                holdoff = self.holdoff_end(when)
+                self.log.append((when, "queue writes held off until %d" % holdoff))
                 continue
             current = [self.lane_block(lane, block) for lane in range(f.LANES)]
             extractor.block(release, block, current, self.column_cycle)
@@ -706,4 +723,6 @@ class Receiver:
             if max(consecutive) >= CONSECUTIVE_LIMIT:
                 extractor.down(release, "16 consecutive uncorrectable codewords")
                 down_time = release
+                holdoff = self.holdoff_end(release)
+                self.log.append((release, "queue writes held off until %d" % holdoff))
         return extractor

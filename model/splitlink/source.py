@@ -4,6 +4,7 @@
 
 import math
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 import numpy as np
 
@@ -18,12 +19,14 @@ class PictureSpec:
     slices: int = 4
     chunk_min: int = 48
     chunk_max: int = 200
-    line_period: float = 303.0
+    line_period: object = f.SHORTEST_LINE_COLUMNS
     pause_lines_after: int = 0
     corrupt_pcrc: bool = False
     bpp: int = 8 * 16
     spread: bool = False
     lag: int = 0
+    first_lc: int = None
+    first_pic: int = None
 
 
 class ScheduleError(ValueError):
@@ -83,6 +86,13 @@ class Source:
         return self.blocks // f.BLOCKS
 
 
+def exact_columns(value):
+    """Line period in columns as an exact fraction, from a number or a text such as "896/3"."""
+    if isinstance(value, str):
+        return Fraction(value)
+    return Fraction(value).limit_denominator(1000)
+
+
 def block_of_column(column):
     """Return (global block, column within block) that signals a line start at column."""
     superblock, offset = divmod(column, f.SB_COLUMNS)
@@ -111,14 +121,20 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
                  first_lc=0, first_pic=0, max_gap=6):
     lines = []
     built = []
-    position = float(lead_columns)
+    position = Fraction(lead_columns)
     lc = first_lc
     pic = first_pic
 
     # line starts
     for index, spec in enumerate(pictures):
-        if spec.line_period < f.SHORTEST_LINE_COLUMNS:
-            raise ValueError("line period below %d columns" % f.SHORTEST_LINE_COLUMNS)
+        if spec.first_lc is not None:
+            lc = spec.first_lc
+        if spec.first_pic is not None:
+            pic = spec.first_pic
+        period = exact_columns(spec.line_period)
+        if period < f.SHORTEST_LINE_COLUMNS:
+            raise ValueError("picture %d: line period %s below %s columns"
+                             % (index, period, f.SHORTEST_LINE_COLUMNS))
         if not 1 <= spec.height <= spec.total or not 8 <= spec.total <= 4095:
             raise ValueError("picture %d: bad HEIGHT or TOTAL" % index)
         codec = bytes(rng.integers(0, 256, 110, dtype=np.uint8))
@@ -135,8 +151,8 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
             block, col = block_of_column(column)
             lines.append(SourceLine(len(lines), lc, index, ln, int(ln == 0), column, block, col))
             lc = (lc + 1) % f.LC_MODULUS
-            position += spec.line_period
-        position += spec.pause_lines_after * spec.line_period
+            position += period
+        position += spec.pause_lines_after * period
         pic = (pic + 1) & 0xFF
 
     end_column = int(math.ceil(position)) + tail_columns

@@ -6,10 +6,11 @@ from dataclasses import dataclass, field
 
 from . import fields as f
 
-DEFAULT_PERIOD = 606
+DEFAULT_PERIOD = 597
 DEFAULT_LINES = 2250
 FREEWHEEL_WAIT = 32
-PERIOD_RANGE = (606, 16100)
+MAX_WAIT = 7600
+PERIOD_RANGE = (580, 7600)
 LINES_RANGE = (8, 4095)
 ELAPSED_LIMIT = (1 << 20) - 1
 
@@ -27,6 +28,46 @@ class OutputLine:
     ring: bytes = None
     reason: str = ""
     words: list = field(default_factory=list)
+    how: str = ""
+    period: int = 0
+
+
+# ----------------------------------------------------------------------------
+# Output line length rule
+# ----------------------------------------------------------------------------
+
+LENGTH_TOLERANCE = 8
+
+
+def interval_rule(line, following):
+    """(kind, lowest, highest) of the time from the start of line to the start of following, in
+    tx cycles; lowest and highest are -1 where the interval is exempt."""
+    if following is None:
+        return "last", -1, -1
+    if following.how == "restart":
+        return "reset", -1, -1
+    if line.event is None and following.event is not None:
+        return "irregular", -1, -1
+    period = line.period
+    interval = following.start - line.start
+    if line.event is None or (following.event is not None and abs(interval - period) <= LENGTH_TOLERANCE):
+        return "period", period - LENGTH_TOLERANCE, period + LENGTH_TOLERANCE
+    if following.event is None and abs(interval - period - FREEWHEEL_WAIT) < 0.5:
+        late = period + FREEWHEEL_WAIT
+        return "late", late - LENGTH_TOLERANCE, late + LENGTH_TOLERANCE
+    return "mode", PERIOD_RANGE[0] - LENGTH_TOLERANCE, MAX_WAIT + LENGTH_TOLERANCE
+
+
+def length_faults(lines):
+    """Intervals between line starts that break their own rule."""
+    faults = []
+    for line, following in zip(lines, lines[1:]):
+        kind, lowest, highest = interval_rule(line, following)
+        interval = following.start - line.start
+        if lowest >= 0 and not lowest <= interval <= highest:
+            faults.append("output line at %d lasts %.1f tx cycles, outside %d to %d (%s)"
+                          % (line.start, interval, lowest, highest, kind))
+    return faults
 
 
 def line_words(line, half):
@@ -80,6 +121,7 @@ class Generator:
         self.picture_sent = False
         self.phased = False
         self.last_event = None
+        self.last_driven = False
         self.last_ps_lc = None
         self.whole_run = False
         self.starts_since_ps = 0
@@ -101,32 +143,45 @@ class Generator:
         lines = []
         resets = list(self.tx_resets)
         self.restart(0.0)
+        restarted = True
         while True:
             while self.queue and self.queue[0][0] <= self.last_start:
                 self.queue.pop(0)
 
-            # due in the window, or the following line waited for
+            # due in the window, the following line waited for up to MAX_WAIT, or freewheel
             window_end = self.expected + FREEWHEEL_WAIT
             head = self.arrived(window_end)
             if self.queue and self.queue[0][0] <= window_end:
                 start, event = self.queue.pop(0)
-            elif head is not None and self.follows_last(head):
-                start, event = self.queue.pop(0)
+                how = "event"
+            elif head is not None and self.last_driven and self.follows_last(head):
+                limit = max(self.last_start + MAX_WAIT, window_end)
+                if self.queue[0][0] <= limit:
+                    start, event = self.queue.pop(0)
+                    how = "waited"
+                else:
+                    start, event = limit, None
+                    how = "wait limit"
             else:
-                event = None
-                start = window_end
+                start, event = window_end, None
+                how = "freewheel"
             if resets and start >= resets[0][0]:
                 reset_start, reset_end = resets.pop(0)
                 self.log.append((reset_start, "tx reset"))
                 self.restart(reset_end)
+                restarted = True
                 continue
             if start > self.end_time:
                 break
-            lines.append(self.start_line(start, event))
+            line = self.start_line(start, event)
+            line.how = "restart" if restarted else how
+            line.period = self.period
+            lines.append(line)
+            restarted = False
 
-            # freewheeled lines stay on the grid of the last event-driven start
+            # freewheeled lines follow one period apart
             if event is None:
-                self.expected += self.period
+                self.expected = start - FREEWHEEL_WAIT + self.period
             else:
                 self.expected = start + self.period
         return lines
@@ -157,6 +212,7 @@ class Generator:
         if event is None or not event.ps:
             self.starts_since_ps += 1
         self.last_start = start
+        self.last_driven = event is not None
 
         # output picture and line number
         first = self.starts_picture(event)

@@ -3,11 +3,13 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import sys
 
 from . import case as scenario
 from . import fields as f
+from . import timing
 
 
 def banner(command):
@@ -44,7 +46,17 @@ def write_pins(path, case, command):
         out.write("end\n")
 
 
-def write_lines(path, expected, half, command):
+def interval_fields(lines, index, drift_ppm):
+    """NEXT LOW HIGH of line index, the range widened by the drift between the clocks."""
+    following = lines[index + 1] if index + 1 < len(lines) else None
+    kind, lowest, highest = timing.interval_rule(lines[index], following)
+    if lowest < 0:
+        return kind, -1, -1
+    scale = abs(drift_ppm) * 1e-6
+    return kind, int(math.floor(lowest * (1.0 - scale))), int(math.ceil(highest * (1.0 + scale)))
+
+
+def write_lines(path, expected, half, command, drift_ppm=0.0):
     with open(path, "w") as out:
         out.write(banner(command))
         out.write("link %d\n" % half)
@@ -64,8 +76,10 @@ def write_lines(path, expected, half, command):
                     chunk = line.state["chunks"].get(slice_index)
                     if chunk is not None:
                         chunks.append((slice_index, int(chunk[1])))
-            out.write("line %d %s %s %d %d %d %d\n" % (index, "sent" if line.sent else "blank", check,
-                                                       start, lc, len(words), len(chunks)))
+            kind, lowest, highest = interval_fields(expected.lines, index, drift_ppm)
+            out.write("line %d %s %s %d %d %d %d %s %d %d\n"
+                      % (index, "sent" if line.sent else "blank", check, start, lc, len(words), len(chunks),
+                         kind, lowest, highest))
             for slice_index, cycle in chunks:
                 out.write("chunk %d %d\n" % (slice_index, cycle))
             for word in words:
@@ -108,9 +122,11 @@ def write_log(path, case, expected, command):
         out.write("\n")
         for index, line in enumerate(expected.lines):
             lc = line.event.lc if line.event is not None else -1
-            out.write("line %4d  start %9d  lc %5d  ln %4d  ps %d  pic %3d  %-5s %-8s %s\n"
+            kind, _, _ = interval_fields(expected.lines, index, 0.0)
+            out.write("line %4d  start %9d  lc %5d  ln %4d  ps %d  pic %3d  %-5s %-8s %-10s %-9s %s\n"
                       % (index, int(line.start), lc, line.ln, line.ps, line.pic,
-                         "sent" if line.sent else "blank", expected.checks[index], line.reason))
+                         "sent" if line.sent else "blank", expected.checks[index], line.how, kind,
+                         line.reason))
 
 
 def check_tx_resets(case, expected):
@@ -120,6 +136,19 @@ def check_tx_resets(case, expected):
             busy = line.start + max(len(line.words[0]), len(line.words[1])) + scenario.TX_RESET_MARGIN
             if line.start <= start <= busy:
                 problems.append("tx reset at %d falls inside output line at %d" % (start, line.start))
+    return problems
+
+
+def check_reset_lengths(case):
+    """A reset is two CONTROL writes, so it cannot end before the first frame has."""
+    problems = []
+    shortest = scenario.FRAME_BUSY + scenario.FRAME_MARGIN
+    for action in case.host:
+        if action.kind == "reset" and action.domain != "ctl":
+            length = action.cycles * f.RX_MHZ / scenario.DOMAIN_MHZ[action.domain]
+            if length < shortest:
+                problems.append("%s reset at %d lasts %.0f rx cycles, shorter than one SPI frame (%d)"
+                                % (action.domain, action.cycle, length, shortest))
     return problems
 
 
@@ -142,10 +171,13 @@ def generate(case_path, outdir, command, allow_ambiguous=False):
     expected = scenario.simulate(case)
     expected.warnings += check_tx_resets(case, expected)
     expected.warnings += check_line_room(expected)
+    expected.warnings += check_reset_lengths(case)
+    for run in case.runs:
+        expected.warnings += ["%s (%r)" % (fault, run.knobs) for fault in timing.length_faults(run.lines)]
     os.makedirs(outdir, exist_ok=True)
     write_pins(os.path.join(outdir, "pins.txt"), case, command)
     for half in (0, 1):
-        write_lines(os.path.join(outdir, "lines%d.txt" % half), expected, half, command)
+        write_lines(os.path.join(outdir, "lines%d.txt" % half), expected, half, command, case.drift_ppm)
     write_host(os.path.join(outdir, "host.txt"), case, command)
     diag_path = os.path.join(outdir, "diag.txt")
     if case.diag:

@@ -12,6 +12,7 @@ from splitlink import source as src
 from splitlink.receive import UNLOCK, Extractor, Knobs, LaneBlock, LaneSuperblock, QueueTables, TimingEvent
 
 FREEWHEEL_WINDOW = 32
+MAX_WAIT = 7600
 
 # ----------------------------------------------------------------------------
 # Independent arithmetic
@@ -316,6 +317,116 @@ def check_complete_lines_survive():
 
 
 # ----------------------------------------------------------------------------
+# Queue write hold-off
+# ----------------------------------------------------------------------------
+
+HOLDOFF = receive.HOLDOFF_CYCLES
+SUPERBLOCK = fields.SB_RX_CYCLES
+HOLDOFF_PICTURES = {"seed": 28, "defaults": {"total": 12, "height": 10}, "pictures": [{"repeat": 9}]}
+
+
+def link_changes(case):
+    """(time, "up" or "down") of every link state change of the nominal run."""
+    return [(time, message.split(":")[0].split()[1]) for time, message in case.runs[0].log
+            if message.startswith("link up") or message.startswith("link down")]
+
+
+def queue_writes(case):
+    """Times of every descriptor, chunk and ring entry write of the nominal run."""
+    tables = case.runs[0].receiver.tables
+    times = []
+    for entries in tables.slots.values():
+        for time, descriptor in entries:
+            times.append(time)
+            times += [when for when, _, _ in descriptor.history]
+            times += [chunk[2] for chunk in descriptor.chunks.values()]
+    times += [time for entries in tables.ring.values() for time, _, _ in entries]
+    return sorted(times)
+
+
+def up_after(case, time):
+    return next(when for when, state in link_changes(case) if state == "up" and when > time)
+
+
+def check_holdoff_after_link_down():
+    """After a clock stop the link comes up at the first header after the hold-off, nothing is
+    written into the queues before, and the next clean picture is sent."""
+    spec = dict(HOLDOFF_PICTURES, channel=[{"type": "clock_stop", "duration_us": 10,
+                                             "at": {"picture": 1, "line": 3, "part": "start"}}])
+    case, expected = run_case(spec)
+    down = next(when for when, state in link_changes(case) if state == "down")
+    up = up_after(case, down)
+    assert HOLDOFF < up - down <= HOLDOFF + SUPERBLOCK + 16, up - down
+    assert not [time for time in queue_writes(case) if down < time < up]
+    sent = [index for index in range(9) if all(lines_of_picture(case, expected, index).values())]
+    assert sent[-1] == 8 and any(case.source.lines[case.source.pictures[index].first_line].column * 2 > up
+                                 for index in sent)
+    return up - down
+
+
+def dec_reset(at, cycles):
+    return {"type": "reset", "domain": "dec", "cycles": cycles, "at": at}
+
+
+def check_holdoff_after_dec_reset():
+    """A dec reset while the link is up, or while a hold-off runs, holds the queue writes off until
+    HOLDOFF after the reset ends."""
+    reset_dec_cycles = 2000
+    length = reset_dec_cycles * fields.RX_MHZ / fields.DEC_MHZ
+    spec = dict(HOLDOFF_PICTURES, host=[dec_reset({"picture": 1, "line": 3, "part": "release",
+                                                   "offset_cycles": 250}, reset_dec_cycles)])
+    case, _ = run_case(spec)
+    start = case.events.force_downs[0][0]
+    down = next(when for when, state in link_changes(case) if state == "down")
+    up = up_after(case, down)
+    assert down == start
+    assert HOLDOFF < up - (start + length) <= HOLDOFF + SUPERBLOCK + 16, up - start
+    assert not [time for time in queue_writes(case) if down < time < up]
+
+    # a dec reset inside the hold-off of a clock stop starts it again
+    spec = dict(HOLDOFF_PICTURES, channel=[{"type": "clock_stop", "duration_us": 10,
+                                             "at": {"picture": 1, "line": 3, "part": "start"}}],
+                host=[dec_reset({"picture": 2, "line": 6, "part": "start"}, 750)])
+    case, _ = run_case(spec)
+    down = next(when for when, state in link_changes(case) if state == "down")
+    start, end, _ = case.events.force_downs[0]
+    assert down + 4 * SUPERBLOCK < start < down + HOLDOFF
+    up = up_after(case, down)
+    assert HOLDOFF < up - end <= HOLDOFF + SUPERBLOCK + 16, (up - end)
+
+
+def check_no_holdoff_at_power_up():
+    """The link comes up without a hold-off after power-up, also after a dec reset while it has
+    never been up."""
+    case, _ = run_case(dict(HOLDOFF_PICTURES, pictures=[{"repeat": 3}]))
+    up = link_changes(case)[0]
+    assert up[1] == "up" and up[0] < case.startup + 4 * SUPERBLOCK, up
+    spec = dict(HOLDOFF_PICTURES, pictures=[{"repeat": 3}],
+                host=[dec_reset({"cycle": case.startup + 1500}, 750)])
+    case, _ = run_case(spec)
+    end = case.events.force_downs[0][1]
+    up = link_changes(case)[0]
+    assert up[1] == "up" and end < up[0] < end + 4 * SUPERBLOCK, (up, end)
+
+
+def check_transmitter_pauses():
+    """Two transmitter pauses: the pin stream stops for each and resumes where it stopped."""
+    case = scenario.from_spec({"seed": 5, "pictures": [{"repeat": 2}]})
+    plain = case.cycles.copy()
+    case.pauses = [(20000, 4088), (40000, 6132)]
+    scenario.make_pins(case)
+    cycles = case.cycles
+    assert len(cycles) == len(plain) + 4088 + 6132
+    assert np.array_equal(cycles[:20000], plain[:20000]) and not cycles[20000:24088].any()
+    assert np.array_equal(cycles[24088:40000], plain[20000:35912]) and not cycles[40000:46132].any()
+    assert np.array_equal(cycles[46132:], plain[35912:])
+    for source, pin in ((100, 100), (20000, 20000), (30000, 34088), (35912, 40000), (50000, 60220)):
+        assert scenario.pin_cycle(case, source) == pin
+        assert scenario.source_cycle(case, pin) == source
+    assert scenario.source_cycle(case, 42000) == 35912
+
+
+# ----------------------------------------------------------------------------
 # Panel timing generator
 # ----------------------------------------------------------------------------
 
@@ -433,7 +544,7 @@ def check_tx_reset_defaults():
     after = [line for line in lines if line.start >= reset[1]]
     assert after[0].start == reset[1] + FREEWHEEL_WINDOW and after[0].event is None
     assert (after[0].ps, after[0].ln, after[0].pic) == (1, 0, 0)
-    assert after[1].start - after[0].start == 606
+    assert after[1].start - after[0].start == 597
     assert all(line.event is None for line in after if line.start < reset[1] + 16000)
 
     # the default period gives way to the source's at the first due event
@@ -476,29 +587,96 @@ def check_lines_between_whole_runs():
     assert [line.ln for line in tail[:3]] == [8, 9, 10]
 
 
-def check_source_pause():
-    """A pause in the line starts freewheels until the next event arrives, then waits for it."""
-    period = 606
+def paused_lines(pause, period=597):
+    """LC 0 to 15 one period apart, LC 16 due PAUSE cycles after LC 15, LC 17 to 23 one period
+    apart again; every event arrives 100 cycles after its line starts at the pins."""
     events = make_events(list(range(0, 16)), 1000, period)
-    resume = 1000 + 56 * period
+    resume = events[-1].pin + pause
     events += make_events(list(range(16, 24)), resume, period)
     lines = generator_lines(events, resume + fields.TRAIL_CYCLES + 8 * period)
     last = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 15)
     following = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 16)
-    pause = lines[last + 1:following]
-    arrival = events[16].arrival
-    assert pause and all(line.event is None and line.start <= arrival for line in pause)
-    assert pause[-1].start + period > arrival
-    assert lines[following].start == resume + fields.TRAIL_CYCLES
-    assert lines[following].start - pause[-1].start > 20 * period
+    return lines, last, following, resume + fields.TRAIL_CYCLES
+
+
+def check_wait_for_following_line(pause=5000):
+    """Rule 2: a queued following line due within MAX_WAIT of the last start is waited for."""
+    lines, last, following, due = paused_lines(pause)
+    assert following == last + 1, "%d freewheeled lines in the pause" % (following - last - 1)
+    assert lines[following].start == due
+    assert lines[following].start - lines[last].start == pause
+    assert timing.interval_rule(lines[last], lines[following])[0] == "mode"
+    assert not timing.length_faults(lines)
+    return lines[following].start - lines[last].start
+
+
+def check_wait_limit():
+    """Rule 2 capped: a blank line MAX_WAIT after the last start, freewheeled lines one period
+    apart from it, no wait after a freewheeled line, and the returning event at its due time."""
+    period = 597
+    pause = MAX_WAIT + 1500
+    lines, last, following, due = paused_lines(pause, period)
+    start = lines[last].start
+    pause_lines = lines[last + 1:following]
+    assert [line.start - start for line in pause_lines] == [MAX_WAIT, MAX_WAIT + period, MAX_WAIT + 2 * period]
+    assert all(line.event is None and not line.sent for line in pause_lines)
+    assert lines[following].start == due
+    kinds = [timing.interval_rule(line, later)[0] for line, later in zip(lines[last:following + 1],
+                                                                          lines[last + 1:following + 2])]
+    assert kinds == ["mode", "period", "period", "irregular", "period"]
+    assert not timing.length_faults(lines)
+
+
+def check_pause_beyond_trail():
+    """Rule 3: a following line whose event has not arrived by the window end is not waited
+    for, so the pause is freewheeled and the event returns at its due time."""
+    period = 597
+    pause = 56 * period
+    lines, last, following, due = paused_lines(pause, period)
+    pause_lines = lines[last + 1:following]
+    steps = [later.start - earlier.start for earlier, later in zip(lines[last:following], pause_lines)]
+    assert steps == [period + FREEWHEEL_WINDOW] + [period] * (len(steps) - 1)
+    assert all(line.event is None for line in pause_lines)
+    assert 0 < lines[following].start - pause_lines[-1].start <= period + FREEWHEEL_WINDOW
+    assert lines[following].start == due
+    assert not timing.length_faults(lines)
+
+
+def check_length_rule_flags_long_line():
+    """An output line as long as a pause beyond MAX_WAIT breaks the output line length rule."""
+    lines, last, following, _ = paused_lines(5000)
+    assert not timing.length_faults(lines)
+    later = lines[following:]
+    for line in later:
+        line.start += 4000
+    faults = timing.length_faults(lines)
+    assert len(faults) == 1 and "(mode)" in faults[0], faults
+    lines, last, following, _ = paused_lines(MAX_WAIT + 1500)
+    lines[last + 1].start += FREEWHEEL_WINDOW
+    assert len(timing.length_faults(lines)) == 2
+
+
+def check_period_range():
+    """Line periods of 580 to 7,600 tx cycles are measured, others leave the last one."""
+    for period in (580, 590, 7600):
+        events = make_events(list(range(0, 12)), 1000, period)
+        lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 15 * period)
+        driven = [line for line in lines if line.event is not None]
+        assert len(driven) == 12 and all(line.start == line.event.pin + fields.TRAIL_CYCLES for line in driven)
+        assert all(later.start - earlier.start == period for earlier, later in zip(driven, driven[1:]))
+        tail = lines[lines.index(driven[-1]):]
+        assert tail[1].start - tail[0].start == period + FREEWHEEL_WINDOW, (period, tail[1].start - tail[0].start)
+    for period in (579, 7601):
+        events = make_events(list(range(0, 12)), 1000, period)
+        lines = generator_lines(events, 1000 + fields.TRAIL_CYCLES + 15 * period)
+        assert all(line.period == timing.DEFAULT_PERIOD for line in lines), period
 
 
 # ----------------------------------------------------------------------------
 # Source order
 # ----------------------------------------------------------------------------
 
-FULL_RATE = {"width": 3840, "height": 15, "total": 16, "chunk_min": 960, "chunk_max": 960,
-             "line_period": 303.0, "lag": 90}
+FULL_RATE = {"width": 3840, "height": 15, "total": 16, "chunk_min": 960, "chunk_max": 960, "lag": 90}
 
 
 def build(pictures, seed=1):
@@ -573,7 +751,44 @@ def check_full_rate_schedule():
     assert schedule_faults(source, reach=1)
     chunk_bytes = sum(len(packet.payload) for packet in source.packets if packet.kind == fields.TYPE_CHUNK)
     assert chunk_bytes == 2 * 15 * 4 * 960
+
+    # four 960-byte chunks per shortest line are 7.2 Gb/s
+    columns = (source.lines[-1].column - source.lines[0].column) / (len(source.lines) - 1)
+    rate = 8 * 4 * 960 * 70e6 / columns
+    assert abs(rate - 7.2e9) < 0.01e9, rate
     return len(runs_past_next_line(source)), len(runs_past_next_line(source, part=0))
+
+
+def check_shortest_line():
+    """Lines of 896/3 columns (4.267 us) are accepted and start 298 or 299 columns apart; shorter
+    ones are refused."""
+    try:
+        source = build([src.PictureSpec(line_period="896/3", total=30), src.PictureSpec(total=30)])
+    except ValueError as error:
+        raise AssertionError("shortest line refused: %s" % error)
+    steps = {later.column - earlier.column for earlier, later in zip(source.lines, source.lines[1:])}
+    assert steps == {298, 299}, steps
+    assert source.lines[-1].column - source.lines[0].column == 59 * 896 // 3
+    for period in (298.5, "895/3"):
+        try:
+            build([src.PictureSpec(line_period=period)])
+        except ValueError:
+            continue
+        raise AssertionError("line period %s accepted" % period)
+
+
+def check_gap_only_lines_keep_starts():
+    """Lines HEIGHT to TOTAL-1 carry no chunk but keep their line starts, so every output line
+    keeps the line period."""
+    source = build([src.PictureSpec(height=6, total=20), src.PictureSpec()], seed=6)
+    assert not schedule_faults(source), schedule_faults(source)[:3]
+    starts = [line.column for line in source.lines]
+    assert max(later - earlier for earlier, later in zip(starts, starts[1:])) <= 299
+    _, lines, _ = extract(source)
+    driven = [line for line in lines if line.event is not None]
+    assert len(driven) == 28 and all(line.sent for line in driven)
+    assert all(timing.interval_rule(line, later)[0] == "period" for line, later in zip(driven, driven[1:]))
+    assert not timing.length_faults(lines)
 
 
 def check_overfull_line_fails():

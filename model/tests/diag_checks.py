@@ -18,14 +18,14 @@ def shortest_pattern(seed=40, **options):
     return playback.build_pattern([SHORTEST], rng, **options)
 
 
-def play(pattern, writes, end, resets=(), knobs=None):
+def play(pattern, writes, end, resets=(), knobs=None, events=None):
     """Played stream through the receiver and timing generator alone, without a link."""
     knobs = knobs or Knobs()
     log = []
     intervals = playback.intervals_from_writes(writes, resets)
     played = playback.Playback(pattern, intervals, knobs, end)
-    receiver = Receiver(np.zeros(end + 1000, dtype=np.uint64), 44, [0] * 4, LinkEvents(), knobs, log,
-                        played)
+    receiver = Receiver(np.zeros(end + 1000, dtype=np.uint64), 44, [0] * 4, events or LinkEvents(), knobs,
+                        log, played)
     extractor = receiver.run()
     generator = timing.Generator(extractor.events, receiver.tables, [], knobs, end, log)
     lines = generator.run()
@@ -82,12 +82,12 @@ def check_memory_image():
 
 
 def check_sequence(space=40):
-    """Lead of eight fill blocks, passes 0 to LAST, at least 40 fill blocks between passes."""
+    """Lead of 48 fill blocks, passes 0 to LAST, at least 40 fill blocks between passes."""
     pattern = shortest_pattern()
     word = playback.Control.unpack(control(space=space, pattern=pattern))
     played = playback.sequence([(0, word)], 0, 2 * playback.slot_column(200))
     slots = played.slots
-    assert slots[:9] == [pattern.fill] * 8 + [0]
+    assert slots[:49] == [pattern.fill] * 48 + [0]
     pass_blocks = list(range(pattern.last + 1))
     for first in played.pass_starts:
         if first + len(pass_blocks) <= len(slots):
@@ -100,7 +100,7 @@ def check_sequence(space=40):
 def check_loop_keeps_lines(space=40, passes=3):
     """Looped passes repeat their line counts, and every line of every pass is sent."""
     pattern = shortest_pattern()
-    end = SWITCH + (4 + passes * 14) * f.SB_RX_CYCLES
+    end = SWITCH + (14 + passes * 14) * f.SB_RX_CYCLES
     receiver, lines, _ = play(pattern, [(SWITCH, control(space=space, pattern=pattern))], end)
     run = receiver.playback.runs[0]
     started = [line for line in lines if line.event is not None]
@@ -133,6 +133,58 @@ def check_switch_back(resets=False):
     return len(downs)
 
 
+def pass_lines(receiver, lines, number, interval=0):
+    """Lines started from the timing events of pass NUMBER of a switch to playback."""
+    run = receiver.playback.runs[interval]
+    first = run.start + 2 * playback.slot_column(run.sequence.pass_starts[number])
+    last = run.start + 2 * playback.slot_column(run.sequence.pass_ends[number] + 1)
+    return [line for line in lines if line.event is not None and first <= line.event.pin < last]
+
+
+def check_lead_after_holdoff():
+    """A switch back to playback while the link is up holds the queue writes off, and the lead
+    still brings the link up before block 0, so the first pass is sent whole."""
+    pattern = shortest_pattern()
+    off = SWITCH + 30 * f.SB_RX_CYCLES
+    on = off + 5 * f.SB_RX_CYCLES
+    end = on + 40 * f.SB_RX_CYCLES
+    writes = [(SWITCH, control(loop=0, pattern=pattern)), (off, control(pattern=pattern, enable=0)),
+              (on, control(loop=0, pattern=pattern))]
+    receiver, lines, log = play(pattern, writes, end)
+    ups = [time for time, message in log if message == "link up"]
+    assert len(ups) == 2 and ups[1] > off + receiver_holdoff(), ups
+    for interval in (0, 1):
+        played = pass_lines(receiver, lines, 0, interval)
+        assert len(played) == SHORTEST.total and all(line.sent for line in played), \
+            "%d of %d lines of the first pass sent" % (sum(line.sent for line in played), len(played))
+
+
+def receiver_holdoff():
+    return 10240 * f.RX_MHZ / f.DEC_MHZ
+
+
+def check_link_reset_during_playback():
+    """The host's link reset takes the link down during looped playback, the passes go on, and the
+    first pass after the hold-off is sent whole."""
+    pattern = shortest_pattern()
+    end = SWITCH + 100 * f.SB_RX_CYCLES
+    events = LinkEvents()
+    reset = SWITCH + 26 * f.SB_RX_CYCLES + 300
+    events.force_downs.append((reset, reset + 64, "link reset"))
+    receiver, lines, log = play(pattern, [(SWITCH, control(pattern=pattern))], end, events=events)
+    downs = [time for time, message in log if message.startswith("link down")]
+    ups = [time for time, message in log if message == "link up"]
+    assert downs[0] == reset and ups[1] > reset + 64 + receiver_holdoff(), (downs, ups)
+    run = receiver.playback.runs[0]
+    assert len(run.sequence.pass_starts) >= 5
+    sent = [number for number in range(len(run.sequence.pass_ends))
+            if all(line.sent for line in pass_lines(receiver, lines, number))
+            and len(pass_lines(receiver, lines, number)) == SHORTEST.total]
+    cut = [number for number in range(len(run.sequence.pass_ends)) if number not in sent]
+    assert sent[:3] == [0, 2, 3] and cut[0] == 1, (sent, cut)
+    return sent, cut
+
+
 # ----------------------------------------------------------------------------
 # Capture and meters
 # ----------------------------------------------------------------------------
@@ -144,41 +196,26 @@ CAPTURED = {"seed": 3, "pictures": [{"repeat": 5}],
                          "at": {"picture": 3, "line": 3, "part": "payload", "slice": 1, "beat": 0}}]}
 
 
-_SIMULATED = []
+_SIMULATED = {}
+
+
+def simulated(spec, key):
+    """A case run once per session, so that a planted fault reaches only the code under test."""
+    from splitlink import case as scenario
+    if key not in _SIMULATED:
+        case = scenario.from_spec(spec)
+        scenario.simulate(case, vary=False)
+        _SIMULATED[key] = (case, case.runs[0])
+    return _SIMULATED[key]
 
 
 def simulated_capture():
-    """The capture case, run once per session so that a planted fault reaches only the code
-    under test."""
-    from splitlink import case as scenario
-    if not _SIMULATED:
-        case = scenario.from_spec(CAPTURED)
-        scenario.simulate(case, vary=False)
-        _SIMULATED.append((case, case.runs[0]))
-    return _SIMULATED[0]
+    return simulated(CAPTURED, "payload")
 
 
-def ring_entries(run, last_block, blocks):
-    """Entries of every lane's ring for BLOCKS blocks up to LAST_BLOCK, as the host reads them."""
-    receiver = run.receiver
-    entries = {}
-    for lane in range(f.LANES):
-        items = []
-        for block in range(last_block - blocks + 1, last_block + 1):
-            record = receiver.lanes[lane][block // f.BLOCKS][0]
-            first = f.HEADER_COLUMNS + (block % f.BLOCKS) * f.BLOCK_COLUMNS
-            columns = record.columns[first:first + f.BLOCK_COLUMNS]
-            tag = capture_model_tag(record.count, block % f.BLOCKS)
-            for column in range(f.BLOCK_COLUMNS):
-                word = int(sum(int(columns[column, k]) << (8 * k) for k in range(4)))
-                items.append((word, tag | int(column == 0) | lane << 27))
-        entries[lane] = items[17:]
-    return entries
-
-
-def capture_model_tag(count, index):
-    from splitlink import capture
-    return capture.block_tag(count, index)
+def bad_blocks(run):
+    return [int(message.split()[2]) for _, message in run.log
+            if message.startswith("bad block ") and "blanks LC" in message]
 
 
 def check_recompute_finds_uncorrectable():
@@ -186,17 +223,147 @@ def check_recompute_finds_uncorrectable():
     model's first affected line."""
     from splitlink import capture
     case, run = simulated_capture()
-    bad = [(time, message) for time, message in run.log if message.startswith("bad block")]
-    assert bad, "no bad block in the case"
-    time, message = bad[0]
-    block, lc = int(message.split()[2]), int(message.split()[5])
-    result = capture.recompute(ring_entries(run, block, 4))
+    blocks = bad_blocks(run)
+    assert blocks, "no bad block in the case"
+    block = blocks[0]
+    entries = capture.model_entries(run.receiver, block - 3, block)
+    entries = {lane: items[17:] for lane, items in entries.items()}
+    result = capture.recompute(entries)
     flagged = [item for item in result.blocks if item.bad]
     assert len(flagged) == 1 and flagged[0].flags == [0, 0, 2, 0], [item.flags for item in result.blocks]
     assert len(result.blocks) == 3
-    descriptor = run.receiver.tables.read(time, lc)
-    assert result.first_affected == (lc, descriptor.state(time)["pic"]), result.first_affected
+    first, whole = capture.live_decision(run.receiver, block)
+    assert result.first_affected == first and first is not None and first[1] >= 0, result.first_affected
+    assert result.whole_picture is None and whole is None
     return result
+
+
+# Pictures of 12 lines, 10 of them active, and a bad block in the block that
+# carries the start of picture 3. In RULE2 lanes 0 and 1 fail, so the timing
+# word comes from lane 2. In RULE3 every lane fails in a different codeword,
+# so the word is lost, and in RULE3_INSIDE the same happens to line 5 of
+# picture 2.
+RULE_PICTURES = {"defaults": {"total": 12, "height": 10}, "pictures": [{"repeat": 6}]}
+PICTURE_START = {"picture": 3, "line": 0, "part": "timing"}
+RULE2 = dict(RULE_PICTURES, seed=31, channel=[
+    {"type": "codeword", "lane": 0, "codeword": 2, "errors": 12, "at": PICTURE_START},
+    {"type": "codeword", "lane": 1, "codeword": 0, "errors": 12, "at": PICTURE_START}])
+RULE3 = dict(RULE_PICTURES, seed=32, channel=[
+    {"type": "codeword", "lane": lane, "codeword": codeword, "errors": 12, "at": PICTURE_START}
+    for lane, codeword in enumerate([0, 3, 1, 2])])
+RULE3_INSIDE = dict(RULE_PICTURES, seed=33, channel=[
+    dict(item, at={"picture": 2, "line": 5, "part": "timing"}) for item in RULE3["channel"]])
+RULE_SPECS = {"rule2": RULE2, "rule3": RULE3, "rule3_inside": RULE3_INSIDE}
+
+
+def trigger_record(receiver, block):
+    """CAPTURE_TRIGGER of a trigger on BLOCK with every bad lane in the same cycle."""
+    bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
+    flags = sum(1 << k for k, failed in enumerate(receiver.decoded[(bad[0], block)].uncorrectable) if failed)
+    count = receiver.lanes[bad[0]][block // f.BLOCKS][0].count
+    lanes = sum(1 << lane for lane in bad)
+    return (count & 0xFF) | (block % f.BLOCKS) << 8 | bad[0] << 10 | flags << 12 | lanes << 16
+
+
+def rule_capture(name, before=4, after=2):
+    """Recompute of a rule case from BEFORE blocks before its bad block to AFTER blocks after
+    it, with the model's own decision and the source's picture starts."""
+    from splitlink import capture
+    case, run = simulated(RULE_SPECS[name], name)
+    blocks = bad_blocks(run)
+    assert len(blocks) == 1, blocks
+    block = blocks[0]
+    entries = capture.model_entries(run.receiver, block - before, block + after)
+    result = capture.recompute(entries, trigger_record(run.receiver, block))
+    return case, result, capture.live_decision(run.receiver, block)
+
+
+def source_line(case, picture, line):
+    return case.source.lines[case.source.pictures[picture].first_line + line]
+
+
+def check_rule2_picture_start():
+    """A bad block whose recovered timing word starts picture 3 blanks that picture entirely,
+    and the last line of picture 2 is the first affected line."""
+    case, result, live = rule_capture("rule2")
+    start = source_line(case, 3, 0)
+    last = source_line(case, 2, 11)
+    assert live == ((last.lc, case.source.pictures[2].pic), (2, start.lc)), live
+    found = (result.first_affected, result.whole_picture)
+    assert found == live, found
+    assert not result.undetermined, result.undetermined
+    return result
+
+
+def check_rule3_lost_start(before=4, after=2):
+    """A bad block that loses the timing word of picture 3's start: line 1 of picture 3 continues
+    the line numbers of picture 2 at TOTAL, so picture 3 is blanked from it."""
+    case, result, live = rule_capture("rule3", before, after)
+    following = source_line(case, 3, 1)
+    last = source_line(case, 2, 11)
+    assert live == ((last.lc, case.source.pictures[2].pic), (3, following.lc)), live
+    found = (result.first_affected, result.whole_picture)
+    assert found == live, found
+    assert not result.undetermined, result.undetermined
+    return result
+
+
+def check_rule3_from_total(before=16):
+    """The same lost picture start, recomputed from TOTAL when the start of picture 2 and its
+    parameter packet lie in the blocks read back. This needs more blocks than a ring keeps."""
+    case, result, live = rule_capture("rule3", before=before)
+    block = bad_blocks(simulated(RULE3, "rule3")[1])[0]
+    assert source_line(case, 2, 0).block >= block - before
+    found = (result.first_affected, result.whole_picture)
+    assert found == live, found
+    return result
+
+
+def check_rule3_inside_picture():
+    """A timing word lost inside a picture blanks the rest of it by rule 1 and no further
+    picture."""
+    case, result, live = rule_capture("rule3_inside")
+    assert live[1] is None and live[0][0] in (source_line(case, 2, 4).lc, source_line(case, 2, 3).lc), live
+    found = (result.first_affected, result.whole_picture)
+    assert found == live, found
+    assert not result.undetermined, result.undetermined
+    return result
+
+
+def check_rule3_needs_next_line_start():
+    """Without the block of the next recovered line start the recompute does not guess rule 3,
+    and the comparison reports it."""
+    from splitlink import capture
+    case, result, live = rule_capture("rule3", after=0)
+    assert result.whole_picture is None and result.undetermined, result.undetermined
+    records = ["first_affected %d %d" % live[0], "whole_picture %d %d" % live[1]]
+    problems = capture.compare(result, [record.split() for record in records])
+    assert any("not recomputed" in problem for problem in problems), problems
+    return problems
+
+
+def check_rule1_needs_picture_header():
+    """With the last chunk header of picture 2 outside the kept blocks, the PIC of its last line
+    is not recomputed, and the comparison reports the difference."""
+    from splitlink import capture
+    case, result, live = rule_capture("rule2", before=3)
+    assert result.first_affected == (live[0][0], -1), result.first_affected
+    problems = capture.compare(result, [("first_affected %d %d" % live[0]).split()])
+    assert problems, "unknown PIC not reported"
+    return problems
+
+
+def check_trigger_record_checked():
+    """A CAPTURE_TRIGGER whose flags differ from the recomputed bad block is reported."""
+    from splitlink import capture
+    case, run = simulated(RULE2, "rule2")
+    block = bad_blocks(run)[0]
+    entries = capture.model_entries(run.receiver, block - 1, block)
+    record = trigger_record(run.receiver, block)
+    assert not capture.compare(capture.recompute(entries, record), [])
+    problems = capture.compare(capture.recompute(entries, record ^ 0x1000), [])
+    assert problems, "flags of the trigger record not compared"
+    return problems
 
 
 def check_meter_windows_add_up():

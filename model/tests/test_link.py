@@ -71,3 +71,19 @@ def test_link_down_on_consecutive_uncorrectable():
 
 def test_complete_lines_sent_after_link_down():
     checks.check_complete_lines_survive()
+
+
+def test_holdoff_after_link_down():
+    assert checks.check_holdoff_after_link_down() > checks.HOLDOFF
+
+
+def test_holdoff_after_dec_reset():
+    checks.check_holdoff_after_dec_reset()
+
+
+def test_no_holdoff_at_power_up():
+    checks.check_no_holdoff_at_power_up()
+
+
+def test_several_transmitter_pauses():
+    checks.check_transmitter_pauses()

@@ -6,6 +6,7 @@ import pytest
 
 import checks
 import test_link
+from splitlink import case as scenario
 from splitlink import crc, fields, receive, rs, timing, transmit
 from splitlink import source as src
 
@@ -205,6 +206,45 @@ def lfsr_check():
     assert checks.lfsr_period_is_maximal()
 
 
+# ----------------------------------------------------------------------------
+# Line period, pauses and the hold-off
+# ----------------------------------------------------------------------------
+
+def wait_after_freewheel(self, start, event):
+    line = ORIGINAL_START(self, start, event)
+    self.last_driven = True
+    return line
+
+
+ORIGINAL_BUILD = src.build_source
+
+
+def gap_lines_as_pause(pictures, *args, **kwargs):
+    changed = [src.PictureSpec(**dict(spec.__dict__, total=max(8, spec.height),
+                                      pause_lines_after=spec.total - max(8, spec.height)))
+               for spec in pictures]
+    return ORIGINAL_BUILD(changed, *args, **kwargs)
+
+
+ORIGINAL_COME_UP = receive.Receiver.can_come_up
+
+
+def holdoff_from_power_up(self, index, down_time, holdoff_end=-1e18):
+    return ORIGINAL_COME_UP(self, index, down_time, max(holdoff_end, receive.HOLDOFF_CYCLES))
+
+
+ORIGINAL_SOURCE_CYCLE = scenario.source_cycle
+
+
+def last_pause_only(case, cycle):
+    kept = case.pauses
+    case.pauses = kept[-1:]
+    try:
+        return ORIGINAL_SOURCE_CYCLE(case, cycle)
+    finally:
+        case.pauses = kept
+
+
 PLANTED = [
     ("crc16 polynomial", checks.check_crc_values, crc, "crc16", broken_crc16),
     ("parity symbol", checks.check_encoder, rs, "encode_array", bad_parity),
@@ -248,12 +288,10 @@ PLANTED = [
     ("deframer keeps first header", checks.check_deframer, receive, "deframe", old_deframer(drop=False)),
     ("deframer never adopts", checks.check_deframer, receive, "deframe", old_deframer(adopt=False)),
     ("deframer ignores unlock", checks.check_deframer, receive, "deframe", old_deframer(unlock=False)),
-    ("freewheel before a longer line", lambda: checks.check_mode_change(606, 1212), timing.Generator,
+    ("freewheel before a longer line", lambda: checks.check_mode_change(597, 1212), timing.Generator,
      "follows_last", lambda self, event: False),
-    ("freewheel at the default period", lambda: checks.check_mode_change(1212, 606), timing.Generator,
+    ("freewheel at the default period", lambda: checks.check_mode_change(1212, 597), timing.Generator,
      "follows_last", lambda self, event: False),
-    ("wait for an event not yet arrived", checks.check_source_pause, timing.Generator, "arrived",
-     lambda self, time: self.queue[0][1] if self.queue else None),
     ("period across missing lines", checks.check_period_between_events, timing.Generator, "measure",
      divided_period),
     ("lines per picture across a lost start", checks.check_lines_between_whole_runs, timing.Generator,
@@ -261,6 +299,28 @@ PLANTED = [
     ("rule 1 line being filled when complete", checks.check_rule_one_line_being_filled,
      receive.Extractor, "first_affected", first_open_line),
     ("count jump never adopted", checks.check_count_jump, receive, "deframe", old_deframer(adopt=False)),
+    ("shortest line 303 columns", checks.check_shortest_line, fields, "SHORTEST_LINE_COLUMNS", 303),
+    ("full rate at 303 columns", checks.check_full_rate_schedule, checks, "FULL_RATE",
+     dict(checks.FULL_RATE, line_period=303.0)),
+    ("period range 606 to 16,100", checks.check_period_range, timing, "PERIOD_RANGE", (606, 16100)),
+    ("default period 606", checks.check_tx_reset_defaults, timing, "DEFAULT_PERIOD", 606),
+    ("gap-only lines as a pause", checks.check_gap_only_lines_keep_starts, src, "build_source",
+     gap_lines_as_pause),
+    ("no wait for the following line", lambda: checks.check_wait_for_following_line(5000),
+     timing.Generator, "follows_last", lambda self, event: False),
+    ("wait without limit", checks.check_wait_limit, timing, "MAX_WAIT", 10 ** 9),
+    ("wait limit 16,100", checks.check_wait_limit, timing, "MAX_WAIT", 16100),
+    ("wait after a freewheeled line", checks.check_wait_limit, timing.Generator, "start_line",
+     wait_after_freewheel),
+    ("wait for an event not yet arrived", checks.check_pause_beyond_trail, timing.Generator, "arrived",
+     lambda self, time: self.queue[0][1] if self.queue else None),
+    ("length rule without limit", checks.check_length_rule_flags_long_line, timing, "MAX_WAIT", 10 ** 9),
+    ("no hold-off", checks.check_holdoff_after_link_down, receive, "HOLDOFF_CYCLES", 0),
+    ("hold-off from the start of a dec reset", checks.check_holdoff_after_dec_reset, receive.Receiver,
+     "holdoff_end", lambda self, down_time: down_time + receive.HOLDOFF_CYCLES),
+    ("hold-off at power-up", checks.check_no_holdoff_at_power_up, receive.Receiver, "can_come_up",
+     holdoff_from_power_up),
+    ("one transmitter pause", checks.check_transmitter_pauses, scenario, "source_cycle", last_pause_only),
 ]
 
 

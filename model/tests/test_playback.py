@@ -39,6 +39,14 @@ def test_switch_back_and_dec_reset():
     diag_checks.check_switch_back(resets=True)
 
 
+def test_lead_after_holdoff():
+    diag_checks.check_lead_after_holdoff()
+
+
+def test_link_reset_during_playback():
+    diag_checks.check_link_reset_during_playback()
+
+
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
@@ -70,6 +78,28 @@ def test_planted_lead_missing(monkeypatch):
         diag_checks.check_sequence(40)
     with pytest.raises(AssertionError):
         diag_checks.check_pattern_round_trip()
+
+
+def test_planted_lead_of_eight(monkeypatch):
+    monkeypatch.setattr(playback, "LEAD_BLOCKS", 8)
+    with pytest.raises(AssertionError):
+        diag_checks.check_lead_after_holdoff()
+
+
+def test_planted_link_reset_ignored(monkeypatch):
+    from splitlink import receive
+    monkeypatch.setattr(playback.Playback, "link_causes",
+                        lambda self, causes: ORIGINAL_CAUSES(self, [cause for cause in causes
+                                                                    if cause[1] != "link reset"]))
+    with pytest.raises(AssertionError):
+        diag_checks.check_link_reset_during_playback()
+    monkeypatch.undo()
+    monkeypatch.setattr(receive, "HOLDOFF_CYCLES", 0)
+    with pytest.raises(AssertionError):
+        diag_checks.check_link_reset_during_playback()
+
+
+ORIGINAL_CAUSES = playback.Playback.link_causes
 
 
 def test_planted_header_lane(monkeypatch):

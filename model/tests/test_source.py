@@ -12,6 +12,14 @@ def test_full_rate_schedule(capsys):
               % (ends, headers))
 
 
+def test_shortest_line():
+    checks.check_shortest_line()
+
+
+def test_gap_only_lines_keep_line_starts():
+    checks.check_gap_only_lines_keep_starts()
+
+
 def test_overfull_line_fails_loudly():
     checks.check_overfull_line_fails()
 
@@ -54,3 +62,14 @@ def test_deframer_resync():
 
 def test_count_jump_adopted():
     checks.check_count_jump()
+
+
+def test_group_counts_jump():
+    import numpy as np
+    from splitlink import source as src
+    pictures = [src.PictureSpec(height=6, total=8), src.PictureSpec(height=6, total=8),
+                src.PictureSpec(height=6, total=8, first_lc=9000, first_pic=200),
+                src.PictureSpec(height=6, total=8)]
+    source = src.build_source(pictures, np.random.default_rng(3))
+    assert [picture.first_lc for picture in source.pictures] == [0, 8, 9000, 9008]
+    assert [picture.pic for picture in source.pictures] == [0, 1, 200, 201]

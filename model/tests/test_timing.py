@@ -26,16 +26,37 @@ def test_period_measured_between_events():
 
 
 def test_mode_change_to_longer_line():
-    checks.check_mode_change(606, 1212)
+    checks.check_mode_change(597, 1212)
 
 
 def test_mode_change_to_shorter_line():
-    checks.check_mode_change(1212, 606)
+    checks.check_mode_change(1212, 597)
+
+
+def test_mode_change_to_longest_line():
+    checks.check_mode_change(597, 7560)
 
 
 def test_lines_per_picture_over_whole_runs():
     checks.check_lines_between_whole_runs()
 
 
-def test_source_pause_waits_for_following_line():
-    checks.check_source_pause()
+def test_period_range():
+    checks.check_period_range()
+
+
+def test_pause_within_wait_limit():
+    assert checks.check_wait_for_following_line(5000) == 5000
+    assert checks.check_wait_for_following_line(checks.MAX_WAIT) == checks.MAX_WAIT
+
+
+def test_pause_beyond_wait_limit():
+    checks.check_wait_limit()
+
+
+def test_pause_beyond_trail():
+    checks.check_pause_beyond_trail()
+
+
+def test_length_rule_flags_long_line():
+    checks.check_length_rule_flags_long_line()
