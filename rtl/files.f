@@ -1,5 +1,6 @@
 # Source files of splitter_top, packages first
 rtl/common/splitter_pkg.sv
+rtl/common/crc_pkg.sv
 rtl/ctl/host_pkg.sv
 rtl/rs/rs_gf_pkg.sv
 rtl/common/sync_bit.sv

@@ -35,6 +35,47 @@ module histogram
   logic [3:0] waiting_bin [4][4];
 
   // ==========================================================================
+  // Next verdict
+  // ==========================================================================
+
+  // The pick is registered so that the bin RAM address comes from a
+  // flip-flop. A lane with a verdict or a clear in this cycle stays out of
+  // the pick until its waiting flags have settled, so a registered pick is
+  // always still waiting, with its bin unchanged, when it is issued.
+  logic       pick;
+  logic [1:0] pick_lane;
+  logic [1:0] pick_codeword;
+  logic       next_valid;
+  logic [1:0] next_lane;
+  logic [1:0] next_codeword;
+  logic [3:0] next_bin;
+
+  always_comb begin
+    pick          = 1'b0;
+    pick_lane     = '0;
+    pick_codeword = '0;
+    for (int l = LANES - 1; l >= 0; l--)
+      for (int k = 3; k >= 0; k--)
+        if (waiting[l][k] && !verdict[l] && !clear[l]) begin
+          pick          = 1'b1;
+          pick_lane     = 2'(l);
+          pick_codeword = 2'(k);
+        end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      next_valid <= 1'b0;
+    else
+      next_valid <= pick;
+
+  always_ff @(posedge clk) begin
+    next_lane     <= pick_lane;
+    next_codeword <= pick_codeword;
+    next_bin      <= waiting_bin[pick_lane][pick_codeword];
+  end
+
+  // ==========================================================================
   // Engine
   // ==========================================================================
 
@@ -47,8 +88,6 @@ module histogram
 
   step_t       step;
   logic        take;
-  logic [1:0]  take_lane;
-  logic [1:0]  take_codeword;
   logic        host_waiting;
   logic        op_host;
   logic        op_live;
@@ -61,21 +100,8 @@ module histogram
   logic [31:0] bin_word;
   logic [5:0]  read_address;
 
-  always_comb begin
-    take          = 1'b0;
-    take_lane     = '0;
-    take_codeword = '0;
-    for (int l = LANES - 1; l >= 0; l--)
-      for (int k = 3; k >= 0; k--)
-        if (waiting[l][k]) begin
-          take          = 1'b1;
-          take_lane     = 2'(l);
-          take_codeword = 2'(k);
-        end
-  end
-
-  assign read_address = host_waiting ? {read_lane, read_bin}
-                                     : {take_lane, waiting_bin[take_lane][take_codeword]};
+  assign take         = step == STEP_ISSUE && !host_waiting && next_valid;
+  assign read_address = host_waiting ? {read_lane, read_bin} : {next_lane, next_bin};
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++)
@@ -87,8 +113,8 @@ module histogram
           waiting_bin[l][k] <= uncorrectable[l][k] ? UNCORRECTABLE_BIN : corrected[l][4*k +: 4];
       end else if (clear[l])
         waiting[l] <= '0;
-      else if (step == STEP_ISSUE && !host_waiting && take && take_lane == 2'(l))
-        waiting[l][take_codeword] <= 1'b0;
+      else if (take && next_lane == 2'(l))
+        waiting[l][next_codeword] <= 1'b0;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -103,10 +129,10 @@ module histogram
 
       case (step)
         STEP_ISSUE:
-          if (host_waiting || take) begin
+          if (host_waiting || next_valid) begin
             step         <= STEP_FETCH;
             op_host      <= host_waiting;
-            op_live      <= host_waiting || !clear[take_lane];
+            op_live      <= host_waiting || !clear[next_lane];
             op_lane      <= read_address[5:4];
             op_bin       <= read_address[3:0];
             if (host_waiting)

@@ -103,7 +103,7 @@ module playback
   } part_t;
 
   localparam int         START_WAIT  = 31;
-  localparam logic [8:0] LEAD_BLOCKS = 9'd8;
+  localparam logic [8:0] LEAD_BLOCKS = 9'd48;
   localparam logic [8:0] MIN_SPACING = 9'd40;
 
   part_t      part;

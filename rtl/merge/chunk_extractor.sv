@@ -8,6 +8,8 @@ module chunk_extractor
   input  logic              clk,
   input  logic              rst,
 
+  input  logic              write_enable,
+
   input  logic              beat_valid,
   input  logic [127:0]      beat,
   input  logic [7:0]        beat_index,
@@ -47,94 +49,15 @@ module chunk_extractor
   localparam int           LENGTH_BITS   = 10;
 
   // ==========================================================================
-  // CRC functions
+  // CRC terms
   // ==========================================================================
-
-  function automatic logic [15:0] crc16_beat(input logic [15:0] seed, input logic [127:0] data);
-    logic [15:0] crc;
-    logic        feedback;
-    crc = seed;
-    for (int b = 0; b < 16; b++)
-      for (int i = 7; i >= 0; i--) begin
-        feedback = crc[15] ^ data[8*b+i];
-        crc      = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
-      end
-    return crc;
-  endfunction
-
-  function automatic logic [31:0] crc32_beat(input logic [31:0] seed, input logic [127:0] data);
-    logic [31:0] crc;
-    crc = seed;
-    for (int b = 0; b < 16; b++) begin
-      crc[7:0] = crc[7:0] ^ data[8*b +: 8];
-      for (int i = 0; i < 8; i++)
-        crc = crc[0] ? ({1'b0, crc[31:1]} ^ 32'hEDB8_8320) : {1'b0, crc[31:1]};
-    end
-    return crc;
-  endfunction
-
-  // Every CRC term here is linear, so each is built from a constant matrix
-  // and every output bit becomes one flat XOR of exactly its input bits.
-  // Unrolled shift loops give the same logic but take abc9 over ten minutes.
-  // Matrices are flat vectors, row i at bits [width*i +: width], because
-  // packed array parameters are not portable between simulators.
-  function automatic logic [16*128-1:0] crc16_matrix();
-    for (int j = 0; j < 128; j++) begin
-      logic [15:0] column;
-      column = crc16_beat(16'h0000, 128'd1 << j);
-      for (int i = 0; i < 16; i++)
-        crc16_matrix[128*i + j] = column[i];
-    end
-  endfunction
-
-  function automatic logic [32*128-1:0] crc32_matrix();
-    for (int j = 0; j < 128; j++) begin
-      logic [31:0] column;
-      column = crc32_beat(32'd0, 128'd1 << j);
-      for (int i = 0; i < 32; i++)
-        crc32_matrix[128*i + j] = column[i];
-    end
-  endfunction
-
-  // Swapping the big-endian PCRC bytes changes the data term by this map of
-  // the top word alone.
-  function automatic logic [32*32-1:0] swap_matrix();
-    for (int j = 0; j < 32; j++) begin
-      logic [31:0] word;
-      logic [31:0] column;
-      word   = 32'd1 << j;
-      column = crc32_beat(32'd0, {word, 96'd0}) ^
-               crc32_beat(32'd0, {word[7:0], word[15:8], word[23:16], word[31:24], 96'd0});
-      for (int i = 0; i < 32; i++)
-        swap_matrix[32*i + j] = column[i];
-    end
-  endfunction
-
-  function automatic logic [32*32-1:0] advance_matrix();
-    for (int j = 0; j < 32; j++) begin
-      logic [31:0] column;
-      column = crc32_beat(32'd1 << j, 128'd0);
-      for (int i = 0; i < 32; i++)
-        advance_matrix[32*i + j] = column[i];
-    end
-  endfunction
-
-  localparam logic [16*128-1:0] CRC16_MATRIX   = crc16_matrix();
-  localparam logic [15:0]       CRC16_SEED     = crc16_beat(16'hFFFF, 128'd0);
-  localparam logic [32*128-1:0] CRC32_MATRIX   = crc32_matrix();
-  localparam logic [32*32-1:0]  SWAP_MATRIX    = swap_matrix();
-  localparam logic [32*32-1:0]  ADVANCE_MATRIX = advance_matrix();
 
   // The parameter CRC register is held as t = F(s), where F advances it over
   // 16 zero bytes. A beat then needs t' = F(t ^ G(beat)) and the last beat
   // only the compare t == residue ^ G(beat) ^ swap term, both operands ready
   // in registers.
-  localparam logic [31:0]        CRC32_START    = crc32_beat(32'hFFFF_FFFF, 128'd0);
-
-  function automatic logic [31:0] advance(input logic [31:0] state);
-    for (int i = 0; i < 32; i++)
-      advance[i] = ^(state & ADVANCE_MATRIX[32*i +: 32]);
-  endfunction
+  localparam logic [15:0] CRC16_SEED  = crc_pkg::crc16_serial(16'hFFFF, 128'd0, 16);
+  localparam logic [31:0] CRC32_START = crc_pkg::crc32_serial(32'hFFFF_FFFF, 128'd0, 16);
 
   // ==========================================================================
   // Stage 1: field checks and timing word
@@ -152,6 +75,7 @@ module chunk_extractor
   logic         s1_chunk_type;
   logic         s1_param_type;
   logic         s1_slice_ok;
+  logic         s1_slices_match;
   logic         s1_gap;
   logic [5:0]   s1_payload_beats;
   logic [31:0]  s1_crc_data;
@@ -172,18 +96,16 @@ module chunk_extractor
                          lane_clean[1] ? beat[63:32] :
                          lane_clean[2] ? beat[95:64] : beat[127:96];
     // A valid header leaves a zero CRC-16 over all 16 bytes, HCRC included.
-    for (int i = 0; i < 16; i++)
-      s1_header_residue[i] <= CRC16_SEED[i] ^ ^(beat & CRC16_MATRIX[128*i +: 128]);
+    s1_header_residue <= CRC16_SEED ^ crc_pkg::crc16_data(beat);
     s1_chunk_type     <= beat[7:0] == TYPE_CHUNK && field_length != 16'd0 &&
                          field_length <= 16'(MAX_CHUNK);
     s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES);
     s1_slice_ok       <= beat[55:48] < 8'(SLICES);
+    s1_slices_match   <= beat[55:48] == 8'(SLICES);
     s1_gap            <= beat == GAP_BEAT;
     s1_payload_beats  <= field_length[9:4] + {5'd0, |field_length[3:0]};
-    for (int i = 0; i < 32; i++) begin
-      s1_crc_data[i]  <= ^(beat & CRC32_MATRIX[128*i +: 128]);
-      s1_crc_swap[i]  <= ^(beat[127:96] & SWAP_MATRIX[32*i +: 32]);
-    end
+    s1_crc_data       <= crc_pkg::crc32_data(beat);
+    s1_crc_swap       <= crc_pkg::crc32_swap(beat[127:96]);
   end
 
   always_ff @(posedge clk)
@@ -218,6 +140,7 @@ module chunk_extractor
   logic [11:0]  s2_ln_wrap;
   logic         s2_header_ok;
   logic         s2_chunk;
+  logic         s2_slices_match;
   logic         s2_gap;
   logic [5:0]   s2_payload_beats;
   logic [31:0]  s2_crc_data;
@@ -253,6 +176,7 @@ module chunk_extractor
     s2_header_ok     <= s1_header_residue == 16'd0 && s1_slice_ok &&
                         (s1_chunk_type || s1_param_type);
     s2_chunk         <= s1_chunk_type;
+    s2_slices_match  <= s1_slices_match;
     s2_gap           <= s1_gap;
     s2_payload_beats <= s1_payload_beats;
     s2_crc_data      <= s1_crc_data;
@@ -313,7 +237,7 @@ module chunk_extractor
   logic [2:0]            param_count,    param_count_next;
   logic [15:0]           param_height,   param_height_next;
   logic [15:0]           param_total,    param_total_next;
-  logic [7:0]            param_slices,   param_slices_next;
+  logic                  slices_ok,      slices_ok_next;
   logic [31:0]           crc,            crc_next;
 
   // picture and newest started line
@@ -330,6 +254,12 @@ module chunk_extractor
   logic [15:0]                           total_next;
   logic                  clean_seen,     clean_seen_next;
   logic [11:0]           newest_base,    newest_base_next;
+
+  // Two compares are kept as flags, updated from the stage 2 sums and the
+  // parameter set, because they ended the longest dec_clk paths in the full
+  // design: cur_ln below HEIGHT and a remaining-beat count of one.
+  logic                  newest_open,    newest_open_next;
+  logic                  last_payload;
 
   // line being filled
   logic                  fill_live,      fill_live_next;
@@ -372,11 +302,14 @@ module chunk_extractor
   logic                  new_picture;
   logic                  inferred_picture;
   logic [11:0]           new_ln;
+  logic                  new_open;
   logic                  new_blank;
   logic                  continues_fill;
   logic                  opens_newest;
   logic                  older_open;
-  logic                  last_payload;
+  logic                  sum_open;
+  logic                  wrap_open;
+  logic                  param_open;
   logic                  param_clean;
   logic                  chunk_queue_select;
 
@@ -395,7 +328,7 @@ module chunk_extractor
     param_count_next    = param_count;
     param_height_next   = param_height;
     param_total_next    = param_total;
-    param_slices_next   = param_slices;
+    slices_ok_next      = slices_ok;
     crc_next            = crc;
     line_known_next     = line_known;
     cur_lc_next         = cur_lc;
@@ -407,6 +340,7 @@ module chunk_extractor
     param_ok_next       = param_ok;
     pic_blank_next      = pic_blank;
     height_next         = height;
+    newest_open_next    = newest_open;
     total_next          = total;
     clean_seen_next     = clean_seen;
     newest_base_next    = newest_base;
@@ -444,11 +378,14 @@ module chunk_extractor
     new_picture         = 1'b0;
     inferred_picture    = 1'b0;
     new_ln              = 12'd0;
+    new_open            = height != 16'd0;
     new_blank           = 1'b0;
     continues_fill      = 1'b0;
     opens_newest        = 1'b0;
-    last_payload        = remaining == 6'd1;
-    param_clean         = crc == s2_crc_check && param_slices == 8'(SLICES);
+    sum_open            = {4'd0, s2_ln_sum}  < height;
+    wrap_open           = {4'd0, s2_ln_wrap} < height;
+    param_open          = {4'd0, cur_ln}     < param_height;
+    param_clean         = crc == s2_crc_check && slices_ok;
     queuing             = line_known && pic_started && param_ok && !pic_blank;
 
     if (s2_valid && s2_index == 8'd0) begin
@@ -502,9 +439,12 @@ module chunk_extractor
             new_picture      = 1'b1;
             inferred_picture = 1'b1;
             new_ln           = s2_ln_wrap;
+            new_open         = wrap_open;
           end
-        end else if (line_known)
-          new_ln = s2_ln_sum;
+        end else if (line_known) begin
+          new_ln   = s2_ln_sum;
+          new_open = sum_open;
+        end
 
         if (new_picture) begin
           picture_pulse      = 1'b1;
@@ -538,6 +478,7 @@ module chunk_extractor
         line_known_next  = 1'b1;
         cur_lc_next      = s2_lc;
         cur_ln_next      = new_ln;
+        newest_open_next = new_open;
         newest_base_next = s2_slot_base;
 
         newest_next.lc       = s2_lc;
@@ -545,7 +486,7 @@ module chunk_extractor
         newest_next.ln       = new_ln;
         newest_next.ps       = new_picture && new_ln == 12'd0;
         newest_next.blank    = new_blank;
-        newest_next.complete = !new_blank && param_ok_next && {4'd0, new_ln} >= height;
+        newest_next.complete = !new_blank && param_ok_next && !new_open;
         newest_next.length   = '0;
         newest_changed       = 1'b1;
       end
@@ -569,8 +510,7 @@ module chunk_extractor
             continues_fill = fill_live && header_lc == fill_lc &&
                              {1'b0, header_slice} == next_slice;
             opens_newest   = !continues_fill && !(fill_live && !fill_apart) &&
-                             header_lc == cur_lc && header_slice == '0 &&
-                             {4'd0, cur_ln} < height;
+                             header_lc == cur_lc && header_slice == '0 && newest_open;
 
             // A picture without its clean parameter set by its first chunk
             // header is blanked whole.
@@ -655,11 +595,11 @@ module chunk_extractor
             row_address_next[0] = {4'hF, param_pic[2:0], 2'b00, param_count};
             row_address_next[1] = {4'hF, param_pic[2:0], 2'b00, param_count};
             param_count_next = param_count + 3'd1;
-            crc_next         = advance(crc ^ s2_crc_data);
+            crc_next         = crc_pkg::crc32_advance_beat(crc ^ s2_crc_data);
             if (param_count == 3'd0) begin
               param_height_next = {s2_beat[23:16], s2_beat[31:24]};
               param_total_next  = {s2_beat[39:32], s2_beat[47:40]};
-              param_slices_next = s2_beat[55:48];
+              slices_ok_next    = s2_slices_match;
             end
             if (last_payload && param_clean) begin
               tag_write_next = 1'b1;
@@ -668,10 +608,11 @@ module chunk_extractor
                 param_ok_next        = 1'b1;
                 cur_pic_next         = param_pic;
                 height_next          = param_height;
+                newest_open_next     = param_open;
                 total_next           = param_total;
                 clean_seen_next      = clean_seen || !pic_blank;
                 newest_next.pic      = param_pic;
-                newest_next.complete = !newest.blank && {4'd0, newest.ln} >= param_height;
+                newest_next.complete = !newest.blank && !param_open;
                 newest_changed       = 1'b1;
               end
             end
@@ -709,6 +650,8 @@ module chunk_extractor
       cur_ln        <= '0;
       height        <= '0;
       total         <= '0;
+      newest_open   <= 1'b0;
+      last_payload  <= 1'b0;
     end else begin
       parse         <= parse_next;
       packet        <= packet_next;
@@ -726,6 +669,8 @@ module chunk_extractor
       cur_ln        <= cur_ln_next;
       height        <= height_next;
       total         <= total_next;
+      newest_open   <= newest_open_next;
+      last_payload  <= remaining_next == 6'd1;
     end
 
   always_ff @(posedge clk) begin
@@ -737,7 +682,7 @@ module chunk_extractor
     param_count   <= param_count_next;
     param_height  <= param_height_next;
     param_total   <= param_total_next;
-    param_slices  <= param_slices_next;
+    slices_ok     <= slices_ok_next;
     crc           <= crc_next;
     first_lc      <= first_lc_next;
     newest_base   <= newest_base_next;
@@ -793,13 +738,17 @@ module chunk_extractor
       q_desc_write[0] <= 1'b0;
       q_desc_write[1] <= 1'b0;
     end else begin
-      q_desc_write[0] <= write_now;
-      q_desc_write[1] <= write_now;
+      q_desc_write[0] <= write_now && write_enable;
+      q_desc_write[1] <= write_now && write_enable;
     end
 
   // ==========================================================================
   // Queue rows, ring tags and events
   // ==========================================================================
+
+  // Each write is qualified by the link state of the cycle in which it
+  // lands, so nothing is queued in the cycle the link drops, before the
+  // flush has reached these registers.
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
@@ -813,10 +762,10 @@ module chunk_extractor
 
   always_ff @(posedge clk)
     if (rst) begin
-      q_row_write[0]           <= 1'b0;
-      q_row_write[1]           <= 1'b0;
-      q_tag_write[0]           <= 1'b0;
-      q_tag_write[1]           <= 1'b0;
+      q_row_write[0]        <= 1'b0;
+      q_row_write[1]        <= 1'b0;
+      q_tag_write[0]        <= 1'b0;
+      q_tag_write[1]        <= 1'b0;
       event_write           <= 1'b0;
       count_picture         <= 1'b0;
       count_line            <= 1'b0;
@@ -825,11 +774,11 @@ module chunk_extractor
       count_bad_block       <= 1'b0;
       count_blanked_picture <= 2'd0;
     end else begin
-      q_row_write[0]        <= row_write_next[0];
-      q_row_write[1]        <= row_write_next[1];
-      q_tag_write[0]           <= tag_write_next;
-      q_tag_write[1]           <= tag_write_next;
-      event_write           <= event_write_next;
+      q_row_write[0]        <= row_write_next[0] && write_enable;
+      q_row_write[1]        <= row_write_next[1] && write_enable;
+      q_tag_write[0]        <= tag_write_next    && write_enable;
+      q_tag_write[1]        <= tag_write_next    && write_enable;
+      event_write           <= event_write_next  && write_enable;
       count_picture         <= picture_pulse;
       count_line            <= line_pulse;
       count_chunk           <= chunk_pulse;

@@ -1,5 +1,5 @@
 // ============================================================================
-// link_monitor.sv    Link state, flush and lane error runs
+// link_monitor.sv    Link state, flush, hold-off and lane error runs
 // ============================================================================
 
 module link_monitor (
@@ -13,17 +13,22 @@ module link_monitor (
   input  logic [3:0] uncorrectable [4],
   input  logic       matched,
 
-  output logic       flush,
+  output logic       decoder_flush,
+  output logic       merge_flush,
   output logic       link_up,
+  output logic       up_next,
+  output logic       holdoff_running,
   output logic       down_uncorrectable,
   output logic       down_unlocked
 );
 
-  localparam int         RUN_LIMIT   = 16;
-  localparam logic [3:0] FLUSH_HOLD  = 4'd8;
+  localparam int          RUN_LIMIT   = 16;
+  localparam logic [3:0]  FLUSH_HOLD  = 4'd8;
+  localparam logic [13:0] HOLDOFF     = 14'd10240;
 
   typedef enum logic [1:0] {
     LINK_DOWN,
+    LINK_HOLDOFF,
     LINK_ALIGN,
     LINK_UP
   } link_state_t;
@@ -70,6 +75,38 @@ module link_monitor (
       end
 
   // ==========================================================================
+  // Queue write hold-off
+  // ==========================================================================
+
+  // Lines queued before the link went down are read by tx for up to the
+  // trail plus one line's send time, so after a drop nothing is queued again
+  // until HOLDOFF cycles have passed. The flag keeps its value through a dec
+  // reset, so a reset while the link was up, or during a hold-off, starts a
+  // full hold-off when it ends. Only configuration clears it at power-up.
+  /* verilator lint_off PROCASSINIT */
+  logic        queued = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [13:0] holdoff_count;
+  logic        holdoff_done;
+
+  always_ff @(posedge clk)
+    if (rst || up_next) begin
+      holdoff_count <= '0;
+      holdoff_done  <= 1'b0;
+    end else if (!holdoff_done) begin
+      holdoff_count <= holdoff_count + 14'd1;
+      holdoff_done  <= holdoff_count == HOLDOFF - 14'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (up_next)
+        queued <= 1'b1;
+      else if (holdoff_done)
+        queued <= 1'b0;
+    end
+
+  // ==========================================================================
   // State
   // ==========================================================================
 
@@ -92,26 +129,40 @@ module link_monitor (
   always_comb begin
     state_next = state;
     case (state)
-      LINK_DOWN:  if (hold == FLUSH_HOLD && !force_down) state_next = LINK_ALIGN;
-      LINK_ALIGN: if (go_down)                           state_next = LINK_DOWN;
-                  else if (matched && all_locked)        state_next = LINK_UP;
-      default:    if (go_down)                           state_next = LINK_DOWN;
+      LINK_DOWN:    if (hold == FLUSH_HOLD && !force_down) begin
+                      if (queued && !holdoff_done)    state_next = LINK_HOLDOFF;
+                      else                            state_next = LINK_ALIGN;
+                    end
+      LINK_HOLDOFF: if (go_down)                      state_next = LINK_DOWN;
+                    else if (holdoff_done)            state_next = LINK_ALIGN;
+      LINK_ALIGN:   if (go_down)                      state_next = LINK_DOWN;
+                    else if (matched && all_locked)   state_next = LINK_UP;
+      default:      if (go_down)                      state_next = LINK_DOWN;
     endcase
   end
 
+  assign up_next = !go_down && (state == LINK_UP || (state == LINK_ALIGN && matched && all_locked));
+
+  // The decoders are flushed only in LINK_DOWN. During the hold-off they run
+  // on, so their counters, the meters and the capture see every block, while
+  // the deskew buffers and the extractor stay flushed.
   always_ff @(posedge clk)
     if (rst) begin
       state              <= LINK_DOWN;
       hold               <= '0;
       locked_seen        <= 1'b0;
-      flush              <= 1'b1;
+      decoder_flush      <= 1'b1;
+      merge_flush        <= 1'b1;
       link_up            <= 1'b0;
+      holdoff_running    <= queued;
       down_uncorrectable <= 1'b0;
       down_unlocked      <= 1'b0;
     end else begin
       state              <= state_next;
-      flush              <= state_next == LINK_DOWN;
-      link_up            <= state_next == LINK_UP;
+      decoder_flush      <= state_next == LINK_DOWN;
+      merge_flush        <= state_next == LINK_DOWN || state_next == LINK_HOLDOFF;
+      link_up            <= up_next;
+      holdoff_running    <= queued && !holdoff_done && !up_next;
       down_unlocked      <= state == LINK_UP && lost_alignment;
       down_uncorrectable <= state == LINK_UP && too_many_errors;
 

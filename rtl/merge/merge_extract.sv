@@ -17,10 +17,15 @@ module merge_extract
   input  logic [15:0]       dec_corrected     [4],
   input  logic              dec_frame_error   [4],
 
+  input  logic              frame_valid       [4],
+  input  logic              frame_block_start [4],
+  input  logic [9:0]        frame_tag         [4],
+
   input  logic [3:0]        lanes_locked,
   input  logic              force_down,
   output logic              link_up,
   output logic              decoder_flush,
+  output logic              holdoff_running,
   output logic              down_uncorrectable,
   output logic              down_unlocked,
 
@@ -68,6 +73,8 @@ module merge_extract
   logic [15:0] in_corrected     [4];
   logic [3:0]  in_frame_error;
   logic        flush;
+  logic        merge_flush;
+  logic        up_next;
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++) begin
@@ -132,13 +139,73 @@ module merge_extract
     .block_end          (block_end_flags),
     .uncorrectable      (in_uncorrectable),
     .matched            (matched),
-    .flush              (flush),
+    .decoder_flush      (flush),
+    .merge_flush        (merge_flush),
     .link_up            (link_up),
+    .up_next            (up_next),
+    .holdoff_running    (holdoff_running),
     .down_uncorrectable (down_uncorrectable),
     .down_unlocked      (down_unlocked)
   );
 
   assign decoder_flush = flush;
+
+  // ==========================================================================
+  // Fresh super-blocks
+  // ==========================================================================
+
+  // The decoders run on through a hold-off and still hold older blocks when
+  // it ends. The deskew buffers therefore take blocks only from the newest of
+  // the lanes' first super-blocks started after the merge flush, so the link
+  // comes up at a super-block that began after the hold-off on every lane.
+  logic       header_start [4];
+  logic [7:0] header_count [4];
+  logic [3:0] first_known;
+  logic [7:0] first_count  [4];
+  logic       start_known;
+  logic [7:0] start_count;
+  logic [3:0] admitted;
+  logic       deskew_valid [4];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      header_start[l] <= frame_valid[l] && frame_block_start[l] && frame_tag[l][9:8] == 2'd0;
+      header_count[l] <= frame_tag[l][7:0];
+    end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst || merge_flush)
+        first_known[l] <= 1'b0;
+      else if (header_start[l] && !first_known[l]) begin
+        first_known[l] <= 1'b1;
+        first_count[l] <= header_count[l];
+      end
+
+  // The first counts differ by at most one unless a lane restarts, and a
+  // lane that runs further ahead is matched by the block release.
+  always_ff @(posedge clk)
+    if (rst || merge_flush)
+      start_known <= 1'b0;
+    else if (first_known == 4'hF && !start_known) begin
+      start_known <= 1'b1;
+      start_count <= first_count[0] + 8'(first_count[1] == first_count[0] + 8'd1 ||
+                                          first_count[2] == first_count[0] + 8'd1 ||
+                                          first_count[3] == first_count[0] + 8'd1);
+    end
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      deskew_valid[l] = in_valid[l] &&
+                        (admitted[l] || (start_known && in_index[l] == 8'd0 && in_tag[l][9:8] == 2'd0 &&
+                                         8'(in_tag[l][7:0] - start_count) < 8'd128));
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst || merge_flush)
+        admitted[l] <= 1'b0;
+      else if (deskew_valid[l])
+        admitted[l] <= 1'b1;
 
   // ==========================================================================
   // Deskew buffers
@@ -156,8 +223,8 @@ module merge_extract
   for (genvar l = 0; l < 4; l++) begin : lane
     deskew_lane buffer (
       .clk                (clk),
-      .rst                (rst || flush),
-      .in_valid           (in_valid[l]),
+      .rst                (rst || merge_flush),
+      .in_valid           (deskew_valid[l]),
       .in_column          (in_column[l]),
       .in_index           (in_index[l]),
       .in_tag             (in_tag[l]),
@@ -177,7 +244,7 @@ module merge_extract
   logic [9:0] level_pair [2];
 
   always_ff @(posedge clk)
-    if (rst || flush) begin
+    if (rst || merge_flush) begin
       level_pair[0]   <= 10'd0;
       level_pair[1]   <= 10'd0;
       deskew_level <= '0;
@@ -246,7 +313,7 @@ module merge_extract
   assign head_skip = decide ? older : 4'h0;
 
   always_ff @(posedge clk)
-    if (rst || flush) begin
+    if (rst || merge_flush) begin
       releasing     <= 1'b0;
       release_count <= '0;
       settle        <= '0;
@@ -302,7 +369,7 @@ module merge_extract
   logic [1:0]   beat_block_index;
 
   always_ff @(posedge clk)
-    if (rst || flush) begin
+    if (rst || merge_flush) begin
       read_valid <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
@@ -326,7 +393,8 @@ module merge_extract
 
   chunk_extractor extractor (
     .clk                   (clk),
-    .rst                   (rst || flush),
+    .rst                   (rst || merge_flush),
+    .write_enable          (up_next),
     .beat_valid            (beat_valid),
     .beat                  (beat),
     .beat_index            (beat_index),

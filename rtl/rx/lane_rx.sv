@@ -10,6 +10,7 @@ module lane_rx
   input  logic        clk,
   input  logic        rst,
   input  logic [15:0] bits,
+  input  logic        hold,
 
   output logic        column_write,
   output logic [35:0] column_entry,
@@ -18,7 +19,8 @@ module lane_rx
   output logic        word_phase,
   output logic [3:0]  miss_count,
   output logic        unlock_event,
-  output logic        sync_miss_event
+  output logic        sync_miss_event,
+  output logic [3:0]  pair_miss_event
 );
 
   localparam logic [10:0] LAST_POSITION = 11'(SB_RX_CYCLES - 1);
@@ -86,21 +88,33 @@ module lane_rx
   // The position decodes are registered one cycle ahead, so every reload of
   // position 1 clears them as well.
 
-  logic at_header;
-  logic at_seed;
-  logic at_check;
-  logic at_block_end;
-  logic sync_seen;
-  logic lock_now;
-  logic header_match;
-  logic check_due;
-  logic unlock_now;
-  logic cycle_parity;
+  logic       at_header;
+  logic       at_seed;
+  logic       at_check;
+  logic       at_block_end;
+  logic       sync_seen;
+  logic       lock_now;
+  logic       header_match;
+  logic [3:0] pair_miss;
+  logic       check_due;
+  logic       unlock_now;
+  logic       unlock_armed;
+  logic       cycle_parity;
+  logic       hold_setting;
 
   assign sync_seen  = !locked && (exact_match != '0);
   assign lock_now   = !locked && candidate && at_header && exact_match[bit_offset];
   assign check_due  = locked && at_check;
-  assign unlock_now = check_due && !header_match && (miss_count == 4'd3);
+  assign unlock_now = check_due && !header_match && unlock_armed;
+
+  // The miss count goes on past three while held, so any count from three up
+  // arms the unlock, and the next miss after HOLD is cleared unlocks. The
+  // flag lags the count by a cycle, which is harmless because the count
+  // changes only at a check and the next check is a super-block later.
+  always_ff @(posedge clk) begin
+    hold_setting <= hold;
+    unlock_armed <= (miss_count >= 4'd3) && !hold_setting;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -117,6 +131,7 @@ module lane_rx
       miss_count      <= '0;
       unlock_event    <= 1'b0;
       sync_miss_event <= 1'b0;
+      pair_miss_event <= '0;
     end else begin
       cycle_parity    <= !cycle_parity;
       position        <= (position == LAST_POSITION) ? '0 : position + 11'd1;
@@ -126,6 +141,7 @@ module lane_rx
       at_block_end    <= (position == LAST_POSITION - 11'd2);
       unlock_event    <= 1'b0;
       sync_miss_event <= 1'b0;
+      pair_miss_event <= check_due ? pair_miss : 4'b0000;
 
       // A lock also moves from position 0 to 1, so the reload needs no lock term
       if (sync_seen) begin
@@ -153,7 +169,8 @@ module lane_rx
           miss_count <= '0;
         end else begin
           sync_miss_event <= 1'b1;
-          miss_count      <= miss_count + 4'd1;
+          if (miss_count != 4'hF)
+            miss_count <= miss_count + 4'd1;
         end
       end
 
@@ -191,6 +208,20 @@ module lane_rx
       pair_ones[k] <= 5'(byte_ones[2*k]) + 5'(byte_ones[2*k + 1]);
     header_match <= (6'(pair_ones[0]) + 6'(pair_ones[1]) <= 6'd4);
   end
+
+  // ------------------------------------------------------------------ pair misses
+  // Pair p holds bits 4p+3:4p of both words of the pattern. Its flag runs
+  // through as many stages as the tolerant compare, so both meet at the check.
+
+  logic [3:0] pair_difference;
+  logic [3:0] pair_difference_last;
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++) begin
+      pair_difference[p]      <= |{sync_difference[16 + 4*p +: 4], sync_difference[4*p +: 4]};
+      pair_difference_last[p] <= pair_difference[p];
+      pair_miss[p]            <= pair_difference_last[p];
+    end
 
   // ------------------------------------------------------------------ descrambler
   // Sixteen steps of x^23 + x^18 + 1 per cycle. Output bit i (i < 18) depends

@@ -22,55 +22,71 @@ module rx_regs (
   input  logic [3:0][3:0]  lane_miss_count,
   input  logic [3:0]       lane_unlock_event,
   input  logic [3:0]       lane_sync_miss_event,
+  input  logic [3:0][3:0]  lane_pair_miss_event,
 
+  output logic [3:0]       flywheel_hold,
   output logic [15:0][6:0] delay_tap,
   output logic             delay_load
 );
 
   // ------------------------------------------------------------------ address decode
-  localparam logic [1:0] LANE_STATUS     = 2'd0;
-  localparam logic [1:0] DELAY_TAP       = 2'd1;
-  localparam logic [1:0] UNLOCK_COUNT    = 2'd2;
-  localparam logic [1:0] SYNC_MISS_COUNT = 2'd3;
+  localparam logic [2:0]  LANE_STATUS     = 3'd0;
+  localparam logic [2:0]  DELAY_TAP       = 3'd1;
+  localparam logic [2:0]  UNLOCK_COUNT    = 3'd2;
+  localparam logic [2:0]  SYNC_MISS_COUNT = 3'd3;
+  localparam logic [2:0]  PAIR_MISSES     = 3'd4;
+  localparam logic [2:0]  LANE_CONTROL    = 3'd5;
+  localparam logic [11:0] DELAY_TAP_ALL   = 12'h100;
 
   logic       access;
-  logic       address_valid;
+  logic       lane_space;
+  logic       all_lanes;
   logic [1:0] lane;
-  logic [1:0] register_index;
+  logic [2:0] register_index;
 
   assign access         = bus_request && !rst;
-  assign address_valid  = (bus_address[11:8] == 4'h0) && (bus_address[5:4] == 2'b00);
+  assign lane_space     = (bus_address[11:8] == 4'h0) && !bus_address[5] &&
+                          (bus_address[4:2] <= LANE_CONTROL);
+  assign all_lanes      = bus_address[11:2] == DELAY_TAP_ALL[11:2];
   assign lane           = bus_address[7:6];
-  assign register_index = bus_address[3:2];
+  assign register_index = bus_address[4:2];
 
   // Every strobe and the read multiplexer work from a copy of the request
   // held for one cycle, so the address need not travel from the bus slice
   // to the lanes' registers in the cycle of its decode.
-  logic        access_hold, write_hold, valid_hold;
-  logic [1:0]  lane_hold, index_hold;
+  logic        access_hold, write_hold, lane_space_hold, all_lanes_hold;
+  logic [1:0]  lane_hold;
+  logic [2:0]  index_hold;
   logic [31:0] write_data_hold;
 
   always_ff @(posedge clk) begin
     access_hold     <= access;
     write_hold      <= bus_write;
-    valid_hold      <= address_valid;
+    lane_space_hold <= lane_space;
+    all_lanes_hold  <= all_lanes;
     lane_hold       <= lane;
     index_hold      <= register_index;
     write_data_hold <= bus_write_data;
   end
 
+  logic       lane_write;
+  logic       tap_all_write;
   logic [3:0] tap_write;
   logic [3:0] unlock_clear;
   logic [3:0] miss_clear;
+  logic [3:0] pair_clear;
+  logic [3:0] control_write;
+
+  assign lane_write    = access_hold && write_hold && lane_space_hold;
+  assign tap_all_write = access_hold && write_hold && all_lanes_hold;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      tap_write[l]    = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
-                        index_hold == DELAY_TAP;
-      unlock_clear[l] = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
-                        index_hold == UNLOCK_COUNT;
-      miss_clear[l]   = access_hold && write_hold && valid_hold && lane_hold == 2'(l) &&
-                        index_hold == SYNC_MISS_COUNT;
+      tap_write[l]     = lane_write && lane_hold == 2'(l) && index_hold == DELAY_TAP;
+      unlock_clear[l]  = lane_write && lane_hold == 2'(l) && index_hold == UNLOCK_COUNT;
+      miss_clear[l]    = lane_write && lane_hold == 2'(l) && index_hold == SYNC_MISS_COUNT;
+      pair_clear[l]    = lane_write && lane_hold == 2'(l) && index_hold == PAIR_MISSES;
+      control_write[l] = lane_write && lane_hold == 2'(l) && index_hold == LANE_CONTROL;
     end
 
   // ------------------------------------------------------------------ delay taps
@@ -86,8 +102,8 @@ module rx_regs (
   logic [31:0] tap_data_hold;
 
   always_ff @(posedge clk) begin
-    tap_write_hold <= rst ? 4'b0 : tap_write;
-    tap_data_hold  <= write_data_hold;
+    tap_write_hold <= rst ? 4'b0 : (tap_write | {4{tap_all_write}});
+    tap_data_hold  <= tap_all_write ? {4{1'b0, write_data_hold[6:0]}} : write_data_hold;
   end
 
   always_ff @(posedge clk)
@@ -102,18 +118,37 @@ module rx_regs (
 
   assign delay_tap = tap_setting;
 
+  // ------------------------------------------------------------------ lane control
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst)                   flywheel_hold[l] <= 1'b0;
+      else if (control_write[l]) flywheel_hold[l] <= write_data_hold[0];
+
   // ------------------------------------------------------------------ counters
   // A write clears a counter, and an event in the same cycle still counts.
+  // The events are delayed by one cycle to meet the strobes, which come from
+  // the held request, so the cycle of the clear is that of the request.
 
-  logic [3:0][31:0] unlock_count;
-  logic [3:0][31:0] miss_count;
+  logic [3:0]      unlock_event_hold;
+  logic [3:0]      sync_miss_event_hold;
+  logic [3:0][3:0] pair_miss_event_hold;
+
+  always_ff @(posedge clk) begin
+    unlock_event_hold    <= lane_unlock_event;
+    sync_miss_event_hold <= lane_sync_miss_event;
+    pair_miss_event_hold <= lane_pair_miss_event;
+  end
+
+  logic [3:0][31:0]     unlock_count;
+  logic [3:0][31:0]     miss_count;
+  logic [3:0][3:0][7:0] pair_count;
 
   for (genvar l = 0; l < 4; l++) begin : counter
     event_counter #(.WIDTH(32)) unlocks (
       .clk       (clk),
       .rst       (rst),
       .clear     (unlock_clear[l]),
-      .increment (lane_unlock_event[l]),
+      .increment (unlock_event_hold[l]),
       .count     (unlock_count[l])
     );
 
@@ -121,33 +156,62 @@ module rx_regs (
       .clk       (clk),
       .rst       (rst),
       .clear     (miss_clear[l]),
-      .increment (lane_sync_miss_event[l]),
+      .increment (sync_miss_event_hold[l]),
       .count     (miss_count[l])
     );
+
+    for (genvar p = 0; p < 4; p++) begin : pair
+      event_counter #(.WIDTH(8)) pair_misses (
+        .clk       (clk),
+        .rst       (rst),
+        .clear     (pair_clear[l]),
+        .increment (pair_miss_event_hold[l][p]),
+        .count     (pair_count[l][p])
+      );
+    end
   end
 
   // ------------------------------------------------------------------ read and completion
-  logic [31:0] read_value;
+  // The lane is selected in one cycle and the register in the next, because
+  // the whole read multiplexer in one cycle missed 187 MHz out of context.
 
-  always_comb
-    case (index_hold)
-      LANE_STATUS:     read_value = {24'h0, lane_miss_count[lane_hold], lane_word_phase[lane_hold],
-                                     lane_bit_offset[lane_hold], lane_locked[lane_hold]};
-      DELAY_TAP:       read_value = {1'b0, tap_setting[4*lane_hold + 3], 1'b0, tap_setting[4*lane_hold + 2],
-                                     1'b0, tap_setting[4*lane_hold + 1], 1'b0, tap_setting[4*lane_hold]};
-      UNLOCK_COUNT:    read_value = unlock_count[lane_hold];
-      SYNC_MISS_COUNT: read_value = miss_count[lane_hold];
-    endcase
+  logic [5:0][31:0] lane_value;
+  logic [5:0][31:0] lane_value_hold;
+  logic             done_late, error_late, read_late;
+  logic [2:0]       index_late;
+
+  always_comb begin
+    lane_value                  = '0;
+    lane_value[LANE_STATUS]     = {24'h0, lane_miss_count[lane_hold], lane_word_phase[lane_hold],
+                                   lane_bit_offset[lane_hold], lane_locked[lane_hold]};
+    lane_value[DELAY_TAP]       = {1'b0, tap_setting[4*lane_hold + 3], 1'b0, tap_setting[4*lane_hold + 2],
+                                   1'b0, tap_setting[4*lane_hold + 1], 1'b0, tap_setting[4*lane_hold]};
+    lane_value[UNLOCK_COUNT]    = unlock_count[lane_hold];
+    lane_value[SYNC_MISS_COUNT] = miss_count[lane_hold];
+    lane_value[PAIR_MISSES]     = pair_count[lane_hold];
+    lane_value[LANE_CONTROL]    = {31'h0, flywheel_hold[lane_hold]};
+  end
+
+  always_ff @(posedge clk) begin
+    lane_value_hold <= lane_value;
+    index_late      <= index_hold;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
+      done_late     <= 1'b0;
+      error_late    <= 1'b0;
+      read_late     <= 1'b0;
       bus_done      <= 1'b0;
       bus_error     <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      bus_done      <= access_hold;
-      bus_error     <= access_hold && !valid_hold;
-      bus_read_data <= (access_hold && !write_hold && valid_hold) ? read_value : '0;
+      done_late     <= access_hold;
+      error_late    <= access_hold && !lane_space_hold && !all_lanes_hold;
+      read_late     <= access_hold && !write_hold && lane_space_hold;
+      bus_done      <= done_late;
+      bus_error     <= error_late;
+      bus_read_data <= read_late ? lane_value_hold[index_late] : '0;
     end
 
 endmodule

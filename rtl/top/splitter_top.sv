@@ -95,6 +95,8 @@ module splitter_top
   logic [3:0][3:0]  lane_miss_count;
   logic [3:0]       lane_unlock_event;
   logic [3:0]       lane_sync_miss_event;
+  logic [3:0][3:0]  lane_pair_miss_event;
+  logic [3:0]       lane_flywheel_hold;
   logic             rx_column_write [4];
   logic [35:0]      rx_column_entry [4];
 
@@ -136,6 +138,7 @@ module splitter_top
       .clk             (rx_clk),
       .rst             (rx_rst),
       .bits            (rx_bits[16*l +: 16]),
+      .hold            (lane_flywheel_hold[l]),
       .column_write    (rx_column_write[l]),
       .column_entry    (rx_column_entry[l]),
       .locked          (lane_locked[l]),
@@ -143,7 +146,8 @@ module splitter_top
       .word_phase      (lane_word_phase[l]),
       .miss_count      (lane_miss_count[l]),
       .unlock_event    (lane_unlock_event[l]),
-      .sync_miss_event (lane_sync_miss_event[l])
+      .sync_miss_event (lane_sync_miss_event[l]),
+      .pair_miss_event (lane_pair_miss_event[l])
     );
 
     async_fifo #(.WIDTH(36), .ADDR_BITS(9), .OUTPUT_REGISTER(1'b1)) crossing (
@@ -213,7 +217,7 @@ module splitter_top
 
   logic [3:0]  frame_locked_bits;
   logic        rx_rst_at_dec, tx_rst_at_dec, link_force_down_at_dec, rx_link_down_at_dec, force_down;
-  logic        dec_link_up, down_uncorrectable;
+  logic        dec_link_up, down_uncorrectable, holdoff_running;
   logic        q_row_write   [2];
   logic [11:0] q_row_address [2];
   logic [127:0] q_row_data   [2];
@@ -265,10 +269,14 @@ module splitter_top
     .dec_uncorrectable     (dec_uncorrectable),
     .dec_corrected         (dec_corrected),
     .dec_frame_error       (dec_frame_error),
+    .frame_valid           (frame_valid),
+    .frame_block_start     (frame_block_start),
+    .frame_tag             (frame_tag),
     .lanes_locked          (frame_locked_bits),
     .force_down            (force_down),
     .link_up               (dec_link_up),
     .decoder_flush         (decoder_flush),
+    .holdoff_running       (holdoff_running),
     .down_uncorrectable    (down_uncorrectable),
     .down_unlocked         (),
     .q_row_write           (q_row_write),
@@ -369,6 +377,7 @@ module splitter_top
   logic        tx_picture_sync, tx_blank_active;
   logic [15:0] measured_period, default_period;
   logic [11:0] measured_lines, default_lines;
+  logic [5:0]  queue_lines;
   logic [1:0]  line_cut;
   logic [31:0] link_word [2];
 
@@ -396,7 +405,8 @@ module splitter_top
     .picture_sync    (tx_picture_sync),
     .blank_active    (tx_blank_active),
     .measured_period (measured_period),
-    .measured_lines  (measured_lines)
+    .measured_lines  (measured_lines),
+    .queue_lines     (queue_lines)
   );
 
   for (genvar h = 0; h < 2; h++) begin : packetizer
@@ -513,6 +523,8 @@ module splitter_top
     .lane_miss_count      (lane_miss_count),
     .lane_unlock_event    (lane_unlock_event),
     .lane_sync_miss_event (lane_sync_miss_event),
+    .lane_pair_miss_event (lane_pair_miss_event),
+    .flywheel_hold        (lane_flywheel_hold),
     .delay_tap            (delay_tap),
     .delay_load           ()
   );
@@ -543,6 +555,7 @@ module splitter_top
     .fifo_level            (fifo_level),
     .link_up               (dec_link_up),
     .lanes_matched         (lanes_matched),
+    .holdoff_running       (holdoff_running),
     .waiting_clean         (waiting_clean),
     .current_pic           (current_pic),
     .current_lc            (current_lc),
@@ -600,6 +613,7 @@ module splitter_top
     .line_cut        (line_cut),
     .measured_period (measured_period),
     .measured_lines  (measured_lines),
+    .queue_lines     (queue_lines),
     .default_period  (default_period),
     .default_lines   (default_lines)
   );

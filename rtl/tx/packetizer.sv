@@ -31,90 +31,8 @@ module packetizer
   localparam logic [3:0] RING_PREFIX  = 4'(RING_BASE >> 8);
   localparam logic [7:0] PARAM_LENGTH = 8'(PARAM_BYTES);
 
-  // ==========================================================================
-  // CRC functions
-  // ==========================================================================
-  // Each check is applied as a constant XOR matrix built from the bit-serial
-  // definition, so synthesis sees balanced XOR trees instead of a chain.
-
-  function automatic logic [7:0] crc8_serial (input logic [23:0] fields);
-    logic [7:0] crc;
-    crc = 8'h00;
-    for (int i = 23; i >= 0; i--)
-      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ fields[i]) ? 8'h07 : 8'h00);
-    return crc;
-  endfunction
-
-  // header bytes 0 to 13, byte 0 in bits 111:104
-  function automatic logic [15:0] crc16_serial (input logic [111:0] header);
-    logic [15:0] crc;
-    crc = 16'hFFFF;
-    for (int i = 111; i >= 0; i--)
-      crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ header[i]) ? 16'h1021 : 16'h0000);
-    return crc;
-  endfunction
-
-  // reflected CRC-32 state {crc, word}, first byte of the word in bits 31:24
-  function automatic logic [31:0] crc32_serial (input logic [63:0] state);
-    logic [31:0] crc;
-    crc = state[63:32];
-    for (int b = 3; b >= 0; b--)
-      for (int i = 0; i < 8; i++)
-        crc = {1'b0, crc[31:1]} ^ ((crc[0] ^ state[8*b + i]) ? 32'hEDB8_8320 : 32'h0);
-    return crc;
-  endfunction
-
-  function automatic logic [8*24-1:0] crc8_matrix ();
-    logic [7:0] column;
-    for (int j = 0; j < 24; j++) begin
-      column = crc8_serial(24'(1) << j);
-      for (int i = 0; i < 8; i++)
-        crc8_matrix[24*i + j] = column[i];
-    end
-  endfunction
-
-  function automatic logic [16*112-1:0] crc16_matrix ();
-    logic [15:0] column;
-    for (int j = 0; j < 112; j++) begin
-      column = crc16_serial(112'(1) << j) ^ crc16_serial('0);
-      for (int i = 0; i < 16; i++)
-        crc16_matrix[112*i + j] = column[i];
-    end
-  endfunction
-
-  function automatic logic [32*64-1:0] crc32_matrix ();
-    logic [31:0] column;
-    for (int j = 0; j < 64; j++) begin
-      column = crc32_serial(64'(1) << j);
-      for (int i = 0; i < 32; i++)
-        crc32_matrix[64*i + j] = column[i];
-    end
-  endfunction
-
-  localparam logic [8*24-1:0]   CRC8_MATRIX  = crc8_matrix();
-  localparam logic [16*112-1:0] CRC16_MATRIX = crc16_matrix();
-  localparam logic [15:0]       CRC16_EMPTY  = crc16_serial('0);
-  localparam logic [32*64-1:0]  CRC32_MATRIX = crc32_matrix();
-
-  function automatic logic [7:0] crc8_line (input logic [23:0] fields);
-    for (int i = 0; i < 8; i++)
-      crc8_line[i] = ^(fields & CRC8_MATRIX[24*i +: 24]);
-  endfunction
-
-  function automatic logic [15:0] crc16_linear (input logic [111:0] header);
-    for (int i = 0; i < 16; i++)
-      crc16_linear[i] = ^(header & CRC16_MATRIX[112*i +: 112]);
-  endfunction
-
-  function automatic logic [31:0] crc32_state (input logic [31:0] crc);
-    for (int i = 0; i < 32; i++)
-      crc32_state[i] = ^(crc & CRC32_MATRIX[64*i + 32 +: 32]);
-  endfunction
-
-  function automatic logic [31:0] crc32_data (input logic [31:0] data);
-    for (int i = 0; i < 32; i++)
-      crc32_data[i] = ^(data & CRC32_MATRIX[64*i +: 32]);
-  endfunction
+  // header check over 14 zero bytes
+  localparam logic [15:0] CRC16_EMPTY  = crc_pkg::crc16_serial(16'hFFFF, 128'd0, 14);
 
   // ==========================================================================
   // Line capture
@@ -188,11 +106,11 @@ module packetizer
       if (prepare_count == 4'd0) begin
         line_word[23:0]   <= {pic, 1'b0, HALF_BIT, first_line, !send, ln};
         for (int part = 0; part < 4; part++) begin
-          param_crc_part[part] <= crc16_linear(param_header_fields &
-                                               HEADER_PART[112*part +: 112]);
+          param_crc_part[part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
+                                  128'(param_header_fields & HEADER_PART[112*part +: 112])));
           for (int k = 0; k < 2; k++)
-            chunk_crc_part[k][part] <= crc16_linear(chunk_header_fields[k] &
-                                                    HEADER_PART[112*part +: 112]);
+            chunk_crc_part[k][part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
+                                       128'(chunk_header_fields[k] & HEADER_PART[112*part +: 112])));
         end
         for (int k = 0; k < 2; k++) begin
           chunk_rows[k]    <= 7'((11'(chunk_length[k]) + 11'd15) >> 4);
@@ -202,7 +120,7 @@ module packetizer
         param_present <= send && first_line;
       end
       if (prepare_count == 4'd1) begin
-        line_word[31:24] <= crc8_line(line_word[23:0]);
+        line_word[31:24] <= crc_pkg::crc8_data(crc_pkg::message_beat(128'(line_word[23:0])));
         param_header_crc <= CRC16_EMPTY ^ param_crc_part[0] ^ param_crc_part[1] ^
                             param_crc_part[2] ^ param_crc_part[3];
         for (int k = 0; k < 2; k++)
@@ -489,11 +407,11 @@ module packetizer
   logic [31:0] param_crc;
 
   always_ff @(posedge clk) begin
-    data_term <= crc32_data(data_word);
+    data_term <= crc_pkg::crc32_data(crc_pkg::message_beat(128'(data_word)));
     if (crc_start)
       param_crc <= '1;
     else if (crc_step)
-      param_crc <= crc32_state(param_crc) ^ data_term;
+      param_crc <= crc_pkg::crc32_advance_word(param_crc) ^ data_term;
   end
 
   always_ff @(posedge clk)

@@ -8,8 +8,9 @@ module timing_gen
   // Arrival-to-start delay in tx cycles. It must be calibrated against the
   // receive and decode latency so that the pin-to-pin trail is TRAIL_CYCLES.
   parameter int TRAIL_OFFSET = TRAIL_CYCLES - 1600,
-  parameter int MIN_PERIOD   = 606,
-  parameter int MAX_PERIOD   = 16100
+  parameter int MIN_PERIOD   = 580,
+  parameter int MAX_PERIOD   = 7600,
+  parameter int MAX_WAIT     = 7600
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -39,7 +40,8 @@ module timing_gen
   output logic         blank_active,
 
   output logic [15:0]  measured_period,
-  output logic [11:0]  measured_lines
+  output logic [11:0]  measured_lines,
+  output logic [5:0]   queue_lines
 );
 
   localparam int PENDING_DEPTH  = 32;
@@ -177,6 +179,13 @@ module timing_gen
       pending_ready <= intake_valid || (head_load ? pending_count > 6'd1 : pending_ready);
     end
 
+  // lines waiting, head included
+  always_ff @(posedge clk)
+    if (rst)
+      queue_lines <= '0;
+    else
+      queue_lines <= pending_count + 6'(head_valid);
+
   // due - last start - 1, negative when the head is stale
   assign stale_now = $signed({{2{remaining[15]}}, remaining} + {2'b00, since_snapshot}) < 0;
   assign head_due_now = head_armed && !head_stale && due_flag;
@@ -192,6 +201,7 @@ module timing_gen
   logic        restarted;
   logic        last_was_event;
   logic        expected;
+  logic        wait_over;
   logic        busy;
   logic        start_event;
   logic        start_freewheel;
@@ -207,26 +217,31 @@ module timing_gen
   // FREEWHEEL_WAIT cycles after the expected start, and further freewheeled
   // lines follow one period apart. The decision is registered before it fans
   // out, and since_start restarts at 2 to keep the spacing exact.
+  // starting_event is set only together with starting, so it pops the head
+  // alone and keeps one gate off the pop path.
   assign start_event     = !busy && head_due_now;
   assign start_freewheel = !busy && !head_due_now && expected && !hold;
-  assign head_pop        = (starting && starting_event) || (head_armed && head_stale);
+  assign head_pop        = starting_event || (head_armed && head_stale);
 
-  // A head that carries the line after the last event-driven line is waited
-  // for, however late it is due, so a longer line period never starts a
-  // freewheeled line. The compare is registered and read only once the head
-  // is armed, two cycles after its load.
-  assign hold = head_armed && !head_stale && head_follows;
+  // After an event-driven line, a head that carries the following line is
+  // waited for, but not beyond MAX_WAIT cycles after the last start. A longer
+  // line period then starts no freewheeled line, and a pause in the line
+  // starts gives no line longer than the longest supported one. The compare
+  // is registered and read only once the head is armed, two cycles after its
+  // load. Its lag of a cycle behind last_was_event is harmless, because hold
+  // matters only after the expected start.
+  assign hold = head_armed && !head_stale && head_follows && !wait_over;
 
   always_ff @(posedge clk) begin
     if (rst)
       follow_known <= 1'b0;
-    else if (starting && starting_event)
+    else if (starting_event)
       follow_known <= 1'b1;
 
-    if (starting && starting_event)
+    if (starting_event)
       follow_lc <= head.lc + 1'b1;
 
-    head_follows <= follow_known && head.lc == follow_lc;
+    head_follows <= follow_known && last_was_event && head.lc == follow_lc;
   end
 
   always_ff @(posedge clk)
@@ -235,6 +250,7 @@ module timing_gen
       starting_event   <= 1'b0;
       since_start      <= '0;
       expected         <= 1'b0;
+      wait_over        <= 1'b0;
       restarted        <= 1'b1;
       last_was_event   <= 1'b0;
       lc_last          <= '0;
@@ -245,13 +261,15 @@ module timing_gen
       if (starting) begin
         since_start      <= 16'd2;
         expected         <= 1'b0;
+        wait_over        <= 1'b0;
         restarted        <= 1'b0;
         last_was_event   <= starting_event;
         lc_last          <= starting_event ? head.lc : lc_last + 1'b1;
       end else begin
         if (since_start != '1)
           since_start <= since_start + 1'b1;
-        expected <= since_start >= start_limit;
+        expected  <= since_start >= start_limit;
+        wait_over <= since_start >= 16'(MAX_WAIT - 1);
       end
     end
 

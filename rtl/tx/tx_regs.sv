@@ -23,6 +23,7 @@ module tx_regs (
   input  logic [1:0]  line_cut,
   input  logic [15:0] measured_period,
   input  logic [11:0] measured_lines,
+  input  logic [5:0]  queue_lines,
 
   output logic [15:0] default_period,
   output logic [11:0] default_lines
@@ -42,6 +43,7 @@ module tx_regs (
   localparam logic [9:0] FREEWHEEL_LINES = 10'h007;
   localparam logic [9:0] PICTURES_SENT   = 10'h008;
   localparam logic [9:0] LINE_CUTS       = 10'h009;
+  localparam logic [9:0] QUEUE_LINES     = 10'h00A;
 
   localparam int COUNTERS = 5;
 
@@ -58,7 +60,7 @@ module tx_regs (
   // initializers give the configuration values.
 
   /* verilator lint_off PROCASSINIT */
-  logic [31:0] default_period_register = 32'd606;
+  logic [31:0] default_period_register = 32'd597;
   logic [31:0] default_lines_register  = 32'd2250;
   /* verilator lint_on PROCASSINIT */
 
@@ -114,6 +116,21 @@ module tx_regs (
       freewheeling <= line_freewheel;
 
   // ==========================================================================
+  // Queue peak
+  // ==========================================================================
+  // A read restarts the peak from the level of the cycle in which the read
+  // value is taken, so that level counts towards the next read.
+
+  logic [5:0] queue_peak;
+  logic       queue_read;
+
+  always_ff @(posedge clk)
+    if (rst)
+      queue_peak <= '0;
+    else if (queue_read || queue_lines > queue_peak)
+      queue_peak <= queue_lines;
+
+  // ==========================================================================
   // Bus
   // ==========================================================================
 
@@ -121,7 +138,7 @@ module tx_regs (
   // is held for a cycle, so the read data is an AND-OR of registered
   // selects and the address need not travel from the bus slice in the same
   // cycle as the multiplexer.
-  localparam int REGISTERS = 10;
+  localparam int REGISTERS = 11;
 
   logic                 request_hold;
   logic                 unknown_hold;
@@ -146,6 +163,9 @@ module tx_regs (
   assign value[4'(FREEWHEEL_LINES)] = count[2];
   assign value[4'(PICTURES_SENT)]   = count[3];
   assign value[4'(LINE_CUTS)]       = count[4];
+  assign value[4'(QUEUE_LINES)]     = {26'b0, queue_peak};
+
+  assign queue_read = request_hold && select_hold[4'(QUEUE_LINES)];
 
   always_comb begin
     read_value = '0;

@@ -46,9 +46,28 @@ module DELAYF #(
   // ==========================================================================
   // Delay line
   // ==========================================================================
+  // Every edge of A is queued with its due time and leaves in order. An
+  // intra-assignment delay would do the same in Icarus, but Verilator holds
+  // the process for the delay and drops the edges that arrive meanwhile,
+  // which loses data once the delay exceeds a bit time (tap 72 at 560 Mb/s).
+
+  longint pending_due   [$];
+  logic   pending_level [$];
+  event   edge_queued;
 
   initial Z = 1'b0;
 
-  always @(A) Z <= #(tap * STEP_PS) A;
+  always @(A) begin
+    pending_due.push_back($time + tap * STEP_PS);
+    pending_level.push_back(A);
+    -> edge_queued;
+  end
+
+  initial forever begin
+    if (pending_due.size() == 0) @(edge_queued);
+    if (pending_due[0] > $time) #(pending_due[0] - $time);
+    Z <= pending_level.pop_front();
+    void'(pending_due.pop_front());
+  end
 
 endmodule
