@@ -19,7 +19,7 @@ FLOORPLAN := flow/floorplan.py
 
 # ---------------------------------------------------------------- test (CI)
 .PHONY: test
-test: docs lint pins model-test rs-tb bridge-tb spi-tb top-tb coverage synth pack faults
+test: docs lint pins model-test rs-tb bridge-tb spi-tb regs-tb top-tb coverage synth pack faults
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -54,6 +54,10 @@ rs-tb:
 .PHONY: bridge-tb
 bridge-tb:
 	tests/bridge/run.sh $(BUILD)/bridge_tb
+
+.PHONY: regs-tb
+regs-tb:
+	tests/regs/run.sh $(BUILD)/regs_tb
 
 # ---------------------------------------------------------------- top-level testbench
 .PHONY: spi-tb
@@ -103,6 +107,10 @@ faults:
 .PHONY: full
 full: synth
 	flow/full.sh $(BUILD) "$(SEEDS)"
+
+.PHONY: long
+long:
+	tests/top/run.sh $(BUILD)/long long
 
 .PHONY: FORCE
 FORCE:

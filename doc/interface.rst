@@ -342,12 +342,17 @@ configuration, and again whenever the lanes fail to lock, with the following seq
 is 25 ps, so the 128 taps span 1.8 bit times, and the eye of one bit appears once at the lane's bit
 offset. Times are given at the nominal super-block of 14.6 µs.
 
-1. Coarse lock. For a common tap t of 0, 4, 8 and so on to 124, write t to DELAY_TAP_ALL, wait
-   three super-blocks (44 µs) and read LANE_STATUS of every lane. For each lane, take the middle
-   tap of its longest run of taps with bit 0 (locked) set, and write it to all four pairs of that
-   lane through DELAY_TAP.
-2. Hold. Wait until every lane is locked, then set HOLD in every lane's LANE_CONTROL. The flywheel
-   positions then stay valid while single pairs sample outside their eye.
+1. Coarse lock. For a common tap t of 0, 4, 8 and so on to 124, write t to DELAY_TAP_ALL, write
+   each lane's PAIR_MISSES to clear it, wait three super-blocks (44 µs) from the tap write and read
+   LANE_STATUS and PAIR_MISSES of every lane. A tap counts for a lane only when the lane
+   is locked and all four of its pair counts are 0, because the flywheel's tolerance of four
+   wrong sync bits keeps a lane locked with one pair a bit off. For each lane, take the middle tap
+   of its longest run of counting taps, and write it to all four pairs of that lane through
+   DELAY_TAP.
+2. Hold. Wait until every lane is locked, which here means LANE_STATUS bit 0 set and bits 7:4
+   zero, read at least one super-block after the taps were written, so that a lane still locked
+   at an old bit offset is not taken. Then set HOLD in every lane's LANE_CONTROL. The flywheel
+   positions stay valid while single pairs sample outside their eye.
 3. Sweep. For t of 0 to 124 in steps of 4, write t to DELAY_TAP_ALL, wait one super-block, write
    each lane's PAIR_MISSES to clear it, wait four super-blocks and read PAIR_MISSES of every lane.
    Each pair's count is the number of its four sync patterns that were received wrong at tap t.

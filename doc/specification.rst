@@ -556,7 +556,9 @@ for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue row
 ring entry is written and the link cannot come up. The decoders are flushed only as usual, so the
 field diagnostics keep counting. A dec reset during the hold-off, or while the link is up, starts
 the hold-off again when the reset ends. The hold-off follows only an up state, so there is none
-after configuration.
+after configuration. After it the link comes up at the first super-block that every lane's
+deframer started after the hold-off, because the decoders kept running and still hold older
+blocks, and every write is gated by the link state of the cycle in which it lands.
 
 The link comes up when all four lanes are locked and the deskew has matched them. Chunks are then
 queued again from the first clean picture. A clean picture is one whose picture-start timing word

@@ -609,7 +609,7 @@ full_picture                 B7     One 2,250-line picture with 2,160 active lin
                                     two lanes, 9.8 ms, for the full-length run outside CI
 bringup                      --     Input bring-up over SPI during a link reset, the pairs of each
                                     lane skewed by up to 0.4 bit times and a data eye of half a
-                                    bit time, then three 8-line pictures (8.5 ms)
+                                    bit time, then three 8-line pictures (8.7 ms)
 ============================ ====== ==============================================================
 
 Once a line has started from its event, the generator waits for the event of the following line

@@ -48,7 +48,7 @@ CLOCK_CONTROLS = {("CLKDIVF", "RST"), ("ECLKSYNCB", "STOP")}
 RULES = {
     "gray pointer":   (1.0,  "Gray code, delay and bit skew below one period"),
     "fifo memory":    (None, "read only behind the synchronized write pointer"),
-    "queue table":    (None, "written 100 us before and 10 us after a read, section 10.4"),
+    "queue table":    (None, "used reads 5 us from every write, section 10.4"),
     "bridge payload": (2.0,  "held while the toggle crosses, delay below two periods"),
     "synchronizer":   (1.0,  "two-flop synchronizer, delay below one period"),
     "reset release":  (1.0,  "asynchronous assert, two-flop release"),

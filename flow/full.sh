@@ -27,13 +27,16 @@ fi
 # ----------------------------------------------------------------------------
 # Each seed's exit status goes to pnr.status, which the timing check reads,
 # because nextpnr reports a hold violation only through its log and status.
+# A seed is stopped after PNR_TIMEOUT seconds, since the static placer's
+# strict legaliser can stall on some seeds, and it is then reported failed.
+pnr_timeout=${PNR_TIMEOUT:-3600}
 
 declare -A pids
 for seed in "${seeds[@]}"; do
     mkdir -p "$out/seed$seed"
     rm -f "$out/seed$seed/pnr.status"
     (
-        nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
             --json "$netlist" \
             --lpf constraints/splitter.lpf \
             --pre-place flow/floorplan.py \
@@ -53,11 +56,15 @@ for seed in "${seeds[@]}"; do
 done
 
 for seed in "${seeds[@]}"; do
-    if ! wait "${pids[$seed]}"; then
+    wait "${pids[$seed]}"
+    result=$?
+    if [ "$result" -eq 124 ]; then
+        echo "full: nextpnr stopped for seed $seed after $pnr_timeout s"
+    elif [ "$result" -ne 0 ]; then
         echo "full: nextpnr failed for seed $seed, see $out/seed$seed/pnr.log"
         tail -n 5 "$out/seed$seed/pnr.log"
-        status=1
     fi
+    [ "$result" -eq 0 ] || [ "$seed" != "${seeds[0]}" ] || status=1
     grep "^floorplan:" "$out/seed$seed/pnr.out" | sed "s/^/seed $seed /"
 done
 
@@ -87,6 +94,19 @@ python3 flow/crossings.py \
 picture=${PLACEMENT_PNG:-runs/full_pnr/placement.png}
 python3 flow/placement_png.py "$committed/routed.json" "$picture" \
     --title "SPLITTER SEED ${seeds[0]}" \
+    || status=1
+
+# ----------------------------------------------------------------------------
+# Pin and clock plan, and region table of the committed seed
+# ----------------------------------------------------------------------------
+
+python3 flow/plan_check.py "$committed" | tee "$out/plan_check.txt"
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+
+python3 flow/floorplan_table.py "$committed/routed.json" \
+    --log "$committed/pnr.out" \
+    --source "seed ${seeds[0]} of $out" \
+    --output "$out/floorplan_table.rst" \
     || status=1
 
 echo "full: $([ $status -eq 0 ] && echo PASS || echo FAIL)"

@@ -132,7 +132,7 @@ run_job() {
     fi
 }
 
-jobs=${COVERAGE_JOBS:-${TOP_JOBS:-4}}
+jobs=${COVERAGE_JOBS:-${TOP_JOBS:-8}}
 for name in "${names[@]}"; do
     rm -f "$build/cases/$name/verdict"
 done

@@ -21,6 +21,11 @@ MODEL_TAIL_CYCLES = 1000
 LINE_CUT_MARGIN = 50
 MAX_LINE_WORDS = 2048
 DETAILS = 4
+LONGEST_INTERVAL = 7600 + 32 + 8
+EXEMPT_KINDS = ("irregular", "reset")
+RX_FIFO_DEPTH = 512
+DESKEW_DEPTH = 512
+PENDING_LINES = 32
 
 
 # ============================================================================
@@ -105,6 +110,7 @@ class ExpectedLine:
         self.lc = int(fields[5])
         self.length = int(fields[6])
         self.chunk_count = int(fields[7])
+        self.further = fields[8:]
         self.chunks = []
         self.words = []
         self.played = None
@@ -419,6 +425,9 @@ class Checker:
     def compare(self, link, expected, runs, received, capture):
         cut = self.source_time(self.cycles - MODEL_TAIL_CYCLES) + LINE_CUT_MARGIN * 2.0 * capture.period
         received = [line for line in received if line.start < cut]
+        for line in received:
+            line.expected = None
+            line.span = None
         position = 0
         index = 0
         exact_seen = 0
@@ -441,6 +450,9 @@ class Checker:
                 for offset in range(taken):
                     self.check_tolerant(received[position + offset], link,
                                         "run at expected line %d, line %d of it" % (index, offset))
+                    received[position + offset].expected = expected[run_line(index, count, offset, taken,
+                                                                             len(expected))]
+                    received[position + offset].span = (index, count)
                 position += taken
                 index = following
                 continue
@@ -453,6 +465,7 @@ class Checker:
                 index += 1
                 continue
             exact_seen += 1
+            received[position].expected = line
             if self.check_exact(line, received[position], link, capture) and line.played is not None:
                 matched.append((line, received[position]))
             position += 1
@@ -490,6 +503,19 @@ class Checker:
         return min(count, remaining)
 
 
+def run_line(first, count, offset, taken, total):
+    """Expected line of a received line in a tolerant run of another length: the last lines
+    correspond, and extra lines take the rule of the freewheeled line before the last."""
+    last = first + count - 1
+    if offset == taken - 1:
+        index = last
+    elif offset < count - 1:
+        index = first + offset
+    else:
+        index = max(last - 1, first)
+    return min(max(index, 0), total - 1)
+
+
 def check_skew(results, lines, periods):
     starts = [[line.start for line in lines[link] if line.ps and not line.errors] for link in (0, 1)]
     tx_period = 2.0 * periods[0]
@@ -511,6 +537,187 @@ def list_lines(received, link, checker, capture):
               % (link, number, line.start / 1e6, cycle - TRAIL_CYCLES, word & 0xFFF, (word >> 16) & 0xFF,
                  "blank" if line.blank else "sent ", " ps" if line.ps else "   ", len(trimmed(line.words)),
                  len(line.packets), "  " + "; ".join(line.errors) if line.errors else ""))
+
+
+# ============================================================================
+# Line length
+# ============================================================================
+# Every interval between consecutive line starts at the pins, in tx cycles,
+# must lie in the range that the expected line gives for the interval to the
+# next line, unless that line is exempt. Every interval must also stay within
+# the longest line period plus the freewheel window and the line-start
+# jitter, except across a tx reset, during which no line starts.
+
+def tx_resets(path, checker):
+    resets = []
+    if not os.path.exists(path):
+        return resets
+    for fields in read_records(path):
+        if fields[0] == "reset" and fields[2] == "tx":
+            start = checker.source_time(float(fields[1]))
+            resets.append((start, start + int(fields[3]) * checker.rx_period))
+    return resets
+
+
+def interval_rule(line):
+    """NEXT, LOW and HIGH of an expected line, or None when the file gives none."""
+    if len(line.further) < 3:
+        return None
+    return line.further[0], int(line.further[1]), int(line.further[2])
+
+
+def check_line_lengths(results, link, received, expected, capture, resets):
+    """An interval next to a tolerant run may follow the rule of any line of the run, because the
+    run's timing is uncertain, and one interval per run may break them all where the run holds an
+    irregular line (the return of events after freewheeling) or a line cut by a tx reset. Lines
+    taken as the last expected line lie beyond the end of the model's run and are not checked."""
+    tx_period = 2.0 * capture.period
+    intervals = []
+    exempt = 0
+    spans_used = set()
+    for line, following in zip(received, received[1:]):
+        length = (following.start - line.start) / tx_period
+        where = "link %d line at %.3f us" % (link, line.start / 1e6)
+        if any(line.start <= end and start <= following.start for start, end in resets):
+            exempt += 1
+            continue
+        intervals.append(length)
+        results.check(length <= LONGEST_INTERVAL, "line length", "%s lasts %.1f tx cycles, longest allowed %d"
+                      % (where, length, LONGEST_INTERVAL))
+        if line.expected is None:
+            continue
+        span = line.span or following.span
+        candidates = [line.expected]
+        if span is not None:
+            first, count = span
+            candidates += expected[max(first - 1, 0):first + count]
+        rules = [interval_rule(candidate) for candidate in candidates]
+        if not results.check(None not in rules, "line length", "%s: expected line %d gives no allowed interval"
+                             % (where, line.expected.index)):
+            continue
+        ranges = [(lowest, highest, kind) for kind, lowest, highest in rules if lowest >= 0]
+        if (span is None and not ranges) or rules[0][0] == "last":
+            exempt += 1
+            continue
+        if any(lowest <= length <= highest for lowest, highest, _ in ranges):
+            results.check(True, "line length", "")
+            continue
+        if span is not None and span not in spans_used and any(kind in EXEMPT_KINDS for kind, _, _ in rules):
+            spans_used.add(span)
+            exempt += 1
+            continue
+        allowed = ", ".join("%s %d to %d" % (kind, lowest, highest) for lowest, highest, kind in sorted(set(ranges)))
+        results.check(False, "line length", "%s (expected line %d) lasts %.1f tx cycles, allowed %s"
+                      % (where, line.expected.index, length, allowed or "none"))
+    return intervals, exempt
+
+
+# ============================================================================
+# Rates
+# ============================================================================
+# The chunk payload of each sent picture at the pins, over the pin time from
+# its first line start to the start of the line after its last line.
+
+def chunk_bytes(line):
+    return sum(int.from_bytes(word_bytes(header)[8:10], "big") for _, header, _, _ in line.packets
+               if word_bytes(header)[0] == TYPE_CHUNK)
+
+
+def payload_rate(received):
+    """Bytes and seconds of sent pictures, and of their lines with chunks."""
+    totals = [0, 0.0, 0, 0.0, 0]
+    picture_start = None
+    picture_bytes = 0
+    for line, following in zip(received, received[1:]):
+        if line.ps:
+            picture_start = None if line.blank else line.start
+            picture_bytes = 0
+        if picture_start is None:
+            continue
+        size = chunk_bytes(line)
+        picture_bytes += size
+        if size:
+            totals[2] += size
+            totals[3] += (following.start - line.start) / 1e12
+            totals[4] += 1
+        if following.ps:
+            totals[0] += picture_bytes
+            totals[1] += (following.start - picture_start) / 1e12
+            picture_start = None
+    return totals
+
+
+def report_rates(case, received):
+    totals = [payload_rate(lines) for lines in received]
+    pictures = sum(1 for line in received[0] if line.ps and not line.blank)
+    picture_rate = sum(8.0 * total[0] / total[1] for total in totals if total[1] > 0)
+    line_rate = sum(8.0 * total[2] / total[3] for total in totals if total[3] > 0)
+    print("%s rates: chunk payload %.3f Gb/s over the sent pictures, %.3f Gb/s over their %d lines with "
+          "chunks (%d sent pictures at the pins)"
+          % (case, picture_rate / 1e9, line_rate / 1e9, totals[0][4], pictures))
+
+
+# ============================================================================
+# Levels and crossing
+# ============================================================================
+# The testbench reads the peak levels over SPI at the end of the run, and
+# the crossing monitor of the RTL runs writes crossing.txt.
+
+LEVELS = [("fifo%d" % lane, 0x2010 + 0x40 * lane, 16, 0x3FF, RX_FIFO_DEPTH - 1) for lane in range(4)] + [
+    ("deskew", 0x211C, 0, 0x3FF, DESKEW_DEPTH - 1),
+    ("queue_lines", 0x3028, 0, 0x3F, PENDING_LINES)]
+
+
+def check_levels(results, case, levels, reads):
+    """Peaks over the run: each read restarts a peak, so earlier reads of the host script count too."""
+    peaks = {}
+    for name, address, shift, mask, limit in LEVELS:
+        found = levels.get(name)
+        if not results.check(found is not None and found[1] == STATUS_DONE, "levels",
+                             "level %s %s" % (name, "not read" if found is None
+                                              else "read with status %02x" % found[1])):
+            continue
+        peak = max((data >> shift) & mask for data in reads.get(address, []) + [found[0]])
+        peaks[name] = peak
+        results.check(peak <= limit, "levels", "%s peak %d, at most %d allowed" % (name, peak, limit))
+
+    def shown(name):
+        return str(peaks[name]) if name in peaks else "none"
+
+    print("%s levels: rx to dec FIFO peak %s, deskew peak %s, queue lines %s"
+          % (case, " ".join(shown("fifo%d" % lane) for lane in range(4)), shown("deskew"), shown("queue_lines")))
+
+
+def check_crossing(results, case, received, monitor_off):
+    path = os.path.join(received, "crossing.txt")
+    if not os.path.exists(path):
+        if monitor_off:
+            print("%s crossing: monitor not in this build" % case)
+        else:
+            results.check(False, "crossing", "no crossing.txt from the crossing monitor")
+        return
+    summary = None
+    spacing = None
+    for fields in read_records(path):
+        if fields[0] == "spacing_ps":
+            spacing = float(fields[1])
+        elif fields[0] == "violation":
+            what = " ".join(fields[2:-1])
+            results.check(False, "crossing", "%.3f us: %s %.3f us, limit %.1f us"
+                          % (float(fields[1]) / 1e6, what, float(fields[-1]) / 1e6, (spacing or 0.0) / 1e6))
+        elif fields[0] == "summary":
+            summary = dict(zip(fields[1::2], fields[2::2]))
+    if not results.check(summary is not None, "crossing", "crossing.txt has no summary, the run did not finish"):
+        return
+    results.check(int(summary["reads"]) > 0, "crossing", "crossing monitor saw no used read")
+
+    def gap(key):
+        value = float(summary[key])
+        return "none" if value < 0 else "%.1f us" % (value / 1e6)
+
+    print("%s crossing: %s writes, %s used reads, %s violations, closest read %s after a write, "
+          "closest write %s after a read" % (case, summary["writes"], summary["reads"], summary["violations"],
+                                           gap("after_write_ps"), gap("before_write_ps")))
 
 
 # ============================================================================
@@ -652,7 +859,7 @@ class Diagnostics:
                            % (name, lane, bin_index, value, count, slack))
 
     def check_capture(self, fields, expectations):
-        """The model recomputes the decoding and the first affected line from the read-back."""
+        """The model recomputes the decoding and the blanking decision from the read-back."""
         name = fields[1]
         wanted = [record[2:] for record in expectations if record[1] == name]
         if not self.results.check(any(tokens[0] == "block" for tokens in wanted), "capture",
@@ -666,7 +873,10 @@ class Diagnostics:
         for lane in range(4):
             if self.repeat_words("%s%d" % (name, lane)) is None:
                 return
-        result = capture_model.recompute(capture_model.read_folder(self.received, name))
+        trigger = self.value("capture", name, capture_model.CAPTURE_TRIGGER)
+        kept = [self.value("capture", name, capture_model.CAPTURE_KEPT + 4 * lane) for lane in range(4)]
+        result = capture_model.recompute(capture_model.read_folder(self.received, name), trigger,
+                                         None if None in kept else kept)
         problems = capture_model.compare(result, wanted)
         for problem in problems:
             self.results.check(False, "capture", "capture %s: %s" % (name, problem))
@@ -678,7 +888,7 @@ class Diagnostics:
 # Command
 # ============================================================================
 
-def read_testbench(path):
+def read_testbench(path, levels=None, reads=None):
     settings = {}
     summary = None
     with open(path) as handle:
@@ -690,6 +900,13 @@ def read_testbench(path):
                 settings[fields[0]] = float(fields[1])
             elif fields[0] == "testbench":
                 summary = (int(fields[1]), int(fields[3]))
+            elif fields[0] == "level" and levels is not None:
+                levels[fields[1]] = (int(fields[3], 16), int(fields[4], 16))
+            elif fields[0] == "spi" and len(fields) > 6 and fields[-5] == "read" and reads is not None:
+                if fields[-2] == "status" and int(fields[-1], 16) == STATUS_DONE:
+                    reads.setdefault(int(fields[-4], 16), []).append(int(fields[-3], 16))
+            elif fields[0] in ("crossing", "levels") and fields[1:] == ["off"]:
+                settings[fields[0] + "_off"] = 1
     return settings, summary
 
 
@@ -709,7 +926,9 @@ def main(argv=None):
         results.check(False, "testbench", "no testbench.txt")
         results.summary()
         return 1
-    settings, summary = read_testbench(testbench_path)
+    levels = {}
+    reads = {}
+    settings, summary = read_testbench(testbench_path, levels, reads)
     if summary is None:
         results.check(False, "testbench", "testbench.txt has no summary, the simulation did not finish")
     else:
@@ -726,6 +945,9 @@ def main(argv=None):
     checker = Checker(args.case, results, settings["origin_ps"], settings["fclk_period_ps"], int(settings["cycles"]))
     compared = []
     periods = []
+    resets = tx_resets(os.path.join(args.expected, "host.txt"), checker)
+    intervals = []
+    exempt = 0
     for link in (0, 1):
         capture = Capture(os.path.join(args.received, "link%d.txt" % link))
         expected_link, expected, runs = read_expected(os.path.join(args.expected, "lines%d.txt" % link))
@@ -742,9 +964,21 @@ def main(argv=None):
             results.check(False, "format", "link %d: bits %04x outside any line at %.3f us" % (link, sample, time / 1e6))
         compared.append(checker.compare(link, expected, runs, received, capture))
         periods.append(capture.period)
+        measured, skipped = check_line_lengths(results, link, compared[-1], expected, capture, resets)
+        intervals += measured
+        exempt += skipped
 
     if all(period is not None for period in periods):
         check_skew(results, compared, periods)
+        report_rates(args.case, compared)
+    if intervals:
+        print("%s line length: %d intervals from %.1f to %.1f tx cycles, %d exempt"
+              % (args.case, len(intervals), min(intervals), max(intervals), exempt))
+    if "levels_off" in settings:
+        print("%s levels: not read in this run" % args.case)
+    else:
+        check_levels(results, args.case, levels, reads)
+    check_crossing(results, args.case, args.received, "crossing_off" in settings)
 
     Diagnostics(results, args.expected, args.received).check()
 

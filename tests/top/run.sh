@@ -4,15 +4,23 @@
 # ============================================================================
 set -euo pipefail
 
-if [ $# -lt 2 ] || { [ $# -ge 3 ] && [ "$3" != "--plant-fault" ]; }; then
-    echo "usage: tests/top/run.sh BUILD_DIR short|full [--plant-fault]" >&2
-    exit 2
-fi
+usage="usage: tests/top/run.sh BUILD_DIR LIST|LIST_FILE|CASE [--plant-fault|--plant-crossing]"
+[ $# -ge 2 ] && [ $# -le 3 ] || { echo "$usage" >&2; exit 2; }
+case "${3:-}" in
+    ''|--plant-fault|--plant-crossing) ;;
+    *) echo "$usage" >&2; exit 2 ;;
+esac
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$1"
 build=$(cd "$1" && pwd)
 list="$root/tests/top/$2.list"
-[ -f "$list" ] || { echo "run.sh: no case list $list" >&2; exit 2; }
+if [ ! -f "$list" ] && [ -f "$2" ]; then
+    list=$(cd "$(dirname "$2")" && pwd)/$(basename "$2")
+elif [ ! -f "$list" ] && [ -f "$root/tests/cases/$2.json" ]; then
+    list="$build/$2.list"
+    echo "$2" > "$list"
+fi
+[ -f "$list" ] || { echo "run.sh: no case list tests/top/$2.list and no case tests/cases/$2.json" >&2; exit 2; }
 export PYTHONPATH="$root/model"
 case_timeout=${TOP_CASE_TIMEOUT:-1200}
 
@@ -29,10 +37,11 @@ while read -r file; do
     rtl+=("$root/$file")
 done < "$root/rtl/files.f"
 models=("$root"/sim/ecp5/*.sv)
-testbench=("$root/tests/top/tb_splitter.sv" "$root/tests/top/testbench_exit.cpp")
+testbench=("$root/tests/top/crossing_monitor.sv" "$root/tests/top/pair_channel.sv" "$root/tests/top/bringup.sv"
+           "$root/tests/top/tb_splitter.sv" "$root/tests/top/testbench_exit.cpp")
 
 flags=(--binary --timing -O3 --threads 1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
-       --build-jobs 2 -CFLAGS -O2)
+       --build-jobs 2 -CFLAGS -O2 +define+CROSSING_MONITOR +define+INPUT_BRINGUP)
 
 build_once() {
     local folder=$1 top=$2
@@ -59,7 +68,29 @@ build_once() {
 
 build_once "$build/models" tb_ecp5_models "${models[@]}" "$root/tests/top/tb_ecp5_models.sv" \
     "$root/tests/top/testbench_exit.cpp"
-build_once "$build/top" tb_splitter "${models[@]}" "${rtl[@]}" "${testbench[@]}"
+
+# A planted crossing fault builds the design with the trail cut to 2,400 tx
+# cycles, so that lines are read while their chunks are still being written.
+top_build="$build/top"
+cases_dir="$build/cases"
+summary_file="$build/summary.txt"
+if [ "${3:-}" = --plant-crossing ]; then
+    top_build="$build/plant_crossing"
+    cases_dir="$top_build/cases"
+    summary_file="$top_build/summary.txt"
+    mkdir -p "$top_build"
+    planted="$top_build/splitter_top.sv"
+    sed 's/^\( *parameter int TRAIL_OFFSET = TRAIL_CYCLES - [0-9]*\)$/\1 - 15800/' \
+        "$root/rtl/top/splitter_top.sv" > "$planted"
+    if cmp -s "$planted" "$root/rtl/top/splitter_top.sv"; then
+        echo "run.sh: TRAIL_OFFSET of rtl/top/splitter_top.sv not found, crossing fault NOT planted"
+        exit 1
+    fi
+    for index in "${!rtl[@]}"; do
+        [ "${rtl[$index]}" = "$root/rtl/top/splitter_top.sv" ] && rtl[$index]=$planted
+    done
+fi
+build_once "$top_build" tb_splitter "${models[@]}" "${rtl[@]}" "${testbench[@]}"
 
 # ============================================================================
 # Primitive models
@@ -85,7 +116,7 @@ failed_cases=()
 
 run_case() {
     local name=$1 scenario="$root/tests/cases/$1.json"
-    local folder="$build/cases/$name"
+    local folder="$cases_dir/$name"
     mkdir -p "$folder"
     if [ ! -f "$scenario" ]; then
         echo "FAIL $name: no scenario file tests/cases/$name.json"
@@ -106,12 +137,21 @@ run_case() {
         echo "$stamp" > "$folder/vectors.stamp"
     fi
 
-    # simulation
+    # simulation, with the testbench settings of the scenario as plusargs
+    local plusargs=()
+    mapfile -t plusargs < <(python3 -c 'import json, sys
+for key, value in json.load(open(sys.argv[1])).get("testbench", {}).items():
+    if value is True:
+        print("+" + key)
+    elif isinstance(value, list):
+        print("+%s=%s" % (key, ",".join(str(item) for item in value)))
+    elif value is not False:
+        print("+%s=%s" % (key, value))' "$scenario")
     rm -rf "$folder/run"
     mkdir -p "$folder/run"
     local started=$SECONDS status=0
-    timeout "$case_timeout" "$build/top/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
-        > "$folder/run/simulation.log" 2>&1 || status=$?
+    timeout "$case_timeout" "$top_build/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
+        "${plusargs[@]}" > "$folder/run/simulation.log" 2>&1 || status=$?
     local elapsed=$((SECONDS - started))
     if [ $status -eq 124 ]; then
         echo "FAIL $name: simulation timed out after $case_timeout s"
@@ -136,7 +176,7 @@ run_case() {
 # One case in the background, its report in case.log and its verdict in
 # verdict, so cases can run side by side.
 run_job() {
-    local name=$1 folder="$build/cases/$1"
+    local name=$1 folder="$cases_dir/$1"
     mkdir -p "$folder"
     rm -f "$folder/verdict"
     if run_case "$name" > "$folder/case.log" 2>&1; then
@@ -157,10 +197,10 @@ done < "$list"
 # the list. A planted-fault run sets TOP_FAIL_FAST=1 and runs them one at a
 # time up to the first failing case, because one failure already catches the
 # fault.
-jobs=${TOP_JOBS:-4}
+jobs=${TOP_JOBS:-8}
 [ "${TOP_FAIL_FAST:-0}" = 1 ] && jobs=1
 for name in "${names[@]}"; do
-    rm -f "$build/cases/$name/verdict"
+    rm -f "$cases_dir/$name/verdict"
 done
 for name in "${names[@]}"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
@@ -169,14 +209,14 @@ for name in "${names[@]}"; do
     run_job "$name" &
     if [ "${TOP_FAIL_FAST:-0}" = 1 ]; then
         wait || true
-        [ "$(cat "$build/cases/$name/verdict" 2> /dev/null)" = pass ] || break
+        [ "$(cat "$cases_dir/$name/verdict" 2> /dev/null)" = pass ] || break
     fi
 done
 wait || true
 
 ran=0
 for name in "${names[@]}"; do
-    folder="$build/cases/$name"
+    folder="$cases_dir/$name"
     [ -f "$folder/verdict" ] || continue
     ran=$((ran + 1))
     cat "$folder/case.log"
@@ -200,12 +240,44 @@ echo "run.sh: $2 set, ${#names[@]} cases in $((SECONDS - started)) s"
 echo "cases: $cases_passed passed, $cases_failed failed"
 echo "$total_passed passed, $total_failed failed"
 
+# rates, peak levels, crossing margins and run time of every case
+{
+    echo "# tests/top/run.sh $2: ${#names[@]} cases in $((SECONDS - started)) s, $cases_passed passed," \
+         "$cases_failed failed"
+    for name in "${names[@]}"; do
+        folder="$cases_dir/$name"
+        echo "$name $(cat "$folder/verdict" 2> /dev/null || echo "not run")"
+        grep -E "^run.sh: $name simulated" "$folder/case.log" 2> /dev/null | sed 's/^run.sh: /  /' || true
+        grep -E "^$name (rates|levels|crossing|line length):" "$folder/run/check.log" 2> /dev/null \
+            | sed 's/^/  /' || true
+    done
+} > "$summary_file"
+echo "run.sh: summary in $summary_file"
+
 status=0
 if [ $model_status -ne 0 ] || [ $cases_failed -ne 0 ] || [ $total_failed -ne 0 ] || [ $cases_passed -eq 0 ]; then
     status=1
 fi
 if [ $# -lt 3 ]; then
     exit $status
+fi
+
+# ============================================================================
+# Planted crossing fault
+# ============================================================================
+# Every case of the list must report crossing failures.
+
+if [ "$3" = --plant-crossing ]; then
+    missed=()
+    for name in "${names[@]}"; do
+        grep -q "^FAIL $name crossing: " "$cases_dir/$name/run/check.log" 2> /dev/null || missed+=("$name")
+    done
+    if [ ${#missed[@]} -eq 0 ]; then
+        echo "run.sh: planted crossing fault caught in every case"
+        exit 0
+    fi
+    echo "run.sh: planted crossing fault NOT caught in: ${missed[*]}"
+    exit 1
 fi
 
 # ============================================================================

@@ -253,6 +253,15 @@ module tb_ecp5_models;
     check(delay_flag === 1'b1, "DELAYF CFLAG low at tap 0 moving down");
     repeat (130) step_tap(1'b0);
     check(delay_flag === 1'b1, "DELAYF CFLAG low at tap 127 moving up");
+
+    // Every edge kept at a delay of more than a bit time
+    stream_matches = 0;
+    stream_offsets = 0;
+    last_offset    = -1;
+    repeat (200) @(posedge sclk);
+    check(stream_matches > 150 && stream_offsets == 1,
+          $sformatf("IDDRX2F stream matched %0d of 200 words at %0d offsets behind DELAYF tap 127",
+                    stream_matches, stream_offsets));
     delay_load_n = 1'b0;
     #1000 delay_load_n = 1'b1;
     @(posedge serial);

@@ -31,9 +31,21 @@ module tb_splitter;
   wire         blank_active;
   wire         picture_sync;
 
+  // Pair skew, edge jitter and the host's tap search, for the cases that ask
+  // for them. Other builds connect the lane driver straight to the pins.
+  wire  [15:0] lane_pins;
+
+`ifdef INPUT_BRINGUP
+  pair_channel channel (.pins_in (lane_p), .pins_out (lane_pins));
+
+  input_bringup bringup ();
+`else
+  assign lane_pins = lane_p;
+`endif
+
   splitter_top dut (
     .fclk_p       (fclk_p),
-    .lane_p       (lane_p),
+    .lane_p       (lane_pins),
     .out0_d_p     (out0_d_p),
     .out0_clk_p   (out0_clk_p),
     .out1_d_p     (out1_d_p),
@@ -346,6 +358,12 @@ module tb_splitter;
     if (header_read)
       $fdisplay(log_file, "link_up %b at rx cycle %0.1f", link_up, ($realtime - ORIGIN) / rx_period);
 
+  // Sideband status changes go to the log, in ps
+  always @(picture_sync or blank_active)
+    if (header_read)
+      $fdisplay(log_file, "sideband %0.0f picture_sync %b blank_active %b", $realtime, picture_sync,
+                blank_active);
+
   always @(host_irq_n or link_up_seen or blank_active or picture_sync or spi_miso)
     if (fourstate && checks_from > 0.0 && $realtime >= checks_from) check_known("change");
 
@@ -636,6 +654,7 @@ module tb_splitter;
     if (domain == "rx")  return 32'h1;
     if (domain == "dec") return 32'h2;
     if (domain == "tx")  return 32'h4;
+    if (domain == "link") return 32'h8;
     return 32'h0;
   endfunction
 
@@ -724,6 +743,9 @@ module tb_splitter;
                    $sformatf("reset %s", action_domain[a]));
         reset_issued = issued_at;
         release_time = cycle_time(action_cycle[a] + action_length[a] * RX_MHZ / domain_mhz(action_domain[a]));
+`ifdef INPUT_BRINGUP
+        if (action_domain[a] == "link") bringup.find_taps(release_time);
+`endif
         control_value = control_value & ~control_bit(action_domain[a]);
         spi_access(1'b1, CONTROL, control_value, release_time, 32'h0, 32'h0, 8'h80,
                    $sformatf("release %s", action_domain[a]));
@@ -733,6 +755,9 @@ module tb_splitter;
                          action_length[a] / domain_mhz(action_domain[a])));
         action_done[a] = 1'b1;
         run_after(action_domain[a]);
+`ifdef INPUT_BRINGUP
+        if (action_domain[a] == "link") bringup.check_taps();
+`endif
       end else begin
         run_access(a);
       end
@@ -744,6 +769,49 @@ module tb_splitter;
   end
 
   // ==========================================================================
+  // Peak levels
+  // ==========================================================================
+  // Once the host script is done, and no earlier than LEVEL_LEAD rx cycles
+  // before the vectors end, the peaks of the rx to dec FIFOs, the deskew
+  // FIFOs and the generator's event queue are read and logged. A shortened
+  // run skips them and says so, since it never reaches that point.
+
+  localparam integer LEVEL_LEAD = 8000;
+
+  bit level_done = 1'b0;
+
+  task automatic read_level(input string name, input logic [15:0] address);
+    spi_access(1'b0, address, 32'h0, 0.0, 32'h0, 32'h0, 8'h80, {"read level ", name});
+    $fdisplay(log_file, "level %s %04h %08h %02h", name, address, data_word, status_byte);
+  endtask
+
+  initial begin : peak_levels
+    real start;
+    wait (header_read);
+    if (stop_after == 0) begin
+      start = cycle_time(vector_cycles - LEVEL_LEAD);
+      if (start > $realtime) #(longint'(start) - $time);
+      wait (host_done);
+      for (integer l = 0; l < 4; l++)
+        read_level($sformatf("fifo%0d", l), 16'h2010 + 16'(l) * 16'h0040);
+      read_level("deskew", 16'h211C);
+      read_level("queue_lines", 16'h3028);
+    end else begin
+      $fdisplay(log_file, "levels off");
+    end
+    level_done = 1'b1;
+  end
+
+  // ==========================================================================
+  // Queue crossing monitor
+  // ==========================================================================
+  // The monitor reaches into the RTL, so only RTL runs compile it in.
+
+`ifdef CROSSING_MONITOR
+  crossing_monitor crossing ();
+`endif
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
 
@@ -751,6 +819,12 @@ module tb_splitter;
     wait (vectors_done);
     #(longint'(TAIL_CYCLES * rx_period));
     check(host_done, "host script still running at the end of the vectors");
+    if (host_done) wait (level_done);
+`ifdef CROSSING_MONITOR
+    crossing.report();
+`else
+    $fdisplay(log_file, "crossing off");
+`endif
     for (integer h = 0; h < 2; h++) begin
       $fdisplay(link_file[h], "end %0.0f", $realtime);
       $fclose(link_file[h]);

@@ -5,15 +5,15 @@
 The lane merge and chunk extractor (`merge_extract`) closes at 100 MHz out of context on both
 seeds tried, against a dec_clk of 75 MHz. The chunk queue (`chunk_queue`) synthesizes to 32
 DP16KD in 4096 x 4 mode, with the read data two read clocks after `row_read`. The final figures,
-from run 5, are given in the following table.
+from run 6, are given in the following table.
 
 | Unit            | Seed | Fmax routed | TRELLIS_COMB | TRELLIS_FF | DP16KD | RAMW |
 |-----------------|------|-------------|--------------|------------|--------|------|
-| merge_extract   | 1    | 128.22 MHz  | 3,607        | 2,468      | 4      | 16   |
-| merge_extract   | 2    | 127.63 MHz  | 3,607        | 2,468      | 4      | 16   |
+| merge_extract   | 1    | 126.45 MHz  | 3,830        | 2,568      | 4      | 16   |
+| merge_extract   | 2    | 122.64 MHz  | 3,830        | 2,568      | 4      | 16   |
 
-Yosys counts 2,627 LUT4, 309 CCU2C, 16 TRELLIS_DPR16X4 and 4 DP16KD for `merge_extract`, against
-the estimate of 2,500 LUTs and 4 EBRs, so the unit is 5% over its LUT estimate. About 1,300 of
+Yosys counts 2,728 LUT4, 348 CCU2C, 16 TRELLIS_DPR16X4 and 4 DP16KD for `merge_extract`, against
+the estimate of 2,500 LUTs and 4 EBRs, so the unit is 9% over its LUT estimate. About 1,300 of
 the LUT4 are the four CRC matrices (header CRC-16 on every beat, the parameter CRC-32 data,
 byte-swap and advance terms).
 
@@ -22,7 +22,7 @@ The synthesis-only counts of the other two blocks are given in the following tab
 | Unit          | LUT4  | CCU2C | TRELLIS_FF | DP16KD | TRELLIS_DPR16X4 |
 |---------------|-------|-------|------------|--------|-----------------|
 | chunk_queue   | 59    | 0     | 128        | 32     | 33              |
-| dec_regs      | 1,250 | 399   | 788        | 0      | 0               |
+| dec_regs      | 1,267 | 399   | 848        | 0      | 0               |
 
 The queue's LUT4 are the read multiplexers of the two distributed-RAM tables (32 x 57 descriptors,
 8 x 9 ring tags). The register block holds 23 saturating 32-bit counters and its read multiplexer.
@@ -33,8 +33,8 @@ Both seeds were run side by side from the repository root:
 
 ```
 flow/ooc.sh merge_extract 100 build/merge2/ooc_seed1 1 rtl/common/splitter_pkg.sv \
-    rtl/merge/deskew_lane.sv rtl/merge/link_monitor.sv rtl/merge/chunk_extractor.sv \
-    rtl/merge/merge_extract.sv
+    rtl/common/crc_pkg.sv rtl/ctl/host_pkg.sv rtl/rs/rs_gf_pkg.sv rtl/merge/deskew_lane.sv \
+    rtl/merge/chunk_extractor.sv rtl/merge/link_monitor.sv rtl/merge/merge_extract.sv
 flow/ooc.sh merge_extract 100 build/merge2/ooc_seed2 2 (same files)
 TMPDIR=/tmp yosys -p "read_slang --top chunk_queue rtl/common/splitter_pkg.sv \
     rtl/queue/chunk_queue.sv; synth_ecp5 -nowidelut -top chunk_queue; stat"
@@ -55,6 +55,8 @@ the RTL of that step.
 | 3   | uncorrectable-run trip registered                   | 106.55 MHz | 110.99 MHz | |
 | 4   | deskew level maximum as a registered tree           | 134.93 MHz | 125.74 MHz | 2,491 LUT4 |
 | 5   | chunks of a line may run past the next line start   | 128.22 MHz | 127.63 MHz | 2,627 LUT4 |
+| 6a  | queue write hold-off, CRC package, two compare flags | 117.05 MHz | 116.29 MHz | |
+| 6   | hold-off end and link-up decode registered          | 126.45 MHz | 122.64 MHz | 2,728 LUT4 |
 
 **Run 0.** Yosys spent 693 s of 725 in abc9 on the XOR networks of the CRC functions, which were
 written as unrolled shift loops, and the result was 3,769 LUT4. Each CRC term is now an
@@ -108,6 +110,30 @@ Info:      setup  0.00  7.80 Source extractor.s1_header_residue_TRELLIS_FF_Q_14.
 Info: 1.71 ns logic, 6.09 ns routing
 ```
 
+**Run 6.** When the link leaves the up state, the link monitor now keeps the deskew buffers and
+the extractor flushed for a hold-off of 10,240 dec cycles while the decoders run on, and the
+deskew buffers then take blocks only from the first super-block that every deframer started
+after the flush. Each queue row, descriptor, ring tag and timing event write is qualified by the
+link state of the cycle in which it lands. The CRC functions moved into a package shared with
+the packetizer, which leaves the extractor's CRC logic as it was. The two compares that ended the
+longest dec_clk paths of the full design (cur_ln below HEIGHT into the opening of the newest line,
+and a remaining-beat count of one into the descriptor enables) are now flags, updated together
+with the values they compare. In run 6a the new hold-off compare ran into the link state and the
+write qualifier:
+
+```
+Info:   clk-to-q  0.46  0.46 Source monitor.holdoff_count_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  8.54 Source extractor.q_row_write_TRELLIS_FF_Q_1.DI
+Info: 1.92 ns logic, 6.63 ns routing
+```
+
+The end of the hold-off is now a register, the link-up decision of the next cycle is decoded from
+the state and the down conditions alone, and the SLICES check of the parameter set comes from
+stage 1. Run 5 repeated on the RTL before this change gave 126.89 and 128.19 MHz with 2,639
+LUT4, so the change costs 89 LUT4, 39 CCU2C and 100 flip-flops. The worst paths of run 6 are the
+block release compare on seed 1 (7.91 ns, as in run 4) and the parser's beat index decode on
+seed 2 (8.15 ns, of which 6.03 ns is routing).
+
 ## 4 Chunk Queue Mapping
 
 Left to itself, the memory mapper built the 4096 x 128 row RAM from 30 DP16KD in 2048 x 9 mode,
@@ -127,5 +153,8 @@ realignment after a link drop. After run 5 it also covered chunks that run into 
 first block and further, a missing slice closed by the next line's slice 0, and bad blocks
 while an older line was still being filled, all against a replay of the extraction rules and
 once against the project model's extractor. No case covered a full event FIFO, a header error in
-a good block, or a source that breaks the source order of the specification, section 2.7. The
-top-level testbench was not run on the revised extractor.
+a good block, or a source that breaks the source order of the specification, section 2.7. After
+run 6 the top-level testbench passed the cases clean, correctable, uncorrectable,
+r1_back_to_back, r4_header_burst, r6_clock_drop, r7_reset_dec, rule1_lost_chunk and full_rate
+against the model with its hold-off. Without the hold-off r6_clock_drop and r7_reset_dec fail
+against the model (48 and 72 failed checks), so both cover it.
