@@ -233,4 +233,45 @@ B9  Lines queued before an outage are read for   serious  Write hold-off of 10,2
     again about 30 µs after a switch to                   4.9.1, 5.1 and 10.4).
     playback. With a line-count jump a slot that
     tx had still to read was overwritten.
+B10 The interface said a METER_WINDOW write      minor    The interface states the second cycle and    ``tests/regs`` (meter window at the exact
+    starts the new window in the next cycle. The          defines the cycle of an access at the        cycle and one either side)
+    register block takes the write a cycle after          diagnostics' register port (interface,
+    the request, so the window starts in the              section 4.4).
+    second cycle and a window ending in the
+    cycle after the write is published.
+B11 An rx counter (UNLOCK_COUNT,                 minor    The lane events reach the counters one cycle ``tests/regs`` (counter clear against
+    SYNC_MISS_COUNT) lost an increment that came          later, so an increment in the cycle of the   increment on every RC counter)
+    in the cycle of its clear, against the rule           clear request is kept.
+    of interface section 3.
+B12 The input bring-up had no procedure and no   serious  PAIR_MISSES, HOLD and DELAY_TAP_ALL, and a   ``bringup`` (skewed pairs, half-width eye,
+    per-pair error count, so the DELAYF taps              procedure that counts a coarse tap only with taps found over SPI)
+    that the input budget relies on could not be          lock and no pair misses and centres each
+    centred. A first procedure took a tap as              pair on its run of clean taps (interface,
+    good when the lane locked, but the flywheel           section 5).
+    tolerates four wrong sync bits, so a pair
+    one bit off still locked.
+B13 The testbench's DELAYF model lost every edge moderate Each edge is queued with its own due time.   The DELAYF check at tap 127 in
+    that arrived during a delay longer than one                                                        ``tests/top/tb_ecp5_models.sv``,
+    bit time (taps above 71) under Verilator, so                                                       ``bringup``
+    no case could use a large tap.
+B14 After a hold-off the decoders still hold     moderate The link comes up at the first super-block   ``r6_clock_drop``, ``r7_reset_dec``,
+    older blocks, so the lanes matched on a               that every deframer started after the hold-  ``outage_jump``, ``switch_collision``
+    super-block that started before the hold-off          off (section 5.1).
+    ended and the link came up half a super-
+    block before the model's rule.
+B15 The capture text gave about four blocks      minor    Blocks kept per POST and what each blanking  ``diag_capture``,
+    before the bad block and one after at POST            rule needs are derived (section 4.9.2).      ``diag_capture_picture_start``,
+    512. Column 0 of the bad block is written                                                          ``diag_capture_lost_timing``
+    585 entries before the trigger, which keeps
+    three blocks on each side.
+B16 nextpnr's static placer stalled in strict    moderate Each seed is stopped after a time-out and    ``runs/full_pnr`` run 11
+    legalisation on some seeds of the full image          reported failed, and the timing verdict
+    (over 40 minutes), so ``make full`` never             needs the committed seed and one other to
+    ended.                                                pass.
+B17 The model counted a lane's run of            moderate The model checks the run after every         ``uncorrectable_run``, model test of the
+    uncorrectable codewords against the limit of          codeword (section 5.1). No case had reached  run inside a block, planted fault F008
+    16 only at the end of each block, so a run            the limit inside a block.
+    reaching 16 inside a block and followed by
+    correctable codewords did not take the link
+    down in the model, while the RTL did.
 === ============================================ ======== ============================================ ==========================================

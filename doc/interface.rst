@@ -170,6 +170,11 @@ Offset Name             Access Reset       Content
                                            reset
 ====== ================ ====== =========== =======================================================
 
+A tap change is made by stepping the DELAYF one tap every 4 rx cycles, so a change of n taps reaches
+the pins within 4n + 8 rx cycles of the write, at most 3.7 µs. DELAY_TAP reads back the requested
+taps at once, not the position reached. When HOLD is cleared, a lane whose consecutive misses
+(LANE_STATUS bits 7:4) are 3 or more unlocks at its next sync miss.
+
 The register at offset 0x100 serves all lanes. It is given in the following table.
 
 ====== ================ ====== =========== =======================================================

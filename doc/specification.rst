@@ -737,7 +737,8 @@ acknowledge matches its request before it sends. An access in the first cycle af
 ================
 
 The pin and bank plan below is final. It was checked against the Trellis package database for
-LFE5U-85F CABGA554 by ``flow/pin_check.py``. Banks 2, 3 and 6 run at VCCIO 2.5 V and bank 1 at
+LFE5U-85F CABGA554 by ``flow/pin_check.py``, and ``flow/plan_check.py`` checks the pins, banks,
+I/O types and clock frequencies against the routed netlist of each full-size run. Banks 2, 3 and 6 run at VCCIO 2.5 V and bank 1 at
 3.3 V. True LVDS outputs are used only on A/B pairs.
 
 .. include:: pin_table.rst

@@ -514,6 +514,9 @@ correctable                  --     Scattered errors (SER 2e-3), 32-symbol burst
                                     lanes, header check and sync bit errors, a gap-only stretch
                                     of 14 lines (lines 6 to 19 of a 20-line picture)
 uncorrectable                --     One uncorrectable codeword in one lane mid-picture
+uncorrectable_run            B17    15 consecutive uncorrectable codewords in lane 1 from codeword
+                                    1 of a block, which keep the link up, and 16 in lane 2 ending
+                                    at codeword 0 of a block, which take it down
 r1_back_to_back              R1     Seven back-to-back 8-line pictures, LC, PIC and super-block
                                     counts wrapping
 r1_long                      R1     A 2,160-line picture with 2,144 active lines and chunks of 16 to

@@ -717,10 +717,13 @@ class Receiver:
             current = [self.lane_block(lane, block) for lane in range(f.LANES)]
             extractor.block(release, block, current, self.column_cycle)
             last_time = release
+            # a run can reach the limit inside a block and end there
+            tripped = False
             for lane_index, lane in enumerate(current):
                 for failed in lane.uncorrectable:
                     consecutive[lane_index] = consecutive[lane_index] + 1 if failed else 0
-            if max(consecutive) >= CONSECUTIVE_LIMIT:
+                    tripped = tripped or consecutive[lane_index] >= CONSECUTIVE_LIMIT
+            if tripped:
                 extractor.down(release, "16 consecutive uncorrectable codewords")
                 down_time = release
                 holdoff = self.holdoff_end(release)

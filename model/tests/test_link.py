@@ -87,3 +87,18 @@ def test_no_holdoff_at_power_up():
 
 def test_several_transmitter_pauses():
     checks.check_transmitter_pauses()
+
+
+def test_uncorrectable_run_inside_block():
+    import os
+    from splitlink import case as case_model
+    from splitlink.receive import Knobs
+    path = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "uncorrectable_run.json")
+    scenario = case_model.load(path)
+    case_model.build(scenario)
+    run = case_model.run_once(scenario, Knobs())
+    downs = [time for time, text in run.log if text == "link down: 16 consecutive uncorrectable codewords"]
+
+    # 15 codewords from codeword 1 of block 41 keep the link up, and the
+    # run from block 121 reaches 16 at codeword 0 of block 125
+    assert downs == [run.receiver.release_cycle(125)]

@@ -33,11 +33,12 @@ while read -r file; do
     rtl+=("$root/$file")
 done < "$root/rtl/files.f"
 models=("$root"/sim/ecp5/*.sv)
-testbench=("$root/tests/top/tb_splitter.sv" "$root/tests/coverage/testbench_exit.cpp")
+testbench=("$root/tests/top/pair_channel.sv" "$root/tests/top/bringup.sv" "$root/tests/top/tb_splitter.sv"
+           "$root/tests/coverage/testbench_exit.cpp")
 config="$root/tests/coverage/coverage.vlt"
 
 flags=(--binary --timing -O3 --threads 1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
-       --build-jobs 2 -CFLAGS -O2 --coverage-line)
+       --build-jobs 2 -CFLAGS -O2 --coverage-line +define+INPUT_BRINGUP)
 
 stamp=$( { echo "${flags[*]}"; cat "$config" "${models[@]}" "${rtl[@]}" "${testbench[@]}"; } \
          | sha256sum | cut -d' ' -f1)
@@ -92,8 +93,18 @@ run_case() {
     rm -rf "$folder/run"
     mkdir -p "$folder/run"
     local started=$SECONDS status=0
+    local plusargs=()
+    mapfile -t plusargs < <(python3 -c 'import json, sys
+for key, value in json.load(open(sys.argv[1])).get("testbench", {}).items():
+    if value is True:
+        print("+" + key)
+    elif isinstance(value, list):
+        print("+%s=%s" % (key, ",".join(str(item) for item in value)))
+    elif value is not False:
+        print("+%s=%s" % (key, value))' "$scenario")
     timeout "$case_timeout" "$build/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
-        +verilator+coverage+file+"$folder/run/coverage.dat" > "$folder/run/simulation.log" 2>&1 || status=$?
+        +verilator+coverage+file+"$folder/run/coverage.dat" "${plusargs[@]}" > "$folder/run/simulation.log" 2>&1 \
+        || status=$?
     if [ $status -eq 124 ]; then
         echo "FAIL $name: simulation timed out after $case_timeout s"
         return 1
