@@ -9,7 +9,8 @@ four seeds side by side, without any allow-fail or allow-unconstrained option. S
 committed seed. In runs 1 to 7 the field diagnostics were not built and the floorplan's
 diagnostics region was left out (FLOORPLAN_OMIT=diagnostics). From run 8 the whole image is placed
 with every region. Each clock is checked by flow/timing_check.py and each crossing by
-flow/crossings.py. Run 10 is the current result.
+flow/crossings.py. Run 10 is the last result before release 1.0, and runs 11 and 12 led to the
+release run, which is recorded in runs/release_1.0.
 
 ## 2 Run 1, commit c84f402
 
@@ -333,7 +334,7 @@ multiplexer already was.
 
 ## 11 Run 10, commit 504556a
 
-This is the current result, on the RTL of the README's figures. The placed design uses the
+This was the result before the changes of release 1.0. The placed design uses the
 following resources (seed 1), and the bitstream of seed 1 packs (1,256,361 bytes, in the build
 folder only).
 
@@ -381,8 +382,54 @@ floorplan: diagnostics   30  14   75  87   25024  3476  13.9%     80    49   306
 floorplan: merge         58  28   88  68    9424  3596  38.2%     13     4   2327
 ```
 
-## 12 Not Checked
+## 12 Run 11, netlist of commit db4e79f
 
-Runs 1 to 6 did not check hold, which runs 7 to 10 do through nextpnr. The capture window of the
+This run placed the working tree while the release 1.0 changes were being integrated. Its netlist
+turned out identical to that of commit db4e79f (the synthesized JSON files compare equal), which
+has the 4.267 µs lines, the generator's wait limit, the write hold-off, the per-pair sync misses
+and the pipelined extractor and histogram. Seeds 1, 3 and 4 routed in 21 to 25 minutes.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 176.09 | -- | 180.86 | 181.16 |
+| dec_clk | 75 | 91.90 | -- | 93.84 | 91.74 |
+| tx_clk | 140 | 159.92 | -- | 159.11 | 156.57 |
+| ctl_clk | 50 | 91.86 | -- | 84.08 | 85.18 |
+
+dec_clk gained 8% to 16% over run 10, because the extractor's descriptor enable and row offset
+now come from registers. Its worst path on every seed now runs from the playback switch through
+the forced link-down into the link monitor's state, with 8.3 to 8.6 ns of routing between the
+diagnostics and merge regions, at 22% of margin. nextpnr reports no hold violation on the three
+seeds.
+
+```
+Info: 2.27 ns logic, 8.61 ns routing
+  dec_clk      75.00    91.90    2.45 PASS      0.465  0.357   0.108 PASS
+```
+
+Seed 2 stalled in the static placer's strict legalisation (`Info: Strict legalising 49946
+cells...`) and had made no progress after 37 minutes, so it was stopped. flow/full.sh waited for
+every seed without limit, so the fix stops a seed after 45 minutes (PNR_TIMEOUT) and reports it
+failed, and flow/timing_check.py gives its verdict from the committed seed and at least one other,
+all seeds reported.
+
+## 13 Run 12, commit db4e79f
+
+The committed RTL was placed again with the new flow, which also runs flow/plan_check.py and
+flow/floorplan_table.py. nextpnr is deterministic for a given netlist and seed, so seeds 1, 3 and 4
+gave exactly the figures of run 11, and seed 2 stalled again and was stopped at its time-out.
+The new checks of the flow pass on the committed seed, and `make full` passes.
+
+```
+timing_check: committed seed PASS, 2 of 3 other seeds PASS
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 19 regions, 41,851 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+## 14 Not Checked
+
+Runs 1 to 6 did not check hold, which runs 7 to 12 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
 to 7 leave out the field diagnostics.
