@@ -5,16 +5,16 @@ LFE5U-85F, speed grade 7, CABGA554. Four coded LVDS lanes enter on the left side
 are aligned, descrambled and corrected by four Reed-Solomon decoders. The corrected lanes are
 merged, their chunks are extracted and steered into two chunk queues, and each queue feeds one LVDS
 output link on the right side, 130 µs behind the source. The board microcontroller reaches every
-register over SPI.
+register, the playback and capture memories, the rate meters and the histograms over SPI.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets, assumed figures, rates |
-| doc/interface.rst | Top-level ports, SPI frame, register bus and registers |
-| doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
-| doc/vectors.rst | Formats of the test vectors that the model writes |
+| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets, assumed figures, rates, floorplan |
+| doc/interface.rst | Top-level ports, SPI frame, register bus, registers and the input bring-up procedure |
+| doc/design_review.rst | Faults found in the plan and in the built design, their fixes and the tests that cover them |
+| doc/vectors.rst | Formats of the test vectors that the model writes, the scenario format and the case table |
 | runs/ | Records of the runs that decided something |
 
 ## Layout
@@ -24,7 +24,7 @@ register over SPI.
 | rtl/ | SystemVerilog of the image, file list in rtl/files.f |
 | model/ | Bit-exact Python model of both ends of the link and of the field diagnostics, with its tests |
 | sim/ecp5/ | Behavioural models of the ECP5 primitives, for simulation only |
-| tests/ | Testbenches (tests/rs, tests/bridge, tests/spi, tests/top), coverage and gate-level runs, scenario cases, planted-fault table |
+| tests/ | Testbenches (tests/rs, tests/bridge, tests/spi, tests/regs, tests/top), coverage and gate-level runs, scenario cases, planted-fault table |
 | constraints/ | Pin, bank and clock constraints |
 | flow/ | Synthesis, packing, out-of-context, full-size and check scripts |
 
@@ -36,65 +36,91 @@ make test
 
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
 documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
-the Reed-Solomon decoder, bridge and SPI testbenches and the top-level testbench on the short
-cases, checks the line coverage of the short cases, synthesizes the whole design, packs it for the
-device, and plants every active fault of tests/faults/table.csv in a copy of the project to check
-that its named check catches it. The top-level and coverage runs take TOP_JOBS cases side by side
-(4 unless set).
+the Reed-Solomon decoder, bridge, SPI and register-meeting testbenches and the top-level testbench
+on the short cases, checks the line coverage of the short cases, synthesizes the whole design,
+packs it for the device, and plants every active fault of tests/faults/table.csv in a copy of the
+project to check that its named check catches it. The top-level and coverage runs take TOP_JOBS
+cases side by side (8 unless set).
 
-The full-size runs are `make full` (four seeds of nextpnr with the floorplan, timing and hold
-check, crossing bounds, bitstream and placement picture), `tests/top/run.sh build/top_tb full`
-(every scenario case), `make gate` (gate-level smoke test) and `tests/top/fourstate.sh
-build/fourstate` (four-state Icarus run), outside CI. `make ooc` times every unit alone. The build
-folder is `build/`, and a stage is redone when the content of its inputs changes.
+The release runs are outside CI:
 
-## Status
+| Command | Run |
+|---|---|
+| `make full` | Four seeds of nextpnr with the floorplan, timing and hold check, crossing bounds, pin and clock plan check, floorplan table, bitstream and placement picture |
+| `make long` | Full-length Verilator runs at 7.2 Gb/s (tests/top/long.list) |
+| `tests/top/run.sh build/top_tb full` | Every scenario case |
+| `make gate` | Gate-level smoke test on the synthesized netlist |
+| `tests/top/fourstate.sh build/fourstate` | Four-state Icarus run |
+| `make ooc` | Every unit alone, out of context |
 
-The figures below come from commit 504556a, the last change to the RTL, and from the runs named
-with them. The run records in runs/ give the commands and report excerpts.
+`tests/top/run.sh` takes a list name, a list file or one case name, and `--plant-crossing` runs a
+copy with a shortened trail to show the crossing monitor failing. The build folder is `build/`,
+and a stage is redone when the content of its inputs changes.
+
+## Release 1.0
+
+Release 1.0 is the complete first product: four slices per line, two outputs, the field
+diagnostics and the input bring-up. Its RTL, constraints and flow are those of commit 5249b4e, and
+the release runs below were made on that commit or, where named, on a nearby commit with the same
+RTL (db4e79f to 37dd3e8). The run records in runs/ give the commands and report excerpts, and
+runs/release_1.0 collects the release figures.
 
 ### Met
 
-- The link format, output format, registers, clock and reset plan, interface timing budgets and
-  assumed figures are specified, the field diagnostics included. The pin and bank plan is final,
-  checked against the Trellis database, and was proven by a routed trial of every I/O primitive
-  (runs/io_trial).
-- The model's 96 tests pass. Among them, 1,000 patterns of 9 to 12 errors are all detected, and
-  every planted rule change in model/tests/test_planted.py and model/tests/test_playback.py
-  makes its check fail.
-- The RS decoder testbench passes 57,085 checks against the model, with the fixed latency asserted
-  on every column. The bridge testbench passes 216,360 checks over resets of either side, and the
-  SPI testbench 95 checks of the repeat frames.
-- The top-level testbench passes all 36 cases of the full list bit for bit at the pins, among them
-  a 2,160-line picture whose last active line is 16 line periods before the next picture (r1_long,
-  9.7 ms of link, 30,626 checks). The 32
-  short cases run in CI, among them every case that the review table names and the three
-  diagnostics cases: a pattern loaded over SPI and played once, looped for three passes, without
-  the forwarded clock and across a dec reset (diag_playback), a capture read back and recomputed
-  by the model (diag_capture), and meter sets and histograms (diag_meters). Every case checks
-  the picture-start skew between the outputs, each line start against the 18,200-cycle trail
-  within the jitter of the specification, section 10.5, and each chunk's latency against 250 µs.
-  The full-rate runs carry 7.09 Gb/s of chunks at +/-200 ppm, and register reads show the peak
-  rx-to-dec FIFO level below 64 of its 512 entries.
-- A change of mode between pictures sends both pictures, to a longer and to a shorter line
-  period (mode cases), and the model and the RTL agree on rule 1 (rule1_lost_chunk).
+- Link format, output format, registers, clock and reset plan, interface timing budgets with the
+  sideband outputs and the board reset, assumed figures, floorplan and the input bring-up
+  procedure are specified. The pin and bank plan is final, checked against the Trellis database,
+  and `flow/plan_check.py` checks pins, banks, I/O types and clock frequencies against the routed
+  netlist of each full-size run.
+- The shortest supported line is 4.267 µs, from the requirements' 58,500 bytes per queue, and
+  every derived figure follows it (specification, sections 2.5 to 10.6). The full-rate cases carry
+  7.2 Gb/s of chunks at +/-200 ppm, and the full-length run sends a whole 2,250-line picture at
+  7.200 Gb/s of chunks over its active lines, 8.96 Gb/s of coded link, with scattered errors and
+  bursts, bit-exact at the pins (runs/full_length). The peak levels read over SPI are 1 of 512 in
+  the rx-to-dec FIFOs, 241 of 512 in the deskew FIFOs and 29 waiting lines in the queues.
+- No output line is longer than the longest supported line of 54 µs with its allowance (7,600 tx
+  cycles). Line starts continue through gap-only stretches, and a pause in the line starts gives
+  at most one 7,600-cycle line before freewheeled blank lines. Every case asserts the interval
+  between every pair of output line starts.
+- Queue rows, descriptors and ring entries are not written for 136.5 µs after the link leaves
+  the up state, so lines queued before an outage are read intact. A crossing monitor in every
+  top-level case asserts that every used tx read comes at least 5 µs after the last write of its
+  entry and 5 µs before the next (closest figures over the full list in runs/release_1.0).
+- The model's 141 tests pass. The RS decoder testbench passes 57,085 checks, the bridge testbench
+  216,360, the SPI testbench 95 and the register-meeting testbench (tests/regs) 20,335, which
+  places each same-cycle outcome of the interface document at its exact cycle and one cycle either
+  side.
+- The top-level testbench passes all 49 cases of the full list bit for bit at the pins on commit
+  5249b4e (734,194 checks), and the 43 short cases run in CI, among them every case that the
+  review table names. Every case checks the picture-start skew between the outputs, each line
+  start against the 18,200-cycle trail within the jitter of the specification, section 10.5, each
+  chunk's latency against 250 µs, every output line's length and the queue crossing rule.
+- The input bring-up case skews the 16 pairs by up to 1.7 ns and narrows their eye to half a bit
+  time, and the procedure of the interface document, run over SPI, finds taps 350 to 443 ps from
+  the nearest data edge on every pair, after which every lane locks and the pictures match the
+  model.
+- The capture recompute redoes blanking rules 1 to 3 from the read-back entries, for an
+  uncorrectable block, a block holding a picture start and a lost timing word.
 - Every unit meets its out-of-context target, a third above its clock (`make ooc` on commit
-  6fd0738, runs/ooc_*; no unit's RTL changed after it). The diagnostics use 3,217 LUTs and 49
-  EBRs and reach 102.04 MHz against 100.
-- Full-size place and route of the whole image with the floorplan (runs/full_pnr, run 10, commit
-  504556a): every clock meets setup on all four seeds, seed 1 being the committed one (rx 177.87,
-  dec 85.13, tx 158.60, ctl 87.01 MHz; the lowest figures over the four seeds are rx 175.16, dec
-  80.48, tx 157.85 and ctl 87.01 MHz). nextpnr's post-route hold analysis finds no violation on
-  any seed, and `make full` passes. The design uses 41,074 LUTs (49%), 31,285 flip-flops, 133
-  EBRs (63%) and 45 I/O. Every clock crossing is covered and bounded, and the bitstream packs.
-- The four-state Icarus run shows no unknown control output after reset (1,291 checks).
-- Line coverage of the RTL, the diagnostics included, is 94.11% on the short list, which CI checks
-  against 90% (tests/coverage, CI dry run on a clean clone of commit 84d13ff).
-- The gate-level smoke test passes the clean case on the netlist of commit 504556a with the same
-  708 checks as the RTL run (tests/gate, `make gate`, outside CI).
-- CI plants four faults (in the RS syndrome bank, an input pin site, the lane receiver's hunt
-  condition and the rate meter's window restart) and each is caught. `make test` took 13 minutes
-  with four jobs on a clean clone of commit 84d13ff.
+  db4e79f): lane receiver 229.73, timing generator 215.52, packetizer 222.77 MHz against 187;
+  RS decoder 141.66, deframer 154.70, merge and extractor 113.49, diagnostics 109.87 MHz against
+  100; host port 155.74 MHz against 67.
+- Full-size place and route of the whole image from a clean clone of commit 5249b4e (`make full`,
+  runs/release_1.0): the committed seed 1 and seeds 3 and 4 meet every clock (rx 176.09 to
+  181.16, dec 91.74 to 93.84, tx 156.57 to 159.92, ctl 84.08 to 91.86 MHz) with no hold violation
+  after routing. Seed 2 stalls in nextpnr's legaliser and is stopped and reported (known issue 7).
+  The design uses 41,917 LUTs (50%), 31,781 flip-flops, 133 EBRs (63%) and 45 I/O. Every clock
+  crossing is covered and bounded, the pin, bank and clock plans match the routed netlist, and the
+  bitstream packs.
+- The four-state Icarus run shows no unknown control output after reset (1,291 checks), and the
+  gate-level smoke test passes the clean case on the synthesized netlist (1,268 checks), both on
+  the RTL of commit db4e79f.
+- Line coverage of the RTL is 97.53% on the short list, which CI checks against 90%, and
+  `make test` passes from a clean clone of commit 37dd3e8 (`.ci/run`, 34 minutes with four make
+  jobs and eight cases side by side, while the release's full-size run shared the machine).
+- CI plants four active faults (in the RS syndrome bank, an input pin site, the rate meter's
+  window restart and the link monitor's run limit) and each is caught. F003's line is gone and
+  F001, F004 and F007 are equivalent (tests/faults/table.csv).
 
 ### Open
 
@@ -113,26 +139,31 @@ The known issues below are open. The second release (eight slices) is not built.
    only, because an SPI frame cannot start in a given ctl cycle.
 5. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
    the project's own DP16KD model, because the installed cell library declares DP16KD without a
-   simulation model. A ctl reset is not forced at gate level, because synthesis merges its source
-   with the dec reset source.
-6. The coverage figures count the CRC matrix functions, which run only at elaboration, as
-   uncovered lines.
-7. A pause in the source's line starts that is shorter than the trail, such as a gap-only stretch
-   of a few lines, is followed with idle words for its whole length, as the specification's
-   freewheel rule (section 4.6) requires, so the panels can see one line longer than the 54 µs of
-   section 10.6 and no blank lines during the pause.
-8. Played-back lines are checked for their spacing only. Their trail is not measured against a
+   simulation model. A ctl reset is not forced at gate level.
+6. Played-back lines are checked for their spacing only. Their trail is not measured against a
    pin, because a played block never crosses one, and their chunk latency is not checked.
-9. Meter windows start at a METER_WINDOW write whose cycle the testbench knows only to within the
-   SPI frame, so diag_meters checks codeword counts within one block of the model and the
-   corrected and uncorrectable counts exactly. The same-cycle rules of the interface (an arm in
-   the cycle of a trigger, a histogram clear against an increment) are reached at the top level
-   only within that uncertainty.
-10. The capture recompute in the model redoes rule 1 of the blanking rules for a bad block; rules 2
-    and 3 are not recomputed from a capture.
-11. The host's link reset during playback has no top-level case, and the model allows one pause of
-    the transmitter (for a playback load or a capture read-back) per case.
-12. The diagnostics' histogram update has 2% of margin out of context (the pick of the next
-    waiting verdict into the RAM address).
-13. dec_clk has 7% of margin on seed 3 of run 10 (80.48 MHz), on paths inside the chunk extractor
-    with over 9 ns of routing across the merge region; the other clocks keep at least 13%.
+7. nextpnr's static placer stalls in strict legalisation on seed 2 of the full image (runs 11 and
+   12 and the release run). The seed is stopped after 45 minutes and reported failed, and the timing verdict rests on
+   the committed seed and the other two.
+8. The playback memory is read and written at the same address in one cycle when the host writes
+   PLAYBACK_DATA to the column being played. The RTL sends the old or the new column, but the
+   block RAM's behaviour for such a collision was not confirmed for the device, so on the part
+   that one column can be neither.
+9. The crossing monitor finds the used reads from named nets of the top level, so it runs only in
+   the Verilator top-level build. The coverage, gate-level and four-state runs have no monitor.
+10. The rx-to-dec FIFO peak is 1 in every case, because the decoders never stall in simulation, so
+    the FIFO's margin under stalls is not shown.
+11. The capture recompute cannot apply rule 3 at long lines, because the kept blocks hold no later
+    line start, and it reports an unknown picture when a gap-only stretch runs past the kept
+    blocks. The trigger record takes the lowest failing lane, so lane skew could give a record
+    that differs from the one the model expects.
+12. An event due 1 to 4 tx cycles after a freewheeled line starts is started up to 4 cycles late,
+    inside the line-start jitter, while the model starts it on time.
+13. The bring-up case's eye model moves each data edge by a uniform random amount, so the counts
+    near the edge of the eye are chance, and the model knows nothing of the bring-up, so lane lock
+    during the procedure is checked only by the testbench.
+14. After a hold-off the RTL comes up one super-block after the model's nominal time, which the
+    model's tolerance covers. Cases keep picture starts clear of both times.
+15. `make test` took 34 minutes on a clean clone, against the aim of about 20. The short list's
+    bring-up, playback and capture cases take 5 to 8 minutes each, most of it the 10,240-word
+    playback pattern loaded over SPI at 10 MHz and the SPI waits of the bring-up procedure.
