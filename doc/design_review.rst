@@ -228,7 +228,7 @@ B8  A pause in the line starts shorter than the  serious  Line starts continue t
     line as long as the pause, up to about 120            7,600 tx cycles and then freewheels (section
     µs, beyond the longest supported line.                4.6, rule 2).
 B9  Lines queued before an outage are read for   serious  Write hold-off of 10,240 dec cycles (136.5   ``switch_collision``, ``outage_jump``; the
-    up to 126.5 µs after it, but rows,                    µs) after the link leaves the up state, and  crossing monitor in every case; playback
+    up to 126.6 µs after it, but rows,                    µs) after the link leaves the up state, and  crossing monitor in every case; playback
     descriptors and ring entries were written             a playback lead of 48 fill blocks (sections  lead in ``diag_playback``
     again about 30 µs after a switch to                   4.9.1, 5.1 and 10.4).
     playback. With a line-count jump a slot that
@@ -274,4 +274,62 @@ B17 The model counted a lane's run of            moderate The model checks the r
     reaching 16 inside a block and followed by
     correctable codewords did not take the link
     down in the model, while the RTL did.
+=== ============================================ ======== ============================================ ==========================================
+
+7 Faults Found in the Plan of the Eight-Slice Extension
+=======================================================
+
+Before the eight-slice extension was specified in detail, a review of its plan found E1 to E3.
+Section 14 of the specification was then reviewed once more, by working cases through it against
+the requirements, and that review found E4 to E10. Section 14 carries every fix. The extension is
+not built yet, so its cases are named but do not exist. The faults are given in the following
+table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+E1  The eight-slice case at full rate could not  serious  As B7: the shortest line is 4.267 µs, and    Eight-slice cases at 7.2 Gb/s and +/-200
+    be generated, because the model's source              the eight-slice budgets are derived at it    ppm, and a full-length eight-slice picture
+    refused lines under 303 columns (B7 at eight          (section 14.5).                              (second release, not built)
+    slices).
+E2  An eight-slice picture followed at full rate serious  Header validity stays LEN 1 to 960 and SLICE Changes from eight to four slices and back
+    by a four-slice one: slice 0's header (LEN            below 8, and SLICE below SLICES and LEN at   at full rate with no slack, and a lost
+    900) comes right behind the parameter packet          most 3,840 / SLICES are conditions of        parameter packet at a change (second
+    and was checked against the old 480-byte              acceptance, in the stage where the picture's release, not built)
+    bound in the parser's first stage, so the             slice count is current (section 14.2).
+    parser hunted and the whole picture was
+    blanked.
+E3  The send time and the row crossing margin    minor    Send time, latency and the row and           Section 14.5; the crossing monitor in
+    were taken as unchanged at eight slices.              descriptor margins derived again at eight    every case
+    Line L+32's first chunk can start right               slices and 4.267 µs lines, the row margin
+    after its block's timing beat, so it lands            from the block start: 9.9 µs (sections 10.4
+    143.8 µs after L starts, under 10 µs after            and 14.5).
+    L's last read.
+E4  Capture of an eight-slice picture: rule 1    moderate CAPTURE_TRIGGER records the extractor's      Capture of an eight-slice picture (second
+    needs to know whether the line being filled           slice count at the trigger, and the          release)
+    is complete, which depends on SLICES, and             recompute takes it from there (sections 14.2
+    the kept blocks need not hold the parameter           and 14.6).
+    packet. A four-slice line with slices 0 to 3
+    before the bad block and an eight-slice line
+    whose slices 4 to 7 lie in it keep the same
+    columns but blank differently.
+E5  A parameter set with SLICES 6, 0 or 1 left   minor    Only a clean set gives a picture its slice   SLICES other than 4 or 8 (second release)
+    the slice count, the steering formula and             count, otherwise the picture has none and
+    EXTRACT_STATUS open.                                  its chunks are refused (section 14.1).
+E6  PACKET_ERRORS did not say in which pictures  minor    Refusals count only in a picture being       Lost parameter packet at a change (second
+    a refusal at acceptance counts, and the               queued (section 14.2).                       release)
+    model and the RTL differ for a picture whose
+    parameter packet was lost.
+E7  A parameter packet header with a nonzero     minor    A parameter packet header is valid only with Damaged parameter packet at a change
+    SLICE was refused by the RTL and accepted by          SLICE 0 (section 14.2).                      (second release)
+    the model.
+E8  A refused chunk naming a line that is        minor    A refusal changes no line's state and not    Chunk longer than 3,840 / SLICES (second
+    already complete could make that line                 the line being filled (section 14.2).        release)
+    incomplete under one reading.
+E9  SWIDTH x SLICES / 2 can exceed 16 bits, so   minor    A set whose SWIDTH x SLICES exceeds 3,840 is Model test of the clean check (second
+    the regenerated WIDTH wraps.                          not clean (section 14.1).                    release)
+E10 The eight-slice row margin, the outage and   minor    Derived again in section 14.5: 9.90 µs row   Section 14.5
+    playback read ends, the packet beats of rule          margin, 3.72 Gb/s per output with headers
+    3 and the output rate with headers were not           against 4.48 Gb/s.
+    restated.
 === ============================================ ======== ============================================ ==========================================

@@ -370,3 +370,23 @@ A run of zero counts shorter than 8 taps (200 ps) shows an eye narrower than the
 (assumed A1 and A2 of the specification) and is reported by the firmware rather than used. While
 HOLD is set and a pair is off its eye, the lane's data is wrong, so the link goes down on
 uncorrectable codewords and the outputs send blank lines.
+
+6 Second Release
+================
+
+The registers above are those of release 1.0. The second release, which carries eight-slice
+pictures, changes the registers given in the following table, as the specification derives in its
+section 14. Every other register and rule of this document stays as it is.
+
+=============== ====== ======== ================================================================
+Register        Window Offset   Change
+=============== ====== ======== ================================================================
+VERSION         ctl    0x004    0x00020000, release 2.0
+EXTRACT_STATUS  dec    0x100    [7:4] slice count of the current picture, 4 or 8, and 0 while the
+                                current picture has no clean parameter set
+PACKET_ERRORS   dec    0x110    Also counts valid chunk headers refused at acceptance (SLICE at
+                                or above SLICES, or LEN above 3,840 / SLICES) in a picture
+                                being queued
+CAPTURE_TRIGGER dec    0x81C    [24:21] slice count of the extractor's current picture at the
+                                trigger, 4 or 8, and 0 without one
+=============== ====== ======== ================================================================

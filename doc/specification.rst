@@ -437,7 +437,7 @@ super-block until the lanes match and the decoder latency of two blocks.
 
 A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and
 ring entry of one pass until it has been read. The last line of a pass starts at the latest in block
-LAST and is read by 133.8 µs after its start (section 10.4). The next pass writes its first slot or
+LAST and is read by 133.9 µs after its start (section 10.4). The next pass writes its first slot or
 ring entry at least two block times after its block 0 entered the deframers, and 40 fill blocks take
 146.0 µs, so the margin is at least 12 µs. During the spacing no line starts, so the timing
 generator freewheels with blank lines, and the picture start of the next pass re-phases it
@@ -548,7 +548,7 @@ Going down flushes the decoders, the deskew FIFOs and the extractor. The timing 
 freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
 queues before the link went down are still sent.
 
-Lines queued before the link went down are read by tx for up to 126.5 µs after it (section 10.4),
+Lines queued before the link went down are read by tx for up to 126.6 µs after it (section 10.4),
 and the line count and picture number can jump across an outage, at a switch to or from playback
 or at a source restart. A new line could then reuse a slot or ring entry that tx has still to
 read. When the link leaves the up state, the deskew FIFOs and the extractor therefore stay flushed
@@ -785,8 +785,9 @@ up to 31 lines wait and one more is being sent, 32 slots. The 32 slots of 61,440
 10.3 Latency
 ------------
 
-Pin-to-pin latency is the 130 µs trail, plus at most 526 tx cycles (3.76 µs) to send a line, plus
-the output register and ODDRX2F stages (under 0.1 µs), 133.9 µs against the limit of 250 µs.
+Pin-to-pin latency is the 130 µs trail, plus the packetizer's preparation of about 20 tx cycles
+and at most 526 tx cycles to send a line (3.90 µs in all), plus the output register and ODDRX2F
+stages (under 0.1 µs), 134.0 µs against the limit of 250 µs.
 
 10.4 Queue Crossing Margins
 ---------------------------
@@ -795,11 +796,11 @@ The crossing's rule is that every read whose data is used comes at least 5 µs a
 last write and at least 5 µs before its next write. The margins below are derived at the shortest
 line of 4.267 µs unless stated, and are given in the table that follows them.
 
-Line L's slot and descriptor are read from 130 µs to 133.8 µs after L starts. Line L+32 starts at
+Line L's slot and descriptor are read from 130 µs to 133.9 µs after L starts. Line L+32 starts at
 least 136.5 µs after L. Its first chunk can begin right after the timing beat of the block that
 carries its start, which can lie up to 254 columns (3.6 µs) before the start, so at 132.9 µs.
 A block is released three block times (10.95 µs) after its timing beat at the earliest, so the
-first row of L+32 reaches the queue at 143.8 µs, 10.0 µs after the last read of L. The descriptor
+first row of L+32 reaches the queue at 143.8 µs, 9.9 µs after the last read of L. The descriptor
 of L+32 is initialized at the release of the same block, 13.8 µs after L's descriptor was read at
 L's line start.
 
@@ -813,18 +814,18 @@ a shortest picture comes 160 µs after its start.
 
 When the link goes down, the lines queued before it started at least two block times (7.3 µs)
 before, because a line's first write is its descriptor at the release of its start block. Their
-reads therefore end by 126.5 µs after the link went down. The hold-off of 136.5 µs (section 5.1)
-keeps the first write after an outage at least 10.0 µs behind them.
+reads therefore end by 126.6 µs after the link went down. The hold-off of 136.5 µs (section 5.1)
+keeps the first write after an outage at least 9.9 µs behind them.
 
 ====================================== ====================== ==================================
 Entry                                  Last write to read     Read to next write
 ====================================== ====================== ==================================
-Queue row                              110.5 µs (11 µs at     10.0 µs
+Queue row                              110.5 µs (11 µs at     9.9 µs
                                        54 µs lines)
 Slot descriptor                        110.5 µs (11 µs at     13.8 µs
                                        54 µs lines)
 Ring entry and tag                     at least 110 µs        at least 100 µs
-Any entry across an outage             --                     10.0 µs (hold-off)
+Any entry across an outage             --                     9.9 µs (hold-off)
 ====================================== ====================== ==================================
 
 10.5 Picture-Start Skew and Line Jitter
@@ -1068,3 +1069,128 @@ unit with most cells in it, lines mark the regions, block RAMs have a white rim 
 .. figure:: ../runs/release_1.0/placement.png
 
    Placement of the release 1.0 run, seed 1, with the floorplan regions
+
+14 Eight-Slice Extension
+========================
+
+The second release extends the chunk extractor, the slice steering, the slot descriptors and the
+parameter regeneration to eight slices per line, four per output, on the same pins, clocks,
+memories and floorplan. This section gives every rule that changes. Where it differs from sections
+2 to 10, this section applies to the second release, and sections 2 to 10 describe release 1.0 as
+built. The VERSION register reads 0x00020000 in the second release.
+
+14.1 Slice Count
+----------------
+
+The slice count of a picture is the SLICES field of its own parameter packet. Both 4 and 8 are
+accepted, so a source can change between four- and eight-slice pictures at any picture boundary,
+as at any other parameter change. A parameter set with another SLICES value is not clean, which
+blanks its picture by rule 4 of section 5.3. Only a clean parameter set gives its picture a slice
+count. A picture without one, because its packet was lost, damaged or not clean, has no slice
+count, and none of its chunks is accepted.
+
+A line carries at most 3,840 bytes of chunks, as in release 1.0, so CHUNK is at most 3,840 / SLICES
+and an eight-slice chunk holds at most 480 bytes. A parameter set whose CHUNK exceeds 3,840 / SLICES,
+or whose SWIDTH x SLICES exceeds 3,840, is not clean, so the regenerated WIDTH always fits. The
+chunk rate is unchanged, 7.2 Gb/s in all and 3.6 Gb/s for each output.
+
+14.2 Header Validity and Acceptance
+-----------------------------------
+
+Header validity never depends on the picture, so the parser's framing stays the same across a
+change of slice count. A chunk header is valid when HCRC matches, TYPE is one of the two values,
+LEN is 1 to 960 and SLICE is below 8. A parameter packet header is valid when HCRC matches, LEN is
+128 and SLICE is 0.
+
+The extractor takes the picture's slice count from its accepted parameter packet, which the source
+order places before the picture's first chunk, in the pipeline stage where chunks are accepted. A
+chunk is accepted under the rules of section 4.4, with slices 0 to SLICES-1 in order, and only when
+its SLICE is below SLICES and its LEN is at most 3,840 / SLICES. A valid header that fails either
+condition is not accepted and is counted as a packet error when its picture is being queued. A
+refusal changes no line's state and not the line being filled, so a line that lacks the refused
+slice stays incomplete and a line already complete stays complete, while the parser stays in step.
+A four-slice picture therefore refuses SLICE 4 to 7 at acceptance, where release 1.0 refused them
+as invalid headers. A line is complete when all SLICES chunks are in both queues.
+
+The capture keeps no parameter packet of its own, and rule 1 needs the slice count to tell whether
+the line being filled is complete. CAPTURE_TRIGGER therefore records the slice count of the
+extractor's current picture at the trigger, and the model's recompute of section 4.9.2 takes it
+from there.
+
+14.3 Steering and Slots
+-----------------------
+
+Slice s of a picture with slice count n goes to queue s div (n / 2), as that output's chunk
+k = s mod (n / 2). Slots keep 120 rows (1,920 bytes) per output line, and the chunks of a line for
+one output are packed back to back from row 0 of its slot. Four chunks of at most 480 bytes take at
+most 120 rows, and two of at most 960 bytes the same, so no accepted line overflows its slot. The
+write side also refuses every row beyond row 119 of a slot.
+
+The slot descriptor holds four lengths for each queue. Length k of the table of queue h belongs to
+slice h x n / 2 + k, and a length of zero marks a chunk that is not expected or did not arrive.
+A four-slice line leaves lengths 2 and 3 at zero.
+
+14.4 Regeneration
+-----------------
+
+The regenerated parameter packet of output h carries WIDTH = SWIDTH x SLICES / 2, SLICES / 2 (2 or
+4), HALF = h and a new PCRC, and its header a new HCRC. A chunk packet header carries SLICE = s - h
+x SLICES / 2 and a new HCRC. An output line sends its chunks in the order of k.
+
+14.5 Budgets at Eight Slices
+----------------------------
+
+The budgets of section 10 are derived again at eight slices and at the shortest line of 4.267 µs.
+They are given in the following table.
+
+======================================= ================================ =====================
+Quantity                                Eight slices                     Four slices
+======================================= ================================ =====================
+Output line, bytes                      8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
+                                                                         2,104
+Output line, tx cycles to send, with    534 + 20 = 554 (3.96 µs)         526 + 20 = 546
+the packetizer's preparation                                             (3.90 µs)
+Tx cycles per shortest line, less       589                              589
+jitter and clock error
+Merged packet beats per line (first     248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
+line of a picture)
+Pin-to-pin latency                      134.1 µs                         134.0 µs
+Row margin, last read of line L to      9.90 µs                          9.95 µs
+first row of line L+32
+Descriptor margin, read of line L to    13.8 µs                          13.8 µs
+first write of line L+32
+Last read after an outage, and the      126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
+hold-off's margin after it
+Last read of a playback pass            134.0 µs                         133.9 µs
+Output link, chunks and headers         3.72 Gb/s                        3.66 Gb/s
+per output at the shortest line
+======================================= ================================ =====================
+
+An eight-slice line carries eight header beats and 240 payload beats, since 480 bytes fill 30 beats
+without padding. The row margin follows section 10.4. The first chunk of line L+32 can begin right
+after the timing beat of its start block, up to 3.6 µs before its start, and reaches the queue
+143.8 µs after L starts, while the last row of L is read by 130 µs plus the send time of 3.96 µs.
+The margin of 9.90 µs is 8 tx cycles below that of four slices and above the crossing rule of
+5 µs. Under rule 3 of section 2.7 an eight-slice line needs 248 packet beats, 257 on a picture's
+first line, where one block has 238. The requirements give each output at most 3.6 Gb/s of chunks
+plus headers and also 3.6 Gb/s of chunks. The chunks alone are the external figure that is kept,
+and with their headers an output carries 3.66 Gb/s at four slices and 3.72 Gb/s at eight, against
+4.48 Gb/s of capacity.
+
+14.6 Registers
+--------------
+
+The registers that change are given in the following table.
+
+=============== ====== ======== ================================================================
+Register        Window Offset   Change
+=============== ====== ======== ================================================================
+VERSION         ctl    0x004    0x00020000, release 2.0
+EXTRACT_STATUS  dec    0x100    [7:4] slice count of the current picture, 4 or 8, and 0 while the
+                                current picture has none (section 14.1)
+PACKET_ERRORS   dec    0x110    Also counts valid chunk headers refused at acceptance (SLICE at
+                                or above SLICES, or LEN above 3,840 / SLICES) in a picture
+                                being queued
+CAPTURE_TRIGGER dec    0x81C    [24:21] slice count of the extractor's current picture at the
+                                trigger, 4 or 8, and 0 without one
+=============== ====== ======== ================================================================

@@ -11,7 +11,7 @@ register, the playback and capture memories, the rate meters and the histograms 
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets, assumed figures, rates, floorplan |
+| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets, assumed figures, rates, floorplan, eight-slice extension |
 | doc/interface.rst | Top-level ports, SPI frame, register bus, registers and the input bring-up procedure |
 | doc/design_review.rst | Faults found in the plan and in the built design, their fixes and the tests that cover them |
 | doc/vectors.rst | Formats of the test vectors that the model writes, the scenario format and the case table |
@@ -124,7 +124,9 @@ runs/release_1.0 collects the release figures.
 
 ### Open
 
-The known issues below are open. The second release (eight slices) is not built.
+The known issues below are open. The second release (eight slices, four per output) is specified
+in section 14 of the specification and its specification was reviewed (design review, section 7),
+but its model, RTL and cases are not built, so release 1.0 remains the built image.
 
 ## Known Issues
 
@@ -167,3 +169,6 @@ The known issues below are open. The second release (eight slices) is not built.
 15. `make test` took 34 minutes on a clean clone, against the aim of about 20. The short list's
     bring-up, playback and capture cases take 5 to 8 minutes each, most of it the 10,240-word
     playback pattern loaded over SPI at 10 MHz and the SPI waits of the bring-up procedure.
+16. A parameter packet header with a valid HCRC and a SLICE of 4 to 7 is refused by the RTL and
+    accepted by the model. No source sends one and no case holds one. The second release makes
+    SLICE 0 a condition of a valid parameter header in both (design review, E7).
