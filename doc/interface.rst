@@ -124,7 +124,7 @@ The ctl registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  ID               RO     0x4653504C  Identification
-0x004  VERSION          RO     0x00010000  Release 1.0
+0x004  VERSION          RO     0x00020000  Release 2.0
 0x008  SCRATCH          RW     0x00000000  Free for host use
 0x00C  CONTROL          RW     0x00000000  [0] rx reset, [1] dec reset, [2] tx reset, [3] link
                                            reset, held while set
@@ -201,13 +201,16 @@ Offset Name             Access Reset       Content
                                            the last read of this register
 0x100  EXTRACT_STATUS   RO     --          [0] link up, [1] lanes matched, [2] waiting for a clean
                                            picture (1 from link-down until the first clean
-                                           picture), [3] write hold-off running, [15:8] current
-                                           PIC, [29:16] current LC
+                                           picture), [3] write hold-off running, [7:4] slice
+                                           count of the current picture, 4 or 8, and 0 while it
+                                           has none, [15:8] current PIC, [29:16] current LC
 0x104  PICTURES         RC     0x00000000  Pictures started
 0x108  LINES            RC     0x00000000  Line starts recovered
 0x10C  CHUNKS           RC     0x00000000  Chunks queued
-0x110  PACKET_ERRORS    RC     0x00000000  Invalid headers, and chunks out of order in a picture
-                                           being queued
+0x110  PACKET_ERRORS    RC     0x00000000  Invalid headers, and chunks out of order or refused
+                                           at acceptance (SLICE at or above the slice count, or
+                                           LEN above 3,840 / slice count) in a picture being
+                                           queued
 0x114  BAD_BLOCKS       RC     0x00000000  Blocks with an uncorrectable codeword
 0x118  BLANKED_PICTURES RC     0x00000000  Pictures with at least one blanked line
 0x11C  DESKEW_LEVEL     RO     --          [9:0] highest deskew FIFO level since the last read
@@ -247,7 +250,9 @@ Offset Name                Access Reset       Content
                                               the triggering block, [11:10] lowest triggering
                                               lane, [15:12] its codeword flags, [19:16] lanes
                                               with an uncorrectable codeword in that cycle,
-                                              [20] triggered by TRIGGER_NOW
+                                              [20] triggered by TRIGGER_NOW, [24:21] slice count
+                                              of the extractor's current picture, 4 or 8, and 0
+                                              without one
 0x820  CAPTURE_KEPT        RO     0x00000000  Lane l at 0x820 + 4 x l: [11:0] entries written
                                               since the last arm, or since the dec reset before
                                               the first arm, stopping at 2,048
@@ -269,7 +274,9 @@ The tag word of a capture entry holds the entry's bits 35:32 in [3:0] ([0] colum
 After the trigger, entry 2,047 - POST of each lane is the last one written before the trigger
 cycle, and entries beyond CAPTURE_KEPT counted from the newest are older than the arm. An arm
 clears CAPTURE_TRIGGER. When TRIGGER_NOW and a decoder trigger fall in the same cycle, the record
-holds the decoder's fields with bit 20 set.
+holds the decoder's fields with bit 20 set. The slice count in bits 24:21 is taken in the trigger
+cycle for either trigger, and the recompute of a capture takes it from there (specification,
+section 4.9.2).
 
 Where a host access meets a hardware update on one register or memory, the outcome is given in the
 following table. The cycle of an access is the dec cycle in which its request reaches the
@@ -371,22 +378,16 @@ A run of zero counts shorter than 8 taps (200 ps) shows an eye narrower than the
 HOLD is set and a pair is off its eye, the lane's data is wrong, so the link goes down on
 uncorrectable codewords and the outputs send blank lines.
 
-6 Second Release
-================
+6 Changes from Release 1.0
+==========================
 
-The registers above are those of release 1.0. The second release, which carries eight-slice
-pictures, changes the registers given in the following table, as the specification derives in its
-section 14. Every other register and rule of this document stays as it is.
+Release 2.0 carries pictures of four or eight slices per line. It changes the registers below,
+which section 4 gives in full, and every other register and rule of this document is that of
+release 1.0. The specification lists every change of the release in its section 14.
 
-=============== ====== ======== ================================================================
-Register        Window Offset   Change
-=============== ====== ======== ================================================================
-VERSION         ctl    0x004    0x00020000, release 2.0
-EXTRACT_STATUS  dec    0x100    [7:4] slice count of the current picture, 4 or 8, and 0 while the
-                                current picture has no clean parameter set
-PACKET_ERRORS   dec    0x110    Also counts valid chunk headers refused at acceptance (SLICE at
-                                or above SLICES, or LEN above 3,840 / SLICES) in a picture
-                                being queued
-CAPTURE_TRIGGER dec    0x81C    [24:21] slice count of the extractor's current picture at the
-                                trigger, 4 or 8, and 0 without one
-=============== ====== ======== ================================================================
+- VERSION reads 0x00020000 (section 4.1).
+- EXTRACT_STATUS bits 7:4 give the slice count of the current picture, where they read 0 in
+  release 1.0 (section 4.3).
+- PACKET_ERRORS also counts chunks refused at acceptance in a picture being queued (section 4.3).
+- CAPTURE_TRIGGER bits 24:21 give the slice count of the extractor's current picture at the
+  trigger, where they read 0 in release 1.0 (section 4.4).

@@ -8,9 +8,10 @@ Fiber Display-Link Video Splitter: Specification
 The splitter receives the coded display link from the optical front-end chip as four lanes on the
 left side of an LFE5U-85F-7 in the CABGA554 package. Each lane is aligned, descrambled and
 corrected by its own Reed-Solomon decoder. The four corrected lanes are merged into one stream of
-16-byte beats, from which the transport chunks and parameter packets are extracted. The four slice
-chunks of each source line are steered into two chunk queues, slices 0 and 1 to queue 0 and slices
-2 and 3 to queue 1. Each queue feeds one output link on the right side of the die. One panel timing
+16-byte beats, from which the transport chunks and parameter packets are extracted. A source line
+carries four or eight slice chunks, as its picture's parameter packet states, and they are steered
+into two chunk queues, the first half of the slices to queue 0 and the second half to queue 1. Each
+queue feeds one output link on the right side of the die. One panel timing
 generator starts every output line on both links on the same transmit clock cycle, 130 µs after the
 line started at the input pins.
 
@@ -127,14 +128,17 @@ Bytes   Field   Content
 4-5     LN      Line number within the picture (bits 15:12 zero); 0 for a parameter packet
 6       SLICE   Slice index (0 to SLICES-1); 0 for a parameter packet
 7       --      Zero
-8-9     LEN     Payload length in bytes: 1 to 960 for a chunk, 128 for a parameter packet
+8-9     LEN     Payload length in bytes: 1 to 3,840 / SLICES for a chunk, 128 for a parameter
+                packet
 10-13   --      Zero
 14-15   HCRC    CRC-16 as in section 2.2 over bytes 0 to 13
 ======= ======= ==============================================================================
 
-A header is valid when HCRC matches, TYPE is one of the two values, LEN is in range and SLICE is
-below the image's slice count (4 in this release). Reserved bytes are not checked. A parameter
-set whose SLICES field differs from the image's slice count is not clean.
+Header validity does not depend on the picture, so the parser keeps its framing across a change of
+slice count. A chunk header is valid when HCRC matches, TYPE is 0xC3, LEN is 1 to 960 and SLICE is
+below 8. A parameter packet header is valid when HCRC matches, TYPE is 0x5A, LEN is 128 and SLICE is
+0. Reserved bytes are not checked. The tighter bounds of a chunk's SLICE and LEN are conditions of
+its acceptance (section 4.4).
 
 The parameter packet payload is the picture's parameter set of 128 bytes.
 
@@ -144,15 +148,26 @@ Bytes   Field       Content
 0-1     WIDTH       Picture width in pixels, at most 3,840
 2-3     HEIGHT      Active lines, each carrying SLICES chunks
 4-5     TOTAL       Lines per picture, active and blank, 8 to 4,095
-6       SLICES      Slices per line, 4 (8 in the second release)
+6       SLICES      Slices per line, 4 or 8
 7       HALF        0xFF for a whole picture, 0 or 1 in a regenerated packet
 8-9     SWIDTH      Slice width in pixels, WIDTH / SLICES
-10-11   CHUNK       Largest chunk in bytes, at most 960
+10-11   CHUNK       Largest chunk in bytes, at most 3,840 / SLICES (960 or 480)
 12-13   BPP         Bits per pixel in units of 1/16
 14-123  CODEC       Codec parameters, passed through unchanged
 124-127 PCRC        CRC-32 (polynomial 0x04C11DB7 reflected, initial value and final XOR
                     0xFFFFFFFF) over bytes 0 to 123, most significant byte first
 ======= =========== ==========================================================================
+
+A parameter set is clean when its PCRC matches, SLICES is 4 or 8, CHUNK is at most 3,840 / SLICES
+and SWIDTH x SLICES is at most 3,840. No other field is checked. A line therefore carries at most
+3,840 bytes of chunks at either slice count, and the regenerated WIDTH of section 3 always fits its
+field. The chunk rate is at most 7.2 Gb/s in all and 3.6 Gb/s for each output at either slice
+count.
+
+The slice count n of a picture is the SLICES field of its clean parameter set. A source can change
+between four- and eight-slice pictures at any picture boundary, as at any other parameter change. A
+picture whose parameter packet was lost, damaged or not clean has no slice count, none of its
+chunks is accepted, and it is blanked by rule 4 of section 5.3.
 
 2.7 Source Order
 ----------------
@@ -167,7 +182,8 @@ The transmitter obeys the following rules, and the receiver relies on them.
    timing beat that carries the start of line L+2, and the first chunk of L starts before the
    timing beat of L+1. All chunks of line L come before the first chunk of line L+1, and the chunks
    of a picture's last line end before the timing beat of the next picture's start (assumed A5,
-   section 11). A 4.267 µs line spans 1.17 blocks, and its chunks need up to 244 packet beats
+   section 11). A 4.267 µs line spans 1.17 blocks, and its chunks need up to 244 packet beats at
+   four slices and 248 at eight (253 and 257 on a picture's first line, with the parameter packet)
    where one block has 238, so a line's chunks may run into the first block of the next line.
 4. Gap beats fill every packet beat that no packet uses. FHB is set in every block.
 5. Line starts continue through a gap-only stretch, which is a run of lines without chunks (lines
@@ -210,10 +226,15 @@ Bits    Field   Content
 
 A line of an active picture whose line number is HEIGHT or more is sent unblanked and empty.
 
-The regenerated parameter packet of output h is the source packet with WIDTH set to SWIDTH *
-SLICES / 2, SLICES halved, HALF set to h and PCRC recomputed. Its header keeps PIC and LC, and
-HCRC is recomputed. Its reserved bytes are sent as zero. A chunk packet header is regenerated with SLICE set to the slice index minus
-2h and HCRC recomputed. The payload beats are sent as received.
+Output 0 carries the first half of a picture's slices and output 1 the second half, two slices each
+at four slices per line and four each at eight. In a picture with slice count n, slice s is sent by
+output h = s div (n / 2) as its chunk k = s - h x n / 2.
+
+The regenerated parameter packet of output h is the source packet with WIDTH set to SWIDTH x
+SLICES / 2, SLICES halved (2 or 4), HALF set to h and PCRC recomputed. Its header keeps PIC and LC,
+and HCRC is recomputed. A chunk packet header keeps TYPE, PIC, LC, LN and LEN, and is regenerated
+with SLICE set to k and HCRC recomputed. The reserved bytes of both headers are sent as zero, and
+the payload beats are sent as received.
 
 A line starts an output picture (PS set, LN 0) when it is the first line after a tx reset, when
 its timing event has PS set, or when LN would reach the measured lines per picture on a freewheeled
@@ -316,23 +337,39 @@ after link-up, parsing restarts at the FHB beat of the next good block. Packets 
 discarded. The line being filled is the line of the last accepted chunk. A chunk is accepted when
 its PIC is the current picture and either its LC is the line being filled and its SLICE is the next
 slice expected, or its LC is the newest started line, newer than the line being filled, and its
-SLICE is 0. Accepting slice 0 of a
-newer line closes the line being filled, which stays incomplete if a slice is missing. The payload
-beats of an accepted chunk are written into the queue of its slice. A parameter packet is accepted
-only when its LC is that of the picture's first line.
+SLICE is 0. Accepting slice 0 of a newer line closes the line being filled, which stays incomplete
+if a slice is missing. The payload beats of an accepted chunk are written into the queue of its
+slice (section 4.5). A parameter packet is accepted only when its LC is that of the picture's first
+line.
+
+A chunk that meets these conditions is still refused when its picture has no slice count n, when
+its SLICE is n or more, or when its LEN exceeds 3,840 / n (960 at four slices, 480 at eight). A
+refused chunk is counted as a packet error when its picture is being queued, and its payload is
+skipped, so the parser stays in step. A refusal changes no line's state and not the line being
+filled, so a line that lacks the refused slice stays incomplete and a line already complete stays
+complete. A four-slice picture therefore refuses a chunk with SLICE 4 to 7, whose header is valid.
+
+The current picture's slice count is cleared when a picture starts and set to SLICES when the
+picture's clean parameter packet is accepted, which the source order places before the picture's
+first chunk. The count is kept in the pipeline stage where chunks are accepted, so a chunk right
+behind a parameter packet with a new slice count is judged by the new count.
 
 4.5 Slice Steering and Chunk Queue
 ----------------------------------
 
 A queue is a dual-clock RAM of 4,096 rows of 16 bytes in 32 EBRs, written in dec and read in tx.
 Rows 0 to 3,839 are 32 line slots of 120 rows (1,920 bytes). The line with line count LC uses
-slot LC mod 32, and its chunks are packed back to back from row 0 of the slot. Rows 3,840 to
-4,095 hold the parameter ring, eight entries of 32 rows keyed by PIC mod 8, of which eight rows
-hold the parameter set.
+slot LC mod 32. Slice s of a picture with slice count n is written to queue s div (n / 2) as that
+output's chunk k = s mod (n / 2), and the chunks of a line for one output are packed back to back
+from row 0 of its slot. Two chunks of at most 960 bytes and four of at most 480 bytes both take at
+most 120 rows, so no accepted line overflows its slot. The write side also drops every row beyond
+row 119 of a slot. Rows 3,840 to 4,095 hold the parameter ring, eight entries of 32 rows keyed by
+PIC mod 8, of which eight rows hold the parameter set.
 
 The slot descriptor table holds, for each slot, LC, PIC, LN, the picture-start flag, a BLANK bit,
-a COMPLETE bit and the length of each chunk. Length k of the table of queue h belongs to slice
-2h + k, and is zero for a slice that did not arrive. The ring tag table holds PIC and a VALID bit for each
+a COMPLETE bit and four chunk lengths. Length k of the table of queue h belongs to slice
+h x n / 2 + k, and is zero for a chunk that is not expected or did not arrive, so a four-slice line
+leaves lengths 2 and 3 at zero in both tables. The ring tag table holds PIC and a VALID bit for each
 ring entry. Both tables are written in dec and read asynchronously in tx. The crossing is safe by
 timing, because every read whose data is used comes at least 5 µs after the entry's last write
 and at least 5 µs before its next write. Section 10.4 derives the margins, and the write hold-off
@@ -384,7 +421,9 @@ exceeds a block (511 tx cycles), so at most one line starts in a block.
 
 The packetizer sends the words of section 3 for each line. It reads the chunk payload from its
 queue slot and the parameter set from the ring entry of the picture, and regenerates both headers
-and the parameter packet.
+and the parameter packet. It sends the chunks of its descriptor whose length is not zero, in the
+order of k. Chunk k starts in the slot at the sum of the row counts, ceil(length / 16), of chunks
+0 to k-1.
 
 4.8 Host Port and Supervisor
 ----------------------------
@@ -435,13 +474,13 @@ beats and its parity. The lead of 175.2 µs lets the link come up (section 5.1) 
 the first picture of the pattern can be clean. It covers the write hold-off of 136.5 µs, up to one
 super-block until the lanes match and the decoder latency of two blocks.
 
-A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and
-ring entry of one pass until it has been read. The last line of a pass starts at the latest in block
-LAST and is read by 133.9 µs after its start (section 10.4). The next pass writes its first slot or
-ring entry at least two block times after its block 0 entered the deframers, and 40 fill blocks take
-146.0 µs, so the margin is at least 12 µs. During the spacing no line starts, so the timing
-generator freewheels with blank lines, and the picture start of the next pass re-phases it
-(section 6).
+A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and ring
+entry of one pass until it has been read. The last line of a pass starts at the latest in block LAST
+and is read by 133.9 µs after its start, 134.0 µs at eight slices (section 10.4). The next pass
+writes its first slot or ring entry at least two block times after its block 0 entered the
+deframers, and 40 fill blocks take 146.0 µs, so the margin is at least 12 µs. During the spacing no
+line starts, so the timing generator freewheels with blank lines, and the picture start of the next
+pass re-phases it (section 6).
 
 Playback is a link source of its own. Switching ENABLE on or off takes the link down with a flush
 (section 5.1) as soon as the write is taken. On the switch to playback each deframer takes the
@@ -471,7 +510,9 @@ the link is up or down, because the decoders run while the link is down once the
 After the trigger, each lane's ring takes POST more entries of its own and then stops, so every lane
 keeps 2,048 - POST entries written before the trigger cycle. The trigger record holds the tag of the
 triggering block, the lanes whose block in that cycle had an uncorrectable codeword, and their
-codeword flags.
+codeword flags. It also holds the slice count of the extractor's current picture in the trigger
+cycle, for either trigger, because the capture keeps no parameter packet and the recompute needs
+that count to tell whether a line is complete.
 
 Column 0 of the triggering block is written 585 entries before the trigger cycle, which is two
 block times, the decoder's further 74 cycles and the capture pipeline. Each lane therefore keeps
@@ -489,10 +530,12 @@ POST  Blocks before the bad block Blocks after the bad block
 ===== =========================== ==========================
 
 From the kept entries of all four lanes, CAPTURE_TRIGGER and the CAPTURE_KEPT counts, the model
-decodes every complete block and redoes the blanking decision of section 5.3 for the block that
-the trigger names, as taken with the link up. Parsing restarts at the FHB beat of the first
-complete block, and a line whose first kept chunk is not slice 0 is taken to have had its earlier
-slices accepted. The kept blocks must hold the following for each rule.
+decodes every complete block and redoes the blanking decision of section 5.3 for the block that the
+trigger names, as taken with the link up. Parsing restarts at the FHB beat of the first complete
+block, and a line whose first kept chunk is not slice 0 is taken to have had its earlier slices
+accepted. The picture that is current at the trigger takes the slice count of the trigger record,
+and a picture that starts within the kept blocks takes its own from its parameter packet. The kept
+blocks must hold the following for each rule.
 
 - Rule 1 needs a chunk header of the line being filled at the bad block, or the timing word of
   the newest started line when that line is complete, and a packet header of the affected
@@ -548,17 +591,17 @@ Going down flushes the decoders, the deskew FIFOs and the extractor. The timing 
 freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
 queues before the link went down are still sent.
 
-Lines queued before the link went down are read by tx for up to 126.6 µs after it (section 10.4),
-and the line count and picture number can jump across an outage, at a switch to or from playback
-or at a source restart. A new line could then reuse a slot or ring entry that tx has still to
-read. When the link leaves the up state, the deskew FIFOs and the extractor therefore stay flushed
-for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue row, slot descriptor or
-ring entry is written and the link cannot come up. The decoders are flushed only as usual, so the
-field diagnostics keep counting. A dec reset during the hold-off, or while the link is up, starts
-the hold-off again when the reset ends. The hold-off follows only an up state, so there is none
-after configuration. After it the link comes up at the first super-block that every lane's
-deframer started after the hold-off, because the decoders kept running and still hold older
-blocks, and every write is gated by the link state of the cycle in which it lands.
+Lines queued before the link went down are read by tx for up to 126.6 µs after it, 126.7 µs at eight
+slices (section 10.4), and the line count and picture number can jump across an outage, at a switch
+to or from playback or at a source restart. A new line could then reuse a slot or ring entry that tx
+has still to read. When the link leaves the up state, the deskew FIFOs and the extractor therefore
+stay flushed for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue row, slot
+descriptor or ring entry is written and the link cannot come up. The decoders are flushed only as
+usual, so the field diagnostics keep counting. A dec reset during the hold-off, or while the link is
+up, starts the hold-off again when the reset ends. The hold-off follows only an up state, so there
+is none after configuration. After it the link comes up at the first super-block that every lane's
+deframer started after the hold-off, because the decoders kept running and still hold older blocks,
+and every write is gated by the link state of the cycle in which it lands.
 
 The link comes up when all four lanes are locked and the deskew has matched them. Chunks are then
 queued again from the first clean picture. A clean picture is one whose picture-start timing word
@@ -578,9 +621,10 @@ hold, and otherwise blanks it on both outputs:
 - on the first line of an output picture the descriptors hold PS and LN 0, and on a later line
   they hold the line's own LN and the picture's first line was sent.
 
-COMPLETE is set in both tables only when every chunk of the line has been written into both
-queues, and for lines at or beyond HEIGHT when the line starts. A line whose reception was cut by
-the link going down therefore stays incomplete and is blanked on both outputs.
+COMPLETE is set in both tables only when slice n-1 of the line has been written, so that all n
+chunks of a picture with slice count n are in the two queues, and for lines at or beyond HEIGHT when
+the line starts. A line whose reception was cut by the link going down therefore stays incomplete
+and is blanked on both outputs.
 
 5.3 Blanking Rules
 ------------------
@@ -600,8 +644,8 @@ lanes.
 3. When the timing word is lost and the next recovered line count shows that lines started
    inside the bad block, the line numbers are continued from TOTAL. If one of those lines was a
    picture start, that picture is blanked entirely.
-4. A picture is also blanked entirely when no clean parameter packet is stored under its own PIC
-   by the time the first valid chunk header after its picture start arrives.
+4. A picture is also blanked entirely when no clean parameter packet (section 2.6) is stored under
+   its own PIC by the time the first valid chunk header after its picture start arrives.
 
 By these rules an uncorrectable codeword in a timing beat, a packet header, a parameter packet, a
 chunk payload or a gap-only stretch blanks the same lines, namely rule 1 and, where a picture
@@ -761,6 +805,7 @@ Merged packet beats, 238 x 16 bytes per     929 MB/s               1,043 MB/s (8
 255.5 columns at 70 Mcolumn/s
 Output link, shortest line (589 of 597.3     2,104 bytes            2,356 bytes
 tx cycles after jitter and clock error)
+Output link at eight slices, shortest line  2,136 bytes            2,356 bytes
 =========================================== ====================== ============================
 
 The shortest line follows from the requirements' queue load. 58,500 bytes of chunks waiting in
@@ -768,10 +813,22 @@ each queue for the 130 µs trail are 3.6 Gb/s per output, so two 960-byte chunks
 line of 4.267 µs (597.3 tx cycles, 298.7 link columns), and the four chunks of a line are 7.2 Gb/s
 of chunk bytes (900 MB/s). The merged demand adds one header beat and up to 15 pad bytes for each
 chunk, four chunks per 4.267 µs line (29 MB/s). Per line this is at most 244 packet beats of the
-278.2 that a 4.267 µs line brings.
+278.2 that a 4.267 µs line brings, and 253 on a picture's first line with the parameter packet.
+
+An eight-slice line carries the same 3,840 bytes in eight chunks of at most 480 bytes, which fill
+30 beats without padding. It needs eight header beats and 240 payload beats, 248 packet beats of
+278.2 (89%), and 257 on a picture's first line.
 
 An output line holds the sync and line words (8 bytes), the parameter packet on a picture's first
-line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles.
+line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles. At
+eight slices it holds four chunk packets of at most 496 bytes, 2,136 bytes in 534 tx cycles. With
+the packetizer's preparation of 20 tx cycles a line takes 546 or 554 tx cycles to send, within the
+589 that the shortest line leaves after jitter and clock error.
+
+The requirements give each output at most 3.6 Gb/s of chunks plus headers, and also 3.6 Gb/s of
+chunks, which cannot both hold. The chunks alone are the external figure that is kept, and with
+their headers an output carries 3.66 Gb/s at four slices and 3.72 Gb/s at eight, against 4.48 Gb/s
+of capacity.
 
 10.2 Queue Depth
 ----------------
@@ -780,14 +837,17 @@ A line's slot is written from the start of its source line plus the receive and 
 and read 130 µs after that start. At the shortest line time of 4.267 µs, 30.5 lines start within
 the trail, which is the requirements' 58,500 bytes of full 960-byte chunks. Counted in whole lines,
 up to 31 lines wait and one more is being sent, 32 slots. The 32 slots of 61,440 bytes hold
-31 complete lines of 1,920 bytes (59,520 bytes) and the line being sent.
+31 complete lines of 1,920 bytes (59,520 bytes) and the line being sent. An eight-slice line's four
+chunks of at most 480 bytes for each output fill the same 120 rows, so the depth holds at either
+slice count.
 
 10.3 Latency
 ------------
 
 Pin-to-pin latency is the 130 µs trail, plus the packetizer's preparation of about 20 tx cycles
 and at most 526 tx cycles to send a line (3.90 µs in all), plus the output register and ODDRX2F
-stages (under 0.1 µs), 134.0 µs against the limit of 250 µs.
+stages (under 0.1 µs), 134.0 µs against the limit of 250 µs. At eight slices a line takes at most
+534 tx cycles to send (3.96 µs with the preparation), and the latency is 134.1 µs.
 
 10.4 Queue Crossing Margins
 ---------------------------
@@ -796,13 +856,14 @@ The crossing's rule is that every read whose data is used comes at least 5 µs a
 last write and at least 5 µs before its next write. The margins below are derived at the shortest
 line of 4.267 µs unless stated, and are given in the table that follows them.
 
-Line L's slot and descriptor are read from 130 µs to 133.9 µs after L starts. Line L+32 starts at
-least 136.5 µs after L. Its first chunk can begin right after the timing beat of the block that
-carries its start, which can lie up to 254 columns (3.6 µs) before the start, so at 132.9 µs.
-A block is released three block times (10.95 µs) after its timing beat at the earliest, so the
-first row of L+32 reaches the queue at 143.8 µs, 9.9 µs after the last read of L. The descriptor
-of L+32 is initialized at the release of the same block, 13.8 µs after L's descriptor was read at
-L's line start.
+Line L's slot and descriptor are read from 130 µs to 133.9 µs after L starts, and to 134.0 µs at
+eight slices. Line L+32 starts at least 136.5 µs after L. Its first chunk can begin right after the
+timing beat of the block that carries its start, which can lie up to 254 columns (3.6 µs) before the
+start, so at 132.9 µs. A block is released three block times (10.95 µs) after its timing beat at the
+earliest, so the first row of L+32 reaches the queue at 143.8 µs, 9.9 µs after the last read of L.
+To two decimals the margin is 9.95 µs at four slices and 9.90 µs at eight, where the last read of L
+comes 8 tx cycles later. The descriptor of L+32 is initialized at the release of the same block,
+13.8 µs after L's descriptor was read at L's line start, at either slice count.
 
 The last write of line L (its COMPLETE or BLANK bit) comes at most two line periods plus 11 µs
 after L starts (rule 3 of section 2.7), 19.5 µs at the shortest line, so it precedes the read by
@@ -814,18 +875,20 @@ a shortest picture comes 160 µs after its start.
 
 When the link goes down, the lines queued before it started at least two block times (7.3 µs)
 before, because a line's first write is its descriptor at the release of its start block. Their
-reads therefore end by 126.6 µs after the link went down. The hold-off of 136.5 µs (section 5.1)
-keeps the first write after an outage at least 9.9 µs behind them.
+reads therefore end by 126.6 µs after the link went down, and by 126.7 µs at eight slices. The
+hold-off of 136.5 µs (section 5.1) keeps the first write after an outage at least 9.9 µs behind
+them, and 9.88 µs at eight slices.
 
 ====================================== ====================== ==================================
 Entry                                  Last write to read     Read to next write
 ====================================== ====================== ==================================
-Queue row                              110.5 µs (11 µs at     9.9 µs
+Queue row                              110.5 µs (11 µs at     9.9 µs, 9.90 µs at eight slices
                                        54 µs lines)
 Slot descriptor                        110.5 µs (11 µs at     13.8 µs
                                        54 µs lines)
 Ring entry and tag                     at least 110 µs        at least 100 µs
-Any entry across an outage             --                     9.9 µs (hold-off)
+Any entry across an outage             --                     9.9 µs (hold-off), 9.88 µs at
+                                                              eight slices
 ====================================== ====================== ==================================
 
 10.5 Picture-Start Skew and Line Jitter
@@ -939,6 +1002,36 @@ board_rst_n sets every domain reset asynchronously, so even a shorter low pulse 
 but only a low time of 40 ns (two ctl cycles) is sure to reach the synchronizer that restarts the
 receive clock start-up of section 8.1. Its release is synchronized in ctl, and each reset request
 is then held for 16 ctl cycles and released by two flops of its own clock.
+
+10.9 Budgets at Four and Eight Slices
+-------------------------------------
+
+The budgets that depend on the slice count are given in the following table, at the shortest line of
+4.267 µs. Sections 10.1, 10.3 and 10.4 derive them.
+
+======================================= ================================ =====================
+Quantity                                Eight slices                     Four slices
+======================================= ================================ =====================
+Output line, bytes                      8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
+                                                                         2,104
+Output line, tx cycles to send, with    534 + 20 = 554 (3.96 µs)         526 + 20 = 546
+the packetizer's preparation                                             (3.90 µs)
+Tx cycles per shortest line, less       589                              589
+jitter and clock error
+Merged packet beats per line (first     248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
+line of a picture)
+Pin-to-pin latency                      134.1 µs                         134.0 µs
+Row margin, last read of line L to      9.90 µs                          9.95 µs
+first row of line L+32
+Descriptor margin, read of line L to    13.8 µs                          13.8 µs
+first write of line L+32
+Last read after an outage, and the      126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
+hold-off's margin after it
+Last read of a playback pass            134.0 µs                         133.9 µs
+Output link, chunks and headers         3.72 Gb/s                        3.66 Gb/s
+per output at the shortest line
+======================================= ================================ =====================
+
 
 11 Assumed Figures
 ==================
@@ -1070,127 +1163,76 @@ unit with most cells in it, lines mark the regions, block RAMs have a white rim 
 
    Placement of the release 1.0 run, seed 1, with the floorplan regions
 
-14 Eight-Slice Extension
-========================
+14 Changes from Release 1.0
+===========================
 
-The second release extends the chunk extractor, the slice steering, the slot descriptors and the
-parameter regeneration to eight slices per line, four per output, on the same pins, clocks,
-memories and floorplan. This section gives every rule that changes. Where it differs from sections
-2 to 10, this section applies to the second release, and sections 2 to 10 describe release 1.0 as
-built. The VERSION register reads 0x00020000 in the second release.
+Release 2.0 carries pictures of four or eight slices per line, two or four for each output, on the
+pins, clocks, memories and floorplan of release 1.0. Its rules are given in the sections above. The
+changes are listed below by subject, each with the sections that now hold it.
 
 14.1 Slice Count
 ----------------
 
-The slice count of a picture is the SLICES field of its own parameter packet. Both 4 and 8 are
-accepted, so a source can change between four- and eight-slice pictures at any picture boundary,
-as at any other parameter change. A parameter set with another SLICES value is not clean, which
-blanks its picture by rule 4 of section 5.3. Only a clean parameter set gives its picture a slice
-count. A picture without one, because its packet was lost, damaged or not clean, has no slice
-count, and none of its chunks is accepted.
-
-A line carries at most 3,840 bytes of chunks, as in release 1.0, so CHUNK is at most 3,840 / SLICES
-and an eight-slice chunk holds at most 480 bytes. A parameter set whose CHUNK exceeds 3,840 / SLICES,
-or whose SWIDTH x SLICES exceeds 3,840, is not clean, so the regenerated WIDTH always fits. The
-chunk rate is unchanged, 7.2 Gb/s in all and 3.6 Gb/s for each output.
+- A picture takes its slice count, 4 or 8, from the SLICES field of its clean parameter set, and the
+  count can change at any picture boundary. A picture without a clean set has no slice count and
+  none of its chunks is accepted (section 2.6). Release 1.0 had a fixed count of 4.
+- A parameter set is clean when its PCRC matches, SLICES is 4 or 8, CHUNK is at most 3,840 / SLICES
+  and SWIDTH x SLICES is at most 3,840 (section 2.6). Release 1.0 checked PCRC and SLICES 4 only.
+- An eight-slice chunk carries at most 480 bytes, so a line carries at most 3,840 bytes of chunks
+  at either slice count (sections 2.6 and 10.1).
 
 14.2 Header Validity and Acceptance
 -----------------------------------
 
-Header validity never depends on the picture, so the parser's framing stays the same across a
-change of slice count. A chunk header is valid when HCRC matches, TYPE is one of the two values,
-LEN is 1 to 960 and SLICE is below 8. A parameter packet header is valid when HCRC matches, LEN is
-128 and SLICE is 0.
-
-The extractor takes the picture's slice count from its accepted parameter packet, which the source
-order places before the picture's first chunk, in the pipeline stage where chunks are accepted. A
-chunk is accepted under the rules of section 4.4, with slices 0 to SLICES-1 in order, and only when
-its SLICE is below SLICES and its LEN is at most 3,840 / SLICES. A valid header that fails either
-condition is not accepted and is counted as a packet error when its picture is being queued. A
-refusal changes no line's state and not the line being filled, so a line that lacks the refused
-slice stays incomplete and a line already complete stays complete, while the parser stays in step.
-A four-slice picture therefore refuses SLICE 4 to 7 at acceptance, where release 1.0 refused them
-as invalid headers. A line is complete when all SLICES chunks are in both queues.
-
-The capture keeps no parameter packet of its own, and rule 1 needs the slice count to tell whether
-the line being filled is complete. CAPTURE_TRIGGER therefore records the slice count of the
-extractor's current picture at the trigger, and the model's recompute of section 4.9.2 takes it
-from there.
+- A chunk header is valid with SLICE below 8 and LEN 1 to 960 at either slice count, and a
+  parameter packet header only with SLICE 0 (section 2.6). Release 1.0 took SLICE 4 to 7 as an
+  invalid header.
+- A chunk is refused at acceptance when its picture has no slice count n, when its SLICE is n or
+  more, or when its LEN exceeds 3,840 / n. The refusal is a packet error in a picture being queued
+  and changes no line's state (section 4.4).
+- The extractor's slice count is cleared at a picture start and set by the picture's clean
+  parameter packet, in the stage where chunks are accepted (section 4.4).
+- The capture records the slice count of the extractor's current picture at the trigger, and the
+  recompute takes it from there (section 4.9.2).
 
 14.3 Steering and Slots
 -----------------------
 
-Slice s of a picture with slice count n goes to queue s div (n / 2), as that output's chunk
-k = s mod (n / 2). Slots keep 120 rows (1,920 bytes) per output line, and the chunks of a line for
-one output are packed back to back from row 0 of its slot. Four chunks of at most 480 bytes take at
-most 120 rows, and two of at most 960 bytes the same, so no accepted line overflows its slot. The
-write side also refuses every row beyond row 119 of a slot.
-
-The slot descriptor holds four lengths for each queue. Length k of the table of queue h belongs to
-slice h x n / 2 + k, and a length of zero marks a chunk that is not expected or did not arrive.
-A four-slice line leaves lengths 2 and 3 at zero.
+- Slice s goes to queue s div (n / 2) as chunk k = s mod (n / 2), packed from row 0 of the slot,
+  and rows beyond row 119 of a slot are dropped (section 4.5).
+- The slot descriptor holds four chunk lengths for each queue, and length k of queue h belongs to
+  slice h x n / 2 + k (section 4.5).
+- A line is complete when slice n-1 has been written (section 5.2).
 
 14.4 Regeneration
 -----------------
 
-The regenerated parameter packet of output h carries WIDTH = SWIDTH x SLICES / 2, SLICES / 2 (2 or
-4), HALF = h and a new PCRC, and its header a new HCRC. A chunk packet header carries SLICE = s - h
-x SLICES / 2 and a new HCRC. An output line sends its chunks in the order of k.
+- The regenerated parameter packet of output h carries WIDTH = SWIDTH x SLICES / 2 and SLICES / 2,
+  which is 2 or 4 (section 3).
+- A chunk header carries SLICE = k, the slice index less h x n / 2, and an output line sends its
+  chunks in the order of k (sections 3 and 4.7).
 
 14.5 Budgets at Eight Slices
 ----------------------------
 
-The budgets of section 10 are derived again at eight slices and at the shortest line of 4.267 µs.
-They are given in the following table.
-
-======================================= ================================ =====================
-Quantity                                Eight slices                     Four slices
-======================================= ================================ =====================
-Output line, bytes                      8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
-                                                                         2,104
-Output line, tx cycles to send, with    534 + 20 = 554 (3.96 µs)         526 + 20 = 546
-the packetizer's preparation                                             (3.90 µs)
-Tx cycles per shortest line, less       589                              589
-jitter and clock error
-Merged packet beats per line (first     248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
-line of a picture)
-Pin-to-pin latency                      134.1 µs                         134.0 µs
-Row margin, last read of line L to      9.90 µs                          9.95 µs
-first row of line L+32
-Descriptor margin, read of line L to    13.8 µs                          13.8 µs
-first write of line L+32
-Last read after an outage, and the      126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
-hold-off's margin after it
-Last read of a playback pass            134.0 µs                         133.9 µs
-Output link, chunks and headers         3.72 Gb/s                        3.66 Gb/s
-per output at the shortest line
-======================================= ================================ =====================
-
-An eight-slice line carries eight header beats and 240 payload beats, since 480 bytes fill 30 beats
-without padding. The row margin follows section 10.4. The first chunk of line L+32 can begin right
-after the timing beat of its start block, up to 3.6 µs before its start, and reaches the queue
-143.8 µs after L starts, while the last row of L is read by 130 µs plus the send time of 3.96 µs.
-The margin of 9.90 µs is 8 tx cycles below that of four slices and above the crossing rule of
-5 µs. Under rule 3 of section 2.7 an eight-slice line needs 248 packet beats, 257 on a picture's
-first line, where one block has 238. The requirements give each output at most 3.6 Gb/s of chunks
-plus headers and also 3.6 Gb/s of chunks. The chunks alone are the external figure that is kept,
-and with their headers an output carries 3.66 Gb/s at four slices and 3.72 Gb/s at eight, against
-4.48 Gb/s of capacity.
+- An eight-slice line needs 248 packet beats, 257 on a picture's first line (sections 2.7 and
+  10.1).
+- An eight-slice output line holds 2,136 bytes and takes 554 tx cycles to send with the
+  packetizer's preparation, and the pin-to-pin latency is 134.1 µs (sections 10.1 and 10.3).
+- The row margin is 9.90 µs, the last read after an outage 126.7 µs with a hold-off margin of
+  9.88 µs, and the last read of a playback pass 134.0 µs (sections 4.9.1, 5.1 and 10.4).
+- Each output carries 3.72 Gb/s of chunks and headers at eight slices (section 10.1).
+- The budgets at both slice counts are given in one table (section 10.9).
 
 14.6 Registers
 --------------
 
-The registers that change are given in the following table.
+- VERSION reads 0x00020000.
+- EXTRACT_STATUS bits 7:4 give the slice count of the current picture, 4 or 8, and 0 while it has
+  none.
+- PACKET_ERRORS also counts the chunks refused at acceptance.
+- CAPTURE_TRIGGER bits 24:21 give the slice count of the extractor's current picture at the
+  trigger.
 
-=============== ====== ======== ================================================================
-Register        Window Offset   Change
-=============== ====== ======== ================================================================
-VERSION         ctl    0x004    0x00020000, release 2.0
-EXTRACT_STATUS  dec    0x100    [7:4] slice count of the current picture, 4 or 8, and 0 while the
-                                current picture has none (section 14.1)
-PACKET_ERRORS   dec    0x110    Also counts valid chunk headers refused at acceptance (SLICE at
-                                or above SLICES, or LEN above 3,840 / SLICES) in a picture
-                                being queued
-CAPTURE_TRIGGER dec    0x81C    [24:21] slice count of the extractor's current picture at the
-                                trigger, 4 or 8, and 0 without one
-=============== ====== ======== ================================================================
+The interface document gives the registers in its section 4 and lists the same changes in its
+section 6.
