@@ -43,8 +43,8 @@ package splitter_pkg;
   localparam int          RING_ENTRIES   = 8;
   localparam int          RING_BASE      = 3840;
   localparam int          RING_STRIDE    = 32;
-  localparam int          SLICES         = 4;
-  localparam int          SLICES_PER_OUT = SLICES / 2;
+  localparam int          MAX_SLICES     = 8;   // slices per line at most
+  localparam int          QUEUE_CHUNKS   = 4;   // chunk lengths per queue descriptor
 
   // ---------------------------------------------------------------- output
   localparam logic [31:0] LINE_SYNC      = 32'h1ACF_FC1D;
@@ -53,13 +53,13 @@ package splitter_pkg;
 
   // ---------------------------------------------------------------- slot tables
   typedef struct packed {
-    logic [13:0]                    lc;
-    logic [7:0]                     pic;
-    logic [11:0]                    ln;
-    logic                           ps;
-    logic                           blank;
-    logic                           complete;
-    logic [SLICES_PER_OUT-1:0][9:0] length;
+    logic [13:0]                  lc;
+    logic [7:0]                   pic;
+    logic [11:0]                  ln;
+    logic                         ps;
+    logic                         blank;
+    logic                         complete;
+    logic [QUEUE_CHUNKS-1:0][9:0] length;   // length k of queue h = slice h*n/2 + k, 0 = none
   } descriptor_t;
 
   typedef struct packed {

@@ -16,6 +16,7 @@ module capture
   input  logic [3:0]  dec_hit,
   input  logic [9:0]  dec_tag           [4],
   input  logic [3:0]  dec_uncorrectable [4],
+  input  logic [3:0]  current_slices,
 
   // Only the fields of CAPTURE_CONTROL and CAPTURE_ADDRESS are taken.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -96,10 +97,10 @@ module capture
         armed     <= 1'b0;
         triggered <= 1'b1;
         if (hardware)
-          trigger_record <= {11'd0, trigger_now, dec_hit, dec_uncorrectable[first_lane],
-                             first_lane, dec_tag[first_lane]};
+          trigger_record <= {7'd0, current_slices, trigger_now, dec_hit,
+                             dec_uncorrectable[first_lane], first_lane, dec_tag[first_lane]};
         else
-          trigger_record <= {11'd0, 1'b1, 20'd0};
+          trigger_record <= {7'd0, current_slices, 1'b1, 20'd0};
       end
     end
 

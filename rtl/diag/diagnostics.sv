@@ -28,6 +28,8 @@ module diagnostics
   input  logic [3:0]  dec_uncorrectable [4],
   input  logic [15:0] dec_corrected     [4],
 
+  input  logic [3:0]  current_slices,
+
   output logic        playback_on,
   output logic        playback_valid,
   output logic [35:0] playback_entry [4],
@@ -154,6 +156,7 @@ module diagnostics
     .dec_hit           (out_hit),
     .dec_tag           (out_tag),
     .dec_uncorrectable (uncorrectable),
+    .current_slices    (current_slices),
     .write_data        (access_data),
     .control_write     (capture_control_write),
     .address_write     (capture_address_write),

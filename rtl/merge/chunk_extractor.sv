@@ -35,6 +35,7 @@ module chunk_extractor
   output logic              waiting_clean,
   output logic [7:0]        current_pic,
   output logic [13:0]       current_lc,
+  output logic [3:0]        current_slices,
   output logic              count_picture,
   output logic              count_line,
   output logic              count_chunk,
@@ -45,8 +46,9 @@ module chunk_extractor
 
   localparam logic [127:0] GAP_BEAT      = {16{GAP_BYTE}};
   localparam logic [31:0]  CRC32_RESIDUE = 32'hDEBB_20E3;
-  localparam int           SLICE_BITS    = $clog2(SLICES);
+  localparam int           SLICE_BITS    = $clog2(MAX_SLICES);
   localparam int           LENGTH_BITS   = 10;
+  localparam int           LINE_BYTES    = 3840;
 
   // ==========================================================================
   // CRC terms
@@ -74,16 +76,28 @@ module chunk_extractor
   logic [15:0]  s1_header_residue;
   logic         s1_chunk_type;
   logic         s1_param_type;
-  logic         s1_slice_ok;
-  logic         s1_slices_match;
+  logic         s1_eight_fits;
+  logic         s1_set_ok;
+  logic         s1_set_eight;
   logic         s1_gap;
   logic [5:0]   s1_payload_beats;
   logic [31:0]  s1_crc_data;
   logic [31:0]  s1_crc_swap;
 
   logic [15:0]  field_length;
+  logic [7:0]   field_slices;
+  logic [15:0]  field_chunk;
+  logic         fields_four;
+  logic         fields_eight;
 
+  // SWIDTH of a parameter set sits where LEN sits in a header.
   assign field_length  = {beat[71:64], beat[79:72]};
+  assign field_slices  = beat[55:48];
+  assign field_chunk   = {beat[87:80], beat[95:88]};
+  assign fields_four   = field_slices == 8'd4 && field_length <= 16'(LINE_BYTES / 4) &&
+                         field_chunk <= 16'(LINE_BYTES / 4);
+  assign fields_eight  = field_slices == 8'd8 && field_length <= 16'(LINE_BYTES / 8) &&
+                         field_chunk <= 16'(LINE_BYTES / 8);
 
   always_ff @(posedge clk) begin
     s1_beat           <= beat;
@@ -98,10 +112,12 @@ module chunk_extractor
     // A valid header leaves a zero CRC-16 over all 16 bytes, HCRC included.
     s1_header_residue <= CRC16_SEED ^ crc_pkg::crc16_data(beat);
     s1_chunk_type     <= beat[7:0] == TYPE_CHUNK && field_length != 16'd0 &&
-                         field_length <= 16'(MAX_CHUNK);
-    s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES);
-    s1_slice_ok       <= beat[55:48] < 8'(SLICES);
-    s1_slices_match   <= beat[55:48] == 8'(SLICES);
+                         field_length <= 16'(MAX_CHUNK) && field_slices < 8'(MAX_SLICES);
+    s1_param_type     <= beat[7:0] == TYPE_PARAM && field_length == 16'(PARAM_BYTES) &&
+                         field_slices == 8'd0;
+    s1_eight_fits     <= field_length <= 16'(LINE_BYTES / 8);
+    s1_set_ok         <= fields_four || fields_eight;
+    s1_set_eight      <= fields_eight;
     s1_gap            <= beat == GAP_BEAT;
     s1_payload_beats  <= field_length[9:4] + {5'd0, |field_length[3:0]};
     s1_crc_data       <= crc_pkg::crc32_data(beat);
@@ -140,7 +156,9 @@ module chunk_extractor
   logic [11:0]  s2_ln_wrap;
   logic         s2_header_ok;
   logic         s2_chunk;
-  logic         s2_slices_match;
+  logic         s2_eight_fits;
+  logic         s2_set_ok;
+  logic         s2_set_eight;
   logic         s2_gap;
   logic [5:0]   s2_payload_beats;
   logic [31:0]  s2_crc_data;
@@ -173,10 +191,11 @@ module chunk_extractor
     s2_wrap          <= {1'b0, ln_sum} >= total && lc_step != 14'd1;
     s2_lost          <= {2'b00, ln_sum} >= {total, 1'b0};
     s2_ln_wrap       <= ln_sum[11:0] - total[11:0];
-    s2_header_ok     <= s1_header_residue == 16'd0 && s1_slice_ok &&
-                        (s1_chunk_type || s1_param_type);
+    s2_header_ok     <= s1_header_residue == 16'd0 && (s1_chunk_type || s1_param_type);
     s2_chunk         <= s1_chunk_type;
-    s2_slices_match  <= s1_slices_match;
+    s2_eight_fits    <= s1_eight_fits;
+    s2_set_ok        <= s1_set_ok;
+    s2_set_eight     <= s1_set_eight;
     s2_gap           <= s1_gap;
     s2_payload_beats <= s1_payload_beats;
     s2_crc_data      <= s1_crc_data;
@@ -205,13 +224,13 @@ module chunk_extractor
   } packet_t;
 
   typedef struct packed {
-    logic [13:0]                        lc;
-    logic [7:0]                         pic;
-    logic [11:0]                        ln;
-    logic                               ps;
-    logic                               blank;
-    logic                               complete;
-    logic [SLICES-1:0][LENGTH_BITS-1:0] length;
+    logic [13:0]                                   lc;
+    logic [7:0]                                    pic;
+    logic [11:0]                                   ln;
+    logic                                          ps;
+    logic                                          blank;
+    logic                                          complete;
+    logic [1:0][QUEUE_CHUNKS-1:0][LENGTH_BITS-1:0] length;
   } line_t;
 
   // header fields
@@ -230,14 +249,17 @@ module chunk_extractor
   logic [7:0]            target,         target_next;
   packet_t               packet,         packet_next;
   logic [5:0]            remaining,      remaining_next;
-  logic [SLICE_BITS-1:0] chunk_slice,    chunk_slice_next;
+  logic                  chunk_queue,    chunk_queue_next;
+  logic [1:0]            chunk_index,    chunk_index_next;
+  logic                  chunk_last,     chunk_last_next;
   logic [9:0]            chunk_length,   chunk_length_next;
   logic [7:0]            param_pic,      param_pic_next;
   logic [13:0]           param_lc,       param_lc_next;
   logic [2:0]            param_count,    param_count_next;
   logic [15:0]           param_height,   param_height_next;
   logic [15:0]           param_total,    param_total_next;
-  logic                  slices_ok,      slices_ok_next;
+  logic                  set_ok,         set_ok_next;
+  logic                  set_eight,      set_eight_next;
   logic [31:0]           crc,            crc_next;
 
   // picture and newest started line
@@ -249,6 +271,8 @@ module chunk_extractor
   logic                  pic_recovered,  pic_recovered_next;
   logic [13:0]           first_lc,       first_lc_next;
   logic                  param_ok,       param_ok_next;
+  logic                  slices_four,    slices_four_next;
+  logic                  slices_eight,   slices_eight_next;
   logic                  pic_blank,      pic_blank_next;
   logic [15:0]           height,         height_next;
   logic [15:0]                           total_next;
@@ -311,24 +335,29 @@ module chunk_extractor
   logic                  wrap_open;
   logic                  param_open;
   logic                  param_clean;
-  logic                  chunk_queue_select;
+  logic                  slice_fits;
+  logic                  row_room [2];
 
-  assign chunk_queue_select = 32'(chunk_slice) >= SLICES_PER_OUT;
-  assign older_open         = fill_live && fill_apart && !fill.complete && !fill.blank;
+  assign older_open  = fill_live && fill_apart && !fill.complete && !fill.blank;
+  assign row_room[0] = row_offset[0] < 7'(SLOT_ROWS);
+  assign row_room[1] = row_offset[1] < 7'(SLOT_ROWS);
 
   always_comb begin
     parse_next          = parse;
     target_next         = target;
     packet_next         = packet;
     remaining_next      = remaining;
-    chunk_slice_next    = chunk_slice;
+    chunk_queue_next    = chunk_queue;
+    chunk_index_next    = chunk_index;
+    chunk_last_next     = chunk_last;
     chunk_length_next   = chunk_length;
     param_pic_next      = param_pic;
     param_lc_next       = param_lc;
     param_count_next    = param_count;
     param_height_next   = param_height;
     param_total_next    = param_total;
-    slices_ok_next      = slices_ok;
+    set_ok_next         = set_ok;
+    set_eight_next      = set_eight;
     crc_next            = crc;
     line_known_next     = line_known;
     cur_lc_next         = cur_lc;
@@ -338,6 +367,8 @@ module chunk_extractor
     pic_recovered_next  = pic_recovered;
     first_lc_next       = first_lc;
     param_ok_next       = param_ok;
+    slices_four_next    = slices_four;
+    slices_eight_next   = slices_eight;
     pic_blank_next      = pic_blank;
     height_next         = height;
     newest_open_next    = newest_open;
@@ -385,8 +416,9 @@ module chunk_extractor
     sum_open            = {4'd0, s2_ln_sum}  < height;
     wrap_open           = {4'd0, s2_ln_wrap} < height;
     param_open          = {4'd0, cur_ln}     < param_height;
-    param_clean         = crc == s2_crc_check && slices_ok;
+    param_clean         = crc == s2_crc_check && set_ok;
     queuing             = line_known && pic_started && param_ok && !pic_blank;
+    slice_fits          = (slices_four && !header_slice[2]) || (slices_eight && s2_eight_fits);
 
     if (s2_valid && s2_index == 8'd0) begin
 
@@ -450,6 +482,8 @@ module chunk_extractor
           picture_pulse      = 1'b1;
           cur_pic_next       = cur_pic + 8'd1;
           param_ok_next      = 1'b0;
+          slices_four_next   = 1'b0;
+          slices_eight_next  = 1'b0;
           pic_recovered_next = !inferred_picture;
           first_lc_next      = s2_lc;
           pic_blank_next     = s2_bad || inferred_picture;
@@ -519,9 +553,12 @@ module chunk_extractor
               pic_blank_next     = 1'b1;
               newest_next.blank  = 1'b1;
               newest_changed     = 1'b1;
-            end else if (queuing && header_pic == cur_pic && (continues_fill || opens_newest)) begin
+            end else if (queuing && header_pic == cur_pic && (continues_fill || opens_newest) &&
+                         slice_fits) begin
               packet_next       = PACKET_CHUNK;
-              chunk_slice_next  = header_slice;
+              chunk_queue_next  = slices_eight ? header_slice[2] : header_slice[1];
+              chunk_index_next  = slices_eight ? header_slice[1:0] : {1'b0, header_slice[0]};
+              chunk_last_next   = header_slice[1:0] == 2'd3 && (header_slice[2] || !slices_eight);
               chunk_length_next = header_length;
               if (opens_newest) begin
                 fill_live_next  = 1'b1;
@@ -556,35 +593,54 @@ module chunk_extractor
 
         case (packet)
           PACKET_CHUNK: begin
-            row_write_next[chunk_queue_select]   = 1'b1;
-            row_address_next[chunk_queue_select] = fill_base +
-                                                   {5'd0, row_offset[chunk_queue_select]};
-            row_offset_next[chunk_queue_select]  = row_offset[chunk_queue_select] + 7'd1;
+            // Rows past the end of the slot are dropped rather than spill into
+            // the next line. Acceptance keeps every line within its slot, so
+            // this only guards against a fault.
+            if (chunk_queue) begin
+              row_write_next[1]   = row_room[1];
+              row_address_next[1] = fill_base + {5'd0, row_offset[1]};
+              if (row_room[1])
+                row_offset_next[1] = row_offset[1] + 7'd1;
+            end else begin
+              row_write_next[0]   = row_room[0];
+              row_address_next[0] = fill_base + {5'd0, row_offset[0]};
+              if (row_room[0])
+                row_offset_next[0] = row_offset[0] + 7'd1;
+            end
+
             if (last_payload) begin
               chunk_pulse     = 1'b1;
               next_slice_next = next_slice + (SLICE_BITS+1)'(1);
               if (fill_apart) begin
                 // Constant indices keep the selects portable between simulators.
-                case (chunk_slice)
-                  2'd0:    fill_next.length[0] = chunk_length;
-                  2'd1:    fill_next.length[1] = chunk_length;
-                  2'd2:    fill_next.length[2] = chunk_length;
-                  default: fill_next.length[3] = chunk_length;
+                case ({chunk_queue, chunk_index})
+                  3'd0:    fill_next.length[0][0] = chunk_length;
+                  3'd1:    fill_next.length[0][1] = chunk_length;
+                  3'd2:    fill_next.length[0][2] = chunk_length;
+                  3'd3:    fill_next.length[0][3] = chunk_length;
+                  3'd4:    fill_next.length[1][0] = chunk_length;
+                  3'd5:    fill_next.length[1][1] = chunk_length;
+                  3'd6:    fill_next.length[1][2] = chunk_length;
+                  default: fill_next.length[1][3] = chunk_length;
                 endcase
-                fill_changed                    = 1'b1;
-                if (32'(chunk_slice) == SLICES - 1)
-                  fill_next.complete            = 1'b1;
+                fill_changed                       = 1'b1;
+                if (chunk_last)
+                  fill_next.complete               = 1'b1;
               end else begin
                 // Constant indices keep the selects portable between simulators.
-                case (chunk_slice)
-                  2'd0:    newest_next.length[0] = chunk_length;
-                  2'd1:    newest_next.length[1] = chunk_length;
-                  2'd2:    newest_next.length[2] = chunk_length;
-                  default: newest_next.length[3] = chunk_length;
+                case ({chunk_queue, chunk_index})
+                  3'd0:    newest_next.length[0][0] = chunk_length;
+                  3'd1:    newest_next.length[0][1] = chunk_length;
+                  3'd2:    newest_next.length[0][2] = chunk_length;
+                  3'd3:    newest_next.length[0][3] = chunk_length;
+                  3'd4:    newest_next.length[1][0] = chunk_length;
+                  3'd5:    newest_next.length[1][1] = chunk_length;
+                  3'd6:    newest_next.length[1][2] = chunk_length;
+                  default: newest_next.length[1][3] = chunk_length;
                 endcase
-                newest_changed                  = 1'b1;
-                if (32'(chunk_slice) == SLICES - 1)
-                  newest_next.complete          = 1'b1;
+                newest_changed                     = 1'b1;
+                if (chunk_last)
+                  newest_next.complete             = 1'b1;
               end
             end
           end
@@ -599,13 +655,16 @@ module chunk_extractor
             if (param_count == 3'd0) begin
               param_height_next = {s2_beat[23:16], s2_beat[31:24]};
               param_total_next  = {s2_beat[39:32], s2_beat[47:40]};
-              slices_ok_next    = s2_slices_match;
+              set_ok_next       = s2_set_ok;
+              set_eight_next    = s2_set_eight;
             end
             if (last_payload && param_clean) begin
               tag_write_next = 1'b1;
               tag_data_next  = {1'b1, param_pic};
               if (pic_started && pic_recovered && !param_ok && param_lc == first_lc) begin
                 param_ok_next        = 1'b1;
+                slices_four_next     = !set_eight;
+                slices_eight_next    = set_eight;
                 cur_pic_next         = param_pic;
                 height_next          = param_height;
                 newest_open_next     = param_open;
@@ -641,6 +700,8 @@ module chunk_extractor
       pic_started   <= 1'b0;
       pic_recovered <= 1'b0;
       param_ok      <= 1'b0;
+      slices_four   <= 1'b0;
+      slices_eight  <= 1'b0;
       pic_blank     <= 1'b0;
       clean_seen    <= 1'b0;
       fill_live     <= 1'b0;
@@ -660,6 +721,8 @@ module chunk_extractor
       pic_started   <= pic_started_next;
       pic_recovered <= pic_recovered_next;
       param_ok      <= param_ok_next;
+      slices_four   <= slices_four_next;
+      slices_eight  <= slices_eight_next;
       pic_blank     <= pic_blank_next;
       clean_seen    <= clean_seen_next;
       fill_live     <= fill_live_next;
@@ -675,14 +738,17 @@ module chunk_extractor
 
   always_ff @(posedge clk) begin
     target        <= target_next;
-    chunk_slice   <= chunk_slice_next;
+    chunk_queue   <= chunk_queue_next;
+    chunk_index   <= chunk_index_next;
+    chunk_last    <= chunk_last_next;
     chunk_length  <= chunk_length_next;
     param_pic     <= param_pic_next;
     param_lc      <= param_lc_next;
     param_count   <= param_count_next;
     param_height  <= param_height_next;
     param_total   <= param_total_next;
-    slices_ok     <= slices_ok_next;
+    set_ok        <= set_ok_next;
+    set_eight     <= set_eight_next;
     crc           <= crc_next;
     first_lc      <= first_lc_next;
     newest_base   <= newest_base_next;
@@ -726,11 +792,9 @@ module chunk_extractor
     q_desc_slot[0] <= write_line.lc[4:0];
     q_desc_slot[1] <= write_line.lc[4:0];
     q_desc_data[0] <= {write_line.lc, write_line.pic, write_line.ln, write_line.ps,
-                       write_line.blank, write_line.complete,
-                       write_line.length[1], write_line.length[0]};
+                       write_line.blank, write_line.complete, write_line.length[0]};
     q_desc_data[1] <= {write_line.lc, write_line.pic, write_line.ln, write_line.ps,
-                       write_line.blank, write_line.complete,
-                       write_line.length[3], write_line.length[2]};
+                       write_line.blank, write_line.complete, write_line.length[1]};
   end
 
   always_ff @(posedge clk)
@@ -787,8 +851,9 @@ module chunk_extractor
       count_blanked_picture <= blanked_pulse;
     end
 
-  assign waiting_clean = !clean_seen;
-  assign current_pic   = cur_pic;
-  assign current_lc    = cur_lc;
+  assign waiting_clean  = !clean_seen;
+  assign current_pic    = cur_pic;
+  assign current_lc     = cur_lc;
+  assign current_slices = {slices_eight, slices_four, 2'b00};
 
 endmodule

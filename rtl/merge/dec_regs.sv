@@ -29,6 +29,7 @@ module dec_regs (
   input  logic        waiting_clean,
   input  logic [7:0]  current_pic,
   input  logic [13:0] current_lc,
+  input  logic [3:0]  current_slices,
   input  logic [9:0]  deskew_level,
   input  logic        count_picture,
   input  logic        count_line,
@@ -174,8 +175,8 @@ module dec_regs (
       endcase
     else if (extract_area_hold)
       case (extract_register_hold)
-        3'd0:    read_value = {2'd0, current_lc, current_pic, 4'd0, holdoff_running, waiting_clean,
-                               lanes_matched, link_up};
+        3'd0:    read_value = {2'd0, current_lc, current_pic, current_slices, holdoff_running,
+                               waiting_clean, lanes_matched, link_up};
         3'd1:    read_value = pictures;
         3'd2:    read_value = lines;
         3'd3:    read_value = chunks;

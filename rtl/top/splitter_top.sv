@@ -233,6 +233,7 @@ module splitter_top
   logic        lanes_matched, waiting_clean;
   logic [7:0]  current_pic;
   logic [13:0] current_lc;
+  logic [3:0]  current_slices;
   logic [9:0]  deskew_level;
   logic        count_picture, count_line, count_chunk, count_packet_error, count_bad_block;
   logic [1:0]  count_blanked_picture;
@@ -295,6 +296,7 @@ module splitter_top
     .waiting_clean         (waiting_clean),
     .current_pic           (current_pic),
     .current_lc            (current_lc),
+    .current_slices        (current_slices),
     .deskew_level          (deskew_level),
     .count_picture         (count_picture),
     .count_line            (count_line),
@@ -559,6 +561,7 @@ module splitter_top
     .waiting_clean         (waiting_clean),
     .current_pic           (current_pic),
     .current_lc            (current_lc),
+    .current_slices        (current_slices),
     .deskew_level          (deskew_level),
     .count_picture         (count_picture),
     .count_line            (count_line),
@@ -588,6 +591,7 @@ module splitter_top
     .dec_block_end       (dec_block_end),
     .dec_uncorrectable   (dec_uncorrectable),
     .dec_corrected       (dec_corrected),
+    .current_slices      (current_slices),
     .playback_on         (playback_on),
     .playback_valid      (playback_valid),
     .playback_entry      (playback_entry),

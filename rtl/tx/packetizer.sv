@@ -62,20 +62,29 @@ module packetizer
   // ==========================================================================
 
   logic [3:0]  prepare_count;
+  logic [3:0]  prepare_step;
+  logic        prepare_multiply;
   logic [31:0] line_word;
   logic [15:0] param_header_crc;
-  logic [15:0] chunk_header_crc [2];
   logic [15:0] param_crc_part [4];
-  logic [15:0] chunk_crc_part [2][4];
-  logic [11:0] chunk_base [2];
-  logic [6:0]  chunk_rows [2];
-  logic [1:0]  chunk_present;
   logic        param_present;
   logic [7:0]  source_slices;
   logic [23:0] width_product;
   logic [15:0] width_multiplicand;
   logic [7:0]  width_multiplier;
   logic [15:0] regenerated_width;
+
+  // chunks of the line, in order of k
+  logic [15:0]             chunk_header_crc [QUEUE_CHUNKS];
+  logic [15:0]             chunk_crc_part   [3];
+  logic [15:0]             chunk_crc_length [QUEUE_CHUNKS];
+  logic [11:0]             chunk_base       [QUEUE_CHUNKS];
+  logic [6:0]              chunk_rows       [QUEUE_CHUNKS];
+  logic [QUEUE_CHUNKS-1:0] chunk_present;
+  logic                    chunk_any;
+  logic [1:0]              chunk_first;
+  logic [QUEUE_CHUNKS-1:0] chunk_more;
+  logic [1:0]              chunk_after      [QUEUE_CHUNKS];
 
   // PIC, LC, LN and LEN groups of a header
   localparam logic [4*112-1:0] HEADER_PART = {
@@ -86,64 +95,107 @@ module packetizer
   };
 
   logic [111:0] param_header_fields;
-  logic [111:0] chunk_header_fields [2];
+  logic [111:0] chunk_header_fields;
+  logic [111:0] chunk_length_fields [QUEUE_CHUNKS];
 
   assign param_header_fields = {TYPE_PARAM, pic, 2'b00, lc, 16'h0000,
                                 8'h00, 8'h00, 8'h00, PARAM_LENGTH, 32'h0};
 
-  logic [9:0]   chunk_length [2];
+  // Chunk headers of a line differ only in SLICE and LEN. The PIC, LC and LN
+  // groups are checked once with both zero, and each chunk adds its LEN group
+  // and the constant term of its SLICE.
+  assign chunk_header_fields = {TYPE_CHUNK, desc.pic, 2'b00, desc.lc, 4'h0, desc.ln,
+                                8'h00, 8'h00, 16'h0000, 32'h0};
 
-  for (genvar k = 0; k < 2; k++) begin : g_chunk_fields
+  logic [9:0]   chunk_length [QUEUE_CHUNKS];
+
+  for (genvar k = 0; k < QUEUE_CHUNKS; k++) begin : g_chunk_fields
     assign chunk_length[k]        = desc.length[k];
-    assign chunk_header_fields[k] = {TYPE_CHUNK, desc.pic, 2'b00, desc.lc, 4'h0, desc.ln,
-                                     7'b0, 1'(k), 8'h00, 6'b0, chunk_length[k], 32'h0};
+    assign chunk_length_fields[k] = {64'b0, 6'b0, chunk_length[k], 32'h0};
   end
 
+  // header check term of a SLICE value
+  function automatic logic [15:0] slice_crc(input logic [7:0] slice);
+    return crc_pkg::crc16_data(crc_pkg::message_beat(128'({48'b0, slice, 56'b0})));
+  endfunction
+
+  // lowest chunk present, 0 when none
+  function automatic logic [1:0] next_chunk(input logic [QUEUE_CHUNKS-1:0] present);
+    next_chunk = '0;
+    for (int k = QUEUE_CHUNKS - 1; k >= 0; k--)
+      if (present[k])
+        next_chunk = 2'(k);
+  endfunction
+
+  // Step enables come straight from flip-flops. prepare_step is one-hot on
+  // counts 0 to 3 and prepare_multiply covers counts 3 to PREPARE_LAST.
+  always_ff @(posedge clk)
+    if (rst) begin
+      prepare_step     <= '0;
+      prepare_multiply <= 1'b0;
+    end else begin
+      prepare_step     <= {prepare_step[2:0] & {3{!line_start}}, line_start};
+      prepare_multiply <= !line_start && (prepare_step[2] ||
+                          (prepare_multiply && prepare_count != 4'(PREPARE_LAST)));
+    end
+
   always_ff @(posedge clk) begin
-    if (phase == PREPARE) begin
+    // line word and header checks, each check in four field groups
+    if (prepare_step[0]) begin
+      line_word[23:0]   <= {pic, 1'b0, HALF_BIT, first_line, !send, ln};
+      for (int part = 0; part < 4; part++)
+        param_crc_part[part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
+                                128'(param_header_fields & HEADER_PART[112*part +: 112])));
+      for (int part = 0; part < 3; part++)
+        chunk_crc_part[part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
+                                128'(chunk_header_fields & HEADER_PART[112*part +: 112])));
+      for (int k = 0; k < QUEUE_CHUNKS; k++) begin
+        chunk_crc_length[k] <= crc_pkg::crc16_data(crc_pkg::message_beat(
+                               128'(chunk_length_fields[k])));
+        chunk_rows[k]       <= 7'((11'(chunk_length[k]) + 11'd15) >> 4);
+        chunk_present[k]    <= send && chunk_length[k] != '0;
+      end
+      chunk_base[0] <= {desc.lc[4:0], 7'b0} - {4'b0, desc.lc[4:0], 3'b0};
+      param_present <= send && first_line;
+    end
+    if (prepare_step[1]) begin
+      line_word[31:24] <= crc_pkg::crc8_data(crc_pkg::message_beat(128'(line_word[23:0])));
+      param_header_crc <= CRC16_EMPTY ^ param_crc_part[0] ^ param_crc_part[1] ^
+                          param_crc_part[2] ^ param_crc_part[3];
+      for (int k = 0; k < QUEUE_CHUNKS; k++)
+        chunk_header_crc[k] <= CRC16_EMPTY ^ slice_crc(8'(k)) ^ chunk_crc_length[k] ^
+                               chunk_crc_part[0] ^ chunk_crc_part[1] ^ chunk_crc_part[2];
+    end
 
-      // line word and header checks, each check in four field groups
-      if (prepare_count == 4'd0) begin
-        line_word[23:0]   <= {pic, 1'b0, HALF_BIT, first_line, !send, ln};
-        for (int part = 0; part < 4; part++) begin
-          param_crc_part[part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
-                                  128'(param_header_fields & HEADER_PART[112*part +: 112])));
-          for (int k = 0; k < 2; k++)
-            chunk_crc_part[k][part] <= crc_pkg::crc16_data(crc_pkg::message_beat(
-                                       128'(chunk_header_fields[k] & HEADER_PART[112*part +: 112])));
-        end
-        for (int k = 0; k < 2; k++) begin
-          chunk_rows[k]    <= 7'((11'(chunk_length[k]) + 11'd15) >> 4);
-          chunk_present[k] <= send && chunk_length[k] != '0;
-        end
-        chunk_base[0] <= {desc.lc[4:0], 7'b0} - {4'b0, desc.lc[4:0], 3'b0};
-        param_present <= send && first_line;
-      end
-      if (prepare_count == 4'd1) begin
-        line_word[31:24] <= crc_pkg::crc8_data(crc_pkg::message_beat(128'(line_word[23:0])));
-        param_header_crc <= CRC16_EMPTY ^ param_crc_part[0] ^ param_crc_part[1] ^
-                            param_crc_part[2] ^ param_crc_part[3];
-        for (int k = 0; k < 2; k++)
-          chunk_header_crc[k] <= CRC16_EMPTY ^ chunk_crc_part[k][0] ^ chunk_crc_part[k][1] ^
-                                 chunk_crc_part[k][2] ^ chunk_crc_part[k][3];
-        chunk_base[1]    <= chunk_base[0] + {5'b0, chunk_rows[0]};
-      end
+    // chunk rows packed back to back, one base a cycle
+    for (int k = 1; k < QUEUE_CHUNKS; k++)
+      if (prepare_step[k])
+        chunk_base[k] <= chunk_base[k-1] + {5'b0, chunk_rows[k-1]};
 
-      // parameter row 0 fields
-      if (prepare_count == 4'd2) begin
-        source_slices      <= row_read_data[55:48];
-        width_multiplicand <= {row_read_data[71:64], row_read_data[79:72]};
-        width_multiplier   <= row_read_data[55:48];
-        width_product      <= '0;
+    // sending order, the first chunk and the one after each
+    if (prepare_step[1]) begin
+      chunk_any   <= chunk_present != '0;
+      chunk_first <= next_chunk(chunk_present);
+      for (int k = 0; k < QUEUE_CHUNKS; k++) begin
+        chunk_more[k]  <= (chunk_present >> (k + 1)) != '0;
+        chunk_after[k] <= next_chunk(chunk_present >> (k + 1)) + 2'(k + 1);
       end
+    end
 
-      // WIDTH = SWIDTH x SLICES / 2 by shift and add, to keep the multipliers free
-      if (prepare_count >= 4'd3) begin
-        if (width_multiplier[0])
-          width_product <= width_product + {8'b0, width_multiplicand};
-        width_multiplicand <= {width_multiplicand[14:0], 1'b0};
-        width_multiplier   <= {1'b0, width_multiplier[7:1]};
-      end
+    // parameter row 0 fields
+    if (prepare_step[2]) begin
+      source_slices      <= row_read_data[55:48];
+      width_multiplicand <= {row_read_data[71:64], row_read_data[79:72]};
+      width_multiplier   <= row_read_data[55:48];
+      width_product      <= '0;
+    end
+
+    // WIDTH = SWIDTH x SLICES / 2 by shift and add, to keep the multipliers free
+    if (prepare_multiply) begin
+      if (width_multiplier[0])
+        width_product <= width_product + {8'b0, width_multiplicand};
+      width_multiplicand <= {width_multiplicand[14:0], 1'b0};
+      width_multiplier   <= {1'b0, width_multiplier[7:1]};
     end
   end
 
@@ -155,26 +207,35 @@ module packetizer
 
   typedef struct packed {
     phase_t     phase;
-    logic       chunk;
+    logic [1:0] chunk;
     logic [2:0] row;
     logic [1:0] index;
   } token_t;
 
-  localparam token_t IDLE_TOKEN = {IDLE, 1'b0, 3'b0, 2'b0};
+  localparam token_t IDLE_TOKEN = {IDLE, 2'b0, 3'b0, 2'b0};
 
-  logic        chunk;
+  logic [1:0]  chunk;
   logic [2:0]  param_row;
   logic [1:0]  word_index;
   logic [6:0]  rows_left;
   logic [11:0] row_address_next;
   logic        last_row;
+  logic [11:0] current_base;
+  logic [6:0]  current_rows;
+  logic        current_more;
+  logic [1:0]  current_after;
   token_t      head_token;
   token_t      [5:1] token;
 
-  // A row lasts four cycles, so these can lag by one.
+  // A row lasts four cycles and a chunk at least eight, so these can lag by
+  // one.
   always_ff @(posedge clk) begin
     row_address_next <= row_read_address + 1'b1;
     last_row         <= rows_left == 7'd1;
+    current_base     <= chunk_base[chunk];
+    current_rows     <= chunk_rows[chunk];
+    current_more     <= chunk_more[chunk];
+    current_after    <= chunk_after[chunk];
   end
 
   always_ff @(posedge clk) begin
@@ -187,7 +248,7 @@ module packetizer
       word_index       <= '0;
       param_row        <= '0;
       rows_left        <= '0;
-      chunk            <= 1'b0;
+      chunk            <= '0;
       row_read_address <= '0;
 
     end else if (line_start) begin
@@ -220,12 +281,9 @@ module packetizer
           word_index <= '0;
           if (param_present) begin
             phase <= PARAM_HEADER;
-          end else if (chunk_present[0]) begin
+          end else if (chunk_any) begin
             phase <= CHUNK_HEADER;
-            chunk <= 1'b0;
-          end else if (chunk_present[1]) begin
-            phase <= CHUNK_HEADER;
-            chunk <= 1'b1;
+            chunk <= chunk_first;
           end else begin
             phase <= IDLE;
           end
@@ -248,12 +306,9 @@ module packetizer
               param_row        <= param_row + 1'b1;
               row_read         <= 1'b1;
               row_read_address <= {RING_PREFIX, pic[2:0], 2'b00, param_row + 1'b1};
-            end else if (chunk_present[0]) begin
+            end else if (chunk_any) begin
               phase <= CHUNK_HEADER;
-              chunk <= 1'b0;
-            end else if (chunk_present[1]) begin
-              phase <= CHUNK_HEADER;
-              chunk <= 1'b1;
+              chunk <= chunk_first;
             end else begin
               phase <= IDLE;
             end
@@ -264,9 +319,9 @@ module packetizer
           word_index <= word_index + 1'b1;
           if (word_index == 2'd3) begin
             phase            <= CHUNK_PAYLOAD;
-            rows_left        <= chunk_rows[chunk];
+            rows_left        <= current_rows;
             row_read         <= 1'b1;
-            row_read_address <= chunk_base[chunk];
+            row_read_address <= current_base;
           end
         end
 
@@ -277,9 +332,9 @@ module packetizer
               rows_left        <= rows_left - 1'b1;
               row_read         <= 1'b1;
               row_read_address <= row_address_next;
-            end else if (!chunk && chunk_present[1]) begin
+            end else if (current_more) begin
               phase <= CHUNK_HEADER;
-              chunk <= 1'b1;
+              chunk <= current_after;
             end else begin
               phase <= IDLE;
             end
@@ -362,9 +417,20 @@ module packetizer
   logic [31:0]  data_next;
   logic [31:0]  data_word;
 
+  logic [1:0]   header_slice;
+  logic [9:0]   header_length;
+  logic [15:0]  header_crc;
+
+  // chunk fields, a stage ahead
+  always_ff @(posedge clk) begin
+    header_slice  <= token[1].chunk;
+    header_length <= chunk_length[token[1].chunk];
+    header_crc    <= chunk_header_crc[token[1].chunk];
+  end
+
   assign param_header_beat = {param_header_fields, param_header_crc};
-  assign chunk_header_beat = {chunk_header_fields[token[2].chunk],
-                              chunk_header_crc[token[2].chunk]};
+  assign chunk_header_beat = {chunk_header_fields[111:64], 6'b0, header_slice, 8'h00,
+                              6'b0, header_length, 32'h0, header_crc};
 
   // Words that need no row data are chosen a stage early.
   always_ff @(posedge clk)
