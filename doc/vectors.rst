@@ -32,6 +32,11 @@ base with the drift figure. Each file is a sequence of records of one line each,
 token is the record name. A line starting with ``#`` is a comment. Numbers are decimal unless
 written with ``0x``, and the words and pin data are hexadecimal without a prefix.
 
+The model also derives the budgets that depend on the slice count. The command
+``PYTHONPATH=model python3 -m splitlink.rates --budgets`` prints them in the form of the table of
+the specification, section 10.9, and the model's tests compare every figure of that table with the
+model. The model gives the descriptor margin as 13.85 µs, which the table states as 13.8 µs.
+
 2 Pin Data
 ==========
 
@@ -90,6 +95,10 @@ chunk SLICE CYCLE                                     Chunk of source slice SLIC
 (8 digits)                                            One 32-bit output word
 end                                                   Last record
 ===================================================== ============================================
+
+The chunk records of link h name the source slices h x n / 2 to h x n / 2 + n / 2 - 1 of a picture
+with slice count n, in the order in which the line sends them, and the line's chunk headers carry
+SLICE 0 to n / 2 - 1.
 
 3.2 Exact and Tolerant Lines
 ----------------------------
@@ -184,7 +193,8 @@ capture_expect NAME whole_picture RULE LC       Its bad block blanks the picture
                                                 started line is LC entirely, by blanking rule
                                                 RULE (2 or 3), or no picture (``none``)
 capture_expect NAME trigger VALUE MASK          CAPTURE_TRIGGER, logged under NAME, holds VALUE
-                                                in the bits of MASK
+                                                in the bits of MASK, the slice count in bits
+                                                24:21 only where the model fixes it
 =============================================== ==================================================
 
 A verdict is counted at the pin time of column 254 of the block two blocks later, and a host
@@ -196,8 +206,15 @@ The checker reads the capture with ``splitlink.capture``. ``read_folder(RUN, NAM
 entries of each lane, and ``recompute(entries, trigger, kept)`` decodes every complete block and
 redoes blanking rules 1 to 3 of the specification, section 5.3, for the bad block that the
 CAPTURE_TRIGGER value names. Entries older than the arm by the CAPTURE_KEPT counts are left out,
-because they can predate a dec reset. ``compare(result, tokens)`` lists the differences from the
-capture_expect records of NAME, each given as its tokens after NAME, and from the trigger record.
+because they can predate a dec reset. The picture that is current where the kept blocks begin takes
+the slice count of CAPTURE_TRIGGER bits 24:21, and a picture that starts in the kept blocks takes
+its own from its parameter packet. When a picture starts before the bad block, the first one is
+also replayed with four and with eight slices, and a decision that differs between them is reported
+as not recomputed. The model's own CAPTURE_TRIGGER expectation fixes the slice count only when it
+did not change while the extractor parsed the two blocks before the bad block, because the
+extractor may still be inside one of them at the trigger. ``compare(result, tokens)`` lists the
+differences from the capture_expect records of NAME, each given as its tokens after NAME, and from
+the trigger record.
 The capture does not hold the link state, so the first_affected and whole_picture records are
 written only when the model's link was up at the bad block.
 
@@ -229,6 +246,12 @@ write_repeat CYCLE ADDRESS COUNT               Write repeat frame (0x12) of COUN
                                                cycle CYCLE, the words on the next COUNT lines
 read_repeat CYCLE ADDRESS COUNT NAME           Read repeat frame (0x13) of COUNT words from rx
                                                cycle CYCLE, the words logged under NAME
+write_bulk CYCLE ADDRESS ENTRY COUNT           The words on the next COUNT lines put into the
+                                               memory behind ADDRESS from ENTRY on at rx cycle
+                                               CYCLE, where writes of ADDRESS would put them
+read_bulk CYCLE ADDRESS ENTRY COUNT NAME       The COUNT words that reads of ADDRESS from ENTRY
+                                               on would return, taken from the memory at rx
+                                               cycle CYCLE and logged under NAME
 end                                            Last record
 ============================================== ====================================================
 
@@ -238,6 +261,12 @@ is served normally, so every access of the cases expects 0x80. A logged read and
 check nothing but the dummy bytes of the frame, and the checker compares what they returned with
 the model (section 4.3). A repeat frame returns no status, so the model follows it with a read of
 BUS_STATUS that expects no new error count.
+
+A bulk record is a testbench shortcut for the frames of a playback load or a capture read-back.
+ENTRY is the value that the frames would first write to PLAYBACK_ADDRESS or CAPTURE_ADDRESS. The
+testbench moves the words directly between the script and the RTL's memory arrays at CYCLE and
+takes no bus time, and the model leaves the bus free for one write frame after the record. Only
+the top-level and coverage builds reach the arrays, so any other build fails a bulk record.
 
 4.2 Timing
 ----------
@@ -284,6 +313,8 @@ bringup.txt      Lock flags of the coarse step, miss counts of the sweep and the
                  the input bring-up, with each pair's skew and sampling margin
 crossing.txt     Violations of the queue crossing rule and its summary (writes, used reads,
                  closest read after a write and closest write after a read)
+slots.txt        Violations of the slot rule (every queue row inside the slot of its chunk's
+                 line, or inside the ring entry of its picture) and its summary
 ================ ===========================================================================
 
 At the end of every case, once the host script is done, the testbench reads the peak level
@@ -293,9 +324,9 @@ takes the highest value over every read of the register in the run, and fails th
 FIFO or more than 32 waiting lines. The crossing monitor of the top-level build watches every dec
 write of a queue row, slot descriptor and ring tag, and every tx read whose data is used (a
 descriptor on each event-driven line, a ring tag where both descriptors allow the line to be sent,
-a row on a sent line), and fails the case on a read closer than 5 µs to a write of its entry. Runs
-without the monitor or the level reads (coverage, gate-level and four-state runs) record
-``crossing off`` and ``levels off``.
+a row on a sent line), and fails the case on a read closer than 5 µs to a write of its entry. The
+coverage build has the monitor too. Runs without the monitor or the level reads (gate-level and
+four-state runs) record ``crossing off`` and ``levels off``.
 
 The checker compares reads.txt and the NAME.txt files with the expectations of diag.txt. A logged
 read that is missing from reads.txt, or a NAME.txt that holds fewer words than its frame, fails the
@@ -325,6 +356,7 @@ drift_ppm            Drift figure copied to the pin file (0)
 channel              List of channel events
 host                 List of host actions
 playback             Playback pattern and its load (section 5.1)
+bulk_transfers       Playback load and capture read-back by bulk records (false, over SPI)
 testbench            Settings of the top-level testbench that the model does not see (none)
 ==================== ==========================================================================
 
@@ -336,13 +368,38 @@ every bit time that samples reliably, because each data edge is moved later by a
 up to the rest of the bit time. The model knows nothing of these settings, so such a case holds the
 link reset over steps 1 to 4 of the bring-up and starts its first picture after step 5.
 
-A picture specification holds width (256), height (6), total (8), slices (4), chunk ([48, 200],
-the range of chunk lengths in bytes), line_period (896/3, in columns), pause_lines_after (0, line
-periods without line starts after the picture), corrupt_pcrc (false), bpp (128), spread (false,
-spread the packets of a line evenly over its blocks) and lag (0, packet beats left free after the
-line's timing beat before its first packet). In a picture group, first_lc and first_pic (unset)
-give the line count and picture number of the group's first picture, so the source's counts jump
-there as at a source restart, and the pictures after it count on from them.
+A picture specification holds width (256), height (6), total (8), slices (4 or 8, default 4), chunk
+([48, 200], the range of chunk lengths in bytes, within 1 to 3,840 / slices), line_period (896/3, in
+columns), pause_lines_after (0, line periods without line starts after the picture), corrupt_pcrc
+(false), bpp (128), spread (false, spread the packets of a line evenly over its blocks), packed
+(false, no gap beat between the packets of a line, so the first chunk of a picture follows its
+parameter packet at once) and lag (0, packet beats left free after the line's timing beat before
+its first packet). The parameter set carries SLICES = slices, SWIDTH = width / slices and CHUNK =
+the largest length of the range. In a picture group, first_lc and first_pic (unset) give the line
+count and picture number of the group's first picture, so the source's counts jump there as at a
+source restart, and the pictures after it count on from them.
+
+The keys of the following table make a picture break a receive rule on purpose. The source still
+sends slices chunks on every active line in slice order, whatever the parameter set says, and every
+header it sends is valid.
+
+=============== ===================================================================================
+Key             Effect (default)
+=============== ===================================================================================
+slices_field    Value written into SLICES of the parameter set (unset)
+chunk_field     Value written into CHUNK (unset)
+swidth_field    Value written into SWIDTH (unset)
+omit_parameter  The picture is sent without its parameter packet (false)
+chunk_overrides List of ``{"line": L, "slice": S, "length": N}``: chunk S of active line L is sent
+                with LEN N, 1 to 960 (none)
+extra_chunks    List of ``{"line": L, "after": S, "slice": T, "length": N}``: one more chunk with
+                SLICE T (0 to 7) and LEN N (1 to 960) is sent right after chunk S of active line L,
+                with the PIC, LC and LN of its line (none)
+=============== ===================================================================================
+
+A chunk range beyond 3,840 / slices, a slice count other than 4 or 8, an override or extra chunk
+outside these bounds, and a line whose packets the source order cannot carry stop the command with
+an error.
 
 The line period is taken as an exact fraction, from a number or from a text such as ``"896/3"``,
 and line L of the case starts at the whole column below the sum of the periods before it. The
@@ -363,8 +420,9 @@ Channel events and host actions name a position. A position is either ``{"us": T
 ``picture`` and ``line`` (index in the picture) with ``part`` one of ``start`` (column COL of the
 line start), ``timing`` (timing beat of that block), ``release`` (end of the block two blocks
 later, when the block is released), ``parameter``, ``header``, ``payload`` (with ``beat``) or
-``end`` of the chunk of ``slice``. The optional ``block_offset``, ``offset_columns`` and
-``offset_cycles`` move the position. The channel events are given in the following table.
+``end`` of the chunk of ``slice`` (0 to slices - 1, never an extra chunk). The optional
+``block_offset``, ``offset_columns`` and ``offset_cycles`` move the position. The channel events
+are given in the following table.
 
 ================ ================================================================================
 Type             Fields and effect
@@ -392,6 +450,25 @@ actions of the field diagnostics in section 5.1. The reset domains are rx, dec, 
 takes the link down also while playback is on, and playback goes on through it. A reset other than
 ctl is made of two CONTROL writes (section 4.2), so the command refuses one shorter than a write
 frame and its margin, 1,169 rx cycles.
+
+A ``read`` whose ``expect`` is ``"model"`` takes its expected value and mask from the model's
+nominal run. The registers that the model predicts are given in the following table.
+
+=============== ====== ===========================================================================
+Register        Mask   Expected value
+=============== ====== ===========================================================================
+EXTRACT_STATUS  0xF0   Slice count of the extractor's current picture in bits 7:4, 4 or 8, and 0
+                       while the current picture has none
+PACKET_ERRORS   all    Invalid headers and chunks refused or out of order in a picture being
+                       queued, since the previous read of PACKET_ERRORS or the end of the last dec
+                       reset
+=============== ====== ===========================================================================
+
+The extractor acts on a block up to a block time after the model's release of it, so the command
+fails when the value changes within 1,200 rx cycles before such a read or 300 after it, for
+PACKET_ERRORS also around the read that it counts from, and when the varied runs of section 7
+predict another value. A read in the first cycle after a dec reset expects zero from both. Any
+other register with ``"model"`` stops the command with an error.
 
 5.1 Playback
 ------------
@@ -429,6 +506,8 @@ words of the shortest pattern take 33 ms. While ``stop_clock`` is set, the forwa
 at the first frame and returns ``stop_after_load_us`` after the last one. Unlike a ``clock_stop``
 event, this stop pauses the transmitter, so the link stream resumes where it stopped. The stop
 lasts a whole number of super-blocks, and every source position after it moves by its length.
+With ``bulk_transfers`` set, each stretch is loaded by one write_bulk record instead, and the load
+of the shortest pattern takes 9,352 rx cycles (67 µs).
 
 The host actions of playback are given in the following table. Both write PLAYBACK_CONTROL.
 
@@ -481,7 +560,8 @@ The trigger is the first block with an uncorrectable codeword that leaves the de
 1,000 rx cycles after the arm. A read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms
 of SPI, so ``stop_clock`` stops the forwarded clock for it and pauses the transmitter as the
 playback load does. A case can have several such pauses, each starting after the previous one
-has ended, and every source position after a pause moves by its length.
+has ended, and every source position after a pause moves by its length. With ``bulk_transfers``
+set, the CAPTURE_ADDRESS write and the read repeat frame of each lane are one read_bulk record.
 
 The case below loads the shortest pattern with the clock stopped, switches playback on in loop
 mode 5 µs after the load and switches it off in the spacing after the third pass.
@@ -613,6 +693,38 @@ full_picture                 B7     One 2,250-line picture with 2,160 active lin
 bringup                      --     Input bring-up over SPI during a link reset, the pairs of each
                                     lane skewed by up to 0.4 bit times and a data eye of half a
                                     bit time, then three 8-line pictures (8.7 ms)
+eight_full_rate_plus,        E1     Two 16-line pictures 3,840 pixels wide in eight slices, eight
+eight_full_rate_minus               480-byte chunks per 4.267 µs line (7.2 Gb/s), at +200 ppm and
+                                    at -200 ppm, scattered errors and 32-symbol bursts in one and
+                                    two lanes, EXTRACT_STATUS read for the slice count
+eight_full_rate_plus_long,   E1     Four 80-line eight-slice pictures at full rate, +200 ppm and
+eight_full_rate_minus_long          -200 ppm, for the full-length runs outside CI
+full_picture_eight           E1     One 2,250-line eight-slice picture at 7.2 Gb/s with scattered
+                                    errors and 28-symbol bursts, for the full-length run outside
+                                    CI
+eight_lost_slices            --     Slice 3 of one eight-slice line and slice 4 of another lost to
+                                    a failed HCRC in a good block, each side of the output boundary
+eight_uncorrectable          --     Uncorrectable codewords in eight-slice lines, one after the
+                                    chunks of output 0 are queued and one before, each blanking
+                                    the rest of its picture on both outputs
+eight_clock_drop             --     Forwarded clock stopped for 30 µs between slices 3 and 4 of an
+                                    eight-slice line, resumed at the first clean picture
+eight_bit_slip               --     One lane slipping one bit time in eight-slice pictures
+change_four_eight,           E2     Full-rate changes from four to eight slices and back, the first
+change_eight_four                   chunk of the new picture right behind its parameter packet
+change_lost_parameter        E2,    Changes of slice count whose parameter packet fails HCRC, fails
+                             E6, E7 PCRC or is not sent, each such picture blanked and the next
+                                    one sent
+eight_oversize_chunk         E8     Chunks of 481 and 600 bytes in eight-slice pictures refused,
+                                    their lines blanked, PACKET_ERRORS read after each picture
+four_stray_slice             --     Chunks with SLICE 4 to 7 in four-slice lines refused, their
+                                    lines still sent, PACKET_ERRORS read
+slices_not_clean             E5, E9 Parameter sets with SLICES 6, CHUNK above 3,840 / SLICES or
+                                    SWIDTH x SLICES above 3,840 blanked, sets at the limits sent
+eight_playback               --     An eight-slice pattern looped for three passes between
+                                    four-slice live pictures
+eight_capture                E4     Capture of a bad block inside an eight-slice line, read back
+                                    and recomputed with the slice count of CAPTURE_TRIGGER
 ============================ ====== ==============================================================
 
 Once a line has started from its event, the generator waits for the event of the following line

@@ -172,6 +172,7 @@ class Picture:
     chunk_seen: bool = False
     blanked: bool = False
     blank_rest: bool = False
+    slices: int = 0
 
     def ln(self, lc):
         return None if self.first_lc is None else (lc - self.first_lc) % f.LC_MODULUS
@@ -184,15 +185,17 @@ class Line:
     next_slice: int = 0
     complete: bool = False
     blank: bool = False
+    slices: int = 0
 
 
 class Replay:
     """Line state of the chunk extractor, rebuilt from the kept blocks alone. Parsing starts at
     the FHB beat of the first complete block, as after link-up, and a line seen only in part
-    is taken to have had its earlier slices accepted."""
+    is taken to have had its earlier slices accepted. The picture current when the kept blocks
+    begin takes the slice count given, the others their own from their parameter packets."""
 
-    def __init__(self):
-        self.picture = Picture()
+    def __init__(self, slices=0):
+        self.first_picture = self.picture = Picture(slices=slices)
         self.newest = None
         self.filling = None
         self.joined = False
@@ -282,8 +285,16 @@ class Replay:
                 picture.blanked = True
 
     def accept(self, header):
+        line = self.accepted_line(header)
+        if line is not None:
+            line.slices = self.picture.slices
+        return line
+
+    def accepted_line(self, header):
         picture = self.picture
         if picture.blanked or (picture.started and not picture.clean) or header.pic != picture.pic:
+            return None
+        if not (header.slice < picture.slices and header.length <= f.chunk_limit(picture.slices)):
             return None
         filling, newest = self.filling, self.newest
         if filling is not None and header.lc == filling.lc and header.slice == filling.next_slice:
@@ -313,13 +324,14 @@ class Replay:
             parameters, ok = f.parse_parameters(payload[:f.PARAM_BYTES])
             if f.parameters_clean(parameters, ok):
                 picture.clean = True
+                picture.slices = parameters.slices
                 picture.total = self.last_total = parameters.total
             return
         if line is None:
             return
         self.joined = True
         line.next_slice += 1
-        if line.next_slice == f.IMAGE_SLICES:
+        if line.next_slice == line.slices:
             line.complete = True
 
 
@@ -357,12 +369,89 @@ def picture_start_lost(replay, newest, lc_next, headers):
     return None
 
 
+def trigger_slices(record):
+    """Slice count of the extractor's current picture in a CAPTURE_TRIGGER record."""
+    return (record >> 21) & 0xF
+
+
+@dataclass
+class Decision:
+    first_affected: tuple = None
+    whole_picture: tuple = None
+    undetermined: list = field(default_factory=list)
+    first_current: bool = False       # the first kept picture is current at the bad block
+    current_slices: int = None        # own count of the current picture when it starts in the kept blocks
+
+    @property
+    def outcome(self):
+        return self.first_affected, self.whole_picture, tuple(self.undetermined)
+
+
+def replay_decision(blocks, target, slices):
+    """Blanking rules 1 to 3 for bad block TARGET, the first kept picture having SLICES."""
+    decision = Decision()
+    replay = Replay(slices)
+    for block in blocks[:target]:
+        word = timing_word(block)
+        if block.bad:
+            replay.bad_block(word)
+        else:
+            replay.good_block(block, word)
+    decision.first_current = replay.picture is replay.first_picture
+    if replay.picture.started and replay.picture.clean:
+        decision.current_slices = replay.picture.slices
+
+    # rules 1 and 2
+    block = blocks[target]
+    word = timing_word(block)
+    line = replay.first_affected()
+    if line is None:
+        decision.undetermined.append("no line started in the kept blocks before the bad block")
+    else:
+        decision.first_affected = (line.lc, line.picture.pic)
+    newest = replay.newest
+    replay.bad_block(word)
+    if word is not None:
+        if word.ls and word.ps:
+            decision.whole_picture = (2, word.lc)
+        return decision
+
+    # rule 3, from the next recovered line start and the chunk headers after the bad block
+    if newest is None:
+        decision.undetermined.append("timing word lost with no line started before it")
+        return decision
+    replay.chunk_headers = []
+    lc_next = None
+    for later in blocks[target + 1:]:
+        word = timing_word(later)
+        if word is not None and word.ls and lc_next is None:
+            lc_next = word.lc
+        if later.bad:
+            replay.bad_block(word)
+        else:
+            replay.good_block(later, word)
+    if lc_next is None:
+        decision.undetermined.append("no recovered line start after the bad block")
+        return decision
+    if (lc_next - newest.lc) % f.LC_MODULUS == 1:
+        return decision
+    lost = picture_start_lost(replay, newest, lc_next, replay.chunk_headers)
+    if lost is None:
+        decision.undetermined.append("neither TOTAL nor a later chunk header places LC %d" % lc_next)
+    elif lost:
+        decision.whole_picture = (3, lc_next)
+    return decision
+
+
 def recompute(entries_by_lane, trigger=None, kept=None):
     """Decode every complete block of a capture and redo blanking rules 1 to 3 for its bad
     block, the one that CAPTURE_TRIGGER names or else the first.
 
     ENTRIES_BY_LANE maps each lane to its entries, oldest first, as (column word, tag word).
-    KEPT holds the CAPTURE_KEPT count of each lane."""
+    KEPT holds the CAPTURE_KEPT count of each lane. The slice count of CAPTURE_TRIGGER belongs
+    to the picture current at the trigger. When another picture starts in the kept blocks
+    before the bad block, or no record is given, the first kept picture is replayed with four
+    and with eight slices, and a decision that differs between them is not recomputed."""
     if kept is not None:
         entries_by_lane = {lane: usable_entries(entries_by_lane[lane], kept[lane]) for lane in range(f.LANES)}
     result = Recomputed(matched_blocks(entries_by_lane), trigger=trigger)
@@ -376,53 +465,19 @@ def recompute(entries_by_lane, trigger=None, kept=None):
         return result
     result.bad_tag = result.blocks[target].tag
 
-    replay = Replay()
-    for block in result.blocks[:target]:
-        word = timing_word(block)
-        if block.bad:
-            replay.bad_block(word)
-        else:
-            replay.good_block(block, word)
-
-    # rules 1 and 2
-    block = result.blocks[target]
-    word = timing_word(block)
-    line = replay.first_affected()
-    if line is None:
-        result.undetermined.append("no line started in the kept blocks before the bad block")
-    else:
-        result.first_affected = (line.lc, line.picture.pic)
-    newest = replay.newest
-    replay.bad_block(word)
-    if word is not None:
-        if word.ls and word.ps:
-            result.whole_picture = (2, word.lc)
-        return result
-
-    # rule 3, from the next recovered line start and the chunk headers after the bad block
-    if newest is None:
-        result.undetermined.append("timing word lost with no line started before it")
-        return result
-    replay.chunk_headers = []
-    lc_next = None
-    for later in result.blocks[target + 1:]:
-        word = timing_word(later)
-        if word is not None and word.ls and lc_next is None:
-            lc_next = word.lc
-        if later.bad:
-            replay.bad_block(word)
-        else:
-            replay.good_block(later, word)
-    if lc_next is None:
-        result.undetermined.append("no recovered line start after the bad block")
-        return result
-    if (lc_next - newest.lc) % f.LC_MODULUS == 1:
-        return result
-    lost = picture_start_lost(replay, newest, lc_next, replay.chunk_headers)
-    if lost is None:
-        result.undetermined.append("neither TOTAL nor a later chunk header places LC %d" % lc_next)
-    elif lost:
-        result.whole_picture = (3, lc_next)
+    slices = trigger_slices(trigger) if trigger is not None else f.SLICE_COUNTS[0]
+    decision = replay_decision(result.blocks, target, slices)
+    if trigger is None or not decision.first_current:
+        others = [replay_decision(result.blocks, target, count) for count in f.SLICE_COUNTS]
+        if any(other.outcome != decision.outcome for other in others):
+            decision.undetermined.append("the decision depends on the slice count of the first kept "
+                                         "picture, which the kept blocks do not give")
+    if trigger is not None and decision.current_slices not in (None, slices):
+        result.notes.append("CAPTURE_TRIGGER gives %d slices, the kept parameter packet of the current "
+                            "picture %d" % (slices, decision.current_slices))
+    result.first_affected = decision.first_affected
+    result.whole_picture = decision.whole_picture
+    result.undetermined += decision.undetermined
     return result
 
 
@@ -507,6 +562,18 @@ def live_decision(receiver, block):
         if picture is not None and not picture.known and picture.first_lc == line.lc:
             whole = (3, line.lc)
     return first, whole
+
+
+def trigger_slice_count(receiver, block):
+    """(slice count, settled) of the extractor's current picture when bad block BLOCK triggers.
+    The extractor has parsed block - 2 by then and may be inside block - 1, so a change while
+    either is parsed leaves the count open."""
+    extractor = receiver.extractor
+    slices = extractor.slices_at(receiver.release_cycle(block - 2))
+    changes = extractor.slice_changes(receiver.release_cycle(block - 3) + 1, receiver.release_cycle(block - 1))
+    if slices is None:
+        return 0, False
+    return slices, not changes
 
 
 def expectations(receiver, block, before, after):

@@ -26,7 +26,7 @@ ARRIVAL_SPREAD = 300
 HOLDOFF_SPREAD = (-200.0, 400.0)
 
 
-class CaseError(Exception):
+class CaseError(ValueError):
     pass
 
 
@@ -43,6 +43,7 @@ class HostAction:
     words: list = None
     name: str = None
     count: int = 0
+    predicted: bool = False
 
 
 @dataclass
@@ -119,8 +120,21 @@ def picture_specs(spec):
                 corrupt_pcrc=bool(merged.get("corrupt_pcrc", False)),
                 bpp=int(merged.get("bpp", 128)),
                 spread=bool(merged.get("spread", False)),
-                lag=int(merged.get("lag", 0))))
+                packed=bool(merged.get("packed", False)),
+                lag=int(merged.get("lag", 0)),
+                slices_field=optional_number(merged.get("slices_field")),
+                chunk_field=optional_number(merged.get("chunk_field")),
+                swidth_field=optional_number(merged.get("swidth_field")),
+                omit_parameter=bool(merged.get("omit_parameter", False)),
+                chunk_overrides=[(int(item["line"]), int(item["slice"]), int(item["length"]))
+                                 for item in merged.get("chunk_overrides", [])],
+                extra_chunks=[(int(item["line"]), int(item["after"]), int(item["slice"]), int(item["length"]))
+                              for item in merged.get("extra_chunks", [])]))
     return out
+
+
+def optional_number(value):
+    return None if value is None else int(value)
 
 
 def vary_parameters(specs, rng):
@@ -141,8 +155,11 @@ def build(case):
         vary_parameters(pictures, case.rng)
     lead = int(spec.get("lead_superblocks", 4)) * f.SB_COLUMNS + int(spec.get("lead_extra_columns", 300))
     tail = int(spec.get("tail_superblocks", 10)) * f.SB_COLUMNS
-    case.source = src.build_source(pictures, case.rng, lead, tail, int(spec.get("first_lc", 0)),
-                                   int(spec.get("first_pic", 0)))
+    try:
+        case.source = src.build_source(pictures, case.rng, lead, tail, int(spec.get("first_lc", 0)),
+                                       int(spec.get("first_pic", 0)))
+    except ValueError as error:
+        raise CaseError(str(error)) from error
 
     for item in spec.get("channel", []):
         if item["type"] == "sync_in_payload":
@@ -194,6 +211,15 @@ def read_repeat_busy(words):
     return 581 + 448 * words
 
 
+# A bulk record moves its words at once in the testbench, and the bus is left
+# free for one frame after it so that the records keep their order.
+BULK_BUSY = FRAME_BUSY + FRAME_MARGIN
+
+
+def bulk_transfers(case):
+    return bool(case.spec.get("bulk_transfers", False))
+
+
 class Bus:
     """Back-to-back SPI frames from a start time, each one's CYCLE as the testbench takes it."""
 
@@ -227,6 +253,16 @@ class Bus:
         self.free += read_repeat_busy(count) + FRAME_MARGIN
         self.read(BUS_STATUS, 0, BUS_ERROR_MASK)
 
+    def write_bulk(self, address, entry, words):
+        self.case.host.append(HostAction("write_bulk", self.free, address=address, data=entry,
+                                         words=list(words), count=len(words)))
+        self.free += BULK_BUSY
+
+    def read_bulk(self, address, entry, count, name):
+        self.case.host.append(HostAction("read_bulk", self.free, address=address, data=entry, count=count,
+                                         name=name))
+        self.free += BULK_BUSY
+
 
 def build_playback(case):
     spec = case.spec.get("playback")
@@ -249,6 +285,9 @@ def build_playback(case):
     bus = Bus(case, start)
     frame_words = int(spec.get("frame_words", playback.BLOCK_ENTRIES))
     for address, words in playback.load_runs(case.pattern):
+        if bulk_transfers(case):
+            bus.write_bulk(playback.PLAYBACK_DATA, address, words)
+            continue
         bus.write(playback.PLAYBACK_ADDRESS, address)
         for first in range(0, len(words), frame_words):
             bus.write_repeat(playback.PLAYBACK_DATA, words[first:first + frame_words])
@@ -306,6 +345,7 @@ def played_cycle(case, position):
 # Capture, meters and histograms
 # ----------------------------------------------------------------------------
 
+TRIGGER_SLICES = 0xF << 21
 DIAG_ACTIONS = ("capture_arm", "capture_read", "meter_window", "meter_read", "histogram_clear",
                 "histogram_read")
 DIAG_LATENCY = playback.SWITCH_LATENCY
@@ -362,11 +402,13 @@ def capture_entries(post, action):
         raise CaseError("capture_read: %s" % error)
 
 
-def capture_read_cycles(action, post):
+def capture_read_cycles(case, action, post):
     _, count = capture_entries(post, action)
     lanes = len(action.get("lanes", [0, 1, 2, 3]))
-    return lanes * (FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN) \
-        + (3 + f.LANES) * (FRAME_BUSY + FRAME_MARGIN)
+    lane_cycles = FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN
+    if bulk_transfers(case):
+        lane_cycles = BULK_BUSY
+    return lanes * lane_cycles + (3 + f.LANES) * (FRAME_BUSY + FRAME_MARGIN)
 
 
 def capture_pause(case):
@@ -377,7 +419,8 @@ def capture_pause(case):
             post = int(item.get("post", capture_model.POST_RESET))
         if item["type"] == "capture_read" and item.get("stop_clock", True):
             start = int(round(resolve_cycle(case, item["at"])))
-            length = capture_read_cycles(item, post) + int(float(item.get("stop_after_us", 10)) * f.RX_MHZ)
+            length = capture_read_cycles(case, item, post) \
+                + int(float(item.get("stop_after_us", 10)) * f.RX_MHZ)
             length = int(np.ceil(length / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
             add_pause(case, start, length)
 
@@ -451,6 +494,9 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
 
     first, count = capture_entries(post, action)
     for lane in lanes:
+        if bulk_transfers(case):
+            bus.read_bulk(capture_model.CAPTURE_DATA, lane << 11 | first, 2 * count, "%s%d" % (name, lane))
+            continue
         bus.write(capture_model.CAPTURE_ADDRESS, lane << 11 | first)
         bus.read_repeat(capture_model.CAPTURE_DATA, 2 * count, "%s%d" % (name, lane))
     bus.read(capture_model.CAPTURE_CONTROL, capture_model.TRIGGERED | capture_model.DONE,
@@ -467,6 +513,9 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
     value = (record.count & 0xFF) | (block % f.BLOCKS) << 8 | lowest << 10 | flags << 12
     value |= sum(1 << lane for lane in bad) << 16
     mask = 0x1FFFFF if len(bad) == 1 else 0x10FFFF
+    slices, settled = capture_model.trigger_slice_count(receiver, block)
+    value |= slices << 21
+    mask |= TRIGGER_SLICES if settled else 0
 
     # the model's own decision, which its recompute of the read-back blocks must give again
     try:
@@ -497,7 +546,7 @@ def chunk_packet(case, position):
         packets = [p for p in source.packets if p.line == line.index and p.kind == f.TYPE_PARAM]
     else:
         packets = [p for p in source.packets if p.line == line.index and p.kind == f.TYPE_CHUNK
-                   and p.slice == int(position.get("slice", 0))]
+                   and p.slice == int(position.get("slice", 0)) and not p.extra]
     if not packets:
         raise CaseError("no packet at %r" % position)
     return line, packets[0]
@@ -729,6 +778,15 @@ def make_host(case):
             case.playback_writes.append((cycle + playback.SWITCH_LATENCY, word))
         elif kind in DIAG_ACTIONS:
             diag_action(case, item)
+        elif kind == "read" and item.get("expect") == "model":
+            action = HostAction(kind, address=parse_number(item["address"]), predicted=True)
+            if action.address not in PREDICTED_REGISTERS:
+                raise CaseError("the model predicts no value of register 0x%04x" % action.address)
+            if "after_reset" in item:
+                action.after_reset = item["after_reset"]
+            else:
+                action.cycle = int(round(resolve_cycle(case, item["at"])))
+            case.host.append(action)
         elif kind in ("read", "write"):
             action = HostAction(kind, address=parse_number(item["address"]),
                                 data=parse_number(item.get("data", item.get("expect", 0))),
@@ -879,6 +937,7 @@ def simulate(case, vary=True):
     outages += [start for start, _ in case.events.tx_resets]
     expected = classify(case.runs, outages)
     expected.played = played_lines(nominal)
+    predict_registers(case, expected.warnings)
     if case.diag_actions:
         plan_diagnostics(case, nominal, expected.warnings)
     return expected
@@ -898,3 +957,74 @@ def played_lines(run):
             first, last = stretches.get(number, (index, index))
             stretches[number] = (min(first, index), max(last, index))
     return [(first, last - first + 1) for first, last in sorted(stretches.values())]
+
+
+# ----------------------------------------------------------------------------
+# Register values
+# ----------------------------------------------------------------------------
+
+EXTRACT_STATUS = 0x2100
+PACKET_ERRORS = 0x2110
+PREDICTED_REGISTERS = {EXTRACT_STATUS: 0xF0, PACKET_ERRORS: 0xFFFFFFFF}
+
+# The extractor acts on a block up to a block time after the model's release
+# time, and a read samples its register shortly after the read's CYCLE.
+CHANGE_BEFORE_READ = 1200
+CHANGE_AFTER_READ = 300
+
+
+def reset_end(case, domain, time=None):
+    """End of the last reset of DOMAIN, before TIME when given."""
+    ends = [action.cycle + action.cycles * f.RX_MHZ / DOMAIN_MHZ[domain] for action in case.host
+            if action.kind == "reset" and action.domain == domain
+            and (time is None or action.cycle <= time)]
+    return max(ends, default=None)
+
+
+def read_time(case, action):
+    if action.after_reset is None:
+        return action.cycle
+    end = reset_end(case, action.after_reset)
+    if end is None:
+        raise CaseError("read after %s without a %s reset" % (action.after_reset, action.after_reset))
+    return end
+
+
+def near(times, time):
+    return any(time - CHANGE_BEFORE_READ <= when <= time + CHANGE_AFTER_READ for when in times)
+
+
+def register_value(case, run, action, time):
+    """(value, doubtful) of a predicted read in one receive run."""
+    if action.after_reset == "dec":
+        return 0, False
+    extractor = run.receiver.extractor
+    if action.address == EXTRACT_STATUS:
+        slices = extractor.slices_at(time)
+        changes = extractor.slice_changes(time - CHANGE_BEFORE_READ, time + CHANGE_AFTER_READ)
+        return (slices or 0) << 4, slices is None or bool(changes)
+
+    # PACKET_ERRORS counts from the last write to it, which clears it, or the end of a dec reset
+    start = max([case.startup] + [other.cycle for other in case.host
+                                  if other.kind == "write" and other.address == PACKET_ERRORS
+                                  and other.cycle < time])
+    cleared = reset_end(case, "dec", time)
+    if cleared is not None and cleared > start:
+        start = cleared
+    count = len([when for when in extractor.error_times if start < when <= time])
+    return count, near(extractor.error_times, start) or near(extractor.error_times, time)
+
+
+def predict_registers(case, warnings):
+    """Fill in the expected value of every read that the case leaves to the model."""
+    for action in case.host:
+        if not action.predicted:
+            continue
+        time = read_time(case, action)
+        values = [register_value(case, run, action, time) for run in case.runs]
+        value, doubtful = values[0]
+        action.data, action.mask = value, PREDICTED_REGISTERS[action.address]
+        if doubtful:
+            warnings.append("read of 0x%04x at %d lies near a change of its value" % (action.address, time))
+        if any(other != value for other, _ in values[1:]):
+            warnings.append("read of 0x%04x at %d differs between the receive runs" % (action.address, time))

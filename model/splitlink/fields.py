@@ -37,7 +37,10 @@ TYPE_CHUNK = 0xC3
 TYPE_PARAM = 0x5A
 PARAM_BYTES = 128
 MAX_CHUNK = 960
-IMAGE_SLICES = 4
+MAX_SLICES = 8
+SLICE_COUNTS = (4, 8)
+LINE_BYTES = 3840
+MAX_WIDTH = 3840
 
 LINE_SYNC = 0x1ACFFC1D
 IDLE_WORD = 0x00000000
@@ -137,24 +140,23 @@ class PacketHeader:
         return body + bytes([check >> 8, check & 0xFF])
 
 
-def parse_header(beat, slices=IMAGE_SLICES):
-    """Return the PacketHeader of a beat, or None when it is not a valid header."""
+def parse_header(beat):
+    """Return the PacketHeader of a beat, or None when it is not a valid header. Validity never
+    depends on the picture, so the framing holds across a change of slice count."""
     beat = bytes(beat)
     check = crc16(beat[:14])
     if beat[14] != check >> 8 or beat[15] != check & 0xFF:
         return None
     kind = beat[0]
     length = beat[8] << 8 | beat[9]
+    slice_index = beat[6]
     if kind == TYPE_CHUNK:
-        if not 1 <= length <= MAX_CHUNK:
+        if not 1 <= length <= MAX_CHUNK or slice_index >= MAX_SLICES:
             return None
     elif kind == TYPE_PARAM:
-        if length != PARAM_BYTES:
+        if length != PARAM_BYTES or slice_index != 0:
             return None
     else:
-        return None
-    slice_index = beat[6]
-    if kind == TYPE_CHUNK and slice_index >= slices:
         return None
     return PacketHeader(kind, beat[1], (beat[2] << 8 | beat[3]) & 0x3FFF,
                         (beat[4] << 8 | beat[5]) & 0xFFF, slice_index, length)
@@ -162,6 +164,27 @@ def parse_header(beat, slices=IMAGE_SLICES):
 
 def payload_beats(length):
     return (length + BEAT_BYTES - 1) // BEAT_BYTES
+
+
+# ----------------------------------------------------------------------------
+# Slices and steering
+# ----------------------------------------------------------------------------
+
+def chunk_limit(slices):
+    """Largest chunk that a picture of this slice count accepts."""
+    return LINE_BYTES // slices
+
+
+def steer(slice_index, slices):
+    """(queue, chunk k) of a slice in a picture of this slice count."""
+    return divmod(slice_index, slices // 2)
+
+
+def queue_slices(half, slices):
+    """Source slices of output link half, in the order of k."""
+    if not slices:
+        return []
+    return [half * (slices // 2) + k for k in range(slices // 2)]
 
 
 # ----------------------------------------------------------------------------
@@ -178,10 +201,13 @@ class Parameters:
     chunk: int = MAX_CHUNK
     bpp: int = 8 * 16
     codec: bytes = bytes(110)
+    swidth: int = None
 
     @property
     def slice_width(self):
-        return self.width // self.slices
+        if self.swidth is not None:
+            return self.swidth
+        return self.width // self.slices if self.slices else 0
 
     def pack(self, swidth=None):
         swidth = self.slice_width if swidth is None else swidth
@@ -211,12 +237,29 @@ def parse_parameters(payload):
         chunk=int.from_bytes(payload[10:12], "big"),
         bpp=int.from_bytes(payload[12:14], "big"),
         codec=payload[14:124],
+        swidth=int.from_bytes(payload[8:10], "big"),
     )
     return params, ok
 
 
+def parameter_faults(params, pcrc_ok):
+    """Reasons why a parameter set is not clean, none for a clean one."""
+    if not pcrc_ok:
+        return ["fails PCRC"]
+    if params.slices not in SLICE_COUNTS:
+        return ["has SLICES %d" % params.slices]
+    faults = []
+    if params.chunk > chunk_limit(params.slices):
+        faults.append("has CHUNK %d above %d" % (params.chunk, chunk_limit(params.slices)))
+    if params.slice_width * params.slices > MAX_WIDTH:
+        faults.append("has SWIDTH %d, %d pixels in %d slices"
+                      % (params.slice_width, params.slice_width * params.slices, params.slices))
+    return faults
+
+
 def parameters_clean(params, pcrc_ok):
-    return pcrc_ok and params.slices == IMAGE_SLICES
+    """Only a clean set gives its picture a slice count."""
+    return not parameter_faults(params, pcrc_ok)
 
 
 def regenerate_parameters(payload, half):

@@ -100,6 +100,95 @@ def burst(rng, length, trials, background=BURST_BACKGROUND):
 
 
 # ----------------------------------------------------------------------------
+# Budgets at four and eight slices
+# ----------------------------------------------------------------------------
+
+COLUMN_US = 2 / f.RX_MHZ
+SHORTEST_LINE_US = float(f.SHORTEST_LINE_COLUMNS) * COLUMN_US
+BLOCK_US = (f.SB_COLUMNS / f.BLOCKS) * COLUMN_US
+TX_MHZ = f.RX_MHZ
+TRAIL_US = f.TRAIL_CYCLES / TX_MHZ
+HOLDOFF_US = 10240 / f.DEC_MHZ
+LINE_WORDS_BYTES = 8
+PARAMETER_PACKET_BYTES = f.BEAT_BYTES + f.PARAM_BYTES
+PREPARATION_CYCLES = 20
+OUTPUT_STAGE_US = 0.1
+LINE_JITTER_CYCLES = 8
+CLOCK_ERROR = 200e-6
+QUEUE_SLOTS = f.SLOTS
+
+# The first chunk of a line can start right after the timing beat of the block
+# that carries its start, up to 254 columns before the start itself.
+EARLIEST_CHUNK_COLUMNS = f.BLOCK_COLUMNS - 1
+
+
+def slice_budgets(slices):
+    """Figures of an output line and of the merged stream at the shortest line, with full
+    chunks of 3,840 / SLICES bytes."""
+    chunk = f.chunk_limit(slices)
+    chunk_beats = 1 + f.payload_beats(chunk)
+    packet_bytes = f.BEAT_BYTES * chunk_beats
+    per_output = slices // 2
+    line_bytes = LINE_WORDS_BYTES + PARAMETER_PACKET_BYTES + per_output * packet_bytes
+    words = line_bytes // 4
+    send_us = (words + PREPARATION_CYCLES) / TX_MHZ
+    beats = slices * chunk_beats
+    available = f.PACKET_BEATS * SHORTEST_LINE_US / BLOCK_US
+    first_write = (QUEUE_SLOTS * SHORTEST_LINE_US - EARLIEST_CHUNK_COLUMNS * COLUMN_US
+                   + 3 * BLOCK_US)
+    outage_read = TRAIL_US - 2 * BLOCK_US + send_us
+    return {
+        "chunk": chunk,
+        "per_output": per_output,
+        "packet_bytes": packet_bytes,
+        "line_bytes": line_bytes,
+        "line_words": words,
+        "preparation": PREPARATION_CYCLES,
+        "send_cycles": words + PREPARATION_CYCLES,
+        "send_us": send_us,
+        "line_cycles": math.floor(SHORTEST_LINE_US * TX_MHZ * (1 - CLOCK_ERROR) - LINE_JITTER_CYCLES),
+        "beats": beats,
+        "first_beats": beats + 1 + f.payload_beats(f.PARAM_BYTES),
+        "available_beats": available,
+        "beats_used": 100 * beats / available,
+        "first_beats_used": 100 * (beats + 1 + f.payload_beats(f.PARAM_BYTES)) / available,
+        "latency_us": TRAIL_US + send_us + OUTPUT_STAGE_US,
+        "row_margin_us": first_write - TRAIL_US - send_us,
+        "descriptor_margin_us": first_write - TRAIL_US,
+        "outage_read_us": outage_read,
+        "holdoff_margin_us": HOLDOFF_US - outage_read,
+        "playback_read_us": TRAIL_US + send_us,
+        "output_gbps": per_output * packet_bytes * 8 / SHORTEST_LINE_US / 1e3,
+    }
+
+
+def budget_rows():
+    """Rows of the budget table at eight and four slices, as text cells."""
+    eight, four = slice_budgets(8), slice_budgets(4)
+
+    def both(form):
+        return [form(eight), form(four)]
+
+    return [
+        ["Output line, bytes"] + both(lambda b: "%d + %d + %d x %d = %s" % (
+            LINE_WORDS_BYTES, PARAMETER_PACKET_BYTES, b["per_output"], b["packet_bytes"],
+            "{:,}".format(b["line_bytes"]))),
+        ["Output line, tx cycles to send"] + both(lambda b: "%d + %d = %d (%.2f µs)" % (
+            b["line_words"], b["preparation"], b["send_cycles"], b["send_us"])),
+        ["Tx cycles per shortest line"] + both(lambda b: "%d" % b["line_cycles"]),
+        ["Merged packet beats per line"] + both(lambda b: "%d (%d) of %.1f, %.0f%% (%.0f%%)" % (
+            b["beats"], b["first_beats"], b["available_beats"], b["beats_used"], b["first_beats_used"])),
+        ["Pin-to-pin latency"] + both(lambda b: "%.1f µs" % b["latency_us"]),
+        ["Row margin"] + both(lambda b: "%.2f µs" % b["row_margin_us"]),
+        ["Descriptor margin"] + both(lambda b: "%.2f µs" % b["descriptor_margin_us"]),
+        ["Last read after an outage, margin"] + both(lambda b: "%.2f µs, %.2f µs" % (
+            b["outage_read_us"], b["holdoff_margin_us"])),
+        ["Last read of a playback pass"] + both(lambda b: "%.2f µs" % b["playback_read_us"]),
+        ["Output link, chunks and headers"] + both(lambda b: "%.2f Gb/s" % b["output_gbps"]),
+    ]
+
+
+# ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
@@ -122,7 +211,12 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--codewords", type=int, default=20000)
     parser.add_argument("--bursts", type=int, default=400)
+    parser.add_argument("--budgets", action="store_true",
+                        help="print the budgets at eight and four slices instead")
     args = parser.parse_args(argv)
+    if args.budgets:
+        print("\n".join(table(budget_rows(), ["Quantity", "Eight slices", "Four slices"])))
+        return 0
     rng = np.random.default_rng(args.seed)
 
     rows = []

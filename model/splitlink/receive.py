@@ -234,6 +234,8 @@ def decode_blocks(columns_list):
 # Queue tables
 # ----------------------------------------------------------------------------
 
+QUEUE_CHUNKS = 4
+
 @dataclass
 class Descriptor:
     lc: int
@@ -246,6 +248,7 @@ class Descriptor:
     chunks: dict = field(default_factory=dict)
     blank: int = 0
     complete: int = 0
+    slices: int = 0
 
     def set(self, time, name, value):
         self.history.append((time, name, value))
@@ -258,7 +261,19 @@ class Descriptor:
             if when <= time:
                 state[name] = value
         state["chunks"] = {index: chunk for index, chunk in self.chunks.items() if chunk[2] <= time}
+        state["slices"] = self.slices
+        state["lengths"] = queue_lengths(state["chunks"], self.slices)
         return state
+
+
+def queue_lengths(chunks, slices):
+    """Chunk lengths of both queue descriptors: length k of queue h belongs to slice h * n/2 + k,
+    and zero marks a chunk not expected or not arrived."""
+    lengths = [[0] * QUEUE_CHUNKS for _ in range(2)]
+    for slice_index, chunk in chunks.items():
+        queue, k = f.steer(slice_index, slices)
+        lengths[queue][k] = len(chunk[0])
+    return lengths
 
 
 class QueueTables:
@@ -305,6 +320,7 @@ class PictureState:
     chunk_seen: bool = False
     params: object = None
     lines: list = field(default_factory=list)
+    slices: int = 0
 
 
 @dataclass
@@ -324,6 +340,7 @@ class InProgress:
     data: bytearray
     header_cycle: float
     line: object = None
+    slices: int = 0
 
 
 class Extractor:
@@ -344,28 +361,57 @@ class Extractor:
         self.next_slice = 0
         self.previous_pic = None
         self.packet_errors = 0
+        self.error_times = []
         self.chunks_queued = 0
         self.bad_blocks = 0
+        self.slice_history = [(-1e18, 0)]
 
-    def forget_lines(self):
+    def forget_lines(self, time):
         self.packet = None
         self.picture = None
         self.newest = None
         self.filling = None
         self.next_slice = 0
+        self.slice_count(time, 0)
+
+    # slice count of the current picture, None where the model does not follow it
+    def slice_count(self, time, slices):
+        if self.slice_history[-1][1] != slices:
+            self.slice_history.append((time, slices))
+
+    def slices_at(self, time):
+        value = None
+        for when, slices in self.slice_history:
+            if when > time:
+                break
+            value = slices
+        return value
+
+    def slice_changes(self, first, last):
+        return [when for when, _ in self.slice_history if first <= when <= last]
+
+    def packet_error(self, time):
+        self.packet_errors += 1
+        self.error_times.append(time)
+
+    def queuing(self):
+        """The current picture is being queued."""
+        picture = self.picture
+        return (picture is not None and picture.known and picture.clean and not self.waiting_clean
+                and not picture.blanked and not picture.blank_rest)
 
     # link state
     def up(self, time):
         self.link_up = True
         self.waiting_clean = True
         self.hunting = True
-        self.forget_lines()
+        self.forget_lines(time)
         self.last_lc = None
         self.log.append((time, "link up"))
 
     def down(self, time, cause):
         self.link_up = False
-        self.forget_lines()
+        self.forget_lines(time)
         self.log.append((time, "link down: %s" % cause))
 
     # line starts
@@ -376,6 +422,7 @@ class Extractor:
         if ps:
             pic = (self.previous_pic + 1) & 0xFF if self.previous_pic is not None else 0
             picture = PictureState(pic, lc, time)
+            self.slice_count(time, 0)
             ln = 0
         elif picture is None:
             ln = 0
@@ -421,6 +468,7 @@ class Extractor:
 
     def lose_picture(self, time, picture, lc):
         self.log.append((time, "LC %d continues past TOTAL, picture start lost" % lc))
+        self.slice_count(time, None)
         return PictureState(picture.pic, lc, time, known=False, blanked=True)
 
     def blank_picture(self, time, picture, reason):
@@ -480,7 +528,7 @@ class Extractor:
                 continue
             header = f.parse_header(data)
             if header is None:
-                self.packet_errors += 1
+                self.packet_error(time)
                 self.hunting = True
                 self.log.append((time, "header error in block %d beat %d" % (number, beat)))
                 return
@@ -488,7 +536,11 @@ class Extractor:
                                      pins(number, beat))
             if header.kind == f.TYPE_CHUNK:
                 self.chunk_header(time, header)
+                queuing = self.queuing()
                 self.packet.line = self.accept(header)
+                self.packet.slices = self.picture.slices if self.packet.line is not None else 0
+                if queuing and self.packet.line is None:
+                    self.packet_error(time)
 
     def chunk_header(self, time, header):
         picture = self.picture
@@ -499,10 +551,13 @@ class Extractor:
             self.blank_picture(time, picture, "no clean parameter packet before its first chunk")
 
     def accept(self, header):
-        """Line that a chunk header is accepted for, or None."""
+        """Line that a chunk header is accepted for, or None. A refused chunk leaves every line,
+        the line being filled and the next slice expected as they were."""
         picture = self.picture
         if picture is None or not picture.known or not picture.clean or self.waiting_clean \
                 or header.pic != picture.pic:
+            return None
+        if not self.fits(header, picture.slices):
             return None
         filling, newest = self.filling, self.newest
         if filling is not None and header.lc == filling.lc and header.slice == self.next_slice:
@@ -512,6 +567,9 @@ class Extractor:
             self.next_slice = 0
             return newest
         return None
+
+    def fits(self, header, slices):
+        return header.slice < slices and header.length <= f.chunk_limit(slices)
 
     def parameter_accepted(self, picture, header):
         return (picture is not None and picture.known and not picture.param_done
@@ -524,7 +582,6 @@ class Extractor:
         picture = self.picture
         if header.kind == f.TYPE_PARAM:
             if not self.parameter_accepted(picture, header):
-                self.packet_errors += 1
                 return
             picture.param_done = True
             picture.pic = header.pic
@@ -535,26 +592,28 @@ class Extractor:
             if f.parameters_clean(params, ok):
                 picture.params = params
                 picture.clean = True
+                picture.slices = params.slices
+                self.slice_count(time, params.slices)
                 self.last_total = params.total
                 self.tables.write_ring(time, header.pic, payload)
                 if self.waiting_clean:
                     self.log.append((time, "clean picture %d" % header.pic))
                 self.waiting_clean = False
             elif ok:
-                self.log.append((time, "parameter set of picture %d has SLICES %d"
-                                 % (header.pic, params.slices)))
+                self.log.append((time, "parameter set of picture %d %s"
+                                 % (header.pic, ", ".join(f.parameter_faults(params, ok)))))
             else:
                 self.log.append((time, "parameter packet of picture %d fails PCRC" % header.pic))
             return
 
         line = packet.line
         if line is None:
-            self.packet_errors += 1
             return
         line.chunks[header.slice] = (payload, packet.header_cycle, time)
+        line.slices = packet.slices
         self.next_slice += 1
         self.chunks_queued += 1
-        if self.next_slice == f.IMAGE_SLICES:
+        if self.next_slice == packet.slices:
             line.set(time, "complete", 1)
 
 

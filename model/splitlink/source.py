@@ -24,9 +24,16 @@ class PictureSpec:
     corrupt_pcrc: bool = False
     bpp: int = 8 * 16
     spread: bool = False
+    packed: bool = False
     lag: int = 0
     first_lc: int = None
     first_pic: int = None
+    slices_field: int = None
+    chunk_field: int = None
+    swidth_field: int = None
+    omit_parameter: bool = False
+    chunk_overrides: list = field(default_factory=list)    # (line, slice, length)
+    extra_chunks: list = field(default_factory=list)       # (line, after, slice, length)
 
 
 class ScheduleError(ValueError):
@@ -68,6 +75,7 @@ class Packet:
     header: f.PacketHeader
     payload: bytes
     positions: list = field(default_factory=list)
+    extra: bool = False
 
 
 @dataclass
@@ -117,6 +125,35 @@ def packet_beat_position(index):
 # Source build
 # ----------------------------------------------------------------------------
 
+def check_picture(index, spec):
+    """Refuse a picture that the source order or the header format cannot carry."""
+    if spec.slices not in f.SLICE_COUNTS:
+        raise ValueError("picture %d: %d slices, the source sends 4 or 8" % (index, spec.slices))
+    limit = f.chunk_limit(spec.slices)
+    if not 1 <= spec.chunk_min <= spec.chunk_max <= limit:
+        raise ValueError("picture %d: chunks of %d to %d bytes, %d slices take 1 to %d"
+                         % (index, spec.chunk_min, spec.chunk_max, spec.slices, limit))
+    for line, slice_index, length in spec.chunk_overrides:
+        if not 0 <= line < spec.height or not 0 <= slice_index < spec.slices:
+            raise ValueError("picture %d: no chunk %d on active line %d to override"
+                             % (index, slice_index, line))
+        if not 1 <= length <= f.MAX_CHUNK:
+            raise ValueError("picture %d: chunk of %d bytes has no valid header" % (index, length))
+    for line, after, slice_index, length in spec.extra_chunks:
+        if not 0 <= line < spec.height or not 0 <= after < spec.slices:
+            raise ValueError("picture %d: no chunk %d on active line %d to follow"
+                             % (index, after, line))
+        if not 0 <= slice_index < f.MAX_SLICES or not 1 <= length <= f.MAX_CHUNK:
+            raise ValueError("picture %d: extra chunk SLICE %d of %d bytes has no valid header"
+                             % (index, slice_index, length))
+
+
+def new_chunk(rng, picture, line, slice_index, length, extra=False):
+    payload = bytes(rng.integers(0, 256, length, dtype=np.uint8))
+    header = f.PacketHeader(f.TYPE_CHUNK, picture.pic, line.lc, line.ln, slice_index, length)
+    return Packet(f.TYPE_CHUNK, line.index, slice_index, header, payload, extra=extra)
+
+
 def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 * f.SB_COLUMNS,
                  first_lc=0, first_pic=0, max_gap=6):
     lines = []
@@ -137,10 +174,15 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
                              % (index, period, f.SHORTEST_LINE_COLUMNS))
         if not 1 <= spec.height <= spec.total or not 8 <= spec.total <= 4095:
             raise ValueError("picture %d: bad HEIGHT or TOTAL" % index)
+        check_picture(index, spec)
         codec = bytes(rng.integers(0, 256, 110, dtype=np.uint8))
-        largest = min(spec.chunk_max, f.MAX_CHUNK)
+        largest = min(spec.chunk_max, f.chunk_limit(spec.slices))
         params = f.Parameters(spec.width, spec.height, spec.total, spec.slices, 0xFF, largest,
-                              spec.bpp, codec)
+                              spec.bpp, codec, spec.width // spec.slices)
+        for name, value in (("slices", spec.slices_field), ("chunk", spec.chunk_field),
+                            ("swidth", spec.swidth_field)):
+            if value is not None:
+                setattr(params, name, int(value))
         payload = bytearray(params.pack())
         if spec.corrupt_pcrc:
             payload[127] ^= 0x01
@@ -176,15 +218,20 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
         window_end = min(starts[number + WINDOW_LINES], starts[picture.first_line + spec.total])
         cursor = max(cursor, line.block * f.PACKET_BEATS + spec.lag)
         wanted = []
-        if line.ps:
+        if line.ps and not spec.omit_parameter:
             header = f.PacketHeader(f.TYPE_PARAM, picture.pic, line.lc, 0, 0, f.PARAM_BYTES)
             wanted.append(Packet(f.TYPE_PARAM, line.index, 0, header, picture.payload))
         if line.ln < spec.height:
+            lengths = {(item[0], item[1]): item[2] for item in spec.chunk_overrides}
+            extras = {}
+            for item in spec.extra_chunks:
+                extras.setdefault((item[0], item[1]), []).append(item[2:])
             for slice_index in range(spec.slices):
                 length = int(rng.integers(spec.chunk_min, spec.chunk_max + 1))
-                payload = bytes(rng.integers(0, 256, length, dtype=np.uint8))
-                header = f.PacketHeader(f.TYPE_CHUNK, picture.pic, line.lc, line.ln, slice_index, length)
-                wanted.append(Packet(f.TYPE_CHUNK, line.index, slice_index, header, payload))
+                length = lengths.get((line.ln, slice_index), length)
+                wanted.append(new_chunk(rng, picture, line, slice_index, length))
+                for extra_slice, extra_length in extras.get((line.ln, slice_index), []):
+                    wanted.append(new_chunk(rng, picture, line, extra_slice, extra_length, extra=True))
         needed = sum(1 + f.payload_beats(len(packet.payload)) for packet in wanted)
         if cursor + needed > window_end * f.PACKET_BEATS:
             raise ScheduleError(
@@ -198,9 +245,12 @@ def build_source(pictures, rng, lead_columns=2 * f.SB_COLUMNS, tail_columns=12 *
             gap = int(rng.integers(0, share + 1)) if share > 0 else 0
             if spec.spread:
                 gap = slack // (remaining + 1)
+            if spec.packed:
+                gap = 0
             cursor += gap
             slack -= gap
-            if packet.kind == f.TYPE_CHUNK and packet.slice == 0 and cursor >= own_end * f.PACKET_BEATS:
+            if packet.kind == f.TYPE_CHUNK and packet.slice == 0 and not packet.extra \
+                    and cursor >= own_end * f.PACKET_BEATS:
                 raise ScheduleError(
                     "picture %d line %d (LC %d): slice 0 would start at packet beat %d, after the timing "
                     "beat of the next line in block %d" % (line.picture, line.ln, line.lc, cursor, own_end))

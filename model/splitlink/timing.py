@@ -77,13 +77,12 @@ def line_words(line, half):
     if line.ps:
         header = f.PacketHeader(f.TYPE_PARAM, line.state["pic"], line.descriptor.lc, 0, 0, f.PARAM_BYTES)
         words += f.beats_to_words(header.pack() + f.regenerate_parameters(line.ring, half))
-    for slice_index in (2 * half, 2 * half + 1):
-        chunk = line.state["chunks"].get(slice_index)
-        if chunk is None:
+    for k, slice_index in enumerate(f.queue_slices(half, line.state["slices"])):
+        if not line.state["lengths"][half][k]:
             continue
-        payload = chunk[0]
+        payload = line.state["chunks"][slice_index][0]
         header = f.PacketHeader(f.TYPE_CHUNK, line.state["pic"], line.descriptor.lc, line.state["ln"],
-                                slice_index - 2 * half, len(payload))
+                                k, len(payload))
         padded = payload.ljust(f.payload_beats(len(payload)) * f.BEAT_BYTES, b"\0")
         words += f.beats_to_words(header.pack() + padded)
     return words

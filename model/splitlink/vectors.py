@@ -72,7 +72,7 @@ def write_lines(path, expected, half, command, drift_ppm=0.0):
             lc = line.event.lc if line.event is not None else -1
             chunks = []
             if line.sent:
-                for slice_index in (2 * half, 2 * half + 1):
+                for slice_index in f.queue_slices(half, line.state["slices"]):
                     chunk = line.state["chunks"].get(slice_index)
                     if chunk is not None:
                         chunks.append((slice_index, int(chunk[1])))
@@ -99,6 +99,13 @@ def write_host(path, case, command):
                 out.write("".join("%08x\n" % word for word in action.words))
             elif action.kind == "read_repeat":
                 out.write("read_repeat %s 0x%04x %d %s\n" % (when, action.address, action.count, action.name))
+            elif action.kind == "write_bulk":
+                out.write("write_bulk %s 0x%04x 0x%04x %d\n"
+                          % (when, action.address, action.data, action.count))
+                out.write("".join("%08x\n" % word for word in action.words))
+            elif action.kind == "read_bulk":
+                out.write("read_bulk %s 0x%04x 0x%04x %d %s\n"
+                          % (when, action.address, action.data, action.count, action.name))
             elif action.kind == "read_log":
                 out.write("read_log %s 0x%04x %s\n" % (when, action.address, action.name))
             elif action.kind == "write":

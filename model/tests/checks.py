@@ -792,7 +792,10 @@ def check_gap_only_lines_keep_starts():
 
 
 def check_overfull_line_fails():
-    spec = src.PictureSpec(**dict(FULL_RATE, slices=8))
+    """Eight slices of 960 bytes on a line need 488 packet beats, which two line periods of
+    4.267 us do not bring."""
+    overfull = [(line, slice_index, 960) for line in range(15) for slice_index in range(8)]
+    spec = src.PictureSpec(**dict(FULL_RATE, slices=8, chunk_min=480, chunk_max=480, chunk_overrides=overfull))
     try:
         build([spec])
     except src.ScheduleError as error:

@@ -258,11 +258,13 @@ RULE_SPECS = {"rule2": RULE2, "rule3": RULE3, "rule3_inside": RULE3_INSIDE}
 
 def trigger_record(receiver, block):
     """CAPTURE_TRIGGER of a trigger on BLOCK with every bad lane in the same cycle."""
+    from splitlink import capture
     bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
     flags = sum(1 << k for k, failed in enumerate(receiver.decoded[(bad[0], block)].uncorrectable) if failed)
     count = receiver.lanes[bad[0]][block // f.BLOCKS][0].count
     lanes = sum(1 << lane for lane in bad)
-    return (count & 0xFF) | (block % f.BLOCKS) << 8 | bad[0] << 10 | flags << 12 | lanes << 16
+    slices, _ = capture.trigger_slice_count(receiver, block)
+    return (count & 0xFF) | (block % f.BLOCKS) << 8 | bad[0] << 10 | flags << 12 | lanes << 16 | slices << 21
 
 
 def rule_capture(name, before=4, after=2):

@@ -5,9 +5,10 @@
 import pytest
 
 import checks
+import slice_checks
 import test_link
+from splitlink import capture, crc, fields, rates, receive, rs, timing, transmit
 from splitlink import case as scenario
-from splitlink import crc, fields, receive, rs, timing, transmit
 from splitlink import source as src
 
 
@@ -245,6 +246,68 @@ def last_pause_only(case, cycle):
         case.pauses = kept
 
 
+# ----------------------------------------------------------------------------
+# Slice rules of the first release, planted back
+# ----------------------------------------------------------------------------
+
+ORIGINAL_PARSE = fields.parse_header
+
+
+def four_slice_headers(beat):
+    header = ORIGINAL_PARSE(beat)
+    if header is not None and header.kind == fields.TYPE_CHUNK and header.slice >= 4:
+        return None
+    return header
+
+
+def parameter_slice_unchecked(beat):
+    beat = bytes(beat)
+    if beat[0] != fields.TYPE_PARAM or beat[6] == 0:
+        return ORIGINAL_PARSE(beat)
+    check = crc.crc16(beat[:14])
+    if beat[14:16] != bytes([check >> 8, check & 0xFF]) or beat[8:10] != bytes([0, fields.PARAM_BYTES]):
+        return None
+    return fields.PacketHeader(beat[0], beat[1], (beat[2] << 8 | beat[3]) & 0x3FFF,
+                               (beat[4] << 8 | beat[5]) & 0xFFF, beat[6], fields.PARAM_BYTES)
+
+
+ORIGINAL_FAULTS = fields.parameter_faults
+
+
+def faults_without(word):
+    return lambda params, ok: [fault for fault in ORIGINAL_FAULTS(params, ok) if word not in fault]
+
+
+def refusal_closes_line(self, header):
+    if self.picture is not None and self.picture.clean and not self.fits(header, self.picture.slices):
+        self.filling = None
+    return ORIGINAL_ACCEPT(self, header)
+
+
+ORIGINAL_SLICE_COUNT = receive.Extractor.slice_count
+
+
+def count_kept_at_picture_start(self, time, slices):
+    if slices:
+        ORIGINAL_SLICE_COUNT(self, time, slices)
+
+
+def eight_slice_schedule_check():
+    try:
+        slice_checks.check_eight_slice_schedule()
+    except src.ScheduleError as error:
+        raise AssertionError("eight slices not scheduled: %s" % error)
+
+
+ORIGINAL_REGENERATE = fields.regenerate_parameters
+
+
+def slices_kept_in_regeneration(payload, half):
+    body = bytearray(ORIGINAL_REGENERATE(payload, half)[:124])
+    body[6] = payload[6]
+    return bytes(body) + crc.crc32(body).to_bytes(4, "big")
+
+
 PLANTED = [
     ("crc16 polynomial", checks.check_crc_values, crc, "crc16", broken_crc16),
     ("parity symbol", checks.check_encoder, rs, "encode_array", bad_parity),
@@ -321,6 +384,40 @@ PLANTED = [
     ("hold-off at power-up", checks.check_no_holdoff_at_power_up, receive.Receiver, "can_come_up",
      holdoff_from_power_up),
     ("one transmitter pause", checks.check_transmitter_pauses, scenario, "source_cycle", last_pause_only),
+    ("chunk SLICE below 4", slice_checks.check_header_validity, fields, "parse_header", four_slice_headers),
+    ("parameter SLICE unchecked", slice_checks.check_header_validity, fields, "parse_header",
+     parameter_slice_unchecked),
+    ("clean only at four slices", slice_checks.check_clean_sets, fields, "parameters_clean",
+     lambda params, ok: ok and params.slices == 4),
+    ("CHUNK unbounded", slice_checks.check_clean_sets, fields, "parameter_faults", faults_without("CHUNK")),
+    ("SWIDTH unbounded", slice_checks.check_clean_sets, fields, "parameter_faults", faults_without("SWIDTH")),
+    ("no acceptance bounds", slice_checks.check_refusals, receive.Extractor, "fits",
+     lambda self, header, slices: True),
+    ("refusal closes the line", slice_checks.check_refusals, receive.Extractor, "accept", refusal_closes_line),
+    ("refusals not counted", slice_checks.check_refusals, receive.Extractor, "queuing", lambda self: False),
+    ("refusals counted in any picture", slice_checks.check_refusals, receive.Extractor, "queuing",
+     lambda self: True),
+    ("slices alternating between queues", slice_checks.check_descriptor_lengths, fields, "steer",
+     lambda slice_index, slices: (slice_index % 2, slice_index // 2)),
+    ("two chunks per output", slice_checks.check_regeneration, fields, "queue_slices",
+     lambda half, slices: [2 * half, 2 * half + 1] if slices else []),
+    ("SLICES not halved", slice_checks.check_regeneration, fields, "regenerate_parameters",
+     slices_kept_in_regeneration),
+    ("eight-slice LEN bound at four slices", slice_checks.check_slice_change, receive.Extractor, "fits",
+     lambda self, header, slices: header.slice < slices and header.length <= 480),
+    ("slice count kept at a picture start", slice_checks.check_lost_parameter_at_change, receive.Extractor,
+     "slice_count", count_kept_at_picture_start),
+    ("eight slices in one line period", eight_slice_schedule_check, src, "WINDOW_LINES", 1),
+    ("source refuses nothing", slice_checks.check_source_keys, src, "check_picture", lambda index, spec: None),
+    ("capture at four slices", slice_checks.check_capture_slice_count, capture, "trigger_slices",
+     lambda record: 4),
+    ("trigger at four slices", slice_checks.check_eight_slice_trigger, receive.Extractor, "slices_at",
+     lambda self, time: 4),
+    ("PACKET_ERRORS without refusals", slice_checks.check_register_values, receive.Extractor, "queuing",
+     lambda self: False),
+    ("EXTRACT_STATUS without slice count", slice_checks.check_register_values, receive.Extractor,
+     "slice_count", lambda self, time, slices: None),
+    ("send time without preparation", slice_checks.check_budgets, rates, "PREPARATION_CYCLES", 0),
 ]
 
 

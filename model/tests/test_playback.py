@@ -138,8 +138,8 @@ def test_planted_recompute_picture(monkeypatch):
     from splitlink import capture
     original = capture.f.parse_header
 
-    def shifted(beat, slices=4):
-        header = original(beat, slices)
+    def shifted(beat):
+        header = original(beat)
         if header is not None:
             header.pic = (header.pic + 1) & 0xFF
         return header
