@@ -12,14 +12,20 @@ STAGE   := python3 flow/stage.py
 TOP     := splitter_top
 SEEDS   ?= 1 2 3 4
 SEED    ?= 1
+LOW     := nice -n 10
 
 RTL_FILES := $(shell grep -v '^\#' rtl/files.f)
 LPF       := constraints/splitter.lpf
 FLOORPLAN := flow/floorplan.py
 
 # ---------------------------------------------------------------- test (CI)
+# The short cases run once, in the coverage build of the top-level testbench,
+# which makes every check of top-tb. The longest stages are listed first, so
+# that a parallel make starts them at once. Synthesis and the planted faults
+# finish well inside the coverage run, so they run at a lower priority and
+# leave the cores to its build and cases.
 .PHONY: test
-test: docs lint pins model-test rs-tb bridge-tb spi-tb regs-tb top-tb coverage synth pack faults
+test: coverage faults synth pack docs lint pins model-test rs-tb bridge-tb spi-tb regs-tb
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -84,7 +90,7 @@ synth: $(BUILD)/synth/$(TOP).json
 
 $(BUILD)/synth/$(TOP).json: FORCE
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) $(BUILD)/synth/stamp rtl flow/synth.sh --output $@ -- \
+	$(LOW) $(STAGE) $(BUILD)/synth/stamp rtl flow/synth.sh --output $@ -- \
 	    flow/synth.sh $(BUILD)
 
 # ---------------------------------------------------------------- pack
@@ -101,7 +107,7 @@ ooc:
 # ---------------------------------------------------------------- planted faults
 .PHONY: faults
 faults:
-	python3 flow/faults.py run --build $(BUILD)/faults
+	$(LOW) python3 flow/faults.py run --build $(BUILD)/faults
 
 # ---------------------------------------------------------------- full-size runs (not in CI)
 .PHONY: full

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import sys
 
@@ -26,6 +27,10 @@ EXEMPT_KINDS = ("irregular", "reset")
 RX_FIFO_DEPTH = 512
 DESKEW_DEPTH = 512
 PENDING_LINES = 32
+OUTPUT_CHUNKS = 4
+LINE_BYTES = 3840
+SLICE_COUNTS = (4, 8)
+LC_MODULUS = 16384
 
 
 # ============================================================================
@@ -342,7 +347,7 @@ def format_errors(line, link):
             elif body[7] != link:
                 errors.append("parameter packet at word %d has HALF %d" % (first, body[7]))
         else:
-            if data[6] <= last_slice or data[6] > 1:
+            if data[6] <= last_slice or data[6] >= OUTPUT_CHUNKS:
                 errors.append("chunk at word %d has slice %d" % (first, data[6]))
             last_slice = data[6]
     if line.ps and not line.blank and (not line.packets or word_bytes(line.packets[0][1])[0] != TYPE_PARAM):
@@ -407,7 +412,8 @@ class Checker:
                                % (link, where, delay, TRAIL_CYCLES, TRAIL_TOLERANCE))
         chunks = [packet for packet in line.packets if word_bytes(packet[1])[0] == TYPE_CHUNK]
         for slice_index, cycle in expected.chunks:
-            match = [packet for packet in chunks if word_bytes(packet[1])[6] == slice_index - 2 * link]
+            match = [packet for packet in chunks
+                     if word_bytes(packet[1])[6] == slice_index - link * len(expected.chunks)]
             if not self.results.check(len(match) == 1, "latency", "link %d %s: chunk of slice %d not found"
                                       % (link, where, slice_index)):
                 continue
@@ -566,6 +572,16 @@ def interval_rule(line):
     return line.further[0], int(line.further[1]), int(line.further[2])
 
 
+def span_rules(expected, span, known):
+    """Rules of a tolerant run's lines and the line before it, each rule once. A run of freewheeled
+    lines can be thousands of lines long, so each run's rules are gathered only once."""
+    if span not in known:
+        first, count = span
+        rules = (interval_rule(candidate) for candidate in expected[max(first - 1, 0):first + count])
+        known[span] = list(dict.fromkeys(rules))
+    return known[span]
+
+
 def check_line_lengths(results, link, received, expected, capture, resets):
     """An interval next to a tolerant run may follow the rule of any line of the run, because the
     run's timing is uncertain, and one interval per run may break them all where the run holds an
@@ -575,8 +591,11 @@ def check_line_lengths(results, link, received, expected, capture, resets):
     intervals = []
     exempt = 0
     spans_used = set()
+    known = {}
     for line, following in zip(received, received[1:]):
-        length = (following.start - line.start) / tx_period
+        # Sample times are whole picoseconds and the tx period is not, so a
+        # whole number of cycles can come out a ten-thousandth short.
+        length = round((following.start - line.start) / tx_period, 2)
         where = "link %d line at %.3f us" % (link, line.start / 1e6)
         if any(line.start <= end and start <= following.start for start, end in resets):
             exempt += 1
@@ -587,11 +606,9 @@ def check_line_lengths(results, link, received, expected, capture, resets):
         if line.expected is None:
             continue
         span = line.span or following.span
-        candidates = [line.expected]
+        rules = [interval_rule(line.expected)]
         if span is not None:
-            first, count = span
-            candidates += expected[max(first - 1, 0):first + count]
-        rules = [interval_rule(candidate) for candidate in candidates]
+            rules += span_rules(expected, span, known)
         if not results.check(None not in rules, "line length", "%s: expected line %d gives no allowed interval"
                              % (where, line.expected.index)):
             continue
@@ -658,6 +675,211 @@ def report_rates(case, received):
 
 
 # ============================================================================
+# Slice counts
+# ============================================================================
+# Every sent line below HEIGHT carries chunks 0 to SLICES / 2 - 1 of its
+# output picture, in that order and none above 3,840 / SLICES bytes, and a
+# line from HEIGHT on carries none, as the picture's regenerated parameter
+# packet gives SLICES / 2, HEIGHT and the width of the half.
+
+def line_packets(words):
+    """(header bytes, payload bytes) of each packet after the line word."""
+    packets = []
+    index = 2
+    while index + 4 <= len(words):
+        header = word_bytes(words[index:index + 4])
+        beats = (int.from_bytes(header[8:10], "big") + 15) // 16
+        packets.append((header, word_bytes(words[index + 4:index + 4 + 4 * beats])))
+        index += 4 + 4 * beats
+    return packets
+
+
+def picture_chunks(lines):
+    """Sent output pictures of each chunk count, and the lines that break their picture's count.
+    LINES holds (where, words) of every line of one link in order."""
+    pictures = {}
+    problems = []
+    chunks = height = None
+    for where, words in lines:
+        if len(words) < 2:
+            continue
+        word = words[1]
+        first, blank, number = word >> 13 & 1, word >> 12 & 1, word & 0xFFF
+        if first:
+            chunks = None
+        if blank:
+            continue
+        packets = line_packets(words)
+        if first and packets and packets[0][0][0] == TYPE_PARAM:
+            body = packets.pop(0)[1]
+            chunks, height = body[6], int.from_bytes(body[2:4], "big")
+            width, half_width = int.from_bytes(body[0:2], "big"), int.from_bytes(body[8:10], "big")
+            pictures[chunks] = pictures.get(chunks, 0) + 1
+            if chunks not in (count // 2 for count in SLICE_COUNTS) or width != half_width * chunks:
+                problems.append("%s: parameter packet with SLICES %d, WIDTH %d and SWIDTH %d"
+                                % (where, chunks, width, half_width))
+        if chunks is None:
+            continue
+        found = [(header[6], int.from_bytes(header[8:10], "big")) for header, _ in packets if header[0] == TYPE_CHUNK]
+        wanted = list(range(chunks)) if number < height else []
+        if [slice_index for slice_index, _ in found] != wanted:
+            problems.append("%s (LN %d): chunks of SLICE %s, its picture gives SLICES %d and HEIGHT %d"
+                            % (where, number, [slice_index for slice_index, _ in found], chunks, height))
+        elif any(length > LINE_BYTES // (2 * chunks) for _, length in found):
+            problems.append("%s (LN %d): chunk of %d bytes in a picture of SLICES %d"
+                            % (where, number, max(length for _, length in found), chunks))
+    return pictures, problems
+
+
+def check_slices(results, case, expected, received):
+    counts = []
+    for link in (0, 1):
+        model_lines = [("link %d expected line %d" % (link, line.index), line.words)
+                       for line in expected[link] if line.check == "exact" and line.sent]
+        _, problems = picture_chunks(model_lines)
+        for problem in problems:
+            results.check(False, "slices", "model: " + problem)
+        pins = [("link %d line at %.3f us" % (link, line.start / 1e6), trimmed(line.words))
+                for line in received[link] if not line.errors]
+        pictures, problems = picture_chunks(pins)
+        for problem in problems:
+            results.check(False, "slices", problem)
+        results.check(True, "slices", "")
+        counts.append(pictures)
+    print("%s slices: sent pictures of 2 and 4 chunks per line, link 0 %d and %d, link 1 %d and %d"
+          % (case, counts[0].get(2, 0), counts[0].get(4, 0), counts[1].get(2, 0), counts[1].get(4, 0)))
+    return counts
+
+
+# ============================================================================
+# Scenario
+# ============================================================================
+# What the scenario file asks of a picture fixes some lines whatever the
+# model computes: a picture without a clean parameter set is blanked whole,
+# a line with a chunk refused for its length stays incomplete and is
+# blanked, and a chunk with a SLICE beyond the picture's count leaves its
+# line as it was. Both outputs take every decision together, and a case
+# with four- and eight-slice pictures must send both kinds.
+
+def scenario_pictures(spec):
+    """Picture specifications of a scenario in order, each with its first line count."""
+    defaults = spec.get("defaults", {})
+    count = int(spec.get("first_lc", 0))
+    pictures = []
+    for group in spec.get("pictures", []):
+        merged = dict(defaults)
+        merged.update(group)
+        for number in range(int(merged.get("repeat", 1))):
+            if number == 0 and merged.get("first_lc") is not None:
+                count = int(merged["first_lc"])
+            picture = dict(merged)
+            picture["first_lc"] = count
+            pictures.append(picture)
+            count = (count + int(merged.get("total", 8))) % LC_MODULUS
+    return pictures
+
+
+def parameter_clean(picture, lost):
+    slices = int(picture.get("slices", 4))
+    field = int(picture.get("slices_field", slices))
+    largest = int(picture.get("chunk_field", min(int(picture.get("chunk", [48, 200])[1]), 960)))
+    half_width = int(picture.get("swidth_field", int(picture.get("width", 256)) // slices))
+    return (not lost and not picture.get("omit_parameter") and not picture.get("corrupt_pcrc")
+            and field in SLICE_COUNTS and largest <= LINE_BYTES // field and half_width * field <= LINE_BYTES)
+
+
+def decided_lines(lines):
+    """Line count to the decisions (sent or not) of the event-driven exact lines that carry it."""
+    decisions = {}
+    for line in lines:
+        if line.check == "exact" and line.lc >= 0:
+            decisions.setdefault(line.lc, []).append(line.sent)
+    return decisions
+
+
+def check_scenario(results, case, path, expected, received, sent_pictures):
+    if path is None:
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", case + ".json")
+    if not os.path.exists(path):
+        print("%s scenario: no scenario file, not checked" % case)
+        return
+    with open(path) as handle:
+        spec = json.load(handle)
+    pictures = scenario_pictures(spec)
+    model = [decided_lines(expected[link]) for link in (0, 1)]
+    pins = [{}, {}]
+    for link in (0, 1):
+        for line in received[link]:
+            if line.expected is not None and line.expected.check == "exact" and line.expected.lc >= 0:
+                pins[link].setdefault(line.expected.lc, []).append(not line.blank)
+
+    # both outputs decide together
+    for source, decisions in (("model", model), ("pins", pins)):
+        for lc in sorted(set(decisions[0]) & set(decisions[1])):
+            results.check(decisions[0][lc] == decisions[1][lc], "scenario",
+                          "%s: LC %d sent %s on link 0, %s on link 1" % (source, lc, decisions[0][lc], decisions[1][lc]))
+
+    def expect(lc, sent, reason):
+        found = False
+        for source, decisions in (("model", model), ("pins", pins)):
+            for link in (0, 1):
+                for decision in decisions[link].get(lc, []):
+                    found = True
+                    results.check(decision == sent, "scenario", "%s: LC %d on link %d is %s, but %s"
+                                  % (source, lc, link, "sent" if decision else "blank", reason))
+        return found
+
+    lost = set()
+    for item in spec.get("channel", []):
+        at = item.get("at", {})
+        if item["type"] == "packet_hcrc" and at.get("part") == "parameter":
+            lost.add(int(at["picture"]))
+
+    checked = 0
+    for index, picture in enumerate(pictures):
+        first, slices = picture["first_lc"], int(picture.get("slices", 4))
+        height = int(picture.get("height", 6))
+        if not parameter_clean(picture, index in lost):
+            found = [expect((first + line) % LC_MODULUS, False, "picture %d has no clean parameter set" % index)
+                     for line in range(int(picture.get("total", 8)))]
+            results.check(any(found), "scenario", "no line of picture %d, which has no clean parameter set, "
+                          "was decided" % index)
+            checked += 1
+            continue
+        for item in picture.get("chunk_overrides", []):
+            if int(item["length"]) > LINE_BYTES // slices:
+                line = int(item["line"])
+                reason = "slice %d of line %d of picture %d has LEN %d" % (int(item["slice"]), line, index,
+                                                                          int(item["length"]))
+                found = expect((first + line) % LC_MODULUS, False, reason + ", which is refused")
+                for other in (line - 1, line + 1):
+                    if 0 <= other < height:
+                        found &= expect((first + other) % LC_MODULUS, True, "it is next to the line where " + reason)
+                results.check(found, "scenario", "the lines around line %d of picture %d were not decided"
+                              % (line, index))
+                checked += 1
+        for item in picture.get("extra_chunks", []):
+            if int(item["slice"]) >= slices:
+                line = int(item["line"])
+                found = expect((first + line) % LC_MODULUS, True, "the extra chunk with SLICE %d in line %d of "
+                               "picture %d is refused and changes nothing" % (int(item["slice"]), line, index))
+                results.check(found, "scenario", "line %d of picture %d was not decided" % (line, index))
+                checked += 1
+
+    kinds = set(int(picture.get("slices", 4)) for picture in pictures)
+    if "playback" in spec:
+        kinds.add(int(spec["playback"].get("pattern", {}).get("slices", 4)))
+    if len(kinds) > 1:
+        for link in (0, 1):
+            for count in sorted(kinds):
+                results.check(sent_pictures[link].get(count // 2, 0) > 0, "scenario",
+                              "link %d sent no picture of %d slices, though the scenario has some" % (link, count))
+        checked += 1
+    print("%s scenario: %d pictures, %d picture or line expectations, slice counts %s"
+          % (case, len(pictures), checked, "/".join(str(count) for count in sorted(kinds))))
+
+
+# ============================================================================
 # Levels and crossing
 # ============================================================================
 # The testbench reads the peak levels over SPI at the end of the run, and
@@ -720,6 +942,32 @@ def check_crossing(results, case, received, monitor_off):
                                            gap("after_write_ps"), gap("before_write_ps")))
 
 
+def check_slots(results, case, received, monitor_off):
+    """Every queue row written lies in the slot of its chunk's line or the ring entry of its
+    parameter packet, as slot_monitor.sv found during the run."""
+    path = os.path.join(received, "slots.txt")
+    if not os.path.exists(path):
+        if monitor_off:
+            print("%s slots: monitor not in this build" % case)
+        else:
+            results.check(False, "slots", "no slots.txt from the slot monitor")
+        return
+    summary = None
+    for fields in read_records(path):
+        if fields[0] == "violation":
+            results.check(False, "slots", "%.3f us: %s" % (float(fields[1]) / 1e6, " ".join(fields[2:])))
+        elif fields[0] == "summary":
+            summary = dict(zip(fields[1::2], fields[2::2]))
+    if not results.check(summary is not None, "slots", "slots.txt has no summary, the run did not finish"):
+        return
+    results.check(int(summary["chunk_rows"]) > 0 and int(summary["ring_rows"]) > 0, "slots",
+                  "slot monitor saw %s chunk rows and %s ring rows written"
+                  % (summary["chunk_rows"], summary["ring_rows"]))
+    print("%s slots: %s chunk rows, %s ring rows, %s ring tags and %s descriptors written, %s violations"
+          % (case, summary["chunk_rows"], summary["ring_rows"], summary["tags"], summary["descriptors"],
+             summary["violations"]))
+
+
 # ============================================================================
 # Diagnostics
 # ============================================================================
@@ -745,7 +993,7 @@ def read_records(path):
 
 
 def host_reads(path):
-    """Names and addresses of the logged reads and the read repeat frames of host.txt."""
+    """Names and addresses of the logged reads and the read repeat frames and bulk reads of host.txt."""
     logged = []
     repeats = []
     if not os.path.exists(path):
@@ -756,6 +1004,8 @@ def host_reads(path):
             logged.append((name, int(address, 0)))
         elif fields[0] == "read_repeat":
             repeats.append((fields[4], int(fields[3])))
+        elif fields[0] == "read_bulk":
+            repeats.append((fields[5], int(fields[4])))
     return logged, repeats
 
 
@@ -917,6 +1167,7 @@ def main(argv=None):
     parser.add_argument("received", help="folder with testbench.txt, link0.txt and link1.txt")
     parser.add_argument("--list", action="store_true", help="list the received lines")
     parser.add_argument("--details", type=int, default=DETAILS, help="failures shown of each kind")
+    parser.add_argument("--scenario", help="scenario file, tests/cases/CASE.json unless given")
     args = parser.parse_args(argv)
     results_shown(args.details)
     results = Results(args.case)
@@ -944,6 +1195,7 @@ def main(argv=None):
 
     checker = Checker(args.case, results, settings["origin_ps"], settings["fclk_period_ps"], int(settings["cycles"]))
     compared = []
+    expected_lines = []
     periods = []
     resets = tx_resets(os.path.join(args.expected, "host.txt"), checker)
     intervals = []
@@ -951,6 +1203,7 @@ def main(argv=None):
     for link in (0, 1):
         capture = Capture(os.path.join(args.received, "link%d.txt" % link))
         expected_link, expected, runs = read_expected(os.path.join(args.expected, "lines%d.txt" % link))
+        expected_lines.append(expected)
         if not results.check(capture.link == link and expected_link == link and capture.end is not None
                              and capture.period is not None, "capture",
                              "link %d capture incomplete or mislabelled" % link):
@@ -971,6 +1224,8 @@ def main(argv=None):
     if all(period is not None for period in periods):
         check_skew(results, compared, periods)
         report_rates(args.case, compared)
+        sent_pictures = check_slices(results, args.case, expected_lines, compared)
+        check_scenario(results, args.case, args.scenario, expected_lines, compared, sent_pictures)
     if intervals:
         print("%s line length: %d intervals from %.1f to %.1f tx cycles, %d exempt"
               % (args.case, len(intervals), min(intervals), max(intervals), exempt))
@@ -979,6 +1234,7 @@ def main(argv=None):
     else:
         check_levels(results, args.case, levels, reads)
     check_crossing(results, args.case, args.received, "crossing_off" in settings)
+    check_slots(results, args.case, args.received, "crossing_off" in settings)
 
     Diagnostics(results, args.expected, args.received).check()
 

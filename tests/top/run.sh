@@ -4,10 +4,10 @@
 # ============================================================================
 set -euo pipefail
 
-usage="usage: tests/top/run.sh BUILD_DIR LIST|LIST_FILE|CASE [--plant-fault|--plant-crossing]"
+usage="usage: tests/top/run.sh BUILD_DIR LIST|LIST_FILE|CASE [--plant-fault|--plant-crossing|--plant-slot|--coverage]"
 [ $# -ge 2 ] && [ $# -le 3 ] || { echo "$usage" >&2; exit 2; }
 case "${3:-}" in
-    ''|--plant-fault|--plant-crossing) ;;
+    ''|--plant-fault|--plant-crossing|--plant-slot|--coverage) ;;
     *) echo "$usage" >&2; exit 2 ;;
 esac
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -37,11 +37,12 @@ while read -r file; do
     rtl+=("$root/$file")
 done < "$root/rtl/files.f"
 models=("$root"/sim/ecp5/*.sv)
-testbench=("$root/tests/top/crossing_monitor.sv" "$root/tests/top/pair_channel.sv" "$root/tests/top/bringup.sv"
+testbench=("$root/tests/top/crossing_monitor.sv" "$root/tests/top/slot_monitor.sv"
+           "$root/tests/top/pair_channel.sv" "$root/tests/top/bringup.sv"
            "$root/tests/top/tb_splitter.sv" "$root/tests/top/testbench_exit.cpp")
 
 flags=(--binary --timing -O3 --threads 1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
-       --build-jobs 2 -CFLAGS -O2 +define+CROSSING_MONITOR +define+INPUT_BRINGUP)
+       --build-jobs 4 -CFLAGS -O2 +define+CROSSING_MONITOR +define+INPUT_BRINGUP +define+BULK_TRANSFERS)
 
 build_once() {
     local folder=$1 top=$2
@@ -90,7 +91,100 @@ if [ "${3:-}" = --plant-crossing ]; then
         [ "${rtl[$index]}" = "$root/rtl/top/splitter_top.sv" ] && rtl[$index]=$planted
     done
 fi
-build_once "$top_build" tb_splitter "${models[@]}" "${rtl[@]}" "${testbench[@]}"
+
+# A planted slot fault moves every queue row write on by one slot of 120
+# rows, so that each row lands outside the slot of its line or the ring
+# entry of its picture.
+if [ "${3:-}" = --plant-slot ]; then
+    top_build="$build/plant_slot"
+    cases_dir="$top_build/cases"
+    summary_file="$top_build/summary.txt"
+    mkdir -p "$top_build"
+    planted="$top_build/splitter_top.sv"
+    sed 's/^\( *\.row_address *\)(q_row_address\[h\]),$/\1(q_row_address[h] + 12'"'"'d120),/' \
+        "$root/rtl/top/splitter_top.sv" > "$planted"
+    if cmp -s "$planted" "$root/rtl/top/splitter_top.sv"; then
+        echo "run.sh: row_address of rtl/top/splitter_top.sv not found, slot fault NOT planted"
+        exit 1
+    fi
+    for index in "${!rtl[@]}"; do
+        [ "${rtl[$index]}" = "$root/rtl/top/splitter_top.sv" ] && rtl[$index]=$planted
+    done
+fi
+
+# A coverage run builds the same testbench with line coverage of the RTL
+# and keeps the coverage data of every case for tests/coverage/run.sh.
+coverage=0
+if [ "${3:-}" = --coverage ]; then
+    coverage=1
+    flags+=(--coverage-line)
+    for index in "${!testbench[@]}"; do
+        [ "${testbench[$index]}" = "$root/tests/top/testbench_exit.cpp" ] \
+            && testbench[$index]=$root/tests/coverage/testbench_exit.cpp
+    done
+    testbench=("$root/tests/coverage/coverage.vlt" "${testbench[@]}")
+fi
+
+# ============================================================================
+# Vectors
+# ============================================================================
+# The vectors of a case are made again only when its scenario or the model
+# has changed. While the testbench builds, those of the list are made ahead,
+# TOP_JOBS at a time, except in a fail-fast run, which may need only a few. A
+# case whose vectors are still being made ahead waits for them.
+
+model_sources=("$root"/model/splitlink/*.py)
+
+make_vectors() {
+    local name=$1 folder="$cases_dir/$1" stamp
+    stamp=$(cat "$root/tests/cases/$name.json" "${model_sources[@]}" | sha256sum | cut -d' ' -f1)
+    [ "$(cat "$folder/vectors.stamp" 2> /dev/null)" != "$stamp" ] || return 0
+    mkdir -p "$folder"
+    rm -rf "$folder/vectors" "$folder/vectors.stamp"
+    (cd "$root" && python3 -m splitlink.vectors "tests/cases/$name.json" "$folder/vectors") \
+        > "$folder/vectors.log" 2>&1 || return 1
+    echo "$stamp" > "$folder/vectors.stamp"
+}
+
+names=()
+while read -r name _; do
+    case "$name" in ''|'#'*) continue ;; esac
+    names+=("$name")
+done < "$list"
+jobs=${TOP_JOBS:-8}
+[ "${TOP_FAIL_FAST:-0}" = 1 ] && jobs=1
+
+ahead="$cases_dir/vectors.ahead"
+vectors_pid=""
+for name in "${names[@]}"; do
+    rm -f "$cases_dir/$name/vectors.busy"
+done
+if [ "${TOP_FAIL_FAST:-0}" != 1 ]; then
+    mkdir -p "$cases_dir"
+    : > "$ahead"
+    (
+        for name in "${names[@]}"; do
+            [ -f "$root/tests/cases/$name.json" ] || continue
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                wait -n || true
+            done
+            [ -e "$ahead" ] || break
+            mkdir -p "$cases_dir/$name"
+            : > "$cases_dir/$name/vectors.busy"
+            { make_vectors "$name" || true; rm -f "$cases_dir/$name/vectors.busy"; } &
+        done
+        wait
+    ) &
+    vectors_pid=$!
+fi
+
+build_status=0
+build_once "$top_build" tb_splitter "${models[@]}" "${rtl[@]}" "${testbench[@]}" || build_status=$?
+rm -f "$ahead"
+if [ $build_status -ne 0 ]; then
+    [ -z "$vectors_pid" ] || wait "$vectors_pid" || true
+    exit $build_status
+fi
 
 # ============================================================================
 # Primitive models
@@ -107,7 +201,6 @@ fi
 # Cases
 # ============================================================================
 
-model_sources=("$root"/model/splitlink/*.py)
 total_passed=0
 total_failed=0
 cases_passed=0
@@ -123,18 +216,14 @@ run_case() {
         return 1
     fi
 
-    # vectors, regenerated when the scenario or the model changed
-    local stamp
-    stamp=$(cat "$scenario" "${model_sources[@]}" | sha256sum | cut -d' ' -f1)
-    if [ "$(cat "$folder/vectors.stamp" 2> /dev/null)" != "$stamp" ]; then
-        rm -rf "$folder/vectors" "$folder/vectors.stamp"
-        if ! (cd "$root" && python3 -m splitlink.vectors "tests/cases/$name.json" "$folder/vectors") \
-                > "$folder/vectors.log" 2>&1; then
-            cat "$folder/vectors.log"
-            echo "FAIL $name: vector generation failed"
-            return 1
-        fi
-        echo "$stamp" > "$folder/vectors.stamp"
+    # vectors, made during the build or now
+    while [ -e "$folder/vectors.busy" ] && kill -0 "$vectors_pid" 2> /dev/null; do
+        sleep 1
+    done
+    if ! make_vectors "$name"; then
+        cat "$folder/vectors.log"
+        echo "FAIL $name: vector generation failed"
+        return 1
     fi
 
     # simulation, with the testbench settings of the scenario as plusargs
@@ -149,6 +238,7 @@ for key, value in json.load(open(sys.argv[1])).get("testbench", {}).items():
         print("+%s=%s" % (key, value))' "$scenario")
     rm -rf "$folder/run"
     mkdir -p "$folder/run"
+    [ $coverage -eq 0 ] || plusargs+=(+verilator+coverage+file+"$folder/run/coverage.dat")
     local started=$SECONDS status=0
     timeout "$case_timeout" "$top_build/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
         "${plusargs[@]}" > "$folder/run/simulation.log" 2>&1 || status=$?
@@ -170,6 +260,10 @@ for key, value in json.load(open(sys.argv[1])).get("testbench", {}).items():
     local cycles
     cycles=$(awk '$1 == "cycles" {print $2}' "$folder/run/testbench.txt" 2> /dev/null || echo 0)
     echo "run.sh: $name simulated $(awk -v c="${cycles:-0}" 'BEGIN {printf "%.0f", c / 140}') us in $elapsed s"
+    if [ $coverage -eq 1 ] && [ ! -s "$folder/run/coverage.dat" ]; then
+        echo "FAIL $name: no coverage data written"
+        return 1
+    fi
     [ $status -eq 0 ] && [ $result -eq 0 ]
 }
 
@@ -186,24 +280,16 @@ run_job() {
     fi
 }
 
-started=$SECONDS
-names=()
-while read -r name _; do
-    case "$name" in ''|'#'*) continue ;; esac
-    names+=("$name")
-done < "$list"
-
 # Cases run TOP_JOBS at a time, in list order, so the longest go first in
 # the list. A planted-fault run sets TOP_FAIL_FAST=1 and runs them one at a
 # time up to the first failing case, because one failure already catches the
 # fault.
-jobs=${TOP_JOBS:-8}
-[ "${TOP_FAIL_FAST:-0}" = 1 ] && jobs=1
+started=$SECONDS
 for name in "${names[@]}"; do
     rm -f "$cases_dir/$name/verdict"
 done
 for name in "${names[@]}"; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    while [ "$(jobs -rp | grep -cvx "${vectors_pid:-none}")" -ge "$jobs" ]; do
         wait -n || true
     done
     run_job "$name" &
@@ -248,7 +334,7 @@ echo "$total_passed passed, $total_failed failed"
         folder="$cases_dir/$name"
         echo "$name $(cat "$folder/verdict" 2> /dev/null || echo "not run")"
         grep -E "^run.sh: $name simulated" "$folder/case.log" 2> /dev/null | sed 's/^run.sh: /  /' || true
-        grep -E "^$name (rates|levels|crossing|line length):" "$folder/run/check.log" 2> /dev/null \
+        grep -E "^$name (rates|levels|crossing|slots|line length):" "$folder/run/check.log" 2> /dev/null \
             | sed 's/^/  /' || true
     done
 } > "$summary_file"
@@ -258,7 +344,7 @@ status=0
 if [ $model_status -ne 0 ] || [ $cases_failed -ne 0 ] || [ $total_failed -ne 0 ] || [ $cases_passed -eq 0 ]; then
     status=1
 fi
-if [ $# -lt 3 ]; then
+if [ $# -lt 3 ] || [ "$3" = --coverage ]; then
     exit $status
 fi
 
@@ -277,6 +363,24 @@ if [ "$3" = --plant-crossing ]; then
         exit 0
     fi
     echo "run.sh: planted crossing fault NOT caught in: ${missed[*]}"
+    exit 1
+fi
+
+# ============================================================================
+# Planted slot fault
+# ============================================================================
+# Every case of the list must report slot failures.
+
+if [ "$3" = --plant-slot ]; then
+    missed=()
+    for name in "${names[@]}"; do
+        grep -q "^FAIL $name slots: " "$cases_dir/$name/run/check.log" 2> /dev/null || missed+=("$name")
+    done
+    if [ ${#missed[@]} -eq 0 ]; then
+        echo "run.sh: planted slot fault caught in every case"
+        exit 0
+    fi
+    echo "run.sh: planted slot fault NOT caught in: ${missed[*]}"
     exit 1
 fi
 

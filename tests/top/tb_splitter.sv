@@ -503,6 +503,94 @@ module tb_splitter;
   endtask
 
   // ==========================================================================
+  // Bulk transfers
+  // ==========================================================================
+  // A bulk record moves the words of a playback load or a capture read-back
+  // between the host script and the memory arrays at its cycle, in no time.
+  // The words and the entries are those of the SPI frames it stands for, and
+  // a read-back goes to RUN/NAME.txt as a read repeat frame's would. Only the
+  // RTL build has the arrays, so any other build fails the record.
+
+`ifdef BULK_TRANSFERS
+  localparam logic [15:0] PLAYBACK_DATA = 16'h2808;
+  localparam logic [15:0] CAPTURE_DATA  = 16'h2818;
+
+  event        bulk_load;
+  event        bulk_fetch;
+  logic [13:0] bulk_entry = '0;
+  integer      bulk_first = 0;
+  integer      bulk_count = 0;
+  logic [35:0] bulk_ring [2048];
+
+  for (genvar l = 0; l < 4; l++) begin : bulk_lane
+    for (genvar b = 0; b < 8; b++) begin : playback_bank
+      always @(bulk_load)
+        if (bulk_entry[13:12] == 2'(l))
+          for (integer n = 0; n < bulk_count; n++)
+            dut.diagnostics.playback.lane[l].bank[b].columns[12'(bulk_entry[11:0] + n)]
+              = repeat_words[bulk_first + n][4 * b +: 4];
+    end
+
+    // Entry 0 of a lane is the oldest kept, at the ring's write pointer
+    for (genvar b = 0; b < 4; b++) begin : capture_bank
+      always @(bulk_fetch)
+        if (bulk_entry[12:11] == 2'(l))
+          for (integer n = 0; n < bulk_count; n++)
+            bulk_ring[n][9 * b +: 9]
+              = dut.diagnostics.capture.lane[l].bank[b].entries[11'(dut.diagnostics.capture.write_pointer[l]
+                                                                    + bulk_entry[10:0] + 11'(n))];
+    end
+  end
+`endif
+
+  task automatic bulk_transfer(input bit write, input logic [15:0] address, input logic [31:0] entry,
+                               input integer first, input integer count, input real start_time,
+                               input string name);
+    string       label;
+    integer      file;
+    logic [12:0] tag_address;
+
+    if (write) label = $sformatf("bulk write of %0d words at %04h from entry %04h", count, address, entry[15:0]);
+    else       label = $sformatf("bulk read of %0d words at %04h from entry %04h", count, address, entry[15:0]);
+    if (start_time > $realtime) #(longint'(start_time) - $time);
+    else if (start_time > 0.0)
+      check($realtime - start_time <= LATE_LIMIT,
+            $sformatf("%s starts %0.2f us late, bus busy", label, ($realtime - start_time) / 1.0e6));
+`ifndef BULK_TRANSFERS
+    check(1'b0, {label, ": the memory arrays are not in this build"});
+`else
+    check(address == (write ? PLAYBACK_DATA : CAPTURE_DATA) && count > 0 && (write || count % 2 == 0),
+          {label, ": no memory behind that register for this transfer"});
+    bulk_entry = entry[13:0];
+    bulk_first = first;
+    bulk_count = write ? count : count / 2;
+
+    // Every bank's process runs on the event, and the 1 ps wait lets them
+    // all finish before the words are used.
+    if (write) -> bulk_load;
+    else       -> bulk_fetch;
+    #1;
+
+    // Each entry reads back as its data word and then a word with the
+    // address and the tag, as CAPTURE_DATA gives them.
+    if (!write) begin
+      file = $fopen({output_dir, "/", name, ".txt"}, "w");
+      if (file == 0) check(1'b0, {"cannot write ", output_dir, "/", name, ".txt"});
+      else begin
+        $fdisplay(file, "# bulk read of %0d words at %04h, tests/top/tb_splitter.sv", count, address);
+        for (integer n = 0; n < bulk_count; n++) begin
+          tag_address = 13'(entry[12:0] + 13'(n));
+          $fdisplay(file, "%08h", bulk_ring[n][31:0]);
+          $fdisplay(file, "%08h", {3'd0, tag_address, 12'd0, bulk_ring[n][35:32]});
+        end
+        $fclose(file);
+      end
+    end
+`endif
+    $fdisplay(log_file, "bulk %0.0f %s", $realtime, label);
+  endtask
+
+  // ==========================================================================
   // Host script
   // ==========================================================================
 
@@ -630,13 +718,27 @@ module tb_splitter;
         action_first[actions]   = repeat_words.size();
         action_name[actions]    = name;
         if (kind == "write_repeat") pending = count.atoi();
+      end else if (kind == "write_bulk" || kind == "read_bulk") begin
+        if (kind == "write_bulk")
+          void'($sscanf(text, "%s %s %s %s %s", kind, when, address, data, count));
+        else
+          void'($sscanf(text, "%s %s %s %s %s %s", kind, when, address, data, count, name));
+        check(count.atoi() > 0 && (kind == "write_bulk" || name != ""),
+              {"host.txt: no word count or name in ", text});
+        action_cycle[actions]   = when.atoreal();
+        action_address[actions] = hex_field(address);
+        action_data[actions]    = hex_field(data);
+        action_length[actions]  = count.atoi();
+        action_first[actions]   = repeat_words.size();
+        action_name[actions]    = name;
+        if (kind == "write_bulk") pending = count.atoi();
       end else begin
         check(1'b0, {"host.txt: unknown action ", kind});
         continue;
       end
       actions++;
     end
-    check(pending == 0, $sformatf("host.txt ends %0d words short of a write repeat frame", pending));
+    check(pending == 0, $sformatf("host.txt ends %0d words short of a write repeat frame or bulk write", pending));
     $fclose(file);
   endtask
 
@@ -682,7 +784,10 @@ module tb_splitter;
     real when;
     timed = action_cycle[a] >= 0.0;
     when  = timed ? cycle_time(action_cycle[a]) : 0.0;
-    if (action_kind[a] == "write_repeat" || action_kind[a] == "read_repeat")
+    if (action_kind[a] == "write_bulk" || action_kind[a] == "read_bulk")
+      bulk_transfer(action_kind[a] == "write_bulk", action_address[a], action_data[a], action_first[a],
+                    action_length[a], when, action_name[a]);
+    else if (action_kind[a] == "write_repeat" || action_kind[a] == "read_repeat")
       spi_repeat(action_kind[a] == "write_repeat", action_address[a], action_first[a], action_length[a],
                  when, action_name[a]);
     else if (action_kind[a] == "read_log")
@@ -717,7 +822,7 @@ module tb_splitter;
                "read STATUS at the reset release");
     spi_access(1'b0, 16'h0000, 32'h0, 0.0, plant_spi ? 32'h4653504D : 32'h4653504C, 32'hFFFF_FFFF, 8'h80,
                "read ID");
-    spi_access(1'b0, 16'h0004, 32'h0, 0.0, 32'h0001_0000, 32'hFFFF_FFFF, 8'h80, "read VERSION");
+    spi_access(1'b0, 16'h0004, 32'h0, 0.0, 32'h0002_0000, 32'hFFFF_FFFF, 8'h80, "read VERSION");
 
     read_host();
     for (integer a = 0; a < actions; a++) begin
@@ -809,6 +914,7 @@ module tb_splitter;
 
 `ifdef CROSSING_MONITOR
   crossing_monitor crossing ();
+  slot_monitor     slots ();
 `endif
 
   // ==========================================================================
@@ -822,6 +928,7 @@ module tb_splitter;
     if (host_done) wait (level_done);
 `ifdef CROSSING_MONITOR
     crossing.report();
+    slots.report();
 `else
     $fdisplay(log_file, "crossing off");
 `endif
