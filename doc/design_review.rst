@@ -276,60 +276,90 @@ B17 The model counted a lane's run of            moderate The model checks the r
     down in the model, while the RTL did.
 === ============================================ ======== ============================================ ==========================================
 
-7 Faults Found in the Plan of the Eight-Slice Extension
-=======================================================
+7 Faults Found in the Eight-Slice Extension
+===========================================
 
 Before the eight-slice extension was specified in detail, a review of its plan found E1 to E3.
-Section 14 of the specification was then reviewed once more, by working cases through it against
-the requirements, and that review found E4 to E10. Section 14 carries every fix. The extension is
-not built yet, so its cases are named but do not exist. The faults are given in the following
-table.
+The specification of the extension was then reviewed once more, by working cases through it
+against the requirements, and that review found E4 to E10. The specification carries every fix,
+and its section 14 lists the changes from release 1.0. E11 to E16 were found while the model,
+the RTL and the cases of the extension were built. The faults are given in the following table.
 
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
 === ============================================ ======== ============================================ ==========================================
-E1  The eight-slice case at full rate could not  serious  As B7: the shortest line is 4.267 µs, and    Eight-slice cases at 7.2 Gb/s and +/-200
-    be generated, because the model's source              the eight-slice budgets are derived at it    ppm, and a full-length eight-slice picture
-    refused lines under 303 columns (B7 at eight          (section 14.5).                              (second release, not built)
+E1  The eight-slice case at full rate could not  serious  As B7: the shortest line is 4.267 µs, and    eight_full_rate_plus and
+    be generated, because the model's source              the eight-slice budgets are derived at it    eight_full_rate_minus, their long
+    refused lines under 303 columns (B7 at eight          (specification, sections 10.1 and 10.9).     versions, and full_picture_eight
     slices).
-E2  An eight-slice picture followed at full rate serious  Header validity stays LEN 1 to 960 and SLICE Changes from eight to four slices and back
-    by a four-slice one: slice 0's header (LEN            below 8, and SLICE below SLICES and LEN at   at full rate with no slack, and a lost
-    900) comes right behind the parameter packet          most 3,840 / SLICES are conditions of        parameter packet at a change (second
-    and was checked against the old 480-byte              acceptance, in the stage where the picture's release, not built)
-    bound in the parser's first stage, so the             slice count is current (section 14.2).
-    parser hunted and the whole picture was
+E2  An eight-slice picture followed at full rate serious  Header validity stays LEN 1 to 960 and SLICE change_four_eight, change_eight_four and
+    by a four-slice one: slice 0's header (LEN            below 8, and SLICE below SLICES and LEN at   change_lost_parameter
+    900) comes right behind the parameter packet          most 3,840 / SLICES are conditions of
+    and was checked against the old 480-byte              acceptance, in the stage where the picture's
+    bound in the parser's first stage, so the             slice count is current (sections 2.6 and
+    parser hunted and the whole picture was               4.4).
     blanked.
-E3  The send time and the row crossing margin    minor    Send time, latency and the row and           Section 14.5; the crossing monitor in
-    were taken as unchanged at eight slices.              descriptor margins derived again at eight    every case
+E3  The send time and the row crossing margin    minor    Send time, latency and the row and           Model test of the budgets table; the
+    were taken as unchanged at eight slices.              descriptor margins derived again at eight    crossing monitor in every case
     Line L+32's first chunk can start right               slices and 4.267 µs lines, the row margin
     after its block's timing beat, so it lands            from the block start: 9.9 µs (sections 10.4
-    143.8 µs after L starts, under 10 µs after            and 14.5).
+    143.8 µs after L starts, under 10 µs after            and 10.9).
     L's last read.
-E4  Capture of an eight-slice picture: rule 1    moderate CAPTURE_TRIGGER records the extractor's      Capture of an eight-slice picture (second
-    needs to know whether the line being filled           slice count at the trigger, and the          release)
-    is complete, which depends on SLICES, and             recompute takes it from there (sections 14.2
-    the kept blocks need not hold the parameter           and 14.6).
+E4  Capture of an eight-slice picture: rule 1    moderate CAPTURE_TRIGGER records the extractor's      eight_capture, whose recompute gives a
+    needs to know whether the line being filled           slice count at the trigger, and the          different first blanked line at four and
+    is complete, which depends on SLICES, and             recompute takes it from there (section       at eight slices
+    the kept blocks need not hold the parameter           4.9.2).
     packet. A four-slice line with slices 0 to 3
     before the bad block and an eight-slice line
     whose slices 4 to 7 lie in it keep the same
     columns but blank differently.
-E5  A parameter set with SLICES 6, 0 or 1 left   minor    Only a clean set gives a picture its slice   SLICES other than 4 or 8 (second release)
+E5  A parameter set with SLICES 6, 0 or 1 left   minor    Only a clean set gives a picture its slice   slices_not_clean
     the slice count, the steering formula and             count, otherwise the picture has none and
-    EXTRACT_STATUS open.                                  its chunks are refused (section 14.1).
-E6  PACKET_ERRORS did not say in which pictures  minor    Refusals count only in a picture being       Lost parameter packet at a change (second
-    a refusal at acceptance counts, and the               queued (section 14.2).                       release)
+    EXTRACT_STATUS open.                                  its chunks are refused (sections 2.6 and
+                                                          4.4).
+E6  PACKET_ERRORS did not say in which pictures  minor    Refusals count only in a picture being       eight_oversize_chunk and four_stray_slice
+    a refusal at acceptance counts, and the               queued (section 4.4).                        read PACKET_ERRORS
     model and the RTL differ for a picture whose
     parameter packet was lost.
-E7  A parameter packet header with a nonzero     minor    A parameter packet header is valid only with Damaged parameter packet at a change
-    SLICE was refused by the RTL and accepted by          SLICE 0 (section 14.2).                      (second release)
+E7  A parameter packet header with a nonzero     minor    A parameter packet header is valid only with Model test of header validity;
+    SLICE was refused by the RTL and accepted by          SLICE 0 (section 2.6).                       change_lost_parameter
     the model.
-E8  A refused chunk naming a line that is        minor    A refusal changes no line's state and not    Chunk longer than 3,840 / SLICES (second
-    already complete could make that line                 the line being filled (section 14.2).        release)
+E8  A refused chunk naming a line that is        minor    A refusal changes no line's state and not    four_stray_slice sends the line with the
+    already complete could make that line                 the line being filled (section 4.4).         stray chunk; eight_oversize_chunk
     incomplete under one reading.
-E9  SWIDTH x SLICES / 2 can exceed 16 bits, so   minor    A set whose SWIDTH x SLICES exceeds 3,840 is Model test of the clean check (second
-    the regenerated WIDTH wraps.                          not clean (section 14.1).                    release)
-E10 The eight-slice row margin, the outage and   minor    Derived again in section 14.5: 9.90 µs row   Section 14.5
-    playback read ends, the packet beats of rule          margin, 3.72 Gb/s per output with headers
-    3 and the output rate with headers were not           against 4.48 Gb/s.
+E9  SWIDTH x SLICES / 2 can exceed 16 bits, so   minor    A set whose SWIDTH x SLICES exceeds 3,840 is slices_not_clean; model test of the clean
+    the regenerated WIDTH wraps.                          not clean (section 2.6).                     check
+E10 The eight-slice row margin, the outage and   minor    Derived again: 9.90 µs row margin, 3.72 Gb/s Model test of the budgets table
+    playback read ends, the packet beats of rule          per output with headers against 4.48 Gb/s
+    3 and the output rate with headers were not           (sections 10.1, 10.4 and 10.9).
     restated.
+E11 The model predicted PACKET_ERRORS as cleared minor    The model counts from the last write or dec  eight_oversize_chunk and four_stray_slice;
+    by each read, and the first expectations of           reset, and the cases expect running totals.  model test of the register values
+    the refusal cases did the same, while the
+    register is cleared by a write. Found when
+    the RTL read running totals.
+E12 The top-level checker took two chunks per    moderate SLICE is checked against the output's chunk  Every eight-slice case
+    output: it failed any chunk SLICE above 1             count, and slice s maps to chunk s - h x
+    and mapped slice s to chunk s - 2h for the            (chunks on the line).
+    latency check, so every correct eight-slice
+    output would fail.
+E13 The first eight-slice capture case gave the  minor    The bad block holds the last beat of a line  eight_capture
+    same recompute at four and at eight slices,           after the next line has started, so the
+    so it did not test E4.                                slice count decides which line is blanked
+                                                          first.
+E14 The packetizer with four chunks reached      minor    Each preparation step is enabled from its    make ooc (runs/ooc_tx, section 5)
+    186.36 MHz out of context on seed 3, under            own flip-flop.
+    its 187 MHz target, because its preparation
+    steps were decoded from the phase and a
+    counter.
+E15 The checker's output line length rule read   minor    Lengths are rounded to 0.01 tx cycle, and    diag_playback
+    602-cycle lines as 601.99998 cycles from              the rule is checked in one pass.
+    picosecond sample times, and took quadratic
+    time over long freewheeled runs.
+E16 The planted fault F009, drawn in the new     moderate A case of 400-column lines with 400- to      eight_late_slices; F009 in make faults (26
+    extractor code, writes slice 0's length into          480-byte chunks and a late first chunk,      failed checks)
+    queue 1 when slice 0 ends after the next              where slice 0 of 13 of 30 lines ends after
+    line has started. Every eight-slice case              the next line's start.
+    missed it, because in none of them did slice
+    0 end after the next line's start.
 === ============================================ ======== ============================================ ==========================================

@@ -301,8 +301,7 @@ METER_WINDOW write                        The window in progress ends without be
                                           second cycle after the write. A window ending in the
                                           cycle of the write or in the cycle after it is
                                           published first.
-METER_NUMBER read in the cycle in which   The snapshot takes the window just published.
-a window ends
+METER_NUMBER read as a window ends        The snapshot takes the window just published.
 HISTOGRAM_CLEAR against an increment      Verdicts of blocks that ended before the cycle of the
                                           clear are cleared, those of later blocks counted,
                                           so an increment in the cycle of the clear is kept.
@@ -311,8 +310,7 @@ Any access while dec is in reset          Ends with status 0x82 and is not sent 
                                           reset value, so playback stops, the capture is
                                           disarmed and the meters restart. Both memories keep
                                           their content, and the histograms are cleared.
-Access in the first cycle after a dec     Served normally, with the reset values above.
-reset
+First-cycle access after a dec reset      Served normally, with the reset values above.
 ========================================= ========================================================
 
 4.5 tx Window

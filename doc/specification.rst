@@ -801,10 +801,8 @@ Quantity                                    Need                   Capacity
 Coded link, four lanes of four pairs        8.96 Gb/s              8.96 Gb/s
 Lane symbols                                280 Msymbol/s          280 Msymbol/s
 Decoder columns per lane (255 of 255.5)     69.9 M/s               75 M/s (93% busy)
-Merged packet beats, 238 x 16 bytes per     929 MB/s               1,043 MB/s (89% used)
-255.5 columns at 70 Mcolumn/s
-Output link, shortest line (589 of 597.3     2,104 bytes            2,356 bytes
-tx cycles after jitter and clock error)
+Merged beats, 238 x 16 B per 255.5 columns  929 MB/s               1,043 MB/s (89% used)
+Output link, shortest line (589 tx cycles)  2,104 bytes            2,356 bytes
 Output link at eight slices, shortest line  2,136 bytes            2,356 bytes
 =========================================== ====================== ============================
 
@@ -1009,28 +1007,22 @@ is then held for 16 ctl cycles and released by two flops of its own clock.
 The budgets that depend on the slice count are given in the following table, at the shortest line of
 4.267 µs. Sections 10.1, 10.3 and 10.4 derive them.
 
-======================================= ================================ =====================
-Quantity                                Eight slices                     Four slices
-======================================= ================================ =====================
-Output line, bytes                      8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
-                                                                         2,104
-Output line, tx cycles to send, with    534 + 20 = 554 (3.96 µs)         526 + 20 = 546
-the packetizer's preparation                                             (3.90 µs)
-Tx cycles per shortest line, less       589                              589
-jitter and clock error
-Merged packet beats per line (first     248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
-line of a picture)
-Pin-to-pin latency                      134.1 µs                         134.0 µs
-Row margin, last read of line L to      9.90 µs                          9.95 µs
-first row of line L+32
-Descriptor margin, read of line L to    13.8 µs                          13.8 µs
-first write of line L+32
-Last read after an outage, and the      126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
-hold-off's margin after it
-Last read of a playback pass            134.0 µs                         133.9 µs
-Output link, chunks and headers         3.72 Gb/s                        3.66 Gb/s
-per output at the shortest line
-======================================= ================================ =====================
+============================================ ================================ ========================
+Quantity                                     Eight slices                     Four slices
+============================================ ================================ ========================
+Output line, bytes                           8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
+                                                                              2,104
+Output line send time, with preparation      534 + 20 = 554 cycles (3.96 µs)  526 + 20 = 546 cycles
+                                                                              (3.90 µs)
+Tx cycles a shortest line, net of jitter     589                              589
+Merged beats a line (first line of picture)  248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
+Pin-to-pin latency                           134.1 µs                         134.0 µs
+Row margin, last read of L to L+32's row     9.90 µs                          9.95 µs
+Descriptor margin, read of L to L+32's write 13.8 µs                          13.8 µs
+Last read after an outage, hold-off margin   126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
+Last read of a playback pass                 134.0 µs                         133.9 µs
+Chunks and headers per output link           3.72 Gb/s                        3.66 Gb/s
+============================================ ================================ ========================
 
 
 11 Assumed Figures

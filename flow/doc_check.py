@@ -20,7 +20,16 @@ def check(path):
                 if node.tagname == "system_message" and int(node["level"]) >= 2]
     for node in problems:
         print("%s:%s: %s" % (path, node.get("line", "?"), node.astext().split("\n")[0]))
-    return len(problems)
+
+    # A simple table cannot wrap its first column: the second line becomes a
+    # row of its own, with every other cell empty.
+    stray = 0
+    for row in tree.traverse(lambda node: node.tagname == "row"):
+        cells = [entry.astext().strip() for entry in row.children]
+        if len(cells) > 1 and cells[0] and not any(cells[1:]):
+            stray += 1
+            print("%s: table row with only its first cell, a wrapped first column: %s" % (path, cells[0]))
+    return len(problems) + stray
 
 
 def main(paths):

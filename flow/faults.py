@@ -3,7 +3,9 @@
 # faults.py    Planted faults: draw, apply and check they are caught
 # ============================================================================
 # usage:
-#   flow/faults.py draw FILE CHECK [--seed N]   add one row for a line of FILE
+#   flow/faults.py draw FILE CHECK [--seed N] [--since REV]
+#                                               add one row for a line of FILE,
+#                                               or for a line added since REV
 #   flow/faults.py run --build DIR [--only ID]  plant each active row in a copy
 #                                               and require CHECK to fail
 
@@ -126,6 +128,19 @@ def is_code(line, path):
 
 
 # ---------------------------------------------------------------- draw
+def added_lines(path, revision):
+    """Line numbers of path that are new or changed since revision."""
+    diff = subprocess.run(["git", "diff", "-U0", revision, "--", path], capture_output=True,
+                          text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.M):
+        first, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(first, first + count))
+    if not numbers:
+        sys.exit("faults: %s has no line added since %s" % (path, revision))
+    return numbers
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed if args.seed is not None else len(rows) + 1)
@@ -133,9 +148,10 @@ def draw(args):
     with open(args.file) as f:
         lines = f.read().split("\n")
     drawn = {(r["file"], r["line"], r["operator"]) for r in rows}
+    added = added_lines(args.file, args.since) if args.since else None
     candidates = []
     for number, line in enumerate(lines, 1):
-        if not is_code(line, args.file):
+        if not is_code(line, args.file) or (added is not None and number not in added):
             continue
         for name in operators:
             mutated = OPERATORS[name](line)
@@ -233,6 +249,7 @@ def main():
     p_draw.add_argument("file")
     p_draw.add_argument("check")
     p_draw.add_argument("--seed", type=int)
+    p_draw.add_argument("--since")
     p_run = sub.add_parser("run")
     p_run.add_argument("--build", required=True)
     p_run.add_argument("--only", nargs="*")

@@ -454,9 +454,9 @@ def check_register_values():
 # ----------------------------------------------------------------------------
 
 SPECIFICATION = os.path.join(os.path.dirname(__file__), "..", "..", "doc", "specification.rst")
-BUDGET_ROWS = ["Output line, bytes", "Output line, tx cycles", "Tx cycles per shortest", "Merged packet beats",
+BUDGET_ROWS = ["Output line, bytes", "Output line send time", "Tx cycles a shortest", "Merged beats a line",
                "Pin-to-pin latency", "Row margin", "Descriptor margin", "Last read after an outage",
-               "Last read of a playback", "Output link, chunks"]
+               "Last read of a playback", "Chunks and headers"]
 NUMBER = re.compile(r"\d[\d,]*(?:\.\d+)?")
 
 
@@ -487,17 +487,17 @@ def model_figures(budget, four=False):
     beats = [budget["beats"], budget["first_beats"]]
     return {
         "Output line, bytes": [8, 144, budget["per_output"], budget["packet_bytes"], budget["line_bytes"]],
-        "Output line, tx cycles": [budget["line_words"], budget["preparation"], budget["send_cycles"],
+        "Output line send time": [budget["line_words"], budget["preparation"], budget["send_cycles"],
                                    budget["send_us"]],
-        "Tx cycles per shortest": [budget["line_cycles"]],
-        "Merged packet beats": beats + ([] if four else [budget["available_beats"]])
+        "Tx cycles a shortest": [budget["line_cycles"]],
+        "Merged beats a line": beats + ([] if four else [budget["available_beats"]])
         + [budget["beats_used"], budget["first_beats_used"]],
         "Pin-to-pin latency": [budget["latency_us"]],
         "Row margin": [budget["row_margin_us"]],
         "Descriptor margin": [budget["descriptor_margin_us"]],
         "Last read after an outage": [budget["outage_read_us"], budget["holdoff_margin_us"]],
         "Last read of a playback": [budget["playback_read_us"]],
-        "Output link, chunks": [budget["output_gbps"]],
+        "Chunks and headers": [budget["output_gbps"]],
     }
 
 
