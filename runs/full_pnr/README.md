@@ -428,8 +428,43 @@ floorplan_table: PASS: 19 regions, 41,851 LUTs in their own regions, placer log 
 full: PASS
 ```
 
-## 14 Not Checked
+## 14 Run 13, RTL of commit 80b49e8
 
-Runs 1 to 6 did not check hold, which runs 7 to 12 do through nextpnr. The capture window of the
+This run placed the RTL of the second release, which takes four or eight slices per picture, from
+the working tree whose RTL was committed as 80b49e8, before its cases were committed. Synthesis
+gave 35,730 LUT4, 32,391 flip-flops and 133 DP16KD, and the placed design uses 42,845
+TRELLIS_COMB (51%) and 32,391 TRELLIS_FF on seed 1. Seed 2 passed the static placer's strict
+legalisation this time, so all four seeds routed, in 26 to 42 minutes while other runs shared the
+machine.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | 181.26 | 183.69 | 186.78 | 193.31 |
+| dec_clk | 75 | 92.06 | 92.52 | 94.06 | 90.69 |
+| tx_clk | 140 | 144.18 | 160.44 | 160.05 | 160.10 |
+| ctl_clk | 50 | 78.00 | 68.35 | 73.57 | 70.87 |
+
+Every seed meets every clock, and nextpnr reports no hold violation after routing on any of them.
+The tx_clk paths of seeds 3 and 4 start at the queue RAM output, as in release 1.0. On seeds 1 and
+2 the worst tx_clk path now runs in the packetizer of output 1, from its phase register through
+six LUTs into the enable of the chunk index, and on seed 1 it leaves 3% of margin:
+
+```
+Info:   clk-to-q  0.46  0.46 Source packetizer[1].framer.phase_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  6.94 Source packetizer[1].framer.chunk_TRELLIS_FF_Q.CE
+Info: 1.71 ns logic, 5.23 ns routing
+timing_check: committed seed PASS, 3 of 3 other seeds PASS
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+floorplan_table: PASS: 19 regions, 42,802 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+The same unit reaches 236 to 246 MHz alone (runs/ooc_tx, section 5), so the loss is routing
+inside the packetizer region. The path meets its clock on every seed, and the RTL was left as it
+is for the release run.
+
+## 15 Not Checked
+
+Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
 to 7 leave out the field diagnostics.

@@ -142,3 +142,10 @@ run from the build folder on commit 8308bcd and not kept in the repository, show
 the cycle of a trigger wins and that a verdict in the cycle of a histogram clear is counted while
 verdicts one to nineteen cycles before it are cleared. A dec reset in mid-pass is covered by the
 top-level case diag_playback only.
+
+## 7 Second Release
+
+The capture now records the extractor's slice count in CAPTURE_TRIGGER[24:21]. `make ooc` on the
+RTL of commit 80b49e8 gives 110.93 MHz on seed 1 with 3,246 LUT4, 3,334 flip-flops and 49 DP16KD
+(release 1.0: 109.87 MHz, 3,225 LUT4, 3,330 flip-flops). Seed 2 reached 110.57 MHz in a run from
+the build folder. The worst path is still the rate meter sum.

@@ -158,3 +158,18 @@ run 6 the top-level testbench passed the cases clean, correctable, uncorrectable
 r1_back_to_back, r4_header_burst, r6_clock_drop, r7_reset_dec, rule1_lost_chunk and full_rate
 against the model with its hold-off. Without the hold-off r6_clock_drop and r7_reset_dec fail
 against the model (48 and 72 failed checks), so both cover it.
+
+## 6 Second Release
+
+The extractor of the second release takes the slice count per picture, refuses at acceptance a
+chunk that does not fit it, and keeps one row offset per queue and four lengths per queue in each
+line entry. `make ooc` on the RTL of commit 80b49e8 gives the figures below, seed 1.
+
+| Unit          | Fmax routed | LUT4  | TRELLIS_FF | DP16KD | Release 1.0                    |
+|---------------|-------------|-------|------------|--------|--------------------------------|
+| merge_extract | 114.56 MHz  | 4,055 | 2,737      | 4      | 113.49 MHz, 3,805 LUT4, 2,568 FF |
+
+The same sources on seed 2 reached 116.90 MHz in a run from the build folder. The worst path of
+seed 1 is extractor stage 3, from the beat index through the picture and fill decisions into the
+reset of the `fill` entry, with 2.48 ns of logic and 6.25 ns of routing. The descriptor table of
+each queue grows from 57 to 77 bits per slot.

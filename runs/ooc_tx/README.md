@@ -130,3 +130,21 @@ read, descriptor and ring tag reads, which are asynchronous reads of distributed
 and to the output serializers are timed only in the full image, where the queues sit in the middle
 of the die and the packetizers at the right edge. The tx register block was not placed. Hold
 slack is not reported separately by the out-of-context runs.
+
+## 5 Second Release
+
+The packetizer sends up to four chunks per output line, in order of k, with SLICE = k, and the
+header check adds each chunk's LEN and SLICE terms to a line part computed once. Its first
+version reached 186.36 MHz on seed 3, because the preparation steps were decoded from the phase
+and a counter, and the step enables now come straight from flip-flops. The timing generator's
+source is unchanged, but it carries the wider descriptor through its stages. The figures below
+are from `make ooc` on the RTL of commit 80b49e8 (seed 1) and from runs of the same sources on
+seeds 2 to 4 in the build folder.
+
+| Unit       | Fmax seeds 1 to 4 (MHz)           | LUT4  | TRELLIS_FF | Release 1.0 LUT4 / FF |
+|------------|-----------------------------------|-------|------------|-----------------------|
+| packetizer | 236.24, 243.78, 237.36, 246.24    | 1,354 | 964        | 1,087 / 785           |
+| timing_gen | 239.64, 233.54, 223.61, 220.56    | 978   | 1,192      | 960 / 1,025           |
+
+The timing generator gained 167 flip-flops only to carry the four lengths of each queue through
+its three stages to the packetizer.
