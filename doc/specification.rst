@@ -1094,7 +1094,7 @@ The regions follow the data from the input pins on the left to the output pins o
 - The host port sits at the top, below its bank 1 pins. The register blocks of rx, dec and tx sit
   with the logic of their own clock, because only their handshake side crosses to ctl.
 
-The regions of the release 1.0 run (commit 5249b4e, seed 1) are given in the following table,
+The regions of the release 2.0 run (commit cbbce6e, seed 1) are given in the following table,
 which ``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs and own EBRs are the
 cells that the floorplan assigns to the region, with their share of its sites, and they agree with
 the placer's log of the same run. All LUTs counts every LUT placed inside the rectangle, so
@@ -1103,57 +1103,58 @@ overlapping regions share LUTs.
 =========== ======= ===== ================= ========= =========== ============ ========= ========
 Region      x       y     Contents          LUT sites Own LUTs    All LUTs     EBR sites Own EBRs
 =========== ======= ===== ================= ========= =========== ============ ========= ========
-lane0_rx    2-19    42-57 lane[0].receiver, 2,160     429 (20%)   1,521 (70%)  8         1 (12%)
+lane0_rx    2-19    42-57 lane[0].receiver, 2,160     432 (20%)   1,608 (74%)  8         1 (12%)
                           lane[0].crossing
-lane1_rx    2-19    62-73 lane[1].receiver, 1,584     426 (27%)   1,272 (80%)  8         1 (12%)
+lane1_rx    2-19    62-73 lane[1].receiver, 1,584     426 (27%)   1,303 (82%)  8         1 (12%)
                           lane[1].crossing
-lane2_rx    2-19    66-84 lane[2].receiver, 2,448     429 (18%)   1,663 (68%)  16        1 (6%)
+lane2_rx    2-19    66-84 lane[2].receiver, 2,448     427 (17%)   1,686 (69%)  16        1 (6%)
                           lane[2].crossing
-lane3_rx    2-19    78-93 lane[3].receiver, 2,160     426 (20%)   1,052 (49%)  8         1 (12%)
+lane3_rx    2-19    78-93 lane[3].receiver, 2,160     429 (20%)   1,056 (49%)  8         1 (12%)
                           lane[3].crossing
-rx_control  2-27    40-93 receive,          10,400    2,117 (20%) 6,427 (62%)  33        0 (0%)
+rx_control  2-27    40-93 receive,          10,400    2,124 (20%) 6,571 (63%)  33        0 (0%)
                           rx_registers,
                           bridge[0],
                           fclk_monitor
-lane0_dec   2-75    2-23  lane[0].source,   11,840    5,980 (51%) 6,040 (51%)  32        3 (9%)
+lane0_dec   2-75    2-23  lane[0].source,   11,840    5,963 (50%) 6,131 (52%)  32        3 (9%)
                           lane[0].deframer,
                           lane[0].decoder
-lane1_dec   2-75    24-47 lane[1].source,   13,024    5,982 (46%) 9,171 (70%)  32        3 (9%)
+lane1_dec   2-75    24-47 lane[1].source,   13,024    5,997 (46%) 9,361 (72%)  32        3 (9%)
                           lane[1].deframer,
                           lane[1].decoder
-lane2_dec   2-75    48-71 lane[2].source,   13,024    6,000 (46%) 9,820 (75%)  32        3 (9%)
+lane2_dec   2-75    48-71 lane[2].source,   13,024    5,998 (46%) 9,703 (75%)  32        3 (9%)
                           lane[2].deframer,
                           lane[2].decoder
-lane3_dec   2-75    72-93 lane[3].source,   12,432    5,964 (48%) 7,594 (61%)  32        3 (9%)
+lane3_dec   2-75    72-93 lane[3].source,   12,432    5,984 (48%) 7,728 (62%)  32        3 (9%)
                           lane[3].deframer,
                           lane[3].decoder
-diagnostics 30-75   14-87 diagnostics       25,024    3,338 (13%) 18,178 (73%) 80        49 (61%)
-merge       58-88   28-68 merge             9,424     3,772 (40%) 8,350 (89%)  13        4 (31%)
-dec_control 50-88   24-72 dec_registers,    14,040    2,059 (15%) 11,481 (82%) 32        0 (0%)
+diagnostics 30-75   14-87 diagnostics       25,024    3,305 (13%) 17,665 (71%) 80        49 (61%)
+merge       58-88   28-68 merge             9,424     4,025 (43%) 8,199 (87%)  13        4 (31%)
+dec_control 50-88   24-72 dec_registers,    14,040    2,078 (15%) 11,402 (81%) 32        0 (0%)
                           bridge[1]
-queue1      76-124  18-48 queue[1]          10,976    256 (2%)    4,236 (39%)  40        32 (80%)
-queue0      76-124  66-88 queue[0]          8,232     265 (3%)    1,385 (17%)  40        32 (80%)
-timing      100-124 40-58 timing,           3,400     1,093 (32%) 1,832 (54%)  10        0 (0%)
+queue1      76-124  18-48 queue[1]          10,976    336 (3%)    4,987 (45%)  40        32 (80%)
+queue0      76-124  66-88 queue[0]          8,232     393 (5%)    1,547 (19%)  40        32 (80%)
+timing      100-124 40-58 timing,           3,400     1,095 (32%) 2,079 (61%)  10        0 (0%)
                           timing_events
-tx_control  96-124  34-64 tx_registers,     6,496     572 (9%)    3,135 (48%)  12        0 (0%)
+tx_control  96-124  34-64 tx_registers,     6,496     576 (9%)    3,532 (54%)  12        0 (0%)
                           bridge[2]
-packetizer1 100-124 8-48  packetizer[1]     7,400     1,028 (14%) 1,840 (25%)  20        0 (0%)
-packetizer0 100-124 50-91 packetizer[0]     7,800     1,069 (14%) 2,015 (26%)  20        0 (0%)
-host        52-84   2-14  host              3,168     646 (20%)   2,551 (81%)  0         0
+packetizer1 100-124 8-48  packetizer[1]     7,400     1,285 (17%) 2,452 (33%)  20        0 (0%)
+packetizer0 100-124 50-91 packetizer[0]     7,800     1,272 (16%) 1,835 (24%)  20        0 (0%)
+host        52-84   2-14  host              3,168     657 (21%)   2,231 (70%)  0         0
 =========== ======= ===== ================= ========= =========== ============ ========= ========
 
-The lane chains fill 46% to 51% of their bands, and with the diagnostics the bands are 51% to 75%
-full. The merge region is the densest, with 89% of its LUT sites used. The extractor's long paths
-are registered, so the worst dec_clk path of the run now runs from the playback switch into the
-link monitor, between the diagnostics and merge regions. ``flow/full.sh`` writes the table again
-for the committed seed of every full-size run.
+The lane chains fill 46% to 50% of their bands, and with the diagnostics the bands are 52% to 75%
+full. The merge region is the densest, with 87% of its LUT sites used. The worst dec_clk path of
+the run stays inside the merge region, from the lanes' first block counts through the block
+release compare, at 22% of margin, and on the other seeds it runs through extractor stage 3 or the
+rate meters. The floorplan is that of release 1.0, whose run gave 89% in the merge region.
+``flow/full.sh`` writes the table again for the committed seed of every full-size run.
 
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
 unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
 
-.. figure:: ../runs/release_1.0/placement.png
+.. figure:: ../runs/release_2.0/placement.png
 
-   Placement of the release 1.0 run, seed 1, with the floorplan regions
+   Placement of the release 2.0 run, seed 1, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================

@@ -4,14 +4,15 @@ Production image for the video splitter of the fiber display-link receiver board
 LFE5U-85F, speed grade 7, CABGA554. Four coded LVDS lanes enter on the left side of the die and
 are aligned, descrambled and corrected by four Reed-Solomon decoders. The corrected lanes are
 merged, their chunks are extracted and steered into two chunk queues, and each queue feeds one LVDS
-output link on the right side, 130 µs behind the source. The board microcontroller reaches every
+output link on the right side, 130 µs behind the source. A picture carries four or eight slices per
+line, and each output receives half of them. The board microcontroller reaches every
 register, the playback and capture memories, the rate meters and the histograms over SPI.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets, assumed figures, rates, floorplan, eight-slice extension |
+| doc/specification.rst | Link formats, units, clocks, resets, pins, budgets at four and eight slices, assumed figures, rates, floorplan, changes from release 1.0 |
 | doc/interface.rst | Top-level ports, SPI frame, register bus, registers and the input bring-up procedure |
 | doc/design_review.rst | Faults found in the plan and in the built design, their fixes and the tests that cover them |
 | doc/vectors.rst | Formats of the test vectors that the model writes, the scenario format and the case table |
@@ -36,11 +37,19 @@ make test
 
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
 documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
-the Reed-Solomon decoder, bridge, SPI and register-meeting testbenches and the top-level testbench
-on the short cases, checks the line coverage of the short cases, synthesizes the whole design,
-packs it for the device, and plants every active fault of tests/faults/table.csv in a copy of the
-project to check that its named check catches it. The top-level and coverage runs take TOP_JOBS
-cases side by side (8 unless set).
+the Reed-Solomon decoder, bridge, SPI and register-meeting testbenches, runs the top-level testbench
+on the short cases once, in a build with line coverage of the RTL that makes every check of the
+top-level run, and checks that coverage against 90%. It also synthesizes the whole design, packs
+it for the device, and plants every active fault of tests/faults/table.csv in a copy of the
+project to check that its named check catches it. The cases run TOP_JOBS at a time (8 unless
+set), and their vectors are made while the testbench builds.
+
+Two short cases keep each memory transfer over SPI in full: diag_playback loads its 10,240
+playback words in write repeat frames, and diag_capture reads its capture back in read repeat
+frames. switch_collision, playback_link_reset, eight_playback, diag_capture_picture_start,
+diag_capture_lost_timing and eight_capture set `bulk_transfers`, so the testbench writes the
+playback memory or reads the capture rings directly, with the words the SPI frames would carry, at
+the cycle they would end. Every other register access in those cases goes over SPI.
 
 The release runs are outside CI:
 
@@ -53,80 +62,89 @@ The release runs are outside CI:
 | `tests/top/fourstate.sh build/fourstate` | Four-state Icarus run |
 | `make ooc` | Every unit alone, out of context |
 
-`tests/top/run.sh` takes a list name, a list file or one case name, and `--plant-crossing` runs a
-copy with a shortened trail to show the crossing monitor failing. The build folder is `build/`,
+`tests/top/run.sh` takes a list name, a list file or one case name. `--plant-crossing` runs a copy
+with a shortened trail to show the crossing monitor failing, and `--plant-slot` a copy whose queue
+rows land one slot late to show the slot monitor failing. The build folder is `build/`,
 and a stage is redone when the content of its inputs changes.
 
-## Release 1.0
+## Release 2.0
 
-Release 1.0 is the complete first product: four slices per line, two outputs, the field
-diagnostics and the input bring-up. Its RTL, constraints and flow are those of commit 5249b4e, and
-the release runs below were made on that commit or, where named, on a nearby commit with the same
-RTL (db4e79f to 37dd3e8). The run records in runs/ give the commands and report excerpts, and
-runs/release_1.0 collects the release figures.
+Release 2.0 is the second release: four or eight slices per line, taken per picture from its
+parameter packet, with half of them on each output, on the pins, clocks and floorplan of release
+1.0. Its RTL is that of commit 80b49e8. The release runs below ran from clean clones of commit
+cbbce6e, whose RTL is the same, with an empty build folder. runs/release_2.0 collects the figures,
+and runs/release_1.0 keeps those of release 1.0 (commit 5249b4e).
 
 ### Met
 
-- Link format, output format, registers, clock and reset plan, interface timing budgets with the
-  sideband outputs and the board reset, assumed figures, floorplan and the input bring-up
-  procedure are specified. The pin and bank plan is final, checked against the Trellis database,
-  and `flow/plan_check.py` checks pins, banks, I/O types and clock frequencies against the routed
-  netlist of each full-size run.
-- The shortest supported line is 4.267 µs, from the requirements' 58,500 bytes per queue, and
-  every derived figure follows it (specification, sections 2.5 to 10.6). The full-rate cases carry
-  7.2 Gb/s of chunks at +/-200 ppm, and the full-length run sends a whole 2,250-line picture at
-  7.200 Gb/s of chunks over its active lines, 8.96 Gb/s of coded link, with scattered errors and
-  bursts, bit-exact at the pins (runs/full_length). The peak levels read over SPI are 1 of 512 in
-  the rx-to-dec FIFOs, 241 of 512 in the deskew FIFOs and 29 waiting lines in the queues.
-- No output line is longer than the longest supported line of 54 µs with its allowance (7,600 tx
-  cycles). Line starts continue through gap-only stretches, and a pause in the line starts gives
-  at most one 7,600-cycle line before freewheeled blank lines. Every case asserts the interval
-  between every pair of output line starts.
-- Queue rows, descriptors and ring entries are not written for 136.5 µs after the link leaves
-  the up state, so lines queued before an outage are read intact. A crossing monitor in every
-  top-level case asserts that every used tx read comes at least 5 µs after the last write of its
-  entry and 5 µs before the next (closest figures over the full list in runs/release_1.0).
-- The model's 141 tests pass. The RS decoder testbench passes 57,085 checks, the bridge testbench
-  216,360, the SPI testbench 95 and the register-meeting testbench (tests/regs) 20,335, which
-  places each same-cycle outcome of the interface document at its exact cycle and one cycle either
-  side.
-- The top-level testbench passes all 49 cases of the full list bit for bit at the pins on commit
-  5249b4e (734,194 checks), and the 43 short cases run in CI, among them every case that the
-  review table names. Every case checks the picture-start skew between the outputs, each line
-  start against the 18,200-cycle trail within the jitter of the specification, section 10.5, each
-  chunk's latency against 250 µs, every output line's length and the queue crossing rule.
-- The input bring-up case skews the 16 pairs by up to 1.7 ns and narrows their eye to half a bit
-  time, and the procedure of the interface document, run over SPI, finds taps 350 to 443 ps from
-  the nearest data edge on every pair, after which every lane locks and the pictures match the
-  model.
-- The capture recompute redoes blanking rules 1 to 3 from the read-back entries, for an
-  uncorrectable block, a block holding a picture start and a lost timing word.
-- Every unit meets its out-of-context target, a third above its clock (`make ooc` on commit
-  db4e79f): lane receiver 229.73, timing generator 215.52, packetizer 222.77 MHz against 187;
-  RS decoder 141.66, deframer 154.70, merge and extractor 113.49, diagnostics 109.87 MHz against
-  100; host port 155.74 MHz against 67.
-- Full-size place and route of the whole image from a clean clone of commit 5249b4e (`make full`,
-  runs/release_1.0): the committed seed 1 and seeds 3 and 4 meet every clock (rx 176.09 to
-  181.16, dec 91.74 to 93.84, tx 156.57 to 159.92, ctl 84.08 to 91.86 MHz) with no hold violation
-  after routing. Seed 2 stalls in nextpnr's legaliser and is stopped and reported (known issue 7).
-  The design uses 41,917 LUTs (50%), 31,781 flip-flops, 133 EBRs (63%) and 45 I/O. Every clock
-  crossing is covered and bounded, the pin, bank and clock plans match the routed netlist, and the
-  bitstream packs.
+- Specification. The slice count of a picture is the SLICES field of its clean parameter set, 4
+  or 8, and a set with another value, or with CHUNK or SWIDTH above 3,840 / SLICES, is not clean.
+  Header validity is the same for every picture (chunk SLICE below 8 and LEN 1 to 960, parameter
+  header SLICE 0), and SLICE below SLICES and LEN at most 3,840 / SLICES are checked at
+  acceptance, where a refusal counts a packet error and changes no line state. Steering, slot
+  packing, the descriptor with four lengths per queue, regeneration and the budgets at both slice
+  counts stand in their sections of the specification, and its section 14 lists the changes from
+  release 1.0. An eight-slice output line takes 554 tx cycles (3.96 µs) to send, the latency is
+  134.1 µs, and the row margin is 9.90 µs against the crossing rule of 5 µs (section 10.9). The
+  registers that changed are VERSION (0x00020000), EXTRACT_STATUS[7:4], PACKET_ERRORS and
+  CAPTURE_TRIGGER[24:21]. The review of the extension's specification and the faults found while
+  building it are E1 to E16 of the design review, each with its case.
+- Model. The model generates four- and eight-slice pictures, changes between them, unclean
+  parameter sets, lost and damaged parameter packets, oversized and stray chunks, and follows
+  every rule above. Its 179 tests pass, among them 21 planted wrong rules that must fail, and the
+  budget table of the specification is checked against the model's figures.
+- Cases. Eighteen cases cover the extension, each bit-exact at the pins against the model:
+  eight-slice pictures at 7.2 Gb/s and +/-200 ppm with scattered errors and bursts (short and
+  long), lost slices 3 and 4, an uncorrectable block blanked on both outputs, forwarded clock and
+  alignment loss with resume, changes from four to eight slices and back at full rate with no
+  slack, a lost and a damaged parameter packet at a change, a 600-byte chunk, a stray SLICE 5,
+  unclean SLICES, CHUNK and SWIDTH values, slice 0 ending after the next line's start, playback
+  and capture of eight-slice pictures, and a whole 2,250-line eight-slice picture at 7.200 Gb/s
+  of chunks over its active lines (make long). A slot monitor asserts in every case that every
+  queue row lands inside rows 0 to 119 of its line's slot or inside its ring entry.
+- Every case passes. The full list of 67 cases passes on commit cbbce6e (527,688 checks), make
+  long its 4 cases (130,960 checks), and the crossing and slot monitors see no violation in any
+  case. The closest used read came 30.3 µs after a write of its entry and the closest write
+  13.5 µs after a used read, against 5 µs each way. The deskew FIFOs peaked at 241 of 512 and
+  the queues at 29 waiting lines.
+- Everything release 1.0 met still holds on this RTL, and every first-release case passes
+  unchanged: the link and output formats, the registers, the clock and reset plan, the interface
+  timing budgets, the final pin and bank plan (checked against the Trellis database and, through
+  `flow/plan_check.py`, against the routed netlist), the 4.267 µs shortest line with 7.2 Gb/s of
+  chunks, the generator's wait limit of 7,600 tx cycles, the 136.5 µs write hold-off after an
+  outage, the input bring-up procedure, and the capture recompute of blanking rules 1 to 3. The
+  RS decoder testbench passes 57,085 checks, the bridge testbench 216,360, the SPI testbench 95
+  and the register-meeting testbench 20,335. Every case checks the picture-start skew between the
+  outputs, each line start against the 18,200-cycle trail, each chunk's latency against 250 µs,
+  every output line's length and the queue crossing rule.
+- Units alone (`make ooc` on the RTL of 80b49e8): lane receiver 229.73, timing generator 239.64,
+  packetizer 236.24 MHz against 187; RS decoder 141.66, deframer 154.70, merge and extractor
+  114.56, diagnostics 110.93 MHz against 100; host port 148.24 MHz against 67.
+- Full-size place and route of the whole image from a clean clone of commit cbbce6e (`make full`,
+  runs/release_2.0): all four seeds meet every clock (rx 181.26 to 193.31, dec 90.69 to 94.06, tx
+  144.18 to 160.44, ctl 68.35 to 78.00 MHz) with no hold violation after routing. The design uses
+  42,845 LUTs (51%), 32,391 flip-flops, 133 EBRs (63%) and 45 I/O on the pins, clocks and floorplan
+  of release 1.0. Every clock crossing is covered and bounded, the pin, bank and clock plans match
+  the routed netlist, and the bitstream packs.
 - The four-state Icarus run shows no unknown control output after reset (1,291 checks), and the
-  gate-level smoke test passes the clean case on the synthesized netlist (1,268 checks), both on
-  the RTL of commit db4e79f.
-- Line coverage of the RTL is 97.53% on the short list, which CI checks against 90%, and
-  `make test` passes from a clean clone of commit 37dd3e8 (`.ci/run`, 34 minutes with four make
-  jobs and eight cases side by side, while the release's full-size run shared the machine).
-- CI plants four active faults (in the RS syndrome bank, an input pin site, the rate meter's
-  window restart and the link monitor's run limit) and each is caught. F003's line is gone and
-  F001, F004 and F007 are equivalent (tests/faults/table.csv).
+  gate-level smoke test passes the clean case on the synthesized netlist (1,350 checks), both on
+  commit cbbce6e.
+- CI. `make test` passes from a clean clone of commit cbbce6e in 15 minutes 53 seconds (`.ci/run`,
+  four make jobs and eight cases side by side, while the release's full-size run shared the
+  machine), with 58 short cases (323,824 checks) and line coverage of 97.91%. It plants five
+  active faults and catches each, among them F009, drawn from the extractor lines added for the
+  extension.
 
 ### Open
 
-The known issues below are open. The second release (eight slices, four per output) is specified
-in section 14 of the specification and its specification was reviewed (design review, section 7),
-but its model, RTL and cases are not built, so release 1.0 remains the built image.
+The known issues below are open. The packetizer path that limits tx_clk on seed 1 keeps 3% of
+margin (known issue 17).
+
+## Release 1.0
+
+Release 1.0, the first product with four slices per line, is commit 5249b4e. Its run figures are
+recorded in runs/release_1.0, with the full-length runs in runs/full_length and the full-size runs
+up to run 12 in runs/full_pnr.
 
 ## Known Issues
 
@@ -144,21 +162,25 @@ but its model, RTL and cases are not built, so release 1.0 remains the built ima
    simulation model. A ctl reset is not forced at gate level.
 6. Played-back lines are checked for their spacing only. Their trail is not measured against a
    pin, because a played block never crosses one, and their chunk latency is not checked.
-7. nextpnr's static placer stalls in strict legalisation on seed 2 of the full image (runs 11 and
-   12 and the release run). The seed is stopped after 45 minutes and reported failed, and the timing verdict rests on
-   the committed seed and the other two.
+7. nextpnr's static placer stalled in strict legalisation on seed 2 of the release 1.0 netlist
+   (runs 11 and 12 and the release 1.0 run). On the release 2.0 netlist seed 2 places and routes,
+   but the cause of the stall is not known, so `flow/full.sh` still stops a seed after 45 minutes
+   and reports it failed.
 8. The playback memory is read and written at the same address in one cycle when the host writes
    PLAYBACK_DATA to the column being played. The RTL sends the old or the new column, but the
    block RAM's behaviour for such a collision was not confirmed for the device, so on the part
    that one column can be neither.
-9. The crossing monitor finds the used reads from named nets of the top level, so it runs only in
-   the Verilator top-level build. The coverage, gate-level and four-state runs have no monitor.
+9. The crossing and slot monitors find the queue accesses from named nets of the top level, so
+   they run only in the Verilator top-level builds, the plain one and the coverage one that CI
+   runs. The gate-level and four-state runs have neither monitor.
 10. The rx-to-dec FIFO peak is 1 in every case, because the decoders never stall in simulation, so
     the FIFO's margin under stalls is not shown.
 11. The capture recompute cannot apply rule 3 at long lines, because the kept blocks hold no later
     line start, and it reports an unknown picture when a gap-only stretch runs past the kept
-    blocks. The trigger record takes the lowest failing lane, so lane skew could give a record
-    that differs from the one the model expects.
+    blocks. When a picture starts inside the kept blocks, the slice count of the picture before it
+    is not recorded, so the recompute tries four and eight slices and reports the line as not
+    recomputed where they differ. The trigger record takes the lowest failing lane, so lane skew
+    could give a record that differs from the one the model expects.
 12. An event due 1 to 4 tx cycles after a freewheeled line starts is started up to 4 cycles late,
     inside the line-start jitter, while the model starts it on time.
 13. The bring-up case's eye model moves each data edge by a uniform random amount, so the counts
@@ -166,9 +188,22 @@ but its model, RTL and cases are not built, so release 1.0 remains the built ima
     during the procedure is checked only by the testbench.
 14. After a hold-off the RTL comes up one super-block after the model's nominal time, which the
     model's tolerance covers. Cases keep picture starts clear of both times.
-15. `make test` took 34 minutes on a clean clone, against the aim of about 20. The short list's
-    bring-up, playback and capture cases take 5 to 8 minutes each, most of it the 10,240-word
-    playback pattern loaded over SPI at 10 MHz and the SPI waits of the bring-up procedure.
-16. A parameter packet header with a valid HCRC and a SLICE of 4 to 7 is refused by the RTL and
-    accepted by the model. No source sends one and no case holds one. The second release makes
-    SLICE 0 a condition of a valid parameter header in both (design review, E7).
+15. Six short cases (switch_collision, playback_link_reset, eight_playback,
+    diag_capture_picture_start, diag_capture_lost_timing and eight_capture) move the playback
+    memory or the capture rings through the testbench's bulk path, which names the RTL arrays. In
+    CI only diag_playback and diag_capture move a memory over SPI, and only they keep the SPI bus
+    busy for a whole transfer.
+16. Every top-level check in CI runs in the coverage build. Its run files, vectors and check logs
+    matched those of the plain build on all 57 short cases of the tree that became commit f4c611d,
+    and the plain build runs the full list outside CI.
+17. tx_clk keeps 3% of margin on seed 1 of the full image (144.18 MHz against 140), on a packetizer
+    path of six LUTs whose delay is mostly routing. Seeds 2 to 4 keep 14%.
+18. When line starts are lost past the end of a picture (blanking rule 3 with a lost picture
+    start), the RTL keeps the previous picture's slice count in EXTRACT_STATUS and CAPTURE_TRIGGER
+    until the next recovered picture start. The model does not predict the register there, so no
+    check covers it. While the link is down the extractor is held, and both read a slice count
+    of 0.
+19. The slot monitor frames packets from valid-looking headers at the extractor's input, so random
+    data in a bad block can pass as a header about once in 2^26 beats and misplace the monitor's
+    later writes. It checks that each chunk continues its line's rows, not that chunk k starts at
+    exactly the sum of the rows before it, which the pin comparison checks for sent lines.

@@ -463,6 +463,9 @@ The same unit reaches 236 to 246 MHz alone (runs/ooc_tx, section 5), so the loss
 inside the packetizer region. The path meets its clock on every seed, and the RTL was left as it
 is for the release run.
 
+The release 2.0 run (runs/release_2.0) placed the same netlist from a clean clone of commit
+cbbce6e and gave exactly these figures on every seed. placement.png in this folder is its seed 1.
+
 ## 15 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
