@@ -527,3 +527,28 @@ def check_budgets():
     differences = budget_differences()
     assert differences == KNOWN_BUDGET_DIFFERENCES, differences
     return differences
+
+
+# ----------------------------------------------------------------------------
+# Slack after the parameter packet in the change cases
+# ----------------------------------------------------------------------------
+
+CASES = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
+
+
+def parameter_slack(name):
+    """(slice count, gap beats to the next packet) of each parameter packet, in source order."""
+    case = scenario.load(os.path.join(CASES, name + ".json"))
+    packets = case.source.packets
+    lines = {line.index: line for line in case.source.lines}
+    slack = []
+    for number, packet in enumerate(packets[:-1]):
+        if packet.kind != fields.TYPE_PARAM:
+            continue
+        following = packets[number + 1]
+        last_block, last_beat = packet.positions[-1]
+        first_block, first_beat = following.positions[0]
+        gap = (first_block * fields.PACKET_BEATS + first_beat) - (last_block * fields.PACKET_BEATS + last_beat) - 1
+        slices = case.source.pictures[lines[packet.line].picture].spec.slices
+        slack.append((slices, gap))
+    return slack

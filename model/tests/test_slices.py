@@ -66,3 +66,12 @@ def test_budgets_at_four_and_eight_slices(capsys):
     with capsys.disabled():
         for row, slices, stated, model in differences:
             print("\nbudget table, %s at %d slices: %s stated, %s from the model" % (row, slices, stated, model))
+
+
+def test_change_cases_leave_no_slack():
+    """In the change cases the first picture of each new slice count has its slice 0 right behind
+    its parameter packet, with no gap beat."""
+    for name in ("change_four_eight", "change_eight_four"):
+        slack = slice_checks.parameter_slack(name)
+        changes = [gap for (before, _), (slices, gap) in zip(slack, slack[1:]) if slices != before]
+        assert changes and changes == [0] * len(changes), (name, slack)

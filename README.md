@@ -91,8 +91,10 @@ and runs/release_1.0 keeps those of release 1.0 (commit 5249b4e).
   building it are E1 to E16 of the design review, each with its case.
 - Model. The model generates four- and eight-slice pictures, changes between them, unclean
   parameter sets, lost and damaged parameter packets, oversized and stray chunks, and follows
-  every rule above. Its 179 tests pass, among them 21 planted wrong rules that must fail, and the
-  budget table of the specification is checked against the model's figures.
+  every rule above. Its 180 tests pass, among them 21 planted wrong rules that must fail, and the
+  budget table of the specification is checked against the model's figures. A model test checks
+  that the change cases put slice 0 right behind the parameter packet of each first picture of a
+  new slice count.
 - Cases. Eighteen cases cover the extension, each bit-exact at the pins against the model:
   eight-slice pictures at 7.2 Gb/s and +/-200 ppm with scattered errors and bursts (short and
   long), lost slices 3 and 4, an uncorrectable block blanked on both outputs, forwarded clock and

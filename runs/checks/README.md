@@ -10,7 +10,7 @@ repeated by CI on every run (`make faults`).
 | Pin plan | `flow/pin_check.py LPF` | nine broken copies of the LPF (missing ball, off-package ball, wrong bank, LVDS output on a C/D pair, ball used twice, VCCIO conflict, forwarded clock off PCLKT6_0, unparsed line, missing frequency) | each named, exit 1 |
 | Pin table | `flow/pin_table.py --check` | stale table | exit 1 |
 | Stage runner | `flow/stage.py STAMP INPUT -- CMD` | missing input file | "missing input", exit 1 |
-| Model tests | `cd model && python3 -m pytest -q tests` | 19 model functions and 16 specification rules reverted one at a time by tests/test_planted.py; the register-length rule reverted by hand | each check fails |
+| Model tests | `cd model && python3 -m pytest -q tests` | 19 model functions, 16 specification rules and 21 rules of four- and eight-slice pictures reverted one at a time by tests/test_planted.py; the register-length rule reverted by hand; a copy of the model with a wrong capture entry or word count in its bulk transfers (tests/test_bulk.py) | each check fails |
 | RS decoder testbench | `tests/rs/run.sh BUILD --plant-fault` | one byte of one expected column changed | "57084 passed, 1 failed", the run counts as caught |
 | Bridge testbench | `tests/bridge/run.sh BUILD --plant-fault` | target that does not load the last-seen level during reset | 216 late executions, caught |
 | Top-level testbench | `tests/top/run.sh BUILD short --plant-fault` | nine planted faults (exact word, timing, latency, sent line in a tolerant run, link skew, line-word CRC, SPI identification, IDDRX2F outputs reversed) | each caught |
@@ -21,3 +21,9 @@ repeated by CI on every run (`make faults`).
 | Floorplan | `flow/floorplan.py` | a region matching no cell, a region over 100% full | each fails loudly |
 | Placement picture | `flow/placement_png.py` | size limit below the picture, unrouted netlist | each exit 1 |
 | Planted faults | `flow/faults.py run` | F001 and F004, shown equivalent | reported MISSED, exit 1, before they were marked |
+| Table rows of the documents | `flow/doc_check.py doc/*.rst` | the specification of commit b972332, whose budget and rate tables wrap their first column | 10 problems, exit 1 |
+| Budget table against the model | `budget_differences` of model/tests/slice_checks.py | a copy of the specification with the eight-slice row margin changed from 9.90 to 9.80 µs | the row margin reported |
+| Slot monitor | `tests/top/run.sh BUILD LIST --plant-slot` | queue rows written one slot (120 rows) late | caught in 8 of 8 cases (seven eight-slice cases and clean) |
+| Slice and scenario checks | `tests/top/check_top.py --scenario FILE` | five doctored scenarios and doctored vectors | each check fails |
+| Planted fault F009 | `flow/faults.py run --only F009` | slice 0's length written into queue 1 when slice 0 ends after the next line started | MISSED by the eight-slice list, exit 1; caught once eight_late_slices was added (26 failed checks) |
+| No slack at a change of slice count | `test_change_cases_leave_no_slack` of model/tests/test_slices.py | a copy of change_four_eight whose eight-slice pictures spread 200-byte chunks | fails with a gap of 2 beats after the parameter packet |

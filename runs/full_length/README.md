@@ -42,7 +42,31 @@ The rate over the sent pictures is lower than over the lines with chunks because
 lines of each 2,250-line picture carry no chunk. The queue held at most 29 waiting lines, within
 the 32 slots of specification section 10.2.
 
-## 3 Not Checked
+## 3 Eight Slices
+
+The second release added full_picture_eight to tests/top/long.list, one whole 2,250-line picture
+of 2,160 active lines, each of eight 480-byte chunks, at 4.267 µs lines with scattered errors and
+bursts. `make long` ran the four cases of the list from a clean clone of commit cbbce6e in 343 s
+after a 217 s build, four cases side by side, and all passed (130,960 checks). The eight-slice
+picture matches the model bit for bit at the pins, at 7.200 Gb/s of chunks over its active lines,
+and the crossing and slot monitors saw no violation.
+
+```
+# tests/top/run.sh long: 4 cases in 343 s, 4 passed, 0 failed
+full_picture_eight pass
+  full_picture_eight simulated 9808 us in 220 s
+  full_picture_eight rates: chunk payload 6.912 Gb/s over the sent pictures, 7.200 Gb/s over their 2160 lines with chunks (1 sent pictures at the pins)
+  full_picture_eight levels: rx to dec FIFO peak 1 1 1 1, deskew peak 234, queue lines 29
+  full_picture_eight crossing: 561980 writes, 527418 used reads, 0 violations, closest read 112.6 us after a write, closest write 15.3 us after a read
+  full_picture_eight slots: 518400 chunk rows, 16 ring rows, 4 ring tags and 43560 descriptors written, 0 violations
+```
+
+The eight-slice lines write 518,400 chunk rows, as many as the four-slice picture, since 480-byte
+chunks fill 30 rows each without padding. The peak levels are those of the four-slice picture,
+because the line timing is the same. The long eight-slice full-rate cases at +200 and -200 ppm
+are in the full list and passed there (runs/release_2.0, section 4).
+
+## 4 Not Checked
 
 The rx-to-dec FIFO peak of 1 shows that dec drains each column at once. The runs do not stall the
 decoders, so they show no FIFO margin under stalls. The runs use the behavioural primitive models
