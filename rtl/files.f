@@ -8,6 +8,7 @@ rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/bus_slice.sv
 rtl/common/event_counter.sv
+rtl/common/ram_check.sv
 rtl/top/clock_gen.sv
 rtl/top/rx_io.sv
 rtl/top/tx_io.sv

@@ -67,6 +67,29 @@ package splitter_pkg;
     logic [7:0] pic;
   } ring_tag_t;
 
+  // ---------------------------------------------------------------- capture record
+  // Extractor line state at each block start, and each recovered line start.
+  typedef struct packed {
+    logic        block_start;       // stage 3 at beat 0 of a block, before its changes
+    logic [1:0]  block_index;
+    logic        line_known;
+    logic [13:0] newest_lc;
+    logic [11:0] newest_ln;
+    logic [7:0]  pic;
+    logic [3:0]  slices;
+    logic [3:0]  previous_slices;
+    logic [11:0] total;
+    logic        queuing;
+    logic        blanked;
+    logic        affected_valid;
+    logic [13:0] affected_lc;
+    logic [7:0]  affected_pic;
+    logic        line_start;        // a recovered line start taken by stage 3
+    logic        picture_start;
+    logic        inferred;
+    logic [13:0] start_lc;
+  } extract_state_t;
+
   // ---------------------------------------------------------------- register bus
   typedef struct packed {
     logic        write;

@@ -29,6 +29,9 @@ module diagnostics
   input  logic [15:0] dec_corrected     [4],
 
   input  logic [3:0]  current_slices,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  extract_state_t extract_state,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        playback_on,
   output logic        playback_valid,

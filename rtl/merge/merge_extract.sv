@@ -48,6 +48,7 @@ module merge_extract
   output logic [7:0]        current_pic,
   output logic [13:0]       current_lc,
   output logic [3:0]        current_slices,
+  output extract_state_t    extract_state,
   output logic [9:0]        deskew_level,
   output logic              count_picture,
   output logic              count_line,
@@ -426,5 +427,7 @@ module merge_extract
     .count_bad_block       (count_bad_block),
     .count_blanked_picture (count_blanked_picture)
   );
+
+  assign extract_state = '0;
 
 endmodule

@@ -11,6 +11,9 @@ module lane_rx
   input  logic        rst,
   input  logic [15:0] bits,
   input  logic        hold,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        input_order,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        column_write,
   output logic [35:0] column_entry,

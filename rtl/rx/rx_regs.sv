@@ -26,6 +26,7 @@ module rx_regs (
 
   output logic [3:0]       flywheel_hold,
   output logic [15:0][6:0] delay_tap,
+  output logic             input_order,
   output logic             delay_load
 );
 
@@ -213,5 +214,7 @@ module rx_regs (
       bus_error     <= error_late;
       bus_read_data <= read_late ? lane_value_hold[index_late] : '0;
     end
+
+  assign input_order = 1'b0;
 
 endmodule

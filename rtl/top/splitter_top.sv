@@ -76,6 +76,7 @@ module splitter_top
 
   logic [63:0]      rx_bits;
   logic [15:0][6:0] delay_tap;
+  logic             input_order;
 
   rx_io receive (
     .fclk_p        (fclk_p),
@@ -139,6 +140,7 @@ module splitter_top
       .rst             (rx_rst),
       .bits            (rx_bits[16*l +: 16]),
       .hold            (lane_flywheel_hold[l]),
+      .input_order     (input_order),
       .column_write    (rx_column_write[l]),
       .column_entry    (rx_column_entry[l]),
       .locked          (lane_locked[l]),
@@ -234,6 +236,7 @@ module splitter_top
   logic [7:0]  current_pic;
   logic [13:0] current_lc;
   logic [3:0]  current_slices;
+  extract_state_t extract_state;
   logic [9:0]  deskew_level;
   logic        count_picture, count_line, count_chunk, count_packet_error, count_bad_block;
   logic [1:0]  count_blanked_picture;
@@ -297,6 +300,7 @@ module splitter_top
     .current_pic           (current_pic),
     .current_lc            (current_lc),
     .current_slices        (current_slices),
+    .extract_state         (extract_state),
     .deskew_level          (deskew_level),
     .count_picture         (count_picture),
     .count_line            (count_line),
@@ -382,6 +386,7 @@ module splitter_top
   logic [5:0]  queue_lines;
   logic [1:0]  line_cut;
   logic [31:0] link_word [2];
+  logic        output_order;
 
   timing_gen #(.TRAIL_OFFSET(TRAIL_OFFSET)) timing (
     .clk             (tx_clk),
@@ -436,6 +441,7 @@ module splitter_top
     .gear_reset (tx_gear_reset),
     .link0_word (link_word[0]),
     .link1_word (link_word[1]),
+    .output_order (output_order),
     .out0_d_p   (out0_d_p),
     .out0_clk_p (out0_clk_p),
     .out1_d_p   (out1_d_p),
@@ -528,6 +534,7 @@ module splitter_top
     .lane_pair_miss_event (lane_pair_miss_event),
     .flywheel_hold        (lane_flywheel_hold),
     .delay_tap            (delay_tap),
+    .input_order          (input_order),
     .delay_load           ()
   );
 
@@ -592,6 +599,7 @@ module splitter_top
     .dec_uncorrectable   (dec_uncorrectable),
     .dec_corrected       (dec_corrected),
     .current_slices      (current_slices),
+    .extract_state       (extract_state),
     .playback_on         (playback_on),
     .playback_valid      (playback_valid),
     .playback_entry      (playback_entry),
@@ -619,7 +627,8 @@ module splitter_top
     .measured_lines  (measured_lines),
     .queue_lines     (queue_lines),
     .default_period  (default_period),
-    .default_lines   (default_lines)
+    .default_lines   (default_lines),
+    .output_order    (output_order)
   );
 
   // ==========================================================================

@@ -8,6 +8,9 @@ module tx_io (
   input  logic        gear_reset,    // from clock_gen, start-up sequence
   input  logic [31:0] link0_word,
   input  logic [31:0] link1_word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        output_order,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  out0_d_p,
   output logic        out0_clk_p,
   output logic [7:0]  out1_d_p,

@@ -26,8 +26,11 @@ module tx_regs (
   input  logic [5:0]  queue_lines,
 
   output logic [15:0] default_period,
-  output logic [11:0] default_lines
+  output logic [11:0] default_lines,
+  output logic        output_order
 );
+
+  assign output_order = 1'b0;
 
   // ==========================================================================
   // Register map

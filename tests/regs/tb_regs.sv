@@ -200,6 +200,9 @@ module tb_regs;
         lane_pair_miss_event[l][p] = line_value[LINE_PAIR_MISS + 4 * l + p][0];
     end
 
+  logic input_order;
+  logic output_order;
+
   rx_regs rx_registers (
     .clk                  (clk),
     .rst                  (rx_rst),
@@ -219,6 +222,7 @@ module tb_regs;
     .lane_pair_miss_event (lane_pair_miss_event),
     .flywheel_hold        (flywheel_hold),
     .delay_tap            (delay_tap),
+    .input_order          (input_order),
     .delay_load           (delay_load)
   );
 
@@ -310,6 +314,7 @@ module tb_regs;
     .dec_uncorrectable   (dec_uncorrectable),
     .dec_corrected       (dec_corrected),
     .current_slices      (4'd0),
+    .extract_state       ('0),
     .playback_on         (playback_on),
     .playback_valid      (playback_valid),
     .playback_entry      (playback_entry),
@@ -348,7 +353,8 @@ module tb_regs;
     .measured_lines  (12'd8),
     .queue_lines     (6'd0),
     .default_period  (default_period),
-    .default_lines   (default_lines)
+    .default_lines   (default_lines),
+    .output_order    (output_order)
   );
 
   // ------------------------------------------------------------------ ctl
