@@ -15,7 +15,7 @@ mkdir -p "$outdir"
 export TMPDIR=/tmp
 
 yosys -q -l "$outdir/$top.synth.log" \
-    -p "read_slang --top $top $*; synth_ecp5 -nowidelut -top $top -json $outdir/$top.json; stat" \
+    -p "read_slang -D SYNTHESIS --top $top $*; synth_ecp5 -nowidelut -top $top -json $outdir/$top.json; stat" \
     > /dev/null
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \

@@ -12,7 +12,7 @@ export TMPDIR=/tmp
 files=$(grep -v '^#' rtl/files.f | tr '\n' ' ')
 
 yosys -q -l "$build/synth/synth.log" -p "
-    read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v --empty-blackboxes --top splitter_top $files;
+    read_slang -D SYNTHESIS -v /usr/local/share/yosys/ecp5/cells_bb.v --top splitter_top $files;
     synth_ecp5 -nowidelut -top splitter_top -json $build/synth/splitter_top.json;
     tee -o $build/synth/stat.txt stat;
     write_verilog -noattr $build/synth/splitter_top_netlist.v

@@ -16,9 +16,12 @@ module ram_check #(
 );
 
 `ifndef SYNTHESIS
+  // Kept out of line coverage, because its line only runs on a fault
+  /* verilator coverage_off */
   always @(posedge clk)
     if (write === 1'b1 && read === 1'b1 && write_address === read_address)
       $error("ram_check %s (%m): read and write of address %0d in one cycle", NAME, write_address);
+  /* verilator coverage_on */
 `endif
 
 endmodule

@@ -193,4 +193,12 @@ module histogram
     if (step == STEP_ISSUE)
       bin_word <= counts[read_address];
 
+  ram_check #(.ADDR_BITS(6), .NAME("histogram")) collision (
+    .clk           (clk),
+    .write         (step == STEP_WRITE && op_live),
+    .write_address ({op_lane, op_bin}),
+    .read          (step == STEP_ISSUE),
+    .read_address  (read_address)
+  );
+
 endmodule

@@ -235,14 +235,16 @@ module playback
   localparam int BANK_BITS = 32 / BANKS;
 
   logic [11:0] play_address;
+  logic        play_read;
+  logic [31:0] forward_word;
   logic        stage_valid   [2];
   logic        stage_header  [2];
   logic        stage_second  [2];
   logic [7:0]  stage_count   [2];
 
-  // The play port reads every cycle. Its address moves only on an advance,
-  // so the word of every advance is ready one cycle later either way.
+  // The play port reads a column once, in the cycle of its advance.
   assign play_address = {block, column};
+  assign play_read    = advance && !in_header;
 
   // The memory output is registered in the fabric before the header
   // multiplexer, so the EBR output path ends at a flip-flop beside it.
@@ -264,6 +266,10 @@ module playback
     stage_count[1]  <= stage_count[0];
   end
 
+  always_ff @(posedge clk)
+    if (data_write)
+      forward_word <= write_data;
+
   function automatic logic [15:0] header_crc(input logic [15:0] value);
     logic [15:0] crc;
     crc = 16'hFFFF;
@@ -273,6 +279,10 @@ module playback
   endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : lane
+    logic        lane_write;
+    logic        play_hit;
+    logic        lane_read;
+    logic        forwarded;
     logic [31:0] play_word;
     logic [31:0] held_word;
     logic [31:0] read_word;
@@ -280,11 +290,17 @@ module playback
     logic [35:0] lane_entry;
     logic [15:0] check;
 
-    // A host write and a play read of one column in the same cycle may give
-    // either word (the interface leaves the order free), so the mapper may
-    // ignore the collision instead of doubling every bank.
+    // A host write to the column being read is forwarded instead of read,
+    // because an EBR gives an undefined word when its other port writes the
+    // address it reads. The pass then sends the new column. The read enable
+    // also shows the mapper that the ports never meet, so each bank stays
+    // one DP16KD without a collision waiver.
+    assign lane_write = data_write && address[13:12] == 2'(l);
+    assign play_hit   = play_read && lane_write && address[11:0] == play_address;
+    assign lane_read  = play_read && !play_hit;
+
     for (genvar b = 0; b < BANKS; b++) begin : bank
-      (* no_rw_check *) logic [BANK_BITS-1:0] columns [4096];
+      logic [BANK_BITS-1:0] columns [4096];
 
       always_ff @(posedge clk)
         if (data_write && address[13:12] == 2'(l))
@@ -293,14 +309,24 @@ module playback
           read_word[b*BANK_BITS +: BANK_BITS] <= columns[address[11:0]];
 
       always_ff @(posedge clk)
-        play_word[b*BANK_BITS +: BANK_BITS] <= columns[play_address];
+        if (lane_read)
+          play_word[b*BANK_BITS +: BANK_BITS] <= columns[play_address];
+
+      ram_check #(.ADDR_BITS(12), .NAME("playback")) collision (
+        .clk           (clk),
+        .write         (lane_write),
+        .write_address (address[11:0]),
+        .read          (lane_read),
+        .read_address  (play_address)
+      );
     end
 
     assign check = header_crc({8'(l), stage_count[1]});
 
     always_ff @(posedge clk) begin
+      forwarded <= play_hit;
       read_held <= read_word;
-      held_word <= play_word;
+      held_word <= forwarded ? forward_word : play_word;
       if (stage_header[1])
         lane_entry <= {3'b001, 1'b1, SYNC_PATTERN};
       else if (stage_second[1])

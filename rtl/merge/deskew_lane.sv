@@ -70,6 +70,14 @@ module deskew_lane
     if (read_enable)
       read_column <= memory[read_pointer[DEPTH_BITS-1:0]];
 
+  ram_check #(.ADDR_BITS(DEPTH_BITS), .NAME("deskew")) collision (
+    .clk           (clk),
+    .write         (write_enable),
+    .write_address (write_address[DEPTH_BITS-1:0]),
+    .read          (read_enable),
+    .read_address  (read_pointer[DEPTH_BITS-1:0])
+  );
+
   // ==========================================================================
   // Verdict queue
   // ==========================================================================

@@ -24,4 +24,12 @@ module rs_ram #(
       read_data <= memory[read_address];
   end
 
+  ram_check #(.ADDR_BITS($clog2(DEPTH)), .NAME("rs_ram")) collision (
+    .clk           (clk),
+    .write         (write_enable),
+    .write_address (write_address),
+    .read          (read_enable),
+    .read_address  (read_address)
+  );
+
 endmodule

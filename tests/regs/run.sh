@@ -15,7 +15,7 @@ build=$(cd "$1" && pwd)
 command -v verilator > /dev/null || { echo "run.sh: verilator not found" >&2; exit 1; }
 command -v python3 > /dev/null || { echo "run.sh: python3 not found" >&2; exit 1; }
 
-sources=(rtl/common/splitter_pkg.sv rtl/ctl/host_pkg.sv rtl/common/sync_bit.sv
+sources=(rtl/common/splitter_pkg.sv rtl/ctl/host_pkg.sv rtl/common/sync_bit.sv rtl/common/ram_check.sv
          rtl/common/event_counter.sv rtl/merge/dec_counter.sv rtl/rx/rx_regs.sv rtl/merge/dec_regs.sv
          rtl/tx/tx_regs.sv rtl/diag/playback.sv rtl/diag/capture.sv rtl/diag/rate_meter.sv
          rtl/diag/histogram.sv rtl/diag/diag_regs.sv rtl/diag/diagnostics.sv rtl/ctl/bus_bridge.sv
@@ -52,7 +52,11 @@ run_testbench() {
 
     status=0
     "$folder/obj/tb_regs" > "$folder/run.log" 2>&1 || status=$?
-    if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$folder/run.log"; then
+    if grep -qE "ram_check .*: read and write of address" "$folder/run.log"; then
+        grep -E "ram_check .*: read and write of address" "$folder/run.log" | head -5
+        echo "run.sh: FAIL, a block RAM was read and written at one address in one cycle"
+        status=1
+    elif ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$folder/run.log"; then
         tail -20 "$folder/run.log"
         echo "run.sh: no result line, exit status $status"
         status=1

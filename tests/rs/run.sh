@@ -21,7 +21,7 @@ python3 "$root/tests/rs/make_vectors.py" --seed 1 "$build/vectors"
 # Testbench
 # ============================================================================
 [ -e "$root/rtl/rs/rs_decoder.sv" ] || { echo "run.sh: rtl/rs/rs_decoder.sv missing" >&2; exit 1; }
-sources=("$root/rtl/common/splitter_pkg.sv")
+sources=("$root/rtl/common/splitter_pkg.sv" "$root/rtl/common/ram_check.sv")
 for file in "$root"/rtl/rs/*_pkg.sv "$root"/rtl/rs/*.sv; do
     [ -e "$file" ] || continue
     case " ${sources[*]} " in *" $file "*) ;; *) sources+=("$file") ;; esac

@@ -57,6 +57,11 @@ simulate() {
     vvp -n "$build/tb_splitter.vvp" +vectors="$build/vectors" +output="$folder" +fourstate \
         +stop_after=$cycles "$@" > "$folder/simulation.log" 2>&1 || status=$?
     grep -E "^FAIL|passed" "$folder/simulation.log" | head -20
+    if grep -qE "ram_check .*: read and write of address" "$folder/simulation.log"; then
+        grep -E "ram_check .*: read and write of address" "$folder/simulation.log" | head -5
+        echo "FAIL a block RAM was read and written at one address in one cycle"
+        return 1
+    fi
     grep -q "testbench: [0-9]* passed, 0 failed" "$folder/simulation.log" && [ $status -eq 0 ]
 }
 
