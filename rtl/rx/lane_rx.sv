@@ -11,9 +11,7 @@ module lane_rx
   input  logic        rst,
   input  logic [15:0] bits,
   input  logic        hold,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        input_order,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        column_write,
   output logic [35:0] column_entry,
@@ -29,12 +27,31 @@ module lane_rx
   localparam logic [10:0] LAST_POSITION = 11'(SB_RX_CYCLES - 1);
   localparam logic [22:0] LANE_SEED     = SCRAMBLER_SEED ^ (23'(LANE) << 20);
 
+  // ------------------------------------------------------------------ input order
+  // With the order reversed, Q3 of each pair's gearbox holds the earliest
+  // bit, so every nibble is turned round before the alignment.
+
+  logic        order_setting;
+  logic        order_change;
+  logic [15:0] ordered_bits;
+
+  always_ff @(posedge clk) begin
+    order_setting <= input_order;
+    order_change  <= input_order != order_setting;
+  end
+
+  always_comb
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 4; j++)
+        ordered_bits[4*p + j] = order_setting ? bits[4*p + 3 - j] : bits[4*p + j];
+
   // ------------------------------------------------------------------ bit alignment
   // Offset o takes the first o bits of each pair's nibble from the end of the
-  // previous cycle. Let window[j] be pair p's bits in time order, j = 0..3 from
-  // the previous cycle (bits[4p+j] then) and j = 4..7 from this one. Word bit
-  // 4p+3 is the first bit on the wire, so word bit 4p+3-i = window[4-o+i].
-  // Window bit 0 is never used, so only the last three bits of a cycle are kept.
+  // previous cycle. Let window[j] be pair p's bits in time order, j = 0..3
+  // from the previous cycle (ordered_bits[4p+j] then) and j = 4..7 from this
+  // one. Word bit 4p+3 is the first bit on the wire, so word bit 4p+3-i =
+  // window[4-o+i]. Window bit 0 is never used, so only the last three bits of
+  // a cycle are kept.
 
   logic [3:0][2:0]  previous_bits;
   logic [3:0][15:0] aligned_next;
@@ -45,7 +62,7 @@ module lane_rx
     for (genvar p = 0; p < 4; p++) begin : g_pair
       for (genvar i = 0; i < 4; i++) begin : g_bit
         if (i >= o) begin : g_this
-          assign aligned_next[o][4*p + 3 - i] = bits[4*p + i - o];
+          assign aligned_next[o][4*p + 3 - i] = ordered_bits[4*p + i - o];
         end else begin : g_previous
           assign aligned_next[o][4*p + 3 - i] = previous_bits[p][3 - o + i];
         end
@@ -55,7 +72,7 @@ module lane_rx
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++)
-      previous_bits[p] <= bits[4*p + 1 +: 3];
+      previous_bits[p] <= ordered_bits[4*p + 1 +: 3];
     aligned       <= aligned_next;
     aligned_last  <= aligned;
   end
@@ -106,9 +123,9 @@ module lane_rx
   logic       hold_setting;
 
   assign sync_seen  = !locked && (exact_match != '0);
-  assign lock_now   = !locked && candidate && at_header && exact_match[bit_offset];
+  assign lock_now   = !locked && candidate && at_header && exact_match[bit_offset] && !order_change;
   assign check_due  = locked && at_check;
-  assign unlock_now = check_due && !header_match && unlock_armed;
+  assign unlock_now = (check_due && !header_match && unlock_armed) || (locked && order_change);
 
   // The miss count goes on past three while held, so any count from three up
   // arms the unlock, and the next miss after HOLD is cleared unlocks. The
@@ -176,6 +193,10 @@ module lane_rx
             miss_count <= miss_count + 4'd1;
         end
       end
+
+      // A candidate position found in the old order is dropped as well
+      if (order_change)
+        candidate <= 1'b0;
 
       if (unlock_now) begin
         locked       <= 1'b0;

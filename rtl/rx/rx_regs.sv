@@ -38,10 +38,12 @@ module rx_regs (
   localparam logic [2:0]  PAIR_MISSES     = 3'd4;
   localparam logic [2:0]  LANE_CONTROL    = 3'd5;
   localparam logic [11:0] DELAY_TAP_ALL   = 12'h100;
+  localparam logic [11:0] INPUT_ORDER     = 12'h104;
 
   logic       access;
   logic       lane_space;
   logic       all_lanes;
+  logic       order_space;
   logic [1:0] lane;
   logic [2:0] register_index;
 
@@ -49,13 +51,14 @@ module rx_regs (
   assign lane_space     = (bus_address[11:8] == 4'h0) && !bus_address[5] &&
                           (bus_address[4:2] <= LANE_CONTROL);
   assign all_lanes      = bus_address[11:2] == DELAY_TAP_ALL[11:2];
+  assign order_space    = bus_address[11:2] == INPUT_ORDER[11:2];
   assign lane           = bus_address[7:6];
   assign register_index = bus_address[4:2];
 
   // Every strobe and the read multiplexer work from a copy of the request
   // held for one cycle, so the address need not travel from the bus slice
   // to the lanes' registers in the cycle of its decode.
-  logic        access_hold, write_hold, lane_space_hold, all_lanes_hold;
+  logic        access_hold, write_hold, lane_space_hold, all_lanes_hold, order_hold;
   logic [1:0]  lane_hold;
   logic [2:0]  index_hold;
   logic [31:0] write_data_hold;
@@ -65,6 +68,7 @@ module rx_regs (
     write_hold      <= bus_write;
     lane_space_hold <= lane_space;
     all_lanes_hold  <= all_lanes;
+    order_hold      <= order_space;
     lane_hold       <= lane;
     index_hold      <= register_index;
     write_data_hold <= bus_write_data;
@@ -118,6 +122,19 @@ module rx_regs (
     else     delay_load <= |tap_write_hold;
 
   assign delay_tap = tap_setting;
+
+  // ------------------------------------------------------------------ input order
+  // No reset, so the order survives an rx reset like the taps.
+
+  logic order_setting;
+
+  initial order_setting = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst && access_hold && write_hold && order_hold)
+      order_setting <= write_data_hold[0];
+
+  assign input_order = order_setting;
 
   // ------------------------------------------------------------------ lane control
   always_ff @(posedge clk)
@@ -179,6 +196,7 @@ module rx_regs (
   logic [5:0][31:0] lane_value;
   logic [5:0][31:0] lane_value_hold;
   logic             done_late, error_late, read_late;
+  logic             order_read_late, order_value_hold;
   logic [2:0]       index_late;
 
   always_comb begin
@@ -194,27 +212,29 @@ module rx_regs (
   end
 
   always_ff @(posedge clk) begin
-    lane_value_hold <= lane_value;
-    index_late      <= index_hold;
+    lane_value_hold  <= lane_value;
+    order_value_hold <= order_setting;
+    index_late       <= index_hold;
   end
 
   always_ff @(posedge clk)
     if (rst) begin
-      done_late     <= 1'b0;
-      error_late    <= 1'b0;
-      read_late     <= 1'b0;
-      bus_done      <= 1'b0;
-      bus_error     <= 1'b0;
-      bus_read_data <= '0;
+      done_late       <= 1'b0;
+      error_late      <= 1'b0;
+      read_late       <= 1'b0;
+      order_read_late <= 1'b0;
+      bus_done        <= 1'b0;
+      bus_error       <= 1'b0;
+      bus_read_data   <= '0;
     end else begin
-      done_late     <= access_hold;
-      error_late    <= access_hold && !lane_space_hold && !all_lanes_hold;
-      read_late     <= access_hold && !write_hold && lane_space_hold;
-      bus_done      <= done_late;
-      bus_error     <= error_late;
-      bus_read_data <= read_late ? lane_value_hold[index_late] : '0;
+      done_late       <= access_hold;
+      error_late      <= access_hold && !lane_space_hold && !all_lanes_hold && !order_hold;
+      read_late       <= access_hold && !write_hold && lane_space_hold;
+      order_read_late <= access_hold && !write_hold && order_hold;
+      bus_done        <= done_late;
+      bus_error       <= error_late;
+      bus_read_data   <= (read_late ? lane_value_hold[index_late] : '0) |
+                         {31'h0, order_read_late && order_value_hold};
     end
-
-  assign input_order = 1'b0;
 
 endmodule

@@ -187,6 +187,7 @@ module io_trial_top (
     .gear_reset (tx_gear_reset),
     .link0_word (link0_word),
     .link1_word (link1_word),
+    .output_order (1'b0),
     .out0_d_p   (out0_d_p),
     .out0_clk_p (out0_clk_p),
     .out1_d_p   (out1_d_p),

@@ -9,7 +9,7 @@ module rx_io (
   input  logic             gear_reset,      // asynchronous, start-up sequence
   output logic             rx_clk,          // 140 MHz
   output logic [63:0]      rx_bits,         // rx_bits[4*i] earliest of pair i
-  input  logic             delay_reset,     // rx_clk, all taps to 0
+  input  logic             delay_reset,     // rx_clk, every tap to TAP_MIDDLE
   input  logic [15:0][6:0] delay_tap,       // rx_clk, requested tap per pair
   output logic [15:0]      delay_settled    // rx_clk, tap reached
 );
@@ -37,9 +37,16 @@ module rx_io (
   // ------------------------------------------------------------------ tap stepping
   // DELAYF moves one tap per MOVE pulse. A shared four-cycle phase sets
   // DIRECTION one cycle before MOVE rises and holds it until MOVE has fallen.
-  // DIRECTION high decreases the delay. A step is taken only if the request
-  // still lies in the latched direction, so a request changed between the two
-  // phases can not wrap the tap count.
+  // DIRECTION high is taken to decrease the delay. A step is taken only if
+  // the request still lies in the latched direction, so a request changed
+  // between the two phases can not wrap the tap count.
+  //
+  // The line is loaded at its middle and stepped from there, so a DELAYF
+  // that works the other way round still covers its whole range. It stops
+  // at tap 127 on the way to the reset request 0, and from then on a
+  // requested tap t gives tap 127 - t.
+
+  localparam logic [6:0] TAP_MIDDLE = 7'd64;
 
   logic [1:0]       step_phase;
   logic [15:0]      delay_load_n;
@@ -66,7 +73,7 @@ module rx_io (
         delay_load_n[i]    <= 1'b0;
         delay_move[i]      <= 1'b0;
         delay_direction[i] <= 1'b0;
-        tap_now[i]         <= '0;
+        tap_now[i]         <= TAP_MIDDLE;
       end else begin
         delay_load_n[i] <= 1'b1;
 
@@ -94,7 +101,7 @@ module rx_io (
     /* verilator lint_off PINCONNECTEMPTY */
     DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (0)
+      .DEL_VALUE (TAP_MIDDLE)
     ) pair_delay (
       .A         (lane_p[i]),
       .LOADN     (delay_load_n[i]),

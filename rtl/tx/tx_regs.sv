@@ -30,8 +30,6 @@ module tx_regs (
   output logic        output_order
 );
 
-  assign output_order = 1'b0;
-
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -47,6 +45,7 @@ module tx_regs (
   localparam logic [9:0] PICTURES_SENT   = 10'h008;
   localparam logic [9:0] LINE_CUTS       = 10'h009;
   localparam logic [9:0] QUEUE_LINES     = 10'h00A;
+  localparam logic [9:0] OUTPUT_ORDER    = 10'h00B;
 
   localparam int COUNTERS = 5;
 
@@ -57,7 +56,7 @@ module tx_regs (
   assign unused_byte_offset = bus_address[1:0];
 
   // ==========================================================================
-  // Defaults
+  // Defaults and output order
   // ==========================================================================
   // No reset, so the values the host wrote survive a tx reset. The
   // initializers give the configuration values.
@@ -65,13 +64,17 @@ module tx_regs (
   /* verilator lint_off PROCASSINIT */
   logic [31:0] default_period_register = 32'd597;
   logic [31:0] default_lines_register  = 32'd2250;
+  logic        output_order_register   = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
     if (!rst && bus_request && bus_write) begin
       if (word_address == DEFAULT_PERIOD) default_period_register <= bus_write_data;
       if (word_address == DEFAULT_LINES)  default_lines_register  <= bus_write_data;
+      if (word_address == OUTPUT_ORDER)   output_order_register   <= bus_write_data[0];
     end
+
+  assign output_order = output_order_register;
 
   assign default_period = default_period_register[31:16] != '0 ? 16'hFFFF :
                           default_period_register[15:0];
@@ -141,7 +144,7 @@ module tx_regs (
   // is held for a cycle, so the read data is an AND-OR of registered
   // selects and the address need not travel from the bus slice in the same
   // cycle as the multiplexer.
-  localparam int REGISTERS = 11;
+  localparam int REGISTERS = 12;
 
   logic                 request_hold;
   logic                 unknown_hold;
@@ -167,6 +170,7 @@ module tx_regs (
   assign value[4'(PICTURES_SENT)]   = count[3];
   assign value[4'(LINE_CUTS)]       = count[4];
   assign value[4'(QUEUE_LINES)]     = {26'b0, queue_peak};
+  assign value[4'(OUTPUT_ORDER)]    = {31'b0, output_order_register};
 
   assign queue_read = request_hold && select_hold[4'(QUEUE_LINES)];
 

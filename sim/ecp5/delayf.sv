@@ -29,19 +29,33 @@ module DELAYF #(
   // LOADN low loads DEL_VALUE. Each MOVE rising edge steps the tap by one,
   // down when DIRECTION is high and up when it is low, and stops at either
   // end of the range. DIRECTION must not change while MOVE is high.
+  //
+  // +delayf_reversed steps down when DIRECTION is low instead, for the
+  // cases that run the input bring-up against the other direction.
+
+  bit reversed;
+
+  initial reversed = $test$plusargs("delayf_reversed");
+
+  initial
+    if (DEL_VALUE < 0 || DEL_VALUE > TAP_MAX)
+      $error("DELAYF %m: DEL_VALUE %0d outside 0 to %0d", DEL_VALUE, TAP_MAX);
 
   integer tap = DEL_VALUE;
+  logic   lower;
+
+  assign lower = DIRECTION ^ reversed;
 
   always @(posedge MOVE or negedge LOADN)
-    if (!LOADN)                        tap <= DEL_VALUE;
-    else if (DIRECTION && tap > 0)       tap <= tap - 1;
-    else if (!DIRECTION && tap < TAP_MAX) tap <= tap + 1;
+    if (!LOADN)                       tap <= DEL_VALUE;
+    else if (lower && tap > 0)        tap <= tap - 1;
+    else if (!lower && tap < TAP_MAX) tap <= tap + 1;
 
   always @(DIRECTION)
     if (MOVE === 1'b1 && LOADN === 1'b1)
       $error("DELAYF %m: DIRECTION changed while MOVE is high");
 
-  assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAP_MAX);
+  assign CFLAG = lower ? (tap == 0) : (tap == TAP_MAX);
 
   // ==========================================================================
   // Delay line

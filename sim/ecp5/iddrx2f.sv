@@ -28,6 +28,13 @@ module IDDRX2F #(
   // group on Q0 to Q3 with Q0 the earliest in time, so for an SCLK rising
   // edge at t and an ECLK period T the outputs hold D at t-2T, t-1.5T, t-T
   // and t-0.5T and are used by SCLK logic at t+2T.
+  //
+  // +iddrx2f_reversed latches the group the other way round, so Q3 holds
+  // the earliest bit, for the cases that exercise INPUT_ORDER.
+
+  bit reversed;
+
+  initial reversed = $test$plusargs("iddrx2f_reversed");
 
   logic       rise_early = 1'b0;
   logic       fall_early = 1'b0;
@@ -41,7 +48,9 @@ module IDDRX2F #(
       rise_late  <= 1'b0;
       group      <= '0;
     end else begin
-      if (!SCLK) group <= {fall_late, rise_late, fall_early, rise_early};
+      if (!SCLK)
+        group <= reversed ? {rise_early, fall_early, rise_late, fall_late}
+                          : {fall_late, rise_late, fall_early, rise_early};
       rise_early <= rise_late;
       rise_late  <= D;
     end

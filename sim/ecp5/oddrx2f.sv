@@ -24,6 +24,13 @@ module ODDRX2F #(
   // SCLK is already high is the middle of the SCLK cycle. From that edge Q
   // sends D0, D1, D2 and D3 on four successive ECLK edges, so a word taken at
   // t leaves between t+T and t+3T for an ECLK period T.
+  //
+  // +oddrx2f_reversed takes the word the other way round, so D3 leaves
+  // first, for the cases that exercise OUTPUT_ORDER.
+
+  bit reversed;
+
+  initial reversed = $test$plusargs("oddrx2f_reversed");
 
   logic [3:0] word    = '0;
   logic [3:0] sending = '0;
@@ -32,7 +39,7 @@ module ODDRX2F #(
 
   always @(posedge SCLK or posedge RST)
     if (RST) word <= '0;
-    else     word <= {D3, D2, D1, D0};
+    else     word <= reversed ? {D0, D1, D2, D3} : {D3, D2, D1, D0};
 
   always @(posedge ECLK or posedge RST)
     if (RST) begin

@@ -17,6 +17,7 @@ module input_bringup;
   localparam logic [15:0] PAIR_MISSES     = 16'h1010;
   localparam logic [15:0] LANE_CONTROL    = 16'h1014;
   localparam logic [15:0] DELAY_TAP_ALL   = 16'h1100;
+  localparam logic [15:0] INPUT_ORDER     = 16'h1104;
   localparam logic [15:0] UNCORRECTABLE   = 16'h200C;
   localparam logic [15:0] EXTRACT_STATUS  = 16'h2100;
   localparam logic [15:0] LANE_STRIDE     = 16'h0040;
@@ -38,8 +39,24 @@ module input_bringup;
   integer lane_tap   [4];
   integer pair_tap   [16];
   integer record     = 0;
+  bit     order      = 1'b0;
+  bit     order_needed;
+  bit     delay_reversed;
 
-  initial requested = $test$plusargs("bringup");
+  initial begin
+    requested      = $test$plusargs("bringup");
+    order_needed   = $test$plusargs("iddrx2f_reversed");
+    delay_reversed = $test$plusargs("delayf_reversed");
+  end
+
+  // Delay that each DELAYF model has reached, in taps. The tap requested
+  // maps to another delay when the model steps the other way round, so the
+  // margins are taken from the model itself.
+  wire [6:0] delay_reached [16];
+
+  for (genvar i = 0; i < 16; i++) begin : g_reached
+    assign delay_reached[i] = 7'(tb_splitter.dut.receive.g_pair[i].pair_delay.tap);
+  end
 
   // ==========================================================================
   // Access
@@ -136,11 +153,11 @@ module input_bringup;
   // Channel reference
   // ==========================================================================
   // The testbench knows the skew and the jitter of every pair, so it can say
-  // how far a tap leaves the sample from the nearest possible data edge, and
-  // which tap would centre it.
+  // how far a delay in taps leaves the sample from the nearest possible data
+  // edge, and which delay would centre it.
 
-  function automatic real tap_margin(input integer pair, input integer tap);
-    return tb_splitter.channel.margin(pair, -real'(tb_splitter.DATA_SKEW) - TAP_PS * tap);
+  function automatic real tap_margin(input integer pair, input integer delay);
+    return tb_splitter.channel.margin(pair, -real'(tb_splitter.DATA_SKEW) - TAP_PS * delay);
   endfunction
 
   // A centred tap keeps the sample in the middle half of the eye
@@ -173,11 +190,9 @@ module input_bringup;
   // only two or three bits of the pattern. A tap therefore counts only when
   // the lane is locked and every pair's PAIR_MISSES count stays 0 from just
   // after the tap write until the read.
-  task automatic coarse_lock(output bit ok);
+  task automatic coarse_sweep(output bit any);
     logic [31:0] data;
     real         written;
-    bit          flags [POINTS];
-    integer      first, last;
 
     for (integer point = 0; point < POINTS; point++) begin
       write_register(DELAY_TAP_ALL, 32'(TAP_STEP * point), 0.0,
@@ -195,13 +210,57 @@ module input_bringup;
       end
     end
 
+    any = 1'b0;
+    for (integer l = 0; l < 4; l++) begin
+      $fwrite(record, "coarse %0d %0d", order, l);
+      for (integer point = 0; point < POINTS; point++) begin
+        $fwrite(record, " %0d", lock_clean[l][point]);
+        any = any || lock_clean[l][point];
+      end
+      $fwrite(record, "\n");
+    end
+  endtask
+
+  task automatic set_order(input bit value);
+    logic [31:0] data;
+    write_register(INPUT_ORDER, {31'h0, value}, 0.0, $sformatf("coarse: INPUT_ORDER %0d", value));
+    read_register(INPUT_ORDER, 0.0, "coarse: INPUT_ORDER", data);
+    tb_splitter.check(data == {31'h0, value}, $sformatf("bring-up: INPUT_ORDER reads %h after a write of %0d", data,
+                                                        value));
+    order = value;
+  endtask
+
+  // The coarse step runs with INPUT_ORDER 0 first. Only when no lane locks
+  // at any tap is the order reversed and the step run again, since with the
+  // wrong order no lane sees the sync pattern at any tap.
+  task automatic coarse_lock(output bit ok);
+    bit     any;
+    bit     flags [POINTS];
+    integer first, last;
+
+    set_order(1'b0);
+    coarse_sweep(any);
+    if (!any) begin
+      tb_splitter.note("bring-up: no lane locks at any tap with INPUT_ORDER 0, coarse lock with INPUT_ORDER 1");
+      $fdisplay(record, "no_lock 0");
+      set_order(1'b1);
+      coarse_sweep(any);
+    end
+    $fdisplay(record, "input_order %0d", order);
+    tb_splitter.check(order == order_needed,
+                      $sformatf("bring-up: coarse lock ends with INPUT_ORDER %0d, the receive gearboxes need %0d",
+                                order, order_needed));
+    if (!any) begin
+      $fdisplay(record, "no_lock 1");
+      fail("no lane locks at any tap of the coarse step with either INPUT_ORDER");
+      ok = 1'b0;
+      return;
+    end
+
     ok = 1'b1;
     for (integer l = 0; l < 4; l++) begin
       for (integer point = 0; point < POINTS; point++) flags[point] = lock_clean[l][point];
       longest_run(flags, first, last);
-      $fwrite(record, "coarse %0d", l);
-      for (integer point = 0; point < POINTS; point++) $fwrite(record, " %0d", lock_clean[l][point]);
-      $fwrite(record, "\n");
       if (first < 0) begin
         fail($sformatf("lane %0d locks without pair misses at no tap of the coarse sweep", l));
         ok = 1'b0;
@@ -272,19 +331,30 @@ module input_bringup;
     end
 
     // Found taps against the channel
+    // The reads above outlast the 3.7 us that a tap change takes, so every
+    // model has reached its delay. A model that steps the other way round
+    // reaches 128 - t for a requested tap t, or 127 - t once it has stopped
+    // at its end.
     for (integer l = 0; l < 4; l++) begin
       string line;
-      line = $sformatf("bring-up lane %0d: skew, tap found, centre, margin", l);
+      line = $sformatf("bring-up lane %0d: skew, tap found, delay reached, centre, margin", l);
       for (integer p = 0; p < 4; p++) begin
         integer i;
-        i = 4 * l + p;
-        $fdisplay(record, "tap %0d %0d %0d %0.1f %0.0f", i, integer'(tb_splitter.channel.skew[i]), pair_tap[i],
-                  centre_tap(i, pair_tap[i]), tap_margin(i, pair_tap[i]));
-        line = {line, $sformatf("%s %0.0f ps %0d %0.1f %0.0f ps", p == 0 ? "" : ",", tb_splitter.channel.skew[i],
-                                pair_tap[i], centre_tap(i, pair_tap[i]), tap_margin(i, pair_tap[i]))};
-        tb_splitter.check(tap_margin(i, pair_tap[i]) >= quarter_eye(),
-                          $sformatf("bring-up: lane %0d pair %0d at tap %0d is %0.0f ps from an edge, %0.0f needed",
-                                    l, p, pair_tap[i], tap_margin(i, pair_tap[i]), quarter_eye()));
+        integer delay;
+        integer mapped;
+        i      = 4 * l + p;
+        delay  = integer'(delay_reached[i]);
+        mapped = delay_reversed ? 128 - pair_tap[i] : pair_tap[i];
+        $fdisplay(record, "tap %0d %0d %0d %0d %0.1f %0.0f", i, integer'(tb_splitter.channel.skew[i]), pair_tap[i],
+                  delay, centre_tap(i, delay), tap_margin(i, delay));
+        line = {line, $sformatf("%s %0.0f ps %0d %0d %0.1f %0.0f ps", p == 0 ? "" : ",", tb_splitter.channel.skew[i],
+                                pair_tap[i], delay, centre_tap(i, delay), tap_margin(i, delay))};
+        tb_splitter.check(delay == mapped || (delay_reversed && delay == mapped - 1),
+                          $sformatf("bring-up: lane %0d pair %0d reached a delay of %0d taps for tap %0d", l, p,
+                                    delay, pair_tap[i]));
+        tb_splitter.check(tap_margin(i, delay) >= quarter_eye(),
+                          $sformatf("bring-up: lane %0d pair %0d at delay %0d is %0.0f ps from an edge, %0.0f needed",
+                                    l, p, delay, tap_margin(i, delay), quarter_eye()));
       end
       tb_splitter.note(line);
     end

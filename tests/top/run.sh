@@ -190,9 +190,14 @@ fi
 # Primitive models
 # ============================================================================
 
+# The second run starts every model in its reversed mode, to check the
+# plusargs that the cases use.
 model_status=0
 "$build/models/obj/tb_ecp5_models" > "$build/models/run.log" 2>&1 || model_status=$?
 grep -E "^FAIL|passed" "$build/models/run.log" || true
+"$build/models/obj/tb_ecp5_models" +iddrx2f_reversed +oddrx2f_reversed +delayf_reversed \
+    > "$build/models/run_reversed.log" 2>&1 || model_status=$?
+grep -E "^FAIL|passed" "$build/models/run_reversed.log" || true
 if [ $model_status -ne 0 ]; then
     echo "run.sh: ECP5 model check failed"
 fi
@@ -248,6 +253,14 @@ for key, value in json.load(open(sys.argv[1])).get("testbench", {}).items():
         return 1
     fi
     grep -E "^(FAIL|note)" "$folder/run/simulation.log" | head -20 || true
+
+    # A ram_check error stops the simulation at once
+    if grep -qE "ram_check .*: read and write of address" "$folder/run/simulation.log"; then
+        grep -E "ram_check .*: read and write of address" "$folder/run/simulation.log" | head -5 \
+            | sed "s/^/FAIL $name: /"
+        echo "FAIL $name: a block RAM was read and written at one address in one cycle"
+        return 1
+    fi
 
     # comparison with the model
     local result=0

@@ -90,6 +90,7 @@ module tb_ecp5_models;
   logic [3:0] send_word  = 4'b0000;
   logic       serial;
   logic       delayed;
+  logic       delayed_middle;
   logic [3:0] received;
 
   logic       delay_load_n    = 1'b0;
@@ -111,6 +112,14 @@ module tb_ecp5_models;
     .Z (delayed), .CFLAG (delay_flag)
   );
 
+  // A second line loaded at the middle of its range, as in the receiver
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(.DEL_MODE ("USER_DEFINED"), .DEL_VALUE (64)) middle_delay (
+    .A (serial), .LOADN (delay_load_n), .MOVE (delay_move), .DIRECTION (delay_direction),
+    .Z (delayed_middle), .CFLAG ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   IDDRX2F deserializer (
     .D (delayed), .SCLK (sclk), .ECLK (eclk), .RST (gear_reset), .ALIGNWD (1'b0),
     .Q0 (received[3]), .Q1 (received[2]), .Q2 (received[1]), .Q3 (received[0])
@@ -128,10 +137,29 @@ module tb_ecp5_models;
     line_bits = {line_bits[62:0], serial};
   end
 
-  // PRBS-7 stream through the gearboxes, recovered at any bit offset
+  // ==========================================================================
+  // Modes
+  // ==========================================================================
+  // The first pass checks the models in the modes that the plusargs select,
+  // the second in the other mode of every model.
+
+  bit oddr_reversed;
+  bit iddr_reversed;
+  bit delay_reversed;
+
+  initial begin
+    oddr_reversed  = $test$plusargs("oddrx2f_reversed");
+    iddr_reversed  = $test$plusargs("iddrx2f_reversed");
+    delay_reversed = $test$plusargs("delayf_reversed");
+  end
+
+  // PRBS-7 stream through the gearboxes, recovered at any bit offset. The
+  // word is put on D0 to D3 and taken from Q0 to Q3 in time order for the
+  // modes of the serializer and the deserializer.
   bit          streaming      = 1'b0;
   logic [6:0]  prbs           = 7'h7f;
   logic [3:0]  next_word;
+  logic [3:0]  in_order;
   logic [63:0] sent_bits      = '0;
   logic [63:0] received_bits  = '0;
   integer      stream_matches = 0;
@@ -145,9 +173,10 @@ module tb_ecp5_models;
         next_word[3 - i] = prbs[6] ^ prbs[5];
         prbs = {prbs[5:0], prbs[6] ^ prbs[5]};
       end
-      send_word    <= next_word;
+      send_word    <= oddr_reversed ? {next_word[0], next_word[1], next_word[2], next_word[3]} : next_word;
+      in_order      = iddr_reversed ? {received[0], received[1], received[2], received[3]} : received;
       sent_bits     = {sent_bits[59:0], next_word};
-      received_bits = {received_bits[59:0], received};
+      received_bits = {received_bits[59:0], in_order};
       stream_cycles++;
       for (integer offset = 4; offset < 32; offset++)
         if (stream_cycles > 16 && received_bits[31:0] == sent_bits[offset +: 32]) begin
@@ -157,14 +186,112 @@ module tb_ecp5_models;
         end
     end
 
-  task automatic step_tap(input bit down);
-    delay_direction = down;
+  task automatic restart_stream();
+    stream_matches = 0;
+    stream_offsets = 0;
+    last_offset    = -1;
+    stream_cycles  = 0;
+    streaming      = 1'b1;
+  endtask
+
+  task automatic step_tap(input bit direction);
+    delay_direction = direction;
     #1000 delay_move = 1'b1;
     #1000 delay_move = 1'b0;
     #1000;
   endtask
 
+  task automatic load_taps();
+    delay_load_n = 1'b0;
+    #1000 delay_load_n = 1'b1;
+    #1000;
+  endtask
+
   initial #1000 delay_load_n = 1'b1;
+
+  // Time from a rising edge at the pin to the same edge through a line
+  task automatic edge_delay(input bit middle, output real delay);
+    realtime sent;
+    @(posedge serial);
+    sent = $realtime;
+    if (middle) @(posedge delayed_middle);
+    else        @(posedge delayed);
+    delay = $realtime - sent;
+  endtask
+
+  // ==========================================================================
+  // Gearbox and delay line checks
+  // ==========================================================================
+  // The delay lines start each pass at DEL_VALUE. A step with DIRECTION at
+  // "longer" lengthens the delay: low, or high in the reversed mode.
+
+  task automatic gearbox_checks();
+    string  oddr_mode;
+    string  iddr_mode;
+    string  delay_mode;
+    bit     longer;
+    integer count;
+    real    delay;
+
+    oddr_mode  = oddr_reversed ? "D3 first" : "D0 first";
+    iddr_mode  = iddr_reversed ? "Q3 earliest" : "Q0 earliest";
+    delay_mode = delay_reversed ? "DIRECTION low shortening" : "DIRECTION high shortening";
+    longer     = delay_reversed;
+
+    // Word 1011 on D0 to D3 leaves as 1, 0, 1, 1, or as 1, 1, 0, 1 with D3 first
+    streaming = 1'b0;
+    @(posedge sclk) send_word <= 4'b0000;
+    repeat (16) @(posedge sclk);
+    @(posedge sclk) send_word <= 4'b1011;
+    @(posedge sclk) send_word <= 4'b0000;
+    repeat (6) @(posedge sclk);
+    count = 0;
+    for (integer i = 0; i < 52; i++) count += (line_bits[i +: 12] == (oddr_reversed ? 12'h0d0 : 12'h0b0));
+    check(count == 1, $sformatf("ODDRX2F bit order with %s, pin bits %h", oddr_mode, line_bits));
+
+    // The stream in time order at tap 36, near the middle of the bit
+    for (integer tap = 0; tap < 36; tap++) step_tap(longer);
+    restart_stream();
+    repeat (200) @(posedge sclk);
+    check(stream_matches > 150, $sformatf("IDDRX2F stream with %s matched %0d of 200 words", iddr_mode,
+                                          stream_matches));
+    check(stream_offsets == 1, $sformatf("IDDRX2F stream with %s at %0d offsets", iddr_mode, stream_offsets));
+    for (integer tap = 0; tap < 36; tap++) step_tap(!longer);
+
+    // Steps of 25 ps from DEL_VALUE, stopping at either end
+    repeat (10) step_tap(longer);
+    edge_delay(1'b0, delay);
+    check(delay == 250.0, $sformatf("DELAYF with %s, delay %0.0f ps at tap 10", delay_mode, delay));
+    edge_delay(1'b1, delay);
+    check(delay == 1850.0, $sformatf("DELAYF with %s, delay %0.0f ps at tap 74 from DEL_VALUE 64", delay_mode,
+                                     delay));
+    repeat (3) step_tap(!longer);
+    edge_delay(1'b0, delay);
+    check(delay == 175.0, $sformatf("DELAYF with %s, delay %0.0f ps at tap 7", delay_mode, delay));
+    edge_delay(1'b1, delay);
+    check(delay == 1775.0, $sformatf("DELAYF with %s, delay %0.0f ps at tap 71 from DEL_VALUE 64", delay_mode,
+                                     delay));
+    repeat (10) step_tap(!longer);
+    check(delay_flag === 1'b1, $sformatf("DELAYF with %s, CFLAG low at tap 0 moving down", delay_mode));
+    repeat (130) step_tap(longer);
+    check(delay_flag === 1'b1, $sformatf("DELAYF with %s, CFLAG low at tap 127 moving up", delay_mode));
+
+    // Every edge kept at a delay of more than a bit time
+    restart_stream();
+    repeat (200) @(posedge sclk);
+    check(stream_matches > 150 && stream_offsets == 1,
+          $sformatf("IDDRX2F stream with %s matched %0d of 200 words at %0d offsets behind DELAYF tap 127",
+                    iddr_mode, stream_matches, stream_offsets));
+
+    // LOADN reloads DEL_VALUE
+    load_taps();
+    edge_delay(1'b0, delay);
+    check(delay == 0.0, $sformatf("DELAYF with %s, delay %0.0f ps after LOADN with DEL_VALUE 0", delay_mode,
+                                  delay));
+    edge_delay(1'b1, delay);
+    check(delay == 1600.0, $sformatf("DELAYF with %s, delay %0.0f ps after LOADN with DEL_VALUE 64", delay_mode,
+                                     delay));
+  endtask
 
   // ==========================================================================
   // Sequence
@@ -172,8 +299,7 @@ module tb_ecp5_models;
 
   real    period;
   integer count;
-  integer pattern_hits;
-  realtime serial_edge, delayed_edge;
+  realtime first_edge;
 
   initial begin
     // PLL frequencies and lock
@@ -217,57 +343,26 @@ module tb_ecp5_models;
     check(eclk_edges == count, "ECLKSYNCB passes edges while stopped");
     eclk_stop = 1'b0;
     @(posedge eclk);
-    serial_edge = $realtime;
+    first_edge = $realtime;
     @(negedge eclk);
-    check($realtime - serial_edge > 1700.0, "ECLKSYNCB first pulse after restart is short");
+    check($realtime - first_edge > 1700.0, "ECLKSYNCB first pulse after restart is short");
 
-    // ODDRX2F sends D0 first: word 1011 leaves as 1, 0, 1, 1
-    @(posedge sclk) send_word <= 4'b1011;
-    @(posedge sclk) send_word <= 4'b0000;
-    repeat (6) @(posedge sclk);
-    count = 0;
-    for (integer i = 0; i < 52; i++) count += (line_bits[i +: 12] == 12'h0b0);
-    check(count == 1, $sformatf("ODDRX2F bit order, pin bits %h", line_bits));
+    // Modes taken from the plusargs
+    check(serializer.reversed == oddr_reversed, "ODDRX2F mode does not follow +oddrx2f_reversed");
+    check(deserializer.reversed == iddr_reversed, "IDDRX2F mode does not follow +iddrx2f_reversed");
+    check(delay.reversed == delay_reversed && middle_delay.reversed == delay_reversed,
+          "DELAYF mode does not follow +delayf_reversed");
+    gearbox_checks();
 
-    // IDDRX2F returns the stream in time order with Q0 earliest
-    for (integer tap = 0; tap < 36; tap++) step_tap(1'b0);
-    streaming = 1'b1;
-    repeat (200) @(posedge sclk);
-    check(stream_matches > 150, $sformatf("IDDRX2F stream matched %0d of 200 words", stream_matches));
-    check(stream_offsets == 1, $sformatf("IDDRX2F stream at %0d offsets", stream_offsets));
-    for (integer tap = 0; tap < 36; tap++) step_tap(1'b1);
-
-    // DELAYF steps of 25 ps, DIRECTION high decreasing, LOADN reloading
-    repeat (10) step_tap(1'b0);
-    @(posedge serial);
-    serial_edge = $realtime;
-    @(posedge delayed);
-    delayed_edge = $realtime;
-    check(delayed_edge - serial_edge == 250.0, $sformatf("DELAYF delay %0.0f ps at tap 10", delayed_edge - serial_edge));
-    repeat (3) step_tap(1'b1);
-    @(posedge serial);
-    serial_edge = $realtime;
-    @(posedge delayed);
-    check($realtime - serial_edge == 175.0, $sformatf("DELAYF delay %0.0f ps at tap 7", $realtime - serial_edge));
-    repeat (10) step_tap(1'b1);
-    check(delay_flag === 1'b1, "DELAYF CFLAG low at tap 0 moving down");
-    repeat (130) step_tap(1'b0);
-    check(delay_flag === 1'b1, "DELAYF CFLAG low at tap 127 moving up");
-
-    // Every edge kept at a delay of more than a bit time
-    stream_matches = 0;
-    stream_offsets = 0;
-    last_offset    = -1;
-    repeat (200) @(posedge sclk);
-    check(stream_matches > 150 && stream_offsets == 1,
-          $sformatf("IDDRX2F stream matched %0d of 200 words at %0d offsets behind DELAYF tap 127",
-                    stream_matches, stream_offsets));
-    delay_load_n = 1'b0;
-    #1000 delay_load_n = 1'b1;
-    @(posedge serial);
-    serial_edge = $realtime;
-    @(posedge delayed);
-    check($realtime - serial_edge == 0.0, "DELAYF LOADN does not reload DEL_VALUE");
+    // Every model in its other mode
+    oddr_reversed         = !oddr_reversed;
+    iddr_reversed         = !iddr_reversed;
+    delay_reversed        = !delay_reversed;
+    serializer.reversed   = oddr_reversed;
+    deserializer.reversed = iddr_reversed;
+    delay.reversed        = delay_reversed;
+    middle_delay.reversed = delay_reversed;
+    gearbox_checks();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "ECP5 model check failed");

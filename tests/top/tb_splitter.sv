@@ -265,8 +265,31 @@ module tb_splitter;
   // since the clock is edge-aligned with the data (assumption A8). One record
   // holds the bits after a rising edge in [15:8] and after the following
   // falling edge in [7:0], pair p at bit p. Idle periods are not written.
+  //
+  // With +capture_after_order_write the records start only once the host's
+  // first write of OUTPUT_ORDER has ended with status 0x80 and the link has
+  // then been idle for IDLE_PERIODS clock periods, with a gap record as
+  // their anchor. The outputs send freewheeled blank lines from 0.8 us after
+  // the tx domain leaves reset, before any write to the tx window can be
+  // served, so with a reversed ODDRX2F model those lines leave in the other
+  // bit order.
+
+  localparam logic [15:0] OUTPUT_ORDER = 16'h302C;
+  localparam integer      IDLE_PERIODS = 8;
 
   integer link_file [2];
+  bit     capture_after_order = 1'b0;
+  bit     order_written       = 1'b0;
+  bit     recording    [2];
+  integer idle_periods [2];
+
+  initial begin
+    capture_after_order = $test$plusargs("capture_after_order_write");
+    for (integer h = 0; h < 2; h++) begin
+      recording[h]    = !capture_after_order;
+      idle_periods[h] = 0;
+    end
+  end
 
   initial begin
     #1;
@@ -284,10 +307,19 @@ module tb_splitter;
         $fdisplay(link_file[h], "gap %0d %0.0f", edges, $realtime - SAMPLE_DELAY);
       last_rise = $realtime;
       rise_bits = data;
+      if (!recording[h] && order_written && idle_periods[h] >= IDLE_PERIODS) begin
+        recording[h] = 1'b1;
+        $fdisplay(link_file[h], "gap %0d %0.0f", edges, $realtime - SAMPLE_DELAY);
+        note($sformatf("link %0d recorded from here, after the OUTPUT_ORDER write", h));
+      end
       if (edges % 1024 == 0) $fdisplay(link_file[h], "mark %0d %0.0f", edges, $realtime - SAMPLE_DELAY);
     end else begin
-      if (rise_bits != 0 || data != 0)
-        $fdisplay(link_file[h], "%0d %0.0f %h", edges, last_rise - SAMPLE_DELAY, {rise_bits, data});
+      if (rise_bits != 0 || data != 0) begin
+        idle_periods[h] = 0;
+        if (recording[h]) $fdisplay(link_file[h], "%0d %0.0f %h", edges, last_rise - SAMPLE_DELAY, {rise_bits, data});
+      end else if (idle_periods[h] < IDLE_PERIODS) begin
+        idle_periods[h]++;
+      end
       edges = edges + 1;
     end
   endtask
@@ -434,6 +466,7 @@ module tb_splitter;
     spi_frame({write ? 8'h02 : 8'h03, address, data, 16'h0000, 8'h00});
     status_byte = frame_in[7:0];
     data_word   = frame_in[39:8];
+    if (write && address == OUTPUT_ORDER && status_byte == 8'h80) order_written = 1'b1;
     if (write) begin
       check(frame_in[23:8] == 16'h0000, $sformatf("%s: MISO bytes 7-8 %h, expected 0000", label, frame_in[23:8]));
     end else begin
@@ -925,6 +958,8 @@ module tb_splitter;
     wait (vectors_done);
     #(longint'(TAIL_CYCLES * rx_period));
     check(host_done, "host script still running at the end of the vectors");
+    for (integer h = 0; h < 2; h++)
+      check(recording[h], $sformatf("link %0d never recorded, no OUTPUT_ORDER write completed", h));
     if (host_done) wait (level_done);
 `ifdef CROSSING_MONITOR
     crossing.report();
