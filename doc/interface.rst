@@ -172,17 +172,25 @@ Offset Name             Access Reset       Content
 
 A tap change is made by stepping the DELAYF one tap every 4 rx cycles, so a change of n taps reaches
 the pins within 4n + 8 rx cycles of the write, at most 3.7 µs. DELAY_TAP reads back the requested
-taps at once, not the position reached. When HOLD is cleared, a lane whose consecutive misses
-(LANE_STATUS bits 7:4) are 3 or more unlocks at its next sync miss.
+taps at once, not the position reached. After configuration every DELAYF starts at tap 64 and is
+stepped in the same way to the reset value 0, which it reaches within 270 rx cycles (1.93 µs) of the
+first rx clock edge. When HOLD is cleared, a lane whose consecutive misses (LANE_STATUS bits 7:4)
+are 3 or more unlocks at its next sync miss.
 
-The register at offset 0x100 serves all lanes. It is given in the following table.
+The registers from offset 0x100 serve all lanes. They are given in the following table.
 
 ====== ================ ====== =========== =======================================================
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x100  DELAY_TAP_ALL    WO     --          [6:0] tap written to all 16 pairs, which every lane's
                                            DELAY_TAP then reads back; reads 0
+0x104  INPUT_ORDER      RW     0x00000000  [0] REVERSED, 0 takes Q0 of each pair's IDDRX2F as the
+                                           earliest bit and 1 takes Q3; kept through an rx reset
 ====== ================ ====== =========== =======================================================
+
+A write that changes INPUT_ORDER unlocks every locked lane within four rx cycles, even with HOLD
+set, and the lanes hunt again. Each unlock is counted in UNLOCK_COUNT like any other. A write of
+the value already set has no effect.
 
 4.3 dec Window
 --------------
@@ -202,8 +210,11 @@ Offset Name             Access Reset       Content
 0x100  EXTRACT_STATUS   RO     --          [0] link up, [1] lanes matched, [2] waiting for a clean
                                            picture (1 from link-down until the first clean
                                            picture), [3] write hold-off running, [7:4] slice
-                                           count of the current picture, 4 or 8, and 0 while it
-                                           has none, [15:8] current PIC, [29:16] current LC
+                                           count of the current picture, 4 or 8 once its clean
+                                           parameter set is taken, and 0 from a picture start
+                                           until then, after line starts that show more than a
+                                           whole picture lost, and while the link is down,
+                                           [15:8] current PIC, [29:16] current LC
 0x104  PICTURES         RC     0x00000000  Pictures started
 0x108  LINES            RC     0x00000000  Line starts recovered
 0x10C  CHUNKS           RC     0x00000000  Chunks queued
@@ -238,8 +249,9 @@ Offset Name                Access Reset       Content
 0x810  CAPTURE_CONTROL     RW     0x02000004  [0] ARM, write 1 to arm, reads 1 while armed and
                                               not triggered, [1] TRIGGERED (RO), [2] trigger on
                                               an uncorrectable codeword, [3] TRIGGER_NOW (write
-                                              1, reads 0), [4] DONE (RO), every lane stopped,
-                                              [26:16] POST entries after the trigger
+                                              1, reads 0), [4] DONE (RO), every lane stopped
+                                              and CAPTURE_TRIGGER[25] set, [26:16] POST entries
+                                              after the trigger
 0x814  CAPTURE_ADDRESS     RW     0x00000000  [12:0] entry address: [12:11] lane, [10:0] entry,
                                               0 the oldest kept; a write restarts at the column
                                               word
@@ -247,22 +259,46 @@ Offset Name                Access Reset       Content
                                               CAPTURE_ADDRESS; the address advances after the
                                               tag word
 0x81C  CAPTURE_TRIGGER     RO     0x00000000  [7:0] super-block count and [9:8] block index of
-                                              the triggering block, [11:10] lowest triggering
-                                              lane, [15:12] its codeword flags, [19:16] lanes
-                                              with an uncorrectable codeword in that cycle,
-                                              [20] triggered by TRIGGER_NOW, [24:21] slice count
-                                              of the extractor's current picture, 4 or 8, and 0
-                                              without one
+                                              the triggering block, [11:10] lowest lane with an
+                                              uncorrectable codeword in that block, [15:12] its
+                                              codeword flags, [19:16] every lane with an
+                                              uncorrectable codeword in that block, [20]
+                                              triggered by TRIGGER_NOW, [24:21]
+                                              CAPTURE_PICTURE[11:8], [25] LANES_TAKEN, every
+                                              lane's report of the block taken or passed over
+                                              (1 at once for TRIGGER_NOW alone), [26] STATE_TAKEN,
+                                              CAPTURE_LINE, CAPTURE_PICTURE and
+                                              CAPTURE_AFFECTED taken, [27] NEXT_TAKEN,
+                                              CAPTURE_NEXT taken
 0x820  CAPTURE_KEPT        RO     0x00000000  Lane l at 0x820 + 4 x l: [11:0] entries written
                                               since the last arm, or since the dec reset before
                                               the first arm, stopping at 2,048
 0x830  METER_WINDOW        RW     0x04000000  Window length in dec cycles, at least 256 used
+0x834  CAPTURE_FLAGS       RO     0x00000000  [4l+3:4l] codeword flags of lane l in the
+                                              triggering block, [16+l] report of lane l taken
 0x840  METER_NUMBER        RO     0x00000000  Lane l at 0x840 + 0x10 x l: number of the last
                                               published window, 0 before the first; a read takes
                                               the snapshot of the lane's counts
 0x844  METER_CODEWORDS     RO     0x00000000  Codewords of the snapshot window, lane l at +0x10 l
 0x848  METER_CORRECTED     RO     0x00000000  Corrected symbols of the snapshot window
 0x84C  METER_UNCORRECTABLE RO     0x00000000  Uncorrectable codewords of the snapshot window
+0x880  CAPTURE_LINE        RO     0x00000000  Newest started line at the triggering block: [13:0]
+                                              LC, [25:14] LN, [26] a line has started since
+                                              link-up
+0x884  CAPTURE_PICTURE     RO     0x00000000  Current picture at the triggering block: [7:0]
+                                              PIC, [11:8] slice count, 4 or 8, 0 without a
+                                              clean parameter set, [15:12] slice count held
+                                              when the picture began, [27:16] TOTAL of its
+                                              clean parameter set (low 12 bits), 0 without one,
+                                              [28] the picture is being queued, [29] it is
+                                              blanked from some line on
+0x888  CAPTURE_AFFECTED    RO     0x00000000  First affected line of blanking rule 1 at the
+                                              triggering block: [13:0] LC, [21:14] PIC, [22]
+                                              valid
+0x88C  CAPTURE_NEXT        RO     0x00000000  First recovered line start after the triggering
+                                              block: [13:0] LC, [14] PS, [15] inferred from
+                                              TOTAL (rule 3), [23:16] blocks after the
+                                              triggering block, stopping at 255
 0x8A0  HISTOGRAM_CLEAR     WO     --          [3:0] a 1 clears every bin of that lane; reads 0
 0x900  HISTOGRAM           RO     0x00000000  Lane l, bin b at 0x900 + 0x40 x l + 4 x b: bins 0
                                               to 8 count codewords with that many corrected
@@ -271,31 +307,98 @@ Offset Name                Access Reset       Content
 
 The tag word of a capture entry holds the entry's bits 35:32 in [3:0] ([0] column 0 of a block,
 [2:1] block index, [3] bit 0 of the super-block count) and its lane and entry number in [28:16].
-After the trigger, entry 2,047 - POST of each lane is the last one written before the trigger
-cycle, and entries beyond CAPTURE_KEPT counted from the newest are older than the arm. An arm
-clears CAPTURE_TRIGGER. When TRIGGER_NOW and a decoder trigger fall in the same cycle, the record
-holds the decoder's fields with bit 20 set. The slice count in bits 24:21 is taken in the trigger
-cycle for either trigger, and the recompute of a capture takes it from there (specification,
-section 4.9.2).
+After the trigger, entry 2,047 - POST of each lane is the last one written before the trigger cycle,
+and entries beyond CAPTURE_KEPT counted from the newest are older than the arm.
+
+A decoder reports a block in the cycle in which the block's column 0 leaves it, with the block's tag
+and its four codeword flags. The triggering block is the block of the lowest lane that reports an
+uncorrectable codeword in the trigger cycle. Each lane's flags in CAPTURE_TRIGGER and CAPTURE_FLAGS
+come from that lane's report of the triggering block, whether the report came before the trigger
+cycle, in it or after it. A lane that reported the block before the trigger is found among its last
+three reports, which covers a lane up to two blocks ahead of the triggering lane. A lane that
+reports the block later is taken at that report, and a lane that reports a later block first is
+passed over, with its flags read as 0 and bit 16 + l of CAPTURE_FLAGS clear. Bits 11:10, 15:12 and
+19:16 of CAPTURE_TRIGGER therefore change as late lanes are taken, and are final once LANES_TAKEN is
+set. TRIGGER_NOW alone takes no lane report, so CAPTURE_FLAGS reads 0 and LANES_TAKEN is set at
+once.
+
+CAPTURE_LINE, CAPTURE_PICTURE and CAPTURE_AFFECTED hold the extractor state at the start of the
+triggering block, that is when beat 0 of that block reaches the extractor's line-state stage, before
+any change that the block makes. The block is the first one that the extractor starts after the
+trigger with the triggering block's super-block count and block index. After TRIGGER_NOW alone it is
+the first block that the extractor starts after the trigger. The state is not taken, and STATE_TAKEN
+stays 0, when the link goes down after the trigger and before that block, or when the extractor
+starts a later block first. CAPTURE_AFFECTED names the line that blanking rule 1 would take for a
+bad block at that point (specification, section 5.3), also when the block is good.
+
+CAPTURE_NEXT is taken at the first recovered line start in a block that the extractor starts after
+the triggering block, while the link stays up. Its block count is 1 for the block right after the
+triggering block. The register reaches the next line start at the longest line (7,600 tx cycles,
+about 15 blocks), which the rings cannot hold.
+
+While the extractor has no current picture (from link-up to the first recovered or inferred picture
+start, and after line starts that show more than a whole picture lost), the slice count, TOTAL and
+bits 28 and 29 of CAPTURE_PICTURE read 0. PIC is the extractor's picture number: the previous PIC
+plus one from a picture start until the picture's parameter packet is taken, then the packet's PIC,
+and it is kept across lost line starts. LN counts from 0 at a picture start and at a line start that
+shows a whole picture lost. An arm clears CAPTURE_TRIGGER, CAPTURE_FLAGS and the four state
+registers. When TRIGGER_NOW and a decoder trigger fall in the same cycle, the record holds the
+decoder's fields with bit 20 set.
+
+The recompute of a capture (specification, section 4.9.2) reports the blanking decision of the bad
+block as not recomputed in the following conditions, and in no others.
+
+1. More than one picture start, recovered or inferred from TOTAL, lies in the kept blocks before
+   the bad block, and the decision depends on the slice count of the first kept picture. The
+   record holds the slice counts of the current picture and of the one before it only.
+2. A line start was lost in an earlier bad block of the kept blocks, neither the kept blocks nor
+   the record give the LN and TOTAL that tell whether it was a picture start, and the decision
+   depends on the slice count of the first kept picture.
+3. The line being filled at the bad block has no chunk in the kept blocks, and CAPTURE_AFFECTED
+   names a line other than the newest line. The kept blocks cannot show that the older line was
+   incomplete.
+4. The timing word of the bad block is lost, its picture has no clean parameter set, and neither
+   the last clean parameter packet nor a chunk header of a later line after the bad block is
+   kept. The extractor then continues the line numbers from the TOTAL of the last clean set, which
+   the record does not hold.
+5. The timing word of the bad block is lost, NEXT_TAKEN is 0 because the link went down before
+   the next line start was recovered, and no later line start is kept.
+
+The capture holds no link state. When STATE_TAKEN is 0 the link was down at the bad block, there
+is no blanking decision, and the blocks are only decoded. A link-up inside the kept blocks before
+the bad block is not seen, so lines that started before it are replayed as if the extractor had
+taken them, and the recompute reports where they differ from the record.
 
 Where a host access meets a hardware update on one register or memory, the outcome is given in the
 following table. The cycle of an access is the dec cycle in which its request reaches the
 diagnostics' register port, and a hardware update's cycle is the one in which its cause reaches
 the diagnostics, for example a decoder's verdict with column 254.
 
+The play port reads a column once each time it is sent, 4 dec cycles before the cycle in which
+the column leaves the diagnostics as a playback entry (playback_valid asserted at the diagnostics'
+ports with the column in playback_entry of its lane). That earlier cycle is called the cycle of
+the read of the column.
+
 ========================================= ========================================================
 Meeting                                   Outcome
 ========================================= ========================================================
-PLAYBACK_DATA write while playback is on  The column is written at once. A block being played
-                                          in that pass sends the old or the new column (the
-                                          order is free), every later pass the new one.
+PLAYBACK_DATA write while playback is on  The column is written at once. A pass whose read of
+                                          the column is in the cycle of the write or later sends
+                                          the new column, and a pass whose read is before it
+                                          sends the old one. A write one cycle before the read
+                                          or in the cycle of the read therefore sends the new
+                                          column in that pass, and a write one cycle after the
+                                          read sends the old one. Every later pass sends the
+                                          new column.
 PLAYBACK_CONTROL write while playback is  A change of ENABLE is a switch and takes the link
 on                                        down. Other fields are read at the next pass or
                                           spacing start.
 Arm in the cycle of a trigger             The arm wins. TRIGGERED stays clear and the trigger
                                           is not taken.
 CAPTURE_DATA read before DONE             The entry is read as it is at that moment. Its content
-                                          and the kept count can change before DONE.
+                                          and the kept count can change before DONE. An entry
+                                          that its ring writes in the cycle of the read returns
+                                          the word being written.
 METER_WINDOW write                        The window in progress ends without being published
                                           and a new window of the new length starts in the
                                           second cycle after the write. A window ending in the
@@ -337,26 +440,36 @@ Offset Name             Access Reset       Content
 0x028  QUEUE_LINES      RO     --          [5:0] highest number of lines waiting in the generator,
                                            timing events received and not yet started, since
                                            the last read of this register
+0x02C  OUTPUT_ORDER     RW     0x00000000  [0] REVERSED, 0 sends bit 4p+3 of each output word on
+                                           D0 of the pair's ODDRX2F, which is taken to leave
+                                           first, and 1 sends it on D3; the forwarded clock
+                                           pattern of both links follows
 ====== ================ ====== =========== =======================================================
 
-DEFAULT_PERIOD and DEFAULT_LINES are kept through a tx reset, so the values the host wrote apply
-after it. They hold 32 bits and are used limited to 16 and 12 bits, and a line period below 64
-cycles is used as 64.
+DEFAULT_PERIOD, DEFAULT_LINES and OUTPUT_ORDER are kept through a tx reset, so the values the host
+wrote apply after it. DEFAULT_PERIOD and DEFAULT_LINES hold 32 bits and are used limited to 16 and
+12 bits, and a line period below 64 cycles is used as 64. A change of OUTPUT_ORDER reaches the
+gearboxes two tx cycles after the write reaches the tx registers, so the line being sent at that
+moment can be corrupted at the pins. Until the host writes OUTPUT_ORDER after a configuration,
+every output line is sent with the reset value.
 
 5 Input Bring-Up
 ================
 
 The input budget of the specification (section 10.8) holds only while the DELAYF tap of each pair
-centres its sampling point in the data eye. The board's microcontroller finds the taps after
-configuration, and again whenever the lanes fail to lock, with the following sequence. A tap step
-is 25 ps, so the 128 taps span 1.8 bit times, and the eye of one bit appears once at the lane's bit
-offset. Times are given at the nominal super-block of 14.6 µs.
+centres its sampling point in the data eye and INPUT_ORDER matches the IDDRX2F. The board's
+microcontroller finds the order and the taps after configuration, and again whenever the lanes fail
+to lock, with the following sequence. A tap step is 25 ps, so the 128 taps span 1.8 bit times, and
+the eye of one bit appears once at the lane's bit offset. Times are given at the nominal
+super-block of 14.6 µs.
 
-1. Coarse lock. For a common tap t of 0, 4, 8 and so on to 124, write t to DELAY_TAP_ALL, write
-   each lane's PAIR_MISSES to clear it, wait three super-blocks (44 µs) from the tap write and read
-   LANE_STATUS and PAIR_MISSES of every lane. A tap counts for a lane only when the lane
-   is locked and all four of its pair counts are 0, because the flywheel's tolerance of four
-   wrong sync bits keeps a lane locked with one pair a bit off. For each lane, take the middle tap
+1. Coarse lock. Write 0 to INPUT_ORDER. For a common tap t of 0, 4, 8 and so on to 124, write t to
+   DELAY_TAP_ALL, write each lane's PAIR_MISSES to clear it, wait three super-blocks (44 µs) from
+   the tap write and read LANE_STATUS and PAIR_MISSES of every lane. A tap counts for a lane only
+   when the lane is locked and all four of its pair counts are 0, because the flywheel's tolerance
+   of four wrong sync bits keeps a lane locked with one pair a bit off. When no tap counts for any
+   lane, write 1 to INPUT_ORDER and run the taps again. When no tap counts for any lane with either
+   order, the firmware reports a failure and stops. Otherwise, for each lane, take the middle tap
    of its longest run of counting taps, and write it to all four pairs of that lane through
    DELAY_TAP.
 2. Hold. Wait until every lane is locked, which here means LANE_STATUS bit 0 set and bits 7:4
@@ -370,6 +483,17 @@ offset. Times are given at the nominal super-block of 14.6 µs.
    write the 16 taps through DELAY_TAP.
 5. Check. Clear HOLD, wait until every lane is locked, clear SYNC_MISS_COUNT, PAIR_MISSES and each
    lane's UNCORRECTABLE, and read them again after 16 super-blocks. All must be 0.
+
+The order belongs to the IDDRX2F cells, so it is the same for every lane, and a lane that locks
+with one order settles it. The write of 1 unlocks any lane still locked from the first run
+(section 4.2), so the second run starts from hunting lanes.
+
+The procedure does not depend on the direction in which a DELAYF moves for a given DIRECTION. The
+receiver loads every DELAYF at tap 64 and steps it from there (specification, section 4.1), so with
+the other direction a requested tap t gives tap 127 - t. Both tap runs still visit every tap once,
+a run of good taps is still a run, and its middle still maps to the middle of the eye, so the taps
+found centre the sampling point either way. Only the taps read back through DELAY_TAP differ from
+the delays they give.
 
 A run of zero counts shorter than 8 taps (200 ps) shows an eye narrower than the budget assumes
 (assumed A1 and A2 of the specification) and is reported by the firmware rather than used. While

@@ -34,9 +34,10 @@ word W = {s[2k+1], s[2k]}, and pair p (0 to 3) carries W[4p+3:4p] with bit 4p+3 
 Pair 0 therefore carries bits 3 to 0 of the earlier symbol, pair 1 its bits 7 to 4, and pairs 2
 and 3 the same for the later symbol.
 
-Lane l uses input pairs 4l to 4l+3 of the pin plan (section 9). In the receiver, the earliest of
-the four bits that an IDDRX2F captures per rx cycle (its Q0) is W[4p+3], so each captured nibble is
-reversed before use.
+Lane l uses input pairs 4l to 4l+3 of the pin plan (section 9). The receiver takes the earliest of
+the four bits that an IDDRX2F captures per rx cycle as W[4p+3]. That bit is Q0 of the IDDRX2F
+when INPUT_ORDER is 0 and Q3 when it is 1 (section 4.1), because the order in which the device
+presents the bits has not been confirmed.
 
 2.2 Super-Block
 ---------------
@@ -275,19 +276,35 @@ supervisor                                                             monitor, 
 4.1 Lane Receiver
 -----------------
 
-The receiver takes four bits per pair per rx cycle from its IDDRX2F cells. One bit offset (0 to 3)
-is used for all four pairs of a lane, because the skew between the pairs of a lane is below one
-bit time after the DELAYF taps are set (assumed A2). While hunting, the receiver compares the sync
-pattern at every bit offset and word phase. The header flywheel locks after two exact matches
-2,044 cycles apart at the same offset and phase. While locked it checks the sync pattern only at
-its own positions, where at most four differing bits count as a match, and it unlocks after four
-consecutive misses. The descrambler restarts only at flywheel positions, never on a raw match, so
-neither a corrupted header nor the sync pattern in scrambled data moves the block boundary.
+Each pair passes a DELAYF and then an IDDRX2F, which delivers four bits per rx cycle. The receiver
+puts each nibble in time order before alignment, with Q0 as the earliest bit when INPUT_ORDER is
+0 and Q3 when it is 1 (interface, section 4.2). One bit offset (0 to 3) is used for all four pairs
+of a lane, because the skew between the pairs of a lane is below one bit time after the DELAYF
+taps are set (assumed A2). While hunting, the receiver compares the sync pattern at every bit
+offset and word phase. The header flywheel locks after two exact matches 2,044 cycles apart at the
+same offset and phase. While locked it checks the sync pattern only at its own positions, where at
+most four differing bits count as a match, and it unlocks after four consecutive misses. The
+descrambler restarts only at flywheel positions, never on a raw match, so neither a corrupted
+header nor the sync pattern in scrambled data moves the block boundary.
+
+A write that changes INPUT_ORDER unlocks every locked lane within four rx cycles, even with HOLD
+set, and drops any candidate position found in the old order, so every lane hunts again. Such an
+unlock can fall inside a block. The unlocked lanes keep the link down (section 5.1), and a decoder
+that holds the block cut short is flushed before the link can come up again.
 
 While locked the receiver writes one 36-bit entry every other cycle into its 512 x 36 FIFO to dec.
 The entry holds the column in bits 31:0, a flag in bit 32 for header column 0 and the lock flag in
 bit 33. When it unlocks it writes one more entry with bit 33 clear, so that dec learns of the
 unlock.
+
+After configuration every DELAYF is loaded at tap 64, the middle of its 128 taps (DEL_VALUE 64),
+and the receiver steps it from there to the tap in DELAY_TAP, one tap every 4 rx cycles. A step
+to a higher tap is made with DIRECTION low, which is taken to lengthen the delay. If the DELAYF
+works the other way round, the first steps after configuration, towards the reset value 0, take it
+to its far end at tap 127, and from then on a requested tap t gives tap 127 - t. A sweep then
+still reaches every tap once and a run of good taps keeps its middle, so the bring-up procedure
+(interface, section 5) centres the sampling point with either direction. The taps and INPUT_ORDER
+are kept through an rx reset, and the DELAYF is loaded again only at the next configuration.
 
 4.2 Super-Block Deframer
 ------------------------
@@ -424,6 +441,13 @@ queue slot and the parameter set from the ring entry of the picture, and regener
 and the parameter packet. It sends the chunks of its descriptor whose length is not zero, in the
 order of k. Chunk k starts in the slot at the sum of the row counts, ceil(length / 16), of chunks
 0 to k-1.
+
+Each pair is sent by an ODDRX2F, which is taken to send D0 first. With OUTPUT_ORDER 0, bit 4p+3
+of the word goes to D0 and bit 4p to D3, and with OUTPUT_ORDER 1 the other way round (interface,
+section 4.5). The forwarded clock of both links is the pattern 1, 0, 1, 0 in sending order, put on
+D0 to D3 in the same way. The setting is registered once next to the gearboxes and selects their
+inputs without a further register, so the output timing of section 10.8 is the same for both
+orders.
 
 4.8 Host Port and Supervisor
 ----------------------------
@@ -745,7 +769,7 @@ The effect of each domain reset on its own is given in the following table.
 Domain Effect
 ====== ==================================================================================
 rx     All lanes unlock and the link goes down. Both sides of the four rx to dec FIFOs are
-       reset. The DELAYF tap settings are kept.
+       reset. The DELAYF tap settings and INPUT_ORDER are kept.
 dec    The link goes down. Deframers, decoders, merge and extractor are flushed, the rx to dec
        and dec to tx FIFOs are reset on both sides, and dec counters clear. The queue RAM and
        the descriptor tables are not reset. tx freewheels with blank lines. When the link was up
@@ -753,6 +777,7 @@ dec    The link goes down. Deframers, decoders, merge and extractor are flushed,
        of the reset.
 tx     The link goes down. Both outputs send idle words during the reset. The event FIFO is
        reset on both sides. Afterwards the generator freewheels from its defaults (section 6).
+       OUTPUT_ORDER is kept.
 ctl    The SPI port and the register bus restart and ctl registers take their reset values.
        Other domains keep running, and a soft-reset bit that was set is released.
 ====== ==================================================================================
@@ -980,9 +1005,12 @@ board_rst_n, asynchronous    Low time                                         at
                              rx out of reset, forwarded clock present         about 3.4 µs
 ============================ ================================================ ==================
 
-The input budget holds only while the DELAYF taps center the sampling point, which the host sets
-per pair through DELAY_TAP. The skew between the banks of output link 1 is not reported by
-nextpnr, so its figure rests on assumed figure A9.
+The input budget holds only while the DELAYF taps center the sampling point and INPUT_ORDER
+matches the IDDRX2F, both of which the host sets through the procedure of the interface document
+(section 5). The output budget assumes that OUTPUT_ORDER matches the ODDRX2F, which the host sets
+from a measurement on the board because no procedure inside the device can find it. The skew
+between the banks of output link 1 is not reported by nextpnr, so its figure rests on assumed
+figure A9.
 
 Each sideband output is driven by one flop of the clock named in the table, so it does not
 glitch. The routed delay from that flop to the output buffer was below 5 ns on the committed seed

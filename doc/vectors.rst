@@ -188,13 +188,18 @@ capture_expect NAME block TAG F0 F1 F2 F3 C...  The recompute of NAME finds a co
                                                 [2]), codeword flags F0 to F3 of lanes 0 to 3 and
                                                 16 corrected counts, lane 0 codeword 0 first
 capture_expect NAME first_affected LC PIC       Its bad block makes line LC of picture PIC the
-                                                first affected line (``none``, no line started)
+                                                first affected line (``none``, no line started).
+                                                PIC is ``-`` for a line whose picture start was
+                                                not recovered, whose PIC the extractor guesses
 capture_expect NAME whole_picture RULE LC       Its bad block blanks the picture whose first
                                                 started line is LC entirely, by blanking rule
                                                 RULE (2 or 3), or no picture (``none``)
-capture_expect NAME trigger VALUE MASK          CAPTURE_TRIGGER, logged under NAME, holds VALUE
-                                                in the bits of MASK, the slice count in bits
-                                                24:21 only where the model fixes it
+capture_expect NAME REGISTER VALUE MASK         The record register REGISTER, logged under NAME,
+                                                holds VALUE in the bits of MASK. REGISTER is
+                                                ``trigger``, ``flags``, ``line``, ``picture``,
+                                                ``affected`` or ``next`` for CAPTURE_TRIGGER,
+                                                CAPTURE_FLAGS, CAPTURE_LINE, CAPTURE_PICTURE,
+                                                CAPTURE_AFFECTED and CAPTURE_NEXT
 =============================================== ==================================================
 
 A verdict is counted at the pin time of column 254 of the block two blocks later, and a host
@@ -202,21 +207,49 @@ access 40 rx cycles after its CYCLE. Codewords whose verdict lies within 1,000 r
 window edge, a clear or a read make up the slack. The model refuses a meter set for which such a
 codeword was corrected or flagged, or whose read of METER_NUMBER lies that close to a window edge.
 
+The model predicts the whole record from its nominal run. The lane fields come from every lane's
+decoded bad block. The extractor state is that of the model's extractor as it starts the bad
+block, before any change that the block makes, and CAPTURE_NEXT holds the first line start that the
+extractor takes after the bad block. Both are expected only while the model's link stays up from
+the bad block on, and a line start counts only when it reaches the extractor before the read of
+CAPTURE_TRIGGER. The command fails when the bad block or a line start reaches the model's extractor
+within 1,500 rx cycles of that read. A mask leaves out exactly the fields that the specification does
+not fix at that point, which are given in the following table.
+
+================ ======== ==========================================================================
+Register         Bits     Left out when
+================ ======== ==========================================================================
+CAPTURE_LINE     25:0     No line has started since link-up
+CAPTURE_LINE     25:14    The newest line belongs to no picture, because no picture start was
+                          recovered since link-up, or to a picture whose start was inferred from
+                          TOTAL
+CAPTURE_PICTURE  7:0      The current picture has no clean parameter set, so no PIC of its own
+CAPTURE_PICTURE  15:12    The line numbers continued from TOTAL passed a whole picture, so the
+                          extractor keeps no current picture
+CAPTURE_PICTURE  29       No picture has started since link-up, or as for bits 15:12
+CAPTURE_AFFECTED 21:0     No line has started since link-up
+CAPTURE_AFFECTED 21:14    The picture of the first affected line has no clean parameter set
+CAPTURE_NEXT     15       As for CAPTURE_PICTURE bits 15:12
+================ ======== ==========================================================================
+
 The checker reads the capture with ``splitlink.capture``. ``read_folder(RUN, NAME)`` returns the
-entries of each lane, and ``recompute(entries, trigger, kept)`` decodes every complete block and
-redoes blanking rules 1 to 3 of the specification, section 5.3, for the bad block that the
-CAPTURE_TRIGGER value names. Entries older than the arm by the CAPTURE_KEPT counts are left out,
-because they can predate a dec reset. The picture that is current where the kept blocks begin takes
-the slice count of CAPTURE_TRIGGER bits 24:21, and a picture that starts in the kept blocks takes
-its own from its parameter packet. When a picture starts before the bad block, the first one is
-also replayed with four and with eight slices, and a decision that differs between them is reported
-as not recomputed. The model's own CAPTURE_TRIGGER expectation fixes the slice count only when it
-did not change while the extractor parsed the two blocks before the bad block, because the
-extractor may still be inside one of them at the trigger. ``compare(result, tokens)`` lists the
-differences from the capture_expect records of NAME, each given as its tokens after NAME, and from
-the trigger record.
-The capture does not hold the link state, so the first_affected and whole_picture records are
-written only when the model's link was up at the bad block.
+entries of each lane, and ``recompute(entries, kept=KEPT, record=RECORD)`` decodes every complete
+block and redoes blanking rules 1 to 3 of the specification, section 5.3, for the bad block that
+CAPTURE_TRIGGER names. Entries older than the arm by the CAPTURE_KEPT counts are left out, because
+they can predate a dec reset. The kept blocks are replayed first, and the record gives what they
+cannot, by the rules of the specification, section 4.9.2. Where both give a value, the two are
+compared, and a difference fails the case: the newest line's LC and LN, the current picture's PIC,
+TOTAL, slice count and blanking, the first affected line, the next line start with its distance and
+inferred flag, and every lane's codeword flags. Rule 3 is also decided from the chunk headers after
+the bad block when they name a later line, and must agree with the decision from TOTAL. When neither
+the kept blocks nor the record give the slice count of the first kept picture, it is replayed with
+four and with eight slices, and a decision that differs between them is reported as not recomputed.
+``compare(result, tokens)`` lists these differences and those from the capture_expect records of
+NAME, each given as its tokens after NAME. The capture does not hold the link state, so the
+first_affected and whole_picture records are written only when the model's link was up at the bad
+block. The vectors command runs the same recompute on the model's own entries and record and stops
+with an error when it does not give the model's decision, so a case that the recompute cannot
+follow is refused.
 
 4 Host Script
 =============
@@ -309,8 +342,9 @@ link1.txt        Samples of output link 1
 reads.txt        One record ``NAME ADDRESS DATA STATUS`` (hexadecimal) per logged read, in
                  the order of the reads
 NAME.txt         The words of read repeat frame NAME, one per line in frame order
-bringup.txt      Lock flags of the coarse step, miss counts of the sweep and the taps found by
-                 the input bring-up, with each pair's skew and sampling margin
+bringup.txt      Lock flags of the coarse step for each INPUT_ORDER tried, the order taken,
+                 miss counts of the sweep and the taps found by the input bring-up, with each
+                 pair's skew, the delay its DELAYF model reached and its sampling margin
 crossing.txt     Violations of the queue crossing rule and its summary (writes, used reads,
                  closest read after a write and closest write after a read)
 slots.txt        Violations of the slot rule (every queue row inside the slot of its chunk's
@@ -361,12 +395,23 @@ testbench            Settings of the top-level testbench that the model does not
 ==================== ==========================================================================
 
 The run script passes each ``testbench`` setting to the testbench as a plusarg. ``bringup`` (false)
-runs the input bring-up of the interface document, section 5, over SPI while the first link reset
-of the host actions is held, and its check step after the release. ``pair_skew_ps`` (16 zeros)
-delays input pair 4 x lane + pair by that many picoseconds. ``eye_width`` (1) is the fraction of
-every bit time that samples reliably, because each data edge is moved later by a random amount of
-up to the rest of the bit time. The model knows nothing of these settings, so such a case holds the
-link reset over steps 1 to 4 of the bring-up and starts its first picture after step 5.
+runs the input bring-up of the interface document, section 5, over SPI while the first link reset of
+the host actions is held, and its check step after the release. ``pair_skew_ps`` (16 zeros) delays
+input pair 4 x lane + pair by that many picoseconds. ``eye_width`` (1) is the fraction of every bit
+time that samples reliably, because each data edge is moved later by a random amount of up to the
+rest of the bit time. The model knows nothing of these settings, so such a case holds the link reset
+over steps 1 to 4 of the bring-up and starts its first picture after step 5.
+
+``iddrx2f_reversed``, ``oddrx2f_reversed`` and ``delayf_reversed`` (false) put the models of those
+primitives into their reversed modes, in which IDDRX2F gives the earliest bit on Q3, ODDRX2F sends
+D3 first and DELAYF steps down for DIRECTION low. The bring-up then checks that its coarse step ends
+with the INPUT_ORDER that the IDDRX2F model needs, and that every DELAYF model has reached the delay
+that its tap gives (t, or 128 - t or 127 - t in the reversed mode). Its margin check uses the delay
+reached. ``capture_after_order_write`` (false) leaves the output pins unrecorded until the host's
+first write of OUTPUT_ORDER has ended with status 0x80 and both links have then been idle for eight
+clock periods. The outputs send freewheeled blank lines from 0.8 µs after the tx domain leaves
+reset, before any access to the tx window can be served, so with a reversed ODDRX2F those lines
+reach the pins in the other bit order. A link that is never recorded fails the case.
 
 A picture specification holds width (256), height (6), total (8), slices (4 or 8, default 4), chunk
 ([48, 200], the range of chunk lengths in bytes, within 1 to 3,840 / slices), line_period (896/3, in
@@ -457,8 +502,10 @@ nominal run. The registers that the model predicts are given in the following ta
 =============== ====== ===========================================================================
 Register        Mask   Expected value
 =============== ====== ===========================================================================
-EXTRACT_STATUS  0xF0   Slice count of the extractor's current picture in bits 7:4, 4 or 8, and 0
-                       while the current picture has none
+EXTRACT_STATUS  0xF0   Slice count of the extractor's current picture in bits 7:4, 4 or 8 once
+                       its clean parameter set is taken, and 0 from a picture start, recovered
+                       or inferred from TOTAL, until then, without a current picture and while
+                       the link is down
 PACKET_ERRORS   all    Invalid headers and chunks refused or out of order in a picture being
                        queued, since the previous read of PACKET_ERRORS or the end of the last dec
                        reset
@@ -549,7 +596,8 @@ capture_read    ``at``, ``name`` (capture), ``lanes``, ``blocks_before`` (1), ``
                 ``stop_clock`` (true), ``stop_after_us`` (10): for each lane CAPTURE_ADDRESS and a
                 read repeat frame of the bad block and the blocks before and after it with 48
                 entries on either side, then CAPTURE_CONTROL read for TRIGGERED and DONE, and
-                CAPTURE_TRIGGER and the four CAPTURE_KEPT counts logged under ``name``
+                CAPTURE_TRIGGER, the four CAPTURE_KEPT counts, CAPTURE_FLAGS, CAPTURE_LINE,
+                CAPTURE_PICTURE, CAPTURE_AFFECTED and CAPTURE_NEXT logged under ``name``
 meter_window    ``at``, ``cycles``: METER_WINDOW written
 meter_read      ``at``, ``name`` (meter), ``lanes``: METER_NUMBER and the three counts of each lane
 histogram_clear ``at``, ``lanes``: HISTOGRAM_CLEAR written
@@ -557,11 +605,14 @@ histogram_read  ``at``, ``name`` (histogram), ``lanes``, ``bins`` (0 to 9): the 
 =============== ===================================================================================
 
 The trigger is the first block with an uncorrectable codeword that leaves the decoders more than
-1,000 rx cycles after the arm. A read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms
-of SPI, so ``stop_clock`` stops the forwarded clock for it and pauses the transmitter as the
-playback load does. A case can have several such pauses, each starting after the previous one
-has ended, and every source position after a pause moves by its length. With ``bulk_transfers``
-set, the CAPTURE_ADDRESS write and the read repeat frame of each lane are one read_bulk record.
+1,000 rx cycles after the arm. Because the recompute leaves out the entries older than the arm, the
+command refuses a capture_read of blocks before the bad block that the ring wrote before the arm. A
+read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms of SPI, so ``stop_clock``
+stops the forwarded clock for it and pauses the transmitter as the playback load does. A case can
+have several such pauses, each starting after the previous one has ended, and every source position
+after a pause moves by its length. With ``bulk_transfers`` set, the CAPTURE_ADDRESS write and the
+read repeat frame of each lane are one read_bulk record, and a read-back with ``stop_clock`` false
+keeps the link up, so that a case can arm the capture again, as diag_capture_lost_start does.
 
 The case below loads the shortest pattern with the clock stopped, switches playback on in loop
 mode 5 µs after the load and switches it off in the spacing after the third pass.
@@ -693,6 +744,15 @@ full_picture                 B7     One 2,250-line picture with 2,160 active lin
 bringup                      --     Input bring-up over SPI during a link reset, the pairs of each
                                     lane skewed by up to 0.4 bit times and a data eye of half a
                                     bit time, then three 8-line pictures (8.7 ms)
+bringup_reversed             --     The input bring-up of the bringup case against receive
+                                    gearboxes that give the earliest bit on Q3 and delay lines
+                                    that step the other way. The coarse step with INPUT_ORDER 0
+                                    locks no lane, and the procedure finds the taps with
+                                    INPUT_ORDER 1, then three 8-line pictures (12.7 ms)
+output_reversed              --     Output gearboxes that send D3 first and OUTPUT_ORDER written
+                                    1 before the first output line, seven full-rate 16-line
+                                    pictures with a tx reset mid-traffic and OUTPUT_ORDER read in
+                                    its first cycle after it, bit-exact at the pins
 eight_full_rate_plus,        E1     Two 16-line pictures 3,840 pixels wide in eight slices, eight
 eight_full_rate_minus               480-byte chunks per 4.267 µs line (7.2 Gb/s), at +200 ppm and
                                     at -200 ppm, scattered errors and 32-symbol bursts in one and
@@ -724,7 +784,37 @@ slices_not_clean             E5, E9 Parameter sets with SLICES 6, CHUNK above 3,
 eight_playback               --     An eight-slice pattern looped for three passes between
                                     four-slice live pictures
 eight_capture                E4     Capture of a bad block inside an eight-slice line, read back
-                                    and recomputed with the slice count of CAPTURE_TRIGGER
+                                    and recomputed with the slice count of the record
+diag_capture_long_lines      --     Lines of 1,500 columns, every lane failing in the block of a
+                                    picture start, lane 0 skewed 40 bit times late so that lanes 1
+                                    and 3 report first, captured with POST 256. Neither the newest
+                                    nor the next line start is kept, so rule 3 takes them and TOTAL
+                                    from the record, whose trigger names lane 0
+eight_capture_long_lines     --     Eight-slice lines of 1,500 columns with spread chunks, a line
+                                    start inside a picture lost in every lane, rule 3 (no picture
+                                    blanked entirely) from the LN, TOTAL and next line start of
+                                    the record
+diag_capture_gap_stretch     --     16-line pictures with 3 active lines, a bad block in one lane
+                                    seven lines into the gap-only stretch, so no packet header is
+                                    kept and the PIC and LN come from the record
+eight_capture_gap_stretch    --     The same pictures at eight slices, the start of the next
+                                    picture lost in every lane after the gap-only stretch, rules 1
+                                    and 3 from the record and rule 3 also from the chunk headers
+                                    after the bad block
+diag_capture_kept_start      --     A bad block right after the start of an eight-slice picture
+                                    that follows four-slice pictures, before its first chunk, so
+                                    one picture start lies in the kept blocks and the four slices
+                                    of the first kept picture come from CAPTURE_PICTURE[15:12]
+eight_capture_kept_start     --     The same for a four-slice picture after eight-slice pictures,
+                                    whose last line lost slice 6 to a failed HCRC in a good block,
+                                    so that line is the first affected line only at eight slices
+diag_capture_lost_start      --     8-line pictures. A picture start lost in every lane after an
+                                    eight-slice picture, then a whole four-slice picture and the
+                                    start of the next lost, one codeword a lane in each of 10
+                                    blocks. EXTRACT_STATUS reads 0 in the picture inferred from
+                                    TOTAL and without a current picture, and 8 around them, and a
+                                    capture in each stretch records slice count 0, the first also
+                                    the previous count 8
 ============================ ====== ==============================================================
 
 Once a line has started from its event, the generator waits for the event of the following line

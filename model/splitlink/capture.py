@@ -3,7 +3,7 @@
 # ============================================================================
 
 import os
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -15,6 +15,15 @@ CAPTURE_ADDRESS = 0x2814
 CAPTURE_DATA = 0x2818
 CAPTURE_TRIGGER = 0x281C
 CAPTURE_KEPT = 0x2820
+CAPTURE_FLAGS = 0x2834
+CAPTURE_LINE = 0x2880
+CAPTURE_PICTURE = 0x2884
+CAPTURE_AFFECTED = 0x2888
+CAPTURE_NEXT = 0x288C
+
+# registers of the record after CAPTURE_TRIGGER, in the order the host reads them
+RECORD_REGISTERS = (("flags", CAPTURE_FLAGS), ("line", CAPTURE_LINE), ("picture", CAPTURE_PICTURE),
+                    ("affected", CAPTURE_AFFECTED), ("next", CAPTURE_NEXT))
 
 RING_ENTRIES = 2048
 POST_RESET = 512
@@ -22,6 +31,13 @@ ARM = 0x1
 TRIGGERED = 0x2
 ON_UNCORRECTABLE = 0x4
 DONE = 0x10
+
+# CAPTURE_TRIGGER flags
+TRIGGER_NOW = 1 << 20
+LANES_TAKEN = 1 << 25
+STATE_TAKEN = 1 << 26
+NEXT_TAKEN = 1 << 27
+TRIGGER_BITS = 0x0FFFFFFF
 
 # Entries from column 0 of the triggering block to the last entry before the
 # trigger cycle. Two blocks, then the decoder's further 74 cycles and the
@@ -46,6 +62,110 @@ def block_tag(count, index):
 def trigger_tag(record):
     """Block tag (index | count bit 0 << 2) of a CAPTURE_TRIGGER record."""
     return (record >> 8) & 3 | (record & 1) << 2
+
+
+def trigger_slices(record):
+    """Slice count of the extractor's current picture in a CAPTURE_TRIGGER record."""
+    return (record >> 21) & 0xF
+
+
+# ----------------------------------------------------------------------------
+# Record registers
+# ----------------------------------------------------------------------------
+
+def line_word(lc, ln, known):
+    return lc & 0x3FFF | (ln & 0xFFF) << 14 | int(known) << 26
+
+
+def picture_word(pic, slices, previous, total, queuing, blanked):
+    return (pic & 0xFF | (slices & 0xF) << 8 | (previous & 0xF) << 12 | (total & 0xFFF) << 16
+            | int(queuing) << 28 | int(blanked) << 29)
+
+
+def affected_word(lc, pic, valid):
+    return lc & 0x3FFF | (pic & 0xFF) << 14 | int(valid) << 22
+
+
+def next_word(lc, ps, inferred, distance):
+    return lc & 0x3FFF | int(ps) << 14 | int(inferred) << 15 | min(distance, 255) << 16
+
+
+@dataclass
+class CaptureRecord:
+    """CAPTURE_TRIGGER and the record registers as read, None where a register was not read."""
+    trigger: int = None
+    flags: int = None
+    line: int = None
+    picture: int = None
+    affected: int = None
+    next: int = None
+
+    @classmethod
+    def from_values(cls, values):
+        return cls(**{name: values.get(name) for name in ("trigger",) + tuple(n for n, _ in RECORD_REGISTERS)})
+
+    def bit(self, mask):
+        return self.trigger is not None and bool(self.trigger & mask)
+
+    @property
+    def state_taken(self):
+        return self.bit(STATE_TAKEN)
+
+    @property
+    def next_taken(self):
+        return self.bit(NEXT_TAKEN) and self.next is not None
+
+    # extractor state at the start of the bad block
+    @property
+    def slices(self):
+        if not self.state_taken:
+            return None
+        if self.picture is not None:
+            return (self.picture >> 8) & 0xF
+        return trigger_slices(self.trigger)
+
+    @property
+    def previous_slices(self):
+        return (self.picture >> 12) & 0xF if self.state_taken and self.picture is not None else None
+
+    @property
+    def pic(self):
+        return self.picture & 0xFF
+
+    @property
+    def total(self):
+        return (self.picture >> 16) & 0xFFF
+
+    @property
+    def blanked(self):
+        return bool(self.picture >> 29 & 1)
+
+    @property
+    def line_known(self):
+        return self.state_taken and self.line is not None and bool(self.line >> 26 & 1)
+
+    @property
+    def newest_lc(self):
+        return self.line & 0x3FFF
+
+    @property
+    def newest_ln(self):
+        return (self.line >> 14) & 0xFFF
+
+    @property
+    def affected_line(self):
+        """(LC, PIC) of CAPTURE_AFFECTED, or None."""
+        if not self.state_taken or self.affected is None or not self.affected >> 22 & 1:
+            return None
+        return self.affected & 0x3FFF, (self.affected >> 14) & 0xFF
+
+    @property
+    def next_start(self):
+        """(LC, PS, inferred, blocks after the bad block) of CAPTURE_NEXT, or None."""
+        if not self.next_taken:
+            return None
+        value = self.next
+        return value & 0x3FFF, value >> 14 & 1, value >> 15 & 1, (value >> 16) & 0xFF
 
 
 def read_window(post, before, after):
@@ -167,6 +287,7 @@ class Picture:
     pic: int = -1             # -1 while unknown
     total: int = None
     started: bool = False     # its picture start lies in the kept blocks
+    lost: bool = False        # its start was inferred from TOTAL
     parameters: bool = False
     clean: bool = False
     chunk_seen: bool = False
@@ -189,10 +310,10 @@ class Line:
 
 
 class Replay:
-    """Line state of the chunk extractor, rebuilt from the kept blocks alone. Parsing starts at
-    the FHB beat of the first complete block, as after link-up, and a line seen only in part
-    is taken to have had its earlier slices accepted. The picture current when the kept blocks
-    begin takes the slice count given, the others their own from their parameter packets."""
+    """Line state of the chunk extractor, rebuilt from the kept blocks. Parsing starts at the FHB
+    beat of the first complete block, as after link-up, and a line seen only in part is taken to
+    have had its earlier slices accepted. The picture current when the kept blocks begin takes the
+    slice count given, the others their own from their parameter packets."""
 
     def __init__(self, slices=0):
         self.first_picture = self.picture = Picture(slices=slices)
@@ -204,18 +325,27 @@ class Replay:
         self.packet = None
         self.hunting = True
         self.chunk_headers = []
+        self.starts = 0
+        self.starts_open = False
+
+    def next_pic(self):
+        return (self.last_pic + 1) & 0xFF if self.last_pic is not None else -1
 
     # line starts
     def line_start(self, word):
+        picture = self.picture
         if word.ps:
-            pic = (self.last_pic + 1) & 0xFF if self.last_pic is not None else -1
-            self.picture = Picture(word.lc, pic, started=True)
-        else:
-            picture = self.picture
+            self.starts += 1
+            self.picture = Picture(word.lc, self.next_pic(), started=True)
+        elif not picture.lost:
             total = picture.total if picture.total is not None else self.last_total
             ln = picture.ln(word.lc)
-            if ln is not None and total is not None and continued_past_total(ln, total):
-                self.picture = Picture(None, picture.pic, blanked=True)
+            if ln is not None and total is not None:
+                if continued_past_total(ln, total):
+                    self.starts += 1
+                    self.picture = Picture(None, self.next_pic(), lost=True, blanked=True)
+            elif self.newest is not None and (word.lc - self.newest.lc) % f.LC_MODULUS > 1:
+                self.starts_open = True
         picture = self.picture
         self.newest = Line(word.lc, picture, blank=picture.blanked or picture.blank_rest)
 
@@ -334,6 +464,69 @@ class Replay:
         if line.next_slice == line.slices:
             line.complete = True
 
+    # record of the extractor state at the bad block
+    def take_record(self, record, decision):
+        """Fill in from the record what the kept blocks do not give, and list where the two
+        differ. A PIC, an LN and a TOTAL are taken only from a picture with a slice count, because
+        only a clean parameter set gives them."""
+        if not record.state_taken:
+            return
+        picture = self.picture
+        problems, used = decision.problems, decision.used
+        if record.line_known:
+            if self.newest is None:
+                filling = self.filling
+                same = filling is not None and filling.lc == record.newest_lc
+                self.newest = filling if same else Line(record.newest_lc, picture,
+                                                        blank=picture.blanked or picture.blank_rest)
+                used.append("newest line LC %d" % record.newest_lc)
+            elif self.newest.lc != record.newest_lc:
+                problems.append("CAPTURE_LINE holds LC %d, the kept blocks LC %d as the newest line"
+                                % (record.newest_lc, self.newest.lc))
+        elif record.line is not None and self.newest is not None:
+            problems.append("CAPTURE_LINE holds no line start, the kept blocks LC %d" % self.newest.lc)
+
+        # the current picture
+        slices = record.slices
+        if picture.started or picture.lost:
+            own = picture.slices if picture.clean else 0
+            if own != slices:
+                problems.append("CAPTURE_PICTURE gives the current picture %d slices, the kept blocks %d"
+                                % (slices, own))
+        if record.picture is not None and record.trigger is not None and slices != trigger_slices(record.trigger):
+            problems.append("CAPTURE_TRIGGER gives %d slices, CAPTURE_PICTURE %d"
+                            % (trigger_slices(record.trigger), slices))
+        if record.picture is None or not slices:
+            return
+        if picture.pic < 0:
+            picture.pic = record.pic
+            used.append("PIC %d" % record.pic)
+        elif picture.pic != record.pic:
+            problems.append("CAPTURE_PICTURE holds PIC %d, the kept blocks %d" % (record.pic, picture.pic))
+        if record.line_known and self.newest is not None and self.newest.picture is picture:
+            if picture.first_lc is None:
+                picture.first_lc = (record.newest_lc - record.newest_ln) % f.LC_MODULUS
+                used.append("LN %d" % record.newest_ln)
+            elif picture.ln(record.newest_lc) != record.newest_ln:
+                problems.append("CAPTURE_LINE holds LN %d, the kept blocks %d"
+                                % (record.newest_ln, picture.ln(record.newest_lc)))
+        if picture.total is None:
+            picture.total = record.total
+            used.append("TOTAL %d" % record.total)
+            if self.last_total is None:
+                self.last_total = record.total
+        elif picture.total & 0xFFF != record.total:
+            problems.append("CAPTURE_PICTURE holds TOTAL %d, the kept blocks %d" % (record.total, picture.total))
+        blanked = picture.blanked or picture.blank_rest
+        if record.blanked and not blanked:
+            picture.blank_rest = True
+            for line in (self.filling, self.newest):
+                if line is not None and line.picture is picture:
+                    line.blank = True
+            used.append("picture blanked from an earlier line")
+        elif blanked and not record.blanked:
+            problems.append("CAPTURE_PICTURE shows the current picture not blanked, the kept blocks blank it")
+
 
 # ----------------------------------------------------------------------------
 # Recompute
@@ -344,34 +537,41 @@ class Recomputed:
     blocks: list = field(default_factory=list)
     bad_tag: int = None
     trigger: int = None
+    record: object = None
     first_affected: tuple = None      # (LC, PIC), PIC -1 when unknown
     whole_picture: tuple = None       # (rule, LC of its first started line)
     undetermined: list = field(default_factory=list)
+    problems: list = field(default_factory=list)    # record and kept blocks disagree
     notes: list = field(default_factory=list)
 
 
 def picture_start_lost(replay, newest, lc_next, headers):
-    """Whether a picture started among the lines from NEWEST to LC_NEXT, both excluded, by the
-    line numbers continued from TOTAL, or else by a chunk header after the bad block; None when
-    the kept blocks cannot tell."""
+    """Whether a picture started among the lines from NEWEST to LC_NEXT, both excluded, as
+    (by the line numbers continued from TOTAL, by the first chunk header after the bad block
+    that names a later line), each None when it cannot tell."""
     picture = newest.picture
     total = picture.total if picture.total is not None else replay.last_total
     ln = picture.ln(lc_next)
-    if ln is not None and total is not None:
-        return continued_past_total(ln, total)
+    by_total = continued_past_total(ln, total) if ln is not None and total is not None else None
+    by_headers = None
     skipped = (lc_next - newest.lc - 1) % f.LC_MODULUS
     for header in headers:
         ahead = (header.lc - newest.lc) % f.LC_MODULUS
         if not 0 < ahead < f.LC_MODULUS // 2:
             continue
         start = (header.lc - header.ln) % f.LC_MODULUS
-        return 0 < (start - newest.lc) % f.LC_MODULUS <= skipped
-    return None
+        by_headers = 0 < (start - newest.lc) % f.LC_MODULUS <= skipped
+        break
+    return by_total, by_headers
 
 
-def trigger_slices(record):
-    """Slice count of the extractor's current picture in a CAPTURE_TRIGGER record."""
-    return (record >> 21) & 0xF
+def whole_picture_lost(replay, newest, lc_next):
+    """The line numbers continued from TOTAL pass a whole picture, so the extractor keeps no
+    current picture and the specification leaves the inferred flag open."""
+    picture = newest.picture
+    total = picture.total if picture.total is not None else replay.last_total
+    ln = picture.ln(lc_next)
+    return ln is not None and total is not None and ln - total >= total
 
 
 @dataclass
@@ -379,15 +579,56 @@ class Decision:
     first_affected: tuple = None
     whole_picture: tuple = None
     undetermined: list = field(default_factory=list)
-    first_current: bool = False       # the first kept picture is current at the bad block
-    current_slices: int = None        # own count of the current picture when it starts in the kept blocks
+    problems: list = field(default_factory=list)
+    used: list = field(default_factory=list)
+    starts: int = 0                   # picture starts in the kept blocks before the bad block
+    starts_open: bool = False         # a lost line start there that may have been a picture start
 
     @property
     def outcome(self):
         return self.first_affected, self.whole_picture, tuple(self.undetermined)
 
 
-def replay_decision(blocks, target, slices):
+def next_line_start(blocks, target):
+    """(LC, PS, blocks after the bad block) of the first recovered line start after bad block
+    TARGET in the kept blocks, or None."""
+    for offset, later in enumerate(blocks[target + 1:], 1):
+        word = timing_word(later)
+        if word is not None and word.ls:
+            return word.lc, word.ps, offset
+    return None
+
+
+def check_next(record, kept, blocks, target, decision):
+    """CAPTURE_NEXT against the first line start after the bad block that the kept blocks hold."""
+    taken = record.next_start
+    if taken is None or kept is None:
+        return
+    lc, ps, distance = kept
+    if (taken[0], taken[1]) != (lc, ps):
+        decision.problems.append("CAPTURE_NEXT holds LC %d PS %d, the kept blocks LC %d PS %d"
+                                 % (taken[0], taken[1], lc, ps))
+    elif taken[3] != distance and (blocks[target + distance].tag - blocks[target].tag) % 8 == distance % 8:
+        decision.problems.append("CAPTURE_NEXT counts %d blocks after the bad block, the kept blocks %d"
+                                 % (taken[3], distance))
+
+
+def check_affected(record, line, decision, filling_known):
+    taken = record.affected_line
+    if taken is None or line is None:
+        return
+    if taken[0] != line.lc:
+        if not filling_known:
+            decision.undetermined.append("CAPTURE_AFFECTED names LC %d, a line being filled whose chunks lie "
+                                         "before the kept blocks" % taken[0])
+        else:
+            decision.problems.append("CAPTURE_AFFECTED holds LC %d, the recompute LC %d" % (taken[0], line.lc))
+    elif line.picture.pic >= 0 and line.picture.slices and taken[1] != line.picture.pic:
+        decision.problems.append("CAPTURE_AFFECTED holds PIC %d, the recompute PIC %d"
+                                 % (taken[1], line.picture.pic))
+
+
+def replay_decision(blocks, target, slices, record=None):
     """Blanking rules 1 to 3 for bad block TARGET, the first kept picture having SLICES."""
     decision = Decision()
     replay = Replay(slices)
@@ -397,18 +638,22 @@ def replay_decision(blocks, target, slices):
             replay.bad_block(word)
         else:
             replay.good_block(block, word)
-    decision.first_current = replay.picture is replay.first_picture
-    if replay.picture.started and replay.picture.clean:
-        decision.current_slices = replay.picture.slices
+    decision.starts, decision.starts_open = replay.starts, replay.starts_open
+    record = record or CaptureRecord()
+    replay.take_record(record, decision)
+    kept_next = next_line_start(blocks, target)
+    check_next(record, kept_next, blocks, target, decision)
 
     # rules 1 and 2
     block = blocks[target]
     word = timing_word(block)
     line = replay.first_affected()
-    if line is None:
-        decision.undetermined.append("no line started in the kept blocks before the bad block")
-    else:
+    no_line = record.state_taken and record.line is not None and not record.line_known
+    if line is None and not no_line:
+        decision.undetermined.append("no line started before the bad block in the kept blocks or the record")
+    elif line is not None:
         decision.first_affected = (line.lc, line.picture.pic)
+        check_affected(record, line, decision, replay.filling is not None)
     newest = replay.newest
     replay.bad_block(word)
     if word is not None:
@@ -418,43 +663,73 @@ def replay_decision(blocks, target, slices):
 
     # rule 3, from the next recovered line start and the chunk headers after the bad block
     if newest is None:
-        decision.undetermined.append("timing word lost with no line started before it")
+        if not no_line:
+            decision.undetermined.append("timing word lost with no line started before it")
         return decision
     replay.chunk_headers = []
-    lc_next = None
     for later in blocks[target + 1:]:
         word = timing_word(later)
-        if word is not None and word.ls and lc_next is None:
-            lc_next = word.lc
         if later.bad:
             replay.bad_block(word)
         else:
             replay.good_block(later, word)
-    if lc_next is None:
-        decision.undetermined.append("no recovered line start after the bad block")
+    taken = record.next_start
+    if kept_next is None and taken is not None:
+        kept_next = taken[:2] + (taken[3],)
+        decision.used.append("next line start LC %d" % taken[0])
+    if kept_next is None:
+        decision.undetermined.append("no recovered line start after the bad block in the kept blocks or "
+                                     "the record")
         return decision
-    if (lc_next - newest.lc) % f.LC_MODULUS == 1:
-        return decision
-    lost = picture_start_lost(replay, newest, lc_next, replay.chunk_headers)
+    lc_next, ps_next, _ = kept_next
+    if ps_next or (lc_next - newest.lc) % f.LC_MODULUS == 1:
+        lost = False
+    else:
+        by_total, by_headers = picture_start_lost(replay, newest, lc_next, replay.chunk_headers)
+        lost = by_total if by_total is not None else by_headers
+        if by_headers is not None and by_total not in (None, by_headers):
+            decision.problems.append("the line numbers continued from TOTAL %s a picture start before LC %d, "
+                                     "the chunk headers after the bad block %s"
+                                     % ("place" if by_total else "place no", lc_next,
+                                        "do" if by_headers else "do not"))
     if lost is None:
         decision.undetermined.append("neither TOTAL nor a later chunk header places LC %d" % lc_next)
     elif lost:
         decision.whole_picture = (3, lc_next)
+    if taken is not None and lost is not None and taken[0] == lc_next \
+            and not whole_picture_lost(replay, newest, lc_next) and taken[2] != int(lost):
+        decision.problems.append("CAPTURE_NEXT %s LC %d as a picture start inferred from TOTAL, the recompute "
+                                 "%s" % ("takes" if taken[2] else "does not take", lc_next,
+                                         "does" if lost else "does not"))
     return decision
 
 
-def recompute(entries_by_lane, trigger=None, kept=None):
+def first_slices(record, decision):
+    """Slice count of the first kept picture from the record: the current one's when no picture
+    starts in the kept blocks before the bad block, the previous one's when exactly one does."""
+    if not record.state_taken or decision.starts_open:
+        return None
+    if decision.starts == 0:
+        return record.slices
+    if decision.starts == 1:
+        return record.previous_slices
+    return None
+
+
+def recompute(entries_by_lane, trigger=None, kept=None, record=None):
     """Decode every complete block of a capture and redo blanking rules 1 to 3 for its bad
     block, the one that CAPTURE_TRIGGER names or else the first.
 
     ENTRIES_BY_LANE maps each lane to its entries, oldest first, as (column word, tag word).
-    KEPT holds the CAPTURE_KEPT count of each lane. The slice count of CAPTURE_TRIGGER belongs
-    to the picture current at the trigger. When another picture starts in the kept blocks
-    before the bad block, or no record is given, the first kept picture is replayed with four
-    and with eight slices, and a decision that differs between them is not recomputed."""
+    KEPT holds the CAPTURE_KEPT count of each lane, RECORD the registers of the record. The kept
+    blocks are used first and the record where they cannot tell. When the record does not give
+    the slice count of the first kept picture either, it is replayed with four and with eight
+    slices, and a decision that differs between them is not recomputed."""
+    record = replace(record or CaptureRecord(), **({} if trigger is None else {"trigger": trigger}))
+    trigger = record.trigger
     if kept is not None:
         entries_by_lane = {lane: usable_entries(entries_by_lane[lane], kept[lane]) for lane in range(f.LANES)}
-    result = Recomputed(matched_blocks(entries_by_lane), trigger=trigger)
+    result = Recomputed(matched_blocks(entries_by_lane), trigger=trigger, record=record)
     target = None
     for position, block in enumerate(result.blocks):
         if block.bad and (trigger is None or not (trigger >> 16) & 0xF or block.tag == trigger_tag(trigger)):
@@ -465,43 +740,59 @@ def recompute(entries_by_lane, trigger=None, kept=None):
         return result
     result.bad_tag = result.blocks[target].tag
 
-    slices = trigger_slices(trigger) if trigger is not None else f.SLICE_COUNTS[0]
-    decision = replay_decision(result.blocks, target, slices)
-    if trigger is None or not decision.first_current:
-        others = [replay_decision(result.blocks, target, count) for count in f.SLICE_COUNTS]
-        if any(other.outcome != decision.outcome for other in others):
-            decision.undetermined.append("the decision depends on the slice count of the first kept "
-                                         "picture, which the kept blocks do not give")
-    if trigger is not None and decision.current_slices not in (None, slices):
-        result.notes.append("CAPTURE_TRIGGER gives %d slices, the kept parameter packet of the current "
-                            "picture %d" % (slices, decision.current_slices))
+    probe = replay_decision(result.blocks, target, 0)
+    slices = first_slices(record, probe)
+    if slices is None:
+        decisions = [replay_decision(result.blocks, target, count, record) for count in f.SLICE_COUNTS]
+        decision = decisions[0]
+        if any(other.outcome != decision.outcome for other in decisions[1:]):
+            decision.undetermined.append(
+                "the decision depends on the slice count of the first kept picture, which neither the kept "
+                "blocks nor the record give (%d picture starts before the bad block%s)"
+                % (decision.starts, ", one of them uncertain" if decision.starts_open else ""))
+        decision.problems = [problem for problem in decision.problems
+                             if all(problem in other.problems for other in decisions[1:])]
+    else:
+        decision = replay_decision(result.blocks, target, slices, record)
+        decision.used.insert(0, "%d slices of the first kept picture" % slices)
     result.first_affected = decision.first_affected
     result.whole_picture = decision.whole_picture
     result.undetermined += decision.undetermined
+    result.problems += decision.problems
+    if decision.used:
+        result.notes.append("taken from the record: %s" % ", ".join(decision.used))
     return result
 
 
 def trigger_problems(result):
-    """Differences between the CAPTURE_TRIGGER record and the recomputed bad block."""
-    record = result.trigger
-    if record is None or not (record >> 16) & 0xF:
+    """Differences between the lane fields of the record and the recomputed bad block."""
+    record = result.record
+    value = result.trigger
+    if value is None or (value & TRIGGER_NOW and not (value >> 16) & 0xF):
         return []
     block = next((item for item in result.blocks if item.tag == result.bad_tag), None)
     if block is None:
-        return ["CAPTURE_TRIGGER names tag %d, which is not a complete bad block" % trigger_tag(record)]
-    lanes = (record >> 16) & 0xF
-    lowest = (record >> 10) & 3
+        return ["CAPTURE_TRIGGER names tag %d, which is not a complete bad block" % trigger_tag(value)]
+    lanes = (value >> 16) & 0xF
+    lowest = (value >> 10) & 3
+    failing = [lane for lane in range(f.LANES) if block.flags[lane]]
     problems = []
-    if any(lanes >> lane & 1 and not block.flags[lane] for lane in range(f.LANES)):
+    if lanes != sum(1 << lane for lane in failing):
         problems.append("CAPTURE_TRIGGER lanes 0x%x, recomputed flags %s" % (lanes, block.flags))
-    if not lanes >> lowest & 1 or block.flags[lowest] != (record >> 12) & 0xF:
+    if failing and (lowest != failing[0] or (value >> 12) & 0xF != block.flags[failing[0]]):
         problems.append("CAPTURE_TRIGGER lane %d flags 0x%x, recomputed %s"
-                        % (lowest, (record >> 12) & 0xF, block.flags))
+                        % (lowest, (value >> 12) & 0xF, block.flags))
+    if not value & LANES_TAKEN:
+        problems.append("CAPTURE_TRIGGER shows a lane report not taken")
+    if record is not None and record.flags is not None:
+        flags = [(record.flags >> (4 * lane)) & 0xF for lane in range(f.LANES)]
+        if flags != block.flags or (record.flags >> 16) & 0xF != 0xF:
+            problems.append("CAPTURE_FLAGS 0x%05x, recomputed flags %s" % (record.flags, block.flags))
     return problems
 
 
 # ----------------------------------------------------------------------------
-# Model side: ring entries and the receive model's decision
+# Model side: ring entries, the receive model's decision and its record
 # ----------------------------------------------------------------------------
 
 def model_entries(receiver, first_block, last_block):
@@ -546,10 +837,12 @@ def live_decision(receiver, block):
     blanked = [item for item in descriptors
                if item.start < release and any(when == release and name == "blank" and value
                                                 for when, name, value in item.history)]
+    # The PIC of a line in a picture whose start was not recovered is the extractor's own guess.
     first = None
     if blanked:
         line = min(blanked, key=lambda item: item.start)
-        first = (line.lc, line.state(release)["pic"])
+        known = line.picture is not None and line.picture.known
+        first = (line.lc, line.state(release)["pic"] if known else None)
 
     whole = None
     started = [item for item in descriptors if item.start == release]
@@ -564,21 +857,95 @@ def live_decision(receiver, block):
     return first, whole
 
 
-def trigger_slice_count(receiver, block):
-    """(slice count, settled) of the extractor's current picture when bad block BLOCK triggers.
-    The extractor has parsed block - 2 by then and may be inside block - 1, so a change while
-    either is parsed leaves the count open."""
+# Line starts closer than this to a read of the record, in rx cycles, leave
+# NEXT_TAKEN open, because the extractor acts on a block up to a block time
+# after the model's release of it.
+NEXT_MARGIN = 1500
+
+FIELD_LC = 0x3FFF
+FIELD_LINE_LN = 0xFFF << 14
+FIELD_PIC = 0xFF
+FIELD_PREVIOUS = 0xF << 12
+FIELD_BLANKED = 1 << 29
+FIELD_AFFECTED_PIC = 0xFF << 14
+FIELD_INFERRED = 1 << 15
+REGISTER_BITS = {"trigger": TRIGGER_BITS, "flags": 0xFFFFF, "line": 0x7FFFFFF, "picture": 0x3FFFFFFF,
+                 "affected": 0x7FFFFF, "next": 0xFFFFFF}
+REGISTER_NAMES = {"trigger": "CAPTURE_TRIGGER", "flags": "CAPTURE_FLAGS", "line": "CAPTURE_LINE",
+                  "picture": "CAPTURE_PICTURE", "affected": "CAPTURE_AFFECTED", "next": "CAPTURE_NEXT"}
+
+
+def trigger_next(extractor, block, state, read_time, warnings):
+    """First line start that the extractor takes after bad block BLOCK while the link stays up,
+    by READ_TIME, or None."""
+    for start in extractor.line_starts:
+        if start.block <= block or start.time < state.time:
+            continue
+        if any(state.time <= down <= start.time for down in extractor.down_times):
+            return None
+        if start.time > read_time - NEXT_MARGIN:
+            if start.time < read_time + NEXT_MARGIN:
+                warnings.append("line start LC %d lies within %d rx cycles of the capture record read"
+                                % (start.lc, NEXT_MARGIN))
+            return None
+        return start
+    return None
+
+
+def expected_record(receiver, block, read_time):
+    """(values, masks, warnings) of CAPTURE_TRIGGER and the record registers for a trigger on bad
+    block BLOCK, read from READ_TIME on. A mask leaves out the fields that the specification does
+    not fix at that point."""
     extractor = receiver.extractor
-    slices = extractor.slices_at(receiver.release_cycle(block - 2))
-    changes = extractor.slice_changes(receiver.release_cycle(block - 3) + 1, receiver.release_cycle(block - 1))
-    if slices is None:
-        return 0, False
-    return slices, not changes
+    warnings = []
+    flags = [sum(1 << k for k, failed in enumerate(receiver.decoded[(lane, block)].uncorrectable) if failed)
+             for lane in range(f.LANES)]
+    failing = [lane for lane in range(f.LANES) if flags[lane]]
+    lowest = failing[0]
+    count = receiver.lanes[lowest][block // f.BLOCKS][0].count
+    trigger = (count & 0xFF | (block % f.BLOCKS) << 8 | lowest << 10 | flags[lowest] << 12
+               | sum(1 << lane for lane in failing) << 16 | LANES_TAKEN)
+    values = {"flags": sum(flag << (4 * lane) for lane, flag in enumerate(flags)) | 0xF << 16,
+              "line": 0, "picture": 0, "affected": 0, "next": 0}
+    masks = dict(REGISTER_BITS)
+
+    # The state is taken only when the extractor starts the block with the link up.
+    state = extractor.block_states.get(block)
+    if state is not None:
+        trigger |= STATE_TAKEN | state.slices << 21
+        values["line"] = line_word(state.lc, state.ln, state.line_known)
+        if not state.line_known:
+            masks["line"] &= ~(FIELD_LC | FIELD_LINE_LN)
+        elif not state.ln_fixed:
+            masks["line"] &= ~FIELD_LINE_LN
+        values["picture"] = picture_word(state.pic, state.slices, state.previous_slices, state.total,
+                                         state.queuing, state.blanked)
+        masks["picture"] &= ~((0 if state.pic_fixed else FIELD_PIC)
+                              | (0 if state.previous_fixed else FIELD_PREVIOUS)
+                              | (0 if state.blanked_fixed else FIELD_BLANKED))
+        if state.affected is None:
+            masks["affected"] &= ~(FIELD_LC | FIELD_AFFECTED_PIC)
+        else:
+            lc, pic, fixed = state.affected
+            values["affected"] = affected_word(lc, pic, True)
+            if not fixed:
+                masks["affected"] &= ~FIELD_AFFECTED_PIC
+        if abs(state.time - read_time) < NEXT_MARGIN:
+            warnings.append("bad block %d reaches the extractor within %d rx cycles of the record read"
+                            % (block, NEXT_MARGIN))
+        start = trigger_next(extractor, block, state, read_time, warnings)
+        if start is not None:
+            trigger |= NEXT_TAKEN
+            values["next"] = next_word(start.lc, start.ps, start.inferred, start.block - block)
+            if not start.inferred_fixed:
+                masks["next"] &= ~FIELD_INFERRED
+    values["trigger"] = trigger
+    return values, masks, warnings
 
 
-def expectations(receiver, block, before, after):
-    """capture_expect tokens of the model for bad block BLOCK and the BEFORE and AFTER blocks
-    around it."""
+def expectations(receiver, block, before, after, read_time):
+    """(capture_expect tokens, record values, warnings) of the model for bad block BLOCK, the
+    BEFORE and AFTER blocks around it and the record read from READ_TIME on."""
     records = []
     for number in range(block - before, block + after + 1):
         counts = []
@@ -599,9 +966,15 @@ def expectations(receiver, block, before, after):
     decision = live_decision(receiver, block)
     if decision is not None:
         first, whole = decision
-        records.append("first_affected %d %d" % first if first is not None else "first_affected none")
+        if first is None:
+            records.append("first_affected none")
+        else:
+            records.append("first_affected %d %s" % (first[0], "-" if first[1] is None else first[1]))
         records.append("whole_picture %d %d" % whole if whole is not None else "whole_picture none")
-    return records
+    values, masks, warnings = expected_record(receiver, block, read_time)
+    for name in ("trigger",) + tuple(name for name, _ in RECORD_REGISTERS):
+        records.append("%s 0x%x 0x%x" % (name, values[name] & masks[name], masks[name]))
+    return records, CaptureRecord.from_values(values), warnings
 
 
 # ----------------------------------------------------------------------------
@@ -631,10 +1004,12 @@ def compare(result, expectations):
     """Problems found between a recompute and the capture_expect records of one capture.
 
     Each expectation is a list of tokens after the capture name: ``block TAG FLAGS0..3
-    CORRECTED...``, ``first_affected LC PIC``, ``whole_picture RULE LC`` (either one ``none``)
-    or ``trigger VALUE MASK``."""
-    problems = trigger_problems(result)
+    CORRECTED...``, ``first_affected LC PIC``, ``whole_picture RULE LC`` (either one ``none``) or
+    a register of the record (``trigger``, ``flags``, ``line``, ``picture``, ``affected`` or
+    ``next``) with ``VALUE MASK``."""
+    problems = trigger_problems(result) + list(result.problems)
     blocks = {block.tag: block for block in result.blocks}
+    record = result.record or CaptureRecord(trigger=result.trigger)
     decided = False
     for tokens in expectations:
         kind = tokens[0]
@@ -653,21 +1028,25 @@ def compare(result, expectations):
                 problems.append("block %d: corrected %s, expected %s" % (tag, found, corrected))
         elif kind == "first_affected":
             decided = True
-            wanted = None if tokens[1] == "none" else (int(tokens[1]), int(tokens[2]))
-            if result.first_affected != wanted:
+            wanted = None if tokens[1] == "none" else (int(tokens[1]), None if tokens[2] == "-" else int(tokens[2]))
+            found = result.first_affected
+            if wanted is not None and wanted[1] is None and found is not None:
+                found = (found[0], None)
+            if found != wanted:
                 problems.append("first affected line %s, expected %s" % (result.first_affected, wanted))
         elif kind == "whole_picture":
             decided = True
             wanted = None if tokens[1] == "none" else (int(tokens[1]), int(tokens[2]))
             if result.whole_picture != wanted:
                 problems.append("picture blanked entirely %s, expected %s" % (result.whole_picture, wanted))
-        elif kind == "trigger":
+        elif kind in REGISTER_BITS:
             value, mask = int(tokens[1], 0), int(tokens[2], 0)
-            if result.trigger is None:
-                problems.append("CAPTURE_TRIGGER not read")
-            elif result.trigger & mask != value:
-                problems.append("CAPTURE_TRIGGER 0x%x, expected 0x%x under mask 0x%x"
-                                % (result.trigger, value, mask))
+            found = getattr(record, kind)
+            name = REGISTER_NAMES[kind]
+            if found is None:
+                problems.append("%s not read" % name)
+            elif found & mask != value:
+                problems.append("%s 0x%x, expected 0x%x under mask 0x%x" % (name, found, value, mask))
         else:
             problems.append("unknown capture_expect %s" % kind)
     if decided:

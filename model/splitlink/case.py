@@ -345,7 +345,6 @@ def played_cycle(case, position):
 # Capture, meters and histograms
 # ----------------------------------------------------------------------------
 
-TRIGGER_SLICES = 0xF << 21
 DIAG_ACTIONS = ("capture_arm", "capture_read", "meter_window", "meter_read", "histogram_clear",
                 "histogram_read")
 DIAG_LATENCY = playback.SWITCH_LATENCY
@@ -408,7 +407,8 @@ def capture_read_cycles(case, action, post):
     lane_cycles = FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN
     if bulk_transfers(case):
         lane_cycles = BULK_BUSY
-    return lanes * lane_cycles + (3 + f.LANES) * (FRAME_BUSY + FRAME_MARGIN)
+    registers = 3 + f.LANES + len(capture_model.RECORD_REGISTERS)
+    return lanes * lane_cycles + registers * (FRAME_BUSY + FRAME_MARGIN)
 
 
 def capture_pause(case):
@@ -492,6 +492,13 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
     if action["cycle"] < done:
         raise CaseError("capture_read at %d before the capture is done (%d)" % (action["cycle"], done))
 
+    # The entries older than the arm are left out of the recompute, so the ring must have taken
+    # the blocks before the bad block after the arm.
+    written = (leave - arm["cycle"] - DIAG_LATENCY) / 2.0 * (f.SB_COLUMNS - f.HEADER_COLUMNS) / f.SB_COLUMNS
+    needed = capture_model.DECODER_ENTRIES + f.BLOCK_COLUMNS * before + capture_model.EDGE_ENTRIES
+    if written < needed:
+        raise CaseError("capture %s: about %d entries are written between the arm and the trigger, the "
+                        "read-back of %d blocks before the bad block needs %d" % (name, written, before, needed))
     first, count = capture_entries(post, action)
     for lane in lanes:
         if bulk_transfers(case):
@@ -501,34 +508,31 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
         bus.read_repeat(capture_model.CAPTURE_DATA, 2 * count, "%s%d" % (name, lane))
     bus.read(capture_model.CAPTURE_CONTROL, capture_model.TRIGGERED | capture_model.DONE,
              capture_model.ARM | capture_model.TRIGGERED | capture_model.DONE)
-    bus.read_log(capture_model.CAPTURE_TRIGGER, name)
+    read_time = bus.read_log(capture_model.CAPTURE_TRIGGER, name)
     for lane in range(f.LANES):
         bus.read_log(capture_model.CAPTURE_KEPT + 4 * lane, name)
+    for _, address in capture_model.RECORD_REGISTERS:
+        bus.read_log(address, name)
 
-    # trigger record: count and index of the block, lowest lane, its flags, lanes in that cycle
-    bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
-    lowest = bad[0]
-    record = receiver.lanes[lowest][block // f.BLOCKS][0]
-    flags = sum(1 << k for k, failed in enumerate(receiver.decoded[(lowest, block)].uncorrectable) if failed)
-    value = (record.count & 0xFF) | (block % f.BLOCKS) << 8 | lowest << 10 | flags << 12
-    value |= sum(1 << lane for lane in bad) << 16
-    mask = 0x1FFFFF if len(bad) == 1 else 0x10FFFF
-    slices, settled = capture_model.trigger_slice_count(receiver, block)
-    value |= slices << 21
-    mask |= TRIGGER_SLICES if settled else 0
-
-    # the model's own decision, which its recompute of the read-back blocks must give again
+    # the model's own decision and record, which its recompute of the read-back blocks must give again
     try:
-        records = capture_model.expectations(receiver, block, before, after)
+        records, record, doubts = capture_model.expectations(receiver, block, before, after, read_time)
     except ValueError as error:
         raise CaseError("capture %s: %s" % (name, error))
-    records.append("trigger 0x%x 0x%x" % (value & mask, mask))
+    warnings += ["capture %s: %s" % (name, doubt) for doubt in doubts]
+    for other in case.runs[1:]:
+        values, masks, _ = capture_model.expected_record(other.receiver, block, read_time)
+        for register, mask in masks.items():
+            if values[register] & mask != getattr(record, register) & mask:
+                warnings.append("capture %s: %s differs between the receive runs (%r)"
+                                % (name, capture_model.REGISTER_NAMES[register], other.knobs))
     entries = capture_model.model_entries(receiver, block - before, block + after)
-    result = capture_model.recompute(entries, value)
+    result = capture_model.recompute(entries, record=record)
     problems = capture_model.compare(result, [record.split() for record in records])
     if problems:
         raise CaseError("capture %s: the read-back blocks do not recompute the model's decision: %s"
                         % (name, "; ".join(problems)))
+    case.notes += ["capture %s: %s" % (name, note) for note in result.notes]
     case.diag.append("capture %s" % name)
     case.diag += ["capture_expect %s %s" % (name, record) for record in records]
 

@@ -313,6 +313,7 @@ class PictureState:
     first_lc: int
     start: float
     known: bool = True
+    whole_lost: bool = False
     clean: bool = False
     blanked: bool = False
     blank_rest: bool = False
@@ -331,6 +332,37 @@ class TimingEvent:
     ps: int
     col: int
     block_index: int
+
+
+@dataclass
+class BlockState:
+    """Extractor state as a block starts, before any change that the block makes. A field whose
+    flag is False is one that the specification leaves open there."""
+    time: float
+    line_known: bool
+    lc: int
+    ln: int
+    ln_fixed: bool
+    pic: int
+    pic_fixed: bool
+    slices: int
+    previous_slices: int
+    previous_fixed: bool
+    total: int
+    queuing: bool
+    blanked: bool
+    blanked_fixed: bool
+    affected: tuple           # (LC, PIC, PIC fixed), None without a started line
+
+
+@dataclass
+class LineStart:
+    block: int
+    time: float
+    lc: int
+    ps: int
+    inferred: bool
+    inferred_fixed: bool = True
 
 
 @dataclass
@@ -360,11 +392,15 @@ class Extractor:
         self.last_total = None
         self.next_slice = 0
         self.previous_pic = None
+        self.previous_slices = 0
         self.packet_errors = 0
         self.error_times = []
         self.chunks_queued = 0
         self.bad_blocks = 0
         self.slice_history = [(-1e18, 0)]
+        self.block_states = {}
+        self.line_starts = []
+        self.down_times = []
 
     def forget_lines(self, time):
         self.packet = None
@@ -372,9 +408,10 @@ class Extractor:
         self.newest = None
         self.filling = None
         self.next_slice = 0
+        self.previous_slices = 0
         self.slice_count(time, 0)
 
-    # slice count of the current picture, None where the model does not follow it
+    # slice count of the current picture
     def slice_count(self, time, slices):
         if self.slice_history[-1][1] != slices:
             self.slice_history.append((time, slices))
@@ -389,6 +426,33 @@ class Extractor:
 
     def slice_changes(self, first, last):
         return [when for when, _ in self.slice_history if first <= when <= last]
+
+    def new_picture(self, time):
+        """A picture starts, recovered or inferred: the count so far becomes the previous one."""
+        self.previous_slices = self.slice_history[-1][1]
+        self.slice_count(time, 0)
+
+    # capture record
+    def block_state(self, time):
+        picture = self.picture
+        newest = self.newest
+        known = picture is not None and picture.known
+        clean = known and picture.clean
+        affected = self.first_affected()
+        if affected is not None:
+            owner = affected.picture
+            affected = (affected.lc, owner.pic if owner is not None else 0,
+                        owner is not None and owner.known and owner.clean)
+        return BlockState(
+            time=time, line_known=newest is not None,
+            lc=newest.lc if newest else 0, ln=newest.ln if newest else 0,
+            ln_fixed=newest is not None and newest.picture is not None and newest.picture.known,
+            pic=picture.pic if picture else 0, pic_fixed=clean,
+            slices=self.slice_history[-1][1], previous_slices=self.previous_slices,
+            previous_fixed=picture is None or not picture.whole_lost,
+            total=picture.params.total & 0xFFF if clean else 0, queuing=self.queuing(),
+            blanked=picture is not None and (picture.blanked or picture.blank_rest),
+            blanked_fixed=picture is not None and not picture.whole_lost, affected=affected)
 
     def packet_error(self, time):
         self.packet_errors += 1
@@ -411,6 +475,7 @@ class Extractor:
 
     def down(self, time, cause):
         self.link_up = False
+        self.down_times.append(time)
         self.forget_lines(time)
         self.log.append((time, "link down: %s" % cause))
 
@@ -418,11 +483,12 @@ class Extractor:
     def line_start(self, time, word, block, pin):
         lc, ps = word.lc, word.ps
         self.events.append(TimingEvent(time, pin, lc, ps, word.col, block % f.BLOCKS))
+        start = LineStart(block, time, lc, ps, False)
+        self.line_starts.append(start)
         picture = self.picture
         if ps:
-            pic = (self.previous_pic + 1) & 0xFF if self.previous_pic is not None else 0
-            picture = PictureState(pic, lc, time)
-            self.slice_count(time, 0)
+            picture = PictureState(self.next_pic(), lc, time)
+            self.new_picture(time)
             ln = 0
         elif picture is None:
             ln = 0
@@ -431,6 +497,9 @@ class Extractor:
             total = picture.params.total if picture.params else self.last_total
             if picture.known and total is not None and ln >= total:
                 picture = self.lose_picture(time, picture, lc)
+                start.inferred = True
+                picture.whole_lost = ln - total >= total
+                start.inferred_fixed = not picture.whole_lost
         self.picture = picture
         self.last_lc, self.last_ln = lc, ln
         descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time, picture)
@@ -466,9 +535,12 @@ class Extractor:
                     descriptor.set(time, "blank", 1)
         self.log.append((time, "bad block %d blanks LC %d and the rest of its picture" % (number, line.lc)))
 
+    def next_pic(self):
+        return (self.previous_pic + 1) & 0xFF if self.previous_pic is not None else 0
+
     def lose_picture(self, time, picture, lc):
         self.log.append((time, "LC %d continues past TOTAL, picture start lost" % lc))
-        self.slice_count(time, None)
+        self.new_picture(time)
         return PictureState(picture.pic, lc, time, known=False, blanked=True)
 
     def blank_picture(self, time, picture, reason):
@@ -481,6 +553,7 @@ class Extractor:
 
     # blocks
     def block(self, time, number, lanes, pins):
+        self.block_states[number] = self.block_state(time)
         bad = any(any(lane.uncorrectable) for lane in lanes)
         word = None
         for lane in lanes:

@@ -256,15 +256,16 @@ RULE3_INSIDE = dict(RULE_PICTURES, seed=33, channel=[
 RULE_SPECS = {"rule2": RULE2, "rule3": RULE3, "rule3_inside": RULE3_INSIDE}
 
 
-def trigger_record(receiver, block):
-    """CAPTURE_TRIGGER of a trigger on BLOCK with every bad lane in the same cycle."""
+def model_record(receiver, block, read_time=1e18):
+    """The record that the receive model expects for a trigger on BLOCK, read at READ_TIME."""
     from splitlink import capture
-    bad = [lane for lane in range(f.LANES) if any(receiver.decoded[(lane, block)].uncorrectable)]
-    flags = sum(1 << k for k, failed in enumerate(receiver.decoded[(bad[0], block)].uncorrectable) if failed)
-    count = receiver.lanes[bad[0]][block // f.BLOCKS][0].count
-    lanes = sum(1 << lane for lane in bad)
-    slices, _ = capture.trigger_slice_count(receiver, block)
-    return (count & 0xFF) | (block % f.BLOCKS) << 8 | bad[0] << 10 | flags << 12 | lanes << 16 | slices << 21
+    values, _, _ = capture.expected_record(receiver, block, read_time)
+    return capture.CaptureRecord.from_values(values)
+
+
+def trigger_record(receiver, block):
+    """CAPTURE_TRIGGER alone of a trigger on BLOCK."""
+    return model_record(receiver, block).trigger
 
 
 def rule_capture(name, before=4, after=2):
@@ -366,6 +367,199 @@ def check_trigger_record_checked():
     problems = capture.compare(capture.recompute(entries, record ^ 0x1000), [])
     assert problems, "flags of the trigger record not compared"
     return problems
+
+
+# ----------------------------------------------------------------------------
+# Record of the extractor state (release 2.1)
+# ----------------------------------------------------------------------------
+
+# Three conditions that the kept blocks alone cannot recompute. LONG loses the
+# start of picture 2 in every lane at lines of 1,500 columns, so neither the
+# newest line start before the bad block nor the next one after it is kept,
+# and lane 0, the lowest failing lane, is skewed late. GAP has a bad block in
+# one lane deep in a gap-only stretch, so no packet header is kept. START has
+# a bad block right after the start of an eight-slice picture that follows a
+# four-slice one, before any chunk of the new picture.
+FOUR_LANES_LOST = [(0, 1), (1, 0), (2, 3), (3, 2)]
+LONG = {"seed": 41, "lane_skew_bits": [40, 0, 8, 0],
+        "defaults": {"total": 8, "height": 8, "line_period": 1500, "lag": 600}, "pictures": [{"repeat": 3}],
+        "channel": [{"type": "codeword", "lane": lane, "codeword": codeword, "errors": 12,
+                     "at": {"picture": 2, "line": 0, "part": "timing"}} for lane, codeword in FOUR_LANES_LOST]}
+GAP = {"seed": 42, "defaults": {"total": 16, "height": 3}, "pictures": [{"repeat": 3}],
+       "channel": [{"type": "codeword", "lane": 2, "codeword": 1, "errors": 12,
+                    "at": {"picture": 1, "line": 10, "part": "timing", "block_offset": 1}}]}
+START = {"seed": 43, "defaults": {"total": 8, "height": 8}, "pictures": [
+    {"repeat": 2},
+    {"slices": 8, "width": 512, "chunk": [40, 100], "lag": 229, "packed": True, "line_period": 600},
+    {}],
+    "channel": [{"type": "codeword", "lane": 1, "codeword": 2, "errors": 12,
+                 "at": {"picture": 2, "line": 0, "part": "header", "slice": 0}}]}
+
+# LOST_START loses the start of picture 2 in every lane, and a second bad
+# block in one lane falls inside picture 2, whose start is inferred from TOTAL.
+# Picture 0 has eight slices, pictures 1 and 2 four.
+LOST_START = {"seed": 44, "defaults": {"total": 12, "height": 10}, "pictures": [
+    {"slices": 8, "width": 512, "chunk": [40, 100]}, {"repeat": 3}],
+    "channel": [{"type": "codeword", "lane": lane, "codeword": codeword, "errors": 12,
+                 "at": {"picture": 2, "line": 0, "part": "timing"}} for lane, codeword in FOUR_LANES_LOST]
+    + [{"type": "codeword", "lane": 1, "codeword": 0, "errors": 12,
+        "at": {"picture": 2, "line": 7, "part": "payload", "slice": 1, "beat": 2}}]}
+RECORD_SPECS = {"long": LONG, "gap": GAP, "start": START, "lost_start": LOST_START}
+
+
+def record_capture(name, before=4, after=2, fresh=False):
+    """Recompute of the last bad block of a record case with the whole record and with
+    CAPTURE_TRIGGER alone, and the receive model's decision and record. FRESH runs the case again,
+    so that a fault planted in the receive model reaches it."""
+    from splitlink import capture
+    from splitlink import case as scenario
+    if fresh:
+        case = scenario.from_spec(RECORD_SPECS[name])
+        scenario.simulate(case, vary=False)
+        run = case.runs[0]
+    else:
+        case, run = simulated(RECORD_SPECS[name], "record " + name)
+    block = bad_blocks(run)[-1]
+    entries = capture.model_entries(run.receiver, block - before, block + after)
+    record = model_record(run.receiver, block)
+    full = capture.recompute(entries, record=record)
+    alone = capture.recompute(entries, record.trigger)
+    return case, run, block, record, full, alone, capture.live_decision(run.receiver, block)
+
+
+def decided(result, live=None):
+    """The recompute's decision, with the PIC left out where the model leaves it open."""
+    first = result.first_affected
+    if live is not None and live[0] is not None and live[0][1] is None and first is not None:
+        first = (first[0], None)
+    return first, result.whole_picture
+
+
+def check_rule3_long_line():
+    """At lines of 1,500 columns the recompute takes the newest line start, TOTAL and the next
+    recovered line start from the record and applies rule 3; CAPTURE_TRIGGER alone cannot."""
+    case, run, block, record, full, alone, live = record_capture("long")
+    following = source_line(case, 2, 1)
+    assert live == ((source_line(case, 1, 7).lc, case.source.pictures[1].pic), (3, following.lc)), live
+    assert decided(full, live) == live and not full.undetermined and not full.problems, full
+    assert alone.undetermined and decided(alone) != live, alone
+    lc, ps, inferred, distance = record.next_start
+    assert (lc, ps, inferred, distance) == (following.lc, 0, 1, following.block - block), record.next_start
+    return full
+
+
+def check_gap_stretch():
+    """Deep in a gap-only stretch the kept blocks hold no packet header, and the PIC of the
+    first affected line comes from CAPTURE_PICTURE."""
+    case, run, block, record, full, alone, live = record_capture("gap")
+    assert live[0][1] == case.source.pictures[1].pic and live[1] is None, live
+    assert decided(full, live) == live and not full.undetermined and not full.problems, full
+    assert alone.first_affected == (live[0][0], -1), alone.first_affected
+    assert record.pic == live[0][1] and record.newest_ln == 10, (record.pic, record.newest_ln)
+    return full
+
+
+def check_kept_start_slices():
+    """With one picture start in the kept blocks before the bad block, the first kept picture
+    takes the slice count of the picture before the current one, CAPTURE_PICTURE[15:12]."""
+    case, run, block, record, full, alone, live = record_capture("start")
+    assert (record.slices, record.previous_slices) == (8, 4), (record.slices, record.previous_slices)
+    assert decided(full, live) == live and not full.undetermined and not full.problems, full
+    assert alone.undetermined, alone
+    return full
+
+
+def check_lane_rule():
+    """With lane 0 skewed late every lane still fails, and the record names lane 0 with its own
+    flags; a record of the lanes that reported first is reported as wrong."""
+    from splitlink import capture
+    case, run, block, record, full, alone, live = record_capture("long")
+    flags = [(record.flags >> (4 * lane)) & 0xF for lane in range(f.LANES)]
+    assert (record.trigger >> 10) & 3 == 0 and (record.trigger >> 16) & 0xF == 0xF, hex(record.trigger)
+    assert (record.trigger >> 12) & 0xF == flags[0] and all(flags), flags
+    assert not capture.trigger_problems(full)
+    early = record.trigger & ~0xFFC00 | 1 << 10 | flags[1] << 12 | 0xE << 16
+    result = capture.recompute(capture.model_entries(run.receiver, block - 4, block + 2),
+                               record=capture.CaptureRecord(early, record.flags, record.line, record.picture,
+                                                            record.affected, record.next))
+    problems = capture.trigger_problems(result)
+    assert len(problems) == 2, problems
+    return problems
+
+
+def check_record_disagreement():
+    """A record whose LN, PIC or next line start differs from the kept blocks is reported,
+    even where the decision does not change."""
+    from splitlink import capture
+    case, run, block, record, full, alone, live = record_capture("long")
+    entries = capture.model_entries(run.receiver, block - 4, block + 2)
+    altered = {"line": record.line ^ 1 << 14, "picture": record.picture ^ 1}
+    found = []
+    for name, value in altered.items():
+        changed = capture.CaptureRecord(**dict(record.__dict__, **{name: value}))
+        found.append(capture.compare(capture.recompute(entries, record=changed), []))
+    case, run, block, record, full, alone, live = record_capture("gap")
+    entries = capture.model_entries(run.receiver, block - 4, block + 2)
+    changed = capture.CaptureRecord(**dict(record.__dict__, next=record.next + 1))
+    found.append(capture.compare(capture.recompute(entries, record=changed), []))
+    assert all(found), found
+    return found
+
+
+def check_lost_start_record():
+    """After a picture start lost in every lane, the picture inferred from TOTAL has no slice
+    count: EXTRACT_STATUS[7:4] and CAPTURE_TRIGGER[24:21] read 0, CAPTURE_PICTURE[15:12] holds
+    the four slices of the picture before it and [29] the blanked picture."""
+    from splitlink import capture
+    case, run, block, record, full, alone, live = record_capture("lost_start", before=2, after=1, fresh=True)
+    extractor = run.receiver.extractor
+    inside = run.receiver.release_cycle(source_line(case, 2, 6).block)
+    assert extractor.slices_at(inside) == 0, extractor.slice_history
+    assert capture.trigger_slices(record.trigger) == 0 and record.previous_slices == 4, hex(record.picture)
+    assert record.blanked and record.total == 0 and not record.picture >> 28 & 1, hex(record.picture)
+    assert decided(full, live) == live and not full.undetermined and not full.problems, full
+    return record
+
+
+def whole_loss_spec():
+    """Pictures of eight lines: every line start of picture 2 and the start of picture 3 lost,
+    one codeword a lane in each block so that the link stays up, and a bad block in one lane
+    later in picture 3."""
+    from splitlink import case as scenario
+    spec = {"seed": 45, "defaults": {"total": 8, "height": 6}, "pictures": [
+        {"slices": 8, "width": 512, "chunk": [40, 100]}, {"repeat": 2}, {"slices": 8, "width": 512, "chunk": [40, 100],
+                                                                          "repeat": 2}]}
+    source = scenario.from_spec(spec).source
+    first = source.lines[source.pictures[2].first_line].block
+    last = source.lines[source.pictures[3].first_line].block
+    spec["channel"] = [{"type": "codeword", "lane": lane, "codeword": codeword, "errors": 12,
+                        "at": {"picture": 2, "line": 0, "part": "timing", "block_offset": offset}}
+                       for offset in range(last - first + 1) for lane, codeword in [(0, 1), (1, 2), (2, 1), (3, 2)]]
+    spec["channel"].append({"type": "codeword", "lane": 2, "codeword": 3, "errors": 12,
+                            "at": {"picture": 3, "line": 5, "part": "payload", "slice": 2, "beat": 1}})
+    return spec
+
+
+def check_whole_loss_record():
+    """Line starts that pass a whole picture leave the extractor without a current picture:
+    EXTRACT_STATUS[7:4] and CAPTURE_TRIGGER[24:21] read 0 until the next picture start, and the
+    fields that the specification leaves open there are outside the masks."""
+    from splitlink import capture
+    from splitlink import case as scenario
+    case = scenario.from_spec(whole_loss_spec())
+    scenario.simulate(case, vary=False)
+    run = case.runs[0]
+    receiver = run.receiver
+    block = bad_blocks(run)[-1]
+    inside = receiver.release_cycle(source_line(case, 3, 6).block)
+    assert receiver.extractor.slices_at(inside) == 0, receiver.extractor.slice_history
+    assert any("continues past TOTAL" in message for _, message in run.log)
+    values, masks, _ = capture.expected_record(receiver, block, 1e18)
+    assert capture.trigger_slices(values["trigger"]) == 0 and values["trigger"] & capture.STATE_TAKEN
+    assert values["picture"] & masks["picture"] == 0, hex(values["picture"])
+    assert masks["picture"] & (capture.FIELD_PREVIOUS | capture.FIELD_BLANKED | capture.FIELD_PIC) == 0
+    assert masks["picture"] & 0xF << 8, hex(masks["picture"])
+    return values
 
 
 def check_meter_windows_add_up():

@@ -393,10 +393,10 @@ def check_capture_slice_count():
         [message for _, message in log if "bad block" in message]
     entries = captured_blocks(source, bad - 3, bad + 1, bad)
     trigger = (bad // fields.BLOCKS) & 0xFF | (bad % fields.BLOCKS) << 8 | 2 << 10 | 0x2 << 12 | 0x4 << 16
-    result = capture.recompute(entries, trigger | 8 << 21)
+    result = capture.recompute(entries, trigger | capture.STATE_TAKEN | 8 << 21)
     assert result.first_affected == (line.lc, source.pictures[1].pic), result.first_affected
     assert not result.undetermined, result.undetermined
-    other = capture.recompute(entries, trigger | 4 << 21)
+    other = capture.recompute(entries, trigger | capture.STATE_TAKEN | 4 << 21)
     assert other.first_affected == (line.lc + 1, source.pictures[1].pic), other.first_affected
     return result
 
@@ -409,9 +409,11 @@ EIGHT_CAPTURED = {"seed": 18, "defaults": {"slices": 8, "chunk": [60, 120]}, "pi
 def check_eight_slice_trigger():
     """CAPTURE_TRIGGER[24:21] of a bad block in an eight-slice picture holds 8, and the
     recompute of the kept blocks with it gives the receive model's decision."""
-    _, run = diag_checks.simulated(EIGHT_CAPTURED, "eight")
+    case = scenario.from_spec(EIGHT_CAPTURED)
+    scenario.simulate(case, vary=False)
+    run = case.runs[0]
     block = diag_checks.bad_blocks(run)[0]
-    assert capture.trigger_slice_count(run.receiver, block) == (8, True)
+    assert capture.trigger_slices(diag_checks.trigger_record(run.receiver, block)) == 8
     entries = capture.model_entries(run.receiver, block - 3, block + 1)
     result = capture.recompute(entries, diag_checks.trigger_record(run.receiver, block))
     live = capture.live_decision(run.receiver, block)

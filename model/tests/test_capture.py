@@ -59,6 +59,52 @@ def test_trigger_record_checked():
 
 
 # ----------------------------------------------------------------------------
+# Record of the extractor state
+# ----------------------------------------------------------------------------
+
+def test_rule3_at_long_line_from_record():
+    diag_checks.check_rule3_long_line()
+
+
+def test_gap_stretch_from_record():
+    diag_checks.check_gap_stretch()
+
+
+def test_first_kept_picture_from_previous_count():
+    diag_checks.check_kept_start_slices()
+
+
+def test_trigger_lane_under_skew():
+    diag_checks.check_lane_rule()
+
+
+def test_record_checked_against_kept_blocks():
+    diag_checks.check_record_disagreement()
+
+
+def test_lost_start_slice_counts():
+    diag_checks.check_lost_start_record()
+
+
+def test_whole_loss_slice_counts():
+    diag_checks.check_whole_loss_record()
+
+
+def test_record_fields_packed():
+    record = capture.CaptureRecord(
+        trigger=capture.STATE_TAKEN | capture.NEXT_TAKEN | 8 << 21, line=capture.line_word(0x3ABC, 0x9F1, True),
+        picture=capture.picture_word(0xC3, 8, 4, 0xFFF, True, False),
+        affected=capture.affected_word(0x1234, 0x5A, True), next=capture.next_word(0x2345, 1, 0, 300))
+    assert (record.newest_lc, record.newest_ln, record.line_known) == (0x3ABC, 0x9F1, True)
+    assert (record.pic, record.slices, record.previous_slices, record.total) == (0xC3, 8, 4, 0xFFF)
+    assert record.picture >> 28 == 1 and not record.blanked
+    assert record.affected_line == (0x1234, 0x5A)
+    assert record.next_start == (0x2345, 1, 0, 255)
+    assert capture.CaptureRecord(trigger=8 << 21, next=1).next_start is None
+    assert capture.CaptureRecord(trigger=8 << 21).slices is None
+
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 
@@ -72,7 +118,7 @@ def test_planted_bad_lane_word_dropped(monkeypatch):
 
 def test_planted_rule3_ignored(monkeypatch):
     diag_checks.rule_capture("rule3")
-    monkeypatch.setattr(capture, "picture_start_lost", lambda replay, newest, lc_next, headers: False)
+    monkeypatch.setattr(capture, "picture_start_lost", lambda replay, newest, lc_next, headers: (False, False))
     with pytest.raises(AssertionError):
         diag_checks.check_rule3_lost_start()
 

@@ -5,6 +5,7 @@
 import pytest
 
 import checks
+import diag_checks
 import slice_checks
 import test_link
 from splitlink import capture, crc, fields, rates, receive, rs, timing, transmit
@@ -292,6 +293,34 @@ def count_kept_at_picture_start(self, time, slices):
         ORIGINAL_SLICE_COUNT(self, time, slices)
 
 
+ORIGINAL_BLOCK_STATE = receive.Extractor.block_state
+
+
+def state_at_four_slices(self, time):
+    state = ORIGINAL_BLOCK_STATE(self, time)
+    state.slices = 4
+    return state
+
+
+def lose_picture_keeping_previous(self, time, picture, lc):
+    self.slice_count(time, 0)
+    return receive.PictureState(picture.pic, lc, time, known=False, blanked=True)
+
+
+def lose_picture_keeping_count(self, time, picture, lc):
+    return receive.PictureState(picture.pic, lc, time, known=False, blanked=True)
+
+
+def lanes_of_first_report(result):
+    """Lane fields checked as a release 2.0 record: the lanes of the trigger cycle only."""
+    value = result.trigger
+    block = next(item for item in result.blocks if item.tag == result.bad_tag)
+    lanes, lowest = (value >> 16) & 0xF, (value >> 10) & 3
+    if any(lanes >> lane & 1 and not block.flags[lane] for lane in range(fields.LANES)):
+        return ["lanes"]
+    return [] if block.flags[lowest] == (value >> 12) & 0xF else ["flags"]
+
+
 def eight_slice_schedule_check():
     try:
         slice_checks.check_eight_slice_schedule()
@@ -411,8 +440,24 @@ PLANTED = [
     ("source refuses nothing", slice_checks.check_source_keys, src, "check_picture", lambda index, spec: None),
     ("capture at four slices", slice_checks.check_capture_slice_count, capture, "trigger_slices",
      lambda record: 4),
-    ("trigger at four slices", slice_checks.check_eight_slice_trigger, receive.Extractor, "slices_at",
-     lambda self, time: 4),
+    ("trigger at four slices", slice_checks.check_eight_slice_trigger, receive.Extractor, "block_state",
+     state_at_four_slices),
+    ("rule 3 without CAPTURE_NEXT", diag_checks.check_rule3_long_line, capture.CaptureRecord, "next_start",
+     property(lambda self: None)),
+    ("record state ignored", diag_checks.check_gap_stretch, capture.Replay, "take_record",
+     lambda self, record, decision: None),
+    ("first kept picture at the current count", diag_checks.check_kept_start_slices, capture, "first_slices",
+     lambda record, decision: record.slices),
+    ("trigger lanes of the first report", diag_checks.check_lane_rule, capture, "trigger_problems",
+     lanes_of_first_report),
+    ("CAPTURE_NEXT not compared", diag_checks.check_record_disagreement, capture, "check_next",
+     lambda record, kept, blocks, target, decision: None),
+    ("previous count kept at an inferred start", diag_checks.check_lost_start_record, receive.Extractor,
+     "lose_picture", lose_picture_keeping_previous),
+    ("slice count kept at an inferred start", diag_checks.check_lost_start_record, receive.Extractor,
+     "lose_picture", lose_picture_keeping_count),
+    ("slice count kept without a current picture", diag_checks.check_whole_loss_record, receive.Extractor,
+     "lose_picture", lose_picture_keeping_count),
     ("PACKET_ERRORS without refusals", slice_checks.check_register_values, receive.Extractor, "queuing",
      lambda self: False),
     ("EXTRACT_STATUS without slice count", slice_checks.check_register_values, receive.Extractor,

@@ -68,23 +68,26 @@ package splitter_pkg;
   } ring_tag_t;
 
   // ---------------------------------------------------------------- capture record
-  // Extractor line state at each block start, and each recovered line start.
+  // Extractor state at each block start, before the block's changes, and
+  // each recovered line start. The state fields follow every cycle and are
+  // meant only where block_start is set.
   typedef struct packed {
-    logic        block_start;       // stage 3 at beat 0 of a block, before its changes
-    logic [1:0]  block_index;
+    logic        link_up;
+    logic        block_start;
+    logic [9:0]  block_tag;         // super-block count in 7:0, block index in 9:8
     logic        line_known;
     logic [13:0] newest_lc;
     logic [11:0] newest_ln;
     logic [7:0]  pic;
     logic [3:0]  slices;
     logic [3:0]  previous_slices;
-    logic [11:0] total;
+    logic [11:0] total;             // 0 without a clean parameter set
     logic        queuing;
     logic        blanked;
     logic        affected_valid;
     logic [13:0] affected_lc;
     logic [7:0]  affected_pic;
-    logic        line_start;        // a recovered line start taken by stage 3
+    logic        line_start;
     logic        picture_start;
     logic        inferred;
     logic [13:0] start_lc;

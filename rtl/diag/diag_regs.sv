@@ -40,6 +40,11 @@ module diag_regs (
   input  logic [12:0] capture_address,
   input  logic [31:0] capture_data,
   input  logic [31:0] capture_trigger,
+  input  logic [31:0] capture_flags,
+  input  logic [31:0] capture_line,
+  input  logic [31:0] capture_picture,
+  input  logic [31:0] capture_affected,
+  input  logic [31:0] capture_next,
   input  logic [11:0] capture_kept        [4],
   input  logic [31:0] meter_window,
   input  logic [31:0] meter_number,
@@ -102,7 +107,8 @@ module diag_regs (
   assign meter_register = word[1:0];
   assign histogram_lane = word[5:4];
   assign histogram_bin  = word[3:0];
-  assign decoded        = word <= 9'd12 || meter_area || word == 9'd40 || histogram_area;
+  assign decoded        = word <= 9'd13 || meter_area || (word >= 9'd32 && word <= 9'd35) ||
+                          word == 9'd40 || histogram_area;
 
   logic       hit;
   logic [8:0] request_word;
@@ -173,6 +179,11 @@ module diag_regs (
         9'd10:   read_value = {20'd0, capture_kept[2]};
         9'd11:   read_value = {20'd0, capture_kept[3]};
         9'd12:   read_value = meter_window;
+        9'd13:   read_value = capture_flags;
+        9'd32:   read_value = capture_line;
+        9'd33:   read_value = capture_picture;
+        9'd34:   read_value = capture_affected;
+        9'd35:   read_value = capture_next;
         default: read_value = 32'd0;
       endcase
   end

@@ -28,10 +28,11 @@ module diagnostics
   input  logic [3:0]  dec_uncorrectable [4],
   input  logic [15:0] dec_corrected     [4],
 
-  input  logic [3:0]  current_slices,
+  // The capture takes the slice count with the rest of the extractor state.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  extract_state_t extract_state,
+  input  logic [3:0]  current_slices,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  extract_state_t extract_state,
 
   output logic        playback_on,
   output logic        playback_valid,
@@ -46,6 +47,7 @@ module diagnostics
   // The lanes sit in their own bands of the die, so every decoder output is
   // registered once here before it fans out. The capture registers the
   // deframer outputs in its own lane blocks.
+  logic [3:0]  out_report;
   logic [3:0]  out_hit;
   logic [9:0]  out_tag      [4];
   logic        verdict      [4];
@@ -54,6 +56,7 @@ module diagnostics
 
   always_ff @(posedge clk)
     for (int l = 0; l < LANES; l++) begin
+      out_report[l]    <= dec_valid[l] && dec_index[l] == 8'd0 && !rst;
       out_hit[l]       <= dec_valid[l] && dec_index[l] == 8'd0 && dec_uncorrectable[l] != 4'd0 && !rst;
       out_tag[l]       <= dec_tag[l];
       verdict[l]       <= dec_valid[l] && dec_block_end[l] && !rst;
@@ -77,7 +80,8 @@ module diagnostics
   logic [3:0]  histogram_bin;
   logic [31:0] playback_control, playback_data, playback_status;
   logic [13:0] playback_address;
-  logic [31:0] capture_control, capture_data, capture_trigger;
+  logic [31:0] capture_control, capture_data, capture_trigger, capture_flags;
+  logic [31:0] capture_line, capture_picture, capture_affected, capture_next;
   logic [12:0] capture_address;
   logic [11:0] capture_kept [4];
   logic [31:0] meter_window, meter_number, histogram_value;
@@ -117,6 +121,11 @@ module diagnostics
     .capture_address        (capture_address),
     .capture_data           (capture_data),
     .capture_trigger        (capture_trigger),
+    .capture_flags          (capture_flags),
+    .capture_line           (capture_line),
+    .capture_picture        (capture_picture),
+    .capture_affected       (capture_affected),
+    .capture_next           (capture_next),
     .capture_kept           (capture_kept),
     .meter_window           (meter_window),
     .meter_number           (meter_number),
@@ -156,10 +165,11 @@ module diagnostics
     .frame_column      (frame_column),
     .frame_block_start (frame_block_start),
     .frame_tag         (frame_tag),
+    .dec_report        (out_report),
     .dec_hit           (out_hit),
     .dec_tag           (out_tag),
     .dec_uncorrectable (uncorrectable),
-    .current_slices    (current_slices),
+    .extract_state     (extract_state),
     .write_data        (access_data),
     .control_write     (capture_control_write),
     .address_write     (capture_address_write),
@@ -168,6 +178,11 @@ module diagnostics
     .address           (capture_address),
     .data              (capture_data),
     .trigger_record    (capture_trigger),
+    .flags_record      (capture_flags),
+    .line_record       (capture_line),
+    .picture_record    (capture_picture),
+    .affected_record   (capture_affected),
+    .next_record       (capture_next),
     .kept              (capture_kept)
   );
 

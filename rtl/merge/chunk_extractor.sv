@@ -16,7 +16,7 @@ module chunk_extractor
   input  logic              block_bad,
   input  logic              block_missed,
   input  logic [3:0]        lane_clean,
-  input  logic [1:0]        block_index,
+  input  logic [9:0]        block_tag,
 
   output logic              q_row_write     [2],
   output logic [11:0]       q_row_address   [2],
@@ -35,7 +35,7 @@ module chunk_extractor
   output logic              waiting_clean,
   output logic [7:0]        current_pic,
   output logic [13:0]       current_lc,
-  output logic [3:0]        current_slices,
+  output extract_state_t    extract_state,
   output logic              count_picture,
   output logic              count_line,
   output logic              count_chunk,
@@ -70,7 +70,7 @@ module chunk_extractor
   logic [7:0]   s1_index;
   logic         s1_bad;
   logic         s1_missed;
-  logic [1:0]   s1_block_index;
+  logic [9:0]   s1_block_tag;
   logic [31:0]  s1_word;
   logic         s1_recovered;
   logic [15:0]  s1_header_residue;
@@ -104,7 +104,7 @@ module chunk_extractor
     s1_index          <= beat_index;
     s1_bad            <= block_bad;
     s1_missed         <= block_missed;
-    s1_block_index    <= block_index;
+    s1_block_tag      <= block_tag;
     s1_recovered      <= |lane_clean;
     s1_word           <= lane_clean[0] ? beat[31:0]  :
                          lane_clean[1] ? beat[63:32] :
@@ -142,7 +142,7 @@ module chunk_extractor
   logic [7:0]   s2_index;
   logic         s2_bad;
   logic         s2_missed;
-  logic [1:0]   s2_block_index;
+  logic [9:0]   s2_block_tag;
   logic         s2_recovered;
   logic         s2_line_start;
   logic         s2_picture_start;
@@ -179,7 +179,7 @@ module chunk_extractor
     s2_index         <= s1_index;
     s2_bad           <= s1_bad;
     s2_missed        <= s1_missed;
-    s2_block_index   <= s1_block_index;
+    s2_block_tag     <= s1_block_tag;
     s2_recovered     <= s1_recovered;
     s2_line_start    <= s1_word[0];
     s2_picture_start <= s1_word[1];
@@ -466,7 +466,7 @@ module chunk_extractor
           pic_started_next = 1'b1;
         end else if (line_known && pic_started && param_ok && s2_wrap) begin
           if (s2_lost)
-            pic_started_next = 1'b0;
+            {pic_started_next, slices_four_next, slices_eight_next} = 3'b000;
           else begin
             new_picture      = 1'b1;
             inferred_picture = 1'b1;
@@ -821,7 +821,7 @@ module chunk_extractor
       q_tag_index[q]   <= tag_data_next.pic[2:0];
       q_tag_data[q]    <= tag_data_next;
     end
-    event_data <= {s2_block_index, s2_column, s2_picture_start, s2_lc};
+    event_data <= {s2_block_tag[9:8], s2_column, s2_picture_start, s2_lc};
   end
 
   always_ff @(posedge clk)
@@ -854,6 +854,41 @@ module chunk_extractor
   assign waiting_clean  = !clean_seen;
   assign current_pic    = cur_pic;
   assign current_lc     = cur_lc;
-  assign current_slices = {slices_eight, slices_four, 2'b00};
+
+  // ==========================================================================
+  // Line state for the capture
+  // ==========================================================================
+
+  logic [3:0] previous_slices;
+
+  always_ff @(posedge clk)
+    if (rst)
+      previous_slices <= '0;
+    else if (new_picture)
+      previous_slices <= {slices_eight, slices_four, 2'b00};
+
+  // The first affected line is chosen as the bad-block branch would choose
+  // it, so a good block reports the line that a bad one would have blanked.
+  always_ff @(posedge clk) begin
+    extract_state.link_up         <= write_enable && !rst;
+    extract_state.block_start     <= s2_valid && s2_index == 8'd0 && !rst;
+    extract_state.block_tag       <= s2_block_tag;
+    extract_state.line_known      <= line_known;
+    extract_state.newest_lc       <= cur_lc;
+    extract_state.newest_ln       <= cur_ln;
+    extract_state.pic             <= cur_pic;
+    extract_state.slices          <= {slices_eight, slices_four, 2'b00};
+    extract_state.previous_slices <= previous_slices;
+    extract_state.total           <= (pic_started && param_ok) ? total[11:0] : 12'd0;
+    extract_state.queuing         <= queuing;
+    extract_state.blanked         <= pic_started && pic_blank;
+    extract_state.affected_valid  <= line_known;
+    extract_state.affected_lc     <= older_open ? fill.lc  : newest.lc;
+    extract_state.affected_pic    <= older_open ? fill.pic : newest.pic;
+    extract_state.line_start      <= s2_valid && s2_index == 8'd0 && s2_recovered && s2_line_start && !rst;
+    extract_state.picture_start   <= s2_picture_start;
+    extract_state.inferred        <= inferred_picture;
+    extract_state.start_lc        <= s2_lc;
+  end
 
 endmodule

@@ -267,11 +267,11 @@ module merge_extract
   logic        heads_valid;
   logic [9:0]  sequence_number [4];
   logic [3:0]  head_flags      [4];
-  logic [1:0]  head_block_index;
+  logic [9:0]  head_block_tag;
   logic        compared_valid;
   logic [3:0]  older;
   logic [3:0]  compared_flags  [4];
-  logic [1:0]  compared_block_index;
+  logic [9:0]  compared_block_tag;
   logic [1:0]  settle;
   logic        decide;
   logic        releasing;
@@ -280,11 +280,11 @@ module merge_extract
   logic        release_bad;
   logic        release_missed;
   logic [3:0]  release_clean;
-  logic [1:0]  release_block_index;
+  logic [9:0]  release_block_tag;
 
   always_ff @(posedge clk) begin
     heads_valid      <= head_valid[0] && head_valid[1] && head_valid[2] && head_valid[3];
-    head_block_index <= head_tag[0][9:8];
+    head_block_tag   <= head_tag[0];
     for (int l = 0; l < 4; l++) begin
       sequence_number[l] <= {head_tag[l][7:0], head_tag[l][9:8]};
       head_flags[l]      <= head_uncorrectable[l];
@@ -295,7 +295,7 @@ module merge_extract
     compared_valid       <= heads_valid;
     for (int l = 0; l < 4; l++)
       compared_flags[l]  <= head_flags[l];
-    compared_block_index <= head_block_index;
+    compared_block_tag   <= head_block_tag;
     for (int l = 0; l < 4; l++) begin
       logic newer_seen;
       newer_seen = 1'b0;
@@ -345,7 +345,7 @@ module merge_extract
   always_ff @(posedge clk)
     if (matched) begin
       release_missed      <= missed && link_up;
-      release_block_index <= compared_block_index;
+      release_block_tag   <= compared_block_tag;
       release_bad         <= 1'b0;
       for (int l = 0; l < 4; l++) begin
         release_clean[l] <= compared_flags[l] == 4'd0;
@@ -368,7 +368,7 @@ module merge_extract
   logic         beat_bad;
   logic         beat_missed;
   logic [3:0]   beat_clean;
-  logic [1:0]   beat_block_index;
+  logic [9:0]   beat_block_tag;
 
   always_ff @(posedge clk)
     if (rst || merge_flush) begin
@@ -386,7 +386,7 @@ module merge_extract
     beat_bad         <= release_bad;
     beat_missed      <= release_missed;
     beat_clean       <= release_clean;
-    beat_block_index <= release_block_index;
+    beat_block_tag   <= release_block_tag;
   end
 
   // ==========================================================================
@@ -403,7 +403,7 @@ module merge_extract
     .block_bad             (beat_bad),
     .block_missed          (beat_missed),
     .lane_clean            (beat_clean),
-    .block_index           (beat_block_index),
+    .block_tag             (beat_block_tag),
     .q_row_write           (q_row_write),
     .q_row_address         (q_row_address),
     .q_row_data            (q_row_data),
@@ -419,7 +419,7 @@ module merge_extract
     .waiting_clean         (waiting_clean),
     .current_pic           (current_pic),
     .current_lc            (current_lc),
-    .current_slices        (current_slices),
+    .extract_state         (extract_state),
     .count_picture         (count_picture),
     .count_line            (count_line),
     .count_chunk           (count_chunk),
@@ -428,6 +428,6 @@ module merge_extract
     .count_blanked_picture (count_blanked_picture)
   );
 
-  assign extract_state = '0;
+  assign current_slices = extract_state.slices;
 
 endmodule

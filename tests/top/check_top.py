@@ -1125,8 +1125,14 @@ class Diagnostics:
                 return
         trigger = self.value("capture", name, capture_model.CAPTURE_TRIGGER)
         kept = [self.value("capture", name, capture_model.CAPTURE_KEPT + 4 * lane) for lane in range(4)]
-        result = capture_model.recompute(capture_model.read_folder(self.received, name), trigger,
-                                         None if None in kept else kept)
+        values = {register: self.value("capture", name, address)
+                  for register, address in capture_model.RECORD_REGISTERS}
+        values["trigger"] = trigger
+        record = capture_model.CaptureRecord.from_values(values)
+        result = capture_model.recompute(capture_model.read_folder(self.received, name),
+                                         kept=None if None in kept else kept, record=record)
+        for note in result.notes:
+            print("%s capture %s: %s" % (self.results.case, name, note))
         problems = capture_model.compare(result, wanted)
         for problem in problems:
             self.results.check(False, "capture", "capture %s: %s" % (name, problem))
