@@ -366,10 +366,13 @@ skipped, so the parser stays in step. A refusal changes no line's state and not 
 filled, so a line that lacks the refused slice stays incomplete and a line already complete stays
 complete. A four-slice picture therefore refuses a chunk with SLICE 4 to 7, whose header is valid.
 
-The current picture's slice count is cleared when a picture starts and set to SLICES when the
-picture's clean parameter packet is accepted, which the source order places before the picture's
-first chunk. The count is kept in the pipeline stage where chunks are accepted, so a chunk right
-behind a parameter packet with a new slice count is judged by the new count.
+The current picture's slice count is cleared when a picture starts, recovered or inferred from
+TOTAL, and set to SLICES when the picture's clean parameter packet is accepted, which the source
+order places before the picture's first chunk. It is also cleared at a line start that shows more
+than a whole picture lost, after which the extractor has no current picture until the next picture
+start, and while the link is down. The count is kept in the pipeline stage where chunks are
+accepted, so a chunk right behind a parameter packet with a new slice count is judged by the new
+count.
 
 4.5 Slice Steering and Chunk Queue
 ----------------------------------
@@ -478,9 +481,12 @@ memory holds one such picture with six blocks to spare, one of which serves as t
 While playback is on, one entry is sent to each deframer on 14 of every 15 dec cycles, which is
 exactly the 70 M columns/s of the link at the nominal reference frequency. Playback makes its own
 super-block headers (section 2.2) with the lane number, a count that starts at 0 and a valid header
-check, and sends one header before every fourth block. All four lanes are sent in step. The sequence
-is given in the following table. LAST, FILL and SPACE are fields of PLAYBACK_CONTROL, read at the
-start of each pass and of each spacing.
+check, and sends one header before every fourth block. All four lanes are sent in step. Each column
+is read from its EBR once each time it is sent, in the cycle in which the sequencer advances to it,
+and a host write to that column in the same cycle is forwarded to the lane output instead (section
+4.10, and the interface document, section 4.4, for the outcome). The sequence is given in the
+following table. LAST, FILL and SPACE are fields of PLAYBACK_CONTROL, read at the start of each pass
+and of each spacing.
 
 ============ ===================================================================================
 Part         Blocks sent
@@ -532,11 +538,30 @@ uncorrectable codeword, on the cycle in which column 0 of its block leaves the d
 trigger on uncorrectable is enabled, or a host write of TRIGGER_NOW. The trigger is taken whether
 the link is up or down, because the decoders run while the link is down once the flush has ended.
 After the trigger, each lane's ring takes POST more entries of its own and then stops, so every lane
-keeps 2,048 - POST entries written before the trigger cycle. The trigger record holds the tag of the
-triggering block, the lanes whose block in that cycle had an uncorrectable codeword, and their
-codeword flags. It also holds the slice count of the extractor's current picture in the trigger
-cycle, for either trigger, because the capture keeps no parameter packet and the recompute needs
-that count to tell whether a line is complete.
+keeps 2,048 - POST entries written before the trigger cycle.
+
+The trigger record holds the tag of the triggering block and each lane's codeword flags in that
+block. A decoder reports a block when the block's column 0 leaves it, and the lanes report one block
+at different cycles because of lane skew. Each lane keeps its last three reports, so a lane that
+reported the block before the trigger is found there, and a lane behind the triggering lane is taken
+when it reports the block. While the link is up, a lane can run at most about one block ahead of
+another, because a deskew FIFO of 512 columns holds one block of 239 data columns and at most about
+273 more, and three reports cover two blocks. A lane behind is waited for until it reports the
+block, or passed over when it reports a later one first. The record therefore does not depend on
+lane skew. The capture is done when every ring has stopped and every lane's report has been taken or
+passed over.
+
+The capture also records the extractor's state at the start of the triggering block, before that
+block changes it: the newest started line with its LC and LN, the current picture with its PIC,
+slice count, TOTAL and its queued and blanked state, the slice count held when that picture began,
+and the first affected line of rule 1 as the extractor would choose it for a bad block. The
+extractor finds the block by its super-block count and block index, so the state belongs to the bad
+block even when earlier blocks are still being parsed at the trigger. From that block on, the
+capture takes the first recovered line start with its LC, PS, whether it was inferred from TOTAL and
+its distance in blocks, which reaches the next line start at the longest line, well beyond the
+rings. These are what the kept blocks cannot always give: the slice count of a picture that started
+before them, the line state when a gap-only stretch runs past them, and the next line start for rule
+3. The capture holds no parameter packet.
 
 Column 0 of the triggering block is written 585 entries before the trigger cycle, which is two
 block times, the decoder's further 74 cycles and the capture pipeline. Each lane therefore keeps
@@ -553,26 +578,59 @@ POST  Blocks before the bad block Blocks after the bad block
 1,024 1                           5
 ===== =========================== ==========================
 
-From the kept entries of all four lanes, CAPTURE_TRIGGER and the CAPTURE_KEPT counts, the model
-decodes every complete block and redoes the blanking decision of section 5.3 for the block that the
+From the kept entries of all four lanes, the CAPTURE_KEPT counts and the record, the model decodes
+every complete block and redoes the blanking decision of section 5.3 for the block that the
 trigger names, as taken with the link up. Parsing restarts at the FHB beat of the first complete
 block, and a line whose first kept chunk is not slice 0 is taken to have had its earlier slices
-accepted. The picture that is current at the trigger takes the slice count of the trigger record,
-and a picture that starts within the kept blocks takes its own from its parameter packet. The kept
-blocks must hold the following for each rule.
+accepted. The kept blocks are used first, and the record gives what they cannot, as given in the
+following table. A picture start counts whether it was recovered or inferred from TOTAL. The record
+gives a PIC, an LN or a TOTAL only when CAPTURE_PICTURE[11:8] is not 0, because only a clean
+parameter set fixes them.
 
-- Rule 1 needs a chunk header of the line being filled at the bad block, or the timing word of
-  the newest started line when that line is complete, and a packet header of the affected
-  picture, which gives its PIC.
-- Rule 2 needs nothing more, because the timing word comes from the bad block itself.
-- Rule 3 needs every block up to the first later block whose recovered timing word starts a line,
-  the line number of the newest line before the bad block, and a chunk header after it, whose LC
-  less LN gives the first line of its picture.
+===================================== ==================================== =========================
+Value at the bad block                Kept blocks                          Record
+===================================== ==================================== =========================
+Slice count of the first kept picture --                                   CAPTURE_PICTURE[11:8]
+                                                                           with no picture start
+                                                                           before the bad block,
+                                                                           [15:12] with one
+Slice count of a later picture        Its parameter packet                 --
+Line being filled                     Its chunk headers                    --
+Newest line                           Its recovered timing word            CAPTURE_LINE[13:0]
+LN of the newest line                 LC less LN of a chunk header of its  CAPTURE_LINE[25:14]
+                                      picture
+PIC of the current picture            A chunk header or the parameter      CAPTURE_PICTURE[7:0]
+                                      packet
+TOTAL of the current picture          The parameter packet                 CAPTURE_PICTURE[27:16]
+Picture blanked from a line before    A kept bad block before it           CAPTURE_PICTURE[29]
+Next recovered line start             Its timing word after the bad block  CAPTURE_NEXT
+===================================== ==================================== =========================
 
-A line start k blocks after the bad block is kept when POST is at least 255 (k + 1) - 537. At the
-shortest line the next line start lies within two blocks of the bad block, so POST 256 covers all
-three rules. The host reads entry i of a lane, the i-th oldest kept entry, as a column word
-followed by a tag word.
+Each rule needs the following.
+
+- Rule 1 needs the line being filled, whether it is complete, for which the slice count of its
+  picture is needed, the newest line and the PIC of the first affected line's picture. The
+  result must equal CAPTURE_AFFECTED.
+- Rule 2 needs only the timing word of the bad block.
+- Rule 3 needs the newest line's LC and LN, the TOTAL of its picture, or that of the last clean
+  parameter set when the picture has none, and the next recovered line start. A next line start
+  with PS set, or one line count after the newest, blanks no further picture. Otherwise the line
+  numbers are continued from TOTAL, and when the next line's number reaches TOTAL its picture is
+  blanked entirely. A chunk header after the bad block that names a later line places the first
+  line of its picture at its LC less LN, and that placing must agree, as must CAPTURE_NEXT[15].
+
+Where the kept blocks and the record both give a value, the two must agree, and the lane fields of
+CAPTURE_TRIGGER and CAPTURE_FLAGS must equal the codeword flags of the recomputed bad block. A
+line start k blocks after the bad block is kept when POST is at least 255 (k + 1) - 537. At the
+longest line of 7,600 tx cycles the next line start can lie 15 blocks after the bad block, beyond
+every POST, so rule 3 at long lines rests on CAPTURE_NEXT. The interface document gives in its
+section 4.4 the conditions that the recompute still cannot decide.
+
+The host reads entry i of a lane, the i-th oldest kept entry, as a column word followed by a tag
+word. A ring is never read and written at one address in one cycle. A host read of the entry that
+the running ring writes in the same cycle does not read the memory and returns the word being
+written, so before DONE such a read gives the newest entry. After DONE the rings are stopped and
+every entry reads as kept.
 
 4.9.3 Rate Meters and Histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,6 +649,90 @@ the window number takes a snapshot of the lane's three counts, which the next th
 Each lane has a histogram of ten bins, codewords with 0 to 8 corrected symbols and uncorrectable
 codewords. The bins count from the end of a dec reset or from a host clear of the lane, stop at
 0xFFFFFFFF and are kept in one EBR.
+
+4.10 Block RAMs
+---------------
+
+The image uses 133 DP16KD blocks. What an EBR returns when one port reads an address that the other
+port writes in the same cycle is not confirmed for the device, so no unit lets this happen. Where
+both ports run on one clock, the RTL keeps read and write apart by construction or by forwarding,
+and a simulation check at the RAM stops the testbench when they meet. Where the ports run on
+different clocks, a crossing rule keeps an entry's read away from its writes. The block RAMs are
+given in the following table.
+
+=============== ======================== ===== ========== ==========================================
+Unit            Memory                   EBRs  Clocks     Read kept apart from write by
+=============== ======================== ===== ========== ==========================================
+Lane receiver   FIFO to dec, 512 x 36,   4     rx write,  Gray pointers through two flip-flops. An
+                one a lane                     dec read   entry is read at least three dec cycles
+                                                          after its write and written again at
+                                                          least four rx cycles after its read, and
+                                                          full is asserted one entry early.
+Reed-Solomon    Column memory, 1,024 x   8     dec        Four blocks addressed by block number
+decoder         32, two a lane                            modulo 4. Column j of block b is read 76
+                                                          cycles after column j of block b+2 is
+                                                          written, while block b+2 or b+3 is being
+                                                          written, so the block fields differ. The
+                                                          read comes at least 586 cycles after the
+                                                          column's write and 434 before its next.
+Reed-Solomon    Error memory, 512 x 32,  4     dec        Two blocks addressed by block parity.
+decoder         one a lane                                Column j of block b is read at least 253
+                                                          cycles before the search of block b+2
+                                                          writes it, because that search starts
+                                                          only after block b+2 has entered. The
+                                                          search of block b+1 writes the other
+                                                          half.
+Lane merge      Deskew FIFO, 512 x 32,   4     dec        The reader takes only columns of blocks
+                one a lane                                whose verdict is queued, below the
+                                                          commit pointer. The writer writes at or
+                                                          above the commit pointer and within 511
+                                                          columns of the read pointer, so the low
+                                                          nine bits of the two addresses differ.
+Chunk queue     Rows, 4,096 x 4 a bank,  64    dec write, Every used read at least 5 µs after the
+                32 a queue                     tx read    row's last write and 5 µs before its next
+                                                          (section 10.4).
+Playback        Columns, 4,096 x 4 a     32    dec        The play port reads a column only in the
+                bank, eight a lane                        cycle in which the sequencer advances to
+                                                          it. A host write to that column in that
+                                                          cycle is not read from the EBR but
+                                                          forwarded to the lane output.
+Capture         Rings, 2,048 x 9 a       16    dec        The ring writes at its write pointer, and
+                bank, four a lane                         a host read of the entry written in that
+                                                          cycle does not read the EBR but takes
+                                                          the word being written.
+Histograms      Bins, 64 x 32, 40 used   1     dec        The update engine reads in its issue step
+                                                          and writes in its write step, one step a
+                                                          cycle, and a host read takes an issue
+                                                          step of its own.
+Total                                    133
+=============== ======================== ===== ========== ==========================================
+
+Each block RAM on one clock carries a simulation check (``ram_check``) on its own enables and
+addresses. It reports a read and a write of one address in one cycle as an error, which stops the
+top-level, coverage and register-meeting testbenches and fails the case, and fails the four-state
+run. Synthesis defines SYNTHESIS, which removes the check.
+
+The small tables are LUT RAMs (TRELLIS_DPR16X4), which write at the clock edge and read without a
+clock. A read in the cycle of a write returns the old word, as a register would, so a LUT RAM on
+one clock has no collision. Those written in dec are read in tx under the rules of section 7. They
+are given in the following table.
+
+=============== ============================== ===== ========== ===================================
+Unit            Memory                         Cells Clocks     Rule
+=============== ============================== ===== ========== ===================================
+Reed-Solomon    Block tags, 4 x 10             12    dec        one clock
+decoder         Decision counts, 2 x 16        16    dec        one clock
+Lane merge      Verdict queue, 4 x 14          16    dec        one clock
+Chunk queue     Slot descriptors, 32 entries   80    dec write, every used read at least 5 µs
+                                                     tx read    after the last write and before
+                                                                the next (section 10.4)
+Chunk queue     Ring tags, 8 entries           6     dec write, as slot descriptors
+                                                     tx read
+Panel timing    Event delay queue              16    tx         one clock
+Timing events   FIFO to tx, 16 x 25            7     dec write, Gray pointers through two
+                                                     tx read    flip-flops
+Total                                          153
+=============== ============================== ===== ========== ===================================
 
 5 Link State and Blanking
 =========================
@@ -956,7 +1098,7 @@ The deframer needs no RAM, because the column format already presents one symbol
 per cycle, so the requirements' four RAMs per deframer are not used. The diagnostics need 32 EBRs of
 4,096 x 4 for the playback memory (section 4.9.1), so that the four lanes are read in one cycle, 16 of 2,048 x 9 for the capture rings (section
 4.9.2) and one for the histograms, 40 bins of 32 bits. Their LUTs are the playback sequencer and
-header maker (about 300), the capture ring addresses and trigger (about 400), twelve meter counters
+header maker (about 300), the capture ring addresses, trigger and record (about 1,000), twelve meter counters
 and their snapshots (about 600), the histogram update (about 200) and the register block with its
 read multiplexer (about 1,000), near the requirements' estimate of 2,500. The device has 83,640 LUTs
 and 208 EBRs. The estimate uses 54% of the LUTs and 64% of the EBRs, which leaves room for
