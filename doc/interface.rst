@@ -471,7 +471,8 @@ super-block of 14.6 µs.
    lane, write 1 to INPUT_ORDER and run the taps again. When no tap counts for any lane with either
    order, the firmware reports a failure and stops. Otherwise, for each lane, take the middle tap
    of its longest run of counting taps, and write it to all four pairs of that lane through
-   DELAY_TAP.
+   DELAY_TAP. Of two runs of equal length, take the one whose middle lies nearer tap 62, because
+   a run at either end of the taps can be an eye cut short by the end of the delay line.
 2. Hold. Wait until every lane is locked, which here means LANE_STATUS bit 0 set and bits 7:4
    zero, read at least one super-block after the taps were written, so that a lane still locked
    at an old bit offset is not taken. Then set HOLD in every lane's LANE_CONTROL. The flywheel
@@ -479,8 +480,8 @@ super-block of 14.6 µs.
 3. Sweep. For t of 0 to 124 in steps of 4, write t to DELAY_TAP_ALL, wait one super-block, write
    each lane's PAIR_MISSES to clear it, wait four super-blocks and read PAIR_MISSES of every lane.
    Each pair's count is the number of its four sync patterns that were received wrong at tap t.
-4. Centre. For each pair, take the middle tap of its longest run of taps with a count of 0, and
-   write the 16 taps through DELAY_TAP.
+4. Centre. For each pair, take the middle tap of its longest run of taps with a count of 0, of
+   two equal runs the one nearer tap 62, and write the 16 taps through DELAY_TAP.
 5. Check. Clear HOLD, wait until every lane is locked, clear SYNC_MISS_COUNT, PAIR_MISSES and each
    lane's UNCORRECTABLE, and read them again after 16 super-blocks. All must be 0.
 
@@ -513,3 +514,29 @@ release 1.0. The specification lists every change of the release in its section 
 - PACKET_ERRORS also counts chunks refused at acceptance in a picture being queued (section 4.3).
 - CAPTURE_TRIGGER bits 24:21 give the slice count of the extractor's current picture at the
   trigger, where they read 0 in release 1.0 (section 4.4).
+
+7 Changes from Release 2.0
+==========================
+
+Release 2.1 keeps the link and output formats, pins and clocks of release 2.0. It changes the
+registers and rules below, which the sections named give in full, and the specification lists
+every change of the release in its section 15.
+
+- VERSION reads 0x00020100 (section 4.1).
+- INPUT_ORDER (section 4.2) selects the bit order of the IDDRX2F, and a change of it unlocks every
+  lane.
+- OUTPUT_ORDER (section 4.5) selects the bit order of the ODDRX2F for the data and the forwarded
+  clock of both links.
+- After configuration every DELAYF starts at tap 64 and is stepped to DELAY_TAP (section 4.2).
+- The bring-up procedure finds the input order in its coarse step, and of two runs of taps of
+  equal length it takes the one nearer the middle of the taps (section 5).
+- EXTRACT_STATUS bits 7:4 read 0 also after line starts that show more than a whole picture lost
+  (section 4.3).
+- CAPTURE_TRIGGER takes each lane's flags from its report of the triggering block, before or after
+  the trigger cycle, takes the slice count at the start of the triggering block at the extractor,
+  and adds LANES_TAKEN, STATE_TAKEN and NEXT_TAKEN. DONE waits for LANES_TAKEN (section 4.4).
+- CAPTURE_FLAGS, CAPTURE_LINE, CAPTURE_PICTURE, CAPTURE_AFFECTED and CAPTURE_NEXT are new, and the
+  conditions that the recompute of a capture cannot decide are listed (section 4.4).
+- A PLAYBACK_DATA write in the cycle of the read of its column, or earlier, sends the new column in
+  that pass, where release 2.0 left the order free. A CAPTURE_DATA read of the entry that the
+  running ring writes in that cycle returns the word being written (section 4.4).

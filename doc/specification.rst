@@ -1399,3 +1399,59 @@ changes are listed below by subject, each with the sections that now hold it.
 
 The interface document gives the registers in its section 4 and lists the same changes in its
 section 6.
+
+15 Changes from Release 2.0
+===========================
+
+Release 2.1 removes risks that release 2.0 left for boards in the field and for their firmware, on
+the pins, clocks, memories and floorplan of release 2.0. Its rules are given in the sections above,
+and the changes are listed below by subject, each with the sections that now hold it.
+
+15.1 Block RAMs
+---------------
+
+- No block RAM is read and written at one address in one cycle. The playback memory reads a column
+  only when the sequencer advances to it and forwards a host write to that column in that cycle,
+  and the capture ring forwards the word it writes to a host read of the same entry (sections
+  4.9.1, 4.9.2 and 4.10).
+- Every block RAM on one clock carries a simulation check of that rule, and section 4.10 gives for
+  each block RAM why its ports cannot meet.
+
+15.2 Bit Order and Delay Taps
+-----------------------------
+
+- INPUT_ORDER selects whether Q0 or Q3 of each IDDRX2F is the earliest bit, and a change of it
+  unlocks every lane (sections 2.1 and 4.1).
+- OUTPUT_ORDER selects whether D0 or D3 of each ODDRX2F carries bit 4p+3, for the data and the
+  forwarded clock of both links (section 4.7).
+- Every DELAYF is loaded at tap 64 after configuration and stepped from there, so the tap sweeps
+  do not depend on its direction (section 4.1).
+
+15.3 Capture
+------------
+
+- The trigger record takes each lane's codeword flags from that lane's report of the triggering
+  block, so lane skew does not change it, and the capture is done only when every lane's report
+  is taken or passed over (section 4.9.2).
+- The capture records the extractor's state at the start of the triggering block and the first
+  recovered line start after it (section 4.9.2).
+- The recompute uses the kept blocks first and takes the slice count of the first kept picture,
+  the line state at the bad block and the next line start from the record, and it fails where the
+  kept blocks and the record differ (section 4.9.2).
+
+15.4 Slice Count
+----------------
+
+- The extractor's slice count is also cleared at a line start that shows more than a whole
+  picture lost, after which the extractor has no current picture until the next picture start
+  (section 4.4).
+
+15.5 Registers
+--------------
+
+- VERSION reads 0x00020100.
+- INPUT_ORDER, OUTPUT_ORDER, CAPTURE_FLAGS, CAPTURE_LINE, CAPTURE_PICTURE, CAPTURE_AFFECTED and
+  CAPTURE_NEXT are new, and CAPTURE_TRIGGER gains bits 25 to 27.
+
+The interface document gives the registers in its section 4 and lists the same changes in its
+section 7.

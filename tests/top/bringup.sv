@@ -96,20 +96,29 @@ module input_bringup;
     tb_splitter.check(1'b0, {"bring-up: ", what});
   endtask
 
-  // First and last point of the longest run of set flags, the lowest on a
-  // tie, or -1 for both when no flag is set
+  // First and last point of the longest run of set flags, or -1 for both
+  // when no flag is set. Of two runs of one length the one whose middle lies
+  // nearer the middle of the tap range is taken, because a run at either end
+  // of the range can be an eye cut short by the end of the delay line.
   task automatic longest_run(input bit flags [POINTS], output integer first, output integer last);
     integer start;
-    first = -1;
-    last  = -1;
-    start = -1;
+    integer offset;
+    integer best_offset;
+    first       = -1;
+    last        = -1;
+    start       = -1;
+    best_offset = 0;
     for (integer point = 0; point <= POINTS; point++) begin
       if (point < POINTS && flags[point]) begin
         if (start < 0) start = point;
       end else if (start >= 0) begin
-        if (first < 0 || point - 1 - start > last - first) begin
-          first = start;
-          last  = point - 1;
+        offset = start + point - 1 - (POINTS - 1);
+        if (offset < 0) offset = -offset;
+        if (first < 0 || point - 1 - start > last - first ||
+            (point - 1 - start == last - first && offset < best_offset)) begin
+          first       = start;
+          last        = point - 1;
+          best_offset = offset;
         end
         start = -1;
       end
