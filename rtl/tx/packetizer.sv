@@ -228,7 +228,7 @@ module packetizer
   token_t      [5:1] token;
 
   // A row lasts four cycles and a chunk at least eight, so these can lag by
-  // one.
+  // two.
   always_ff @(posedge clk) begin
     row_address_next <= row_read_address + 1'b1;
     last_row         <= rows_left == 7'd1;
@@ -238,6 +238,139 @@ module packetizer
     current_after    <= chunk_after[chunk];
   end
 
+  // Steps of the next cycle
+  //
+  // Every change of phase, row or chunk is decided a cycle early into a step
+  // flag, so that each enable of the sequencer state is one LUT from a
+  // flip-flop. The decision is taken in the cycle before the last word of a
+  // header or row, from state that changes only on such a last word.
+  logic        plan_phase;
+  phase_t      plan_target;
+  logic        plan_param;
+  logic        plan_rows;
+  logic        plan_chunk;
+  logic        plan_read;
+  logic [11:0] plan_address;
+
+  logic        step_phase;
+  phase_t      step_target;
+  logic        step_param;
+  logic [2:0]  step_param_row;
+  logic        step_rows;
+  logic        step_rows_load;
+  logic        step_chunk;
+  logic        step_chunk_first;
+  logic        step_read;
+  logic [11:0] step_address;
+
+  logic        before_last_word;
+
+  assign before_last_word = word_index == 2'd2;
+
+  always_comb begin
+    plan_phase   = 1'b0;
+    plan_target  = IDLE;
+    plan_param   = 1'b0;
+    plan_rows    = 1'b0;
+    plan_chunk   = 1'b0;
+    plan_read    = 1'b0;
+    plan_address = {RING_PREFIX, pic[2:0], 5'd0};
+
+    unique case (phase)
+      IDLE: ;
+
+      PREPARE:
+        if (prepare_count == 4'(PREPARE_LAST - 1)) begin
+          plan_phase  = 1'b1;
+          plan_target = SYNC;
+        end else if (prepare_count == 4'(PREPARE_LAST)) begin
+          plan_phase  = 1'b1;
+          plan_target = LINE_WORD;
+        end
+
+      SYNC: begin
+        plan_phase = 1'b1;
+        if (param_present) begin
+          plan_target = PARAM_HEADER;
+        end else if (chunk_any) begin
+          plan_target = CHUNK_HEADER;
+          plan_chunk  = 1'b1;
+        end
+      end
+
+      LINE_WORD: ;
+
+      PARAM_HEADER: begin
+        plan_phase  = before_last_word;
+        plan_target = PARAM_PAYLOAD;
+        plan_param  = before_last_word;
+        plan_read   = before_last_word;
+      end
+
+      PARAM_PAYLOAD: begin
+        plan_address = {RING_PREFIX, pic[2:0], 2'b00, param_row + 1'b1};
+        if (param_row != 3'(PARAM_ROWS - 1)) begin
+          plan_param = before_last_word;
+          plan_read  = before_last_word;
+        end else begin
+          plan_phase = before_last_word;
+          if (chunk_any) begin
+            plan_target = CHUNK_HEADER;
+            plan_chunk  = before_last_word;
+          end
+        end
+      end
+
+      CHUNK_HEADER: begin
+        plan_phase   = before_last_word;
+        plan_target  = CHUNK_PAYLOAD;
+        plan_rows    = before_last_word;
+        plan_read    = before_last_word;
+        plan_address = current_base;
+      end
+
+      CHUNK_PAYLOAD: begin
+        plan_address = row_address_next;
+        if (!last_row) begin
+          plan_rows = before_last_word;
+          plan_read = before_last_word;
+        end else begin
+          plan_phase = before_last_word;
+          if (current_more) begin
+            plan_target = CHUNK_HEADER;
+            plan_chunk  = before_last_word;
+          end
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (rst || line_start) begin
+      step_phase <= 1'b0;
+      step_param <= 1'b0;
+      step_rows  <= 1'b0;
+      step_chunk <= 1'b0;
+      step_read  <= 1'b0;
+    end else begin
+      step_phase <= plan_phase;
+      step_param <= plan_param;
+      step_rows  <= plan_rows;
+      step_chunk <= plan_chunk;
+      step_read  <= plan_read;
+    end
+
+  always_ff @(posedge clk) begin
+    step_target      <= plan_target;
+    step_param_row   <= phase == PARAM_HEADER ? 3'd0 : param_row + 1'b1;
+    step_rows_load   <= phase == CHUNK_HEADER;
+    step_chunk_first <= phase == SYNC || phase == PARAM_PAYLOAD;
+    step_address     <= plan_address;
+  end
+
+  // Sequencer state
   always_ff @(posedge clk) begin
     row_read <= 1'b0;
     line_cut <= 1'b0;
@@ -265,85 +398,31 @@ module packetizer
       row_read_address <= {RING_PREFIX, line_pic[2:0], 5'd0};
 
     end else begin
-      unique case (phase)
-        IDLE: ;
+      if (phase == PREPARE)
+        prepare_count <= prepare_count + 1'b1;
 
-        PREPARE: begin
-          prepare_count <= prepare_count + 1'b1;
-          if (prepare_count == 4'(PREPARE_LAST))
-            phase <= SYNC;
-        end
+      if (phase == LINE_WORD)
+        word_index <= '0;
+      else if (phase == PARAM_HEADER || phase == PARAM_PAYLOAD ||
+               phase == CHUNK_HEADER || phase == CHUNK_PAYLOAD)
+        word_index <= word_index + 1'b1;
 
-        SYNC:
-          phase <= LINE_WORD;
+      if (step_phase)
+        phase <= step_target;
 
-        LINE_WORD: begin
-          word_index <= '0;
-          if (param_present) begin
-            phase <= PARAM_HEADER;
-          end else if (chunk_any) begin
-            phase <= CHUNK_HEADER;
-            chunk <= chunk_first;
-          end else begin
-            phase <= IDLE;
-          end
-        end
+      if (step_param)
+        param_row <= step_param_row;
 
-        PARAM_HEADER: begin
-          word_index <= word_index + 1'b1;
-          if (word_index == 2'd3) begin
-            phase            <= PARAM_PAYLOAD;
-            param_row        <= '0;
-            row_read         <= 1'b1;
-            row_read_address <= {RING_PREFIX, pic[2:0], 5'd0};
-          end
-        end
+      if (step_rows)
+        rows_left <= step_rows_load ? current_rows : rows_left - 1'b1;
 
-        PARAM_PAYLOAD: begin
-          word_index <= word_index + 1'b1;
-          if (word_index == 2'd3) begin
-            if (param_row != 3'(PARAM_ROWS - 1)) begin
-              param_row        <= param_row + 1'b1;
-              row_read         <= 1'b1;
-              row_read_address <= {RING_PREFIX, pic[2:0], 2'b00, param_row + 1'b1};
-            end else if (chunk_any) begin
-              phase <= CHUNK_HEADER;
-              chunk <= chunk_first;
-            end else begin
-              phase <= IDLE;
-            end
-          end
-        end
+      if (step_chunk)
+        chunk <= step_chunk_first ? chunk_first : current_after;
 
-        CHUNK_HEADER: begin
-          word_index <= word_index + 1'b1;
-          if (word_index == 2'd3) begin
-            phase            <= CHUNK_PAYLOAD;
-            rows_left        <= current_rows;
-            row_read         <= 1'b1;
-            row_read_address <= current_base;
-          end
-        end
-
-        CHUNK_PAYLOAD: begin
-          word_index <= word_index + 1'b1;
-          if (word_index == 2'd3) begin
-            if (!last_row) begin
-              rows_left        <= rows_left - 1'b1;
-              row_read         <= 1'b1;
-              row_read_address <= row_address_next;
-            end else if (current_more) begin
-              phase <= CHUNK_HEADER;
-              chunk <= current_after;
-            end else begin
-              phase <= IDLE;
-            end
-          end
-        end
-
-        default:
-          phase <= IDLE;
-      endcase
+      if (step_read) begin
+        row_read         <= 1'b1;
+        row_read_address <= step_address;
+      end
     end
   end
 
