@@ -120,3 +120,10 @@ long:
 
 .PHONY: FORCE
 FORCE:
+
+# ---------------------------------------------------------------- equivalence (not in CI)
+# The packetizer of release 2.1 against that of release 2.0, both outputs.
+.PHONY: equiv
+equiv:
+	flow/equiv.sh $(BUILD)/equiv/half0 packetizer rtl/tx/packetizer.sv 95c5a60 HALF=0
+	flow/equiv.sh $(BUILD)/equiv/half1 packetizer rtl/tx/packetizer.sv 95c5a60 HALF=1

@@ -124,7 +124,7 @@ The ctl registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  ID               RO     0x4653504C  Identification
-0x004  VERSION          RO     0x00020000  Release 2.0
+0x004  VERSION          RO     0x00020100  Release 2.1
 0x008  SCRATCH          RW     0x00000000  Free for host use
 0x00C  CONTROL          RW     0x00000000  [0] rx reset, [1] dec reset, [2] tx reset, [3] link
                                            reset, held while set
@@ -327,9 +327,9 @@ triggering block, that is when beat 0 of that block reaches the extractor's line
 any change that the block makes. The block is the first one that the extractor starts after the
 trigger with the triggering block's super-block count and block index. After TRIGGER_NOW alone it is
 the first block that the extractor starts after the trigger. The state is not taken, and STATE_TAKEN
-stays 0, when the link goes down after the trigger and before that block, or when the extractor
-starts a later block first. CAPTURE_AFFECTED names the line that blanking rule 1 would take for a
-bad block at that point (specification, section 5.3), also when the block is good.
+stays 0, when the link is down at that block or goes down after the trigger and before it, or when
+the extractor starts a later block first. CAPTURE_AFFECTED names the line that blanking rule 1 would
+take for a bad block at that point (specification, section 5.3), also when the block is good.
 
 CAPTURE_NEXT is taken at the first recovered line start in a block that the extractor starts after
 the triggering block, while the link stays up. Its block count is 1 for the block right after the
@@ -396,9 +396,15 @@ on                                        down. Other fields are read at the nex
 Arm in the cycle of a trigger             The arm wins. TRIGGERED stays clear and the trigger
                                           is not taken.
 CAPTURE_DATA read before DONE             The entry is read as it is at that moment. Its content
-                                          and the kept count can change before DONE. An entry
-                                          that its ring writes in the cycle of the read returns
-                                          the word being written.
+                                          and the kept count can change before DONE. While a ring
+                                          runs, the entries of a read whose request reaches the
+                                          diagnostics in cycle R are numbered from the columns
+                                          that reached the diagnostics before cycle R - 2, entry 0
+                                          being the oldest of them still kept. A column enters its
+                                          ring two cycles after it reaches the diagnostics, so the
+                                          columns that reached the diagnostics in R - 2 and R - 1,
+                                          where there are any, have overwritten the oldest entries
+                                          in that order and are returned in their place.
 METER_WINDOW write                        The window in progress ends without being published
                                           and a new window of the new length starts in the
                                           second cycle after the write. A window ending in the

@@ -628,9 +628,9 @@ section 4.4 the conditions that the recompute still cannot decide.
 
 The host reads entry i of a lane, the i-th oldest kept entry, as a column word followed by a tag
 word. A ring is never read and written at one address in one cycle. A host read of the entry that
-the running ring writes in the same cycle does not read the memory and returns the word being
-written, so before DONE such a read gives the newest entry. After DONE the rings are stopped and
-every entry reads as kept.
+the running ring writes in the same cycle does not read the memory and takes the word being
+written, so before DONE the oldest entries can read as the newest columns (interface document,
+section 4.4). After DONE the rings are stopped and every entry reads as kept.
 
 4.9.3 Rate Meters and Histograms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -209,10 +209,8 @@ module capture
 
   // The state is taken at the first block start of the extractor after the
   // trigger that carries the trigger's tag, or at any block start after
-  // TRIGGER_NOW alone. A drop of the link, or a later block, ends the wait.
+  // TRIGGER_NOW alone. The link down, or a later block, ends the wait.
   extract_state_t state;
-  logic           link_was_up;
-  logic           link_dropped;
   logic           state_wait;
   logic           state_any;
   logic           state_taken;
@@ -225,7 +223,6 @@ module capture
   always_ff @(posedge clk)
     state <= extract_state;
 
-  assign link_dropped = link_was_up && !state.link_up;
   assign state_match  = state.block_start && (state_any || state.block_tag == record_tag);
   assign distance_now = next_distance == 8'd255 ? 8'd255 : next_distance + 8'd1;
 
@@ -249,7 +246,7 @@ module capture
       end
 
       if (state_wait) begin
-        if (link_dropped || (state.block_start && !state_any && newer(state.block_tag, record_tag)))
+        if (!state.link_up || (state.block_start && !state_any && newer(state.block_tag, record_tag)))
           state_wait <= 1'b0;
         else if (state_match) begin
           state_wait      <= 1'b0;
@@ -263,7 +260,7 @@ module capture
       end
 
       if (next_wait) begin
-        if (link_dropped)
+        if (!state.link_up)
           next_wait <= 1'b0;
         else if (state.block_start) begin
           next_distance <= distance_now;
@@ -275,10 +272,6 @@ module capture
         end
       end
     end
-
-  always_ff @(posedge clk)
-    if (rst) link_was_up <= 1'b0;
-    else     link_was_up <= state.link_up;
 
   // ==========================================================================
   // Records

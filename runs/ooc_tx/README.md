@@ -148,3 +148,46 @@ seeds 2 to 4 in the build folder.
 
 The timing generator gained 167 flip-flops only to carry the four lengths of each queue through
 its three stages to the packetizer.
+
+## 6 Release 2.1
+
+On the full image of release 2.0, seed 1 met tx_clk at 144.18 MHz against 140, because the
+packetizer of output 1 ran from its phase register through six LUTs into the enable of the chunk
+index (6.94 ns, 5.23 ns of it in routing). Out of context the same packetizer reached 236.24 MHz,
+so the unit's Fmax did not show the problem: the path only grew long when the full image spread
+the packetizer's fanout. The sequencer now takes each change of phase, parameter row, chunk, rows
+left and read address from a step flag registered in the cycle before the last word of a header
+or row, from state that changes only on such a word. Every sequencer enable is then one LUT deep.
+The phase encoding is kept, because the word pipeline's tokens carry it.
+
+The LUT levels in front of the sequencer registers, counted in the flattened netlist of the whole
+design, are given in the following table.
+
+| Register pin          | Release 2.0 | Release 2.1 |
+|-----------------------|-------------|-------------|
+| chunk enable          | 6           | 1           |
+| phase enable          | 6           | 1           |
+| phase data            | 5           | 1           |
+| param_row enable      | 4           | 1           |
+| rows_left enable      | 3           | 1           |
+| prepare_count enable  | 2           | 1           |
+
+Out of context (`flow/ooc.sh packetizer 187`, seeds 1 to 3) the packetizer reaches the following.
+
+| Seed | Release 2.0 (MHz) | Worst path           | Release 2.1 (MHz) | Worst path               |
+|------|-------------------|----------------------|-------------------|--------------------------|
+| 1    | 236.24            | phase to rows_left   | 236.85            | token to data_word       |
+| 2    | 243.78            | token to fixed_word  | 243.49            | token to fixed_word      |
+| 3    | 237.36            | token to fixed_word  | 234.74            | token to fixed_word      |
+
+It uses 1,371 LUT4 and 989 flip-flops (1,354 and 964 before). `make equiv` proves the new
+packetizer equal to that of commit 95c5a60 for both outputs: Yosys's equivalence induction over
+every matched register and output (1,113 points, all proven) and a 12-cycle check from reset with
+every register zero at power-up. Power-up states other than zero rest on the four-state run. The
+script was seen to fail on a copy whose line-start read address was off by one row.
+
+A full-size run of the release 2.0 netlist with only this packetizer (commit 84f7401 and the new
+file, seeds 1 to 3) gave tx_clk 154.25, 151.03 and 159.90 MHz. On every seed the worst tx path
+then ran from a queue block RAM's output to its read data register (5.05 ns of EBR clock to
+output and 1.44 to 1.58 ns of routing), not through a packetizer. runs/release_2.1 gives the
+figures of the release image.
