@@ -77,7 +77,9 @@ fi
 # Each fault gives one meeting the wrong outcome in a copy of one file, and
 # the run must fail on the rule that names that meeting.
 
-plants=(counter arm histogram events playback event_counter)
+plants=(counter arm histogram events playback event_counter input_order output_order lanes_recent lanes_passed
+        lanes_late done now_lanes state_tag state_cycle next_count state_link state_down playback_read ring_forward
+        ring_late unlisted)
 [ $# -ge 3 ] && plants=("$3")
 
 caught=0
@@ -104,6 +106,47 @@ plants = {
         (r"if \(data_write && address", r"if (data_write && !playing && address")]),
     "event_counter": ("rtl/common/event_counter.sv", "tx counter clear", [
         (r"count  <= WIDTH'\(increment_hold\);", r"count  <= '0;")]),
+    "input_order": ("rtl/rx/rx_regs.sv", "order kept through reset", [
+        (r"if \(!rst && access_hold && write_hold && order_hold\)",
+         r"if (rst)\n      order_setting <= 1'b0;\n    else if (access_hold && write_hold && order_hold)")]),
+    "output_order": ("rtl/tx/tx_regs.sv", "order read back", [
+        (r"output_order_register   <= bus_write_data\[0\];", r"output_order_register   <= bus_write_data[1];")]),
+    "lanes_recent": ("rtl/diag/capture.sv", "capture lanes", [
+        (r"found\[r\] = recent_valid\[l\]\[r\]", r"found[r] = r < 2 && recent_valid[l][r]")]),
+    "lanes_passed": ("rtl/diag/capture.sv", "capture flags", [
+        (r"(lane_pending\[l\] && passed\) begin\s*lane_pending\[l\] <= 1'b0;\s*)lane_missed\[l\]  <= 1'b1;",
+         r"\1lane_taken[l]   <= 1'b1;")]),
+    "lanes_late": ("rtl/diag/capture.sv", "capture lanes", [
+        (r"else if \(lane_pending\[l\] && reported\)", r"else if (lane_pending[l] && dec_report[l])")]),
+    "done": ("rtl/diag/capture.sv", "done after lanes", [
+        (r"stopped\[3\] && lanes_taken;", r"stopped[3];")]),
+    "now_lanes": ("rtl/diag/capture.sv", "trigger now", [
+        (r"triggered && \(!record_hardware \|\| \(lane_taken \| lane_missed\) == 4'hF\)",
+         r"triggered && (lane_taken | lane_missed) == 4'hF")]),
+    "state_tag": ("rtl/diag/capture.sv", "capture state", [
+        (r"state_match  = state.block_start && \(state_any \|\| state.block_tag == record_tag\);",
+         r"state_match  = state.block_start;")]),
+    "state_cycle": ("rtl/diag/capture.sv", "capture state", [
+        (r"\{5'd0, state.line_known, state.newest_ln, state.newest_lc\}",
+         r"{5'd0, extract_state.line_known, extract_state.newest_ln, extract_state.newest_lc}")]),
+    "next_count": ("rtl/diag/capture.sv", "capture next", [
+        (r"distance_now = next_distance == 8'd255 \? 8'd255 : next_distance \+ 8'd1;",
+         r"distance_now = next_distance + 8'd1;")]),
+    "state_link": ("rtl/diag/capture.sv", "state link down", [
+        (r"if \(!state.link_up \|\| \(state.block_start", r"if ((state.block_start")]),
+    "state_down": ("rtl/diag/capture.sv", "state link already down", [
+        (r"(always_ff @\(posedge clk\)\s*state <= extract_state;)",
+         r"\1\n\n  logic link_was_up;\n\n  always_ff @(posedge clk)\n    link_was_up <= !rst && state.link_up;"),
+        (r"if \(!state.link_up \|\| \(state.block_start", r"if ((link_was_up && !state.link_up) || (state.block_start")]),
+    "playback_read": ("rtl/diag/playback.sv", "playback write at read", [
+        (r"held_word <= forwarded \? forward_word : play_word;", r"held_word <= play_word;")]),
+    "ring_forward": ("rtl/diag/capture.sv", "capture data meeting", [
+        (r"data     <= forwarded\[1\] \? forward_word\[31:0\]  : ring_word\[read_lane\]\[31:0\];",
+         r"data     <= ring_word[read_lane][31:0];")]),
+    "ring_late": ("rtl/diag/capture.sv", "capture data meeting", [
+        (r"assign column_word\[l\] = column_entry\[1\];", r"assign column_word[l] = column_entry[0];")]),
+    "unlisted": ("rtl/diag/diag_regs.sv", "unlisted offset", [
+        (r"word >= 9'd32 && word <= 9'd35", r"word >= 9'd32 && word <= 9'd36")]),
 }
 if name not in plants:
     sys.exit(f"run.sh: no planted fault named {name}")
