@@ -27,3 +27,13 @@ repeated by CI on every run (`make faults`).
 | Slice and scenario checks | `tests/top/check_top.py --scenario FILE` | five doctored scenarios and doctored vectors | each check fails |
 | Planted fault F009 | `flow/faults.py run --only F009` | slice 0's length written into queue 1 when slice 0 ends after the next line started | MISSED by the eight-slice list, exit 1; caught once eight_late_slices was added (26 failed checks) |
 | No slack at a change of slice count | `test_change_cases_leave_no_slack` of model/tests/test_slices.py | a copy of change_four_eight whose eight-slice pictures spread 200-byte chunks | fails with a gap of 2 beats after the parameter packet |
+| Block RAM collision check | `tests/regs/run.sh BUILD` | release 2.0 playback.sv (commit 95c5a60) with the release 2.1 checkers added | "ram_check playback (...lane[0].bank[0].collision): read and write of address 0 in one cycle", exit 1, during the memory load; with the error limit raised, the sweep's collision at address 356 |
+| Block RAM collision check in the top-level run | `tests/top/run.sh BUILD diag_playback` | play port reading every cycle | "FAIL diag_playback: ... address 0 in one cycle" |
+| Block RAM collision check in the four-state run | `tests/top/fourstate.sh BUILD` | rs_ram checker wired to a colliding address | run fails on the Icarus error line (Icarus itself exits 0 on `$error`) |
+| Register-meeting testbench, release 2.1 rules | `tests/regs/run.sh BUILD --plant-fault` | 16 new planted faults (INPUT_ORDER cleared by an rx reset, OUTPUT_ORDER taking bit 1, two or one report searched, a passed-over lane counted as taken, a late lane taken at any report, DONE without LANES_TAKEN, TRIGGER_NOW without LANES_TAKEN, state taken at any block start, a cycle late, with the link down or dropped, CAPTURE_NEXT not stopping at 255, forwarded playback word dropped, 0x890 decoded, running-ring read not forwarded or a column late) | each caught, "every planted fault caught" (22 of 22) |
+| Capture record against the release 2.0 RTL | `tests/top/run.sh BUILD diag_capture_long_lines` and `diag_capture_lost_start` on commit 95c5a60 with the release 2.1 model | the release 2.0 capture and extractor | CAPTURE_TRIGGER lanes 0xA with lowest lane 1 where lane 0 is expected; EXTRACT_STATUS 0x00440683 where slice count 0 is expected; the new registers end with status 0x83 |
+| Capture record comparison | `tests/top/check_top.py` | one bit of CAPTURE_PICTURE and of CAPTURE_NEXT changed in a passing run's reads | each fails |
+| Model tests, release 2.1 | `cd model && python3 -m pytest -q tests` | eight new planted wrong rules of the capture record and recompute, and one retargeted | each fails |
+| Primitive models | `tests/top/run.sh` (model self-check, plain and reversed) | IDDRX2F, ODDRX2F and DELAYF ignoring their reversed mode, DELAYF loading 0 instead of DEL_VALUE, IDDRX2F not reading its plusarg | each fails |
+| Bit-order cases | `tests/top/run.sh BUILD bringup_reversed` and `output_reversed` | order flip removed from the procedure; rx_regs ignoring INPUT_ORDER writes; wrong DELAYF direction assumed by the testbench; tx_regs clearing OUTPUT_ORDER at a tx reset; no OUTPUT_ORDER write; ODDRX2F model not reversed | each fails ("no lane locks at any tap ... either INPUT_ORDER", "lane 0 pair 0 reached a delay of 83 taps for tap 44", "read after tx reset at 302c: read 00000000, expected 00000001", "link 0/1 never recorded", 59,524 format failures) |
+| Packetizer equivalence | `flow/equiv.sh BUILD packetizer rtl/tx/packetizer.sv 95c5a60 HALF=0` | line-start read address one row off | "1 are unproven ... row_read_address", exit 1 |
