@@ -363,3 +363,76 @@ E16 The planted fault F009, drawn in the new     moderate A case of 400-column l
     missed it, because in none of them did slice
     0 end after the next line's start.
 === ============================================ ======== ============================================ ==========================================
+
+8 Faults Found in Release 2.1
+=============================
+
+Release 2.1 set out to remove the risks that release 2.0 left open: a block RAM collision in the
+playback memory, the unconfirmed bit order of the input and output gearboxes and direction of the
+delay lines, the capture recompute's gaps and the slice count after lost picture starts. G1 and G3
+to G10 are those risks. G2 and G11 to G13 were found while the fixes were built and tested. The
+faults are given in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+G1  A host write of PLAYBACK_DATA to the column  moderate The play port reads a column only when the   tests/regs (write in the cycle of the read
+    being played met the play port's read of              sequencer advances to it, and a host write   and one cycle either side); ram_check in
+    that column in one cycle, because the play            to that column in that cycle is forwarded,   every run, seen failing on the release 2.0
+    port read every cycle. The EBR's outcome for          so the pass sends the new column (sections   playback
+    such a collision is not confirmed for the             4.9.1 and 4.10, interface section 4.4).
+    device, so the column sent could be neither
+    the old nor the new one.
+G2  The capture ring's host read of entry 0 or 1 minor    A read of the entry being written takes the  tests/regs (CAPTURE_DATA read while the
+    could fall on the address that the running            word being written instead of the EBR        ring runs); ram_check at every ring bank
+    ring wrote in that cycle. Found while                 (section 4.9.2, interface section 4.4).
+    checking every block RAM for the collision
+    of G1.
+G3  The trigger record took the lowest lane      moderate Each lane's flags come from its own report   diag_capture_long_lines (lane 0 skewed
+    failing in the trigger cycle, so with lane            of the triggering block, before or after the late, fails on the release 2.0 RTL);
+    skew a lane that reported the same bad block          trigger cycle, and DONE waits for every lane tests/regs lane skew trials
+    a few cycles later was left out, and the              (section 4.9.2).
+    record differed from the model's.
+G4  At lines longer than the kept blocks, the    moderate CAPTURE_NEXT records the first recovered     diag_capture_long_lines and
+    recompute could not apply rule 3, because no          line start after the bad block, with its     eight_capture_long_lines
+    later line start was kept.                            distance in blocks (section 4.9.2).
+G5  When a gap-only stretch ran past the kept    minor    CAPTURE_LINE and CAPTURE_PICTURE record the  diag_capture_gap_stretch and
+    blocks, the recompute found no chunk header           newest line, its LN and the current          eight_capture_gap_stretch
+    or parameter packet and reported an unknown           picture's PIC and TOTAL at the bad block
+    picture.                                              (section 4.9.2).
+G6  When a picture started inside the kept       minor    CAPTURE_PICTURE records the slice count held diag_capture_kept_start and
+    blocks, the slice count of the picture                when the current picture began (section      eight_capture_kept_start
+    before it was not recorded, so the recompute          4.9.2).
+    tried four and eight slices and gave up
+    where they differed.
+G7  After line starts that lost more than a      minor    The slice count is cleared there, and the    diag_capture_lost_start (fails on the
+    whole picture, the extractor kept the                 extractor has no current picture until the   release 2.0 RTL)
+    previous picture's slice count in                     next picture start (section 4.4).
+    EXTRACT_STATUS and the capture record, which
+    the model did not predict.
+G8  The receiver took Q0 of IDDRX2F as the       serious  INPUT_ORDER selects the order, and the       bringup_reversed (reversed IDDRX2F model)
+    earliest bit without a confirmation, so a             bring-up procedure tries the other order
+    wrong guess would stop every board until a            when no lane locks (sections 2.1 and 4.1,
+    new image was built.                                  interface section 5).
+G9  The DELAYF was loaded at tap 0. With a       serious  Every DELAYF is loaded at tap 64 and stepped bringup_reversed (reversed DELAYF model);
+    DIRECTION that works the other way round,             from there, so a sweep visits every delay    the primitive models' self-check
+    every step towards a higher tap would hit             with either direction (section 4.1).
+    the end of the line, so the sweep would see
+    one delay only.
+G10 The transmitter sent D0 of ODDRX2F first     serious  OUTPUT_ORDER selects the order for the data  output_reversed (reversed ODDRX2F model)
+    without a confirmation, so a wrong guess              and the forwarded clock (section 4.7).
+    would garble both outputs.
+G11 With the DELAYF reversed, the coarse step of minor    Of two runs of equal length the procedure    bringup_reversed
+    the bring-up found two runs of equal length,          takes the one nearer the middle of the taps
+    took the lower one, which lay at the end of           (interface section 5).
+    the delay line, and centred a cut eye: two
+    pairs kept 233 ps from an edge against 223
+    ps.
+G12 A lane that reported a later block before    minor    LANES_TAKEN counts a passed-over lane, whose tests/regs (a lane reporting a later block
+    the triggering one was passed over, but               flags read 0 (interface section 4.4).        first)
+    LANES_TAKEN waited for it, so DONE could
+    stay clear until the next arm.
+G13 The model counted a next line start with PS  minor    A next line start with PS set blanks no      Model test of the recompute
+    set as a lost picture start in rule 3 of the          further picture (section 4.9.2).
+    recompute.
+=== ============================================ ======== ============================================ ==========================================

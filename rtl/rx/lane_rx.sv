@@ -35,7 +35,10 @@ module lane_rx
   logic        order_change;
   logic [15:0] ordered_bits;
 
-  always_ff @(posedge clk) begin
+  // Every lane keeps its own copy of the setting beside its receiver. Left
+  // alone, synthesis merges the four lanes' copies into one flip-flop that
+  // reaches across the receivers into each lane's alignment and lock logic.
+  (* keep *) always_ff @(posedge clk) begin
     order_setting <= input_order;
     order_change  <= input_order != order_setting;
   end

@@ -46,10 +46,11 @@ set), and their vectors are made while the testbench builds.
 
 Two short cases keep each memory transfer over SPI in full: diag_playback loads its 10,240
 playback words in write repeat frames, and diag_capture reads its capture back in read repeat
-frames. switch_collision, playback_link_reset, eight_playback, diag_capture_picture_start,
-diag_capture_lost_timing and eight_capture set `bulk_transfers`, so the testbench writes the
-playback memory or reads the capture rings directly, with the words the SPI frames would carry, at
-the cycle they would end. Every other register access in those cases goes over SPI.
+frames. switch_collision, playback_link_reset, eight_playback, eight_capture and the nine other
+capture cases (diag_capture_* and eight_capture_*) set `bulk_transfers`, so the testbench writes
+the playback memory or reads the capture rings directly, with the words the SPI frames would carry,
+at the cycle they would end. Every other register access in those cases goes over SPI, the capture
+record registers included.
 
 The release runs are outside CI:
 
@@ -61,6 +62,7 @@ The release runs are outside CI:
 | `make gate` | Gate-level smoke test on the synthesized netlist |
 | `tests/top/fourstate.sh build/fourstate` | Four-state Icarus run |
 | `make ooc` | Every unit alone, out of context |
+| `make equiv` | Equivalence of the release 2.1 packetizer with that of release 2.0, both outputs |
 
 `tests/top/run.sh` takes a list name, a list file or one case name. `--plant-crossing` runs a copy
 with a shortened trail to show the crossing monitor failing, and `--plant-slot` a copy whose queue
@@ -150,39 +152,49 @@ up to run 12 in runs/full_pnr.
 
 ## Known Issues
 
-1. The bit order of IDDRX2F (Q0 earliest) and the DELAYF direction are taken from the primitives'
-   behaviour as described to the project and were not confirmed against the vendor's
-   documentation here. A reversed order would need a change in the lane receiver.
+1. The bit order of IDDRX2F and ODDRX2F and the direction of DELAYF were taken from the primitives'
+   behaviour as described to the project and are still not confirmed against the vendor's
+   documentation or a device. The input side no longer depends on them. INPUT_ORDER selects whether
+   Q0 or Q3 of each IDDRX2F is the earliest bit, and the bring-up procedure tries both orders in its
+   coarse step. Every DELAYF is loaded at its middle tap and stepped from there, so the tap sweeps
+   centre the eye with either direction, and only the taps read back in DELAY_TAP differ from the
+   delays they give. OUTPUT_ORDER selects whether D0 or D3 of each ODDRX2F carries the first bit,
+   but the device cannot see its own outputs, so no procedure finds it. It must be set from a
+   measurement at the output pins of a board, and the reset value 0 (D0 first) applies until then.
+   The reversed behaviour of all three primitives is exercised only through the simulation models'
+   reversed modes.
 2. The capture window of the 560 Mb/s inputs and the skew between the edge clocks of banks 2 and 3
    are not reported by nextpnr. They rest on assumed figures A1, A2 and A9 of the specification.
 3. The input pairs are assumed to be terminated on the board (A10), so on-die termination is off.
 4. A ctl reset alone has no pin or register source. The top-level testbench forces it
    hierarchically, and an access in the first cycle after each reset is covered at the bridge level
    only, because an SPI frame cannot start in a given ctl cycle.
-5. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use
-   the project's own DP16KD model, because the installed cell library declares DP16KD without a
+5. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use the
+   project's own DP16KD model, because the installed cell library declares DP16KD without a
    simulation model. A ctl reset is not forced at gate level.
-6. Played-back lines are checked for their spacing only. Their trail is not measured against a
-   pin, because a played block never crosses one, and their chunk latency is not checked.
-7. nextpnr's static placer stalled in strict legalisation on seed 2 of the release 1.0 netlist
-   (runs 11 and 12 and the release 1.0 run). On the release 2.0 netlist seed 2 places and routes,
-   but the cause of the stall is not known, so `flow/full.sh` still stops a seed after 45 minutes
-   and reports it failed.
-8. The playback memory is read and written at the same address in one cycle when the host writes
-   PLAYBACK_DATA to the column being played. The RTL sends the old or the new column, but the
-   block RAM's behaviour for such a collision was not confirmed for the device, so on the part
-   that one column can be neither.
-9. The crossing and slot monitors find the queue accesses from named nets of the top level, so
-   they run only in the Verilator top-level builds, the plain one and the coverage one that CI
-   runs. The gate-level and four-state runs have neither monitor.
+6. Played-back lines are checked for their spacing only. Their trail is not measured against a pin,
+   because a played block never crosses one, and their chunk latency is not checked.
+7. nextpnr's static placer stalled in strict legalisation on seed 2 of the release 1.0 netlist (runs
+   11 and 12 and the release 1.0 run). On the release 2.0 netlist seed 2 places and routes, but the
+   cause of the stall is not known, so `flow/full.sh` still stops a seed after a time limit and
+   reports it failed. The limit is two hours, because the release 2.1 netlist needs more than 45
+   minutes of routing.
+8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
+   the four-state run. The gate-level run has no checker, because synthesis removes it, and the
+   DP16KD model of that run does not report a collision.
+9. The crossing and slot monitors find the queue accesses from named nets of the top level, so they
+   run only in the Verilator top-level builds, the plain one and the coverage one that CI runs. The
+   gate-level and four-state runs have neither monitor.
 10. The rx-to-dec FIFO peak is 1 in every case, because the decoders never stall in simulation, so
     the FIFO's margin under stalls is not shown.
-11. The capture recompute cannot apply rule 3 at long lines, because the kept blocks hold no later
-    line start, and it reports an unknown picture when a gap-only stretch runs past the kept
-    blocks. When a picture starts inside the kept blocks, the slice count of the picture before it
-    is not recorded, so the recompute tries four and eight slices and reports the line as not
-    recomputed where they differ. The trigger record takes the lowest failing lane, so lane skew
-    could give a record that differs from the one the model expects.
+11. The capture recompute takes from the capture record what the kept blocks lack, so rule 3 at long
+    lines, a gap-only stretch past the kept blocks, one picture start inside the kept blocks and
+    lane skew are recomputed. It still reports a decision as not recomputed in the five conditions
+    that the interface document lists in section 4.4, for example more than one picture start in the
+    kept blocks before the bad block, or an older line being filled whose chunks lie before the kept
+    blocks. No case meets them. Where the extractor has no clean parameter set or has lost more than
+    a whole picture, the model leaves the PIC, the LN, CAPTURE_PICTURE[15:12] and [29] and
+    CAPTURE_NEXT[15] out of its masks, so those fields are not checked there.
 12. An event due 1 to 4 tx cycles after a freewheeled line starts is started up to 4 cycles late,
     inside the line-start jitter, while the model starts it on time.
 13. The bring-up case's eye model moves each data edge by a uniform random amount, so the counts
@@ -190,22 +202,29 @@ up to run 12 in runs/full_pnr.
     during the procedure is checked only by the testbench.
 14. After a hold-off the RTL comes up one super-block after the model's nominal time, which the
     model's tolerance covers. Cases keep picture starts clear of both times.
-15. Six short cases (switch_collision, playback_link_reset, eight_playback,
-    diag_capture_picture_start, diag_capture_lost_timing and eight_capture) move the playback
-    memory or the capture rings through the testbench's bulk path, which names the RTL arrays. In
-    CI only diag_playback and diag_capture move a memory over SPI, and only they keep the SPI bus
-    busy for a whole transfer.
+15. Thirteen short cases (switch_collision, playback_link_reset, eight_playback, eight_capture and
+    nine other capture cases) move the playback memory or the capture rings through the testbench's
+    bulk path, which names the RTL arrays. In CI only diag_playback and diag_capture move a memory
+    over SPI, and only they keep the SPI bus busy for a whole transfer.
 16. Every top-level check in CI runs in the coverage build. Its run files, vectors and check logs
     matched those of the plain build on all 57 short cases of the tree that became commit f4c611d,
     and the plain build runs the full list outside CI.
-17. tx_clk keeps 3% of margin on seed 1 of the full image (144.18 MHz against 140), on a packetizer
-    path of six LUTs whose delay is mostly routing. Seeds 2 to 4 keep 14%.
-18. When line starts are lost past the end of a picture (blanking rule 3 with a lost picture
-    start), the RTL keeps the previous picture's slice count in EXTRACT_STATUS and CAPTURE_TRIGGER
-    until the next recovered picture start. The model does not predict the register there, so no
-    check covers it. While the link is down the extractor is held, and both read a slice count
-    of 0.
-19. The slot monitor frames packets from valid-looking headers at the extractor's input, so random
+17. TXISSUE
+18. The slot monitor frames packets from valid-looking headers at the extractor's input, so random
     data in a bad block can pass as a header about once in 2^26 beats and misplace the monitor's
     later writes. It checks that each chunk continues its line's rows, not that chunk k starts at
     exactly the sum of the rows before it, which the pin comparison checks for sent lines.
+19. output_reversed records the output pins only from the end of its OUTPUT_ORDER write, because the
+    outputs send freewheeled blank lines from 0.8 µs after the tx domain leaves reset, before any
+    access to the tx window can be served. Those first lines leave in the reset order, so a board
+    whose gearboxes send D3 first sends about nine garbled blank lines per link after each
+    configuration until the host writes OUTPUT_ORDER.
+20. bringup_reversed runs only in the full list, because it takes about 8 minutes, and CI meets
+    INPUT_ORDER's unlock of the lanes only in the register-meeting testbench and the model check of
+    the reversed primitives, not at the pins.
+21. A TRIGGER_NOW capture, a capture whose state is not taken (STATE_TAKEN 0) and one whose next
+    line start is not taken are checked only in the register-meeting testbench, against driven
+    extractor state. No top-level case reaches them, and the model has no host action for
+    TRIGGER_NOW.
+22. make equiv proves the release 2.1 packetizer equal to that of release 2.0 by induction and from
+    an all-zero power-up state. Other power-up states rest on the four-state run.
