@@ -17,7 +17,11 @@ import os
 # field diagnostics span the right half of the four decode bands, whose four
 # EBR rows hold their 49 EBRs beside the deframers they feed and read. Small
 # per-lane regions for those EBRs inside the bands left the static placer's
-# strict legalisation without progress. The register blocks of rx, dec and
+# strict legalisation without progress. The diagnostics logic that does not
+# work beside those EBRs (capture record and trigger, register block, rate
+# meters, histograms) sits east of the merge in the empty middle of the die,
+# because the release 2.1 additions left the crowded west half unroutable
+# within the time limit. The register blocks of rx, dec and
 # tx sit with the logic of their own clock, because their ctl side is slow.
 # Regions may overlap. A cell goes to the first region whose instance prefix
 # it carries.
@@ -33,6 +37,11 @@ REGIONS = [
     ("lane1_dec",     2,  24,  75,  47, ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
     ("lane2_dec",     2,  48,  75,  71, ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
     ("lane3_dec",     2,  72,  75,  93, ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
+    ("diag_rings",   30,  14,  75,  87, ["diagnostics.playback", "diagnostics.capture.lane[0]",
+                                          "diagnostics.capture.lane[1]", "diagnostics.capture.lane[2]",
+                                          "diagnostics.capture.lane[3]"]),
+    ("diag_logic",   76,  24,  95,  72, ["diagnostics.capture", "diagnostics.registers",
+                                          "diagnostics.meters", "diagnostics.histograms"]),
     ("diagnostics",  30,  14,  75,  87, ["diagnostics"]),
     ("merge",        58,  28,  88,  68, ["merge"]),
     ("dec_control",  50,  24,  88,  72, ["dec_registers", "bridge[1]"]),
