@@ -370,7 +370,7 @@ E16 The planted fault F009, drawn in the new     moderate A case of 400-column l
 Release 2.1 set out to remove the risks that release 2.0 left open: a block RAM collision in the
 playback memory, the unconfirmed bit order of the input and output gearboxes and direction of the
 delay lines, the capture recompute's gaps and the slice count after lost picture starts. G1 and G3
-to G10 are those risks. G2 and G11 to G13 were found while the fixes were built and tested. The
+to G10 are those risks. G2 and G11 to G15 were found while the fixes were built and tested. The
 faults are given in the following table.
 
 === ============================================ ======== ============================================ ==========================================
@@ -435,4 +435,15 @@ G12 A lane that reported a later block before    minor    LANES_TAKEN counts a p
 G13 The model counted a next line start with PS  minor    A next line start with PS set blanks no      Model test of the recompute
     set as a lost picture start in rule 3 of the          further picture (section 4.9.2).
     recompute.
+G14 The release 2.1 netlist did not route within serious  The diagnostics logic that need not sit      runs/full_pnr, runs 14 and 15: seeds 2 to
+    45 minutes on any seed, because the capture           beside its EBRs has a region of its own east 4 route in 9 to 11 minutes
+    record, the playback forwarding and the               of the merge, and a seed is stopped after
+    smaller changes landed in the crowded west            two hours (section 13).
+    half of the die, where the lane bands, the
+    merge and the diagnostics meet.
+G15 Synthesis merged the four lanes' copies of   minor    Each lane keeps its own copy, which          runs/full_pnr, run 15: rx_clk 168.86 to
+    the input order into one flip-flop, whose             synthesis is told to keep (section 4.1).     173.58 MHz
+    net reached across the receivers into every
+    lane's lock logic and limited rx_clk to 156
+    MHz.
 === ============================================ ======== ============================================ ==========================================

@@ -19,11 +19,9 @@ import os
 # per-lane regions for those EBRs inside the bands left the static placer's
 # strict legalisation without progress. The diagnostics logic that does not
 # work beside those EBRs (capture record and trigger, register block, rate
-# meters) sits east of the merge in the empty middle of the die, because the
-# release 2.1 additions left the crowded west half unroutable within the time
-# limit. That region takes no EBR, and the histograms with their EBR stay
-# west, because the strict legaliser stalled on seed 1 once the region shared
-# EBR sites with the queues. The register blocks of rx, dec and
+# meters, histograms) sits east of the merge in the empty middle of the die,
+# because the release 2.1 additions left the crowded west half unroutable
+# within the time limit. The register blocks of rx, dec and
 # tx sit with the logic of their own clock, because their ctl side is slow.
 # Regions may overlap. A cell goes to the first region whose instance prefix
 # it carries.
@@ -42,8 +40,8 @@ REGIONS = [
     ("diag_rings",   30,  14,  75,  87, ["diagnostics.playback", "diagnostics.capture.lane[0]",
                                           "diagnostics.capture.lane[1]", "diagnostics.capture.lane[2]",
                                           "diagnostics.capture.lane[3]"]),
-    ("diag_logic",   76,  20,  95,  76, ["diagnostics.capture", "diagnostics.registers",
-                                          "diagnostics.meters"]),
+    ("diag_logic",   76,  24,  95,  72, ["diagnostics.capture", "diagnostics.registers",
+                                          "diagnostics.meters", "diagnostics.histograms"]),
     ("diagnostics",  30,  14,  75,  87, ["diagnostics"]),
     ("merge",        58,  28,  88,  68, ["merge"]),
     ("dec_control",  50,  24,  88,  72, ["dec_registers", "bridge[1]"]),

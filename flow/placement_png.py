@@ -100,11 +100,16 @@ def write_png(path, image):
 # Design
 # ----------------------------------------------------------------------------
 
+def unit_name(region):
+    """Unit of a region: the lane regions go to their lane, the diagnostics regions together."""
+    return "diagnostics" if region.startswith("diag") else re.sub(r"_(rx|dec)$", "", region)
+
+
 def unit_of(names):
     for region in REGIONS:
         for prefix in region[5]:
             if any(name.startswith(prefix + ".") for name in names):
-                return re.sub(r"_(rx|dec)$", "", region[0])
+                return unit_name(region[0])
     return "other"
 
 
@@ -178,7 +183,7 @@ def render(cells, title):
         image[y * TILE + 1:(y + 1) * TILE - 1, x * TILE + 1:(x + 1) * TILE - 1] = (255, 255, 255)
 
     for name, x0, y0, x1, y1, _ in REGIONS:
-        colour = COLOURS.get(re.sub(r"_(rx|dec)$", "", name), OTHER)
+        colour = COLOURS.get(unit_name(name), OTHER)
         left, right = x0 * TILE, (x1 + 1) * TILE - 1
         top, bottom = y0 * TILE, (y1 + 1) * TILE - 1
         image[top, left:right + 1] = colour

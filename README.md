@@ -69,6 +69,90 @@ with a shortened trail to show the crossing monitor failing, and `--plant-slot` 
 rows land one slot late to show the slot monitor failing. The build folder is `build/`,
 and a stage is redone when the content of its inputs changes.
 
+## Release 2.1
+
+Release 2.1 removes risks that release 2.0 left for boards in the field and for their firmware,
+on the pins, clocks and targets of release 2.0. Every first- and second-release case
+passes unchanged. Its RTL is that of commit a0794b9 and its floorplan that of commit 3747d8d, and
+the release runs below ran from clean clones of commit 3747d8d with an empty build folder. The
+later commits change only documents, run records and the legend of the placement picture, after
+a floorplan tried in commit cc60686 was taken back. runs/release_2.1 collects the figures, and
+runs/release_2.0 keeps those of release 2.0.
+
+### Met
+
+- Block RAM collisions. No block RAM of the design is read and written at one address in one
+  cycle. The playback memory reads a column only when its sequencer advances to it, and a host
+  write of PLAYBACK_DATA in the cycle of that read, or earlier, is forwarded, so the pass sends the
+  new column. The interface document's table of meetings gives the outcome, and the
+  register-meeting testbench, written from it, checks a write one cycle before, in and one cycle
+  after the read. The capture ring forwards the word it writes to a read of the same entry. A
+  simulation check (`ram_check`) sits at every block RAM whose two ports share a clock and stops
+  the top-level, coverage, register-meeting and four-state runs when its RAM is read and written
+  at one address; on the release 2.0 playback it fails at once. Specification section 4.10 lists
+  all 133 block RAMs and 153 LUT RAMs with the reason each cannot collide, or the crossing rule for
+  the dual-clock ones.
+- Bit order. INPUT_ORDER (rx 0x104) selects Q0 or Q3 of each IDDRX2F as the earliest bit and
+  unlocks every lane when it changes, and OUTPUT_ORDER (tx 0x02C) selects D0 or D3 of each ODDRX2F
+  for the data and the forwarded clock of both links. Both reset to the release 2.0 assumption and
+  are kept through their domain's reset. Every DELAYF is loaded at tap 64 and stepped from there,
+  so the bring-up sweep works with either DIRECTION. The bring-up procedure of the interface
+  document tries the other input order when no lane locks in its coarse step, and of two equal
+  runs of taps takes the one nearer the middle. The IDDRX2F, ODDRX2F and DELAYF models have
+  reversed modes. bringup_reversed finds the order and the taps over SPI with the receive
+  gearboxes and delay lines reversed, every pair at least 333 ps from a data edge, and every lane
+  then decodes without errors. output_reversed sends seven full-rate pictures with the output
+  gearboxes reversed and OUTPUT_ORDER written 1, bit-exact at the pins, through a tx reset.
+- tx_clk margin. The packetizer's sequencer decides each change of phase, chunk, row and read
+  address a cycle early, so every sequencer enable is one LUT deep where the path that limited
+  release 2.0 was six. `make equiv` proves the new packetizer equal to that of release 2.0 for both
+  outputs. Out of context it reaches 236.85 MHz (seed 1), and on the full image seeds 2 to 4
+  reach tx_clk 158.15 to 161.55 MHz, 13% to 15% above 140.
+- Capture. The trigger record takes each lane's codeword flags from that lane's own report of the
+  triggering block, so lane skew no longer changes it, and DONE waits until every lane's report is
+  taken or passed over. New registers record what the kept blocks cannot give: CAPTURE_FLAGS,
+  CAPTURE_LINE, CAPTURE_PICTURE (with the slice count of the picture before the current one),
+  CAPTURE_AFFECTED and CAPTURE_NEXT (the first recovered line start after the bad block, which
+  reaches the next line start at the longest line). The model predicts every field, and the
+  recompute takes from the record only what the kept blocks lack and fails where both give a value
+  and they differ. Seven new cases recompute captures at long lines, in a gap-only stretch past the
+  kept blocks and with a picture start inside them, at four and at eight slices, with lane 0
+  skewed 40 bit times late in one of them. The interface document lists the five conditions that
+  the recompute still cannot decide.
+- Status registers. EXTRACT_STATUS[7:4] and the capture's slice counts read 0 after line starts
+  that show more than a whole picture lost, the model predicts both, and diag_capture_lost_start
+  reads them over SPI. The release 2.0 RTL fails that case.
+- Every fault found in this release is a row of the design review (G1 to G15), and the
+  specification's section 15 and the interface document's section 7 list the changes. VERSION
+  reads 0x00020100.
+- Planted fault F010, drawn from the capture lines of this release, is caught by the
+  register-meeting testbench.
+- Units alone (`make ooc` on commit 3747d8d): lane receiver 192.38, timing generator 239.64,
+  packetizer 236.85 MHz against 187; RS decoder 141.32, deframer 154.70, merge and extractor
+  112.50, diagnostics 112.45 MHz against 100; host port 149.99 MHz against 67.
+- Every case passes. The full list of 76 cases passes on commit 3747d8d (577,958 checks), `make
+  long` its 4 cases (130,968 checks), the gate-level smoke test the clean case (1,352 checks) and
+  the four-state run shows no unknown control output after reset (1,299 checks). No crossing, slot
+  or block RAM collision check fired in any case.
+- Full-size place and route (`make full` on commit 3747d8d, runs/release_2.1): seeds 2 to 4 meet
+  every clock with at least 10% of margin (rx 168.86 to 173.58, dec 82.64 to 90.60, tx 158.15 to
+  161.55, ctl 76.32 to 87.85 MHz) and report no hold violation. On seed 2 the design uses 43,683
+  LUTs (52%), 33,128 flip-flops, 133 EBRs and 45 I/O, every crossing is bounded, the pin and clock
+  plans match the routed netlist, and the bitstream packs.
+- CI. `make test` passes from a clean clone of commit 3747d8d in 16 minutes 52 seconds (`.ci/run`,
+  while two full-size runs shared the machine), with 66 short cases (340,916 checks) and line
+  coverage of 97.99%. It plants six active faults and catches each.
+
+### Open
+
+- The committed seed does not place. On the final floorplan and on the one before it, seed 1
+  stalls in nextpnr's static placer, in the final strict legalisation, and is stopped by the time
+  limit, so `make full` fails and the committed seed has no timing, crossing, plan or bitstream
+  figure (known issue 7). The targets of meeting every clock on the committed seed and of 10% of
+  margin on it are therefore not shown for this release.
+- Before the floorplan gave the diagnostics logic its own region in the middle of the die, the
+  release 2.1 netlist did not route within 45 minutes on any seed (runs/full_pnr, run 14).
+
 ## Release 2.0
 
 Release 2.0 is the second release: four or eight slices per line, taken per picture from its
@@ -174,11 +258,13 @@ up to run 12 in runs/full_pnr.
    simulation model. A ctl reset is not forced at gate level.
 6. Played-back lines are checked for their spacing only. Their trail is not measured against a pin,
    because a played block never crosses one, and their chunk latency is not checked.
-7. nextpnr's static placer stalled in strict legalisation on seed 2 of the release 1.0 netlist (runs
-   11 and 12 and the release 1.0 run). On the release 2.0 netlist seed 2 places and routes, but the
-   cause of the stall is not known, so `flow/full.sh` still stops a seed after a time limit and
-   reports it failed. The limit is two hours, because the release 2.1 netlist needs more than 45
-   minutes of routing.
+7. nextpnr's static placer stalls in its final strict legalisation on some seeds: seed 2 of the
+   release 1.0 netlist (runs 11 and 12 and the release 1.0 run), and seed 1, the committed seed, of
+   the release 2.1 netlist on both floorplans tried (runs 15 and 16 of runs/full_pnr), where it was
+   still legalising after 38 minutes. The cause is not known. `flow/full.sh` stops a seed after two
+   hours, which the release 2.1 netlist needs on no routed seed, and reports it failed, so `make
+   full` fails for release 2.1 and the committed seed has no timing, crossing, plan or bitstream
+   figure. The checks of the committed seed were run by hand on seed 2.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.
@@ -209,7 +295,12 @@ up to run 12 in runs/full_pnr.
 16. Every top-level check in CI runs in the coverage build. Its run files, vectors and check logs
     matched those of the plain build on all 57 short cases of the tree that became commit f4c611d,
     and the plain build runs the full list outside CI.
-17. TXISSUE
+17. With the packetizer path gone, tx_clk is limited on every routed seed by a queue EBR's 5.05 ns
+    clock-to-output and its routing to the read data register. Seeds 2 to 4 of release 2.1 reach
+    158.15 to 161.55 MHz, 13% to 15% above 140, but the committed seed's margin is not known (known
+    issue 7). The EBR's own output register would remove the 5.05 ns at the same latency, but the
+    installed Yosys does not infer it for ECP5, and a queue built from DP16KD cells with REGMODE_B
+    OUTREG was tried outside this release only.
 18. The slot monitor frames packets from valid-looking headers at the extractor's input, so random
     data in a bad block can pass as a header about once in 2^26 beats and misplace the monitor's
     later writes. It checks that each chunk continues its line's rows, not that chunk k starts at

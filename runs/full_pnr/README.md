@@ -466,7 +466,87 @@ is for the release run.
 The release 2.0 run (runs/release_2.0) placed the same netlist from a clean clone of commit
 cbbce6e and gave exactly these figures on every seed. placement.png in this folder is its seed 1.
 
-## 15 Not Checked
+## 15 Run 14, commit a0ec6ec
+
+The first full-size run of the release 2.1 RTL (`make full`, 45-minute limit per seed) synthesized
+to 36,602 LUT4, 33,123 flip-flops and 133 DP16KD, against 35,730, 32,391 and 133 for release 2.0.
+No seed finished: nextpnr's router1 was stopped by the limit on all four, with 66,180, 44,027,
+84,718 and 50,344 arcs still unrouted on seeds 1 to 4. Seeds 1 and 2 were run again with a
+two-hour limit, and on seed 1 the count stayed near 72,000 from the 22nd to the 26th minute of
+routing, with about 600 rip-ups per thousand arcs, so the router was not converging. Its
+pre-routing estimates on seed 1 were rx 137.51, dec 66.73, tx 145.01 and ctl 56.12 MHz.
+
+To find the cause, seed 1 was placed and routed with groups of the release 2.1 changes taken back
+to their state at commit 84f7401, and nextpnr's router2 was tried on the run 14 netlist. The
+half-perimeter wirelength after placement and the arcs left after 250,000 router1 iterations are
+given in the following table.
+
+| Netlist (seed 1) | Wirelength after placement | Arcs left at 250,000 | Result |
+|---|---|---|---|
+| Release 2.0 (run 13 netlist) | 294,845 | 21,132 | routed in 842 s |
+| Release 2.0 with the new packetizer only | 301,057 | 20,713 | routed in 731 s |
+| Release 2.1 without the capture record | 327,098 | 36,683 | routed in 1,199 s |
+| Release 2.1 without the playback forwarding | 311,508 | 42,681 | stopped |
+| Release 2.1 without the bit-order changes | 333,658 | - | stopped with 85,170 arcs left at 186,000 iterations |
+| Release 2.1 (run 14) | 338,431 | 71,834 | stopped |
+| Release 2.1, router2 | - | - | 11,500 overused wires from iteration 7 to 11, stopped |
+
+Each change added to a west half of the die that the lane bands, the merge and the diagnostics
+already filled (runs/release_2.0/placement.png), while the middle of the die east of the merge
+stayed almost empty. The capture record and the playback forwarding sit in the diagnostics region
+over the lane bands, and the router could not clear that area. The floorplan now gives the
+diagnostics logic that need not sit beside its EBRs (capture record and trigger, register block,
+rate meters, histograms, about 2,100 LUTs) a region of its own at x 76 to 95, y 24 to 72, and the
+limit per seed is two hours.
+
+The netlist without the capture record routed on seed 1 at rx 156.01, dec 92.92, tx 154.61 and ctl
+89.82 MHz. Its worst rx path started at one flip-flop holding the input order for all four lanes,
+which synthesis had merged from the four lanes' copies, and ran 2.13 ns across the receivers into
+lane 0's lock logic. Each lane now keeps its own copy. Its worst tx path ran from a queue EBR's
+output (5.05 ns clock to output) through 1.42 ns of routing to the read data register, and its
+worst dec path through the extractor's parameter check into the slice count enable.
+
+## 16 Run 15, commit 3747d8d
+
+With the east diagnostics region, `make full` from a clean clone of commit 3747d8d (RTL of
+a0794b9) synthesized to 36,474 LUT4, 33,128 flip-flops and 133 DP16KD. Seeds 2 to 4 placed with
+wirelengths of 292,218, 292,781 and 291,786, below the 294,845 of release 2.0, and routed in 531 to
+661 s. Seed 1 entered the static placer's final strict legalisation of 51,945 cells at the 14th
+minute and was still in it 38 minutes later, when it was stopped. The figures of the routed seeds
+are given in the following table, in MHz.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | not placed | 168.86 | 173.58 | 171.53 |
+| dec_clk | 75 | not placed | 89.15 | 82.64 | 90.60 |
+| tx_clk | 140 | not placed | 158.15 | 161.55 | 160.75 |
+| ctl_clk | 50 | not placed | 87.85 | 77.39 | 76.32 |
+
+Seeds 2 to 4 meet every clock with at least 10% of margin and report no hold violation. The flow's
+checks of the committed seed could not run. Run on seed 2 by hand, the crossing check passed (72
+groups, 68 dual-clock block RAMs, 0 uncovered sinks), the plan check passed (45 ports, 6 clocks),
+the floorplan table passed (21 regions) and the bitstream packed (1,293,693 bytes). The design then
+uses 43,683 LUTs (52%), 33,128 flip-flops and 133 EBRs.
+
+## 17 Run 16, commit cc60686
+
+The histograms and their EBR went back to the west diagnostics region, so that the east region
+shares no EBR site with the queues, and the east region grew to x 76 to 95, y 20 to 76. Seed 1 of
+the same netlist stalled again in the final strict legalisation, from the 13th minute of the run.
+Seeds 2 to 4 routed, with the following figures in MHz.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 140 | not placed | 178.09 | 179.47 | 179.89 |
+| dec_clk | 75 | not placed | 79.97 | 88.15 | 81.50 |
+| tx_clk | 140 | not placed | 158.08 | 161.16 | 158.68 |
+| ctl_clk | 50 | not placed | 77.93 | 79.92 | 80.06 |
+
+Every routed seed meets every clock, but dec_clk keeps only 7% and 9% of margin on seeds 2 and 4,
+against 19% and 21% in run 15. The change did not remove the stall of seed 1 and lowered the dec
+margins, so the floorplan of run 15 was restored, and it is the floorplan of the release.
+
+## 18 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
