@@ -138,17 +138,19 @@ runs/release_2.0 keeps those of release 2.0.
   every clock with at least 10% of margin (rx 168.86 to 173.58, dec 82.64 to 90.60, tx 158.15 to
   161.55, ctl 76.32 to 87.85 MHz) and report no hold violation. On seed 2 the design uses 43,683
   LUTs (52%), 33,128 flip-flops, 133 EBRs and 45 I/O, every crossing is bounded, the pin and clock
-  plans match the routed netlist, and the bitstream packs.
+  plans match the routed netlist, and the bitstream packs, all checked on seed 2 with the flow's
+  scripts, because the flow checks only the committed seed.
 - CI. `make test` passes from a clean clone of commit 3747d8d in 16 minutes 52 seconds (`.ci/run`,
   while two full-size runs shared the machine), with 66 short cases (340,916 checks) and line
   coverage of 97.99%. It plants six active faults and catches each.
 
 ### Open
 
-- The committed seed does not place. On the final floorplan and on the one before it, seed 1
-  stalls in nextpnr's static placer, in the final strict legalisation, and is stopped by the time
-  limit, so `make full` fails and the committed seed has no timing, crossing, plan or bitstream
-  figure (known issue 7). The targets of meeting every clock on the committed seed and of 10% of
+- The committed seed does not place. On the release floorplan and on the one tried after it, seed
+  1 stalls in nextpnr's static placer, in the final strict legalisation, while the other seeds of
+  the same runs go on to route. Both stalled seeds were stopped after 38 and 22 minutes of
+  legalisation, before the two-hour limit, so `make full` fails and the committed seed has no
+  timing, crossing, plan or bitstream figure (known issue 7). The targets of meeting every clock on the committed seed and of 10% of
   margin on it are therefore not shown for this release.
 - Before the floorplan gave the diagnostics logic its own region in the middle of the die, the
   release 2.1 netlist did not route within 45 minutes on any seed (runs/full_pnr, run 14).
@@ -261,10 +263,11 @@ up to run 12 in runs/full_pnr.
 7. nextpnr's static placer stalls in its final strict legalisation on some seeds: seed 2 of the
    release 1.0 netlist (runs 11 and 12 and the release 1.0 run), and seed 1, the committed seed, of
    the release 2.1 netlist on both floorplans tried (runs 15 and 16 of runs/full_pnr), where it was
-   still legalising after 38 minutes. The cause is not known. `flow/full.sh` stops a seed after two
-   hours, which the release 2.1 netlist needs on no routed seed, and reports it failed, so `make
-   full` fails for release 2.1 and the committed seed has no timing, crossing, plan or bitstream
-   figure. The checks of the committed seed were run by hand on seed 2.
+   still legalising when it was stopped, after 38 and 22 minutes. The cause is not known.
+   `flow/full.sh` stops a seed after two hours, which the release 2.1 netlist needs on no routed
+   seed, and reports it failed, so `make full` fails for release 2.1 and the committed seed has no
+   timing, crossing, plan or bitstream figure. The flow's checks of the committed seed were run on
+   seed 2 instead.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.

@@ -523,7 +523,7 @@ are given in the following table, in MHz.
 | ctl_clk | 50 | not placed | 87.85 | 77.39 | 76.32 |
 
 Seeds 2 to 4 meet every clock with at least 10% of margin and report no hold violation. The flow's
-checks of the committed seed could not run. Run on seed 2 by hand, the crossing check passed (72
+checks of the committed seed could not run. Run on seed 2 instead, the crossing check passed (72
 groups, 68 dual-clock block RAMs, 0 uncovered sinks), the plan check passed (45 ports, 6 clocks),
 the floorplan table passed (21 regions) and the bitstream packed (1,293,693 bytes). The design then
 uses 43,683 LUTs (52%), 33,128 flip-flops and 133 EBRs.

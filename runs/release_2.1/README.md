@@ -45,10 +45,10 @@ The routed frequencies of run 15 (commit 3747d8d) in MHz are given in the follow
 timing_check: committed seed FAIL, 3 of 3 other seeds PASS
   tx_clk      140.00   161.55    0.95 PASS      0.740  0.269   0.471 PASS
   nextpnr exit status 0, 0 hold/min time violations after routing.
-crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks          (seed 2, by hand)
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks          (seed 2)
 plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
 floorplan_table: PASS: 21 regions, 43,577 LUTs in their own regions, placer log agrees
-ecppack: 1,293,693 bytes                                                         (seed 2, by hand)
+ecppack: 1,293,693 bytes                                                         (seed 2)
 ```
 
 On seed 2 the design uses 43,683 LUTs (52%), 33,128 flip-flops, 133 EBRs (63%) and 45 I/O.
@@ -122,6 +122,6 @@ the alignment, and the release 2.0 source gives 196.58 MHz with the installed to
 ## 6 Not Checked
 
 The committed seed has no timing, crossing, plan or bitstream figure in this release, because it
-does not place. The checks of the committed seed were run by hand on seed 2 of run 15 instead.
+does not place. The flow's checks of the committed seed were run on seed 2 of run 15 instead.
 The output gearbox order and the DELAYF direction of the device are still unconfirmed (known issue
 1), and the reversed primitives are exercised only through their simulation models.
