@@ -546,7 +546,29 @@ Every routed seed meets every clock, but dec_clk keeps only 7% and 9% of margin 
 against 19% and 21% in run 15. The change did not remove the stall of seed 1 and lowered the dec
 margins, so the floorplan of run 15 was restored, and it is the floorplan of the release.
 
-## 18 Not Checked
+## 18 Trial of the Queue EBR Output Register
+
+Outside the release, the queue rows were built from DP16KD cells with REGMODE_B OUTREG, which
+replaces the fabric read data register at the same latency, with a behavioural DP16KD model shared
+by the top-level, four-state and gate runs. The trial started from commit 9bdc828, whose floorplan
+has no east diagnostics region. Eight cases matched the unchanged RTL byte for byte at the pins.
+With a routing limit of four hours, seed 1 placed and routed in 6,550 s of routing, and seed 2 in
+under two hours. The figures in MHz are given in the following table.
+
+| Clock | 10% margin | Seed 1 | Seed 2 |
+|---|---|---|---|
+| rx_clk | 154 | 155.18 | 160.21 |
+| dec_clk | 82.5 | 86.77 | 89.62 |
+| tx_clk | 154 | 161.37 | 166.81 |
+| ctl_clk | 55 | 82.49 | 78.65 |
+
+Both seeds had no hold violation, and on seed 1 the crossing, plan and floorplan checks passed and
+the bitstream packed. The queue EBR's clock-to-output fell from 5.05 to 0.84 ns, and the worst tx
+path moved into the timing generator. The change is not in the release: it needs the
+east-region floorplan, a full-size run of its own and the CI, and it rests on an unconfirmed
+assumption that OCEB alone enables the EBR output register.
+
+## 19 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
