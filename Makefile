@@ -37,7 +37,8 @@ docs:
 .PHONY: lint
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(TOP) \
-	    flow/lint.vlt /usr/local/share/yosys/ecp5/cells_bb.v $(RTL_FILES)
+	    flow/lint.vlt /usr/local/share/yosys/ecp5/cells_bb.v \
+	    +incdir+/usr/local/share/yosys/ecp5 -v /usr/local/share/yosys/ecp5/cells_sim.v $(RTL_FILES)
 	@echo "lint: clean"
 
 # ---------------------------------------------------------------- pins

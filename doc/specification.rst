@@ -386,6 +386,15 @@ most 120 rows, so no accepted line overflows its slot. The write side also drops
 row 119 of a slot. Rows 3,840 to 4,095 hold the parameter ring, eight entries of 32 rows keyed by
 PIC mod 8, of which eight rows hold the parameter set.
 
+Each EBR of a queue is a DP16KD in 4,096 x 4 mode, placed in the RTL with the output register of
+its read port (REGMODE_B OUTREG). A row read in tx cycle t is at the packetizer from cycle t+2,
+and the register holds the last row read until the next read. Whether the output register loads
+on OCEB alone or only with CEB as well is not settled for this device, so the design works with
+either: OCEB is tied high, and CEB is high in the cycle of a read and in the cycle after it, in
+which the read address still holds the same row, so the second read returns it again. The read
+address changes only with a read, or at a tx reset, after which no row is used before the next
+read. The case queue_outreg_ce runs the other behaviour of the simulation model.
+
 The slot descriptor table holds, for each slot, LC, PIC, LN, the picture-start flag, a BLANK bit,
 a COMPLETE bit and four chunk lengths. Length k of the table of queue h belongs to slice
 h x n / 2 + k, and is zero for a chunk that is not expected or did not arrive, so a four-slice line
@@ -690,7 +699,9 @@ Lane merge      Deskew FIFO, 512 x 32,   4     dec        The reader takes only 
                                                           nine bits of the two addresses differ.
 Chunk queue     Rows, 4,096 x 4 a bank,  64    dec write, Every used read at least 5 µs after the
                 32 a queue                     tx read    row's last write and 5 µs before its next
-                                                          (section 10.4).
+                                                          (section 10.4). The repeat of each read
+                                                          one tx cycle later (section 4.5) keeps
+                                                          both bounds less 7 ns.
 Playback        Columns, 4,096 x 4 a     32    dec        The play port reads a column only in the
                 bank, eight a lane                        cycle in which the sequencer advances to
                                                           it. A host write to that column in that

@@ -460,12 +460,14 @@ def write_table(rows, rams, uncovered, netlist, out):
                      f"{row['bits']:>4} {number(row['delay']):>6} {number(row['skew']):>6} "
                      f"{number(row['bound']):>6} {row['verdict']:<7} {row['note']}")
 
+    # A block RAM instantiated in a generate loop is counted with the
+    # instance that holds the loop.
     ram_groups = defaultdict(list)
     for name, clocks, rule in rams:
         owner = name
         while "." in owner:
             owner = owner.rsplit(".", 1)[0]
-            if owner in netlist.module_of_prefix:
+            if owner in netlist.module_of_prefix and not owner.endswith("]"):
                 break
         ram_groups[(rule, owner, tuple(clocks))].append(name)
     for (rule, where, clocks), names in sorted(ram_groups.items(), key=lambda item: str(item[0])):

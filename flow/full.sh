@@ -29,8 +29,9 @@ fi
 # because nextpnr reports a hold violation only through its log and status.
 # A seed is stopped after PNR_TIMEOUT seconds, since the static placer's
 # strict legaliser can stall on some seeds, and it is then reported failed.
-# The release 2.1 netlist needs over 45 minutes of routing on every seed.
-pnr_timeout=${PNR_TIMEOUT:-7200}
+# The release 2.1 netlist needs over 45 minutes of routing on every seed,
+# and one seed of the queue output-register netlist routed in 6,550 s.
+pnr_timeout=${PNR_TIMEOUT:-14400}
 
 declare -A pids
 for seed in "${seeds[@]}"; do

@@ -3,8 +3,14 @@
 // lint.vlt    Verilator waivers for the whole design
 // ============================================================================
 
-// Primitive declarations of the installed cell library
+// Primitive declarations of the installed cell library. DP16KD is declared
+// only in its simulation library, which also brings the fabric cells and
+// includes some of them twice. The parser's warnings need their rule named.
 lint_off -file "*ecp5/cells_bb.v"
+lint_off -file "*ecp5/cells_sim.v"
+lint_off -file "*ecp5/*.vh"
+lint_off -rule MODDUP -file "*ecp5/*"
+lint_off -rule SPECIFYIGN -file "*ecp5/*"
 
 // Unused outputs are left open on purpose
 lint_off -rule PINCONNECTEMPTY

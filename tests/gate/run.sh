@@ -45,12 +45,12 @@ grep -oE '^  \\?\$?[A-Za-z_][A-Za-z0-9_$]* ' "$build/netlist.v" \
 # Build
 # ============================================================================
 # The Yosys cell models are read as libraries, so that the empty DP16KD of
-# cells_sim.v gives way to the behavioural one here.
+# cells_sim.v gives way to the behavioural one of sim/ecp5.
 
 for file in "$cells/cells_sim.v" "$simcells"; do
     [ -f "$file" ] || { echo "FAIL cell models $file missing"; exit 1; }
 done
-models=("$root"/sim/ecp5/*.sv "$root/tests/gate/dp16kd.sv")
+models=("$root"/sim/ecp5/*.sv)
 testbench=("$root/tests/gate/gate_top.sv" "$root/tests/top/tb_splitter.sv" "$root/tests/top/testbench_exit.cpp")
 
 flags=(--binary --timing -O3 --threads 1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style

@@ -190,12 +190,13 @@ fi
 # Primitive models
 # ============================================================================
 
-# The second run starts every model in its reversed mode, to check the
-# plusargs that the cases use.
+# The second run starts every model in its other mode (reversed order or tap
+# direction, and the output register of the DP16KD loading only with CE), to
+# check the plusargs that the cases use.
 model_status=0
 "$build/models/obj/tb_ecp5_models" > "$build/models/run.log" 2>&1 || model_status=$?
 grep -E "^FAIL|passed" "$build/models/run.log" || true
-"$build/models/obj/tb_ecp5_models" +iddrx2f_reversed +oddrx2f_reversed +delayf_reversed \
+"$build/models/obj/tb_ecp5_models" +iddrx2f_reversed +oddrx2f_reversed +delayf_reversed +dp16kd_ce_gates_outreg \
     > "$build/models/run_reversed.log" 2>&1 || model_status=$?
 grep -E "^FAIL|passed" "$build/models/run_reversed.log" || true
 if [ $model_status -ne 0 ]; then

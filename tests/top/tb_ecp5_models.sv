@@ -294,6 +294,177 @@ module tb_ecp5_models;
   endtask
 
   // ==========================================================================
+  // Block RAM in 4096 x 4 mode
+  // ==========================================================================
+  // Port A writes on one clock and port B reads on another, as in the queues,
+  // with port B registered in one copy and latched in the other. A read
+  // issued in cycle t shows from cycle t+1 at the latch and from t+2 at the
+  // output register, and both keep it while no read is issued. The third
+  // copy is wired as the queue rows are, with OCEB high and CEB high in the
+  // cycle of a read and the one after, and must show the same in both
+  // readings of the output register enable: with +dp16kd_ce_gates_outreg
+  // the register loads only when CEB is high too, and the first copy then
+  // misses the last read of a burst.
+
+  logic        ram_write_clk     = 1'b0;
+  logic        ram_read_clk      = 1'b0;
+  logic        ram_write         = 1'b0;
+  logic [11:0] ram_write_address = '0;
+  logic [3:0]  ram_write_data    = '0;
+  logic        ram_read          = 1'b0;
+  logic        ram_output_enable = 1'b1;
+  logic [11:0] ram_read_address  = '0;
+  logic [3:0]  ram_data [3];
+  logic        ram_read_last     = 1'b0;
+  bit          ram_ce_gates      = 1'b0;
+
+  initial ram_ce_gates = $test$plusargs("dp16kd_ce_gates_outreg");
+
+  always @(posedge ram_read_clk)
+    ram_read_last <= ram_read;
+
+  initial forever #6667 ram_write_clk = !ram_write_clk;
+  initial forever #3571 ram_read_clk = !ram_read_clk;
+
+  for (genvar m = 0; m < 3; m++) begin : ram_mode
+    logic [13:0] write_address;
+    logic [13:0] read_address;
+
+    assign write_address = {ram_write_address, 2'b00};
+    assign read_address  = {ram_read_address, 2'b00};
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    DP16KD #(
+      .DATA_WIDTH_A (4),
+      .DATA_WIDTH_B (4),
+      .REGMODE_B    (m == 1 ? "NOREG" : "OUTREG")
+    ) ram (
+      .CLKA  (ram_write_clk), .CEA (1'b1), .OCEA (1'b1), .WEA (ram_write), .RSTA (1'b0),
+      .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+      .ADA13 (write_address[13]), .ADA12 (write_address[12]), .ADA11 (write_address[11]),
+      .ADA10 (write_address[10]), .ADA9  (write_address[9]),  .ADA8  (write_address[8]),
+      .ADA7  (write_address[7]),  .ADA6  (write_address[6]),  .ADA5  (write_address[5]),
+      .ADA4  (write_address[4]),  .ADA3  (write_address[3]),  .ADA2  (write_address[2]),
+      .ADA1  (write_address[1]),  .ADA0  (write_address[0]),
+      .DIA17 (1'b0), .DIA16 (1'b0), .DIA15 (1'b0), .DIA14 (1'b0), .DIA13 (1'b0), .DIA12 (1'b0),
+      .DIA11 (1'b0), .DIA10 (1'b0), .DIA9  (1'b0), .DIA8  (1'b0), .DIA7  (1'b0), .DIA6  (1'b0),
+      .DIA5  (1'b0), .DIA4  (1'b0),
+      .DIA3  (ram_write_data[3]), .DIA2 (ram_write_data[2]), .DIA1 (ram_write_data[1]),
+      .DIA0  (ram_write_data[0]),
+      .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (), .DOA11 (), .DOA10 (),
+      .DOA9  (), .DOA8  (), .DOA7  (), .DOA6  (), .DOA5  (), .DOA4  (), .DOA3  (), .DOA2  (),
+      .DOA1  (), .DOA0  (),
+      .CLKB  (ram_read_clk), .CEB (m == 2 ? ram_read || ram_read_last : ram_read),
+      .OCEB  (m == 2 ? 1'b1 : ram_output_enable), .WEB (1'b0), .RSTB (1'b0),
+      .CSB2  (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+      .ADB13 (read_address[13]), .ADB12 (read_address[12]), .ADB11 (read_address[11]),
+      .ADB10 (read_address[10]), .ADB9  (read_address[9]),  .ADB8  (read_address[8]),
+      .ADB7  (read_address[7]),  .ADB6  (read_address[6]),  .ADB5  (read_address[5]),
+      .ADB4  (read_address[4]),  .ADB3  (read_address[3]),  .ADB2  (read_address[2]),
+      .ADB1  (read_address[1]),  .ADB0  (read_address[0]),
+      .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+      .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0), .DIB8  (1'b0), .DIB7  (1'b0), .DIB6  (1'b0),
+      .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0), .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
+      .DOB17 (), .DOB16 (), .DOB15 (), .DOB14 (), .DOB13 (), .DOB12 (), .DOB11 (), .DOB10 (),
+      .DOB9  (), .DOB8  (), .DOB7  (), .DOB6  (), .DOB5  (), .DOB4  (),
+      .DOB3  (ram_data[m][3]), .DOB2 (ram_data[m][2]), .DOB1 (ram_data[m][1]), .DOB0 (ram_data[m][0])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  // Rows 0 to 7 and 4088 to 4095, so that neighbouring rows share bytes of
+  // the array
+  function automatic logic [11:0] ram_row(input integer i);
+    return i < 8 ? 12'(i) : 12'(4080 + i);
+  endfunction
+
+  function automatic logic [3:0] ram_word(input integer i);
+    return 4'(7 * i + 3);
+  endfunction
+
+  task automatic ram_checks();
+    logic [3:0] expected [-2:17];
+    logic [3:0] held;
+    string      kind;
+
+    // every row written, port B idle
+    for (integer i = 0; i < 16; i++) begin
+      @(posedge ram_write_clk) #1;
+      ram_write         = 1'b1;
+      ram_write_address = ram_row(i);
+      ram_write_data    = ram_word(i);
+    end
+    @(posedge ram_write_clk) #1 ram_write = 1'b0;
+
+    // reads back to back, each row once, then two idle cycles in which the
+    // address holds the last row read, as the packetizer's does
+    expected[-2] = ram_data[1];
+    expected[-1] = ram_data[1];
+    for (integer t = 0; t < 18; t++) begin
+      @(posedge ram_read_clk) #1;
+      check(ram_data[0] === expected[ram_ce_gates && t == 17 ? t-3 : t-2],
+            $sformatf("DP16KD OUTREG shows %h in cycle %0d of the reads, not %h", ram_data[0], t,
+                      expected[ram_ce_gates && t == 17 ? t-3 : t-2]));
+      check(ram_data[2] === expected[t-2], $sformatf("DP16KD as in the queues shows %h in cycle %0d of the reads, not %h",
+                                                     ram_data[2], t, expected[t-2]));
+      check(ram_data[1] === expected[t-1], $sformatf("DP16KD NOREG shows %h in cycle %0d of the reads, not %h",
+                                                     ram_data[1], t, expected[t-1]));
+      ram_read         = t < 16;
+      ram_read_address = ram_row(t < 16 ? t : 15);
+      expected[t]      = t < 16 ? ram_word(t) : ram_word(15);
+    end
+
+    // outputs held while CEB is low and the address moves
+    held = ram_data[0];
+    check(held === ram_word(ram_ce_gates ? 14 : 15) && ram_data[1] === ram_word(15) &&
+          ram_data[2] === ram_word(15), "DP16KD last read not shown");
+    for (integer t = 0; t < 6; t++) begin
+      ram_read_address = ram_row(t);
+      @(posedge ram_read_clk) #1;
+      check(ram_data[0] === held && ram_data[1] === ram_word(15) && ram_data[2] === ram_word(15),
+            $sformatf("DP16KD output %h/%h/%h not held with CEB low", ram_data[0], ram_data[1], ram_data[2]));
+    end
+
+    // output register held while OCEB is low, then loaded at the next edge
+    ram_output_enable = 1'b0;
+    ram_read          = 1'b1;
+    ram_read_address  = ram_row(3);
+    @(posedge ram_read_clk) #1;
+    ram_read = 1'b0;
+    repeat (3) begin
+      @(posedge ram_read_clk) #1;
+      check(ram_data[0] === held && ram_data[1] === ram_word(3),
+            $sformatf("DP16KD with OCEB low showed %h/%h, not %h/%h", ram_data[0], ram_data[1], held, ram_word(3)));
+    end
+    check(ram_data[2] === ram_word(3), $sformatf("DP16KD as in the queues shows %h after a read of %h",
+                                                  ram_data[2], ram_word(3)));
+    ram_output_enable = 1'b1;
+    @(posedge ram_read_clk) #1;
+    check(ram_data[0] === (ram_ce_gates ? held : ram_word(3)),
+          $sformatf("DP16KD output register %h after OCEB rose with CEB low", ram_data[0]));
+
+    // a write on port A leaves the row being read on port B alone
+    ram_read         = 1'b1;
+    ram_read_address = ram_row(9);
+    for (integer i = 0; i < 4; i++) begin
+      @(posedge ram_write_clk) #1;
+      ram_write         = 1'b1;
+      ram_write_address = ram_row(8 + 2 * i);
+      ram_write_data    = ~ram_word(8 + 2 * i);
+    end
+    @(posedge ram_write_clk) #1 ram_write = 1'b0;
+    @(posedge ram_read_clk) #1;
+    check(ram_data[0] === ram_word(9) && ram_data[1] === ram_word(9) && ram_data[2] === ram_word(9),
+          $sformatf("DP16KD row %0d read as %h/%h/%h after writes of its neighbours", ram_row(9), ram_data[0],
+                    ram_data[1], ram_data[2]));
+    ram_read_address = ram_row(10);
+    repeat (2) @(posedge ram_read_clk) #1;
+    check(ram_data[0] === ~ram_word(10) && ram_data[2] === ~ram_word(10),
+          $sformatf("DP16KD rewritten row %0d read as %h/%h", ram_row(10), ram_data[0], ram_data[2]));
+    ram_read = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -363,6 +534,8 @@ module tb_ecp5_models;
     delay.reversed        = delay_reversed;
     middle_delay.reversed = delay_reversed;
     gearbox_checks();
+
+    ram_checks();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "ECP5 model check failed");

@@ -1,5 +1,5 @@
 // ============================================================================
-// dp16kd.sv    Behavioural model of the DP16KD for netlist simulation
+// dp16kd.sv    Behavioural model of the DP16KD
 // ============================================================================
 
 `timescale 1ps / 1ps
@@ -15,11 +15,38 @@ module DP16KD #(
   parameter CSDECODE_B          = "0b000",
   parameter WRITEMODE_A         = "NORMAL",
   parameter WRITEMODE_B         = "NORMAL",
-  parameter CLKAMUX             = "CLKA",
-  parameter CLKBMUX             = "CLKB",
   parameter GSR                 = "ENABLED",
   parameter INIT_DATA           = "STATIC",
   parameter WID                 = 0,
+  parameter DIA17MUX = "DIA17",    DIA16MUX = "DIA16",    DIA15MUX = "DIA15",    DIA14MUX = "DIA14",
+  parameter DIA13MUX = "DIA13",    DIA12MUX = "DIA12",    DIA11MUX = "DIA11",    DIA10MUX = "DIA10",
+  parameter DIA9MUX = "DIA9",      DIA8MUX = "DIA8",      DIA7MUX = "DIA7",      DIA6MUX = "DIA6",
+  parameter DIA5MUX = "DIA5",      DIA4MUX = "DIA4",      DIA3MUX = "DIA3",      DIA2MUX = "DIA2",
+  parameter DIA1MUX = "DIA1",      DIA0MUX = "DIA0",      ADA13MUX = "ADA13",    ADA12MUX = "ADA12",
+  parameter ADA11MUX = "ADA11",    ADA10MUX = "ADA10",    ADA9MUX = "ADA9",      ADA8MUX = "ADA8",
+  parameter ADA7MUX = "ADA7",      ADA6MUX = "ADA6",      ADA5MUX = "ADA5",      ADA4MUX = "ADA4",
+  parameter ADA3MUX = "ADA3",      ADA2MUX = "ADA2",      ADA1MUX = "ADA1",      ADA0MUX = "ADA0",
+  parameter CEAMUX = "CEA",        OCEAMUX = "OCEA",      CLKAMUX = "CLKA",      WEAMUX = "WEA",
+  parameter RSTAMUX = "RSTA",      CSA2MUX = "CSA2",      CSA1MUX = "CSA1",      CSA0MUX = "CSA0",
+  parameter DOA17MUX = "DOA17",    DOA16MUX = "DOA16",    DOA15MUX = "DOA15",    DOA14MUX = "DOA14",
+  parameter DOA13MUX = "DOA13",    DOA12MUX = "DOA12",    DOA11MUX = "DOA11",    DOA10MUX = "DOA10",
+  parameter DOA9MUX = "DOA9",      DOA8MUX = "DOA8",      DOA7MUX = "DOA7",      DOA6MUX = "DOA6",
+  parameter DOA5MUX = "DOA5",      DOA4MUX = "DOA4",      DOA3MUX = "DOA3",      DOA2MUX = "DOA2",
+  parameter DOA1MUX = "DOA1",      DOA0MUX = "DOA0",      DIB17MUX = "DIB17",    DIB16MUX = "DIB16",
+  parameter DIB15MUX = "DIB15",    DIB14MUX = "DIB14",    DIB13MUX = "DIB13",    DIB12MUX = "DIB12",
+  parameter DIB11MUX = "DIB11",    DIB10MUX = "DIB10",    DIB9MUX = "DIB9",      DIB8MUX = "DIB8",
+  parameter DIB7MUX = "DIB7",      DIB6MUX = "DIB6",      DIB5MUX = "DIB5",      DIB4MUX = "DIB4",
+  parameter DIB3MUX = "DIB3",      DIB2MUX = "DIB2",      DIB1MUX = "DIB1",      DIB0MUX = "DIB0",
+  parameter ADB13MUX = "ADB13",    ADB12MUX = "ADB12",    ADB11MUX = "ADB11",    ADB10MUX = "ADB10",
+  parameter ADB9MUX = "ADB9",      ADB8MUX = "ADB8",      ADB7MUX = "ADB7",      ADB6MUX = "ADB6",
+  parameter ADB5MUX = "ADB5",      ADB4MUX = "ADB4",      ADB3MUX = "ADB3",      ADB2MUX = "ADB2",
+  parameter ADB1MUX = "ADB1",      ADB0MUX = "ADB0",      CEBMUX = "CEB",        OCEBMUX = "OCEB",
+  parameter CLKBMUX = "CLKB",      WEBMUX = "WEB",        RSTBMUX = "RSTB",      CSB2MUX = "CSB2",
+  parameter CSB1MUX = "CSB1",      CSB0MUX = "CSB0",      DOB17MUX = "DOB17",    DOB16MUX = "DOB16",
+  parameter DOB15MUX = "DOB15",    DOB14MUX = "DOB14",    DOB13MUX = "DOB13",    DOB12MUX = "DOB12",
+  parameter DOB11MUX = "DOB11",    DOB10MUX = "DOB10",    DOB9MUX = "DOB9",      DOB8MUX = "DOB8",
+  parameter DOB7MUX = "DOB7",      DOB6MUX = "DOB6",      DOB5MUX = "DOB5",      DOB4MUX = "DOB4",
+  parameter DOB3MUX = "DOB3",      DOB2MUX = "DOB2",      DOB1MUX = "DOB1",      DOB0MUX = "DOB0",
   parameter [319:0] INITVAL_00 = '0, INITVAL_01 = '0, INITVAL_02 = '0, INITVAL_03 = '0,
   parameter [319:0] INITVAL_04 = '0, INITVAL_05 = '0, INITVAL_06 = '0, INITVAL_07 = '0,
   parameter [319:0] INITVAL_08 = '0, INITVAL_09 = '0, INITVAL_0A = '0, INITVAL_0B = '0,
@@ -61,10 +88,11 @@ module DP16KD #(
   // whole bytes, the narrower ones only the low eight bits of each. A 36-bit
   // width is the pseudo dual-port use that Yosys maps onto this cell, port A
   // writing DIB:DIA under the byte enables ADA3-ADA0 and port B reading into
-  // DOB:DOA.
+  // DOB:DOA. Every pin multiplexer must pass its own pin, except that a
+  // clock may be inverted.
 
   function automatic bit width_known(input int width);
-    return width inside {1, 2, 4, 9, 18, 36};
+    return width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
   endfunction
 
   // chip select decode, "0b" and CS2 to CS0
@@ -73,6 +101,49 @@ module DP16KD #(
   localparam logic [2:0]  SELECT_A = {DECODE_A[23:16] == "1", DECODE_A[15:8] == "1", DECODE_A[7:0] == "1"};
   localparam logic [2:0]  SELECT_B = {DECODE_B[23:16] == "1", DECODE_B[15:8] == "1", DECODE_B[7:0] == "1"};
 
+  localparam PIN_MUXES = {
+    DIA17MUX, DIA16MUX, DIA15MUX, DIA14MUX, DIA13MUX, DIA12MUX,
+    DIA11MUX, DIA10MUX, DIA9MUX, DIA8MUX, DIA7MUX, DIA6MUX,
+    DIA5MUX, DIA4MUX, DIA3MUX, DIA2MUX, DIA1MUX, DIA0MUX,
+    ADA13MUX, ADA12MUX, ADA11MUX, ADA10MUX, ADA9MUX, ADA8MUX,
+    ADA7MUX, ADA6MUX, ADA5MUX, ADA4MUX, ADA3MUX, ADA2MUX,
+    ADA1MUX, ADA0MUX, CEAMUX, OCEAMUX, WEAMUX, RSTAMUX,
+    CSA2MUX, CSA1MUX, CSA0MUX, DOA17MUX, DOA16MUX, DOA15MUX,
+    DOA14MUX, DOA13MUX, DOA12MUX, DOA11MUX, DOA10MUX, DOA9MUX,
+    DOA8MUX, DOA7MUX, DOA6MUX, DOA5MUX, DOA4MUX, DOA3MUX,
+    DOA2MUX, DOA1MUX, DOA0MUX, DIB17MUX, DIB16MUX, DIB15MUX,
+    DIB14MUX, DIB13MUX, DIB12MUX, DIB11MUX, DIB10MUX, DIB9MUX,
+    DIB8MUX, DIB7MUX, DIB6MUX, DIB5MUX, DIB4MUX, DIB3MUX,
+    DIB2MUX, DIB1MUX, DIB0MUX, ADB13MUX, ADB12MUX, ADB11MUX,
+    ADB10MUX, ADB9MUX, ADB8MUX, ADB7MUX, ADB6MUX, ADB5MUX,
+    ADB4MUX, ADB3MUX, ADB2MUX, ADB1MUX, ADB0MUX, CEBMUX,
+    OCEBMUX, WEBMUX, RSTBMUX, CSB2MUX, CSB1MUX, CSB0MUX,
+    DOB17MUX, DOB16MUX, DOB15MUX, DOB14MUX, DOB13MUX, DOB12MUX,
+    DOB11MUX, DOB10MUX, DOB9MUX, DOB8MUX, DOB7MUX, DOB6MUX,
+    DOB5MUX, DOB4MUX, DOB3MUX, DOB2MUX, DOB1MUX, DOB0MUX
+  };
+  localparam PIN_NAMES = {
+    "DIA17", "DIA16", "DIA15", "DIA14", "DIA13", "DIA12",
+    "DIA11", "DIA10", "DIA9", "DIA8", "DIA7", "DIA6",
+    "DIA5", "DIA4", "DIA3", "DIA2", "DIA1", "DIA0",
+    "ADA13", "ADA12", "ADA11", "ADA10", "ADA9", "ADA8",
+    "ADA7", "ADA6", "ADA5", "ADA4", "ADA3", "ADA2",
+    "ADA1", "ADA0", "CEA", "OCEA", "WEA", "RSTA",
+    "CSA2", "CSA1", "CSA0", "DOA17", "DOA16", "DOA15",
+    "DOA14", "DOA13", "DOA12", "DOA11", "DOA10", "DOA9",
+    "DOA8", "DOA7", "DOA6", "DOA5", "DOA4", "DOA3",
+    "DOA2", "DOA1", "DOA0", "DIB17", "DIB16", "DIB15",
+    "DIB14", "DIB13", "DIB12", "DIB11", "DIB10", "DIB9",
+    "DIB8", "DIB7", "DIB6", "DIB5", "DIB4", "DIB3",
+    "DIB2", "DIB1", "DIB0", "ADB13", "ADB12", "ADB11",
+    "ADB10", "ADB9", "ADB8", "ADB7", "ADB6", "ADB5",
+    "ADB4", "ADB3", "ADB2", "ADB1", "ADB0", "CEB",
+    "OCEB", "WEB", "RSTB", "CSB2", "CSB1", "CSB0",
+    "DOB17", "DOB16", "DOB15", "DOB14", "DOB13", "DOB12",
+    "DOB11", "DOB10", "DOB9", "DOB8", "DOB7", "DOB6",
+    "DOB5", "DOB4", "DOB3", "DOB2", "DOB1", "DOB0"
+  };
+
   initial begin
     if (DECODE_A[39:24] != "0b" || DECODE_B[39:24] != "0b")
       $fatal(1, "DP16KD %m: chip select decode %0s/%0s not understood", CSDECODE_A, CSDECODE_B);
@@ -80,11 +151,14 @@ module DP16KD #(
       $fatal(1, "DP16KD %m: width %0d/%0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
     if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36)
       $fatal(1, "DP16KD %m: a 36-bit read needs a 36-bit write port");
-    if (!(REGMODE_A inside {"NOREG", "OUTREG"}) || !(REGMODE_B inside {"NOREG", "OUTREG"}))
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
       $fatal(1, "DP16KD %m: REGMODE %0s/%0s not modelled", REGMODE_A, REGMODE_B);
-    if (!(WRITEMODE_A inside {"NORMAL", "WRITETHROUGH", "READBEFOREWRITE"}) ||
-        !(WRITEMODE_B inside {"NORMAL", "WRITETHROUGH", "READBEFOREWRITE"}))
+    if ((WRITEMODE_A != "NORMAL" && WRITEMODE_A != "WRITETHROUGH" && WRITEMODE_A != "READBEFOREWRITE") ||
+        (WRITEMODE_B != "NORMAL" && WRITEMODE_B != "WRITETHROUGH" && WRITEMODE_B != "READBEFOREWRITE"))
       $fatal(1, "DP16KD %m: WRITEMODE %0s/%0s not modelled", WRITEMODE_A, WRITEMODE_B);
+    if ((CLKAMUX != "CLKA" && CLKAMUX != "INV") || (CLKBMUX != "CLKB" && CLKBMUX != "INV") ||
+        PIN_MUXES != PIN_NAMES)
+      $fatal(1, "DP16KD %m: a pin multiplexer other than a plain pin or an inverted clock");
   end
 
   // ==========================================================================
@@ -145,6 +219,22 @@ module DP16KD #(
     end
   endtask
 
+  // Address bits that select a word, and the byte enables of the wide ports
+  function automatic bit address_unknown(input int width, input logic [13:0] address);
+    return $isunknown(address >> (width >= 9 ? 3 : $clog2(width))) ||
+           (width >= 18 && $isunknown(address[3:0] & (width == 18 ? 4'b0011 : 4'b1111)));
+  endfunction
+
+  // A write whose enable or address is unknown leaves unknown content where
+  // it may have written, so that a four-state run sees the hazard.
+  task automatic spoil(input int width, input logic [13:0] address);
+    if ($isunknown(address >> (width >= 9 ? 3 : $clog2(width))))
+      for (int b = 0; b < 2048; b++)
+        memory[b] <= 'x;
+    else
+      write_word(width, address | (width >= 18 ? 14'b1111 : 14'b0), 'x);
+  endtask
+
   wire [17:0] data_in_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                            DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [17:0] data_in_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
@@ -161,43 +251,65 @@ module DP16KD #(
   wire        reset_a   = RESETMODE == "ASYNC" && RSTA;
   wire        reset_b   = RESETMODE == "ASYNC" && RSTB;
 
+  // The read latch of each port changes only when the port is enabled. In
+  // OUTREG mode the output register takes the latch at every edge with OCE
+  // high, so it keeps the last word read while CE is low. With the plusarg
+  // +dp16kd_ce_gates_outreg it takes the latch only at an edge where CE is
+  // high as well, the other reading of the device's enables, which is not
+  // settled.
   logic [35:0] latch_a = '0, latch_b = '0;
   logic [35:0] output_a = '0, output_b = '0;
+  bit          ce_gates_outreg = 1'b0;
+
+  initial ce_gates_outreg = $test$plusargs("dp16kd_ce_gates_outreg");
+
+  wire load_a = ce_gates_outreg ? OCEA & CEA : OCEA;
+  wire load_b = ce_gates_outreg ? OCEB & CEB : OCEB;
 
   // ------------------------------------------------------------------ port A
+  wire known_a = !address_unknown(DATA_WIDTH_A, address_a);
+
   always @(posedge clock_a or posedge reset_a)
     if (reset_a || RSTA) begin
       latch_a  <= '0;
       output_a <= '0;
     end else begin
-      if (enable_a) begin
-        if (WEA) begin
-          write_word(DATA_WIDTH_A, address_a, write_a);
-          if (WRITEMODE_A == "WRITETHROUGH")         latch_a <= write_a;
-          else if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_word(DATA_WIDTH_A, address_a);
-        end else if (DATA_WIDTH_A != 36) begin
-          latch_a <= read_word(DATA_WIDTH_A, address_a);
-        end
+      if (enable_a === 1'b1 && WEA === 1'b1 && known_a) begin
+        write_word(DATA_WIDTH_A, address_a, write_a);
+        if (WRITEMODE_A == "WRITETHROUGH")         latch_a <= write_a;
+        else if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_word(DATA_WIDTH_A, address_a);
+      end else if (enable_a === 1'b1 && WEA === 1'b0 && known_a) begin
+        if (DATA_WIDTH_A != 36) latch_a <= read_word(DATA_WIDTH_A, address_a);
+      end else if (enable_a !== 1'b0) begin
+        if (WEA !== 1'b0) spoil(DATA_WIDTH_A, address_a);
+        latch_a <= 'x;
       end
-      if (OCEA) output_a <= latch_a;
+      if (load_a === 1'b1)      output_a <= latch_a;
+      else if (load_a !== 1'b0) output_a <= 'x;
     end
 
   // ------------------------------------------------------------------ port B
+  // In the 36-bit mode port B only reads.
+  wire known_b = !address_unknown(DATA_WIDTH_B, address_b);
+  wire write_b = DATA_WIDTH_B == 36 ? 1'b0 : WEB;
+
   always @(posedge clock_b or posedge reset_b)
     if (reset_b || RSTB) begin
       latch_b  <= '0;
       output_b <= '0;
     end else begin
-      if (enable_b) begin
-        if (WEB && DATA_WIDTH_B != 36) begin
-          write_word(DATA_WIDTH_B, address_b, {18'd0, data_in_b});
-          if (WRITEMODE_B == "WRITETHROUGH")         latch_b <= {18'd0, data_in_b};
-          else if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_word(DATA_WIDTH_B, address_b);
-        end else begin
-          latch_b <= read_word(DATA_WIDTH_B, address_b);
-        end
+      if (enable_b === 1'b1 && write_b === 1'b1 && known_b) begin
+        write_word(DATA_WIDTH_B, address_b, {18'd0, data_in_b});
+        if (WRITEMODE_B == "WRITETHROUGH")         latch_b <= {18'd0, data_in_b};
+        else if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_word(DATA_WIDTH_B, address_b);
+      end else if (enable_b === 1'b1 && write_b === 1'b0 && known_b) begin
+        latch_b <= read_word(DATA_WIDTH_B, address_b);
+      end else if (enable_b !== 1'b0) begin
+        if (write_b !== 1'b0) spoil(DATA_WIDTH_B, address_b);
+        latch_b <= 'x;
       end
-      if (OCEB) output_b <= latch_b;
+      if (load_b === 1'b1)      output_b <= latch_b;
+      else if (load_b !== 1'b0) output_b <= 'x;
     end
 
   // ------------------------------------------------------------------ outputs
