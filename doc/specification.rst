@@ -1439,6 +1439,9 @@ changes are listed below by subject, each with the sections that now hold it.
   4.9.1, 4.9.2 and 4.10).
 - Every block RAM on one clock carries a simulation check of that rule, and section 4.10 gives for
   each block RAM why its ports cannot meet.
+- The queue rows are DP16KD cells placed in the RTL with the output register of the read port,
+  enabled so that the rows reach the packetizer in the same cycle as before whether that register
+  loads on OCEB alone or needs CEB as well (section 4.5).
 
 15.2 Bit Order and Delay Taps
 -----------------------------
@@ -1473,7 +1476,7 @@ changes are listed below by subject, each with the sections that now hold it.
 --------------
 
 - The diagnostics logic that does not work beside its EBRs has a region of its own east of the
-  merge, and the full-size runs stop a seed after two hours instead of 45 minutes (section 13).
+  merge, and the full-size runs stop a seed after four hours instead of 45 minutes (section 13).
 
 15.6 Registers
 --------------

@@ -413,6 +413,10 @@ clock periods. The outputs send freewheeled blank lines from 0.8 µs after the t
 reset, before any access to the tx window can be served, so with a reversed ODDRX2F those lines
 reach the pins in the other bit order. A link that is never recorded fails the case.
 
+``dp16kd_ce_gates_outreg`` (false) makes the output register of every DP16KD model in OUTREG mode
+load only at an edge where CE is high as well as OCE. The default loads it on OCE alone. Which of
+the two the device does is not settled, and the queue rows must give the same output with either.
+
 A picture specification holds width (256), height (6), total (8), slices (4 or 8, default 4), chunk
 ([48, 200], the range of chunk lengths in bytes, within 1 to 3,840 / slices), line_period (896/3, in
 columns), pause_lines_after (0, line periods without line starts after the picture), corrupt_pcrc
@@ -815,6 +819,9 @@ diag_capture_lost_start      --     8-line pictures. A picture start lost in eve
                                     TOTAL and without a current picture, and 8 around them, and a
                                     capture in each stretch records slice count 0, the first also
                                     the previous count 8
+queue_outreg_ce              --     The queue EBR models' output register loading only with CE
+                                    as well as OCE, six eight-slice full-rate 16-line pictures
+                                    with a tx reset mid-traffic, bit-exact at the pins
 ============================ ====== ==============================================================
 
 Once a line has started from its event, the generator waits for the event of the following line
