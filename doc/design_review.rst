@@ -370,8 +370,8 @@ E16 The planted fault F009, drawn in the new     moderate A case of 400-column l
 Release 2.1 set out to remove the risks that release 2.0 left open: a block RAM collision in the
 playback memory, the unconfirmed bit order of the input and output gearboxes and direction of the
 delay lines, the capture recompute's gaps and the slice count after lost picture starts. G1 and G3
-to G10 are those risks. G2 and G11 to G15 were found while the fixes were built and tested. The
-faults are given in the following table.
+to G10 are those risks. G2 and G11 to G16 were found while the fixes were built and tested, G16
+while the committed seed was brought to place. The faults are given in the following table.
 
 === ============================================ ======== ============================================ ==========================================
 No. Failing case                                 Severity Fix                                          Test or run
@@ -446,4 +446,12 @@ G15 Synthesis merged the four lanes' copies of   minor    Each lane keeps its ow
     net reached across the receivers into every
     lane's lock logic and limited rx_clk to 156
     MHz.
+G16 With the packetizer path gone, a queue EBR's moderate The queue rows are DP16KD cells placed in    The primitive models' self-check (both
+    5.05 ns clock-to-output and its routing to            the RTL with REGMODE_B OUTREG. CEB is high   readings of the enable) and
+    the fabric read data register limited tx_clk          in the cycle of a read and the next, so the  queue_outreg_ce (CEB needed too), each
+    on every routed seed, and the committed seed          rows arrive in the same cycle whether the    failing with CEB on the read alone;
+    did not place on the release 2.1 netlist.             output register loads on OCEB alone or needs runs/full_pnr, run 17: every seed placed,
+    The EBR's own output register was left                CEB too (section 4.5).                       tx_clk 164.80 to 177.46 MHz
+    unused, because the installed synthesis does
+    not infer it for ECP5.
 === ============================================ ======== ============================================ ==========================================

@@ -1279,67 +1279,66 @@ The regions follow the data from the input pins on the left to the output pins o
 - The host port sits at the top, below its bank 1 pins. The register blocks of rx, dec and tx sit
   with the logic of their own clock, because only their handshake side crosses to ctl.
 
-The regions of the release 2.1 run (commit 3747d8d, seed 2) are given in the following table,
-which ``flow/floorplan_table.py`` wrote from the routed netlist. Seed 2 is shown because seed 1,
-the committed seed, did not place in that run. Own LUTs and own EBRs are the cells that the
-floorplan assigns to the region, with their share of its sites, and they agree with the placer's
-log of the same run. All LUTs counts every LUT placed inside the rectangle, so overlapping regions
+The regions of the release 2.1 run (commit f32d543, seed 1, the committed seed) are given in the
+following table, which ``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs and own
+EBRs are the cells that the floorplan assigns to the region, with their share of its sites, and
+they agree with the placer's log of the same run. All LUTs counts every LUT placed inside the rectangle, so overlapping regions
 share LUTs.
 
 =========== ======= ===== ============================ ========= =========== ============ ========= ========
 Region      x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs
 =========== ======= ===== ============================ ========= =========== ============ ========= ========
-lane0_rx    2-19    42-57 lane[0].receiver,            2,160     450 (21%)   1,589 (74%)  8         1 (12%)
+lane0_rx    2-19    42-57 lane[0].receiver,            2,160     448 (21%)   1,586 (73%)  8         1 (12%)
                           lane[0].crossing
-lane1_rx    2-19    62-73 lane[1].receiver,            1,584     451 (28%)   1,268 (80%)  8         1 (12%)
+lane1_rx    2-19    62-73 lane[1].receiver,            1,584     447 (28%)   1,286 (81%)  8         1 (12%)
                           lane[1].crossing
-lane2_rx    2-19    66-84 lane[2].receiver,            2,448     449 (18%)   1,749 (71%)  16        1 (6%)
+lane2_rx    2-19    66-84 lane[2].receiver,            2,448     449 (18%)   1,706 (70%)  16        1 (6%)
                           lane[2].crossing
-lane3_rx    2-19    78-93 lane[3].receiver,            2,160     448 (21%)   1,498 (69%)  8         1 (12%)
+lane3_rx    2-19    78-93 lane[3].receiver,            2,160     447 (21%)   1,347 (62%)  8         1 (12%)
                           lane[3].crossing
-rx_control  2-27    40-93 receive,                     10,400    2,121 (20%) 6,904 (66%)  33        0 (0%)
+rx_control  2-27    40-93 receive,                     10,400    2,128 (20%) 6,783 (65%)  33        0 (0%)
                           rx_registers,
                           bridge[0],
                           fclk_monitor
-lane0_dec   2-75    2-23  lane[0].source,              11,840    5,968 (50%) 6,052 (51%)  32        3 (9%)
+lane0_dec   2-75    2-23  lane[0].source,              11,840    5,982 (51%) 6,098 (52%)  32        3 (9%)
                           lane[0].deframer,
                           lane[0].decoder
-lane1_dec   2-75    24-47 lane[1].source,              13,024    6,068 (47%) 8,786 (67%)  32        3 (9%)
+lane1_dec   2-75    24-47 lane[1].source,              13,024    6,084 (47%) 8,880 (68%)  32        3 (9%)
                           lane[1].deframer,
                           lane[1].decoder
-lane2_dec   2-75    48-71 lane[2].source,              13,024    5,956 (46%) 9,333 (72%)  32        3 (9%)
+lane2_dec   2-75    48-71 lane[2].source,              13,024    5,983 (46%) 9,332 (72%)  32        3 (9%)
                           lane[2].deframer,
                           lane[2].decoder
-lane3_dec   2-75    72-93 lane[3].source,              12,432    5,965 (48%) 7,841 (63%)  32        3 (9%)
+lane3_dec   2-75    72-93 lane[3].source,              12,432    5,984 (48%) 7,697 (62%)  32        3 (9%)
                           lane[3].deframer,
                           lane[3].decoder
-diag_rings  30-75   14-87 diagnostics.playback,        25,024    1,068 (4%)  16,610 (66%) 80        48 (60%)
+diag_rings  30-75   14-87 diagnostics.playback,        25,024    1,081 (4%)  16,654 (67%) 80        48 (60%)
                           diagnostics.capture.lane[0],
                           diagnostics.capture.lane[1],
                           diagnostics.capture.lane[2],
                           diagnostics.capture.lane[3]
-diag_logic  76-95   24-72 diagnostics.capture,         7,200     2,994 (42%) 6,069 (84%)  16        1 (6%)
+diag_logic  76-95   24-72 diagnostics.capture,         7,200     3,168 (44%) 6,272 (87%)  16        1 (6%)
                           diagnostics.registers,
                           diagnostics.meters,
                           diagnostics.histograms
-diagnostics 30-75   14-87 diagnostics                  25,024    16 (0%)     16,610 (66%) 80        0 (0%)
-merge       58-88   28-68 merge                        9,424     3,973 (42%) 6,931 (74%)  13        4 (31%)
-dec_control 50-88   24-72 dec_registers,               14,040    2,033 (14%) 10,338 (74%) 32        0 (0%)
+diagnostics 30-75   14-87 diagnostics                  25,024    19 (0%)     16,654 (67%) 80        0 (0%)
+merge       58-88   28-68 merge                        9,424     4,128 (44%) 6,996 (74%)  13        4 (31%)
+dec_control 50-88   24-72 dec_registers,               14,040    1,833 (13%) 10,370 (74%) 32        0 (0%)
                           bridge[1]
-queue1      76-124  18-48 queue[1]                     10,976    388 (4%)    6,204 (57%)  40        32 (80%)
-queue0      76-124  66-88 queue[0]                     8,232     343 (4%)    1,744 (21%)  40        32 (80%)
-timing      100-124 40-58 timing,                      3,400     1,091 (32%) 2,036 (60%)  10        0 (0%)
+queue1      76-124  18-48 queue[1]                     10,976    338 (3%)    6,122 (56%)  40        32 (80%)
+queue0      76-124  66-88 queue[0]                     8,232     341 (4%)    1,777 (22%)  40        32 (80%)
+timing      100-124 40-58 timing,                      3,400     1,104 (32%) 2,047 (60%)  10        0 (0%)
                           timing_events
-tx_control  96-124  34-64 tx_registers,                6,496     574 (9%)    3,533 (54%)  12        0 (0%)
+tx_control  96-124  34-64 tx_registers,                6,496     569 (9%)    3,648 (56%)  12        0 (0%)
                           bridge[2]
-packetizer1 100-124 8-48  packetizer[1]                7,400     1,269 (17%) 2,761 (37%)  20        0 (0%)
-packetizer0 100-124 50-91 packetizer[0]                7,800     1,294 (17%) 1,855 (24%)  20        0 (0%)
-host        52-84   2-14  host                         3,168     658 (21%)   2,080 (66%)  0         0
+packetizer1 100-124 8-48  packetizer[1]                7,400     1,296 (18%) 2,650 (36%)  20        0 (0%)
+packetizer0 100-124 50-91 packetizer[0]                7,800     1,279 (16%) 2,014 (26%)  20        0 (0%)
+host        52-84   2-14  host                         3,168     644 (20%)   2,197 (69%)  0         0
 =========== ======= ===== ============================ ========= =========== ============ ========= ========
 
-The lane chains fill 46% to 50% of their bands, and with the rings of the diagnostics the bands are
-51% to 72% full. The east diagnostics region is 42% full with its own logic and 84% with the merge
-and dec register block that overlap it. Seed 2 met dec_clk at 89.15 MHz, 19% above its target.
+The lane chains fill 46% to 51% of their bands, and with the rings of the diagnostics the bands are
+52% to 72% full. The east diagnostics region is 44% full with its own logic and 87% with the merge
+and dec register block that overlap it. Seed 1 met dec_clk at 87.55 MHz, 16% above its target.
 ``flow/full.sh`` writes the table again for the committed seed of every full-size run.
 
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
@@ -1347,7 +1346,7 @@ unit with most cells in it, lines mark the regions, block RAMs have a white rim 
 
 .. figure:: ../runs/release_2.1/placement.png
 
-   Placement of the release 2.1 run, seed 2, with the floorplan regions
+   Placement of the release 2.1 run, seed 1, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================

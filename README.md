@@ -73,11 +73,12 @@ and a stage is redone when the content of its inputs changes.
 
 Release 2.1 removes risks that release 2.0 left for boards in the field and for their firmware,
 on the pins, clocks and targets of release 2.0. Every first- and second-release case
-passes unchanged. Its RTL is that of commit a0794b9 and its floorplan that of commit 3747d8d, and
-the release runs below ran from clean clones of commit 3747d8d with an empty build folder. The
-later commits change only documents, run records and the legend of the placement picture, after
-a floorplan tried in commit cc60686 was taken back. runs/release_2.1 collects the figures, and
-runs/release_2.0 keeps those of release 2.0.
+passes unchanged. Its RTL is that of commit f32d543, which builds the queue rows from DP16KD cells
+with the EBR output register, on the floorplan of commit 3747d8d. `make full` ran from a clean
+clone of commit f32d543, and the full list and `make long` from a clean clone of commit 7130644,
+whose RTL and flow are the same and which runs the case queue_outreg_ce with six pictures instead
+of four. The later commits change only documents and run records. runs/release_2.1 collects the
+figures, and runs/release_2.0 keeps those of release 2.0.
 
 ### Met
 
@@ -106,8 +107,14 @@ runs/release_2.0 keeps those of release 2.0.
 - tx_clk margin. The packetizer's sequencer decides each change of phase, chunk, row and read
   address a cycle early, so every sequencer enable is one LUT deep where the path that limited
   release 2.0 was six. `make equiv` proves the new packetizer equal to that of release 2.0 for both
-  outputs. Out of context it reaches 236.85 MHz (seed 1), and on the full image seeds 2 to 4
-  reach tx_clk 158.15 to 161.55 MHz, 13% to 15% above 140.
+  outputs. Out of context it reaches 236.85 MHz (seed 1). The next limit, a queue EBR's 5.05 ns
+  clock-to-output, is gone: the queue rows are DP16KD cells with the read port's output register
+  (REGMODE_B OUTREG), at the same latency. Which enable that register needs is not settled for the
+  device, so the read port is enabled in the cycle of a read and the next, and the rows arrive in
+  the same cycle either way. The DP16KD model has both behaviours; its self-check runs both, and
+  queue_outreg_ce runs the design under the second, bit-exact at the pins. Both fail when CEB
+  follows the read alone. On the full image the committed seed reaches tx_clk 164.80 MHz, 18% above
+  140, and the other seeds 166.69 to 177.46 MHz.
 - Capture. The trigger record takes each lane's codeword flags from that lane's own report of the
   triggering block, so lane skew no longer changes it, and DONE waits until every lane's report is
   taken or passed over. New registers record what the kept blocks cannot give: CAPTURE_FLAGS,
@@ -122,38 +129,37 @@ runs/release_2.0 keeps those of release 2.0.
 - Status registers. EXTRACT_STATUS[7:4] and the capture's slice counts read 0 after line starts
   that show more than a whole picture lost, the model predicts both, and diag_capture_lost_start
   reads them over SPI. The release 2.0 RTL fails that case.
-- Every fault found in this release is a row of the design review (G1 to G15), and the
+- Every fault found in this release is a row of the design review (G1 to G16), and the
   specification's section 15 and the interface document's section 7 list the changes. VERSION
   reads 0x00020100.
 - Planted fault F010, drawn from the capture lines of this release, is caught by the
   register-meeting testbench.
-- Units alone (`make ooc` on commit 3747d8d): lane receiver 192.38, timing generator 239.64,
-  packetizer 236.85 MHz against 187; RS decoder 141.32, deframer 154.70, merge and extractor
-  112.50, diagnostics 112.45 MHz against 100; host port 149.99 MHz against 67.
-- Every case passes. The full list of 76 cases passes on commit 3747d8d (577,958 checks), `make
-  long` its 4 cases (130,968 checks), the gate-level smoke test the clean case (1,352 checks) and
-  the four-state run shows no unknown control output after reset (1,299 checks). No crossing, slot
-  or block RAM collision check fired in any case.
-- Full-size place and route (`make full` on commit 3747d8d, runs/release_2.1): seeds 2 to 4 meet
-  every clock with at least 10% of margin (rx 168.86 to 173.58, dec 82.64 to 90.60, tx 158.15 to
-  161.55, ctl 76.32 to 87.85 MHz) and report no hold violation. On seed 2 the design uses 43,683
-  LUTs (52%), 33,128 flip-flops, 133 EBRs and 45 I/O, every crossing is bounded, the pin and clock
-  plans match the routed netlist, and the bitstream packs, all checked on seed 2 with the flow's
-  scripts, because the flow checks only the committed seed.
-- CI. `make test` passes from a clean clone of commit 3747d8d in 16 minutes 52 seconds (`.ci/run`,
-  while two full-size runs shared the machine), with 66 short cases (340,916 checks) and line
-  coverage of 97.99%. It plants six active faults and catches each.
+- Units alone (`make ooc` on commit 3747d8d, whose unit sources are those of the release): lane
+  receiver 192.38, timing generator 239.64, packetizer 236.85 MHz against 187; RS decoder 141.32,
+  deframer 154.70, merge and extractor 112.50, diagnostics 112.45 MHz against 100; host port 149.99
+  MHz against 67. The queues are not a unit of their own.
+- Every case passes. The full list of 77 cases passes on commit 7130644 (579,871 checks), `make
+  long` its 4 cases (130,968 checks). On the RTL of commit f32d543 the gate-level smoke test passes
+  the clean case (1,352 checks) and the four-state run shows no unknown control output after reset
+  (1,299 checks). No crossing, slot or block RAM collision check fired in any case.
+- Full-size place and route (`make full` from a clean clone of commit f32d543, runs/release_2.1 and
+  runs/full_pnr, run 17) passes. Every seed, the committed seed 1 included, meets every clock with
+  at least 10% of margin and reports no hold violation. Seed 1 reaches rx 162.26, dec 87.55, tx
+  164.80 and ctl 85.85 MHz; over the four seeds rx reaches 160.69 to 184.40, dec 83.44 to 87.55, tx
+  164.80 to 177.46 and ctl 79.50 to 86.01 MHz. The design uses 43,866 LUTs (52%), 32,874
+  flip-flops, 133 EBRs (63%) and 45 I/O. On seed 1 every crossing is bounded, the pin and clock
+  plans match the routed netlist, the floorplan table agrees with the placer's log, and the
+  bitstream packs.
+- CI. `make test` passes from a clean clone of commit f32d543 in 18 minutes 50 seconds (`.ci/run`,
+  while the release's full-size run, the gate-level and the four-state runs shared the machine),
+  with 67 short cases (342,193 checks) and line coverage of 97.99%. It plants six active faults and
+  catches each.
 
 ### Open
 
-- The committed seed does not place. On the release floorplan and on the one tried after it, seed
-  1 stalls in nextpnr's static placer, in the final strict legalisation, while the other seeds of
-  the same runs go on to route. Both stalled seeds were stopped after 38 and 22 minutes of
-  legalisation, before the two-hour limit, so `make full` fails and the committed seed has no
-  timing, crossing, plan or bitstream figure (known issue 7). The targets of meeting every clock on the committed seed and of 10% of
-  margin on it are therefore not shown for this release.
-- Before the floorplan gave the diagnostics logic its own region in the middle of the die, the
-  release 2.1 netlist did not route within 45 minutes on any seed (runs/full_pnr, run 14).
+No target of this release is open. The known issues below remain, among them that the EBR output
+register's enable, the bit order of the gearboxes and the direction of the delay lines are still
+not confirmed on a device (known issues 1 and 17).
 
 ## Release 2.0
 
@@ -227,8 +233,8 @@ and runs/release_1.0 keeps those of release 1.0 (commit 5249b4e).
 
 ### Open
 
-The known issues below are open. The packetizer path that limits tx_clk on seed 1 keeps 3% of
-margin (known issue 17).
+The known issues below were open. The packetizer path that limited tx_clk on seed 1 kept 3% of
+margin, which release 2.1 removed.
 
 ## Release 1.0
 
@@ -255,19 +261,19 @@ up to run 12 in runs/full_pnr.
 4. A ctl reset alone has no pin or register source. The top-level testbench forces it
    hierarchically, and an access in the first cycle after each reset is covered at the bridge level
    only, because an SPI frame cannot start in a given ctl cycle.
-5. The gate-level smoke test runs the clean case only, without delays, and its block RAMs use the
-   project's own DP16KD model, because the installed cell library declares DP16KD without a
-   simulation model. A ctl reset is not forced at gate level.
+5. The gate-level smoke test runs the clean case only, without delays. Its block RAMs, like the
+   queue rows in every run, use the project's own DP16KD model (sim/ecp5), because the installed
+   cell library declares DP16KD without a simulation model. A ctl reset is not forced at gate
+   level.
 6. Played-back lines are checked for their spacing only. Their trail is not measured against a pin,
    because a played block never crosses one, and their chunk latency is not checked.
 7. nextpnr's static placer stalls in its final strict legalisation on some seeds: seed 2 of the
-   release 1.0 netlist (runs 11 and 12 and the release 1.0 run), and seed 1, the committed seed, of
-   the release 2.1 netlist on both floorplans tried (runs 15 and 16 of runs/full_pnr), where it was
-   still legalising when it was stopped, after 38 and 22 minutes. The cause is not known.
-   `flow/full.sh` stops a seed after two hours, which the release 2.1 netlist needs on no routed
-   seed, and reports it failed, so `make full` fails for release 2.1 and the committed seed has no
-   timing, crossing, plan or bitstream figure. The flow's checks of the committed seed were run on
-   seed 2 instead.
+   release 1.0 netlist (runs 11 and 12 and the release 1.0 run), and seed 1 of the release 2.1
+   netlist before the queue rows took the EBR output register, on both floorplans tried (runs 15 and
+   16 of runs/full_pnr), where it was still legalising after 38 and 22 minutes. The cause is not
+   known. On the release netlist every seed placed and routed within 30 minutes (run 17).
+   `flow/full.sh` stops a seed after four hours and reports it failed, so a stall fails `make full`
+   instead of hanging it.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.
@@ -298,12 +304,12 @@ up to run 12 in runs/full_pnr.
 16. Every top-level check in CI runs in the coverage build. Its run files, vectors and check logs
     matched those of the plain build on all 57 short cases of the tree that became commit f4c611d,
     and the plain build runs the full list outside CI.
-17. With the packetizer path gone, tx_clk is limited on every routed seed by a queue EBR's 5.05 ns
-    clock-to-output and its routing to the read data register. Seeds 2 to 4 of release 2.1 reach
-    158.15 to 161.55 MHz, 13% to 15% above 140, but the committed seed's margin is not known (known
-    issue 7). The EBR's own output register would remove the 5.05 ns at the same latency, but the
-    installed Yosys does not infer it for ECP5, and a queue built from DP16KD cells with REGMODE_B
-    OUTREG was tried outside this release only.
+17. Whether the output register of the DP16KD (REGMODE OUTREG) loads on OCE alone or needs CE as
+    well is not confirmed against the vendor's documentation or a device. The queue rows do not
+    depend on it, because their read port is enabled in the cycle of a read and the next while the
+    address holds. This is shown only with the two behaviours of the project's DP16KD model, in
+    its self-check and in queue_outreg_ce, and holds only while the packetizer changes the read
+    address with a read alone, as it does today.
 18. The slot monitor frames packets from valid-looking headers at the extractor's input, so random
     data in a bad block can pass as a header about once in 2^26 beats and misplace the monitor's
     later writes. It checks that each chunk continues its line's rows, not that chunk k starts at

@@ -36,4 +36,5 @@ repeated by CI on every run (`make faults`).
 | Model tests, release 2.1 | `cd model && python3 -m pytest -q tests` | eight new planted wrong rules of the capture record and recompute, and one retargeted | each fails |
 | Primitive models | `tests/top/run.sh` (model self-check, plain and reversed) | IDDRX2F, ODDRX2F and DELAYF ignoring their reversed mode, DELAYF loading 0 instead of DEL_VALUE, IDDRX2F not reading its plusarg | each fails |
 | Bit-order cases | `tests/top/run.sh BUILD bringup_reversed` and `output_reversed` | order flip removed from the procedure; rx_regs ignoring INPUT_ORDER writes; wrong DELAYF direction assumed by the testbench; tx_regs clearing OUTPUT_ORDER at a tx reset; no OUTPUT_ORDER write; ODDRX2F model not reversed | each fails ("no lane locks at any tap ... either INPUT_ORDER", "lane 0 pair 0 reached a delay of 83 taps for tap 44", "read after tx reset at 302c: read 00000000, expected 00000001", "link 0/1 never recorded", 59,524 format failures) |
+| Queue EBR output register under both readings of its enable | `tests/top/run.sh BUILD LIST` on queue_outreg_ce, with the model self-check | commit f32d543 with the queue's CEB and the model testbench's third EBR driven by the read alone | model self-check "98 passed, 9 failed" in the +dp16kd_ce_gates_outreg run ("DP16KD as in the queues shows 5 in cycle 17 of the reads, not c"); queue_outreg_ce "12 failed" ("link 0 expected line 46 ... word 10: expected 7c1f7b12 got 0f00000f") |
 | Packetizer equivalence | `flow/equiv.sh BUILD packetizer rtl/tx/packetizer.sv 95c5a60 HALF=0` | line-start read address one row off | "1 are unproven ... row_read_address", exit 1 |

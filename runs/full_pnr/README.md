@@ -564,11 +564,47 @@ under two hours. The figures in MHz are given in the following table.
 
 Both seeds had no hold violation, and on seed 1 the crossing, plan and floorplan checks passed and
 the bitstream packed. The queue EBR's clock-to-output fell from 5.05 to 0.84 ns, and the worst tx
-path moved into the timing generator. The change is not in the release: it needs the
-east-region floorplan, a full-size run of its own and the CI, and it rests on an unconfirmed
-assumption that OCEB alone enables the EBR output register.
+path moved into the timing generator. The trial rested on an unconfirmed assumption that OCEB
+alone enables the EBR output register. Run 17 (section 19) brought the change into the release
+without that assumption.
 
-## 19 Not Checked
+## 19 Run 17, commit f32d543
+
+Commit f32d543 puts the queue rows of the trial of section 18 into the release RTL, on the floorplan
+of run 15, with one change: the read port's CEB is high in the cycle of a read and in the cycle
+after it, so the rows reach the packetizer in the same cycle whether the EBR output register loads
+on OCEB alone or needs CEB as well (specification, section 4.5). `make full` from a clean clone
+synthesized to 36,651 LUT4, 32,874 flip-flops and 133 DP16KD, and passed. Every seed placed, seed 1
+included, with wirelengths of 290,106 to 294,926, in 361 to 516 s of simulated annealing, and
+routed in 741 to 802 s. The routed figures in MHz are given in the following table.
+
+| Clock | Target | 10% margin | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk | 140 | 154 | 162.26 | 160.69 | 184.40 | 179.73 |
+| dec_clk | 75 | 82.5 | 87.55 | 83.44 | 86.27 | 87.54 |
+| tx_clk | 140 | 154 | 164.80 | 170.97 | 177.46 | 166.69 |
+| ctl_clk | 50 | 55 | 85.85 | 82.57 | 79.50 | 86.01 |
+
+```
+timing_check: committed seed PASS, 3 of 3 other seeds PASS
+  tx_clk      140.00   164.80    1.07 PASS      0.733  0.269   0.464 PASS       (seed 1)
+  nextpnr exit status 0, 0 hold/min time violations after routing.
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 21 regions, 43,752 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+Every seed meets every clock with at least 10% of margin and reports no hold violation. The design
+uses 43,866 LUTs (52%), 32,874 flip-flops, 133 EBRs (63%) and 45 I/O, and the bitstream of seed 1
+packs to 1,294,735 bytes. On seed 1 the worst tx_clk path runs from the default line count of the tx
+register block through five LUTs of the timing generator's line measurement (1.50 ns logic, 4.57
+ns routing), the worst dec_clk path from the playback address across the die to a playback EBR's
+CEB (2.42 ns logic, 9.00 ns routing), and the worst rx_clk path inside a lane receiver's block
+position logic (1.86 ns logic, 4.31 ns routing). No queue EBR is on a limiting path. placement.png
+in this folder shows seed 1.
+
+## 20 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
