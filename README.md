@@ -77,7 +77,7 @@ passes unchanged. Its RTL is that of commit f32d543, which builds the queue rows
 with the EBR output register, on the floorplan of commit 3747d8d. `make full` ran from a clean
 clone of commit f32d543, and the full list and `make long` from a clean clone of commit 7130644,
 whose RTL and flow are the same and which runs the case queue_outreg_ce with six pictures instead
-of four. The later commits change only documents and run records. runs/release_2.1 collects the
+of four. Commit 7f6bece and the later ones change only documents and run records. runs/release_2.1 collects the
 figures, and runs/release_2.0 keeps those of release 2.0.
 
 ### Met
@@ -150,10 +150,10 @@ figures, and runs/release_2.0 keeps those of release 2.0.
   flip-flops, 133 EBRs (63%) and 45 I/O. On seed 1 every crossing is bounded, the pin and clock
   plans match the routed netlist, the floorplan table agrees with the placer's log, and the
   bitstream packs.
-- CI. `make test` passes from a clean clone of commit f32d543 in 18 minutes 50 seconds (`.ci/run`,
-  while the release's full-size run, the gate-level and the four-state runs shared the machine),
-  with 67 short cases (342,193 checks) and line coverage of 97.99%. It plants six active faults and
-  catches each.
+- CI. `make test` passes from a clean clone of commit 7f6bece in 16 minutes 47 seconds (`.ci/run`,
+  alone on the machine), with 67 short cases (342,829 checks) and line coverage of 97.99%. It plants
+  six active faults and catches each. On commit f32d543, with four pictures in queue_outreg_ce, it
+  passed in 18 minutes 50 seconds while the full-size run shared the machine.
 
 ### Open
 

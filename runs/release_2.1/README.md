@@ -6,13 +6,15 @@ Release 2.1 designs out the playback memory collision, makes the bit order of th
 output gearboxes a setting, rebuilds the packetizer sequencer and the queue read path for tx_clk
 margin, and completes the capture record and the status registers. Its RTL is that of commit
 f32d543 and its floorplan that of commit 3747d8d. Commit 7130644 changes only the case
-queue_outreg_ce (six pictures instead of four) and documents. Every run below started from a
-clean clone with an empty build folder, except where the table says otherwise.
+queue_outreg_ce (six pictures instead of four) and documents, and commit 7f6bece only documents and
+run records. Every run below started from a clean clone with an empty build folder, except where
+the table says otherwise.
 
 | Run | Command | Commit | Result |
 |---|---|---|---|
 | Full-size place and route | `make full` (seeds 1 to 4) | f32d543 | PASS: every seed meets every clock with at least 10% of margin and hold; crossings, plan check, floorplan table and bitstream pass on seed 1 |
-| CI | `.ci/run` (`make -j4 test`) | f32d543 | PASS in 18 minutes 50 seconds, 67 short cases, coverage 97.99% |
+| CI | `.ci/run` (`make -j4 test`) | 7f6bece | PASS in 16 minutes 47 seconds, 67 short cases (342,829 checks), coverage 97.99% |
+| CI | `.ci/run` (`make -j4 test`) | f32d543 | PASS in 18 minutes 50 seconds beside the full-size run, 67 short cases, coverage 97.99% |
 | Every case | `TOP_JOBS=5 tests/top/run.sh build/top_tb full` | 7130644 | 77 of 77 pass, 579,871 checks |
 | Full-length runs | `make long` | 7130644 | 4 of 4 pass, 130,968 checks |
 | Gate-level smoke test | `tests/gate/run.sh` on the netlist of flow/synth.sh | working tree of f32d543 | clean case passes, 1,352 checks |
