@@ -10,7 +10,7 @@ export PYTHONPATH := $(CURDIR)/model
 BUILD   ?= build
 STAGE   := python3 flow/stage.py
 TOP     := splitter_top
-SEEDS   ?= 1 2 3 4
+SEEDS   ?= 1 2 3 4 5 6 7 8
 SEED    ?= 1
 LOW     := nice -n 10
 

@@ -15,7 +15,8 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from floorplan import PLACEABLE, REGIONS, TIED_COMB_PORTS, region_of  # noqa: E402
+from floorplan import (EXCLUSIVE, PLACEABLE, REGIONS, SHARE_LIMIT, TIED_COMB_PORTS, flop_sets,  # noqa: E402
+                       inside, region_of, shares)
 
 # Regions left out of a run, as floorplan.py reads them
 OMITTED = [name for name in os.environ.get("FLOORPLAN_OMIT", "").split(",") if name]
@@ -25,8 +26,10 @@ DEVICE = ("--85k", "--package", "CABGA554")
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD")
 SITES_VARIABLE = "FLOORPLAN_TABLE_SITES"
 
-# floorplan.py prints one line per region with its sites and own cells
-LOG_LINE = re.compile(r"^floorplan: (\w+)\s+\d+\s+\d+\s+\d+\s+\d+\s+(\d+)\s+(\d+)\s+[0-9.]+%\s+(\d+)\s+(\d+)\s+\d+$")
+# floorplan.py prints one line per region with its sites, own cells, tiles,
+# flip-flop claim and flip-flop share
+LOG_LINE = re.compile(r"^floorplan: (\w+)\s+\d+\s+\d+\s+\d+\s+\d+\s+(\d+)\s+(\d+)\s+[0-9.]+%\s+(\d+)\s+(\d+)\s+\d+"
+                      r"\s+(\d+)\s+(\d+)\s+([0-9.]+)$")
 
 
 class TableError(Exception):
@@ -63,11 +66,6 @@ def read_sites():
         if not sites.get(kind):
             raise TableError(f"nextpnr-ecp5 listed no {kind} site")
     return sites
-
-
-def inside(region, x, y):
-    _, x0, y0, x1, y1, _ = region
-    return x0 <= x <= x1 and y0 <= y <= y1
 
 
 # ----------------------------------------------------------------------------
@@ -155,25 +153,50 @@ def placement(cell, name):
     return int(match.group(1)), int(match.group(2))
 
 
+def flop_keys(cell):
+    """Tile and slice keys of a flip-flop, as floorplan.py forms them."""
+    connections = cell["connections"]
+    params = {key: str(value).strip() for key, value in cell.get("parameters", {}).items()}
+
+    def net(port):
+        bits = connections.get(port, [])
+        return str(bits[0]) if bits else ""
+
+    tile = (net("CLK"), net("LSR"), params.get("CLKMUX", "CLK"), params.get("LSRMUX", "LSR"),
+            params.get("SRMODE", "LSR_OVER_CE"))
+    return tile, (net("CE"), params.get("CEMUX", "CE"))
+
+
 def region_figures(module, sites):
     owner = own_regions(module)
     rows = []
     own = Counter()
     placed = Counter()
+    flops = []
     for name, cell in module["cells"].items():
         kind = cell["type"]
+        if kind == "TRELLIS_FF" and name in owner:
+            flops.append((owner[name], *flop_keys(cell)))
         if kind not in SITE_TYPES:
             continue
         x, y = placement(cell, name)
         if name in owner:
             own[(owner[name], kind)] += 1
         for region in PLACED_REGIONS:
-            if inside(region, x, y):
+            if inside(region, x, y, PLACED_REGIONS):
                 placed[(region[0], kind)] += 1
 
+    tiles_of = {region[0]: {(x, y) for x, y in sites["TRELLIS_COMB"] if inside(region, x, y, PLACED_REGIONS)}
+                for region in PLACED_REGIONS}
+    claims = flop_sets(flops)
+    share = shares(claims, tiles_of)
     for region in PLACED_REGIONS:
-        capacity = {kind: sum(1 for x, y in sites[kind] if inside(region, x, y)) for kind in SITE_TYPES}
+        capacity = {kind: sum(1 for x, y in sites[kind] if inside(region, x, y, PLACED_REGIONS))
+                    for kind in SITE_TYPES}
         rows.append({
+            "tiles": len(tiles_of[region[0]]),
+            "claim": claims.get(region[0], 0),
+            "share": share[region[0]],
             "region": region,
             "lut_sites": capacity["TRELLIS_COMB"],
             "ebr_sites": capacity["DP16KD"],
@@ -200,24 +223,32 @@ def compare_log(rows, path):
     for line in text.splitlines():
         match = LOG_LINE.match(line)
         if match:
-            logged[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+            logged[match.group(1)] = tuple(int(value) for value in match.groups()[1:7]) + (match.group(8),)
     problems = []
     for row in rows:
         name = row["region"][0]
-        figures = (row["lut_sites"], row["own_luts"], row["ebr_sites"], row["own_ebrs"])
+        figures = (row["lut_sites"], row["own_luts"], row["ebr_sites"], row["own_ebrs"], row["tiles"],
+                   row["claim"], f"{row['share']:.2f}")
         if name not in logged:
             problems.append(f"{name}: no floorplan line in {path}")
         elif logged[name] != figures:
             problems.append(f"{name}: table {figures}, placer log {logged[name]} "
-                            "(LUT sites, own LUTs, EBR sites, own EBRs)")
+                            "(LUT sites, own LUTs, EBR sites, own EBRs, tiles, flip-flop claim, share)")
     return problems
+
+
+def check_shares(rows):
+    """Regions whose flip-flop share is above the floorplan's limit."""
+    return [f"{row['region'][0]}: flip-flop share {row['share']:.2f} above {SHARE_LIMIT:.2f}"
+            for row in rows if row["share"] > SHARE_LIMIT]
 
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
-COLUMNS = ("Region", "x", "y", "Contents", "LUT sites", "Own LUTs", "All LUTs", "EBR sites", "Own EBRs")
+COLUMNS = ("Region", "x", "y", "Contents", "LUT sites", "Own LUTs", "All LUTs", "EBR sites", "Own EBRs",
+           "FF claim", "FF share")
 CONTENTS_WIDTH = 20
 
 
@@ -242,13 +273,18 @@ def wrap(names, width):
 def render(rows, source):
     body = []
     for row in rows:
-        name, x0, y0, x1, y1, prefixes = row["region"]
+        name, rectangles, prefixes = row["region"]
         contents = wrap(prefixes, CONTENTS_WIDTH)
-        body.append((name, f"{x0}-{x1}", f"{y0}-{y1}", contents[0], f"{row['lut_sites']:,}",
+        spans = [(f"{x0}-{x1}", f"{y0}-{y1}" if y0 != y1 else f"{y0}") for x0, y0, x1, y1 in rectangles]
+        label = f"{name} (own)" if name in EXCLUSIVE else name
+        body.append((label, spans[0][0], spans[0][1], contents[0], f"{row['lut_sites']:,}",
                      share(row["own_luts"], row["lut_sites"]), share(row["all_luts"], row["lut_sites"]),
-                     f"{row['ebr_sites']}", share(row["own_ebrs"], row["ebr_sites"])))
-        for more in contents[1:]:
-            body.append(("", "", "", more, "", "", "", "", ""))
+                     f"{row['ebr_sites']}", share(row["own_ebrs"], row["ebr_sites"]),
+                     f"{row['claim']:,} of {row['tiles']:,}", f"{row['share']:.2f}"))
+        for index in range(1, max(len(contents), len(spans))):
+            x, y = spans[index] if index < len(spans) else ("", "")
+            more = contents[index] if index < len(contents) else ""
+            body.append(("", x, y, more, "", "", "", "", "", "", ""))
 
     widths = [max(len(cells[i]) for cells in [COLUMNS] + body) for i in range(len(COLUMNS))]
     rule = " ".join("=" * width for width in widths)
@@ -274,6 +310,7 @@ def main(argv):
         sites = read_sites()
         rows = region_figures(read_routed(args.netlist), sites)
         problems = compare_log(rows, args.log) if args.log else []
+        problems += check_shares(rows)
     except TableError as error:
         print(f"floorplan_table: FAIL: {error}", file=sys.stderr)
         return 1

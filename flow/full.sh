@@ -27,33 +27,47 @@ fi
 # ----------------------------------------------------------------------------
 # Each seed's exit status goes to pnr.status, which the timing check reads,
 # because nextpnr reports a hold violation only through its log and status.
-# A seed is stopped after PNR_TIMEOUT seconds, since the static placer's
-# strict legaliser can stall on some seeds, and it is then reported failed.
-# The release 2.1 netlist needs over 45 minutes of routing on every seed,
-# and one seed of the queue output-register netlist routed in 6,550 s.
+# A seed still running after PNR_TIMEOUT seconds is stopped and reported
+# failed, because the static placer's strict legaliser never gives up on a
+# flip-flop without a legal tile. Before it is stopped, its placement is read
+# through gdb, and stall.txt names the cells and region it was retrying.
 pnr_timeout=${PNR_TIMEOUT:-14400}
+
+run_seed() {
+    local seed=$1 folder=$out/seed$1
+    FLOORPLAN_RECORD=$folder/floorplan_record.json \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+        --json "$netlist" \
+        --lpf constraints/splitter.lpf \
+        --pre-place flow/floorplan.py \
+        --placer static \
+        --seed "$seed" \
+        --report "$folder/report.json" \
+        --detailed-timing-report \
+        --textcfg "$folder/splitter_top.config" \
+        --write "$folder/routed.json" \
+        --log "$folder/pnr.log" \
+        > "$folder/pnr.out" 2>&1 &
+    local pid=$!
+    ( sleep "$pnr_timeout" && touch "$folder/stalled" && flow/stall_probe.sh "$pid" "$folder" ) &
+    local watchdog=$!
+    wait "$pid"
+    local result=$?
+    pkill -P "$watchdog" 2> /dev/null
+    kill "$watchdog" 2> /dev/null
+    if [ -f "$folder/stalled" ]; then
+        result=124
+        python3 flow/stall_report.py "$folder" > "$folder/stall.txt" 2>&1
+    fi
+    echo "$result" > "$folder/pnr.status"
+    return $result
+}
 
 declare -A pids
 for seed in "${seeds[@]}"; do
     mkdir -p "$out/seed$seed"
-    rm -f "$out/seed$seed/pnr.status"
-    (
-        timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
-            --json "$netlist" \
-            --lpf constraints/splitter.lpf \
-            --pre-place flow/floorplan.py \
-            --placer static \
-            --seed "$seed" \
-            --report "$out/seed$seed/report.json" \
-            --detailed-timing-report \
-            --textcfg "$out/seed$seed/splitter_top.config" \
-            --write "$out/seed$seed/routed.json" \
-            --log "$out/seed$seed/pnr.log" \
-            > "$out/seed$seed/pnr.out" 2>&1
-        result=$?
-        echo "$result" > "$out/seed$seed/pnr.status"
-        exit $result
-    ) &
+    rm -f "$out/seed$seed/pnr.status" "$out/seed$seed/stalled" "$out/seed$seed/stall.txt"
+    run_seed "$seed" &
     pids[$seed]=$!
 done
 
@@ -62,6 +76,7 @@ for seed in "${seeds[@]}"; do
     result=$?
     if [ "$result" -eq 124 ]; then
         echo "full: nextpnr stopped for seed $seed after $pnr_timeout s"
+        sed "s/^/seed $seed /" "$out/seed$seed/stall.txt"
     elif [ "$result" -ne 0 ]; then
         echo "full: nextpnr failed for seed $seed, see $out/seed$seed/pnr.log"
         tail -n 5 "$out/seed$seed/pnr.log"
@@ -83,8 +98,14 @@ python3 flow/timing_check.py "${seeds[@]/#/$out/seed}" | tee "$out/timing.txt"
 
 committed=$out/seed${seeds[0]}
 
-ecppack --compress "$committed/splitter_top.config" "$out/splitter_top.bit" \
+# The JTAG USERCODE carries the VERSION register, read from the RTL
+version=$(sed -n "s/.*VERSION_VALUE *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/ctl/host_pkg.sv | tr -d _)
+ecppack --compress --usercode "$((16#${version:-0}))" "$committed/splitter_top.config" "$out/splitter_top.bit" \
     || { echo "full: ecppack failed"; status=1; }
+python3 flow/usercode_check.py "$out/splitter_top.bit" rtl/ctl/host_pkg.sv || status=1
+(cd "$out" && sha256sum splitter_top.bit) | tee "$out/splitter_top.sha256"
+flow/versions.sh | tee "$out/versions.txt"
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 
 python3 flow/crossings.py \
     --netlist "$committed/routed.json" \

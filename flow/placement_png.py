@@ -107,7 +107,7 @@ def unit_name(region):
 
 def unit_of(names):
     for region in REGIONS:
-        for prefix in region[5]:
+        for prefix in region[2]:
             if any(name.startswith(prefix + ".") for name in names):
                 return unit_name(region[0])
     return "other"
@@ -182,14 +182,15 @@ def render(cells, title):
     for x, y in pins:
         image[y * TILE + 1:(y + 1) * TILE - 1, x * TILE + 1:(x + 1) * TILE - 1] = (255, 255, 255)
 
-    for name, x0, y0, x1, y1, _ in REGIONS:
+    for name, rectangles, _ in REGIONS:
         colour = COLOURS.get(unit_name(name), OTHER)
-        left, right = x0 * TILE, (x1 + 1) * TILE - 1
-        top, bottom = y0 * TILE, (y1 + 1) * TILE - 1
-        image[top, left:right + 1] = colour
-        image[bottom, left:right + 1] = colour
-        image[top:bottom + 1, left] = colour
-        image[top:bottom + 1, right] = colour
+        for x0, y0, x1, y1 in rectangles:
+            left, right = x0 * TILE, (x1 + 1) * TILE - 1
+            top, bottom = y0 * TILE, (y1 + 1) * TILE - 1
+            image[top, left:right + 1] = colour
+            image[bottom, left:right + 1] = colour
+            image[top:bottom + 1, left] = colour
+            image[top:bottom + 1, right] = colour
 
     x = WIDTH * TILE + 10
     y = 10

@@ -315,6 +315,8 @@ def main(argv):
     parser.add_argument("seeds", nargs="+",
                         help="seed folders with pnr.status, report.json, pnr.log and routed.json")
     parser.add_argument("--speed", default="7")
+    parser.add_argument("--judged", type=int, default=3,
+                        help="seeds after the committed one that count towards the verdict")
     args = parser.parse_args(argv)
 
     try:
@@ -323,7 +325,9 @@ def main(argv):
         print(f"timing_check: FAIL: {error}")
         return 1
 
-    # The committed seed must pass, and so must one other when several run
+    # The committed seed must pass, and so must one of the judged seeds that
+    # follow it. Later seeds are reported only, as a measure of how often a
+    # build of the netlist fails.
     results = []
     for directory in args.seeds:
         try:
@@ -332,10 +336,13 @@ def main(argv):
             print(f"{directory}\n  FAIL: {error}")
             results.append(False)
 
-    committed, others = results[0], results[1:]
-    passed = committed and (not others or any(others))
+    committed = results[0]
+    judged = results[1:1 + args.judged]
+    measured = results[1 + args.judged:]
+    passed = committed and (not judged or any(judged))
     print(f"timing_check: committed seed {'PASS' if committed else 'FAIL'}, "
-          f"{sum(others)} of {len(others)} other seeds PASS")
+          f"{sum(judged)} of {len(judged)} judged seeds PASS, "
+          f"{sum(measured)} of {len(measured)} measured seeds PASS")
     print(f"timing_check: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
