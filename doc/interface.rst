@@ -124,7 +124,8 @@ The ctl registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  ID               RO     0x4653504C  Identification
-0x004  VERSION          RO     0x00020100  Release 2.1
+0x004  VERSION          RO     0x00020200  Release 2.2, also the JTAG USERCODE of the
+                                           bitstream
 0x008  SCRATCH          RW     0x00000000  Free for host use
 0x00C  CONTROL          RW     0x00000000  [0] rx reset, [1] dec reset, [2] tx reset, [3] link
                                            reset, held while set
@@ -319,17 +320,19 @@ three reports, which covers a lane up to two blocks ahead of the triggering lane
 reports the block later is taken at that report, and a lane that reports a later block first is
 passed over, with its flags read as 0 and bit 16 + l of CAPTURE_FLAGS clear. Bits 11:10, 15:12 and
 19:16 of CAPTURE_TRIGGER therefore change as late lanes are taken, and are final once LANES_TAKEN is
-set. TRIGGER_NOW alone takes no lane report, so CAPTURE_FLAGS reads 0 and LANES_TAKEN is set at
-once.
+set. TRIGGER_NOW alone names no block and takes no lane report, so bits 19:0 of CAPTURE_TRIGGER and
+CAPTURE_FLAGS read 0 and LANES_TAKEN is set at once.
 
 CAPTURE_LINE, CAPTURE_PICTURE and CAPTURE_AFFECTED hold the extractor state at the start of the
 triggering block, that is when beat 0 of that block reaches the extractor's line-state stage, before
 any change that the block makes. The block is the first one that the extractor starts after the
 trigger with the triggering block's super-block count and block index. After TRIGGER_NOW alone it is
-the first block that the extractor starts after the trigger. The state is not taken, and STATE_TAKEN
-stays 0, when the link is down at that block or goes down after the trigger and before it, or when
-the extractor starts a later block first. CAPTURE_AFFECTED names the line that blanking rule 1 would
-take for a bad block at that point (specification, section 5.3), also when the block is good.
+the first block that the extractor starts after the trigger, whatever its tag, and the state is not
+taken at all when the link is down in the trigger cycle, even if the link comes up before the read.
+The state is not taken, and STATE_TAKEN stays 0, when the link is down at that block or goes down
+after the trigger and before it, or when the extractor starts a later block first. CAPTURE_AFFECTED
+names the line that blanking rule 1 would take for a bad block at that point (specification,
+section 5.3), also when the block is good.
 
 CAPTURE_NEXT is taken at the first recovered line start in a block that the extractor starts after
 the triggering block, while the link stays up. Its block count is 1 for the block right after the
@@ -521,7 +524,19 @@ release 1.0. The specification lists every change of the release in its section 
 - CAPTURE_TRIGGER bits 24:21 give the slice count of the extractor's current picture at the
   trigger, where they read 0 in release 1.0 (section 4.4).
 
-7 Changes from Release 2.0
+7 Changes from Release 2.1
+==========================
+
+Release 2.2 keeps the link and output formats, registers, pins and clocks of release 2.1. The
+specification lists every change of the release in its section 16.
+
+- VERSION reads 0x00020200, and the bitstream carries the same value as its JTAG USERCODE
+  (section 4.1).
+- Section 4.4 now states two outcomes of TRIGGER_NOW alone that release 2.1 already had. Bits 19:0
+  of CAPTURE_TRIGGER read 0, and the state is not taken when the link is down in the trigger
+  cycle, even if it comes up before the read.
+
+8 Changes from Release 2.0
 ==========================
 
 Release 2.1 keeps the link and output formats, pins and clocks of release 2.0. It changes the

@@ -187,6 +187,11 @@ capture_expect NAME block TAG F0 F1 F2 F3 C...  The recompute of NAME finds a co
                                                 TAG (block index in [1:0], bit 0 of the count in
                                                 [2]), codeword flags F0 to F3 of lanes 0 to 3 and
                                                 16 corrected counts, lane 0 codeword 0 first
+capture_expect NAME digest TAG D0 D1 D2 D3      The 255 columns of that block as read back have
+                                                the CRC-32 D0 to D3 in lanes 0 to 3, each column
+                                                taken low byte first
+capture_expect NAME anchor TAG                  The capture was triggered by TRIGGER_NOW alone,
+                                                and its state belongs to the block with TAG
 capture_expect NAME first_affected LC PIC       Its bad block makes line LC of picture PIC the
                                                 first affected line (``none``, no line started).
                                                 PIC is ``-`` for a line whose picture start was
@@ -232,6 +237,15 @@ CAPTURE_AFFECTED 21:14    The picture of the first affected line has no clean pa
 CAPTURE_NEXT     15       As for CAPTURE_PICTURE bits 15:12
 ================ ======== ==========================================================================
 
+A capture triggered by a capture_now (section 5.1) is predicted in the same way at its anchor
+block, the first block that the extractor starts after the write. CAPTURE_TRIGGER then holds bits
+20 and 25, with STATE_TAKEN, NEXT_TAKEN and bits 24:21 as for a decoder trigger, and bits 19:0 and
+CAPTURE_FLAGS read 0. The state is expected only when the model's link is up at the write and stays
+up until the extractor starts the anchor block, and otherwise the four state registers read 0.
+CAPTURE_NEXT counts its blocks from the anchor block, and NEXT_TAKEN is 0 when the link goes down
+before the next line start. No first_affected or whole_picture record is written, because there is
+no bad block, and every block read back has a digest record as well as its block record.
+
 The checker reads the capture with ``splitlink.capture``. ``read_folder(RUN, NAME)`` returns the
 entries of each lane, and ``recompute(entries, kept=KEPT, record=RECORD)`` decodes every complete
 block and redoes blanking rules 1 to 3 of the specification, section 5.3, for the bad block that
@@ -250,6 +264,18 @@ first_affected and whole_picture records are written only when the model's link 
 block. The vectors command runs the same recompute on the model's own entries and record and stops
 with an error when it does not give the model's decision, so a case that the recompute cannot
 follow is refused.
+
+A record of TRIGGER_NOW alone names no block, so the checker passes the tag of the anchor record as
+``recompute(..., anchor=TAG)``. The recompute then decodes every complete block, replays the kept
+blocks before the anchor block and compares the newest line, the current picture, the line of
+CAPTURE_AFFECTED and the next line start with the record wherever both give a value, as for a
+decoder trigger, and it checks that bits 19:0 of CAPTURE_TRIGGER and CAPTURE_FLAGS read 0 with
+LANES_TAKEN set. The digest records compare every column read back with the model's decoder input.
+No blanking decision is redone. The read-back cannot show at which block the state was taken or
+whether the link was up, so a state taken one block late or with the link down is found by the
+register records, and by the replay only where the anchor block changes the newest line or the next
+line start. A comparison that the kept blocks cannot make, such as CAPTURE_AFFECTED naming a line
+whose chunks lie before them, is left out and named in the checker's notes.
 
 4 Host Script
 =============
@@ -596,6 +622,9 @@ the position, and ``name`` names the logged reads or the read repeat frames.
 Action          Fields and effect
 =============== ===================================================================================
 capture_arm     ``at``, ``post`` (512), ``uncorrectable`` (true): CAPTURE_CONTROL written with ARM
+capture_now     ``at``: CAPTURE_CONTROL written with TRIGGER_NOW, ARM clear, and the ``post`` and
+                ``uncorrectable`` of the last capture_arm before it, because every write of the
+                register sets them
 capture_read    ``at``, ``name`` (capture), ``lanes``, ``blocks_before`` (1), ``blocks_after`` (0),
                 ``stop_clock`` (true), ``stop_after_us`` (10): for each lane CAPTURE_ADDRESS and a
                 read repeat frame of the bad block and the blocks before and after it with 48
@@ -609,14 +638,58 @@ histogram_read  ``at``, ``name`` (histogram), ``lanes``, ``bins`` (0 to 9): the 
 =============== ===================================================================================
 
 The trigger is the first block with an uncorrectable codeword that leaves the decoders more than
-1,000 rx cycles after the arm. Because the recompute leaves out the entries older than the arm, the
-command refuses a capture_read of blocks before the bad block that the ring wrote before the arm. A
-read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms of SPI, so ``stop_clock``
+1,000 rx cycles after the arm, when the arm enables that trigger, or the first capture_now after the
+arm, whichever comes first. Because the recompute leaves out the entries older than the arm, the
+command refuses a capture_read of blocks before the bad block that the ring wrote before the arm.
+A read-back of 4 lanes with ``blocks_before`` 1 is 4,848 words, 15.5 ms of SPI, so ``stop_clock``
 stops the forwarded clock for it and pauses the transmitter as the playback load does. A case can
 have several such pauses, each starting after the previous one has ended, and every source position
 after a pause moves by its length. With ``bulk_transfers`` set, the CAPTURE_ADDRESS write and the
 read repeat frame of each lane are one read_bulk record, and a read-back with ``stop_clock`` false
 keeps the link up, so that a case can arm the capture again, as diag_capture_lost_start does.
+
+The anchor block of a capture_now takes the place of the bad block, and ``blocks_before`` and
+``blocks_after`` count from it. It is the first block that the extractor starts after the write
+reaches the capture. The model takes the extractor's start of block b as the cycle that a write
+issued at R(b) + 160 rx cycles reaches the capture, where R(b) is the model's release of the block,
+the pin time of the end of block b + 2 on the lane that arrives last. Top-level runs placed that
+point 154 to 166 rx cycles after R(b), so the command fails when the CYCLE of a capture_now lies
+within 64 rx cycles of R(b) + 160 for any block. A write about 415 rx cycles after the ``release``
+of a block lies half-way between two starts and takes the next block as its anchor. The last entry
+that each ring writes before the write's cycle is taken as the last column whose first bit entered
+that lane's pins before CYCLE + 8, and the read-back takes 48 entries on either side of its blocks
+as for a decoder trigger. Column 0 of the anchor block then lies 624 to 817 entries before the
+trigger cycle, against 585 for a bad block, so a capture_now keeps the blocks given in the
+following table, one fewer before the anchor block than the specification, section 4.9.2, gives
+for a decoder trigger.
+
+===== ============================== =============================
+POST  Blocks before the anchor block Blocks after the anchor block
+===== ============================== =============================
+128   4                              1
+256   3                              2
+512   2                              3
+768   1                              4
+1,024 0                              5
+===== ============================== =============================
+
+A capture_now without an earlier capture_arm, a dec reset between the arm and the capture_read,
+which disarms the capture or clears its record, and playback at the arm, the write or the read stop
+the command with an error. So does a stop of the forwarded clock or a link-down in any run from the
+block before the first block read back until the rings stop, because the rings write nothing while
+the clock is stopped and the flush of a link-down cuts short the block being deframed. A case that
+needs the link down at the write takes it down a few lines earlier, for example with a link reset,
+and the write hold-off keeps it down.
+
+The command also fails when the frames before a capture_now, run back to back as the testbench runs
+them, still hold the bus when its frame is due, because a late write moves the trigger. It fails
+when the write lies between 64 rx cycles before a link-up of the model and 64 rx cycles after the
+extractor's start of the first block after that link-up, and when a decoder trigger reaches the
+capture within 1,000 rx cycles of the write, so that the two never meet in one cycle. A decoder
+trigger is taken to reach the capture 144 rx cycles after the pin time of column 0 of the block two
+blocks after the bad block. The link state at the write and a link-down between the write and the
+next line start follow from the model's runs, and a record that differs between the runs of
+section 7 fails the command as for a decoder trigger.
 
 The case below loads the shortest pattern with the clock stopped, switches playback on in loop
 mode 5 µs after the load and switches it off in the spacing after the third pass.
@@ -819,6 +892,23 @@ diag_capture_lost_start      --     8-line pictures. A picture start lost in eve
                                     TOTAL and without a current picture, and 8 around them, and a
                                     capture in each stretch records slice count 0, the first also
                                     the previous count 8
+diag_capture_now             --     8-line pictures with scattered errors and a capture triggered
+                                    by TRIGGER_NOW half a block after a line start. Two blocks
+                                    before the anchor block and one after are read back and
+                                    compared with the model's decoder input, the record holds the
+                                    state and the next line start, and a later uncorrectable
+                                    codeword leaves the record unchanged
+eight_capture_now            --     The same in eight-slice pictures, CAPTURE_TRIGGER[24:21]
+                                    reading 8
+diag_capture_now_down        --     TRIGGER_NOW written while the link is down after a 4 µs stop
+                                    of the forwarded clock, before the write hold-off ends. The
+                                    blocks decoded with the link down are read back, and the
+                                    record, read after the link is back, has STATE_TAKEN and
+                                    NEXT_TAKEN 0 and its state registers 0
+diag_capture_now_no_next     --     TRIGGER_NOW in a picture of 1,500-column lines, the forwarded
+                                    clock stopped for 4 µs while the block of the next line start
+                                    is still in the decoders, so the state is taken and
+                                    NEXT_TAKEN and CAPTURE_NEXT stay 0
 queue_outreg_ce              --     The queue EBR models' output register loading only with CE
                                     as well as OCE, six eight-slice full-rate 16-line pictures
                                     with a tx reset mid-traffic, bit-exact at the pins

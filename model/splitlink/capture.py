@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import zlib
 from dataclasses import dataclass, field, replace
 
 import numpy as np
@@ -30,6 +31,7 @@ POST_RESET = 512
 ARM = 0x1
 TRIGGERED = 0x2
 ON_UNCORRECTABLE = 0x4
+NOW = 0x8
 DONE = 0x10
 
 # CAPTURE_TRIGGER flags
@@ -50,8 +52,9 @@ DECODER_ENTRIES = 2 * f.BLOCK_COLUMNS + 75
 EDGE_ENTRIES = 48
 
 
-def control_word(post=POST_RESET, uncorrectable=True):
-    return ARM | (ON_UNCORRECTABLE if uncorrectable else 0) | (post & 0x7FF) << 16
+def control_word(post=POST_RESET, uncorrectable=True, now=False):
+    """CAPTURE_CONTROL of an arm, or of TRIGGER_NOW, which rewrites POST and [2] as well."""
+    return (NOW if now else ARM) | (ON_UNCORRECTABLE if uncorrectable else 0) | (post & 0x7FF) << 16
 
 
 def block_tag(count, index):
@@ -67,6 +70,11 @@ def trigger_tag(record):
 def trigger_slices(record):
     """Slice count of the extractor's current picture in a CAPTURE_TRIGGER record."""
     return (record >> 21) & 0xF
+
+
+def now_alone(record):
+    """A CAPTURE_TRIGGER record of TRIGGER_NOW without a decoder trigger in the same cycle."""
+    return record is not None and bool(record & TRIGGER_NOW) and not (record >> 16) & 0xF
 
 
 # ----------------------------------------------------------------------------
@@ -168,10 +176,11 @@ class CaptureRecord:
         return value & 0x3FFF, value >> 14 & 1, value >> 15 & 1, (value >> 16) & 0xFF
 
 
-def read_window(post, before, after):
+def read_window(post, before, after, anchor=DECODER_ENTRIES):
     """First entry and count of each lane's read-back holding BEFORE blocks before the bad
-    block, the bad block and AFTER blocks after it."""
-    bad_column = RING_ENTRIES - post - DECODER_ENTRIES
+    block, the bad block and AFTER blocks after it. ANCHOR counts the entries from column 0 of
+    the bad block to the last entry before the trigger cycle."""
+    bad_column = RING_ENTRIES - post - anchor
     first = bad_column - f.BLOCK_COLUMNS * before - EDGE_ENTRIES
     end = bad_column + f.BLOCK_COLUMNS * (after + 1) + EDGE_ENTRIES
     if first < 0:
@@ -191,6 +200,7 @@ class CapturedBlock:
     flags: list               # per lane, bit k set for an uncorrectable codeword k
     corrected: list           # per lane, symbols corrected in codewords 0 to 3
     columns: list             # per lane, (255, 4) corrected symbols
+    received: list = None     # per lane, (255, 4) symbols as read back
 
     @property
     def bad(self):
@@ -260,8 +270,13 @@ def matched_blocks(entries_by_lane):
             continue
         decoded = [decode_lane_block(item) for item in found]
         out.append(CapturedBlock(tag, [item[0] for item in decoded], [item[1] for item in decoded],
-                                 [item[2] for item in decoded]))
+                                 [item[2] for item in decoded], found))
     return out
+
+
+def column_digest(symbols):
+    """CRC-32 of one lane's 255 decoder input columns, each word low byte first."""
+    return zlib.crc32(np.ascontiguousarray(symbols, dtype=np.uint8).tobytes())
 
 
 def timing_word(block):
@@ -628,8 +643,10 @@ def check_affected(record, line, decision, filling_known):
                                  % (taken[1], line.picture.pic))
 
 
-def replay_decision(blocks, target, slices, record=None):
-    """Blanking rules 1 to 3 for bad block TARGET, the first kept picture having SLICES."""
+def replay_decision(blocks, target, slices, record=None, decide=True):
+    """Blanking rules 1 to 3 for bad block TARGET, the first kept picture having SLICES. Without
+    DECIDE the record's state and next line start are compared at block TARGET and nothing is
+    decided, as for a capture triggered by TRIGGER_NOW alone."""
     decision = Decision()
     replay = Replay(slices)
     for block in blocks[:target]:
@@ -649,6 +666,9 @@ def replay_decision(blocks, target, slices, record=None):
     word = timing_word(block)
     line = replay.first_affected()
     no_line = record.state_taken and record.line is not None and not record.line_known
+    if not decide:
+        check_affected(record, line, decision, replay.filling is not None)
+        return decision
     if line is None and not no_line:
         decision.undetermined.append("no line started before the bad block in the kept blocks or the record")
     elif line is not None:
@@ -716,7 +736,7 @@ def first_slices(record, decision):
     return None
 
 
-def recompute(entries_by_lane, trigger=None, kept=None, record=None):
+def recompute(entries_by_lane, trigger=None, kept=None, record=None, anchor=None):
     """Decode every complete block of a capture and redo blanking rules 1 to 3 for its bad
     block, the one that CAPTURE_TRIGGER names or else the first.
 
@@ -724,26 +744,39 @@ def recompute(entries_by_lane, trigger=None, kept=None, record=None):
     KEPT holds the CAPTURE_KEPT count of each lane, RECORD the registers of the record. The kept
     blocks are used first and the record where they cannot tell. When the record does not give
     the slice count of the first kept picture either, it is replayed with four and with eight
-    slices, and a decision that differs between them is not recomputed."""
+    slices, and a decision that differs between them is not recomputed.
+
+    A record of TRIGGER_NOW alone names no block, so ANCHOR gives the tag of the block at which
+    the state was taken. The record is then compared with the kept blocks up to that block and
+    nothing is decided."""
     record = replace(record or CaptureRecord(), **({} if trigger is None else {"trigger": trigger}))
     trigger = record.trigger
+    now = now_alone(trigger)
     if kept is not None:
         entries_by_lane = {lane: usable_entries(entries_by_lane[lane], kept[lane]) for lane in range(f.LANES)}
     result = Recomputed(matched_blocks(entries_by_lane), trigger=trigger, record=record)
     target = None
     for position, block in enumerate(result.blocks):
-        if block.bad and (trigger is None or not (trigger >> 16) & 0xF or block.tag == trigger_tag(trigger)):
+        if now:
+            if block.tag == anchor:
+                target = position
+                break
+        elif block.bad and (trigger is None or not (trigger >> 16) & 0xF or block.tag == trigger_tag(trigger)):
             target = position
             break
+    if target is None and now:
+        result.problems.append("the anchor block of the TRIGGER_NOW capture (tag %s) is not complete in the "
+                               "capture" % anchor)
+        return result
     if target is None:
         result.notes.append("no bad block among the complete blocks")
         return result
     result.bad_tag = result.blocks[target].tag
 
-    probe = replay_decision(result.blocks, target, 0)
+    probe = replay_decision(result.blocks, target, 0, decide=not now)
     slices = first_slices(record, probe)
     if slices is None:
-        decisions = [replay_decision(result.blocks, target, count, record) for count in f.SLICE_COUNTS]
+        decisions = [replay_decision(result.blocks, target, count, record, not now) for count in f.SLICE_COUNTS]
         decision = decisions[0]
         if any(other.outcome != decision.outcome for other in decisions[1:]):
             decision.undetermined.append(
@@ -753,7 +786,7 @@ def recompute(entries_by_lane, trigger=None, kept=None, record=None):
         decision.problems = [problem for problem in decision.problems
                              if all(problem in other.problems for other in decisions[1:])]
     else:
-        decision = replay_decision(result.blocks, target, slices, record)
+        decision = replay_decision(result.blocks, target, slices, record, not now)
         decision.used.insert(0, "%d slices of the first kept picture" % slices)
     result.first_affected = decision.first_affected
     result.whole_picture = decision.whole_picture
@@ -761,6 +794,8 @@ def recompute(entries_by_lane, trigger=None, kept=None, record=None):
     result.problems += decision.problems
     if decision.used:
         result.notes.append("taken from the record: %s" % ", ".join(decision.used))
+    if now:
+        result.notes += ["not compared: %s" % reason for reason in decision.undetermined]
     return result
 
 
@@ -768,7 +803,16 @@ def trigger_problems(result):
     """Differences between the lane fields of the record and the recomputed bad block."""
     record = result.record
     value = result.trigger
-    if value is None or (value & TRIGGER_NOW and not (value >> 16) & 0xF):
+    if now_alone(value):
+        problems = []
+        if value & 0xFFFF:
+            problems.append("CAPTURE_TRIGGER 0x%07x names a block or lane after TRIGGER_NOW alone" % value)
+        if not value & LANES_TAKEN:
+            problems.append("CAPTURE_TRIGGER shows LANES_TAKEN clear after TRIGGER_NOW alone")
+        if record is not None and record.flags:
+            problems.append("CAPTURE_FLAGS 0x%05x after TRIGGER_NOW alone" % record.flags)
+        return problems
+    if value is None:
         return []
     block = next((item for item in result.blocks if item.tag == result.bad_tag), None)
     if block is None:
@@ -812,6 +856,75 @@ def model_entries(receiver, first_block, last_block):
                 items.append((word, tag | int(column == 0) | (lane << 11 | number) << 16))
         entries[lane] = items
     return entries
+
+
+# A CAPTURE_CONTROL write issued at rx cycle CYCLE reaches the capture after
+# each ring has written the last column whose first bit entered the pins of
+# its lane before CYCLE + RING_LEAD. The figure is taken from top-level
+# read-backs, whose anchor block lay 0 to 2 entries from the model's place.
+RING_LEAD = 8
+
+# The extractor starts block b, beat 0 reaching its line-state stage, in the
+# cycle that a write issued at the model's release of the block plus
+# EXTRACT_LAG reaches the capture. Top-level runs placed that point 154 to 166
+# rx cycles after the release, the later figure with lanes skewed by up to 24
+# bit times. A TRIGGER_NOW write closer than NOW_MARGIN to it can fall on
+# either side of the block start.
+EXTRACT_LAG = 160
+NOW_MARGIN = 64
+
+
+def ring_column(receiver, cycle, lane):
+    """Column number (block x 255 + column) of the last entry that the ring of LANE writes
+    before a host write issued at rx cycle CYCLE reaches the capture."""
+    skews = receiver.skews
+    time = cycle + RING_LEAD + (max(skews) - skews[lane]) / 4.0
+    index = int(np.floor((time - receiver.superblock_cycle(0)) / f.SB_RX_CYCLES))
+    column = int(np.ceil((time - receiver.superblock_cycle(index)) / 2.0)) - 1 - f.HEADER_COLUMNS
+    return index * f.BLOCKS * f.BLOCK_COLUMNS + column
+
+
+def extractor_start(receiver, block):
+    """Host cycle whose write reaches the capture as the extractor starts BLOCK."""
+    return receiver.release_cycle(block) + EXTRACT_LAG
+
+
+def now_anchor(receiver, cycle):
+    """(anchor block, rx cycles to the nearer block start) of a TRIGGER_NOW write issued at rx
+    cycle CYCLE. The anchor is the first block that the extractor starts after the trigger."""
+    block = ring_column(receiver, cycle, 0) // f.BLOCK_COLUMNS - 6
+    while extractor_start(receiver, block) <= cycle:
+        block += 1
+    distance = min(extractor_start(receiver, block) - cycle, cycle - extractor_start(receiver, block - 1))
+    return block, distance
+
+
+def anchor_entries(receiver, cycle, block):
+    """Entries of each lane from column 0 of BLOCK to the last one before a host write issued at
+    rx cycle CYCLE reaches the capture."""
+    return [ring_column(receiver, cycle, lane) - block * f.BLOCK_COLUMNS + 1 for lane in range(f.LANES)]
+
+
+def block_digests(receiver, block):
+    """column_digest of every lane's decoder input columns of BLOCK."""
+    digests = []
+    for lane in range(f.LANES):
+        record = receiver.lanes[lane][block // f.BLOCKS][0]
+        first = f.HEADER_COLUMNS + (block % f.BLOCKS) * f.BLOCK_COLUMNS
+        digests.append(column_digest(record.columns[first:first + f.BLOCK_COLUMNS]))
+    return digests
+
+
+def now_state(receiver, block, now):
+    """Extractor state at anchor block BLOCK of a TRIGGER_NOW write at NOW, or None when the link
+    is down at the trigger or goes down before the block starts."""
+    extractor = receiver.extractor
+    state = extractor.block_states.get(block)
+    if state is None or not link_up_at(receiver, now):
+        return None
+    if any(now <= down <= state.time + EXTRACT_LAG for down in extractor.down_times):
+        return None
+    return state
 
 
 def link_up_at(receiver, time):
@@ -875,13 +988,14 @@ REGISTER_NAMES = {"trigger": "CAPTURE_TRIGGER", "flags": "CAPTURE_FLAGS", "line"
                   "picture": "CAPTURE_PICTURE", "affected": "CAPTURE_AFFECTED", "next": "CAPTURE_NEXT"}
 
 
-def trigger_next(extractor, block, state, read_time, warnings):
+def trigger_next(extractor, block, state, read_time, warnings, lag=0):
     """First line start that the extractor takes after bad block BLOCK while the link stays up,
-    by READ_TIME, or None."""
+    by READ_TIME, or None. LAG moves the extractor's block starts onto the time base of the
+    link-down causes."""
     for start in extractor.line_starts:
         if start.block <= block or start.time < state.time:
             continue
-        if any(state.time <= down <= start.time for down in extractor.down_times):
+        if any(state.time + lag <= down <= start.time + lag for down in extractor.down_times):
             return None
         if start.time > read_time - NEXT_MARGIN:
             if start.time < read_time + NEXT_MARGIN:
@@ -892,25 +1006,29 @@ def trigger_next(extractor, block, state, read_time, warnings):
     return None
 
 
-def expected_record(receiver, block, read_time):
+def expected_record(receiver, block, read_time, now=None):
     """(values, masks, warnings) of CAPTURE_TRIGGER and the record registers for a trigger on bad
     block BLOCK, read from READ_TIME on. A mask leaves out the fields that the specification does
-    not fix at that point."""
+    not fix at that point. NOW is the rx cycle at which a TRIGGER_NOW write whose anchor block is
+    BLOCK was issued."""
     extractor = receiver.extractor
     warnings = []
-    flags = [sum(1 << k for k, failed in enumerate(receiver.decoded[(lane, block)].uncorrectable) if failed)
-             for lane in range(f.LANES)]
-    failing = [lane for lane in range(f.LANES) if flags[lane]]
-    lowest = failing[0]
-    count = receiver.lanes[lowest][block // f.BLOCKS][0].count
-    trigger = (count & 0xFF | (block % f.BLOCKS) << 8 | lowest << 10 | flags[lowest] << 12
-               | sum(1 << lane for lane in failing) << 16 | LANES_TAKEN)
-    values = {"flags": sum(flag << (4 * lane) for lane, flag in enumerate(flags)) | 0xF << 16,
-              "line": 0, "picture": 0, "affected": 0, "next": 0}
+    values = {"flags": 0, "line": 0, "picture": 0, "affected": 0, "next": 0}
+    if now is None:
+        flags = [sum(1 << k for k, failed in enumerate(receiver.decoded[(lane, block)].uncorrectable) if failed)
+                 for lane in range(f.LANES)]
+        failing = [lane for lane in range(f.LANES) if flags[lane]]
+        lowest = failing[0]
+        count = receiver.lanes[lowest][block // f.BLOCKS][0].count
+        trigger = (count & 0xFF | (block % f.BLOCKS) << 8 | lowest << 10 | flags[lowest] << 12
+                   | sum(1 << lane for lane in failing) << 16 | LANES_TAKEN)
+        values["flags"] = sum(flag << (4 * lane) for lane, flag in enumerate(flags)) | 0xF << 16
+    else:
+        trigger = TRIGGER_NOW | LANES_TAKEN
     masks = dict(REGISTER_BITS)
 
     # The state is taken only when the extractor starts the block with the link up.
-    state = extractor.block_states.get(block)
+    state = extractor.block_states.get(block) if now is None else now_state(receiver, block, now)
     if state is not None:
         trigger |= STATE_TAKEN | state.slices << 21
         values["line"] = line_word(state.lc, state.ln, state.line_known)
@@ -933,7 +1051,7 @@ def expected_record(receiver, block, read_time):
         if abs(state.time - read_time) < NEXT_MARGIN:
             warnings.append("bad block %d reaches the extractor within %d rx cycles of the record read"
                             % (block, NEXT_MARGIN))
-        start = trigger_next(extractor, block, state, read_time, warnings)
+        start = trigger_next(extractor, block, state, read_time, warnings, 0 if now is None else EXTRACT_LAG)
         if start is not None:
             trigger |= NEXT_TAKEN
             values["next"] = next_word(start.lc, start.ps, start.inferred, start.block - block)
@@ -943,9 +1061,11 @@ def expected_record(receiver, block, read_time):
     return values, masks, warnings
 
 
-def expectations(receiver, block, before, after, read_time):
+def expectations(receiver, block, before, after, read_time, now=None):
     """(capture_expect tokens, record values, warnings) of the model for bad block BLOCK, the
-    BEFORE and AFTER blocks around it and the record read from READ_TIME on."""
+    BEFORE and AFTER blocks around it and the record read from READ_TIME on. After a TRIGGER_NOW
+    write at time NOW, BLOCK is the anchor block, every block's columns are given by their digest
+    and there is no blanking decision."""
     records = []
     for number in range(block - before, block + after + 1):
         counts = []
@@ -961,9 +1081,14 @@ def expectations(receiver, block, before, after, read_time):
         tag = number % f.BLOCKS | count_bit << 2
         records.append("block %d %s %s" % (tag, " ".join("0x%x" % flag for flag in flags),
                                            " ".join(str(value) for value in counts)))
+        if now is not None:
+            digests = block_digests(receiver, number)
+            records.append("digest %d %s" % (tag, " ".join("%08x" % value for value in digests)))
+            if number == block:
+                records.append("anchor %d" % tag)
     # The capture does not hold the link state, so a block taken with the link down is only
     # decoded.
-    decision = live_decision(receiver, block)
+    decision = live_decision(receiver, block) if now is None else None
     if decision is not None:
         first, whole = decision
         if first is None:
@@ -971,7 +1096,7 @@ def expectations(receiver, block, before, after, read_time):
         else:
             records.append("first_affected %d %s" % (first[0], "-" if first[1] is None else first[1]))
         records.append("whole_picture %d %d" % whole if whole is not None else "whole_picture none")
-    values, masks, warnings = expected_record(receiver, block, read_time)
+    values, masks, warnings = expected_record(receiver, block, read_time, now)
     for name in ("trigger",) + tuple(name for name, _ in RECORD_REGISTERS):
         records.append("%s 0x%x 0x%x" % (name, values[name] & masks[name], masks[name]))
     return records, CaptureRecord.from_values(values), warnings
@@ -1000,13 +1125,19 @@ def read_folder(folder, name):
     return entries
 
 
+def anchor_tag(expectations):
+    """Tag of the anchor block that the capture_expect records of a TRIGGER_NOW capture name, or
+    None."""
+    return next((int(tokens[1]) for tokens in expectations if tokens[0] == "anchor"), None)
+
+
 def compare(result, expectations):
     """Problems found between a recompute and the capture_expect records of one capture.
 
     Each expectation is a list of tokens after the capture name: ``block TAG FLAGS0..3
-    CORRECTED...``, ``first_affected LC PIC``, ``whole_picture RULE LC`` (either one ``none``) or
-    a register of the record (``trigger``, ``flags``, ``line``, ``picture``, ``affected`` or
-    ``next``) with ``VALUE MASK``."""
+    CORRECTED...``, ``digest TAG CRC0..3``, ``anchor TAG``, ``first_affected LC PIC``,
+    ``whole_picture RULE LC`` (either one ``none``) or a register of the record (``trigger``,
+    ``flags``, ``line``, ``picture``, ``affected`` or ``next``) with ``VALUE MASK``."""
     problems = trigger_problems(result) + list(result.problems)
     blocks = {block.tag: block for block in result.blocks}
     record = result.record or CaptureRecord(trigger=result.trigger)
@@ -1039,6 +1170,21 @@ def compare(result, expectations):
             wanted = None if tokens[1] == "none" else (int(tokens[1]), int(tokens[2]))
             if result.whole_picture != wanted:
                 problems.append("picture blanked entirely %s, expected %s" % (result.whole_picture, wanted))
+        elif kind == "digest":
+            tag = int(tokens[1])
+            wanted = [int(value, 16) for value in tokens[2:6]]
+            block = blocks.get(tag)
+            if block is None or block.received is None:
+                problems.append("block with tag %d not complete in the capture" % tag)
+                continue
+            found = [column_digest(symbols) for symbols in block.received]
+            lanes = [lane for lane in range(f.LANES) if found[lane] != wanted[lane]]
+            if lanes:
+                problems.append("block %d: columns of lanes %s differ from the model's decoder input" % (tag, lanes))
+        elif kind == "anchor":
+            if result.bad_tag != int(tokens[1]):
+                problems.append("state compared at the block with tag %s, expected the anchor block %s"
+                                % (result.bad_tag, tokens[1]))
         elif kind in REGISTER_BITS:
             value, mask = int(tokens[1], 0), int(tokens[2], 0)
             found = getattr(record, kind)

@@ -345,8 +345,8 @@ def played_cycle(case, position):
 # Capture, meters and histograms
 # ----------------------------------------------------------------------------
 
-DIAG_ACTIONS = ("capture_arm", "capture_read", "meter_window", "meter_read", "histogram_clear",
-                "histogram_read")
+DIAG_ACTIONS = ("capture_arm", "capture_now", "capture_read", "meter_window", "meter_read",
+                "histogram_clear", "histogram_read")
 DIAG_LATENCY = playback.SWITCH_LATENCY
 
 
@@ -359,6 +359,14 @@ def diag_action(case, item):
         data = capture_model.control_word(int(item.get("post", capture_model.POST_RESET)),
                                           bool(item.get("uncorrectable", True)))
         case.host.append(HostAction("write", cycle, address=capture_model.CAPTURE_CONTROL, data=data))
+    elif kind == "capture_now":
+        # TRIGGER_NOW rewrites POST and [2], so the write repeats those of the arm.
+        arm = last_arm(case, cycle)
+        if arm is None:
+            raise CaseError("capture_now at %d without an earlier capture_arm" % cycle)
+        data = capture_model.control_word(int(arm.get("post", capture_model.POST_RESET)),
+                                          bool(arm.get("uncorrectable", True)), now=True)
+        case.host.append(HostAction("write", cycle, address=capture_model.CAPTURE_CONTROL, data=data))
     elif kind == "meter_window":
         case.host.append(HostAction("write", cycle, address=meters.METER_WINDOW, data=int(item["cycles"])))
     elif kind == "histogram_clear":
@@ -366,6 +374,11 @@ def diag_action(case, item):
         data = sum(1 << lane for lane in lanes)
         case.host.append(HostAction("write", cycle, address=meters.HISTOGRAM_CLEAR, data=data))
     case.diag_actions.append(action)
+
+
+def last_arm(case, cycle):
+    arms = [item for item in case.diag_actions if item["type"] == "capture_arm" and item["cycle"] < cycle]
+    return max(arms, key=lambda item: item["cycle"], default=None)
 
 
 def dec_resets(case):
@@ -391,18 +404,19 @@ def clear_time(case, lane, time):
     return max([when for when in clears if when <= time], default=case.startup)
 
 
-def capture_entries(post, action):
+def capture_entries(post, action, anchor=capture_model.DECODER_ENTRIES):
     """First entry and count of each lane's read-back: blocks_before blocks, the bad block and
     blocks_after blocks."""
     try:
         return capture_model.read_window(post, int(action.get("blocks_before", 1)),
-                                         int(action.get("blocks_after", 0)))
+                                         int(action.get("blocks_after", 0)), anchor)
     except ValueError as error:
         raise CaseError("capture_read: %s" % error)
 
 
-def capture_read_cycles(case, action, post):
-    _, count = capture_entries(post, action)
+def capture_read_cycles(case, action):
+    count = f.BLOCK_COLUMNS * (int(action.get("blocks_before", 1)) + int(action.get("blocks_after", 0)) + 1) \
+        + 2 * capture_model.EDGE_ENTRIES
     lanes = len(action.get("lanes", [0, 1, 2, 3]))
     lane_cycles = FRAME_BUSY + read_repeat_busy(2 * count) + FRAME_BUSY + 3 * FRAME_MARGIN
     if bulk_transfers(case):
@@ -413,13 +427,10 @@ def capture_read_cycles(case, action, post):
 
 def capture_pause(case):
     """The transmitter pauses with the clock stopped while a capture is read back."""
-    post = capture_model.POST_RESET
     for item in case.spec.get("host", []):
-        if item["type"] == "capture_arm":
-            post = int(item.get("post", capture_model.POST_RESET))
         if item["type"] == "capture_read" and item.get("stop_clock", True):
             start = int(round(resolve_cycle(case, item["at"])))
-            length = capture_read_cycles(case, item, post) \
+            length = capture_read_cycles(case, item) \
                 + int(float(item.get("stop_after_us", 10)) * f.RX_MHZ)
             length = int(np.ceil(length / f.SB_RX_CYCLES)) * f.SB_RX_CYCLES
             add_pause(case, start, length)
@@ -427,6 +438,9 @@ def capture_pause(case):
 
 def capture_trigger(case, run, arm):
     """First block with an uncorrectable codeword leaving the decoders after the arm."""
+    if not bool(arm.get("uncorrectable", True)):
+        return None, None
+    arm = arm["cycle"]
     receiver = run.receiver
     for item in meters.verdicts(receiver, dec_resets(case)):
         leave = receiver.column_cycle(item.block + 2, 0)
@@ -478,28 +492,49 @@ def plan_diagnostics(case, run, warnings):
                                                                   slack[number]))
 
 
+def first_now(case, arm, action):
+    """First capture_now after ARM and before the capture_read ACTION."""
+    nows = [item for item in case.diag_actions
+            if item["type"] == "capture_now" and arm["cycle"] < item["cycle"] < action["cycle"]]
+    return min(nows, key=lambda item: item["cycle"], default=None)
+
+
 def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
     receiver = run.receiver
     if arm is None:
         raise CaseError("capture_read without capture_arm")
-    block, leave = capture_trigger(case, run, arm["cycle"])
-    if block is None:
+    block, leave = capture_trigger(case, run, arm)
+    now = first_now(case, arm, action)
+    if now is not None and block is not None:
+        report = leave + 2 * (capture_model.DECODER_ENTRIES - 2 * f.BLOCK_COLUMNS) - capture_model.RING_LEAD
+        if abs(report - now["cycle"]) < meters.EDGE_CYCLES:
+            warnings.append("capture %s: capture_now at %d lies within %d rx cycles of the decoder trigger on "
+                            "block %d" % (name, now["cycle"], meters.EDGE_CYCLES, block))
+        if report < now["cycle"]:
+            now = None
+    if block is None and now is None:
         raise CaseError("no uncorrectable codeword after the capture is armed")
     post = int(arm.get("post", capture_model.POST_RESET))
     before = int(action.get("blocks_before", 1))
     after = int(action.get("blocks_after", 0))
-    done = leave + 2 * post * 15 / 14.0 + meters.EDGE_CYCLES
+    anchor = capture_model.DECODER_ENTRIES
+    if now is None:
+        done = leave + 2 * post * 15 / 14.0 + meters.EDGE_CYCLES
+        written = (leave - arm["cycle"] - DIAG_LATENCY) / 2.0 * (f.SB_COLUMNS - f.HEADER_COLUMNS) / f.SB_COLUMNS
+    else:
+        block, anchor = plan_now(case, run, arm, now, action, name, warnings)
+        done = now["cycle"] + DIAG_LATENCY + 2 * post * 15 / 14.0 + meters.EDGE_CYCLES
+        written = (now["cycle"] - arm["cycle"]) / 2.0 * (f.SB_COLUMNS - f.HEADER_COLUMNS) / f.SB_COLUMNS
     if action["cycle"] < done:
         raise CaseError("capture_read at %d before the capture is done (%d)" % (action["cycle"], done))
 
     # The entries older than the arm are left out of the recompute, so the ring must have taken
     # the blocks before the bad block after the arm.
-    written = (leave - arm["cycle"] - DIAG_LATENCY) / 2.0 * (f.SB_COLUMNS - f.HEADER_COLUMNS) / f.SB_COLUMNS
-    needed = capture_model.DECODER_ENTRIES + f.BLOCK_COLUMNS * before + capture_model.EDGE_ENTRIES
+    needed = anchor + f.BLOCK_COLUMNS * before + capture_model.EDGE_ENTRIES
     if written < needed:
         raise CaseError("capture %s: about %d entries are written between the arm and the trigger, the "
                         "read-back of %d blocks before the bad block needs %d" % (name, written, before, needed))
-    first, count = capture_entries(post, action)
+    first, count = capture_entries(post, action, anchor)
     for lane in lanes:
         if bulk_transfers(case):
             bus.read_bulk(capture_model.CAPTURE_DATA, lane << 11 | first, 2 * count, "%s%d" % (name, lane))
@@ -515,26 +550,111 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
         bus.read_log(address, name)
 
     # the model's own decision and record, which its recompute of the read-back blocks must give again
+    trigger = None if now is None else now["cycle"]
     try:
-        records, record, doubts = capture_model.expectations(receiver, block, before, after, read_time)
+        records, record, doubts = capture_model.expectations(receiver, block, before, after, read_time, trigger)
+        entries = capture_model.model_entries(receiver, block - before, block + after)
     except ValueError as error:
         raise CaseError("capture %s: %s" % (name, error))
+    except KeyError:
+        raise CaseError("capture %s: a block read back is not received in every lane" % name)
     warnings += ["capture %s: %s" % (name, doubt) for doubt in doubts]
     for other in case.runs[1:]:
-        values, masks, _ = capture_model.expected_record(other.receiver, block, read_time)
+        values, masks, _ = capture_model.expected_record(other.receiver, block, read_time, trigger)
         for register, mask in masks.items():
             if values[register] & mask != getattr(record, register) & mask:
                 warnings.append("capture %s: %s differs between the receive runs (%r)"
                                 % (name, capture_model.REGISTER_NAMES[register], other.knobs))
-    entries = capture_model.model_entries(receiver, block - before, block + after)
-    result = capture_model.recompute(entries, record=record)
-    problems = capture_model.compare(result, [record.split() for record in records])
+    tokens = [record.split() for record in records]
+    result = capture_model.recompute(entries, record=record, anchor=capture_model.anchor_tag(tokens))
+    problems = capture_model.compare(result, tokens)
     if problems:
         raise CaseError("capture %s: the read-back blocks do not recompute the model's decision: %s"
                         % (name, "; ".join(problems)))
     case.notes += ["capture %s: %s" % (name, note) for note in result.notes]
     case.diag.append("capture %s" % name)
     case.diag += ["capture_expect %s %s" % (name, record) for record in records]
+
+
+def plan_now(case, run, arm, now, action, name, warnings):
+    """(anchor block, entries from its column 0 to the trigger) of a capture triggered by
+    capture_now, with the checks that keep its record and read-back predictable."""
+    receiver = run.receiver
+    cycle = now["cycle"]
+    for start, _ in dec_resets(case):
+        if arm["cycle"] <= start <= action["cycle"]:
+            raise CaseError("capture %s: the dec reset at %d disarms the capture or clears its record"
+                            % (name, start))
+    if receiver.playback is not None and any(receiver.playback.on_at(time) is not None
+                                             for time in (arm["cycle"], cycle, action["cycle"])):
+        raise CaseError("capture %s: capture_now while playback is on is not modelled" % name)
+
+    block, distance = capture_model.now_anchor(receiver, cycle)
+    if distance < capture_model.NOW_MARGIN:
+        warnings.append("capture %s: capture_now at %d lies within %d rx cycles of the extractor's start of "
+                        "block %d or %d" % (name, cycle, capture_model.NOW_MARGIN, block - 1, block))
+    for time, message in receiver.log:
+        if message == "link up" and time - capture_model.NOW_MARGIN <= cycle <= \
+                capture_model.extractor_start(receiver, block_of_superblock(time, receiver)) + capture_model.NOW_MARGIN:
+            warnings.append("capture %s: capture_now at %d lies within the link-up at %d" % (name, cycle, time))
+    entries = capture_model.anchor_entries(receiver, cycle, block)
+    if max(entries) - min(entries) > capture_model.EDGE_ENTRIES // 2:
+        raise CaseError("capture %s: lane skew of %s entries at the trigger" % (name, entries))
+
+    # The rings write nothing while the forwarded clock is stopped, and the flush of a link-down
+    # cuts the block being deframed, so neither may fall among the blocks read back.
+    post = int(arm.get("post", capture_model.POST_RESET))
+    span = (cycle - 2 * (max(entries) + f.BLOCK_COLUMNS * (int(action.get("blocks_before", 1)) + 1)),
+            cycle + 2 * (post + capture_model.EDGE_ENTRIES) * f.SB_COLUMNS / float(f.SB_COLUMNS - f.HEADER_COLUMNS))
+    for start, length in case.events.stops:
+        if start < span[1] and start + length > span[0]:
+            raise CaseError("capture %s: the forwarded clock stops at %d while the rings take the capture"
+                            % (name, start))
+    for other in case.runs:
+        for down in other.receiver.extractor.down_times:
+            if span[0] <= down <= span[1]:
+                raise CaseError("capture %s: the link goes down at %d while the rings take the capture"
+                                % (name, down))
+    return block, int(round(sum(entries) / float(len(entries))))
+
+
+def block_of_superblock(time, receiver):
+    """First block of the super-block whose header lies at TIME."""
+    index = int(round((time - receiver.superblock_cycle(0)) / f.SB_RX_CYCLES))
+    return index * f.BLOCKS
+
+
+def frame_spans(case, action):
+    """(start, busy) in rx cycles of each SPI frame of a host action, at its own time."""
+    if action.cycle is None:
+        end = reset_end(case, action.after_reset)
+        return [] if end is None else [(end, FRAME_BUSY)]
+    if action.kind == "write":
+        return [(action.cycle - WRITE_ISSUE, FRAME_BUSY)]
+    if action.kind in ("read", "read_log"):
+        return [(action.cycle - READ_ISSUE, FRAME_BUSY)]
+    if action.kind == "write_repeat":
+        return [(action.cycle, write_repeat_busy(action.count))]
+    if action.kind == "read_repeat":
+        return [(action.cycle, read_repeat_busy(action.count))]
+    if action.kind == "reset":
+        end = action.cycle + action.cycles * f.RX_MHZ / DOMAIN_MHZ[action.domain]
+        return [(time - WRITE_ISSUE, FRAME_BUSY) for time in (action.cycle, end)]
+    return []
+
+
+def check_now_frames(case, warnings):
+    """A TRIGGER_NOW write must start on time. The frames are run in order as the testbench runs
+    them, each as soon as the previous one has ended, and a capture_now frame that starts late is
+    reported."""
+    nows = set(item["cycle"] - WRITE_ISSUE for item in case.diag_actions if item["type"] == "capture_now")
+    free = case.startup + HOST_START
+    spans = sorted(span for action in case.host for span in frame_spans(case, action))
+    for start, busy in spans:
+        if start in nows and start < free:
+            warnings.append("capture_now at %d starts its frame %d rx cycles late, the bus is busy"
+                            % (start + WRITE_ISSUE, free - start))
+        free = max(free, start) + busy
 
 
 # ----------------------------------------------------------------------------
@@ -944,6 +1064,7 @@ def simulate(case, vary=True):
     predict_registers(case, expected.warnings)
     if case.diag_actions:
         plan_diagnostics(case, nominal, expected.warnings)
+        check_now_frames(case, expected.warnings)
     return expected
 
 

@@ -5,6 +5,7 @@
 import pytest
 
 import diag_checks
+import now_checks
 from splitlink import capture
 
 
@@ -102,6 +103,50 @@ def test_record_fields_packed():
     assert record.next_start == (0x2345, 1, 0, 255)
     assert capture.CaptureRecord(trigger=8 << 21, next=1).next_start is None
     assert capture.CaptureRecord(trigger=8 << 21).slices is None
+
+
+# ----------------------------------------------------------------------------
+# Host trigger (TRIGGER_NOW)
+# ----------------------------------------------------------------------------
+
+def test_now_control_word():
+    assert capture.control_word(256, False, now=True) == 0x01000008
+    assert capture.control_word(1024, True, now=True) == 0x0400000C
+    assert capture.now_alone(capture.TRIGGER_NOW | capture.LANES_TAKEN)
+    assert not capture.now_alone(capture.TRIGGER_NOW | 1 << 17)
+
+
+def test_now_read_window_follows_anchor():
+    first, count = capture.read_window(256, 3, 2, 824)
+    assert first == capture.RING_ENTRIES - 256 - 824 - 3 * 255 - capture.EDGE_ENTRIES
+    with pytest.raises(ValueError):
+        capture.read_window(256, 4, 0, 824)
+    with pytest.raises(ValueError):
+        capture.read_window(256, 0, 3, 632)
+
+
+def test_now_record_four_slices():
+    now_checks.check_record(4)
+
+
+def test_now_record_eight_slices():
+    now_checks.check_record(8, seed=64)
+
+
+def test_now_link_down():
+    now_checks.check_link_down()
+
+
+def test_now_state_without_next():
+    now_checks.check_next_lost()
+
+
+def test_now_record_compared():
+    now_checks.check_record_compared()
+
+
+def test_now_refusals():
+    now_checks.check_refusals()
 
 
 # ----------------------------------------------------------------------------

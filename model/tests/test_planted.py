@@ -6,6 +6,7 @@ import pytest
 
 import checks
 import diag_checks
+import now_checks
 import slice_checks
 import test_link
 from splitlink import capture, crc, fields, rates, receive, rs, timing, transmit
@@ -321,6 +322,12 @@ def lanes_of_first_report(result):
     return [] if block.flags[lowest] == (value >> 12) & 0xF else ["flags"]
 
 
+def state_after_link_up(receiver, block, now):
+    """TRIGGER_NOW state taken at the first block started with the link up, however late."""
+    states = receiver.extractor.block_states
+    return next((states[number] for number in sorted(states) if number >= block), None)
+
+
 def eight_slice_schedule_check():
     try:
         slice_checks.check_eight_slice_schedule()
@@ -463,6 +470,12 @@ PLANTED = [
     ("EXTRACT_STATUS without slice count", slice_checks.check_register_values, receive.Extractor,
      "slice_count", lambda self, time, slices: None),
     ("send time without preparation", slice_checks.check_budgets, rates, "PREPARATION_CYCLES", 0),
+    ("TRIGGER_NOW state one block early", now_checks.check_record, capture, "EXTRACT_LAG",
+     capture.EXTRACT_LAG + fields.BLOCK_COLUMNS * 2),
+    ("TRIGGER_NOW state taken after the link is back", now_checks.check_link_down, capture, "now_state",
+     state_after_link_up),
+    ("TRIGGER_NOW record not compared", now_checks.check_record_compared, capture, "now_alone",
+     lambda record: False),
 ]
 
 

@@ -1130,7 +1130,8 @@ class Diagnostics:
         values["trigger"] = trigger
         record = capture_model.CaptureRecord.from_values(values)
         result = capture_model.recompute(capture_model.read_folder(self.received, name),
-                                         kept=None if None in kept else kept, record=record)
+                                         kept=None if None in kept else kept, record=record,
+                                         anchor=capture_model.anchor_tag(wanted))
         for note in result.notes:
             print("%s capture %s: %s" % (self.results.case, name, note))
         problems = capture_model.compare(result, wanted)
