@@ -97,7 +97,8 @@ $(BUILD)/synth/$(TOP).json: FORCE
 # ---------------------------------------------------------------- pack
 .PHONY: pack
 pack: synth
-	$(STAGE) $(BUILD)/pack/stamp $(BUILD)/synth/$(TOP).json $(LPF) flow/pack.sh -- \
+	$(STAGE) $(BUILD)/pack/stamp $(BUILD)/synth/$(TOP).json $(LPF) flow/pack.sh $(FLOORPLAN) \
+	    flow/floorplan_check.py -- \
 	    flow/pack.sh $(BUILD)
 
 # ---------------------------------------------------------------- out-of-context units

@@ -13,8 +13,7 @@ mkdir -p "$1"
 build=$(cd "$1" && pwd)
 export PYTHONPATH="$root/model"
 export TMPDIR=/tmp
-case_name=clean
-case_timeout=${GATE_CASE_TIMEOUT:-1200}
+case_timeout=${GATE_CASE_TIMEOUT:-2400}
 cells=/usr/local/share/yosys/ecp5
 simcells=/usr/local/share/yosys/simcells.v
 
@@ -76,44 +75,68 @@ else
 fi
 
 # ============================================================================
-# Case
+# Cases
 # ============================================================================
-# The vectors and the comparison are those of the top-level run.
+# The vectors and the comparison are those of the top-level run. The cases
+# are those of tests/gate/gate.list, one after the other.
 
-folder="$build/cases/$case_name"
-rm -rf "$folder"
-mkdir -p "$folder/run"
-if ! (cd "$root" && python3 -m splitlink.vectors "tests/cases/$case_name.json" "$folder/vectors") \
-        > "$folder/vectors.log" 2>&1; then
-    cat "$folder/vectors.log"
-    echo "FAIL $case_name: vector generation failed"
+run_case() {
+    local case_name=$1
+    local folder="$build/cases/$case_name"
+    rm -rf "$folder"
+    mkdir -p "$folder/run"
+    if ! (cd "$root" && python3 -m splitlink.vectors "tests/cases/$case_name.json" "$folder/vectors") \
+            > "$folder/vectors.log" 2>&1; then
+        cat "$folder/vectors.log"
+        echo "FAIL $case_name: vector generation failed"
+        return 1
+    fi
+
+    local started=$SECONDS status=0 result=0
+    timeout "$case_timeout" "$build/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
+        > "$folder/run/simulation.log" 2>&1 || status=$?
+    local elapsed=$((SECONDS - started))
+    if [ $status -eq 124 ]; then
+        echo "FAIL $case_name: gate-level simulation timed out after $case_timeout s"
+        return 1
+    fi
+    grep -E "^(FAIL|note|testbench)" "$folder/run/simulation.log" | head -20 || true
+
+    python3 "$root/tests/top/check_top.py" "$case_name" "$folder/vectors" "$folder/run" \
+        > "$folder/run/check.log" 2>&1 || result=$?
+    cat "$folder/run/check.log"
+    local summary
+    summary=$(tail -1 "$folder/run/check.log")
+    if ! [[ "$summary" =~ :\ ([0-9]+)\ passed,\ 0\ failed ]] || [ "${BASH_REMATCH[1]}" -eq 0 ]; then
+        result=1
+    fi
+    local cycles
+    cycles=$(awk '$1 == "cycles" {print $2}' "$folder/run/testbench.txt" 2> /dev/null || echo 0)
+    echo "run.sh: $case_name simulated $(awk -v c="${cycles:-0}" 'BEGIN {printf "%.0f", c / 140}') us in $elapsed s"
+
+    if [ $status -ne 0 ] || [ $result -ne 0 ]; then
+        echo "FAIL gate-level $case_name: testbench status $status, comparison status $result"
+        return 1
+    fi
+    echo "PASS gate-level $case_name"
+}
+
+list="$root/tests/gate/gate.list"
+[ -f "$list" ] || { echo "FAIL case list $list missing"; exit 1; }
+cases=()
+while read -r name; do
+    case "$name" in ''|'#'*) continue ;; esac
+    [ -f "$root/tests/cases/$name.json" ] || { echo "FAIL case $name of $list missing"; exit 1; }
+    cases+=("$name")
+done < "$list"
+[ ${#cases[@]} -gt 0 ] || { echo "FAIL $list names no case"; exit 1; }
+
+failed=()
+for name in "${cases[@]}"; do
+    run_case "$name" || failed+=("$name")
+done
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "FAIL gate-level: ${failed[*]}"
     exit 1
 fi
-
-started=$SECONDS
-status=0
-timeout "$case_timeout" "$build/obj/tb_splitter" +vectors="$folder/vectors" +output="$folder/run" \
-    > "$folder/run/simulation.log" 2>&1 || status=$?
-elapsed=$((SECONDS - started))
-if [ $status -eq 124 ]; then
-    echo "FAIL $case_name: gate-level simulation timed out after $case_timeout s"
-    exit 1
-fi
-grep -E "^(FAIL|note|testbench)" "$folder/run/simulation.log" | head -20 || true
-
-result=0
-python3 "$root/tests/top/check_top.py" "$case_name" "$folder/vectors" "$folder/run" \
-    > "$folder/run/check.log" 2>&1 || result=$?
-cat "$folder/run/check.log"
-summary=$(tail -1 "$folder/run/check.log")
-if ! [[ "$summary" =~ :\ ([0-9]+)\ passed,\ 0\ failed ]] || [ "${BASH_REMATCH[1]}" -eq 0 ]; then
-    result=1
-fi
-cycles=$(awk '$1 == "cycles" {print $2}' "$folder/run/testbench.txt" 2> /dev/null || echo 0)
-echo "run.sh: $case_name simulated $(awk -v c="${cycles:-0}" 'BEGIN {printf "%.0f", c / 140}') us in $elapsed s"
-
-if [ $status -ne 0 ] || [ $result -ne 0 ]; then
-    echo "FAIL gate-level $case_name: testbench status $status, comparison status $result"
-    exit 1
-fi
-echo "PASS gate-level $case_name"
+echo "PASS gate-level: ${cases[*]}"

@@ -130,7 +130,7 @@ figures, and runs/release_2.0 keeps those of release 2.0.
   that show more than a whole picture lost, the model predicts both, and diag_capture_lost_start
   reads them over SPI. The release 2.0 RTL fails that case.
 - Every fault found in this release is a row of the design review (G1 to G16), and the
-  specification's section 15 and the interface document's section 7 list the changes. VERSION
+  specification's section 15 and the interface document's section 8 list the changes. VERSION
   reads 0x00020100.
 - Planted fault F010, drawn from the capture lines of this release, is caught by the
   register-meeting testbench.
