@@ -181,3 +181,15 @@ def check_refusals():
         cut = str(error)
     assert near and late and cut and "link goes down" in cut, (near, late, cut)
     return near, late, cut
+
+
+def check_arm_without_decoder_trigger(seed=61):
+    """An arm with the decoder trigger off is not triggered by an uncorrectable codeword that
+    leaves the decoders between the arm and the host trigger."""
+    spec = now_spec(seed)
+    spec["host"][0]["uncorrectable"] = False
+    spec["channel"] = [{"type": "codeword", "lane": 2, "codeword": 1, "errors": 12,
+                        "at": {"picture": 2, "line": 1, "part": "payload", "slice": 1, "beat": 3}}]
+    case, _ = simulate(spec)
+    trigger, _ = register(records(case), "trigger")
+    assert trigger & capture.TRIGGER_NOW and not (trigger >> 16) & 0xF, hex(trigger)

@@ -149,6 +149,10 @@ def test_now_refusals():
     now_checks.check_refusals()
 
 
+def test_now_arm_without_decoder_trigger():
+    now_checks.check_arm_without_decoder_trigger()
+
+
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
