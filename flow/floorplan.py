@@ -33,7 +33,7 @@ REGIONS = [
     ("lane1_rx",    [(2, 60, 13, 73)],                       ["lane[1].receiver", "lane[1].crossing"]),
     ("lane2_rx",    [(2, 74, 13, 81), (2, 82, 10, 82)],      ["lane[2].receiver", "lane[2].crossing"]),
     ("lane3_rx",    [(2, 83, 13, 93), (11, 82, 13, 82)],     ["lane[3].receiver", "lane[3].crossing"]),
-    ("rx_control",  [(2, 40, 27, 93)],                       ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
+    ("rx_control",  [(14, 40, 27, 93)],                      ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
     ("lane0_dec",   [(2, 2, 75, 23)],                        ["lane[0].source", "lane[0].deframer", "lane[0].decoder"]),
     ("lane1_dec",   [(2, 24, 75, 47)],                       ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
     ("lane2_dec",   [(2, 48, 75, 71)],                       ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
