@@ -31,13 +31,14 @@ REGIONS = [
     # name          rectangles (x0, y0, x1, y1)               instances
     ("lane0_rx",    [(2, 42, 13, 57)],                       ["lane[0].receiver", "lane[0].crossing"]),
     ("lane1_rx",    [(2, 60, 13, 73)],                       ["lane[1].receiver", "lane[1].crossing"]),
-    ("lane2_rx",    [(2, 74, 13, 81), (2, 82, 10, 82)],      ["lane[2].receiver", "lane[2].crossing"]),
-    ("lane3_rx",    [(2, 83, 13, 93), (11, 82, 13, 82)],     ["lane[3].receiver", "lane[3].crossing"]),
+    ("lane2_rx",    [(2, 74, 13, 82)],                       ["lane[2].receiver", "lane[2].crossing",
+                                                              "lane[3].crossing.memory"]),
+    ("lane3_rx",    [(2, 83, 13, 93)],                       ["lane[3].receiver", "lane[3].crossing"]),
     ("rx_control",  [(14, 40, 27, 93)],                      ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
     ("lane0_dec",   [(2, 2, 75, 23)],                        ["lane[0].source", "lane[0].deframer", "lane[0].decoder"]),
-    ("lane1_dec",   [(2, 24, 75, 47)],                       ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
-    ("lane2_dec",   [(2, 48, 75, 71)],                       ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
-    ("lane3_dec",   [(2, 72, 75, 93)],                       ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
+    ("lane1_dec",   [(14, 24, 75, 47)],                       ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
+    ("lane2_dec",   [(14, 48, 75, 71)],                       ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
+    ("lane3_dec",   [(14, 72, 75, 93)],                       ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
     ("diag_rings",  [(30, 14, 75, 87)],                      ["diagnostics.playback", "diagnostics.capture.lane[0]",
                                                               "diagnostics.capture.lane[1]", "diagnostics.capture.lane[2]",
                                                               "diagnostics.capture.lane[3]"]),
@@ -58,8 +59,12 @@ REGIONS = [
 # The static placer's strict legaliser puts a flip-flop only into a tile whose
 # flip-flops share its clock and LSR net, rips up one cell at a time and never
 # gives up, so a region whose tiles other regions' flip-flops have all taken
-# stalls it. The small receiver regions therefore share no tile, and every
-# region keeps its flip-flop share under the limit (specification, section 13).
+# stalls it. The small receiver regions therefore overlap no other region, and
+# every region keeps its flip-flop share under the limit. Each region is one
+# rectangle, because the refinement placer clamps a cell that has strayed out
+# of its region to the region's bounding box and searches only near that
+# point, without end where the box holds tiles of other regions only
+# (specification, section 13.2).
 EXCLUSIVE = ("lane0_rx", "lane1_rx", "lane2_rx", "lane3_rx")
 SHARE_LIMIT = 0.90
 
@@ -68,27 +73,24 @@ def covers(rectangles, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)
 
 
-def inside(region, x, y, regions=None):
-    """Whether tile (x, y) belongs to a region: inside one of its rectangles
-    and, unless the region is exclusive, outside every exclusive region."""
-    name, rectangles, _ = region
-    if not covers(rectangles, x, y):
-        return False
-    if name in EXCLUSIVE:
-        return True
-    return not any(covers(other[1], x, y) for other in (regions or REGIONS) if other[0] in EXCLUSIVE)
+def inside(region, x, y):
+    """Whether tile (x, y) belongs to a region."""
+    return covers(region[1], x, y)
 
 
-def overlapping_exclusive(regions):
-    """Pairs of exclusive regions that share a tile."""
-    pairs = []
-    exclusive = [region for region in regions if region[0] in EXCLUSIVE]
-    for index, first in enumerate(exclusive):
-        for second in exclusive[index + 1:]:
-            if any(covers(second[1], x, y) for x0, y0, x1, y1 in first[1]
-                   for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)):
-                pairs.append((first[0], second[0]))
-    return pairs
+def shape_problems(regions):
+    """Regions of more than one rectangle, and exclusive regions that share a
+    tile with another region."""
+    problems = [f"{region[0]} is not one rectangle" for region in regions if len(region[1]) != 1]
+    for first in regions:
+        if first[0] not in EXCLUSIVE:
+            continue
+        x0, y0, x1, y1 = first[1][0]
+        for second in regions:
+            if second is not first and any(covers(second[1], x, y)
+                                           for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)):
+                problems.append(f"{second[0]} overlaps the exclusive region {first[0]}")
+    return problems
 
 
 # ----------------------------------------------------------------------------
@@ -200,10 +202,9 @@ def apply(ctx):
     for name in omitted:
         print(f"floorplan: WARNING: region {name} omitted by FLOORPLAN_OMIT")
 
-    pairs = overlapping_exclusive(regions)
-    if pairs:
-        raise RuntimeError("floorplan: exclusive regions overlap: "
-                           + ", ".join(f"{first} and {second}" for first, second in pairs))
+    shapes = shape_problems(regions)
+    if shapes:
+        raise RuntimeError("floorplan: " + "; ".join(shapes))
 
     # Each region is created empty and given the bels of its own tiles
     capacity = {region[0]: {"TRELLIS_COMB": 0, "DP16KD": 0} for region in regions}
@@ -214,7 +215,7 @@ def apply(ctx):
         kind = str(ctx.getBelType(bel))
         loc = ctx.getBelLocation(bel)
         for region in regions:
-            if not covers(region[1], loc.x, loc.y) or not inside(region, loc.x, loc.y, regions):
+            if not inside(region, loc.x, loc.y):
                 continue
             ctx.addBelToRegion(region[0], bel)
             if kind in capacity[region[0]]:

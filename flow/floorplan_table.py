@@ -183,15 +183,15 @@ def region_figures(module, sites):
         if name in owner:
             own[(owner[name], kind)] += 1
         for region in PLACED_REGIONS:
-            if inside(region, x, y, PLACED_REGIONS):
+            if inside(region, x, y):
                 placed[(region[0], kind)] += 1
 
-    tiles_of = {region[0]: {(x, y) for x, y in sites["TRELLIS_COMB"] if inside(region, x, y, PLACED_REGIONS)}
+    tiles_of = {region[0]: {(x, y) for x, y in sites["TRELLIS_COMB"] if inside(region, x, y)}
                 for region in PLACED_REGIONS}
     claims = flop_sets(flops)
     share = shares(claims, tiles_of)
     for region in PLACED_REGIONS:
-        capacity = {kind: sum(1 for x, y in sites[kind] if inside(region, x, y, PLACED_REGIONS))
+        capacity = {kind: sum(1 for x, y in sites[kind] if inside(region, x, y))
                     for kind in SITE_TYPES}
         rows.append({
             "tiles": len(tiles_of[region[0]]),
