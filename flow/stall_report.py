@@ -33,6 +33,31 @@ def tile_of(bel):
     return (int(match.group(1)), int(match.group(2))) if match else None
 
 
+def strays(record, state, region):
+    """Cells placed outside their region, farthest first."""
+    tiles = {name: {tuple(tile) for tile in found} for name, found in record["tiles"].items()}
+    found = []
+    for name, bel in state.items():
+        own = region(name)
+        tile = tile_of(bel)
+        if own in tiles and tile is not None and tiles[own] and tile not in tiles[own]:
+            distance = min(max(abs(tile[0] - x), abs(tile[1] - y)) for x, y in tiles[own])
+            found.append((distance, name, own, tile))
+    found.sort(reverse=True)
+    lines = [f"{len(found)} cells outside their region"]
+    for distance, name, own, tile in found[:3]:
+        lines.append(f"outside region {own} by {distance} tiles at {tile}: {name}")
+
+    # The refinement placer clamps a stray cell into its region's bounding box,
+    # so a stray already inside the box but away from the region is the hazard
+    for distance, name, own, tile in found:
+        xs = [x for x, _ in tiles[own]]
+        ys = [y for _, y in tiles[own]]
+        if min(xs) <= tile[0] <= max(xs) and min(ys) <= tile[1] <= max(ys):
+            lines.append(f"inside the bounding box of region {own}, {distance} tiles from it, at {tile}: {name}")
+    return lines
+
+
 def report(folder):
     record = load(folder / "floorplan_record.json")
     first = load(folder / "stall_state_0.json")
@@ -54,7 +79,15 @@ def report(folder):
     by_region = Counter(region(name) for name in unplaced)
     lines.append("unplaced by region: " + ", ".join(f"{name} {count}" for name, count in by_region.most_common()))
     if not moved:
-        lines.append("no cell moved, so the legaliser is retrying one cell that has no legal bel")
+        if unplaced:
+            lines.append("no cell moved, so the legaliser is retrying one cell that has no legal bel")
+        else:
+            lines.append("every cell is placed and none moved, so the placer is past its legaliser")
+            lines += strays(record, second, region)
+        log = folder / "pnr.out"
+        if log.exists():
+            last = [line for line in log.read_text(errors="replace").splitlines() if line.strip()]
+            lines.append("last placer line: " + (last[-1].strip() if last else "none"))
         return lines
 
     regions = Counter(region(name) for name in moved)
