@@ -91,7 +91,7 @@ synth: $(BUILD)/synth/$(TOP).json
 
 $(BUILD)/synth/$(TOP).json: FORCE
 	@mkdir -p $(BUILD)/synth
-	$(LOW) $(STAGE) $(BUILD)/synth/stamp rtl flow/synth.sh --output $@ -- \
+	$(LOW) $(STAGE) $(BUILD)/synth/stamp rtl flow/synth.sh flow/synth.py --output $@ -- \
 	    flow/synth.sh $(BUILD)
 
 # ---------------------------------------------------------------- pack

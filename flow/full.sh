@@ -49,7 +49,8 @@ run_seed() {
         --log "$folder/pnr.log" \
         > "$folder/pnr.out" 2>&1 &
     local pid=$!
-    ( sleep "$pnr_timeout" && touch "$folder/stalled" && flow/stall_probe.sh "$pid" "$folder" ) &
+    ( sleep "$pnr_timeout" && touch "$folder/stalled" && flow/stall_probe.sh "$pid" "$folder" ) \
+        > /dev/null 2>&1 &
     local watchdog=$!
     wait "$pid"
     local result=$?

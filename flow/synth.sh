@@ -9,17 +9,10 @@ build=$1
 mkdir -p "$build/synth"
 export TMPDIR=/tmp
 
-files=$(grep -v '^#' rtl/files.f | tr '\n' ' ')
-cells=/usr/local/share/yosys/ecp5
-
-# DP16KD is declared only in cells_sim.v, which includes some fabric cells
-# twice, so the library's later copies are dropped.
-yosys -q -l "$build/synth/synth.log" -p "
-    read_slang -D SYNTHESIS --allow-lib-module-redef -I $cells -v $cells/cells_bb.v -v $cells/cells_sim.v \
-        --top splitter_top $files;
-    synth_ecp5 -nowidelut -top splitter_top -json $build/synth/splitter_top.json;
-    tee -o $build/synth/stat.txt stat;
-    write_verilog -noattr $build/synth/splitter_top_netlist.v
-" > /dev/null
+# The script folds small synchronous-reset sets into the data path between
+# the passes of synth_ecp5, which needs the design in Python
+SYNTH_BUILD=$build SYNTH_FILES=$(grep -v '^#' rtl/files.f | tr '\n' ' ') \
+    yosys -q -l "$build/synth/synth.log" -y flow/synth.py > /dev/null
+grep "^synth:" "$build/synth/synth.log"
 
 grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL" "$build/synth/stat.txt" | sort -u
