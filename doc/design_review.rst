@@ -455,3 +455,90 @@ G16 With the packetizer path gone, a queue EBR's moderate The queue rows are DP1
     unused, because the installed synthesis does
     not infer it for ECP5.
 === ============================================ ======== ============================================ ==========================================
+
+9 Faults Found in Release 2.2
+=============================
+
+Release 2.2 set out to make the full-size build dependable and the image identifiable, and to bring
+the host-triggered capture to the top level. H1 is the stall of the committed seed in release 2.1,
+H4 and H5 are the gaps that the release closes, and the others were found while the fixes were
+built and tested, H2 and H10 to H12 in the full-size runs of the new floorplan. The faults are
+given in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+H1  Seed 1 of the release 2.1 netlist before the serious  Synthesis folds every synchronous reset on   runs/full_pnr, runs 18 and 21: the stalled
+    queue change stalled in nextpnr's strict              fewer than 8 flip-flops into the data path.  netlist placed on seed 1 with the
+    legalisation, and the full-size run could             The receiver regions share no tile with      synthesis change alone; the pack stage
+    only stop it. 12 flip-flops of one rx set in          another region, and every region keeps a     fails on the release 2.1 floorplan
+    the lane 1 receiver region had no legal               flip-flop share of at most 0.90.             (lane1_rx 0.93, lane2_rx 0.92); run 22
+    tile, because 195 of its 198 tiles held               flow/floorplan.py checks the floorplan on
+    flip-flops of other clocks or LSR nets from           the packed netlist before placement and in
+    the overlapping rx register, decode band and          the pack stage of CI, and the region table
+    lane 2 regions. The legaliser ripped up and           checks the share on the routed netlist
+    re-placed the same set without end.                   (section 13.2).
+H2  With receiver regions 18 columns wide, the   serious  The rx register block takes a rectangle of   runs/full_pnr, runs 18, 19 and 22
+    rx register block kept an 8-column strip and          its own columns beside the receivers
+    two pairs of rows beside them. Its tap                (section 13.2).
+    logic's carry chain was placed 25 rows from
+    the rest of its path, and rx_clk reached
+    132.12 MHz on seed 1 of the same netlist.
+H3  A seed that stalled was only stopped after   moderate Before it stops a seed, flow/full.sh reads   runs/full_pnr, run 18: the floorplan of
+    the time limit, with no word of which cells           the placer's cell bindings twice through     run 15 with a limit of 720 s reports the
+    or region the legaliser was working on, so            gdb, and stall.txt names the cells that      set of lane[1].receiver.column_entry in
+    the block owner could not tell a stall from           moved, their region and flip-flop set and    lane1_rx
+    a slow route.                                         how the region's tiles are taken, or the
+                                                          cells placed outside their region.
+H4  The bitstream carried a USERCODE of 0, so an moderate The bitstream's JTAG USERCODE is VERSION,    make full (usercode_check); fails on a
+    image on a board could not be matched to its          read from the RTL, and                       bitstream packed without --usercode
+    release without reading the register bus.             flow/usercode_check.py reads it back from
+                                                          the packed bitstream. The run records its
+                                                          SHA-256 and the tool versions.
+H5  The model had no host action for             moderate The host action capture_now writes           diag_capture_now, eight_capture_now,
+    TRIGGER_NOW, so no top-level case took a              TRIGGER_NOW, and the model predicts the      diag_capture_now_down (STATE_TAKEN 0),
+    host-triggered capture, and STATE_TAKEN 0             record and the columns the rings keep,       diag_capture_now_no_next (NEXT_TAKEN 0)
+    and NEXT_TAKEN 0 were reached only in the             anchored at the first block the extractor
+    register-meeting testbench.                           starts after the write.
+H6  The model's trigger search ignored the       minor    The model takes a decoder trigger only when  test_now_arm_without_decoder_trigger
+    uncorrectable field of capture_arm, so an             the arm enables it.
+    arm that disables the decoder trigger was
+    still modelled as enabling it.
+H7  The interface document did not say whether   minor    Section 4.4 states that it is never taken,   diag_capture_now_down (record read after
+    the state of a TRIGGER_NOW capture taken              as the RTL does.                             link-up)
+    with the link down is taken later, when the
+    link comes up before the read.
+H8  Planted fault F011, drawn from the capture   minor    The capture-model fault list takes           F011 in make faults
+    model lines of this release, gives the                eight_capture as well.
+    decoder-trigger record the second failing
+    lane. The four host-triggered cases missed
+    it, because none of them predicts a decoder
+    trigger.
+H9  A link-down inside the blocks read back of a minor    None in the RTL. The model refuses a         test_now_refusals
+    capture cut a block in the rings in a top-            capture_now whose read-back spans a link-
+    level run, and the next super-block followed          down, and no case places a link-down inside
+    at once. The specification does not say               a read-back (known issues).
+    which units a link-down restarts ahead of
+    the rings.
+H10 With the receiver rectangles taken out of    serious  Every region is one rectangle, and no region runs/full_pnr, runs 19 and 22; the stall
+    the regions around them, seed 3 of run 19             overlaps a receiver region. The decode bands report on the placement read from seed 3
+    never left the refinement placer. An rx               of lanes 1 to 3 start right of the receivers of run 19
+    register block cell had been swapped into a           (section 13.2). The stall report names cells
+    receiver rectangle, inside its region's               placed inside their region's bounding box
+    bounding box but 6 tiles from the region,             but outside the region.
+    where the placer's shrinking search window
+    finds no site of the region.
+H11 With the decode bands of lanes 1 to 3 made   serious  flow/synth.py folds every synchronous reset  runs/full_pnr, runs 20 and 21
+    rectangles right of the receivers, every              on fewer than 8 flip-flops into the data
+    seed stalled in the lane 2 band, whose flip-          path, which moves 648 flip-flops and saves
+    flop share was only 0.69. 1,363 of its 1,364          31 LUTs (section 13.2).
+    tiles held flip-flops, and single flip-flops
+    on LSR nets of their own had no tile.
+    Synthesis had made 496 such nets from data-
+    path conditions, 88 in each decoder.
+H12 With the synthesis change, seed 1 stalled in moderate The receivers take columns 2 to 15, and      runs/full_pnr, runs 21 and 22
+    the lane 2 receiver region, whose 96 tiles            lanes 1 to 3 share rows 60 to 93 evenly, 140
+    held its rx flip-flops and the dec side of            to 154 tiles each.
+    its FIFO. The FIFO's read data flip-flops
+    found every tile taken by rx_clk flip-flops.
+=== ============================================ ======== ============================================ ==========================================

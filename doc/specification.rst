@@ -633,7 +633,10 @@ CAPTURE_TRIGGER and CAPTURE_FLAGS must equal the codeword flags of the recompute
 line start k blocks after the bad block is kept when POST is at least 255 (k + 1) - 537. At the
 longest line of 7,600 tx cycles the next line start can lie 15 blocks after the bad block, beyond
 every POST, so rule 3 at long lines rests on CAPTURE_NEXT. The interface document gives in its
-section 4.4 the conditions that the recompute still cannot decide.
+section 4.4 the conditions that the recompute still cannot decide. After TRIGGER_NOW alone there is
+no bad block and no decision to redo. The record is then compared with the kept blocks up to the
+block at which the state was taken, which the record does not name, so the model gives that block
+from the time of the write.
 
 The host reads entry i of a lane, the i-th oldest kept entry, as a column word followed by a tag
 word. A ring is never read and written at one address in one cycle. A host read of the entry that
@@ -1248,21 +1251,28 @@ model, not from RTL runs. They are given in the following table.
 13 Floorplan
 ============
 
+13.1 Regions
+------------
+
 The floorplan is a set of rectangular placement regions, which ``flow/floorplan.py`` gives to
 nextpnr before placement. A cell belongs to the first region whose instance prefix it carries, and
 a group of cells that the packer ties into one slice or carry chain goes whole to the region of its
-LUTs. Regions may overlap, and the few cells outside every region are placed freely. Coordinates
-are nextpnr tile columns (x) and rows (y). Logic fills x 2 to 124 and y 2 to 93, except the block
-RAM rows at y 22, 46, 70 and 82 and the multiplier rows at y 10, 34 and 58.
+LUTs. Regions may overlap, except the four receiver regions, which no other region overlaps. The
+few cells outside every region are placed freely. Coordinates are nextpnr tile columns (x) and rows
+(y). Logic fills x 2 to 124 and y 2 to 93, except the block RAM rows at y 22, 46, 70 and 82 and the
+multiplier rows at y 10, 34 and 58.
 
 The regions follow the data from the input pins on the left to the output pins on the right.
 
-- Each lane receiver sits beside its input pins, so that only the dec side of its lane FIFO
-  crosses to the decoders. The rx register block and the forwarded clock monitor share the left
-  edge with them.
+- Each lane receiver sits beside its input pins, in columns 2 to 15, so that only the dec side of
+  its lane FIFO crosses to the decoders. Its region is its own (section 13.2), and lanes 1 to 3
+  share rows 60 to 93 evenly. The FIFO memory of lane 3 sits in the block RAM row at y 82 with that
+  of lane 2, because rows 70 and 82 are the only block RAM rows beside the pins of lanes 1 to 3. The
+  rx register block and the forwarded clock monitor take columns 16 to 27 beside them.
 - The playback switch, deframer and decoder of each lane take one of four horizontal bands across
-  the left 60% of the die, each band with one block RAM row for the decoder memories. The chains
-  fill about half of their bands, which leaves room to route the key-equation loops.
+  the left 60% of the die, each band with one block RAM row for the decoder memories. The bands of
+  lanes 1 to 3 start at column 16, right of the receivers. The chains fill about half of their
+  bands, which leaves room to route the key-equation loops.
 - The playback and capture rings and the input registers of the field diagnostics span the right
   part of the four bands, whose block RAM rows hold their EBRs next to the deframers that they feed
   and watch. One region serves all lanes, because small per-lane regions for these EBRs stalled the
@@ -1279,11 +1289,73 @@ The regions follow the data from the input pins on the left to the output pins o
 - The host port sits at the top, below its bank 1 pins. The register blocks of rx, dec and tx sit
   with the logic of their own clock, because only their handshake side crosses to ctl.
 
-The regions of the release 2.1 run (commit f32d543, seed 1, the committed seed) are given in the
-following table, which ``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs and own
-EBRs are the cells that the floorplan assigns to the region, with their share of its sites, and
-they agree with the placer's log of the same run. All LUTs counts every LUT placed inside the rectangle, so overlapping regions
-share LUTs.
+13.2 Flip-Flop Headroom
+-----------------------
+
+A tile of the device holds flip-flops of one clock, one LSR net and one LSR mode, and each of its
+four slices flip-flops of one clock enable. nextpnr's static placer ends with a strict legaliser
+that places the cells one at a time and puts a flip-flop only into a tile that its set may share.
+A tile is therefore taken by the first flip-flop placed in it, whatever its set. When every tile
+of a region holds a flip-flop of another set, the rest of a set has no legal site. The legaliser
+then rips up a placed flip-flop of the same set to place the next one, and never stops.
+
+Seed 1 of the release 2.1 netlist before the queue change stalled in this way (run 15). Its
+placement, read from the running placer, showed 12 of the 35 flip-flops of
+lane[1].receiver.column_entry (clock rx_clk, LSR from the lane's unlock) without a site. 195 of the
+198 tiles of the lane 1 receiver region held flip-flops of other sets, 66 of them dec_clk
+flip-flops, although only 864 of the region's 1,584 flip-flop sites were used. The legaliser moved
+the same 20 flip-flops between the three tiles of their set for as long as it ran.
+
+Two things fill tiles with few flip-flops. Synthesis turns a data-path condition into the
+synchronous reset of the few flip-flops it clears, and each such LSR net then takes a tile of its
+own: the release 2.1 netlist held 496 synchronous reset nets on fewer than 8 flip-flops, 88 of them
+in each decoder and 82 in the histograms. And a region that overlaps a small one can take all of
+its tiles. The design keeps four rules against this and a related hang. ``flow/synth.py`` applies
+the first, and ``flow/floorplan.py`` checks the others on the packed netlist before placement, in
+``make full`` and in the pack stage of CI, and ``flow/floorplan_table.py`` the share on the routed
+netlist.
+
+- A synchronous reset that drives fewer flip-flops than a tile holds (8) is folded back into the
+  data path. This moves 648 flip-flops into the tiles of their neighbours and saves 31 LUTs. Without
+  it, the decode bands of the rectangular floorplan below stalled on every seed (run 20), and with it
+  alone the stalled netlist of run 15 placed on seed 1 on its own floorplan (run 21).
+- A receiver region shares no tile. Its 140 to 210 tiles are few enough for the flip-flops of the
+  large regions around it to take every one of them. The receiver of lane 2 once had 96 tiles for
+  its rx flip-flops and the dec side of its FIFO, and seed 1 stalled there (run 21). The rx
+  register block takes columns 16 to 27 beside the receivers and nothing else, so that its logic
+  stays together. When it had only a strip and single rows there, rx_clk failed on a carry chain
+  placed 25 rows from the rest of its path (run 18).
+- Every region is one rectangle. The refinement placer that follows the legaliser moves cells by
+  swaps, and a cell can end up outside its region. To move such a cell it clamps the cell's
+  position into the bounding box of its region and searches a window around that point whose size
+  shrinks as the refinement proceeds, until it finds a site of the region. A region with a hole in
+  its bounding box leaves windows without one, and the search never ends. Seed 3 of run 19 stopped
+  in this way, with an rx register block cell placed in a receiver rectangle, 6 tiles from its
+  region, which then took every tile of columns 2 to 27 less the receiver rectangles.
+- The flip-flop share of every region stays at or below 0.90. The claim of a region is the number
+  of tiles its flip-flops fill when each set is packed tightly, a set taking
+  ceil(sum over its clock enables of ceil(n / 2) / 4) tiles. Each region's claim is spread evenly
+  over its own tiles, and the share of a region is the average, over its tiles, of the claims that
+  fall on each. A share of 1 means that the regions open to those tiles fill all of them even when
+  packed tightly.
+
+The limit of 0.90 is set between the shares that stalled and those that did not. With the
+rectangles of release 2.1 the stalled receiver region had a share of 0.93 and the lane 2 receiver
+region 0.92, while every other region was at 0.83 or below. The check fails on that floorplan. In
+the release floorplan the highest share is 0.80, in the merge region, the rx register block reaches
+0.72 and the receivers 0.27 to 0.38. A share remains an estimate, because the placer does not spread
+a region evenly, and run 20 stalled in a decode band with a share of 0.69 before the small reset
+sets were folded, so the full-size runs place eight seeds and report how many of them place.
+
+13.3 Region Table
+-----------------
+
+The regions of the release 2.2 run (RUNREF) are given in the following table, which
+``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs and own EBRs are the cells that
+the floorplan assigns to the region, with their share of its sites. All LUTs counts every LUT placed
+on the region's tiles, so overlapping regions share LUTs. The flip-flop claim and share are those
+of section 13.2, and every figure agrees with the placer's log of the same run. A receiver region
+is marked (own).
 
 =========== ======= ===== ============================ ========= =========== ============ ========= ========
 Region      x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs
@@ -1485,4 +1557,47 @@ changes are listed below by subject, each with the sections that now hold it.
   CAPTURE_NEXT are new, and CAPTURE_TRIGGER gains bits 25 to 27.
 
 The interface document gives the registers in its section 4 and lists the same changes in its
-section 7.
+section 8.
+
+16 Changes from Release 2.1
+===========================
+
+Release 2.2 makes the image dependable to build and identifiable in the field, on the pins, clocks,
+memories and RTL of release 2.1, with VERSION as the only change of the RTL and a change of how
+synthesis maps small synchronous resets. Its rules are given in
+the sections above, and the changes are listed below by subject.
+
+16.1 Floorplan
+--------------
+
+- Synthesis folds every synchronous reset that drives fewer than 8 flip-flops back into the data
+  path, so that no LSR net takes a tile for a few flip-flops (section 13.2).
+- No region overlaps a receiver region, every region is one rectangle, and every region keeps its
+  flip-flop share at or below 0.90. The rules are checked on the packed netlist before placement,
+  also in the continuous integration run, and the share on the routed netlist in the region table
+  (section 13.2). The receivers take columns 2 to 15, the rx register block columns 16 to 27, and
+  the decode bands of lanes 1 to 3 start at column 16.
+
+16.2 Full-Size Runs
+-------------------
+
+- Eight seeds are placed and routed side by side. The committed seed and at least one of seeds 2
+  to 4 must meet every clock and hold, and seeds 5 to 8 measure how often a build of the netlist
+  fails.
+- A seed still running after four hours is read through gdb before it is stopped, and its report
+  names the cells that the legaliser was moving, their region and flip-flop set, and how the
+  region's tiles are taken (section 13.2).
+
+16.3 Identification
+-------------------
+
+- VERSION reads 0x00020200, and the bitstream carries the same value as its JTAG USERCODE, which
+  the full-size run reads back from the bitstream. The run records the SHA-256 of the bitstream and
+  the versions of the tools that made it.
+
+16.4 Capture
+------------
+
+- The model predicts a capture triggered by the host with TRIGGER_NOW, its record and the columns
+  that its rings keep, and the recompute compares the record with the kept blocks up to the block
+  at which the state was taken (section 4.9.2).

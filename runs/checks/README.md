@@ -38,3 +38,15 @@ repeated by CI on every run (`make faults`).
 | Bit-order cases | `tests/top/run.sh BUILD bringup_reversed` and `output_reversed` | order flip removed from the procedure; rx_regs ignoring INPUT_ORDER writes; wrong DELAYF direction assumed by the testbench; tx_regs clearing OUTPUT_ORDER at a tx reset; no OUTPUT_ORDER write; ODDRX2F model not reversed | each fails ("no lane locks at any tap ... either INPUT_ORDER", "lane 0 pair 0 reached a delay of 83 taps for tap 44", "read after tx reset at 302c: read 00000000, expected 00000001", "link 0/1 never recorded", 59,524 format failures) |
 | Queue EBR output register under both readings of its enable | `tests/top/run.sh BUILD LIST` on queue_outreg_ce, with the model self-check | commit f32d543 with the queue's CEB and the model testbench's third EBR driven by the read alone | model self-check "98 passed, 9 failed" in the +dp16kd_ce_gates_outreg run ("DP16KD as in the queues shows 5 in cycle 17 of the reads, not c"); queue_outreg_ce "12 failed" ("link 0 expected line 46 ... word 10: expected 7c1f7b12 got 0f00000f") |
 | Packetizer equivalence | `flow/equiv.sh BUILD packetizer rtl/tx/packetizer.sv 95c5a60 HALF=0` | line-start read address one row off | "1 are unproven ... row_read_address", exit 1 |
+| Floorplan flip-flop share, before placement | `flow/pack.sh BUILD` (flow/floorplan_check.py) | the receiver rectangles of release 2.1 without exclusive regions, on the netlist of commit 3747d8d | "flip-flop share above 0.90 in region lane1_rx (0.93), lane2_rx (0.92)", exit 1 |
+| Exclusive regions | `flow/pack.sh BUILD` | lane2_rx starting at y 73, inside lane1_rx | "exclusive regions overlap: lane1_rx and lane2_rx", exit 1 |
+| Region table, flip-flop share | `flow/floorplan_table.py` | the routed netlist of run 17 read with the release 2.1 rectangles | "lane1_rx: flip-flop share 0.93 above 0.90", "lane2_rx: ... 0.92 ...", exit 1 |
+| Region table against the placer's log | `flow/floorplan_table.py --log` | the log of run 17, written before the log lines carried tiles, claim and share | "no floorplan line" for each of the 21 regions, exit 1 |
+| Stall report | `flow/full.sh BUILD "1"` with `PNR_TIMEOUT=720` | the netlist of commit 3747d8d with the floorplan of run 15 and the share limit lifted | seed 1 stopped after 720 s, stall.txt names 22 flip-flops of lane[1].receiver.column_entry moving in lane1_rx, whose 195 of 198 tiles hold other sets; the run fails |
+| Stall report inputs | `flow/stall_report.py FOLDER` | a folder without the floorplan record | "cannot read .../floorplan_record.json", exit 1 |
+| USERCODE | `flow/usercode_check.py BITSTREAM rtl/ctl/host_pkg.sv` | the bitstream of run 17 packed without `--usercode`, and a package whose VERSION differs | "USERCODE 0x00000000, VERSION 0x00020200", "USERCODE 0x00020200, VERSION 0x00020100", exit 1 each |
+| Tool versions | `flow/versions.sh` | PATH without the tools, and a Python module that does not import | "FAIL: yosys not found" and the others, "FAIL: no version from python3 -c import numpyx ...", exit 1 |
+| Gate-level case list | `tests/gate/run.sh BUILD NETLIST` | tests/gate/gate.list naming a case that does not exist | "FAIL case no_such_case of .../gate.list missing", exit 1 |
+| Host-triggered capture cases | `tests/top/check_top.py` | one expected value changed in a copy of each case's vectors: CAPTURE_NEXT, one lane's block digest, CAPTURE_TRIGGER twice; and a run folder with NEXT_TAKEN set, CAPTURE_NEXT non-zero and one read-back bit flipped | one failure each; four failures for the doctored run folder |
+| Model tests, release 2.2 | `cd model && python3 -m pytest -q tests` | three planted wrong rules of the host-triggered capture (state one block early, state taken after the link comes back, record not compared), and the model before the fix of the decoder trigger that the arm disables | each fails |
+| Planted fault F011 | `flow/faults.py run --only F011` | the decoder-trigger record taking the second failing lane | MISSED by the four host-triggered cases, exit 1; caught once eight_capture joined tests/top/now.list (IndexError in the vectors) |

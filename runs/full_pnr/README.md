@@ -10,7 +10,8 @@ committed seed. In runs 1 to 7 the field diagnostics were not built and the floo
 diagnostics region was left out (FLOORPLAN_OMIT=diagnostics). From run 8 the whole image is placed
 with every region. Each clock is checked by flow/timing_check.py and each crossing by
 flow/crossings.py. Run 10 is the last result before release 1.0, and runs 11 and 12 led to the
-release run, which is recorded in runs/release_1.0.
+release run, which is recorded in runs/release_1.0. From run 19 `make full` places eight seeds, of
+which seed 1 and one of seeds 2 to 4 must pass, and seeds 5 to 8 are reported only.
 
 ## 2 Run 1, commit c84f402
 
@@ -604,7 +605,130 @@ CEB (2.42 ns logic, 9.00 ns routing), and the worst rx_clk path inside a lane re
 position logic (1.86 ns logic, 4.31 ns routing). No queue EBR is on a limiting path. placement.png
 in this folder shows seed 1.
 
-## 20 Not Checked
+## 20 Run 18, the Stall of Run 15 Read from the Placer
+
+The netlist of commit 3747d8d was placed again on seed 1 with the floorplan of run 15, and it
+stalled again in the strict legalisation of 51,945 cells, five minutes into the run, so the stall
+is reproducible. `--debug-placer` added no line to the legaliser's output. nextpnr is stripped, so
+its Python interpreter was entered through gdb while it stalled, and the binding of every cell was
+written out five times, 10 to 30 s apart. The unplaced cells did not change between the reads
+(16,660, then 16,661). 20 to 24 flip-flops moved between every two reads, always the same ones.
+
+```
+stall_report: 16661 cells unplaced, 22 moved between the two reads 30 s apart
+stall_report: moved in region lane1_rx: 22 cells, for example lane[1].receiver.column_entry_TRELLIS_FF_Q_19
+stall_report: flip-flop set clock $glbnet$domain_clk[2], LSR lane[1].receiver.unlock_now_LUT4_D_Z[1]: 22 moved, 23 of 35 placed
+stall_report: tiles of lane1_rx: 198, 3 with the moved set, 195 with flip-flops of other sets only, 0 without flip-flops
+```
+
+The 35 flip-flops of lane[1].receiver.column_entry share the clock rx_clk and one LSR net. An ECP5
+tile takes flip-flops of one clock and LSR net only, and 195 of the 198 tiles of lane1_rx already
+held flip-flops of other sets: 78 tiles with those of the rx register block, 43 of the lane 2
+decode band, 14 of lane2_rx and 60 of other sets of lane1_rx itself (66 tiles held dec_clk
+flip-flops in all), while only 864 of the region's 1,584 flip-flop sites were used. 12 of the 35 had no legal site, and the legaliser placed
+each by ripping up another of the same set, which it then placed the same way. The legaliser takes
+clusters first and single cells last, rips up one cell at a time and has no limit for one cell,
+so it never ends. The specification, section 13.2, gives the rules that followed: the receiver
+regions share no tile, and a flip-flop share of at most 0.90 for every region, which the
+floorplan of run 15 breaks in lane1_rx (0.93) and lane2_rx (0.92).
+
+With receiver regions of 18 columns (x 2 to 19) and that rule alone, the same netlist placed on
+seed 1 and routed, so the stall was gone. rx_clk reached only 132.12 MHz, below its target, on a
+path of the rx register block's tap logic whose carry chain was placed at (6, 41), in the two rows
+that the receiver regions left to the block, 25 rows from the rest of the path (5.78 ns of
+routing). The release netlist placed on every seed with that floorplan, but was stopped when the
+floorplan changed. Only seed 7 had routed, at rx 153.07, dec 85.76, tx 166.03 and ctl 81.29 MHz.
+The receiver regions were narrowed to 12 columns (x 2 to 13), so that the rx register block keeps
+columns 14 to 27 in every row, and its share fell from 0.88 to 0.70.
+
+| Clock | Target | 3747d8d, seed 1, x 2 to 19 |
+|---|---|---|
+| rx_clk | 140 | 132.12 |
+| dec_clk | 75 | 78.14 |
+| tx_clk | 140 | 144.49 |
+| ctl_clk | 50 | 77.23 |
+
+flow/full.sh now reads a seed that is still running after PNR_TIMEOUT the same way before it stops
+it, and writes stall.txt. On the netlist of 3747d8d with the floorplan of run 15, the share limit
+lifted and a limit of 720 s, it reported the lines above.
+
+## 21 Run 19, commit 330268f
+
+`make full` from a clean clone of commit 330268f placed the release netlist (36,616 LUT4, 32,874
+flip-flops, 133 DP16KD, RTL of the release) on eight seeds, with receiver regions of 12 columns and
+the rx register block on columns 2 to 27 less the receiver rectangles. Every seed passed the strict
+legalisation. The routed figures in MHz are given in the following table.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_clk | 140 | 168.78 | 144.70 | hung | 152.11 | 144.28 | 136.35 | 167.90 | 141.58 |
+| dec_clk | 75 | 79.08 | 85.06 | hung | 80.42 | 81.29 | 87.25 | 83.65 | 80.72 |
+| tx_clk | 140 | 168.41 | 162.36 | hung | 172.59 | 166.72 | 164.66 | 167.53 | 169.46 |
+| ctl_clk | 50 | 84.69 | 78.62 | hung | 74.53 | 79.92 | 81.58 | 82.64 | 83.92 |
+
+```
+timing_check: committed seed PASS, 2 of 3 judged seeds PASS, 3 of 4 measured seeds PASS
+```
+
+Seed 6 failed rx_clk on the rx register block's tap logic, placed in the rows between the receiver
+regions that the block still held at x 6, y 41 and y 59, with 6.25 ns of routing. Seed 3 printed
+its tenth refinement iteration after the legaliser and nothing more for 36 minutes. Its placement,
+read twice through gdb 30 s apart, had every cell placed and none moving, and gdb placed it inside
+the refinement placer. One rx register block cell (receive.delay_reset) sat at (3, 47), inside the
+lane 0 receiver rectangle and so inside its region's bounding box, 6 tiles from the region. The
+refinement placer clamps a cell into its region's bounding box and searches a shrinking window
+around that point until it finds a site of the region, which no window there holds. The seed was
+stopped. The same netlist of commit 3747d8d placed and routed on seed 1 with this floorplan alone
+(rx 168.83, dec 81.33, tx 161.06, ctl 84.42 MHz).
+
+A run of commit 3c9f07d, which gave the rx register block columns 14 to 27 alone, was stopped
+after ten minutes, because its decode bands still had the receiver rectangles as holes. From commit
+7cf2b81 every region is one rectangle: the receivers take columns 2 to 13, the rx register block
+columns 14 to 27 and the decode bands of lanes 1 to 3 start at column 14 (specification, section
+13.2).
+
+## 22 Run 20, commit 7cf2b81
+
+Every region was made one rectangle: the receivers in columns 2 to 13, the rx register block in
+columns 14 to 27 and the decode bands of lanes 1 to 3 from column 14. `make full` from a clean clone
+synthesized the same netlist as run 19. All eight seeds were still in the strict legalisation
+after 15 minutes, and seeds 1 and 2, read through gdb, were both cycling in the lane 2 decode band:
+
+```
+stall_report: 20570 cells unplaced, 73 moved between the two reads 30 s apart
+stall_report: moved in region lane2_dec: 73 cells, for example lane[2].decoder.unit[0].chien.omega_term_TRELLIS_FF_Q
+stall_report: flip-flop set clock $glbnet$dec_clk, LSR lane[2].deframer.column_valid_TRELLIS_FF_Q_LSR[1]: 1 moved, 1 of 1 placed
+stall_report: tiles of lane2_dec: 1364, 1 with the moved set, 1363 with flip-flops of other sets only, 0 without flip-flops
+```
+
+The band's flip-flop share was 0.69, yet every tile held a flip-flop, and the moving cells were
+single flip-flops on LSR nets of their own. Synthesis had turned data-path conditions into
+synchronous resets: 496 LSR nets drove fewer than 8 flip-flops, 88 in each decoder and 82 in the
+histograms, and each needs a tile that no other set touches. The netlist of commit 3747d8d stalled
+in the same band on seed 1 with this floorplan. The run was stopped.
+
+## 23 Run 21, commit 3dc4567
+
+flow/synth.py folds every synchronous reset on fewer than 8 flip-flops back into the data path
+between the passes of synth_ecp5 (496 nets, 648 flip-flops). The release netlist then has 36,585
+LUT4, 31 fewer, and 32,874 flip-flops. On the floorplan of run 20, seed 2 passed the legaliser, but
+seed 1 stalled in the lane 2 receiver region:
+
+```
+stall_report: moved in region lane2_rx: 47 cells, for example lane[2].crossing.read_data_TRELLIS_FF_Q_15
+stall_report: flip-flop set clock $glbnet$dec_clk, LSR none: 47 moved, 14806 of 19058 placed
+stall_report: tiles of lane2_rx: 96, 7 with the moved set, 89 with flip-flops of other sets only, 0 without flip-flops
+```
+
+The region held 394 flip-flops of two clocks in 96 tiles: the lane's rx flip-flops and the dec
+side of its FIFO. The receivers were widened to columns 2 to 15 and lanes 1 to 3 given rows 60 to
+93 evenly, 140 to 154 tiles each (run 22).
+
+The RTL of commit 3747d8d, synthesized with flow/synth.py, placed and routed on seed 1 on its own
+floorplan of run 15, with no other change: rx 167.36, dec 83.29, tx 154.15 and ctl 78.19 MHz, with no
+hold violation.
+
+## 25 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
