@@ -1350,75 +1350,77 @@ sets were folded, so the full-size runs place eight seeds and report how many of
 13.3 Region Table
 -----------------
 
-The regions of the release 2.2 run (RUNREF) are given in the following table, which
-``flow/floorplan_table.py`` wrote from the routed netlist. Own LUTs and own EBRs are the cells that
-the floorplan assigns to the region, with their share of its sites. All LUTs counts every LUT placed
-on the region's tiles, so overlapping regions share LUTs. The flip-flop claim and share are those
-of section 13.2, and every figure agrees with the placer's log of the same run. A receiver region
-is marked (own).
+The regions of the release floorplan are given in the following table, which
+``flow/floorplan_table.py`` wrote from the routed netlist of seed 6 of run 22 (commit 041d082), the
+first seed of that run to finish routing. Own LUTs and own EBRs are the cells that the floorplan
+assigns to the region, with their share of its sites. All LUTs counts every LUT placed on the
+region's tiles, so overlapping regions share LUTs. The flip-flop claim and share are those of
+section 13.2, and every figure agrees with the placer's log of the same run. A receiver region is
+marked (own).
 
-=========== ======= ===== ============================ ========= =========== ============ ========= ========
-Region      x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs
-=========== ======= ===== ============================ ========= =========== ============ ========= ========
-lane0_rx    2-19    42-57 lane[0].receiver,            2,160     448 (21%)   1,586 (73%)  8         1 (12%)
-                          lane[0].crossing
-lane1_rx    2-19    62-73 lane[1].receiver,            1,584     447 (28%)   1,286 (81%)  8         1 (12%)
-                          lane[1].crossing
-lane2_rx    2-19    66-84 lane[2].receiver,            2,448     449 (18%)   1,706 (70%)  16        1 (6%)
-                          lane[2].crossing
-lane3_rx    2-19    78-93 lane[3].receiver,            2,160     447 (21%)   1,347 (62%)  8         1 (12%)
-                          lane[3].crossing
-rx_control  2-27    40-93 receive,                     10,400    2,128 (20%) 6,783 (65%)  33        0 (0%)
-                          rx_registers,
-                          bridge[0],
-                          fclk_monitor
-lane0_dec   2-75    2-23  lane[0].source,              11,840    5,982 (51%) 6,098 (52%)  32        3 (9%)
-                          lane[0].deframer,
-                          lane[0].decoder
-lane1_dec   2-75    24-47 lane[1].source,              13,024    6,084 (47%) 8,880 (68%)  32        3 (9%)
-                          lane[1].deframer,
-                          lane[1].decoder
-lane2_dec   2-75    48-71 lane[2].source,              13,024    5,983 (46%) 9,332 (72%)  32        3 (9%)
-                          lane[2].deframer,
-                          lane[2].decoder
-lane3_dec   2-75    72-93 lane[3].source,              12,432    5,984 (48%) 7,697 (62%)  32        3 (9%)
-                          lane[3].deframer,
-                          lane[3].decoder
-diag_rings  30-75   14-87 diagnostics.playback,        25,024    1,081 (4%)  16,654 (67%) 80        48 (60%)
-                          diagnostics.capture.lane[0],
-                          diagnostics.capture.lane[1],
-                          diagnostics.capture.lane[2],
-                          diagnostics.capture.lane[3]
-diag_logic  76-95   24-72 diagnostics.capture,         7,200     3,168 (44%) 6,272 (87%)  16        1 (6%)
-                          diagnostics.registers,
-                          diagnostics.meters,
-                          diagnostics.histograms
-diagnostics 30-75   14-87 diagnostics                  25,024    19 (0%)     16,654 (67%) 80        0 (0%)
-merge       58-88   28-68 merge                        9,424     4,128 (44%) 6,996 (74%)  13        4 (31%)
-dec_control 50-88   24-72 dec_registers,               14,040    1,833 (13%) 10,370 (74%) 32        0 (0%)
-                          bridge[1]
-queue1      76-124  18-48 queue[1]                     10,976    338 (3%)    6,122 (56%)  40        32 (80%)
-queue0      76-124  66-88 queue[0]                     8,232     341 (4%)    1,777 (22%)  40        32 (80%)
-timing      100-124 40-58 timing,                      3,400     1,104 (32%) 2,047 (60%)  10        0 (0%)
-                          timing_events
-tx_control  96-124  34-64 tx_registers,                6,496     569 (9%)    3,648 (56%)  12        0 (0%)
-                          bridge[2]
-packetizer1 100-124 8-48  packetizer[1]                7,400     1,296 (18%) 2,650 (36%)  20        0 (0%)
-packetizer0 100-124 50-91 packetizer[0]                7,800     1,279 (16%) 2,014 (26%)  20        0 (0%)
-host        52-84   2-14  host                         3,168     644 (20%)   2,197 (69%)  0         0
-=========== ======= ===== ============================ ========= =========== ============ ========= ========
+============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
+Region         x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs FF claim     FF share
+============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
+lane0_rx (own) 2-15    42-57 lane[0].receiver,            1,680     462 (28%)   462 (28%)    6         1 (17%)  56 of 210    0.27
+                             lane[0].crossing
+lane1_rx (own) 2-15    60-71 lane[1].receiver,            1,232     457 (37%)   457 (37%)    6         1 (17%)  53 of 154    0.34
+                             lane[1].crossing
+lane2_rx (own) 2-15    72-82 lane[2].receiver,            1,120     447 (40%)   447 (40%)    6         2 (33%)  53 of 140    0.38
+                             lane[2].crossing,
+                             lane[3].crossing.memory
+lane3_rx (own) 2-15    83-93 lane[3].receiver,            1,232     451 (37%)   451 (37%)    0         0        53 of 154    0.34
+                             lane[3].crossing
+rx_control     16-27   40-93 receive,                     4,800     2,128 (44%) 3,826 (80%)  15        0 (0%)   162 of 600   0.72
+                             rx_registers,
+                             bridge[0],
+                             fclk_monitor
+lane0_dec      2-75    2-23  lane[0].source,              11,840    5,960 (50%) 6,468 (55%)  32        3 (9%)   580 of 1,480 0.45
+                             lane[0].deframer,
+                             lane[0].decoder
+lane1_dec      16-75   24-47 lane[1].source,              10,560    6,059 (57%) 8,514 (81%)  26        3 (12%)  585 of 1,320 0.61
+                             lane[1].deframer,
+                             lane[1].decoder
+lane2_dec      16-75   48-71 lane[2].source,              10,560    5,956 (56%) 8,208 (78%)  26        3 (12%)  581 of 1,320 0.65
+                             lane[2].deframer,
+                             lane[2].decoder
+lane3_dec      16-75   72-93 lane[3].source,              10,080    5,972 (59%) 6,668 (66%)  26        3 (12%)  583 of 1,260 0.55
+                             lane[3].deframer,
+                             lane[3].decoder
+diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,074 (4%)  17,328 (69%) 80        48 (60%) 157 of 3,128 0.59
+                             diagnostics.capture.lane[0],
+                             diagnostics.capture.lane[1],
+                             diagnostics.capture.lane[2],
+                             diagnostics.capture.lane[3]
+diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,137 (44%) 6,434 (89%)  16        1 (6%)   308 of 900   0.56
+                             diagnostics.registers,
+                             diagnostics.meters,
+                             diagnostics.histograms
+diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,328 (69%) 80        0 (0%)   17 of 3,128  0.59
+merge          58-88   28-68 merge                        9,424     3,996 (42%) 7,477 (79%)  13        4 (31%)  346 of 1,178 0.80
+dec_control    50-88   24-72 dec_registers,               14,040    1,949 (14%) 10,994 (78%) 32        0 (0%)   129 of 1,755 0.72
+                             bridge[1]
+queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,347 (58%)  40        32 (80%) 12 of 1,372  0.33
+queue0         76-124  66-88 queue[0]                     8,232     395 (5%)    1,764 (21%)  40        32 (80%) 14 of 1,029  0.13
+timing         100-124 40-58 timing,                      3,400     1,103 (32%) 1,896 (56%)  10        0 (0%)   145 of 425   0.55
+                             timing_events
+tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,451 (53%)  12        0 (0%)   66 of 812    0.37
+                             bridge[2]
+packetizer1    100-124 8-48  packetizer[1]                7,400     1,298 (18%) 2,825 (38%)  20        0 (0%)   122 of 925   0.24
+packetizer0    100-124 50-91 packetizer[0]                7,800     1,277 (16%) 1,920 (25%)  20        0 (0%)   118 of 975   0.23
+host           52-84   2-14  host                         3,168     638 (20%)   2,330 (74%)  0         0        80 of 396    0.49
+============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 
-The lane chains fill 46% to 51% of their bands, and with the rings of the diagnostics the bands are
-52% to 72% full. The east diagnostics region is 44% full with its own logic and 87% with the merge
-and dec register block that overlap it. Seed 1 met dec_clk at 87.55 MHz, 16% above its target.
-``flow/full.sh`` writes the table again for the committed seed of every full-size run.
+The lane chains fill 56% to 59% of the decode bands of lanes 1 to 3, which start at column 16, and
+50% of the band of lane 0. With the rings and the rx register block the bands of lanes 1 and 2 are
+78% to 81% full, against 68% to 72% in release 2.1. ``flow/full.sh`` writes the table again for the committed seed of every
+full-size run.
 
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
 unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
 
-.. figure:: ../runs/release_2.1/placement.png
+.. figure:: ../runs/release_2.2/placement.png
 
-   Placement of the release 2.1 run, seed 1, with the floorplan regions
+   Placement of run 22, seed 6, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================

@@ -40,13 +40,14 @@ documents, lints the RTL, checks the pin plan against the Trellis database, runs
 the Reed-Solomon decoder, bridge, SPI and register-meeting testbenches, runs the top-level testbench
 on the short cases once, in a build with line coverage of the RTL that makes every check of the
 top-level run, and checks that coverage against 90%. It also synthesizes the whole design, packs
-it for the device, and plants every active fault of tests/faults/table.csv in a copy of the
+it for the device, applies the floorplan to the packed netlist with its flip-flop share check, and
+plants every active fault of tests/faults/table.csv in a copy of the
 project to check that its named check catches it. The cases run TOP_JOBS at a time (8 unless
 set), and their vectors are made while the testbench builds.
 
 Two short cases keep each memory transfer over SPI in full: diag_playback loads its 10,240
 playback words in write repeat frames, and diag_capture reads its capture back in read repeat
-frames. switch_collision, playback_link_reset, eight_playback, eight_capture and the nine other
+frames. switch_collision, playback_link_reset, eight_playback, eight_capture and the 13 other
 capture cases (diag_capture_* and eight_capture_*) set `bulk_transfers`, so the testbench writes
 the playback memory or reads the capture rings directly, with the words the SPI frames would carry,
 at the cycle they would end. Every other register access in those cases goes over SPI, the capture
@@ -56,10 +57,10 @@ The release runs are outside CI:
 
 | Command | Run |
 |---|---|
-| `make full` | Four seeds of nextpnr with the floorplan, timing and hold check, crossing bounds, pin and clock plan check, floorplan table, bitstream and placement picture |
+| `make full` | Eight seeds of nextpnr side by side with the floorplan, timing and hold check (seed 1 and one of seeds 2 to 4 must pass, seeds 5 to 8 are reported), a report of any seed stopped in placement, crossing bounds, pin and clock plan check, floorplan table, bitstream with its USERCODE checked, its SHA-256, the tool versions and the placement picture |
 | `make long` | Full-length Verilator runs at 7.2 Gb/s (tests/top/long.list) |
 | `tests/top/run.sh build/top_tb full` | Every scenario case |
-| `make gate` | Gate-level smoke test on the synthesized netlist |
+| `make gate` | Gate-level run of the cases of tests/gate/gate.list on the synthesized netlist |
 | `tests/top/fourstate.sh build/fourstate` | Four-state Icarus run |
 | `make ooc` | Every unit alone, out of context |
 | `make equiv` | Equivalence of the release 2.1 packetizer with that of release 2.0, both outputs |
@@ -68,6 +69,82 @@ The release runs are outside CI:
 with a shortened trail to show the crossing monitor failing, and `--plant-slot` a copy whose queue
 rows land one slot late to show the slot monitor failing. The build folder is `build/`,
 and a stage is redone when the content of its inputs changes.
+
+## Release 2.2
+
+Release 2.2 makes the full-size build dependable and the image identifiable, and brings the
+host-triggered capture to the top level, on the pins, clocks, targets and committed seed of release
+2.1. Its RTL is that of release 2.1 with VERSION 0x00020200, its synthesis folds small synchronous
+resets into the data path, and its floorplan and flow are those of commit 041d082. The full list,
+`make long`, the four-state run and `make ooc` ran from clean clones of commit 330268f, whose RTL is
+that of the release, the gate-level run on the netlist of the release synthesis, CI on commit
+88c1624 and the full-size runs on the commits that runs/full_pnr names. runs/release_2.2 collects
+the figures, and runs/release_2.1 keeps those of release 2.1.
+
+### Met
+
+- Placer stall. The stall of the committed seed on the release 2.1 netlist before the queue change
+  was reproduced, and its state was read from the running placer through gdb. 12 flip-flops of
+  lane[1].receiver.column_entry (rx_clk and one LSR net) had no legal site, because 195 of the 198
+  tiles of their region held flip-flops of other clock and LSR nets, and nextpnr's strict
+  legaliser ripped up and re-placed the same set without end (runs/full_pnr, run 18). Two things
+  fill tiles with few flip-flops: 496 synchronous resets on fewer than 8 flip-flops that synthesis
+  made from data-path conditions, each of which takes a tile, and regions that overlap small ones.
+  Synthesis now folds those resets into the data path (flow/synth.py), and with that change alone
+  the RTL of commit 3747d8d places and routes on seed 1 on its own floorplan, every clock met.
+  The receiver regions now overlap no other region, every region is one rectangle, and every
+  region keeps a flip-flop share of at most 0.90, derived in the specification's section 13.2. The
+  floorplan check fails on the release 2.1 floorplan (lane1_rx 0.93, lane2_rx 0.92) and runs before
+  placement, in `make full` and in CI's pack stage, and the region table checks the share on the
+  routed netlist. Five floorplans were placed on the way (runs 18 to 22), and each failure is a row
+  of the design review.
+- A stalled seed is reported. `flow/full.sh` reads a seed that is still placing after four hours
+  through gdb before it stops it, and stall.txt names the cells being moved, their region and
+  flip-flop set, or the cells placed outside their region. On the netlist of commit 3747d8d with the
+  floorplan of run 15 it named the set of lane[1].receiver.column_entry in lane1_rx.
+- Eight seeds. `make full` places and routes eight seeds side by side. Seed 1 and one of seeds 2
+  to 4 decide, and seeds 5 to 8 are reported to measure how often a build fails. Run 19 reported all
+  eight: seed 1 and 5 others met every clock, seed 6 failed rx_clk and seed 3 hung.
+- Identifiable image. The bitstream's JTAG USERCODE is VERSION, 0x00020200, read from the RTL and
+  checked in the packed bitstream. runs/release_2.2 lists the versions of every tool and the
+  SHA-256 of the seed-1 bitstream. Run 19's seed-1 bitstream has SHA-256
+  6b6a8183ad7b22b76ecc1466c337cada041222bf40ae8a506560ac78c0e3191e.
+- Host-triggered capture. The model has the host action capture_now and predicts the record and the
+  columns that the rings keep. diag_capture_now and eight_capture_now take TRIGGER_NOW captures over
+  SPI in mid-traffic at four and eight slices, diag_capture_now_down one with the link down
+  (STATE_TAKEN and NEXT_TAKEN 0), and diag_capture_now_no_next one whose next line start is not
+  taken. Each is compared with the model, read-back columns included, and all four are in CI.
+- Gate level. On the synthesized release netlist the clean case (1,352 checks, 379 µs simulated in
+  46 s), uncorrectable, which blanks the rest of a picture on both outputs (1,158 checks, 345 µs in
+  44 s), and r7_reset_tx, a tx reset in mid-traffic (2,010 checks, 669 µs in 122 s), all pass. The
+  netlist build takes 1,197 s, so the run stays outside CI.
+- Every fault found is a row of the design review (H1 to H12). Planted fault F011, drawn from the
+  capture model lines of this release, is caught by tests/top/now.list.
+- The full list of 81 cases passes (585,781 checks) and `make long` its 4 cases (130,968 checks),
+  and the four-state run shows no unknown control output after reset (1,299 checks), all on the
+  release RTL (commit 330268f). `make ooc` ran again on that commit, because VERSION sits in a
+  package that every unit reads: every unit meets its target, and the host port reaches 147.65 MHz
+  against 67. Its units are synthesized without the folding of small resets.
+- CI. `make test` passes from a clean clone of commit 88c1624, whose code is that of the release,
+  in 29 minutes 34 seconds while the full-size runs shared the machine, with 71 short cases (348,739
+  checks), line coverage of 98.12% and every planted fault caught (F002, F005, F006 and F008 to
+  F011). It was not timed alone on the machine.
+
+### Open
+
+- `make full` of the release configuration (run 22, commit 041d082) has no committed-seed figure
+  yet. Of its eight seeds, seed 6 routed first and failed dec_clk at 72.25 MHz, and the other seven
+  were still routing after about 80 minutes when this record was written. The narrower decode bands
+  slow placement and routing and lower the dec_clk margin (known issue 25). Run 19 (commit 330268f),
+  with receiver regions cut out of the regions around them and without the folding of small
+  resets, passed `make full`: seed 1 met every clock and hold (rx 168.78, dec 79.08, tx 168.41, ctl
+  84.69 MHz), and so did 5 of the 6 other seeds that finished, while seed 3 hung in the refinement
+  placer and seed 6 failed rx_clk at 136.35 MHz.
+- The repeat of `make full` for the SHA-256 of the seed-1 bitstream (commit 041d082, seed 1, from a
+  second clean clone) had not finished either, so the reproducibility of the bitstream is not
+  shown. The tool versions are recorded (runs/release_2.2).
+- The output gearbox order, the DELAYF direction and the enable of the EBR output register are
+  still not confirmed on a device (known issues 1 and 17).
 
 ## Release 2.1
 
@@ -261,19 +338,30 @@ up to run 12 in runs/full_pnr.
 4. A ctl reset alone has no pin or register source. The top-level testbench forces it
    hierarchically, and an access in the first cycle after each reset is covered at the bridge level
    only, because an SPI frame cannot start in a given ctl cycle.
-5. The gate-level smoke test runs the clean case only, without delays. Its block RAMs, like the
-   queue rows in every run, use the project's own DP16KD model (sim/ecp5), because the installed
-   cell library declares DP16KD without a simulation model. A ctl reset is not forced at gate
-   level.
+5. The gate-level run takes three cases (tests/gate/gate.list: clean, uncorrectable and
+   r7_reset_tx), without delays, outside CI. Its block RAMs, like the queue rows in every run, use
+   the project's own DP16KD model (sim/ecp5), because the installed cell library declares DP16KD
+   without a simulation model. A ctl reset is not forced at gate level.
 6. Played-back lines are checked for their spacing only. Their trail is not measured against a pin,
    because a played block never crosses one, and their chunk latency is not checked.
-7. nextpnr's static placer stalls in its final strict legalisation on some seeds: seed 2 of the
-   release 1.0 netlist (runs 11 and 12 and the release 1.0 run), and seed 1 of the release 2.1
-   netlist before the queue rows took the EBR output register, on both floorplans tried (runs 15 and
-   16 of runs/full_pnr), where it was still legalising after 38 and 22 minutes. The cause is not
-   known. On the release netlist every seed placed and routed within 30 minutes (run 17).
-   `flow/full.sh` stops a seed after four hours and reports it failed, so a stall fails `make full`
-   instead of hanging it.
+7. nextpnr's static placer ends with a strict legaliser that has no limit for one cell. It puts a
+   flip-flop only into a tile whose flip-flops share its clock and LSR net, takes one cell at a
+   time and rips up one cell at a time, so a set of flip-flops that finds every tile of its region
+   taken by other sets is ripped up and re-placed without end (placer_static.cc of nextpnr 0.11.1,
+   legalise_placement_strict; the nextpnr pull request "himbaechel/xilinx: don't pair FFs with
+   SRL/LUTRAM on a different clock" describes the same loop as having no termination path). The
+   refinement placer after it (placer1.cc, random_bel_for_cell) searches without limit too, for a
+   cell that swaps moved out of its region. This stalled seed 1 of the release 2.1 netlist before
+   the queue change (runs 15, 16 and 18 of runs/full_pnr), and the floorplans tried for this
+   release stalled or hung in both loops (runs 19 to 21). Synthesis now folds synchronous resets on
+   fewer than 8 flip-flops into the data path, the receiver regions overlap no other region, every
+   region is one rectangle and every flip-flop share is at most 0.90 (specification, section 13.2).
+   The share is an estimate, and cells still leave their regions in swaps, so a stall can still
+   occur on some seed. `flow/full.sh` stops a seed after four hours, reads its cell bindings
+   through gdb first and names in stall.txt the cells it was moving, their region and set, or the
+   cells placed outside their region. With the release floorplan the analytic placement before
+   the legaliser takes about 2,000 to 3,500 iterations instead of about 700, because the decode
+   bands of lanes 1 to 3 give the receivers columns 2 to 15.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.
@@ -297,8 +385,8 @@ up to run 12 in runs/full_pnr.
     during the procedure is checked only by the testbench.
 14. After a hold-off the RTL comes up one super-block after the model's nominal time, which the
     model's tolerance covers. Cases keep picture starts clear of both times.
-15. Thirteen short cases (switch_collision, playback_link_reset, eight_playback, eight_capture and
-    nine other capture cases) move the playback memory or the capture rings through the testbench's
+15. Seventeen short cases (switch_collision, playback_link_reset, eight_playback, eight_capture and
+    13 other capture cases) move the playback memory or the capture rings through the testbench's
     bulk path, which names the RTL arrays. In CI only diag_playback and diag_capture move a memory
     over SPI, and only they keep the SPI bus busy for a whole transfer.
 16. Every top-level check in CI runs in the coverage build. Its run files, vectors and check logs
@@ -322,9 +410,24 @@ up to run 12 in runs/full_pnr.
 20. bringup_reversed runs only in the full list, because it takes about 8 minutes, and CI meets
     INPUT_ORDER's unlock of the lanes only in the register-meeting testbench and the model check of
     the reversed primitives, not at the pins.
-21. A TRIGGER_NOW capture, a capture whose state is not taken (STATE_TAKEN 0) and one whose next
-    line start is not taken are checked only in the register-meeting testbench, against driven
-    extractor state. No top-level case reaches them, and the model has no host action for
-    TRIGGER_NOW.
+21. The anchor block of a TRIGGER_NOW capture, the first block that the extractor starts after the
+    write, is placed by the model at the release of a block plus 160 rx cycles, a figure taken from
+    top-level runs at two lane skews and without drift, and the model refuses a write within 64 rx
+    cycles of that point. The read-back cannot show at which block the state was taken, so a state
+    taken one block late is found by the register expectations, and by the replay only where that
+    block changes the newest line or the next line start.
 22. make equiv proves the release 2.1 packetizer equal to that of release 2.0 by induction and from
     an all-zero power-up state. Other power-up states rest on the four-state run.
+23. A link-down inside the blocks read back of a capture cut a block in the rings in a top-level
+    run, and the next super-block followed at once. The specification does not say which units a
+    link-down restarts ahead of the rings. The model refuses a capture_now whose read-back spans a
+    link-down, the decoder-trigger path has no such check, and no case places a link-down inside a
+    read-back.
+24. flow/usercode_check.py finds the USERCODE command in the bitstream by its byte pattern (opcode
+    0xC2 behind a dummy byte) and fails unless it finds exactly one. It does not parse the rest of
+    the bitstream.
+25. The release configuration (commit 041d082) has not yet met the full-size bar: its one routed
+    seed failed dec_clk at 72.25 MHz, on a rate-meter adder chain spread over 31 rows, and its other
+    seeds routed far slower than those of run 19. The narrower decode bands of lanes 1 to 3 are the
+    likely cause. Run 19 (commit 330268f) met the bar with decode bands that keep columns 2 to 13
+    outside the receivers, but its regions had holes, on which one of its seeds hung.

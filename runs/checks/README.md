@@ -40,6 +40,8 @@ repeated by CI on every run (`make faults`).
 | Packetizer equivalence | `flow/equiv.sh BUILD packetizer rtl/tx/packetizer.sv 95c5a60 HALF=0` | line-start read address one row off | "1 are unproven ... row_read_address", exit 1 |
 | Floorplan flip-flop share, before placement | `flow/pack.sh BUILD` (flow/floorplan_check.py) | the receiver rectangles of release 2.1 without exclusive regions, on the netlist of commit 3747d8d | "flip-flop share above 0.90 in region lane1_rx (0.93), lane2_rx (0.92)", exit 1 |
 | Exclusive regions | `flow/pack.sh BUILD` | lane2_rx starting at y 73, inside lane1_rx | "exclusive regions overlap: lane1_rx and lane2_rx", exit 1 |
+| Region shapes | `flow/pack.sh BUILD` | rx_control given a second rectangle, and lane1_dec widened to column 2 over lane0_rx | "rx_control is not one rectangle; lane1_dec overlaps the exclusive region lane0_rx", exit 1 |
+| Yosys Python interface | `.ci/run` (its pyosys line) | a script importing a module that does not exist | yosys exits 1, and the line stops CI with "yosys lacks its Python interface" |
 | Region table, flip-flop share | `flow/floorplan_table.py` | the routed netlist of run 17 read with the release 2.1 rectangles | "lane1_rx: flip-flop share 0.93 above 0.90", "lane2_rx: ... 0.92 ...", exit 1 |
 | Region table against the placer's log | `flow/floorplan_table.py --log` | the log of run 17, written before the log lines carried tiles, claim and share | "no floorplan line" for each of the 21 regions, exit 1 |
 | Stall report | `flow/full.sh BUILD "1"` with `PNR_TIMEOUT=720` | the netlist of commit 3747d8d with the floorplan of run 15 and the share limit lifted | seed 1 stopped after 720 s, stall.txt names 22 flip-flops of lane[1].receiver.column_entry moving in lane1_rx, whose 195 of 198 tiles hold other sets; the run fails |

@@ -728,6 +728,30 @@ The RTL of commit 3747d8d, synthesized with flow/synth.py, placed and routed on 
 floorplan of run 15, with no other change: rx 167.36, dec 83.29, tx 154.15 and ctl 78.19 MHz, with no
 hold violation.
 
+## 24 Run 22, commit 041d082
+
+The receivers take columns 2 to 15 and lanes 1 to 3 share rows 60 to 93 evenly (140 to 210 tiles
+each), the rx register block takes columns 16 to 27 and the decode bands of lanes 1 to 3 start at
+column 16, with the small resets folded. `make full` from a clean clone synthesized 36,585 LUT4,
+32,874 flip-flops and 133 DP16KD, the same netlist as run 21. The floorplan check passed with a
+highest share of 0.80 (merge). Every seed passed the strict legalisation, after 2,085 to 3,451
+iterations of analytic placement, where run 19 took about 680. Routing was much slower than in run
+19. Seed 6 routed first:
+
+| Clock | Target | Seed 6 |
+|---|---|---|
+| rx_clk | 140 | 154.37 |
+| dec_clk | 75 | 72.25 |
+| tx_clk | 140 | 181.59 |
+| ctl_clk | 50 | 79.28 |
+
+dec_clk failed on a rate-meter adder chain spread over 31 rows of the east diagnostics region
+(3.64 ns of logic, 10.20 ns of routing). After about 80 minutes of routing the other seven seeds
+still had about 48,000 to 64,000 overused wires each, and the records were written before they
+finished. The RTL of commit 3747d8d with the small resets folded passed the legaliser on seed 1 with
+this floorplan as well. The denser decode bands are the likely cause of the slow placement and
+routing and of the lower dec_clk margin.
+
 ## 25 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
