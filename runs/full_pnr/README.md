@@ -752,7 +752,28 @@ finished. The RTL of commit 3747d8d with the small resets folded passed the lega
 this floorplan as well. The denser decode bands are the likely cause of the slow placement and
 routing and of the lower dec_clk margin.
 
-## 25 Not Checked
+## 25 Trial after Run 22, Receivers in Columns 2 to 13
+
+Outside any commit, the netlist of run 22 was placed with the floorplan of commit 3c9f07d changed
+as follows: the receivers in columns 2 to 13 (lane 0 in rows 46 to 57, lanes 1 to 3 in rows 60 to
+71, 72 to 82 and 83 to 93, lane 3's FIFO memory with lane 2), cut out of the regions around them,
+the rx register block in columns 14 to 27, the decode band of lane 1 on columns 2 to 75 less the
+receiver of lane 0 (a cut two rows deep at its edge), and the bands of lanes 2 and 3 from column
+14. The highest flip-flop share was 0.78 (merge). All four seeds passed the legaliser within about
+8 minutes, and seeds 1 and 2 routed within 30 minutes, with no hold violation:
+
+| Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| rx_clk | 140 | 176.52 | 181.59 |
+| dec_clk | 75 | 87.16 | 85.86 |
+| tx_clk | 140 | 170.18 | 178.60 |
+| ctl_clk | 50 | 77.49 | 85.38 |
+
+Seeds 3 and 4 were still routing when the records were written. This floorplan keeps the decode
+bands wide where the receivers are not, and it is the candidate for the release run, which has
+still to be made from a clean clone.
+
+## 26 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1

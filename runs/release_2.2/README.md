@@ -78,6 +78,9 @@ east diagnostics region (3.64 ns of logic, 10.20 ns of routing). The other seven
 finished when these records were written, so the release configuration has no committed-seed
 figure. The decode bands of lanes 1 to 3, which now start at column 16, hold their logic at a
 higher density than in run 19, which is the likely cause of both the slow placement and routing.
+A trial outside any commit with the receivers in columns 2 to 13 and the decode band of lane 1
+kept on columns 2 to 75 placed in 8 minutes and met every clock on seeds 1 and 2 (runs/full_pnr,
+section 25).
 
 Run 19 (commit 330268f), the floorplan with receiver regions cut out of the regions around them and
 without the synthesis change, passed `make full`. Its figures in MHz are given in the following
