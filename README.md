@@ -143,7 +143,8 @@ the figures, and runs/release_2.1 keeps those of release 2.1.
 - A trial of the same netlist with receivers in columns 2 to 13 cut out of the regions around them,
   the rx register block in columns 14 to 27 and the decode bands of lanes 2 and 3 from column 14
   placed in 8 minutes, and seeds 1 and 2 met every clock with no hold violation (seed 1: rx 176.52,
-  dec 87.16, tx 170.18, ctl 77.49 MHz; runs/full_pnr, section 25). It is not yet in the repository
+  dec 87.16, tx 170.18, ctl 77.49 MHz), while seed 4 failed dec_clk at 72.41 MHz (runs/full_pnr,
+  section 25). It is not yet in the repository
   and has no clean-clone run. Its lane 1 decode band has a cut two rows deep, which the rule that
   every region is one rectangle does not allow.
 - The repeat of `make full` for the SHA-256 of the seed-1 bitstream (commit 041d082, seed 1, from a

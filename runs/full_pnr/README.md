@@ -760,18 +760,19 @@ as follows: the receivers in columns 2 to 13 (lane 0 in rows 46 to 57, lanes 1 t
 the rx register block in columns 14 to 27, the decode band of lane 1 on columns 2 to 75 less the
 receiver of lane 0 (a cut two rows deep at its edge), and the bands of lanes 2 and 3 from column
 14. The highest flip-flop share was 0.78 (merge). All four seeds passed the legaliser within about
-8 minutes, and seeds 1 and 2 routed within 30 minutes, with no hold violation:
+8 minutes, and seeds 1, 2 and 4 routed within 50 minutes, with no hold violation:
 
-| Clock | Target | Seed 1 | Seed 2 |
-|---|---|---|---|
-| rx_clk | 140 | 176.52 | 181.59 |
-| dec_clk | 75 | 87.16 | 85.86 |
-| tx_clk | 140 | 170.18 | 178.60 |
-| ctl_clk | 50 | 77.49 | 85.38 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| rx_clk | 140 | 176.52 | 181.59 | 173.88 |
+| dec_clk | 75 | 87.16 | 85.86 | 72.41 |
+| tx_clk | 140 | 170.18 | 178.60 | 188.01 |
+| ctl_clk | 50 | 77.49 | 85.38 | 78.33 |
 
-Seeds 3 and 4 were still routing when the records were written. This floorplan keeps the decode
-bands wide where the receivers are not, and it is the candidate for the release run, which has
-still to be made from a clean clone.
+Seed 4 failed dec_clk, and seed 3 was still routing when the records were written. This floorplan
+keeps the decode bands wide where the receivers are not, and it is the candidate for the release
+run, which has still to be made from a clean clone, together with a look at the dec_clk path of
+seed 4.
 
 ## 26 Not Checked
 
