@@ -13,8 +13,11 @@ import os
 # y 2..93, block RAM rows at y 22, 46, 70 and 82). Lane 0 pins sit at y 50..53
 # and lanes 1 to 3 at y 71..86 on the left edge, output link 1 at y 11..47 and
 # link 0 at y 50..89 on the right edge, the host port at x 71..74 on the top.
-# The receivers stay beside their pins and the decode bands span the left
-# side, so only the dec side of each lane FIFO crosses between them. The
+# The receivers stay beside their pins in columns 2..13 and the decode bands
+# span the left side, so only the dec side of each lane FIFO crosses between
+# them. Lane 0's receiver holds its FIFO in the block RAM row at y 46, so the
+# lane 1 band takes y 22..45 and shares the row at y 22 with lane 0's band,
+# and the lane 2 band reaches down to y 46 east of the receivers. The
 # field diagnostics span the right half of the four decode bands, whose four
 # EBR rows hold their 49 EBRs beside the deframers they feed and read. Small
 # per-lane regions for those EBRs inside the bands left the static placer's
@@ -29,16 +32,16 @@ import os
 
 REGIONS = [
     # name          rectangles (x0, y0, x1, y1)               instances
-    ("lane0_rx",    [(2, 42, 15, 57)],                       ["lane[0].receiver", "lane[0].crossing"]),
-    ("lane1_rx",    [(2, 60, 15, 71)],                       ["lane[1].receiver", "lane[1].crossing"]),
-    ("lane2_rx",    [(2, 72, 15, 82)],                       ["lane[2].receiver", "lane[2].crossing",
+    ("lane0_rx",    [(2, 46, 13, 57)],                       ["lane[0].receiver", "lane[0].crossing"]),
+    ("lane1_rx",    [(2, 60, 13, 71)],                       ["lane[1].receiver", "lane[1].crossing"]),
+    ("lane2_rx",    [(2, 72, 13, 82)],                       ["lane[2].receiver", "lane[2].crossing",
                                                               "lane[3].crossing.memory"]),
-    ("lane3_rx",    [(2, 83, 15, 93)],                       ["lane[3].receiver", "lane[3].crossing"]),
-    ("rx_control",  [(16, 40, 27, 93)],                      ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
+    ("lane3_rx",    [(2, 83, 13, 93)],                       ["lane[3].receiver", "lane[3].crossing"]),
+    ("rx_control",  [(14, 40, 27, 93)],                      ["receive", "rx_registers", "bridge[0]", "fclk_monitor"]),
     ("lane0_dec",   [(2, 2, 75, 23)],                        ["lane[0].source", "lane[0].deframer", "lane[0].decoder"]),
-    ("lane1_dec",   [(16, 24, 75, 47)],                       ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
-    ("lane2_dec",   [(16, 48, 75, 71)],                       ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
-    ("lane3_dec",   [(16, 72, 75, 93)],                       ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
+    ("lane1_dec",   [(2, 22, 75, 45)],                        ["lane[1].source", "lane[1].deframer", "lane[1].decoder"]),
+    ("lane2_dec",   [(14, 46, 75, 71)],                       ["lane[2].source", "lane[2].deframer", "lane[2].decoder"]),
+    ("lane3_dec",   [(14, 72, 75, 93)],                       ["lane[3].source", "lane[3].deframer", "lane[3].decoder"]),
     ("diag_rings",  [(30, 14, 75, 87)],                      ["diagnostics.playback", "diagnostics.capture.lane[0]",
                                                               "diagnostics.capture.lane[1]", "diagnostics.capture.lane[2]",
                                                               "diagnostics.capture.lane[3]"]),
