@@ -462,7 +462,7 @@ G16 With the packetizer path gone, a queue EBR's moderate The queue rows are DP1
 Release 2.2 set out to make the full-size build dependable and the image identifiable, and to bring
 the host-triggered capture to the top level. H1 is the stall of the committed seed in release 2.1,
 H4 and H5 are the gaps that the release closes, and the others were found while the fixes were
-built and tested, H2 and H10 to H12 in the full-size runs of the new floorplan. The faults are
+built and tested, H2 and H10 to H14 in the full-size runs and floorplan checks of the new floorplan. The faults are
 given in the following table.
 
 === ============================================ ======== ============================================ ==========================================
@@ -472,9 +472,9 @@ H1  Seed 1 of the release 2.1 netlist before the serious  Synthesis folds every 
     queue change stalled in nextpnr's strict              fewer than 8 flip-flops into the data path.  netlist placed on seed 1 with the
     legalisation, and the full-size run could             The receiver regions share no tile with      synthesis change alone; the pack stage
     only stop it. 12 flip-flops of one rx set in          another region, and every region keeps a     fails on the release 2.1 floorplan
-    the lane 1 receiver region had no legal               flip-flop share of at most 0.90.             (lane1_rx 0.93, lane2_rx 0.92); run 22
-    tile, because 195 of its 198 tiles held               flow/floorplan.py checks the floorplan on
-    flip-flops of other clocks or LSR nets from           the packed netlist before placement and in
+    the lane 1 receiver region had no legal               flip-flop share of at most 0.90.             (lane1_rx 0.93, lane2_rx 0.92); run 23:
+    tile, because 195 of its 198 tiles held               flow/floorplan.py checks the floorplan on    all eight seeds of the release netlist
+    flip-flops of other clocks or LSR nets from           the packed netlist before placement and in   placed
     the overlapping rx register, decode band and          the pack stage of CI, and the region table
     lane 2 regions. The legaliser ripped up and           checks the share on the routed netlist
     re-placed the same set without end.                   (section 13.2).
@@ -520,9 +520,9 @@ H9  A link-down inside the blocks read back of a minor    None in the RTL. The m
     at once. The specification does not say               a read-back (known issues).
     which units a link-down restarts ahead of
     the rings.
-H10 With the receiver rectangles taken out of    serious  Every region is one rectangle, and no region runs/full_pnr, runs 19 and 22; the stall
-    the regions around them, seed 3 of run 19             overlaps a receiver region. The decode bands report on the placement read from seed 3
-    never left the refinement placer. An rx               of lanes 1 to 3 start right of the receivers of run 19
+H10 With the receiver rectangles taken out of    serious  Every region is one rectangle, and no region runs/full_pnr, runs 19, 22 and 23; the
+    the regions around them, seed 3 of run 19             overlaps a receiver region. No decode band   stall report on the placement read from
+    never left the refinement placer. An rx               reaches into the receivers' rows and columns seed 3 of run 19
     register block cell had been swapped into a           (section 13.2). The stall report names cells
     receiver rectangle, inside its region's               placed inside their region's bounding box
     bounding box but 6 tiles from the region,             but outside the region.
@@ -536,9 +536,22 @@ H11 With the decode bands of lanes 1 to 3 made   serious  flow/synth.py folds ev
     on LSR nets of their own had no tile.
     Synthesis had made 496 such nets from data-
     path conditions, 88 in each decoder.
-H12 With the synthesis change, seed 1 stalled in moderate The receivers take columns 2 to 15, and      runs/full_pnr, runs 21 and 22
-    the lane 2 receiver region, whose 96 tiles            lanes 1 to 3 share rows 60 to 93 evenly, 140
-    held its rx flip-flops and the dec side of            to 154 tiles each.
-    its FIFO. The FIFO's read data flip-flops
+H12 With the synthesis change, seed 1 stalled in moderate Lanes 1 to 3 share rows 60 to 93 evenly: 140 runs/full_pnr, runs 21 to 23
+    the lane 2 receiver region, whose 96 tiles            to 154 tiles each in columns 2 to 15 (run
+    held its rx flip-flops and the dec side of            22), 120 to 132 in columns 2 to 13 (run 23),
+    its FIFO. The FIFO's read data flip-flops             at a share of at most 0.44.
     found every tile taken by rx_clk flip-flops.
+H13 With the decode bands of lanes 1 to 3        serious  The receivers take columns 2 to 13 and the   runs/full_pnr, run 23: every seed took 582
+    starting at column 16 and the receivers in            rx register block columns 14 to 27. The      to 702 iterations and 22 to 25 minutes to
+    columns 2 to 15 (run 22), the analytic                decode band of lane 1 spans columns 2 to 75  place and route, and all eight met every
+    placement took 2,085 to 3,451 iterations,             in rows 22 to 45, below the receivers, and   clock and hold
+    seven of eight seeds were still routing               that of lane 2 reaches row 46 right of them
+    after 80 minutes, and the one that routed             (section 13.1).
+    failed dec_clk at 72.25 MHz on a rate-meter
+    adder chain spread over 31 rows.
+H14 Moving the lane 0 receiver to rows 48 to 59, minor    The lane 0 receiver keeps rows 46 to 57, and the floorplan check on the packed netlist:
+    off the lane 1 decode band, left its FIFO             the lane 1 decode band moves up to rows 22   more cells than bels in region lane0_rx
+    memory without a block RAM site, because the          to 45 and shares the block RAM row at y 22
+    only block RAM row beside the lane 0 pins is          with that of lane 0.
+    at y 46.
 === ============================================ ======== ============================================ ==========================================

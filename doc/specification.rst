@@ -1264,15 +1264,21 @@ multiplier rows at y 10, 34 and 58.
 
 The regions follow the data from the input pins on the left to the output pins on the right.
 
-- Each lane receiver sits beside its input pins, in columns 2 to 15, so that only the dec side of
-  its lane FIFO crosses to the decoders. Its region is its own (section 13.2), and lanes 1 to 3
-  share rows 60 to 93 evenly. The FIFO memory of lane 3 sits in the block RAM row at y 82 with that
-  of lane 2, because rows 70 and 82 are the only block RAM rows beside the pins of lanes 1 to 3. The
-  rx register block and the forwarded clock monitor take columns 16 to 27 beside them.
+- Each lane receiver sits beside its input pins, in columns 2 to 13, so that only the dec side of
+  its lane FIFO crosses to the decoders. Its region is its own (section 13.2). Lane 0 takes rows 46
+  to 57, whose block RAM row at y 46 holds its FIFO memory, and lanes 1 to 3 share rows 60 to 93
+  evenly. The FIFO memory of lane 3 sits in the block RAM row at y 82 with that of lane 2, because
+  rows 70 and 82 are the only block RAM rows beside the pins of lanes 1 to 3. The rx register block
+  and the forwarded clock monitor take columns 14 to 27 beside them.
 - The playback switch, deframer and decoder of each lane take one of four horizontal bands across
-  the left 60% of the die, each band with one block RAM row for the decoder memories. The bands of
-  lanes 1 to 3 start at column 16, right of the receivers. The chains fill about half of their
-  bands, which leaves room to route the key-equation loops.
+  the left 60% of the die, each band with at least one block RAM row for the decoder memories. The
+  bands of lanes 0 and 1 span columns 2 to 75 below the receivers, in rows 2 to 23 and 22 to 45, and
+  share the block RAM row at y 22. The bands of lanes 2 and 3 start at column 14, right of the
+  receivers, in rows 46 to 71 and 72 to 93. The chains fill about half of their bands, which leaves
+  room to route the key-equation loops. When the bands of lanes 1 to 3 all started at column 16
+  (run 22), the chains filled 56% to 59% of them, the analytic placement took 2,085 to 3,451
+  iterations instead of 582 to 702 (run 23), seven of eight seeds were still routing after 80 minutes and the
+  one that finished failed dec_clk.
 - The playback and capture rings and the input registers of the field diagnostics span the right
   part of the four bands, whose block RAM rows hold their EBRs next to the deframers that they feed
   and watch. One region serves all lanes, because small per-lane regions for these EBRs stalled the
@@ -1319,10 +1325,10 @@ netlist.
   data path. This moves 648 flip-flops into the tiles of their neighbours and saves 31 LUTs. Without
   it, the decode bands of the rectangular floorplan below stalled on every seed (run 20), and with it
   alone the stalled netlist of run 15 placed on seed 1 on its own floorplan (run 21).
-- A receiver region shares no tile. Its 140 to 210 tiles are few enough for the flip-flops of the
+- A receiver region shares no tile. Its 120 to 132 tiles are few enough for the flip-flops of the
   large regions around it to take every one of them. The receiver of lane 2 once had 96 tiles for
   its rx flip-flops and the dec side of its FIFO, and seed 1 stalled there (run 21). The rx
-  register block takes columns 16 to 27 beside the receivers and nothing else, so that its logic
+  register block takes columns 14 to 27 beside the receivers and nothing else, so that its logic
   stays together. When it had only a strip and single rows there, rx_clk failed on a carry chain
   placed 25 rows from the rest of its path (run 18).
 - Every region is one rectangle. The refinement placer that follows the legaliser moves cells by
@@ -1342,8 +1348,8 @@ netlist.
 The limit of 0.90 is set between the shares that stalled and those that did not. With the
 rectangles of release 2.1 the stalled receiver region had a share of 0.93 and the lane 2 receiver
 region 0.92, while every other region was at 0.83 or below. The check fails on that floorplan. In
-the release floorplan the highest share is 0.80, in the merge region, the rx register block reaches
-0.72 and the receivers 0.27 to 0.38. A share remains an estimate, because the placer does not spread
+the release floorplan the highest share is 0.77, in the merge region, the lane 2 decode band reaches
+0.61, the rx register block 0.65 and the receivers 0.40 to 0.44. A share remains an estimate, because the placer does not spread
 a region evenly, and run 20 stalled in a decode band with a share of 0.69 before the small reset
 sets were folded, so the full-size runs place eight seeds and report how many of them place.
 
@@ -1351,8 +1357,7 @@ sets were folded, so the full-size runs place eight seeds and report how many of
 -----------------
 
 The regions of the release floorplan are given in the following table, which
-``flow/floorplan_table.py`` wrote from the routed netlist of seed 6 of run 22 (commit 041d082), the
-first seed of that run to finish routing. Own LUTs and own EBRs are the cells that the floorplan
+``flow/floorplan_table.py`` wrote from the routed netlist of seed 1 of run 23 (commit ca47f21). Own LUTs and own EBRs are the cells that the floorplan
 assigns to the region, with their share of its sites. All LUTs counts every LUT placed on the
 region's tiles, so overlapping regions share LUTs. The flip-flop claim and share are those of
 section 13.2, and every figure agrees with the placer's log of the same run. A receiver region is
@@ -1361,66 +1366,66 @@ marked (own).
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 Region         x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs FF claim     FF share
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
-lane0_rx (own) 2-15    42-57 lane[0].receiver,            1,680     462 (28%)   462 (28%)    6         1 (17%)  56 of 210    0.27
+lane0_rx (own) 2-13    46-57 lane[0].receiver,            1,056     462 (44%)   462 (44%)    5         1 (20%)  56 of 132    0.42
                              lane[0].crossing
-lane1_rx (own) 2-15    60-71 lane[1].receiver,            1,232     457 (37%)   457 (37%)    6         1 (17%)  53 of 154    0.34
+lane1_rx (own) 2-13    60-71 lane[1].receiver,            1,056     457 (43%)   457 (43%)    5         1 (20%)  53 of 132    0.40
                              lane[1].crossing
-lane2_rx (own) 2-15    72-82 lane[2].receiver,            1,120     447 (40%)   447 (40%)    6         2 (33%)  53 of 140    0.38
+lane2_rx (own) 2-13    72-82 lane[2].receiver,            960       447 (47%)   447 (47%)    5         2 (40%)  53 of 120    0.44
                              lane[2].crossing,
                              lane[3].crossing.memory
-lane3_rx (own) 2-15    83-93 lane[3].receiver,            1,232     451 (37%)   451 (37%)    0         0        53 of 154    0.34
+lane3_rx (own) 2-13    83-93 lane[3].receiver,            1,056     451 (43%)   451 (43%)    0         0        53 of 132    0.40
                              lane[3].crossing
-rx_control     16-27   40-93 receive,                     4,800     2,128 (44%) 3,826 (80%)  15        0 (0%)   162 of 600   0.72
+rx_control     14-27   40-93 receive,                     5,600     2,128 (38%) 3,690 (66%)  18        0 (0%)   162 of 700   0.65
                              rx_registers,
                              bridge[0],
                              fclk_monitor
-lane0_dec      2-75    2-23  lane[0].source,              11,840    5,960 (50%) 6,468 (55%)  32        3 (9%)   580 of 1,480 0.45
+lane0_dec      2-75    2-23  lane[0].source,              11,840    5,960 (50%) 6,376 (54%)  32        3 (9%)   580 of 1,480 0.46
                              lane[0].deframer,
                              lane[0].decoder
-lane1_dec      16-75   24-47 lane[1].source,              10,560    6,059 (57%) 8,514 (81%)  26        3 (12%)  585 of 1,320 0.61
+lane1_dec      2-75    22-45 lane[1].source,              13,024    6,059 (47%) 8,704 (67%)  32        3 (9%)   585 of 1,628 0.50
                              lane[1].deframer,
                              lane[1].decoder
-lane2_dec      16-75   48-71 lane[2].source,              10,560    5,956 (56%) 8,208 (78%)  26        3 (12%)  581 of 1,320 0.65
+lane2_dec      14-75   46-71 lane[2].source,              11,408    5,956 (52%) 8,824 (77%)  54        3 (6%)   581 of 1,426 0.61
                              lane[2].deframer,
                              lane[2].decoder
-lane3_dec      16-75   72-93 lane[3].source,              10,080    5,972 (59%) 6,668 (66%)  26        3 (12%)  583 of 1,260 0.55
+lane3_dec      14-75   72-93 lane[3].source,              10,416    5,972 (57%) 6,361 (61%)  27        3 (11%)  583 of 1,302 0.53
                              lane[3].deframer,
                              lane[3].decoder
-diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,074 (4%)  17,328 (69%) 80        48 (60%) 157 of 3,128 0.59
+diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,074 (4%)  17,144 (69%) 80        48 (60%) 157 of 3,128 0.55
                              diagnostics.capture.lane[0],
                              diagnostics.capture.lane[1],
                              diagnostics.capture.lane[2],
                              diagnostics.capture.lane[3]
-diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,137 (44%) 6,434 (89%)  16        1 (6%)   308 of 900   0.56
+diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,137 (44%) 6,520 (91%)  16        1 (6%)   308 of 900   0.56
                              diagnostics.registers,
                              diagnostics.meters,
                              diagnostics.histograms
-diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,328 (69%) 80        0 (0%)   17 of 3,128  0.59
-merge          58-88   28-68 merge                        9,424     3,996 (42%) 7,477 (79%)  13        4 (31%)  346 of 1,178 0.80
-dec_control    50-88   24-72 dec_registers,               14,040    1,949 (14%) 10,994 (78%) 32        0 (0%)   129 of 1,755 0.72
+diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,144 (69%) 80        0 (0%)   17 of 3,128  0.55
+merge          58-88   28-68 merge                        9,424     3,996 (42%) 7,329 (78%)  13        4 (31%)  346 of 1,178 0.77
+dec_control    50-88   24-72 dec_registers,               14,040    1,949 (14%) 10,612 (76%) 32        0 (0%)   129 of 1,755 0.68
                              bridge[1]
-queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,347 (58%)  40        32 (80%) 12 of 1,372  0.33
-queue0         76-124  66-88 queue[0]                     8,232     395 (5%)    1,764 (21%)  40        32 (80%) 14 of 1,029  0.13
-timing         100-124 40-58 timing,                      3,400     1,103 (32%) 1,896 (56%)  10        0 (0%)   145 of 425   0.55
+queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,356 (58%)  40        32 (80%) 12 of 1,372  0.33
+queue0         76-124  66-88 queue[0]                     8,232     395 (5%)    1,866 (23%)  40        32 (80%) 14 of 1,029  0.13
+timing         100-124 40-58 timing,                      3,400     1,103 (32%) 2,022 (59%)  10        0 (0%)   145 of 425   0.55
                              timing_events
-tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,451 (53%)  12        0 (0%)   66 of 812    0.37
+tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,600 (55%)  12        0 (0%)   66 of 812    0.37
                              bridge[2]
-packetizer1    100-124 8-48  packetizer[1]                7,400     1,298 (18%) 2,825 (38%)  20        0 (0%)   122 of 925   0.24
-packetizer0    100-124 50-91 packetizer[0]                7,800     1,277 (16%) 1,920 (25%)  20        0 (0%)   118 of 975   0.23
-host           52-84   2-14  host                         3,168     638 (20%)   2,330 (74%)  0         0        80 of 396    0.49
+packetizer1    100-124 8-48  packetizer[1]                7,400     1,298 (18%) 2,741 (37%)  20        0 (0%)   122 of 925   0.24
+packetizer0    100-124 50-91 packetizer[0]                7,800     1,277 (16%) 2,001 (26%)  20        0 (0%)   118 of 975   0.23
+host           52-84   2-14  host                         3,168     638 (20%)   2,412 (76%)  0         0        80 of 396    0.49
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 
-The lane chains fill 56% to 59% of the decode bands of lanes 1 to 3, which start at column 16, and
-50% of the band of lane 0. With the rings and the rx register block the bands of lanes 1 and 2 are
-78% to 81% full, against 68% to 72% in release 2.1. ``flow/full.sh`` writes the table again for the committed seed of every
-full-size run.
+The lane chains fill 47% to 57% of their decode bands. With the rings and the rx register block
+the bands of lanes 1 and 2 are 67% and 77% full, against 81% and 78% in run 22, whose bands of lanes
+1 to 3 started at column 16, and 68% to 72% in release 2.1. ``flow/full.sh`` writes the table
+again for the committed seed of every full-size run.
 
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
 unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
 
 .. figure:: ../runs/release_2.2/placement.png
 
-   Placement of run 22, seed 6, with the floorplan regions
+   Placement of run 23, seed 1, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================
@@ -1577,8 +1582,9 @@ the sections above, and the changes are listed below by subject.
 - No region overlaps a receiver region, every region is one rectangle, and every region keeps its
   flip-flop share at or below 0.90. The rules are checked on the packed netlist before placement,
   also in the continuous integration run, and the share on the routed netlist in the region table
-  (section 13.2). The receivers take columns 2 to 15, the rx register block columns 16 to 27, and
-  the decode bands of lanes 1 to 3 start at column 16.
+  (section 13.2). The receivers take columns 2 to 13 and the rx register block columns 14 to 27.
+  The decode bands of lanes 0 and 1 span columns 2 to 75 below the receivers, and those of lanes 2
+  and 3 start at column 14.
 
 16.2 Full-Size Runs
 -------------------

@@ -75,11 +75,12 @@ and a stage is redone when the content of its inputs changes.
 Release 2.2 makes the full-size build dependable and the image identifiable, and brings the
 host-triggered capture to the top level, on the pins, clocks, targets and committed seed of release
 2.1. Its RTL is that of release 2.1 with VERSION 0x00020200, its synthesis folds small synchronous
-resets into the data path, and its floorplan and flow are those of commit 041d082. The full list,
-`make long`, the four-state run and `make ooc` ran from clean clones of commit 330268f, whose RTL is
-that of the release, the gate-level run on the netlist of the release synthesis, CI on commit
-88c1624 and the full-size runs on the commits that runs/full_pnr names. runs/release_2.2 collects
-the figures, and runs/release_2.1 keeps those of release 2.1.
+resets into the data path, and its floorplan and flow are those of commit ca47f21. The full-size
+runs 23 and 24 and a CI run are of commit ca47f21. The full list, `make long`, the four-state run
+and `make ooc` ran from clean clones of commit 330268f, whose RTL is that of the release, and the
+gate-level run on the netlist of the release synthesis, which runs 22 to 24 wrote again byte for
+byte. The earlier full-size runs are of the commits that runs/full_pnr names. runs/release_2.2
+collects the figures, and runs/release_2.1 keeps those of release 2.1.
 
 ### Met
 
@@ -96,19 +97,24 @@ the figures, and runs/release_2.1 keeps those of release 2.1.
   region keeps a flip-flop share of at most 0.90, derived in the specification's section 13.2. The
   floorplan check fails on the release 2.1 floorplan (lane1_rx 0.93, lane2_rx 0.92) and runs before
   placement, in `make full` and in CI's pack stage, and the region table checks the share on the
-  routed netlist. Five floorplans were placed on the way (runs 18 to 22), and each failure is a row
+  routed netlist. Six floorplans were placed on the way (runs 18 to 23), and each failure is a row
   of the design review.
 - A stalled seed is reported. `flow/full.sh` reads a seed that is still placing after four hours
   through gdb before it stops it, and stall.txt names the cells being moved, their region and
   flip-flop set, or the cells placed outside their region. On the netlist of commit 3747d8d with the
   floorplan of run 15 it named the set of lane[1].receiver.column_entry in lane1_rx.
 - Eight seeds. `make full` places and routes eight seeds side by side. Seed 1 and one of seeds 2
-  to 4 decide, and seeds 5 to 8 are reported to measure how often a build fails. Run 19 reported all
-  eight: seed 1 and 5 others met every clock, seed 6 failed rx_clk and seed 3 hung.
-- Identifiable image. The bitstream's JTAG USERCODE is VERSION, 0x00020200, read from the RTL and
-  checked in the packed bitstream. runs/release_2.2 lists the versions of every tool and the
-  SHA-256 of the seed-1 bitstream. Run 19's seed-1 bitstream has SHA-256
-  6b6a8183ad7b22b76ecc1466c337cada041222bf40ae8a506560ac78c0e3191e.
+  to 4 decide, and seeds 5 to 8 are reported to measure how often a build fails. In run 23 (commit
+  ca47f21, from a clean clone) all eight seeds placed and routed in 22 to 25 minutes each and met
+  every clock with no hold violation. Seed 1 reaches rx 165.45, dec 85.44, tx 169.00 and ctl 91.88
+  MHz, and over the eight seeds dec_clk reaches 78.19 to 86.27 MHz against 75. Crossings, plan
+  check, floorplan table and USERCODE check pass, and the bitstream is packed.
+- Identifiable, reproducible image. The bitstream's JTAG USERCODE is VERSION, 0x00020200, read
+  from the RTL and checked in the packed bitstream. runs/release_2.2 lists the versions of every
+  tool. The seed-1 bitstream of run 23 has SHA-256
+  4d0414a304e5d70879b19dcc8c28aa86ecb0bfeb9611a8f1c7b49a493fc62845, and run 24, `make full SEEDS=1`
+  from a second clean clone of the same commit in another build path, gave the same netlist, the
+  same figures and the same SHA-256.
 - Host-triggered capture. The model has the host action capture_now and predicts the record and the
   columns that the rings keep. diag_capture_now and eight_capture_now take TRIGGER_NOW captures over
   SPI in mid-traffic at four and eight slices, diag_capture_now_down one with the link down
@@ -118,38 +124,24 @@ the figures, and runs/release_2.1 keeps those of release 2.1.
   46 s), uncorrectable, which blanks the rest of a picture on both outputs (1,158 checks, 345 µs in
   44 s), and r7_reset_tx, a tx reset in mid-traffic (2,010 checks, 669 µs in 122 s), all pass. The
   netlist build takes 1,197 s, so the run stays outside CI.
-- Every fault found is a row of the design review (H1 to H12). Planted fault F011, drawn from the
+- Every fault found is a row of the design review (H1 to H14). Planted fault F011, drawn from the
   capture model lines of this release, is caught by tests/top/now.list.
 - The full list of 81 cases passes (585,781 checks) and `make long` its 4 cases (130,968 checks),
   and the four-state run shows no unknown control output after reset (1,299 checks), all on the
   release RTL (commit 330268f). `make ooc` ran again on that commit, because VERSION sits in a
   package that every unit reads: every unit meets its target, and the host port reaches 147.65 MHz
   against 67. Its units are synthesized without the folding of small resets.
-- CI. `make test` passes from a clean clone of commit 88c1624, whose code is that of the release,
-  in 29 minutes 34 seconds while the full-size runs shared the machine, with 71 short cases (348,739
-  checks), line coverage of 98.12% and every planted fault caught (F002, F005, F006 and F008 to
-  F011). It was not timed alone on the machine.
+- CI. `make test` passes from a clean clone of commit ca47f21 in 23 minutes 21 seconds while runs 23
+  and 24 shared the machine, with 71 short cases (348,739 checks), line coverage of 98.12% and
+  every planted fault caught (F002, F005, F006 and F008 to F011). The CI run of commit 0f45fbf,
+  whose code differs from the release in the floorplan only, passed in 1,219 s after every other
+  run on the machine had ended.
 
 ### Open
 
-- `make full` of the release configuration (run 22, commit 041d082) has no committed-seed figure
-  yet. Of its eight seeds, seed 6 routed first and failed dec_clk at 72.25 MHz, and the other seven
-  were still routing after about 80 minutes when this record was written. The narrower decode bands
-  slow placement and routing and lower the dec_clk margin (known issue 25). Run 19 (commit 330268f),
-  with receiver regions cut out of the regions around them and without the folding of small
-  resets, passed `make full`: seed 1 met every clock and hold (rx 168.78, dec 79.08, tx 168.41, ctl
-  84.69 MHz), and so did 5 of the 6 other seeds that finished, while seed 3 hung in the refinement
-  placer and seed 6 failed rx_clk at 136.35 MHz.
-- A trial of the same netlist with receivers in columns 2 to 13 cut out of the regions around them,
-  the rx register block in columns 14 to 27 and the decode bands of lanes 2 and 3 from column 14
-  placed in 8 minutes, and seeds 1 and 2 met every clock with no hold violation (seed 1: rx 176.52,
-  dec 87.16, tx 170.18, ctl 77.49 MHz), while seed 4 failed dec_clk at 72.41 MHz (runs/full_pnr,
-  section 25). It is not yet in the repository
-  and has no clean-clone run. Its lane 1 decode band has a cut two rows deep, which the rule that
-  every region is one rectangle does not allow.
-- The repeat of `make full` for the SHA-256 of the seed-1 bitstream (commit 041d082, seed 1, from a
-  second clean clone) had not finished either, so the reproducibility of the bitstream is not
-  shown. The tool versions are recorded (runs/release_2.2).
+- dec_clk keeps the least margin of the four clocks: 0.54 to 1.74 ns of slack over the eight seeds
+  of run 23, on paths with 9.6 to 11.1 ns of routing. Earlier floorplans failed it on single seeds
+  (known issue 25).
 - The output gearbox order, the DELAYF direction and the enable of the EBR output register are
   still not confirmed on a device (known issues 1 and 17).
 
@@ -366,9 +358,8 @@ up to run 12 in runs/full_pnr.
    The share is an estimate, and cells still leave their regions in swaps, so a stall can still
    occur on some seed. `flow/full.sh` stops a seed after four hours, reads its cell bindings
    through gdb first and names in stall.txt the cells it was moving, their region and set, or the
-   cells placed outside their region. With the release floorplan the analytic placement before
-   the legaliser takes about 2,000 to 3,500 iterations instead of about 700, because the decode
-   bands of lanes 1 to 3 give the receivers columns 2 to 15.
+   cells placed outside their region. All eight seeds of run 23 placed, which shows the rules on
+   this netlist only.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.
@@ -433,8 +424,10 @@ up to run 12 in runs/full_pnr.
 24. flow/usercode_check.py finds the USERCODE command in the bitstream by its byte pattern (opcode
     0xC2 behind a dummy byte) and fails unless it finds exactly one. It does not parse the rest of
     the bitstream.
-25. The release configuration (commit 041d082) has not yet met the full-size bar: its one routed
-    seed failed dec_clk at 72.25 MHz, on a rate-meter adder chain spread over 31 rows, and its other
-    seeds routed far slower than those of run 19. The narrower decode bands of lanes 1 to 3 are the
-    likely cause. Run 19 (commit 330268f) met the bar with decode bands that keep columns 2 to 13
-    outside the receivers, but its regions had holes, on which one of its seeds hung.
+25. dec_clk has the least margin of the four clocks. Over the eight seeds of run 23 its slack is
+    0.54 to 1.74 ns against 13.33 ns, and its worst paths carry 9.6 to 11.1 ns of routing across
+    the die, for example from lane 0's deframer lock to the queue 0 row write on seed 8. Earlier
+    floorplans of the same netlist failed it on single seeds: 72.25 MHz on a rate-meter adder chain
+    spread over 31 rows (run 22, seed 6) and 72.41 MHz on a capture trigger path in the tall east
+    diagnostics region (trial of runs/full_pnr, section 25, seed 4). No path was pipelined for it,
+    so a change that adds logic to the decode side or the diagnostics can take this margin.

@@ -774,7 +774,65 @@ keeps the decode bands wide where the receivers are not, and it is the candidate
 run, which has still to be made from a clean clone, together with a look at the dec_clk path of
 seed 4.
 
-## 26 Not Checked
+## 26 Run 23, commit ca47f21
+
+The receivers take columns 2 to 13 (lane 0 rows 46 to 57 with its FIFO memory in the block RAM row
+at y 46, lanes 1 to 3 rows 60 to 71, 72 to 82 and 83 to 93, lane 3's FIFO memory with lane 2), the
+rx register block columns 14 to 27, the decode band of lane 0 columns 2 to 75 in rows 2 to 23, that
+of lane 1 columns 2 to 75 in rows 22 to 45 and those of lanes 2 and 3 columns 14 to 75 in rows 46 to
+71 and 72 to 93. Every region is one rectangle and no region overlaps a receiver. This is the
+floorplan of the trial of section 25 without its cut, for which the lane 1 band moves up two rows.
+A first draft that moved the lane 0 receiver down two rows instead failed the floorplan check on
+the packed netlist (more cells than bels in region lane0_rx), because its FIFO memory then had no
+block RAM row. `make full` from a clean clone synthesized the netlist of runs 21 and 22 (36,585
+LUT4, 32,874 flip-flops, 133 DP16KD). The floorplan check passed with a highest share of 0.77
+(merge). The eight seeds ran side by side, with the repeat of run 24 and a CI run on the machine.
+Every seed passed the strict legalisation after 582 to 702 iterations of analytic placement and
+took 22 to 25 minutes from the floorplan to the routed netlist. Every seed met every clock with no
+hold violation, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_clk | 140 | 165.45 | 176.46 | 165.21 | 172.12 | 173.76 | 166.44 | 157.04 | 163.67 |
+| dec_clk | 75 | 85.44 | 84.75 | 80.93 | 79.00 | 84.24 | 83.02 | 86.27 | 78.19 |
+| tx_clk | 140 | 169.00 | 168.24 | 176.80 | 171.64 | 181.39 | 182.55 | 181.36 | 181.88 |
+| ctl_clk | 50 | 91.88 | 79.94 | 77.59 | 83.24 | 84.52 | 83.29 | 85.58 | 78.23 |
+
+```
+timing_check: committed seed PASS, 3 of 3 judged seeds PASS, 4 of 4 measured seeds PASS
+usercode_check: PASS: USERCODE 0x00020200, VERSION 0x00020200
+4d0414a304e5d70879b19dcc8c28aa86ecb0bfeb9611a8f1c7b49a493fc62845  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 21 regions, 43,691 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+Seed 1 uses 43,806 LUTs, 1,266 of them outside every region, and its bitstream packs to 1,288,038
+bytes. On seed 1 the worst dec_clk path runs from the playback state in the diagnostics to the count
+enable of lane 2's deframer (2.12 ns logic, 9.58 ns routing), the worst rx_clk path from the rx
+register block's lane hold to lane 3's receiver (1.08 ns logic, 4.96 ns routing), the worst tx_clk
+path inside packetizer 1's framer (1.50 ns logic, 4.42 ns routing) and the worst ctl_clk path from
+the host's supervision to the rx bridge (1.71 ns logic, 9.18 ns routing). The lowest dec_clk figure,
+78.19 MHz on seed 8, is a path from lane 0's deframer lock to the queue 0 row write (1.71 ns logic,
+11.08 ns routing). dec_clk keeps the least margin of the four clocks, 0.54 to 1.74 ns of slack over
+the eight seeds. The region table of seed 1 is in the specification, section 13.3, and its
+placement in runs/release_2.2/placement.png.
+
+## 27 Run 24, the Repeat of Seed 1
+
+`make full SEEDS=1` ran from a second clean clone of commit ca47f21, side by side with run 23, in a
+build folder of another path. Its synthesis gave the same netlist, and seed 1 gave the same
+figures as seed 1 of run 23 and a bitstream with the same SHA-256:
+
+```
+usercode_check: PASS: USERCODE 0x00020200, VERSION 0x00020200
+4d0414a304e5d70879b19dcc8c28aa86ecb0bfeb9611a8f1c7b49a493fc62845  splitter_top.bit
+floorplan_table: PASS: 21 regions, 43,691 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+## 28 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1

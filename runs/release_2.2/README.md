@@ -4,17 +4,21 @@
 
 Release 2.2 finds and removes the cause of the placer stall of release 2.1, makes the image
 identifiable and brings the host-triggered capture to the top level. Its RTL is that of release
-2.1 with VERSION 0x00020200 (commit 1d35a56), and its floorplan that of commit 7cf2b81. Every run
+2.1 with VERSION 0x00020200 (commit 1d35a56), its synthesis folds small synchronous resets into
+the data path (commit 3dc4567), and its floorplan and flow are those of commit ca47f21. Every run
 below started from a clean clone with an empty build folder, except where the table says otherwise.
 
 | Run | Command | Commit | Result |
 |---|---|---|---|
+| Full-size place and route (run 23) | `make full` (seeds 1 to 8) | ca47f21 | PASS: all eight seeds meet every clock and hold; crossings, plan check, floorplan table, USERCODE pass |
+| Repeat for the bitstream SHA-256 (run 24) | `make full SEEDS=1` | ca47f21, second clean clone | PASS: same netlist, same figures, same SHA-256 of the seed-1 bitstream |
+| CI | `.ci/run` (`make -j4 test`) | ca47f21 | PASS in 23 minutes 21 seconds beside runs 23 and 24, 71 short cases (348,739 checks), coverage 98.12% |
 | Full-size place and route (run 22) | `make full` (seeds 1 to 8) | 041d082 | not finished: seed 6 routed and failed dec_clk at 72.25 MHz; the other seven were still routing after about 80 minutes when the records were written |
 | Full-size place and route (run 19) | `make full` (seeds 1 to 8) | 330268f | PASS: seed 1 and 5 other seeds meet every clock and hold; seed 6 failed rx_clk, seed 3 hung in the refinement placer and was stopped |
 | Stalled netlist, small resets folded | nextpnr, seed 1, floorplan of run 15 | RTL of 3747d8d, flow/synth.py of 3dc4567 | PASS: every clock and hold met |
 | Stall reproduced and read | nextpnr, seed 1, with gdb reads | netlist and floorplan of 3747d8d | stalled in the legaliser, lane1_rx (section 2) |
 | Stall report | `flow/full.sh BUILD "1"`, `PNR_TIMEOUT=720` | working tree of 1d35a56 with the floorplan of run 15 | seed stopped and reported (section 2) |
-| Repeat for the bitstream SHA-256 | `make full SEEDS=1` | 041d082, second clean clone | not finished, still routing |
+| Repeat for the bitstream SHA-256 | `make full SEEDS=1` | 041d082, second clean clone | stopped while routing, superseded by run 24 |
 | CI | `.ci/run` (`make -j4 test`) | 88c1624 | PASS in 29 minutes 34 seconds beside the full-size runs, 71 short cases (348,739 checks), coverage 98.12% |
 | Every case | `TOP_JOBS=3 tests/top/run.sh build/top_tb full` | 330268f | 81 of 81 pass, 585,781 checks |
 | Full-length runs | `TOP_JOBS=2 make long` | 330268f | 4 of 4 pass, 130,968 checks |
@@ -64,23 +68,48 @@ seed 1 stall_report: tiles of lane1_rx: 198, 3 with the moved set, 195 with flip
 | 21 | 3747d8d, small resets folded | release 2.1 | placed and routed, every clock met |
 | 21 | release, small resets folded | as run 20 | seed 1 stalled in the legaliser, lane2_rx |
 | 22 | release, small resets folded | receivers x 2 to 15, rows shared evenly | seed 6 routed, dec_clk 72.25 MHz; the others routing |
+| 23 | release, small resets folded | receivers x 2 to 13, lane 1 band x 2 to 75 below them | all eight seeds placed, routed and met every clock |
 
 ## 3 Full-Size Place and Route
 
-Run 22 (`make full` from a clean clone of commit 041d082) synthesized the release netlist to 36,585
-LUT4, 32,874 flip-flops and 133 DP16KD, with 496 small synchronous resets folded into the data path.
-Every region passed the floorplan check (highest share 0.80, merge). Every seed passed the strict
-legalisation, but the analytic placement before it took 2,085 to 3,451 iterations, where run 19
-took about 680, and routing was far slower than in run 19: after about 80 minutes seed 1 still had
-about 64,000 overused wires. Seed 6 routed first, at rx 154.37, dec 72.25, tx 181.59 and ctl 79.28
-MHz, so dec_clk failed its target of 75 MHz on a rate-meter adder chain spread over 31 rows of the
-east diagnostics region (3.64 ns of logic, 10.20 ns of routing). The other seven seeds had not
-finished when these records were written, so the release configuration has no committed-seed
-figure. The decode bands of lanes 1 to 3, which now start at column 16, hold their logic at a
-higher density than in run 19, which is the likely cause of both the slow placement and routing.
-A trial outside any commit with the receivers in columns 2 to 13 and the decode band of lane 1
-kept on columns 2 to 75 placed in 8 minutes and met every clock on seeds 1 and 2 (runs/full_pnr,
-section 25).
+Run 23 (`make full` from a clean clone of commit ca47f21) synthesized the release netlist to 36,585
+LUT4, 32,874 flip-flops and 133 DP16KD, with 496 small synchronous resets folded into the data path,
+the same netlist as runs 21 and 22. The receivers take columns 2 to 13, the rx register block
+columns 14 to 27, the decode bands of lanes 0 and 1 span columns 2 to 75 below the receivers and
+those of lanes 2 and 3 start at column 14 (specification, section 13.1). Every region is one
+rectangle, and the floorplan check passed with a highest share of 0.77 (merge). Every seed passed
+the strict legalisation after 582 to 702 iterations of analytic placement and took 22 to 25
+minutes to place and route, while the eight seeds, the repeat of run 24 and a CI run shared the
+machine. All eight met every clock with no hold violation, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_clk | 140 | 165.45 | 176.46 | 165.21 | 172.12 | 173.76 | 166.44 | 157.04 | 163.67 |
+| dec_clk | 75 | 85.44 | 84.75 | 80.93 | 79.00 | 84.24 | 83.02 | 86.27 | 78.19 |
+| tx_clk | 140 | 169.00 | 168.24 | 176.80 | 171.64 | 181.39 | 182.55 | 181.36 | 181.88 |
+| ctl_clk | 50 | 91.88 | 79.94 | 77.59 | 83.24 | 84.52 | 83.29 | 85.58 | 78.23 |
+
+```
+timing_check: committed seed PASS, 3 of 3 judged seeds PASS, 4 of 4 measured seeds PASS
+usercode_check: PASS: USERCODE 0x00020200, VERSION 0x00020200
+4d0414a304e5d70879b19dcc8c28aa86ecb0bfeb9611a8f1c7b49a493fc62845  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 21 regions, 43,691 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+dec_clk keeps the least margin, 0.54 to 1.74 ns of slack, and its worst paths cross the die with
+9.6 to 11.1 ns of routing (runs/full_pnr, run 23). placement.png in this folder shows seed 1.
+
+Run 22 (commit 041d082), whose decode bands of lanes 1 to 3 started at column 16 beside receivers
+in columns 2 to 15, took 2,085 to 3,451 iterations of analytic placement, and after about 80
+minutes of routing seven seeds still had 48,000 to 64,000 overused wires. Its seed 6 routed first
+and failed dec_clk at 72.25 MHz on a rate-meter adder chain spread over 31 rows of the east
+diagnostics region (3.64 ns of logic, 10.20 ns of routing). A trial outside any commit with the
+receivers in columns 2 to 13 and the lane 1 band on columns 2 to 75 less the lane 0 receiver, a cut
+two rows deep, met every clock on seeds 1 and 2 and failed dec_clk at 72.41 MHz on seed 4
+(runs/full_pnr, section 25). Run 23 keeps that geometry without the cut.
 
 Run 19 (commit 330268f), the floorplan with receiver regions cut out of the regions around them and
 without the synthesis change, passed `make full`. Its figures in MHz are given in the following
@@ -93,27 +122,22 @@ table; seed 3 hung in the refinement placer (runs/full_pnr, run 19).
 | tx_clk | 140 | 168.41 | 162.36 | hung | 172.59 | 166.72 | 164.66 | 167.53 | 169.46 |
 | ctl_clk | 50 | 84.69 | 78.62 | hung | 74.53 | 79.92 | 81.58 | 82.64 | 83.92 |
 
-```
-timing_check: committed seed PASS, 2 of 3 judged seeds PASS, 3 of 4 measured seeds PASS
-usercode_check: PASS: USERCODE 0x00020200, VERSION 0x00020200
-crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
-floorplan_table: PASS: 21 regions, 43,724 LUTs in their own regions, placer log agrees
-full: PASS
-```
-
-placement.png in this folder shows seed 6 of run 22, the only seed of the release configuration
-that had routed.
-
 ## 4 Identification
 
 The bitstream of every full-size run carries VERSION (0x00020200, read from rtl/ctl/host_pkg.sv) as
 its JTAG USERCODE, which flow/usercode_check.py finds again in the packed bitstream. The seed-1
-bitstream of run 19 has the SHA-256 6b6a8183ad7b22b76ecc1466c337cada041222bf40ae8a506560ac78c0e3191e.
-A second `make full` of commit 041d082, seed 1, from another clean clone was still routing, so no
-SHA-256 of the release configuration is recorded and its reproducibility is not shown. Synthesis
-wrote the same netlist JSON, byte for byte, in three clean clones of release 2.1 at different paths
-(two of commit f32d543, one of 7f6bece), and in two builds of the release synthesis here. The tools used are given
-below as flow/versions.sh printed them in run 19.
+bitstream of run 23 has the SHA-256
+
+```
+4d0414a304e5d70879b19dcc8c28aa86ecb0bfeb9611a8f1c7b49a493fc62845  splitter_top.bit
+```
+
+and run 24, `make full SEEDS=1` from a second clean clone of the same commit in a build folder of
+another path, wrote the same netlist JSON, byte for byte, the same seed-1 figures and a bitstream
+with the same SHA-256. The two runs shared the machine with each other and with a CI run, so the
+bitstream does not depend on the path of the build or on the load of the machine. It rests on the
+tool versions below, as flow/versions.sh printed them in run 23. Run 19's seed-1 bitstream, of an
+earlier floorplan, has the SHA-256 6b6a8183ad7b22b76ecc1466c337cada041222bf40ae8a506560ac78c0e3191e.
 
 ```
 yosys          Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
@@ -127,7 +151,6 @@ numpy          2.4.6
 pytest         9.2.0
 trellis-db     sha256 33ee70937701921f784b0c10b848133ce5f85e2a471c4d5a22ee15f6dfd69f0c of ECP5/LFE5U-85F, ECP5/timing and ECP5/tiledata
 ```
-
 
 ## 5 Host-Triggered Capture
 
@@ -154,7 +177,7 @@ and tests/top/now.list now takes eight_capture as well, which catches it.
 
 tests/gate/run.sh ran the three cases of tests/gate/gate.list on the netlist that flow/synth.sh
 wrote from the release RTL with the small resets folded, the netlist of the release runs (its JSON
-is the same, byte for byte, in run 22), with the project's DP16KD model and without delays. Before
+is the same, byte for byte, in runs 22 to 24), with the project's DP16KD model and without delays. Before
 the synthesis change the same three cases also passed on the netlist of commit 1d35a56, in 33, 30
 and 57 s.
 
@@ -169,20 +192,24 @@ the full-size runs shared the machine, so it stays outside CI.
 
 ## 7 CI, Cases and Checks
 
-`.ci/run` passed on a clean clone of commit 88c1624, whose code is that of the release, in 29 minutes
-34 seconds, while the eight seeds of run 22, the gate-level run and the repeat of seed 1 shared the
-machine. It ran 71 short cases (348,739 checks) in 627 s with line coverage of 98.12%, and caught
-every planted fault, F011 included.
+`.ci/run` passed on a clean clone of commit ca47f21, the floorplan of the release, in 23 minutes 21
+seconds, while the eight seeds of run 23 and the repeat of run 24 shared the machine. It ran 71
+short cases (348,739 checks) in 547 s with line coverage of 98.12%, and caught every planted fault,
+F011 included.
 
 ```
 faults: F011 model/splitlink/capture.py:1021 literal-plus-one caught by 'tests/top/run.sh build/top_tb now'
-run.sh: short set, 71 cases in 627 s
+run.sh: short set, 71 cases in 547 s
 cases: 71 passed, 0 failed
 348739 passed, 0 failed
 PASS line coverage 98.12% is at least 90.0%
 test: every stage passed
-real	29m33.958s
+real	23m20.931s
 ```
+
+The CI run of commit 0f45fbf, whose code differs from the release in flow/floorplan.py only, ran
+after every run of the session had ended and passed in 1,219 s. An earlier run on commit 88c1624
+took 29 minutes 34 seconds beside the eight seeds of run 22 and the gate-level run.
 
 The full list of 81 cases passed on commit 330268f in 1,313 s, three cases side by side, with
 585,781 checks, and `make long` its 4 cases in 249 s (130,968 checks). The four-state run shows no
