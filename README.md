@@ -76,11 +76,11 @@ Release 2.2 makes the full-size build dependable and the image identifiable, and
 host-triggered capture to the top level, on the pins, clocks, targets and committed seed of release
 2.1. Its RTL is that of release 2.1 with VERSION 0x00020200, its synthesis folds small synchronous
 resets into the data path, and its floorplan and flow are those of commit ca47f21. The full-size
-runs 23 and 24 and a CI run are of commit ca47f21. The full list, `make long`, the four-state run
-and `make ooc` ran from clean clones of commit 330268f, whose RTL is that of the release, and the
-gate-level run on the netlist of the release synthesis, which runs 22 to 24 wrote again byte for
-byte. The earlier full-size runs are of the commits that runs/full_pnr names. runs/release_2.2
-collects the figures, and runs/release_2.1 keeps those of release 2.1.
+runs 23 and 24 are of commit ca47f21. The full list, `make long`, the four-state run, the gate-level
+run and CI ran from clean clones of commit 8b2e229, which adds these records to it, and `make ooc`
+on commit 330268f, whose RTL is that of the release. The earlier full-size runs are of the commits
+that runs/full_pnr names. runs/release_2.2 collects the figures, and runs/release_2.1 keeps those of
+release 2.1.
 
 ### Met
 
@@ -120,22 +120,21 @@ collects the figures, and runs/release_2.1 keeps those of release 2.1.
   SPI in mid-traffic at four and eight slices, diag_capture_now_down one with the link down
   (STATE_TAKEN and NEXT_TAKEN 0), and diag_capture_now_no_next one whose next line start is not
   taken. Each is compared with the model, read-back columns included, and all four are in CI.
-- Gate level. On the synthesized release netlist the clean case (1,352 checks, 379 µs simulated in
-  46 s), uncorrectable, which blanks the rest of a picture on both outputs (1,158 checks, 345 µs in
-  44 s), and r7_reset_tx, a tx reset in mid-traffic (2,010 checks, 669 µs in 122 s), all pass. The
-  netlist build takes 1,197 s, so the run stays outside CI.
+- Gate level. On the synthesized release netlist (commit 8b2e229) the clean case (1,352 checks,
+  379 µs simulated in 35 s), uncorrectable, which blanks the rest of a picture on both outputs
+  (1,158 checks, 345 µs in 37 s), and r7_reset_tx, a tx reset in mid-traffic (2,010 checks, 669 µs
+  in 63 s), all pass. The netlist build takes 1,058 s, so the run stays outside CI.
 - Every fault found is a row of the design review (H1 to H14). Planted fault F011, drawn from the
   capture model lines of this release, is caught by tests/top/now.list.
 - The full list of 81 cases passes (585,781 checks) and `make long` its 4 cases (130,968 checks),
-  and the four-state run shows no unknown control output after reset (1,299 checks), all on the
-  release RTL (commit 330268f). `make ooc` ran again on that commit, because VERSION sits in a
-  package that every unit reads: every unit meets its target, and the host port reaches 147.65 MHz
-  against 67. Its units are synthesized without the folding of small resets.
-- CI. `make test` passes from a clean clone of commit ca47f21 in 23 minutes 21 seconds while runs 23
-  and 24 shared the machine, with 71 short cases (348,739 checks), line coverage of 98.12% and
-  every planted fault caught (F002, F005, F006 and F008 to F011). The CI run of commit 0f45fbf,
-  whose code differs from the release in the floorplan only, passed in 1,219 s after every other
-  run on the machine had ended.
+  and the four-state run shows no unknown control output after reset (1,299 checks), all from a
+  clean clone of commit 8b2e229 and with the same figures on commit 330268f. `make ooc` ran again on
+  commit 330268f, whose RTL is that of the release, because VERSION sits in a package that every
+  unit reads: every unit meets its target, and the host port reaches 147.65 MHz against 67. Its
+  units are synthesized without the folding of small resets.
+- CI. `.ci/run` passes from a clean clone of commit 8b2e229 with an empty HOME in 19 minutes 32
+  seconds, alone on the machine, with 71 short cases (348,739 checks) in 451 s, line coverage of
+  98.12% and every planted fault caught (F002, F005, F006 and F008 to F011).
 
 ### Open
 

@@ -12,7 +12,12 @@ below started from a clean clone with an empty build folder, except where the ta
 |---|---|---|---|
 | Full-size place and route (run 23) | `make full` (seeds 1 to 8) | ca47f21 | PASS: all eight seeds meet every clock and hold; crossings, plan check, floorplan table, USERCODE pass |
 | Repeat for the bitstream SHA-256 (run 24) | `make full SEEDS=1` | ca47f21, second clean clone | PASS: same netlist, same figures, same SHA-256 of the seed-1 bitstream |
-| CI | `.ci/run` (`make -j4 test`) | ca47f21 | PASS in 23 minutes 21 seconds beside runs 23 and 24, 71 short cases (348,739 checks), coverage 98.12% |
+| CI, alone on the machine | `.ci/run` (`make -j4 test`), empty HOME | 8b2e229 | PASS in 19 minutes 32 seconds, 71 short cases (348,739 checks), coverage 98.12% |
+| CI | `.ci/run` (`make -j4 test`), empty HOME | ca47f21 | PASS in 23 minutes 21 seconds beside runs 23 and 24 |
+| Every case | `TOP_JOBS=3 tests/top/run.sh build/top_tb full` | 8b2e229 | 81 of 81 pass, 585,781 checks |
+| Full-length runs | `TOP_JOBS=2 make long` | 8b2e229 | 4 of 4 pass, 130,968 checks |
+| Gate level | `make gate` | 8b2e229 | clean, uncorrectable and r7_reset_tx pass (section 6) |
+| Four-state run | `tests/top/fourstate.sh` | 8b2e229 | 1,299 checks, no unknown output after reset |
 | Full-size place and route (run 22) | `make full` (seeds 1 to 8) | 041d082 | not finished: seed 6 routed and failed dec_clk at 72.25 MHz; the other seven were still routing after about 80 minutes when the records were written |
 | Full-size place and route (run 19) | `make full` (seeds 1 to 8) | 330268f | PASS: seed 1 and 5 other seeds meet every clock and hold; seed 6 failed rx_clk, seed 3 hung in the refinement placer and was stopped |
 | Stalled netlist, small resets folded | nextpnr, seed 1, floorplan of run 15 | RTL of 3747d8d, flow/synth.py of 3dc4567 | PASS: every clock and hold met |
@@ -175,46 +180,46 @@ and tests/top/now.list now takes eight_capture as well, which catches it.
 
 ## 6 Gate Level
 
-tests/gate/run.sh ran the three cases of tests/gate/gate.list on the netlist that flow/synth.sh
-wrote from the release RTL with the small resets folded, the netlist of the release runs (its JSON
-is the same, byte for byte, in runs 22 to 24), with the project's DP16KD model and without delays. Before
-the synthesis change the same three cases also passed on the netlist of commit 1d35a56, in 33, 30
-and 57 s.
+`make gate` ran the three cases of tests/gate/gate.list from a clean clone of commit 8b2e229, on
+the netlist that flow/synth.sh wrote from the release RTL with the small resets folded, the netlist
+of the release runs (its JSON is the same, byte for byte, in runs 22 to 24), with the project's
+DP16KD model and without delays. The every-case run, `make long` and the four-state run shared the
+machine with it.
 
 | Case | Checks | Simulated | Run time |
 |---|---|---|---|
-| clean | 1,352 | 379 µs | 46 s |
-| uncorrectable (the rest of a picture blanked on both outputs) | 1,158 | 345 µs | 44 s |
-| r7_reset_tx (tx reset in mid-traffic, an access in its first cycle after) | 2,010 | 669 µs | 122 s |
+| clean | 1,352 | 379 µs | 35 s |
+| uncorrectable (the rest of a picture blanked on both outputs) | 1,158 | 345 µs | 37 s |
+| r7_reset_tx (tx reset in mid-traffic, an access in its first cycle after) | 2,010 | 669 µs | 63 s |
 
-The Verilator build of the netlist took 1,197 s, and the whole run 23 minutes 54 seconds while
-the full-size runs shared the machine, so it stays outside CI.
+The Verilator build of the netlist took 1,058 s and the whole run, synthesis included, 29 minutes
+52 seconds, so it stays outside CI. An earlier run on the same netlist, beside the full-size runs
+of run 22, gave the same checks in 46, 44 and 122 s after a build of 1,197 s, and before the
+synthesis change the three cases passed on the netlist of commit 1d35a56 in 33, 30 and 57 s.
 
 ## 7 CI, Cases and Checks
 
-`.ci/run` passed on a clean clone of commit ca47f21, the floorplan of the release, in 23 minutes 21
-seconds, while the eight seeds of run 23 and the repeat of run 24 shared the machine. It ran 71
-short cases (348,739 checks) in 547 s with line coverage of 98.12%, and caught every planted fault,
-F011 included.
+`.ci/run` passed on a clean clone of commit 8b2e229 with an empty HOME, alone on the machine, in
+19 minutes 32 seconds. It ran 71 short cases (348,739 checks) in 451 s with line coverage of 98.12%,
+and caught every planted fault, F011 included.
 
 ```
 faults: F011 model/splitlink/capture.py:1021 literal-plus-one caught by 'tests/top/run.sh build/top_tb now'
-run.sh: short set, 71 cases in 547 s
+run.sh: short set, 71 cases in 451 s
 cases: 71 passed, 0 failed
 348739 passed, 0 failed
 PASS line coverage 98.12% is at least 90.0%
 test: every stage passed
-real	23m20.931s
+real	19m31.775s
 ```
 
-The CI run of commit 0f45fbf, whose code differs from the release in flow/floorplan.py only, ran
-after every run of the session had ended and passed in 1,219 s. An earlier run on commit 88c1624
-took 29 minutes 34 seconds beside the eight seeds of run 22 and the gate-level run.
+On commit ca47f21 it passed in 23 minutes 21 seconds beside runs 23 and 24, and on commit 88c1624
+in 29 minutes 34 seconds beside run 22 and the gate-level run.
 
-The full list of 81 cases passed on commit 330268f in 1,313 s, three cases side by side, with
-585,781 checks, and `make long` its 4 cases in 249 s (130,968 checks). The four-state run shows no
-unknown control output after reset (1,299 checks). The RTL of these runs is that of the release.
-
+The full list of 81 cases passed on a clean clone of commit 8b2e229 in 1,208 s, three cases side by
+side, with 585,781 checks, and `make long` its 4 cases in 257 s (130,968 checks). The four-state run
+shows no unknown control output after reset (1,299 checks). The three ran side by side with the
+gate-level run and gave the same figures as on commit 330268f, whose RTL is that of the release.
 
 ## 8 Units Alone
 
