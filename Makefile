@@ -25,7 +25,7 @@ FLOORPLAN := flow/floorplan.py
 # finish well inside the coverage run, so they run at a lower priority and
 # leave the cores to its build and cases.
 .PHONY: test
-test: coverage faults synth pack docs lint pins model-test rs-tb bridge-tb spi-tb regs-tb
+test: coverage faults synth pack docs lint pins model-test flow-test rs-tb bridge-tb spi-tb regs-tb
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -52,6 +52,11 @@ pins:
 .PHONY: model-test
 model-test:
 	cd model && python3 -m pytest -q tests
+
+# ---------------------------------------------------------------- flow scripts
+.PHONY: flow-test
+flow-test:
+	python3 -m pytest -q -p no:cacheprovider flow/tests
 
 # ---------------------------------------------------------------- unit testbenches
 .PHONY: rs-tb

@@ -876,10 +876,12 @@ nextpnr does not time paths between clocks. The crossings are given in the follo
 =================================== ================ ==========================================
 Crossing                            Structure        Bound
 =================================== ================ ==========================================
-rx to dec lane columns              async FIFO,      routed pointer skew below one dec period
-                                    Gray pointers
-dec to tx timing events             async FIFO,      routed pointer skew below one tx period
-                                    Gray pointers
+rx to dec lane columns              async FIFO,      routed pointer delay and skew below the
+                                    Gray pointers    shorter of the launch and capture periods
+                                                     (one rx period)
+dec to tx timing events             async FIFO,      routed pointer delay and skew below the
+                                    Gray pointers    shorter of the launch and capture periods
+                                                     (one tx period)
 dec to tx queue rows, descriptors,  dual-clock RAM,  every used read at least 5 µs after the
 ring tags                           timing           last write and 5 µs before the next
                                                      (section 10.4)
@@ -894,6 +896,10 @@ resets                              asynchronous     two-flop release per domain
                                     synchronous
                                     release
 =================================== ================ ==========================================
+
+A Gray pointer changes once in every cycle of its launch clock, so a bit that arrives a launch
+period late can combine with the next value into a pointer that was never written. Its bound is
+therefore the shorter of the two periods in both directions of each FIFO.
 
 8 Resets
 ========

@@ -43,10 +43,11 @@ CLOCK_CONTROLS = {("CLKDIVF", "RST"), ("ECLKSYNCB", "STOP")}
 # Rules
 # ----------------------------------------------------------------------------
 # Bound of each rule in destination periods, None where safety rests on the
-# protocol and the delay is printed only.
+# protocol and the delay is printed only. A Gray pointer is bounded by the
+# shorter of its launch and capture periods.
 
 RULES = {
-    "gray pointer":   (1.0,  "Gray code, delay and bit skew below one period"),
+    "gray pointer":   (1.0,  "Gray code, delay and bit skew below the shorter period"),
     "fifo memory":    (None, "read only behind the synchronized write pointer"),
     "queue table":    (None, "used reads 5 us from every write, section 10.4"),
     "bridge payload": (2.0,  "held while the toggle crosses, delay below two periods"),
@@ -407,41 +408,51 @@ def evaluate(netlist, crossings, arrivals, frequencies):
         else:
             groups[rule].append(crossing)
 
-    rows = []
-    for (rule, (where, domain)), members in sorted(groups.items()):
-        limit, reason = RULES[rule]
-        figures, missing = [], 0
-        for crossing in members:
-            timed = [(low, high) for capture, low, high in arrivals.get((crossing["sink"], crossing["port"]), [])
-                     if capture in (domain, ASYNC) or domain == "edge clock"]
-            if timed:
-                figures.extend(timed)
-            elif not all(launch[2] == ASYNC for launch in crossing["launches"]):
-                missing += 1
-        longest = max((high for _, high in figures), default=None)
-        skew = (max(high for _, high in figures) - min(low for low, _ in figures)) if figures else None
-        period = 1000.0 / frequencies[domain] if domain in frequencies else None
-
-        notes = []
-        if missing and limit is not None:
-            notes.append(f"{missing} sinks missing from the timing report")
-        if limit is not None and period is None:
-            notes.append(f"no frequency for {domain}")
-        if limit is not None and period is not None and longest is not None and longest >= limit * period:
-            notes.append(f"delay {longest:.2f} ns over {limit:g} x {period:.2f} ns")
-        if rule == "gray pointer" and period is not None and skew is not None and skew >= period:
-            notes.append(f"skew {skew:.2f} ns over {period:.2f} ns")
-        through_logic = sum(any(launch[3] for launch in crossing["launches"]) for crossing in members)
-        if through_logic and not notes and rule == "bridge payload":
-            reason += f", {through_logic} through logic"
-        rows.append({
-            "rule": rule, "where": where, "to": domain, "bits": len(members),
-            "from": ",".join(sorted({launch[2] for crossing in members for launch in crossing["launches"]})),
-            "delay": longest, "skew": skew if rule == "gray pointer" else None,
-            "bound": None if limit is None or period is None else limit * period,
-            "verdict": "FAIL" if notes else "PASS", "note": "; ".join(notes) or reason,
-        })
+    rows = [judge(rule, where, domain, members, arrivals, frequencies)
+            for (rule, (where, domain)), members in sorted(groups.items())]
     return rows, uncovered
+
+
+def judge(rule, where, domain, members, arrivals, frequencies):
+    """Row of one crossing group, with its delay and skew against its bound."""
+    limit, reason = RULES[rule]
+    figures, missing = [], 0
+    for crossing in members:
+        timed = [(low, high) for capture, low, high in arrivals.get((crossing["sink"], crossing["port"]), [])
+                 if capture in (domain, ASYNC) or domain == "edge clock"]
+        if timed:
+            figures.extend(timed)
+        elif not all(launch[2] == ASYNC for launch in crossing["launches"]):
+            missing += 1
+    longest = max((high for _, high in figures), default=None)
+    skew = (max(high for _, high in figures) - min(low for low, _ in figures)) if figures else None
+    sources = sorted({launch[2] for crossing in members for launch in crossing["launches"]})
+
+    # A Gray pointer changes once in every launch cycle, so its skew must
+    # stay inside the launch period as well as the capture period.
+    bounding = [domain] + (sources if rule == "gray pointer" else [])
+    unknown = [name for name in bounding if name not in frequencies]
+    period = None if unknown else min(1000.0 / frequencies[name] for name in bounding)
+
+    notes = []
+    if missing and limit is not None:
+        notes.append(f"{missing} sinks missing from the timing report")
+    if limit is not None and unknown:
+        notes.append(f"no frequency for {','.join(unknown)}")
+    if limit is not None and period is not None and longest is not None and longest >= limit * period:
+        notes.append(f"delay {longest:.2f} ns over {limit:g} x {period:.2f} ns")
+    if rule == "gray pointer" and period is not None and skew is not None and skew >= period:
+        notes.append(f"skew {skew:.2f} ns over {period:.2f} ns")
+    through_logic = sum(any(launch[3] for launch in crossing["launches"]) for crossing in members)
+    if through_logic and not notes and rule == "bridge payload":
+        reason += f", {through_logic} through logic"
+    return {
+        "rule": rule, "where": where, "to": domain, "bits": len(members),
+        "from": ",".join(sources),
+        "delay": longest, "skew": skew if rule == "gray pointer" else None,
+        "bound": None if limit is None or period is None else limit * period,
+        "verdict": "FAIL" if notes else "PASS", "note": "; ".join(notes) or reason,
+    }
 
 
 # ----------------------------------------------------------------------------

@@ -183,9 +183,17 @@ def plant(row, root):
     path = os.path.join(root, row["file"])
     with open(path) as f:
         lines = f.read().split("\n")
-    index = int(row["line"]) - 1
-    if index >= len(lines) or lines[index].strip() != row["original"]:
+
+    # Lines above a row can move it, so its text is looked up and the match
+    # nearest the recorded line taken.
+    recorded = int(row["line"]) - 1
+    matches = [number for number, line in enumerate(lines) if line.strip() == row["original"]]
+    if not matches:
         return "line gone"
+    index = min(matches, key=lambda number: (abs(number - recorded), number))
+    if index != recorded:
+        print("faults: %s %s: line %d found at %d" % (row["id"], row["file"], recorded + 1, index + 1))
+
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + row["mutated"]
     with open(path, "w") as f:

@@ -122,9 +122,10 @@ module chunk_queue
   // ==========================================================================
 
   // Both tables are written in dec and read without a clock in tx. This is
-  // safe by timing alone: an entry is read more than 100 us after its last
-  // write and more than 10 us before its next one, so its value is settled
-  // at every read. Do not add a synchronizer here.
+  // safe by timing alone: every read whose data is used comes at least 5 us
+  // after the entry's last write and 5 us before its next one, and the
+  // crossing monitor of the testbench holds every case to that. Do not add a
+  // synchronizer here.
   descriptor_t descriptors [SLOTS];
   ring_tag_t   ring_tags   [RING_ENTRIES];
 
