@@ -302,8 +302,8 @@ E2  An eight-slice picture followed at full rate serious  Header validity stays 
 E3  The send time and the row crossing margin    minor    Send time, latency and the row and           Model test of the budgets table; the
     were taken as unchanged at eight slices.              descriptor margins derived again at eight    crossing monitor in every case
     Line L+32's first chunk can start right               slices and 4.267 µs lines, the row margin
-    after its block's timing beat, so it lands            from the block start: 9.9 µs (sections 10.4
-    143.8 µs after L starts, under 10 µs after            and 10.9).
+    after its block's timing beat, so it lands            from the block start (sections 10.4 and
+    143.8 µs after L starts, under 10 µs after            10.9).
     L's last read.
 E4  Capture of an eight-slice picture: rule 1    moderate CAPTURE_TRIGGER records the extractor's      eight_capture, whose recompute gives a
     needs to know whether the line being filled           slice count at the trigger, and the          different first blanked line at four and
@@ -329,7 +329,7 @@ E8  A refused chunk naming a line that is        minor    A refusal changes no l
     incomplete under one reading.
 E9  SWIDTH x SLICES / 2 can exceed 16 bits, so   minor    A set whose SWIDTH x SLICES exceeds 3,840 is slices_not_clean; model test of the clean
     the regenerated WIDTH wraps.                          not clean (section 2.6).                     check
-E10 The eight-slice row margin, the outage and   minor    Derived again: 9.90 µs row margin, 3.72 Gb/s Model test of the budgets table
+E10 The eight-slice row margin, the outage and   minor    Derived again: the row margin, 3.72 Gb/s     Model test of the budgets table
     playback read ends, the packet beats of rule          per output with headers against 4.48 Gb/s
     3 and the output rate with headers were not           (sections 10.1, 10.4 and 10.9).
     restated.

@@ -48,12 +48,14 @@ Byte  Write frame (command 0x02)            Read frame (command 0x03)
 9     optional, MISO status                 MISO status
 ===== ===================================== ===============================================
 
-A write is issued after the last data bit, and a read after the last address bit. The status byte
-is 0x80 for a completed access, 0x81 for a time-out, 0x82 for a domain in reset or without clock
-and 0x83 for an address that decodes to no register. Read data is zero unless the status is 0x80.
-A frame with another command, or one that ends early, issues no access. If the access has not ended
-by the status byte, which can only happen with spi_sck above 10 MHz, the status byte is 0x00. spi_miso changes within
-80 ns after each rising edge of spi_sck, so the master has at least 20 ns of setup at 10 MHz.
+A write is issued after the last data bit, and a read after the last address bit. The status byte is
+0x80 for a completed access, 0x81 for a time-out, 0x82 for a domain in reset or without clock and
+0x83 for an address that decodes to no register. Read data is zero unless the status is 0x80. A
+frame with another command issues no access. A read is issued at its last address bit even when the
+frame then ends early. A write frame that ends before its last data bit issues no access. If the
+access has not ended by the status byte, which can only happen with spi_sck above 10 MHz, the status
+byte is 0x00. spi_miso changes within 80 ns after each rising edge of spi_sck, so the master has at
+least 20 ns of setup at 10 MHz.
 
 Two repeat frames move blocks of data through one register, such as PLAYBACK_DATA or CAPTURE_DATA,
 whose address advances on each access. They are given in the following table.
@@ -144,9 +146,9 @@ Offset Name             Access Reset       Content
 0x020  LINK_DOWN_COUNT  RC     0x00000000  Link-down transitions
 ====== ================ ====== =========== =======================================================
 
-A LINK_EVENTS bit set by hardware in the same cycle as a host write of 1 to it stays set. A write
-to CONTROL that sets a reset bit takes effect in the cycle after the write completes, and the
-access itself completes normally.
+Events are recorded whether or not playback is on. A LINK_EVENTS bit set by hardware in the same
+cycle as a host write of 1 to it stays set. A write to CONTROL that sets a reset bit takes effect in
+the cycle after the write completes, and the access itself completes normally.
 
 4.2 rx Window
 -------------
@@ -157,7 +159,7 @@ Lane l uses offsets 0x40 x l. The rx registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  LANE_STATUS      RO     --          [0] locked, [2:1] bit offset, [3] word phase, [7:4]
-                                           consecutive sync misses
+                                           consecutive sync misses, stopping at 15
 0x004  DELAY_TAP        RW     0x00000000  DELAYF taps, 7 bits per pair at [6:0], [14:8], [22:16],
                                            [30:24]; kept through an rx reset
 0x008  UNLOCK_COUNT     RC     0x00000000  Flywheel unlocks
@@ -218,13 +220,16 @@ Offset Name             Access Reset       Content
                                            [15:8] current PIC, [29:16] current LC
 0x104  PICTURES         RC     0x00000000  Pictures started
 0x108  LINES            RC     0x00000000  Line starts recovered
-0x10C  CHUNKS           RC     0x00000000  Chunks queued
+0x10C  CHUNKS           RC     0x00000000  Chunks written whole into the queues, counted at
+                                           their last payload beat
 0x110  PACKET_ERRORS    RC     0x00000000  Invalid headers, and chunks out of order or refused
                                            at acceptance (SLICE at or above the slice count, or
                                            LEN above 3,840 / slice count) in a picture being
-                                           queued
+                                           queued (specification, section 4.4)
 0x114  BAD_BLOCKS       RC     0x00000000  Blocks with an uncorrectable codeword
-0x118  BLANKED_PICTURES RC     0x00000000  Pictures with at least one blanked line
+0x118  BLANKED_PICTURES RC     0x00000000  Pictures started since link-up that a blanking rule
+                                           blanks, whole or from some line on, each counted
+                                           once
 0x11C  DESKEW_LEVEL     RO     --          [9:0] highest deskew FIFO level since the last read
 ====== ================ ====== =========== =======================================================
 
@@ -291,7 +296,8 @@ Offset Name                Access Reset       Content
                                               clean parameter set, [15:12] slice count held
                                               when the picture began, [27:16] TOTAL of its
                                               clean parameter set (low 12 bits), 0 without one,
-                                              [28] the picture is being queued, [29] it is
+                                              [28] the picture is being queued
+                                              (specification, section 4.4), [29] it is
                                               blanked from some line on
 0x888  CAPTURE_AFFECTED    RO     0x00000000  First affected line of blanking rule 1 at the
                                               triggering block: [13:0] LC, [21:14] PIC, [22]
@@ -456,11 +462,11 @@ Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 
 DEFAULT_PERIOD, DEFAULT_LINES and OUTPUT_ORDER are kept through a tx reset, so the values the host
-wrote apply after it. DEFAULT_PERIOD and DEFAULT_LINES hold 32 bits and are used limited to 16 and
-12 bits, and a line period below 64 cycles is used as 64. A change of OUTPUT_ORDER reaches the
+wrote apply after it. DEFAULT_PERIOD and DEFAULT_LINES hold 32 bits and are used saturated at 65,535
+and 4,095, and a line period below 64 cycles is used as 64. A change of OUTPUT_ORDER reaches the
 gearboxes two tx cycles after the write reaches the tx registers, so the line being sent at that
-moment can be corrupted at the pins. Until the host writes OUTPUT_ORDER after a configuration,
-every output line is sent with the reset value.
+moment can be corrupted at the pins. Until the host writes OUTPUT_ORDER after a configuration, every
+output line is sent with the reset value.
 
 5 Input Bring-Up
 ================

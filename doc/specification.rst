@@ -12,8 +12,8 @@ corrected by its own Reed-Solomon decoder. The four corrected lanes are merged i
 carries four or eight slice chunks, as its picture's parameter packet states, and they are steered
 into two chunk queues, the first half of the slices to queue 0 and the second half to queue 1. Each
 queue feeds one output link on the right side of the die. One panel timing
-generator starts every output line on both links on the same transmit clock cycle, 130 µs after the
-line started at the input pins.
+generator starts every output line on both links on the same transmit clock cycle, and the line's
+sync word leaves the pins 130 µs after its source line started at the input pins.
 
 The board microcontroller reaches every register over SPI. Playback, capture, rate meters and
 histograms sit behind the same register bus and follow the model of the field diagnostics in
@@ -316,7 +316,8 @@ check is counted, and the count is taken from the flywheel as the previous count
 lock, and after an unlock entry, super-blocks are dropped until the first header that passes its
 check, which sets the count. A valid header whose count is not the previous count plus one is
 counted as a header error, and the received count is adopted after two consecutive valid headers
-that agree with each other.
+that agree with each other. Until it is adopted, each such header is counted, so a jump gives two
+header errors.
 
 4.3 Reed-Solomon Decoder
 ------------------------
@@ -351,7 +352,8 @@ slot descriptors of line LC in both queues.
 
 Packets are parsed beat by beat, one beat per cycle. After a bad block, after a header error and
 after link-up, parsing restarts at the FHB beat of the next good block. Packets of a bad block are
-discarded. The line being filled is the line of the last accepted chunk. A chunk is accepted when
+discarded. The line being filled is the line of the last accepted chunk. It is also closed when the
+line after next starts. A chunk is accepted when
 its PIC is the current picture and either its LC is the line being filled and its SLICE is the next
 slice expected, or its LC is the newest started line, newer than the line being filled, and its
 SLICE is 0. Accepting slice 0 of a newer line closes the line being filled, which stays incomplete
@@ -359,12 +361,14 @@ if a slice is missing. The payload beats of an accepted chunk are written into t
 slice (section 4.5). A parameter packet is accepted only when its LC is that of the picture's first
 line.
 
-A chunk that meets these conditions is still refused when its picture has no slice count n, when
-its SLICE is n or more, or when its LEN exceeds 3,840 / n (960 at four slices, 480 at eight). A
-refused chunk is counted as a packet error when its picture is being queued, and its payload is
-skipped, so the parser stays in step. A refusal changes no line's state and not the line being
-filled, so a line that lacks the refused slice stays incomplete and a line already complete stays
-complete. A four-slice picture therefore refuses a chunk with SLICE 4 to 7, whose header is valid.
+A chunk that meets these conditions is still refused when its picture has no slice count n, when its
+SLICE is n or more, or when its LEN exceeds 3,840 / n (960 at four slices, 480 at eight). A refused
+chunk is counted as a packet error when its picture is being queued, and its payload is skipped, so
+the parser stays in step. A picture is being queued from the acceptance of its clean parameter set
+until a blanking rule blanks it, whole or from some line on. A refusal changes no line's state and
+not the line being filled, so a line that lacks the refused slice stays incomplete and a line
+already complete stays complete. A four-slice picture therefore refuses a chunk with SLICE 4 to 7,
+whose header is valid.
 
 The current picture's slice count is cleared when a picture starts, recovered or inferred from
 TOTAL, and set to SLICES when the picture's clean parameter packet is accepted, which the source
@@ -408,10 +412,11 @@ of section 5.1 keeps them across an outage.
 --------------------------
 
 The generator timestamps every timing event on arrival and starts output line LC when its due time
-is reached. The due time is set so that the line starts exactly 18,200 tx cycles after its source
-line started at the pins, within the jitter of section 10.5. At each line start it reads the slot
-descriptors of both queues and decides once for both outputs whether the line is sent or blanked
-(section 5.2). Both packetizers start the line on the same cycle.
+is reached. The due time is set so that the line's sync word leaves the pins exactly 18,200 tx
+cycles after its source line started at the pins of the latest lane, within the jitter of section
+10.5. At each line start it reads the slot descriptors of both queues and decides once for both
+outputs whether the line is sent or blanked (section 5.2). Both packetizers start the line on the
+same cycle.
 
 The generator expects the next line at the last start plus the last line period. Each line start
 follows the first of these rules that applies.
@@ -435,15 +440,17 @@ of section 10.6 with its allowance for clock error and jitter, ends that line at
 so no output line is longer. The blank lines that follow are freewheeled, and the return of
 events follows section 6.
 
-Freewheeled lines are one line period apart. The first one starts 32 cycles after the expected
-start, so the last event-driven line before it is 32 cycles longer than a line period, or 7,600
-cycles after the last start under rule 2. The window of 32 cycles is more than twice the line-start jitter
-of section 10.5, so a late event never starts a spurious blank line. Line period and lines per
-picture are measured between event-driven starts of consecutive line counts only. A line period is
-accepted from 580 to 7,600 tx cycles, lines per picture from 8 to 4,095, and neither is measured
-across more than 2^20 tx cycles without events or 4,096 lines without a picture start. The lower
-bound is the shortest line of 597.3 tx cycles less its jitter and clock error, and it still
-exceeds a block (511 tx cycles), so at most one line starts in a block.
+The first freewheeled line starts 32 cycles after the expected start, so the last event-driven line
+before it is 32 cycles longer than a line period, or 7,600 cycles after the last start under rule 2.
+Later freewheeled lines start one line period after the previous one. An event due after a
+freewheeled line has started ends that line, which leaves the pins whole up to its line word or not
+at all. The window of 32 cycles is more than twice the line-start jitter of section 10.5, so a late
+event never starts a spurious blank line. Line period and lines per picture are measured between
+event-driven starts of consecutive line counts only. Freewheeled lines between those starts do not
+prevent a measurement. A line period is accepted from 580 to 7,600 tx cycles, lines per picture from
+8 to 4,095, and neither is measured across more than 2^20 tx cycles without events or 4,096 lines
+without a picture start. The lower bound is the shortest line of 597.3 tx cycles less its jitter and
+clock error, and it still exceeds a block (511 tx cycles), so at most one line starts in a block.
 
 4.7 Output Packetizer
 ---------------------
@@ -515,7 +522,7 @@ super-block until the lanes match and the decoder latency of two blocks.
 
 A pass repeats the line counts of the previous pass, so the spacing keeps every queue slot and ring
 entry of one pass until it has been read. The last line of a pass starts at the latest in block LAST
-and is read by 133.9 µs after its start, 134.0 µs at eight slices (section 10.4). The next pass
+and is read by 133.76 µs after its start, 133.81 µs at eight slices (section 10.4). The next pass
 writes its first slot or ring entry at least two block times after its block 0 entered the
 deframers, and 40 fill blocks take 146.0 µs, so the margin is at least 12 µs. During the spacing no
 line starts, so the timing generator freewheels with blank lines, and the picture start of the next
@@ -649,7 +656,9 @@ section 4.4). After DONE the rings are stopped and every entry reads as kept.
 
 The meters and histograms count the verdicts that each decoder reports with column 254 of a block,
 four codewords a lane, whether the link is up or down and whether the block comes from the link or
-from playback. A correctable codeword adds its locator degree to the corrected symbols.
+from playback, except the blocks that a flush discards: those held in the decoders and the rest of
+the super-block in the deframers, up to six. A correctable codeword adds its locator degree to the
+corrected symbols.
 
 Each lane has a rate meter of three counts (codewords, corrected symbols, uncorrectable codewords)
 over windows of METER_WINDOW dec cycles, 2^26 cycles (0.895 s) by default. Windows run back to back
@@ -769,19 +778,20 @@ stream's four lanes are locked and matched.
 
 Going down flushes the decoders, the deskew FIFOs and the extractor. The timing generator
 freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
-queues before the link went down are still sent.
+queues before the link went down are still sent. A timing event taken as the link goes down can
+reach the generator without its descriptors, and its line is then blanked.
 
-Lines queued before the link went down are read by tx for up to 126.6 µs after it, 126.7 µs at eight
-slices (section 10.4), and the line count and picture number can jump across an outage, at a switch
-to or from playback or at a source restart. A new line could then reuse a slot or ring entry that tx
-has still to read. When the link leaves the up state, the deskew FIFOs and the extractor therefore
-stay flushed for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue row, slot
-descriptor or ring entry is written and the link cannot come up. The decoders are flushed only as
-usual, so the field diagnostics keep counting. A dec reset during the hold-off, or while the link is
-up, starts the hold-off again when the reset ends. The hold-off follows only an up state, so there
-is none after configuration. After it the link comes up at the first super-block that every lane's
-deframer started after the hold-off, because the decoders kept running and still hold older blocks,
-and every write is gated by the link state of the cycle in which it lands.
+Lines queued before the link went down are read by tx for up to 126.46 µs after it, 126.51 µs at
+eight slices (section 10.4), and the line count and picture number can jump across an outage, at a
+switch to or from playback or at a source restart. A new line could then reuse a slot or ring entry
+that tx has still to read. When the link leaves the up state, the deskew FIFOs and the extractor
+therefore stay flushed for a write hold-off of 10,240 dec cycles (136.5 µs), during which no queue
+row, slot descriptor or ring entry is written and the link cannot come up. The decoders are flushed
+only as usual, so the field diagnostics keep counting. A dec reset during the hold-off, or while the
+link is up, starts the hold-off again when the reset ends. The hold-off follows only an up state, so
+there is none after configuration. After it the link comes up at the first super-block that every
+lane's deframer started after the hold-off, because the decoders kept running and still hold older
+blocks, and every write is gated by the link state of the cycle in which it lands.
 
 The link comes up when all four lanes are locked and the deskew has matched them. Chunks are then
 queued again from the first clean picture. A clean picture is one whose picture-start timing word
@@ -836,7 +846,8 @@ codeword is ever acted on.
 6 Panel Timing
 ==============
 
-Output line L starts 18,200 tx cycles (130 µs) after the start of source line L at the input pins.
+The sync word of output line L leaves the pins 18,200 tx cycles (130 µs) after source line L
+started at the input pins of the latest lane.
 The tx side subtracts the fixed receive and decode latency from the event's arrival time. An event
 that arrives with block index 0 or 1 waits four tx cycles more, because no super-block header lies
 between its block and the block whose verdict releases it.
@@ -1005,10 +1016,10 @@ An eight-slice line carries the same 3,840 bytes in eight chunks of at most 480 
 278.2 (89%), and 257 on a picture's first line.
 
 An output line holds the sync and line words (8 bytes), the parameter packet on a picture's first
-line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles. At
-eight slices it holds four chunk packets of at most 496 bytes, 2,136 bytes in 534 tx cycles. With
-the packetizer's preparation of 20 tx cycles a line takes 546 or 554 tx cycles to send, within the
-589 that the shortest line leaves after jitter and clock error.
+line (144 bytes) and two chunk packets of at most 976 bytes, 2,104 bytes in 526 tx cycles. At eight
+slices it holds four chunk packets of at most 496 bytes, 2,136 bytes in 534 tx cycles. With the 20.5
+tx cycles from the line start to the sync word a line takes 546.5 or 554.5 tx cycles to send, within
+the 589 that the shortest line leaves after jitter and clock error.
 
 The requirements give each output at most 3.6 Gb/s of chunks plus headers, and also 3.6 Gb/s of
 chunks, which cannot both hold. The chunks alone are the external figure that is kept, and with
@@ -1018,10 +1029,11 @@ of capacity.
 10.2 Queue Depth
 ----------------
 
-A line's slot is written from the start of its source line plus the receive and decode latency,
-and read 130 µs after that start. At the shortest line time of 4.267 µs, 30.5 lines start within
-the trail, which is the requirements' 58,500 bytes of full 960-byte chunks. Counted in whole lines,
-up to 31 lines wait and one more is being sent, 32 slots. The 32 slots of 61,440 bytes hold
+A line's slot is written from the start of its source line plus the receive and decode latency, and
+read from the generator's line start, 20.5 tx cycles before the sync word leaves 130 µs after that
+start. At the shortest line time of 4.267 µs, 30.4 lines start in the 129.85 µs before the line
+start, and their full 960-byte chunks stay within the requirements' 58,500 bytes. Counted in whole
+lines, up to 31 lines wait and one more is being sent, 32 slots. The 32 slots of 61,440 bytes hold
 31 complete lines of 1,920 bytes (59,520 bytes) and the line being sent. An eight-slice line's four
 chunks of at most 480 bytes for each output fill the same 120 rows, so the depth holds at either
 slice count.
@@ -1029,50 +1041,52 @@ slice count.
 10.3 Latency
 ------------
 
-Pin-to-pin latency is the 130 µs trail, plus the packetizer's preparation of about 20 tx cycles
-and at most 526 tx cycles to send a line (3.90 µs in all), plus the output register and ODDRX2F
-stages (under 0.1 µs), 134.0 µs against the limit of 250 µs. At eight slices a line takes at most
-534 tx cycles to send (3.96 µs with the preparation), and the latency is 134.1 µs.
+The generator starts a line, reads its descriptors and raises picture_sync 20.5 tx cycles before
+the line's sync word leaves the pins (section 10.8), so the line start comes 129.85 µs after the
+source line started. Pin-to-pin latency is the 130 µs trail to the sync word plus at most 526 tx
+cycles to send the line (3.76 µs), 133.76 µs against the limit of 250 µs. At eight slices a line
+takes at most 534 tx cycles to send (3.81 µs), and the latency is 133.81 µs.
 
 10.4 Queue Crossing Margins
 ---------------------------
 
 The crossing's rule is that every read whose data is used comes at least 5 µs after the entry's
-last write and at least 5 µs before its next write. The margins below are derived at the shortest
+last write and at least 5 µs before its next write. The margins below are derived from the
+generator's line start, 129.85 µs after the source line started (section 10.3), at the shortest
 line of 4.267 µs unless stated, and are given in the table that follows them.
 
-Line L's slot and descriptor are read from 130 µs to 133.9 µs after L starts, and to 134.0 µs at
-eight slices. Line L+32 starts at least 136.5 µs after L. Its first chunk can begin right after the
+Line L's slot and descriptor are read from 129.85 µs to 133.76 µs after L starts, and to
+133.81 µs at eight slices. Line L+32 starts at least 136.5 µs after L. Its first chunk can begin right after the
 timing beat of the block that carries its start, which can lie up to 254 columns (3.6 µs) before the
 start, so at 132.9 µs. A block is released three block times (10.95 µs) after its timing beat at the
-earliest, so the first row of L+32 reaches the queue at 143.8 µs, 9.9 µs after the last read of L.
-To two decimals the margin is 9.95 µs at four slices and 9.90 µs at eight, where the last read of L
-comes 8 tx cycles later. The descriptor of L+32 is initialized at the release of the same block,
-13.8 µs after L's descriptor was read at L's line start, at either slice count.
+earliest, so the first row of L+32 reaches the queue at 143.86 µs, 10.10 µs after the last read of
+L at four slices and 10.04 µs at eight, where the last read of L comes 8 tx cycles later. The
+descriptor of L+32 is initialized at the release of the same block, 14.0 µs after L's descriptor
+was read at L's line start, at either slice count.
 
 The last write of line L (its COMPLETE or BLANK bit) comes at most two line periods plus 11 µs
 after L starts (rule 3 of section 2.7), 19.5 µs at the shortest line, so it precedes the read by
-110.5 µs. For longer lines this margin is 130 µs minus (2 line periods + 11 µs), which is 11 µs at
-the longest supported line of 54 µs. A ring entry is written with the parameter packet after its
+110.3 µs. For longer lines this margin is 129.85 µs minus (2 line periods + 11 µs), which is
+10.9 µs at the longest supported line of 54 µs. A ring entry is written with the parameter packet after its
 picture starts and is read on every line of the picture. The next write of that entry belongs to
 the picture eight pictures later, at least 64 shortest lines (273 µs) on, while the last read of
 a shortest picture comes 160 µs after its start.
 
 When the link goes down, the lines queued before it started at least two block times (7.3 µs)
 before, because a line's first write is its descriptor at the release of its start block. Their
-reads therefore end by 126.6 µs after the link went down, and by 126.7 µs at eight slices. The
-hold-off of 136.5 µs (section 5.1) keeps the first write after an outage at least 9.9 µs behind
-them, and 9.88 µs at eight slices.
+reads therefore end by 126.46 µs after the link went down, and by 126.51 µs at eight slices. The
+hold-off of 136.53 µs (section 5.1) keeps the first write after an outage at least 10.08 µs behind
+them, and 10.02 µs at eight slices.
 
 ====================================== ====================== ==================================
 Entry                                  Last write to read     Read to next write
 ====================================== ====================== ==================================
-Queue row                              110.5 µs (11 µs at     9.9 µs, 9.90 µs at eight slices
-                                       54 µs lines)
-Slot descriptor                        110.5 µs (11 µs at     13.8 µs
+Queue row                              110.3 µs (10.9 µs at   10.10 µs, 10.04 µs at eight
+                                       54 µs lines)           slices
+Slot descriptor                        110.3 µs (10.9 µs at   14.0 µs
                                        54 µs lines)
 Ring entry and tag                     at least 110 µs        at least 100 µs
-Any entry across an outage             --                     9.9 µs (hold-off), 9.88 µs at
+Any entry across an outage             --                     10.08 µs (hold-off), 10.02 µs at
                                                               eight slices
 ====================================== ====================== ==================================
 
@@ -1202,15 +1216,15 @@ Quantity                                     Eight slices                     Fo
 ============================================ ================================ ========================
 Output line, bytes                           8 + 144 + 4 x 496 = 2,136        8 + 144 + 2 x 976 =
                                                                               2,104
-Output line send time, with preparation      534 + 20 = 554 cycles (3.96 µs)  526 + 20 = 546 cycles
-                                                                              (3.90 µs)
+Output line send time, from the line start   534 + 20.5 = 554.5 cycles        526 + 20.5 = 546.5
+                                             (3.96 µs)                        cycles (3.90 µs)
 Tx cycles a shortest line, net of jitter     589                              589
 Merged beats a line (first line of picture)  248 (257) of 278.2, 89% (92%)    244 (253), 88% (91%)
-Pin-to-pin latency                           134.1 µs                         134.0 µs
-Row margin, last read of L to L+32's row     9.90 µs                          9.95 µs
-Descriptor margin, read of L to L+32's write 13.8 µs                          13.8 µs
-Last read after an outage, hold-off margin   126.7 µs, 9.88 µs                126.6 µs, 9.9 µs
-Last read of a playback pass                 134.0 µs                         133.9 µs
+Pin-to-pin latency                           133.81 µs                        133.76 µs
+Row margin, last read of L to L+32's row     10.04 µs                         10.10 µs
+Descriptor margin, read of L to L+32's write 14.0 µs                          14.0 µs
+Last read after an outage, hold-off margin   126.51 µs, 10.02 µs              126.46 µs, 10.08 µs
+Last read of a playback pass                 133.81 µs                        133.76 µs
 Chunks and headers per output link           3.72 Gb/s                        3.66 Gb/s
 ============================================ ================================ ========================
 
@@ -1487,10 +1501,10 @@ changes are listed below by subject, each with the sections that now hold it.
 
 - An eight-slice line needs 248 packet beats, 257 on a picture's first line (sections 2.7 and
   10.1).
-- An eight-slice output line holds 2,136 bytes and takes 554 tx cycles to send with the
-  packetizer's preparation, and the pin-to-pin latency is 134.1 µs (sections 10.1 and 10.3).
-- The row margin is 9.90 µs, the last read after an outage 126.7 µs with a hold-off margin of
-  9.88 µs, and the last read of a playback pass 134.0 µs (sections 4.9.1, 5.1 and 10.4).
+- An eight-slice output line holds 2,136 bytes and takes 554.5 tx cycles to send from the line
+  start, and the pin-to-pin latency is 133.81 µs (sections 10.1 and 10.3).
+- The row margin is 10.04 µs, the last read after an outage 126.51 µs with a hold-off margin of
+  10.02 µs, and the last read of a playback pass 133.81 µs (sections 4.9.1, 5.1 and 10.4).
 - Each output carries 3.72 Gb/s of chunks and headers at eight slices (section 10.1).
 - The budgets at both slice counts are given in one table (section 10.9).
 

@@ -35,7 +35,7 @@ written with ``0x``, and the words and pin data are hexadecimal without a prefix
 The model also derives the budgets that depend on the slice count. The command
 ``PYTHONPATH=model python3 -m splitlink.rates --budgets`` prints them in the form of the table of
 the specification, section 10.9, and the model's tests compare every figure of that table with the
-model. The model gives the descriptor margin as 13.85 µs, which the table states as 13.8 µs.
+model.
 
 2 Pin Data
 ==========

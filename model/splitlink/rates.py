@@ -111,8 +111,7 @@ TRAIL_US = f.TRAIL_CYCLES / TX_MHZ
 HOLDOFF_US = 10240 / f.DEC_MHZ
 LINE_WORDS_BYTES = 8
 PARAMETER_PACKET_BYTES = f.BEAT_BYTES + f.PARAM_BYTES
-PREPARATION_CYCLES = 20
-OUTPUT_STAGE_US = 0.1
+PREPARATION_CYCLES = 20.5
 LINE_JITTER_CYCLES = 8
 CLOCK_ERROR = 200e-6
 QUEUE_SLOTS = f.SLOTS
@@ -132,11 +131,16 @@ def slice_budgets(slices):
     line_bytes = LINE_WORDS_BYTES + PARAMETER_PACKET_BYTES + per_output * packet_bytes
     words = line_bytes // 4
     send_us = (words + PREPARATION_CYCLES) / TX_MHZ
+
+    # The trail ends at the first bit of the sync word, which leaves the pins
+    # PREPARATION_CYCLES after the generator starts the line and reads its slot.
+    line_start = TRAIL_US - PREPARATION_CYCLES / TX_MHZ
+    last_read = line_start + send_us
     beats = slices * chunk_beats
     available = f.PACKET_BEATS * SHORTEST_LINE_US / BLOCK_US
     first_write = (QUEUE_SLOTS * SHORTEST_LINE_US - EARLIEST_CHUNK_COLUMNS * COLUMN_US
                    + 3 * BLOCK_US)
-    outage_read = TRAIL_US - 2 * BLOCK_US + send_us
+    outage_read = last_read - 2 * BLOCK_US
     return {
         "chunk": chunk,
         "per_output": per_output,
@@ -152,12 +156,12 @@ def slice_budgets(slices):
         "available_beats": available,
         "beats_used": 100 * beats / available,
         "first_beats_used": 100 * (beats + 1 + f.payload_beats(f.PARAM_BYTES)) / available,
-        "latency_us": TRAIL_US + send_us + OUTPUT_STAGE_US,
-        "row_margin_us": first_write - TRAIL_US - send_us,
-        "descriptor_margin_us": first_write - TRAIL_US,
+        "latency_us": last_read,
+        "row_margin_us": first_write - last_read,
+        "descriptor_margin_us": first_write - line_start,
         "outage_read_us": outage_read,
         "holdoff_margin_us": HOLDOFF_US - outage_read,
-        "playback_read_us": TRAIL_US + send_us,
+        "playback_read_us": last_read,
         "output_gbps": per_output * packet_bytes * 8 / SHORTEST_LINE_US / 1e3,
     }
 
@@ -173,12 +177,12 @@ def budget_rows():
         ["Output line, bytes"] + both(lambda b: "%d + %d + %d x %d = %s" % (
             LINE_WORDS_BYTES, PARAMETER_PACKET_BYTES, b["per_output"], b["packet_bytes"],
             "{:,}".format(b["line_bytes"]))),
-        ["Output line, tx cycles to send"] + both(lambda b: "%d + %d = %d (%.2f µs)" % (
+        ["Output line, tx cycles to send"] + both(lambda b: "%d + %g = %g (%.2f µs)" % (
             b["line_words"], b["preparation"], b["send_cycles"], b["send_us"])),
         ["Tx cycles per shortest line"] + both(lambda b: "%d" % b["line_cycles"]),
         ["Merged packet beats per line"] + both(lambda b: "%d (%d) of %.1f, %.0f%% (%.0f%%)" % (
             b["beats"], b["first_beats"], b["available_beats"], b["beats_used"], b["first_beats_used"])),
-        ["Pin-to-pin latency"] + both(lambda b: "%.1f µs" % b["latency_us"]),
+        ["Pin-to-pin latency"] + both(lambda b: "%.2f µs" % b["latency_us"]),
         ["Row margin"] + both(lambda b: "%.2f µs" % b["row_margin_us"]),
         ["Descriptor margin"] + both(lambda b: "%.2f µs" % b["descriptor_margin_us"]),
         ["Last read after an outage, margin"] + both(lambda b: "%.2f µs, %.2f µs" % (

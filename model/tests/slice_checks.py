@@ -521,8 +521,7 @@ def budget_differences(path=SPECIFICATION):
     return differences
 
 
-# The specification gives the descriptor margin, 143.855 us less 130 us, cut to 13.8 us.
-KNOWN_BUDGET_DIFFERENCES = [("Descriptor margin", 8, "13.8", 13.855), ("Descriptor margin", 4, "13.8", 13.855)]
+KNOWN_BUDGET_DIFFERENCES = []
 
 
 def check_budgets():

@@ -253,8 +253,9 @@ and runs/release_1.0 keeps those of release 1.0 (commit 5249b4e).
   acceptance, where a refusal counts a packet error and changes no line state. Steering, slot
   packing, the descriptor with four lengths per queue, regeneration and the budgets at both slice
   counts stand in their sections of the specification, and its section 14 lists the changes from
-  release 1.0. An eight-slice output line takes 554 tx cycles (3.96 µs) to send, the latency is
-  134.1 µs, and the row margin is 9.90 µs against the crossing rule of 5 µs (section 10.9). The
+  release 1.0. An eight-slice output line takes 554.5 tx cycles (3.96 µs) to send from its line
+  start, the latency is 133.81 µs, and the row margin is 10.04 µs against the crossing rule of 5 µs
+  (section 10.9). The
   registers that changed are VERSION (0x00020000), EXTRACT_STATUS[7:4], PACKET_ERRORS and
   CAPTURE_TRIGGER[24:21]. The review of the extension's specification and the faults found while
   building it are E1 to E16 of the design review, each with its case.
