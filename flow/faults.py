@@ -7,9 +7,11 @@
 #                                               add one row for a line of FILE,
 #                                               or for a line added since REV
 #   flow/faults.py run --build DIR [--only ID]  plant each active row in a copy
-#                                               and require CHECK to fail
+#                                               and require CHECK to fail,
+#                                               FAULT_JOBS rows at a time (3)
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -225,29 +227,32 @@ def run(args):
         print("faults: no active row in %s" % TABLE)
         return 1
     root = os.getcwd()
-    caught = missed = 0
-    for row in active:
-        work = os.path.abspath(os.path.join(args.build, row["id"]))
-        copy_tree(root, work)
-        problem = plant(row, work)
-        if problem:
-            print("faults: %s %s: %s" % (row["id"], row["file"], problem))
-            missed += 1
-            continue
-        log = os.path.join(args.build, row["id"] + ".log")
-        with open(log, "w") as f:
-            result = subprocess.run(row["check"], shell=True, cwd=work, stdout=f,
-                                    stderr=subprocess.STDOUT, executable="/bin/bash",
-                                    env=dict(os.environ, TOP_FAIL_FAST="1"))
-        verdict = "caught" if result.returncode != 0 else "MISSED"
-        print("faults: %s %s:%s %-16s %s by '%s'" % (row["id"], row["file"], row["line"],
-                                                      row["operator"], verdict, row["check"]))
-        if result.returncode != 0:
-            caught += 1
-        else:
-            missed += 1
+    jobs = max(1, int(os.environ.get("FAULT_JOBS", "3")))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        verdicts = list(pool.map(lambda row: check(row, root, args.build), active))
+    caught = sum(verdicts)
+    missed = len(verdicts) - caught
     print("%d passed, %d failed" % (caught, missed))
     return 0 if missed == 0 else 1
+
+
+def check(row, root, build):
+    """Plant one row in its own copy and run its check; True when the check fails."""
+    work = os.path.abspath(os.path.join(build, row["id"]))
+    copy_tree(root, work)
+    problem = plant(row, work)
+    if problem:
+        print("faults: %s %s: %s" % (row["id"], row["file"], problem), flush=True)
+        return False
+    log = os.path.join(build, row["id"] + ".log")
+    with open(log, "w") as f:
+        result = subprocess.run(row["check"], shell=True, cwd=work, stdout=f,
+                                stderr=subprocess.STDOUT, executable="/bin/bash",
+                                env=dict(os.environ, TOP_FAIL_FAST="1"))
+    verdict = "caught" if result.returncode != 0 else "MISSED"
+    print("faults: %s %s:%s %-16s %s by '%s'" % (row["id"], row["file"], row["line"],
+                                                  row["operator"], verdict, row["check"]), flush=True)
+    return result.returncode != 0
 
 
 def main():
