@@ -536,8 +536,19 @@ module packetizer
       data_next[15:0] = {1'b0, source_slices[7:1], 7'b0, HALF_BIT};
   end
 
+  // A line start drops the words behind fixed_word and lets the word in it go
+  // out. A sync word there would leave without its line word, which is one
+  // stage behind, so it is dropped too and the line leaves nothing.
+  logic fixed_sync;
+
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || line_start)
+      fixed_sync <= 1'b0;
+    else
+      fixed_sync <= token[2].phase == SYNC;
+
+  always_ff @(posedge clk)
+    if (rst || (line_start && fixed_sync))
       data_word <= IDLE_WORD;
     else
       data_word <= data_next;
