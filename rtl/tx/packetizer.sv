@@ -225,7 +225,7 @@ module packetizer
   logic        current_more;
   logic [1:0]  current_after;
   token_t      head_token;
-  token_t      [5:1] token;
+  token_t      [4:1] token;
 
   // A row lasts four cycles and a chunk at least eight, so these can lag by
   // two.
@@ -438,14 +438,17 @@ module packetizer
     else
       head_token = {phase, chunk, param_row, word_index};
 
+  // A line start clears the tokens of the words it drops, those up to token[2],
+  // and lets the others run on with their words.
   always_ff @(posedge clk)
-    if (rst || line_start) begin
-      for (int s = 1; s <= 5; s++)
+    if (rst) begin
+      for (int s = 1; s <= 4; s++)
         token[s] <= IDLE_TOKEN;
     end else begin
-      token[1] <= head_token;
-      for (int s = 2; s <= 5; s++)
-        token[s] <= token[s-1];
+      token[1] <= line_start ? IDLE_TOKEN : head_token;
+      token[2] <= line_start ? IDLE_TOKEN : token[1];
+      token[3] <= line_start ? IDLE_TOKEN : token[2];
+      token[4] <= token[3];
     end
 
   // Token decodes are registered one stage ahead of their use.
@@ -463,9 +466,6 @@ module packetizer
       take_row    <= 1'b0;
       take_width  <= 1'b0;
       take_slices <= 1'b0;
-      crc_start   <= 1'b0;
-      crc_step    <= 1'b0;
-      crc_word    <= 1'b0;
     end else begin
       row_arrives <= (token[1].phase == PARAM_PAYLOAD || token[1].phase == CHUNK_PAYLOAD) &&
                      token[1].index == 2'd0;
@@ -474,11 +474,21 @@ module packetizer
                      token[2].index == 2'd0;
       take_slices <= token[2].phase == PARAM_PAYLOAD && token[2].row == 3'd0 &&
                      token[2].index == 2'd1;
-      crc_start   <= token[4].phase == PARAM_HEADER;
-      crc_step    <= token[4].phase == PARAM_PAYLOAD &&
-                     !(token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3);
-      crc_word    <= token[4].phase == PARAM_PAYLOAD &&
-                     token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3;
+    end
+
+  // The check decodes follow words that a line start lets go out, so only a
+  // reset clears them.
+  always_ff @(posedge clk)
+    if (rst) begin
+      crc_start <= 1'b0;
+      crc_step  <= 1'b0;
+      crc_word  <= 1'b0;
+    end else begin
+      crc_start <= token[4].phase == PARAM_HEADER;
+      crc_step  <= token[4].phase == PARAM_PAYLOAD &&
+                   !(token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3);
+      crc_word  <= token[4].phase == PARAM_PAYLOAD &&
+                   token[4].row == 3'(PARAM_ROWS - 1) && token[4].index == 2'd3;
     end
 
   // row hold
