@@ -166,7 +166,14 @@ module chunk_extractor
 
   logic [13:0]  cur_lc;
   logic [11:0]  cur_ln;
-  logic [15:0]  total;
+
+  // TOTAL of the last clean parameter set, which is the current picture's own
+  // once its set is taken. It is kept through flushes and resets, and starts
+  // at all ones, which no line sum reaches, so nothing wraps before a clean
+  // set has been seen.
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0]  total = 16'hFFFF;
+  /* verilator lint_on PROCASSINIT */
 
   logic [13:0]  lc_step;
   logic [14:0]  ln_sum;
@@ -457,14 +464,16 @@ module chunk_extractor
         line_pulse       = 1'b1;
         event_write_next = !event_full;
 
-        // Line numbers run on from TOTAL only across lost starts, and only
-        // with this picture's own TOTAL. Without it the picture is blanked
-        // already and stays so until the next recovered picture start.
+        // Line numbers run on from TOTAL only across lost starts, in a
+        // picture whose start was recovered, with its own TOTAL or else that
+        // of the last clean set. An inferred picture has no set of its own,
+        // and its line numbers run on unwrapped until the next recovered
+        // picture start.
         if (s2_picture_start) begin
           new_picture      = 1'b1;
           new_ln           = 12'd0;
           pic_started_next = 1'b1;
-        end else if (line_known && pic_started && param_ok && s2_wrap) begin
+        end else if (line_known && pic_started && pic_recovered && s2_wrap) begin
           if (s2_lost)
             {pic_started_next, slices_four_next, slices_eight_next} = 3'b000;
           else begin
@@ -710,7 +719,6 @@ module chunk_extractor
       cur_lc        <= '0;
       cur_ln        <= '0;
       height        <= '0;
-      total         <= '0;
       newest_open   <= 1'b0;
       last_payload  <= 1'b0;
     end else begin
