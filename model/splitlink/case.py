@@ -116,7 +116,7 @@ def picture_specs(spec):
                 slices=int(merged.get("slices", 4)),
                 chunk_min=int(chunk[0]), chunk_max=int(chunk[1]),
                 line_period=merged.get("line_period", f.SHORTEST_LINE_COLUMNS),
-                pause_lines_after=int(merged.get("pause_lines_after", 0)),
+                pause_lines_after=src.exact_columns(merged.get("pause_lines_after", 0)),
                 corrupt_pcrc=bool(merged.get("corrupt_pcrc", False)),
                 bpp=int(merged.get("bpp", 128)),
                 spread=bool(merged.get("spread", False)),

@@ -20,7 +20,7 @@ class PictureSpec:
     chunk_min: int = 48
     chunk_max: int = 200
     line_period: object = f.SHORTEST_LINE_COLUMNS
-    pause_lines_after: int = 0
+    pause_lines_after: object = 0
     corrupt_pcrc: bool = False
     bpp: int = 8 * 16
     spread: bool = False

@@ -206,6 +206,7 @@ def check_round_trip(case, expected):
             assert words[0] == fields.LINE_SYNC
             assert fields.line_word_ok(words[1])
             assert (words[1] >> 14) & 1 == half
+            assert bool(words[1] >> 13 & 1) == (words[1] & 0xFFF == 0)
         if not line.sent:
             continue
         for slice_index, (payload, _, _) in line.state["chunks"].items():
@@ -625,6 +626,25 @@ def check_wait_limit():
                                                                           lines[last + 1:following + 2])]
     assert kinds == ["mode", "period", "period", "irregular", "period"]
     assert not timing.length_faults(lines)
+
+
+def check_pause_in_columns():
+    """A pause given as a fraction of a line period: 3,808 columns after 300-column lines put the
+    next picture's event 16 tx cycles after the freewheeled line that follows the blank line at
+    the longest wait."""
+    spec = {"seed": 3, "defaults": {"line_period": 300},
+            "pictures": [{"pause_lines_after": "7616/600"}, {}]}
+    case, expected = run_case(spec)
+    starts = [line.column for line in case.source.lines]
+    assert starts[8] - starts[7] == 300 + 3808
+    lines = expected.lines
+    following = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 8)
+    cut, blank, last = lines[following - 1], lines[following - 2], lines[following - 3]
+    assert [cut.how, blank.how, last.how] == ["freewheel", "wait limit", "event"]
+    assert blank.start - last.start == MAX_WAIT
+    assert cut.start - blank.start == 600
+    assert lines[following].start - cut.start == 16
+    assert timing.interval_rule(cut, lines[following])[0] == "irregular"
 
 
 def check_pause_beyond_trail():

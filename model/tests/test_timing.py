@@ -54,6 +54,10 @@ def test_pause_beyond_wait_limit():
     checks.check_wait_limit()
 
 
+def test_pause_in_columns():
+    checks.check_pause_in_columns()
+
+
 def test_pause_beyond_trail():
     checks.check_pause_beyond_trail()
 

@@ -331,6 +331,10 @@ def format_errors(line, link):
         errors.append("line word %08x has bit 15 set" % word)
     if (word >> 14) & 1 != link:
         errors.append("line word %08x has HALF %d" % (word, (word >> 14) & 1))
+
+    # LN 0 comes only with PS, so an idle word read as the line word fails
+    if bool(word >> 13 & 1) != (word & 0xFFF == 0):
+        errors.append("line word %08x has LN %d %s PS" % (word, word & 0xFFF, "with" if word >> 13 & 1 else "without"))
     if line.blank and len(line.words) != 2:
         errors.append("blank line with %d words" % len(line.words))
     last_slice = -1
@@ -376,6 +380,11 @@ def show(value):
     return "none" if value is None else "%08x" % value
 
 
+def cut_short(line):
+    """A freewheeled line that an event ends, which may leave the pins whole or not at all."""
+    return line.check == "exact" and line.lc < 0 and not line.sent and line.further[:1] == ["irregular"]
+
+
 class Checker:
     def __init__(self, case, results, origin, fclk_period, cycles):
         self.case = case
@@ -383,6 +392,7 @@ class Checker:
         self.origin = origin
         self.rx_period = 2.0 * fclk_period
         self.cycles = cycles
+        self.cut = ({}, {})
 
     def source_time(self, cycle):
         return self.origin + cycle * self.rx_period
@@ -434,6 +444,7 @@ class Checker:
         for line in received:
             line.expected = None
             line.span = None
+            line.cut_after = False
         position = 0
         index = 0
         exact_seen = 0
@@ -453,6 +464,10 @@ class Checker:
                     self.results.check(slack < 0 or abs(taken - count) <= slack, "tolerant",
                                        "link %d run at expected line %d: %d lines, expected %d +/- %d"
                                        % (link, index, taken, count, slack))
+                # The exact line before a run follows the run's rules, also
+                # when no received line falls in the run.
+                if position > 0 and received[position - 1].span is None:
+                    received[position - 1].span = (index, count)
                 for offset in range(taken):
                     self.check_tolerant(received[position + offset], link,
                                         "run at expected line %d, line %d of it" % (index, offset))
@@ -470,6 +485,19 @@ class Checker:
                 self.results.check(False, "exact", "link %d expected line %d: no line received" % (link, index))
                 index += 1
                 continue
+            # A cut-short line that did not leave the pins is passed over
+            # when the received line is the one after it.
+            if cut_short(line):
+                words = trimmed(received[position].words)
+                following = index + 1
+                if words != line.words and (following in runs or following == len(expected)
+                                            or words == expected[following].words):
+                    if position > 0:
+                        received[position - 1].cut_after = True
+                    self.cut[link][index] = "not sent"
+                    index += 1
+                    continue
+                self.cut[link][index] = "whole" if words == line.words else "broken"
             exact_seen += 1
             received[position].expected = line
             if self.check_exact(line, received[position], link, capture) and line.played is not None:
@@ -520,6 +548,18 @@ def run_line(first, count, offset, taken, total):
     else:
         index = max(last - 1, first)
     return min(max(index, 0), total - 1)
+
+
+def check_cut_short(results, case, cut):
+    """Both links send a cut-short line or neither does."""
+    for index in sorted(set(cut[0]) & set(cut[1])):
+        results.check(cut[0][index] == cut[1][index], "cut short",
+                      "expected line %d, cut short by an event, is %s on link 0 and %s on link 1"
+                      % (index, cut[0][index], cut[1][index]))
+    for link in (0, 1):
+        states = list(cut[link].values())
+        print("%s cut-short lines: link %d %d whole, %d not sent, %d broken"
+              % (case, link, states.count("whole"), states.count("not sent"), states.count("broken")))
 
 
 def check_skew(results, lines, periods):
@@ -604,6 +644,9 @@ def check_line_lengths(results, link, received, expected, capture, resets):
         results.check(length <= LONGEST_INTERVAL, "line length", "%s lasts %.1f tx cycles, longest allowed %d"
                       % (where, length, LONGEST_INTERVAL))
         if line.expected is None:
+            continue
+        if line.cut_after:
+            exempt += 1
             continue
         span = line.span or following.span
         rules = [interval_rule(line.expected)]
@@ -1236,6 +1279,7 @@ def main(argv=None):
     if intervals:
         print("%s line length: %d intervals from %.1f to %.1f tx cycles, %d exempt"
               % (args.case, len(intervals), min(intervals), max(intervals), exempt))
+    check_cut_short(results, args.case, checker.cut)
     if "levels_off" in settings:
         print("%s levels: not read in this run" % args.case)
     else:

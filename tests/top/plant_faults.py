@@ -197,6 +197,23 @@ def corrupt_line_word(folder, link):
     return capture.time(edge) if found else None
 
 
+def idle_line_word(folder, link):
+    """Replace the line word after the first LINE_SYNC with an idle word, as a line cut after its
+    sync word would leave it."""
+    capture = check.Capture(os.path.join(folder, "link%d.txt" % link))
+    for edge in sorted(capture.samples):
+        if capture.word(edge) == check.LINE_SYNC:
+            targets = {str(edge + 2), str(edge + 3)}
+            break
+    else:
+        return None
+    path = os.path.join(folder, "link%d.txt" % link)
+    lines = read_lines(path)
+    kept = [text for text in lines if not (text.split() and text.split()[0] in targets)]
+    write_lines(path, kept)
+    return capture.time(edge) if len(kept) < len(lines) else None
+
+
 # ============================================================================
 # Running the checker
 # ============================================================================
@@ -302,6 +319,13 @@ def main():
     corrupt_line_word(copy, 0)
     status, output = run_checker(case, vectors, copy)
     plants.expect("format", status, output, r"format: link 0 .*fails its CRC-8")
+
+    # bare: an idle word where the line word of a line belongs
+    copy = os.path.join(work, "bare")
+    copy_folder(perfect, copy)
+    idle_line_word(copy, 0)
+    status, output = run_checker(case, vectors, copy)
+    plants.expect("bare", status, output, r"format: link 0 .*line word 00000000 has LN 0 without PS")
 
     # exact against the simulation: the byte planted in a line that matched
     _, lines, _ = check.read_expected(os.path.join(vectors, "lines0.txt"))
