@@ -950,11 +950,11 @@ def live_decision(receiver, block):
     blanked = [item for item in descriptors
                if item.start < release and any(when == release and name == "blank" and value
                                                 for when, name, value in item.history)]
-    # The PIC of a line in a picture whose start was not recovered is the extractor's own guess.
+    # The PIC of a line whose picture start was lost or has no clean set is the extractor's guess.
     first = None
     if blanked:
         line = min(blanked, key=lambda item: item.start)
-        known = line.picture is not None and line.picture.known
+        known = line.picture is not None and line.picture.known and line.picture.clean
         first = (line.lc, line.state(release)["pic"] if known else None)
 
     whole = None

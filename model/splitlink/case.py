@@ -1089,8 +1089,16 @@ def played_lines(run):
 # ----------------------------------------------------------------------------
 
 EXTRACT_STATUS = 0x2100
+PICTURES = 0x2104
 PACKET_ERRORS = 0x2110
-PREDICTED_REGISTERS = {EXTRACT_STATUS: 0xF0, PACKET_ERRORS: 0xFFFFFFFF}
+BLANKED_PICTURES = 0x2118
+PREDICTED_REGISTERS = {EXTRACT_STATUS: 0xFFF0, PICTURES: 0xFFFFFFFF, PACKET_ERRORS: 0xFFFFFFFF,
+                       BLANKED_PICTURES: 0xFFFFFFFF}
+SLICE_FIELD = 0xF0
+PIC_FIELD = 0xFF00
+
+# counters that the model predicts, each cleared by a write, with the extractor's times of its counts
+COUNTER_TIMES = {PICTURES: "picture_times", PACKET_ERRORS: "error_times", BLANKED_PICTURES: "blanked_times"}
 
 # The extractor acts on a block up to a block time after the model's release
 # time, and a read samples its register shortly after the read's CYCLE.
@@ -1120,24 +1128,30 @@ def near(times, time):
 
 
 def register_value(case, run, action, time):
-    """(value, doubtful) of a predicted read in one receive run."""
+    """(value, mask, doubtful) of a predicted read in one receive run. The PIC of EXTRACT_STATUS
+    is left out where the model does not fix it or where it changes near the read."""
     if action.after_reset == "dec":
-        return 0, False
+        return 0, SLICE_FIELD if action.address == EXTRACT_STATUS else PREDICTED_REGISTERS[action.address], False
     extractor = run.receiver.extractor
     if action.address == EXTRACT_STATUS:
         slices = extractor.slices_at(time)
         changes = extractor.slice_changes(time - CHANGE_BEFORE_READ, time + CHANGE_AFTER_READ)
-        return (slices or 0) << 4, slices is None or bool(changes)
+        pic, fixed = extractor.pic_at(time)
+        mask = SLICE_FIELD
+        if fixed and not extractor.pic_changes(time - CHANGE_BEFORE_READ, time + CHANGE_AFTER_READ):
+            mask |= PIC_FIELD
+        return (slices or 0) << 4 | ((pic or 0) << 8 & mask), mask, slices is None or bool(changes)
 
-    # PACKET_ERRORS counts from the last write to it, which clears it, or the end of a dec reset
+    # a counter counts from the last write to it, which clears it, or the end of a dec reset
     start = max([case.startup] + [other.cycle for other in case.host
-                                  if other.kind == "write" and other.address == PACKET_ERRORS
+                                  if other.kind == "write" and other.address == action.address
                                   and other.cycle < time])
     cleared = reset_end(case, "dec", time)
     if cleared is not None and cleared > start:
         start = cleared
-    count = len([when for when in extractor.error_times if start < when <= time])
-    return count, near(extractor.error_times, start) or near(extractor.error_times, time)
+    times = getattr(extractor, COUNTER_TIMES[action.address])
+    count = len([when for when in times if start < when <= time])
+    return count, PREDICTED_REGISTERS[action.address], near(times, start) or near(times, time)
 
 
 def predict_registers(case, warnings):
@@ -1147,9 +1161,13 @@ def predict_registers(case, warnings):
             continue
         time = read_time(case, action)
         values = [register_value(case, run, action, time) for run in case.runs]
-        value, doubtful = values[0]
-        action.data, action.mask = value, PREDICTED_REGISTERS[action.address]
+        value, mask, doubtful = values[0]
+        if action.address == EXTRACT_STATUS and any(other & PIC_FIELD != value & PIC_FIELD
+                                                    or not other_mask & PIC_FIELD
+                                                    for other, other_mask, _ in values[1:]):
+            mask &= ~PIC_FIELD
+        action.data, action.mask = value & mask, mask
         if doubtful:
             warnings.append("read of 0x%04x at %d lies near a change of its value" % (action.address, time))
-        if any(other != value for other, _ in values[1:]):
+        if any(other & mask != value & mask for other, _, _ in values[1:]):
             warnings.append("read of 0x%04x at %d differs between the receive runs" % (action.address, time))

@@ -391,13 +391,16 @@ class Extractor:
         self.last_ln = None
         self.last_total = None
         self.next_slice = 0
-        self.previous_pic = None
+        self.pic_number = None
         self.previous_slices = 0
         self.packet_errors = 0
         self.error_times = []
         self.chunks_queued = 0
         self.bad_blocks = 0
         self.slice_history = [(-1e18, 0)]
+        self.pic_history = [(-1e18, 0, False)]
+        self.picture_times = []
+        self.blanked_times = []
         self.block_states = {}
         self.line_starts = []
         self.down_times = []
@@ -426,6 +429,28 @@ class Extractor:
 
     def slice_changes(self, first, last):
         return [when for when, _ in self.slice_history if first <= when <= last]
+
+    # picture number: the previous one plus one from a picture start, recovered or inferred,
+    # until the picture's parameter packet is taken, then the packet's PIC
+    def number_picture(self, time, pic, fixed):
+        self.pic_number = pic
+        if self.pic_history[-1][1:] != (pic, fixed):
+            self.pic_history.append((time, pic, fixed))
+
+    def pic_fixed(self):
+        return self.pic_history[-1][2]
+
+    def pic_at(self, time):
+        """(PIC, fixed) of the extractor at time."""
+        value = None
+        for when, pic, fixed in self.pic_history:
+            if when > time:
+                break
+            value = (pic, fixed)
+        return value
+
+    def pic_changes(self, first, last):
+        return [when for when, _, _ in self.pic_history if first <= when <= last]
 
     def new_picture(self, time):
         """A picture starts, recovered or inferred: the count so far becomes the previous one."""
@@ -470,6 +495,7 @@ class Extractor:
         self.waiting_clean = True
         self.hunting = True
         self.forget_lines(time)
+        self.number_picture(time, self.pic_number, False)
         self.last_lc = None
         self.log.append((time, "link up"))
 
@@ -489,6 +515,8 @@ class Extractor:
         if ps:
             picture = PictureState(self.next_pic(), lc, time)
             self.new_picture(time)
+            self.number_picture(time, picture.pic, self.pic_fixed())
+            self.picture_times.append(time)
             ln = 0
         elif picture is None:
             ln = 0
@@ -496,9 +524,10 @@ class Extractor:
             ln = self.last_ln + ((lc - self.last_lc) % f.LC_MODULUS)
             total = picture.params.total if picture.params else self.last_total
             if picture.known and total is not None and ln >= total:
-                picture = self.lose_picture(time, picture, lc)
+                whole = ln - total >= total
+                picture = self.lose_picture(time, picture, lc, whole)
+                picture.whole_lost = whole
                 start.inferred = True
-                picture.whole_lost = ln - total >= total
                 start.inferred_fixed = not picture.whole_lost
         self.picture = picture
         self.last_lc, self.last_ln = lc, ln
@@ -529,6 +558,8 @@ class Extractor:
         line.set(time, "blank", 1)
         picture = line.picture
         if picture is not None:
+            if not (picture.blanked or picture.blank_rest):
+                self.blanked_times.append(time)
             picture.blank_rest = True
             for descriptor in picture.lines:
                 if descriptor.start >= line.start:
@@ -536,16 +567,26 @@ class Extractor:
         self.log.append((time, "bad block %d blanks LC %d and the rest of its picture" % (number, line.lc)))
 
     def next_pic(self):
-        return (self.previous_pic + 1) & 0xFF if self.previous_pic is not None else 0
+        return (self.pic_number + 1) & 0xFF if self.pic_number is not None else 0
 
-    def lose_picture(self, time, picture, lc):
+    def lose_picture(self, time, picture, lc, whole):
+        """A picture start inferred from TOTAL starts a blanked picture with the next number. Past
+        a whole picture the extractor keeps no current picture and the number stays."""
         self.log.append((time, "LC %d continues past TOTAL, picture start lost" % lc))
         self.new_picture(time)
-        return PictureState(picture.pic, lc, time, known=False, blanked=True)
+        if whole:
+            return PictureState(picture.pic, lc, time, known=False, blanked=True)
+        lost = PictureState(self.next_pic(), lc, time, known=False, blanked=True)
+        self.number_picture(time, lost.pic, self.pic_fixed())
+        self.picture_times.append(time)
+        self.blanked_times.append(time)
+        return lost
 
     def blank_picture(self, time, picture, reason):
         if picture is None:
             return
+        if not (picture.blanked or picture.blank_rest):
+            self.blanked_times.append(time)
         picture.blanked = True
         for descriptor in picture.lines:
             descriptor.set(time, "blank", 1)
@@ -657,12 +698,13 @@ class Extractor:
             if not self.parameter_accepted(picture, header):
                 return
             picture.param_done = True
+            params, ok = f.parse_parameters(payload)
+            clean = f.parameters_clean(params, ok)
+            self.number_picture(time, header.pic, clean or (self.pic_fixed() and header.pic == picture.pic))
             picture.pic = header.pic
             for descriptor in picture.lines:
                 descriptor.set(time, "pic", header.pic)
-            self.previous_pic = header.pic
-            params, ok = f.parse_parameters(payload)
-            if f.parameters_clean(params, ok):
+            if clean:
                 picture.params = params
                 picture.clean = True
                 picture.slices = params.slices

@@ -270,6 +270,35 @@ def check_rule_three():
     assert any("continues past TOTAL" in message for _, message in case.runs[0].log)
 
 
+def check_rule_three_unclean():
+    """Rule 3 in a picture without a clean parameter set continues the line numbers from the TOTAL
+    of the last clean set: each lost start after such a picture is inferred, counted in PICTURES
+    and BLANKED_PICTURES and numbered one after the unclean picture, and the next picture is sent."""
+    unclean = [3, 6, 9, 12]
+    pictures = [{"repeat": 3}]
+    for _ in unclean:
+        pictures += [{"corrupt_pcrc": True}, {"repeat": 2}]
+    spec = {"seed": 26, "pictures": pictures + [{}], "channel": [
+        {"type": "codeword", "lane": lane, "codeword": 0, "at": {"picture": index + 1, "line": 0, "part": "timing"}}
+        for index in unclean for lane in range(fields.LANES)]}
+    case, expected = run_case(spec)
+    extractor = case.runs[0].receiver.extractor
+    starts = {start.lc: start for start in extractor.line_starts}
+    for index in unclean:
+        lost = case.source.pictures[index + 1].first_lc
+        assert lost not in starts and starts[lost + 1].inferred, index
+        assert not any(lines_of_picture(case, expected, index).values())
+        assert not any(lines_of_picture(case, expected, index + 1).values())
+        assert all(lines_of_picture(case, expected, index + 2).values())
+        inside = extractor.line_starts[extractor.line_starts.index(starts[lost + 1]) + 1].time
+        assert extractor.pic_at(inside) == (case.source.pictures[index + 1].pic, True), index
+    first = case.source.lines[case.source.pictures[3].first_line]
+    cleared = case.runs[0].receiver.release_cycle(first.block) - 100
+    assert len([time for time in extractor.picture_times if time > cleared]) == 13
+    assert len([time for time in extractor.blanked_times if time > cleared]) == 8
+    return extractor
+
+
 def check_rule_four():
     spec = {"seed": 24, "pictures": [{"repeat": 1}, {"corrupt_pcrc": True}, {"repeat": 2}]}
     case, expected = run_case(spec)

@@ -440,12 +440,12 @@ REGISTER_CASE = {
 
 
 def check_register_values():
-    """EXTRACT_STATUS[7:4] follows the picture's slice count and PACKET_ERRORS counts the
-    refusals since it was last cleared by a write."""
+    """EXTRACT_STATUS[7:4] follows the picture's slice count, [15:8] its PIC, and PACKET_ERRORS
+    counts the refusals since it was last cleared by a write."""
     case = scenario.from_spec(REGISTER_CASE)
     expected = scenario.simulate(case, vary=False)
     reads = [(action.address, action.data, action.mask) for action in case.host if action.predicted]
-    assert reads == [(0x2100, 0x80, 0xF0), (0x2110, 3, 0xFFFFFFFF), (0x2100, 0x40, 0xF0),
+    assert reads == [(0x2100, 0x80, 0xFFF0), (0x2110, 3, 0xFFFFFFFF), (0x2100, 0x140, 0xFFF0),
                      (0x2110, 3, 0xFFFFFFFF)], reads
     assert not expected.warnings, expected.warnings
     return reads

@@ -57,6 +57,10 @@ def test_rule_three_lost_picture_start():
     checks.check_rule_three()
 
 
+def test_rule_three_without_clean_set():
+    checks.check_rule_three_unclean()
+
+
 def test_rule_four_parameter_packet():
     checks.check_rule_four()
 

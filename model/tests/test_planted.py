@@ -303,12 +303,26 @@ def state_at_four_slices(self, time):
     return state
 
 
-def lose_picture_keeping_previous(self, time, picture, lc):
+def lose_picture_keeping_previous(self, time, picture, lc, whole):
     self.slice_count(time, 0)
     return receive.PictureState(picture.pic, lc, time, known=False, blanked=True)
 
 
-def lose_picture_keeping_count(self, time, picture, lc):
+def lose_picture_keeping_count(self, time, picture, lc, whole):
+    return receive.PictureState(picture.pic, lc, time, known=False, blanked=True)
+
+
+def line_start_own_total(self, time, word, block, pin, line_start=receive.Extractor.line_start):
+    """Line numbers continued only from the TOTAL of the picture's own clean set."""
+    kept = self.last_total
+    if self.picture is not None and self.picture.params is None:
+        self.last_total = None
+    line_start(self, time, word, block, pin)
+    self.last_total = kept
+
+
+def lose_picture_unnumbered(self, time, picture, lc, whole):
+    self.new_picture(time)
     return receive.PictureState(picture.pic, lc, time, known=False, blanked=True)
 
 
@@ -357,7 +371,11 @@ PLANTED = [
     ("rule 1 removed", checks.check_rule_one, receive.Extractor, "blank_rest", lambda *args: None),
     ("rule 2 removed", checks.check_rule_two, receive.Extractor, "blank_picture", lambda *args: None),
     ("rule 3 removed", checks.check_rule_three, receive.Extractor, "lose_picture",
-     lambda self, time, picture, lc: picture),
+     lambda self, time, picture, lc, whole: picture),
+    ("rule 3 only with the picture's own TOTAL", checks.check_rule_three_unclean, receive.Extractor, "line_start",
+     line_start_own_total),
+    ("inferred start neither numbered nor counted", checks.check_rule_three_unclean, receive.Extractor,
+     "lose_picture", lose_picture_unnumbered),
     ("rule 4 removed", checks.check_rule_four, receive.Extractor, "blank_picture", lambda *args: None),
     ("clock stops ignored", checks.check_clock_loss, receive, "receive_windows", ignore_stops),
     ("consecutive limit", checks.check_consecutive_uncorrectable, receive, "CONSECUTIVE_LIMIT", 10000),
