@@ -103,13 +103,20 @@ SLICE 0 to n / 2 - 1.
 3.2 Exact and Tolerant Lines
 ----------------------------
 
-An exact line must match word for word. A tolerant line is blanked, and only its format is
-checked: LINE_SYNC, a line word with a correct LCRC, the HALF bit of the link, BLANK set and no
-packet. The lines of a run are all tolerant, and the observed number of lines between the exact
-line before the run and the exact line after it must lie within COUNT - SLACK and COUNT + SLACK.
-A run with SLACK -1 is the first run, which depends on when the testbench releases the tx reset,
-or the last run, which ends with the simulation. The testbench aligns each run by trying the
-allowed counts until the next exact line matches.
+An exact line must match word for word. A tolerant line is blanked, and only its format is checked:
+LINE_SYNC, a line word with a correct LCRC, the HALF bit of the link, BLANK set and no packet. The
+line word of every received line must also have PS set exactly when its LN is 0, so an idle word
+sent in place of a line word fails on either link. The lines of a run are all tolerant, and the
+observed number of lines between the exact line before the run and the exact line after it must lie
+within COUNT - SLACK and COUNT + SLACK. A run with SLACK -1 is the first run, which depends on when
+the testbench releases the tx reset, or the last run, which ends with the simulation. The testbench
+aligns each run by trying the allowed counts until the next exact line matches.
+
+A freewheeled line that an event ends, whose NEXT is ``irregular``, leaves the pins whole up to its
+line word or not at all (specification, section 4.6). When such a line is exact and the received
+line matches the line after it instead, the line is taken as not sent, and the length of the line
+before it is exempt. Both links must send it or leave it out alike, and the checker reports how
+many such lines each link sent whole, left out or sent broken.
 
 3.3 Timing
 ----------
@@ -160,11 +167,11 @@ reference. The model refuses a case in which a line of the nominal run or of a v
 7) breaks its own range.
 
 Outside the tolerant runs the lines match one to one, and the length of each received line is
-checked against its own record. Inside a run the received lines do not match the listed ones one
-to one. The length of every received line of the run, and of the exact line before it, must then
-lie within the range of at least one line from the exact line before the run to the last line of
-the run. When one of these lines is irregular or reset, one length of the run may lie outside
-every range.
+checked against its own record. Inside a run the received lines do not match the listed ones one to
+one. The length of every received line of the run, and of the exact line before it, must then lie
+within the range of at least one line from the exact line before the run to the last line of the
+run, also when no received line falls in the run. When one of these lines is irregular or reset, one
+length of the run may lie outside every range.
 
 3.4 Diagnostics Expectations
 ----------------------------
@@ -195,7 +202,8 @@ capture_expect NAME anchor TAG                  The capture was triggered by TRI
 capture_expect NAME first_affected LC PIC       Its bad block makes line LC of picture PIC the
                                                 first affected line (``none``, no line started).
                                                 PIC is ``-`` for a line whose picture start was
-                                                not recovered, whose PIC the extractor guesses
+                                                not recovered or whose picture has no clean
+                                                parameter set, whose PIC the extractor guesses
 capture_expect NAME whole_picture RULE LC       Its bad block blanks the picture whose first
                                                 started line is LC entirely, by blanking rule
                                                 RULE (2 or 3), or no picture (``none``)
@@ -445,14 +453,14 @@ the two the device does is not settled, and the queue rows must give the same ou
 
 A picture specification holds width (256), height (6), total (8), slices (4 or 8, default 4), chunk
 ([48, 200], the range of chunk lengths in bytes, within 1 to 3,840 / slices), line_period (896/3, in
-columns), pause_lines_after (0, line periods without line starts after the picture), corrupt_pcrc
-(false), bpp (128), spread (false, spread the packets of a line evenly over its blocks), packed
-(false, no gap beat between the packets of a line, so the first chunk of a picture follows its
-parameter packet at once) and lag (0, packet beats left free after the line's timing beat before
-its first packet). The parameter set carries SLICES = slices, SWIDTH = width / slices and CHUNK =
-the largest length of the range. In a picture group, first_lc and first_pic (unset) give the line
-count and picture number of the group's first picture, so the source's counts jump there as at a
-source restart, and the pictures after it count on from them.
+columns), pause_lines_after (0, line periods without line starts after the picture, an exact
+fraction as the line period), corrupt_pcrc (false), bpp (128), spread (false, spread the packets of
+a line evenly over its blocks), packed (false, no gap beat between the packets of a line, so the
+first chunk of a picture follows its parameter packet at once) and lag (0, packet beats left free
+after the line's timing beat before its first packet). The parameter set carries SLICES = slices,
+SWIDTH = width / slices and CHUNK = the largest length of the range. In a picture group, first_lc
+and first_pic (unset) give the line count and picture number of the group's first picture, so the
+source's counts jump there as at a source restart, and the pictures after it count on from them.
 
 The keys of the following table make a picture break a receive rule on purpose. The source still
 sends slices chunks on every active line in slice order, whatever the parameter set says, and every
@@ -529,23 +537,31 @@ frame and its margin, 1,169 rx cycles.
 A ``read`` whose ``expect`` is ``"model"`` takes its expected value and mask from the model's
 nominal run. The registers that the model predicts are given in the following table.
 
-=============== ====== ===========================================================================
-Register        Mask   Expected value
-=============== ====== ===========================================================================
-EXTRACT_STATUS  0xF0   Slice count of the extractor's current picture in bits 7:4, 4 or 8 once
-                       its clean parameter set is taken, and 0 from a picture start, recovered
-                       or inferred from TOTAL, until then, without a current picture and while
-                       the link is down
-PACKET_ERRORS   all    Invalid headers and chunks refused or out of order in a picture being
-                       queued, since the previous read of PACKET_ERRORS or the end of the last dec
-                       reset
-=============== ====== ===========================================================================
+================ ====== ==========================================================================
+Register         Mask   Expected value
+================ ====== ==========================================================================
+EXTRACT_STATUS   0xFFF0 Slice count of the extractor's current picture in bits 7:4, 4 or 8 once
+                        its clean parameter set is taken, and 0 from a picture start, recovered
+                        or inferred from TOTAL, until then, without a current picture and while
+                        the link is down. The extractor's PIC in bits 15:8, the previous PIC plus
+                        one from each picture start, recovered or inferred, until the picture's
+                        parameter packet is taken, then the packet's PIC
+PICTURES         all    Picture starts, recovered or inferred from TOTAL, since the last write
+                        of PICTURES or the end of the last dec reset
+PACKET_ERRORS    all    Invalid headers and chunks refused or out of order in a picture being
+                        queued, since the last write of PACKET_ERRORS or the end of the last dec
+                        reset
+BLANKED_PICTURES all    Pictures that have had a line blanked since the last write of
+                        BLANKED_PICTURES or the end of the last dec reset
+================ ====== ==========================================================================
 
 The extractor acts on a block up to a block time after the model's release of it, so the command
-fails when the value changes within 1,200 rx cycles before such a read or 300 after it, for
-PACKET_ERRORS also around the read that it counts from, and when the varied runs of section 7
-predict another value. A read in the first cycle after a dec reset expects zero from both. Any
-other register with ``"model"`` stops the command with an error.
+fails when the value changes within 1,200 rx cycles before such a read or 300 after it, for a
+count also around the write that it counts from, and when the varied runs of section 7 predict
+another value. The PIC of EXTRACT_STATUS is left out of the mask instead where it changes that
+close to the read or differs between the runs, and where no clean parameter set fixes it since
+link-up. A read in the first cycle after a dec reset expects zero from all four, the PIC left out.
+Any other register with ``"model"`` stops the command with an error.
 
 5.1 Playback
 ------------
@@ -763,6 +779,14 @@ pause_medium                 B8     A pause of 20 line periods (85 µs), a blank
                                     wait of 7,600 tx cycles and freewheeled lines after it
 pause_long                   B8     A pause of 40 line periods (171 µs), longer than the trail,
                                     freewheeled from the expected start
+return_cut_short             --     Pictures of 300-column lines, each followed by a pause of
+                                    3,808 or 3,809 columns, so that the first event after the
+                                    pause is due 16 or 18 tx cycles after the freewheeled line
+                                    that follows the blank line at the longest wait. Eight
+                                    returns, two of them 16 tx cycles apart at the pins
+return_cut_short_sweep       --     The returns of return_cut_short with the event due from 4 tx
+                                    cycles before to 40 after the freewheeled line starts, in
+                                    steps of 2 up and then down (full list only)
 source_pause                 B8     Pauses of 6, 20 and 40 line periods (26 µs, 85 µs and 171 µs)
                                     in one run of 8-line pictures
 mode_longer                  D1     Three pictures of 303-column lines, then three of 606 columns
@@ -892,6 +916,12 @@ diag_capture_lost_start      --     8-line pictures. A picture start lost in eve
                                     TOTAL and without a current picture, and 8 around them, and a
                                     capture in each stretch records slice count 0, the first also
                                     the previous count 8
+rule3_unclean_total          --     8-line pictures of 4.267 µs lines. Every third picture from
+                                    the fourth fails PCRC, and the start of the picture after it
+                                    is lost in every lane, so rule 3 continues the line numbers
+                                    from the TOTAL of the last clean set. PICTURES,
+                                    BLANKED_PICTURES and EXTRACT_STATUS with its PIC are read, and
+                                    a capture of the second loss records the inferred next start
 diag_capture_now             --     8-line pictures with scattered errors and a capture triggered
                                     by TRIGGER_NOW half a block after a line start. Two blocks
                                     before the anchor block and one after are read back and
