@@ -206,6 +206,7 @@ def check_round_trip(case, expected):
             assert words[0] == fields.LINE_SYNC
             assert fields.line_word_ok(words[1])
             assert (words[1] >> 14) & 1 == half
+            assert bool(words[1] >> 13 & 1) == (words[1] & 0xFFF == 0)
         if not line.sent:
             continue
         for slice_index, (payload, _, _) in line.state["chunks"].items():
@@ -267,6 +268,35 @@ def check_rule_three():
     assert not any(lines_of_picture(case, expected, 2).values())
     assert all(lines_of_picture(case, expected, 3).values())
     assert any("continues past TOTAL" in message for _, message in case.runs[0].log)
+
+
+def check_rule_three_unclean():
+    """Rule 3 in a picture without a clean parameter set continues the line numbers from the TOTAL
+    of the last clean set: each lost start after such a picture is inferred, counted in PICTURES
+    and BLANKED_PICTURES and numbered one after the unclean picture, and the next picture is sent."""
+    unclean = [3, 6, 9, 12]
+    pictures = [{"repeat": 3}]
+    for _ in unclean:
+        pictures += [{"corrupt_pcrc": True}, {"repeat": 2}]
+    spec = {"seed": 26, "pictures": pictures + [{}], "channel": [
+        {"type": "codeword", "lane": lane, "codeword": 0, "at": {"picture": index + 1, "line": 0, "part": "timing"}}
+        for index in unclean for lane in range(fields.LANES)]}
+    case, expected = run_case(spec)
+    extractor = case.runs[0].receiver.extractor
+    starts = {start.lc: start for start in extractor.line_starts}
+    for index in unclean:
+        lost = case.source.pictures[index + 1].first_lc
+        assert lost not in starts and starts[lost + 1].inferred, index
+        assert not any(lines_of_picture(case, expected, index).values())
+        assert not any(lines_of_picture(case, expected, index + 1).values())
+        assert all(lines_of_picture(case, expected, index + 2).values())
+        inside = extractor.line_starts[extractor.line_starts.index(starts[lost + 1]) + 1].time
+        assert extractor.pic_at(inside) == (case.source.pictures[index + 1].pic, True), index
+    first = case.source.lines[case.source.pictures[3].first_line]
+    cleared = case.runs[0].receiver.release_cycle(first.block) - 100
+    assert len([time for time in extractor.picture_times if time > cleared]) == 13
+    assert len([time for time in extractor.blanked_times if time > cleared]) == 8
+    return extractor
 
 
 def check_rule_four():
@@ -625,6 +655,25 @@ def check_wait_limit():
                                                                           lines[last + 1:following + 2])]
     assert kinds == ["mode", "period", "period", "irregular", "period"]
     assert not timing.length_faults(lines)
+
+
+def check_pause_in_columns():
+    """A pause given as a fraction of a line period: 3,808 columns after 300-column lines put the
+    next picture's event 16 tx cycles after the freewheeled line that follows the blank line at
+    the longest wait."""
+    spec = {"seed": 3, "defaults": {"line_period": 300},
+            "pictures": [{"pause_lines_after": "7616/600"}, {}]}
+    case, expected = run_case(spec)
+    starts = [line.column for line in case.source.lines]
+    assert starts[8] - starts[7] == 300 + 3808
+    lines = expected.lines
+    following = next(n for n, line in enumerate(lines) if line.event is not None and line.event.lc == 8)
+    cut, blank, last = lines[following - 1], lines[following - 2], lines[following - 3]
+    assert [cut.how, blank.how, last.how] == ["freewheel", "wait limit", "event"]
+    assert blank.start - last.start == MAX_WAIT
+    assert cut.start - blank.start == 600
+    assert lines[following].start - cut.start == 16
+    assert timing.interval_rule(cut, lines[following])[0] == "irregular"
 
 
 def check_pause_beyond_trail():
