@@ -181,6 +181,9 @@ UNCORRECTABLE SLACK WINDOW                      and the three counts) holds wind
                                                 SLACK
 histogram LANE BIN NAME COUNT SLACK             Bin BIN of LANE read under NAME holds COUNT within
                                                 SLACK
+counter LANE REGISTER NAME COUNT SLACK          The decoder counter REGISTER (``codewords``,
+                                                ``corrected`` or ``uncorrectable``) of LANE read
+                                                under NAME holds COUNT within SLACK
 capture NAME                                    The read repeat frames NAME0 to NAME3 hold the
                                                 entries of lanes 0 to 3, to be recomputed
 capture_expect NAME block TAG F0 F1 F2 F3 C...  The recompute of NAME finds a complete block with
@@ -208,9 +211,18 @@ capture_expect NAME REGISTER VALUE MASK         The record register REGISTER, lo
 =============================================== ==================================================
 
 A verdict is counted at the pin time of column 254 of the block two blocks later, and a host
-access 40 rx cycles after its CYCLE. Codewords whose verdict lies within 1,000 rx cycles of a
-window edge, a clear or a read make up the slack. The model refuses a meter set for which such a
-codeword was corrected or flagged, or whose read of METER_NUMBER lies that close to a window edge.
+access 40 rx cycles after its CYCLE. A link-down flushes the decoders and the rest of every
+deframer's super-block, so a block whose super-block header reached the pins before the link-down
+and whose verdict lies after it is not counted. After the flush the decoders take the stream
+again, also while the cause of the link-down is held (specification, section 5.1), and a held
+cause may flush them again when it ends. Codewords whose verdict lies within 1,000 rx cycles of a
+window edge, a clear or a read make up the slack, and so do those of every block that a flush may
+or may not have reached. Such a block has its header or its verdict within 600 rx cycles of a
+link-down, or is in the deframers or decoders within 600 rx cycles of the end of a held cause. A
+counter counts from the end of the last dec reset or the last write to it, and only a CODEWORDS
+read takes a slack. The model refuses a meter set or a counter read for which a codeword of the
+slack was corrected or flagged, and a meter set whose read of METER_NUMBER lies within 1,000 rx
+cycles of a window edge.
 
 The model predicts the whole record from its nominal run. The lane fields come from every lane's
 decoded bad block. The extractor state is that of the model's extractor as it starts the bad
@@ -311,12 +323,16 @@ write_bulk CYCLE ADDRESS ENTRY COUNT           The words on the next COUNT lines
 read_bulk CYCLE ADDRESS ENTRY COUNT NAME       The COUNT words that reads of ADDRESS from ENTRY
                                                on would return, taken from the memory at rx
                                                cycle CYCLE and logged under NAME
+pin CYCLE NAME VALUE                           Sample the output NAME (host_irq_n, link_up,
+                                               blank_active or picture_sync) at rx cycle CYCLE
+                                               and expect VALUE
 end                                            Last record
 ============================================== ====================================================
 
 Each data line of a write repeat frame holds one word as 8 hexadecimal digits. STATUS is the SPI
 status byte of the interface document, section 2. An access in the first cycle after a reset ends
-is served normally, so every access of the cases expects 0x80. A logged read and a repeat frame
+is served normally, so such an access expects 0x80, and an access to a domain in reset or without
+its clock expects 0x82 (interface document, section 3). A logged read and a repeat frame
 check nothing but the dummy bytes of the frame, and the checker compares what they returned with
 the model (section 4.3). A repeat frame returns no status, so the model follows it with a read of
 BUS_STATUS that expects no new error count.
@@ -327,13 +343,18 @@ testbench moves the words directly between the script and the RTL's memory array
 takes no bus time, and the model leaves the bus free for one write frame after the record. Only
 the top-level and coverage builds reach the arrays, so any other build fails a bulk record.
 
+A pin record checks the level of one sideband output of the interface document, section 1, that
+no register shows, such as host_irq_n while an enabled event is pending. It takes no bus time, and
+a sample that the run does not reach fails the case.
+
 4.2 Timing
 ----------
 
 The CYCLE of a write, read or logged read is the rx cycle at which the access is issued, which is
 the last data bit of a write and the last address bit of a read. The CYCLE of a repeat frame is
 the rx cycle at which spi_cs_n falls. A reset record is made of two CONTROL writes, issued at CYCLE
-and at the end of LENGTH, and the accesses after that reset follow the second write at once.
+and at the end of LENGTH. The accesses whose CYCLE lies between the two writes run between them,
+and the accesses after that reset follow the second write at once.
 
 The SPI clock runs at 10 MHz, 14 rx cycles a bit. A frame is followed by 150 ns with spi_cs_n
 high, so frames take the times given in the following table.
@@ -519,12 +540,14 @@ packet_hcrc      ``at`` (a packet header): the HCRC is inverted before encoding,
 ================ ================================================================================
 
 Host actions are ``reset`` (``domain``, ``cycles``, ``at``), ``write`` (``address``, ``data``,
-``at``) and ``read`` (``address``, ``expect``, ``mask``, and ``at`` or ``after_reset``), and the
-actions of the field diagnostics in section 5.1. The reset domains are rx, dec, tx and ctl, and
-``link`` for the host's link reset bit of CONTROL, whose ``cycles`` count rx cycles. The link reset
-takes the link down also while playback is on, and playback goes on through it. A reset other than
-ctl is made of two CONTROL writes (section 4.2), so the command refuses one shorter than a write
-frame and its margin, 1,169 rx cycles.
+``status``, ``at``), ``read`` (``address``, ``expect``, ``mask``, ``status``, and ``at`` or
+``after_reset``) and ``pin`` (``pin``, ``expect``, ``at``), and the actions of the field
+diagnostics in section 5.1. The ``status`` of an access is 0x80 unless given, and a ``pin`` action
+writes a pin record (section 4.1). The reset domains are rx, dec, tx and ctl, and ``link`` for the
+host's link reset bit of CONTROL, whose ``cycles`` count rx cycles. The link reset takes the link
+down also while playback is on, and playback goes on through it. A reset other than ctl is made of
+two CONTROL writes (section 4.2), so the command refuses one shorter than a write frame and its
+margin, 1,169 rx cycles.
 
 A ``read`` whose ``expect`` is ``"model"`` takes its expected value and mask from the model's
 nominal run. The registers that the model predicts are given in the following table.
@@ -614,9 +637,10 @@ link down from the up state starts the write hold-off of the specification, sect
 link comes up again at the first super-block header more than 19,114.7 rx cycles later, which is
 within the lead of 48 fill blocks after a switch to playback.
 
-The host actions of the capture, meters and histograms are given in the following table. Writes
-are issued at the action's position. Reads are scheduled after the nominal run, back to back from
-the position, and ``name`` names the logged reads or the read repeat frames.
+The host actions of the capture, meters, histograms and decoder counters are given in the
+following table. Writes are issued at the action's position. Reads are scheduled after the nominal
+run, back to back from the position, and ``name`` names the logged reads or the read repeat
+frames.
 
 =============== ===================================================================================
 Action          Fields and effect
@@ -635,6 +659,8 @@ meter_window    ``at``, ``cycles``: METER_WINDOW written
 meter_read      ``at``, ``name`` (meter), ``lanes``: METER_NUMBER and the three counts of each lane
 histogram_clear ``at``, ``lanes``: HISTOGRAM_CLEAR written
 histogram_read  ``at``, ``name`` (histogram), ``lanes``, ``bins`` (0 to 9): the bins of each lane
+counter_read    ``at``, ``name`` (counter), ``lanes``, ``register`` (codewords, or corrected or
+                uncorrectable): CODEWORDS, CORRECTED or UNCORRECTABLE of each lane
 =============== ===================================================================================
 
 The trigger is the first block with an uncorrectable codeword that leaves the decoders more than

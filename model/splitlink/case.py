@@ -24,6 +24,8 @@ DEFAULT_REGISTERS = {0x300C: "period", 0x3010: "lines_per_picture"}
 OUTAGE_REACH = 4000
 ARRIVAL_SPREAD = 300
 HOLDOFF_SPREAD = (-200.0, 400.0)
+STATUS_DONE = 0x80
+PINS = ("host_irq_n", "link_up", "blank_active", "picture_sync")
 
 
 class CaseError(ValueError):
@@ -44,6 +46,7 @@ class HostAction:
     name: str = None
     count: int = 0
     predicted: bool = False
+    status: int = STATUS_DONE
 
 
 @dataclass
@@ -346,7 +349,7 @@ def played_cycle(case, position):
 # ----------------------------------------------------------------------------
 
 DIAG_ACTIONS = ("capture_arm", "capture_now", "capture_read", "meter_window", "meter_read",
-                "histogram_clear", "histogram_read")
+                "histogram_clear", "histogram_read", "counter_read")
 DIAG_LATENCY = playback.SWITCH_LATENCY
 
 
@@ -404,6 +407,14 @@ def clear_time(case, lane, time):
     return max([when for when in clears if when <= time], default=case.startup)
 
 
+def counter_clear_time(case, address, time):
+    """Last clear of a decoder counter before TIME: a write to it or the end of a dec reset."""
+    clears = [end for _, end in dec_resets(case)]
+    clears += [action.cycle + DIAG_LATENCY for action in case.host
+               if action.kind == "write" and action.address == address and action.cycle is not None]
+    return max([when for when in clears if when <= time], default=case.startup)
+
+
 def capture_entries(post, action, anchor=capture_model.DECODER_ENTRIES):
     """First entry and count of each lane's read-back: blocks_before blocks, the bad block and
     blocks_after blocks."""
@@ -436,7 +447,7 @@ def capture_pause(case):
             add_pause(case, start, length)
 
 
-def capture_trigger(case, run, arm):
+def capture_trigger(case, run, arm, warnings):
     """First block with an uncorrectable codeword leaving the decoders after the arm."""
     if not bool(arm.get("uncorrectable", True)):
         return None, None
@@ -445,6 +456,9 @@ def capture_trigger(case, run, arm):
     for item in meters.verdicts(receiver, dec_resets(case)):
         leave = receiver.column_cycle(item.block + 2, 0)
         if any(item.flags) and leave > arm + DIAG_LATENCY + meters.EDGE_CYCLES:
+            if item.doubtful:
+                warnings.append("bad block %d of lane %d lies so near a flush of the decoders that it may "
+                                "not trigger the capture" % (item.block, item.lane))
             return item.block, leave
     return None, None
 
@@ -481,6 +495,19 @@ def plan_diagnostics(case, run, warnings):
                     warnings.append("meter read %s of lane %d lies near a window edge" % (name, lane))
                 case.diag.append("meter %d %s %d %d %d %d %d" % (lane, name, result.codewords, result.corrected,
                                                                  result.uncorrectable, result.slack, result.window))
+        elif kind == "counter_read":
+            register = action.get("register", "codewords")
+            if register not in meters.DECODER_COUNTERS:
+                raise CaseError("counter_read of unknown register %r" % register)
+            for lane in lanes:
+                address = meters.counter_address(register, lane)
+                read = bus.read_log(address, name)
+                count, slack, doubtful = meters.counter(items, lane, register,
+                                                        counter_clear_time(case, address, read), read)
+                if doubtful:
+                    warnings.append("%s read %s of lane %d lies near a corrected or flagged codeword"
+                                    % (register, name, lane))
+                case.diag.append("counter %d %s %s %d %d" % (lane, register, name, count, slack))
         elif kind == "histogram_read":
             bins = action.get("bins", list(range(meters.HISTOGRAM_BINS)))
             for lane in lanes:
@@ -503,7 +530,7 @@ def plan_capture(case, run, arm, action, bus, name, lanes, warnings):
     receiver = run.receiver
     if arm is None:
         raise CaseError("capture_read without capture_arm")
-    block, leave = capture_trigger(case, run, arm)
+    block, leave = capture_trigger(case, run, arm, warnings)
     now = first_now(case, arm, action)
     if now is not None and block is not None:
         report = leave + 2 * (capture_model.DECODER_ENTRIES - 2 * f.BLOCK_COLUMNS) - capture_model.RING_LEAD
@@ -914,12 +941,18 @@ def make_host(case):
         elif kind in ("read", "write"):
             action = HostAction(kind, address=parse_number(item["address"]),
                                 data=parse_number(item.get("data", item.get("expect", 0))),
-                                mask=parse_number(item.get("mask", 0xFFFFFFFF)))
+                                mask=parse_number(item.get("mask", 0xFFFFFFFF)),
+                                status=parse_number(item.get("status", STATUS_DONE)))
             if "after_reset" in item:
                 action.after_reset = item["after_reset"]
             else:
                 action.cycle = int(round(resolve_cycle(case, item["at"])))
             case.host.append(action)
+        elif kind == "pin":
+            if item.get("pin") not in PINS:
+                raise CaseError("pin sample of %r, not one of %s" % (item.get("pin"), ", ".join(PINS)))
+            case.host.append(HostAction("pin", int(round(resolve_cycle(case, item["at"]))), name=item["pin"],
+                                        data=int(item["expect"])))
         else:
             raise CaseError("unknown host item %r" % kind)
 

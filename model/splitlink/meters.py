@@ -24,6 +24,15 @@ MIN_WINDOW = 256
 EDGE_CYCLES = 1000
 RX_PER_DEC = f.RX_MHZ / f.DEC_MHZ
 
+# A link-down flushes the decoders and the rest of every deframer's super-block, and a held
+# cause may flush them again when it ends. A block is lost when its super-block header came
+# before the flush and its column 254 leaves after it. The flush lands within FLUSH_MARGIN of
+# the model's time of the cause, so a block that close to it on either side is doubtful.
+FLUSH_MARGIN = 600
+
+DECODER_COUNTERS = {"codewords": 0x2004, "corrected": 0x2008, "uncorrectable": 0x200C}
+COUNTER_STRIDE = 0x40
+
 
 @dataclass
 class Verdict:
@@ -32,15 +41,57 @@ class Verdict:
     block: int
     flags: list               # uncorrectable flag of codewords 0 to 3
     corrected: list           # symbols corrected in codewords 0 to 3
+    doubtful: bool = False    # a flush near it may have discarded the block
 
     def bins(self):
         return [9 if failed else count for failed, count in zip(self.flags, self.corrected)]
 
 
+def flushes(receiver):
+    """(time, kind) of every flush of the decoders: "down" at each link-down, "switch" at a
+    switch of playback, whose stream starts only after the flush, and "maybe" where a link-down
+    has no cause of its own or a held cause ends."""
+    out = []
+    for time, message in receiver.log:
+        if not message.startswith("link down: "):
+            continue
+        cause = message[len("link down: "):]
+        if cause.startswith("playback"):
+            out.append((time, "switch"))
+        else:
+            out.append((time, "maybe" if cause == "missing data" else "down"))
+    events = receiver.events
+    ends = [end for _, end, cause in events.force_downs if cause != "dec reset"]
+    ends += [start + length for start, length in events.stops + events.rx_resets]
+    return out + [(end, "maybe") for end in ends]
+
+
+def flush_fate(header, time, flush_list):
+    """"lost", "doubtful" or None for a block whose super-block header reached the pins at
+    HEADER and whose verdict lies at TIME."""
+    fate = None
+    for when, kind in flush_list:
+        if kind == "switch":
+            if header >= when or time < when - FLUSH_MARGIN:
+                continue
+            if time > when + FLUSH_MARGIN:
+                return "lost"
+            fate = "doubtful"
+            continue
+        if header > when + FLUSH_MARGIN or time < when - FLUSH_MARGIN:
+            continue
+        if kind == "down" and header < when - FLUSH_MARGIN and time > when + FLUSH_MARGIN:
+            return "lost"
+        fate = "doubtful"
+    return fate
+
+
 def verdicts(receiver, dec_resets=()):
-    """Every block that a decoder finished, with the time of its column 254 leaving."""
+    """Every block that a decoder finished, with the time of its column 254 leaving. Blocks
+    that a flush discarded are left out, and those it may have discarded are marked."""
     out = []
     played = receiver.playback
+    flush_list = flushes(receiver)
     for (lane, block), decoded in receiver.decoded.items():
         index = block // f.BLOCKS
         if index not in receiver.lanes[lane]:
@@ -54,8 +105,11 @@ def verdicts(receiver, dec_resets=()):
         time = receiver.column_cycle(block + 2, f.BLOCK_COLUMNS - 1)
         if any(first <= time <= last + 3 * f.SB_RX_CYCLES for first, last in dec_resets):
             continue
+        fate = flush_fate(start, time, flush_list)
+        if fate == "lost":
+            continue
         out.append(Verdict(time, lane, block, [bool(flag) for flag in decoded.uncorrectable],
-                           [int(count) for count in decoded.corrected]))
+                           [int(count) for count in decoded.corrected], fate == "doubtful"))
     out.sort(key=lambda item: (item.time, item.lane))
     return out
 
@@ -93,7 +147,8 @@ def meter_set(items, lane, start, length, read):
         return MeterSet(0, 0, 0, 0, 0, doubtful)
     first, last = start + (number - 1) * span, start + number * span
     inside = [item for item in items if item.lane == lane and first <= item.time < last]
-    edges = [item for item in items if item.lane == lane and (near(item, first) or near(item, last))]
+    edges = [item for item in items if item.lane == lane and (near(item, first) or near(item, last)
+                                                               or item.doubtful and first <= item.time < last)]
     doubtful = doubtful or any(any(item.flags) or any(item.corrected) for item in edges)
     return MeterSet(number, 4 * len(inside), sum(c for item in inside for c, bad in zip(item.corrected, item.flags)
                                                  if not bad),
@@ -111,7 +166,7 @@ def histogram(items, lane, clear, read):
     for item in items:
         if item.lane != lane:
             continue
-        edge = near(item, clear) or near(item, read)
+        edge = near(item, clear) or near(item, read) or item.doubtful and clear < item.time < read
         if clear < item.time < read or edge:
             for value in item.bins():
                 if edge:
@@ -119,3 +174,28 @@ def histogram(items, lane, clear, read):
                 if clear < item.time < read:
                     counts[value] += 1
     return counts, slack
+
+
+# ----------------------------------------------------------------------------
+# Decoder counters
+# ----------------------------------------------------------------------------
+
+def counter_address(register, lane):
+    return DECODER_COUNTERS[register] + COUNTER_STRIDE * lane
+
+
+def counter(items, lane, register, clear, read):
+    """(count, slack, doubtful) of the decoder counter REGISTER of one lane from CLEAR to READ.
+    Only the codeword count takes a slack, so a corrected or flagged codeword in doubt makes
+    the read doubtful."""
+    inside = [item for item in items if item.lane == lane and clear < item.time < read]
+    edges = [item for item in items if item.lane == lane and (near(item, clear) or near(item, read)
+                                                               or item.doubtful and clear < item.time < read)]
+    doubtful = any(any(item.flags) or any(item.corrected) for item in edges)
+    if register == "codewords":
+        return 4 * len(inside), 4 * len(edges), False
+    if register == "corrected":
+        count = sum(c for item in inside for c, bad in zip(item.corrected, item.flags) if not bad)
+    else:
+        count = sum(sum(item.flags) for item in inside)
+    return count, 0, doubtful

@@ -108,11 +108,13 @@ def write_host(path, case, command):
                           % (when, action.address, action.data, action.count, action.name))
             elif action.kind == "read_log":
                 out.write("read_log %s 0x%04x %s\n" % (when, action.address, action.name))
+            elif action.kind == "pin":
+                out.write("pin %s %s %d\n" % (when, action.name, action.data))
             elif action.kind == "write":
-                out.write("write %s 0x%04x 0x%08x 0x80\n" % (when, action.address, action.data))
+                out.write("write %s 0x%04x 0x%08x 0x%02x\n" % (when, action.address, action.data, action.status))
             else:
-                out.write("read %s 0x%04x 0x%08x 0x%08x 0x80\n"
-                          % (when, action.address, action.data, action.mask))
+                out.write("read %s 0x%04x 0x%08x 0x%08x 0x%02x\n"
+                          % (when, action.address, action.data, action.mask, action.status))
         out.write("end\n")
 
 

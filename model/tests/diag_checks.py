@@ -591,3 +591,55 @@ def check_meter_windows_add_up():
     assert sum(number * count for number, count in enumerate(counts[:9])) == \
         sum(sum(item.corrected) for item in inside if item.lane == 1)
     return total
+
+
+# ----------------------------------------------------------------------------
+# Decoders through a held link-down cause
+# ----------------------------------------------------------------------------
+
+# 8-line pictures with a link reset or tx reset held for 100 us from just after
+# the start of picture 3, and lane 0 CODEWORDS read near the end of the hold.
+HELD_AT = {"picture": 3, "line": 0, "part": "start", "offset_cycles": 202}
+HELD_CYCLES = 14000
+HELD_READ = 12000
+
+
+def held_spec(domain):
+    read_at = dict(HELD_AT, offset_cycles=HELD_AT["offset_cycles"] + HELD_READ)
+    return {"seed": 3001, "defaults": {"total": 8, "height": 6}, "pictures": [{"repeat": 10}],
+            "host": [{"type": "reset", "domain": domain, "cycles": HELD_CYCLES, "at": HELD_AT},
+                     {"type": "counter_read", "name": "held", "lanes": [0], "at": read_at}]}
+
+
+def check_held_cause_verdicts(domain):
+    """A held link reset or tx reset flushes the decoders at the link-down, and the blocks in
+    them and the rest of each deframer's super-block are lost. Every block that enters after
+    the flush is counted while the cause is still held, and lane 0 CODEWORDS is expected with
+    them."""
+    from splitlink import meters
+    case, run = simulated(held_spec(domain), "held " + domain)
+    receiver = run.receiver
+    down = receiver.extractor.down_times[0]
+    items = {(item.lane, item.block): item for item in meters.verdicts(receiver)}
+    margin = meters.FLUSH_MARGIN
+    for lane in range(f.LANES):
+        lost = later = 0
+        for (number, block) in receiver.decoded:
+            if number != lane:
+                continue
+            header = receiver.superblock_cycle(block // f.BLOCKS)
+            time = receiver.column_cycle(block + 2, f.BLOCK_COLUMNS - 1)
+            item = items.get((lane, block))
+            if header < down - margin and time > down + margin:
+                assert item is None, "block %d of lane %d counted across the flush" % (block, lane)
+                lost += 1
+            elif header > down + margin and time < down + HELD_CYCLES - margin:
+                assert item is not None and not item.doubtful, "block %d of lane %d not counted" % (block, lane)
+                later += 1
+        assert 2 <= lost <= 6 and later >= 20, (lane, lost, later)
+
+    record = [line.split() for line in case.diag if line.startswith("counter 0 codewords held ")][0]
+    read = [action.cycle for action in case.host if action.kind == "read_log"][0]
+    counted = [item for item in items.values() if item.lane == 0 and case.startup < item.time < read]
+    assert int(record[4]) == 4 * len(counted) and 0 < int(record[5]) <= 32, record
+    return lost, later

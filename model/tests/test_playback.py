@@ -157,3 +157,36 @@ def test_planted_meter_loses_block(monkeypatch):
     monkeypatch.setattr(meters, "verdicts", lambda receiver, resets=(): original(receiver, resets)[::2])
     with pytest.raises(AssertionError):
         diag_checks.check_meter_windows_add_up()
+
+
+# ----------------------------------------------------------------------------
+# Decoders through a held link-down cause
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("domain", ["link", "tx"])
+def test_held_cause_verdicts(domain):
+    diag_checks.check_held_cause_verdicts(domain)
+
+
+def test_planted_flush_ignored(monkeypatch):
+    from splitlink import meters
+    diag_checks.simulated(diag_checks.held_spec("link"), "held link")
+    monkeypatch.setattr(meters, "flush_fate", lambda header, time, flush_list: None)
+    with pytest.raises(AssertionError):
+        diag_checks.check_held_cause_verdicts("link")
+
+
+def test_planted_flush_held(monkeypatch):
+    from splitlink import meters
+    case, run = diag_checks.simulated(diag_checks.held_spec("link"), "held link")
+    original = meters.flush_fate
+    held = [(start, end) for start, end, _ in run.receiver.events.force_downs]
+
+    def held_flush(header, time, flush_list):
+        if any(start < header < end or start < time < end for start, end in held):
+            return "lost"
+        return original(header, time, flush_list)
+
+    monkeypatch.setattr(meters, "flush_fate", held_flush)
+    with pytest.raises(AssertionError):
+        diag_checks.check_held_cause_verdicts("link")

@@ -979,6 +979,8 @@ METER_STRIDE = 0x10
 HISTOGRAM_BASE = 0x2900
 HISTOGRAM_STRIDE = 0x40
 HISTOGRAM_BINS = 10
+COUNTER_BASE = {"codewords": 0x2004, "corrected": 0x2008, "uncorrectable": 0x200C}
+COUNTER_STRIDE = 0x40
 STATUS_DONE = 0x80
 
 
@@ -1068,6 +1070,8 @@ class Diagnostics:
                 self.check_meter(fields)
             elif fields[0] == "histogram":
                 self.check_histogram(fields)
+            elif fields[0] == "counter":
+                self.check_counter(fields)
             elif fields[0] == "capture":
                 self.check_capture(fields, [record for record in records if record[0] == "capture_expect"])
             elif fields[0] == "capture_expect":
@@ -1107,6 +1111,17 @@ class Diagnostics:
             return
         self.results.check(abs(value - count) <= slack, "histogram", "histogram %s of lane %d bin %d: %d, expected %d +/- %d"
                            % (name, lane, bin_index, value, count, slack))
+
+    def check_counter(self, fields):
+        lane, register, name = int(fields[1]), fields[2], fields[3]
+        count, slack = int(fields[4]), int(fields[5])
+        if not self.results.check(register in COUNTER_BASE, "counter", "diag.txt: counter %s" % register):
+            return
+        value = self.value("counter", name, COUNTER_BASE[register] + COUNTER_STRIDE * lane)
+        if value is None:
+            return
+        self.results.check(abs(value - count) <= slack, "counter", "%s %s of lane %d: %d, expected %d +/- %d"
+                           % (register.upper(), name, lane, value, count, slack))
 
     def check_capture(self, fields, expectations):
         """The model recomputes the decoding and the blanking decision from the read-back."""

@@ -689,6 +689,7 @@ module tb_splitter;
       count = ""; name = "";
       void'($sscanf(text, "%s %s", kind, when));
       if (kind == "end") break;
+      if (kind == "pin") continue;
       if (actions == MAX_ACTIONS) begin
         check(1'b0, "host.txt has too many actions");
         break;
@@ -859,7 +860,7 @@ module tb_splitter;
 
     read_host();
     for (integer a = 0; a < actions; a++) begin
-      if (action_cycle[a] < 0.0) continue;
+      if (action_cycle[a] < 0.0 || action_done[a]) continue;
 
       if (action_kind[a] == "reset" && action_domain[a] == "ctl") begin
         ctl_reset(action_cycle[a], action_length[a]);
@@ -884,6 +885,13 @@ module tb_splitter;
 `ifdef INPUT_BRINGUP
         if (action_domain[a] == "link") bringup.find_taps(release_time);
 `endif
+
+        // accesses timed inside the reset, between its two writes
+        for (integer b = a + 1; b < actions; b++)
+          if (!action_done[b] && action_cycle[b] >= 0.0 && action_kind[b] != "reset"
+              && cycle_time(action_cycle[b]) < release_time)
+            run_access(b);
+
         control_value = control_value & ~control_bit(action_domain[a]);
         spi_access(1'b1, CONTROL, control_value, release_time, 32'h0, 32'h0, 8'h80,
                    $sformatf("release %s", action_domain[a]));
@@ -904,6 +912,70 @@ module tb_splitter;
     for (integer a = 0; a < actions; a++)
       check(action_done[a], $sformatf("host action %0d (%s) not run", a, action_kind[a]));
     host_done = 1'b1;
+  end
+
+  // ==========================================================================
+  // Pin samples
+  // ==========================================================================
+  // A record "pin CYCLE NAME VALUE" of host.txt samples a sideband output at
+  // that rx cycle, whatever frame the bus is running, and checks its level.
+
+  localparam integer MAX_PINS = 64;
+
+  integer pins_taken = 0;
+  integer pin_count  = 0;
+  real    pin_cycle [MAX_PINS];
+  string  pin_name  [MAX_PINS];
+  integer pin_value [MAX_PINS];
+
+  function automatic logic pin_level(input string name);
+    if (name == "host_irq_n")   return host_irq_n;
+    if (name == "link_up")      return link_up;
+    if (name == "blank_active") return blank_active;
+    if (name == "picture_sync") return picture_sync;
+    return 1'bx;
+  endfunction
+
+  task automatic read_pins();
+    integer file;
+    integer status;
+    string  line, kind, when, name, value;
+    file = $fopen({vectors_dir, "/host.txt"}, "r");
+    if (file == 0) return;
+    while (!$feof(file)) begin
+      line = "";
+      status = $fgets(line, file);
+      kind = "";
+      if (status == 0 || line.len() < 2 || line[0] == "#") continue;
+      void'($sscanf(line, "%s %s %s %s", kind, when, name, value));
+      if (kind != "pin") continue;
+      if (pin_count == MAX_PINS) begin
+        check(1'b0, "host.txt has too many pin samples");
+        break;
+      end
+      pin_cycle[pin_count] = when.atoreal();
+      pin_name[pin_count]  = name;
+      pin_value[pin_count] = value.atoi();
+      pin_count++;
+    end
+    $fclose(file);
+  endtask
+
+  initial begin : pin_samples
+    real    when;
+    logic   level;
+    wait (header_read);
+    read_pins();
+    for (integer p = 0; p < pin_count; p++) begin
+      when = cycle_time(pin_cycle[p]);
+      if (when > $realtime) #(longint'(when) - $time);
+      level = pin_level(pin_name[p]);
+      check(level === (pin_value[p] != 0 ? 1'b1 : 1'b0),
+            $sformatf("pin %s at rx cycle %0.0f reads %b, expected %0d", pin_name[p], pin_cycle[p], level,
+                      pin_value[p]));
+      $fdisplay(log_file, "pin %0.0f %s %b", $realtime, pin_name[p], level);
+      pins_taken++;
+    end
   end
 
   // ==========================================================================
@@ -958,6 +1030,8 @@ module tb_splitter;
     wait (vectors_done);
     #(longint'(TAIL_CYCLES * rx_period));
     check(host_done, "host script still running at the end of the vectors");
+    check(pins_taken == pin_count, $sformatf("%0d of %0d pin samples taken by the end of the vectors", pins_taken,
+                                             pin_count));
     for (integer h = 0; h < 2; h++)
       check(recording[h], $sformatf("link %0d never recorded, no OUTPUT_ORDER write completed", h));
     if (host_done) wait (level_done);
