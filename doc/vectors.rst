@@ -835,6 +835,18 @@ diag_capture_lost_timing     D4     The same pictures, every lane failing in ano
 diag_meters                  D6     Windows of 8,192 dec cycles with scattered errors, a burst and
                                     an uncorrectable codeword, a meter set read across a window
                                     end, a histogram clear against increments and all 40 bins read
+link_reset_held              --     The host's link reset held for 100 µs in clean 8-line
+                                    pictures. Lane 0 CODEWORDS, bin 0 of the histograms of lanes 1
+                                    to 3 and a meter window of 4,096 dec cycles inside the hold
+                                    count the blocks decoded after the flush, and a TRIGGER_NOW
+                                    capture armed and triggered during the hold is done in it,
+                                    then read back and compared with the model
+tx_reset_held                --     The same with the tx reset held, for the full list
+clock_loss_status            --     Forwarded clock stopped for 100 µs with every lane locked and
+                                    IRQ_ENABLE 0x2. During the outage STATUS reads no lane locked,
+                                    LINK_EVENTS the lane unlock, host_irq_n is low 3 µs after the
+                                    stop, each LANE_STATUS read ends with status 0x82 and each rx
+                                    to dec FIFO reads empty, and the lanes lock again after it
 full_rate                    B7     Two 16-line pictures 3,840 pixels wide at +200 ppm, four
                                     960-byte chunks per 4.267 µs line (7.2 Gb/s), lag 90,
                                     scattered errors and 32-symbol bursts in one and two lanes
