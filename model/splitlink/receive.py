@@ -521,9 +521,11 @@ class Extractor:
         elif picture is None:
             ln = 0
         else:
-            ln = self.last_ln + ((lc - self.last_lc) % f.LC_MODULUS)
+            step = (lc - self.last_lc) % f.LC_MODULUS
+            ln = self.last_ln + step
             total = picture.params.total if picture.params else self.last_total
-            if picture.known and total is not None and ln >= total:
+            # only a line count that skips lines can carry a lost picture start
+            if picture.known and total is not None and ln >= total and step != 1:
                 whole = ln - total >= total
                 picture = self.lose_picture(time, picture, lc, whole)
                 picture.whole_lost = whole

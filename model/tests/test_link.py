@@ -106,3 +106,33 @@ def test_uncorrectable_run_inside_block():
     # 15 codewords from codeword 1 of block 41 keep the link up, and the
     # run from block 121 reaches 16 at codeword 0 of block 125
     assert downs == [run.receiver.release_cycle(125)]
+
+
+# ----------------------------------------------------------------------------
+# Rule 3 with the last clean TOTAL
+# ----------------------------------------------------------------------------
+
+def test_rule_three_needs_a_skipped_line():
+    """A picture without a clean set that runs past the last clean TOTAL on consecutive line
+    counts infers no picture start. A count that skips lines past it does."""
+    from types import SimpleNamespace
+    from splitlink.receive import Extractor, QueueTables
+
+    extractor = Extractor(QueueTables(), [])
+    extractor.last_total = 8
+    extractor.previous_pic = 4
+    time = 0.0
+
+    def start(lc, ps=False):
+        nonlocal time
+        time += 600.0
+        extractor.line_start(time, SimpleNamespace(lc=lc, ps=ps, col=0), 0, time)
+
+    start(100, ps=True)
+    for lc in range(101, 112):
+        start(lc)
+    assert not any(item.inferred for item in extractor.line_starts)
+    assert extractor.newest.ln == 11
+
+    start(100 + 30)
+    assert extractor.line_starts[-1].inferred
