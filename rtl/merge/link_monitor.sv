@@ -7,6 +7,7 @@ module link_monitor (
   input  logic       rst,
 
   input  logic       force_down,
+  input  logic       stream_break,
   input  logic [3:0] lanes_locked,
   input  logic [3:0] frame_error,
   input  logic [3:0] block_end,
@@ -111,6 +112,8 @@ module link_monitor (
   // ==========================================================================
 
   logic [3:0]  hold;
+  logic        flush_again;
+  logic        flush_done;
   logic        all_locked;
   logic        locked_seen;
   logic        lost_alignment;
@@ -125,6 +128,13 @@ module link_monitor (
   // drops out after every lane was locked forces another flush.
   assign lost_alignment  = |frame_error || (locked_seen && !all_locked);
   assign go_down         = force_down || lost_alignment || too_many_errors;
+
+  // In LINK_DOWN, stream_break (rx side down outside playback, or a playback
+  // switch) keeps the flush going, and a frame error after the flush starts
+  // it again, because either can leave part of a cut block in a decoder.
+  // Any other held cause leaves the decoders running on the live stream.
+  assign flush_again = stream_break || (hold == FLUSH_HOLD && |frame_error);
+  assign flush_done  = state == LINK_DOWN && hold == FLUSH_HOLD && !flush_again;
 
   always_comb begin
     state_next = state;
@@ -143,9 +153,10 @@ module link_monitor (
 
   assign up_next = !go_down && (state == LINK_UP || (state == LINK_ALIGN && matched && all_locked));
 
-  // The decoders are flushed only in LINK_DOWN. During the hold-off they run
-  // on, so their counters, the meters and the capture see every block, while
-  // the deskew buffers and the extractor stay flushed.
+  // A flush ends FLUSH_HOLD cycles after its last restart. Through the rest
+  // of LINK_DOWN and the hold-off the decoders run on, so their counters, the
+  // meters and the capture see every block, while the deskew buffers and the
+  // extractor stay flushed.
   always_ff @(posedge clk)
     if (rst) begin
       state              <= LINK_DOWN;
@@ -159,14 +170,14 @@ module link_monitor (
       down_unlocked      <= 1'b0;
     end else begin
       state              <= state_next;
-      decoder_flush      <= state_next == LINK_DOWN;
+      decoder_flush      <= state_next == LINK_DOWN && !flush_done;
       merge_flush        <= state_next == LINK_DOWN || state_next == LINK_HOLDOFF;
       link_up            <= up_next;
       holdoff_running    <= queued && !holdoff_done && !up_next;
       down_unlocked      <= state == LINK_UP && lost_alignment;
       down_uncorrectable <= state == LINK_UP && too_many_errors;
 
-      if (state != LINK_DOWN)
+      if (state != LINK_DOWN || flush_again)
         hold <= '0;
       else if (hold != FLUSH_HOLD)
         hold <= hold + 4'd1;

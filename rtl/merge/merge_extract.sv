@@ -23,6 +23,7 @@ module merge_extract
 
   input  logic [3:0]        lanes_locked,
   input  logic              force_down,
+  input  logic              stream_break,
   output logic              link_up,
   output logic              decoder_flush,
   output logic              holdoff_running,
@@ -136,6 +137,7 @@ module merge_extract
     .clk                (clk),
     .rst                (rst),
     .force_down         (force_down),
+    .stream_break       (stream_break),
     .lanes_locked       (lanes_locked),
     .frame_error        (in_frame_error),
     .block_end          (block_end_flags),

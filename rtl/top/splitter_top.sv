@@ -219,6 +219,7 @@ module splitter_top
 
   logic [3:0]  frame_locked_bits;
   logic        rx_rst_at_dec, tx_rst_at_dec, link_force_down_at_dec, rx_link_down_at_dec, force_down;
+  logic        stream_break;
   logic        dec_link_up, down_uncorrectable, holdoff_running;
   logic        q_row_write   [2];
   logic [11:0] q_row_address [2];
@@ -259,8 +260,10 @@ module splitter_top
   // While playback is on, the rx side (its reset, the forwarded clock and the
   // rx reset request) is no link source, and every switch of playback takes
   // the link down on its own. The host's link reset and a tx reset always do.
-  assign force_down = ((rx_rst_at_dec || rx_link_down_at_dec) && !playback_on) || tx_rst_at_dec ||
-                      link_force_down_at_dec || playback_force_down;
+  // The decoders stay flushed only while their stream is absent or changing
+  // source, and run on through the other causes.
+  assign stream_break = ((rx_rst_at_dec || rx_link_down_at_dec) && !playback_on) || playback_force_down;
+  assign force_down   = stream_break || tx_rst_at_dec || link_force_down_at_dec;
 
   merge_extract merge (
     .clk                   (dec_clk),
@@ -278,6 +281,7 @@ module splitter_top
     .frame_tag             (frame_tag),
     .lanes_locked          (frame_locked_bits),
     .force_down            (force_down),
+    .stream_break          (stream_break),
     .link_up               (dec_link_up),
     .decoder_flush         (decoder_flush),
     .holdoff_running       (holdoff_running),
