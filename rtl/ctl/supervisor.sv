@@ -267,6 +267,13 @@ module supervisor
   // Status and events
   // ==========================================================================
 
+  // The lane flags count as unlocked for as long as rx is in reset. The
+  // receivers are reset synchronously, so while the forwarded clock is absent
+  // they hold their last lock state until the start-up sequence runs rx_clk.
+  logic [3:0] lanes_live;
+
+  assign lanes_live = in_reset[DOMAIN_RX] ? 4'b0000 : lanes_synced;
+
   always_comb begin
     status_word        = '0;
     status_word[0]     = fclk_present;
@@ -274,7 +281,7 @@ module supervisor
     status_word[2]     = tx_lock_synced;
     status_word[5:3]   = in_reset;
     status_word[6]     = link_up_synced;
-    status_word[11:8]  = lanes_synced;
+    status_word[11:8]  = lanes_live;
     status_word[12]    = blank_synced;
   end
 
@@ -287,7 +294,7 @@ module supervisor
 
   always_ff @(posedge clk) begin
     present_last       <= fclk_present;
-    lanes_last         <= lanes_synced;
+    lanes_last         <= lanes_live;
     uncorrectable_last <= uncorrectable_level;
     request_last       <= reset_request;
     link_last          <= link_up_synced;
@@ -299,7 +306,7 @@ module supervisor
       link_down   <= 1'b0;
     end else begin
       link_events[EVENT_CLOCK_LOST]    <= present_last && !fclk_present;
-      link_events[EVENT_LANE_UNLOCKED] <= |(lanes_last & ~lanes_synced);
+      link_events[EVENT_LANE_UNLOCKED] <= |(lanes_last & ~lanes_live);
       link_events[EVENT_UNCORRECTABLE] <= uncorrectable_level != uncorrectable_last;
       link_events[EVENT_DOMAIN_RESET]  <= |(reset_request & ~request_last);
       link_events[EVENT_LINK_UP]       <= link_up_synced && !link_last;
