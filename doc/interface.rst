@@ -126,15 +126,15 @@ The ctl registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  ID               RO     0x4653504C  Identification
-0x004  VERSION          RO     0x00020200  Release 2.2, also the JTAG USERCODE of the
+0x004  VERSION          RO     0x00020201  Release 2.2.1, also the JTAG USERCODE of the
                                            bitstream
 0x008  SCRATCH          RW     0x00000000  Free for host use
 0x00C  CONTROL          RW     0x00000000  [0] rx reset, [1] dec reset, [2] tx reset, [3] link
                                            reset, held while set
 0x010  STATUS           RO     --          [0] forwarded clock present, [1] PLL B lock, [2] PLL A
                                            lock, [3] rx in reset, [4] dec in reset, [5] tx in
-                                           reset, [6] link up, [11:8] lanes locked, [12] blank
-                                           active
+                                           reset, [6] link up, [11:8] lanes locked, 0 while rx
+                                           is in reset, [12] blank active
 0x014  LINK_EVENTS      RW1C   0x00000000  [0] forwarded clock lost, [1] lane unlocked, [2] 16
                                            uncorrectable codewords, [3] domain reset, [4] link
                                            up, [5] bus time-out
@@ -567,3 +567,18 @@ every change of the release in its section 15.
 - A PLAYBACK_DATA write in the cycle of the read of its column, or earlier, sends the new column in
   that pass, where release 2.0 left the order free. A CAPTURE_DATA read of the entry that the
   running ring writes in that cycle returns the word being written (section 4.4).
+
+9 Changes from Release 2.2
+==========================
+
+Release 2.2.1 keeps the registers, ports and frames of release 2.2, and the specification lists its
+changes in section 17.
+
+- VERSION reads 0x00020201, and the bitstream carries the same value as its JTAG USERCODE
+  (section 4.1).
+- STATUS[11:8] reads 0 while rx is in reset, and LINK_EVENTS[1] is set when the lanes unlock at
+  that reset (section 4.1).
+- CODEWORDS, CORRECTED, UNCORRECTABLE, the meters, the histograms and the capture keep counting
+  while the link reset bit or a tx reset is held (sections 4.3 and 4.4).
+- PICTURES, BLANKED_PICTURES and the capture record count a picture start inferred from the TOTAL
+  of the last clean set (sections 4.3 and 4.4).

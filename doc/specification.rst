@@ -336,7 +336,7 @@ codeword's verdict and the number of symbols it corrected, which is the locator 
 correctable codeword. The verdict and count are held on every column of the block. The tag is
 taken with column 0. A block start that does not come exactly 255 columns after the previous one
 sets a sticky frame error, and the output is then undefined until the next flush. A flush discards the two blocks held in the decoder, which is harmless
-because a flush happens only when the link goes down.
+because a flush happens only while the link is down.
 
 4.4 Lane Merge and Chunk Extractor
 ----------------------------------
@@ -776,9 +776,12 @@ While playback is on, the forwarded clock, the rx domain and the lane receivers 
 sources, so their loss or reset does not take the link down, and the link is up when the played
 stream's four lanes are locked and matched.
 
-Going down flushes the decoders, the deskew FIFOs and the extractor. The timing generator
-freewheels, so both outputs keep panel timing with blank lines. Lines already complete in the
-queues before the link went down are still sent. A timing event taken as the link goes down can
+Going down flushes the decoders, the deskew FIFOs and the extractor. The decoder flush lasts 9 dec
+cycles, after which the decoders take the stream again while the link stays down. It is held while
+the rx side is down outside playback (rx reset or no forwarded clock), and it starts again at a
+playback switch and at a deframer frame error, so no block cut short by these is decoded. The timing
+generator freewheels, so both outputs keep panel timing with blank lines. Lines already complete in
+the queues before the link went down are still sent. A timing event taken as the link goes down can
 reach the generator without its descriptors, and its line is then blanked.
 
 Lines queued before the link went down are read by tx for up to 126.46 µs after it, 126.51 µs at
@@ -832,8 +835,10 @@ lanes.
 2. When the recovered timing word of the bad block starts a picture, that new picture is blanked
    entirely.
 3. When the timing word is lost and the next recovered line count shows that lines started
-   inside the bad block, the line numbers are continued from TOTAL. If one of those lines was a
-   picture start, that picture is blanked entirely.
+   inside the bad block, the line numbers are continued from TOTAL, that of the picture's clean
+   parameter set or, when it has none, of the last clean set. The last clean TOTAL is kept through
+   a link-down and a dec reset. If one of those lines was a picture start, that picture is blanked
+   entirely.
 4. A picture is also blanked entirely when no clean parameter packet (section 2.6) is stored under
    its own PIC by the time the first valid chunk header after its picture start arrives.
 
@@ -944,8 +949,8 @@ Domain Effect
 rx     All lanes unlock and the link goes down. Both sides of the four rx to dec FIFOs are
        reset. The DELAYF tap settings and INPUT_ORDER are kept.
 dec    The link goes down. Deframers, decoders, merge and extractor are flushed, the rx to dec
-       and dec to tx FIFOs are reset on both sides, and dec counters clear. The queue RAM and
-       the descriptor tables are not reset. tx freewheels with blank lines. When the link was up
+       and dec to tx FIFOs are reset on both sides, and dec counters clear. The queue RAM, the
+       descriptor tables and the last clean TOTAL (section 5.3) are not reset. tx freewheels with blank lines. When the link was up
        or in its write hold-off at the reset, the hold-off (section 5.1) runs again from the end
        of the reset.
 tx     The link goes down. Both outputs send idle words during the reset. The event FIFO is
@@ -1171,8 +1176,13 @@ blank_active, tx_clk         Change to the first bit of the line sync word    20
                              of the line it describes
 link_up, dec_clk             Low time after the link was up                   at least 136.5 µs
                              High time                                        no minimum
-host_irq_n, ctl_clk          Fall after the source of an enabled event        at most 100 ns
-                             changes
+host_irq_n, ctl_clk          Fall after link_up falls (event [2]) or rises    at most 120 ns
+                             (event [4])
+                             Fall after the last edge of the forwarded clock  at most 2.2 µs
+                             (events [0] and [1])
+                             Fall after the write that sets a CONTROL reset   at most 120 ns
+                             bit ends (event [3]), or after an access ends
+                             with a time-out (event [5])
                              Rise after the write that clears the event is    40 ns
                              taken
 board_rst_n, asynchronous    Low time                                         at least 40 ns
@@ -1198,7 +1208,8 @@ models, on every picture of both links. A second picture start within the 16 cyc
 picture_sync pulse, which only the irregular line of section 6 allows, extends the pulse, and a tx
 reset ends it. link_up falls when the link leaves the up state, and the write hold-off of section
 5.1 keeps it low for at least 10,240 dec cycles. host_irq_n stays low until the host clears the
-event or its enable.
+event or its enable. Its fall follows a dec event through the two-flop synchronizer into ctl and
+two ctl flops, and a lost forwarded clock through the 2 µs detection of section 8.1.
 
 board_rst_n sets every domain reset asynchronously, so even a shorter low pulse can reset them,
 but only a low time of 40 ns (two ctl cycles) is sure to reach the synchronizer that restarts the
@@ -1629,3 +1640,21 @@ the sections above, and the changes are listed below by subject.
 - The model predicts a capture triggered by the host with TRIGGER_NOW, its record and the columns
   that its rings keep, and the recompute compares the record with the kept blocks up to the block
   at which the state was taken (section 4.9.2).
+
+17 Changes from Release 2.2
+===========================
+
+Release 2.2.1 brings the image of release 2.2 into line with the sections above, on the same pins,
+clocks, floorplan and flow. The changes are listed below.
+
+- VERSION reads 0x00020201, which the bitstream also carries as its JTAG USERCODE.
+- The decoder flush at a link-down ends after 9 dec cycles, and the decoders then run while the
+  link-down cause is held, except while the rx side is down outside playback (section 5.1).
+- STATUS[11:8] reads 0 and LINK_EVENTS[1] is set when rx is held in reset (section 8.1).
+- A freewheeled line that an event ends leaves the pins whole up to its line word or not at all,
+  and a parameter packet that leaves whole at a line cut carries its regenerated check (section
+  4.6).
+- Blanking rule 3 continues the line numbers from the TOTAL of the last clean set when the picture
+  has none (section 5.3).
+- Each Gray pointer crossing is bounded by the shorter of its launch and capture periods (section
+  7).
