@@ -555,3 +555,50 @@ H14 Moving the lane 0 receiver to rows 48 to 59, minor    The lane 0 receiver ke
     only block RAM row beside the lane 0 pins is          with that of lane 0.
     at y 46.
 === ============================================ ======== ============================================ ==========================================
+
+10 Faults Found in the Release 2.2 Image
+========================================
+
+The faults below were found in the laid-out image of release 2.2 and are mended in release 2.2.1.
+They are given in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+J1  A link reset bit or a tx reset held for 50   serious  The decoder flush ends after 9 dec cycles in link_reset_held, tx_reset_held;
+    µs kept every deframer and decoder flushed.           the down state and is held only while the rx test_held_cause_verdicts
+    Lane 0 CODEWORDS read 204 twice, meter                side is down outside playback. A playback
+    windows were published with 0 codewords, and          switch or a deframer frame error starts it
+    a capture triggered by TRIGGER_NOW never              again (section 5.1).
+    reached DONE.
+J2  A line start 14.9 to 15.9 tx cycles after a  serious  A line start that finds the sync word in the return_cut_short, return_cut_short_sweep;
+    freewheeled line started sent that line's             packetizer's first word stage drops the      packetizer-tb
+    sync word with idle words in place of its             line, and a sync word further on keeps its
+    line word, which a receiver reads as a valid          line word (section 4.6).
+    line word of LN 0.
+J3  A line start 52 or 53 tx cycles into a       moderate A line start clears only the first three     packetizer-tb
+    picture's first line let its parameter                token stages of the packetizer, and only a
+    packet leave whole with the source's check            reset clears the check decodes.
+    in place of the regenerated one.
+J4  With the forwarded clock stopped, STATUS     moderate The supervisor reads the lanes as unlocked   clock_loss_status
+    showed four locked lanes and LINK_EVENTS[1]           while rx is in reset, for STATUS[11:8] and
+    was set only when the clock returned, so              for the lane-unlocked event (interface,
+    host_irq_n fell an outage late.                       section 4.1).
+J5  Pictures without a clean parameter set, each moderate Rule 3 continues from the TOTAL of the last  rule3_unclean_total;
+    followed by a lost picture start, gave                clean set, which is kept through a link-down test_rule_three_needs_a_skipped_line,
+    PICTURES 8 where 12 were due,                         and a dec reset, and an inferred start takes check_rule_three_unclean
+    BLANKED_PICTURES 4 where 8 and a PIC one              the next PIC. The model infers a start only
+    behind, because the extractor continued line          across a line count that skips lines
+    numbers only from a picture's own TOTAL.              (section 5.3).
+J6  The crossing check bounded a Gray pointer by moderate Delay and skew of every Gray pointer are     flow-test (test_crossings.py);
+    one capture period, so a skew of 9 ns on the          bounded by the shorter of its launch and     runs/full_pnr, run 25
+    rx-launched lane FIFO write pointer passed            capture periods (section 7).
+    at dec.
+J7  Planted fault F003 was marked gone because   minor    A row is planted at its text nearest the     flow-test (test_faults.py); F003 in make
+    its line had moved down when lines were               recorded line and is reported gone only when faults
+    added above it, and the planting script               the text is absent. F003 is active.
+    matched by line number only.
+J8  The chunk queue's comment gave crossing      minor    The comment gives the 5 µs rule of section   The crossing monitor in every case
+    margins of 100 µs and 10 µs, which no                 10.4 that the crossing monitor holds every
+    document states.                                      case to.
+=== ============================================ ======== ============================================ ==========================================
