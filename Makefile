@@ -25,7 +25,8 @@ FLOORPLAN := flow/floorplan.py
 # finish well inside the coverage run, so they run at a lower priority and
 # leave the cores to its build and cases.
 .PHONY: test
-test: coverage faults synth pack docs lint pins model-test flow-test rs-tb bridge-tb spi-tb regs-tb
+test: coverage faults synth pack docs lint pins model-test flow-test rs-tb bridge-tb spi-tb regs-tb \
+      packetizer-tb
 	@echo "test: every stage passed"
 
 # ---------------------------------------------------------------- documents
@@ -70,6 +71,11 @@ bridge-tb:
 .PHONY: regs-tb
 regs-tb:
 	tests/regs/run.sh $(BUILD)/regs_tb
+
+# The packetizer of commit 7802aee is planted on every run.
+.PHONY: packetizer-tb
+packetizer-tb:
+	tests/packetizer/run.sh $(BUILD)/packetizer_tb --plant-fault
 
 # ---------------------------------------------------------------- top-level testbench
 .PHONY: spi-tb
