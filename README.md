@@ -25,9 +25,9 @@ register, the playback and capture memories, the rate meters and the histograms 
 | rtl/ | SystemVerilog of the image, file list in rtl/files.f |
 | model/ | Bit-exact Python model of both ends of the link and of the field diagnostics, with its tests |
 | sim/ecp5/ | Behavioural models of the ECP5 primitives, for simulation only |
-| tests/ | Testbenches (tests/rs, tests/bridge, tests/spi, tests/regs, tests/top), coverage and gate-level runs, scenario cases, planted-fault table |
+| tests/ | Testbenches (tests/rs, tests/bridge, tests/spi, tests/regs, tests/packetizer, tests/top), coverage and gate-level runs, scenario cases, planted-fault table |
 | constraints/ | Pin, bank and clock constraints |
-| flow/ | Synthesis, packing, out-of-context, full-size and check scripts |
+| flow/ | Synthesis, packing, out-of-context, full-size and check scripts, with the check scripts' tests in flow/tests |
 
 ## Test Command
 
@@ -36,14 +36,16 @@ make test
 ```
 
 This is the command that `.ci/run` calls after installing whatever is missing. It checks the
-documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests,
-the Reed-Solomon decoder, bridge, SPI and register-meeting testbenches, runs the top-level testbench
+documents, lints the RTL, checks the pin plan against the Trellis database, runs the model's tests
+and those of the crossing and planted-fault scripts, the Reed-Solomon decoder, bridge, SPI,
+register-meeting and packetizer testbenches (the last also on the packetizer of commit 7802aee,
+which it must find at fault), runs the top-level testbench
 on the short cases once, in a build with line coverage of the RTL that makes every check of the
 top-level run, and checks that coverage against 90%. It also synthesizes the whole design, packs
 it for the device, applies the floorplan to the packed netlist with its flip-flop share check, and
 plants every active fault of tests/faults/table.csv in a copy of the
-project to check that its named check catches it. The cases run TOP_JOBS at a time (8 unless
-set), and their vectors are made while the testbench builds.
+project to check that its named check catches it, FAULT_JOBS rows at a time (3 unless set). The
+cases run TOP_JOBS at a time (8 unless set), and their vectors are made while the testbench builds.
 
 Two short cases keep each memory transfer over SPI in full: diag_playback loads its 10,240
 playback words in write repeat frames, and diag_capture reads its capture back in read repeat
@@ -63,7 +65,7 @@ The release runs are outside CI:
 | `make gate` | Gate-level run of the cases of tests/gate/gate.list on the synthesized netlist |
 | `tests/top/fourstate.sh build/fourstate` | Four-state Icarus run |
 | `make ooc` | Every unit alone, out of context |
-| `make equiv` | Equivalence of the release 2.1 packetizer with that of release 2.0, both outputs |
+| `make equiv` | Equivalence of the packetizer with that of release 2.0, both outputs. It passes up to commit 7802aee and fails from the packetizer mend of release 2.2.1 on, which changes the words sent at a line cut, so it stays outside the build |
 
 `tests/top/run.sh` takes a list name, a list file or one case name. `--plant-crossing` runs a copy
 with a shortened trail to show the crossing monitor failing, and `--plant-slot` a copy whose queue
@@ -414,8 +416,10 @@ up to run 12 in runs/full_pnr.
     cycles of that point. The read-back cannot show at which block the state was taken, so a state
     taken one block late is found by the register expectations, and by the replay only where that
     block changes the newest line or the next line start.
-22. make equiv proves the release 2.1 packetizer equal to that of release 2.0 by induction and from
-    an all-zero power-up state. Other power-up states rest on the four-state run.
+22. make equiv proved the packetizer of releases 2.1 and 2.2 (commit 7802aee) equal to that of
+    release 2.0 by induction and from an all-zero power-up state. The packetizer of release 2.2.1
+    differs from it at a line cut by design (design review J2 and J3), and no equivalence check
+    covers its other words. Other power-up states rest on the four-state run.
 23. A link-down inside the blocks read back of a capture cut a block in the rings in a top-level
     run, and the next super-block followed at once. The specification does not say which units a
     link-down restarts ahead of the rings. The model refuses a capture_now whose read-back spans a
