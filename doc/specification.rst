@@ -1388,62 +1388,62 @@ sets were folded, so the full-size runs place eight seeds and report how many of
 -----------------
 
 The regions of the release floorplan are given in the following table, which
-``flow/floorplan_table.py`` wrote from the routed netlist of seed 1 of run 23 (commit ca47f21). Own LUTs and own EBRs are the cells that the floorplan
-assigns to the region, with their share of its sites. All LUTs counts every LUT placed on the
-region's tiles, so overlapping regions share LUTs. The flip-flop claim and share are those of
-section 13.2, and every figure agrees with the placer's log of the same run. A receiver region is
-marked (own).
+``flow/floorplan_table.py`` wrote from the routed netlist of seed 1 of run 25 (commit d2bc1b2). Own
+LUTs and own EBRs are the cells that the floorplan assigns to the region, with their share of its
+sites. All LUTs counts every LUT placed on the region's tiles, so overlapping regions share LUTs.
+The flip-flop claim and share are those of section 13.2, and every figure agrees with the placer's
+log of the same run. A receiver region is marked (own).
 
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 Region         x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs FF claim     FF share
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
-lane0_rx (own) 2-13    46-57 lane[0].receiver,            1,056     462 (44%)   462 (44%)    5         1 (20%)  56 of 132    0.42
+lane0_rx (own) 2-13    46-57 lane[0].receiver,            1,056     458 (43%)   458 (43%)    5         1 (20%)  56 of 132    0.42
                              lane[0].crossing
-lane1_rx (own) 2-13    60-71 lane[1].receiver,            1,056     457 (43%)   457 (43%)    5         1 (20%)  53 of 132    0.40
+lane1_rx (own) 2-13    60-71 lane[1].receiver,            1,056     460 (44%)   460 (44%)    5         1 (20%)  53 of 132    0.40
                              lane[1].crossing
-lane2_rx (own) 2-13    72-82 lane[2].receiver,            960       447 (47%)   447 (47%)    5         2 (40%)  53 of 120    0.44
+lane2_rx (own) 2-13    72-82 lane[2].receiver,            960       453 (47%)   453 (47%)    5         2 (40%)  54 of 120    0.45
                              lane[2].crossing,
                              lane[3].crossing.memory
-lane3_rx (own) 2-13    83-93 lane[3].receiver,            1,056     451 (43%)   451 (43%)    0         0        53 of 132    0.40
+lane3_rx (own) 2-13    83-93 lane[3].receiver,            1,056     455 (43%)   455 (43%)    0         0        53 of 132    0.40
                              lane[3].crossing
-rx_control     14-27   40-93 receive,                     5,600     2,128 (38%) 3,690 (66%)  18        0 (0%)   162 of 700   0.65
+rx_control     14-27   40-93 receive,                     5,600     2,120 (38%) 3,438 (61%)  18        0 (0%)   160 of 700   0.65
                              rx_registers,
                              bridge[0],
                              fclk_monitor
-lane0_dec      2-75    2-23  lane[0].source,              11,840    5,960 (50%) 6,376 (54%)  32        3 (9%)   580 of 1,480 0.46
+lane0_dec      2-75    2-23  lane[0].source,              11,840    5,953 (50%) 6,547 (55%)  32        3 (9%)   580 of 1,480 0.47
                              lane[0].deframer,
                              lane[0].decoder
-lane1_dec      2-75    22-45 lane[1].source,              13,024    6,059 (47%) 8,704 (67%)  32        3 (9%)   585 of 1,628 0.50
+lane1_dec      2-75    22-45 lane[1].source,              13,024    5,947 (46%) 9,282 (71%)  32        3 (9%)   581 of 1,628 0.50
                              lane[1].deframer,
                              lane[1].decoder
-lane2_dec      14-75   46-71 lane[2].source,              11,408    5,956 (52%) 8,824 (77%)  54        3 (6%)   581 of 1,426 0.61
+lane2_dec      14-75   46-71 lane[2].source,              11,408    5,990 (53%) 8,445 (74%)  54        3 (6%)   579 of 1,426 0.61
                              lane[2].deframer,
                              lane[2].decoder
-lane3_dec      14-75   72-93 lane[3].source,              10,416    5,972 (57%) 6,361 (61%)  27        3 (11%)  583 of 1,302 0.53
+lane3_dec      14-75   72-93 lane[3].source,              10,416    6,064 (58%) 6,331 (61%)  27        3 (11%)  585 of 1,302 0.53
                              lane[3].deframer,
                              lane[3].decoder
-diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,074 (4%)  17,144 (69%) 80        48 (60%) 157 of 3,128 0.55
+diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,070 (4%)  17,020 (68%) 80        48 (60%) 159 of 3,128 0.55
                              diagnostics.capture.lane[0],
                              diagnostics.capture.lane[1],
                              diagnostics.capture.lane[2],
                              diagnostics.capture.lane[3]
-diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,137 (44%) 6,520 (91%)  16        1 (6%)   308 of 900   0.56
+diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,165 (44%) 6,256 (87%)  16        1 (6%)   313 of 900   0.56
                              diagnostics.registers,
                              diagnostics.meters,
                              diagnostics.histograms
-diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,144 (69%) 80        0 (0%)   17 of 3,128  0.55
-merge          58-88   28-68 merge                        9,424     3,996 (42%) 7,329 (78%)  13        4 (31%)  346 of 1,178 0.77
-dec_control    50-88   24-72 dec_registers,               14,040    1,949 (14%) 10,612 (76%) 32        0 (0%)   129 of 1,755 0.68
+diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,020 (68%) 80        0 (0%)   17 of 3,128  0.55
+merge          58-88   28-68 merge                        9,424     4,043 (43%) 7,267 (77%)  13        4 (31%)  348 of 1,178 0.77
+dec_control    50-88   24-72 dec_registers,               14,040    1,864 (13%) 10,611 (76%) 32        0 (0%)   122 of 1,755 0.68
                              bridge[1]
-queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,356 (58%)  40        32 (80%) 12 of 1,372  0.33
-queue0         76-124  66-88 queue[0]                     8,232     395 (5%)    1,866 (23%)  40        32 (80%) 14 of 1,029  0.13
-timing         100-124 40-58 timing,                      3,400     1,103 (32%) 2,022 (59%)  10        0 (0%)   145 of 425   0.55
+queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,053 (55%)  40        32 (80%) 12 of 1,372  0.33
+queue0         76-124  66-88 queue[0]                     8,232     341 (4%)    1,748 (21%)  40        32 (80%) 12 of 1,029  0.13
+timing         100-124 40-58 timing,                      3,400     1,091 (32%) 2,047 (60%)  10        0 (0%)   147 of 425   0.55
                              timing_events
-tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,600 (55%)  12        0 (0%)   66 of 812    0.37
+tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,690 (57%)  12        0 (0%)   64 of 812    0.37
                              bridge[2]
-packetizer1    100-124 8-48  packetizer[1]                7,400     1,298 (18%) 2,741 (37%)  20        0 (0%)   122 of 925   0.24
-packetizer0    100-124 50-91 packetizer[0]                7,800     1,277 (16%) 2,001 (26%)  20        0 (0%)   118 of 975   0.23
-host           52-84   2-14  host                         3,168     638 (20%)   2,412 (76%)  0         0        80 of 396    0.49
+packetizer1    100-124 8-48  packetizer[1]                7,400     1,268 (17%) 2,693 (36%)  20        0 (0%)   120 of 925   0.24
+packetizer0    100-124 50-91 packetizer[0]                7,800     1,299 (17%) 1,975 (25%)  20        0 (0%)   121 of 975   0.23
+host           52-84   2-14  host                         3,168     702 (22%)   2,337 (74%)  0         0        82 of 396    0.50
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 
 The lane chains fill 47% to 57% of their decode bands. With the rings and the rx register block
@@ -1454,9 +1454,9 @@ again for the committed seed of every full-size run.
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
 unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
 
-.. figure:: ../runs/release_2.2/placement.png
+.. figure:: ../runs/release_2.2.1/placement.png
 
-   Placement of run 23, seed 1, with the floorplan regions
+   Placement of run 25, seed 1, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================

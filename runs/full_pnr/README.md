@@ -832,7 +832,58 @@ floorplan_table: PASS: 21 regions, 43,691 LUTs in their own regions, placer log 
 full: PASS
 ```
 
-## 28 Not Checked
+## 28 Run 25, commit d2bc1b2
+
+Run 25 is the release 2.2.1 netlist on the floorplan and flow of run 23. The RTL mends the decoder
+flush, the lane status in rx reset, the packetizer at a line cut and rule 3 with the last clean
+TOTAL, and VERSION is 0x00020201. `make full` from a clean clone of commit d2bc1b2 synthesized it to
+36,585 LUT4, 32,876 flip-flops and 133 DP16KD. The floorplan check passed with a highest share of
+0.77 (merge). The eight seeds ran side by side, with a CI run, the full list, the gate-level run and
+`make long` on the machine, and took 33 to 42 minutes each from the floorplan to the routed netlist,
+after 1,068 to 1,302 iterations of analytic placement (582 to 702 in run 23). Seed 3 failed dec_clk,
+and the seven others met every clock with no hold violation, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_clk | 140 | 162.26 | 165.13 | 180.21 | 157.80 | 144.20 | 171.85 | 159.54 | 153.87 |
+| dec_clk | 75 | 78.76 | 79.00 | 71.07 | 82.99 | 79.62 | 80.85 | 78.44 | 79.15 |
+| tx_clk | 140 | 171.35 | 159.13 | 178.19 | 168.15 | 175.38 | 173.61 | 155.30 | 169.69 |
+| ctl_clk | 50 | 89.38 | 91.25 | 98.56 | 71.77 | 82.40 | 78.75 | 71.20 | 87.55 |
+
+```
+timing_check: committed seed PASS, 2 of 3 judged seeds PASS, 4 of 4 measured seeds PASS
+usercode_check: PASS: USERCODE 0x00020201, VERSION 0x00020201
+a98cb5df603cf0f97060ea59dda5a2e6aa745c91c3e580e5455ebed04f1e4879  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 21 regions, 43,675 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+The crossing check now bounds every Gray pointer by the shorter of its launch and capture periods,
+7.14 ns for all ten pointer groups. Their routed delays are 1.28 to 1.64 ns and their bit skews 0.36
+to 0.72 ns:
+
+```
+gray pointer    lane[0].crossing   rx_clk   dec_clk  10   1.64   0.67   7.14 PASS
+gray pointer    timing_events      dec_clk  tx_clk    5   1.53   0.72   7.14 PASS
+```
+
+Seed 1 uses 43,788 LUTs, 1,254 of them outside every region, and its bitstream packs to 1,297,013
+bytes. On seed 1 the worst dec_clk path is a rate-meter adder in the diagnostics (3.13 ns logic,
+9.57 ns routing), the worst rx_clk path lies inside lane 1's receiver, the worst tx_clk path inside
+packetizer 0's framer, and the worst ctl_clk path runs from the supervisor's clock start-up state
+to the rx bridge status (1.92 ns logic, 9.27 ns routing). On seeds 2, 6, 7 and 8 the worst dec_clk
+path runs from lane 0's deframer lock through the link monitor's next state to a queue write gate
+(1.50 ns logic, 10.9 to 11.3 ns routing). Seed 3 failed dec_clk at 71.07 MHz (-0.74 ns) on the same
+path, with 12.57 ns of routing from lane 0's deframer at y 21 to lane 3's at y 72, back to the merge
+at (57, 30) and on to the queue 0 tag write at (96, 66). The same path was the worst on seed 8 of
+run 23 at 78.19 MHz. dec_clk keeps 0.58 to 1.28 ns of slack on the seven passing seeds. Nothing was
+changed for it, because the release's rule (the committed seed and one of seeds 2 to 4) is met
+and the path is the link state gate of every queue write. The region table of seed 1 is in the
+specification, section 13.3, and its placement in runs/release_2.2.1/placement.png.
+
+## 30 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
