@@ -209,7 +209,8 @@ words:
 4. on a sent line, the line's chunk packets for this output, in slice order;
 5. idle words of 0x00000000 until the next line sync.
 
-A packet is sent as its 16-byte beats, each beat as four words. A line word is a 32-bit value with
+A line that the next line start ends before it is sent stops there, whole up to its line word or
+not at all (section 4.6). A packet is sent as its 16-byte beats, each beat as four words. A line word is a 32-bit value with
 the fields given in the following table.
 
 ======= ======= ==============================================================================

@@ -72,6 +72,66 @@ with a shortened trail to show the crossing monitor failing, and `--plant-slot` 
 rows land one slot late to show the slot monitor failing. The build folder is `build/`,
 and a stage is redone when the content of its inputs changes.
 
+## Release 2.2.1
+
+Release 2.2.1 mends the faults found in the laid-out image of release 2.2, on its pins, clocks,
+floorplan, flow and committed seed, with VERSION 0x00020201. Its RTL is that of commit d2bc1b2, and
+the full-size runs 25 and 26 are of that commit. The later commits add the packetizer testbench, the
+records and documents, and change no RTL, constraint or synthesis file. The full list, `make long`,
+the four-state run and `make ooc` ran from a clean clone of commit b405654, the gate-level run on
+the netlist of run 25, and CI from clean clones of commits d2bc1b2 and d9e93ad. runs/release_2.2.1
+collects the figures, and the faults are rows J1 to J8 of the design review.
+
+### Met
+
+- Decoders during a held link-down cause. The decoder flush ends after 9 dec cycles and the
+  decoders run on while the link reset bit or a tx reset is held, so CODEWORDS, the meters, the
+  histograms and a TRIGGER_NOW capture keep counting. The flush is held while the rx side is down
+  outside playback and starts again at a playback switch or a frame error, so a block cut short by
+  the rx side is still flushed. link_reset_held (CI) and tx_reset_held (full list) fail on the RTL
+  of release 2.2 and pass.
+- No bare line sync word. A line start that finds the sync word in the packetizer's first word
+  stage drops that line, and one further on keeps its line word. The packetizer also keeps the
+  regenerated parameter check of a packet that leaves whole at a line cut. The checker now requires
+  PS exactly with LN 0 in every line word. return_cut_short (CI) and return_cut_short_sweep (full
+  list, d from -4 to 40 tx cycles) fail on the release 2.2 packetizer, and the new packetizer
+  testbench (CI) cuts a blank, a sent and a picture's first line at every offset from 1 to 240 tx
+  cycles on both outputs (18,880 checks) and catches both faults in the earlier packetizer.
+- Lane status in rx reset. STATUS[11:8] reads 0 and LINK_EVENTS[1] is set when rx is held in reset,
+  and host_irq_n falls about 2.1 µs after the forwarded clock stops. clock_loss_status (CI) samples
+  the pin and reads STATUS, LINK_EVENTS, every LANE_STATUS and FIFO_LEVEL during the outage.
+- Rule 3 without a clean set. The extractor continues the line numbers from the TOTAL of the last
+  clean set, kept through a link-down and a dec reset, and the model infers a picture start only
+  across a line count that skips lines. rule3_unclean_total (CI) reads PICTURES, BLANKED_PICTURES,
+  EXTRACT_STATUS and a capture around a loss, and fails on the release 2.2 extractor.
+- Checks. Every Gray pointer is bounded by the shorter of its launch and capture periods
+  (7.14 ns), and flow/tests shows the check failing on a 9 ns skew. Planted faults are found by
+  their text, and F003 is active again and caught by `make top-tb`. The rows run three at a time.
+- Full size. In run 25 (`make full` from a clean clone of d2bc1b2) seed 1 meets every clock and
+  hold: rx 162.26, dec 78.76, tx 171.35 and ctl 89.38 MHz. Seeds 2, 4 and 5 to 8 pass as well, and
+  seed 3 fails dec_clk at 71.07 MHz. Crossings, plan check, floorplan table (highest share 0.77)
+  and USERCODE check pass. The seed-1 bitstream has USERCODE 0x00020201 and SHA-256
+  a98cb5df603cf0f97060ea59dda5a2e6aa745c91c3e580e5455ebed04f1e4879, and run 26, `make full
+  SEEDS=1` from a second clean clone of the same commit in another build path, gave the same
+  netlist, the same figures and the same SHA-256.
+- The full list of 87 cases passes (606,855 checks), `make long` its 4 cases (130,972 checks) and
+  the four-state run 1,300 checks with no unknown output after reset. At gate level the clean case
+  (1,353 checks, 38 s), uncorrectable (1,159 checks, 40 s) and r7_reset_tx (2,011 checks, 66 s)
+  pass on the netlist of run 25, whose build takes 1,146 s. `make ooc` meets every unit's target,
+  merge_extract at 117.84 MHz against 100.
+- CI. `.ci/run` passed from a clean clone of commit d9e93ad with an empty HOME in 15 minutes 45
+  seconds beside run 26, with 75 short cases (358,570 checks) in 464 s, line coverage of 98.40%,
+  the packetizer testbench and every planted fault caught (F002, F003, F005, F006 and F008 to
+  F011). From a clean clone of commit d2bc1b2, beside run 25, it took 17 minutes 51 seconds.
+
+### Open
+
+- dec_clk keeps the least margin: 0.58 to 1.28 ns of slack on the seven passing seeds of run 25,
+  and seed 3 fails it on the deframer lock to queue write gate path (known issue 25). No path was
+  pipelined.
+- The output gearbox order, the DELAYF direction and the enable of the EBR output register are
+  still not confirmed on a device (known issues 1 and 17).
+
 ## Release 2.2
 
 Release 2.2 makes the full-size build dependable and the image identifiable, and brings the
@@ -360,8 +420,8 @@ up to run 12 in runs/full_pnr.
    The share is an estimate, and cells still leave their regions in swaps, so a stall can still
    occur on some seed. `flow/full.sh` stops a seed after four hours, reads its cell bindings
    through gdb first and names in stall.txt the cells it was moving, their region and set, or the
-   cells placed outside their region. All eight seeds of run 23 placed, which shows the rules on
-   this netlist only.
+   cells placed outside their region. All eight seeds of run 23 and of run 25 placed, which shows
+   the rules on those two netlists only.
 8. The block RAM collision check runs in the Verilator builds, the register-meeting testbench and
    the four-state run. The gate-level run has no checker, because synthesis removes it, and the
    DP16KD model of that run does not report a collision.
@@ -428,10 +488,22 @@ up to run 12 in runs/full_pnr.
 24. flow/usercode_check.py finds the USERCODE command in the bitstream by its byte pattern (opcode
     0xC2 behind a dummy byte) and fails unless it finds exactly one. It does not parse the rest of
     the bitstream.
-25. dec_clk has the least margin of the four clocks. Over the eight seeds of run 23 its slack is
-    0.54 to 1.74 ns against 13.33 ns, and its worst paths carry 9.6 to 11.1 ns of routing across
-    the die, for example from lane 0's deframer lock to the queue 0 row write on seed 8. Earlier
-    floorplans of the same netlist failed it on single seeds: 72.25 MHz on a rate-meter adder chain
-    spread over 31 rows (run 22, seed 6) and 72.41 MHz on a capture trigger path in the tall east
-    diagnostics region (trial of runs/full_pnr, section 25, seed 4). No path was pipelined for it,
-    so a change that adds logic to the decode side or the diagnostics can take this margin.
+25. dec_clk has the least margin of the four clocks. Over the seven passing seeds of run 25 its
+    slack is 0.58 to 1.28 ns against 13.33 ns, and seed 3 fails it at 71.07 MHz (-0.74 ns). The
+    failing path runs from lane 0's deframer lock through the link monitor's next state to the
+    queue 0 tag write gate, with 12.57 ns of routing across the die, and the same path is the worst
+    on four other seeds of run 25 and on seed 8 of run 23. Earlier floorplans failed dec_clk on
+    single seeds on other paths: 72.25 MHz on a rate-meter adder chain spread over 31 rows (run 22,
+    seed 6) and 72.41 MHz on a capture trigger path in the tall east diagnostics region (trial of
+    runs/full_pnr, section 25, seed 4). No path was pipelined for it, because the gate holds every
+    queue write to the link state of its own cycle, so a change that adds logic to the decode side
+    or the diagnostics can take this margin, and another seed can fail.
+26. STATUS[12] (blank active) comes from a tx register with a synchronous reset, so while tx_clk is
+    stopped, for example by a loss of PLL A lock, it can keep its last value. No case stops tx_clk.
+27. The host_irq_n bounds of the specification, section 10.8, are derived from the RTL. A case
+    samples the pin only after a lost forwarded clock (clock_loss_status, 2.0 to 2.1 µs after the
+    stop). The bounds after link_up, a domain reset and a bus time-out are not measured.
+28. The parameter check of a packet that leaves whole at a line cut (design review J3) is shown only
+    by the packetizer testbench. No top-level case starts a line 52 or 53 tx cycles into a picture's
+    first sent line, because the timing generator spaces event-driven lines by at least 580 tx
+    cycles and freewheeled lines are blank.

@@ -883,6 +883,20 @@ changed for it, because the release's rule (the committed seed and one of seeds 
 and the path is the link state gate of every queue write. The region table of seed 1 is in the
 specification, section 13.3, and its placement in runs/release_2.2.1/placement.png.
 
+## 29 Run 26, the Repeat of Seed 1
+
+`make full SEEDS=1` ran from a second clean clone of commit d2bc1b2, beside a CI run, in a build
+folder of another path. Its synthesis gave the same netlist (the same SHA-256 of the JSON), and seed
+1 gave the same figures as seed 1 of run 25 and a bitstream with the same SHA-256:
+
+```
+usercode_check: PASS: USERCODE 0x00020201, VERSION 0x00020201
+a98cb5df603cf0f97060ea59dda5a2e6aa745c91c3e580e5455ebed04f1e4879  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+floorplan_table: PASS: 21 regions, 43,675 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
 ## 30 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
