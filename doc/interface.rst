@@ -126,7 +126,7 @@ The ctl registers are given in the following table.
 Offset Name             Access Reset       Content
 ====== ================ ====== =========== =======================================================
 0x000  ID               RO     0x4653504C  Identification
-0x004  VERSION          RO     0x00020201  Release 2.2.1, also the JTAG USERCODE of the
+0x004  VERSION          RO     0x00020202  Release 2.2.2, also the JTAG USERCODE of the
                                            bitstream
 0x008  SCRATCH          RW     0x00000000  Free for host use
 0x00C  CONTROL          RW     0x00000000  [0] rx reset, [1] dec reset, [2] tx reset, [3] link

@@ -29,7 +29,7 @@ package host_pkg;
 
   // ---------------------------------------------------------------- ctl window
   localparam logic [31:0] ID_VALUE      = 32'h4653_504C;
-  localparam logic [31:0] VERSION_VALUE = 32'h0002_0201;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0202;
 
   localparam logic [9:0] REG_ID              = 10'h000;
   localparam logic [9:0] REG_VERSION         = 10'h001;

@@ -465,15 +465,16 @@ module chunk_extractor
         event_write_next = !event_full;
 
         // Line numbers run on from TOTAL only across lost starts, in a
-        // picture whose start was recovered, with its own TOTAL or else that
-        // of the last clean set. An inferred picture has no set of its own,
-        // and its line numbers run on unwrapped until the next recovered
-        // picture start.
+        // started picture, recovered or inferred, with the TOTAL of its own
+        // clean set or else that of the last clean set. An inferred picture
+        // never takes a set of its own, since its packet comes before the
+        // next recovered line start, so a start lost inside it is inferred
+        // from the last clean TOTAL.
         if (s2_picture_start) begin
           new_picture      = 1'b1;
           new_ln           = 12'd0;
           pic_started_next = 1'b1;
-        end else if (line_known && pic_started && pic_recovered && s2_wrap) begin
+        end else if (line_known && pic_started && s2_wrap) begin
           if (s2_lost)
             {pic_started_next, slices_four_next, slices_eight_next} = 3'b000;
           else begin

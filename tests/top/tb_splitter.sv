@@ -856,7 +856,7 @@ module tb_splitter;
                "read STATUS at the reset release");
     spi_access(1'b0, 16'h0000, 32'h0, 0.0, plant_spi ? 32'h4653504D : 32'h4653504C, 32'hFFFF_FFFF, 8'h80,
                "read ID");
-    spi_access(1'b0, 16'h0004, 32'h0, 0.0, 32'h0002_0201, 32'hFFFF_FFFF, 8'h80, "read VERSION");
+    spi_access(1'b0, 16'h0004, 32'h0, 0.0, 32'h0002_0202, 32'hFFFF_FFFF, 8'h80, "read VERSION");
 
     read_host();
     for (integer a = 0; a < actions; a++) begin
