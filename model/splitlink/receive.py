@@ -471,7 +471,7 @@ class Extractor:
         return BlockState(
             time=time, line_known=newest is not None,
             lc=newest.lc if newest else 0, ln=newest.ln if newest else 0,
-            ln_fixed=newest is not None and newest.picture is not None and newest.picture.known,
+            ln_fixed=newest is not None and newest.picture is not None and not newest.picture.whole_lost,
             pic=picture.pic if picture else 0, pic_fixed=clean,
             slices=self.slice_history[-1][1], previous_slices=self.previous_slices,
             previous_fixed=picture is None or not picture.whole_lost,
@@ -524,13 +524,17 @@ class Extractor:
             step = (lc - self.last_lc) % f.LC_MODULUS
             ln = self.last_ln + step
             total = picture.params.total if picture.params else self.last_total
-            # only a line count that skips lines can carry a lost picture start
-            if picture.known and total is not None and ln >= total and step != 1:
+            # Only a line count that skips lines can carry a lost picture start. The line numbers
+            # of an inferred picture run on from its start, so a start lost inside it is inferred
+            # from the last clean TOTAL too. Past a whole picture they are no longer known.
+            if not picture.whole_lost and total is not None and ln >= total and step != 1:
                 whole = ln - total >= total
                 picture = self.lose_picture(time, picture, lc, whole)
                 picture.whole_lost = whole
                 start.inferred = True
                 start.inferred_fixed = not picture.whole_lost
+                if not whole:
+                    ln -= total
         self.picture = picture
         self.last_lc, self.last_ln = lc, ln
         descriptor = Descriptor(lc, picture.pic if picture else 0, ln & 0xFFF, ps, time, picture)
