@@ -354,22 +354,24 @@ slot descriptors of line LC in both queues.
 Packets are parsed beat by beat, one beat per cycle. After a bad block, after a header error and
 after link-up, parsing restarts at the FHB beat of the next good block. Packets of a bad block are
 discarded. The line being filled is the line of the last accepted chunk. It is also closed when the
-line after next starts. A chunk is accepted when
-its PIC is the current picture and either its LC is the line being filled and its SLICE is the next
-slice expected, or its LC is the newest started line, newer than the line being filled, and its
-SLICE is 0. Accepting slice 0 of a newer line closes the line being filled, which stays incomplete
-if a slice is missing. The payload beats of an accepted chunk are written into the queue of its
-slice (section 4.5). A parameter packet is accepted only when its LC is that of the picture's first
+line after next starts. A picture is being queued from the acceptance of its clean parameter set
+until a blanking rule blanks it, whole or from some line on. A chunk is accepted only while its
+picture is being queued, when its PIC is the current picture and either its LC is the line being
+filled and its SLICE is the next slice expected, or its LC is the newest started line, newer than
+the line being filled, and its SLICE is 0. Accepting slice 0 of a newer line closes the line being
+filled, which stays incomplete if a slice is missing. The payload beats of an accepted chunk are
+written into the queue of its slice (section 4.5). The chunks of a blanked picture, and of every
+picture before the first clean one, are skipped, so none of their rows is written and none is
+counted in CHUNKS. A parameter packet is accepted only when its LC is that of the picture's first
 line.
 
 A chunk that meets these conditions is still refused when its picture has no slice count n, when its
 SLICE is n or more, or when its LEN exceeds 3,840 / n (960 at four slices, 480 at eight). A refused
-chunk is counted as a packet error when its picture is being queued, and its payload is skipped, so
-the parser stays in step. A picture is being queued from the acceptance of its clean parameter set
-until a blanking rule blanks it, whole or from some line on. A refusal changes no line's state and
-not the line being filled, so a line that lacks the refused slice stays incomplete and a line
-already complete stays complete. A four-slice picture therefore refuses a chunk with SLICE 4 to 7,
-whose header is valid.
+chunk, like any chunk that fails the conditions above while the current picture is being queued, is
+counted as a packet error, and its payload is skipped, so the parser stays in step. A refusal
+changes no line's state and not the line being filled, so a line that lacks the refused slice stays
+incomplete and a line already complete stays complete. A four-slice picture therefore refuses a
+chunk with SLICE 4 to 7, whose header is valid.
 
 The current picture's slice count is cleared when a picture starts, recovered or inferred from
 TOTAL, and set to SLICES when the picture's clean parameter packet is accepted, which the source
@@ -837,9 +839,10 @@ lanes.
    entirely.
 3. When the timing word is lost and the next recovered line count shows that lines started
    inside the bad block, the line numbers are continued from TOTAL, that of the picture's clean
-   parameter set or, when it has none, of the last clean set. The last clean TOTAL is kept through
-   a link-down and a dec reset. If one of those lines was a picture start, that picture is blanked
-   entirely.
+   parameter set or, when it has none, of the last clean set. A picture inferred from TOTAL never
+   has a set of its own, so a start lost inside it is inferred from the last clean TOTAL. The last
+   clean TOTAL is kept through a link-down and a dec reset. If one of those lines was a picture
+   start, that picture is blanked entirely.
 4. A picture is also blanked entirely when no clean parameter packet (section 2.6) is stored under
    its own PIC by the time the first valid chunk header after its picture start arrives.
 
