@@ -463,6 +463,8 @@ class Extractor:
         newest = self.newest
         known = picture is not None and picture.known
         clean = known and picture.clean
+        # an inferred picture takes the number after the last one, which is known when that was
+        inferred = picture is not None and not picture.known and not picture.whole_lost
         affected = self.first_affected()
         if affected is not None:
             owner = affected.picture
@@ -472,7 +474,7 @@ class Extractor:
             time=time, line_known=newest is not None,
             lc=newest.lc if newest else 0, ln=newest.ln if newest else 0,
             ln_fixed=newest is not None and newest.picture is not None and not newest.picture.whole_lost,
-            pic=picture.pic if picture else 0, pic_fixed=clean,
+            pic=picture.pic if picture else 0, pic_fixed=clean or (inferred and self.pic_fixed()),
             slices=self.slice_history[-1][1], previous_slices=self.previous_slices,
             previous_fixed=picture is None or not picture.whole_lost,
             total=picture.params.total & 0xFFF if clean else 0, queuing=self.queuing(),
