@@ -582,3 +582,14 @@ changes in section 17.
   while the link reset bit or a tx reset is held (sections 4.3 and 4.4).
 - PICTURES, BLANKED_PICTURES and the capture record count a picture start inferred from the TOTAL
   of the last clean set (sections 4.3 and 4.4).
+
+10 Changes from Release 2.2.1
+=============================
+
+Release 2.2.2 keeps the registers, ports and frames of release 2.2.1, and the specification lists
+its changes in section 18.
+
+- VERSION reads 0x00020202, and the bitstream carries the same value as its JTAG USERCODE
+  (section 4.1).
+- PICTURES, BLANKED_PICTURES, EXTRACT_STATUS and the capture record count and number a picture
+  start lost inside a picture that was itself inferred from TOTAL (sections 4.3 and 4.4).

@@ -1662,3 +1662,13 @@ clocks, floorplan and flow. The changes are listed below.
   has none (section 5.3).
 - Each Gray pointer crossing is bounded by the shorter of its launch and capture periods (section
   7).
+
+18 Changes from Release 2.2.1
+=============================
+
+Release 2.2.2 mends blanking rule 3 in the image of release 2.2.1, on the same pins, clocks,
+floorplan and flow. The changes are listed below.
+
+- VERSION reads 0x00020202, which the bitstream also carries as its JTAG USERCODE.
+- A picture start lost inside a picture that was itself inferred from TOTAL is inferred from the
+  last clean TOTAL, counted and blanked entirely (section 5.3).
