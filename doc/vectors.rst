@@ -960,6 +960,15 @@ rule3_unclean_total          --     8-line pictures of 4.267 µs lines. Every th
                                     from the TOTAL of the last clean set. PICTURES,
                                     BLANKED_PICTURES and EXTRACT_STATUS with its PIC are read, and
                                     a capture of the second loss records the inferred next start
+rule3_inferred_twice         --     8-line pictures of 4.267 µs lines with clean parameter sets.
+                                    Twice a picture start is lost in every lane, and so is the
+                                    start of the next picture eight lines later, inside the
+                                    picture inferred from TOTAL, so that start is inferred from
+                                    the last clean TOTAL as well. PICTURES and BLANKED_PICTURES
+                                    are read against the model and against counts from the
+                                    specification, EXTRACT_STATUS with its PIC in each inferred
+                                    picture, and a capture of the fourth loss records the inferred
+                                    next start
 diag_capture_now             --     8-line pictures with scattered errors and a capture triggered
                                     by TRIGGER_NOW half a block after a line start. Two blocks
                                     before the anchor block and one after are read back and
