@@ -969,6 +969,9 @@ rule3_inferred_twice         --     8-line pictures of 4.267 µs lines with clea
                                     specification, EXTRACT_STATUS with its PIC in each inferred
                                     picture, and a capture of the fourth loss records the inferred
                                     next start
+rule3_inferred_chain         --     The same at eight slices with three successive picture starts
+                                    lost, each after the first inferred inside an inferred
+                                    picture, captured at the third
 diag_capture_now             --     8-line pictures with scattered errors and a capture triggered
                                     by TRIGGER_NOW half a block after a line start. Two blocks
                                     before the anchor block and one after are read back and
