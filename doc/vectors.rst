@@ -972,6 +972,16 @@ rule3_inferred_twice         --     8-line pictures of 4.267 µs lines with clea
 rule3_inferred_chain         --     The same at eight slices with three successive picture starts
                                     lost, each after the first inferred inside an inferred
                                     picture, captured at the third
+rule3_inferred_whole         --     8-line pictures. A picture start is lost and inferred from
+                                    TOTAL, and the next 15 line starts are lost in every lane,
+                                    more than a whole picture, so the extractor keeps no current
+                                    picture up to the next recovered picture start. The picture in
+                                    which the loss ends has 16 lines to leave room for the reads.
+                                    PICTURES, BLANKED_PICTURES and EXTRACT_STATUS are read in that
+                                    stretch and after the next clean picture, and a capture of a
+                                    bad block in one lane in the stretch reads LN counted from the
+                                    line start that showed the loss, the PIC kept and no TOTAL,
+                                    queued or blanked state
 diag_capture_now             --     8-line pictures with scattered errors and a capture triggered
                                     by TRIGGER_NOW half a block after a line start. Two blocks
                                     before the anchor block and one after are read back and
