@@ -246,9 +246,10 @@ Register         Bits     Left out when
 ================ ======== ==========================================================================
 CAPTURE_LINE     25:0     No line has started since link-up
 CAPTURE_LINE     25:14    The newest line belongs to no picture, because no picture start was
-                          recovered since link-up, or to a picture whose start was inferred from
-                          TOTAL
-CAPTURE_PICTURE  7:0      The current picture has no clean parameter set, so no PIC of its own
+                          recovered since link-up, or as for CAPTURE_PICTURE bits 15:12
+CAPTURE_PICTURE  7:0      The current picture has no clean parameter set, so no PIC of its own,
+                          unless its start was inferred from TOTAL after a picture whose PIC is
+                          fixed, which makes it that PIC plus one
 CAPTURE_PICTURE  15:12    The line numbers continued from TOTAL passed a whole picture, so the
                           extractor keeps no current picture
 CAPTURE_PICTURE  29       No picture has started since link-up, or as for bits 15:12
@@ -574,8 +575,11 @@ PICTURES         all    Picture starts, recovered or inferred from TOTAL, since 
 PACKET_ERRORS    all    Invalid headers and chunks refused or out of order in a picture being
                         queued, since the last write of PACKET_ERRORS or the end of the last dec
                         reset
-BLANKED_PICTURES all    Pictures that have had a line blanked since the last write of
-                        BLANKED_PICTURES or the end of the last dec reset
+BLANKED_PICTURES all    Pictures started, recovered or inferred from TOTAL, that a blanking rule
+                        blanks, whole or from some line on, each counted once, since the last
+                        write of BLANKED_PICTURES or the end of the last dec reset. A picture
+                        whose start lies inside a loss of more than a whole picture is not
+                        started, so it is counted in neither register
 ================ ====== ==========================================================================
 
 The extractor acts on a block up to a block time after the model's release of it, so the command
