@@ -602,3 +602,25 @@ J8  The chunk queue's comment gave crossing      minor    The comment gives the 
     margins of 100 µs and 10 µs, which no                 10.4 that the crossing monitor holds every
     document states.                                      case to.
 === ============================================ ======== ============================================ ==========================================
+
+11 Faults Found in the Release 2.2.1 Image
+==========================================
+
+The fault below was found in the laid-out image of release 2.2.1 and is mended in release 2.2.2. It
+is given in the following table.
+
+=== ============================================ ======== ============================================ ==========================================
+No. Failing case                                 Severity Fix                                          Test or run
+=== ============================================ ======== ============================================ ==========================================
+K1  A picture start lost inside a picture that   moderate The line numbers are continued from TOTAL in rule3_inferred_twice;
+    was itself inferred from TOTAL was not                every started picture, recovered or          rule3_inferred_chain, rule3_inferred_whole
+    inferred, because the extractor continued             inferred, with the last clean TOTAL where    (full list); runs/full_pnr, run 27
+    line numbers from TOTAL only in a picture             the picture has no set of its own. The model
+    whose start was recovered. In                         wraps the line numbers of an inferred
+    rule3_inferred_twice PICTURES read 11 where           picture from its start and predicts their LN
+    13 were due, BLANKED_PICTURES 4 where 6 and           and its PIC (section 5.3).
+    the PIC of EXTRACT_STATUS one behind, and
+    CAPTURE_NEXT lacked the inferred flag. In
+    rule3_inferred_chain CAPTURE_LINE gave LN 15
+    for 7.
+=== ============================================ ======== ============================================ ==========================================
