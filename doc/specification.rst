@@ -1392,7 +1392,7 @@ sets were folded, so the full-size runs place eight seeds and report how many of
 -----------------
 
 The regions of the release floorplan are given in the following table, which
-``flow/floorplan_table.py`` wrote from the routed netlist of seed 1 of run 25 (commit d2bc1b2). Own
+``flow/floorplan_table.py`` wrote from the routed netlist of seed 1 of run 27 (commit b27d65e). Own
 LUTs and own EBRs are the cells that the floorplan assigns to the region, with their share of its
 sites. All LUTs counts every LUT placed on the region's tiles, so overlapping regions share LUTs.
 The flip-flop claim and share are those of section 13.2, and every figure agrees with the placer's
@@ -1401,66 +1401,66 @@ log of the same run. A receiver region is marked (own).
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 Region         x       y     Contents                     LUT sites Own LUTs    All LUTs     EBR sites Own EBRs FF claim     FF share
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
-lane0_rx (own) 2-13    46-57 lane[0].receiver,            1,056     458 (43%)   458 (43%)    5         1 (20%)  56 of 132    0.42
+lane0_rx (own) 2-13    46-57 lane[0].receiver,            1,056     463 (44%)   463 (44%)    5         1 (20%)  56 of 132    0.42
                              lane[0].crossing
-lane1_rx (own) 2-13    60-71 lane[1].receiver,            1,056     460 (44%)   460 (44%)    5         1 (20%)  53 of 132    0.40
+lane1_rx (own) 2-13    60-71 lane[1].receiver,            1,056     459 (43%)   459 (43%)    5         1 (20%)  53 of 132    0.40
                              lane[1].crossing
-lane2_rx (own) 2-13    72-82 lane[2].receiver,            960       453 (47%)   453 (47%)    5         2 (40%)  54 of 120    0.45
+lane2_rx (own) 2-13    72-82 lane[2].receiver,            960       455 (47%)   455 (47%)    5         2 (40%)  54 of 120    0.45
                              lane[2].crossing,
                              lane[3].crossing.memory
-lane3_rx (own) 2-13    83-93 lane[3].receiver,            1,056     455 (43%)   455 (43%)    0         0        53 of 132    0.40
+lane3_rx (own) 2-13    83-93 lane[3].receiver,            1,056     453 (43%)   453 (43%)    0         0        53 of 132    0.40
                              lane[3].crossing
-rx_control     14-27   40-93 receive,                     5,600     2,120 (38%) 3,438 (61%)  18        0 (0%)   160 of 700   0.65
+rx_control     14-27   40-93 receive,                     5,600     2,114 (38%) 3,589 (64%)  18        0 (0%)   160 of 700   0.65
                              rx_registers,
                              bridge[0],
                              fclk_monitor
-lane0_dec      2-75    2-23  lane[0].source,              11,840    5,953 (50%) 6,547 (55%)  32        3 (9%)   580 of 1,480 0.47
+lane0_dec      2-75    2-23  lane[0].source,              11,840    5,924 (50%) 6,481 (55%)  32        3 (9%)   580 of 1,480 0.46
                              lane[0].deframer,
                              lane[0].decoder
-lane1_dec      2-75    22-45 lane[1].source,              13,024    5,947 (46%) 9,282 (71%)  32        3 (9%)   581 of 1,628 0.50
+lane1_dec      2-75    22-45 lane[1].source,              13,024    5,938 (46%) 9,071 (70%)  32        3 (9%)   581 of 1,628 0.50
                              lane[1].deframer,
                              lane[1].decoder
-lane2_dec      14-75   46-71 lane[2].source,              11,408    5,990 (53%) 8,445 (74%)  54        3 (6%)   579 of 1,426 0.61
+lane2_dec      14-75   46-71 lane[2].source,              11,408    5,945 (52%) 8,618 (76%)  54        3 (6%)   579 of 1,426 0.61
                              lane[2].deframer,
                              lane[2].decoder
-lane3_dec      14-75   72-93 lane[3].source,              10,416    6,064 (58%) 6,331 (61%)  27        3 (11%)  585 of 1,302 0.53
+lane3_dec      14-75   72-93 lane[3].source,              10,416    6,055 (58%) 6,563 (63%)  27        3 (11%)  585 of 1,302 0.53
                              lane[3].deframer,
                              lane[3].decoder
-diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,070 (4%)  17,020 (68%) 80        48 (60%) 159 of 3,128 0.55
+diag_rings     30-75   14-87 diagnostics.playback,        25,024    1,095 (4%)  17,148 (69%) 80        48 (60%) 159 of 3,128 0.55
                              diagnostics.capture.lane[0],
                              diagnostics.capture.lane[1],
                              diagnostics.capture.lane[2],
                              diagnostics.capture.lane[3]
-diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,165 (44%) 6,256 (87%)  16        1 (6%)   313 of 900   0.56
+diag_logic     76-95   24-72 diagnostics.capture,         7,200     3,178 (44%) 6,174 (86%)  16        1 (6%)   313 of 900   0.56
                              diagnostics.registers,
                              diagnostics.meters,
                              diagnostics.histograms
-diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,020 (68%) 80        0 (0%)   17 of 3,128  0.55
-merge          58-88   28-68 merge                        9,424     4,043 (43%) 7,267 (77%)  13        4 (31%)  348 of 1,178 0.77
-dec_control    50-88   24-72 dec_registers,               14,040    1,864 (13%) 10,611 (76%) 32        0 (0%)   122 of 1,755 0.68
+diagnostics    30-75   14-87 diagnostics                  25,024    16 (0%)     17,148 (69%) 80        0 (0%)   17 of 3,128  0.55
+merge          58-88   28-68 merge                        9,424     4,103 (44%) 7,395 (78%)  13        4 (31%)  348 of 1,178 0.77
+dec_control    50-88   24-72 dec_registers,               14,040    1,877 (13%) 10,784 (77%) 32        0 (0%)   124 of 1,755 0.68
                              bridge[1]
-queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    6,053 (55%)  40        32 (80%) 12 of 1,372  0.33
-queue0         76-124  66-88 queue[0]                     8,232     341 (4%)    1,748 (21%)  40        32 (80%) 12 of 1,029  0.13
-timing         100-124 40-58 timing,                      3,400     1,091 (32%) 2,047 (60%)  10        0 (0%)   147 of 425   0.55
+queue1         76-124  18-48 queue[1]                     10,976    337 (3%)    5,995 (55%)  40        32 (80%) 12 of 1,372  0.33
+queue0         76-124  66-88 queue[0]                     8,232     341 (4%)    1,718 (21%)  40        32 (80%) 12 of 1,029  0.13
+timing         100-124 40-58 timing,                      3,400     1,098 (32%) 2,061 (61%)  10        0 (0%)   146 of 425   0.55
                              timing_events
-tx_control     96-124  34-64 tx_registers,                6,496     579 (9%)    3,690 (57%)  12        0 (0%)   64 of 812    0.37
+tx_control     96-124  34-64 tx_registers,                6,496     580 (9%)    3,659 (56%)  12        0 (0%)   65 of 812    0.37
                              bridge[2]
-packetizer1    100-124 8-48  packetizer[1]                7,400     1,268 (17%) 2,693 (36%)  20        0 (0%)   120 of 925   0.24
-packetizer0    100-124 50-91 packetizer[0]                7,800     1,299 (17%) 1,975 (25%)  20        0 (0%)   121 of 975   0.23
-host           52-84   2-14  host                         3,168     702 (22%)   2,337 (74%)  0         0        82 of 396    0.50
+packetizer1    100-124 8-48  packetizer[1]                7,400     1,270 (17%) 2,656 (36%)  20        0 (0%)   120 of 925   0.24
+packetizer0    100-124 50-91 packetizer[0]                7,800     1,302 (17%) 1,969 (25%)  20        0 (0%)   121 of 975   0.23
+host           52-84   2-14  host                         3,168     677 (21%)   2,426 (77%)  0         0        80 of 396    0.49
 ============== ======= ===== ============================ ========= =========== ============ ========= ======== ============ ========
 
-The lane chains fill 47% to 57% of their decode bands. With the rings and the rx register block
-the bands of lanes 1 and 2 are 67% and 77% full, against 81% and 78% in run 22, whose bands of lanes
-1 to 3 started at column 16, and 68% to 72% in release 2.1. ``flow/full.sh`` writes the table
+In run 27 the lane chains fill 46% to 58% of their decode bands. With the rings and the rx register
+block the bands of lanes 1 and 2 are 70% and 76% full, against 81% and 78% in run 22, whose bands of
+lanes 1 to 3 started at column 16, and 68% to 72% in release 2.1. ``flow/full.sh`` writes the table
 again for the committed seed of every full-size run.
 
 The placement of the same run is shown in the following figure. Each tile takes the colour of the
 unit with most cells in it, lines mark the regions, block RAMs have a white rim and pins are white.
 
-.. figure:: ../runs/release_2.2.1/placement.png
+.. figure:: ../runs/release_2.2.2/placement.png
 
-   Placement of run 25, seed 1, with the floorplan regions
+   Placement of run 27, seed 1, with the floorplan regions
 
 14 Changes from Release 1.0
 ===========================

@@ -72,6 +72,49 @@ with a shortened trail to show the crossing monitor failing, and `--plant-slot` 
 rows land one slot late to show the slot monitor failing. The build folder is `build/`,
 and a stage is redone when the content of its inputs changes.
 
+## Release 2.2.2
+
+Release 2.2.2 mends blanking rule 3 in the laid-out image of release 2.2.1, on its pins, clocks,
+floorplan, flow and committed seed, with VERSION 0x00020202. Its RTL is that of commit b27d65e, and
+the full-size runs 27 and 28 are of that commit. The later commits change the model, add cases,
+records and documents, and change no RTL, constraint or synthesis file. `make long`, the four-state
+run and `make ooc` ran from a clean clone of commit 361efec, the full list from one of commit
+4329808, the gate-level run on the netlist of run 27, and CI from a clean clone of commit
+CI_COMMIT. runs/release_2.2.2 collects the figures, and the fault is row K1 of the design review.
+
+### Met
+
+- A picture start lost inside a picture that was itself inferred from TOTAL is inferred from the
+  last clean TOTAL, counted in PICTURES and BLANKED_PICTURES and blanked entirely. The extractor
+  continues the line numbers from TOTAL in every started picture, recovered or inferred. The model
+  does the same, and now predicts the LN of a line in an inferred picture and the PIC of
+  CAPTURE_PICTURE there. rule3_inferred_twice (CI) and rule3_inferred_chain and
+  rule3_inferred_whole (full list) fail on the extractor of release 2.2.1 (12, 11 and 2 failed
+  checks) and pass. rule3_inferred_twice also reads PICTURES and BLANKED_PICTURES against counts
+  taken from the specification.
+- The specification states that a chunk is accepted only while its picture is being queued, so the
+  chunks of a blanked picture and of pictures before the first clean one write no row and are not
+  counted in CHUNKS (section 4.4).
+- Full size. In run 27 (`make full` from a clean clone of b27d65e) all eight seeds meet every clock
+  and hold. Seed 1 reaches rx 165.81, dec 78.66, tx 161.03 and ctl 96.68 MHz, and dec_clk keeps
+  0.62 to 1.51 ns of slack over the eight seeds. Crossings, plan check, floorplan table (highest
+  share 0.77) and USERCODE check pass. The seed-1 bitstream has USERCODE 0x00020202 and SHA-256
+  58a93a5ca1f334b5efdd4e574b9287cf4d1a9bfa6beb517db77ae5ccf27cf460, and run 28, `make full SEEDS=1`
+  from a second clean clone in another build path, gave the same netlist, figures and SHA-256.
+- The full list of 90 cases passes (616,337 checks), `make long` its 4 cases (130,972 checks) and
+  the four-state run 1,306 checks with no unknown output after reset. At gate level the clean case
+  (1,353 checks, 32 s), uncorrectable (1,159 checks, 27 s) and r7_reset_tx (2,011 checks, 55 s)
+  pass on the netlist of run 27, whose build takes 1,097 s. `make ooc` meets every unit's target,
+  merge_extract at 120.45 MHz against 100.
+- CI. CI_FIGURES
+
+### Open
+
+- dec_clk keeps the least margin, and its worst path on six of the eight seeds is still the
+  deframer lock to queue write gate path that failed seed 3 of run 25 (known issue 25).
+- The output gearbox order, the DELAYF direction and the enable of the EBR output register are
+  still not confirmed on a device (known issues 1 and 17).
+
 ## Release 2.2.1
 
 Release 2.2.1 mends the faults found in the laid-out image of release 2.2, on its pins, clocks,
@@ -435,9 +478,13 @@ up to run 12 in runs/full_pnr.
     lane skew are recomputed. It still reports a decision as not recomputed in the five conditions
     that the interface document lists in section 4.4, for example more than one picture start in the
     kept blocks before the bad block, or an older line being filled whose chunks lie before the kept
-    blocks. No case meets them. Where the extractor has no clean parameter set or has lost more than
-    a whole picture, the model leaves the PIC, the LN, CAPTURE_PICTURE[15:12] and [29] and
-    CAPTURE_NEXT[15] out of its masks, so those fields are not checked there.
+    blocks. No case meets them. Where the extractor has lost more than a whole picture, the model
+    leaves the LN, CAPTURE_PICTURE[15:12] and [29] and CAPTURE_NEXT[15] out of its masks, and it
+    leaves the PIC of CAPTURE_PICTURE out where the picture has no clean parameter set and was not
+    inferred from TOTAL after a picture with a known PIC. The interface document defines those
+    fields, so the model does not check them there. rule3_inferred_whole reads them with explicit
+    expected values instead, and only those reads tell the extractor of release 2.2.1 from that of
+    release 2.2.2 in that case.
 12. An event due 1 to 4 tx cycles after a freewheeled line starts is started up to 4 cycles late,
     inside the line-start jitter, while the model starts it on time.
 13. The bring-up case's eye model moves each data edge by a uniform random amount, so the counts
@@ -497,7 +544,9 @@ up to run 12 in runs/full_pnr.
     seed 6) and 72.41 MHz on a capture trigger path in the tall east diagnostics region (trial of
     runs/full_pnr, section 25, seed 4). No path was pipelined for it, because the gate holds every
     queue write to the link state of its own cycle, so a change that adds logic to the decode side
-    or the diagnostics can take this margin, and another seed can fail.
+    or the diagnostics can take this margin, and another seed can fail. In run 27 (release 2.2.2)
+    all eight seeds pass with 0.62 to 1.51 ns of dec_clk slack, and the same path is the worst on
+    six of them.
 26. STATUS[12] (blank active) comes from a tx register with a synchronous reset, so while tx_clk is
     stopped, for example by a loss of PLL A lock, it can keep its last value. No case stops tx_clk.
 27. The host_irq_n bounds of the specification, section 10.8, are derived from the RTL. A case
@@ -507,3 +556,7 @@ up to run 12 in runs/full_pnr.
     by the packetizer testbench. No top-level case starts a line 52 or 53 tx cycles into a picture's
     first sent line, because the timing generator spaces event-driven lines by at least 580 tx
     cycles and freewheeled lines are blank.
+29. A picture whose start lies inside a loss of more than a whole picture is not started, so it is
+    counted in neither PICTURES nor BLANKED_PICTURES, although the rest of its lines leave blank.
+    The interface document counts started pictures only, and rule3_inferred_whole shows this, but
+    no document says so in those words except the vectors document's register table.

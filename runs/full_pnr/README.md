@@ -897,7 +897,62 @@ floorplan_table: PASS: 21 regions, 43,675 LUTs in their own regions, placer log 
 full: PASS
 ```
 
-## 30 Not Checked
+## 30 Run 27, commit b27d65e
+
+Run 27 is the release 2.2.2 netlist on the floorplan and flow of run 23. The RTL continues the line
+numbers from TOTAL in a picture inferred from TOTAL as well (design review K1), and VERSION is
+0x00020202. `make full` from a clean clone of commit b27d65e synthesized it in 11 minutes to 36,588
+LUT4, 32,876 flip-flops and 133 DP16KD. The floorplan check passed with a highest share of 0.77
+(merge). The eight seeds ran side by side, with the full list and other case runs on the
+machine, and took 27 to 38 minutes each from the end of synthesis to the routed netlist. All eight
+met every clock with no hold violation, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_clk | 140 | 165.81 | 155.62 | 172.62 | 156.72 | 163.96 | 164.66 | 175.13 | 175.75 |
+| dec_clk | 75 | 78.66 | 79.98 | 80.44 | 81.55 | 84.57 | 83.75 | 82.63 | 82.06 |
+| tx_clk | 140 | 161.03 | 174.79 | 173.04 | 169.20 | 163.61 | 164.39 | 164.77 | 167.90 |
+| ctl_clk | 50 | 96.68 | 89.47 | 90.24 | 92.34 | 86.48 | 70.82 | 70.70 | 98.10 |
+
+```
+timing_check: committed seed PASS, 3 of 3 judged seeds PASS, 4 of 4 measured seeds PASS
+usercode_check: PASS: USERCODE 0x00020202, VERSION 0x00020202
+58a93a5ca1f334b5efdd4e574b9287cf4d1a9bfa6beb517db77ae5ccf27cf460  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+plan_check: PASS: 45 ports on their balls and standards, 6 clocks at their frequencies and sources
+floorplan_table: PASS: 21 regions, 43,680 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+The ten Gray pointer groups have routed delays of 1.29 to 1.54 ns and bit skews of 0.33 to 0.73 ns
+against their bound of 7.14 ns. Seed 1 uses 43,791 LUTs, 1,252 of them outside every region, and
+its bitstream packs to 1,291,243 bytes.
+
+dec_clk keeps the least slack, 0.62 to 1.51 ns over the eight seeds. On seeds 1, 2, 3, 6, 7 and 8
+its worst path starts at lane 0's deframer lock and runs through the link monitor to a queue write
+gate, the hold-off counter or the supervisor's reset cause (1.29 to 1.86 ns logic, 10.60 to 11.00
+ns routing), the path that failed seed 3 of run 25. On seeds 4 and 5 it is a rate-meter adder. On
+seed 1 the worst tx_clk path lies in packetizer 1's framer (1.50 ns logic, 4.71 ns routing), the
+worst rx_clk path in lane 1's receiver, and the worst ctl_clk path in the tx bus bridge's timer
+(1.50 ns logic, 8.84 ns routing). Nothing was changed for timing. The region table of seed 1 is in
+the specification, section 13.3, and its placement in runs/release_2.2.2/placement.png.
+
+## 31 Run 28, the Repeat of Seed 1
+
+`make full SEEDS=1` ran from a second clean clone of commit b27d65e, in a build folder of another
+path, beside the gate-level run, `make long`, the four-state run and `make ooc`. Its synthesis gave
+the same netlist (SHA-256 of the JSON 46f5b30b...69fa in both runs), and seed 1 gave the same
+figures as seed 1 of run 27 and a bitstream with the same SHA-256:
+
+```
+usercode_check: PASS: USERCODE 0x00020202, VERSION 0x00020202
+58a93a5ca1f334b5efdd4e574b9287cf4d1a9bfa6beb517db77ae5ccf27cf460  splitter_top.bit
+crossings: PASS: 72 groups, 68 dual-clock block RAMs, 0 uncovered sinks
+floorplan_table: PASS: 21 regions, 43,680 LUTs in their own regions, placer log agrees
+full: PASS
+```
+
+## 32 Not Checked
 
 Runs 1 to 6 did not check hold, which runs 7 to 13 do through nextpnr. The capture window of the
 560 Mb/s inputs and the output bit skew across banks 2 and 3 are not checked by any run, and runs 1
