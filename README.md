@@ -80,7 +80,7 @@ the full-size runs 27 and 28 are of that commit. The later commits change the mo
 records and documents, and change no RTL, constraint or synthesis file. `make long`, the four-state
 run and `make ooc` ran from a clean clone of commit 361efec, the full list from one of commit
 4329808, the gate-level run on the netlist of run 27, and CI from a clean clone of commit
-CI_COMMIT. runs/release_2.2.2 collects the figures, and the fault is row K1 of the design review.
+6e1dcd2. runs/release_2.2.2 collects the figures, and the fault is row K1 of the design review.
 
 ### Met
 
@@ -106,7 +106,10 @@ CI_COMMIT. runs/release_2.2.2 collects the figures, and the fault is row K1 of t
   (1,353 checks, 32 s), uncorrectable (1,159 checks, 27 s) and r7_reset_tx (2,011 checks, 55 s)
   pass on the netlist of run 27, whose build takes 1,097 s. `make ooc` meets every unit's target,
   merge_extract at 120.45 MHz against 100.
-- CI. CI_FIGURES
+- CI. `.ci/run` passed from a clean clone of commit 6e1dcd2 with an empty HOME in 14 minutes 59
+  seconds, alone on the machine, with 76 short cases (361,844 checks) in 523 s, line coverage of
+  98.40%, the packetizer testbench and every planted fault caught (F002, F003, F005, F006 and F008
+  to F011).
 
 ### Open
 

@@ -11,7 +11,7 @@ empty build folder, except the gate-level run, which took the netlist of run 27.
 |---|---|---|---|
 | Full-size place and route (run 27) | `make full` (seeds 1 to 8) | b27d65e | PASS: all eight seeds meet every clock and hold; crossings, plan check, floorplan table, USERCODE pass |
 | Repeat for the bitstream SHA-256 (run 28) | `make full SEEDS=1` | b27d65e, second clean clone | PASS: same netlist, same figures, same SHA-256 of the seed-1 bitstream |
-| CI | `.ci/run` (`make -j4 test`), empty HOME | CI_COMMIT | CI_RESULT |
+| CI | `.ci/run` (`make -j4 test`), empty HOME | 6e1dcd2 | PASS in 14 minutes 59 seconds, 76 short cases (361,844 checks) in 523 s, coverage 98.40%, packetizer testbench and planted faults caught |
 | Every case | `TOP_JOBS=8 tests/top/run.sh build/top_tb full` | 4329808 | 90 of 90 pass, 616,337 checks, in 12 minutes 8 seconds |
 | Full-length runs | `make long` | 361efec | 4 of 4 pass, 130,972 checks |
 | Gate level | `tests/gate/run.sh` on the netlist of run 27 | 361efec | clean, uncorrectable and r7_reset_tx pass (section 4) |
